@@ -1,0 +1,120 @@
+// Event merge from the eight slices into one queue for the ev port.
+module pdu_event_queue (
+  input  logic              core_clk,
+  input  logic              core_rst_n,
+
+  // SLICE EVENTS
+  input  logic [7:0]        slice_ev_valid,
+  output logic [7:0]        slice_ev_ready,
+  input  logic [8*128-1:0]  slice_ev_data,
+
+  // EV PORT
+  output logic              ev_valid,
+  input  logic              ev_ready,
+  output logic [127:0]      ev_data
+);
+
+  // The output register holds the oldest event, so the memory behind it has one entry fewer than the queue.
+  localparam int unsigned STORE_DEPTH = 15;
+
+  // SLICE HANDSHAKE
+  logic [7:0]   accepted;
+  logic         push;
+  logic [127:0] push_data;
+
+  assign accepted = slice_ev_valid & slice_ev_ready;
+  assign push = |accepted;
+
+  always_comb begin
+    push_data = '0;
+    for (int slice = 0; slice < 8; slice++) begin
+      push_data = push_data | (slice_ev_data[128*slice +: 128] & {128{slice_ev_ready[slice]}});
+    end
+  end
+
+  // OUTPUT REGISTER
+  logic       pop;
+  logic       load_output;
+  logic [3:0] stored;
+  logic       store_empty;
+  logic       from_store;
+  logic       bypass;
+  logic       to_store;
+
+  assign pop = ev_valid && ev_ready;
+  assign load_output = !ev_valid || pop;
+  assign store_empty = (stored == 4'd0);
+  assign from_store = load_output && !store_empty;
+  assign bypass = load_output && store_empty && push;
+  assign to_store = push && !bypass;
+
+  // STORE
+  logic [127:0] store [STORE_DEPTH];
+  logic [3:0]   write_index;
+  logic [3:0]   read_index;
+
+  always_ff @(posedge core_clk) begin
+    if (to_store) begin
+      store[write_index] <= push_data;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      stored <= '0;
+      ev_valid <= 1'b0;
+    end else begin
+      if (to_store) begin
+        write_index <= (write_index == 4'(STORE_DEPTH - 1)) ? 4'd0 : write_index + 4'd1;
+      end
+      if (from_store) begin
+        read_index <= (read_index == 4'(STORE_DEPTH - 1)) ? 4'd0 : read_index + 4'd1;
+      end
+      stored <= stored + {3'd0, to_store} - {3'd0, from_store};
+      if (load_output) begin
+        ev_valid <= !store_empty || push;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (from_store) begin
+      ev_data <= store[read_index];
+    end else if (bypass) begin
+      ev_data <= push_data;
+    end
+  end
+
+  // SLICE GRANT
+  logic [4:0] occupancy;
+  logic       room;
+  logic [7:0] priority_mask;
+  logic [7:0] waiting;
+  logic [7:0] masked_waiting;
+  logic [7:0] candidates;
+  logic [7:0] grant;
+
+  // Room is judged without this cycle's pop, so the ev_ready pin stays off the grant path.
+  assign occupancy = {1'b0, stored} + {4'd0, ev_valid} + {4'd0, push};
+  assign room = (occupancy < 5'd16);
+
+  assign waiting = slice_ev_valid & ~accepted;
+  assign masked_waiting = waiting & priority_mask;
+  assign candidates = (|masked_waiting) ? masked_waiting : waiting;
+  assign grant = candidates & (~candidates + 8'd1) & {8{room}};
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      slice_ev_ready <= '0;
+      priority_mask <= '0;
+    end else begin
+      slice_ev_ready <= grant;
+      if (|grant) begin
+        priority_mask <= ~(grant | (grant - 8'd1));
+      end
+    end
+  end
+
+endmodule
