@@ -1,0 +1,24 @@
+// Simulation model of the kit's fakeram7_2048x39 SRAM macro.
+module fakeram7_2048x39 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [10:0]  addr_in,
+  input  logic [38:0]  wd_in,
+  output logic [38:0]  rd_out
+);
+
+  logic [38:0] memory [2048];
+
+  // A write cycle also reads, and returns the word's old contents.
+  // rd_out holds while ce_in is low.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,323 @@
+// Asynchronous beat FIFO from a slice's rx port to its pipeline, with the reset handshake and the refusal return.
+module pdu_ingress #(
+  parameter int DATA_BYTES = 32
+) (
+  // RX SIDE
+  input  logic                    rx_clk,
+  input  logic                    rx_rst_n,
+  input  logic                    rx_valid,
+  output logic                    rx_ready,
+  input  logic [255:0]            rx_data,
+  input  logic                    rx_first,
+  input  logic                    rx_last,
+  input  logic [5:0]              rx_bytes,
+  input  logic [7:0]              rx_conn,
+  input  logic [31:0]             rx_seq,
+  output logic                    rx_refuse_valid,
+  output logic [7:0]              rx_refuse_conn,
+  output logic [31:0]             rx_refuse_seq,
+  output logic [15:0]             rx_refuse_len,
+  output logic                    gate_wake,
+  output logic [3:0]              gate_wptr,
+
+  // CORE SIDE
+  input  logic                    core_clk,
+  input  logic                    core_rst_n,
+  input  logic                    gate_rx_rst_n,
+  input  logic                    gate_open,
+  input  logic [3:0]              gate_wptr_sync,
+  output logic                    head_valid,
+  output logic [8*DATA_BYTES-1:0] head_data,
+  output logic                    head_first,
+  output logic                    head_last,
+  output logic [5:0]              head_bytes,
+  output logic [7:0]              head_conn,
+  output logic [31:0]             head_seq,
+  input  logic                    head_pop,
+  output logic                    fifo_reset,
+  input  logic                    refuse_valid,
+  output logic                    refuse_ready,
+  input  logic [7:0]              refuse_conn,
+  input  logic [31:0]             refuse_seq,
+  input  logic [15:0]             refuse_len
+);
+
+  if (DATA_BYTES != 16 && DATA_BYTES != 32) begin : g_bad_width
+    $error("pdu_ingress supports DATA_BYTES of 16 or 32 only");
+  end
+
+  function automatic logic [3:0] to_gray(input logic [3:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  // FIFO STORAGE
+  logic [255:0] entry_data  [8];
+  logic         entry_first [8];
+  logic         entry_last  [8];
+  logic [5:0]   entry_bytes [8];
+  logic [7:0]   entry_conn  [8];
+  logic [31:0]  entry_seq   [8];
+
+  // CROSSINGS
+  logic       rx_reset_n;
+  logic       rx_request;             // rx side held and asking the core side to hold
+  logic       rx_request_core;
+  logic       core_request_n;         // core side held before it has seen the rx side held
+  logic       core_request_rx_n;
+  logic       core_done;              // core side held, rx request seen, sweeps done
+  logic       core_done_rx;
+  logic [3:0] rptr_gray;
+  logic [3:0] rptr_rx;
+  logic       refuse_toggle;
+  logic       refuse_toggle_rx;
+  logic       refuse_ack;
+  logic       refuse_ack_core;
+
+  pdu_sync_reset u_rx_reset_sync (
+    .clk       (rx_clk),
+    .rst_pin_n (rx_rst_n),
+    .rst_n     (rx_reset_n)
+  );
+
+  pdu_sync_reset u_core_reset_sync (
+    .clk       (rx_clk),
+    .rst_pin_n (core_request_n),
+    .rst_n     (core_request_rx_n)
+  );
+
+  pdu_sync #(
+    .WIDTH (6)
+  ) u_core_to_rx (
+    .clk (rx_clk),
+    .d   ({core_done, refuse_toggle, rptr_gray}),
+    .q   ({core_done_rx, refuse_toggle_rx, rptr_rx})
+  );
+
+  pdu_sync #(
+    .WIDTH (2)
+  ) u_rx_to_core (
+    .clk (core_clk),
+    .d   ({rx_request, refuse_ack}),
+    .q   ({rx_request_core, refuse_ack_core})
+  );
+
+  // RX SIDE HOLD
+  logic       rx_held;
+  logic       rx_held_next;
+  logic       rx_take;
+  logic       rx_write;
+  logic       rx_clear;
+  logic [3:0] wptr;
+  logic       empty_rx;
+  logic       rx_in_segment;
+
+  // The request and core_done form a four-phase handshake, so a new request waits until the last done has fallen.
+  // The write pointer is cleared only under the core side's done and the hold ends a cycle later, so the core side
+  // never runs while the pointer it synchronizes jumps back.
+  assign rx_clear = rx_request & core_done_rx;
+  assign rx_held_next = ~rx_reset_n | ~core_request_rx_n | (rx_held & ~(rx_clear & wptr == 4'd0 & rptr_rx == 4'd0));
+
+  // A beat that is neither first nor inside a segment is the tail of a segment cut by a reset, so it is taken and dropped.
+  // Its entry is still written, which is harmless because the pointer does not move, and keeps rx_first off the
+  // enables of the storage.
+  assign rx_take = rx_valid & rx_ready;
+  assign rx_write = rx_take & (rx_first | rx_in_segment);
+
+  // Both outcomes of a write are prepared from registers, so the late rx_valid and rx_first only select.
+  logic [3:0] wptr_step;
+  logic [3:0] gray_step;
+  logic [3:0] gray_stay;
+  logic [3:0] full_mark;
+  logic       ready_step;
+  logic       ready_stay;
+
+  assign wptr_step = wptr + 4'd1;
+  assign gray_step = to_gray(wptr_step);
+  assign gray_stay = to_gray(wptr);
+  assign full_mark = {~rptr_rx[3:2], rptr_rx[1:0]};
+  assign ready_step = ~rx_held_next & gray_step != full_mark;
+  assign ready_stay = ~rx_held_next & gray_stay != full_mark;
+  assign empty_rx = gate_wptr == rptr_rx;
+
+  always_ff @(posedge rx_clk) begin
+    rx_held <= rx_held_next;
+    rx_request <= rx_held_next & (rx_request | ~core_done_rx);
+    rx_in_segment <= ~rx_held_next & (rx_write ? ~rx_last : rx_in_segment);
+    if (rx_clear) begin
+      wptr <= 4'd0;
+      gate_wptr <= 4'd0;
+      rx_ready <= ~rx_held_next;
+    end else if (rx_write) begin
+      wptr <= wptr_step;
+      gate_wptr <= gray_step;
+      rx_ready <= ready_step;
+    end else begin
+      rx_ready <= ready_stay;
+    end
+  end
+
+  // Wake stays up through a hold as well, so a gated slice is clocked to answer the handshake.
+  always_ff @(posedge rx_clk) begin
+    gate_wake <= rx_held_next | rx_write | (gate_wake & ~empty_rx);
+  end
+
+  // RX SIDE WRITE
+  logic [7:0]  segment_conn;
+  logic [31:0] previous_seq;
+  logic [7:0]  beat_conn;
+  logic [31:0] beat_seq;
+
+  // The add works on the previous beat's register, so rx_seq, which arrives late, meets only the select.
+  assign beat_conn = rx_first ? rx_conn : segment_conn;
+  assign beat_seq = rx_first ? rx_seq : previous_seq + 32'd32;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_write) begin
+      segment_conn <= beat_conn;
+      previous_seq <= beat_seq;
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_take) begin
+      entry_data[wptr[2:0]] <= rx_data;
+      entry_first[wptr[2:0]] <= rx_first;
+      entry_last[wptr[2:0]] <= rx_last;
+      entry_bytes[wptr[2:0]] <= rx_bytes;
+      entry_conn[wptr[2:0]] <= beat_conn;
+      entry_seq[wptr[2:0]] <= beat_seq;
+    end
+  end
+
+  // RX SIDE REFUSAL
+  logic refuse_arrived;
+
+  assign refuse_arrived = refuse_toggle_rx != refuse_ack;
+
+  always_ff @(posedge rx_clk) begin
+    refuse_ack <= ~rx_held_next & refuse_toggle_rx;
+    rx_refuse_valid <= ~rx_held_next & refuse_arrived;
+  end
+
+  logic [7:0]  refuse_hold_conn;
+  logic [31:0] refuse_hold_seq;
+  logic [15:0] refuse_hold_len;
+
+  // The fields were captured on the core side at least two rx edges earlier and stay still until the acknowledge returns.
+  always_ff @(posedge rx_clk) begin
+    if (refuse_arrived) begin
+      rx_refuse_conn <= refuse_hold_conn;
+      rx_refuse_seq <= refuse_hold_seq;
+      rx_refuse_len <= refuse_hold_len;
+    end
+  end
+
+  // CORE SIDE HOLD
+  logic core_held;
+  logic core_held_next;
+  logic rx_seen;
+  logic rx_seen_next;
+
+  // Either reset, or an rx request, holds the core side until it has seen the request rise and fall.
+  assign core_held_next = ~core_rst_n | ~gate_rx_rst_n | rx_request_core | (core_held & ~rx_seen);
+  assign rx_seen_next = core_held_next & (rx_seen | rx_request_core);
+
+  always_ff @(posedge core_clk) begin
+    core_held <= core_held_next;
+    rx_seen <= rx_seen_next;
+    core_request_n <= ~core_held_next | rx_seen_next;
+    core_done <= core_held & rx_seen & gate_open;
+  end
+
+  assign fifo_reset = core_held;
+
+  // CORE SIDE READ
+  logic [3:0] rptr;
+  logic [3:0] rptr_step;
+  logic [2:0] head_index;
+  logic       last_piece;
+  logic       take_piece;
+
+  assign head_index = rptr[2:0];
+  assign head_valid = ~core_held & (rptr_gray != gate_wptr_sync);
+  assign head_conn = entry_conn[head_index];
+  assign take_piece = head_valid & head_pop;
+  assign rptr_step = rptr + 4'd1;
+
+  // gate_wptr_sync and head_pop arrive late, so they only select between prepared pointers.
+  always_ff @(posedge core_clk) begin
+    if (core_held_next) begin
+      rptr <= 4'd0;
+      rptr_gray <= 4'd0;
+    end else if (take_piece & last_piece) begin
+      rptr <= rptr_step;
+      rptr_gray <= to_gray(rptr_step);
+    end
+  end
+
+  if (DATA_BYTES == 32) begin : g_whole_beats
+    assign last_piece = 1'b1;
+    assign head_data = entry_data[head_index];
+    assign head_first = entry_first[head_index];
+    assign head_last = entry_last[head_index];
+    assign head_bytes = entry_bytes[head_index];
+    assign head_seq = entry_seq[head_index];
+  end else begin : g_half_beats
+    logic        upper;               // the beat's second 16 bytes are at the head
+    logic        two_pieces;
+    logic [5:0]  bytes;
+    logic [31:0] entry_upper_seq [8];
+    logic [31:0] beat_upper_seq;
+
+    // The second piece's sequence is added on the rx side and kept with the beat, to keep the adder off the head.
+    assign beat_upper_seq = rx_first ? rx_seq + 32'd16 : previous_seq + 32'd48;
+
+    always_ff @(posedge rx_clk) begin
+      if (rx_take) begin
+        entry_upper_seq[wptr[2:0]] <= beat_upper_seq;
+      end
+    end
+
+    assign bytes = entry_bytes[head_index];
+    assign two_pieces = bytes > 6'd16;
+    assign last_piece = upper | ~two_pieces;
+    assign head_data = upper ? entry_data[head_index][255:128] : entry_data[head_index][127:0];
+    assign head_first = entry_first[head_index] & ~upper;
+    assign head_last = entry_last[head_index] & last_piece;
+    assign head_seq = upper ? entry_upper_seq[head_index] : entry_seq[head_index];
+
+    always_comb begin
+      if (upper) begin
+        head_bytes = bytes - 6'd16;
+      end else if (two_pieces) begin
+        head_bytes = 6'd16;
+      end else begin
+        head_bytes = bytes;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      upper <= ~core_held_next & (take_piece ? ~last_piece : upper);
+    end
+  end
+
+  // CORE SIDE REFUSAL
+  assign refuse_ready = ~core_held & (refuse_toggle == refuse_ack_core);
+
+  always_ff @(posedge core_clk) begin
+    if (core_held_next) begin
+      refuse_toggle <= 1'b0;
+    end else if (refuse_valid & refuse_ready) begin
+      refuse_toggle <= ~refuse_toggle;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (refuse_valid & refuse_ready) begin
+      refuse_hold_conn <= refuse_conn;
+      refuse_hold_seq <= refuse_seq;
+      refuse_hold_len <= refuse_len;
+    end
+  end
+
+endmodule
