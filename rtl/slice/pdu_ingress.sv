@@ -104,6 +104,8 @@ module pdu_ingress #(
   // RX SIDE HOLD
   logic       rx_held;
   logic       rx_held_next;
+  logic       rx_source;
+  logic       rx_cleared;             // the write pointer was cleared in this hold
   logic       rx_take;
   logic       rx_write;
   logic       rx_clear;
@@ -114,8 +116,9 @@ module pdu_ingress #(
   // The request and core_done form a four-phase handshake, so a new request waits until the last done has fallen.
   // The write pointer is cleared only under the core side's done and the hold ends a cycle later, so the core side
   // never runs while the pointer it synchronizes jumps back.
+  assign rx_source = ~rx_reset_n | ~core_request_rx_n;
   assign rx_clear = rx_request & core_done_rx;
-  assign rx_held_next = ~rx_reset_n | ~core_request_rx_n | (rx_held & ~(rx_clear & wptr == 4'd0 & rptr_rx == 4'd0));
+  assign rx_held_next = rx_source | (rx_held & ~(rx_cleared & rx_clear & rptr_rx == 4'd0));
 
   // A beat that is neither first nor inside a segment is the tail of a segment cut by a reset, so it is taken and dropped.
   // Its entry is still written, which is harmless because the pointer does not move, and keeps rx_first off the
@@ -142,6 +145,7 @@ module pdu_ingress #(
   always_ff @(posedge rx_clk) begin
     rx_held <= rx_held_next;
     rx_request <= rx_held_next & (rx_request | ~core_done_rx);
+    rx_cleared <= ~rx_source & rx_held_next & (rx_cleared | rx_clear);
     rx_in_segment <= ~rx_held_next & (rx_write ? ~rx_last : rx_in_segment);
     if (rx_clear) begin
       wptr <= 4'd0;

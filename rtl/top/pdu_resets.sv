@@ -1,0 +1,59 @@
+// Reset synchronizers of the top and the cfg reset order around the cfg_clk divider.
+module pdu_resets (
+  input  logic       core_root,               // ungated core clock
+  input  logic       cfg_clk,
+  input  logic       core_rst_n,
+  input  logic       cfg_rst_n,
+  input  logic [7:0] rx_rst_n,
+  output logic       core_reset_n,
+  output logic       cfg_reset_n,
+  output logic [7:0] gate_rx_rst_n,
+  output logic       divider_run
+);
+
+  // CORE RESET
+  pdu_sync_reset u_core_reset_sync (
+    .clk       (core_root),
+    .rst_pin_n (core_rst_n),
+    .rst_n     (core_reset_n)
+  );
+
+  // RX RESETS ON CORE_CLK
+  for (genvar slice = 0; slice < 8; slice++) begin : g_rx
+    pdu_sync_reset u_rx_reset_sync (
+      .clk       (core_root),
+      .rst_pin_n (rx_rst_n[slice]),
+      .rst_n     (gate_rx_rst_n[slice])
+    );
+  end
+
+  // CFG RESET ORDER
+  logic       cfg_reset_core_n;
+  logic [5:0] hold_delay;
+
+  pdu_sync_reset u_cfg_reset_core_sync (
+    .clk       (core_root),
+    .rst_pin_n (cfg_rst_n),
+    .rst_n     (cfg_reset_core_n)
+  );
+
+  // The divider runs on for 6 core cycles after the core copy asserts, which is two cfg_clk edges, so the cfg copy
+  // below has asserted on running edges before cfg_clk stops. On release the divider restarts at once and the cfg
+  // copy releases two cfg_clk edges later.
+  always_ff @(posedge core_root) begin
+    if (cfg_reset_core_n) begin
+      hold_delay <= 6'd0;
+    end else begin
+      hold_delay <= {hold_delay[4:0], 1'b1};
+    end
+  end
+
+  assign divider_run = ~hold_delay[5];
+
+  pdu_sync_reset u_cfg_reset_sync (
+    .clk       (cfg_clk),
+    .rst_pin_n (cfg_rst_n),
+    .rst_n     (cfg_reset_n)
+  );
+
+endmodule
