@@ -25,11 +25,18 @@ module pdu_event_queue (
   assign accepted = slice_ev_valid & slice_ev_ready;
   assign push = |accepted;
 
+  logic [2:0]   push_slice;
+
+  // The slice is hardened once and cannot know its own number, so its events
+  // leave the slice field at zero and the queue writes it here.
   always_comb begin
     push_data = '0;
+    push_slice = '0;
     for (int slice = 0; slice < 8; slice++) begin
       push_data = push_data | (slice_ev_data[128*slice +: 128] & {128{slice_ev_ready[slice]}});
+      push_slice = push_slice | (3'(slice) & {3{slice_ev_ready[slice]}});
     end
+    push_data[6:4] = push_slice;
   end
 
   // OUTPUT REGISTER

@@ -1,0 +1,176 @@
+=============
+Design review
+=============
+
+Before design work started, the plan was given with the requirements to three reviewers who
+had no part in it. Each looked for one kind of failure across the whole design (ordinary
+operation, limits and errors and mode changes, and the budgets), worked concrete cases through
+the plan, recomputed its budgets and reported only faults shown by a failing case. Twelve
+distinct faults came back, three of them found twice, and they are R1 to R12 below. The
+corrected plan was reviewed a second time, and that review returned six cases, numbered S1 to
+S6 here. The severity of S1 to S6 is our own grading. The plan was fixed for every finding.
+
+Each finding names the testbench run (``+test=NAME``) or the layout run that shows its fix. No
+result is recorded yet, so each is covered when that run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 13 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - A C2HData header in a segment's first beat, with all eight slices and a host tag write
+       at the arbiter, reached placement after 19 to 22 cycles against 18.
+     - serious
+     - The context read is counted, the tag request goes out beside the header digest, the SRAM
+       output is used without capture and the address add is in the output stage. Host tag
+       accesses take free cycles and are forced only after 64, so a lookup waits at most 8. The
+       worst case is 17 cycles.
+     - test=latency
+     - covered when that run passes
+   * - R2
+     - The context fields needed 139 to 155 bits in the 128-bit row, and the run row had no room
+       for a length.
+     - serious
+     - 22-bit lengths and offsets, the tag index in the context, pool slots found by connection
+       match, digests checked by residue and a 16-bit run start. PDUs of 4 MiB, offsets reaching
+       4 MiB and runs reaching 64 KiB are not placed.
+     - test=errors
+     - covered when that run passes
+   * - R3
+     - A CapsuleResp ring write waited 10 cycles for ``pl_ready`` while its event left in about 4,
+       so the host read a slot not yet written.
+     - serious
+     - DONE and CTRL events leave only after the handshake of the PDU's last placement write,
+       and the DMA keeps the order of placement writes to memory.
+     - test=order
+     - covered when that run passes
+   * - R4
+     - A beat of header, header digest and data took three cycles, eight 28-byte PDUs took 24
+       cycles instead of 16, and back-to-back one-beat segments stalled on the write-back.
+     - serious
+     - Cuts only at PDU boundaries, separate masked header and data CRC trees, an 8-entry write
+       buffer with bypass, and the tag contention stall stated in the throughput rule.
+     - test=latency, test=workload
+     - covered when those runs pass
+   * - R5
+     - 512-byte reads on every slice at 100 Gb/s need about 184 M tag registrations a second,
+       more than the AXI4-Lite port can write.
+     - serious
+     - The specification states the registration limit (39.2 M commands a second) and the
+       command size above which line rate holds (2,552 bytes).
+     - test=tags
+     - covered when that run passes
+   * - R6
+     - After a core reset the gates closed during the tag sweep, the sweep stopped part-way, and
+       the ports waited for it with nothing left to reopen a gate.
+     - serious
+     - A running sweep holds every gate open, and the ports and lookups open on a registered
+       all-sweeps-done.
+     - test=core_reset
+     - covered when that run passes
+   * - R7
+     - A core reset alone cleared only the FIFO's read pointer, and an rx reset with the slice
+       gated left it stale, so beats were replayed or 11 entries read from an 8-entry FIFO.
+     - serious
+     - Both FIFO sides are reset by handshake, each reset is synchronized into the other domain,
+       and the abort event goes through a pending flag.
+     - test=rx_reset, test=core_reset, test=resets_random
+     - covered when those runs pass
+   * - R8
+     - ``cfg_rst_n`` stopped cfg_clk, so the register file never left its synchronous reset or
+       restarted from a runt pulse.
+     - serious
+     - A core_clk synchronizer holds and restarts the divider, the cfg_clk synchronizer releases
+       two cfg_clk edges after the restart, and core reset no longer stops cfg_clk.
+     - test=cfg_reset
+     - covered when that run passes
+   * - R9
+     - A connection closed with half a header, or a segment aborted after taking a slot, kept
+       the slot, and after 64 leaks no header could be split.
+     - serious
+     - Slots are freed on close, open and teardown, and a slot is committed only with its
+       segment's write-back. The message model checks that no slot leaks.
+     - test=pool
+     - covered when that run passes
+   * - R10
+     - About 1,900 nets crossed the 30 um spine against 1,093 M4 and M6 tracks.
+     - serious
+     - Tag unit, event queue and register file move to the center column, slice control moves
+       into the slices behind a narrow bus, and the spine is sized from a track count at 70%
+       use (49 um, at least 45 um).
+     - the top's global route, without overflow
+     - covered when that run passes
+   * - R11
+     - The divider on the ungated branch put cfg_clk flops near 780 ps against the 640 ps
+       insertion target.
+     - serious
+     - The divider takes an early tap of the root and the cfg_clk tree is balanced into the core
+       window.
+     - trunk report after clock tree synthesis, flat timing of core_clk and cfg_clk paths
+     - covered when those runs pass
+   * - R12
+     - Hold buffers at about 6,000 SRAM inputs and buffers at the ports make the placed top about
+       twice its synthesized size.
+     - minor
+     - SRAM clock pins run 60 to 80 ps ahead of the slice flops, and the top is budgeted as
+       placed, with channel room for the hold cells.
+     - placed and routed cell counts of the first full layout pass
+     - covered when that run passes
+   * - S1
+     - A segment lost on the network made the next one fall outside the run rules. It was only
+       reported, never delivered again, so the connection could not advance. A segment refused
+       for lack of a pool slot was lost in the same way.
+     - serious
+     - Refused segments are reported on ``rxN_refuse_`` and the TCP engine delivers them again,
+       in order, once the gap is filled.
+     - test=ooo, test=pool
+     - covered when those runs pass
+   * - S2
+     - The control ring had no consumer index, so a slice wrapped and overwrote responses that
+       the host had not read, and a completion was lost.
+     - serious
+     - RING_CONS per slice. The slice waits while the ring is full before a PDU's first write,
+       and RING_CONS writes are accepted during the wait.
+     - test=order
+     - covered when that run passes
+   * - S3
+     - A header completed by a segment that an rx reset then aborted had already freed its slot,
+       so the header came back without its first bytes. A header digest failure in an aborted
+       segment lost its closed mark.
+     - serious
+     - A completed header frees its slot only with the write-back of the segment that completed
+       it, an aborted segment leaves the pool as it was, and the closed mark is written even
+       when its segment is aborted.
+     - test=pool, test=rx_reset
+     - covered when those runs pass
+   * - S4
+     - Writes held in the output buffer after the host invalidated their tag went into a buffer
+       that the host had already reused.
+     - serious
+     - A tag write or a close completes only after every placement write authorised by an
+       earlier lookup has completed its handshake (fence).
+     - test=tags
+     - covered when that run passes
+   * - S5
+     - A reset asserted asynchronously reached synchronous-reset registers inside their setup
+       window, so a half-reset close command could close a live connection.
+     - serious
+     - Every reset synchronizer asserts and releases synchronously, and cfg_clk runs until the
+       register file has taken its reset.
+     - test=cfg_reset, test=resets_random
+     - covered when those runs pass
+   * - S6
+     - A one-beat C2HData header that woke a stopped slice was placed about 24 cycles after it
+       arrived, against 18.
+     - serious
+     - Wake is set on the rx edge that writes the beat, and the write pointer is synchronized on
+       the ungated branch, so a stopped slice meets the same 17 cycles as a running one, with the
+       forced host access counted in the tag wait.
+     - test=latency
+     - covered when that run passes

@@ -1,0 +1,196 @@
+===========================
+Mainsheet-PDU integration
+===========================
+
+Mainsheet-PDU sits between the NIC's TCP receive engine, which feeds its eight ``rxN_`` segment
+ports from the south, and the DMA engine, which takes its eight ``plN_`` placement channels to
+the north. Events and the AXI4-Lite register port face east towards the host interface. These
+notes list what the neighbouring blocks and the chip must provide. Port and register details
+are in the interface description.
+
+Clocks
+======
+
+=========== ==================================== ========== ==================================================
+Clock       Source                               Period     Notes
+=========== ==================================== ========== ==================================================
+core_clk    NIC PLL                              709 ps     enters mid-south, feeds the block's own trunk
+rx_clkN     TCP receive engine, one per slice    2.56 ns    asynchronous to every other clock, 390.625 MHz
+                                                            for 100 Gb/s over 256 bits
+scan_clk    tester                               5 ns       shift mode only
+cfg_clk     made inside from core_clk            1.418 ns   not a port
+=========== ==================================== ========== ==================================================
+
+The block builds its own core_clk trunk from the pin, with flops at most 640 ps after it. The
+chip's clock tree ends at the ``core_clk`` pin and balances against the insertion delay given in
+the block's Liberty view. Each rx_clkN tree is built inside the block as well.
+
+The AXI4-Lite port runs on cfg_clk, which is core_clk divided by two inside the block. The host's
+AXI master runs on core_clk and uses ``cfg_phase`` to find the cfg_clk edges. ``cfg_phase`` is
+high in the core_clk cycle that ends on a cfg_clk rising edge. The master samples the block's
+``s_axi_`` outputs, and changes its own ``s_axi_`` outputs, only at core_clk edges that end a
+cycle with ``cfg_phase`` high. While a cfg reset holds the divider, ``cfg_phase`` stays low and
+the port takes no transfer.
+
+Resets
+======
+
+All resets are active low and may be asserted and released at any time, alone or together,
+relative to any clock. The block synchronizes each one. The clocks that a reset needs must run
+while it is asserted and until the block is ready again.
+
+============ ==================== ============================== ===========================================
+Reset        Minimum low time     Clocks needed                  Ready again
+============ ==================== ============================== ===========================================
+core_rst_n   16 core_clk cycles   core_clk, every rx_clkN        within 2,100 core cycles of release
+                                                                 (STATUS[1] reads 1)
+cfg_rst_n    16 core_clk cycles   core_clk                       two cfg_clk cycles after the divider
+                                                                 restarts
+rx_rst_nN    4 rx_clkN cycles     rx_clkN, core_clk              ``rxN_ready`` within 8 rx_clk cycles of
+                                                                 release
+============ ==================== ============================== ===========================================
+
+At power-up we expect every clock running, every reset asserted for at least its minimum
+length, and then the releases in any order. The host then waits for STATUS[1] (all sweeps done)
+before it writes a tag or a slice window register. A slice is set up in this order:
+
+#. RING_BASE_LO, RING_BASE_HI and RING_SLOTS_LOG2 of the slice,
+#. for each connection, CTX_CONN, CTX_SEQ and CTX_FLAGS, then CTX_CMD = 1 (open),
+#. for each command, the tag entry, before any data PDU of that command can arrive.
+
+A core reset alone closes every connection, clears the tag table, the event queue, the counters
+and every slice's ring registers, so the host must repeat the whole set-up. The AXI port keeps
+working during a core reset, and STATUS can be read. A cfg reset alone leaves traffic running
+and returns only the global registers to their defaults. An rx reset of slice N aborts the
+segment that the slice was processing and discards the beats in its FIFO, as the TCP engine's
+duties below describe.
+
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the block's ports. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output is loaded with 4 fF.
+
+=============================== ========== =========== ======================= =====================
+Ports                           Clock      External    Left inside the block   Period
+=============================== ========== =========== ======================= =====================
+``rxN_`` inputs and ready       rx_clkN    1.15 ns     1.41 ns                 2.56 ns
+output
+``plN_`` outputs and ready      core_clk   355 ps      354 ps                  709 ps
+input
+``ev_`` outputs and ready       core_clk   320 ps      389 ps                  709 ps
+input
+``s_axi_`` inputs and outputs   cfg_clk    570 ps      848 ps                  1.418 ns
+``cfg_phase``                   core_clk   570 ps      139 ps                  709 ps
+=============================== ========== =========== ======================= =====================
+
+Because ``pl_ready`` and ``ev_ready`` arrive late, the block samples each into a register or a
+small amount of logic next to the pin. ``ev_valid``, ``ev_data`` and ``cfg_phase`` are registers
+at the east edge, and ``cfg_phase``'s 139 ps leave room for little more than the register's
+clock-to-Q and the pin buffer.
+
+Pin sides
+=========
+
+==================================================== ========================================================
+Ports                                                Side
+==================================================== ========================================================
+``rxN_``, ``rx_clkN``, ``rx_rst_nN``                  south, under lane N
+``core_clk``, ``core_rst_n``                          south, at the middle
+``scan_clk``, ``scan_en``, ``test_mode``,             south, on either side of ``core_clk``
+``scan_in``, ``scan_out``
+``plN_``                                              north, above lane N
+``ev_``, ``s_axi_``, ``cfg_phase``, ``cfg_rst_n``     east
+==================================================== ========================================================
+
+Lanes are numbered from west to east, and lane N holds slice N in the south row and slice N+4
+in the north row. Slices 0 to 3 take their segments from the south edge directly, and slices 4 to
+7 receive theirs across the south row. Placements of slices 4 to 7 leave at the north edge
+directly, and those of slices 0 to 3 cross the north row.
+
+Duties of the DMA engine
+========================
+
+The block sends a DONE or CTRL event only after the handshake of the last placement write that
+the event reports. The host reads the buffer or ring slot as soon as it sees the event, so the
+DMA engine must make every placement write accepted on ``plN`` visible in host memory before
+any event that leaves ``ev_`` after that write's handshake becomes visible to the host. Writes
+of one channel must reach memory in the order of their handshakes, because the event follows
+only the PDU's last write and relies on the earlier ones being visible by then. Writes of
+different channels need no order between them.
+
+``plN_ready`` may be held low for any time. A channel that stays not ready stalls its slice, and
+through the FIFO its rx port, but no other slice.
+
+Duties of the TCP receive engine
+================================
+
+The engine delivers the payload of each connection's TCP stream in segments of at most 65,535
+bytes, each segment as consecutive beats on the slice's ``rxN_`` port. It delivers bytes in
+order where it can, and it may deliver a later segment before an earlier one.
+
+* A refusal on ``rxN_refuse_`` reports a segment that the block did not take and that left the
+  connection unchanged. The engine keeps the refused bytes and delivers them again, in order,
+  once every byte before them has been accepted. The bytes may come back cut into different
+  segments.
+* Bytes that the block has accepted must not be delivered again. A segment that overlaps
+  accepted bytes is dropped with a NOT_PLACED event (reason 2), and any new bytes in it are lost.
+* The engine sends segments only for connections that the host has opened. Segments for a
+  closed connection are dropped and counted.
+* After an rx reset of slice N, the block has dropped the segment in progress (an ABORTED event
+  reports it) and every beat in its FIFO, without reporting the segments that were wholly in the
+  FIFO. The engine must deliver again every segment of that slice that it cannot show was
+  processed. The expected sequence of a connection can be read back with a context read command.
+
+Duties of the host
+==================
+
+* Register a command's tag entry before any data PDU of that command can arrive.
+* Reuse a buffer only after the tag write that invalidates or replaces its entry has completed
+  (TAG_CMD busy clear). No placement write authorised by the old entry comes after that.
+* Read a ring slot only after its CTRL event, and release slots by advancing RING_CONS once
+  their PDUs have been read. A slot taken by a control PDU that an rx reset cut short gets no
+  CTRL event and is released with the others. A full ring stalls the slice, and through the FIFO
+  its rx port.
+* Set a slice's ring registers before opening its first connection, and leave them unchanged
+  while any connection of the slice is open.
+* Keep taking events. A full event queue stalls every slice that has an event to send.
+
+Scan
+====
+
+The block is full scan with 86 chains, brought out on ``scan_in[85:0]`` and ``scan_out[85:0]`` at
+the south edge. Chains ``[10N+9:10N]`` belong to slice N, where the two lowest are on its rx_clk
+and the other eight on core_clk. Chains 80 to 83 and 85 are the top's core_clk flops and chain
+84 its cfg_clk flops. Every chain holds at most 1,500 flops and lies in one clock domain.
+
+Shift mode needs ``test_mode`` and ``scan_en`` high and scan_clk at 5 ns or slower. The scan muxes
+at the clock roots then give scan_clk to every register, and every clock gate passes it.
+
+Power
+=====
+
+The block's supplies come in on M8 and M9, which carry the top's grid down to the slices' M6
+straps and to M5 straps over the SRAMs. Static IR drop is budgeted at 1.5% inside the top and
+0.5% inside a slice. Each of the 35 SRAM macros is budgeted at 3 mW, 105 mW in all. These SRAM
+figures rest on the kit's typical-only models and are estimates.
+
+Hand-off views
+==============
+
+Both levels, the slice and the top, are handed over with these views.
+
+================= ==================================================================
+View              Contents
+================= ==================================================================
+GDS               the layout, with the slice and SRAM macros merged into the top
+LEF               abstract of the level for placement and routing above it
+Liberty           timing of the level at the slow and fast corners
+netlist           the routed Verilog netlist
+SPEF              extracted parasitics of the routed level
+SDC               constraints of the level for the func and shift modes
+database          the routed layout database
+================= ==================================================================
+
+With them go a trunk report of regional gate latency and per-region skew for core_clk and
+cfg_clk, and the ratio of idle to full-load standard-cell power from the testbench's workload.
