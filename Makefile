@@ -1,0 +1,164 @@
+include tools/tools.mk
+-include scripts/checks/checks.mk
+.DEFAULT_GOAL := help
+
+LEVEL ?= pdu_slice
+LEVELS := pdu_slice pdu
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+CI_JOBS ?= 6
+
+.PHONY: help synth floorplan place views early check-floorplan bench ci model signoff
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+# LEVELS
+# The top takes its file list from design.json and the slice from its own design file. The top
+# sees the slice as a hardened block and the SRAMs as macros.
+design_file = $(if $(filter pdu,$(1)),design.json,designs/$(1).json)
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_file,$(1)))
+sram_libs := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_2048x39,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+macro_libs = $(if $(filter pdu,$(1)),$(sram_libs))
+blackboxes = $(if $(filter pdu,$(1)),pdu_slice)
+flow_scripts = $(wildcard flow/*.tcl flow/$(1)/*.tcl)
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS)
+
+help:
+	@echo "make synth|floorplan|place LEVEL=pdu_slice|pdu, views, early, check-floorplan, ci, model, signoff"
+
+# SYNTHESIS
+$(BUILD)/%/synth/synth.v: $$(call rtl_files,$$*) $$(call design_file,$$*) constraints/%.func.sdc tools/synth.tcl tools/synth.sh tools/tools.mk
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(call design_file,$*) > $(@D)/files.f
+	env LEVEL=$* TOP=$* OUT_DIR=$(@D) RTL_LIST=$(@D)/files.f SDC=constraints/$*.func.sdc SDC_DIR=$(SYNTH_SDC_DIR) \
+	  VT_LIST="$(SYNTH_FLAVORS)" CLOCK_GATE=$(SYNTH_CLOCK_GATE) MACRO_LIBS="$(call macro_libs,$*)" \
+	  BLACKBOXES="$(call blackboxes,$*)" THREADS=$(THREADS) $(SYNTH)
+
+synth: $(BUILD)/$(LEVEL)/synth/synth.v
+
+# LAYOUT
+# Each stage restarts from the database of the one before and writes a DEF beside it.
+$(BUILD)/%/1_floorplan.def: $(BUILD)/%/synth/synth.v constraints/%.func.sdc constraints/%.shift.sdc $$(call flow_scripts,$$*)
+	mkdir -p $(BUILD)/$*/logs
+	env $(call stage_env,$*) $(PNR) -exit flow/floorplan.tcl > $(BUILD)/$*/logs/floorplan.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/floorplan.log; exit 1; }
+	test -s $@
+
+$(BUILD)/%/2_place.def: $(BUILD)/%/1_floorplan.def
+	env $(call stage_env,$*) $(PNR) -exit flow/place.tcl > $(BUILD)/$*/logs/place.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/place.log; exit 1; }
+	test -s $@
+
+$(BUILD)/%/3_cts.def: $(BUILD)/%/2_place.def
+	env $(call stage_env,$*) $(PNR) -exit flow/cts.tcl > $(BUILD)/$*/logs/cts.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/cts.log; exit 1; }
+	test -s $@
+
+$(BUILD)/%/4_route.def: $(BUILD)/%/3_cts.def
+	env $(call stage_env,$*) $(PNR) -exit flow/route.tcl > $(BUILD)/$*/logs/route.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/route.log; exit 1; }
+	test -s $@
+
+$(BUILD)/%/5_final.def: $(BUILD)/%/4_route.def
+	env $(call stage_env,$*) $(PNR) -exit flow/finish.tcl > $(BUILD)/$*/logs/finish.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/finish.log; exit 1; }
+	test -s $@
+
+# The top places the slice by the views of the placed slice, one corner a session. Sign-off also
+# times the top at the typical corner, so that view follows.
+SLICE_VIEWS := $(BUILD)/pdu_slice/views
+slice_view = env $(call stage_env,pdu_slice) CORNER=$(1) $(PNR) -exit flow/views.tcl > $(BUILD)/pdu_slice/logs/views_$(1).log 2>&1 \
+  || { tail -n 30 $(BUILD)/pdu_slice/logs/views_$(1).log; exit 1; }
+
+$(SLICE_VIEWS)/pdu_slice.lef: $(BUILD)/pdu_slice/2_place.def
+	$(call slice_view,slow)
+	$(call slice_view,fast)
+	test -s $(SLICE_VIEWS)/pdu_slice_slow.lib
+	test -s $(SLICE_VIEWS)/pdu_slice_fast.lib
+	test -s $@
+
+$(SLICE_VIEWS)/pdu_slice_typical.lib: $(SLICE_VIEWS)/pdu_slice.lef
+	$(call slice_view,typical)
+	test -s $@
+
+$(BUILD)/pdu/1_floorplan.def: $(SLICE_VIEWS)/pdu_slice.lef
+
+floorplan: $(BUILD)/$(LEVEL)/1_floorplan.def
+place: $(BUILD)/$(LEVEL)/2_place.def
+views: $(SLICE_VIEWS)/pdu_slice.lef $(SLICE_VIEWS)/pdu_slice_typical.lib
+
+# CHECKS
+# The early sign-off reads the placed DEF where there is one, else the synthesized netlist.
+early_input = $(firstword $(wildcard $(BUILD)/$(1)/2_place.def) $(BUILD)/$(1)/synth/synth.v)
+early_run = $(SIGNOFF) run signoff/$(1).toml --early $(2) $(if $(filter pdu,$(1)),-D slice_views=$(SLICE_VIEWS))
+floorplan_check = env LEVEL=$(1) DEF=$(2) SLICE_VIEWS=$(SLICE_VIEWS) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+early:
+	$(foreach level,$(LEVELS),$(call early_run,$(level),$(call early_input,$(level))) &&) true
+
+check-floorplan: $(LEVELS:%=$(BUILD)/%/2_place.def)
+	$(foreach level,$(LEVELS),$(call floorplan_check,$(level),$(BUILD)/$(level)/2_place.def) &&) true
+
+bench:
+	$(SIGNOFF) run signoff/pdu.toml --only lock,design,bench
+
+# CI
+# The two levels run side by side as far as the slice views allow. A level is placed once the layout
+# has its settings; until then its early sign-off reads the synthesized netlist. Every step runs even
+# after another has failed. A failed step that signoff/pending lists stays open and lets the run pass.
+CI_STEPS := pdu.bench pdu_slice.synthesis pdu.synthesis pdu_slice.early pdu.early pdu_slice.floorplan-check pdu.floorplan-check
+CI_DIR := $(BUILD)/ci
+placed_levels := $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/floorplan.tcl),$(level)))
+ci_layout = $(if $(filter $(1),$(placed_levels)),$(BUILD)/$(1)/2_place.def,$(BUILD)/$(1)/synth/synth.v)
+
+ci:
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	-$(MAKE) -k -j$(CI_JOBS) $(CI_STEPS:%=$(CI_DIR)/%.pass)
+	@passed=0; failed=0; open=0; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_DIR)/$$step.pass ]; then echo "PASS $$step"; passed=$$((passed + 1)); \
+	  elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then echo "OPEN $$step (signoff/pending)"; open=$$((open + 1)); \
+	  else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$open steps open"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(CI_DIR)/pdu.bench.pass:
+	$(MAKE) bench
+	touch $@
+
+$(CI_DIR)/%.synthesis.pass: $(BUILD)/%/synth/synth.v
+	touch $@
+
+$(CI_DIR)/%.early.pass: $$(call ci_layout,$$*) $$(if $$(filter pdu,$$*),$(SLICE_VIEWS)/pdu_slice_typical.lib)
+	$(call early_run,$*,$<)
+	touch $@
+
+$(CI_DIR)/%.floorplan-check.pass: $$(call ci_layout,$$*) scripts/check_floorplan.tcl
+	$(call floorplan_check,$*,$(BUILD)/$*/2_place.def)
+	touch $@
+
+# MODELS
+# The Murphi models of the protocol and the context pipeline run outside CI.
+MURPHI_MODELS := $(wildcard model/murphi/*.m)
+MODEL_DIR := $(BUILD)/murphi
+
+model: $(MURPHI_MODELS:model/murphi/%.m=$(MODEL_DIR)/%.log)
+
+$(MODEL_DIR)/%.log: model/murphi/%.m
+	mkdir -p $(MODEL_DIR)
+	rumur --threads $(THREADS) --output $(MODEL_DIR)/$*.c $<
+	cc -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	timeout 300 $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.out 2>&1 || { tail -n 40 $(MODEL_DIR)/$*.out; exit 1; }
+	grep -q 'No error found' $(MODEL_DIR)/$*.out
+	mv $(MODEL_DIR)/$*.out $@
+	grep -E "states|No error" $@
+
+# SIGN-OFF
+# The slice goes first, because the top reads its views and its report.
+signoff: $(BUILD)/pdu_slice/5_final.def $(SLICE_VIEWS)/pdu_slice_typical.lib $(BUILD)/pdu/5_final.def
+	$(SIGNOFF) run signoff/pdu_slice.toml
+	$(SIGNOFF) run signoff/pdu.toml

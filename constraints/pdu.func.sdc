@@ -1,0 +1,142 @@
+# CLOCKS
+set core_period 709 ;# ps, the unit of the kit's Liberty
+set rx_period 2560
+set lanes {0 1 2 3 4 5 6 7}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+foreach lane $lanes {
+  create_clock -name rx_clk$lane -period $rx_period [get_ports rx_clk$lane]
+}
+
+# cfg_clk is core_clk through the divider's clock gate, which passes every other pulse: it rises on
+# source edges 1 and 5 and falls on edge 2. It is created on the gate's output, after the divider
+# register, because a clock created on a register's own output stops the tree builder.
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} [get_pins u_clocking.u_divider.u_gate.u_icg/GCLK]
+
+# Setup uncertainty is 3% of the period, rounded up to 0.1 ps.
+proc setup_uncertainty {period} {
+  return [expr {ceil(0.03 * $period * 10) / 10.0}]
+}
+
+set_clock_uncertainty -setup [setup_uncertainty $core_period] [get_clocks core_clk]
+set_clock_uncertainty -setup [setup_uncertainty [expr {2 * $core_period}]] [get_clocks cfg_clk]
+foreach lane $lanes {
+  set_clock_uncertainty -setup [setup_uncertainty $rx_period] [get_clocks rx_clk$lane]
+}
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# VARIATION
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The SRAMs have a typical view only, so they take 10% both ways.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x256 */fakeram7_2048x39}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# TEST PINS
+# Functional timing holds the scan enable and the test mode low, as the chip does outside test.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs] ;# fF
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# RX LANES
+foreach lane $lanes {
+  set rx_outside [at_mean_arrival rx_clk$lane]
+  set rx_inputs [get_ports "rx${lane}_valid rx${lane}_data* rx${lane}_first rx${lane}_last rx${lane}_bytes* rx${lane}_conn* rx${lane}_seq*"]
+  set rx_outputs [get_ports "rx${lane}_ready rx${lane}_refuse_*"]
+  set_input_delay {*}$rx_outside -max 1150 $rx_inputs
+  set_input_delay {*}$rx_outside -min 0 $rx_inputs
+  set_output_delay {*}$rx_outside -max 1150 $rx_outputs
+  set_output_delay {*}$rx_outside -min 0 $rx_outputs
+}
+
+# PLACEMENT CHANNELS
+set pl_inputs [get_ports pl*_ready]
+set pl_outputs [get_ports {pl*_valid pl*_addr* pl*_data* pl*_be*}]
+set_input_delay {*}$core_outside -max 355 $pl_inputs
+set_input_delay {*}$core_outside -min 0 $pl_inputs
+set_output_delay {*}$core_outside -max 355 $pl_outputs
+set_output_delay {*}$core_outside -min 0 $pl_outputs
+
+# EVENTS
+set_input_delay {*}$core_outside -max 320 [get_ports ev_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports ev_ready]
+set_output_delay {*}$core_outside -max 320 [get_ports {ev_valid ev_data*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {ev_valid ev_data*}]
+
+# AXI4-LITE AND CFG PHASE
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready
+                           s_axi_arvalid s_axi_araddr* s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid
+                            s_axi_rdata* s_axi_rresp*}]
+set_input_delay {*}$cfg_outside -max 570 $axi_inputs
+set_input_delay {*}$cfg_outside -min 0 $axi_inputs
+set_output_delay {*}$cfg_outside -max 570 $axi_outputs
+set_output_delay {*}$cfg_outside -min 0 $axi_outputs
+set_output_delay {*}$core_outside -max 570 [get_ports cfg_phase]
+set_output_delay {*}$core_outside -min 0 [get_ports cfg_phase]
+
+# SCAN
+# The chains do not shift in this mode, but their ports are timed against the clock of their flops,
+# with 40% of the core period outside: bits 10N to 10N+9 are slice N's chains (the first two on
+# rx_clkN, the rest on core_clk), bits 80 to 83 and 85 the top's core_clk chains and bit 84 its
+# cfg_clk chain.
+proc scan_ports {direction first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend names "scan_${direction}\[$bit\]"
+  }
+  return [get_ports $names]
+}
+
+set scan_budget [expr {0.40 * $core_period}]
+foreach lane $lanes {
+  set rx_outside [at_mean_arrival rx_clk$lane]
+  set rx_first [expr {14 * $lane}]
+  set rx_last [expr {$rx_first + 1}]
+  set core_first [expr {$rx_first + 2}]
+  set core_last [expr {$rx_first + 13}]
+  set_input_delay {*}$rx_outside -max $scan_budget [scan_ports in $rx_first $rx_last]
+  set_input_delay {*}$rx_outside -min 0 [scan_ports in $rx_first $rx_last]
+  set_output_delay {*}$rx_outside -max $scan_budget [scan_ports out $rx_first $rx_last]
+  set_output_delay {*}$rx_outside -min 0 [scan_ports out $rx_first $rx_last]
+  set_input_delay {*}$core_outside -max $scan_budget [scan_ports in $core_first $core_last]
+  set_input_delay {*}$core_outside -min 0 [scan_ports in $core_first $core_last]
+  set_output_delay {*}$core_outside -max $scan_budget [scan_ports out $core_first $core_last]
+  set_output_delay {*}$core_outside -min 0 [scan_ports out $core_first $core_last]
+}
+
+set top_core_scan_in [get_ports {scan_in[112] scan_in[113] scan_in[114] scan_in[115] scan_in[117]}]
+set top_core_scan_out [get_ports {scan_out[112] scan_out[113] scan_out[114] scan_out[115] scan_out[117]}]
+set_input_delay {*}$core_outside -max $scan_budget $top_core_scan_in
+set_input_delay {*}$core_outside -min 0 $top_core_scan_in
+set_output_delay {*}$core_outside -max $scan_budget $top_core_scan_out
+set_output_delay {*}$core_outside -min 0 $top_core_scan_out
+set_input_delay {*}$cfg_outside -max $scan_budget [get_ports {scan_in[116]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[116]}]
+set_output_delay {*}$cfg_outside -max $scan_budget [get_ports {scan_out[116]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[116]}]
+
+# CROSSINGS
+# Each rx_clkN is asynchronous to core_clk. At the top, the paths between them run from a slice's wake
+# flag and Gray write pointer into the two-flop synchronizers on the ungated core branch. They are
+# bounded to one core period, which keeps the pointer bits within one sample, and have no hold check.
+foreach lane $lanes {
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+}
+
+# The reset pins are asynchronous and reach only reset synchronizers (core_rst_n and cfg_rst_n in the
+# top, rx_rst_nN in slice N and in the top). Each is bounded to one core period and has no hold check.
+set reset_pins [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins

@@ -1,0 +1,118 @@
+include = "signoff/pdu_slice.limits.toml"
+design = "designs/pdu_slice.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pdu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdu_slice.shift.sdc"]
+
+# RESULTS
+[files]
+synth = "build/pdu_slice/synth/synth.v"
+def = "build/pdu_slice/5_final.def"
+gds = "build/pdu_slice/5_final.gds"
+
+# PORT BUDGETS
+# The slice's own budgets, derived in its functional constraints: the top's port budget plus 40 ps
+# on rx_ and pl_, 40% of the period for registers of the top, the SRAM read and hold on ctx_ and
+# pool_, and the tag table's path on tag_. In shift, 40% of the scan period on every port.
+[[timing.port]]
+name = ["rx_valid", "rx_data", "rx_first", "rx_last", "rx_bytes", "rx_conn", "rx_seq", "rx_ready", "rx_refuse_*"]
+modes = ["func"]
+input_ns = [0.0, 1.19]
+output_ns = [0.0, 1.19]
+
+[[timing.port]]
+name = ["pl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.395]
+output_ns = [0.0, 0.395]
+
+[[timing.port]]
+name = ["ctx_*", "pool_*"]
+modes = ["func"]
+input_ns = [0.0, 0.2798]
+output_ns = [-0.055, 0.2836]
+
+[[timing.port]]
+name = ["tag_req*"]
+modes = ["func"]
+output_ns = [0.0, 0.4254]
+
+[[timing.port]]
+name = ["tag_resp*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["tag_fence_*", "ev_*", "host_*", "gate_*", "core_rst_n", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.2836]
+output_ns = [0.0, 0.2836]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# SRAMS OF THE TOP
+# The bench runs the slice where it stands in the top, beside these macros.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+modes = ["func"]
+reason = "raw rx reset pin, synchronized by two plain flops on rx_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.rx_request*", "u_ingress.refuse_ack*"]
+reason = "rx side hold request and refusal acknowledge into core_clk, one bit each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.core_done*", "u_ingress.refuse_toggle*", "u_ingress.rptr_gray*", "u_ingress.core_request_n*"]
+reason = "core side handshake bits, refusal toggle and Gray read pointer into rx_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.refuse_hold_*"]
+reason = "refusal fields held still on the core side until the synchronized toggle has been acknowledged"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ingress.entry_*"]
+reason = "FIFO words, read only after the Gray write pointer has passed the top's synchronizer and returned on gate_wptr_sync"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the test enable of inferred clock gates are added after placement"
