@@ -1,0 +1,37 @@
+# CLOCK LAYERS
+# The branches cross the die between the slices and over them, on the two lowest-resistance
+# layers that the top routes.
+set tree_layers M6-M7
+
+# TREE CELLS
+# LVT buffers only, as in the slice, so that both levels' trees scale alike between the
+# corners.
+set tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set tree_root BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set sram_buffer BUFx8_ASAP7_75t_L
+set delay_buffer BUFx4f_ASAP7_75t_L
+
+# The hold buffer gives some 55 ps a stage against 13 for the plain buffer, but falls 18 ps
+# slower than it rises, so each stage lengthens the clock's high phase by that much. Long
+# delays take it, and a region never needs more than a handful.
+set slow_delay_buffer HB4xp67_ASAP7_75t_L
+
+# SKEW AND SLEW
+# As in the slice. The trunk balances the regions against each other.
+set tree_max_skew 30
+set tree_max_slew 45
+
+# TRUNK
+# Latencies in ps from the core_clk port, late at the slow corner. The SRAM lead counts
+# from the mean arrival at its region's registers, those inside a slice included.
+set gate_latency_limit 180
+set divider_latency {150 250}
+set sram_lead {60 80}
+set balance_tolerance 10
+
+# REPAIR MARGINS
+set setup_margin 0
+set hold_margin 3
+set hold_buffer_percent 20

@@ -1,0 +1,116 @@
+# GEOMETRY
+# Two rows of four lane tiles. A lane tile is a slice with its SRAM column on the outer
+# side, and lanes face each other in pairs across a channel. The centre column between
+# lanes 1 and 2 holds the clock root, the tag table and the top's logic, and the spine
+# between the rows carries every wire from the lanes to the centre.
+set row_height 0.27
+set grid_step 0.192                 ;# M4, M5 and M6 tracks all repeat on it
+set sram_gap 2.0                    ;# slice to SRAM column, straight M4 wires
+set pair_channel 12.0
+set port_strip 4.0
+set edge_margin 2.0                 ;# west and east die edges
+set macro_halo 2.0
+set min_spine 45.0
+set max_track_use 0.70
+set max_aspect 1.2
+set tag_logic_channel 10.0          ;# between the first two tag SRAMs, whose pins face it
+set tag_gap 4.0                     ;# behind the second, for the third one's pins
+set clock_zone 20.0                 ;# under the tag SRAMs, for the root and the gates
+
+proc snap {value} {
+  global grid_step
+  return [expr {$grid_step * ceil($value / $grid_step - 1e-9)}]
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+lassign [master_size pdu_slice] slice_width slice_height
+set column_width 0
+foreach {wrapper master prefix first width} $sram_column {
+  set column_width [expr {max($column_width, [lindex [master_size $master] 0])}]
+}
+set column_height [ord::dbu_to_microns [sram_column_height]]
+set tile_height [snap [expr {max($slice_height, $column_height)}]]
+set tile_width [expr {$column_width + $sram_gap + $slice_width}]
+set pair_width [expr {2 * $tile_width + $pair_channel}]
+lassign [master_size fakeram7_2048x39] tag_width tag_height
+
+# SPINE
+# Every net from the two lanes of a pair, in both rows, to anything outside them crosses
+# the spine beside the centre column, and so does every net from the east ports. The
+# spine is as tall as M4 and M6 need for the larger of the two sides at 70% use, after
+# the M6 supply straps.
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 10.8
+set m6_strap_share [expr {2 * ($m6_strap_width + $m6_strap_spacing) / $m6_strap_pitch}]
+set tracks_per_um [expr {1 / 0.048 + (1 - $m6_strap_share) / 0.064}]
+
+proc lane_of {name} {
+  foreach pattern {{^u_slice(\d)$} {^u_(?:ctx_main|ctx_run|pool_lo|pool_hi)(\d)[./]}} {
+    if {[regexp $pattern $name -> lane]} {
+      return [expr {$lane % 4}]
+    }
+  }
+  return ""
+}
+
+set crossing {west 0 east 0}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set sides {}
+  foreach iterm [$net getITerms] {
+    set lane [lane_of [[$iterm getInst] getName]]
+    if {$lane eq ""} {
+      dict set sides centre 1
+    } else {
+      dict set sides [expr {$lane < 2 ? "west" : "east"}] 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^(ev_|s_axi_|cfg_phase|cfg_rst_n)} [$bterm getName]]} {
+      dict set sides east 1
+    } elseif {[regexp {^(rx|pl)(\d)_} [$bterm getName]]} {
+      continue
+    } else {
+      dict set sides centre 1
+    }
+  }
+  foreach side {west east} {
+    if {[dict exists $sides $side] && [dict size $sides] > 1} {
+      dict incr crossing $side
+    }
+  }
+}
+set spine_nets [expr {max([dict get $crossing west], [dict get $crossing east])}]
+set spine_height [snap [expr {max($min_spine, $spine_nets / ($max_track_use * $tracks_per_um))}]]
+
+# CENTRE COLUMN
+# Wide enough for the three tag SRAMs in a row, and wider where the die would otherwise
+# be more than 1.2 times as tall as it is wide.
+set die_height [snap [expr {2 * $port_strip + 2 * $tile_height + $spine_height}]]
+set tag_row [expr {3 * $tag_width + $tag_logic_channel + $tag_gap + 2 * $macro_halo}]
+set centre_width [snap $tag_row]
+set die_width [expr {2 * $edge_margin + 2 * $pair_width + $centre_width}]
+if {$die_height > $max_aspect * $die_width} {
+  set centre_width [snap [expr {$centre_width + $die_height / $max_aspect - $die_width}]]
+}
+set die_width [snap [expr {2 * $edge_margin + 2 * $pair_width + $centre_width}]]
+
+# Two free rows along the south and north edges keep the M5 straps off the pins there.
+set edge [expr {2 * $row_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $edge $die_width [expr {$die_height - $edge}]]
+
+puts [format "top: slice %.3f x %.3f um, tile %.3f x %.3f um, pair %.3f um" \
+  $slice_width $slice_height $tile_width $tile_height $pair_width]
+puts [format "top: spine nets west %d east %d, %.2f tracks/um, spine %.3f um" \
+  [dict get $crossing west] [dict get $crossing east] $tracks_per_um $spine_height]
+puts [format "top: centre %.3f um, die %.3f x %.3f um, aspect %.3f" \
+  $centre_width $die_width $die_height [expr {max($die_width, $die_height) / min($die_width, $die_height)}]]

@@ -1,0 +1,133 @@
+# MACRO PLACEMENT
+# Lanes 0 and 1 form the west pair and lanes 2 and 3 the east pair, with u_slice4 to
+# u_slice7 above u_slice0 to u_slice3. In each pair the left slice is R0 with its SRAM
+# column flipped MY on its west side, and the right slice is MY with its column R0 on its
+# east side, so both SRAM columns face their slice and the slices face each other.
+set block [ord::get_db_block]
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macros: [llength $found] instances match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc place_fixed {inst x y orientation} {
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus LOCKED
+}
+
+# Pins on M5 of a slice stay on the top's tracks: R0 origins sit on the M5 grid, and MY
+# origins sit so that the mirrored pins land on it.
+proc slice_x {x orientation width} {
+  set pitch 0.048
+  set offset 0.012
+  set x [expr {$pitch * ceil($x / $pitch - 1e-9)}]
+  if {$orientation eq "MY"} {
+    set shift [expr {fmod(2 * $offset - $x - $width, $pitch)}]
+    set x [expr {$x + ($shift < 0 ? $shift + $pitch : $shift)}]
+  }
+  return $x
+}
+
+set south_y [snap $port_strip]
+set north_y [expr {$south_y + $tile_height + $spine_height}]
+set pair_x [list $edge_margin [expr {$edge_margin + $pair_width + $centre_width}]]
+
+for {set lane 0} {$lane < 4} {incr lane} {
+  set origin [lindex $pair_x [expr {$lane / 2}]]
+  if {$lane % 2 == 0} {
+    set orientation R0
+    set column_orientation MY
+    set x [slice_x [expr {$origin + $column_width + $sram_gap}] R0 $slice_width]
+  } else {
+    set orientation MY
+    set column_orientation R0
+    set x [slice_x [expr {$origin + $tile_width + $pair_channel}] MY $slice_width]
+  }
+
+  foreach slice [list $lane [expr {$lane + 4}]] row_y [list $south_y $north_y] {
+    place_fixed [find_macro "^u_slice$slice\$"] $x $row_y $orientation
+
+    # The column stacks from the row's south edge, each macro's pin edge against the gap.
+    set y $row_y
+    foreach {wrapper master_name prefix first width} $sram_column {
+      set inst [find_macro "^$wrapper$slice\[./\]u_macro\$"]
+      set master [$inst getMaster]
+      set macro_width [ord::dbu_to_microns [$master getWidth]]
+      if {$column_orientation eq "MY"} {
+        set macro_x [expr {$x - $sram_gap - $macro_width}]
+      } else {
+        set macro_x [expr {$x + $slice_width + $sram_gap}]
+      }
+      place_fixed $inst $macro_x $y $column_orientation
+      set y [expr {$y + [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+}
+
+# PAIR CHANNELS
+# Each pair channel carries the tag, event, host and gate wires of two slices to the
+# spine, close to what its own tracks hold. A soft blockage keeps the placer's cells out
+# of it, so its tracks serve those wires. Its rows stay, for the taps and for the
+# buffers that repair puts there.
+for {set pair 0} {$pair < 2} {incr pair} {
+  set left_slice [$block findInst u_slice[expr {2 * $pair}]]
+  set right_slice [$block findInst u_slice[expr {2 * $pair + 1}]]
+  set x1 [ord::dbu_to_microns [[$left_slice getBBox] xMax]]
+  set x2 [ord::dbu_to_microns [[$right_slice getBBox] xMin]]
+  foreach row_y [list $south_y $north_y] {
+    create_blockage -soft -region [list $x1 $row_y $x2 [expr {$row_y + $tile_height}]]
+  }
+}
+
+# TAG TABLE
+# The first bank faces east and the second west across the tag logic channel; the third
+# stands behind the second with its pins in the gap.
+set centre_x [expr {$edge_margin + $pair_width}]
+set tag_y [snap [expr {$south_y + $clock_zone}]]
+set tag_x [expr {$centre_x + ($centre_width - ($tag_row - 2 * $macro_halo)) / 2}]
+foreach bank {0 1 2} orientation {MY R0 R0} step [list 0 [expr {$tag_width + $tag_logic_channel}] \
+    [expr {2 * $tag_width + $tag_logic_channel + $tag_gap}]] {
+  place_fixed [find_macro "^u_tag_table\[./\]u_bank$bank\[./\]u_macro\$"] \
+    [expr {$tag_x + $step}] $tag_y $orientation
+}
+
+# LOGIC REGIONS
+# The clock root muxes, the regional gates, the divider and the gate controller are held
+# under the tag table, beside the core_clk pin in the middle of the south edge. The tag
+# unit stays beside its table up to the middle of the spine, and the event queue and the
+# register file above it, so that no unit spreads over the die.
+proc hold_in_region {name pattern box} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  set group [odb::dbGroup_create $region $name]
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "top: $count cells held in region $name"
+}
+
+set centre_left [expr {$centre_x + $macro_halo}]
+set centre_right [expr {$centre_x + $centre_width - $macro_halo}]
+set spine_middle [expr {$south_y + $tile_height + $spine_height / 2}]
+set north_edge [expr {$north_y + $tile_height}]
+hold_in_region clock_root {^u_(clocking|resets)[./]} \
+  [list $centre_left [expr {$south_y + $macro_halo}] $centre_right [expr {$tag_y - $macro_halo}]]
+hold_in_region tag_unit {^u_tag[./]} [list $centre_left $tag_y $centre_right $spine_middle]
+hold_in_region host_and_events {^u_(events|regs)[./]} \
+  [list $centre_left $spine_middle $centre_right $north_edge]

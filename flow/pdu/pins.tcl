@@ -1,0 +1,58 @@
+# LANE PORTS
+# rxN_ ports lie on the south edge under lane N and plN_ ports on the north edge above
+# it, where lane N of the north row is lane N - 4 of the south row. A slice's ports on the
+# edge next to its own row sit under the slice, where the pin placer lines them up with
+# its pins. The ports of the slice in the far row sit under the SRAM column instead, so
+# their wires run straight over the column (free above M4) and turn in the spine.
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports -quiet $patterns] {
+    lappend names [get_name $port]
+  }
+  return $names
+}
+
+proc x_span {insts} {
+  set low {}
+  set high {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend low [ord::dbu_to_microns [$box xMin]]
+    lappend high [ord::dbu_to_microns [$box xMax]]
+  }
+  return "[tcl::mathfunc::min {*}$low]-[tcl::mathfunc::max {*}$high]"
+}
+
+set block [ord::get_db_block]
+for {set column 0} {$column < 4} {incr column} {
+  set south $column
+  set north [expr {$column + 4}]
+  set slice_span [x_span [list [$block findInst u_slice$column]]]
+  set column_span [x_span [list [find_macro "^u_pool_lo$column\[./\]u_macro\$"] \
+    [find_macro "^u_ctx_main$column\[./\]u_macro\$"]]]
+  set_io_pin_constraint -region bottom:$slice_span \
+    -pin_names [port_names "rx${south}_* rx_clk$south rx_rst_n$south"]
+  set_io_pin_constraint -region bottom:$column_span \
+    -pin_names [port_names "rx${north}_* rx_clk$north rx_rst_n$north"]
+  set_io_pin_constraint -region top:$slice_span -pin_names [port_names "pl${north}_*"]
+  set_io_pin_constraint -region top:$column_span -pin_names [port_names "pl${south}_*"]
+}
+
+# EAST PORTS
+# Host and event ports enter the spine from the east edge.
+set spine_low [expr {$south_y + $tile_height}]
+set spine_high [expr {$spine_low + $spine_height}]
+set_io_pin_constraint -region right:$spine_low-$spine_high \
+  -pin_names [port_names {ev_* s_axi_* cfg_phase cfg_rst_n}]
+
+# CLOCK AND TEST PORTS
+# core_clk sits in the middle of the south edge, right under the clock root, and the
+# reset, scan and test ports either side of it.
+set die [$block getDieArea]
+set middle [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+place_pin -pin_name core_clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.2} \
+  -force_to_die_boundary
+set_io_pin_constraint -region bottom:[expr {$centre_x + $macro_halo}]-[expr {$centre_x + $centre_width - $macro_halo}] \
+  -pin_names [port_names {core_rst_n scan_* test_mode}]
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks

@@ -1,0 +1,33 @@
+# LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# The top's long wires run on M4 to M7, whose resistance is half the kit's average wire,
+# which would have repair buffer them every 60 um or so.
+set signal_wire_layers {M4 M5 M6 M7}
+
+# The timing-driven passes of the placer repair the netlist while the cells are still
+# spread out. Kept, their buffers on the long lane and event wires outnumber the top's
+# own cells several times, so they are dropped and repair_design buffers the placed design.
+set keep_placement_repairs 0
+
+# DENSITY
+# The top's own cells are few against its free area, so a low density spreads them along
+# the spine instead of piling them up at the centre.
+set place_density 0.45
+set buffer_outputs 0
+
+# The top keeps its pins, which follow the slices and were placed with them.
+set replace_pins 0
+
+# SCAN CHAINS
+# The slices' chains run straight between their ports. Chains 112 to 115 and 117 hold the
+# top's core_clk flops and chain 116 its cfg_clk flops.
+set scan_chains {
+  core_clk {scan_in[112] scan_in[113] scan_in[114] scan_in[115] scan_in[117]}
+           {scan_out[112] scan_out[113] scan_out[114] scan_out[115] scan_out[117]}
+  cfg_clk  {scan_in[116]} {scan_out[116]}
+}
+set scan_max_length 1500
+set scan_band 2.7
+set synchronizer_heads {*stage1*}

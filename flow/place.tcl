@@ -1,0 +1,62 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/sram_column.tcl
+source $flow_dir/$level/place.tcl
+
+# DESIGN
+# The database carries its own LEF, so only the timing views are read beside it.
+read_timing slow
+read_db $build_dir/1_floorplan.odb
+read_sdc $sdc_file
+set_parasitics
+if {[llength $signal_wire_layers]} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
+set_repair_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# FIRST GLOBAL PLACEMENT
+# Where pins were placed before the logic had a place, a quick placement without them
+# shows where each port's logic wants to be, and the pins are placed again from it.
+if {$replace_pins} {
+  global_placement -skip_io -density $place_density
+  source $flow_dir/$level/pins.tcl
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density \
+  -keep_resize_below_overflow $keep_placement_repairs
+
+# SCAN STITCH
+stitch_scan_chains $scan_chains $scan_max_length $scan_band $synchronizer_heads \
+  $report_dir/2_scan_chains.rpt
+
+# REPAIR
+estimate_parasitics -placement
+if {$buffer_outputs} {
+  buffer_ports -outputs
+}
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+write_stage 2_place
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area > $report_dir/2_place_area.rpt
+report_cell_usage > $report_dir/2_place_cells.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/2_place_limits.rpt
+report_tns > $report_dir/2_place_timing.rpt
+report_wns >> $report_dir/2_place_timing.rpt
+report_worst_slack -min >> $report_dir/2_place_timing.rpt
+report_checks -path_delay max -group_path_count 1 -format end >> $report_dir/2_place_timing.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report_dir/2_place_timing.rpt
+report_checks -path_delay min -group_path_count 1 >> $report_dir/2_place_timing.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $report_dir/2_place_endpoints.rpt
+
+# CONGESTION
+# A global route shows the overflow. Its wires are not saved with the stage.
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/2_place_congestion.rpt
