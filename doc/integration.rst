@@ -159,7 +159,7 @@ Duties of the host
 Scan
 ====
 
-The block is full scan with 86 chains, brought out on ``scan_in[85:0]`` and ``scan_out[85:0]`` at
+The block is full scan with 118 chains, brought out on ``scan_in[117:0]`` and ``scan_out[117:0]`` at
 the south edge. Chains ``[10N+9:10N]`` belong to slice N, where the two lowest are on its rx_clk
 and the other eight on core_clk. Chains 80 to 83 and 85 are the top's core_clk flops and chain
 84 its cfg_clk flops. Every chain holds at most 1,500 flops and lies in one clock domain.

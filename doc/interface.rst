@@ -50,8 +50,8 @@ cfg_phase          out   1      core_clk   east    register, high in the core_cl
 scan_clk           in    1                 south   scan shift clock, 5 ns
 scan_en            in    1      scan_clk   south   scan enable
 test_mode          in    1      static     south   high in shift mode
-scan_in            in    86     scan_clk   south   chain inputs, [10N+9:10N] slice N, [85:80] the top's own
-scan_out           out   86     scan_clk   south   chain outputs, same order
+scan_in            in    118    scan_clk   south   chain inputs, [14N+13:14N] slice N, [117:112] the top's own
+scan_out           out   118    scan_clk   south   chain outputs, same order
 ================== ===== ====== ========== ======= ===============================================================
 
 ================== ===== ====== ========================================================
@@ -76,7 +76,7 @@ s_axi_rdata        out   32     register
 s_axi_rresp        out   2      OKAY (0) or SLVERR (2)
 ================== ===== ====== ========================================================
 
-The top's scan chains are ``scan_in[83:80]`` and ``scan_in[85]`` on core_clk and ``scan_in[84]``
+The top's scan chains are ``scan_in[115:112]`` and ``scan_in[117]`` on core_clk and ``scan_in[116]``
 on cfg_clk.
 
 Ports of pdu_slice
@@ -95,8 +95,8 @@ rx_rst_n        in    1      async      rx reset pin, synchronized inside the sl
 gate_rx_rst_n   in    1      core_clk   rx_rst_n synchronized onto core_clk by the top
 test_mode       in    1      static     high in shift mode
 scan_en         in    1      scan_clk   scan enable
-scan_in         in    10     scan_clk   [1:0] rx_clk chains, [9:2] core_clk chains
-scan_out        out   10     scan_clk   chain outputs, stitched after placement
+scan_in         in    14     scan_clk   [1:0] rx_clk chains, [13:2] core_clk chains
+scan_out        out   14     scan_clk   chain outputs, stitched after placement
 rx_valid        in    1      rx_clk     as ``rxN_valid``
 rx_ready        out   1      rx_clk     as ``rxN_ready``
 rx_data         in    256    rx_clk     as ``rxN_data``

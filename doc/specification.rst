@@ -33,7 +33,9 @@ top        pdu          top                  clocking, resets, 35 SRAMs behind w
 ========== ============ ==================== =========================================================
 
 The slice has one parameter, ``DATA_BYTES``, the bytes that its pipeline moves per core cycle.
-Its default is 32 and 16 is also legal. The top instantiates the slice without a parameter
+Its legal values are 16 and 32. The first synthesis of the full slice gave 80,076 cells at 32 and
+69,358 at 16 (slow corner, before scan), so the default is 16, the value nearest the planned
+35,000 cells. The top instantiates the slice without a parameter
 override. The rx and placement ports are 256 bits wide for either value. With 16, each 32-byte
 beat is handed to the pipeline as two 16-byte pieces (one piece when the beat holds 16 bytes or
 fewer).
@@ -873,13 +875,13 @@ holds at most 1,500 flops, and never ends on the first stage of a synchronizer.
 Level         Chains                            Domain
 ============= ================================= ==========================================
 slice         scan_in[1:0], scan_out[1:0]        rx_clk
-slice         scan_in[9:2], scan_out[9:2]        core_clk
-top           scan_in[83:80], scan_in[85]        core_clk
-top           scan_in[84]                       cfg_clk
+slice         scan_in[13:2], scan_out[13:2]      core_clk
+top           scan_in[115:112], scan_in[117]     core_clk
+top           scan_in[116]                      cfg_clk
 ============= ================================= ==========================================
 
 Slice N's chains come out on its ports and go straight to the top's
-``scan_in[10N+9:10N]`` and ``scan_out[10N+9:10N]``. A chain of 1,500 flops loads in 7.5 us at
+``scan_in[14N+13:14N]`` and ``scan_out[14N+13:14N]``. A chain of 1,500 flops loads in 7.5 us at
 scan_clk's 5 ns.
 
 Protocol models

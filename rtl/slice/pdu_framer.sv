@@ -1,0 +1,1148 @@
+// Framer: cuts pieces at PDU boundaries, tracks sections and segment rules, and marks the lanes of each section.
+module pdu_framer
+  import pdu_slice_pkg::*;
+#(
+  parameter int DATA_BYTES = 32
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    hold,          // later stages are full
+
+  // PIECE IN THE ALIGNER
+  input  logic                    a_valid,
+  input  logic [8*DATA_BYTES-1:0] a_data,
+  input  logic [1:0][8*DATA_BYTES-1:0] a_entries,
+  input  logic                    a_side,
+  input  logic                    a_first,
+  input  logic                    a_last,
+  input  logic [5:0]              a_bytes,
+  input  logic [7:0]              a_conn,
+  input  logic [31:0]             a_seq,
+  input  logic                    a_load,
+  input  logic                    a_spare_ok,
+  input  logic [5:0]              a_spare,
+  input  logic                    a_owned,
+  input  logic [5:0]              a_owned_slot,
+  output logic                    a_done,
+  output logic [5:0]              rotate,
+  input  logic [63:0][7:0]        view,
+
+  // CONTEXT LANDING
+  // A loading piece enters an empty aligner while the framer is idle. The framer spends
+  // the next cycle copying the landed row and held header bytes into its working state.
+  input  logic                    land,
+  output logic                    land_copy,
+  output logic                    land_ok,
+  input  logic [191:0]            land_row,
+  input  logic [511:0]            land_pool,
+  input  logic [5:0]              land_held,
+
+  // TEARDOWN, ABORT AND RING HEADER
+  input  logic                    kill_valid,
+  input  logic [7:0]              kill_conn,
+  input  logic                    abort_request,  // FIFO reset with every popped piece framed
+  output logic                    abort_retire,
+  output logic                    abort_spare,
+  output logic [5:0]              abort_spare_slot,
+  output logic                    abort_event,
+  output logic [7:0]              abort_conn,
+  output logic [31:0]             abort_seq,
+  output logic [15:0]             abort_length,
+  output logic                    abort_protocol,
+  input  logic                    merge_end,      // a merging record has left the output stage
+  input  logic [31:0]             merge_crc,
+  input  logic                    header_taken,   // output stage has written the ring header out of the assembly
+  output logic [511:0]            header_bytes,
+
+  // POOL WRITE
+  output logic                    pool_write,
+  output logic [5:0]              pool_write_slot,
+  output logic [511:0]            pool_write_data,
+
+  // TAG PREFETCH
+  output logic                    prefetch_valid,
+  output logic [7:0]              prefetch_conn,
+  output logic [10:0]             prefetch_tag,
+
+  // CUT RECORD TO THE DIGEST STAGES
+  output logic                    m_valid,
+  output logic [8*DATA_BYTES-1:0] m_data,
+  output logic [DATA_BYTES-1:0]   m_header_mask,
+  output logic [DATA_BYTES-1:0]   m_data_mask,
+  output logic [5:0]              m_place_first,  // lane of the first placed byte
+  output logic [5:0]              m_place_count,
+  output logic [1:0]              m_header_select, // 0 chain, 1 initial, 2 value
+  output logic [1:0]              m_data_select,
+  output logic [31:0]             m_header_crc,
+  output logic [31:0]             m_data_crc,
+  output cut_t                    m_cut,
+
+  output logic                    busy
+);
+
+  localparam int W = DATA_BYTES;
+
+  // WORKING STATE
+  // Distances count from the start of the next cut to the end of the header with its
+  // digest (h), the start of the data (d0), the end of the data (d1) and the PDU end (e).
+  logic [5:0]   f_off;
+  logic         f_started;       // the piece in the aligner has had its first cycle
+  logic         f_lv;            // distances known
+  logic         f_pending;       // data and PDU ends of an iSCSI header follow one cycle late
+  logic [6:0]   f_hpos;          // header bytes before the next cut
+  logic [5:0]   f_rotate;
+  logic [5:0]   f_rotate_fields; // copy of f_rotate for the field selector, apart from the rotator's fan-out
+  logic [11:0]  f_to_h;
+  logic [11:0]  f_to_d0;
+  logic [31:0]  f_to_d1;
+  logic [31:0]  f_to_e;
+  logic [23:0]  f_dsl;
+  logic         f_has_data;      // PDU carries data, so a data digest follows when enabled
+  logic [8:0]   f_h2;
+  logic [2:0]   f_tail;
+  logic [1:0]   f_pad;
+  logic [1:0]   f_kind;
+  logic         f_reserved;      // unknown type, dropped once its header is checked
+  logic         f_held;          // header fits a pool slot and carries a checked digest
+  logic         f_too_big;       // PDU of 4 MiB or more, or a control PDU over 256 bytes
+  logic [6:0]   f_hlen;
+  logic [10:0]  f_tag;
+  logic         f_open;
+  logic         f_protocol;
+  logic         f_hd;
+  logic         f_dd;
+  logic [31:0]  f_expected;
+  logic [511:0] f_ha;
+  logic         f_slot_valid;
+  logic [5:0]   f_slot;
+  logic         f_ring_busy;
+  logic [31:0]  f_row_crc;       // loaded row fields that the first cut still needs
+  logic [21:0]  f_row_offset;
+  logic [2:0]   f_row_section;
+  logic [15:0]  f_run_start;
+  logic [15:0]  f_run_length;
+  logic [31:0]  f_run_crc;
+  logic [15:0]  f_run_diff;      // sequence of the segment that opens a run less the expected one
+  logic [16:0]  f_run_end;       // run start plus length
+  logic [15:0]  f_to_run;        // bytes from the next cut to the run start
+  logic         f_stale;         // in-order data ran into the run, so the live state was not written back
+  logic         f_merge_apply;   // the live state still has to jump over a merged run
+  logic [2:0]   f_merges;        // merges sent on and not yet done by the output stage
+  logic         f_merge_seed;    // the next continuation starts its data CRC from the merged CRC
+  logic [31:0]  f_merge_crc;
+
+  // SEGMENT STATE
+  logic         f_in_segment;
+  logic [2:0]   f_mode;
+  logic [7:0]   f_seg_conn;
+  logic [31:0]  f_seg_seq;
+  logic [15:0]  f_seg_length;
+  logic [3:0]   f_seg_reason;
+  logic         f_spare_ok;
+  logic [5:0]   f_spare;
+  logic [2:0]   f_first_mode;    // mode prepared for the next first cut
+  logic [3:0]   f_first_reason;
+
+  // CUT POSITION
+  logic       first_cut;
+  logic       load;
+  logic [5:0] start;
+  logic [5:0] avail;
+
+  assign first_cut = a_valid && a_first && f_off == 6'd0 && !f_started;
+  assign load = first_cut && a_load;
+  assign start = f_off;
+  assign avail = a_bytes - f_off;
+
+  // SEGMENT MODE
+  // The first cut's mode is prepared in a register: at the landing for a loading piece, and
+  // at the end of the segment before for a continuation, which is in order when that
+  // segment was processed. Otherwise the first cut spends a cycle comparing sequences.
+  logic [31:0] diff;
+  logic        run_extends;
+  logic [2:0]  mode;
+  logic [3:0]  seg_reason;
+  logic        processing;
+  logic        running;
+  logic        measure;
+
+  assign diff = a_seq - f_expected;
+  // A segment ahead of the expected byte joins the run when it lies inside the data of the
+  // data PDU in progress, and starts at the run's end if a run is open.
+  assign run_extends = f_lv && f_kind == KIND_DATA && !f_too_big && f_to_h == 12'd0 && f_to_d0 == 12'd0 &&
+                       diff[31:16] == 16'd0 && diff < f_to_d1 &&
+                       (f_run_length == 16'd0 || diff[16:0] == f_run_end);
+  assign measure = first_cut && f_first_mode == MODE_MEASURE;
+
+  always_comb begin
+    mode = f_mode;
+    seg_reason = f_seg_reason;
+    if (first_cut) begin
+      mode = f_first_mode;
+      seg_reason = f_first_reason;
+      if (f_first_mode == MODE_PROCESS && !(a_owned || a_spare_ok)) begin
+        mode = MODE_REFUSE;
+        seg_reason = WHY_POOL;
+      end
+    end
+  end
+
+  assign processing = mode == MODE_PROCESS;
+  assign running = mode == MODE_RUN;
+
+  // CUT KINDS
+  logic       fields_cut;     // length fields still to come: the cut stops at header offset 8
+  logic       decode;         // a resumed header whose fields are all held, or a first cut's compare: no bytes taken
+  logic [3:0] room8;
+  logic       fields_done;
+  logic       in_header;
+
+  assign fields_cut = processing && !f_lv && f_hpos < 7'd8;
+  assign decode = processing && !f_lv && f_hpos >= 7'd8 || measure;
+  assign room8 = 4'd8 - f_hpos[3:0];
+  assign fields_done = fields_cut && 6'(room8) <= avail;
+  assign in_header = !f_lv || f_to_h != 12'd0;
+
+  // A 32-bit distance less a piece's byte count: the low six bits are subtracted and the
+  // upper bits chosen between themselves and their decrement, which keeps a carry chain
+  // out of the loop.
+  function automatic logic [31:0] less_bytes(input logic [31:0] distance, input logic [5:0] bytes);
+    logic [6:0]  low;
+    logic [25:0] high;
+    low = {1'b0, distance[5:0]} - {1'b0, bytes};
+    high = low[6] ? distance[31:6] - 26'd1 : distance[31:6];
+    return {high, low[5:0]};
+  endfunction
+
+  // LANES
+  function automatic logic [5:0] lane_of(input logic [31:0] distance, input logic [5:0] from, input logic [5:0] room);
+    return distance >= 32'(room) ? from + room : from + distance[5:0];
+  endfunction
+
+  logic [5:0] lane_h;
+  logic [5:0] lane_d0;
+  logic [5:0] lane_d1;
+  logic [5:0] lane_e;
+  logic       pdu_ends;
+  logic       header_ends;
+  logic [5:0] cut_end;
+  logic       piece_done;
+
+  always_comb begin
+    lane_h = lane_of(32'(f_to_h), start, avail);
+    lane_d0 = lane_of(32'(f_to_d0), start, avail);
+    lane_d1 = f_pending ? a_bytes : lane_of(f_to_d1, start, avail);
+    lane_e = f_pending ? a_bytes : lane_of(f_to_e, start, avail);
+    pdu_ends = processing && f_lv && !f_pending && f_to_e <= 32'(avail);
+    header_ends = processing && f_lv && f_to_h != 12'd0 && 32'(f_to_h) <= 32'(avail);
+    if (decode)
+      cut_end = start;
+    else if (!processing)
+      cut_end = a_bytes;
+    else if (fields_cut)
+      cut_end = fields_done ? start + 6'(room8) : a_bytes;
+    else
+      cut_end = lane_e;
+    if (fields_cut) begin
+      lane_h = cut_end;
+      lane_d0 = cut_end;
+      lane_d1 = cut_end;
+      lane_e = cut_end;
+    end
+    piece_done = cut_end == a_bytes && !decode;
+  end
+
+  // The rotator is 64 bytes wide, so a cut that finishes its piece must start the next one
+  // from offset 0, not from the piece size.
+  logic [5:0] next_off;
+
+  assign next_off = piece_done ? 6'd0 : cut_end;
+
+  // LENGTH FIELDS
+  // Only the first eight header bytes are needed, so they get a selector of their own beside
+  // the assembly rotator. Each aligner entry is shifted on its own and the bytes are picked
+  // afterwards, so the entry select stays off the shifter.
+  logic [1:0][63:0][7:0] field_work;
+  logic [1:0][63:0][7:0] field_moved;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      field_work[side] = '0;
+      for (int lane = 0; lane < W; lane++)
+        field_work[side][lane] = a_entries[side][8*lane +: 8];
+      for (int step = 0; step < 6; step++) begin
+        for (int lane = 0; lane < 64; lane++)
+          field_moved[side][lane] = f_rotate_fields[step] ? field_work[side][(lane + (1 << step)) % 64] : field_work[side][lane];
+        field_work[side] = field_moved[side];
+      end
+    end
+  end
+
+  function automatic logic [7:0] field(input int index, input logic [6:0] held, input logic from_held,
+                                       input logic [7:0] shifted, input logic [511:0] assembly);
+    return !from_held && 7'(index) >= held ? shifted : assembly[8*index +: 8];
+  endfunction
+
+  logic [7:0]  field_type;
+  logic [7:0]  field_hlen;
+  logic [7:0]  field_pdo;
+  logic [31:0] field_plen;
+  logic [7:0]  field_ahs;
+  logic [23:0] field_dsl;
+  logic [7:0]  byte_0;
+  logic [7:0]  byte_4;
+  logic [7:0]  byte_5;
+  logic [7:0]  byte_6;
+  logic [7:0]  byte_7;
+
+  assign byte_0 = field(0, f_hpos, decode, field_work[a_side][0], f_ha);
+  assign field_hlen = field(2, f_hpos, decode, field_work[a_side][2], f_ha);
+  assign field_pdo = field(3, f_hpos, decode, field_work[a_side][3], f_ha);
+  assign byte_4 = field(4, f_hpos, decode, field_work[a_side][4], f_ha);
+  assign byte_5 = field(5, f_hpos, decode, field_work[a_side][5], f_ha);
+  assign byte_6 = field(6, f_hpos, decode, field_work[a_side][6], f_ha);
+  assign byte_7 = field(7, f_hpos, decode, field_work[a_side][7], f_ha);
+  assign field_type = f_protocol ? {2'b00, byte_0[5:0]} : byte_0;
+  assign field_plen = {byte_7, byte_6, byte_5, byte_4};
+  assign field_ahs = byte_4;
+  assign field_dsl = {byte_5, byte_6, byte_7};
+
+  logic [8:0]  len_h2;
+  logic        nvme_data;
+  logic        shape_bad;
+  logic [1:0]  kind_pre;
+  logic        type_known;
+  logic [11:0] new_to_h;
+  logic [11:0] new_to_d0;
+  logic [31:0] new_to_d1;
+  logic [31:0] new_to_e;
+  logic [1:0]  new_pad;
+  logic [2:0]  new_tail;
+  logic [6:0]  new_hlen;
+  logic [6:0]  base;
+
+  // A fields cut always ends at header offset 8, so its long differences take a constant; a
+  // measuring cycle takes the held count.
+  assign base = decode ? f_hpos : 7'd8;
+
+  always_comb begin
+    if (!f_protocol) begin
+      type_known = field_type == 8'h07 || field_type == 8'h03 || field_type == 8'h05 || field_type == 8'h09;
+      kind_pre = field_type == 8'h07 ? KIND_DATA : type_known ? KIND_CTRL : KIND_SKIP;
+      type_known = type_known && field_hlen == 8'd24;
+      len_h2 = 9'(field_hlen) + {6'd0, f_hd, 2'd0};
+      nvme_data = field_plen > 32'(len_h2);
+      shape_bad = field_hlen > 8'd60 || field_hlen < 8'd8 || field_plen < 32'(len_h2) ||
+                  (nvme_data && (9'(field_pdo) < len_h2 || 32'(field_pdo) + {29'd0, f_dd, 2'd0} >= field_plen));
+      new_pad = 2'd0;
+      new_tail = {f_dd && nvme_data, 2'd0};
+      new_hlen = 7'(field_hlen);
+      new_to_h = 12'(len_h2) - 12'(base);
+      new_to_d0 = nvme_data ? 12'(field_pdo) - 12'(base) : new_to_h;
+      if (decode) begin
+        new_to_e = field_plen - 32'(f_hpos);
+        new_to_d1 = nvme_data ? field_plen - 32'(f_hpos) - {29'd0, f_dd, 2'd0} : 32'(new_to_h);
+      end else begin
+        new_to_e = field_plen - 32'd8;
+        new_to_d1 = nvme_data ? field_plen - (f_dd ? 32'd12 : 32'd8) : 32'(new_to_h);
+      end
+    end else begin
+      type_known = field_type == 8'h25 || field_type == 8'h20 || field_type == 8'h21 || field_type == 8'h22 ||
+                   field_type == 8'h24 || field_type == 8'h26 || field_type == 8'h31 || field_type == 8'h32 ||
+                   field_type == 8'h3F;
+      kind_pre = field_type == 8'h25 ? KIND_DATA : type_known ? KIND_CTRL : KIND_SKIP;
+      len_h2 = 9'd48 + {field_ahs[6:0], 2'b00} + {6'd0, f_hd, 2'd0};
+      nvme_data = 1'b0;
+      shape_bad = field_ahs > 8'd2;
+      new_pad = 2'(-field_dsl[1:0]);
+      new_tail = {f_dd && field_dsl != 24'd0, new_pad};
+      new_hlen = 7'd48 + {field_ahs[4:0], 2'b00};
+      new_to_h = 12'(len_h2) - 12'(base);
+      new_to_d0 = new_to_h;
+      new_to_d1 = '1;
+      new_to_e = '1;
+    end
+    // A header of a bad shape is skipped by its PDU length; it is neither held, checked nor
+    // placed, so its other distances are left as they come.
+    if (shape_bad)
+      kind_pre = KIND_SKIP;
+  end
+
+  // A resumed iSCSI header has no cut beside its measure, so its ends are added up at once.
+  logic [31:0] iscsi_to_d1;
+  logic [31:0] iscsi_to_e;
+
+  assign iscsi_to_d1 = 32'(len_h2) - 32'(f_hpos) + 32'(field_dsl);
+  assign iscsi_to_e = 32'(len_h2) + 32'(new_tail) - 32'(f_hpos) + 32'(field_dsl);
+
+  // Ends of an iSCSI header measured in a fields cut, one cycle later. Neither can lie in
+  // that cycle's cut, because the header still has at least 40 bytes to come.
+  logic [31:0] pending_to_d1;
+  logic [31:0] pending_to_e;
+  logic [31:0] pending_length;
+
+  assign pending_to_d1 = 32'(f_to_h) + 32'(f_dsl) - 32'(avail);
+  assign pending_to_e = 32'(f_to_h) + 32'(f_dsl) + 32'(f_tail) - 32'(avail);
+  assign pending_length = 32'(f_h2) + 32'(f_dsl) + 32'(f_tail);
+
+  // HEADER ASSEMBLY
+  // The assembly is written in every cycle with a piece, whatever the cut does: bytes land at
+  // or past the header position, which only a processed cut moves, so a dropped or repeated
+  // cut leaves nothing that is read. Only a control header waiting for the ring is kept.
+  logic [63:0][7:0] ha_next;
+  logic [7:0]       header_fill;
+  logic             ha_write;
+
+  assign rotate = f_rotate;
+  assign header_fill = 8'(f_hpos) + 8'(avail);
+  assign ha_write = a_valid && !f_ring_busy && !f_hpos[6];
+
+  always_comb begin
+    for (int index = 0; index < 64; index++) begin
+      if (8'(index) >= 8'(f_hpos) && 8'(index) < header_fill)
+        ha_next[index] = view[index];
+      else
+        ha_next[index] = f_ha[8*index +: 8];
+    end
+  end
+
+  logic [10:0] header_tag;
+  logic [31:0] header_offset;
+
+  assign header_tag = f_protocol ? {ha_next[18][2:0], ha_next[19]} : {ha_next[9][2:0], ha_next[8]};
+  assign header_offset = f_protocol ? {ha_next[40], ha_next[41], ha_next[42], ha_next[43]} :
+                                      {ha_next[15], ha_next[14], ha_next[13], ha_next[12]};
+
+  // RUN BOOKKEEPING
+  // In-order data that ends its segment exactly at the run start merges the run; data that
+  // runs past it overlaps bytes already taken, which the stated engine never sends.
+  logic        run_active;
+  logic        run_reached;
+  logic        merge_now;
+  logic        merge_closes;   // the merged run ends the PDU
+  logic        overlap;
+  logic [15:0] seg_total;
+  logic [15:0] run_new_start;
+  logic [16:0] run_new_length;
+  logic        run_fits;
+
+  assign run_active = f_run_length != 16'd0;
+  assign run_reached = run_active && 16'(avail) >= f_to_run;
+  assign merge_now = processing && run_reached && 16'(avail) == f_to_run && a_last && !pdu_ends && !fields_cut;
+  assign merge_closes = f_merge_apply && !hold && f_to_e == 32'(f_run_length);
+  assign overlap = processing && run_reached && !merge_now;
+  assign seg_total = first_cut ? 16'(a_bytes) : f_off == 6'd0 ? f_seg_length + 16'(a_bytes) : f_seg_length;
+  // Without a run its length is 0, so start plus length is the kept run end or the new start.
+  logic [17:0] run_new_end;
+
+  assign run_new_start = run_active ? f_run_start : f_run_diff;
+  assign run_new_length = 17'(f_run_length) + 17'(seg_total);
+  assign run_new_end = 18'(run_active ? f_run_end : 17'(f_run_diff)) + 18'(seg_total);
+  assign run_fits = !run_new_length[16] && 32'(run_new_end) <= f_to_d1;
+
+  // NEXT STATE
+  logic       ring_wait;
+  logic       abort_active;
+  logic       advance;
+  logic       cut_valid;
+  logic       segment_ends;
+  logic [5:0] consumed;
+  logic [6:0] next_hpos;
+  logic       ends_in_header;
+
+  // A header cut waits while the output stage still has to copy a control header out of the assembly.
+  assign ring_wait = f_ring_busy && processing && in_header;
+  assign abort_active = abort_request && f_in_segment;
+  // A continuation right after a merge waits for the merged CRC, because the data tree's
+  // running register still holds the CRC from before the run.
+  assign advance = a_valid && !hold && !ring_wait && !abort_active && !land && !f_merge_apply &&
+                   !(f_merges != 3'd0 && first_cut && !a_load);
+  assign cut_valid = advance && !decode;
+  assign a_done = advance && piece_done;
+  assign segment_ends = a_last && piece_done;
+  assign consumed = decode ? 6'd0 : !processing ? avail : pdu_ends ? f_to_e[5:0] :
+                    fields_cut && fields_done ? 6'(room8) : avail;
+  assign next_hpos = f_hpos + 7'(consumed) > 7'd64 ? 7'd64 : f_hpos + 7'(consumed);
+  assign ends_in_header = processing && segment_ends && !pdu_ends &&
+                          (fields_cut ? !(fields_done && shape_bad) : in_header && !header_ends && f_held) &&
+                          next_hpos != 7'd0 && next_hpos <= 7'd64;
+
+  // UNPACKED LANDED ROW
+  // Distances count from the segment's first byte. A header held in the pool is measured by
+  // its own cycle, which reads the length fields there.
+  logic [2:0]  land_section;
+  logic [21:0] land_left;
+  logic [2:0]  land_tail;
+  logic [31:0] land_diff;
+  logic        land_lv;
+  logic [11:0] land_to_h;
+  logic [11:0] land_to_d0;
+  logic [31:0] land_to_d1;
+  logic [31:0] land_to_e;
+  logic [1:0]  land_kind;
+  logic [2:0]  land_mode;
+  logic [3:0]  land_reason;
+
+  assign land_section = land_row[CTX_SECTION +: 3];
+  assign land_left = land_row[CTX_LEFT +: 22];
+  assign land_tail = {land_row[CTX_DATA_DIG], land_row[CTX_PAD +: 2]};
+  assign land_diff = a_seq - land_row[CTX_EXPECTED +: 32];
+
+  always_comb begin
+    land_lv = 1'b1;
+    land_to_h = '0;
+    land_to_d0 = '0;
+    land_to_d1 = '0;
+    land_to_e = 32'(land_left);
+    land_kind = KIND_SKIP;
+    case (land_section)
+      SEC_HEADER: begin
+        land_lv = 1'b0;
+        land_to_e = '0;
+      end
+      SEC_GAP_DATA, SEC_GAP_CTRL: begin
+        land_to_d0 = 12'(land_row[CTX_CRC +: 9]);
+        land_to_d1 = 32'(land_left) - {29'd0, land_row[CTX_DATA_DIG], 2'd0};
+        land_kind = land_section == SEC_GAP_DATA ? KIND_DATA : KIND_CTRL;
+      end
+      SEC_DATA, SEC_CTRL: begin
+        land_to_d1 = land_left > 22'(land_tail) ? 32'(land_left - 22'(land_tail)) : 32'd0;
+        land_kind = land_section == SEC_DATA ? KIND_DATA : KIND_CTRL;
+      end
+      default: begin
+        land_to_e = {land_row[CTX_OFFSET +: 10], land_left};
+      end
+    endcase
+  end
+
+  always_comb begin
+    land_reason = 4'd0;
+    if (!land_row[CTX_OPEN]) begin
+      land_mode = MODE_CLOSED;
+    end else if (land_diff == 32'd0) begin
+      land_mode = MODE_PROCESS;
+    end else if (land_diff[31]) begin
+      land_mode = MODE_OLD;
+      land_reason = WHY_OLD;
+    end else begin
+      land_mode = MODE_MEASURE;
+    end
+  end
+
+  assign land_ok = !hold && !f_ring_busy;
+  assign land_copy = land && !hold;
+
+  // STATE UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      f_off <= '0;
+      f_started <= 1'b0;
+      f_in_segment <= 1'b0;
+      f_ring_busy <= 1'b0;
+      f_open <= 1'b0;
+      f_lv <= 1'b0;
+      f_pending <= 1'b0;
+      f_first_mode <= MODE_MEASURE;
+      f_first_reason <= 4'd0;
+      f_stale <= 1'b0;
+      f_merge_apply <= 1'b0;
+      f_merges <= '0;
+      f_merge_seed <= 1'b0;
+    end else begin
+      if (header_taken)
+        f_ring_busy <= 1'b0;
+      if (cut_valid && header_ends && f_kind == KIND_CTRL && !f_too_big && f_held)
+        f_ring_busy <= 1'b1;
+      // A measuring cycle takes no bytes, so the cut after it is still the segment's first.
+      if (advance && !decode) begin
+        f_off <= next_off;
+        f_started <= !piece_done;
+      end
+      if (cut_valid && first_cut)
+        f_in_segment <= !segment_ends;
+      else if (cut_valid && segment_ends)
+        f_in_segment <= 1'b0;
+      if (abort_active)
+        f_in_segment <= 1'b0;
+
+      // Mode of the next first cut
+      if (land_copy) begin
+        f_first_mode <= land_mode;
+        f_first_reason <= land_reason;
+      end else if (advance && measure) begin
+        f_first_mode <= f_stale ? MODE_REFUSE : diff == 32'd0 ? MODE_PROCESS : diff[31] ? MODE_OLD :
+                        run_extends ? MODE_RUN : MODE_REFUSE;
+        f_first_reason <= f_stale ? WHY_ORDER : diff == 32'd0 ? 4'd0 : diff[31] ? WHY_OLD : run_extends ? 4'd0 : WHY_ORDER;
+      end else if (cut_valid && segment_ends) begin
+        f_first_mode <= !f_open ? MODE_CLOSED : processing && !overlap && !merge_now ? MODE_PROCESS : MODE_MEASURE;
+        f_first_reason <= 4'd0;
+      end
+      if (kill_valid && kill_conn == f_seg_conn) begin
+        f_open <= 1'b0;
+        f_first_mode <= MODE_CLOSED;
+        f_first_reason <= 4'd0;
+      end else if (land_copy) begin
+        f_open <= land_row[CTX_OPEN];
+      end
+
+      if (land_copy)
+        f_stale <= 1'b0;
+      else if (cut_valid && overlap)
+        f_stale <= 1'b1;
+
+      if (cut_valid && merge_now)
+        f_merge_apply <= 1'b1;
+      else if (!hold)
+        f_merge_apply <= 1'b0;
+
+      f_merges <= f_merges + 3'(cut_valid && merge_now) - 3'(merge_end);
+
+      if (cut_valid && merge_now)
+        f_merge_seed <= 1'b1;
+      else if (cut_valid && first_cut)
+        f_merge_seed <= 1'b0;
+
+      if (land_copy) begin
+        f_lv <= land_lv;
+        f_pending <= 1'b0;
+      end else if (advance && processing) begin
+        f_pending <= fields_done && f_protocol && !shape_bad;
+        if (pdu_ends)
+          f_lv <= 1'b0;
+        else if (fields_done || decode)
+          f_lv <= 1'b1;
+      end else if (advance) begin
+        f_pending <= 1'b0;
+      end else if (merge_closes) begin
+        f_lv <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (land_copy)
+      f_ha <= land_pool;
+    else if (ha_write)
+      f_ha <= ha_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (land_copy) begin
+      f_protocol <= land_row[CTX_PROTOCOL];
+      f_hd <= land_row[CTX_HDR_DIG];
+      f_dd <= land_row[CTX_DATA_DIG];
+      f_expected <= land_row[CTX_EXPECTED +: 32];
+      f_run_start <= land_row[RUN_START +: 16];
+      f_run_length <= land_row[RUN_LENGTH +: 16];
+      f_run_crc <= land_row[RUN_CRC +: 32];
+      f_run_end <= 17'(land_row[RUN_START +: 16]) + 17'(land_row[RUN_LENGTH +: 16]);
+      f_to_run <= land_row[RUN_START +: 16];
+      f_tag <= land_row[CTX_TAG +: 11];
+      f_pad <= land_row[CTX_PAD +: 2];
+      f_tail <= {land_row[CTX_DATA_DIG], land_row[CTX_PAD +: 2]};
+      f_hlen <= 7'(land_row[CTX_OFFSET +: 9]);
+      f_kind <= land_kind;
+      f_has_data <= 1'b1;
+      f_reserved <= 1'b0;
+      f_held <= 1'b1;
+      f_too_big <= 1'b0;
+      f_hpos <= {1'b0, land_held};
+      f_rotate <= 6'd0 - land_held;
+      f_rotate_fields <= 6'd0 - land_held;
+      f_to_h <= land_to_h;
+      f_to_d0 <= land_to_d0;
+      f_to_d1 <= land_to_d1;
+      f_to_e <= land_to_e;
+      f_row_crc <= land_row[CTX_CRC +: 32];
+      f_row_offset <= land_row[CTX_OFFSET +: 22];
+      f_row_section <= land_row[CTX_SECTION +: 3];
+    end else if (f_merge_apply && !hold) begin
+      // The live state jumps over the run that the output stage merges. A run that reaches
+      // the PDU's end completes the PDU.
+      f_expected <= f_expected + 32'(f_run_length);
+      f_to_d1 <= f_to_d1 - 32'(f_run_length);
+      f_to_e <= f_to_e - 32'(f_run_length);
+      if (merge_closes) begin
+        f_hpos <= 7'd0;
+        f_rotate <= 6'd0;
+        f_rotate_fields <= 6'd0;
+        f_to_h <= '0;
+        f_to_d0 <= '0;
+        f_kind <= KIND_SKIP;
+        f_held <= 1'b1;
+      end
+      f_run_start <= 16'd0;
+      f_run_length <= 16'd0;
+      f_run_end <= 17'd0;
+      f_to_run <= 16'd0;
+    end else if (advance && measure) begin
+      f_run_diff <= diff[15:0];
+    end else if (advance && running && segment_ends && run_fits) begin
+      f_run_start <= run_new_start;
+      f_run_length <= run_new_length[15:0];
+      f_run_end <= run_new_end[16:0];
+      f_to_run <= run_new_start;
+    end else if (advance && processing) begin
+      if (piece_done)
+        f_expected <= a_seq + 32'(a_bytes);
+      if (header_ends)
+        f_tag <= header_tag;
+      f_to_run <= f_to_run > 16'(consumed) ? f_to_run - 16'(consumed) : 16'd0;
+      if (pdu_ends) begin
+        f_hpos <= 7'd0;
+        f_rotate <= next_off;
+        f_rotate_fields <= next_off;
+        f_to_h <= '0;
+        f_to_d0 <= '0;
+        f_to_d1 <= '0;
+        f_to_e <= '0;
+        f_kind <= KIND_SKIP;
+        f_reserved <= 1'b0;
+        f_too_big <= 1'b0;
+        f_held <= 1'b1;
+      end else if (fields_done || decode) begin
+        f_hpos <= decode ? f_hpos : 7'd8;
+        f_rotate <= next_off - (decode ? f_hpos[5:0] : 6'd8);
+        f_rotate_fields <= next_off - (decode ? f_hpos[5:0] : 6'd8);
+        f_to_h <= new_to_h;
+        f_to_d0 <= new_to_d0;
+        f_to_d1 <= decode && f_protocol ? iscsi_to_d1 : new_to_d1;
+        f_to_e <= decode && f_protocol ? iscsi_to_e : new_to_e;
+        f_kind <= kind_pre;
+        f_reserved <= !type_known && !shape_bad;
+        f_held <= !shape_bad;
+        f_too_big <= f_protocol ? 1'b0 : field_plen >= SIZE_LIMIT || (kind_pre == KIND_CTRL && field_plen > 32'd256);
+        f_dsl <= field_dsl;
+        f_has_data <= f_protocol ? field_dsl != 24'd0 : nvme_data;
+        f_h2 <= len_h2;
+        f_tail <= new_tail;
+        f_pad <= new_pad;
+        f_hlen <= new_hlen;
+      end else begin
+        // A cut that neither ends the PDU nor stops at the length fields takes the rest of
+        // the piece, so the distances drop by the piece's remaining bytes.
+        f_hpos <= next_hpos;
+        f_rotate <= 6'd0 - next_hpos[5:0];
+        f_rotate_fields <= 6'd0 - next_hpos[5:0];
+        f_to_h <= f_to_h > 12'(avail) ? f_to_h - 12'(avail) : 12'd0;
+        f_to_d0 <= f_to_d0 > 12'(avail) ? f_to_d0 - 12'(avail) : 12'd0;
+        f_to_d1 <= f_pending ? pending_to_d1 : f_to_d1 > 32'(avail) ? less_bytes(f_to_d1, avail) : 32'd0;
+        f_to_e <= f_pending ? pending_to_e : less_bytes(f_to_e, avail);
+        if (f_pending)
+          f_too_big <= pending_length >= SIZE_LIMIT || (f_kind == KIND_CTRL && pending_length > 32'd256);
+      end
+    end
+  end
+
+  // Segment bookkeeping
+  always_ff @(posedge clk) begin
+    if (kill_valid && kill_conn == f_seg_conn && (f_mode == MODE_PROCESS || f_mode == MODE_RUN) && !(cut_valid && first_cut))
+      f_mode <= MODE_DISCARD;
+    if (cut_valid) begin
+      if (first_cut) begin
+        f_mode <= mode;
+        f_seg_conn <= a_conn;
+        f_seg_seq <= a_seq;
+        f_seg_length <= 16'(a_bytes);
+        f_seg_reason <= seg_reason;
+        f_spare_ok <= a_spare_ok;
+        f_spare <= a_spare;
+        f_slot_valid <= a_owned;
+        f_slot <= a_owned_slot;
+      end else begin
+        if (!(kill_valid && kill_conn == f_seg_conn))
+          f_mode <= mode;
+        if (f_off == 6'd0)
+          f_seg_length <= f_seg_length + 16'(a_bytes);
+      end
+      if (overlap) begin
+        f_mode <= MODE_OLD;
+        f_seg_reason <= WHY_OLD;
+      end
+    end
+  end
+
+  // POOL WRITE OF A PARTIAL HEADER
+  logic       pool_pending;
+  logic [5:0] pool_slot_next;
+
+  assign pool_slot_next = first_cut ? (a_owned ? a_owned_slot : a_spare) : f_slot_valid ? f_slot : f_spare;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pool_pending <= 1'b0;
+    else
+      pool_pending <= cut_valid && ends_in_header;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cut_valid && ends_in_header)
+      pool_write_slot <= pool_slot_next;
+  end
+
+  assign pool_write = pool_pending;
+  assign pool_write_data = f_ha;
+  assign header_bytes = f_ha;
+
+  // TAG PREFETCH
+  // The lookup goes out in the cut where the tag bytes arrive, before the header is checked.
+  logic tag_arrives;
+
+  assign tag_arrives = processing && f_lv && in_header && f_kind == KIND_DATA && !f_too_big &&
+                       (f_protocol ? f_hpos < 7'd20 && header_fill >= 8'd20 : f_hpos < 7'd10 && header_fill >= 8'd10);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      prefetch_valid <= 1'b0;
+    else
+      prefetch_valid <= cut_valid && tag_arrives;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cut_valid) begin
+      prefetch_conn <= a_conn;
+      prefetch_tag <= header_tag;
+    end
+  end
+
+  // ABORT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_retire <= 1'b0;
+      abort_event <= 1'b0;
+    end else begin
+      abort_retire <= abort_active;
+      abort_event <= abort_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort_active) begin
+      abort_spare <= f_spare_ok;
+      abort_spare_slot <= f_spare;
+      abort_conn <= f_seg_conn;
+      abort_seq <= f_seg_seq;
+      abort_length <= f_seg_length;
+      abort_protocol <= f_protocol;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_end)
+      f_merge_crc <= merge_crc;
+  end
+
+  // FIRST RECORD STAGE
+  logic           c_valid;
+  logic [8*W-1:0] c_data;
+  logic [5:0]     c_start;
+  logic [5:0]     c_end;
+  logic [5:0]     c_lane_h;
+  logic [5:0]     c_lane_d0;
+  logic [5:0]     c_lane_d1;
+  logic           c_header_on;
+  logic           c_data_on;
+  logic           c_place_on;
+  logic           c_run;
+  logic [1:0]     c_header_select;
+  logic [1:0]     c_data_select;
+  logic [31:0]    c_header_crc;
+  logic [31:0]    c_data_crc;
+  logic [11:0]    c_to_d0;
+  logic [21:0]    c_to_d1;
+  logic [21:0]    c_data_length;
+  logic [31:0]    c_seq;
+  logic           c_load;
+  logic [21:0]    c_load_offset;
+  logic [2:0]     c_load_section;
+  logic [15:0]    c_run_diff;
+  logic [31:0]    c_header_offset;
+  logic           c_header_ends;
+  logic           c_pdu_ends;
+  logic           c_header_check;
+  logic           c_data_check;
+  logic           c_ring_start;
+  logic           c_reserved;
+  logic [3:0]     c_reason;
+  logic [1:0]     c_kind;
+  logic [2:0]     c_mode;
+  logic [7:0]     c_conn;
+  logic           c_seg_last;
+  logic [31:0]    c_seg_seq;
+  logic [15:0]    c_seg_length;
+  logic [3:0]     c_seg_reason;
+  logic [6:0]     c_hpos;
+  logic           c_write_back;
+  logic           c_pool_own;
+  logic [5:0]     c_pool_slot;
+  logic           c_spare_ok;
+  logic [5:0]     c_spare;
+  logic           c_protocol;
+  logic           c_merge;
+  logic [15:0]    c_merge_length;
+  logic [31:0]    c_merge_crc;
+
+  logic [1:0] header_select;
+  logic [1:0] data_select;
+  logic       data_starts;
+  logic       run_refused;
+
+  // The data CRC starts in the cut where the data section does, and a loaded segment
+  // continues the CRC of its row; a run starts from zero or from the run's CRC.
+  assign data_starts = !running && (f_to_d0 != 12'd0 || in_header);
+  assign run_refused = running && segment_ends && !run_fits;
+
+  always_comb begin
+    header_select = 2'd0;
+    if (in_header && f_hpos == 7'd0)
+      header_select = 2'd1;
+    else if (load)
+      header_select = 2'd2;
+    data_select = 2'd0;
+    if (data_starts)
+      data_select = 2'd1;
+    else if (load || (first_cut && f_merge_seed))
+      data_select = 2'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      c_valid <= 1'b0;
+    else if (!hold)
+      c_valid <= cut_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      c_data <= a_data;
+      c_start <= start;
+      c_end <= cut_end;
+      c_lane_h <= lane_h;
+      c_lane_d0 <= lane_d0;
+      c_lane_d1 <= lane_d1;
+      c_header_on <= processing && in_header && (fields_cut ? !(fields_done && shape_bad) : f_held);
+      c_data_on <= processing && !fields_cut && f_kind != KIND_SKIP;
+      c_place_on <= processing && !fields_cut && f_kind != KIND_SKIP && !f_too_big;
+      c_run <= running;
+      c_header_select <= header_select;
+      c_data_select <= data_select;
+      c_header_crc <= f_row_crc;
+      c_data_crc <= running ? (run_active ? f_run_crc : 32'd0) : load ? f_row_crc : f_merge_crc;
+      c_to_d0 <= f_to_d0;
+      c_to_d1 <= f_to_d1[21:0];
+      c_data_length <= f_to_d1[21:0] - 22'(f_to_d0);
+      c_seq <= a_seq;
+      c_load <= load;
+      c_load_offset <= f_row_offset;
+      c_load_section <= f_row_section;
+      c_run_diff <= f_run_diff;
+      c_header_offset <= header_offset;
+      c_header_ends <= header_ends;
+      c_pdu_ends <= pdu_ends || (merge_now && f_to_e[31:17] == 15'd0 && f_to_e[16:0] == 17'(f_to_run) + 17'(f_run_length));
+      c_header_check <= header_ends && f_hd && f_held;
+      c_data_check <= pdu_ends && f_dd && f_kind != KIND_SKIP && f_has_data;
+      c_ring_start <= header_ends && f_kind == KIND_CTRL && !f_too_big && f_held;
+      c_reserved <= (header_ends && f_reserved) || (processing && fields_done && shape_bad);
+      c_reason <= header_ends && f_too_big ? (f_kind == KIND_CTRL ? WHY_CTRL_BIG : WHY_PDU_SIZE) : 4'd0;
+      c_kind <= f_too_big ? KIND_SKIP : f_kind;
+      c_mode <= run_refused ? MODE_REFUSE : overlap ? MODE_OLD : mode;
+      c_conn <= a_conn;
+      c_seg_last <= segment_ends;
+      c_seg_seq <= first_cut ? a_seq : f_seg_seq;
+      c_seg_length <= seg_total;
+      c_seg_reason <= run_refused ? (run_new_length[16] ? WHY_RUN_SIZE : WHY_ORDER) : overlap ? WHY_OLD : seg_reason;
+      c_hpos <= f_hpos;
+      c_write_back <= segment_ends && ((processing && !overlap) || (running && run_fits));
+      c_pool_own <= ends_in_header;
+      c_pool_slot <= pool_slot_next;
+      c_spare_ok <= first_cut ? a_spare_ok : f_spare_ok;
+      c_spare <= first_cut ? a_spare : f_spare;
+      c_protocol <= f_protocol;
+      c_merge <= merge_now;
+      c_merge_length <= f_run_length;
+      c_merge_crc <= f_run_crc;
+    end
+  end
+
+  // SECOND RECORD STAGE
+  // Offsets, sequence numbers and the write-back row come from the first stage's record and
+  // from the working state, which now stands just after the cut. Only one sum is on any
+  // path: a PDU's end offset is set at its header end or load, later cuts subtract their
+  // remaining data from it, and the row's offset is left to the output stage.
+  logic [21:0] g_base;        // buffer or ring offset of the PDU's first data byte
+  logic [21:0] g_end;         // offset just past its data
+  logic [21:0] g_run;         // placement offset of the next run byte
+  logic [21:0] base_now;
+  logic [22:0] end_wide;
+  logic [21:0] end_now;
+  logic [21:0] run_now;
+  logic [21:0] cut_offset;
+  logic [31:0] cut_seq_end;
+  logic [31:0] pdu_seq;
+
+  always_comb begin
+    base_now = g_base;
+    end_wide = {1'b0, g_end};
+    if (c_load) begin
+      base_now = c_load_offset;
+      end_wide = 23'(c_load_offset) + 23'(c_data_length);
+    end
+    if (c_header_ends) begin
+      base_now = c_kind == KIND_CTRL ? 22'(f_hlen) : c_header_offset[21:0];
+      end_wide = 23'(base_now) + 23'(c_data_length);
+    end
+    end_now = end_wide[21:0];
+    run_now = c_load ? c_load_offset + 22'(c_run_diff) : g_run;
+    if (c_run)
+      cut_offset = run_now;
+    else if (c_header_ends)
+      cut_offset = base_now;
+    else if (c_load)
+      cut_offset = c_load_offset;
+    else if (c_to_d0 != 12'd0)
+      cut_offset = g_base;
+    else
+      cut_offset = g_end - c_to_d1;
+    cut_seq_end = c_seq + 32'(c_end);
+    pdu_seq = c_seq + 32'(c_start) - 32'(c_hpos);
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_valid && !hold) begin
+      g_base <= base_now;
+      g_end <= end_now;
+      if (c_run)
+        g_run <= run_now + 22'(c_end - c_start);
+    end
+  end
+
+  // Write-back row
+  logic [191:0] row;
+  logic [1:0]   row_crc;
+  logic         row_header;
+
+  assign row_header = !f_lv || f_to_h != 12'd0 || (c_merge && c_pdu_ends);
+
+  always_comb begin
+    row = '0;
+    row[CTX_EXPECTED +: 32] = f_expected;
+    row[CTX_OPEN] = f_open;
+    row[CTX_PROTOCOL] = f_protocol;
+    row[CTX_HDR_DIG] = f_hd;
+    row[CTX_DATA_DIG] = f_dd;
+    row[RUN_START +: 16] = f_run_start;
+    row[RUN_LENGTH +: 16] = f_run_length;
+    row[RUN_CRC +: 32] = f_run_crc;
+    row_crc = 2'd1;
+    if (row_header) begin
+      row[CTX_SECTION +: 3] = SEC_HEADER;
+      row_crc = 2'd0;
+    end else if (f_kind == KIND_SKIP || f_too_big) begin
+      row[CTX_SECTION +: 3] = SEC_SKIP;
+      row[CTX_LEFT +: 22] = f_to_e[21:0];
+      row[CTX_OFFSET +: 22] = {12'd0, f_to_e[31:22]};
+      row_crc = 2'd2;
+    end else if (f_to_d0 != 12'd0) begin
+      row[CTX_SECTION +: 3] = f_kind == KIND_DATA ? SEC_GAP_DATA : SEC_GAP_CTRL;
+      row[CTX_CRC +: 32] = 32'(f_to_d0);
+      row[CTX_LEFT +: 22] = f_to_e[21:0];
+      row[CTX_OFFSET +: 22] = f_kind == KIND_CTRL ? {base_now[21:9], 9'(f_hlen)} : base_now;
+      row[CTX_TAG +: 11] = f_tag;
+      row_crc = 2'd2;
+    end else begin
+      row[CTX_SECTION +: 3] = f_kind == KIND_DATA ? SEC_DATA : SEC_CTRL;
+      row[CTX_LEFT +: 22] = f_to_e[21:0];
+      row[CTX_TAG +: 11] = f_tag;
+      row[CTX_PAD +: 2] = f_pad;
+    end
+    // A run segment leaves the main row's CRC as it was loaded.
+    if (c_run) begin
+      row[CTX_CRC +: 32] = f_row_crc;
+      row_crc = 2'd2;
+    end
+  end
+
+  // MASKS
+  function automatic logic [W-1:0] span(input logic [5:0] from, input logic [5:0] upto);
+    logic [W-1:0] lanes;
+    for (int lane = 0; lane < W; lane++)
+      lanes[lane] = 6'(lane) >= from && 6'(lane) < upto;
+    return lanes;
+  endfunction
+
+  cut_t cut;
+
+  always_comb begin
+    cut.header_check = c_header_check;
+    cut.data_check = c_data_check;
+    cut.header_end = c_header_ends;
+    cut.pdu_end = c_pdu_ends;
+    cut.kind = c_kind;
+    cut.offset = cut_offset;
+    cut.tag = f_tag;
+    cut.end_offset = end_wide;
+    cut.data_after = f_to_d1[21:0];
+    cut.header_length = f_hlen;
+    cut.ring_length = 9'(end_now);
+    cut.ring_start = c_ring_start;
+    cut.ring_load = c_load && (c_load_section == SEC_CTRL || c_load_section == SEC_GAP_CTRL);
+    cut.ring_slot = c_load_offset[20:9];
+    cut.pdu_seq = pdu_seq;
+    cut.end_seq = c_merge ? cut_seq_end + 32'(c_merge_length) : cut_seq_end;
+    cut.reason = c_reason;
+    if (c_header_ends && c_kind == KIND_DATA && c_header_offset[31:22] != 10'd0)
+      cut.reason = WHY_BOUNDS;
+    cut.reserved = c_reserved;
+    cut.mode = c_mode;
+    cut.protocol = c_protocol;
+    cut.conn = c_conn;
+    cut.seg_last = c_seg_last;
+    cut.seg_seq = c_seg_seq;
+    cut.seg_length = c_seg_length;
+    cut.seg_reason = c_seg_reason;
+    cut.write_back = c_write_back;
+    cut.row = row;
+    cut.row_crc = row_crc;
+    cut.run_crc = c_run;
+    cut.pool_own = c_pool_own;
+    cut.pool_free = !c_pool_own;
+    cut.pool_slot = c_pool_slot;
+    cut.pool_held = 6'(f_hpos);
+    cut.spare_ok = c_spare_ok;
+    cut.spare = c_spare;
+    cut.merge = c_merge;
+    cut.merge_length = c_merge_length;
+    cut.merge_crc = c_merge_crc;
+  end
+
+  logic [5:0] place_first;
+  logic [5:0] place_end;
+
+  assign place_first = c_run ? c_start : c_lane_d0;
+  assign place_end = c_run ? c_end : c_lane_d1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      m_valid <= 1'b0;
+    else if (!hold)
+      m_valid <= c_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      m_data <= c_data;
+      m_header_mask <= c_header_on ? span(c_start, c_lane_h) : '0;
+      m_data_mask <= c_data_on || c_run ? span(c_run ? c_start : c_lane_d0, c_end) : '0;
+      m_place_first <= place_first;
+      m_place_count <= (c_place_on || c_run) && place_end > place_first ? place_end - place_first : 6'd0;
+      m_header_select <= c_header_select;
+      m_data_select <= c_data_select;
+      m_header_crc <= c_header_crc;
+      m_data_crc <= c_data_crc;
+      m_cut <= cut;
+    end
+  end
+
+  assign busy = a_valid || c_valid || m_valid || f_in_segment || pool_pending || f_ring_busy || f_merge_apply;
+
+endmodule

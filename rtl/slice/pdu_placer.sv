@@ -1,0 +1,881 @@
+// Output stage: header digest verdict, tag lookups, addresses and bounds, control ring, pl buffer, fences and commits.
+module pdu_placer
+  import pdu_slice_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  output logic                 hold,
+
+  // CUT BESIDE ITS CRCS
+  input  logic                 d_valid,
+  input  logic                 d_place_valid,
+  input  cut_t                 d_cut,
+  input  logic [255:0]         d_place_data,
+  input  logic [5:0]           d_place_count,
+  input  logic [31:0]          d_header_crc,
+  input  logic                 d_header_good,
+  input  logic [31:0]          d_data_crc,
+  input  logic                 d_data_good,
+
+  // RUN MERGE
+  output logic                 merge_start,
+  output logic [15:0]          merge_length,
+  output logic [31:0]          merge_crc_in,
+  output logic [31:0]          merge_run_crc,
+  input  logic                 merge_done,
+  output logic                 merge_end,      // a record that reached a run has left, merged or killed
+  input  logic [31:0]          merge_crc,
+
+  // EARLY LOOKUP WHEN A LOADED FIRST PIECE REACHES THE ALIGNER
+  input  logic                 early_valid,
+  input  logic [7:0]           early_conn,
+  input  logic [191:0]         early_row,
+  input  logic [5:0]           early_held,
+  input  logic [5:0]           early_bytes,
+  input  logic [5:0][7:0]      early_piece,   // header offsets 0, 2, 8, 9, 18, 19 from the piece
+  input  logic [159:0]         early_pool,    // first 20 held bytes
+
+  // LOOKUP FROM THE FRAMER
+  input  logic                 prefetch_valid,
+  input  logic [7:0]           prefetch_conn,
+  input  logic [10:0]          prefetch_tag,
+
+  // TAG UNIT
+  output logic                 tag_req,
+  output logic [10:0]          tag_req_tag,
+  output logic [7:0]           tag_req_conn,
+  input  logic                 tag_resp,
+  input  logic                 tag_resp_hit,
+  input  logic [63:0]          tag_resp_addr,
+  input  logic [31:0]          tag_resp_len,
+  input  logic                 tag_fence_req,
+  output logic                 tag_fence_ack,
+
+  // CONTROL RING
+  input  logic [63:0]          ring_base,
+  input  logic [3:0]           ring_slots_log2,
+  input  logic [12:0]          ring_cons,
+  output logic [12:0]          ring_prod,
+  input  logic [511:0]         header_bytes,
+  output logic                 header_taken,
+
+  // PLACEMENT CHANNEL
+  output logic                 pl_valid,
+  input  logic                 pl_ready,
+  output logic [63:0]          pl_addr,
+  output logic [255:0]         pl_data,
+  output logic [31:0]          pl_be,
+  output logic                 pl_empty,
+  output logic                 pl_handshake,
+
+  // COMMITS AND TEARDOWN
+  output logic                 commit_valid,
+  output logic                 commit_write,
+  output logic [7:0]           commit_conn,
+  output logic [191:0]         commit_row,
+  output logic                 commit_own,
+  output logic [5:0]           commit_slot,
+  output logic [5:0]           commit_held,
+  output logic                 commit_free,
+  output logic                 commit_spare,
+  output logic [5:0]           commit_spare_slot,
+  input  logic                 commit_ready,
+  output logic                 kill_valid,
+  output logic [7:0]           kill_conn,
+
+  // REFUSALS
+  output logic                 refuse_valid,
+  input  logic                 refuse_ready,
+  output logic [7:0]           refuse_conn,
+  output logic [31:0]          refuse_seq,
+  output logic [15:0]          refuse_len,
+
+  // EVENTS
+  output logic                 event_valid,
+  output logic [127:0]         event_data,
+  output logic                 event_wait,    // leaves only after every write issued so far
+  output logic [15:0]          event_ticket,
+  input  logic                 event_room,
+  output logic [7:0]           count_bump,
+
+  output logic                 busy
+);
+
+  logic         record_done;
+
+  // SKID RECORD
+  // A record that the output stage cannot finish in its first cycle moves here, and the
+  // pipeline holds while the skid is full. The hold is then a register, which keeps the
+  // output stage's decisions off the enables of every earlier stage.
+  logic         skid_valid;
+  cut_t         skid_cut;
+  logic [255:0] skid_place_data;
+  logic [5:0]   skid_place_count;
+  logic [31:0]  skid_header_crc;
+  logic         skid_header_good;
+  logic [31:0]  skid_data_crc;
+  logic         skid_data_good;
+  logic         cur_valid;
+  logic         cur_place_valid;
+  cut_t         cut;
+  logic [255:0] cur_place_data;
+  logic [5:0]   cur_place_count;
+  logic [31:0]  cur_header_crc;
+  logic         cur_header_good;
+  logic [31:0]  cur_data_crc;
+  logic         cur_data_good;
+
+  // Differences the output stage needs are taken on the arriving record and kept with it in
+  // the skid, so they run beside the skid select.
+  logic [21:0] d_row_offset;
+  logic [21:0] d_data_length;
+  logic [21:0] skid_row_offset;
+  logic [21:0] skid_data_length;
+  logic [21:0] cur_row_offset;
+  logic [21:0] cur_data_length;
+
+  assign d_row_offset = d_cut.end_offset[21:0] - d_cut.data_after;
+  assign d_data_length = d_cut.end_offset[21:0] - d_cut.offset;
+  assign cur_row_offset = skid_valid ? skid_row_offset : d_row_offset;
+  assign cur_data_length = skid_valid ? skid_data_length : d_data_length;
+  assign cur_valid = skid_valid || d_valid;
+  assign cur_place_valid = skid_valid || d_place_valid;
+  assign cut = skid_valid ? skid_cut : d_cut;
+  assign cur_place_data = skid_valid ? skid_place_data : d_place_data;
+  assign cur_place_count = skid_valid ? skid_place_count : d_place_count;
+  assign cur_header_crc = skid_valid ? skid_header_crc : d_header_crc;
+  assign cur_header_good = skid_valid ? skid_header_good : d_header_good;
+  assign cur_data_crc = skid_valid ? skid_data_crc : d_data_crc;
+  assign cur_data_good = skid_valid ? skid_data_good : d_data_good;
+  assign hold = skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      skid_valid <= 1'b0;
+    else if (skid_valid)
+      skid_valid <= !record_done;
+    else
+      skid_valid <= d_place_valid && !record_done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_cut <= d_cut;
+      skid_row_offset <= d_row_offset;
+      skid_data_length <= d_data_length;
+      skid_place_data <= d_place_data;
+      skid_place_count <= d_place_count;
+      skid_header_crc <= d_header_crc;
+      skid_header_good <= d_header_good;
+      skid_data_crc <= d_data_crc;
+      skid_data_good <= d_data_good;
+    end
+  end
+
+  // FENCE REQUEST AT THE SLICE EDGE
+  logic fence_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fence_q <= 1'b0;
+    else
+      fence_q <= tag_fence_req;
+  end
+
+  // LOOKUP CACHE
+  // Two answers are kept, the one in use by the output stage and the next PDU's.
+  logic [1:0]       cache_valid;
+  logic [1:0][7:0]  cache_conn;
+  logic [1:0][10:0] cache_tag;
+  logic [1:0]       cache_hit;
+  logic [1:0][63:0] cache_addr;
+  logic [1:0][31:0] cache_len;
+  logic             cache_victim;
+  logic             outstanding;
+  logic [7:0]       outstanding_conn;
+  logic [10:0]      outstanding_tag;
+  logic             fence_rise;
+
+  logic        fence_seen;
+  // CURRENT RECORD
+  logic  killed;
+  logic  kill_now;
+  logic  header_bad;
+  logic  place_data;
+  logic  place_ctrl;
+  logic  lookup_match_0;
+  logic  lookup_match_1;
+  logic  lookup_found;
+  logic  lookup_hit;
+  logic [63:0] lookup_addr;
+  logic [31:0] lookup_len;
+
+  // Only the entry named by cache_current feeds the address; a record that matches the
+  // other entry switches it and waits one cycle, so the selection is a register.
+  logic cache_current;
+  logic lookup_other;
+
+  assign lookup_match_0 = cache_valid[0] && cache_conn[0] == cut.conn && cache_tag[0] == cut.tag;
+  assign lookup_match_1 = cache_valid[1] && cache_conn[1] == cut.conn && cache_tag[1] == cut.tag;
+  assign lookup_found = cache_current ? lookup_match_1 : lookup_match_0;
+  assign lookup_other = cache_current ? lookup_match_0 : lookup_match_1;
+  assign lookup_hit = cache_hit[cache_current];
+  assign lookup_addr = cache_addr[cache_current];
+  assign lookup_len = cache_len[cache_current];
+
+  // PDU STATE OF THE OUTPUT STAGE
+  logic        skip_pdu;        // data of the PDU in progress is not placed
+  logic [7:0]  skip_conn;
+  logic [11:0] ctrl_slot;
+  logic [2:0]  kill_window;     // records framed before the teardown still to come
+  logic [7:0]  kill_conn_q;
+
+  assign killed = kill_window != 3'd0 && cut.conn == kill_conn_q;
+
+  logic refuse_done;
+  logic refuse_sent;
+
+  // STEPS
+  // A record may need ring header writes, a data write and up to three events. One write
+  // and one event go out a cycle, so most records take a single cycle in the body step.
+  localparam logic [2:0] STEP_START       = 3'd0;
+  localparam logic [2:0] STEP_HEADER_LOW  = 3'd1;
+  localparam logic [2:0] STEP_HEADER_HIGH = 3'd2;
+  localparam logic [2:0] STEP_BODY        = 3'd3;
+  localparam logic [2:0] STEP_TAIL        = 3'd4;
+  localparam logic [2:0] STEP_MERGE       = 3'd5;
+
+  logic [2:0]   step;
+  logic [2:0]   now;
+  logic         active;
+  logic         out_room;
+  logic [1:0]   out_count;
+  logic         push;
+  logic [63:0]  push_addr;
+  logic [255:0] push_data;
+  logic [31:0]  push_be;
+  logic         step_done;
+  logic [2:0]   next_step;
+  logic         want_lookup;
+  logic         ring_full;
+  logic [12:0]  ring_slots;
+  logic [11:0]  ring_index;
+  logic         bounds_bad;
+  logic         tag_bad;
+  logic         ev_push;
+  logic [127:0] ev_data;
+  logic         ev_after_writes;
+  logic [7:0]   bump;
+  logic         need_head;
+  logic         pdu_event;
+  logic         seg_event;
+  logic         placed_bad;
+  logic         seg_here;
+
+  assign active = cur_valid && !killed;
+  assign header_bad = cut.header_check && !cur_header_good;
+  // A segment that resumes a control PDU takes a cycle here to set up its slot address.
+  assign need_head = active && (header_bad || cut.ring_start || cut.ring_load || (cut.header_end && cut.reason != 4'd0));
+  assign now = step == STEP_START ? (need_head ? STEP_HEADER_LOW : STEP_BODY) : step;
+  assign kill_now = active && header_bad && now == STEP_HEADER_LOW;
+  assign place_data = cut.kind == KIND_DATA && cur_place_count != 6'd0 && (cut.mode == MODE_PROCESS || cut.mode == MODE_RUN) &&
+                      !(skip_pdu && skip_conn == cut.conn);
+  assign place_ctrl = cut.kind == KIND_CTRL && cur_place_count != 6'd0 && cut.mode == MODE_PROCESS;
+  assign ring_slots = 13'd1 << ring_slots_log2;
+  assign ring_full = 13'(ring_prod - ring_cons) >= ring_slots;
+  assign ring_index = 12'(ring_prod) & 12'(ring_slots - 13'd1);
+  assign out_room = out_count != 2'd2;
+  assign tag_bad = !lookup_hit;
+  assign bounds_bad = cut.header_end ? 32'(cut.end_offset) > lookup_len || cut.end_offset[22] :
+                                        32'(cut.offset) + 32'(cur_place_count) > lookup_len;
+  assign want_lookup = active && place_data && !lookup_found && !lookup_other && now == STEP_BODY;
+  assign placed_bad = place_data && lookup_found && (tag_bad || bounds_bad);
+  assign pdu_event = active && (placed_bad ||
+                     (cut.pdu_end && cut.kind == KIND_DATA && cut.mode == MODE_PROCESS && !(skip_pdu && skip_conn == cut.conn)) ||
+                     (cut.pdu_end && cut.kind == KIND_CTRL && cut.mode == MODE_PROCESS));
+  assign seg_event = cur_valid && cut.seg_last && !killed && (cut.mode == MODE_OLD || cut.mode == MODE_REFUSE);
+  assign seg_here = (now == STEP_BODY && !pdu_event) || now == STEP_TAIL;
+
+  // A segment whose in-order data reached the run waits here while the run's CRC is merged,
+  // then writes back the merged state.
+  logic merging;
+  logic merge_sent;
+
+  assign merging = cur_valid && cut.merge && cut.seg_last && !killed;
+  assign merge_start = now == STEP_MERGE && !merge_sent;
+  assign merge_length = cut.merge_length;
+  assign merge_crc_in = cur_data_crc;
+  assign merge_run_crc = cut.merge_crc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      merge_sent <= 1'b0;
+    else if (merge_start)
+      merge_sent <= 1'b1;
+    else if (merge_done)
+      merge_sent <= 1'b0;
+  end
+
+  // ADDRESSES
+  // Offsets are 22 bits, so the upper address bits only take a carry, chosen between two
+  // prepared values.
+  logic [63:0] data_addr;
+  logic [22:0] data_low;
+  logic [41:0] lookup_high_next;
+  logic [63:0] ring_header_addr;   // slot at the producer index
+  logic [63:0] ring_slot_addr;     // slot of the control PDU in progress
+  logic [9:0]  ring_low;
+  logic [55:0] ring_slot_high_next;
+  logic [63:0] ring_data_addr;
+
+  // Sums are formed for the skid's record and the arriving one, and chosen afterwards.
+  logic [22:0] data_low_skid;
+  logic [22:0] data_low_arriving;
+  logic [9:0]  ring_low_skid;
+  logic [9:0]  ring_low_arriving;
+
+  assign data_low_skid = {1'b0, lookup_addr[21:0]} + {1'b0, skid_cut.offset};
+  assign data_low_arriving = {1'b0, lookup_addr[21:0]} + {1'b0, d_cut.offset};
+  assign data_low = skid_valid ? data_low_skid : data_low_arriving;
+  assign data_addr = {data_low[22] ? lookup_high_next : lookup_addr[63:22], data_low[21:0]};
+  assign ring_low_skid = {2'b0, ring_slot_addr[7:0]} + {1'b0, skid_cut.offset[8:0]};
+  assign ring_low_arriving = {2'b0, ring_slot_addr[7:0]} + {1'b0, d_cut.offset[8:0]};
+  assign ring_low = skid_valid ? ring_low_skid : ring_low_arriving;
+
+  // The slot address follows ctrl_slot a cycle later, so a control write waits out the
+  // cycle after the slot changes.
+  logic slot_changed;
+  logic slot_moved;
+
+  assign slot_changed = now == STEP_HEADER_LOW && active && ((step_done && cut.ring_start && !header_bad) || cut.ring_load);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slot_moved <= 1'b0;
+    else
+      slot_moved <= slot_changed;
+  end
+  assign ring_data_addr = {ring_low[9:8] != 2'd0 ? ring_slot_high_next : ring_slot_addr[63:8], ring_low[7:0]};
+
+  always_ff @(posedge clk) begin
+    lookup_high_next <= cache_addr[cache_current][63:22] + 42'd1;
+    ring_header_addr <= ring_base + {44'd0, ring_index, 8'd0};
+    ring_slot_addr <= ring_base + {44'd0, ctrl_slot, 8'd0};
+    ring_slot_high_next <= ring_slot_addr[63:8] + 56'd1;
+  end
+
+  // The write data is chosen from the step register and the record's ring flag alone, so
+  // the digest verdict stays off the 256-bit select.
+  logic [255:0] write_data;
+  logic         header_low_data;
+  logic         header_high_data;
+
+  assign header_low_data = step == STEP_START ? cut.ring_start : step == STEP_HEADER_LOW;
+  assign header_high_data = step == STEP_HEADER_HIGH;
+  assign write_data = header_high_data ? header_bytes[511:256] : header_low_data ? header_bytes[255:0] : cur_place_data;
+
+  always_comb begin
+    push = 1'b0;
+    push_addr = '0;
+    push_data = write_data;
+    push_be = '0;
+    step_done = 1'b1;
+    ev_push = 1'b0;
+    ev_data = '0;
+    ev_after_writes = 1'b0;
+    bump = '0;
+    next_step = STEP_START;
+    header_taken = 1'b0;
+    ev_data[14:7] = cut.conn;
+    ev_data[20] = cut.protocol;
+    case (now)
+      STEP_HEADER_LOW: begin
+        if (header_bad) begin
+          ev_push = 1'b1;
+          ev_data[3:0] = EV_HDR_DIGEST;
+          ev_data[95:64] = cut.pdu_seq;
+          bump[CNT_HDR_DIGEST] = 1'b1;
+          step_done = event_room;
+          next_step = STEP_TAIL;
+        end else if (cut.ring_start) begin
+          push = 1'b1;
+          push_addr = ring_header_addr;
+          push_be = cut.header_length >= 7'd32 ? '1 : (32'd1 << cut.header_length) - 32'd1;
+          step_done = out_room && !ring_full;
+          next_step = cut.header_length > 7'd32 ? STEP_HEADER_HIGH : STEP_BODY;
+          header_taken = step_done && cut.header_length <= 7'd32;
+        end else if (cut.ring_load) begin
+          next_step = STEP_BODY;
+        end else begin
+          ev_push = 1'b1;
+          ev_data[3:0] = EV_NOT_PLACED;
+          ev_data[19:16] = cut.reason;
+          ev_data[31:21] = cut.tag;
+          ev_data[63:32] = 32'(cur_data_length);
+          ev_data[95:64] = cut.seg_seq;
+          bump[CNT_NOT_PLACED] = 1'b1;
+          step_done = event_room;
+          next_step = STEP_BODY;
+        end
+      end
+      STEP_HEADER_HIGH: begin
+        push = 1'b1;
+        push_addr = {ring_header_addr[63:6], 6'd32};
+        push_be = (32'd1 << (cut.header_length - 7'd32)) - 32'd1;
+        step_done = out_room;
+        header_taken = step_done;
+        next_step = STEP_BODY;
+      end
+      STEP_BODY: begin
+        if (active && cut.reserved)
+          bump[CNT_RESERVED] = 1'b1;
+        if (active && place_ctrl) begin
+          push_addr = ring_data_addr;
+          push_be = (32'd1 << cur_place_count) - 32'd1;
+          push = !slot_moved;
+          step_done = out_room && !slot_moved;
+        end else if (active && place_data) begin
+          push_addr = data_addr;
+          push_be = (32'd1 << cur_place_count) - 32'd1;
+          push = lookup_found && !fence_rise && !(tag_bad || bounds_bad);
+          step_done = lookup_found && !fence_rise && (out_room || tag_bad || bounds_bad);
+        end
+        if (placed_bad) begin
+          ev_push = 1'b1;
+          ev_data[3:0] = EV_NOT_PLACED;
+          ev_data[19:16] = tag_bad ? WHY_TAG_MISS : WHY_BOUNDS;
+          ev_data[31:21] = cut.tag;
+          ev_data[63:32] = 32'(cur_data_length);
+          ev_data[95:64] = cut.seg_seq;
+          bump[CNT_NOT_PLACED] = 1'b1;
+        end else if (pdu_event && cut.kind == KIND_DATA) begin
+          ev_push = 1'b1;
+          ev_data[3:0] = EV_DONE;
+          ev_data[15] = cut.data_check && !cur_data_good;
+          ev_data[31:21] = cut.tag;
+          ev_data[95:64] = cut.end_seq;
+          ev_data[127:96] = 32'(cut.end_offset);
+          ev_after_writes = 1'b1;
+          bump[CNT_DONE] = 1'b1;
+          bump[CNT_DATA_DIGEST] = cut.data_check && !cur_data_good;
+        end else if (pdu_event) begin
+          ev_push = 1'b1;
+          ev_data[3:0] = EV_CTRL;
+          ev_data[15] = cut.data_check && !cur_data_good;
+          ev_data[43:32] = ctrl_slot;
+          ev_data[59:48] = 12'(cut.ring_length);
+          ev_data[95:64] = cut.pdu_seq;
+          ev_after_writes = 1'b1;
+          bump[CNT_CTRL] = 1'b1;
+          bump[CNT_DATA_DIGEST] = cut.data_check && !cur_data_good;
+        end
+        step_done = step_done && (!pdu_event || event_room);
+        next_step = pdu_event && seg_event ? STEP_TAIL : merging ? STEP_MERGE : STEP_START;
+      end
+      STEP_MERGE: begin
+        step_done = merge_done;
+        next_step = STEP_START;
+      end
+      default: begin
+        next_step = STEP_START;
+      end
+    endcase
+    if (seg_here && seg_event) begin
+      ev_push = 1'b1;
+      ev_data[3:0] = EV_NOT_PLACED;
+      ev_data[19:16] = cut.seg_reason;
+      ev_data[31:21] = '0;
+      ev_data[63:32] = 32'(cut.seg_length);
+      ev_data[95:64] = cut.seg_seq;
+      ev_data[127:96] = '0;
+      ev_after_writes = 1'b0;
+      bump[CNT_NOT_PLACED] = 1'b1;
+      step_done = step_done && event_room && (cut.mode != MODE_REFUSE || refuse_done);
+    end
+    if (seg_here && cur_valid && cut.seg_last && cut.mode == MODE_CLOSED)
+      bump[CNT_CLOSED_DROP] = 1'b1;
+    if (cur_valid && cut.seg_last && next_step == STEP_START)
+      step_done = step_done && commit_ready;
+  end
+
+  assign record_done = cur_valid && step_done && next_step == STEP_START;
+  assign merge_end = record_done && cut.merge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      step <= STEP_START;
+    else if (cur_valid && step_done)
+      step <= next_step;
+  end
+
+  // REFUSAL HANDSHAKE
+  assign refuse_done = refuse_sent && !refuse_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refuse_valid <= 1'b0;
+      refuse_sent <= 1'b0;
+    end else begin
+      if (refuse_valid && refuse_ready)
+        refuse_valid <= 1'b0;
+      if (seg_here && seg_event && cut.mode == MODE_REFUSE && !refuse_sent) begin
+        refuse_valid <= 1'b1;
+        refuse_sent <= 1'b1;
+      end
+      if (record_done)
+        refuse_sent <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!refuse_valid) begin
+      refuse_conn <= cut.conn;
+      refuse_seq <= cut.seg_seq;
+      refuse_len <= cut.seg_length;
+    end
+  end
+
+  // COMMIT
+  // The commit leaves through registers, so the write buffer and pool table update a cycle
+  // after the record; the write buffer keeps room for it.
+  logic [191:0] row_out;
+
+  always_comb begin
+    row_out = cut.row;
+    case (cut.row_crc)
+      2'd0: row_out[CTX_CRC +: 32] = cur_header_crc;
+      2'd1: row_out[CTX_CRC +: 32] = cur_data_crc;
+      default: row_out[CTX_CRC +: 32] = cut.row[CTX_CRC +: 32];
+    endcase
+    if (cut.run_crc)
+      row_out[RUN_CRC +: 32] = cur_data_crc;
+    // Offset of the next data byte: the PDU's end offset less the data still to come.
+    if (cut.row[CTX_SECTION +: 3] == SEC_DATA || cut.row[CTX_SECTION +: 3] == SEC_CTRL)
+      row_out[CTX_OFFSET +: 22] = cur_row_offset;
+    if (cut.kind == KIND_CTRL && cut.row[CTX_SECTION +: 3] != SEC_HEADER)
+      row_out[CTX_OFFSET + 9 +: 12] = ctrl_slot;
+    // A merge that ends the PDU leaves the row in the header section as the framer made it.
+    if (cut.merge) begin
+      if (!cut.pdu_end) begin
+        row_out[CTX_CRC +: 32] = merge_crc;
+        row_out[CTX_LEFT +: 22] = cut.row[CTX_LEFT +: 22] - 22'(cut.merge_length);
+        row_out[CTX_OFFSET +: 22] = cut.end_offset[21:0] - (cut.data_after - 22'(cut.merge_length));
+      end
+      row_out[CTX_EXPECTED +: 32] = cut.row[CTX_EXPECTED +: 32] + 32'(cut.merge_length);
+      row_out[RUN_START +: 16] = '0;
+      row_out[RUN_LENGTH +: 16] = '0;
+      row_out[RUN_CRC +: 32] = '0;
+    end
+    if (skip_pdu && skip_conn == cut.conn && !cut.pdu_end && cut.row[CTX_SECTION +: 3] != SEC_HEADER) begin
+      row_out[CTX_SECTION +: 3] = SEC_SKIP;
+      row_out[CTX_OFFSET +: 22] = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      commit_valid <= 1'b0;
+    else
+      commit_valid <= cur_place_valid && step_done && next_step == STEP_START && cut.seg_last;
+  end
+
+  always_ff @(posedge clk) begin
+    commit_write <= cut.write_back && !killed && !header_bad;
+    commit_conn <= cut.conn;
+    commit_row <= row_out;
+    commit_own <= cut.write_back && !killed && !header_bad && cut.pool_own;
+    commit_slot <= cut.pool_slot;
+    commit_held <= cut.pool_held;
+    commit_free <= cut.write_back && !killed && !header_bad && cut.pool_free;
+    commit_spare <= cut.spare_ok;
+    commit_spare_slot <= cut.spare;
+  end
+
+  // TEARDOWN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kill_valid <= 1'b0;
+      kill_window <= '0;
+    end else begin
+      kill_valid <= kill_now && event_room;
+      if (kill_now && event_room)
+        kill_window <= 3'd6;
+      else if (record_done && kill_window != 3'd0)
+        kill_window <= kill_window - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (kill_now) begin
+      kill_conn <= cut.conn;
+      kill_conn_q <= cut.conn;
+    end
+  end
+
+  // PDU STATE UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_pdu <= 1'b0;
+      ring_prod <= '0;
+    end else begin
+      if (now == STEP_HEADER_LOW && step_done && active && !header_bad && !cut.ring_start && cut.header_end && cut.reason != 4'd0) begin
+        skip_pdu <= 1'b1;
+        skip_conn <= cut.conn;
+      end
+      if (now == STEP_BODY && step_done && active && placed_bad) begin
+        skip_pdu <= 1'b1;
+        skip_conn <= cut.conn;
+      end
+      if (record_done && cut.pdu_end && skip_conn == cut.conn)
+        skip_pdu <= 1'b0;
+      if (now == STEP_HEADER_LOW && step_done && cut.ring_start && active && !header_bad) begin
+        ctrl_slot <= ring_index;
+        ring_prod <= ring_prod + 13'd1;
+      end
+      if (now == STEP_HEADER_LOW && active && cut.ring_load) begin
+        ctrl_slot <= cut.ring_slot;
+      end
+    end
+  end
+
+  // LOOKUP REQUESTS
+  // Demand from the output stage comes first, then the aligner's early lookup, then the framer's.
+  logic        early_want;
+  logic [10:0] early_tag;
+  logic [7:0]  early_byte [6];
+  localparam int EARLY_OFFSETS [6] = '{0, 2, 8, 9, 18, 19};
+
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      if (early_held > 6'(EARLY_OFFSETS[index]))
+        early_byte[index] = early_pool[8*EARLY_OFFSETS[index] +: 8];
+      else
+        early_byte[index] = early_piece[index];
+    end
+    early_want = 1'b0;
+    early_tag = early_row[CTX_TAG +: 11];
+    if (early_row[CTX_OPEN]) begin
+      if (early_row[CTX_SECTION +: 3] == SEC_HEADER) begin
+        if (!early_row[CTX_PROTOCOL]) begin
+          early_want = early_byte[0] == 8'h07 && early_byte[1] == 8'd24 && 7'(early_bytes) + 7'(early_held) > 7'd9;
+          early_tag = {early_byte[3][2:0], early_byte[2]};
+        end else begin
+          early_want = early_byte[0][5:0] == 6'h25 && 7'(early_bytes) + 7'(early_held) > 7'd19;
+          early_tag = {early_byte[4][2:0], early_byte[5]};
+        end
+      end else if (early_row[CTX_SECTION +: 3] == SEC_DATA || early_row[CTX_SECTION +: 3] == SEC_GAP_DATA) begin
+        early_want = 1'b1;
+      end
+    end
+    early_want = early_want && early_valid;
+  end
+
+  // A record that finds no answer asks through a register, a cycle later, which keeps the
+  // record's decode off the request's path.
+  logic        demand;
+  logic [7:0]  demand_conn;
+  logic [10:0] demand_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      demand <= 1'b0;
+    else
+      demand <= want_lookup;
+  end
+
+  always_ff @(posedge clk) begin
+    demand_conn <= cut.conn;
+    demand_tag <= cut.tag;
+  end
+
+  logic        request;
+  logic        early_request;
+  logic [7:0]  request_conn;
+  logic [10:0] request_tag;
+  logic        request_cached;
+
+  always_comb begin
+    request = 1'b0;
+    early_request = 1'b0;
+    request_conn = demand_conn;
+    request_tag = demand_tag;
+    if (demand) begin
+      request = 1'b1;
+    end else if (early_want) begin
+      request = 1'b1;
+      early_request = 1'b1;
+      request_conn = early_conn;
+      request_tag = early_tag;
+    end else if (prefetch_valid) begin
+      request = 1'b1;
+      request_conn = prefetch_conn;
+      request_tag = prefetch_tag;
+    end
+    // An early lookup goes out without looking at the cache, since it is on the SRAM's path.
+    request_cached = !early_request &&
+                     ((cache_valid[0] && cache_conn[0] == request_conn && cache_tag[0] == request_tag) ||
+                      (cache_valid[1] && cache_conn[1] == request_conn && cache_tag[1] == request_tag));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_req <= 1'b0;
+      outstanding <= 1'b0;
+    end else begin
+      tag_req <= request && !request_cached && !outstanding && !tag_req;
+      if (request && !request_cached && !outstanding && !tag_req)
+        outstanding <= 1'b1;
+      else if (tag_resp)
+        outstanding <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request && !request_cached && !outstanding && !tag_req) begin
+      tag_req_tag <= request_tag;
+      tag_req_conn <= request_conn;
+      outstanding_conn <= request_conn;
+      outstanding_tag <= request_tag;
+    end
+  end
+
+  // CACHE FILL
+  // The answer is registered at the slice edge straight into the entry the output stage is
+  // not using, so a record waiting for it places in the next cycle.
+  assign cache_victim = !cache_current;
+  assign fence_rise = fence_q && !fence_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_valid <= '0;
+      cache_current <= 1'b0;
+    end else begin
+      if (fence_rise)
+        cache_valid <= '0;
+      else if (tag_resp)
+        cache_valid[cache_victim] <= 1'b1;
+      if (tag_resp && !fence_rise && !cache_valid[cache_current])
+        cache_current <= cache_victim;
+      else if (active && place_data && !lookup_found && lookup_other && now == STEP_BODY)
+        cache_current <= !cache_current;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_resp && !fence_rise) begin
+      cache_conn[cache_victim] <= outstanding_conn;
+      cache_tag[cache_victim] <= outstanding_tag;
+      cache_hit[cache_victim] <= tag_resp_hit;
+      cache_addr[cache_victim] <= tag_resp_addr;
+      cache_len[cache_victim] <= tag_resp_len;
+    end
+  end
+
+  logic [15:0] fence_gap;
+  logic [15:0] pl_issued;      // writes handed to the buffer, including this cycle's
+
+  // FENCE
+  logic [15:0] fence_target;
+  logic [15:0] done_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence_seen <= 1'b0;
+      tag_fence_ack <= 1'b0;
+    end else begin
+      if (fence_rise)
+        fence_seen <= 1'b1;
+      else if (!fence_q)
+        fence_seen <= 1'b0;
+      tag_fence_ack <= fence_q && fence_seen && fence_gap < 16'h8000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fence_rise)
+      fence_target <= pl_issued;
+  end
+
+  // Writes issued after the fence may already be passing, so the count is compared as a difference.
+  assign fence_gap = done_count - fence_target;
+
+  // OUTPUT BUFFER
+  logic          entry_valid;
+  logic [63:0]   entry_addr;
+  logic [255:0]  entry_data;
+  logic [31:0]   entry_be;
+  logic          pop;
+  logic          write_pushed;
+  logic [15:0]   issued_count;
+
+  assign write_pushed = cur_place_valid && push && step_done;
+  assign pop = pl_valid && pl_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pl_valid <= 1'b0;
+      entry_valid <= 1'b0;
+      out_count <= '0;
+      issued_count <= '0;
+      done_count <= '0;
+    end else begin
+      out_count <= out_count + 2'(write_pushed) - 2'(pop);
+      if (write_pushed)
+        issued_count <= issued_count + 16'd1;
+      if (pop)
+        done_count <= done_count + 16'd1;
+      if (!pl_valid || pop) begin
+        pl_valid <= entry_valid || write_pushed;
+        if (entry_valid)
+          entry_valid <= write_pushed;
+      end else if (write_pushed) begin
+        entry_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pl_valid || pop) begin
+      if (entry_valid) begin
+        pl_addr <= entry_addr;
+        pl_data <= entry_data;
+        pl_be <= entry_be;
+      end else begin
+        pl_addr <= push_addr;
+        pl_data <= push_data;
+        pl_be <= push_be;
+      end
+    end
+    if (!entry_valid || pop) begin
+      entry_addr <= push_addr;
+      entry_data <= push_data;
+      entry_be <= push_be;
+    end
+  end
+
+  assign pl_issued = issued_count + 16'(write_pushed);
+  assign pl_empty = out_count == 2'd0;
+  assign pl_handshake = pop;
+
+  // EVENT REQUEST
+  // Events and counter steps leave through registers with the count of writes to wait for.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+      count_bump <= '0;
+    end else begin
+      event_valid <= cur_valid && ev_push && step_done;
+      count_bump <= cur_valid && step_done ? bump : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_data <= ev_data;
+    event_wait <= ev_after_writes;
+    event_ticket <= pl_issued;
+  end
+
+  assign busy = cur_valid || !pl_empty || outstanding || tag_req || refuse_valid || kill_window != 3'd0 ||
+                (fence_q && !tag_fence_ack);
+
+endmodule

@@ -1,0 +1,185 @@
+// Slice events in order behind the placement writes they report, the abort and close flags, and the counters.
+module pdu_slice_events
+  import pdu_slice_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // EVENTS FROM THE OUTPUT STAGE
+  input  logic         event_valid,
+  input  logic [127:0] event_data,
+  input  logic         event_wait,
+  output logic         event_room,
+  input  logic [7:0]   count_bump,
+  input  logic [15:0]  event_ticket,
+  input  logic         pl_handshake,
+
+  // ABORTED SEGMENT
+  input  logic         abort_event,
+  input  logic [7:0]   abort_conn,
+  input  logic [31:0]  abort_seq,
+  input  logic [15:0]  abort_length,
+  input  logic         abort_protocol,
+
+  // CLOSE COMMAND DONE
+  input  logic         closed_event,
+  input  logic [7:0]   closed_conn,
+
+  // EVENT PORT
+  output logic         ev_valid,
+  input  logic         ev_ready,
+  output logic [127:0] ev_data,
+
+  // COUNTER READS
+  input  logic [2:0]   count_index,
+  output logic [31:0]  count_value,
+
+  output logic         busy
+);
+
+  localparam int DEPTH = 4;
+
+  // QUEUE
+  logic [DEPTH-1:0][127:0] queue_data;
+  logic [DEPTH-1:0][15:0]  queue_ticket;
+  logic [DEPTH-1:0]        queue_wait;
+  logic [1:0]              queue_head;
+  logic [1:0]              queue_tail;
+  logic [2:0]              queue_count;
+  logic [15:0]             done_count;
+
+  // Room counts the event in the output stage's register and keeps one entry for a flagged
+  // event beside it.
+  assign event_room = queue_count + 3'(event_valid) < 3'(DEPTH - 1);
+
+  // PENDING FLAGS
+  // The abort and close events wait in flags, so a full queue never holds an rx reset or a command.
+  logic         abort_pending;
+  logic [127:0] abort_data;
+  logic         closed_pending;
+  logic [7:0]   closed_pending_conn;
+  logic         push_output;
+  logic         push_abort;
+  logic         push_closed;
+  logic [1:0]   push_count;
+  logic [127:0] flag_data;
+
+  assign push_output = event_valid;
+  assign push_abort = abort_pending && queue_count < 3'(DEPTH) - 3'(push_output);
+  assign push_closed = closed_pending && !push_abort && queue_count < 3'(DEPTH) - 3'(push_output);
+  assign push_count = 2'(push_output) + 2'(push_abort || push_closed);
+
+  always_comb begin
+    flag_data = '0;
+    if (push_abort) begin
+      flag_data = abort_data;
+    end else begin
+      flag_data[3:0] = EV_CLOSED;
+      flag_data[14:7] = closed_pending_conn;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_pending <= 1'b0;
+      closed_pending <= 1'b0;
+    end else begin
+      if (abort_event)
+        abort_pending <= 1'b1;
+      else if (push_abort)
+        abort_pending <= 1'b0;
+      if (closed_event)
+        closed_pending <= 1'b1;
+      else if (push_closed)
+        closed_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort_event) begin
+      abort_data <= '0;
+      abort_data[3:0] <= EV_ABORTED;
+      abort_data[14:7] <= abort_conn;
+      abort_data[20] <= abort_protocol;
+      abort_data[63:32] <= 32'(abort_length);
+      abort_data[95:64] <= abort_seq;
+    end
+    if (closed_event)
+      closed_pending_conn <= closed_conn;
+  end
+
+  // QUEUE UPDATE
+  logic pop;
+  logic head_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      done_count <= '0;
+    end else begin
+      if (pl_handshake)
+        done_count <= done_count + 16'd1;
+      queue_tail <= queue_tail + push_count;
+      if (pop)
+        queue_head <= queue_head + 2'd1;
+      queue_count <= queue_count + 3'(push_count) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_output) begin
+      queue_data[queue_tail] <= event_data;
+      queue_ticket[queue_tail] <= event_ticket;
+      queue_wait[queue_tail] <= event_wait;
+    end
+    if (push_abort || push_closed) begin
+      queue_data[queue_tail + 2'(push_output)] <= flag_data;
+      queue_wait[queue_tail + 2'(push_output)] <= 1'b0;
+    end
+  end
+
+  // An event that reports writes waits until the handshake count passes its ticket.
+  logic [15:0] ticket_gap;
+
+  assign ticket_gap = done_count - queue_ticket[queue_head];
+  assign head_ready = queue_count != 3'd0 && (!queue_wait[queue_head] || ticket_gap < 16'h8000);
+  assign pop = head_ready && (!ev_valid || ev_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ev_valid <= 1'b0;
+    else if (!ev_valid || ev_ready)
+      ev_valid <= head_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop)
+      ev_data <= queue_data[queue_head];
+  end
+
+  // COUNTERS
+  logic [7:0][31:0] counts;
+  logic [7:0]       bump_all;
+
+  always_comb begin
+    bump_all = count_bump;
+    bump_all[CNT_ABORTED] = push_abort;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counts <= '0;
+    end else begin
+      for (int index = 0; index < 8; index++) begin
+        if (bump_all[index])
+          counts[index] <= counts[index] + 32'd1;
+      end
+    end
+  end
+
+  assign count_value = counts[count_index];
+  assign busy = queue_count != 3'd0 || ev_valid || abort_pending || closed_pending;
+
+endmodule
