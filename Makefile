@@ -27,7 +27,7 @@ sram_libs := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fake
 macro_libs = $(if $(filter pdu,$(1)),$(sram_libs))
 blackboxes = $(if $(filter pdu,$(1)),pdu_slice)
 flow_scripts = $(wildcard flow/*.tcl flow/$(1)/*.tcl)
-stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS)
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) TOOL_HOOKS=tools/hooks
 
 help:
 	@echo "make synth|floorplan|place LEVEL=pdu_slice|pdu, views, early, check-floorplan, ci, model, signoff"

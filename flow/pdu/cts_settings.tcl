@@ -10,7 +10,6 @@ set tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4
 set tree_root BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
-set sram_buffer BUFx8_ASAP7_75t_L
 set delay_buffer BUFx4f_ASAP7_75t_L
 
 # The hold buffer gives some 55 ps a stage against 13 for the plain buffer, but falls 18 ps

@@ -6,9 +6,9 @@ set capacity_cuts {
 }
 
 # HOLD
-# Extracted wires read hold up to 10 ps worse than global routes at the fast corner, so
-# the repair at global route keeps that much in hand.
-set routed_hold_margin 10
+# As in the slice, where extracted wires read hold up to 15 ps worse than global routes
+# at the fast corner.
+set routed_hold_margin 15
 
 # DETAILED ROUTE
 set detail_route_least_slack -15

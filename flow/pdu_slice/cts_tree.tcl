@@ -1,4 +1,4 @@
 # BALANCED TREES
 # core_clk and rx_clk each get one tree from their port.
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root \
-  -max_skew $tree_max_skew -max_slew $tree_max_slew
+  -max_slew $tree_max_slew {*}$tree_options

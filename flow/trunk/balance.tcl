@@ -1,0 +1,93 @@
+# Delay buffers go in one after the other in front of the given pins, each at its place,
+# and every round is timed again. Long delays take the slow hold buffer, the last tens of
+# ps the plain one. Chains spread out as they are legalized, so each round adds only part
+# of what is missing, sized by the rounds before.
+proc add_delay {iterms location goal measure} {
+  global delay_buffer slow_delay_buffer balance_tolerance
+  set pins [lmap iterm $iterms {sta::db_to_sta_pin $iterm}]
+  set step [dict create $slow_delay_buffer 50.0 $delay_buffer 13.0]
+  set missing [expr {$goal - [{*}$measure]}]
+  while {$missing > $balance_tolerance} {
+    set cell [expr {$missing > 2 * [dict get $step $slow_delay_buffer] ? $slow_delay_buffer : $delay_buffer}]
+    set count [expr {max(1, int(0.6 * $missing / [dict get $step $cell]))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [insert_buffer -load_pins $pins -buffer_cell $cell -location $location \
+        -buffer_name trunk_delay -net_name trunk_delay]
+      set pins [list [sta::db_to_sta_pin [$buffer findITerm A]]]
+    }
+    settle
+    set left [expr {$goal - [{*}$measure]}]
+    dict set step $cell [expr {max(5.0, ($missing - $left) / $count)}]
+    set missing $left
+  }
+}
+
+proc region_mean {region} {
+  lassign [register_arrivals [dict get [trunk_heads] $region]] least mean most
+  return $mean
+}
+
+proc sram_mean {region} {
+  set times {}
+  foreach iterm [dict get $::sram_pins $region] {
+    lappend times [late_arrival $iterm]
+  }
+  return [mean $times]
+}
+
+proc divider_arrival {} {
+  return [late_arrival [[divider_gate] findITerm CLK]]
+}
+
+# DIVIDER TAP
+# The divider runs on an early tap, at the low end of its window, and its own branch
+# makes up the rest below the cfg_clk mux.
+route_trunk
+set divider_tap [[ord::get_db_block] findInst trunk_divider]
+add_delay [list [$divider_tap findITerm A]] [dbu_location {*}[inst_center $divider_tap]] \
+  [lindex $divider_latency 0] divider_arrival
+if {[divider_arrival] > [lindex $divider_latency 1]} {
+  error "trunk: the divider's clock arrives at [format %.1f [divider_arrival]] ps, after its window"
+}
+
+# REGIONS
+# Every region's registers go to one common mean: that of the latest region, or later where
+# a region's SRAM tree is too slow to lead its registers by the planned time. The delay
+# goes in front of the register tree alone, so that the gates and the SRAM taps keep their
+# early clock. Chains placed late crowd those placed before and slow them, so a second
+# pass lifts the common mean to the latest region and pads again.
+lassign $sram_lead lead_least lead_most
+set lead_goal [expr {($lead_least + $lead_most) / 2.0}]
+set common 0
+foreach region [dict keys [trunk_heads]] {
+  set common [expr {max($common, [region_mean $region])}]
+  if {[dict exists $sram_pins $region]} {
+    set common [expr {max($common, [sram_mean $region] + $lead_goal)}]
+  }
+}
+foreach pass {1 2} {
+  dict for {region head} [trunk_heads] {
+    set register_side {}
+    foreach iterm [input_iterms $head] {
+      if {![dict exists $sram_taps $region] || [[$iterm getInst] getId] != [[dict get $sram_taps $region] getId]} {
+        lappend register_side $iterm
+      }
+    }
+    set location [dbu_location {*}[inst_center [[lindex $register_side 0] getInst]]]
+    add_delay $register_side $location $common [list region_mean $region]
+  }
+  foreach region [dict keys [trunk_heads]] {
+    set common [expr {max($common, [region_mean $region])}]
+  }
+}
+
+# SRAM LEAD
+dict for {region tap} $sram_taps {
+  set goal [expr {[region_mean $region] - $lead_goal}]
+  add_delay [list [$tap findITerm A]] [dbu_location {*}[inst_center $tap]] $goal \
+    [list sram_mean $region]
+  set lead [expr {[region_mean $region] - [sram_mean $region]}]
+  if {$lead < $lead_least || $lead > $lead_most} {
+    puts "trunk: the SRAMs of region $region lead its registers by [format %.1f $lead] ps"
+  }
+}

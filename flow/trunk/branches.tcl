@@ -1,0 +1,28 @@
+# SRAM CLOCK PINS
+# The tree builder would balance the SRAMs against the registers of their region, so
+# their clock pins come off the branches here and go back at a planned lead once the
+# trees stand.
+set sram_pins {}
+dict for {region head} [trunk_heads] {
+  foreach iterm [tree_sinks $head] {
+    if {[is_sram_pin $iterm]} {
+      dict lappend sram_pins $region $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# TREES
+# Every region gets a balanced tree below its head, and each rx lane one from its mux to
+# the slice. The trunk above the heads stays as placed.
+set tree_roots {}
+foreach net [dict values [trunk_heads]] {
+  lappend tree_roots [$net getName]
+}
+foreach region [gate_regions] {
+  if {[regexp {^slice(\d+)$} $region -> lane]} {
+    lappend tree_roots [[output_net [port_mux rx_clk$lane]] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $tree_roots -buf_list $tree_buffers -root_buf $tree_root \
+  -max_slew $tree_max_slew {*}$tree_options
