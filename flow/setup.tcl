@@ -54,7 +54,7 @@ proc read_physical {} {
 # Corner names follow the Liberty file names: SS for slow, FF for fast.
 proc read_timing {corner} {
   global platform_dir vt_flavors sram_masters level slice_views
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS fast FF typical TT} $corner]
   set lib_dir $platform_dir/lib/NLDM
   foreach flavor $vt_flavors {
     set vt [dict get {R RVT L LVT SL SLVT} $flavor]

@@ -474,16 +474,22 @@ proc is_synchronizer_head {inst} {
   return [string match *.stage1* [$inst getName]]
 }
 
+# Each slice has two rx_clk chains and twelve core_clk chains; the top's own sit above the slices'.
+set slice_chains 14
 if {$level eq "pdu_slice"} {
   set chains {}
-  for {set bit 0} {$bit < 10} {incr bit} {
+  for {set bit 0} {$bit < $slice_chains} {incr bit} {
     lappend chains $bit [expr {$bit < 2 ? "rx_clk" : "core_clk"}]
   }
 } else {
-  set chains {80 core_clk 81 core_clk 82 core_clk 83 core_clk 84 core_clk/divided 85 core_clk}
+  set top_first [expr {8 * $slice_chains}]
+  set chains {}
+  foreach {offset domain} {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk/divided 5 core_clk} {
+    lappend chains [expr {$top_first + $offset}] $domain
+  }
   for {set lane 0} {$lane < 8} {incr lane} {
-    for {set bit 0} {$bit < 10} {incr bit} {
-      lappend chains [expr {10 * $lane + $bit}] "u_slice$lane scan_in\[$bit\]"
+    for {set bit 0} {$bit < $slice_chains} {incr bit} {
+      lappend chains [expr {$slice_chains * $lane + $bit}] "u_slice$lane scan_in\[$bit\]"
     }
   }
 }
