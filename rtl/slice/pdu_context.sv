@@ -445,6 +445,13 @@ module pdu_context
       r_valid <= head_move;
   end
 
+  // A first piece that waited while the segment ahead freed the connection's slot takes a
+  // spare at its repeated read. The head cannot move in that cycle, so the two never take
+  // the same spare.
+  logic r_late_spare;
+
+  assign r_late_spare = do_read_r && r_first_piece && !match_hit && !r_spare_ok && spare_found;
+
   // The piece registers load whenever R is free, so the late pop only sets the valid bit.
   always_ff @(posedge clk) begin
     if (r_free) begin
@@ -461,6 +468,9 @@ module pdu_context
       r_prev_ok <= lineage_ok && youngest_closed;
       r_prev_conn <= youngest_conn;
       r_prev_end <= youngest_end;
+    end else if (r_late_spare) begin
+      r_spare_ok <= 1'b1;
+      r_spare <= spare_slot;
     end
   end
 
@@ -475,6 +485,8 @@ module pdu_context
       r_slot <= match_slot;
     end
   end
+
+
 
   // FLIGHT TABLE UPDATE
   logic flight_push;
@@ -592,7 +604,7 @@ module pdu_context
         slot_reserved[commit_spare_slot] <= 1'b0;
       if (abort_retire && abort_spare)
         slot_reserved[abort_spare_slot] <= 1'b0;
-      if (head_move && head_first && !head_slot_hit && spare_found)
+      if ((head_move && head_first && !head_slot_hit && spare_found) || r_late_spare)
         slot_reserved[spare_slot] <= 1'b1;
     end
   end

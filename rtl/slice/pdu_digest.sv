@@ -7,7 +7,8 @@ module pdu_digest
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    hold,
+  input  logic                    hold_header,
+  input  logic                    hold_data,
 
   // CUT RECORD FROM THE FRAMER
   input  logic                    m_valid,
@@ -16,6 +17,7 @@ module pdu_digest
   input  logic [DATA_BYTES-1:0]   m_data_mask,
   input  logic [5:0]              m_place_first,
   input  logic [5:0]              m_place_count,
+  input  logic [21:0]             m_data_after,
   input  logic [1:0]              m_header_select,
   input  logic [1:0]              m_data_select,
   input  logic [31:0]             m_header_crc,
@@ -35,6 +37,7 @@ module pdu_digest
   output logic                    d_place_valid,  // copy of d_valid for the write and commit side
   output logic [255:0]            d_place_data,   // placed bytes moved to lane 0
   output logic [5:0]              d_place_count,
+  output logic [21:0]             d_data_after,
   output cut_t                    d_cut,
   output logic [31:0]             d_header_crc,
   output logic                    d_header_good,
@@ -50,7 +53,7 @@ module pdu_digest
   // Both trees take every cut. A cut that starts a section sets the running register even
   // when it holds no lanes of that section, because the section can begin with the next cut.
   // The trees' sidebands carry the record, so it leaves beside its CRCs.
-  localparam int PLACE_BITS = 256 + 6;
+  localparam int PLACE_BITS = 256 + 6 + 22;
 
   logic [31:0]           header_start;
   logic [31:0]           data_start;
@@ -63,7 +66,7 @@ module pdu_digest
   assign data_start = m_data_select == 2'd1 ? CRC_INIT : m_data_crc;
   assign header_chain = m_header_select == 2'd0;
   assign data_chain = m_data_select == 2'd0;
-  assign place_side = {m_place_count, shifted};
+  assign place_side = {m_data_after, m_place_count, shifted};
 
   pdu_crc_update #(
     .W          (W),
@@ -71,7 +74,7 @@ module pdu_digest
   ) u_header_crc (
     .clk         (clk),
     .rst_n       (rst_n),
-    .advance     (!hold),
+    .advance     (!hold_header),
     .in_valid    (m_valid),
     .in_chain    (header_chain),
     .crc_in      (header_start),
@@ -90,7 +93,7 @@ module pdu_digest
   ) u_data_crc (
     .clk         (clk),
     .rst_n       (rst_n),
-    .advance     (!hold),
+    .advance     (!hold_data),
     .in_valid    (m_valid),
     .in_chain    (data_chain),
     .crc_in      (data_start),
@@ -100,7 +103,7 @@ module pdu_digest
     .out_valid   (d_place_valid),
     .crc_out     (d_data_crc),
     .out_residue (d_data_good),
-    .out_side    ({d_place_count, d_place_data})
+    .out_side    ({d_data_after, d_place_count, d_place_data})
   );
 
   // PLACED BYTES TO LANE 0
@@ -155,7 +158,7 @@ module pdu_digest
   always_ff @(posedge clk) begin
     if (!rst_n)
       in_trees <= '0;
-    else if (!hold)
+    else if (!hold_header)
       in_trees <= {in_trees[0], m_valid};
   end
 

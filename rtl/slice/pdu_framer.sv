@@ -7,6 +7,7 @@ module pdu_framer
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    hold,          // later stages are full
+  input  logic                    hold_record,   // the same, for the record stages
 
   // PIECE IN THE ALIGNER
   input  logic                    a_valid,
@@ -71,6 +72,7 @@ module pdu_framer
   output logic [DATA_BYTES-1:0]   m_data_mask,
   output logic [5:0]              m_place_first,  // lane of the first placed byte
   output logic [5:0]              m_place_count,
+  output logic [21:0]             m_data_after,   // data still to come after the cut and a merged run
   output logic [1:0]              m_header_select, // 0 chain, 1 initial, 2 value
   output logic [1:0]              m_data_select,
   output logic [31:0]             m_header_crc,
@@ -89,6 +91,7 @@ module pdu_framer
   logic         f_started;       // the piece in the aligner has had its first cycle
   logic         f_lv;            // distances known
   logic         f_pending;       // data and PDU ends of an iSCSI header follow one cycle late
+  logic         f_settle;        // the next cycle adds up a decoded iSCSI header's ends
   logic [6:0]   f_hpos;          // header bytes before the next cut
   logic [5:0]   f_rotate;
   logic [5:0]   f_rotate_fields; // copy of f_rotate for the field selector, apart from the rotator's fan-out
@@ -98,7 +101,8 @@ module pdu_framer
   logic [31:0]  f_to_e;
   logic [23:0]  f_dsl;
   logic         f_has_data;      // PDU carries data, so a data digest follows when enabled
-  logic [8:0]   f_h2;
+  logic [10:0]  f_pdu_count;     // bytes of the PDU before the cut, up to 2047 (exact for headers and control PDUs)
+  logic [11:0]  f_h2;
   logic [2:0]   f_tail;
   logic [1:0]   f_pad;
   logic [1:0]   f_kind;
@@ -160,6 +164,7 @@ module pdu_framer
   // segment was processed. Otherwise the first cut spends a cycle comparing sequences.
   logic [31:0] diff;
   logic        run_extends;
+  logic        run_overlaps;
   logic [2:0]  mode;
   logic [3:0]  seg_reason;
   logic        processing;
@@ -169,10 +174,14 @@ module pdu_framer
   assign diff = a_seq - f_expected;
   // A segment ahead of the expected byte joins the run when it lies inside the data of the
   // data PDU in progress, and starts at the run's end if a run is open.
+  // An open run may end up to 128 KiB ahead, so that a segment that would take it past 64 KiB
+  // is refused for the run's size rather than its order.
   assign run_extends = f_lv && f_kind == KIND_DATA && !f_too_big && f_to_h == 12'd0 && f_to_d0 == 12'd0 &&
-                       diff[31:16] == 16'd0 && diff < f_to_d1 &&
-                       (f_run_length == 16'd0 || diff[16:0] == f_run_end);
+                       diff[31:17] == 15'd0 && (f_to_d1[31:17] != 15'd0 || diff[16:0] < f_to_d1[16:0]) &&
+                       (f_run_length == 16'd0 ? !diff[16] : diff[16:0] == f_run_end);
   assign measure = first_cut && f_first_mode == MODE_MEASURE;
+  // A segment that starts inside the run repeats bytes already taken.
+  assign run_overlaps = f_run_length != 16'd0 && diff[31:17] == 15'd0 && diff[16:0] >= 17'(f_run_start) && diff[16:0] < f_run_end;
 
   always_comb begin
     mode = f_mode;
@@ -192,13 +201,17 @@ module pdu_framer
 
   // CUT KINDS
   logic       fields_cut;     // length fields still to come: the cut stops at header offset 8
-  logic       decode;         // a resumed header whose fields are all held, or a first cut's compare: no bytes taken
+  logic       decode;         // a cycle that takes no bytes (header decode, settle or a first cut's compare)
+  logic       header_decode;  // a resumed header whose fields are all held
+  logic       settle;         // iSCSI ends of a decoded header added up
   logic [3:0] room8;
   logic       fields_done;
   logic       in_header;
 
   assign fields_cut = processing && !f_lv && f_hpos < 7'd8;
-  assign decode = processing && !f_lv && f_hpos >= 7'd8 || measure;
+  assign header_decode = processing && !f_lv && f_hpos >= 7'd8;
+  assign settle = processing && f_settle;
+  assign decode = header_decode || settle || measure;
   assign room8 = 4'd8 - f_hpos[3:0];
   assign fields_done = fields_cut && 6'(room8) <= avail;
   assign in_header = !f_lv || f_to_h != 12'd0;
@@ -308,6 +321,7 @@ module pdu_framer
   assign field_dsl = {byte_5, byte_6, byte_7};
 
   logic [8:0]  len_h2;
+  logic [11:0] iscsi_h2;       // iSCSI header with any AHS length, so that a reserved one is skipped by its length
   logic        nvme_data;
   logic        shape_bad;
   logic [1:0]  kind_pre;
@@ -324,6 +338,7 @@ module pdu_framer
   // A fields cut always ends at header offset 8, so its long differences take a constant; a
   // measuring cycle takes the held count.
   assign base = decode ? f_hpos : 7'd8;
+  assign iscsi_h2 = 12'd48 + {2'b00, field_ahs, 2'b00} + {9'd0, f_hd, 2'd0};
 
   always_comb begin
     if (!f_protocol) begin
@@ -357,7 +372,7 @@ module pdu_framer
       new_pad = 2'(-field_dsl[1:0]);
       new_tail = {f_dd && field_dsl != 24'd0, new_pad};
       new_hlen = 7'd48 + {field_ahs[4:0], 2'b00};
-      new_to_h = 12'(len_h2) - 12'(base);
+      new_to_h = iscsi_h2 - 12'(base);
       new_to_d0 = new_to_h;
       new_to_d1 = '1;
       new_to_e = '1;
@@ -368,13 +383,6 @@ module pdu_framer
       kind_pre = KIND_SKIP;
   end
 
-  // A resumed iSCSI header has no cut beside its measure, so its ends are added up at once.
-  logic [31:0] iscsi_to_d1;
-  logic [31:0] iscsi_to_e;
-
-  assign iscsi_to_d1 = 32'(len_h2) - 32'(f_hpos) + 32'(field_dsl);
-  assign iscsi_to_e = 32'(len_h2) + 32'(new_tail) - 32'(f_hpos) + 32'(field_dsl);
-
   // Ends of an iSCSI header measured in a fields cut, one cycle later. Neither can lie in
   // that cycle's cut, because the header still has at least 40 bytes to come.
   logic [31:0] pending_to_d1;
@@ -384,6 +392,14 @@ module pdu_framer
   assign pending_to_d1 = 32'(f_to_h) + 32'(f_dsl) - 32'(avail);
   assign pending_to_e = 32'(f_to_h) + 32'(f_dsl) + 32'(f_tail) - 32'(avail);
   assign pending_length = 32'(f_h2) + 32'(f_dsl) + 32'(f_tail);
+
+  // A decoded iSCSI header has no cut of its own to spread the sum over, so a second cycle
+  // without bytes adds up its ends. This keeps the data segment length off the field path.
+  logic [31:0] settle_to_d1;
+  logic [31:0] settle_to_e;
+
+  assign settle_to_d1 = 32'(f_to_h) + 32'(f_dsl);
+  assign settle_to_e = 32'(f_to_h) + 32'(f_dsl) + 32'(f_tail);
 
   // HEADER ASSEMBLY
   // The assembly is written in every cycle with a piece, whatever the cut does: bytes land at
@@ -419,6 +435,7 @@ module pdu_framer
   logic        run_active;
   logic        run_reached;
   logic        merge_now;
+  logic        run_to_end;     // after a merging cut: the run reaches the PDU's end
   logic        merge_closes;   // the merged run ends the PDU
   logic        overlap;
   logic [15:0] seg_total;
@@ -429,16 +446,23 @@ module pdu_framer
   assign run_active = f_run_length != 16'd0;
   assign run_reached = run_active && 16'(avail) >= f_to_run;
   assign merge_now = processing && run_reached && 16'(avail) == f_to_run && a_last && !pdu_ends && !fields_cut;
-  assign merge_closes = f_merge_apply && !hold && f_to_e == 32'(f_run_length);
+  assign run_to_end = f_to_e == 32'(f_run_length);
+  assign merge_closes = f_merge_apply && !hold && run_to_end;
   assign overlap = processing && run_reached && !merge_now;
   assign seg_total = first_cut ? 16'(a_bytes) : f_off == 6'd0 ? f_seg_length + 16'(a_bytes) : f_seg_length;
   // Without a run its length is 0, so start plus length is the kept run end or the new start.
-  logic [17:0] run_new_end;
+  logic [16:0] run_new_end;
 
   assign run_new_start = run_active ? f_run_start : f_run_diff;
   assign run_new_length = 17'(f_run_length) + 17'(seg_total);
-  assign run_new_end = 18'(run_active ? f_run_end : 17'(f_run_diff)) + 18'(seg_total);
-  assign run_fits = !run_new_length[16] && 32'(run_new_end) <= f_to_d1;
+  assign run_new_end = (run_active ? f_run_end : 17'(f_run_diff)) + 17'(seg_total);
+  // The room left to the run is counted down piece by piece from the measure, so the last
+  // piece compares it with its own byte count only.
+  logic [32:0] f_room_end;       // data bytes between the run's end so far and the data end
+  logic [16:0] f_room_length;    // bytes the run can still take below 64 KiB
+
+  assign run_fits = !f_room_end[32] && (f_room_end[31:6] != 26'd0 || f_room_end[5:0] >= a_bytes) &&
+                    !f_room_length[16] && (f_room_length[15:6] != 10'd0 || f_room_length[5:0] >= a_bytes);
 
   // NEXT STATE
   logic       ring_wait;
@@ -466,6 +490,16 @@ module pdu_framer
   assign ends_in_header = processing && segment_ends && !pdu_ends &&
                           (fields_cut ? !(fields_done && shape_bad) : in_header && !header_ends && f_held) &&
                           next_hpos != 7'd0 && next_hpos <= 7'd64;
+
+  always_ff @(posedge clk) begin
+    if (advance && measure) begin
+      f_room_end <= run_active ? 33'(f_to_d1) - 33'(f_run_end) : 33'(f_to_d1 + f_expected - a_seq);
+      f_room_length <= 17'h0FFFF - 17'(f_run_length);
+    end else if (advance && running) begin
+      f_room_end <= f_room_end - 33'(a_bytes);
+      f_room_length <= f_room_length - 17'(a_bytes);
+    end
+  end
 
   // UNPACKED LANDED ROW
   // Distances count from the segment's first byte. A header held in the pool is measured by
@@ -542,6 +576,7 @@ module pdu_framer
       f_open <= 1'b0;
       f_lv <= 1'b0;
       f_pending <= 1'b0;
+      f_settle <= 1'b0;
       f_first_mode <= MODE_MEASURE;
       f_first_reason <= 4'd0;
       f_stale <= 1'b0;
@@ -570,9 +605,10 @@ module pdu_framer
         f_first_mode <= land_mode;
         f_first_reason <= land_reason;
       end else if (advance && measure) begin
-        f_first_mode <= f_stale ? MODE_REFUSE : diff == 32'd0 ? MODE_PROCESS : diff[31] ? MODE_OLD :
+        f_first_mode <= f_stale ? MODE_REFUSE : diff == 32'd0 ? MODE_PROCESS : diff[31] || run_overlaps ? MODE_OLD :
                         run_extends ? MODE_RUN : MODE_REFUSE;
-        f_first_reason <= f_stale ? WHY_ORDER : diff == 32'd0 ? 4'd0 : diff[31] ? WHY_OLD : run_extends ? 4'd0 : WHY_ORDER;
+        f_first_reason <= f_stale ? WHY_ORDER : diff == 32'd0 ? 4'd0 : diff[31] || run_overlaps ? WHY_OLD :
+                          run_extends ? 4'd0 : WHY_ORDER;
       end else if (cut_valid && segment_ends) begin
         f_first_mode <= !f_open ? MODE_CLOSED : processing && !overlap && !merge_now ? MODE_PROCESS : MODE_MEASURE;
         f_first_reason <= 4'd0;
@@ -605,14 +641,17 @@ module pdu_framer
       if (land_copy) begin
         f_lv <= land_lv;
         f_pending <= 1'b0;
+        f_settle <= 1'b0;
       end else if (advance && processing) begin
-        f_pending <= fields_done && f_protocol && !shape_bad;
+        f_pending <= (fields_done || header_decode) && f_protocol;
+        f_settle <= header_decode && f_protocol;
         if (pdu_ends)
           f_lv <= 1'b0;
         else if (fields_done || decode)
           f_lv <= 1'b1;
       end else if (advance) begin
         f_pending <= 1'b0;
+        f_settle <= 1'b0;
       end else if (merge_closes) begin
         f_lv <= 1'b0;
       end
@@ -624,6 +663,14 @@ module pdu_framer
       f_ha <= land_pool;
     else if (ha_write)
       f_ha <= ha_next;
+  end
+
+  // A control row keeps the count in its tag field, since control PDUs have no tag.
+  always_ff @(posedge clk) begin
+    if (land_copy)
+      f_pdu_count <= land_section == SEC_CTRL || land_section == SEC_GAP_CTRL ? land_row[CTX_TAG +: 11] : 11'(land_held);
+    else if (advance && processing)
+      f_pdu_count <= pdu_ends ? 11'd0 : f_pdu_count + 11'(consumed) < f_pdu_count ? 11'h7FF : f_pdu_count + 11'(consumed);
   end
 
   always_ff @(posedge clk) begin
@@ -680,7 +727,7 @@ module pdu_framer
     end else if (advance && running && segment_ends && run_fits) begin
       f_run_start <= run_new_start;
       f_run_length <= run_new_length[15:0];
-      f_run_end <= run_new_end[16:0];
+      f_run_end <= run_new_end;
       f_to_run <= run_new_start;
     end else if (advance && processing) begin
       if (piece_done)
@@ -700,21 +747,25 @@ module pdu_framer
         f_reserved <= 1'b0;
         f_too_big <= 1'b0;
         f_held <= 1'b1;
+      end else if (settle) begin
+        f_to_d1 <= settle_to_d1;
+        f_to_e <= settle_to_e;
+        f_too_big <= pending_length >= SIZE_LIMIT || (f_kind == KIND_CTRL && pending_length > 32'd256);
       end else if (fields_done || decode) begin
         f_hpos <= decode ? f_hpos : 7'd8;
         f_rotate <= next_off - (decode ? f_hpos[5:0] : 6'd8);
         f_rotate_fields <= next_off - (decode ? f_hpos[5:0] : 6'd8);
         f_to_h <= new_to_h;
         f_to_d0 <= new_to_d0;
-        f_to_d1 <= decode && f_protocol ? iscsi_to_d1 : new_to_d1;
-        f_to_e <= decode && f_protocol ? iscsi_to_e : new_to_e;
+        f_to_d1 <= new_to_d1;
+        f_to_e <= new_to_e;
         f_kind <= kind_pre;
         f_reserved <= !type_known && !shape_bad;
         f_held <= !shape_bad;
         f_too_big <= f_protocol ? 1'b0 : field_plen >= SIZE_LIMIT || (kind_pre == KIND_CTRL && field_plen > 32'd256);
         f_dsl <= field_dsl;
         f_has_data <= f_protocol ? field_dsl != 24'd0 : nvme_data;
-        f_h2 <= len_h2;
+        f_h2 <= f_protocol ? iscsi_h2 : 12'(len_h2);
         f_tail <= new_tail;
         f_pad <= new_pad;
         f_hlen <= new_hlen;
@@ -775,9 +826,10 @@ module pdu_framer
       pool_pending <= cut_valid && ends_in_header;
   end
 
+  // The slot is taken in every cycle and read only with the write, which keeps the cut's
+  // end off an enable.
   always_ff @(posedge clk) begin
-    if (cut_valid && ends_in_header)
-      pool_write_slot <= pool_slot_next;
+    pool_write_slot <= pool_slot_next;
   end
 
   assign pool_write = pool_pending;
@@ -799,10 +851,8 @@ module pdu_framer
   end
 
   always_ff @(posedge clk) begin
-    if (cut_valid) begin
-      prefetch_conn <= a_conn;
-      prefetch_tag <= header_tag;
-    end
+    prefetch_conn <= a_conn;
+    prefetch_tag <= header_tag;
   end
 
   // ABORT
@@ -844,6 +894,7 @@ module pdu_framer
   logic           c_data_on;
   logic           c_place_on;
   logic           c_run;
+  logic [5:0]     c_run_end;        // lane just past a run cut's bytes inside the data section
   logic [1:0]     c_header_select;
   logic [1:0]     c_data_select;
   logic [31:0]    c_header_crc;
@@ -855,7 +906,7 @@ module pdu_framer
   logic           c_load;
   logic [21:0]    c_load_offset;
   logic [2:0]     c_load_section;
-  logic [15:0]    c_run_diff;
+  logic [21:0]    c_run_base;      // buffer offset of a loaded run segment's first byte
   logic [31:0]    c_header_offset;
   logic           c_header_ends;
   logic           c_pdu_ends;
@@ -871,7 +922,7 @@ module pdu_framer
   logic [31:0]    c_seg_seq;
   logic [15:0]    c_seg_length;
   logic [3:0]     c_seg_reason;
-  logic [6:0]     c_hpos;
+  logic [10:0]    c_pdu_count;
   logic           c_write_back;
   logic           c_pool_own;
   logic [5:0]     c_pool_slot;
@@ -908,12 +959,12 @@ module pdu_framer
   always_ff @(posedge clk) begin
     if (!rst_n)
       c_valid <= 1'b0;
-    else if (!hold)
+    else if (!hold_record)
       c_valid <= cut_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
+    if (!hold_record) begin
       c_data <= a_data;
       c_start <= start;
       c_end <= cut_end;
@@ -924,6 +975,8 @@ module pdu_framer
       c_data_on <= processing && !fields_cut && f_kind != KIND_SKIP;
       c_place_on <= processing && !fields_cut && f_kind != KIND_SKIP && !f_too_big;
       c_run <= running;
+      // A run segment that passes the data end places only the bytes up to it.
+      c_run_end <= f_room_end[32] ? 6'd0 : f_room_end[31:6] != 26'd0 || f_room_end[5:0] >= a_bytes ? a_bytes : f_room_end[5:0];
       c_header_select <= header_select;
       c_data_select <= data_select;
       c_header_crc <= f_row_crc;
@@ -935,14 +988,15 @@ module pdu_framer
       c_load <= load;
       c_load_offset <= f_row_offset;
       c_load_section <= f_row_section;
-      c_run_diff <= f_run_diff;
+      c_run_base <= f_row_offset + 22'(f_run_diff);
       c_header_offset <= header_offset;
       c_header_ends <= header_ends;
-      c_pdu_ends <= pdu_ends || (merge_now && f_to_e[31:17] == 15'd0 && f_to_e[16:0] == 17'(f_to_run) + 17'(f_run_length));
+      c_pdu_ends <= pdu_ends;
       c_header_check <= header_ends && f_hd && f_held;
       c_data_check <= pdu_ends && f_dd && f_kind != KIND_SKIP && f_has_data;
       c_ring_start <= header_ends && f_kind == KIND_CTRL && !f_too_big && f_held;
-      c_reserved <= (header_ends && f_reserved) || (processing && fields_done && shape_bad);
+      // An 8-byte header ends with its fields cut, so it is counted there.
+      c_reserved <= (header_ends && f_reserved) || (processing && fields_done && (shape_bad || (!type_known && new_to_h == 12'd0)));
       c_reason <= header_ends && f_too_big ? (f_kind == KIND_CTRL ? WHY_CTRL_BIG : WHY_PDU_SIZE) : 4'd0;
       c_kind <= f_too_big ? KIND_SKIP : f_kind;
       c_mode <= run_refused ? MODE_REFUSE : overlap ? MODE_OLD : mode;
@@ -951,7 +1005,7 @@ module pdu_framer
       c_seg_seq <= first_cut ? a_seq : f_seg_seq;
       c_seg_length <= seg_total;
       c_seg_reason <= run_refused ? (run_new_length[16] ? WHY_RUN_SIZE : WHY_ORDER) : overlap ? WHY_OLD : seg_reason;
-      c_hpos <= f_hpos;
+      c_pdu_count <= f_pdu_count;
       c_write_back <= segment_ends && ((processing && !overlap) || (running && run_fits));
       c_pool_own <= ends_in_header;
       c_pool_slot <= pool_slot_next;
@@ -970,11 +1024,10 @@ module pdu_framer
   // path: a PDU's end offset is set at its header end or load, later cuts subtract their
   // remaining data from it, and the row's offset is left to the output stage.
   logic [21:0] g_base;        // buffer or ring offset of the PDU's first data byte
-  logic [21:0] g_end;         // offset just past its data
+  logic [22:0] g_end;         // offset just past its data
   logic [21:0] g_run;         // placement offset of the next run byte
   logic [21:0] base_now;
   logic [22:0] end_wide;
-  logic [21:0] end_now;
   logic [21:0] run_now;
   logic [21:0] cut_offset;
   logic [31:0] cut_seq_end;
@@ -982,7 +1035,7 @@ module pdu_framer
 
   always_comb begin
     base_now = g_base;
-    end_wide = {1'b0, g_end};
+    end_wide = g_end;
     if (c_load) begin
       base_now = c_load_offset;
       end_wide = 23'(c_load_offset) + 23'(c_data_length);
@@ -991,8 +1044,7 @@ module pdu_framer
       base_now = c_kind == KIND_CTRL ? 22'(f_hlen) : c_header_offset[21:0];
       end_wide = 23'(base_now) + 23'(c_data_length);
     end
-    end_now = end_wide[21:0];
-    run_now = c_load ? c_load_offset + 22'(c_run_diff) : g_run;
+    run_now = c_load ? c_run_base : g_run;
     if (c_run)
       cut_offset = run_now;
     else if (c_header_ends)
@@ -1002,15 +1054,15 @@ module pdu_framer
     else if (c_to_d0 != 12'd0)
       cut_offset = g_base;
     else
-      cut_offset = g_end - c_to_d1;
+      cut_offset = g_end[21:0] - c_to_d1;
     cut_seq_end = c_seq + 32'(c_end);
-    pdu_seq = c_seq + 32'(c_start) - 32'(c_hpos);
+    pdu_seq = c_seq + 32'(c_start) - 32'(c_pdu_count);
   end
 
   always_ff @(posedge clk) begin
-    if (c_valid && !hold) begin
+    if (c_valid && !hold_record) begin
       g_base <= base_now;
-      g_end <= end_now;
+      g_end <= end_wide;
       if (c_run)
         g_run <= run_now + 22'(c_end - c_start);
     end
@@ -1021,11 +1073,12 @@ module pdu_framer
   logic [1:0]   row_crc;
   logic         row_header;
 
-  assign row_header = !f_lv || f_to_h != 12'd0 || (c_merge && c_pdu_ends);
+  // A header that is not held (a reserved shape) is skipped by its length instead.
+  assign row_header = !f_lv || (f_to_h != 12'd0 && f_held) || (c_merge && run_to_end);
 
   always_comb begin
     row = '0;
-    row[CTX_EXPECTED +: 32] = f_expected;
+    row[CTX_EXPECTED +: 32] = c_merge ? f_expected + 32'(c_merge_length) : f_expected;
     row[CTX_OPEN] = f_open;
     row[CTX_PROTOCOL] = f_protocol;
     row[CTX_HDR_DIG] = f_hd;
@@ -1047,13 +1100,19 @@ module pdu_framer
       row[CTX_CRC +: 32] = 32'(f_to_d0);
       row[CTX_LEFT +: 22] = f_to_e[21:0];
       row[CTX_OFFSET +: 22] = f_kind == KIND_CTRL ? {base_now[21:9], 9'(f_hlen)} : base_now;
-      row[CTX_TAG +: 11] = f_tag;
+      row[CTX_TAG +: 11] = f_kind == KIND_CTRL ? f_pdu_count : f_tag;
       row_crc = 2'd2;
     end else begin
       row[CTX_SECTION +: 3] = f_kind == KIND_DATA ? SEC_DATA : SEC_CTRL;
-      row[CTX_LEFT +: 22] = f_to_e[21:0];
-      row[CTX_TAG +: 11] = f_tag;
+      row[CTX_LEFT +: 22] = c_merge ? f_to_e[21:0] - 22'(c_merge_length) : f_to_e[21:0];
+      row[CTX_TAG +: 11] = f_kind == KIND_CTRL ? f_pdu_count : f_tag;
       row[CTX_PAD +: 2] = f_pad;
+    end
+    // A merged run is written back as part of the main row.
+    if (c_merge) begin
+      row[RUN_START +: 16] = '0;
+      row[RUN_LENGTH +: 16] = '0;
+      row[RUN_CRC +: 32] = '0;
     end
     // A run segment leaves the main row's CRC as it was loaded.
     if (c_run) begin
@@ -1076,14 +1135,13 @@ module pdu_framer
     cut.header_check = c_header_check;
     cut.data_check = c_data_check;
     cut.header_end = c_header_ends;
-    cut.pdu_end = c_pdu_ends;
+    cut.pdu_end = c_pdu_ends || (c_merge && run_to_end);
     cut.kind = c_kind;
     cut.offset = cut_offset;
     cut.tag = f_tag;
     cut.end_offset = end_wide;
-    cut.data_after = f_to_d1[21:0];
     cut.header_length = f_hlen;
-    cut.ring_length = 9'(end_now);
+    cut.ring_length = 9'(end_wide);
     cut.ring_start = c_ring_start;
     cut.ring_load = c_load && (c_load_section == SEC_CTRL || c_load_section == SEC_GAP_CTRL);
     cut.ring_slot = c_load_offset[20:9];
@@ -1119,17 +1177,17 @@ module pdu_framer
   logic [5:0] place_end;
 
   assign place_first = c_run ? c_start : c_lane_d0;
-  assign place_end = c_run ? c_end : c_lane_d1;
+  assign place_end = c_run ? c_run_end : c_lane_d1;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       m_valid <= 1'b0;
-    else if (!hold)
+    else if (!hold_record)
       m_valid <= c_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (!hold) begin
+    if (!hold_record) begin
       m_data <= c_data;
       m_header_mask <= c_header_on ? span(c_start, c_lane_h) : '0;
       m_data_mask <= c_data_on || c_run ? span(c_run ? c_start : c_lane_d0, c_end) : '0;
@@ -1140,6 +1198,7 @@ module pdu_framer
       m_header_crc <= c_header_crc;
       m_data_crc <= c_data_crc;
       m_cut <= cut;
+      m_data_after <= f_to_d1[21:0] - (c_merge ? 22'(c_merge_length) : 22'd0);
     end
   end
 

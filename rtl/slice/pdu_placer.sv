@@ -4,7 +4,10 @@ module pdu_placer
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  output logic                 hold,
+  output logic                 hold,          // stalls the framer's state
+  output logic                 hold_record,   // stalls the framer's record stages
+  output logic                 hold_header,   // stalls the header CRC tree
+  output logic                 hold_data,     // stalls the data CRC tree
 
   // CUT BESIDE ITS CRCS
   input  logic                 d_valid,
@@ -12,6 +15,7 @@ module pdu_placer
   input  cut_t                 d_cut,
   input  logic [255:0]         d_place_data,
   input  logic [5:0]           d_place_count,
+  input  logic [21:0]          d_data_after,
   input  logic [31:0]          d_header_crc,
   input  logic                 d_header_good,
   input  logic [31:0]          d_data_crc,
@@ -134,7 +138,7 @@ module pdu_placer
   logic [21:0] cur_row_offset;
   logic [21:0] cur_data_length;
 
-  assign d_row_offset = d_cut.end_offset[21:0] - d_cut.data_after;
+  assign d_row_offset = d_cut.end_offset[21:0] - d_data_after;
   assign d_data_length = d_cut.end_offset[21:0] - d_cut.offset;
   assign cur_row_offset = skid_valid ? skid_row_offset : d_row_offset;
   assign cur_data_length = skid_valid ? skid_data_length : d_data_length;
@@ -147,15 +151,27 @@ module pdu_placer
   assign cur_header_good = skid_valid ? skid_header_good : d_header_good;
   assign cur_data_crc = skid_valid ? skid_data_crc : d_data_crc;
   assign cur_data_good = skid_valid ? skid_data_good : d_data_good;
-  assign hold = skid_valid;
+
+  // The full flag is kept in several equal registers, so that each stall net drives only
+  // part of the pipeline.
+  logic skid_next;
+
+  assign skid_next = skid_valid ? !record_done : d_place_valid && !record_done;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       skid_valid <= 1'b0;
-    else if (skid_valid)
-      skid_valid <= !record_done;
-    else
-      skid_valid <= d_place_valid && !record_done;
+      hold <= 1'b0;
+      hold_record <= 1'b0;
+      hold_header <= 1'b0;
+      hold_data <= 1'b0;
+    end else begin
+      skid_valid <= skid_next;
+      hold <= skid_next;
+      hold_record <= skid_next;
+      hold_header <= skid_next;
+      hold_data <= skid_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -202,6 +218,7 @@ module pdu_placer
   logic  kill_now;
   logic  header_bad;
   logic  place_data;
+  logic  check_data;
   logic  place_ctrl;
   logic  lookup_match_0;
   logic  lookup_match_1;
@@ -281,15 +298,18 @@ module pdu_placer
   assign place_data = cut.kind == KIND_DATA && cur_place_count != 6'd0 && (cut.mode == MODE_PROCESS || cut.mode == MODE_RUN) &&
                       !(skip_pdu && skip_conn == cut.conn);
   assign place_ctrl = cut.kind == KIND_CTRL && cur_place_count != 6'd0 && cut.mode == MODE_PROCESS;
+  // The header's end checks the tag and bounds for the whole PDU even when it places nothing.
+  assign check_data = cut.kind == KIND_DATA && (cur_place_count != 6'd0 || (cut.header_end && cut.reason == 4'd0)) &&
+                      (cut.mode == MODE_PROCESS || cut.mode == MODE_RUN) && !(skip_pdu && skip_conn == cut.conn);
   assign ring_slots = 13'd1 << ring_slots_log2;
   assign ring_full = 13'(ring_prod - ring_cons) >= ring_slots;
   assign ring_index = 12'(ring_prod) & 12'(ring_slots - 13'd1);
   assign out_room = out_count != 2'd2;
   assign tag_bad = !lookup_hit;
-  assign bounds_bad = cut.header_end ? 32'(cut.end_offset) > lookup_len || cut.end_offset[22] :
+  assign bounds_bad = cut.header_end ? 32'(cut.end_offset) > lookup_len || cut.end_offset > 23'h40_0000 :
                                         32'(cut.offset) + 32'(cur_place_count) > lookup_len;
-  assign want_lookup = active && place_data && !lookup_found && !lookup_other && now == STEP_BODY;
-  assign placed_bad = place_data && lookup_found && (tag_bad || bounds_bad);
+  assign want_lookup = active && check_data && !lookup_found && !lookup_other && now == STEP_BODY;
+  assign placed_bad = check_data && lookup_found && (tag_bad || bounds_bad);
   assign pdu_event = active && (placed_bad ||
                      (cut.pdu_end && cut.kind == KIND_DATA && cut.mode == MODE_PROCESS && !(skip_pdu && skip_conn == cut.conn)) ||
                      (cut.pdu_end && cut.kind == KIND_CTRL && cut.mode == MODE_PROCESS));
@@ -434,11 +454,11 @@ module pdu_placer
           push_be = (32'd1 << cur_place_count) - 32'd1;
           push = !slot_moved;
           step_done = out_room && !slot_moved;
-        end else if (active && place_data) begin
+        end else if (active && check_data) begin
           push_addr = data_addr;
           push_be = (32'd1 << cur_place_count) - 32'd1;
-          push = lookup_found && !fence_rise && !(tag_bad || bounds_bad);
-          step_done = lookup_found && !fence_rise && (out_room || tag_bad || bounds_bad);
+          push = place_data && lookup_found && !fence_rise && !(tag_bad || bounds_bad);
+          step_done = lookup_found && !fence_rise && (out_room || !place_data || tag_bad || bounds_bad);
         end
         if (placed_bad) begin
           ev_push = 1'b1;
@@ -499,7 +519,13 @@ module pdu_placer
   end
 
   assign record_done = cur_valid && step_done && next_step == STEP_START;
-  assign merge_end = record_done && cut.merge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      merge_end <= 1'b0;
+    else
+      merge_end <= record_done && cut.merge;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -554,18 +580,9 @@ module pdu_placer
       row_out[CTX_OFFSET +: 22] = cur_row_offset;
     if (cut.kind == KIND_CTRL && cut.row[CTX_SECTION +: 3] != SEC_HEADER)
       row_out[CTX_OFFSET + 9 +: 12] = ctrl_slot;
-    // A merge that ends the PDU leaves the row in the header section as the framer made it.
-    if (cut.merge) begin
-      if (!cut.pdu_end) begin
-        row_out[CTX_CRC +: 32] = merge_crc;
-        row_out[CTX_LEFT +: 22] = cut.row[CTX_LEFT +: 22] - 22'(cut.merge_length);
-        row_out[CTX_OFFSET +: 22] = cut.end_offset[21:0] - (cut.data_after - 22'(cut.merge_length));
-      end
-      row_out[CTX_EXPECTED +: 32] = cut.row[CTX_EXPECTED +: 32] + 32'(cut.merge_length);
-      row_out[RUN_START +: 16] = '0;
-      row_out[RUN_LENGTH +: 16] = '0;
-      row_out[RUN_CRC +: 32] = '0;
-    end
+    // The framer has already moved the row past a merged run; only its CRC comes from here.
+    if (cut.merge && !cut.pdu_end)
+      row_out[CTX_CRC +: 32] = merge_crc;
     if (skip_pdu && skip_conn == cut.conn && !cut.pdu_end && cut.row[CTX_SECTION +: 3] != SEC_HEADER) begin
       row_out[CTX_SECTION +: 3] = SEC_SKIP;
       row_out[CTX_OFFSET +: 22] = '0;
@@ -730,12 +747,18 @@ module pdu_placer
     end
   end
 
+  // The request's fields are written in every cycle, since the tag unit reads them only
+  // with tag_req; this keeps the early lookup's SRAM path off an enable. The fields are
+  // kept for the answer once they have gone out.
   always_ff @(posedge clk) begin
-    if (request && !request_cached && !outstanding && !tag_req) begin
-      tag_req_tag <= request_tag;
-      tag_req_conn <= request_conn;
-      outstanding_conn <= request_conn;
-      outstanding_tag <= request_tag;
+    tag_req_tag <= request_tag;
+    tag_req_conn <= request_conn;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_req) begin
+      outstanding_conn <= tag_req_conn;
+      outstanding_tag <= tag_req_tag;
     end
   end
 
@@ -756,7 +779,7 @@ module pdu_placer
         cache_valid[cache_victim] <= 1'b1;
       if (tag_resp && !fence_rise && !cache_valid[cache_current])
         cache_current <= cache_victim;
-      else if (active && place_data && !lookup_found && lookup_other && now == STEP_BODY)
+      else if (active && check_data && !lookup_found && lookup_other && now == STEP_BODY)
         cache_current <= !cache_current;
     end
   end
@@ -806,7 +829,8 @@ module pdu_placer
   logic [31:0]   entry_be;
   logic          pop;
   logic          write_pushed;
-  logic [15:0]   issued_count;
+  logic [15:0]   issued_count;    // writes pushed up to the cycle before last
+  logic          pushed_last;     // a write pushed in the cycle before
 
   assign write_pushed = cur_place_valid && push && step_done;
   assign pop = pl_valid && pl_ready;
@@ -817,10 +841,14 @@ module pdu_placer
       entry_valid <= 1'b0;
       out_count <= '0;
       issued_count <= '0;
+      pushed_last <= 1'b0;
       done_count <= '0;
     end else begin
       out_count <= out_count + 2'(write_pushed) - 2'(pop);
-      if (write_pushed)
+      // The count takes each push a cycle late, so that the output stage's decision stays
+      // off the counter's enable.
+      pushed_last <= write_pushed;
+      if (pushed_last)
         issued_count <= issued_count + 16'd1;
       if (pop)
         done_count <= done_count + 16'd1;
@@ -853,7 +881,7 @@ module pdu_placer
     end
   end
 
-  assign pl_issued = issued_count + 16'(write_pushed);
+  assign pl_issued = issued_count + 16'(pushed_last) + 16'(write_pushed);
   assign pl_empty = out_count == 2'd0;
   assign pl_handshake = pop;
 

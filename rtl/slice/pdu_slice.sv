@@ -357,6 +357,9 @@ module pdu_slice
 
   // FRAMER
   logic                    hold;
+  logic                    hold_record;
+  logic                    hold_header;
+  logic                    hold_data;
   logic                    abort_request;
   logic                    abort_event;
   logic [7:0]              abort_conn;
@@ -374,6 +377,7 @@ module pdu_slice
   logic [W-1:0]            m_data_mask;
   logic [5:0]              m_place_first;
   logic [5:0]              m_place_count;
+  logic [21:0]             m_data_after;
   logic [1:0]              m_header_select;
   logic [1:0]              m_data_select;
   logic [31:0]             m_header_crc;
@@ -393,6 +397,7 @@ module pdu_slice
     .clk              (core_clk),
     .rst_n            (rst_n),
     .hold             (hold),
+    .hold_record      (hold_record),
     .a_valid          (a_valid),
     .a_data           (a_data),
     .a_entries        (a_entries),
@@ -443,6 +448,7 @@ module pdu_slice
     .m_data_mask      (m_data_mask),
     .m_place_first    (m_place_first),
     .m_place_count    (m_place_count),
+    .m_data_after     (m_data_after),
     .m_header_select  (m_header_select),
     .m_data_select    (m_data_select),
     .m_header_crc     (m_header_crc),
@@ -456,6 +462,7 @@ module pdu_slice
   logic         d_place_valid;
   logic [255:0] d_place_data;
   logic [5:0]   d_place_count;
+  logic [21:0]  d_data_after;
   cut_t         d_cut;
   logic [31:0]  d_header_crc;
   logic         d_header_good;
@@ -472,13 +479,15 @@ module pdu_slice
   ) u_digest (
     .clk             (core_clk),
     .rst_n           (rst_n),
-    .hold            (hold),
+    .hold_header     (hold_header),
+    .hold_data       (hold_data),
     .m_valid         (m_valid),
     .m_data          (m_data),
     .m_header_mask   (m_header_mask),
     .m_data_mask     (m_data_mask),
     .m_place_first   (m_place_first),
     .m_place_count   (m_place_count),
+    .m_data_after    (m_data_after),
     .m_header_select (m_header_select),
     .m_data_select   (m_data_select),
     .m_header_crc    (m_header_crc),
@@ -494,6 +503,7 @@ module pdu_slice
     .d_place_valid   (d_place_valid),
     .d_place_data    (d_place_data),
     .d_place_count   (d_place_count),
+    .d_data_after    (d_data_after),
     .d_cut           (d_cut),
     .d_header_crc    (d_header_crc),
     .d_header_good   (d_header_good),
@@ -522,11 +532,15 @@ module pdu_slice
     .clk               (core_clk),
     .rst_n             (rst_n),
     .hold              (hold),
+    .hold_record       (hold_record),
+    .hold_header       (hold_header),
+    .hold_data         (hold_data),
     .d_valid           (d_valid),
     .d_place_valid     (d_place_valid),
     .d_cut             (d_cut),
     .d_place_data      (d_place_data),
     .d_place_count     (d_place_count),
+    .d_data_after      (d_data_after),
     .d_header_crc      (d_header_crc),
     .d_header_good     (d_header_good),
     .d_data_crc        (d_data_crc),

@@ -79,8 +79,7 @@ package pdu_slice_pkg;
     logic [1:0]   kind;
     logic [21:0]  offset;         // buffer or ring offset of the first placed byte
     logic [10:0]  tag;
-    logic [22:0]  end_offset;     // offset just past the PDU's data (bit 22: past 4 MiB)
-    logic [21:0]  data_after;     // data bytes still to come after the cut (for the row's offset)
+    logic [22:0]  end_offset;     // offset just past the PDU's data
     logic [6:0]   header_length;
     logic [8:0]   ring_length;    // ring bytes written once the cut is placed
     logic         ring_start;     // control header complete: take a slot, write the header
