@@ -401,7 +401,10 @@ becomes the run, or extends it, only when all of these hold:
   65,536 bytes.
 
 The segment's data is placed at once (it looks its tag up again), and its CRC is added to the
-run CRC. When in-order data reaches the run's start, the run CRC is merged into the running CRC
+run CRC. The segment's length is known only at its last beat, so a segment that turns out to end
+beyond the data section is refused after some of its bytes were already written. Those writes
+carry the right data at the right addresses, and the bytes are written again, identically, when
+the TCP engine delivers the segment again. When in-order data reaches the run's start, the run CRC is merged into the running CRC
 (running x x^(8L) mod P, exclusive-or the run CRC, where L is the run length) and the expected
 sequence jumps to the run's end. The merge stalls the slice's pipeline for at most 10 cycles
 (two length bits a cycle plus start and finish).
@@ -448,9 +451,12 @@ A host tag write completes (STATUS[2] and TAG_CMD busy clear) only after every p
 authorised by a lookup answered before the write has completed its handshake. After the table
 write the tag unit raises a fence request to all slices. Each slice acknowledges once every
 placement write that used a lookup answered before the fence was raised has completed, and may
-acknowledge at once when none is in flight. Busy clears when all eight have acknowledged, and
-the request then drops. The host can therefore reuse a buffer as soon as the write that
-invalidates or replaces its tag has completed.
+acknowledge at once when none is in flight. A slice also drops every tag answer that it holds
+when the fence is raised, so a PDU still in progress looks its tag up again for its next write
+and gets the new entry (a tag miss, NOT_PLACED reason 7, once the entry is invalid). Busy clears
+when all eight have acknowledged, and the request then drops. The host can therefore reuse a
+buffer as soon as the write that invalidates or replaces its tag has completed, and no later
+write of any slice uses the old entry.
 
 Host context commands
 ---------------------
