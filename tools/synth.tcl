@@ -62,11 +62,12 @@ if {[llength $placed_clock_cells]} {
 # Port budgets count from the mean clock arrival at the registers, as sign-off times them, so the
 # estimate puts no clock tree between the clock port and the registers.
 set_layout_estimate -figures {latency 0}
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -tradeoff 8 -stages $out_dir/stages
 write_netlist $out_dir/synth.v
 
 # REPORTS
 report_results > $out_dir/results.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_cell_usage -flat > $out_dir/cells.txt
 write_register_record $out_dir/registers.tsv

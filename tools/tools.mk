@@ -10,7 +10,7 @@ SYNTH_SDC_DIR = /opt/signoff
 
 PNR = laypnr -no_init -no_splash -threads $(THREADS)
 
-SIM = poppy sim
+SIM = tools/simulate.sh
 export SIM
 
 EQUIV = eqcheck
