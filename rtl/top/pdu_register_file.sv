@@ -361,7 +361,10 @@ module pdu_register_file (
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (start_read && !read_window) begin
+    if (!cfg_rst_n) begin
+      read_error <= 1'b0;
+      s_axi_rdata <= '0;
+    end else if (start_read && !read_window) begin
       read_error <= 1'b0;
       s_axi_rdata <= local_read_data;
     end else if (start_read && window_error) begin
@@ -386,7 +389,9 @@ module pdu_register_file (
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (start_write && !write_window) begin
+    if (!cfg_rst_n) begin
+      write_error <= 1'b0;
+    end else if (start_write && !write_window) begin
       write_error <= command_write && command_error;
     end else if (start_write && window_error) begin
       write_error <= 1'b1;

@@ -39,9 +39,10 @@ module pdu_resets (
 
   // The divider runs on for 6 core cycles after the core copy asserts, which is two cfg_clk edges, so the cfg copy
   // below has asserted on running edges before cfg_clk stops. On release the divider restarts at once and the cfg
-  // copy releases two cfg_clk edges later.
+  // copy releases two cfg_clk edges later. Core reset also clears the count, because the count has no start value
+  // at power-up: with both resets asserted together, cfg_clk then runs until the cfg copy has asserted.
   always_ff @(posedge core_root) begin
-    if (cfg_reset_core_n) begin
+    if (cfg_reset_core_n || !core_reset_n) begin
       hold_delay <= 6'd0;
     end else begin
       hold_delay <= {hold_delay[4:0], 1'b1};
