@@ -34,7 +34,8 @@ set_load 4 [all_outputs] ;# fF
 #               buffer and the short wire to the slice edge
 #  ctx_, pool_  outputs 40% of the period (SRAM setup of 55 ps at 10% derate and the wire to the
 #               column fit well inside), with the SRAM hold of 55 ps kept at the slice edge;
-#               rdata is the SRAM read of 240 ps (218 ps at 10% derate) plus 40 ps of wire
+#               rdata is the SRAM read of 240 ps (218 ps at 10% derate) plus 40 ps of wire, less
+#               the 60 ps by which the top's tree clocks the slice's SRAMs ahead of its flops
 #  tag_         requests 60% of the period for the wire to the center column, the arbiter and
 #               the table address; responses 470 ps for the table read, the owner check and the
 #               wire back across half the die, into a register at the edge
@@ -46,7 +47,8 @@ set rx_outside [at_mean_arrival rx_clk]
 set rx_budget [expr {1150 + 40}]
 set pl_budget [expr {355 + 40}]
 set share_budget [expr {0.40 * $core_period}]
-set sram_read_budget [expr {1.10 * 218 + 40}]
+set sram_lead 60
+set sram_read_budget [expr {1.10 * 218 + 40 - $sram_lead}]
 set sram_hold [expr {1.10 * 50}]
 set tag_request_budget [expr {0.60 * $core_period}]
 set tag_response_budget 470

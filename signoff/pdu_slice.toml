@@ -18,8 +18,9 @@ gds = "build/pdu_slice/5_final.gds"
 
 # PORT BUDGETS
 # The slice's own budgets, derived in its functional constraints: the top's port budget plus 40 ps
-# on rx_ and pl_, 40% of the period for registers of the top, the SRAM read and hold on ctx_ and
-# pool_, and the tag table's path on tag_. In shift, 40% of the scan period on every port.
+# on rx_ and pl_, 40% of the period for registers of the top, the SRAM read less the SRAM clock's
+# lead and the SRAM hold on ctx_ and pool_, and the tag table's path on tag_. In shift, 40% of the
+# scan period on every port.
 [[timing.port]]
 name = ["rx_valid", "rx_data", "rx_first", "rx_last", "rx_bytes", "rx_conn", "rx_seq", "rx_ready", "rx_refuse_*"]
 modes = ["func"]
@@ -35,7 +36,7 @@ output_ns = [0.0, 0.395]
 [[timing.port]]
 name = ["ctx_*", "pool_*"]
 modes = ["func"]
-input_ns = [0.0, 0.2798]
+input_ns = [0.0, 0.2198]
 output_ns = [-0.055, 0.2836]
 
 [[timing.port]]

@@ -9,8 +9,7 @@ if [ -z "${SIM:-}" ]; then
   exit 2
 fi
 
-# SIM may hold a command and its subcommand, so it is split on purpose.
-output=$(cd "$root" && timeout 900 $SIM -f tests/unit/crc/files.f --top tb_crc --seed "$seed" 2>&1)
+output=$(cd "$root" && timeout 900 $SIM tests/unit/crc/files.f tb_crc "$seed" 2>&1)
 status=$?
 printf '%s\n' "$output"
 
