@@ -44,6 +44,14 @@ set_design_rules -same_polarity
 
 set_clock_gating -cells $::env(CLOCK_GATE) -min_bits 4 -max_bits 16
 
+# The layout holds each unit of the top in a region found by the names of its cells. The units
+# keep their borders, and the flat netlist puts the unit's path in front of every made-up name
+# (u_events._123_), so that its gates follow its flops into the region. The clocking unit stays
+# flat, because the constraints name a pin inside it by its flat name.
+if {$level eq "pdu"} {
+  set_keep_hierarchy {pdu_resets pdu_tag_unit pdu_tag_table pdu_event_queue pdu_register_file}
+}
+
 # DESIGN
 foreach module $::env(BLACKBOXES) {
   read_rtl -blackbox $module
@@ -63,7 +71,7 @@ if {[llength $placed_clock_cells]} {
 # estimate puts no clock tree between the clock port and the registers.
 set_layout_estimate -figures {latency 0}
 synthesize -effort high -tradeoff 8 -stages $out_dir/stages
-write_netlist $out_dir/synth.v
+write_netlist -flat -paths $out_dir/synth.v
 
 # REPORTS
 report_results > $out_dir/results.txt
