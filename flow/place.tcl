@@ -15,6 +15,44 @@ if {[llength $signal_wire_layers]} {
 set_repair_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# REGIONS
+# The scan swap of the floorplan stage replaces every flop, and the new flops belong to
+# no region. Each region that carries the pattern of its cells' names takes them back.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  set property [odb::dbStringProperty_find $region pattern]
+  if {$property eq "NULL"} {
+    continue
+  }
+  set pattern [$property getValue]
+  set group [$block findGroup [$region getName]]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "$level: $count flops back in region [$region getName]"
+}
+
+# A level may keep weak buffers out of its repairs and repair setup at placement.
+foreach {name default} {weak_buffers {} repair_setup 0} {
+  if {![info exists $name]} {
+    set $name $default
+  }
+}
+if {[llength $weak_buffers]} {
+  set_dont_use $weak_buffers
+}
+
+# LONG WIRES
+# A level may drive some long wires itself before placement. Those wires stay out of
+# every repair, here and in later stages.
+if {[file exists $flow_dir/$level/crossings.tcl]} {
+  source $flow_dir/$level/crossings.tcl
+}
+
 # FIRST GLOBAL PLACEMENT
 # Where pins were placed before the logic had a place, a quick placement without them
 # shows where each port's logic wants to be, and the pins are placed again from it.
@@ -37,6 +75,11 @@ if {$buffer_outputs} {
   buffer_ports -outputs
 }
 repair_design
+if {$repair_setup} {
+  estimate_parasitics -placement
+  source $::env(TOOL_HOOKS)/placement_repair.tcl
+  repair_timing -setup
+}
 
 # DETAILED PLACEMENT
 detailed_placement

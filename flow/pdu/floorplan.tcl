@@ -90,10 +90,19 @@ foreach net [[ord::get_db_block] getNets] {
 set spine_nets [expr {max([dict get $crossing west], [dict get $crossing east])}]
 set spine_height [snap [expr {max($min_spine, $spine_nets / ($max_track_use * $tracks_per_um))}]]
 
+# SOUTH PORT STRIP
+# Every rx wire of a north lane takes one driver in the south port strip, under the SRAM
+# column of its lane, where its port is. The strip holds the two free edge rows, as many
+# rows as those drivers fill at 60% use, and the macro halo.
+set rx_driver_width 0.648 ;# BUFx8
+set rx_crossings [llength [get_ports {rx4_valid rx4_data* rx4_first rx4_last rx4_bytes* rx4_conn* rx4_seq*}]]
+set driver_rows [expr {ceil($rx_crossings * $rx_driver_width / (0.6 * $column_width))}]
+set south_strip [snap [expr {max($port_strip, (2 + $driver_rows) * $row_height + $macro_halo)}]]
+
 # CENTRE COLUMN
 # Wide enough for the three tag SRAMs in a row, and wider where the die would otherwise
 # be more than 1.2 times as tall as it is wide.
-set die_height [snap [expr {2 * $port_strip + 2 * $tile_height + $spine_height}]]
+set die_height [snap [expr {$south_strip + $port_strip + 2 * $tile_height + $spine_height}]]
 set tag_row [expr {3 * $tag_width + $tag_logic_channel + $tag_gap + 2 * $macro_halo}]
 set centre_width [snap $tag_row]
 set die_width [expr {2 * $edge_margin + 2 * $pair_width + $centre_width}]
@@ -112,5 +121,7 @@ puts [format "top: slice %.3f x %.3f um, tile %.3f x %.3f um, pair %.3f um" \
   $slice_width $slice_height $tile_width $tile_height $pair_width]
 puts [format "top: spine nets west %d east %d, %.2f tracks/um, spine %.3f um" \
   [dict get $crossing west] [dict get $crossing east] $tracks_per_um $spine_height]
+puts [format "top: south strip %.3f um for %d rx drivers a lane in %d rows" \
+  $south_strip $rx_crossings [expr {int($driver_rows)}]]
 puts [format "top: centre %.3f um, die %.3f x %.3f um, aspect %.3f" \
   $centre_width $die_width $die_height [expr {max($die_width, $die_height) / min($die_width, $die_height)}]]

@@ -37,7 +37,7 @@ proc slice_x {x orientation width} {
   return $x
 }
 
-set south_y [snap $port_strip]
+set south_y $south_strip
 set north_y [expr {$south_y + $tile_height + $spine_height}]
 set pair_x [list $edge_margin [expr {$edge_margin + $pair_width + $centre_width}]]
 
@@ -103,8 +103,16 @@ foreach bank {0 1 2} orientation {MY R0 R0} step [list 0 [expr {$tag_width + $ta
 # LOGIC REGIONS
 # The clock root muxes, the regional gates, the divider and the gate controller are held
 # under the tag table, beside the core_clk pin in the middle of the south edge. The tag
-# unit stays beside its table up to the middle of the spine, and the event queue and the
-# register file above it, so that no unit spreads over the die.
+# unit stays beside its table, whose address pins face the logic channel near its north
+# end, and the event queue and the register file fill the centre's part of the spine,
+# where the wires of all eight slices and of the east ports meet. Every cell of a unit
+# carries the unit's path in its name, so a region holds its gates as well as its flops.
+#
+# The reset synchronizers and the write pointer synchronizers drive pins in all eight
+# slices, whose own paths behind those pins take 340 to 460 ps. Under the tag table they
+# were 500 um from the north row, so they stand in the spine with the event queue, at
+# most 300 um from any slice. The cfg_phase port has 570 ps of its 709 ps outside, so
+# its flop stands at the port on the east edge.
 proc hold_in_region {name pattern box} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -113,21 +121,70 @@ proc hold_in_region {name pattern box} {
   odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
     [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
   set count 0
+  set area 0.0
   foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[regexp $pattern [$inst getName]] && ![$master isBlock] && [$inst getGroup] eq "NULL"} {
       $group addInst $inst
       incr count
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
   }
-  puts "top: $count cells held in region $name"
+  odb::dbStringProperty_create $region pattern $pattern
+  set region_area [expr {($x2 - $x1) * ($y2 - $y1)}]
+  puts [format "top: %d cells held in region %s, %.1f um2 of %.1f um2 (%.0f%%)" \
+    $count $name $area $region_area [expr {100 * $area / $region_area}]]
 }
 
 set centre_left [expr {$centre_x + $macro_halo}]
 set centre_right [expr {$centre_x + $centre_width - $macro_halo}]
-set spine_middle [expr {$south_y + $tile_height + $spine_height / 2}]
-set north_edge [expr {$north_y + $tile_height}]
-hold_in_region clock_root {^u_(clocking|resets)[./]} \
+set spine_low [expr {$south_y + $tile_height}]
+set spine_high [expr {$spine_low + $spine_height}]
+set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
+hold_in_region east_port {^u_clocking[./]cfg_phase} \
+  [list [expr {$die_right - $edge_margin - 10.0}] $spine_low [expr {$die_right - $edge_margin}] $spine_high]
+hold_in_region host_and_events {^u_(events|regs|resets)[./]|^u_clocking[./]u_wptr_sync} \
+  [list $centre_left $spine_low $centre_right $spine_high]
+hold_in_region clock_root {^u_clocking[./]} \
   [list $centre_left [expr {$south_y + $macro_halo}] $centre_right [expr {$tag_y - $macro_halo}]]
-hold_in_region tag_unit {^u_tag[./]} [list $centre_left $tag_y $centre_right $spine_middle]
-hold_in_region host_and_events {^u_(events|regs)[./]} \
-  [list $centre_left $spine_middle $centre_right $north_edge]
+hold_in_region tag_unit {^u_tag(_table)?[./]} [list $centre_left $tag_y $centre_right $spine_low]
+
+# The clocking unit stays flat in the netlist, so its gates carry no unit's name. Such a
+# gate joins the region of the cells it shares most nets with, over a few passes for gates
+# that reach a region only through other gates. Nets of more than 16 pins are not counted.
+proc join_neighbours {passes} {
+  set block [ord::get_db_block]
+  set joined 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set moves {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set group [[$other getInst] getGroup]
+          if {$group ne "NULL"} {
+            dict incr votes [$group getName]
+          }
+        }
+      }
+      if {[dict size $votes]} {
+        set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        lappend moves $inst $best
+      }
+    }
+    foreach {inst name} $moves {
+      [$block findGroup $name] addInst $inst
+    }
+    incr joined [expr {[llength $moves] / 2}]
+  }
+  puts "top: $joined unnamed cells joined the region of their neighbours"
+}
+join_neighbours 3

@@ -7,9 +7,10 @@ set clock_layers M4-M7
 set signal_wire_layers {M4 M5 M6 M7}
 
 # The timing-driven passes of the placer repair the netlist while the cells are still
-# spread out. Kept, their buffers on the long lane and event wires outnumber the top's
-# own cells several times, so they are dropped and repair_design buffers the placed design.
-set keep_placement_repairs 0
+# spread out, and the placer then finds each new buffer a legal place near its wire.
+# Buffers added only after placement had to move off the slices and SRAM columns they
+# were put over, so their wires ran back and forth and the spine overflowed.
+set keep_placement_repairs 1
 
 # DENSITY
 # The top's own cells are few against its free area, so a low density spreads them along
@@ -31,3 +32,14 @@ set scan_chains {
 set scan_max_length 1500
 set scan_band 2.7
 set synchronizer_heads {*stage1*}
+
+# REPAIR
+# Nearly every net that the top's repair buffers runs for tens or hundreds of um, where a
+# chain of small buffers costs several times the delay of a few strong ones, so repair
+# takes buffers of BUFx4f and up. Setup is repaired here, before the clock tree, because
+# the lane, tag and event wires decide where the top's cells should stand.
+set weak_buffers {BUFx2_* BUFx3_* BUFx4_* BUFx5_*}
+set repair_setup 1
+
+# The top's cells take under 2% of its core, so time is bought with area at a high price.
+set area_per_period 20
