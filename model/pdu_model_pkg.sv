@@ -1,0 +1,790 @@
+package pdu_model_pkg;
+
+  typedef byte unsigned byte_queue_t[$];
+
+  // EVENT TYPES AND REASONS
+  localparam bit [3:0] EV_DONE       = 4'd1;
+  localparam bit [3:0] EV_HDR_DIGEST = 4'd2;
+  localparam bit [3:0] EV_NOT_PLACED = 4'd3;
+  localparam bit [3:0] EV_ABORTED    = 4'd4;
+  localparam bit [3:0] EV_CTRL       = 4'd5;
+  localparam bit [3:0] EV_CLOSED     = 4'd6;
+
+  localparam bit [3:0] WHY_OUT_OF_ORDER = 4'd1;
+  localparam bit [3:0] WHY_OLD          = 4'd2;
+  localparam bit [3:0] WHY_NO_SLOT      = 4'd3;
+  localparam bit [3:0] WHY_PDU_SIZE     = 4'd4;
+  localparam bit [3:0] WHY_BOUNDS       = 4'd5;
+  localparam bit [3:0] WHY_RUN_SIZE     = 4'd6;
+  localparam bit [3:0] WHY_TAG_MISS     = 4'd7;
+  localparam bit [3:0] WHY_CTRL_SIZE    = 4'd9;
+
+  // COUNTER INDEX (slice window 0x80 + 4 * index)
+  localparam int CNT_DONE        = 0;
+  localparam int CNT_HDR_DIGEST  = 1;
+  localparam int CNT_DATA_DIGEST = 2;
+  localparam int CNT_RESERVED    = 3;
+  localparam int CNT_CLOSED_DROP = 4;
+  localparam int CNT_NOT_PLACED  = 5;
+  localparam int CNT_ABORTED     = 6;
+  localparam int CNT_CTRL        = 7;
+
+  // LIMITS
+  localparam longint unsigned PDU_LIMIT    = 64'd4194304;
+  localparam longint unsigned OFFSET_LIMIT = 64'd4194304;
+  localparam int unsigned     RUN_LIMIT    = 65536;
+  localparam int              POOL_SLOTS   = 64;
+  localparam int              RING_SLOT_BYTES = 256;
+
+  // CRC32C
+  function automatic bit [31:0] crc32c_byte(bit [31:0] crc, byte unsigned value);
+    bit [31:0] next;
+    next = crc ^ {24'd0, value};
+    for (int i = 0; i < 8; i++) begin
+      next = next[0] ? ((next >> 1) ^ 32'h82F63B78) : (next >> 1);
+    end
+    return next;
+  endfunction
+
+  class crc32c;
+    static bit [31:0] table_values[256];
+    static bit        table_ready = 0;
+
+    static function void build();
+      for (int i = 0; i < 256; i++) begin
+        table_values[i] = crc32c_byte(32'd0, i[7:0]);
+      end
+      table_ready = 1;
+    endfunction
+
+    static function bit [31:0] step(bit [31:0] crc, byte unsigned value);
+      if (!table_ready) build();
+      return (crc >> 8) ^ table_values[(crc[7:0] ^ value)];
+    endfunction
+
+    // Digest as sent on the wire: initial all ones, final inversion
+    static function bit [31:0] digest(input byte_queue_t bytes, input int first, input int count);
+      bit [31:0] crc;
+      crc = 32'hFFFFFFFF;
+      for (int i = first; i < first + count; i++) crc = step(crc, bytes[i]);
+      return ~crc;
+    endfunction
+  endclass
+
+  // EVENT PACKING
+  function automatic bit [127:0] event_word(bit [3:0] kind, int slice, int conn, bit digest_failed, bit [3:0] why,
+                                            bit protocol, bit [10:0] tag, bit [31:0] word1, bit [31:0] word2,
+                                            bit [31:0] word3);
+    bit [127:0] value;
+    value = '0;
+    value[3:0]    = kind;
+    value[6:4]    = slice[2:0];
+    value[14:7]   = conn[7:0];
+    value[15]     = digest_failed;
+    value[19:16]  = why;
+    value[20]     = protocol;
+    value[31:21]  = tag;
+    value[63:32]  = word1;
+    value[95:64]  = word2;
+    value[127:96] = word3;
+    return value;
+  endfunction
+
+  function automatic string event_text(bit [127:0] value);
+    return $sformatf("type %0d slice %0d conn %0d ddfail %0d why %0d proto %0d tag %0d w1 0x%08h seq 0x%08h w3 0x%08h",
+                     value[3:0], value[6:4], value[14:7], value[15], value[19:16], value[20], value[31:21],
+                     value[63:32], value[95:64], value[127:96]);
+  endfunction
+
+  // Expected event with the fields that the event type defines
+  class expected_event;
+    bit [127:0] value;
+    bit [127:0] mask;
+    int         slice;
+    int         conn;
+    bit         optional_event;
+    bit         passed_over;   // a later event has already been reported as overtaking this one
+    longint unsigned range_addr;  // bytes that must be written before the event leaves
+    longint unsigned range_len;
+    int         ring_index;    // ring entry that must be complete, or -1
+    string      note;
+
+    function new(bit [127:0] value, bit [127:0] mask, int slice, int conn);
+      this.value = value;
+      this.mask = mask;
+      this.slice = slice;
+      this.conn = conn;
+      optional_event = 0;
+      passed_over = 0;
+      range_addr = 0;
+      range_len = 0;
+      ring_index = -1;
+      note = "";
+    endfunction
+
+    function bit fits(bit [127:0] observed);
+      return ((observed ^ value) & mask) == '0;
+    endfunction
+  endclass
+
+  // Contiguous run of host bytes the slice must write
+  class placement;
+    longint unsigned addr;
+    byte_queue_t     bytes;
+    int              slice;
+    int              conn;
+    int              ring_index;   // -1 for a data buffer
+
+    function new(longint unsigned addr, int slice, int conn, int ring_index);
+      this.addr = addr;
+      this.slice = slice;
+      this.conn = conn;
+      this.ring_index = ring_index;
+    endfunction
+  endclass
+
+  class refusal;
+    int          slice;
+    int          conn;
+    bit [31:0]   seq;
+    int unsigned len;
+
+    function new(int slice, int conn, bit [31:0] seq, int unsigned len);
+      this.slice = slice;
+      this.conn = conn;
+      this.seq = seq;
+      this.len = len;
+    endfunction
+  endclass
+
+  // TAG TABLE
+  class tag_entry;
+    bit [63:0] addr;
+    bit [31:0] len;
+    bit [2:0]  slice;
+    bit [7:0]  conn;
+    bit        valid;
+  endclass
+
+  class tag_table;
+    tag_entry entries[2048];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (entries[i]) entries[i] = new();
+    endfunction
+
+    function void write(int index, bit [63:0] addr, bit [31:0] len, int slice, int conn, bit valid);
+      tag_entry entry;
+      entry = new();
+      entry.addr = addr;
+      entry.len = len;
+      entry.slice = slice[2:0];
+      entry.conn = conn[7:0];
+      entry.valid = valid;
+      entries[index] = entry;
+    endfunction
+
+    function bit hit(int index, int slice, int conn);
+      tag_entry entry;
+      entry = entries[index];
+      return entry.valid && entry.slice == slice[2:0] && entry.conn == conn[7:0];
+    endfunction
+  endclass
+
+  // CONNECTION CONTEXT
+  typedef enum int {
+    SEC_HEADER,
+    SEC_PAD,
+    SEC_DATA,
+    SEC_DATA_PAD,
+    SEC_DATA_DIGEST,
+    SEC_SKIP
+  } section_t;
+
+  typedef enum int {
+    KIND_DATA,
+    KIND_CTRL,
+    KIND_RESERVED,
+    KIND_OVERSIZE
+  } pdu_kind_t;
+
+  class connection;
+    bit              open;
+    bit              protocol;
+    bit              header_digest;
+    bit              data_digest;
+    bit [31:0]       expected;
+    section_t        section;
+    byte_queue_t     header;
+    int              header_total;     // header and its digest, -1 while unknown
+    int              header_bytes;     // header without digest
+    longint unsigned left;             // bytes left in the section
+    bit [31:0]       pdu_seq;
+    bit [31:0]       crc;
+    pdu_kind_t       kind;
+    bit              placing;
+    bit [10:0]       tag;
+    bit [63:0]       base;
+    bit [31:0]       data_offset;
+    longint unsigned data_len;
+    longint unsigned passed;
+    longint unsigned pad_len;
+    longint unsigned data_pad_len;
+    bit              has_digest;
+    bit [3:0]        deferred_why;     // found with the lookup, reported at the first data byte
+    int              ring_index;       // ring entry of the control PDU in progress
+    int              ring_count;       // bytes of it written so far
+    bit              pool_held;
+    bit [31:0]       run_start;
+    int unsigned     run_len;
+    byte_queue_t     run_bytes;
+
+    function new();
+      reset(0, 0, 0, 0);
+      open = 0;
+    endfunction
+
+    function void reset(bit [31:0] seq, bit protocol, bit header_digest, bit data_digest);
+      open = 1;
+      this.protocol = protocol;
+      this.header_digest = header_digest;
+      this.data_digest = data_digest;
+      expected = seq;
+      start_pdu();
+      pool_held = 0;
+      run_start = 0;
+      run_len = 0;
+      run_bytes.delete();
+    endfunction
+
+    function void start_pdu();
+      section = SEC_HEADER;
+      header.delete();
+      header_total = -1;
+      header_bytes = 0;
+      left = 0;
+      pdu_seq = expected;
+      crc = 32'hFFFFFFFF;
+      kind = KIND_RESERVED;
+      placing = 0;
+      tag = 0;
+      base = 0;
+      data_offset = 0;
+      data_len = 0;
+      passed = 0;
+      pad_len = 0;
+      data_pad_len = 0;
+      has_digest = 0;
+      deferred_why = 0;
+      ring_index = 0;
+      ring_count = 0;
+    endfunction
+
+    function connection copy();
+      connection other;
+      other = new();
+      other.open = open;
+      other.protocol = protocol;
+      other.header_digest = header_digest;
+      other.data_digest = data_digest;
+      other.expected = expected;
+      other.section = section;
+      other.header = header;
+      other.header_total = header_total;
+      other.header_bytes = header_bytes;
+      other.left = left;
+      other.pdu_seq = pdu_seq;
+      other.crc = crc;
+      other.kind = kind;
+      other.placing = placing;
+      other.tag = tag;
+      other.base = base;
+      other.data_offset = data_offset;
+      other.data_len = data_len;
+      other.passed = passed;
+      other.pad_len = pad_len;
+      other.data_pad_len = data_pad_len;
+      other.has_digest = has_digest;
+      other.deferred_why = deferred_why;
+      other.ring_index = ring_index;
+      other.ring_count = ring_count;
+      other.pool_held = pool_held;
+      other.run_start = run_start;
+      other.run_len = run_len;
+      other.run_bytes = run_bytes;
+      return other;
+    endfunction
+  endclass
+
+  // Results of one segment, kept apart until the segment is known not to be refused
+  class segment_result;
+    expected_event events[$];
+    placement      placements[$];
+    int unsigned   counts[8];
+    int            ring_entries;
+  endclass
+
+  // SLICE MODEL
+  class slice_model;
+    int              index;
+    tag_table        tags;
+    connection       conns[256];
+    int              pool_used;
+    int unsigned     counts[8];
+    int unsigned     ring_prod;
+    bit [63:0]       ring_base;
+    int              ring_log2;
+
+    expected_event   events[$];
+    placement        placements[$];
+    refusal          refusals[$];
+
+    // working state of the segment in progress
+    local connection     work;
+    local segment_result result;
+    local int            work_conn;
+    local bit [31:0]     segment_seq;
+
+    function new(int index, tag_table tags);
+      this.index = index;
+      this.tags = tags;
+      foreach (conns[i]) conns[i] = new();
+      core_reset();
+    endfunction
+
+    function void core_reset();
+      foreach (conns[i]) conns[i] = new();
+      pool_used = 0;
+      foreach (counts[i]) counts[i] = 0;
+      ring_prod = 0;
+      ring_base = 0;
+      ring_log2 = 1;
+    endfunction
+
+    function void set_ring(bit [63:0] base, int log2);
+      ring_base = base;
+      ring_log2 = log2;
+    endfunction
+
+    // HOST COMMANDS
+    function void open(int conn, bit [31:0] seq, bit protocol, bit header_digest, bit data_digest);
+      if (conns[conn].pool_held) pool_used--;
+      conns[conn].reset(seq, protocol, header_digest, data_digest);
+    endfunction
+
+    function void close(int conn);
+      expected_event entry;
+      bit [127:0]    word;
+      if (conns[conn].pool_held) pool_used--;
+      conns[conn].pool_held = 0;
+      conns[conn].open = 0;
+      word = event_word(EV_CLOSED, index, conn, 0, 0, 0, 0, 0, 0, 0);
+      entry = new(word, '1, index, conn);
+      entry.note = "close";
+      events.push_back(entry);
+    endfunction
+
+    // SEGMENT
+    // Returns 1 when the segment is refused and must be delivered again.
+    function bit segment(int conn, bit [31:0] seq, input byte_queue_t data);
+      connection   state;
+      int signed   offset;
+      int signed   run_offset;
+      int unsigned len;
+      bit          needs_slot;
+
+      state = conns[conn];
+      len = data.size();
+      if (!state.open) begin
+        counts[CNT_CLOSED_DROP]++;
+        return 0;
+      end
+
+      offset = int'(seq - state.expected);
+      run_offset = int'(state.run_start - state.expected);
+
+      // old or overlapping bytes
+      if (offset < 0 || (state.run_len > 0 && offset < run_offset + int'(state.run_len) && offset + int'(len) > run_offset)) begin
+        not_placed_segment(conn, state.protocol, seq, len, WHY_OLD);
+        return 0;
+      end
+
+      // out of order
+      if (offset > 0) begin
+        bit eligible;
+        eligible = state.section == SEC_DATA && state.kind == KIND_DATA && state.placing &&
+                 longint'(offset) + len <= state.left;
+        if (state.run_len > 0) eligible = eligible && offset == run_offset + int'(state.run_len);
+        else eligible = eligible && offset < RUN_LIMIT;
+        if (!eligible) begin
+          refuse(conn, state.protocol, seq, len, WHY_OUT_OF_ORDER);
+          return 1;
+        end
+        if (state.run_len + len >= RUN_LIMIT) begin
+          refuse(conn, state.protocol, seq, len, WHY_RUN_SIZE);
+          return 1;
+        end
+        run_segment(conn, seq, data);
+        return 0;
+      end
+
+      // in order: a connection without a slot reserves a spare one at its first piece
+      if (!state.pool_held && pool_used >= POOL_SLOTS) begin
+        refuse(conn, state.protocol, seq, len, WHY_NO_SLOT);
+        return 1;
+      end
+      work = state.copy();
+      work_conn = conn;
+      segment_seq = seq;
+      result = new();
+      for (int i = 0; i < data.size() && work.open; i++) take_byte(data[i], 0);
+      if (work.open && work.run_len > 0 && work.expected == work.run_start) merge_run();
+
+      needs_slot = work.open && work.section == SEC_HEADER && work.header.size() > 0;
+
+      if (state.pool_held && !needs_slot) pool_used--;
+      if (!state.pool_held && needs_slot) pool_used++;
+      work.pool_held = needs_slot;
+      conns[conn] = work;
+      commit();
+      return 0;
+    endfunction
+
+    // SEGMENT OUTCOMES
+    local function void not_placed_segment(int conn, bit protocol, bit [31:0] seq, int unsigned len, bit [3:0] why);
+      expected_event entry;
+      bit [127:0]    word;
+      word = event_word(EV_NOT_PLACED, index, conn, 0, why, protocol, 0, len, seq, 0);
+      entry = new(word, '1, index, conn);
+      entry.note = $sformatf("segment not placed, reason %0d", why);
+      events.push_back(entry);
+      counts[CNT_NOT_PLACED]++;
+    endfunction
+
+    local function void refuse(int conn, bit protocol, bit [31:0] seq, int unsigned len, bit [3:0] why);
+      refusal entry;
+      not_placed_segment(conn, protocol, seq, len, why);
+      entry = new(index, conn, seq, len);
+      refusals.push_back(entry);
+    endfunction
+
+
+    local function void run_segment(int conn, bit [31:0] seq, input byte_queue_t data);
+      connection state;
+      placement  chunk;
+      longint unsigned index_in_data;
+      state = conns[conn];
+      if (state.run_len == 0) state.run_start = seq;
+      index_in_data = state.passed + longint'(int'(seq - state.expected));
+      chunk = new(state.base + state.data_offset + index_in_data, index, conn, -1);
+      foreach (data[i]) begin
+        chunk.bytes.push_back(data[i]);
+        state.run_bytes.push_back(data[i]);
+      end
+      state.run_len += data.size();
+      placements.push_back(chunk);
+    endfunction
+
+    // In-order bytes of the run pass through the framer again without placement
+    local function void merge_run();
+      byte_queue_t run;
+      run = work.run_bytes;
+      work.run_bytes.delete();
+      work.run_len = 0;
+      foreach (run[i]) take_byte(run[i], 1);
+    endfunction
+
+    local function void commit();
+      foreach (result.events[i]) events.push_back(result.events[i]);
+      foreach (result.placements[i]) placements.push_back(result.placements[i]);
+      foreach (counts[i]) counts[i] += result.counts[i];
+      ring_prod += result.ring_entries;
+    endfunction
+
+    // FRAMER
+    local function void take_byte(byte unsigned value, bit replay);
+      work.expected++;
+      case (work.section)
+        SEC_HEADER: begin
+          work.header.push_back(value);
+          if (work.header_total < 0) size_header();
+          if (work.header_total > 0 && work.header.size() == work.header_total) decode_header();
+        end
+        SEC_PAD: begin
+          work.left--;
+          if (work.left == 0) enter_data();
+        end
+        SEC_DATA: begin
+          if (work.passed == 0 && work.deferred_why != 0) begin
+            pdu_not_placed(work.deferred_why, 1);
+            work.deferred_why = 0;
+          end
+          work.crc = crc32c::step(work.crc, value);
+          if (!replay) place_byte(value);
+          work.passed++;
+          work.left--;
+          if (work.left == 0) leave_data();
+        end
+        SEC_DATA_PAD: begin
+          work.crc = crc32c::step(work.crc, value);
+          work.left--;
+          if (work.left == 0) leave_data_pad();
+        end
+        SEC_DATA_DIGEST: begin
+          work.crc = crc32c::step(work.crc, value);
+          work.left--;
+          if (work.left == 0) finish_pdu(work.crc != 32'hB798B438);
+        end
+        SEC_SKIP: begin
+          work.left--;
+          if (work.left == 0) work.start_pdu();
+        end
+        default: ;
+      endcase
+    endfunction
+
+    local function void size_header();
+      if (!work.protocol && work.header.size() >= 3) begin
+        work.header_bytes = work.header[2];
+      end else if (work.protocol && work.header.size() >= 5) begin
+        work.header_bytes = 48 + 4 * work.header[4];
+      end else begin
+        return;
+      end
+      work.header_total = work.header_bytes + (work.header_digest ? 4 : 0);
+      if (work.header.size() == work.header_total) decode_header();
+    endfunction
+
+    local function bit [31:0] header_le(int at);
+      return {work.header[at+3], work.header[at+2], work.header[at+1], work.header[at]};
+    endfunction
+
+    local function bit [31:0] header_be(int at);
+      return {work.header[at], work.header[at+1], work.header[at+2], work.header[at+3]};
+    endfunction
+
+    local function void decode_header();
+      longint unsigned total;
+      bit [7:0]        code;
+      bit              data_pdu;
+      bit              ctrl_pdu;
+      bit [31:0]       stored;
+      bit [31:0]       computed;
+
+      // header digest
+      if (work.header_digest) begin
+        stored = header_le(work.header_bytes);
+        computed = crc32c::digest(work.header, 0, work.header_bytes);
+        if (stored != computed) begin
+          expected_event entry;
+          bit [127:0]    word;
+          word = event_word(EV_HDR_DIGEST, index, work_conn, 0, 0, work.protocol, 0, 0, work.pdu_seq, 0);
+          entry = new(word, '1, index, work_conn);
+          entry.note = "header digest";
+          result.events.push_back(entry);
+          result.counts[CNT_HDR_DIGEST]++;
+          work.open = 0;
+          work.header.delete();
+          return;
+        end
+      end
+
+      // fields
+      code = work.header[0];
+      if (!work.protocol) begin
+        bit [31:0] plen;
+        plen = header_le(4);
+        data_pdu = code == 8'h07 && work.header_bytes == 24;
+        ctrl_pdu = (code == 8'h03 || code == 8'h05 || code == 8'h09) && work.header_bytes == 24;
+        total = plen;
+        if (plen > work.header_total) begin
+          work.pad_len = longint'(work.header[3]) - work.header_total;
+          work.has_digest = work.data_digest;
+          work.data_len = longint'(plen) - work.header[3] - (work.data_digest ? 4 : 0);
+        end
+        work.data_pad_len = 0;
+        work.tag = {work.header[9], work.header[8]};
+        work.data_offset = header_le(12);
+      end else begin
+        bit [23:0] segment_length;
+        code = code & 8'h3F;
+        segment_length = {work.header[5], work.header[6], work.header[7]};
+        data_pdu = code == 8'h25;
+        ctrl_pdu = code inside {8'h20, 8'h21, 8'h22, 8'h24, 8'h26, 8'h31, 8'h32, 8'h3F};
+        if (work.header[4] > 2) begin
+          data_pdu = 0;
+          ctrl_pdu = 0;
+        end
+        work.pad_len = 0;
+        work.data_len = segment_length;
+        work.data_pad_len = (4 - segment_length % 4) % 4;
+        work.has_digest = work.data_digest && segment_length > 0;
+        total = work.header_total + work.data_len + work.data_pad_len + (work.has_digest ? 4 : 0);
+        work.tag = header_be(16);
+        work.data_offset = header_be(40);
+      end
+
+      // classification
+      if (data_pdu && total >= PDU_LIMIT) begin
+        work.kind = KIND_OVERSIZE;
+        pdu_not_placed(WHY_PDU_SIZE, 1);
+      end else if (data_pdu && longint'(work.data_offset) + work.data_len > OFFSET_LIMIT) begin
+        work.kind = KIND_OVERSIZE;
+        pdu_not_placed(WHY_BOUNDS, 1);
+      end else if (data_pdu) begin
+        tag_entry entry;
+        work.kind = KIND_DATA;
+        entry = tags.entries[work.tag];
+        if (!tags.hit(work.tag, index, work_conn)) begin
+          work.deferred_why = WHY_TAG_MISS;
+        end else if (longint'(work.data_offset) + work.data_len > entry.len) begin
+          work.deferred_why = WHY_BOUNDS;
+        end else begin
+          work.placing = 1;
+          work.base = entry.addr;
+        end
+      end else if (ctrl_pdu) begin
+        work.kind = KIND_CTRL;
+        if (total > RING_SLOT_BYTES) begin
+          pdu_not_placed(WHY_CTRL_SIZE, 0);
+        end else begin
+          // the ring slot is taken with the PDU's first write, which is its header
+          work.placing = 1;
+          work.ring_index = ring_prod + result.ring_entries;
+          result.ring_entries++;
+          for (int i = 0; i < work.header_bytes; i++) place_ring_byte(work.header[i]);
+        end
+      end else begin
+        work.kind = KIND_RESERVED;
+        result.counts[CNT_RESERVED]++;
+      end
+
+      // next section
+      work.header.delete();
+      if (work.kind == KIND_RESERVED || work.kind == KIND_OVERSIZE) begin
+        work.left = total - work.header_total;
+        work.section = SEC_SKIP;
+        if (work.left == 0) work.start_pdu();
+      end else if (work.pad_len > 0) begin
+        work.left = work.pad_len;
+        work.section = SEC_PAD;
+      end else begin
+        enter_data();
+      end
+    endfunction
+
+    local function void enter_data();
+      work.crc = 32'hFFFFFFFF;
+      if (work.data_len > 0) begin
+        work.left = work.data_len;
+        work.section = SEC_DATA;
+      end else begin
+        leave_data();
+      end
+    endfunction
+
+    local function void leave_data();
+      if (work.data_pad_len > 0) begin
+        work.left = work.data_pad_len;
+        work.section = SEC_DATA_PAD;
+      end else begin
+        leave_data_pad();
+      end
+    endfunction
+
+    local function void leave_data_pad();
+      if (work.has_digest) begin
+        work.left = 4;
+        work.section = SEC_DATA_DIGEST;
+      end else begin
+        finish_pdu(0);
+      end
+    endfunction
+
+    local function void place_byte(byte unsigned value);
+      placement chunk;
+      longint unsigned addr;
+      if (!work.placing) return;
+      if (work.kind == KIND_CTRL) begin
+        place_ring_byte(value);
+        return;
+      end
+      addr = work.base + work.data_offset + work.passed;
+      if (result.placements.size() > 0) begin
+        chunk = result.placements[$];
+        if (chunk.ring_index < 0 && chunk.addr + chunk.bytes.size() == addr) begin
+          chunk.bytes.push_back(value);
+          return;
+        end
+      end
+      chunk = new(addr, index, work_conn, -1);
+      chunk.bytes.push_back(value);
+      result.placements.push_back(chunk);
+    endfunction
+
+    local function void place_ring_byte(byte unsigned value);
+      placement        chunk;
+      longint unsigned addr;
+      addr = ring_base + (work.ring_index % (1 << ring_log2)) * RING_SLOT_BYTES + work.ring_count;
+      work.ring_count++;
+      if (result.placements.size() > 0) begin
+        chunk = result.placements[$];
+        if (chunk.ring_index == work.ring_index && chunk.addr + chunk.bytes.size() == addr) begin
+          chunk.bytes.push_back(value);
+          return;
+        end
+      end
+      chunk = new(addr, index, work_conn, work.ring_index);
+      chunk.bytes.push_back(value);
+      result.placements.push_back(chunk);
+    endfunction
+
+    local function void pdu_not_placed(bit [3:0] why, bit with_tag);
+      expected_event entry;
+      bit [127:0]    word;
+      word = event_word(EV_NOT_PLACED, index, work_conn, 0, why, work.protocol, with_tag ? work.tag : 11'd0,
+                        32'(work.data_len), segment_seq, 0);
+      entry = new(word, '1, index, work_conn);
+      if (!with_tag) entry.mask[31:21] = '0;
+      entry.note = $sformatf("PDU not placed, reason %0d", why);
+      result.events.push_back(entry);
+      result.counts[CNT_NOT_PLACED]++;
+    endfunction
+
+    local function void finish_pdu(bit digest_failed);
+      expected_event entry;
+      bit [127:0]    word;
+      bit [127:0] mask;
+      if (digest_failed && work.placing) result.counts[CNT_DATA_DIGEST]++;
+      if (work.kind == KIND_DATA && work.placing) begin
+        mask = '1;
+        mask[31:21] = '1;
+        word = event_word(EV_DONE, index, work_conn, digest_failed, 0, work.protocol, work.tag, 0, work.expected,
+                          work.data_offset + 32'(work.data_len));
+        entry = new(word, mask, index, work_conn);
+        entry.range_addr = work.base + work.data_offset;
+        entry.range_len = work.data_len;
+        entry.note = "data PDU done";
+        result.events.push_back(entry);
+        result.counts[CNT_DONE]++;
+      end else if (work.kind == KIND_CTRL && work.placing) begin
+        int slot;
+        slot = work.ring_index % (1 << ring_log2);
+        mask = '1;
+        word = event_word(EV_CTRL, index, work_conn, digest_failed, 0, work.protocol, 0,
+                          {4'd0, 12'(work.ring_count), 4'd0, 12'(slot)}, work.pdu_seq, 0);
+        entry = new(word, mask, index, work_conn);
+        entry.ring_index = work.ring_index;
+        entry.note = "control PDU";
+        result.events.push_back(entry);
+        result.counts[CNT_CTRL]++;
+      end
+      work.start_pdu();
+    endfunction
+  endclass
+
+endpackage

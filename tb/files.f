@@ -1,0 +1,3 @@
+model/pdu_model_pkg.sv
+tb/pdu_tb_pkg.sv
+tb/pdu_tb.sv

@@ -1,0 +1,3153 @@
+module pdu_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pdu_model_pkg::*;
+  import pdu_tb_pkg::*;
+
+  // FIGURES FROM THE SPECIFICATION
+  localparam int SLICES            = 8;
+  localparam int RX_PERIOD_PS      = 2560;
+  localparam int PIECE_BYTES       = 16;     // slice datapath width (DATA_BYTES)
+  localparam int CORE_RESET_MIN    = 16;     // core cycles
+  localparam int CFG_RESET_MIN     = 16;     // core cycles
+  localparam int RX_RESET_MIN      = 4;      // rx cycles
+  localparam int OPEN_AFTER_RESET  = 2100;   // core cycles from core reset release to gate_open
+  localparam int RX_READY_AFTER    = 8;      // rx cycles from rx reset release to rx_ready
+  localparam int PLACEMENT_BOUND   = 18;     // header's last beat to first placement, core cycles
+  localparam int HOST_TAG_WAIT     = 65;
+  localparam int EVENT_QUEUE_DEPTH = 16;
+
+  // REGISTER MAP
+  localparam bit [31:0] REG_ID          = 32'h0000;
+  localparam bit [31:0] REG_STATUS      = 32'h0004;
+  localparam bit [31:0] REG_TAG_INDEX   = 32'h0010;
+  localparam bit [31:0] REG_TAG_ADDR_LO = 32'h0014;
+  localparam bit [31:0] REG_TAG_ADDR_HI = 32'h0018;
+  localparam bit [31:0] REG_TAG_LEN     = 32'h001C;
+  localparam bit [31:0] REG_TAG_OWNER   = 32'h0020;
+  localparam bit [31:0] REG_TAG_CMD     = 32'h0024;
+  localparam bit [7:0]  WIN_CTX_CONN    = 8'h00;
+  localparam bit [7:0]  WIN_CTX_CMD     = 8'h04;
+  localparam bit [7:0]  WIN_CTX_SEQ     = 8'h08;
+  localparam bit [7:0]  WIN_CTX_FLAGS   = 8'h0C;
+  localparam bit [7:0]  WIN_CTX_READ0   = 8'h10;
+  localparam bit [7:0]  WIN_RING_LO     = 8'h40;
+  localparam bit [7:0]  WIN_RING_HI     = 8'h44;
+  localparam bit [7:0]  WIN_RING_LOG2   = 8'h48;
+  localparam bit [7:0]  WIN_RING_PROD   = 8'h4C;
+  localparam bit [7:0]  WIN_RING_CONS   = 8'h50;
+  localparam bit [7:0]  WIN_COUNTERS    = 8'h80;
+  localparam bit [1:0]  RESP_OKAY       = 2'b00;
+  localparam bit [1:0]  RESP_SLVERR     = 2'b10;
+
+  function automatic bit [31:0] window(int slice, bit [7:0] offset);
+    return 32'h1000 + 32'h100 * slice + offset;
+  endfunction
+
+  // PORTS OF THE DESIGN
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         cfg_rst_n;
+  logic         rx_clk        [SLICES];
+  logic         rx_rst_n      [SLICES];
+  logic         scan_clk;
+  logic         scan_en;
+  logic         test_mode;
+  logic [117:0] scan_in;
+  logic [117:0] scan_out;
+
+  logic         rx_valid      [SLICES];
+  logic         rx_ready      [SLICES];
+  logic [255:0] rx_data       [SLICES];
+  logic         rx_first      [SLICES];
+  logic         rx_last       [SLICES];
+  logic [5:0]   rx_bytes      [SLICES];
+  logic [7:0]   rx_conn       [SLICES];
+  logic [31:0]  rx_seq        [SLICES];
+  logic         rx_refuse_valid [SLICES];
+  logic [7:0]   rx_refuse_conn  [SLICES];
+  logic [31:0]  rx_refuse_seq   [SLICES];
+  logic [15:0]  rx_refuse_len   [SLICES];
+
+  logic         pl_valid      [SLICES];
+  logic         pl_ready      [SLICES];
+  logic [63:0]  pl_addr       [SLICES];
+  logic [255:0] pl_data       [SLICES];
+  logic [31:0]  pl_be         [SLICES];
+
+  logic         ev_valid;
+  logic         ev_ready;
+  logic [127:0] ev_data;
+
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [31:0]  s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [31:0]  s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         cfg_phase;
+
+  // DESIGN UNDER TEST
+  pdu dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .rx_clk0         (rx_clk[0]),
+    .rx_rst_n0       (rx_rst_n[0]),
+    .rx_clk1         (rx_clk[1]),
+    .rx_rst_n1       (rx_rst_n[1]),
+    .rx_clk2         (rx_clk[2]),
+    .rx_rst_n2       (rx_rst_n[2]),
+    .rx_clk3         (rx_clk[3]),
+    .rx_rst_n3       (rx_rst_n[3]),
+    .rx_clk4         (rx_clk[4]),
+    .rx_rst_n4       (rx_rst_n[4]),
+    .rx_clk5         (rx_clk[5]),
+    .rx_rst_n5       (rx_rst_n[5]),
+    .rx_clk6         (rx_clk[6]),
+    .rx_rst_n6       (rx_rst_n[6]),
+    .rx_clk7         (rx_clk[7]),
+    .rx_rst_n7       (rx_rst_n[7]),
+    .scan_clk        (scan_clk),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .rx0_valid       (rx_valid[0]),
+    .rx0_ready       (rx_ready[0]),
+    .rx0_data        (rx_data[0]),
+    .rx0_first       (rx_first[0]),
+    .rx0_last        (rx_last[0]),
+    .rx0_bytes       (rx_bytes[0]),
+    .rx0_conn        (rx_conn[0]),
+    .rx0_seq         (rx_seq[0]),
+    .rx0_refuse_valid(rx_refuse_valid[0]),
+    .rx0_refuse_conn (rx_refuse_conn[0]),
+    .rx0_refuse_seq  (rx_refuse_seq[0]),
+    .rx0_refuse_len  (rx_refuse_len[0]),
+    .pl0_valid       (pl_valid[0]),
+    .pl0_ready       (pl_ready[0]),
+    .pl0_addr        (pl_addr[0]),
+    .pl0_data        (pl_data[0]),
+    .pl0_be          (pl_be[0]),
+    .rx1_valid       (rx_valid[1]),
+    .rx1_ready       (rx_ready[1]),
+    .rx1_data        (rx_data[1]),
+    .rx1_first       (rx_first[1]),
+    .rx1_last        (rx_last[1]),
+    .rx1_bytes       (rx_bytes[1]),
+    .rx1_conn        (rx_conn[1]),
+    .rx1_seq         (rx_seq[1]),
+    .rx1_refuse_valid(rx_refuse_valid[1]),
+    .rx1_refuse_conn (rx_refuse_conn[1]),
+    .rx1_refuse_seq  (rx_refuse_seq[1]),
+    .rx1_refuse_len  (rx_refuse_len[1]),
+    .pl1_valid       (pl_valid[1]),
+    .pl1_ready       (pl_ready[1]),
+    .pl1_addr        (pl_addr[1]),
+    .pl1_data        (pl_data[1]),
+    .pl1_be          (pl_be[1]),
+    .rx2_valid       (rx_valid[2]),
+    .rx2_ready       (rx_ready[2]),
+    .rx2_data        (rx_data[2]),
+    .rx2_first       (rx_first[2]),
+    .rx2_last        (rx_last[2]),
+    .rx2_bytes       (rx_bytes[2]),
+    .rx2_conn        (rx_conn[2]),
+    .rx2_seq         (rx_seq[2]),
+    .rx2_refuse_valid(rx_refuse_valid[2]),
+    .rx2_refuse_conn (rx_refuse_conn[2]),
+    .rx2_refuse_seq  (rx_refuse_seq[2]),
+    .rx2_refuse_len  (rx_refuse_len[2]),
+    .pl2_valid       (pl_valid[2]),
+    .pl2_ready       (pl_ready[2]),
+    .pl2_addr        (pl_addr[2]),
+    .pl2_data        (pl_data[2]),
+    .pl2_be          (pl_be[2]),
+    .rx3_valid       (rx_valid[3]),
+    .rx3_ready       (rx_ready[3]),
+    .rx3_data        (rx_data[3]),
+    .rx3_first       (rx_first[3]),
+    .rx3_last        (rx_last[3]),
+    .rx3_bytes       (rx_bytes[3]),
+    .rx3_conn        (rx_conn[3]),
+    .rx3_seq         (rx_seq[3]),
+    .rx3_refuse_valid(rx_refuse_valid[3]),
+    .rx3_refuse_conn (rx_refuse_conn[3]),
+    .rx3_refuse_seq  (rx_refuse_seq[3]),
+    .rx3_refuse_len  (rx_refuse_len[3]),
+    .pl3_valid       (pl_valid[3]),
+    .pl3_ready       (pl_ready[3]),
+    .pl3_addr        (pl_addr[3]),
+    .pl3_data        (pl_data[3]),
+    .pl3_be          (pl_be[3]),
+    .rx4_valid       (rx_valid[4]),
+    .rx4_ready       (rx_ready[4]),
+    .rx4_data        (rx_data[4]),
+    .rx4_first       (rx_first[4]),
+    .rx4_last        (rx_last[4]),
+    .rx4_bytes       (rx_bytes[4]),
+    .rx4_conn        (rx_conn[4]),
+    .rx4_seq         (rx_seq[4]),
+    .rx4_refuse_valid(rx_refuse_valid[4]),
+    .rx4_refuse_conn (rx_refuse_conn[4]),
+    .rx4_refuse_seq  (rx_refuse_seq[4]),
+    .rx4_refuse_len  (rx_refuse_len[4]),
+    .pl4_valid       (pl_valid[4]),
+    .pl4_ready       (pl_ready[4]),
+    .pl4_addr        (pl_addr[4]),
+    .pl4_data        (pl_data[4]),
+    .pl4_be          (pl_be[4]),
+    .rx5_valid       (rx_valid[5]),
+    .rx5_ready       (rx_ready[5]),
+    .rx5_data        (rx_data[5]),
+    .rx5_first       (rx_first[5]),
+    .rx5_last        (rx_last[5]),
+    .rx5_bytes       (rx_bytes[5]),
+    .rx5_conn        (rx_conn[5]),
+    .rx5_seq         (rx_seq[5]),
+    .rx5_refuse_valid(rx_refuse_valid[5]),
+    .rx5_refuse_conn (rx_refuse_conn[5]),
+    .rx5_refuse_seq  (rx_refuse_seq[5]),
+    .rx5_refuse_len  (rx_refuse_len[5]),
+    .pl5_valid       (pl_valid[5]),
+    .pl5_ready       (pl_ready[5]),
+    .pl5_addr        (pl_addr[5]),
+    .pl5_data        (pl_data[5]),
+    .pl5_be          (pl_be[5]),
+    .rx6_valid       (rx_valid[6]),
+    .rx6_ready       (rx_ready[6]),
+    .rx6_data        (rx_data[6]),
+    .rx6_first       (rx_first[6]),
+    .rx6_last        (rx_last[6]),
+    .rx6_bytes       (rx_bytes[6]),
+    .rx6_conn        (rx_conn[6]),
+    .rx6_seq         (rx_seq[6]),
+    .rx6_refuse_valid(rx_refuse_valid[6]),
+    .rx6_refuse_conn (rx_refuse_conn[6]),
+    .rx6_refuse_seq  (rx_refuse_seq[6]),
+    .rx6_refuse_len  (rx_refuse_len[6]),
+    .pl6_valid       (pl_valid[6]),
+    .pl6_ready       (pl_ready[6]),
+    .pl6_addr        (pl_addr[6]),
+    .pl6_data        (pl_data[6]),
+    .pl6_be          (pl_be[6]),
+    .rx7_valid       (rx_valid[7]),
+    .rx7_ready       (rx_ready[7]),
+    .rx7_data        (rx_data[7]),
+    .rx7_first       (rx_first[7]),
+    .rx7_last        (rx_last[7]),
+    .rx7_bytes       (rx_bytes[7]),
+    .rx7_conn        (rx_conn[7]),
+    .rx7_seq         (rx_seq[7]),
+    .rx7_refuse_valid(rx_refuse_valid[7]),
+    .rx7_refuse_conn (rx_refuse_conn[7]),
+    .rx7_refuse_seq  (rx_refuse_seq[7]),
+    .rx7_refuse_len  (rx_refuse_len[7]),
+    .pl7_valid       (pl_valid[7]),
+    .pl7_ready       (pl_ready[7]),
+    .pl7_addr        (pl_addr[7]),
+    .pl7_data        (pl_data[7]),
+    .pl7_be          (pl_be[7]),
+    .ev_valid        (ev_valid),
+    .ev_ready        (ev_ready),
+    .ev_data         (ev_data),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .cfg_phase       (cfg_phase)
+  );
+
+  // BENCH STATE
+  string            test_name;
+  int               errors;
+  int               notes;
+  longint           core_cycles;
+  int               period_ps;
+  real              period_ns;
+  longint           watchdog_ps;
+  bit               core_armed;           // core reset has acted and outputs are judged
+  bit               rx_armed  [SLICES];
+  random_source     random;
+  tag_table         tags;
+  slice_model       models    [SLICES];
+  host_memory       memory;
+  conn_stream       streams   [SLICES][$];
+
+  bit               trace;
+
+  // BENCH MESSAGES
+  function automatic void bench_error(string text);
+    errors++;
+    if (errors <= 60) $display("BENCH ERROR %0.3f ns: %s", $realtime, text);
+    if (errors == 3000) begin
+      $display("BENCH FAIL stopped after %0d errors in test %s", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void bench_note(string text);
+    notes++;
+    $display("NOTE %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // A control output that is unknown after reset is one fault, reported once a signal
+  int unknown_reported [string];
+
+  function automatic void unknown_output(string name);
+    if (unknown_reported.exists(name)) begin
+      unknown_reported[name]++;
+      return;
+    end
+    unknown_reported[name] = 1;
+    bench_error($sformatf("%s unknown after reset", name));
+  endfunction
+
+  // CLOCKS
+  initial begin
+    period_ns = 0.709;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    core_clk = 0;
+    forever begin
+      #(real'(period_ps - period_ps / 2) / 1000.0);
+      core_clk = 1;
+      #(real'(period_ps / 2) / 1000.0);
+      core_clk = 0;
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_rx_clock
+    initial begin
+      rx_clk[s] = 0;
+      #(real'((s * 331 + 97) % RX_PERIOD_PS) / 1000.0);
+      forever begin
+        rx_clk[s] = 1;
+        #(real'(RX_PERIOD_PS / 2) / 1000.0);
+        rx_clk[s] = 0;
+        #(real'(RX_PERIOD_PS / 2) / 1000.0);
+      end
+    end
+  end
+
+  initial begin
+    scan_clk = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+  end
+
+  always @(posedge core_clk) core_cycles <= core_cycles + 1;
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // One rx edge of a slice chosen at run time; the case keeps every event control static
+  task automatic rx_edge(int slice);
+    case (slice)
+      0: @(posedge rx_clk[0]);
+      1: @(posedge rx_clk[1]);
+      2: @(posedge rx_clk[2]);
+      3: @(posedge rx_clk[3]);
+      4: @(posedge rx_clk[4]);
+      5: @(posedge rx_clk[5]);
+      6: @(posedge rx_clk[6]);
+      default: @(posedge rx_clk[7]);
+    endcase
+  endtask
+
+  task automatic rx_wait(int slice, int cycles);
+    repeat (cycles) rx_edge(slice);
+  endtask
+
+  // RX DRIVERS
+  // A beat stays on the port until it is taken. A segment's first beat runs the model, because events for
+  // a segment can leave before its last beat is taken.
+  segment_item      rx_queue        [SLICES][$];
+  segment_item      rx_current      [SLICES];
+  int               rx_beat         [SLICES];
+  int               rx_gap_percent  [SLICES];
+  bit               rx_modeling     [SLICES];
+  longint           rx_offered      [SLICES];
+  longint           rx_accepted     [SLICES];
+  bit               rx_counting     [SLICES];
+  int               rx_segments_in  [SLICES];
+  realtime          rx_mark_time    [SLICES];
+  bit               rx_mark_pl_busy [SLICES];
+  int               segment_ids;
+
+  function automatic void put_beat(int slice, segment_item item, int beat);
+    bit [255:0] data;
+    int         count;
+    data = '0;
+    count = item.bytes.size() - 32 * beat;
+    if (count > 32) count = 32;
+    for (int i = 0; i < count; i++) data[8*i +: 8] = item.bytes[32 * beat + i];
+    rx_data[slice]  <= data;
+    rx_first[slice] <= beat == 0;
+    rx_last[slice]  <= beat == item.beats() - 1;
+    rx_bytes[slice] <= 6'(count);
+    rx_conn[slice]  <= 8'(item.conn);
+    rx_seq[slice]   <= item.seq;
+    rx_valid[slice] <= 1;
+  endfunction
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_rx_driver
+    always @(posedge rx_clk[s]) begin
+      bit taken;
+      taken = rx_valid[s] === 1'b1 && rx_ready[s] === 1'b1;
+      if (rx_counting[s] && rx_valid[s] === 1'b1) rx_offered[s]++;
+      if (rx_valid[s] === 1'b1 && rx_ready[s] === 1'b1 && rx_reset_low_cycles[s] > 3)
+        bench_error($sformatf("rx%0d: beat taken three rx cycles into rx_rst_n%0d", s, s));
+      if (rx_armed[s] && $isunknown(rx_ready[s])) unknown_output($sformatf("rx%0d: rx_ready", s));
+      if (taken && rx_current[s] == null) begin
+        bench_error($sformatf("rx%0d: beat taken after the engine withdrew it", s));
+      end else if (taken) begin
+        if (rx_counting[s]) rx_accepted[s]++;
+        rx_current[s].beats_accepted++;
+        if (rx_beat[s] == 0) segment_started(rx_current[s]);
+        if (rx_beat[s] == rx_current[s].mark_beat) begin
+          rx_mark_time[s] = $realtime;
+          rx_mark_pl_busy[s] = pl_valid[s] === 1'b1;
+        end
+        rx_beat[s]++;
+        if (rx_beat[s] == rx_current[s].beats()) begin
+          rx_current[s].accepted = 1;
+          rx_segments_in[s]++;
+          rx_current[s] = null;
+        end
+      end
+
+      // next beat
+      if (rx_current[s] == null && rx_queue[s].size() > 0) begin
+        rx_current[s] = rx_queue[s].pop_front();
+        rx_beat[s] = 0;
+      end
+      if (rx_current[s] != null && (rx_current[s].stop_beat < 0 || rx_beat[s] < rx_current[s].stop_beat) &&
+          (rx_valid[s] === 1'b1 && !taken || rx_gap_percent[s] == 0 || random.range(0, 99) >= rx_gap_percent[s]))
+        put_beat(s, rx_current[s], rx_beat[s]);
+      else if (rx_current[s] == null || taken)
+        rx_valid[s] <= 0;
+    end
+  end
+
+  function automatic int queued_beats(int slice);
+    int count;
+    count = 0;
+    foreach (rx_queue[slice][i]) count += rx_queue[slice][i].beats();
+    if (rx_current[slice] != null) count += rx_current[slice].beats() - rx_beat[slice];
+    return count;
+  endfunction
+
+  function automatic void send(segment_item item);
+    item.id = segment_ids++;
+    rx_queue[item.slice].push_back(item);
+  endfunction
+
+  task automatic send_wait(segment_item item);
+    send(item);
+    while (!item.accepted && !item.aborted) rx_edge(item.slice);
+  endtask
+
+  // Drops the segment on the port, as the engine does when its rx side is reset
+  function automatic void rx_drop_current(int slice);
+    if (rx_current[slice] != null) begin
+      rx_current[slice].aborted = 1;
+      rx_current[slice] = null;
+    end
+    rx_valid[slice] = 0;
+  endfunction
+
+  // MODEL AND SCOREBOARD LINKS
+  expected_event    pending_events [SLICES][$];
+  refusal           pending_refusals [SLICES][$];
+  bit               ignore_slice   [SLICES];
+  int               ignored_events;
+  int               ignored_writes;
+  int               events_seen;
+  int unsigned      ring_read      [SLICES];   // CTRL events the host has seen
+  bit               ring_done      [SLICES][int unsigned];
+  int unsigned      ring_released  [SLICES];
+
+  function automatic conn_stream find_stream(int slice, int conn);
+    foreach (streams[slice][i]) if (streams[slice][i].setup.conn == conn) return streams[slice][i];
+    return null;
+  endfunction
+
+  function automatic void collect_model(int slice);
+    slice_model model;
+    model = models[slice];
+    while (model.events.size() > 0) pending_events[slice].push_back(model.events.pop_front());
+    while (model.placements.size() > 0) memory.expect_bytes(model.placements.pop_front());
+    while (model.refusals.size() > 0) pending_refusals[slice].push_back(model.refusals.pop_front());
+  endfunction
+
+  function automatic void segment_started(segment_item item);
+    bit refused;
+    if (!rx_modeling[item.slice] || !item.modeled) return;
+    refused = models[item.slice].segment(item.conn, item.seq, item.bytes);
+    item.refused = refused;
+    if (trace) begin
+      $display("TRACE %0.3f rx%0d conn %0d seq 0x%08h len %0d%s", $realtime, item.slice, item.conn, item.seq,
+               item.bytes.size(), refused ? " refused" : "");
+      foreach (models[item.slice].events[i])
+        $display("TRACE   expect %s", event_text(models[item.slice].events[i].value));
+    end
+    collect_model(item.slice);
+    if (refused && item.stream_offset >= 0) begin
+      conn_stream stream;
+      stream = find_stream(item.slice, item.conn);
+      if (stream != null) stream.refused(item);
+    end
+  endfunction
+
+  // REFUSAL MONITORS
+  int refusals_seen;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_refusal_monitor
+    always @(posedge rx_clk[s]) begin
+      if (rx_armed[s] && $isunknown(rx_refuse_valid[s])) unknown_output($sformatf("rx%0d: rx_refuse_valid", s));
+      if (rx_armed[s] && rx_refuse_valid[s] === 1'b1) begin
+        refusals_seen++;
+        if (ignore_slice[s]) begin
+          ignored_events++;
+        end else if (pending_refusals[s].size() == 0) begin
+          bench_error($sformatf("rx%0d: refusal conn %0d seq 0x%08h len %0d where none is due", s,
+                                rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s]));
+        end else begin
+          refusal due;
+          due = pending_refusals[s].pop_front();
+          if (rx_refuse_conn[s] != due.conn[7:0] || rx_refuse_seq[s] != due.seq || rx_refuse_len[s] != due.len[15:0])
+            bench_error($sformatf("rx%0d: refusal conn %0d seq 0x%08h len %0d, expected conn %0d seq 0x%08h len %0d",
+                                  s, rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s], due.conn, due.seq,
+                                  due.len));
+        end
+      end
+    end
+  end
+
+  // PLACEMENT MONITORS
+  int               pl_ready_percent [SLICES];
+  bit               pl_ready_hold    [SLICES];   // held low by a test
+  longint           pl_writes        [SLICES];
+  realtime          pl_last_time     [SLICES];
+  bit               pl_was_stalled   [SLICES];
+  logic [63:0]      pl_stalled_addr  [SLICES];
+  logic [31:0]      pl_stalled_be    [SLICES];
+  logic [255:0]     pl_stalled_data  [SLICES];
+  int               latency_samples  [SLICES][$];
+  bit               latency_armed    [SLICES];
+  bit [63:0]        watch_low        [SLICES];   // writes into [low, high) are timed by a test
+  bit [63:0]        watch_high       [SLICES];
+  realtime          watch_last_time  [SLICES];
+  int               watch_count      [SLICES];
+
+  function automatic bit contiguous_lanes(logic [31:0] be);
+    bit [32:0] sum;
+    sum = {1'b0, be} + 33'd1;
+    return be != 0 && (sum & {1'b0, be}) == 0;
+  endfunction
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_pl_monitor
+    always @(posedge core_clk) begin
+      if (core_armed) begin
+        if ($isunknown(pl_valid[s])) unknown_output($sformatf("pl%0d: pl_valid", s));
+        if (pl_was_stalled[s] && (pl_valid[s] !== 1'b1 || pl_addr[s] !== pl_stalled_addr[s] ||
+                                  pl_be[s] !== pl_stalled_be[s] || pl_data[s] !== pl_stalled_data[s]))
+          bench_error($sformatf("pl%0d: write changed or withdrawn before pl_ready", s));
+        pl_was_stalled[s] = pl_valid[s] === 1'b1 && pl_ready[s] !== 1'b1;
+        pl_stalled_addr[s] = pl_addr[s];
+        pl_stalled_be[s] = pl_be[s];
+        pl_stalled_data[s] = pl_data[s];
+        if (pl_valid[s] === 1'b1 && pl_ready[s] === 1'b1) placement_write(s);
+      end else begin
+        pl_was_stalled[s] = 0;
+      end
+      pl_ready[s] <= !pl_ready_hold[s] && random.range(0, 99) < pl_ready_percent[s];
+    end
+
+    always @(posedge pl_valid[s]) begin
+      if (latency_armed[s] && core_armed) begin
+        int cycles;
+        cycles = int'(($realtime - rx_mark_time[s]) * 1000.0 + 0.5);
+        cycles = (cycles + period_ps - 1) / period_ps;
+        latency_armed[s] = 0;
+        latency_samples[s].push_back(cycles);
+      end
+    end
+  end
+
+  function automatic void placement_write(int slice);
+    int lanes;
+    pl_writes[slice]++;
+    pl_last_time[slice] = $realtime;
+    if (!contiguous_lanes(pl_be[slice])) begin
+      bench_error($sformatf("pl%0d: byte enables 0x%08h are not contiguous from lane 0", slice, pl_be[slice]));
+      return;
+    end
+    if (pl_addr[slice] >= watch_low[slice] && pl_addr[slice] < watch_high[slice]) begin
+      watch_last_time[slice] = $realtime;
+      watch_count[slice]++;
+    end
+    if (ignore_slice[slice]) begin
+      ignored_writes++;
+      return;
+    end
+    lanes = $countones(pl_be[slice]);
+    if (trace) $display("TRACE %0.3f pl%0d write 0x%016h %0d bytes", $realtime, slice, pl_addr[slice], lanes);
+    for (int i = 0; i < lanes; i++) memory.write_byte(slice, pl_addr[slice] + i, pl_data[slice][8*i +: 8]);
+  endfunction
+
+  // EVENT MONITOR
+  int               ev_ready_percent;
+  bit               ev_ready_hold;
+  bit               ev_was_stalled;
+  logic [127:0]     ev_stalled_data;
+
+  always @(posedge core_clk) begin
+    if (core_armed) begin
+      if ($isunknown(ev_valid)) unknown_output("ev: ev_valid");
+      if (ev_was_stalled && (ev_valid !== 1'b1 || ev_data !== ev_stalled_data))
+        bench_error("ev: event changed or withdrawn before ev_ready");
+      ev_was_stalled = ev_valid === 1'b1 && ev_ready !== 1'b1;
+      ev_stalled_data = ev_data;
+      if (ev_valid === 1'b1 && ev_ready === 1'b1) event_arrivals.push_back(ev_data);
+    end else begin
+      ev_was_stalled = 0;
+    end
+    ev_ready <= !ev_ready_hold && random.range(0, 99) < ev_ready_percent;
+  end
+
+  // Events are judged half a cycle after their handshake, once the placement writes of the same edge are in
+  bit [127:0] event_arrivals [$];
+
+  always @(negedge core_clk) while (event_arrivals.size() > 0) event_seen(event_arrivals.pop_front());
+
+  function automatic void event_seen(bit [127:0] value);
+    int slice;
+    int conn;
+    events_seen++;
+    if (trace) $display("TRACE %0.3f event %s", $realtime, event_text(value));
+    slice = value[6:4];
+    conn = value[14:7];
+    // the host releases the slots whose CTRL events it has seen, in ring order
+    if (value[3:0] == EV_CTRL && !ignore_slice[slice]) begin
+      int unsigned slots;
+      int unsigned entry;
+      slots = 1 << memory.ring_log2[slice];
+      entry = ring_read[slice] + ((value[43:32] - ring_read[slice]) % slots);
+      ring_done[slice][entry] = 1;
+      while (ring_done[slice].exists(ring_read[slice])) begin
+        ring_done[slice].delete(ring_read[slice]);
+        ring_read[slice]++;
+      end
+    end
+    if (ignore_slice[slice]) begin
+      ignored_events++;
+      return;
+    end
+    // events of one slice leave in the order the slice raised them
+    foreach (pending_events[slice][i]) begin
+      expected_event due;
+      due = pending_events[slice][i];
+      if (!due.fits(value)) continue;
+      for (int j = 0; j < i; j++) begin
+        if (!pending_events[slice][j].optional_event && !pending_events[slice][j].passed_over) begin
+          bench_error($sformatf("ev: %s came before the earlier %s", event_text(value),
+                                event_text(pending_events[slice][j].value)));
+          pending_events[slice][j].passed_over = 1;
+          break;
+        end
+      end
+      event_matched(due, value);
+      pending_events[slice].delete(i);
+      return;
+    end
+    bench_error($sformatf("ev: unexpected event %s", event_text(value)));
+  endfunction
+
+  // Ordering checks made when an event leaves (R3 and the close rule)
+  function automatic void event_matched(expected_event due, bit [127:0] value);
+    if (due.range_len > 0 && !memory.range_written(due.range_addr, due.range_len))
+      bench_error($sformatf("ev: %s left before all %0d bytes of its data were written", event_text(value),
+                            due.range_len));
+    if (due.ring_index >= 0) begin
+      ring_record entry;
+      entry = memory.find_ring(due.slice, due.ring_index);
+      if (entry == null || entry.remaining != 0)
+        bench_error($sformatf("ev: %s left before its ring entry %0d was written", event_text(value), due.ring_index));
+    end
+    if (value[3:0] == EV_CLOSED && memory.outstanding[due.slice * 256 + due.conn] != 0)
+      bench_error($sformatf("ev: close of slice %0d conn %0d reported with %0d of its bytes not yet written",
+                            due.slice, due.conn, memory.outstanding[due.slice * 256 + due.conn]));
+  endfunction
+
+  function automatic int pending_count(int slice);
+    int count;
+    count = 0;
+    foreach (pending_events[slice][i]) if (!pending_events[slice][i].optional_event) count++;
+    return count + pending_refusals[slice].size();
+  endfunction
+
+  // AXI4-LITE MASTER
+  // The master runs on core_clk and moves only on the edges that cfg_phase marks as cfg_clk edges.
+  typedef struct {
+    bit        write;
+    bit [31:0] addr;
+    bit [31:0] data;
+    bit [3:0]  strb;
+  } axi_request_t;
+
+  axi_request_t     axi_queue [$];
+  int               axi_tickets;
+  int               axi_completed;
+  bit [31:0]        axi_result_data [int];
+  bit [1:0]         axi_result_resp [int];
+  bit               axi_result_lost [int];
+  bit               axi_active;
+  axi_request_t     axi_current;
+  bit               axi_aw_done;
+  bit               axi_w_done;
+  int               axi_aw_delay;
+  int               axi_w_delay;
+  int               axi_edges;
+  int               axi_response_delay;
+
+  function automatic void axi_finish(bit [31:0] data, bit [1:0] resp, bit lost);
+    axi_result_data[axi_completed] = data;
+    axi_result_resp[axi_completed] = resp;
+    axi_result_lost[axi_completed] = lost;
+    axi_completed++;
+    axi_active = 0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (cfg_rst_n !== 1'b1) begin
+      s_axi_awvalid <= 0;
+      s_axi_wvalid  <= 0;
+      s_axi_bready  <= 0;
+      s_axi_arvalid <= 0;
+      s_axi_rready  <= 0;
+      if (axi_active) axi_finish(32'h0, 2'b11, 1);
+    end else if (cfg_phase === 1'b1) begin
+      if (core_armed && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+        unknown_output("axi: a handshake output");
+      if (s_axi_bvalid === 1'b1 && !(axi_active && axi_current.write && axi_aw_done && axi_w_done))
+        bench_error("axi: write response without a write in progress");
+      if (s_axi_rvalid === 1'b1 && !(axi_active && !axi_current.write && !s_axi_arvalid))
+        bench_error("axi: read data without a read in progress");
+      if (axi_active) begin
+        axi_edges++;
+        if (axi_current.write) begin
+          if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+            axi_aw_done = 1;
+            s_axi_awvalid <= 0;
+          end else if (!axi_aw_done && !s_axi_awvalid) begin
+            if (axi_aw_delay <= 0) s_axi_awvalid <= 1;
+            else axi_aw_delay--;
+          end
+          if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+            axi_w_done = 1;
+            s_axi_wvalid <= 0;
+          end else if (!axi_w_done && !s_axi_wvalid) begin
+            if (axi_w_delay <= 0) s_axi_wvalid <= 1;
+            else axi_w_delay--;
+          end
+          if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+            s_axi_bready <= 0;
+            axi_finish(32'h0, s_axi_bresp, 0);
+          end else if (axi_aw_done && axi_w_done) begin
+            if (axi_response_delay <= 0) s_axi_bready <= 1;
+            else axi_response_delay--;
+          end
+        end else begin
+          if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+            axi_aw_done = 1;
+            s_axi_arvalid <= 0;
+          end
+          if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+            s_axi_rready <= 0;
+            axi_finish(s_axi_rdata, s_axi_rresp, 0);
+          end else if (axi_aw_done) begin
+            if (axi_response_delay <= 0) s_axi_rready <= 1;
+            else axi_response_delay--;
+          end
+        end
+        if (axi_active && axi_edges > 3000) begin
+          bench_error($sformatf("axi: no response to %s of 0x%08h", axi_current.write ? "write" : "read",
+                                axi_current.addr));
+          s_axi_awvalid <= 0;
+          s_axi_wvalid  <= 0;
+          s_axi_arvalid <= 0;
+          s_axi_bready  <= 0;
+          s_axi_rready  <= 0;
+          axi_finish(32'h0, 2'b11, 1);
+        end
+      end else if (axi_queue.size() > 0) begin
+        axi_current = axi_queue.pop_front();
+        axi_active = 1;
+        axi_edges = 0;
+        axi_aw_done = 0;
+        axi_w_done = 0;
+        axi_response_delay = random.chance(70) ? 0 : random.range(1, 3);
+        if (axi_current.write) begin
+          case (random.range(0, 3))
+            0, 1: begin axi_aw_delay = 0; axi_w_delay = 0; end
+            2:    begin axi_aw_delay = 0; axi_w_delay = random.range(1, 3); end
+            default: begin axi_aw_delay = random.range(1, 3); axi_w_delay = 0; end
+          endcase
+          s_axi_awaddr  <= axi_current.addr;
+          s_axi_wdata   <= axi_current.data;
+          s_axi_wstrb   <= axi_current.strb;
+          s_axi_awvalid <= axi_aw_delay == 0;
+          s_axi_wvalid  <= axi_w_delay == 0;
+        end else begin
+          s_axi_araddr  <= axi_current.addr;
+          s_axi_arvalid <= 1;
+        end
+      end
+    end
+  end
+
+  task automatic axi_access(bit write, bit [31:0] addr, bit [31:0] data, bit [3:0] strb, output bit [31:0] rdata,
+                            output bit [1:0] resp, output bit lost);
+    axi_request_t request;
+    int           ticket;
+    request.write = write;
+    request.addr = addr;
+    request.data = data;
+    request.strb = strb;
+    ticket = axi_tickets++;
+    axi_queue.push_back(request);
+    while (axi_completed <= ticket) @(posedge core_clk);
+    rdata = axi_result_data[ticket];
+    resp = axi_result_resp[ticket];
+    lost = axi_result_lost[ticket];
+    axi_result_data.delete(ticket);
+    axi_result_resp.delete(ticket);
+    axi_result_lost.delete(ticket);
+  endtask
+
+  task automatic reg_write(bit [31:0] addr, bit [31:0] data, bit [1:0] expect_resp = RESP_OKAY);
+    bit [31:0] rdata;
+    bit [1:0]  resp;
+    bit        lost;
+    axi_access(1, addr, data, 4'hF, rdata, resp, lost);
+    if (!lost && resp != expect_resp)
+      bench_error($sformatf("axi: write of 0x%08h to 0x%04h gave response %0d, expected %0d", data, addr, resp,
+                            expect_resp));
+  endtask
+
+  task automatic reg_read(bit [31:0] addr, output bit [31:0] data, input bit [1:0] expect_resp = RESP_OKAY);
+    bit [1:0] resp;
+    bit       lost;
+    axi_access(0, addr, 0, 4'h0, data, resp, lost);
+    if (!lost && resp != expect_resp)
+      bench_error($sformatf("axi: read of 0x%04h gave response %0d, expected %0d", addr, resp, expect_resp));
+  endtask
+
+
+  // HOST OPERATIONS
+  task automatic reg_expect(bit [31:0] addr, bit [31:0] mask, bit [31:0] value, string what);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (value & mask))
+      bench_error($sformatf("reg 0x%04h (%s) reads 0x%08h, expected 0x%08h under mask 0x%08h", addr, what, data,
+                            value, mask));
+  endtask
+
+  task automatic tag_wait_idle(output int polls);
+    bit [31:0] data;
+    polls = 0;
+    do begin
+      reg_read(REG_TAG_CMD, data);
+      polls++;
+      if (polls > 2000) begin
+        bench_error("tag command busy for 2000 reads");
+        return;
+      end
+    end while (data[0]);
+  endtask
+
+  task automatic tag_registers(int index, bit [63:0] addr, bit [31:0] len, int slice, int conn, bit valid);
+    reg_write(REG_TAG_INDEX, index);
+    reg_write(REG_TAG_ADDR_LO, addr[31:0]);
+    reg_write(REG_TAG_ADDR_HI, addr[63:32]);
+    reg_write(REG_TAG_LEN, len);
+    reg_write(REG_TAG_OWNER, {valid, 15'd0, 8'(conn), 5'd0, 3'(slice)});
+  endtask
+
+  task automatic tag_command(int index, bit [63:0] addr, bit [31:0] len, int slice, int conn, bit valid);
+    tag_registers(index, addr, len, slice, conn, valid);
+    reg_write(REG_TAG_CMD, 1);
+  endtask
+
+  // The TAG registers are shared, so concurrent users take turns
+  bit tag_lock;
+
+  task automatic tag_take();
+    while (tag_lock) @(posedge core_clk);
+    tag_lock = 1;
+  endtask
+
+  task automatic tag_write(int index, bit [63:0] addr, bit [31:0] len, int slice, int conn, bit valid = 1);
+    int polls;
+    tag_take();
+    tag_command(index, addr, len, slice, conn, valid);
+    tag_wait_idle(polls);
+    tags.write(index, addr, len, slice, conn, valid);
+    tag_lock = 0;
+  endtask
+
+  task automatic tag_read_check(int index);
+    bit [31:0] value;
+    tag_entry  entry;
+    int        polls;
+    entry = tags.entries[index];
+    tag_take();
+    reg_write(REG_TAG_INDEX, index);
+    reg_write(REG_TAG_CMD, 2);
+    tag_wait_idle(polls);
+    reg_expect(REG_TAG_ADDR_LO, '1, entry.addr[31:0], $sformatf("tag %0d address", index));
+    reg_expect(REG_TAG_ADDR_HI, '1, entry.addr[63:32], $sformatf("tag %0d address", index));
+    reg_expect(REG_TAG_LEN, '1, entry.len, $sformatf("tag %0d length", index));
+    reg_expect(REG_TAG_OWNER, 32'h8000FF07, {entry.valid, 15'd0, entry.conn, 5'd0, entry.slice},
+               $sformatf("tag %0d owner", index));
+    tag_lock = 0;
+  endtask
+
+  task automatic ctx_wait_idle(int slice);
+    bit [31:0] data;
+    int        polls;
+    polls = 0;
+    do begin
+      reg_read(window(slice, WIN_CTX_CMD), data);
+      polls++;
+      if (polls > 2000) begin
+        bench_error($sformatf("slice %0d context command busy for 2000 reads", slice));
+        return;
+      end
+    end while (data[0]);
+  endtask
+
+  task automatic ctx_open(int slice, int conn, bit [31:0] seq, bit protocol, bit header_digest, bit data_digest);
+    reg_write(window(slice, WIN_CTX_CONN), conn);
+    reg_write(window(slice, WIN_CTX_SEQ), seq);
+    reg_write(window(slice, WIN_CTX_FLAGS), {29'd0, data_digest, header_digest, protocol});
+    models[slice].open(conn, seq, protocol, header_digest, data_digest);
+    reg_write(window(slice, WIN_CTX_CMD), 1);
+    ctx_wait_idle(slice);
+  endtask
+
+  task automatic ctx_close(int slice, int conn);
+    reg_write(window(slice, WIN_CTX_CONN), conn);
+    models[slice].close(conn);
+    collect_model(slice);
+    reg_write(window(slice, WIN_CTX_CMD), 2);
+    ctx_wait_idle(slice);
+  endtask
+
+  task automatic ctx_read(int slice, int conn, output bit [191:0] row);
+    bit [31:0] data;
+    reg_write(window(slice, WIN_CTX_CONN), conn);
+    reg_write(window(slice, WIN_CTX_CMD), 3);
+    ctx_wait_idle(slice);
+    for (int i = 0; i < 6; i++) begin
+      reg_read(window(slice, WIN_CTX_READ0 + 4 * i), data);
+      row[32*i +: 32] = data;
+    end
+  endtask
+
+  // Context row against the model at a PDU boundary: expected sequence, open bit and flags
+  task automatic ctx_check(int slice, int conn);
+    bit [191:0] row;
+    connection  state;
+    ctx_read(slice, conn, row);
+    state = models[slice].conns[conn];
+    if (!state.open) begin
+      if (row != '0) bench_error($sformatf("slice %0d conn %0d: closed context reads %h", slice, conn, row));
+      return;
+    end
+    if (row[31:0] != state.expected || row[125:122] != {state.data_digest, state.header_digest, state.protocol, 1'b1})
+      bench_error($sformatf("slice %0d conn %0d: context expected 0x%08h flags %b, model 0x%08h flags %b", slice, conn,
+                            row[31:0], row[125:122], state.expected,
+                            {state.data_digest, state.header_digest, state.protocol, 1'b1}));
+    if (state.section == SEC_HEADER && state.header.size() == 0 && row[66:64] != 0)
+      bench_error($sformatf("slice %0d conn %0d: context section %0d at a PDU start", slice, conn, row[66:64]));
+  endtask
+
+  task automatic ring_setup(int slice, bit [63:0] base, int log2);
+    bit [31:0] prod;
+    reg_write(window(slice, WIN_RING_LO), base[31:0]);
+    reg_write(window(slice, WIN_RING_HI), base[63:32]);
+    reg_write(window(slice, WIN_RING_LOG2), log2);
+    reg_read(window(slice, WIN_RING_PROD), prod);
+    models[slice].set_ring(base, log2);
+    models[slice].ring_prod = prod[12:0];
+    memory.ring_base[slice] = base;
+    memory.ring_log2[slice] = log2;
+    memory.ring_cons[slice] = prod[12:0];
+    memory.rings[slice].delete();
+    ring_read[slice] = prod[12:0];
+    ring_done[slice].delete();
+    ring_released[slice] = prod[12:0];
+    reg_write(window(slice, WIN_RING_CONS), prod[12:0]);
+  endtask
+
+  // Host side of the control ring: entries are released some time after their events
+  int  ring_release_min;
+  int  ring_release_max;
+  bit  ring_slice_hold [SLICES];
+
+  task automatic ring_host();
+    forever begin
+      bit work;
+      work = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (!ring_slice_hold[s] && ring_read[s] > ring_released[s]) begin
+          bit [31:0] rdata;
+          bit [1:0]  resp;
+          bit        lost;
+          core_wait(random.range(ring_release_min, ring_release_max));
+          ring_released[s] = ring_read[s];
+          memory.release_ring(s, ring_released[s]);
+          // a write cut by a cfg reset is sent again
+          do axi_access(1, window(s, WIN_RING_CONS), ring_released[s] % 8192, 4'hF, rdata, resp, lost);
+          while (lost);
+          work = 1;
+        end
+      end
+      if (!work) core_wait(8);
+    end
+  endtask
+
+  // RESETS
+  int  core_reset_low_cycles;
+  int  rx_reset_low_cycles [SLICES];
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) core_reset_low_cycles++;
+    else core_reset_low_cycles = 0;
+    // outputs behind an active core reset
+    if (core_reset_low_cycles > 4) begin
+      if (ev_valid !== 1'b0) bench_error("ev: ev_valid not low during core reset");
+      for (int s = 0; s < SLICES; s++)
+        if (pl_valid[s] !== 1'b0) bench_error($sformatf("pl%0d: pl_valid not low during core reset", s));
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_rx_reset_watch
+    int core_low_rx_cycles = 0;
+    always @(posedge rx_clk[s]) begin
+      if (rx_rst_n[s] === 1'b0) rx_reset_low_cycles[s]++;
+      else rx_reset_low_cycles[s] = 0;
+      if (core_rst_n === 1'b0) core_low_rx_cycles++;
+      else core_low_rx_cycles = 0;
+      if ((rx_reset_low_cycles[s] > 3 || core_low_rx_cycles > 5) && rx_ready[s] !== 1'b0)
+        bench_error($sformatf("rx%0d: rx_ready not low while a reset behind it is active", s));
+    end
+  end
+
+  task automatic wait_rx_ready(int slice, int max_cycles, output int cycles);
+    cycles = 0;
+    while (rx_ready[slice] !== 1'b1) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > max_cycles) begin
+        bench_error($sformatf("rx%0d: rx_ready not back within %0d core cycles", slice, max_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_gate_open(int max_cycles, output int cycles);
+    bit [31:0] status;
+    cycles = 0;
+    forever begin
+      longint start;
+      start = core_cycles;
+      reg_read(REG_STATUS, status);
+      cycles += int'(core_cycles - start);
+      if (status[1] && !status[0]) break;
+      if (cycles > max_cycles) begin
+        bench_error($sformatf("gate_open not set within %0d core cycles (STATUS 0x%08h)", max_cycles, status));
+        return;
+      end
+    end
+  endtask
+
+  // Core reset with the model, scoreboard and host state that it clears
+  task automatic core_reset_begin();
+    @(posedge core_clk);
+    core_rst_n <= 0;
+  endtask
+
+  task automatic core_reset_end();
+    @(posedge core_clk);
+    core_rst_n <= 1;
+  endtask
+
+  function automatic void forget_everything();
+    for (int s = 0; s < SLICES; s++) begin
+      models[s].core_reset();
+      pending_events[s].delete();
+      pending_refusals[s].delete();
+      ring_read[s] = 0;
+      ring_done[s].delete();
+      ring_released[s] = 0;
+    end
+    tags.clear();
+    memory = new();
+  endfunction
+
+  task automatic core_reset_pulse(int cycles, output int open_cycles);
+    core_reset_begin();
+    core_wait(cycles - 1);
+    forget_everything();
+    core_reset_end();
+    wait_gate_open(OPEN_AFTER_RESET + 400, open_cycles);
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    core_armed = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      rx_rst_n[s] = 0;
+      rx_armed[s] = 0;
+      rx_valid[s] = 0;
+      rx_data[s] = '0;
+      rx_first[s] = 0;
+      rx_last[s] = 0;
+      rx_bytes[s] = 0;
+      rx_conn[s] = 0;
+      rx_seq[s] = 0;
+      pl_ready[s] = 0;
+    end
+    ev_ready = 0;
+    s_axi_awvalid = 0;
+    s_axi_awaddr = 0;
+    s_axi_wvalid = 0;
+    s_axi_wdata = 0;
+    s_axi_wstrb = 0;
+    s_axi_bready = 0;
+    s_axi_arvalid = 0;
+    s_axi_araddr = 0;
+    s_axi_rready = 0;
+    core_wait(8);
+    core_armed = 1;
+    core_wait(40);
+    cfg_rst_n = 1;
+    for (int s = 0; s < SLICES; s++) rx_rst_n[s] = 1;
+    core_wait(4);
+    for (int s = 0; s < SLICES; s++) rx_armed[s] = 1;
+    core_rst_n = 1;
+    begin
+      int cycles;
+      wait_gate_open(OPEN_AFTER_RESET + 400, cycles);
+      for (int s = 0; s < SLICES; s++) wait_rx_ready(s, 400, cycles);
+    end
+  endtask
+
+  // QUIET POINTS
+  function automatic bit slice_quiet(int slice);
+    return rx_queue[slice].size() == 0 && rx_current[slice] == null && pending_count(slice) == 0 &&
+           memory.missing_slice(slice) == 0;
+  endfunction
+
+  function automatic bit all_quiet();
+    for (int s = 0; s < SLICES; s++) if (!slice_quiet(s)) return 0;
+    return memory.missing_bytes() == 0;
+  endfunction
+
+  task automatic wait_quiet(int max_cycles, string where);
+    int waited;
+    waited = 0;
+    while (!all_quiet()) begin
+      core_wait(16);
+      waited += 16;
+      if (waited > max_cycles) begin
+        report_missing(where);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_slice_quiet(int slice, int max_cycles, string where);
+    int waited;
+    waited = 0;
+    while (!slice_quiet(slice)) begin
+      core_wait(8);
+      waited += 8;
+      if (waited > max_cycles) begin
+        report_missing(where, slice);
+        return;
+      end
+    end
+  endtask
+
+  function automatic void report_missing(string where, int only = -1);
+    int shown;
+    shown = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (only >= 0 && s != only) continue;
+      if (rx_queue[s].size() > 0 || rx_current[s] != null)
+        bench_error($sformatf("%s: rx%0d still holds %0d beats (rx_valid %b rx_ready %b)", where, s, queued_beats(s),
+                              rx_valid[s], rx_ready[s]));
+      foreach (pending_events[s][i]) begin
+        if (pending_events[s][i].optional_event) continue;
+        if (shown < 12)
+          bench_error($sformatf("%s: missing event (%s) %s", where, pending_events[s][i].note,
+                                event_text(pending_events[s][i].value)));
+        shown++;
+      end
+      foreach (pending_refusals[s][i]) begin
+        if (shown < 12)
+          bench_error($sformatf("%s: missing refusal rx%0d conn %0d seq 0x%08h len %0d", where, s,
+                                pending_refusals[s][i].conn, pending_refusals[s][i].seq, pending_refusals[s][i].len));
+        shown++;
+      end
+    end
+    if ((only < 0 ? memory.missing_bytes() : memory.missing_slice(only)) > 0) begin
+      int listed;
+      listed = 0;
+      bench_error($sformatf("%s: %0d expected host bytes never written", where,
+                            only < 0 ? memory.missing_bytes() : memory.missing_slice(only)));
+      foreach (memory.cells[addr]) begin
+        if (memory.cells[addr][9] && !memory.cells[addr][8] && (only < 0 || memory.cells[addr][20:18] == only)) begin
+          if (listed < 4)
+            bench_error($sformatf("%s: host byte 0x%016h (slice %0d conn %0d) not written", where, addr,
+                                  memory.cells[addr][20:18], memory.cells[addr][17:10]));
+          listed++;
+        end
+      end
+    end
+  endfunction
+
+  // COUNTERS
+  bit [7:0] counter_skip [SLICES];
+
+  task automatic check_counters(int slice);
+    string names[8];
+    names = '{"CNT_DONE", "CNT_HDR_DIGEST", "CNT_DATA_DIGEST", "CNT_RESERVED", "CNT_CLOSED_DROP", "CNT_NOT_PLACED",
+              "CNT_ABORTED", "CNT_CTRL"};
+    for (int i = 0; i < 8; i++) begin
+      bit [31:0] value;
+      if (counter_skip[slice][i]) continue;
+      reg_read(window(slice, WIN_COUNTERS + 4 * i), value);
+      if (value != models[slice].counts[i])
+        bench_error($sformatf("slice %0d %s reads %0d, expected %0d", slice, names[i], value, models[slice].counts[i]));
+    end
+  endtask
+
+  task automatic check_ring_prod(int slice);
+    reg_expect(window(slice, WIN_RING_PROD), 32'h1FFF, models[slice].ring_prod % 8192,
+               $sformatf("slice %0d RING_PROD", slice));
+  endtask
+
+  // END OF A RUN
+  task automatic finish_run();
+    wait_quiet(8000, "end of run");
+    for (int s = 0; s < SLICES; s++) begin
+      if (ignore_slice[s]) continue;
+      check_counters(s);
+      check_ring_prod(s);
+    end
+    foreach (memory.messages[i]) if (i < 30) $display("BENCH ERROR memory: %s", memory.messages[i]);
+    $display("SUMMARY test %s: %0d events, %0d refusals, %0d host bytes written, %0d rewritten, %0d notes, %0.1f us",
+             test_name, events_seen, refusals_seen, memory.writes, memory.rewrites, notes, $realtime / 1000.0);
+    if (errors == 0 && memory.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d bench errors, %0d memory errors", errors, memory.errors);
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    watchdog_ps = 64'd200_000_000;
+    forever begin
+      #1000;
+      if (longint'($realtime * 1000.0) > watchdog_ps) begin
+        $display("BENCH FAIL watchdog at %0.1f ns in test %s", $realtime, test_name);
+        $finish;
+      end
+    end
+  end
+
+  // TRAFFIC ENGINE
+  // Each slice takes segments from its connections in turn and keeps the rx port supplied.
+  bit traffic_on [SLICES];
+  int traffic_depth [SLICES];
+
+  task automatic traffic_slice(int slice);
+    int turn;
+    turn = 0;
+    forever begin
+      rx_edge(slice);
+      if (!traffic_on[slice]) continue;
+      if (queued_beats(slice) >= traffic_depth[slice]) continue;
+      for (int k = 0; k < streams[slice].size(); k++) begin
+        conn_stream  stream;
+        segment_item item;
+        stream = streams[slice][(turn + k) % streams[slice].size()];
+        item = stream.next_segment();
+        if (item != null) begin
+          send(item);
+          turn = (turn + k + 1) % streams[slice].size();
+          break;
+        end
+      end
+    end
+  endtask
+
+  bit bench_started = 0;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_traffic
+    initial begin
+      while (!bench_started) @(posedge core_clk);
+      traffic_slice(s);
+    end
+  end
+
+  function automatic bit streams_finished(int slice);
+    foreach (streams[slice][i]) if (!streams[slice][i].finished()) return 0;
+    return 1;
+  endfunction
+
+  // Opens a connection with its tags and adds its stream to the slice
+  bit [63:0] next_buffer;
+  int        next_tag;
+
+  task automatic add_connection(int slice, int conn, bit protocol, bit header_digest, bit data_digest,
+                                stream_config cfg, int tag_count, longint unsigned buffer_len,
+                                int commands);
+    connection_setup setup;
+    conn_stream      stream;
+    setup = new();
+    setup.slice = slice;
+    setup.conn = conn;
+    setup.protocol = protocol;
+    setup.header_digest = header_digest;
+    setup.data_digest = data_digest;
+    setup.initial_seq = random.chance(20) ? 32'hFFFFFFFF - random.range(0, 3000) : random.next();
+    ctx_open(slice, conn, setup.initial_seq, protocol, header_digest, data_digest);
+    stream = new(setup, cfg, random.next64());
+    for (int t = 0; t < tag_count; t++) begin
+      bit [63:0] base;
+      base = next_buffer + random.range(0, 63);
+      next_buffer += buffer_len + 64'h1000;
+      tag_write(next_tag, base, buffer_len, slice, conn);
+      stream.add_tag(next_tag, base, buffer_len);
+      next_tag = (next_tag + 1) % 2048;
+    end
+    stream.commands_left = commands;
+    streams[slice].push_back(stream);
+  endtask
+
+
+  // MAIN
+  function automatic bit [63:0] name_seed(string name);
+    bit [63:0] value;
+    value = 64'hCBF29CE484222325;
+    for (int i = 0; i < name.len(); i++) value = (value ^ name[i]) * 64'h100000001B3;
+    return value;
+  endfunction
+
+  initial begin : main
+    errors = 0;
+    notes = 0;
+    core_cycles = 0;
+    segment_ids = 0;
+    refusals_seen = 0;
+    events_seen = 0;
+    ignored_events = 0;
+    ignored_writes = 0;
+    axi_tickets = 0;
+    axi_completed = 0;
+    axi_active = 0;
+    hammer_on = 0;
+    hammer_commands = 0;
+    hammer_worst = 0;
+    hammer_total = 0;
+    tag_lock = 0;
+    ev_ready_percent = 100;
+    ev_ready_hold = 0;
+    ev_was_stalled = 0;
+    ring_release_min = 4;
+    ring_release_max = 40;
+    next_buffer = 64'h0000_0100_0000_0000;
+    core_reset_low_cycles = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    trace = $test$plusargs("trace");
+    random = new(name_seed(test_name));
+    tags = new();
+    memory = new();
+    for (int s = 0; s < SLICES; s++) begin
+      models[s] = new(s, tags);
+      rx_current[s] = null;
+      rx_beat[s] = 0;
+      rx_gap_percent[s] = 0;
+      rx_modeling[s] = 1;
+      rx_offered[s] = 0;
+      rx_accepted[s] = 0;
+      rx_counting[s] = 0;
+      rx_segments_in[s] = 0;
+      rx_mark_time[s] = 0;
+      rx_mark_pl_busy[s] = 0;
+      pl_ready_percent[s] = 100;
+      pl_ready_hold[s] = 0;
+      pl_writes[s] = 0;
+      pl_was_stalled[s] = 0;
+      pl_last_time[s] = 0;
+      latency_armed[s] = 0;
+      watch_low[s] = 0;
+      watch_high[s] = 0;
+      watch_count[s] = 0;
+      watch_last_time[s] = 0;
+      ignore_slice[s] = 0;
+      ring_read[s] = 0;
+      ring_released[s] = 0;
+      ring_slice_hold[s] = 0;
+      busy_on[s] = 0;
+      busy_running[s] = 0;
+      counter_skip[s] = 8'h40;
+      traffic_on[s] = 0;
+      traffic_depth[s] = 4;
+      rx_reset_low_cycles[s] = 0;
+    end
+
+    power_on();
+    fork
+      ring_host();
+    join_none
+    bench_started = 1;
+
+    $display("TEST %s: period %0d ps", test_name, period_ps);
+    case (test_name)
+      "core_reset", "resets_random", "cfg_reset": watchdog_ps = 64'd120_000_000;
+      "workload", "tags", "order":                watchdog_ps = 64'd80_000_000;
+      default:                                    watchdog_ps = 64'd60_000_000;
+    endcase
+    case (test_name)
+      "basic":         test_basic();
+      "errors":        test_errors();
+      "ooo":           test_ooo();
+      "pool":          test_pool();
+      "latency":       test_latency();
+      "order":         test_order();
+      "tags":          test_tags();
+      "rx_reset":      test_rx_reset();
+      "core_reset":    test_core_reset();
+      "cfg_reset":     test_cfg_reset();
+      "resets_random": test_resets_random();
+      "workload":      test_workload();
+      default: begin
+        bench_error($sformatf("unknown test '%s'", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+  // COMMON SET-UP
+
+  task automatic setup_rings(int log2);
+    for (int s = 0; s < SLICES; s++) ring_setup(s, 64'h0000_A000_0000_0000 + 64'h10_0000 * s + 64'h100 * random.range(0, 15),
+                                               log2);
+  endtask
+
+  function automatic stream_config plain_config();
+    stream_config cfg;
+    cfg = new();
+    return cfg;
+  endfunction
+
+  task automatic run_streams(int max_cycles, string where);
+    int     waited;
+    int     still;
+    longint taken;
+    for (int s = 0; s < SLICES; s++) traffic_on[s] = 1;
+    waited = 0;
+    still = 0;
+    taken = 0;
+    forever begin
+      bit     done;
+      longint now_taken;
+      done = 1;
+      now_taken = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (!streams_finished(s)) done = 0;
+        now_taken += rx_segments_in[s];
+      end
+      if (done) break;
+      core_wait(64);
+      waited += 64;
+      // a stream that never moves again is waiting for bytes that the slice refused without reason
+      still = now_taken == taken ? still + 64 : 0;
+      taken = now_taken;
+      if (still > 6000) begin
+        bench_error($sformatf("%s: no segment taken for 6000 cycles", where));
+        break;
+      end
+      if (waited > max_cycles) begin
+        bench_error($sformatf("%s: streams not finished within %0d cycles", where, max_cycles));
+        break;
+      end
+    end
+    wait_quiet(8000, where);
+  endtask
+
+  task automatic close_all(string where);
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (streams[s][i]) ctx_close(s, streams[s][i].setup.conn);
+    end
+    wait_quiet(4000, where);
+  endtask
+
+  // TEST: BASIC
+  task automatic test_basic();
+    stream_config mixed;
+    stream_config short_pdus;
+    setup_rings(4);
+    mixed = plain_config();
+    mixed.percent_control = 40;
+    mixed.command_min = 200;
+    mixed.command_max = 3000;
+    mixed.data_max = 1024;
+    mixed.segment_max = 700;
+    short_pdus = plain_config();
+    short_pdus.percent_control = 60;
+    short_pdus.command_min = 16;
+    short_pdus.command_max = 300;
+    short_pdus.data_min = 1;
+    short_pdus.data_max = 40;
+    short_pdus.segment_min = 200;
+    short_pdus.segment_max = 1500;
+    next_tag = 2048 - 5 * SLICES;
+    for (int s = 0; s < SLICES; s++) begin
+      pl_ready_percent[s] = 85;
+      rx_gap_percent[s] = 20;
+      add_connection(s, s == 0 ? 0 : random.range(1, 80), 0, s % 2, s % 4 < 2, mixed, 2, 64'h10_0000, 3);
+      add_connection(s, s == 1 ? 255 : random.range(81, 160), 1, s % 4 < 2, s % 2, mixed, 2, 64'h10_0000, 3);
+      add_connection(s, random.range(161, 254), random.range(0, 1), 1, 1, short_pdus, 1, 64'h1_0000, 6);
+    end
+    ev_ready_percent = 80;
+    run_streams(400000, "basic traffic");
+    for (int s = 0; s < SLICES; s++) foreach (streams[s][i]) ctx_check(s, streams[s][i].setup.conn);
+    close_all("basic close");
+    ctx_check(0, streams[0][0].setup.conn);
+  endtask
+
+
+  // DIRECTED HELPERS
+  task automatic open_directed(int slice, int conn, bit protocol, bit header_digest, bit data_digest,
+                               output directed_conn handle);
+    bit [31:0] seq;
+    seq = random.chance(25) ? 32'hFFFFFFFF - random.range(0, 400) : random.next();
+    ctx_open(slice, conn, seq, protocol, header_digest, data_digest);
+    handle = new(slice, conn, protocol, header_digest, data_digest, seq, random);
+  endtask
+
+  task automatic buffer_tag(int slice, int conn, longint unsigned len, output int tag, output bit [63:0] base);
+    tag = next_tag;
+    next_tag = (next_tag + 1) % 2048;
+    base = next_buffer + random.range(0, 31);
+    next_buffer += (len + 64'h2000) & ~64'hFFF;
+    tag_write(tag, base, len, slice, conn);
+  endtask
+
+  // Sends the rest of a directed stream in segments of the given size
+  task automatic send_rest(directed_conn handle, int size);
+    while (handle.left() > 0) send(handle.take(size));
+  endtask
+
+  // Event of the given type that matches on type, slice and connection
+  function automatic void expect_event_of(int slice, int conn, bit [3:0] kind, bit optional_event, string note);
+    expected_event entry;
+    bit [127:0]    word;
+    word = event_word(kind, slice, conn, 0, 0, 0, 0, 0, 0, 0);
+    entry = new(word, kind == EV_CLOSED ? '1 : 128'h7FFF, slice, conn);
+    entry.optional_event = optional_event;
+    entry.note = note;
+    pending_events[slice].push_back(entry);
+  endfunction
+
+  // An aborted segment's event, whose length field counts the bytes taken before the abort
+  function automatic void expect_aborted(int slice, int conn, bit protocol, bit [31:0] seq, bit optional_event);
+    expected_event entry;
+    bit [127:0]    word;
+    word = event_word(EV_ABORTED, slice, conn, 0, 0, protocol, 0, 0, seq, 0);
+    entry = new(word, '1, slice, conn);
+    entry.mask[63:32] = '0;
+    entry.optional_event = optional_event;
+    entry.note = "abort";
+    pending_events[slice].push_back(entry);
+  endfunction
+
+  // TEST: ERRORS
+  task automatic errors_header_digest(int slice, bit protocol);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    int           first;
+    int           split;
+    open_directed(slice, 10, protocol, 1, 1, c);
+    buffer_tag(slice, 10, 64'h1_0000, tag, base);
+
+    // failure inside a segment: the PDU before is placed, nothing after it
+    void'(c.data_pdu(tag, 0, 100));
+    void'(c.data_pdu(tag, 100, 50, 1));
+    void'(c.data_pdu(tag, 150, 60));
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, "header digest");
+
+    // later segments of the closed connection are dropped
+    void'(c.data_pdu(tag, 210, 30));
+    send(c.take(c.left()));
+    void'(c.control_pdu(protocol ? 8'h21 : 8'h05, 0));
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, "closed drop");
+
+    // a split header whose digest fails frees its slot and closes again
+    open_directed(slice, 10, protocol, 1, 0, c);
+    buffer_tag(slice, 10, 64'h1_0000, tag, base);
+    void'(c.data_pdu(tag, 0, 40));
+    first = c.data_pdu(tag, 40, 64, 1);
+    split = first + random.range(3, 20);
+    send(c.take(split));
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, "split header digest");
+
+    // the host opens it again and traffic goes on
+    open_directed(slice, 10, protocol, 1, 1, c);
+    buffer_tag(slice, 10, 64'h1_0000, tag, base);
+    void'(c.data_pdu(tag, 0, 300));
+    void'(c.control_pdu(protocol ? 8'h21 : 8'h05, 0));
+    send_rest(c, 97);
+    wait_slice_quiet(slice, 3000, "reopened");
+  endtask
+
+  task automatic errors_data_digest(int slice);
+    directed_conn nvme;
+    directed_conn iscsi;
+    int           tag;
+    int           tag2;
+    bit [63:0]    base;
+    open_directed(slice, 3, 0, 0, 1, nvme);
+    open_directed(slice, 4, 1, 1, 1, iscsi);
+    buffer_tag(slice, 3, 64'h1_0000, tag, base);
+    buffer_tag(slice, 4, 64'h1_0000, tag2, base);
+    void'(nvme.data_pdu(tag, 0, 200, 0, 1));
+    void'(nvme.data_pdu(tag, 200, 33, 0, 0));
+    void'(nvme.control_pdu(8'h03, 40, 0, 1));
+    void'(iscsi.data_pdu(tag2, 0, 201, 0, 1));
+    void'(iscsi.data_pdu(tag2, 201, 2, 0, 1));
+    void'(iscsi.control_pdu(8'h20, 17, 0, 1));
+    void'(iscsi.data_pdu(tag2, 203, 64, 0, 0));
+    send_rest(nvme, 150);
+    send_rest(iscsi, 61);
+    wait_slice_quiet(slice, 3000, "data digest");
+  endtask
+
+  task automatic errors_reserved(int slice);
+    directed_conn nvme;
+    directed_conn iscsi;
+    directed_conn wide;
+    int           tag;
+    int           tag2;
+    int           tag3;
+    bit [63:0]    base;
+    open_directed(slice, 30, 0, 1, 1, nvme);
+    open_directed(slice, 31, 1, 1, 1, iscsi);
+    open_directed(slice, 32, 0, 0, 0, wide);
+    buffer_tag(slice, 30, 64'h1_0000, tag, base);
+    buffer_tag(slice, 31, 64'h1_0000, tag2, base);
+    buffer_tag(slice, 32, 64'h1_0000, tag3, base);
+    void'(nvme.data_pdu(tag, 0, 64));
+    void'(nvme.raw_pdu(8'h0B, 24, 37));
+    void'(nvme.data_pdu(tag, 64, 64));
+    void'(nvme.raw_pdu(8'h0C, 8, 0));
+    void'(nvme.raw_pdu(8'h00, 24, 5));
+    void'(nvme.data_pdu(tag, 128, 64));
+    void'(iscsi.data_pdu(tag2, 0, 64));
+    void'(iscsi.raw_pdu(8'h23, 0, 21));
+    void'(iscsi.data_pdu(tag2, 64, 64, 0, 0, 1));
+    void'(iscsi.raw_pdu(8'h3C, 1, 0));
+    void'(iscsi.raw_pdu(8'h25, 3, 8));
+    void'(iscsi.data_pdu(tag2, 128, 64, 0, 0, 2));
+    // a header longer than a pool slot, with header digest off
+    void'(wide.data_pdu(tag3, 0, 16));
+    void'(wide.raw_pdu(8'h01, 128, 0));
+    void'(wide.data_pdu(tag3, 16, 16));
+    send_rest(nvme, 500);
+    send_rest(iscsi, 77);
+    send(wide.take(wide.left()));
+    wait_slice_quiet(slice, 3000, "reserved opcodes");
+  endtask
+
+  task automatic errors_tags(int slice);
+    directed_conn c;
+    directed_conn other;
+    int           tag;
+    int           foreign;
+    int           empty;
+    int           remote;
+    bit [63:0]    base;
+    open_directed(slice, 40, 1, 0, 1, c);
+    open_directed(slice, 41, 0, 1, 0, other);
+    buffer_tag(slice, 40, 64'h1000, tag, base);
+    buffer_tag(slice, 41, 64'h1000, foreign, base);
+    buffer_tag((slice + 1) % SLICES, 40, 64'h1000, remote, base);
+    empty = next_tag;
+    next_tag++;
+    tag_write(empty, 64'h1234_5678_0000, 64'h1000, slice, 40, 0);
+    void'(c.data_pdu(empty, 0, 40));
+    void'(c.data_pdu(foreign, 0, 40));
+    void'(c.data_pdu(remote, 0, 40));
+    void'(c.data_pdu(tag, 0, 40));
+    // bounds: up to the buffer's last byte, then one past it
+    void'(c.data_pdu(tag, 64'h1000 - 100, 100));
+    void'(c.data_pdu(tag, 64'h1000 - 100, 101));
+    void'(c.data_pdu(tag, 64'h1000, 1));
+    void'(c.data_pdu(tag, 100, 60));
+    send_rest(c, 123);
+    wait_slice_quiet(slice, 3000, "tag checks");
+  endtask
+
+  // R2: largest PDU, largest data offset, one past each
+  task automatic errors_limits(int slice);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    open_directed(slice, 50, 0, 1, 1, c);
+    tag = next_tag;
+    next_tag++;
+    base = 64'hFFFF_FF00_0000_0000 + random.range(0, 255);
+    tag_write(tag, base, 32'hFFFF_FFFF, slice, 50);
+
+    // data offset: last byte at 4 MiB - 1 is placed, at 4 MiB it is not
+    void'(c.data_pdu(tag, 32'h3F_FF00, 256));
+    void'(c.data_pdu(tag, 32'h3F_FF00, 257));
+    void'(c.data_pdu(tag, 32'h40_0000, 4));
+    void'(c.data_pdu(tag, 32'h20_0000, 8));
+    send_rest(c, 300);
+    wait_slice_quiet(slice, 3000, "offset limit");
+
+    // the first 2 KiB of the largest legal PDU are placed
+    begin
+      byte_queue_t pdu;
+      byte_queue_t data;
+      pdu = pdu_builder::nvme_header(random, 8'h07, 8'd28, 32'h3F_FFFF, tag, 32'h0, 32'h3F_FFFF - 32, 1);
+      data = pdu_builder::fill(random, 2048);
+      foreach (data[i]) pdu.push_back(data[i]);
+      void'(c.add(pdu));
+    end
+    send_rest(c, 1448);
+    wait_slice_quiet(slice, 8000, "largest PDU");
+    ctx_close(slice, 50);
+    wait_slice_quiet(slice, 3000, "largest PDU close");
+
+    // a PDU of 4 MiB is not placed
+    open_directed(slice, 50, 0, 1, 1, c);
+    begin
+      byte_queue_t pdu;
+      byte_queue_t data;
+      pdu = pdu_builder::nvme_header(random, 8'h07, 8'd28, 32'h40_0000, tag, 32'h0, 32'h40_0000 - 32, 1);
+      data = pdu_builder::fill(random, 100);
+      foreach (data[i]) pdu.push_back(data[i]);
+      void'(c.add(pdu));
+    end
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, "4 MiB PDU");
+    ctx_close(slice, 50);
+
+    // iSCSI: total length of 4 MiB
+    open_directed(slice, 51, 1, 0, 0, c);
+    tag_write(tag, base, 32'hFFFF_FFFF, slice, 51);
+    begin
+      byte_queue_t data;
+      byte_queue_t pdu;
+      data = pdu_builder::fill(random, 16);
+      pdu = pdu_builder::iscsi(random, 8'h25, 0, 0, 0, data, tag, 32'h0, 0, 0);
+      pdu[5] = 8'h3F;
+      pdu[6] = 8'hFF;
+      pdu[7] = 8'hD0;
+      void'(c.add(pdu));
+    end
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, "iSCSI 4 MiB PDU");
+    ctx_close(slice, 51);
+    wait_slice_quiet(slice, 3000, "limits close");
+  endtask
+
+  // R2: run of 64 KiB less one byte is kept, one more byte is refused
+  task automatic errors_run_limit(int slice);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    int           data_start;
+    int           run_start;
+    int           run_end;
+    open_directed(slice, 60, 0, 0, 1, c);
+    buffer_tag(slice, 60, 64'h2_0000, tag, base);
+    data_start = c.data_pdu(tag, 0, 70000) + 24;
+    void'(c.data_pdu(tag, 70000, 100));
+    send(c.take(data_start + 32));
+    run_start = data_start + 64;
+    run_end = run_start + 65535;
+    for (int offset = run_start; offset < run_end; offset += 1448)
+      send(c.piece(offset, offset + 1448 <= run_end ? 1448 : run_end - offset));
+    send(c.piece(run_end, 1));
+    send(c.piece(data_start + 32, 32));
+    c.sent = run_end;
+    send_rest(c, 1448);
+    wait_slice_quiet(slice, 12000, "run limit");
+  endtask
+
+  task automatic errors_ring_size(int slice);
+    directed_conn nvme;
+    directed_conn iscsi;
+    open_directed(slice, 70, 0, 1, 1, nvme);
+    open_directed(slice, 71, 1, 1, 1, iscsi);
+    void'(nvme.control_pdu(8'h03, 224));
+    void'(nvme.control_pdu(8'h03, 225));
+    void'(nvme.control_pdu(8'h05, 0));
+    void'(iscsi.control_pdu(8'h3F, 200));
+    void'(iscsi.control_pdu(8'h3F, 201));
+    void'(iscsi.control_pdu(8'h21, 0));
+    send_rest(nvme, 200);
+    send_rest(iscsi, 199);
+    wait_slice_quiet(slice, 3000, "ring entry size");
+  endtask
+
+  task automatic test_errors();
+    setup_rings(3);
+    next_tag = 600;
+    pl_ready_percent = '{SLICES{90}};
+    ev_ready_percent = 90;
+    fork
+      errors_header_digest(0, 0);
+      errors_header_digest(1, 1);
+      errors_data_digest(2);
+      errors_reserved(3);
+      errors_tags(4);
+      errors_limits(5);
+      errors_run_limit(6);
+      errors_ring_size(7);
+    join
+  endtask
+
+  // TEST: OUT OF ORDER
+  task automatic ooo_run_merge(int slice, bit protocol);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    int           data_start;
+    open_directed(slice, 5, protocol, 1, 1, c);
+    buffer_tag(slice, 5, 64'h1_0000, tag, base);
+    data_start = c.data_pdu(tag, 0, 4000) + c.header_size();
+    void'(c.data_pdu(tag, 4000, 100));
+    send(c.take(data_start + 500));
+    // the run is placed before the gap is filled
+    send(c.piece(data_start + 1000, 1000));
+    send(c.piece(data_start + 2000, 500));
+    wait_slice_quiet(slice, 3000, "run placed");
+    send(c.piece(data_start + 500, 500));
+    c.sent = data_start + 2500;
+    send_rest(c, 700);
+    wait_slice_quiet(slice, 3000, "run merged");
+  endtask
+
+  task automatic ooo_refusals(int slice);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    int           first;
+    int           second;
+    int           data_start;
+    open_directed(slice, 6, 0, 1, 1, c);
+    buffer_tag(slice, 6, 64'h1_0000, tag, base);
+    first = c.data_pdu(tag, 0, 600);
+    second = c.data_pdu(tag, 600, 600);
+    data_start = first + 28;
+
+    // ahead during the header
+    send(c.piece(10, 30));
+    // reaching past the data into the digest
+    send(c.take(data_start + 100));
+    send(c.piece(data_start + 550, 60));
+    // a run, then a segment that does not start at its end
+    send(c.piece(data_start + 200, 100));
+    send(c.piece(data_start + 400, 50));
+    // before the run but not at the expected point
+    send(c.piece(data_start + 150, 20));
+    wait_slice_quiet(slice, 3000, "refusals");
+    // the engine delivers the refused bytes again in order
+    send(c.piece(data_start + 100, 100));
+    c.sent = data_start + 300;
+    send_rest(c, 256);
+    wait_slice_quiet(slice, 3000, "refusals delivered again");
+  endtask
+
+  // Lost segment outside the PDU in progress, delivered again after the gap
+  task automatic ooo_second_review(int slice);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    int           first;
+    int           gap_start;
+    open_directed(slice, 7, 1, 1, 1, c);
+    buffer_tag(slice, 7, 64'h1_0000, tag, base);
+    first = c.data_pdu(tag, 0, 1000);
+    void'(c.data_pdu(tag, 1000, 3000));
+    gap_start = first + 52;
+    send(c.take(gap_start));
+    send(c.piece(gap_start + 1448, 1448));
+    send(c.piece(gap_start, 1448));
+    wait_slice_quiet(slice, 3000, "lost segment");
+    send(c.piece(gap_start + 1448, 1448));
+    c.sent = gap_start + 2896;
+    send_rest(c, 1448);
+    wait_slice_quiet(slice, 3000, "lost segment delivered again");
+  endtask
+
+  task automatic ooo_overlap(int slice);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    int           data_start;
+    open_directed(slice, 8, 0, 0, 1, c);
+    buffer_tag(slice, 8, 64'h1_0000, tag, base);
+    data_start = c.data_pdu(tag, 0, 2000) + 24;
+    send(c.take(data_start + 300));
+    // old bytes
+    send(c.piece(data_start + 100, 100));
+    send(c.piece(data_start + 250, 100));
+    // a run, then a copy of part of it, then a segment reaching into it
+    send(c.piece(data_start + 600, 200));
+    send(c.piece(data_start + 700, 50));
+    send(c.piece(data_start + 300, 400));
+    wait_slice_quiet(slice, 3000, "overlap");
+    send(c.piece(data_start + 300, 300));
+    c.sent = data_start + 800;
+    send_rest(c, 333);
+    wait_slice_quiet(slice, 3000, "overlap recovered");
+  endtask
+
+  task automatic test_ooo();
+    stream_config swapped;
+    setup_rings(4);
+    next_tag = 100;
+    swapped = plain_config();
+    swapped.percent_swap = 35;
+    swapped.percent_control = 20;
+    swapped.segment_min = 16;
+    swapped.segment_max = 300;
+    swapped.data_min = 200;
+    swapped.data_max = 1500;
+    swapped.command_min = 1000;
+    swapped.command_max = 3000;
+    for (int s = 4; s < SLICES; s++) begin
+      add_connection(s, 20 + s, s % 2, s < 6, 1, swapped, 2, 64'h4_0000, 3);
+      add_connection(s, 40 + s, (s + 1) % 2, 1, s > 5, swapped, 1, 64'h4_0000, 2);
+      pl_ready_percent[s] = 90;
+    end
+    for (int s = 4; s < SLICES; s++) traffic_on[s] = 1;
+    fork
+      begin
+        ooo_run_merge(0, 0);
+        ooo_overlap(0);
+      end
+      ooo_run_merge(1, 1);
+      ooo_refusals(2);
+      ooo_second_review(3);
+    join
+    run_streams(300000, "out-of-order streams");
+  endtask
+
+
+  // RX RESETS
+  // Pulses rx_rst_nN for the given number of rx cycles; the engine drops the segment on the port.
+  task automatic rx_reset_pulse(int slice, int cycles);
+    rx_edge(slice);
+    rx_rst_n[slice] <= 0;
+    rx_edge(slice);
+    rx_drop_current(slice);
+    rx_wait(slice, cycles - 1);
+    rx_rst_n[slice] <= 1;
+  endtask
+
+  // Waits until the slice takes beats again after an rx reset, and returns the core cycles it took
+  task automatic rx_reset_recover(int slice, output int cycles);
+    int bound;
+    bound = (RX_READY_AFTER * RX_PERIOD_PS + period_ps - 1) / period_ps;
+    wait_rx_ready(slice, 600, cycles);
+    if (cycles > bound)
+      bench_error($sformatf("rx%0d: rx_ready back %0d core cycles after rx reset release, bound %0d", slice, cycles,
+                            bound));
+  endtask
+
+  // Pauses the segment after its first beats, so that a reset can hit it in the middle
+  task automatic send_paused(segment_item item, int beats_before_pause);
+    item.stop_beat = beats_before_pause;
+    send(item);
+    // a stalled slice may never take them, and the reset then comes anyway
+    for (int i = 0; i < 400 && item.beats_accepted < beats_before_pause; i++) rx_edge(item.slice);
+  endtask
+
+  // TEST: POOL
+  // Partial header of a fresh data PDU on its own segment
+  task automatic partial_header(directed_conn c, int tag, int held, bit [31:0] offset, output segment_item item);
+    int start;
+    start = c.data_pdu(tag, offset, 64);
+    if (c.sent != start) send(c.take(start - c.sent));
+    item = c.take(held);
+  endtask
+
+  task automatic pool_exhaustion(int slice);
+    directed_conn conns [65];
+    segment_item  item;
+    segment_item  refused_item;
+    int           tag;
+    bit [63:0]    base;
+    for (int i = 0; i < 65; i++) open_directed(slice, 100 + i, i % 2, 1, i % 3 == 0, conns[i]);
+    buffer_tag(slice, 100, 64'h1_0000, tag, base);
+    for (int i = 0; i < 64; i++) begin
+      partial_header(conns[i], tag, random.range(1, conns[i].header_size() - 1), 0, item);
+      send(item);
+    end
+    partial_header(conns[64], tag, 10, 0, refused_item);
+    send(refused_item);
+    wait_slice_quiet(slice, 4000, "pool full");
+
+    // completing one header frees its slot with that segment's write-back
+    send(conns[0].take(conns[0].left()));
+    wait_slice_quiet(slice, 3000, "slot freed");
+    send(conns[64].piece(0, 10));
+    wait_slice_quiet(slice, 3000, "slot taken again");
+
+    for (int i = 1; i <= 64; i++) ctx_close(slice, 100 + i);
+    wait_slice_quiet(slice, 3000, "pool closed");
+  endtask
+
+  // R9: slots freed by close, open, teardown and abort, then a full pool of split headers is taken
+  task automatic pool_leaks(int slice);
+    directed_conn c;
+    segment_item  item;
+    int           tag;
+    bit [63:0]    base;
+    int           start;
+    for (int round = 0; round < 66; round++) begin
+      int conn;
+      conn = round % 4 + 10;
+      open_directed(slice, conn, round % 4 == 3 ? 1 : round % 2, 1, 0, c);
+      case (round % 4)
+        0: begin
+          start = c.data_pdu(0, 0, 8);
+          send(c.take(random.range(1, c.header_size() - 1)));
+          wait_slice_quiet(slice, 2000, "leak by close");
+          ctx_close(slice, conn);
+        end
+        1: begin
+          // freed when this connection is opened again four rounds later
+          start = c.data_pdu(0, 0, 8);
+          send(c.take(random.range(1, c.header_size() - 1)));
+          wait_slice_quiet(slice, 2000, "leak by open");
+        end
+        2: begin
+          start = c.data_pdu(0, 0, 8, 1);
+          send(c.take(random.range(1, 20)));
+          send(c.take(c.left()));
+          wait_slice_quiet(slice, 2000, "leak by teardown");
+        end
+        default: begin
+          if (round % 16 == 3) begin
+            // a two-beat partial header cut by an rx reset after its first beat
+            start = c.data_pdu(0, 0, 16, 0, 0, 2);
+            item = c.take(40);
+            item.modeled = 0;
+            send_paused(item, 1);
+            core_wait(30);
+            expect_aborted(slice, conn, 1, item.seq, 0);
+            models[slice].counts[CNT_ABORTED]++;
+            rx_reset_pulse(slice, RX_RESET_MIN);
+            begin
+              int cycles;
+              rx_reset_recover(slice, cycles);
+            end
+            core_wait(20);
+          end else begin
+            start = c.data_pdu(0, 0, 8);
+            send(c.take(random.range(1, c.header_size() - 1)));
+            wait_slice_quiet(slice, 2000, "leak by close");
+            ctx_close(slice, conn);
+          end
+        end
+      endcase
+    end
+    for (int conn = 10; conn < 14; conn++) ctx_close(slice, conn);
+    wait_slice_quiet(slice, 3000, "leaks closed");
+
+    // every slot must be free again
+    buffer_tag(slice, 200, 64'h1000, tag, base);
+    for (int i = 0; i < 64; i++) begin
+      open_directed(slice, 150 + i, 0, 1, 1, c);
+      start = c.data_pdu(tag, 0, 16);
+      send(c.take(random.range(1, 27)));
+    end
+    wait_slice_quiet(slice, 4000, "pool after leaks");
+    for (int i = 0; i < 64; i++) ctx_close(slice, 150 + i);
+    wait_slice_quiet(slice, 3000, "pool after leaks closed");
+  endtask
+
+  // Second review case 3: a completed header's slot stays taken until its segment's write-back
+  task automatic pool_abort_after_completion(int slice);
+    directed_conn c;
+    directed_conn others [64];
+    segment_item  item;
+    segment_item  second;
+    int           tag;
+    bit [63:0]    base;
+    int           start;
+    open_directed(slice, 1, 0, 1, 1, c);
+    buffer_tag(slice, 1, 64'h1_0000, tag, base);
+    start = c.data_pdu(tag, 0, 100);
+    start = c.data_pdu(tag, 100, 200);
+    send(c.take(start + 10));
+    wait_slice_quiet(slice, 2000, "header held");
+
+    // the segment that completes the header is aborted after its first beat
+    second = c.take(c.left());
+    item = new(second.slice, second.conn, second.seq);
+    item.bytes = second.bytes;
+    item.modeled = 0;
+    memory.tolerate[slice] = 1;
+    send_paused(item, 1);
+    core_wait(40);
+    expect_aborted(slice, 1, 0, item.seq, 0);
+    models[slice].counts[CNT_ABORTED]++;
+    rx_reset_pulse(slice, RX_RESET_MIN);
+    begin
+      int cycles;
+      rx_reset_recover(slice, cycles);
+    end
+
+    // the held header still owns its slot: 63 more split headers fit, the 64th is refused
+    for (int i = 0; i < 64; i++) begin
+      segment_item part;
+      open_directed(slice, 20 + i, 1, 1, 0, others[i]);
+      start = others[i].data_pdu(tag, 0, 16);
+      part = others[i].take(random.range(1, 50));
+      send(part);
+    end
+    wait_slice_quiet(slice, 4000, "slot kept after abort");
+
+    // delivered again, the header decodes from its held bytes
+    send(second);
+    wait_slice_quiet(slice, 3000, "header completed again");
+    memory.tolerate[slice] = 0;
+    for (int i = 0; i < 64; i++) ctx_close(slice, 20 + i);
+    ctx_close(slice, 1);
+    wait_slice_quiet(slice, 3000, "case 3 closed");
+  endtask
+
+  task automatic test_pool();
+    setup_rings(2);
+    next_tag = 300;
+    fork
+      pool_exhaustion(0);
+      pool_leaks(1);
+      pool_abort_after_completion(2);
+    join
+  endtask
+
+
+  // LOAD GENERATORS FOR CONTENTION
+  // Busy slices receive one-beat C2HData PDUs back to back, one tag lookup per beat.
+  bit busy_on [SLICES];
+  bit busy_running [SLICES];
+
+  task automatic busy_slice(int slice, int conn, int tag);
+    directed_conn c;
+    bit [31:0]    offset;
+    if (busy_running[slice]) return;
+    busy_running[slice] = 1;
+    open_directed(slice, conn, 0, 0, 0, c);
+    offset = 0;
+    fork
+      forever begin
+        if (busy_on[slice] && queued_beats(slice) < 3) begin
+          void'(c.data_pdu(tag, offset, 8));
+          send(c.take(32));
+          offset += 8;
+        end else begin
+          rx_edge(slice);
+        end
+      end
+    join_none
+  endtask
+
+  bit        hammer_on;
+  int        hammer_commands;
+  int        hammer_worst;
+  longint    hammer_total;
+
+  // Host tag registration at the full AXI rate, on tags that no traffic uses. The next entry's registers are
+  // written while a command runs, because a command copies them when it starts.
+  task automatic tag_hammer(int first_tag, int count);
+    int        index;
+    bit [63:0] addr;
+    bit [31:0] len;
+    int        owner_slice;
+    int        owner_conn;
+    bit        valid;
+    index = 0;
+    tag_take();
+    while (hammer_on) begin
+      bit [31:0] data;
+      longint    start;
+      int        waited;
+      if (index == 0) begin
+        addr = {random.next(), random.next()};
+        len = random.next();
+        owner_slice = random.range(0, 7);
+        owner_conn = random.range(0, 255);
+        valid = random.range(0, 1);
+        tag_registers(first_tag, addr, len, owner_slice, owner_conn, valid);
+      end
+      reg_write(REG_TAG_CMD, 1);
+      start = core_cycles;
+      begin
+        bit [63:0] next_addr;
+        bit [31:0] next_len;
+        int        next_slice;
+        int        next_conn;
+        bit        next_valid;
+        next_addr = {random.next(), random.next()};
+        next_len = random.next();
+        next_slice = random.range(0, 7);
+        next_conn = random.range(0, 255);
+        next_valid = random.range(0, 1);
+        tag_registers(first_tag + (index + 1) % count, next_addr, next_len, next_slice, next_conn, next_valid);
+        do reg_read(REG_TAG_CMD, data);
+        while (data[0] && core_cycles - start < 4000);
+        waited = int'(core_cycles - start);
+        tags.write(first_tag + index % count, addr, len, owner_slice, owner_conn, valid);
+        addr = next_addr;
+        len = next_len;
+        owner_slice = next_slice;
+        owner_conn = next_conn;
+        valid = next_valid;
+      end
+      hammer_commands++;
+      hammer_total += waited;
+      if (waited > hammer_worst) hammer_worst = waited;
+      index++;
+    end
+    tag_lock = 0;
+  endtask
+
+  // One isolated header on an idle slice; returns the cycles to its first placement write
+  task automatic measure_header(directed_conn c, int tag, bit [31:0] offset, output int cycles);
+    segment_item item;
+    int          start;
+    int          header_end;
+    start = c.data_pdu(tag, offset, c.protocol ? 12 : 4);
+    header_end = start + c.header_size() - c.sent;
+    item = c.take(c.left());
+    item.mark_beat = (header_end - 1) / 32;
+    latency_armed[c.slice] = 1;
+    send(item);
+    while (!item.accepted) rx_edge(item.slice);
+    for (int i = 0; i < 200 && latency_armed[c.slice]; i++) @(posedge core_clk);
+    if (latency_armed[c.slice]) begin
+      latency_armed[c.slice] = 0;
+      bench_error($sformatf("pl%0d: no placement write within 200 cycles of a header", c.slice));
+      cycles = 999;
+      return;
+    end
+    if (rx_mark_pl_busy[c.slice]) bench_note($sformatf("pl%0d: placement channel busy at the header", c.slice));
+    cycles = latency_samples[c.slice][$];
+  endtask
+
+  // TEST: LATENCY
+  task automatic latency_stopped(directed_conn conns [SLICES], int tags [SLICES]);
+    int worst;
+    worst = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        int cycles;
+        wait_quiet(4000, "before stopped-slice header");
+        core_wait(20 + random.range(0, 7));
+        repeat (random.range(0, 2)) rx_edge(s);
+        measure_header(conns[s], tags[s], round * 64, cycles);
+        if (cycles > worst) worst = cycles;
+        if (cycles > PLACEMENT_BOUND)
+          bench_error($sformatf("R1: stopped slice %0d placed %0d cycles after the header, bound %0d", s, cycles,
+                                PLACEMENT_BOUND));
+      end
+    end
+    $display("MEASURE stopped slice header to placement: worst %0d cycles (bound %0d)", worst, PLACEMENT_BOUND);
+  endtask
+
+  task automatic latency_contended(directed_conn conns [SLICES], int tags [SLICES], int busy_tags [SLICES],
+                                   int rounds);
+    int worst;
+    worst = 0;
+    for (int s = 0; s < SLICES; s++) busy_slice(s, 200, busy_tags[s]);
+    hammer_on = 1;
+    fork
+      tag_hammer(1990, 50);
+    join_none
+    for (int round = 0; round < rounds; round++) begin
+      for (int m = 0; m < SLICES; m++) begin
+        int cycles;
+        for (int s = 0; s < SLICES; s++) busy_on[s] = s != m;
+        core_wait(60);
+        wait_slice_quiet(m, 6000, "measured slice idle");
+        core_wait(random.range(0, 9));
+        measure_header(conns[m], tags[m], 4096 + round * 64 + m, cycles);
+        if (cycles > worst) worst = cycles;
+        if (cycles > PLACEMENT_BOUND)
+          bench_error($sformatf("R1: slice %0d placed %0d cycles after the header under contention, bound %0d", m,
+                                cycles, PLACEMENT_BOUND));
+      end
+    end
+    hammer_on = 0;
+    for (int s = 0; s < SLICES; s++) busy_on[s] = 0;
+    wait_quiet(8000, "after contention");
+    $display("MEASURE contended header to placement: worst %0d cycles (bound %0d), host tag commands %0d, worst %0d cycles",
+             worst, PLACEMENT_BOUND, hammer_commands, hammer_worst);
+  endtask
+
+  // R4: the slice drains a stored pattern at one piece a cycle plus one cycle for each PDU start inside a piece
+  task automatic pattern_cycles(string name, int slice, segment_item items [$], int expected, int writes);
+    realtime start;
+    int      measured;
+    longint  writes_before;
+    wait_quiet(4000, "before pattern");
+    pl_ready_hold[slice] = 1;
+    core_wait(2);
+    writes_before = pl_writes[slice];
+    foreach (items[i]) send(items[i]);
+    while (!items[items.size() - 1].accepted) rx_edge(slice);
+    core_wait(60);
+    @(posedge core_clk);
+    pl_ready_hold[slice] = 0;
+    @(posedge core_clk);
+    start = $realtime;
+    wait_slice_quiet(slice, 3000, name);
+    measured = int'((pl_last_time[slice] - start) * 1000.0 + 0.5) / period_ps + 1;
+    if (pl_writes[slice] - writes_before != writes)
+      bench_note($sformatf("R4 %s: %0d placement writes where %0d were planned", name, pl_writes[slice] - writes_before,
+                           writes));
+    $display("MEASURE R4 %s: %0d cycles from pl_ready to the last write, rule gives %0d", name, measured, expected);
+    if (measured > expected + 2)
+      bench_error($sformatf("R4 %s: %0d cycles, the throughput rule allows %0d (+2 for the output stage)", name,
+                            measured, expected));
+  endtask
+
+  // Cycles that the throughput rule gives for segments of one connection cut from the stream at pdu_starts:
+  // a cycle a piece, one for each PDU start and each header offset 8 inside a piece, and one context read.
+  function automatic int rule_cycles(segment_item items [$], int first_offset, int pdu_starts [$]);
+    int cycles;
+    int offset;
+    cycles = 1;
+    offset = first_offset;
+    foreach (items[k]) begin
+      int finish;
+      finish = offset + items[k].bytes.size();
+      for (int beat = offset; beat < finish; beat += 32)
+        cycles += (finish - beat > PIECE_BYTES && PIECE_BYTES < 32) ? 2 : 1;
+      foreach (pdu_starts[p]) begin
+        int start;
+        start = pdu_starts[p];
+        if (start > offset && start < finish && (start - offset) % PIECE_BYTES != 0) cycles++;
+        if (start + 8 >= offset && start + 8 < finish && (start + 8 - offset) % PIECE_BYTES != 0) cycles++;
+      end
+      offset = finish;
+    end
+    return cycles;
+  endfunction
+
+  task automatic latency_patterns(int slice);
+    directed_conn c;
+    directed_conn d;
+    directed_conn e;
+    segment_item  items [$];
+    int           starts [$];
+    int           tag;
+    bit [63:0]    base;
+    int           start;
+
+    // several PDUs in a beat: four 8-byte reserved PDUs, then a response with one 8-byte PDU
+    open_directed(slice, 90, 0, 0, 0, c);
+    items.delete();
+    starts.delete();
+    for (int beat = 0; beat < 8; beat++) begin
+      if (beat % 2 == 0) for (int k = 0; k < 4; k++) starts.push_back(c.raw_pdu(8'h0C, 8, 0));
+      else begin
+        starts.push_back(c.control_pdu(8'h05, 0));
+        starts.push_back(c.raw_pdu(8'h0C, 8, 0));
+      end
+    end
+    items.push_back(c.take(c.left()));
+    pattern_cycles("several PDUs in a beat", slice, items, rule_cycles(items, 0, starts), 4);
+
+    // header, digest and data in one beat
+    open_directed(slice, 91, 0, 1, 0, d);
+    buffer_tag(slice, 91, 64'h1000, tag, base);
+    items.delete();
+    starts.delete();
+    for (int k = 0; k < 8; k++) starts.push_back(d.data_pdu(tag, 4 * k, 4));
+    items.push_back(d.take(d.left()));
+    pattern_cycles("header, digest and data in one beat", slice, items, rule_cycles(items, 0, starts), 8);
+
+    // back-to-back one-beat segments of one connection
+    open_directed(slice, 92, 1, 1, 1, e);
+    buffer_tag(slice, 92, 64'h1000, tag, base);
+    start = e.data_pdu(tag, 0, 2000);
+    send(e.take(52 + 64));
+    wait_quiet(4000, "before one-beat segments");
+    items.delete();
+    starts.delete();
+    for (int k = 0; k < 8; k++) items.push_back(e.take(32));
+    pattern_cycles("one-beat segments", slice, items, rule_cycles(items, 52 + 64, starts), 8);
+    send_rest(e, 1448);
+    wait_quiet(4000, "after patterns");
+  endtask
+
+  task automatic test_latency();
+    directed_conn conns [SLICES];
+    int           tags [SLICES];
+    int           busy_tags [SLICES];
+    bit [63:0]    base;
+    setup_rings(4);
+    next_tag = 1000;
+    for (int s = 0; s < SLICES; s++) begin
+      open_directed(s, 3 + s, s % 2, 1, 0, conns[s]);
+      buffer_tag(s, 3 + s, 64'h2_0000, tags[s], base);
+      buffer_tag(s, 200, 64'h10_0000, busy_tags[s], base);
+      busy_on[s] = 0;
+      busy_running[s] = 0;
+    end
+    latency_stopped(conns, tags);
+    latency_contended(conns, tags, busy_tags, 1);
+    latency_patterns(0);
+  endtask
+
+  // TEST: ORDER
+  // Second review case 2: the ring stalls while full and takes consumer writes meanwhile
+  task automatic order_ring_full(int slice);
+    directed_conn c;
+    bit [31:0]    prod;
+    open_directed(slice, 9, 1, 1, 1, c);
+    ring_slice_hold[slice] = 1;
+    for (int k = 0; k < 6; k++) void'(c.control_pdu(8'h21, 16 * k));
+    send_rest(c, 100);
+    core_wait(400);
+    reg_read(window(slice, WIN_RING_PROD), prod);
+    if (prod[12:0] - ring_released[slice] != 2)
+      bench_error($sformatf("ring of slice %0d: %0d entries written with 2 slots and none released",
+                            slice, prod[12:0] - ring_released[slice]));
+    for (int k = 0; k < 4; k++) begin
+      core_wait(random.range(50, 300));
+      for (int i = 0; i < 3000 && ring_read[slice] <= ring_released[slice]; i++) @(posedge core_clk);
+      if (ring_read[slice] <= ring_released[slice]) begin
+        bench_error($sformatf("ring of slice %0d: no CTRL event to release", slice));
+        break;
+      end
+      ring_released[slice]++;
+      memory.release_ring(slice, ring_released[slice]);
+      reg_write(window(slice, WIN_RING_CONS), ring_released[slice] % 8192);
+    end
+    ring_slice_hold[slice] = 0;
+    wait_slice_quiet(slice, 4000, "ring full");
+  endtask
+
+  // Pipeline model case: one-beat segments of one connection while the FIFO is full
+  task automatic order_fifo_full(int slice);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    int           start;
+    open_directed(slice, 11, 0, 1, 1, c);
+    buffer_tag(slice, 11, 64'h1_0000, tag, base);
+    start = c.data_pdu(tag, 0, 1000);
+    start = c.data_pdu(tag, 1000, 40);
+    start = c.control_pdu(8'h05, 0);
+    start = c.data_pdu(tag, 1040, 300);
+    pl_ready_hold[slice] = 1;
+    send(c.take(40));
+    while (c.left() > 0) send(c.take(random.range(1, 32)));
+    core_wait(300);
+    pl_ready_hold[slice] = 0;
+    wait_slice_quiet(slice, 4000, "fifo full");
+  endtask
+
+  task automatic test_order();
+    stream_config cfg;
+    setup_rings(1);
+    next_tag = 1200;
+    cfg = plain_config();
+    cfg.percent_control = 70;
+    cfg.command_min = 32;
+    cfg.command_max = 800;
+    cfg.data_max = 300;
+    cfg.segment_max = 400;
+    ring_release_min = 20;
+    ring_release_max = 200;
+    for (int s = 2; s < SLICES; s++) begin
+      add_connection(s, 70 + s, s % 2, 1, 1, cfg, 1, 64'h1_0000, 8);
+      add_connection(s, 90 + s, (s + 1) % 2, 0, 1, cfg, 1, 64'h1_0000, 8);
+      pl_ready_percent[s] = 35 + 10 * s;
+    end
+    ev_ready_percent = 40;
+    fork
+      order_ring_full(0);
+      order_fifo_full(1);
+      run_streams(300000, "order streams");
+    join
+  endtask
+
+  // TEST: TAGS
+  // Second review case 4: invalidation completes only after the writes that used the old entry
+  task automatic tags_fence(int slice);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    bit [31:0]    data;
+    realtime      done_time;
+    int           start;
+    open_directed(slice, 12, 0, 1, 1, c);
+    buffer_tag(slice, 12, 64'h1000, tag, base);
+    start = c.data_pdu(tag, 0, 192);
+    watch_low[slice] = base;
+    watch_high[slice] = base + 64'h1000;
+    pl_ready_hold[slice] = 1;
+    send(c.take(c.left()));
+    core_wait(200);
+    tag_take();
+    tag_command(tag, 0, 0, 0, 0, 0);
+    core_wait(200);
+    reg_read(REG_TAG_CMD, data);
+    if (!data[0]) bench_error("tag invalidation reported done while writes of the old entry wait for pl_ready");
+    pl_ready_hold[slice] = 0;
+    do reg_read(REG_TAG_CMD, data);
+    while (data[0]);
+    done_time = $realtime;
+    tags.write(tag, 0, 0, 0, 0, 0);
+    tag_lock = 0;
+    if (watch_last_time[slice] > done_time || watch_count[slice] == 0)
+      bench_error($sformatf("tag invalidation done at %0.3f ns, last write to its buffer at %0.3f ns", done_time,
+                            watch_last_time[slice]));
+    wait_slice_quiet(slice, 3000, "fence");
+    core_wait(50);
+    if (watch_last_time[slice] > done_time)
+      bench_error("placement into a buffer after its tag invalidation completed");
+
+    // a close waits for the connection's writes in the output buffer
+    buffer_tag(slice, 12, 64'h1000, tag, base);
+    start = c.data_pdu(tag, 0, 96);
+    pl_ready_hold[slice] = 1;
+    send(c.take(c.left()));
+    core_wait(150);
+    reg_write(window(slice, WIN_CTX_CONN), 12);
+    models[slice].close(12);
+    collect_model(slice);
+    reg_write(window(slice, WIN_CTX_CMD), 2);
+    core_wait(150);
+    reg_read(window(slice, WIN_CTX_CMD), data);
+    if (!data[0]) bench_error("close reported done while the connection's writes wait for pl_ready");
+    pl_ready_hold[slice] = 0;
+    ctx_wait_idle(slice);
+    wait_slice_quiet(slice, 3000, "close fence");
+  endtask
+
+  task automatic test_tags();
+    directed_conn conns [SLICES];
+    int           tags_used [SLICES];
+    int           busy_tags [SLICES];
+    bit [63:0]    base;
+    setup_rings(4);
+    next_tag = 1400;
+    for (int s = 0; s < SLICES; s++) begin
+      open_directed(s, 3 + s, s % 2, 1, 0, conns[s]);
+      buffer_tag(s, 3 + s, 64'h2_0000, tags_used[s], base);
+      buffer_tag(s, 200, 64'h10_0000, busy_tags[s], base);
+      busy_running[s] = 0;
+    end
+    tags_fence(3);
+    latency_contended(conns, tags_used, busy_tags, 1);
+    $display("MEASURE host tag command at full AXI rate: %0d commands, mean %0d, worst %0d core cycles to idle",
+             hammer_commands, hammer_commands > 0 ? hammer_total / hammer_commands : 0, hammer_worst);
+    if (hammer_worst > HOST_TAG_WAIT + 64)
+      bench_error($sformatf("R5: a host tag command took %0d core cycles to finish, bound %0d", hammer_worst,
+                            HOST_TAG_WAIT + 64));
+    for (int i = 0; i < 8; i++) tag_read_check(1990 + random.range(0, 49));
+    tag_read_check(tags_used[0]);
+  endtask
+
+
+  // TEST: RX RESET
+  // R7: an rx reset alone in the middle of a segment aborts it; the engine delivers it again
+  task automatic rx_reset_mid_segment(int slice, bit event_queue_full);
+    directed_conn c;
+    segment_item  item;
+    segment_item  again;
+    int           tag;
+    bit [63:0]    base;
+    int           start;
+    int           cycles;
+    open_directed(slice, 30 + slice, slice % 2, 1, 1, c);
+    buffer_tag(slice, 30 + slice, 64'h1_0000, tag, base);
+    start = c.data_pdu(tag, 0, 200);
+    send(c.take(c.header_size() + 20));
+    wait_slice_quiet(slice, 3000, "before rx reset");
+
+    if (event_queue_full) begin
+      // the other slices fill the event queue, so that the abort event has to wait for room
+      ev_ready_hold = 1;
+      for (int s = 0; s < SLICES; s++) begin
+        directed_conn filler;
+        int           filler_tag;
+        if (s == slice) continue;
+        open_directed(s, 120, 0, 0, 0, filler);
+        buffer_tag(s, 120, 64'h1000, filler_tag, base);
+        for (int k = 0; k < 6; k++) void'(filler.data_pdu(filler_tag, 8 * k, 8));
+        send(filler.take(filler.left()));
+      end
+      core_wait(300);
+    end
+
+    start = c.data_pdu(tag, 1000, 300);
+    again = c.take(c.left());
+    item = new(again.slice, again.conn, again.seq);
+    item.bytes = again.bytes;
+    item.modeled = 0;
+    memory.tolerate[slice] = 1;
+    send_paused(item, 3);
+    core_wait(20);
+    expect_aborted(slice, c.conn, c.protocol, item.seq, event_queue_full);
+    if (event_queue_full) counter_skip[slice][CNT_ABORTED] = 1;
+    else models[slice].counts[CNT_ABORTED]++;
+    rx_reset_pulse(slice, RX_RESET_MIN);
+
+    // a segment waits on the port through the reset and is taken in its first cycle
+    send(again);
+    rx_reset_recover(slice, cycles);
+    $display("MEASURE rx%0d reset: rx_ready back %0d core cycles after release", slice, cycles);
+    if (event_queue_full) begin
+      core_wait(100);
+      ev_ready_hold = 0;
+    end
+    wait_slice_quiet(slice, 4000, "after rx reset");
+    memory.tolerate[slice] = 0;
+  endtask
+
+  task automatic rx_reset_gated(int slice);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    int           start;
+    int           cycles;
+    wait_quiet(4000, "before gated rx reset");
+    core_wait(100);
+    rx_reset_pulse(slice, RX_RESET_MIN);
+    rx_reset_recover(slice, cycles);
+    open_directed(slice, 77, 1, 1, 1, c);
+    buffer_tag(slice, 77, 64'h1_0000, tag, base);
+    start = c.data_pdu(tag, 0, 500);
+    start = c.control_pdu(8'h21, 20);
+    send_rest(c, 200);
+    wait_slice_quiet(slice, 3000, "after gated rx reset");
+  endtask
+
+  // Protocol model case: the aborted segment had completed a split header with a failed digest
+  task automatic rx_reset_failed_header(int slice);
+    directed_conn c;
+    directed_conn others [63];
+    segment_item  item;
+    int           start;
+    int           cycles;
+    open_directed(slice, 5, 0, 1, 0, c);
+    start = c.data_pdu(0, 0, 300, 1);
+    send(c.take(10));
+    wait_slice_quiet(slice, 2000, "split header held");
+    item = c.take(c.left());
+    item.modeled = 0;
+
+    // the closed mark is written although the segment is aborted
+    models[slice].close(5);
+    void'(models[slice].events.pop_back());
+    collect_model(slice);
+    begin
+      expected_event entry;
+      bit [127:0]    word;
+      word = event_word(EV_HDR_DIGEST, slice, 5, 0, 0, 0, 0, 0, c.base_seq, 0);
+      entry = new(word, '1, slice, 5);
+      entry.note = "header digest before abort";
+      pending_events[slice].push_back(entry);
+    end
+    models[slice].counts[CNT_HDR_DIGEST]++;
+    expect_aborted(slice, 5, 0, item.seq, 0);
+    models[slice].counts[CNT_ABORTED]++;
+    send_paused(item, 2);
+    core_wait(40);
+    rx_reset_pulse(slice, RX_RESET_MIN);
+    rx_reset_recover(slice, cycles);
+    wait_slice_quiet(slice, 3000, "failed header aborted");
+
+    // the connection is closed and its slot is free: 64 split headers of other connections fit
+    begin
+      segment_item late;
+      late = c.piece(c.sent - 8, 8);
+      late.seq = c.base_seq + c.stream.size();
+      send(late);
+    end
+    for (int i = 0; i < 63; i++) begin
+      open_directed(slice, 100 + i, 1, 1, 0, others[i]);
+      start = others[i].data_pdu(0, 0, 16);
+      send(others[i].take(random.range(1, 50)));
+    end
+    begin
+      directed_conn last;
+      open_directed(slice, 99, 0, 1, 0, last);
+      start = last.data_pdu(0, 0, 16);
+      send(last.take(12));
+    end
+    wait_slice_quiet(slice, 4000, "pool after failed header");
+    for (int i = 0; i < 63; i++) ctx_close(slice, 100 + i);
+    ctx_close(slice, 99);
+    wait_slice_quiet(slice, 3000, "failed header closed");
+  endtask
+
+  task automatic test_rx_reset();
+    setup_rings(4);
+    next_tag = 1500;
+    for (int s = 0; s < SLICES; s++) rx_reset_mid_segment(s, 0);
+    rx_reset_mid_segment(2, 1);
+    rx_reset_gated(5);
+    rx_reset_failed_header(6);
+  endtask
+
+  // TEST: CORE RESET
+  task automatic core_reset_idle();
+    int           cycles;
+    int           rx_cycles;
+    directed_conn c;
+    int           start;
+    bit [31:0]    data;
+    bit [63:0]    base;
+    base = 64'h0000_7700_0000_0000;
+    open_directed(2, 9, 0, 1, 1, c);
+    tag_write(2047, base, 64'h1_0000, 2, 9);
+    reg_write(REG_TAG_INDEX, 2047);
+    wait_quiet(2000, "before idle core reset");
+
+    core_reset_begin();
+    core_wait(CORE_RESET_MIN - 1);
+    forget_everything();
+    core_reset_end();
+    cycles = 0;
+    while (rx_ready[0] !== 1'b1 && cycles < OPEN_AFTER_RESET + 400) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    $display("MEASURE core reset of %0d cycles: rx_ready back %0d core cycles after release (bound %0d)",
+             CORE_RESET_MIN, cycles, OPEN_AFTER_RESET);
+    if (cycles > OPEN_AFTER_RESET)
+      bench_error($sformatf("R6: ports open %0d cycles after core reset, bound %0d", cycles, OPEN_AFTER_RESET));
+    wait_gate_open(400, rx_cycles);
+    reg_expect(REG_TAG_INDEX, 32'h7FF, 2047, "TAG_INDEX kept over core reset");
+    check_counters(2);
+    check_ring_prod(2);
+
+    // the swept table misses on the last entry, and serves it once written again
+    open_directed(2, 9, 0, 1, 1, c);
+    setup_rings(3);
+    start = c.data_pdu(2047, 0, 100);
+    send(c.take(c.left()));
+    wait_quiet(2000, "last tag swept");
+    tag_write(2047, base, 64'h1_0000, 2, 9);
+    start = c.data_pdu(2047, 100, 100);
+    send(c.take(c.left()));
+    wait_quiet(2000, "last tag looked up");
+  endtask
+
+  // Accesses while the core domain is in reset end in SLVERR
+  task automatic core_reset_slverr();
+    bit [31:0] data;
+    core_reset_begin();
+    core_wait(CORE_RESET_MIN + 20);
+    reg_expect(REG_STATUS, 32'h3, 32'h1, "STATUS during core reset");
+    reg_expect(REG_ID, '1, 32'h50445531, "ID during core reset");
+    reg_read(window(3, WIN_CTX_CMD), data, RESP_SLVERR);
+    reg_write(window(3, WIN_CTX_CONN), 5, RESP_SLVERR);
+    reg_write(REG_TAG_CMD, 2, RESP_SLVERR);
+    reg_read(window(7, WIN_COUNTERS), data, RESP_SLVERR);
+    forget_everything();
+    core_reset_end();
+
+    // during the sweep as well, then the first access after it succeeds
+    reg_read(window(0, WIN_RING_PROD), data, RESP_SLVERR);
+    begin
+      bit [1:0] resp;
+      bit       lost;
+      int       tries;
+      tries = 0;
+      do begin
+        axi_access(0, window(1, WIN_RING_PROD), 0, 0, data, resp, lost);
+        tries++;
+      end while (resp == RESP_SLVERR && tries < 2000);
+      if (resp != RESP_OKAY) bench_error("slice window still refused after the sweep");
+      if (data[12:0] != 0) bench_error($sformatf("RING_PROD of slice 1 reads %0d after core reset", data[12:0]));
+    end
+  endtask
+
+  // Core reset in mid-traffic, then fresh traffic on every slice
+  task automatic core_reset_traffic(int length);
+    stream_config cfg;
+    int           cycles;
+    cfg = plain_config();
+    cfg.percent_control = 30;
+    cfg.command_min = 500;
+    cfg.command_max = 4000;
+    for (int s = 0; s < SLICES; s++) begin
+      streams[s].delete();
+      add_connection(s, random.range(0, 255), random.range(0, 1), 1, 1, cfg, 1, 64'h1_0000, 4);
+      traffic_on[s] = 1;
+      rx_gap_percent[s] = 10;
+    end
+    core_wait(random.range(300, 900));
+
+    // the TCP engine stops at the reset and its connections are gone
+    for (int s = 0; s < SLICES; s++) begin
+      ignore_slice[s] = 1;
+      traffic_on[s] = 0;
+    end
+    core_reset_begin();
+    for (int s = 0; s < SLICES; s++) begin
+      rx_queue[s].delete();
+      rx_drop_current(s);
+      streams[s].delete();
+    end
+    core_wait(length - 1);
+    forget_everything();
+    core_reset_end();
+    wait_gate_open(OPEN_AFTER_RESET + 400, cycles);
+    for (int s = 0; s < SLICES; s++) ignore_slice[s] = 0;
+
+    setup_rings(4);
+    for (int s = 0; s < SLICES; s++) begin
+      add_connection(s, random.range(0, 255), random.range(0, 1), random.range(0, 1), 1, cfg, 1, 64'h1_0000, 2);
+    end
+    run_streams(200000, "traffic after core reset");
+  endtask
+
+  task automatic test_core_reset();
+    setup_rings(3);
+    next_tag = 1600;
+    core_reset_idle();
+    core_reset_slverr();
+    core_reset_traffic(CORE_RESET_MIN);
+  endtask
+
+  // TEST: CFG RESET
+  task automatic cfg_reset_pulse(int cycles);
+    @(posedge core_clk);
+    cfg_rst_n <= 0;
+    core_wait(cycles);
+    cfg_rst_n <= 1;
+    // the register file leaves reset two cfg_clk edges after the divider restarts
+    core_wait(12);
+  endtask
+
+  task automatic check_cfg_defaults();
+    reg_expect(REG_ID, '1, 32'h50445531, "ID");
+    reg_expect(REG_TAG_INDEX, '1, 0, "TAG_INDEX default");
+    reg_expect(REG_TAG_ADDR_LO, '1, 0, "TAG_ADDR_LO default");
+    reg_expect(REG_TAG_ADDR_HI, '1, 0, "TAG_ADDR_HI default");
+    reg_expect(REG_TAG_LEN, '1, 0, "TAG_LEN default");
+    reg_expect(REG_TAG_OWNER, '1, 0, "TAG_OWNER default");
+    reg_expect(REG_TAG_CMD, 32'h1, 0, "TAG_CMD idle");
+    reg_expect(REG_STATUS, 32'h7, 32'h2, "STATUS after cfg reset");
+  endtask
+
+  // Second review case 5: a cfg reset during a command creates no command in the core domain
+  task automatic cfg_reset_during_command(int offset, bit tag_command_case);
+    directed_conn zero;
+    int           tag;
+    bit [63:0]    base;
+    int           start;
+    open_directed(4, 37, 1, 1, 1, zero);
+    open_directed(4, 0, 0, 1, 1, zero);
+    tag_write(0, 64'h0000_0055_0000_0000 + 64'h1_0000 * offset, 64'h1000, 4, 0);
+    tag_write(5, 64'h0000_0066_0000_0000, 64'h1000, 4, 37);
+    wait_quiet(2000, "before cfg reset");
+
+    if (tag_command_case) begin
+      reg_write(REG_TAG_INDEX, 5);
+      reg_write(REG_TAG_OWNER, 0);
+      fork
+        reg_write(REG_TAG_CMD, 1);
+        begin
+          core_wait(offset);
+          cfg_reset_pulse(CFG_RESET_MIN);
+        end
+      join
+    end else begin
+      reg_write(window(4, WIN_CTX_CONN), 37);
+      expect_event_of(4, 37, EV_CLOSED, 1, "close cut by cfg reset");
+      fork
+        reg_write(window(4, WIN_CTX_CMD), 2);
+        begin
+          core_wait(offset);
+          cfg_reset_pulse(CFG_RESET_MIN);
+        end
+      join
+    end
+    check_cfg_defaults();
+
+    // connection 0 and tag 0 are untouched
+    start = zero.data_pdu(0, 0, 64);
+    send(zero.take(zero.left()));
+    wait_quiet(3000, "connection 0 after cfg reset");
+    tag_write(5, 64'h0000_0066_0000_0000, 64'h1000, 4, 37);
+    open_directed(4, 37, 1, 1, 1, zero);
+  endtask
+
+  task automatic test_cfg_reset();
+    stream_config cfg;
+    setup_rings(4);
+    next_tag = 1700;
+    cfg = plain_config();
+    cfg.percent_control = 0;
+    cfg.command_min = 2000;
+    cfg.command_max = 6000;
+    for (int s = 0; s < SLICES; s++) begin
+      if (s == 4) continue;
+      add_connection(s, 10 + s, s % 2, 1, 1, cfg, 1, 64'h10_0000, 4);
+      traffic_on[s] = 1;
+    end
+
+    // alone, in the middle of an AXI write, at minimum length, with traffic running
+    fork
+      reg_write(REG_TAG_INDEX, 77);
+      begin
+        core_wait(3);
+        cfg_reset_pulse(CFG_RESET_MIN);
+      end
+    join
+    check_cfg_defaults();
+    for (int offset = 0; offset < 12; offset += 3) cfg_reset_during_command(offset, offset % 2 == 0);
+    cfg_reset_pulse(CFG_RESET_MIN + 9);
+    check_cfg_defaults();
+    for (int s = 0; s < SLICES; s++) foreach (streams[s][i]) streams[s][i].commands_left = 0;
+    run_streams(200000, "traffic through cfg resets");
+  endtask
+
+  // TEST: RESETS FROM RANDOM STATES
+  task automatic all_rx_reset_pulse(int cycles);
+    for (int s = 0; s < SLICES; s++) rx_rst_n[s] <= 0;
+    #(real'(RX_PERIOD_PS) / 1000.0);
+    for (int s = 0; s < SLICES; s++) rx_drop_current(s);
+    #(real'(RX_PERIOD_PS * cycles) / 1000.0);
+    for (int s = 0; s < SLICES; s++) rx_rst_n[s] <= 1;
+  endtask
+
+  // After a reset the affected slices start over with new connections; stale outputs are not judged.
+  task automatic start_over(int slice);
+    ignore_slice[slice] = 1;
+    traffic_on[slice] = 0;
+    rx_queue[slice].delete();
+    rx_drop_current(slice);
+  endtask
+
+  task automatic reconnect(int slice, stream_config cfg, bit core_was_reset);
+    int cycles;
+    rx_reset_recover(slice, cycles);
+    while (rx_current[slice] != null) rx_edge(slice);
+    core_wait(60);
+    if (!core_was_reset) foreach (streams[slice][i]) ctx_close(slice, streams[slice][i].setup.conn);
+    core_wait(30);
+    streams[slice].delete();
+    pending_events[slice].delete();
+    pending_refusals[slice].delete();
+    memory.forget_slice(slice);
+    counter_skip[slice] = 8'hFF;
+    ignore_slice[slice] = 0;
+    ring_setup(slice, memory.ring_base[slice] + 64'h1_0000, 2);
+    add_connection(slice, random.range(0, 255), random.range(0, 1), random.range(0, 1), random.range(0, 1), cfg, 1,
+                   64'h1_0000, 2);
+    traffic_on[slice] = 1;
+  endtask
+
+  task automatic test_resets_random();
+    stream_config cfg;
+    setup_rings(2);
+    next_tag = 0;
+    cfg = plain_config();
+    cfg.percent_control = 30;
+    cfg.percent_swap = 10;
+    cfg.command_min = 300;
+    cfg.command_max = 3000;
+    for (int s = 0; s < SLICES; s++) begin
+      add_connection(s, random.range(0, 255), s % 2, 1, 1, cfg, 1, 64'h1_0000, 50);
+      traffic_on[s] = 1;
+    end
+    for (int round = 0; round < 10; round++) begin
+      int  kind;
+      int  slice;
+      int  offset;
+      bit  hit [SLICES];
+      slice = random.range(0, SLICES - 1);
+      kind = round < 7 ? 0 : round - 6;
+      offset = round % 8;
+      core_wait(random.range(60, 200));
+
+      // align to a beat crossing into the core domain
+      for (int k = 0; k < 400; k++) begin
+        rx_edge(slice);
+        if (rx_valid[slice] === 1'b1 && rx_ready[slice] === 1'b1) break;
+      end
+      core_wait(offset);
+      foreach (hit[s]) hit[s] = kind != 0 || s == slice;
+      for (int s = 0; s < SLICES; s++) if (hit[s]) start_over(s);
+      case (kind)
+        0: rx_reset_pulse(slice, RX_RESET_MIN);
+        1: begin
+          core_reset_begin();
+          core_wait(CORE_RESET_MIN - 1);
+          forget_everything();
+          core_reset_end();
+        end
+        2: fork
+          rx_reset_pulse(slice, RX_RESET_MIN);
+          begin
+            core_reset_begin();
+            core_wait(CORE_RESET_MIN - 1);
+            forget_everything();
+            core_reset_end();
+          end
+          cfg_reset_pulse(CFG_RESET_MIN);
+        join
+        default: fork
+          all_rx_reset_pulse(RX_RESET_MIN);
+          begin
+            core_reset_begin();
+            core_wait(CORE_RESET_MIN - 1);
+            forget_everything();
+            core_reset_end();
+          end
+        join
+      endcase
+      if (kind != 0) begin
+        int cycles;
+        wait_gate_open(OPEN_AFTER_RESET + 400, cycles);
+      end
+      for (int s = 0; s < SLICES; s++) if (hit[s]) reconnect(s, cfg, kind != 0);
+      $display("ROUND %0d: reset kind %0d at offset %0d on slice %0d done", round, kind, offset, slice);
+    end
+    for (int s = 0; s < SLICES; s++) foreach (streams[s][i]) streams[s][i].commands_left = 0;
+    run_streams(200000, "traffic after random resets");
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    stream_config cfg;
+    realtime      idle_start;
+    realtime      idle_end;
+    realtime      full_start;
+    realtime      full_end;
+    longint       cycles_start;
+    real          lowest;
+    setup_rings(6);
+    next_tag = 0;
+    cfg = plain_config();
+    cfg.percent_control = 100;
+    cfg.segment_min = 536;
+    cfg.segment_max = 1448;
+    cfg.data_min = 4096;
+    cfg.data_max = 8192;
+    cfg.command_min = 1024;
+    cfg.command_max = 131072;
+    for (int s = 0; s < SLICES; s++) begin
+      add_connection(s, random.range(0, 127), s % 2, 1, 1, cfg, 1, 64'h40_0000, 100);
+      add_connection(s, random.range(128, 255), (s + 1) % 2, s % 4 < 2, 1, cfg, 1, 64'h40_0000, 100);
+      traffic_depth[s] = 96;
+    end
+
+    // idle window: connections open, no traffic
+    wait_quiet(4000, "before idle window");
+    idle_start = $realtime;
+    core_wait(1500);
+    idle_end = $realtime;
+
+    // full load: a beat offered on every rx cycle
+    for (int s = 0; s < SLICES; s++) traffic_on[s] = 1;
+    core_wait(800);
+    full_start = $realtime;
+    cycles_start = core_cycles;
+    for (int s = 0; s < SLICES; s++) begin
+      rx_offered[s] = 0;
+      rx_accepted[s] = 0;
+      rx_counting[s] = 1;
+    end
+    core_wait(8000);
+    for (int s = 0; s < SLICES; s++) rx_counting[s] = 0;
+    full_end = $realtime;
+
+    lowest = 100.0;
+    for (int s = 0; s < SLICES; s++) begin
+      real rate;
+      rate = rx_offered[s] == 0 ? 0.0 : 100.0 * real'(rx_accepted[s]) / real'(rx_offered[s]);
+      $display("MEASURE workload slice %0d: %0d of %0d offered beats taken (%0.2f%%)", s, rx_accepted[s],
+               rx_offered[s], rate);
+      if (rate < lowest) lowest = rate;
+      if (rx_offered[s] < (full_end - full_start) / 2.56 * 0.95)
+        bench_error($sformatf("workload: slice %0d was offered a beat on only %0d rx cycles", s, rx_offered[s]));
+    end
+    $display("FIGURE line_rate_pct %0d", $rtoi(lowest));
+    $display("FIGURE idle_start_ns %0d", $rtoi(idle_start));
+    $display("FIGURE idle_end_ns %0d", $rtoi(idle_end));
+    $display("FIGURE full_start_ns %0d", $rtoi(full_start));
+    $display("FIGURE full_end_ns %0d", $rtoi(full_end));
+    $display("FIGURE cycles %0d", core_cycles - cycles_start);
+    if (lowest < 100.0) bench_error($sformatf("workload: line rate %0.2f%%, the requirement is 100%%", lowest));
+
+    // the engine stops offering; PDUs cut short leave nothing due
+    for (int s = 0; s < SLICES; s++) traffic_on[s] = 0;
+    wait_quiet(8000, "workload drain");
+    close_all("workload close");
+  endtask
+
+endmodule
