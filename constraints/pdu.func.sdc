@@ -86,10 +86,9 @@ set_output_delay {*}$core_outside -max 570 [get_ports cfg_phase]
 set_output_delay {*}$core_outside -min 0 [get_ports cfg_phase]
 
 # SCAN
-# The chains do not shift in this mode, but their ports are timed against the clock of their flops,
-# with 40% of the core period outside: bits 10N to 10N+9 are slice N's chains (the first two on
-# rx_clkN, the rest on core_clk), bits 80 to 83 and 85 the top's core_clk chains and bit 84 its
-# cfg_clk chain.
+# Bits 14N to 14N+13 are slice N's chains (the first two on rx_clkN, the rest on core_clk), bits 112
+# to 115 and 117 the top's core_clk chains and bit 116 its cfg_clk chain. Each port has 40% of the
+# core period outside against the clock of its flops.
 proc scan_ports {direction first last} {
   set names {}
   for {set bit $first} {$bit <= $last} {incr bit} {
@@ -126,6 +125,11 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[116]}]
 set_output_delay {*}$cfg_outside -max $scan_budget [get_ports {scan_out[116]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[116]}]
 
+# The chains shift only in shift mode, whose constraints time these ports. In this mode scan_en is
+# held low, so scan_in reaches no functional register and scan_out carries no functional data.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
 # CROSSINGS
 # Each rx_clkN is asynchronous to core_clk. At the top, the paths between them run from a slice's wake
 # flag and Gray write pointer into the two-flop synchronizers on the ungated core branch. They are
@@ -140,3 +144,22 @@ foreach lane $lanes {
 set reset_pins [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
+
+# The register file drives host_we, host_addr and host_wdata one cfg_clk cycle before it raises
+# host_req and changes them only after host_ack has fallen. A slice uses them only while it sees
+# host_req high, one core edge after host_req at the earliest, so they are at least three core
+# periods old there and two are allowed. An assertion in the register file checks that they stay
+# stable while host_req is high.
+set host_bus_pins [get_pins {u_slice*/host_we u_slice*/host_addr[*] u_slice*/host_wdata[*]}]
+set_multicycle_path -setup 2 -end -from [get_clocks cfg_clk] -through $host_bus_pins -to [get_clocks core_clk]
+# The hold check stays at the launch edge, as for a single-cycle path.
+set_multicycle_path -hold 1 -end -from [get_clocks cfg_clk] -through $host_bus_pins -to [get_clocks core_clk]
+
+# The register file takes host_rdata at the cfg_clk edge after the one at which it first sees
+# host_ack high, and a slice holds host_rdata while host_ack is high, so the read data has one
+# more cfg_clk period than the acknowledge. An assertion in the register file checks that
+# host_rdata stays stable while host_ack is high.
+set host_read_pins [get_pins {u_slice*/host_rdata[*]}]
+set_multicycle_path -setup 2 -end -from [get_clocks core_clk] -through $host_read_pins -to [get_clocks cfg_clk]
+# The hold check stays at the launch edge, as for a single-cycle path.
+set_multicycle_path -hold 1 -end -from [get_clocks core_clk] -through $host_read_pins -to [get_clocks cfg_clk]

@@ -111,8 +111,8 @@ set_output_delay {*}$core_outside -max $share_budget [get_ports {gate_busy gate_
 set_output_delay {*}$core_outside -min 0 [get_ports {gate_busy gate_swept}]
 
 # SCAN
-# Chains 0 and 1 hold rx_clk flops and chains 2 to 13 core_clk flops. The chains do not shift in this
-# mode, but their ports keep 40% of the core period outside against the clock of their flops.
+# Chains 0 and 1 hold rx_clk flops and chains 2 to 13 core_clk flops. Their ports keep 40% of the
+# core period outside against the clock of their flops.
 set rx_scan_in [get_ports {scan_in[0] scan_in[1]}]
 set rx_scan_out [get_ports {scan_out[0] scan_out[1]}]
 set core_scan_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
@@ -125,6 +125,11 @@ set_input_delay {*}$core_outside -max $share_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $share_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+# The chains shift only in shift mode, whose constraints time these ports. In this mode scan_en is
+# held low, so scan_in reaches no functional register and scan_out carries no functional data.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
 
 # CROSSINGS
 # rx_clk and core_clk are asynchronous. Every path between them ends on a synchronizer, or on FIFO and

@@ -82,8 +82,8 @@ on cfg_clk.
 Ports of pdu_slice
 ==================
 
-Every slice output is a register output. Inputs from the tag unit are registered at the slice's
-edge. The context and pool SRAM outputs are the only inputs used before a register.
+Every slice output is a register output. Inputs from the tag unit and ``gate_open`` are registered
+at the slice's edge. The context and pool SRAM outputs are the only inputs used before a register.
 
 =============== ===== ====== ========== ==================================================================
 Port            Dir   Width  Clock      Meaning
@@ -153,7 +153,10 @@ gate_open       in    1      core_clk   all sweeps done, the slice's rx port and
 =============== ===== ====== ========== ==================================================================
 
 The cfg_clk inputs of the slice come from cfg_clk registers and are timed into core_clk. The
-slice samples them on core_clk only while the four-phase handshake holds them stable.
+register file drives ``host_we``, ``host_addr`` and ``host_wdata`` one cfg_clk cycle before it
+raises ``host_req`` and holds them until ``host_ack`` has fallen. The slice samples them on
+core_clk only while ``host_req`` is high. The register file takes ``host_rdata`` at the cfg_clk
+edge after the one at which it first sees ``host_ack`` high.
 
 Segment input
 =============

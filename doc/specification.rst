@@ -711,8 +711,9 @@ discarded with the FIFO. The event queue is emptied, the counters and the slice 
 registers (ring registers included) return to their reset values, and pending host accesses to
 the core domain end with SLVERR. After the release each slice sweeps its 256 contexts to closed (256
 cycles) and the tag unit sweeps its 2,048 entries to invalid (2,048 cycles), which also frees
-every pool slot. The ports open, and lookups are served, when a registered all-sweeps-done
-(``gate_open``, STATUS[1]) rises. That is within 2,100 core cycles (1.49 us) of the release.
+every pool slot. The ports open, and lookups are served, one core cycle after a registered
+all-sweeps-done (``gate_open``, STATUS[1]) rises, because each slice registers ``gate_open`` at its
+edge. That is within 2,100 core cycles (1.49 us) of the release.
 Until then tag commands and slice window accesses end in SLVERR. Registers on cfg_clk keep their
 values, and cfg_clk keeps running.
 

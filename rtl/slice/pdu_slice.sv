@@ -95,6 +95,13 @@ module pdu_slice
   always_ff @(posedge core_clk)
     rst_n <= core_rst_n;
 
+  // gate_open crosses the whole die from the top's controller, so it is registered here before its
+  // fan-out. It then opens the ports one cycle later, which only start-up sees.
+  logic ports_open;
+
+  always_ff @(posedge core_clk)
+    ports_open <= gate_open;
+
   // INGRESS
   logic           head_valid;
   logic [8*W-1:0] head_data;
@@ -133,7 +140,7 @@ module pdu_slice
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .gate_rx_rst_n   (gate_rx_rst_n),
-    .gate_open       (gate_open),
+    .gate_open       (ports_open),
     .gate_wptr_sync  (gate_wptr_sync),
     .head_valid      (head_valid),
     .head_data       (head_data),
@@ -214,7 +221,7 @@ module pdu_slice
   ) u_context (
     .clk               (core_clk),
     .rst_n             (rst_n),
-    .gate_open         (gate_open),
+    .gate_open         (ports_open),
     .gate_swept        (gate_swept),
     .head_valid        (head_valid),
     .head_data         (head_data),

@@ -144,6 +144,7 @@ module pdu_clocking (
   logic [4:0] window_count;
   logic       reset_window;
   logic       all_open;
+  logic       controller_open;
 
   // Every gate stays open through core reset and the 16 cycles after it, and until every sweep is done.
   always_ff @(posedge core_root) begin
@@ -155,10 +156,13 @@ module pdu_clocking (
   end
 
   assign reset_window = ~window_count[4];
-  assign all_open = reset_window | ~gate_open;
+  assign all_open = reset_window | ~controller_open;
 
+  // gate_open drives a net across the die to every slice, so the controller takes its own copy
+  // of the same register and stays off that net.
   always_ff @(posedge core_root) begin
     gate_open <= ~reset_window & (&gate_swept) & tag_swept;
+    controller_open <= ~reset_window & (&gate_swept) & tag_swept;
   end
 
   // GATE CONTROLLER

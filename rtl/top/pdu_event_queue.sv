@@ -14,8 +14,9 @@ module pdu_event_queue (
   output logic [127:0]      ev_data
 );
 
-  // The output register holds the oldest event, so the memory behind it has one entry fewer than the queue.
-  localparam int unsigned STORE_DEPTH = 15;
+  // The port register and its spare at the east edge hold two events, so the store has two fewer than the queue.
+  localparam int unsigned QUEUE_DEPTH = 16;
+  localparam int unsigned STORE_DEPTH = QUEUE_DEPTH - 2;
 
   // SLICE HANDSHAKE
   logic [7:0]   accepted;
@@ -39,26 +40,56 @@ module pdu_event_queue (
     push_data[6:4] = push_slice;
   end
 
-  // OUTPUT REGISTER
-  logic       pop;
-  logic       load_output;
-  logic [3:0] stored;
-  logic       store_empty;
-  logic       from_store;
-  logic       bypass;
-  logic       to_store;
+  // EAST EDGE
+  // Only the port register and its spare see ev_ready. The store in the spine hands an event over
+  // whenever the spare is empty, which it knows from the spare's register alone, so the ready pin
+  // reaches no logic beyond the east edge. The spare is always empty when an event is handed over.
+  logic         spare_valid;
+  logic [127:0] spare_data;
+  logic         pop;
+  logic         load_output;
+  logic         hand_over;
+  logic [127:0] hand_over_data;
 
   assign pop = ev_valid && ev_ready;
   assign load_output = !ev_valid || pop;
-  assign store_empty = (stored == 4'd0);
-  assign from_store = load_output && !store_empty;
-  assign bypass = load_output && store_empty && push;
-  assign to_store = push && !bypass;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ev_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      ev_valid <= !load_output || spare_valid || hand_over;
+      spare_valid <= !load_output && (spare_valid || hand_over);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (load_output && (spare_valid || hand_over)) begin
+      ev_data <= spare_valid ? spare_data : hand_over_data;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (hand_over) begin
+      spare_data <= hand_over_data;
+    end
+  end
 
   // STORE
   logic [127:0] store [STORE_DEPTH];
   logic [3:0]   write_index;
   logic [3:0]   read_index;
+  logic [3:0]   stored;
+  logic         store_empty;
+  logic         from_store;
+  logic         to_store;
+
+  assign store_empty = (stored == 4'd0);
+  assign hand_over = !spare_valid && (!store_empty || push);
+  assign hand_over_data = store_empty ? push_data : store[read_index];
+  assign from_store = hand_over && !store_empty;
+  assign to_store = push && !(hand_over && store_empty);
 
   always_ff @(posedge core_clk) begin
     if (to_store) begin
@@ -71,7 +102,6 @@ module pdu_event_queue (
       write_index <= '0;
       read_index <= '0;
       stored <= '0;
-      ev_valid <= 1'b0;
     end else begin
       if (to_store) begin
         write_index <= (write_index == 4'(STORE_DEPTH - 1)) ? 4'd0 : write_index + 4'd1;
@@ -80,17 +110,6 @@ module pdu_event_queue (
         read_index <= (read_index == 4'(STORE_DEPTH - 1)) ? 4'd0 : read_index + 4'd1;
       end
       stored <= stored + {3'd0, to_store} - {3'd0, from_store};
-      if (load_output) begin
-        ev_valid <= !store_empty || push;
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (from_store) begin
-      ev_data <= store[read_index];
-    end else if (bypass) begin
-      ev_data <= push_data;
     end
   end
 
@@ -104,8 +123,8 @@ module pdu_event_queue (
   logic [7:0] grant;
 
   // Room is judged without this cycle's pop, so the ev_ready pin stays off the grant path.
-  assign occupancy = {1'b0, stored} + {4'd0, ev_valid} + {4'd0, push};
-  assign room = (occupancy < 5'd16);
+  assign occupancy = {1'b0, stored} + {4'd0, ev_valid} + {4'd0, spare_valid} + {4'd0, push};
+  assign room = (occupancy < 5'(QUEUE_DEPTH));
 
   assign waiting = slice_ev_valid & ~accepted;
   assign masked_waiting = waiting & priority_mask;
@@ -123,5 +142,21 @@ module pdu_event_queue (
       end
     end
   end
+
+  // QUEUE ASSERTIONS
+  port_event_held: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    (ev_valid && !ev_ready) |=> (ev_valid && $stable(ev_data))
+  ) else $error("ev_valid or ev_data changed before the event was taken");
+
+  spare_behind_port: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    spare_valid |-> ev_valid
+  ) else $error("spare entry held with the port register empty");
+
+  store_never_overflows: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    to_store |-> (from_store || stored < 4'(STORE_DEPTH))
+  ) else $error("event store written while full");
 
 endmodule

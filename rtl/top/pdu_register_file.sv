@@ -272,8 +272,10 @@ module pdu_register_file (
   logic       window_error;
   logic       window_stalled;
   logic       window_begin;
+  logic       window_staged;          // bus driven, request follows on the next edge
   logic       host_waiting;
   logic       host_acked;
+  logic       ack_seen;
   logic       host_abort;
   logic       host_done;
   logic [31:0] host_read_data;
@@ -283,14 +285,23 @@ module pdu_register_file (
   assign window_select = 8'd1 << window_slice;
   assign window_error = !core_ready || (!start_read && !write_full_word);
 
-  // Wait while the slice still holds the acknowledge of an access cut short by a reset.
-  assign window_stalled = |(host_ack & window_select);
+  // Wait while the slice still holds the acknowledge of an access cut short by a reset. A copy
+  // one cfg edge old is enough, because without a request the acknowledge can only fall.
+  logic [7:0] ack_copy;
+
+  always_ff @(posedge cfg_clk) begin
+    ack_copy <= host_ack;
+  end
+
+  assign window_stalled = |(ack_copy & window_select);
   assign window_begin = window_start && !window_error && !window_stalled;
 
+  // The read data is taken one cfg edge after the acknowledge is first seen, which gives the
+  // host_rdata paths two cfg cycles (a multicycle exception in the constraints).
   assign host_waiting = |host_req;
   assign host_acked = |(host_ack & host_req);
   assign host_abort = host_waiting && !core_ready;
-  assign host_done = host_waiting && (host_acked || host_abort);
+  assign host_done = host_waiting && (ack_seen || host_abort);
 
   always_comb begin
     host_read_data = '0;
@@ -299,6 +310,8 @@ module pdu_register_file (
     end
   end
 
+  // The bus is driven one cfg cycle ahead of host_req and changes only when no access is pending,
+  // so the slices take it at least two core cycles old (a multicycle exception in the constraints).
   always_ff @(posedge cfg_clk) begin
     if (window_begin) begin
       host_we <= !start_read;
@@ -309,16 +322,49 @@ module pdu_register_file (
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      host_req <= '0;
       host_pending <= '0;
+      window_staged <= 1'b0;
     end else if (window_begin) begin
-      host_req <= window_select;
       host_pending <= window_select;
-    end else if (host_done) begin
-      host_req <= '0;
+      window_staged <= 1'b1;
+    end else if (window_staged) begin
+      window_staged <= 1'b0;
     end else if (!host_waiting && !(|(host_ack & host_pending))) begin
       host_pending <= '0;
     end
+  end
+
+  // A window starts only with no access pending, so host_req needs no term of window_begin.
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      host_req <= '0;
+    end else if (window_staged) begin
+      host_req <= host_pending;
+    end else if (host_done) begin
+      host_req <= '0;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      ack_seen <= 1'b0;
+    end else begin
+      ack_seen <= host_acked && !host_done;
+    end
+  end
+
+  // BUS ASSERTIONS
+  // Premises of the two multicycle exceptions on the slice bus.
+  bus_stable_while_requested: assert property (
+    @(posedge cfg_clk) disable iff (!cfg_rst_n)
+    (|host_req) |-> $stable({host_we, host_addr, host_wdata})
+  ) else $error("host bus changed while host_req was high");
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_read_stable
+    read_data_stable_while_acked: assert property (
+      @(posedge cfg_clk) disable iff (!cfg_rst_n)
+      (host_ack[slice] && $past(host_ack[slice])) |-> $stable(host_rdata[32*slice +: 32])
+    ) else $error("host_rdata of slice %0d changed while host_ack was high", slice);
   end
 
   // LOCAL READ DATA
