@@ -29,6 +29,7 @@ module pdu_resets (
 
   // CFG RESET ORDER
   logic       cfg_reset_core_n;
+  logic       cfg_synchronized_n;
   logic [5:0] hold_delay;
 
   pdu_sync_reset u_cfg_reset_core_sync (
@@ -38,11 +39,10 @@ module pdu_resets (
   );
 
   // The divider runs on for 6 core cycles after the core copy asserts, which is two cfg_clk edges, so the cfg copy
-  // below has asserted on running edges before cfg_clk stops. On release the divider restarts at once and the cfg
-  // copy releases two cfg_clk edges later. Core reset also clears the count, because the count has no start value
-  // at power-up: with both resets asserted together, cfg_clk then runs until the cfg copy has asserted.
+  // below has asserted on running edges before cfg_clk stops. A count that powers up full stops the divider at
+  // once instead, which is why the release below does not rest on the cfg copy alone.
   always_ff @(posedge core_root) begin
-    if (cfg_reset_core_n || !core_reset_n) begin
+    if (cfg_reset_core_n) begin
       hold_delay <= 6'd0;
     end else begin
       hold_delay <= {hold_delay[4:0], 1'b1};
@@ -54,7 +54,23 @@ module pdu_resets (
   pdu_sync_reset u_cfg_reset_sync (
     .clk       (cfg_clk),
     .rst_pin_n (cfg_rst_n),
-    .rst_n     (cfg_reset_n)
+    .rst_n     (cfg_synchronized_n)
   );
+
+  // RESTART
+  // The cfg domain stays in reset for 4 core cycles after the divider restarts, so the register file takes its
+  // reset on two running cfg_clk edges whatever state the cfg copy powered up in. cfg_clk is core_clk divided,
+  // so this core register reaches the cfg domain over a timed path.
+  logic [3:0] restart_hold;
+
+  always_ff @(posedge core_root) begin
+    if (!divider_run) begin
+      restart_hold <= 4'b1111;
+    end else begin
+      restart_hold <= {restart_hold[2:0], 1'b0};
+    end
+  end
+
+  assign cfg_reset_n = cfg_synchronized_n & ~restart_hold[3];
 
 endmodule
