@@ -107,6 +107,9 @@ package pdu_model_pkg;
     longint unsigned range_addr;  // bytes that must be written before the event leaves
     longint unsigned range_len;
     int         ring_index;    // ring entry that must be complete, or -1
+    bit         has_alternative;
+    bit [127:0] alternative;   // the other event that may stand for this one
+    bit [127:0] alternative_mask;
     string      note;
 
     function new(bit [127:0] value, bit [127:0] mask, int slice, int conn);
@@ -119,11 +122,16 @@ package pdu_model_pkg;
       range_addr = 0;
       range_len = 0;
       ring_index = -1;
+      has_alternative = 0;
       note = "";
     endfunction
 
     function bit fits(bit [127:0] observed);
-      return ((observed ^ value) & mask) == '0;
+      return ((observed ^ value) & mask) == '0 || fits_alternative(observed);
+    endfunction
+
+    function bit fits_alternative(bit [127:0] observed);
+      return has_alternative && ((observed ^ alternative) & alternative_mask) == '0;
     endfunction
   endclass
 
@@ -134,12 +142,14 @@ package pdu_model_pkg;
     int              slice;
     int              conn;
     int              ring_index;   // -1 for a data buffer
+    bit              permitted;    // may be written, but is not due
 
     function new(longint unsigned addr, int slice, int conn, int ring_index);
       this.addr = addr;
       this.slice = slice;
       this.conn = conn;
       this.ring_index = ring_index;
+      permitted = 0;
     endfunction
   endclass
 
@@ -422,6 +432,7 @@ package pdu_model_pkg;
         else eligible = eligible && offset < RUN_LIMIT;
         if (!eligible) begin
           refuse(conn, state.protocol, seq, len, WHY_OUT_OF_ORDER);
+          if (run_start_fits(state, offset, run_offset)) permit_early(conn, seq, data);
           return 1;
         end
         if (state.run_len + len >= RUN_LIMIT) begin
@@ -441,6 +452,7 @@ package pdu_model_pkg;
       work_conn = conn;
       segment_seq = seq;
       result = new();
+      lookup_again();
       for (int i = 0; i < data.size() && work.open; i++) take_byte(data[i], 0);
       if (work.open && work.run_len > 0 && work.expected == work.run_start) merge_run();
 
@@ -487,6 +499,46 @@ package pdu_model_pkg;
       end
       state.run_len += data.size();
       placements.push_back(chunk);
+    endfunction
+
+    // The length is known only at the last beat, so a run segment that starts inside the data section
+    // and ends past it can have its leading bytes written before it is refused.
+    local function bit run_start_fits(connection state, int signed offset, int signed run_offset);
+      bit fits;
+      fits = state.section == SEC_DATA && state.kind == KIND_DATA && state.placing && longint'(offset) < state.left;
+      if (state.run_len > 0) return fits && offset == run_offset + int'(state.run_len);
+      return fits && offset < RUN_LIMIT;
+    endfunction
+
+    local function void permit_early(int conn, bit [31:0] seq, input byte_queue_t data);
+      connection state;
+      placement  chunk;
+      longint unsigned data_left;
+      state = conns[conn];
+      data_left = state.left - longint'(int'(seq - state.expected));
+      chunk = new(state.base + state.data_offset + state.passed + longint'(int'(seq - state.expected)), index, conn, -1);
+      chunk.permitted = 1;
+      for (longint unsigned i = 0; i < data_left && i < data.size(); i++) chunk.bytes.push_back(data[i]);
+      placements.push_back(chunk);
+    endfunction
+
+    // A segment that continues a data PDU looks its tag up again
+    local function void lookup_again();
+      tag_entry entry;
+      bit [3:0] why;
+      if (work.kind != KIND_DATA || !work.placing) return;
+      if (work.section != SEC_PAD && work.section != SEC_DATA) return;
+      entry = tags.entries[work.tag];
+      why = 0;
+      if (!tags.hit(work.tag, index, work_conn)) why = WHY_TAG_MISS;
+      else if (longint'(work.data_offset) + work.data_len > entry.len) why = WHY_BOUNDS;
+      if (why == 0) begin
+        work.base = entry.addr;
+        return;
+      end
+      work.placing = 0;
+      if (work.passed == 0) work.deferred_why = why;
+      else pdu_not_placed(why, 1);
     endfunction
 
     // In-order bytes of the run pass through the framer again without placement
@@ -768,6 +820,11 @@ package pdu_model_pkg;
         entry = new(word, mask, index, work_conn);
         entry.range_addr = work.base + work.data_offset;
         entry.range_len = work.data_len;
+        // a fence that drops the tag answer turns the rest of the PDU into a tag miss
+        entry.alternative = event_word(EV_NOT_PLACED, index, work_conn, 0, WHY_TAG_MISS, work.protocol, work.tag,
+                                       32'(work.data_len), 0, 0);
+        entry.alternative_mask = '1;
+        entry.alternative_mask[95:64] = '0;
         entry.note = "data PDU done";
         result.events.push_back(entry);
         result.counts[CNT_DONE]++;

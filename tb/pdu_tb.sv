@@ -695,6 +695,13 @@ module pdu_tb;
 
   // Ordering checks made when an event leaves (R3 and the close rule)
   function automatic void event_matched(expected_event due, bit [127:0] value);
+    if (value[3:0] == EV_NOT_PLACED && due.fits_alternative(value)) begin
+      memory.fence_drop(due.range_addr, due.range_len);
+      models[due.slice].counts[CNT_DONE]--;
+      models[due.slice].counts[CNT_NOT_PLACED]++;
+      if (due.value[15]) models[due.slice].counts[CNT_DATA_DIGEST]--;
+      return;
+    end
     if (due.range_len > 0 && !memory.range_written(due.range_addr, due.range_len))
       bench_error($sformatf("ev: %s left before all %0d bytes of its data were written", event_text(value),
                             due.range_len));
@@ -756,6 +763,8 @@ module pdu_tb;
       s_axi_arvalid <= 0;
       s_axi_rready  <= 0;
       if (axi_active) axi_finish(32'h0, 2'b11, 1);
+    end else if (core_armed && $isunknown(cfg_phase)) begin
+      unknown_output("axi: cfg_phase");
     end else if (cfg_phase === 1'b1) begin
       if (core_armed && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
         unknown_output("axi: a handshake output");
@@ -894,6 +903,7 @@ module pdu_tb;
         return;
       end
     end while (data[0]);
+    memory.fence_done();
   endtask
 
   task automatic tag_registers(int index, bit [63:0] addr, bit [31:0] len, int slice, int conn, bit valid);
@@ -906,8 +916,24 @@ module pdu_tb;
 
   task automatic tag_command(int index, bit [63:0] addr, bit [31:0] len, int slice, int conn, bit valid);
     tag_registers(index, addr, len, slice, conn, valid);
+    fence_begin(index);
     reg_write(REG_TAG_CMD, 1);
   endtask
+
+  // FENCES
+  // A PDU of the old entry that has not finished may end as a tag miss, with the rest of its bytes unwritten.
+  function automatic void fence_begin(int index);
+    tag_entry old;
+    old = tags.entries[index];
+    if (!old.valid) return;
+    foreach (pending_events[old.slice][i]) begin
+      expected_event due;
+      due = pending_events[old.slice][i];
+      if (due.value[3:0] != EV_DONE || due.value[31:21] != index[10:0] || due.conn != old.conn) continue;
+      due.has_alternative = 1;
+      memory.fence_open(due.range_addr, due.range_len);
+    end
+  endfunction
 
   // The TAG registers are shared, so concurrent users take turns
   bit tag_lock;
@@ -2563,6 +2589,7 @@ module pdu_tb;
     pl_ready_hold[slice] = 0;
     do reg_read(REG_TAG_CMD, data);
     while (data[0]);
+    memory.fence_done();
     done_time = $realtime;
     tags.write(tag, 0, 0, 0, 0, 0);
     tag_lock = 0;

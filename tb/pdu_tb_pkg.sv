@@ -534,8 +534,10 @@ package pdu_tb_pkg;
   endclass
 
   class host_memory;
-    // [7:0] value, [8] written, [9] expected, [20:10] slice and connection
+    // [7:0] value, [8] written, [9] expected, [20:10] slice and connection, [21] under a fence, [22] fence done
     bit [31:0]        cells[longint unsigned];
+    bit [11:0]        permitted[longint unsigned];  // [7:0] value, [10:8] slice, [11] in use
+    longint unsigned  fenced[$];
     int               outstanding[2048];
     int               errors;
     int               rewrites;
@@ -594,9 +596,15 @@ package pdu_tb_pkg;
         rings[chunk.slice].push_back(record);
         return;
       end
+      if (chunk.permitted) begin
+        foreach (chunk.bytes[i])
+          if (!cells.exists(chunk.addr + i)) permitted[chunk.addr + i] = {1'b1, 3'(chunk.slice), chunk.bytes[i]};
+        return;
+      end
       foreach (chunk.bytes[i]) begin
         longint unsigned addr;
         addr = chunk.addr + i;
+        if (permitted.exists(addr)) permitted.delete(addr);
         if (cells.exists(addr) && cells[addr][9]) begin
           error($sformatf("bench: host byte 0x%016h expected twice", addr));
           continue;
@@ -625,6 +633,12 @@ package pdu_tb_pkg;
         write_ring(slice, addr, value);
         return;
       end
+      if ((!cells.exists(addr) || !cells[addr][9]) && permitted.exists(addr)) begin
+        if (permitted[addr][10:8] != slice || permitted[addr][7:0] != value)
+          error($sformatf("pl%0d: byte 0x%016h of a refused run segment written 0x%02h, expected 0x%02h from slice %0d",
+                          slice, addr, value, permitted[addr][7:0], permitted[addr][10:8]));
+        return;
+      end
       if (!cells.exists(addr) || !cells[addr][9]) begin
         if (tolerate[slice]) early[addr] = value;
         else error($sformatf("pl%0d: write of 0x%02h to 0x%016h, where no data is due", slice, value, addr));
@@ -632,6 +646,10 @@ package pdu_tb_pkg;
       end
       if (cells[addr][7:0] != value) begin
         error($sformatf("pl%0d: byte 0x%016h written 0x%02h, expected 0x%02h", slice, addr, value, cells[addr][7:0]));
+        return;
+      end
+      if (cells[addr][22] && !cells[addr][8]) begin
+        error($sformatf("pl%0d: byte 0x%016h written with a tag entry that a completed fence replaced", slice, addr));
         return;
       end
       if (cells[addr][8]) begin
@@ -681,6 +699,36 @@ package pdu_tb_pkg;
       end
       error($sformatf("pl%0d: ring slot %0d offset %0d written with no entry due (%0d entries held from %0d, consumer %0d)",
                       slice, slot, offset, rings[slice].size(), rings[slice].size() > 0 ? rings[slice][0].index : -1, cons));
+    endfunction
+
+    // FENCES
+    // Bytes of a PDU whose tag answer a fence drops may stay unwritten, and none may be written after the fence.
+    function void fence_open(longint unsigned addr, longint unsigned len);
+      for (longint unsigned i = 0; i < len; i++) begin
+        if (!cells.exists(addr + i) || cells[addr + i][8] || cells[addr + i][21]) continue;
+        cells[addr + i][21] = 1;
+        fenced.push_back(addr + i);
+      end
+    endfunction
+
+    function void fence_done();
+      foreach (fenced[i]) begin
+        if (cells.exists(fenced[i])) cells[fenced[i]][22] = 1;
+        if (permitted.exists(fenced[i])) permitted.delete(fenced[i]);
+      end
+      fenced.delete();
+    endfunction
+
+    // The rest of the PDU was not placed. Writes granted before the fence can still be on their way.
+    function void fence_drop(longint unsigned addr, longint unsigned len);
+      for (longint unsigned i = 0; i < len; i++) begin
+        bit [31:0] entry;
+        if (!cells.exists(addr + i) || cells[addr + i][8]) continue;
+        entry = cells[addr + i];
+        outstanding[entry[20:10]]--;
+        cells.delete(addr + i);
+        if (!entry[22]) permitted[addr + i] = {1'b1, entry[20:18], entry[7:0]};
+      end
     endfunction
 
     function bit range_written(longint unsigned addr, longint unsigned len);

@@ -1,8 +1,9 @@
 #!/bin/bash
 set -euo pipefail
 
-test_name=${1:?usage: tb/run.sh TEST [PERIOD_NS]}
+test_name=${1:?usage: tb/run.sh TEST [PERIOD_NS [SEED]]}
 period_ns=${2:-0.709}
+seed=${3:-1}
 : "${SIM:?SIM is not set; the make include in tools/ sets it}"
 
 build=build/tb/$test_name
@@ -22,7 +23,7 @@ cat tb/files.f >> "$list"
 
 log=$build/run.log
 status=0
-$SIM -f "$list" --top pdu_tb +test="$test_name" +period_ns="$period_ns" > "$log" 2>&1 || status=$?
+$SIM "$list" pdu_tb "$seed" +test="$test_name" +period_ns="$period_ns" > "$log" 2>&1 || status=$?
 
 # the simulator may print its own report after the bench's verdict
 verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
