@@ -301,9 +301,11 @@ connection closed                               dropped, CNT_CLOSED_DROP counted
 ``rx_seq`` equal to the expected sequence,      refused, NOT_PLACED reason 3
 the connection holds no pool slot and none is
 free
-``rx_seq`` equal to the expected sequence       processed in order
 starts before the expected sequence, or         not placed, NOT_PLACED reason 2, not refused (its bytes were
-overlaps bytes already taken                    delivered before)
+overlaps bytes already taken (an in-order       delivered before)
+segment that reaches into the open run
+included)
+``rx_seq`` equal to the expected sequence       processed in order
 starts after the expected sequence and fits     placed at once and added to the run (see below)
 the run rules
 any other out-of-order segment                  refused, NOT_PLACED reason 1 (reason 6 when only the run's
