@@ -223,7 +223,8 @@ module pdu_context
 
   // HEAD
   // A first piece stays at the head for the cycle of its read and leaves the next cycle.
-  // Only the head's own flags decide here, since the FIFO's outputs arrive late.
+  // The FIFO's outputs arrive late, so apart from the continuation compare only the head's
+  // own flags decide here.
   logic head_read_done;   // the head's first piece has had its read
   logic head_pool_read;   // second read with the pool slot, the cycle after the first
   logic head_gate;        // new segments may leave the head
@@ -231,14 +232,20 @@ module pdu_context
   logic r_move;
   logic head_move;
   logic head_wants_read;
+  logic head_continue;    // first piece directly continues the youngest segment
 
   assign head_gate = !cmd_active && gate_swept && gate_open && flight_count != 4'(FLIGHT_DEPTH) && !fifo_reset;
+
+  // A continuation needs no read, so it leaves in its first cycle at the head. Its read is
+  // still issued, which keeps the compare of the late FIFO outputs off the SRAM enable.
+  assign head_continue = lineage_ok && youngest_closed && youngest_conn == head_conn && youngest_end == head_seq;
+
   // The FIFO's connection output arrives late, so the pool table is matched on its copy of
   // the cycle before: a connection with a held header reads the context again, with its
   // slot, as the piece leaves the head, and lands a cycle later.
   assign head_pool_read = head_valid && head_first && head_read_done && head_gate && head_slot_hit;
   assign head_wants_read = head_valid && head_first && head_gate && (!head_read_done || head_slot_hit);
-  assign head_move = head_valid && r_free && (!head_first || (head_read_done && head_gate));
+  assign head_move = head_valid && r_free && (!head_first || (head_gate && (head_read_done || head_continue)));
   assign head_pop = head_move;
 
   // R

@@ -309,7 +309,9 @@ module pdu_placer
   assign bounds_bad = cut.header_end ? 32'(cut.end_offset) > lookup_len || cut.end_offset > 23'h40_0000 :
                                         32'(cut.offset) + 32'(cur_place_count) > lookup_len;
   assign want_lookup = active && check_data && !lookup_found && !lookup_other && now == STEP_BODY;
-  assign placed_bad = check_data && lookup_found && (tag_bad || bounds_bad);
+  // A record killed by a teardown may still match an answer to the lookup sent before its
+  // header's digest failed, so the verdict is taken only on live records.
+  assign placed_bad = active && check_data && lookup_found && (tag_bad || bounds_bad);
   assign pdu_event = active && (placed_bad ||
                      (cut.pdu_end && cut.kind == KIND_DATA && cut.mode == MODE_PROCESS && !(skip_pdu && skip_conn == cut.conn)) ||
                      (cut.pdu_end && cut.kind == KIND_CTRL && cut.mode == MODE_PROCESS));
@@ -342,6 +344,7 @@ module pdu_placer
   logic [63:0] data_addr;
   logic [22:0] data_low;
   logic [41:0] lookup_high_next;
+  logic [1:0][41:0] cache_high_next;   // upper address bits plus one, kept for each entry
   logic [63:0] ring_header_addr;   // slot at the producer index
   logic [63:0] ring_slot_addr;     // slot of the control PDU in progress
   logic [9:0]  ring_low;
@@ -377,9 +380,20 @@ module pdu_placer
   end
   assign ring_data_addr = {ring_low[9:8] != 2'd0 ? ring_slot_high_next : ring_slot_addr[63:8], ring_low[7:0]};
 
+  // The carry value is kept for both entries, so it is ready as soon as the selection moves.
+  assign lookup_high_next = cache_high_next[cache_current];
+
   always_ff @(posedge clk) begin
-    lookup_high_next <= cache_addr[cache_current][63:22] + 42'd1;
-    ring_header_addr <= ring_base + {44'd0, ring_index, 8'd0};
+    cache_high_next[0] <= cache_addr[0][63:22] + 42'd1;
+    cache_high_next[1] <= cache_addr[1][63:22] + 42'd1;
+  end
+
+  // The producer count has already moved on when the second header write goes out, so the
+  // header address is held through that step. A stalled write would otherwise land in the
+  // next slot, which with two slots is the one the host still holds.
+  always_ff @(posedge clk) begin
+    if (step != STEP_HEADER_HIGH)
+      ring_header_addr <= ring_base + {44'd0, ring_index, 8'd0};
     ring_slot_addr <= ring_base + {44'd0, ctrl_slot, 8'd0};
     ring_slot_high_next <= ring_slot_addr[63:8] + 56'd1;
   end
@@ -768,19 +782,48 @@ module pdu_placer
   assign cache_victim = !cache_current;
   assign fence_rise = fence_q && !fence_seen;
 
+  // Once the PDU of the current entry has ended, the selection moves to the newer answer
+  // ahead of the next PDU's first record, which then places without a switch cycle.
+  logic cache_retired;   // the PDU that used the current entry has ended
+  logic cache_fresh;     // the other entry was filled after the current one
+  logic retire_now;
+  logic switch_answer;
+  logic switch_retire;
+  logic switch_demand;
+
+  assign retire_now = record_done && active && check_data && lookup_found && cut.pdu_end;
+  assign switch_answer = tag_resp && !fence_rise && (!cache_valid[cache_current] || cache_retired);
+  assign switch_retire = !tag_resp && !fence_rise && (retire_now || cache_retired) && cache_valid[cache_victim] && cache_fresh;
+  assign switch_demand = active && check_data && !lookup_found && lookup_other && now == STEP_BODY;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cache_valid <= '0;
       cache_current <= 1'b0;
+      cache_retired <= 1'b0;
+      cache_fresh <= 1'b0;
     end else begin
       if (fence_rise)
         cache_valid <= '0;
       else if (tag_resp)
         cache_valid[cache_victim] <= 1'b1;
-      if (tag_resp && !fence_rise && !cache_valid[cache_current])
+
+      if (switch_answer)
         cache_current <= cache_victim;
-      else if (active && check_data && !lookup_found && lookup_other && now == STEP_BODY)
+      else if (switch_retire || switch_demand)
         cache_current <= !cache_current;
+
+      if (fence_rise || switch_answer || switch_retire || switch_demand)
+        cache_retired <= 1'b0;
+      else if (retire_now)
+        cache_retired <= 1'b1;
+
+      if (fence_rise || switch_answer || switch_retire)
+        cache_fresh <= 1'b0;
+      else if (tag_resp)
+        cache_fresh <= !switch_demand;
+      else if (switch_demand)
+        cache_fresh <= !cache_fresh;
     end
   end
 
