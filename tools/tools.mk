@@ -13,5 +13,4 @@ PNR = laypnr -no_init -no_splash -threads $(THREADS)
 SIM = tools/simulate.sh
 export SIM
 
-EQUIV = eqcheck
-EQUIV_JOB = tools/equiv.job.in
+EQUIV = tools/equiv.sh
