@@ -13,7 +13,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 CI_JOBS ?= 6
 
-.PHONY: help synth floorplan place views early check-floorplan bench ci model signoff
+.PHONY: help synth floorplan place views early check-floorplan bench equiv ci model signoff
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
@@ -103,11 +103,27 @@ check-floorplan: $(LEVELS:%=$(BUILD)/%/2_place.def)
 bench:
 	$(SIGNOFF) run signoff/pdu.toml --only lock,design,bench
 
+# EQUIVALENCE
+# The placed netlist of each level against its RTL, with scan_en and test_mode held low. The top's
+# slices are black boxes, proved at their own level, and its SRAMs are compared at their pins.
+lanes := 0 1 2 3 4 5 6 7
+equiv_clocks_pdu_slice := core_clk rx_clk
+equiv_clocks_pdu := core_clk $(lanes:%=rx_clk%) scan_clk
+equiv_resets_pdu := core_rst_n cfg_rst_n $(lanes:%=rx_rst_n%)
+
+$(BUILD)/equiv/%/report.json: $(BUILD)/%/2_place.def
+	env CLOCK_PORTS="$(equiv_clocks_$*)" RESET_PORTS="$(equiv_resets_$*)" MACRO_LIBS="$(call macro_libs,$*)" \
+	  THREADS=$(THREADS) $(EQUIV) $* $(BUILD)/$*/2_place.v $(BUILD)/equiv/$* $(BUILD)/$*/synth/files.f \
+	  $(BUILD)/$*/synth/hints $(call blackboxes,$*)
+
+equiv: $(LEVELS:%=$(BUILD)/equiv/%/report.json)
+
 # CI
 # The two levels run side by side as far as the slice views allow. A level is placed once the layout
 # has its settings; until then its early sign-off reads the synthesized netlist. Every step runs even
 # after another has failed. A failed step that signoff/pending lists stays open and lets the run pass.
-CI_STEPS := pdu.bench pdu_slice.synthesis pdu.synthesis pdu_slice.early pdu.early pdu_slice.floorplan-check pdu.floorplan-check
+CI_STEPS := pdu.bench pdu_slice.synthesis pdu.synthesis pdu_slice.early pdu.early pdu_slice.floorplan-check pdu.floorplan-check \
+  pdu_slice.equiv pdu.equiv
 CI_DIR := $(BUILD)/ci
 placed_levels := $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/floorplan.tcl),$(level)))
 ci_layout = $(if $(filter $(1),$(placed_levels)),$(BUILD)/$(1)/2_place.def,$(BUILD)/$(1)/synth/synth.v)
@@ -131,6 +147,9 @@ $(CI_DIR)/pdu.bench.pass:
 	touch $@
 
 $(CI_DIR)/%.synthesis.pass: $(BUILD)/%/synth/synth.v
+	touch $@
+
+$(CI_DIR)/%.equiv.pass: $(BUILD)/equiv/%/report.json
 	touch $@
 
 $(CI_DIR)/%.early.pass: $$(call ci_layout,$$*) $$(if $$(filter pdu,$$*),$(SLICE_VIEWS)/pdu_slice_typical.lib)
