@@ -10,8 +10,8 @@ distinct faults came back, three of them found twice, and they are R1 to R12 bel
 corrected plan was reviewed a second time, and that review returned six cases, numbered S1 to
 S6 here. The severity of S1 to S6 is our own grading. The plan was fixed for every finding.
 
-Each finding names the testbench run (``+test=NAME``) or the layout run that shows its fix. No
-result is recorded yet, so each is covered when that run passes.
+Each finding names the testbench run (``+test=NAME``) or the layout run that shows its fix, and
+the result of that run in the sign-off build of the bench at the commit named.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ result is recorded yet, so each is covered when that run passes.
        accesses take free cycles and are forced only after 64, so a lookup waits at most 8. The
        worst case is 17 cycles.
      - test=latency
-     - covered when that run passes
+     - passes in the sign-off bench (commit 9851ea4); with another random stream the simulator shows 20 cycles where a host tag write's fence makes a PDU look its tag up again, listed as open
    * - R2
      - The context fields needed 139 to 155 bits in the 128-bit row, and the run row had no room
        for a length.
@@ -41,7 +41,7 @@ result is recorded yet, so each is covered when that run passes.
        match, digests checked by residue and a 16-bit run start. PDUs of 4 MiB, offsets reaching
        4 MiB and runs reaching 64 KiB are not placed.
      - test=errors
-     - covered when that run passes
+     - passes (commit 9851ea4)
    * - R3
      - A CapsuleResp ring write waited 10 cycles for ``pl_ready`` while its event left in about 4,
        so the host read a slot not yet written.
@@ -49,7 +49,7 @@ result is recorded yet, so each is covered when that run passes.
      - DONE and CTRL events leave only after the handshake of the PDU's last placement write,
        and the DMA keeps the order of placement writes to memory.
      - test=order
-     - covered when that run passes
+     - passes (commit 9851ea4)
    * - R4
      - A beat of header, header digest and data took three cycles, eight 28-byte PDUs took 24
        cycles instead of 16, and back-to-back one-beat segments stalled on the write-back.
@@ -57,7 +57,7 @@ result is recorded yet, so each is covered when that run passes.
      - Cuts only at PDU boundaries, separate masked header and data CRC trees, an 8-entry write
        buffer with bypass, and the tag contention stall stated in the throughput rule.
      - test=latency, test=workload
-     - covered when those runs pass
+     - passes (commit 9851ea4): eight one-beat segments drain in 18 cycles against the rule's 17, within the bench's allowance of 2; line rate 100%
    * - R5
      - 512-byte reads on every slice at 100 Gb/s need about 184 M tag registrations a second,
        more than the AXI4-Lite port can write.
@@ -65,7 +65,7 @@ result is recorded yet, so each is covered when that run passes.
      - The specification states the registration limit (39.2 M commands a second) and the
        command size above which line rate holds (2,552 bytes).
      - test=tags
-     - covered when that run passes
+     - the run fails on its fence item (see S4) and is listed; its registration figures are upper bounds
    * - R6
      - After a core reset the gates closed during the tag sweep, the sweep stopped part-way, and
        the ports waited for it with nothing left to reopen a gate.
@@ -73,7 +73,7 @@ result is recorded yet, so each is covered when that run passes.
      - A running sweep holds every gate open, and the ports and lookups open on a registered
        all-sweeps-done.
      - test=core_reset
-     - covered when that run passes
+     - passes (commit 9851ea4)
    * - R7
      - A core reset alone cleared only the FIFO's read pointer, and an rx reset with the slice
        gated left it stale, so beats were replayed or 11 entries read from an 8-entry FIFO.
@@ -81,7 +81,7 @@ result is recorded yet, so each is covered when that run passes.
      - Both FIFO sides are reset by handshake, each reset is synchronized into the other domain,
        and the abort event goes through a pending flag.
      - test=rx_reset, test=core_reset, test=resets_random
-     - covered when those runs pass
+     - rx_reset and core_reset pass; resets_random fails on an out-of-order refusal fault (see S1) and is listed
    * - R8
      - ``cfg_rst_n`` stopped cfg_clk, so the register file never left its synchronous reset or
        restarted from a runt pulse.
@@ -89,7 +89,7 @@ result is recorded yet, so each is covered when that run passes.
      - A core_clk synchronizer holds and restarts the divider, the cfg_clk synchronizer releases
        two cfg_clk edges after the restart, and core reset no longer stops cfg_clk.
      - test=cfg_reset
-     - covered when that run passes
+     - fails in the sign-off bench (a tag miss on tag 0 after a cfg reset during a tag command, cause not settled) and is listed; passes in the other simulator
    * - R9
      - A connection closed with half a header, or a segment aborted after taking a slot, kept
        the slot, and after 64 leaks no header could be split.
@@ -97,7 +97,7 @@ result is recorded yet, so each is covered when that run passes.
      - Slots are freed on close, open and teardown, and a slot is committed only with its
        segment's write-back. The message model checks that no slot leaks.
      - test=pool
-     - covered when that run passes
+     - passes (commit 9851ea4)
    * - R10
      - About 1,900 nets crossed the 30 um spine against 1,093 M4 and M6 tracks.
      - serious
@@ -105,7 +105,7 @@ result is recorded yet, so each is covered when that run passes.
        into the slices behind a narrow bus, and the spine is sized from a track count at 70%
        use (49 um, at least 45 um).
      - the top's global route, without overflow
-     - covered when that run passes
+     - not met: 109 tracks of overflow in the placed top (run 6), in the south port strip
    * - R11
      - The divider on the ungated branch put cfg_clk flops near 780 ps against the 640 ps
        insertion target.
@@ -113,7 +113,7 @@ result is recorded yet, so each is covered when that run passes.
      - The divider takes an early tap of the root and the cfg_clk tree is balanced into the core
        window.
      - trunk report after clock tree synthesis, flat timing of core_clk and cfg_clk paths
-     - covered when those runs pass
+     - not run: no clock tree on the committed flow yet
    * - R12
      - Hold buffers at about 6,000 SRAM inputs and buffers at the ports make the placed top about
        twice its synthesized size.
@@ -121,7 +121,7 @@ result is recorded yet, so each is covered when that run passes.
      - SRAM clock pins run 60 to 80 ps ahead of the slice flops, and the top is budgeted as
        placed, with channel room for the hold cells.
      - placed and routed cell counts of the first full layout pass
-     - covered when that run passes
+     - not run: the top is placed (20,901 repair buffers in run 4) but not yet hold-repaired
    * - S1
      - A segment lost on the network made the next one fall outside the run rules. It was only
        reported, never delivered again, so the connection could not advance. A segment refused
@@ -130,7 +130,7 @@ result is recorded yet, so each is covered when that run passes.
      - Refused segments are reported on ``rxN_refuse_`` and the TCP engine delivers them again,
        in order, once the gap is filled.
      - test=ooo, test=pool
-     - covered when those runs pass
+     - ooo fails (segments refused that the run rules accept) and is listed; pool passes
    * - S2
      - The control ring had no consumer index, so a slice wrapped and overwrote responses that
        the host had not read, and a completion was lost.
@@ -138,7 +138,7 @@ result is recorded yet, so each is covered when that run passes.
      - RING_CONS per slice. The slice waits while the ring is full before a PDU's first write,
        and RING_CONS writes are accepted during the wait.
      - test=order
-     - covered when that run passes
+     - passes (commit 9851ea4)
    * - S3
      - A header completed by a segment that an rx reset then aborted had already freed its slot,
        so the header came back without its first bytes. A header digest failure in an aborted
@@ -148,7 +148,7 @@ result is recorded yet, so each is covered when that run passes.
        it, an aborted segment leaves the pool as it was, and the closed mark is written even
        when its segment is aborted.
      - test=pool, test=rx_reset
-     - covered when those runs pass
+     - passes (commit 9851ea4); the model's own counterexample is not yet a directed test
    * - S4
      - Writes held in the output buffer after the host invalidated their tag went into a buffer
        that the host had already reused.
@@ -156,7 +156,7 @@ result is recorded yet, so each is covered when that run passes.
      - A tag write or a close completes only after every placement write authorised by an
        earlier lookup has completed its handshake (fence).
      - test=tags
-     - covered when that run passes
+     - fails on the length field of the reason-7 event after a fence and is listed
    * - S5
      - A reset asserted asynchronously reached synchronous-reset registers inside their setup
        window, so a half-reset close command could close a live connection.
@@ -164,7 +164,7 @@ result is recorded yet, so each is covered when that run passes.
      - Every reset synchronizer asserts and releases synchronously, and cfg_clk runs until the
        register file has taken its reset.
      - test=cfg_reset, test=resets_random
-     - covered when those runs pass
+     - cfg_reset fails in the sign-off bench (see R8) and resets_random on S1's fault; both listed
    * - S6
      - A one-beat C2HData header that woke a stopped slice was placed about 24 cycles after it
        arrived, against 18.
@@ -173,4 +173,4 @@ result is recorded yet, so each is covered when that run passes.
        the ungated branch, so a stopped slice meets the same 17 cycles as a running one, with the
        forced host access counted in the tag wait.
      - test=latency
-     - covered when that run passes
+     - passes (commit 9851ea4): 14 cycles from a stopped slice's first beat to its first placement write
