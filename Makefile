@@ -169,7 +169,7 @@ model: $(MURPHI_MODELS:model/murphi/%.m=$(MODEL_DIR)/%.log)
 
 $(MODEL_DIR)/%.log: model/murphi/%.m
 	mkdir -p $(MODEL_DIR)
-	rumur --threads $(THREADS) --output $(MODEL_DIR)/$*.c $<
+	rumur --threads $(THREADS) --deadlock-detection stuttering --output $(MODEL_DIR)/$*.c $<
 	cc -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
 	timeout 300 $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.out 2>&1 || { tail -n 40 $(MODEL_DIR)/$*.out; exit 1; }
 	grep -q 'No error found' $(MODEL_DIR)/$*.out
