@@ -1,6 +1,7 @@
 #!/bin/sh
 # Proves a level's placed netlist equal to its RTL: equiv.sh LEVEL NETLIST OUT_DIR FILE_LIST HINTS [BLACKBOX ...],
-# with the clock ports in CLOCK_PORTS and the macros' Liberty in MACRO_LIBS.
+# with the clock ports in CLOCK_PORTS, the resets in RESET_PORTS, the macros' Liberty in MACRO_LIBS and an
+# optional time limit in WALL_SECONDS.
 set -eu
 
 if [ $# -lt 5 ]; then
@@ -65,6 +66,10 @@ clocks=${clocks%, }
 sed -e "s|@REFERENCE@|inputs/reference.v|g; s|@NETLIST@|inputs/netlist.v|g; s|@TOP@|$level|g" \
     -e "s|\[@LIBERTY@\]|[${libraries%, }]|; s|\[@CLOCKS@\]|[$clocks]|; s|\['@HINTS@'\]|['$hints']|" \
     -e "s|@THREADS@|${THREADS:-4}|; s|@REPORT@|report.json|; s|@LOG@|equiv.log|" tools/equiv.job.in > "$work/job.yaml"
+
+if [ -n "${WALL_SECONDS:-}" ]; then
+  sed -i "s/^budget_wall_s: .*/budget_wall_s: $WALL_SECONDS/" "$work/job.yaml"
+fi
 
 # Naming the resets lets the proof start both designs from their reset state, which a top whose
 # registers reset synchronously needs.
