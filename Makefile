@@ -110,9 +110,12 @@ lanes := 0 1 2 3 4 5 6 7
 equiv_clocks_pdu_slice := core_clk rx_clk
 equiv_clocks_pdu := core_clk $(lanes:%=rx_clk%) scan_clk
 equiv_resets_pdu := core_rst_n cfg_rst_n $(lanes:%=rx_rst_n%)
+# The top's search has not yet reached a proof, so CI bounds it at 15 minutes.
+equiv_wall_pdu := 900
 
 $(BUILD)/equiv/%/report.json: $(BUILD)/%/2_place.def
-	env CLOCK_PORTS="$(equiv_clocks_$*)" RESET_PORTS="$(equiv_resets_$*)" MACRO_LIBS="$(call macro_libs,$*)" \
+	env CLOCK_PORTS="$(equiv_clocks_$*)" RESET_PORTS="$(equiv_resets_$*)" WALL_SECONDS="$(equiv_wall_$*)" \
+	  MACRO_LIBS="$(call macro_libs,$*)" \
 	  THREADS=$(THREADS) $(EQUIV) $* $(BUILD)/$*/2_place.v $(BUILD)/equiv/$* $(BUILD)/$*/synth/files.f \
 	  $(BUILD)/$*/synth/hints $(call blackboxes,$*)
 
