@@ -151,15 +151,15 @@ set_false_path -hold -from $reset_pins
 # periods old there and two are allowed. An assertion in the register file checks that they stay
 # stable while host_req is high.
 set host_bus_pins [get_pins {u_slice*/host_we u_slice*/host_addr[*] u_slice*/host_wdata[*]}]
-set_multicycle_path -setup 2 -end -from [get_clocks cfg_clk] -through $host_bus_pins -to [get_clocks core_clk]
+set_multicycle_path -setup 2 -end -from [get_clocks cfg_clk] -to $host_bus_pins
 # The hold check stays at the launch edge, as for a single-cycle path.
-set_multicycle_path -hold 1 -end -from [get_clocks cfg_clk] -through $host_bus_pins -to [get_clocks core_clk]
+set_multicycle_path -hold 1 -end -from [get_clocks cfg_clk] -to $host_bus_pins
 
 # The register file takes host_rdata at the cfg_clk edge after the one at which it first sees
 # host_ack high, and a slice holds host_rdata while host_ack is high, so the read data has one
 # more cfg_clk period than the acknowledge. An assertion in the register file checks that
 # host_rdata stays stable while host_ack is high.
 set host_read_pins [get_pins {u_slice*/host_rdata[*]}]
-set_multicycle_path -setup 2 -end -from [get_clocks core_clk] -through $host_read_pins -to [get_clocks cfg_clk]
+set_multicycle_path -setup 2 -end -from $host_read_pins -to [get_clocks cfg_clk]
 # The hold check stays at the launch edge, as for a single-cycle path.
-set_multicycle_path -hold 1 -end -from [get_clocks core_clk] -through $host_read_pins -to [get_clocks cfg_clk]
+set_multicycle_path -hold 1 -end -from $host_read_pins -to [get_clocks cfg_clk]
