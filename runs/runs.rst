@@ -20,7 +20,13 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
 5      5379ff5   pdu        placement        -635.2     -570.0     -         -            -     -                          r04_top_regions
 6      9851ea4   pdu_slice  placement        -108.8     -8.8       -7.8      4 tracks     -     11,852 um2, 64%            this table
 6      9851ea4   pdu        placement        -688.5     -173.4     +4.6      109 tracks   -     207,388 um2, 70%           this table
+7      14b034c   pdu        placement        -720.6     -125.2     +4.6      131 tracks   -     207,302 um2, 70%           this table
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
+
+Run 7 is run 6's top again after the host-bus multicycle constraints were written with the slice
+pins as path ends (in run 6 they matched no path): cfg_clk's worst slack went from -198 ps to
+-86 ps, and core_clk's worst path is unchanged in kind (-721 ps, the gate controller's idle
+terms). The slice's inputs did not change between the two commits.
 
 Run 6 is the state of the repository at its commit: the slice is synthesized for the least period
 (580 ps estimate, 74,953 cells) and the top keeps its units in regions. Its worst top paths are
@@ -30,4 +36,4 @@ synchronizer (-190 ps against its one-period bound). The slice's worst paths sta
 FIFO and the pool SRAM's read data. No run has reached detailed routing: the route stage starts
 it only within 15 ps of the period.
 
-Layout pictures of run 6: ``pdu_place.png`` (top) and ``pdu_slice_place.png`` (slice).
+Layout pictures: ``pdu_place.png`` (top, run 7) and ``pdu_slice_place.png`` (slice, run 6).
