@@ -720,9 +720,11 @@ Until then tag commands and slice window accesses end in SLVERR. Registers on cf
 values, and cfg_clk keeps running.
 
 ``cfg_rst_n`` returns the register file to its defaults. The divider keeps running until the
-cfg-domain synchronizer has asserted and then stops. On release the divider restarts first and
-the cfg-domain synchronizer releases two cfg_clk edges later, so the register file takes its
-reset on running edges. The AXI port accepts nothing while the register file is in reset, and
+cfg-domain synchronizer has asserted and then stops. On release the divider restarts first, and
+a core register keeps the register file in reset for 4 core cycles after every restart, which
+is two running cfg_clk edges whatever state the cfg-domain synchronizer powered up in. The
+synchronizer itself releases two cfg_clk edges after the restart. At power-up all resets must
+be asserted together. The AXI port accepts nothing while the register file is in reset, and
 an AXI access in progress gets no response. A slice access or a tag command that the core domain
 has already taken completes there, and one not yet taken is dropped. A cfg reset never creates
 a command in the core domain, because all cfg_clk registers take the reset on the same edge.
