@@ -180,7 +180,27 @@ $(MODEL_DIR)/%.log: model/murphi/%.m
 	grep -E "states|No error" $@
 
 # SIGN-OFF
-# The slice goes first, because the top reads its views and its report.
-signoff: $(BUILD)/pdu_slice/5_final.def $(SLICE_VIEWS)/pdu_slice_typical.lib $(BUILD)/pdu/5_final.def
-	$(SIGNOFF) run signoff/pdu_slice.toml
-	$(SIGNOFF) run signoff/pdu.toml
+# The slice goes first, because the top reads its views and its report. The project's own checks
+# follow on the final layouts of both levels. Every step runs even after another has failed, and
+# the target fails if any did.
+FINAL_STAGE := 5_final
+LEVEL_CHECKS := check-scan check-slvt check-trunk check-clock-slew
+FINAL_CHECK_STAGES := SCAN_STAGE=$(FINAL_STAGE) SLVT_STAGE=$(FINAL_STAGE) TRUNK_STAGE=$(FINAL_STAGE) \
+  CLOCK_SLEW_STAGE=$(FINAL_STAGE) FLAT_STAGE=$(FINAL_STAGE) POWER_STAGE=$(FINAL_STAGE)
+
+signoff: $(BUILD)/pdu_slice/$(FINAL_STAGE).def $(SLICE_VIEWS)/pdu_slice_typical.lib $(BUILD)/pdu/$(FINAL_STAGE).def
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml || failed="$$failed $$level.signoff"; \
+	done; \
+	for level in $(LEVELS); do \
+	  for check in $(LEVEL_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check LEVEL=$$level $(FINAL_CHECK_STAGES) \
+	      STAGE_SPEF=$(BUILD)/$$level/$(FINAL_STAGE).spef || failed="$$failed $$level.$$check"; \
+	  done; \
+	done; \
+	for check in check-xprop check-flat-timing check-power-ratio check-ir-split; do \
+	  $(MAKE) --no-print-directory $$check $(FINAL_CHECK_STAGES) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and own check passed"
