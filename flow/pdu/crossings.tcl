@@ -3,17 +3,17 @@
 # the other row, about 221 um of SRAM column and slice where no cell can stand. Repair
 # spaces its buffers about 50 um apart and then finds room for them only at the two ends,
 # so these wires doubled back on themselves and filled the south port strip. Each of them
-# gets one strong driver at the start of the crossing instead, held in a region beside
-# its slice pin or port, and no step buffers the wire behind it. The pl drivers stand in
-# the spine north of their slice and may be resized. The rx drivers fill the south port
-# strip under their SRAM column, which the floorplan sized for them, so they keep their
-# size. The slice's rx pins take 10 fF each, and the 275 um crossing behind a BUFx8 came
-# to 600 ps of slew with them, so each rx wire lands on a second BUFx8 in the spine
-# above its column. The rx paths still meet their clock through both buffers.
+# gets one strong driver at the start of the crossing instead, held beside its slice pin
+# or port, and no step buffers the wire behind it. The pl drivers stand in
+# the spine north of their slice and may be resized, and so do the drivers of the north
+# row's rx outputs (ready and refusals), above their SRAM column. The rx drivers fill the
+# south port strip under their SRAM column, which the floorplan sized for them, so they
+# keep their size. The slice's rx pins take 10 fF each, and the 275 um crossing behind a
+# BUFx8 came to 600 ps of slew with them, so each rx wire lands on a second BUFx8 in the
+# spine above its column. The rx paths still meet their clock through both buffers.
 set pl_driver BUFx12f_ASAP7_75t_R
 set rx_driver BUFx8_ASAP7_75t_R
 set halo 2.0 ;# macro halo of the floorplan
-set spill 12.0 ;# rx drivers may stand this far beside their SRAM column
 
 proc x_range {names} {
   set block [ord::get_db_block]
@@ -58,6 +58,115 @@ proc drive_crossings {name nets driver box keep} {
   return $buffers
 }
 
+# RX DRIVERS IN THE STRIP
+# The placer pulled the rx drivers towards the landing buffers at the slice's end of the
+# column and past it, under the next slice, so that their inputs ran along the strip and
+# overflowed it. Each driver is put on a legal site right above its port instead, the
+# drivers taking the strip's rows in turn by the order of their ports, and stays there.
+proc strip_rows {x1 x2 y1 y2} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 && [$box yMax] <= $y2 && [$box xMin] <= $x1 && [$box xMax] >= $x2} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $rows] {lindex $item 1}]
+}
+
+# Sites already taken in each row, by taps and other fixed cells.
+proc fixed_spans {rows x1 x2} {
+  set taken {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [$box xMax] > $x1 && [$box xMin] < $x2} {
+      lappend taken $box
+    }
+  }
+  set spans {}
+  foreach row $rows {
+    set row_box [$row getBBox]
+    set row_spans {}
+    foreach box $taken {
+      if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+        lappend row_spans [list [$box xMin] [$box xMax]]
+      }
+    }
+    lappend spans $row_spans
+  }
+  return $spans
+}
+
+# Free site nearest to x in the given direction (1 right, -1 left), clear of the taken spans.
+proc snap_site {x origin site direction} {
+  set sites [expr {double($x - $origin) / $site}]
+  set sites [expr {$direction > 0 ? ceil($sites) : floor($sites)}]
+  return [expr {$origin + $site * int($sites)}]
+}
+
+proc free_site {x width spans origin site direction} {
+  set x [snap_site $x $origin $site $direction]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $spans {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set x [snap_site [expr {$direction > 0 ? $high : $low - $width}] $origin $site $direction]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
+proc place_over_ports {drivers box} {
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  set rows [strip_rows $x1 $x2 $y1 $y2]
+  if {![llength $rows]} {
+    error "crossings: no full row between [join $box { }]"
+  }
+  set spans [fixed_spans $rows $x1 $x2]
+
+  # Each row takes every n-th driver by port order, pushed right past its neighbours and
+  # the taps, then back left where the row's end is passed.
+  set count [llength $rows]
+  set sorted [lsort -integer -index 1 $drivers]
+  for {set slot 0} {$slot < $count} {incr slot} {
+    set row [lindex $rows $slot]
+    set row_spans [lindex $spans $slot]
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set items {}
+    set cursor $x1
+    for {set index $slot} {$index < [llength $sorted]} {incr index $count} {
+      lassign [lindex $sorted $index] inst port_x
+      set width [[$inst getMaster] getWidth]
+      set x [free_site [expr {max($port_x - $width / 2, $cursor)}] $width $row_spans $origin $site 1]
+      lappend items [list $inst $x $width]
+      set cursor [expr {$x + $width}]
+    }
+    set limit $x2
+    for {set index [expr {[llength $items] - 1}]} {$index >= 0} {incr index -1} {
+      lassign [lindex $items $index] inst x width
+      if {$x + $width > $limit} {
+        set x [free_site [expr {$limit - $width}] $width $row_spans $origin $site -1]
+        lset items $index 1 $x
+      }
+      set limit $x
+    }
+    if {[llength $items] && [lindex $items 0 1] < $x1} {
+      error "crossings: row [$row getName] has no room for its [llength $items] drivers"
+    }
+    foreach item $items {
+      lassign $item inst x width
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 proc buffer_output_net {buffer} {
   return [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
 }
@@ -94,21 +203,38 @@ for {set lane 0} {$lane < 4} {incr lane} {
     lappend long_nets [buffer_output_net $buffer]
   }
 
-  lassign [x_range [list u_ctx_main$lane.u_macro]] x1 x2
+  lassign [x_range [list u_pool_lo$lane.u_macro u_ctx_main$lane.u_macro]] x1 x2
   set y2 [expr {[ord::dbu_to_microns [$south_box yMin]] - $halo}]
-  set rx_nets {}
+  set rx_long {}
+  set placed {}
   foreach port [get_ports "rx${north}_valid rx${north}_data* rx${north}_first rx${north}_last
                            rx${north}_bytes* rx${north}_conn* rx${north}_seq*"] {
-    lappend rx_nets [get_nets -of_objects $port]
-  }
-  set rx_long {}
-  foreach buffer [drive_crossings rx_crossing$north $rx_nets $rx_driver \
-      [list [expr {$x1 - $spill}] $core_bottom [expr {$x2 + $spill}] $y2] 1] {
+    set port_box [[$block findBTerm [get_name $port]] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $rx_driver \
+      -location [list [ord::dbu_to_microns $port_x] $core_bottom] -buffer_name crossing -net_name crossing]
+    set_dont_touch $buffer
+    lappend placed [list [$block findInst [get_full_name $buffer]] $port_x]
     lappend rx_long [buffer_output_net $buffer]
   }
+  place_over_ports $placed [list $x1 $core_bottom $x2 $y2]
   set y2 [expr {[ord::dbu_to_microns [$north_box yMin]] - $halo}]
   receive_crossings rx_landing$north $rx_long $rx_driver [list $x1 [expr {$y2 - 4.0}] $x2 $y2]
   lappend long_nets {*}$rx_long
+
+  # The ready and refusal wires of the north slice run back over the south row to their
+  # ports under the column. Repair had put their buffers in the south port strip, beside
+  # the column, and the wires ran along the strip to them. Their drivers stand in the spine
+  # right above the column, below the landing buffers, so that the wires run straight down
+  # over the column.
+  set return_nets {}
+  foreach port [get_ports "rx${north}_ready rx${north}_refuse_*"] {
+    lappend return_nets [get_nets -of_objects $port]
+  }
+  foreach buffer [drive_crossings rx_return$north $return_nets $pl_driver \
+      [list $x1 [expr {$y2 - 8.0}] $x2 [expr {$y2 - 4.0}]] 0] {
+    lappend long_nets [buffer_output_net $buffer]
+  }
 }
 set_dont_touch $long_nets
 puts "top: [llength $long_nets] row crossings each given one driver"

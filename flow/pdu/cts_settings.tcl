@@ -22,6 +22,10 @@ set slow_delay_buffer HB4xp67_ASAP7_75t_L
 set tree_max_skew 30
 set tree_max_slew 45
 
+# The ungated branch joins the controller under the gates to the synchronizers in the
+# spine, about 200 um away, and its first wire came to 211 ps of slew without repeaters.
+set tree_buffer_distance 100
+
 # TRUNK
 # Latencies in ps from the core_clk port, late at the slow corner. The SRAM lead counts
 # from the mean arrival at its region's registers, those inside a slice included.
@@ -29,6 +33,16 @@ set gate_latency_limit 180
 set divider_latency {150 250}
 set sram_lead {60 80}
 set balance_tolerance 10
+set chain_step 150 ;# um between the buffers of a planned clock chain
+set register_latency_limit 640
+set region_skew_limit 60
+set hierarchy_skew_limit 120
+set rx_latency_limit 640
+set rx_skew_limit 60
+
+# The constraints set no slew limit on the clocks. Sign-off holds clock pins to 60 ps at the
+# typical corner, and the trunk report reads the slow corner against the same figure.
+set clock_slew_limit 60
 
 # REPAIR MARGINS
 set setup_margin 0

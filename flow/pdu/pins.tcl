@@ -56,3 +56,38 @@ set_io_pin_constraint -region bottom:[expr {$centre_x + $macro_halo}]-[expr {$ce
   -pin_names [port_names {core_rst_n scan_* test_mode}]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+
+# FAR-ROW RX PORTS
+# The pin placer packs a north lane's rx ports one track apart at the slice's end of the
+# SRAM column, and their drivers, which fill ten rows of the strip, then stood up to 15 um
+# to the side and their inputs ran along the strip. The ports are spread evenly over the
+# whole column instead, in the placer's order, so that each driver stands right above its
+# port.
+proc spread_ports {names span} {
+  set pitch 0.048
+  set offset 0.012
+  set block [ord::get_db_block]
+  lassign [split $span -] x1 x2
+  set ports {}
+  foreach name $names {
+    set box [[$block findBTerm $name] getBBox]
+    lappend ports [list $name [expr {[$box xMin] + [$box xMax]}]]
+  }
+  set first [expr {int(ceil(($x1 - $offset) / $pitch))}]
+  set tracks [expr {int(floor(($x2 - $offset) / $pitch)) - $first}]
+  set count [llength $ports]
+  set index 0
+  foreach port [lsort -integer -index 1 $ports] {
+    set track [expr {$first + int(($index + 0.5) * $tracks / $count)}]
+    place_pin -pin_name [lindex $port 0] -layer M5 -location [list [expr {$offset + $pitch * $track}] 0] \
+      -pin_size {0.024 0.084} -force_to_die_boundary
+    incr index
+  }
+}
+
+for {set column 0} {$column < 4} {incr column} {
+  set north [expr {$column + 4}]
+  set column_span [x_span [list [find_macro "^u_pool_lo$column\[./\]u_macro\$"] \
+    [find_macro "^u_ctx_main$column\[./\]u_macro\$"]]]
+  spread_ports [port_names "rx${north}_* rx_clk$north rx_rst_n$north"] $column_span
+}

@@ -67,9 +67,13 @@ foreach region [dict keys [trunk_heads]] {
 }
 foreach pass {1 2} {
   dict for {region head} [trunk_heads] {
+    set tap_ids {}
+    if {[dict exists $sram_taps $region]} {
+      set tap_ids [lmap tap [dict get $sram_taps $region] {$tap getId}]
+    }
     set register_side {}
     foreach iterm [input_iterms $head] {
-      if {![dict exists $sram_taps $region] || [[$iterm getInst] getId] != [[dict get $sram_taps $region] getId]} {
+      if {[[$iterm getInst] getId] ni $tap_ids} {
         lappend register_side $iterm
       }
     }
@@ -82,10 +86,20 @@ foreach pass {1 2} {
 }
 
 # SRAM LEAD
-dict for {region tap} $sram_taps {
+# A slice's SRAM pins are set one by one on their own buffers, the tag table's as a group.
+dict for {region taps} $sram_taps {
   set goal [expr {[region_mean $region] - $lead_goal}]
-  add_delay [list [$tap findITerm A]] [dbu_location {*}[inst_center $tap]] $goal \
-    [list sram_mean $region]
+  if {[dict exists $sram_drivers $region]} {
+    foreach driver [dict get $sram_drivers $region] {
+      set pin [lindex [input_iterms [output_net $driver]] 0]
+      add_delay [list [$driver findITerm A]] [dbu_location {*}[inst_center $driver]] $goal \
+        [list late_arrival $pin]
+    }
+  } else {
+    set tap [lindex $taps 0]
+    add_delay [list [$tap findITerm A]] [dbu_location {*}[inst_center $tap]] $goal \
+      [list sram_mean $region]
+  }
   set lead [expr {[region_mean $region] - [sram_mean $region]}]
   if {$lead < $lead_least || $lead > $lead_most} {
     puts "trunk: the SRAMs of region $region lead its registers by [format %.1f $lead] ps"

@@ -24,5 +24,20 @@ foreach region [gate_regions] {
     lappend tree_roots [[output_net [port_mux rx_clk$lane]] getName]
   }
 }
+
+# The tree builder buffers only the nets that it is given. Left out, the tag unit's leaf
+# gates drove their registers at 132 ps of slew, and built together with the regions,
+# their registers came up to 78 ps after the rest of the region. The leaf gates get their
+# trees first, so that the regions' trees are balanced against them.
+set leaf_roots {}
+foreach inst [find_insts * ICG*] {
+  if {[is_leaf_gate $inst]} {
+    lappend leaf_roots [[output_net $inst] getName]
+  }
+}
+if {[llength $leaf_roots]} {
+  clock_tree_synthesis -clk_nets $leaf_roots -buf_list $tree_buffers -root_buf $tree_root \
+    -max_slew $tree_max_slew {*}$tree_options
+}
 clock_tree_synthesis -clk_nets $tree_roots -buf_list $tree_buffers -root_buf $tree_root \
-  -max_slew $tree_max_slew {*}$tree_options
+  -max_slew $tree_max_slew -distance_between_buffers $tree_buffer_distance {*}$tree_options

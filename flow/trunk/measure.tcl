@@ -237,21 +237,21 @@ proc pin_slew {iterm} {
 }
 
 # A block's own insertion delay behind a clock pin, from the max_clock_tree_path table of
-# its slow view at the slew that reaches the pin. A view written before the block's tree
-# has a single value there.
-proc block_insertion {iterm} {
+# its slow view (or the given one) at the slew that reaches the pin. A view written before
+# the block's tree has a single value there.
+proc block_insertion {iterm {table max_clock_tree_path}} {
   global slice_views
   set master [[[$iterm getInst] getMaster] getName]
   set pin [[$iterm getMTerm] getName]
-  set key $master/$pin
+  set key $master/$pin/$table
   if {![info exists ::block_insertion_table($key)]} {
     set stream [open $slice_views/${master}_slow.lib]
     set text [read $stream]
     close $stream
     set start [string first "pin(\"$pin\")" $text]
-    set path [string first max_clock_tree_path $text $start]
+    set path [string first $table $text $start]
     if {$start < 0 || $path < 0} {
-      error "trunk: no max_clock_tree_path for $key in the slow view"
+      error "trunk: no $table for $master/$pin in the slow view"
     }
     regexp {cell_rise\((\w+)\)} [string range $text $path end] -> template
     regexp {values\s*\("([^"]+)"\)} [string range $text $path end] -> values
@@ -339,24 +339,42 @@ proc trunk_heads {} {
 }
 
 # REPORT
+# Largest slew at the clock pins below a net, registers and macros alike.
+proc clock_slew {net} {
+  set slews {}
+  foreach iterm [tree_sinks $net] {
+    lappend slews [pin_slew $iterm]
+  }
+  return [tcl::mathfunc::max {*}$slews]
+}
+
+proc limit_note {value limit} {
+  return [expr {$value > $limit ? "  over $limit" : ""}]
+}
+
 proc report_trunk {file} {
+  global gate_latency_limit register_latency_limit region_skew_limit hierarchy_skew_limit
+  global rx_latency_limit rx_skew_limit clock_slew_limit sram_lead
   set stream [open $file w]
   puts $stream "Late arrivals at the slow corner, early ones at the fast corner, in ps from the core_clk port."
+  puts $stream "A slice's registers count at its clock pin plus the insertion of its slow view."
   puts $stream ""
   puts $stream [format "%-10s %12s %12s" gate "clock pin" "gated clock"]
   foreach region [gate_regions] {
     set gate [regional_gate $region]
-    puts $stream [format "%-10s %12.1f %12.1f" $region [late_arrival [$gate findITerm CLK]] \
-      [late_arrival [$gate findITerm GCLK]]]
+    set latency [late_arrival [$gate findITerm CLK]]
+    puts $stream [format "%-10s %12.1f %12.1f%s" $region $latency \
+      [late_arrival [$gate findITerm GCLK]] [limit_note $latency $gate_latency_limit]]
   }
   set divider [divider_gate]
   puts $stream [format "%-10s %12.1f %12.1f" divider [late_arrival [$divider findITerm CLK]] \
     [late_arrival [$divider findITerm GCLK]]]
 
   puts $stream ""
-  puts $stream [format "%-10s %6s %10s %10s %10s %10s %10s" region sinks "late min" "late mean" \
-    "late max" "late skew" "early min"]
+  puts $stream [format "%-10s %6s %10s %10s %10s %10s %10s %10s" region sinks "late min" "late mean" \
+    "late max" "late skew" "early min" "slew"]
   set means {}
+  set core_times {}
   dict for {region head} [trunk_heads] {
     lassign [register_arrivals $head] least mean most
     set early {}
@@ -366,12 +384,30 @@ proc report_trunk {file} {
       }
     }
     set early_text [expr {[llength $early] ? [format %.1f [tcl::mathfunc::min {*}$early]] : "block"}]
-    puts $stream [format "%-10s %6d %10.1f %10.1f %10.1f %10.1f %10s" $region \
-      [llength [register_sinks $head]] $least $mean $most [expr {$most - $least}] $early_text]
+    set skew [expr {$most - $least}]
+    set slew [clock_slew $head]
+    puts $stream [format "%-10s %6d %10.1f %10.1f %10.1f %10.1f %10s %10.1f%s%s%s" $region \
+      [llength [register_sinks $head]] $least $mean $most $skew $early_text $slew \
+      [limit_note $most $register_latency_limit] [limit_note $skew $region_skew_limit] \
+      [limit_note $slew $clock_slew_limit]]
     dict set means $region $mean
+    if {$region eq "cfg"} {
+      set cfg_window [list $least $most]
+    } else {
+      lappend core_times $least $most
+    }
   }
   set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
   puts $stream [format "spread of the region means: %.1f ps" $spread]
+  set core_least [tcl::mathfunc::min {*}$core_times]
+  set core_most [tcl::mathfunc::max {*}$core_times]
+  lassign $cfg_window cfg_least cfg_most
+  puts $stream [format "core_clk registers: %.1f to %.1f ps" $core_least $core_most]
+  puts $stream [format "cfg_clk registers: %.1f to %.1f ps%s" $cfg_least $cfg_most \
+    [expr {$cfg_least < $core_least || $cfg_most > $core_most ? "  outside the core_clk window" : ""}]]
+  set hierarchy_skew [expr {max($core_most, $cfg_most) - min($core_least, $cfg_least)}]
+  puts $stream [format "skew across the hierarchy: %.1f ps%s" $hierarchy_skew \
+    [limit_note $hierarchy_skew $hierarchy_skew_limit]]
 
   puts $stream ""
   puts $stream [format "%-10s %6s %12s %12s %12s" region srams "late min" "late max" "lead"]
@@ -384,21 +420,30 @@ proc report_trunk {file} {
     }
     if {[llength $times]} {
       set lead [expr {[dict get $means $region] - [mean $times]}]
-      lassign $::sram_lead least most
+      lassign $sram_lead least most
       puts $stream [format "%-10s %6d %12.1f %12.1f %12.1f%s" $region [llength $times] \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $lead \
         [expr {$lead < $least || $lead > $most ? "  outside $least to $most" : ""}]]
     }
   }
 
+  # The slice's earliest and latest rx registers come from the two insertion tables of its
+  # slow view, so their difference also holds the view's derates.
   puts $stream ""
-  puts $stream [format "%-10s %12s %12s" lane "rx pin" "rx registers"]
+  puts $stream "rx trees, in ps from each rx_clk port"
+  puts $stream [format "%-10s %12s %12s %12s %12s %10s" lane "rx pin" "pin slew" "first reg" "last reg" "spread"]
   foreach region [gate_regions] {
     if {![regexp {^slice(\d+)$} $region -> lane]} {
       continue
     }
     set pin [[[ord::get_db_block] findInst u_slice$lane] findITerm rx_clk]
-    puts $stream [format "%-10s %12.1f %12.1f" rx_clk$lane [late_arrival $pin] [sink_arrival $pin]]
+    set arrival [late_arrival $pin]
+    set first [expr {$arrival + [block_insertion $pin min_clock_tree_path]}]
+    set last [expr {$arrival + [block_insertion $pin]}]
+    set slew [pin_slew $pin]
+    puts $stream [format "%-10s %12.1f %12.1f %12.1f %12.1f %10.1f%s%s%s" rx_clk$lane $arrival $slew \
+      $first $last [expr {$last - $first}] [limit_note $last $rx_latency_limit] \
+      [limit_note [expr {$last - $first}] $rx_skew_limit] [limit_note $slew $clock_slew_limit]]
   }
   close $stream
 }
