@@ -1,7 +1,4 @@
 #!/bin/sh
-# Proves a level's placed netlist equal to its RTL: equiv.sh LEVEL NETLIST OUT_DIR FILE_LIST HINTS [BLACKBOX ...],
-# with the clock ports in CLOCK_PORTS, the resets in RESET_PORTS, the macros' Liberty in MACRO_LIBS and an
-# optional time limit in WALL_SECONDS.
 set -eu
 
 if [ $# -lt 5 ]; then
@@ -9,78 +6,192 @@ if [ $# -lt 5 ]; then
   exit 2
 fi
 level=$1
-netlist=$2
+netlist=$(realpath "$2")
 out_dir=$3
 file_list=$4
 hints=$(realpath "$5")
 shift 5
+blackboxes="$*"
+helper="python3 $(dirname "$0")/equiv_netlist.py"
+template=$(realpath "$(dirname "$0")/equiv.job.in")
+wall=${WALL_SECONDS:-900}
 
-# The checker refuses inputs in its working folder and paths through links, so it runs in the
-# real output folder with its inputs one folder below.
-mkdir -p "$out_dir/inputs"
-work=$(realpath "$out_dir")
-rm -f "$work/report.json" "$work/equiv.log"
+# The checker refuses inputs in its working folder and paths through links, so each job runs in
+# a real folder of its own with its inputs one folder below.
+mkdir -p "$out_dir"
+out_dir=$(realpath "$out_dir")
+rm -f "$out_dir/report.json"
 
-# The scan outputs exist only in the netlist: they leave the reference and become plain wires
-# in a copy of the netlist, and scan_en and test_mode are held low.
-blackboxes=""
-for module in "$@"; do
-  blackboxes="$blackboxes --blackbox $module"
-done
-kit_cells=""
+# LIBRARIES
+kit=$FLOW_HOME/platforms/asap7/lib/NLDM
+reference_libs=""
 for group in AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz \
              SEQ_RVT_SS_nldm_220123.lib; do
-  kit_cells="$kit_cells --lib $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_$group"
+  reference_libs="$reference_libs --lib $kit/asap7sc7p5t_$group"
 done
 for macro_lib in ${MACRO_LIBS:-}; do
-  kit_cells="$kit_cells --lib $macro_lib"
+  reference_libs="$reference_libs --lib $macro_lib"
 done
-if ! gatesyn ref --top "$level" --remove-port scan_out $blackboxes $kit_cells -o "$work/inputs/reference.v" \
-    --findings "$work/findings.txt" $(cat "$file_list") > "$work/reference.log" 2>&1; then
-  tail -n 5 "$work/reference.log"
-  exit 1
-fi
-python3 - "$netlist" "$work/inputs/netlist.v" <<'PYTHON'
-import re
-import sys
-text = open(sys.argv[1]).read()
-header_end = text.index(");")
-header = re.sub(r",\s*scan_out\b|\bscan_out\s*,\s*", "", text[:header_end], count=1)
-body = re.sub(r"^ output (\[\d+:0\]) scan_out;", r" wire \1 scan_out;", text[header_end:], count=1, flags=re.M)
-open(sys.argv[2], "w").write(header + body)
-PYTHON
 
-libraries=""
+liberty=""
 for vt in RVT LVT SLVT; do
   for group in AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz \
                SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
-    libraries="$libraries'$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_$group', "
+    liberty="$liberty'$kit/asap7sc7p5t_$group', "
   done
 done
 for macro_lib in ${MACRO_LIBS:-}; do
-  libraries="$libraries'$macro_lib', "
+  liberty="$liberty'$macro_lib', "
 done
-clocks=$(printf "'%s', " $CLOCK_PORTS)
-clocks=${clocks%, }
+liberty=${liberty%, }
 
-sed -e "s|@REFERENCE@|inputs/reference.v|g; s|@NETLIST@|inputs/netlist.v|g; s|@TOP@|$level|g" \
-    -e "s|\[@LIBERTY@\]|[${libraries%, }]|; s|\[@CLOCKS@\]|[$clocks]|; s|\['@HINTS@'\]|['$hints']|" \
-    -e "s|@THREADS@|${THREADS:-4}|; s|@REPORT@|report.json|; s|@LOG@|equiv.log|" tools/equiv.job.in > "$work/job.yaml"
+# reference DIR TOP FILE... writes DIR/inputs/reference.v from the RTL, with the black boxes of
+# BOXES and the scan outputs removed where the top has them.
+reference() {
+  work=$1
+  top=$2
+  shift 2
+  mkdir -p "$work/inputs"
+  boxes=""
+  for module in $BOXES; do
+    boxes="$boxes --blackbox $module"
+  done
+  top_file=$(grep -l "^module $top\b" "$@" | head -n 1)
+  if [ -z "$top_file" ]; then
+    echo "equiv: no file of the list holds module $top"
+    return 1
+  fi
+  removed=""
+  if grep -qE "^\s*output\s.*\bscan_out\b" "$top_file"; then
+    removed="--remove-port scan_out"
+  fi
+  if ! gatesyn ref --top "$top" $removed $boxes $reference_libs -o "$work/inputs/reference.v" \
+      --findings "$work/findings.txt" "$@" > "$work/reference.log" 2>&1; then
+    tail -n 5 "$work/reference.log"
+    echo "equiv: no reference for $top, see $work/reference.log"
+    return 1
+  fi
+}
 
-if [ -n "${WALL_SECONDS:-}" ]; then
-  sed -i "s/^budget_wall_s: .*/budget_wall_s: $WALL_SECONDS/" "$work/job.yaml"
+# prove DIR TOP GOLDEN CANDIDATE CLOCKS KEYS runs one job with the keys of its claim and prints its
+# verdict. Only exit 0 is a proof; an undecided point ends with another status.
+prove() {
+  work=$1
+  clocks=$(printf "'%s', " $5)
+  sed -e "s|@GOLDEN@|$3|; s|@CANDIDATE@|$4|; s|@TOP@|$2|g; s|@LIBERTY@|$liberty|" \
+      -e "s|@CLOCKS@|${clocks%, }|; s|@THREADS@|${THREADS:-4}|; s|@WALL@|$wall|" "$template" > "$work/job.yaml"
+  printf '%s\n' "$6" >> "$work/job.yaml"
+  rm -f "$work/report.json"
+  status=0
+  (cd "$work" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
+  verdict=$(grep -h "Verdict" "$work/run.log" | sed 's/^.*\] //' | cut -c1-300)
+  echo "equiv: $(basename "$work"): ${verdict:-no verdict, see $work/run.log} ($status)"
+  return $status
+}
+
+level_keys="constants: {scan_en: 0, test_mode: 0}"
+rtl_files=$(cat "$file_list")
+
+# ONE JOB
+# The slice is proved whole, from the stages of its synthesis, with its registers free.
+if [ -z "${BOXED_UNITS:-}" ]; then
+  BOXES=$blackboxes
+  reference "$out_dir" "$level" $rtl_files
+  $helper scan-out "$netlist" "$out_dir/inputs/netlist.v" "$level"
+  prove "$out_dir" "$level" "'inputs/reference.v', 'inputs/reference.v.boxes'" \
+    "'inputs/netlist.v', 'inputs/reference.v.boxes'" "$CLOCK_PORTS" \
+    "$level_keys
+mode: replace
+golden_x: free
+coarse_cells: true
+hints: ['$hints']"
+  exit 0
 fi
 
-# Naming the resets lets the proof start both designs from their reset state, which a top whose
-# registers reset synchronously needs.
-if [ -n "${RESET_PORTS:-}" ]; then
-  resets=$(printf "%s: 0, " $RESET_PORTS)
-  printf 'reset: {%s}\nreset_cycles: 16\n' "${resets%, }" >> "$work/job.yaml"
+# UNITS
+# The top runs in three kinds of job: each boxed unit alone against its RTL, the rest of the top
+# with those units as boxes of the netlist's ports, and the netlist of the units against the
+# placed netlist. Together they cover every register and output of the placed top.
+# In the first two kinds the registers are free, and the search pairs them by name. Where the RTL
+# holds an x (the event queue reads past its last entry), that x may take any value.
+unit_keys() {
+  golden_x=free
+  if grep -q "^x " "$1/findings.txt"; then
+    golden_x=dont_care
+  fi
+  printf 'mode: replace\ngolden_x: %s\nclock_gates: as_enables\ncoarse_cells: true\n' $golden_x
+}
+
+units=$(realpath "${UNIT_NETLIST:?UNIT_NETLIST names the netlist that keeps the units as modules}")
+test -s "$units" || { echo "equiv: no unit netlist $units; synthesis writes it beside synth.v"; exit 1; }
+failed=""
+glue_files=$rtl_files
+glue_boxes=$blackboxes
+glue_candidate=$units
+summary=""
+for entry in $BOXED_UNITS; do
+  unit=${entry%%:*}
+  rest=${entry#*:}
+  instance=${rest%%:*}
+  unit_clocks=$(echo "${rest#*:}" | tr ',' ' ')
+  work=$out_dir/$unit
+  BOXES=""
+  reference "$work" "$unit" $rtl_files
+  $helper unit "$units" "$unit" "$instance" "$work/inputs/reference.v" "$work" "$glue_candidate" > "$work/cut.log"
+  cat "$work/${unit}_cells.v" "$work/${unit}_adapter.v" > "$work/candidate.v"
+  $helper names "$work/inputs/reference.v" "$work/inputs/golden.v" \
+    "$work/candidate.v" "$work/inputs/netlist.v" "${unit}_cells" > "$work/names.log"
+
+  prove "$work" "$unit" "'inputs/golden.v'" "'inputs/netlist.v'" "$unit_clocks" "$(unit_keys "$work")" || failed="$failed $unit"
+  summary="$summary $work"
+
+  unit_file=$(grep -l "^module $unit\b" $rtl_files | head -n 1)
+  glue_files=$(printf '%s\n' $glue_files | grep -vx "$unit_file"; printf '%s\n' "$work/${unit}_adapter.v" "$work/${unit}_box.v")
+  glue_boxes="$glue_boxes ${unit}_cells"
+  glue_candidate=$work/glue.v
+done
+
+# GLUE
+work=$out_dir/glue
+BOXES=$glue_boxes
+reference "$work" "$level" $glue_files
+$helper scan-out "$glue_candidate" "$work/candidate.v" "$level"
+$helper names "$work/inputs/reference.v" "$work/inputs/golden.v" \
+  "$work/candidate.v" "$work/inputs/netlist.v" "$level" > "$work/names.log"
+prove "$work" "$level" "'inputs/golden.v', 'inputs/reference.v.boxes'" "'inputs/netlist.v', 'inputs/reference.v.boxes'" \
+  "$CLOCK_PORTS" "$level_keys
+$(unit_keys "$work")" || failed="$failed glue"
+summary="$summary $work"
+
+# PLACED NETLIST
+# The placed netlist keeps every register and instance name of the unit netlist, so the two are
+# compared register by register; the units are flattened and only the slices stay boxes.
+work=$out_dir/placed
+mkdir -p "$work/inputs"
+$helper scan-out "$units" "$work/inputs/units.v" "$level"
+$helper scan-out "$netlist" "$work/inputs/netlist.v" "$level"
+cp "$out_dir/glue/inputs/reference.v.boxes" "$work/inputs/boxes.v"
+prove "$work" "$level" "'inputs/units.v', 'inputs/boxes.v'" "'inputs/netlist.v', 'inputs/boxes.v'" "$CLOCK_PORTS" \
+  "$level_keys
+mode: strict" || failed="$failed placed"
+summary="$summary $work"
+
+if [ -n "$failed" ]; then
+  echo "equiv: $level has no proof, failed:$failed"
+  exit 1
 fi
 
-# Only exit 0 is a proof; an undecided point ends with another status.
-cd "$work"
-status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
-grep -E "Verdict" run.log || tail -n 5 run.log
-exit $status
+# The level's report lists each job's own report, written only when all of them passed.
+python3 - "$out_dir/report.json" $summary <<'PYTHON'
+import json
+import os
+import sys
+jobs = []
+for work in sys.argv[2:]:
+    report = json.load(open(os.path.join(work, 'report.json')))
+    jobs.append({'job': os.path.basename(work), 'verdict': report['verdict'], 'claim': report['claim'],
+                 'wall_s': report['resources']['wall_s'], 'report': os.path.join(work, 'report.json')})
+    if report['verdict'] != 'EQUIVALENT':
+        sys.exit('equiv: %s ended %s' % (work, report['verdict']))
+json.dump({'verdict': 'EQUIVALENT', 'jobs': jobs}, open(sys.argv[1], 'w'), indent=1)
+PYTHON

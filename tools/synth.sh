@@ -3,7 +3,7 @@
 set -eu
 
 mkdir -p "$OUT_DIR"
-rm -f "$OUT_DIR/synth.v" "$OUT_DIR/counts.txt"
+rm -f "$OUT_DIR/synth.v" "$OUT_DIR/units.v" "$OUT_DIR/counts.txt"
 
 if ! gatesyn --run-record "$OUT_DIR/run.json" tools/synth.tcl > "$OUT_DIR/synth.log" 2>&1; then
   tail -n 20 "$OUT_DIR/synth.log"

@@ -73,6 +73,9 @@ set_layout_estimate -figures {latency 0}
 synthesize -effort high -tradeoff 8 -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/synth.v
 
+# The same netlist with the top's units kept as modules, for their equivalence jobs
+write_netlist $out_dir/units.v
+
 # REPORTS
 report_results > $out_dir/results.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
