@@ -105,17 +105,21 @@ bench:
 
 # EQUIVALENCE
 # The placed netlist of each level against its RTL, with scan_en and test_mode held low. The top's
-# slices are black boxes, proved at their own level, and its SRAMs are compared at their pins.
+# slices are black boxes, proved at their own level, and its SRAMs are compared at their pins. The
+# top is proved in parts: each unit below alone against its RTL (module, instance, clock ports), the
+# rest of the top with these units as boxes, and the netlist in which synthesis keeps the units as
+# modules against the placed one.
 lanes := 0 1 2 3 4 5 6 7
 equiv_clocks_pdu_slice := core_clk rx_clk
 equiv_clocks_pdu := core_clk $(lanes:%=rx_clk%) scan_clk
-equiv_resets_pdu := core_rst_n cfg_rst_n $(lanes:%=rx_rst_n%)
-# The top's search has not yet reached a proof, so CI bounds it at 15 minutes.
-equiv_wall_pdu := 900
+equiv_units_pdu := pdu_resets:u_resets:core_root,cfg_clk pdu_tag_unit:u_tag:core_clk pdu_event_queue:u_events:core_clk \
+  pdu_register_file:u_regs:cfg_clk
+# Each job's budget, so that the top's six jobs end within CI's 15 minutes even if all run out.
+equiv_wall := 120
 
 $(BUILD)/equiv/%/report.json: $(BUILD)/%/2_place.def
-	env CLOCK_PORTS="$(equiv_clocks_$*)" RESET_PORTS="$(equiv_resets_$*)" WALL_SECONDS="$(equiv_wall_$*)" \
-	  MACRO_LIBS="$(call macro_libs,$*)" \
+	env CLOCK_PORTS="$(equiv_clocks_$*)" BOXED_UNITS="$(equiv_units_$*)" UNIT_NETLIST=$(BUILD)/$*/synth/units.v \
+	  WALL_SECONDS=$(equiv_wall) MACRO_LIBS="$(call macro_libs,$*)" \
 	  THREADS=$(THREADS) $(EQUIV) $* $(BUILD)/$*/2_place.v $(BUILD)/equiv/$* $(BUILD)/$*/synth/files.f \
 	  $(BUILD)/$*/synth/hints $(call blackboxes,$*)
 
