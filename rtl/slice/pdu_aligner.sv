@@ -83,24 +83,25 @@ module pdu_aligner
   assign a_side = read_side;
 
   // The small fields of the entry at the read side are kept in registers of their own, so
-  // the framer's decisions start from flops rather than from the entry multiplexer.
-  logic next_side;
-  logic next_written;
+  // the framer's decisions start from flops rather than from the entry multiplexer. Both
+  // candidates are formed first and the framer's late finish picks one at the end.
+  logic stay_written;   // the entry read next cycle if the piece stays is being written now
+  logic move_written;   // the same for the other entry, read next if the piece finishes
 
-  assign next_side = a_done ? !read_side : read_side;
-  assign next_written = count != 2'd2 && write_side == next_side;
+  assign stay_written = count != 2'd2 && write_side == read_side;
+  assign move_written = count != 2'd2 && write_side != read_side;
 
   always_ff @(posedge clk) begin
-    a_first <= next_written ? r_first : entry_first[next_side];
-    a_last <= next_written ? r_last : entry_last[next_side];
-    a_bytes <= next_written ? r_bytes : entry_bytes[next_side];
-    a_conn <= next_written ? r_conn : entry_conn[next_side];
-    a_seq <= next_written ? r_seq : entry_seq[next_side];
-    a_load <= next_written ? r_load : entry_load[next_side];
-    a_spare_ok <= next_written ? r_spare_ok : entry_spare_ok[next_side];
-    a_spare <= next_written ? r_spare : entry_spare[next_side];
-    a_owned <= next_written ? r_slot_hit : entry_owned[next_side];
-    a_owned_slot <= next_written ? r_slot : entry_owned_slot[next_side];
+    a_first <= a_done ? (move_written ? r_first : entry_first[!read_side]) : (stay_written ? r_first : entry_first[read_side]);
+    a_last <= a_done ? (move_written ? r_last : entry_last[!read_side]) : (stay_written ? r_last : entry_last[read_side]);
+    a_bytes <= a_done ? (move_written ? r_bytes : entry_bytes[!read_side]) : (stay_written ? r_bytes : entry_bytes[read_side]);
+    a_conn <= a_done ? (move_written ? r_conn : entry_conn[!read_side]) : (stay_written ? r_conn : entry_conn[read_side]);
+    a_seq <= a_done ? (move_written ? r_seq : entry_seq[!read_side]) : (stay_written ? r_seq : entry_seq[read_side]);
+    a_load <= a_done ? (move_written ? r_load : entry_load[!read_side]) : (stay_written ? r_load : entry_load[read_side]);
+    a_spare_ok <= a_done ? (move_written ? r_spare_ok : entry_spare_ok[!read_side]) : (stay_written ? r_spare_ok : entry_spare_ok[read_side]);
+    a_spare <= a_done ? (move_written ? r_spare : entry_spare[!read_side]) : (stay_written ? r_spare : entry_spare[read_side]);
+    a_owned <= a_done ? (move_written ? r_slot_hit : entry_owned[!read_side]) : (stay_written ? r_slot_hit : entry_owned[read_side]);
+    a_owned_slot <= a_done ? (move_written ? r_slot : entry_owned_slot[!read_side]) : (stay_written ? r_slot : entry_owned_slot[read_side]);
   end
 
   always_ff @(posedge clk) begin

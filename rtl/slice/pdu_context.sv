@@ -17,6 +17,7 @@ module pdu_context
   input  logic [5:0]              head_bytes,
   input  logic [7:0]              head_conn,
   input  logic [31:0]             head_seq,
+  input  logic [31:0]             head_beat_seq,
   output logic                    head_pop,
   input  logic                    fifo_reset,
 
@@ -50,6 +51,8 @@ module pdu_context
   output logic                    r_spare_ok,   // a slot is reserved for this segment
   output logic [5:0]              r_spare,
   output logic [5:0][7:0]         r_early,      // piece bytes at header offsets 0, 2, 8, 9, 18, 19 after the held bytes
+  output logic [5:0]              r_held_past,  // the held bytes cover each of those offsets
+  output logic [1:0]              r_tag_in,     // held and piece bytes reach header offset 9 (NVMe tag) and 19 (iSCSI tag)
   output logic                    r_take,       // piece moves into the aligner at this edge
 
   // COMMIT FROM THE OUTPUT STAGE
@@ -193,8 +196,6 @@ module pdu_context
     head_slot_hit = 1'b0;
     head_slot = '0;
     head_held = '0;
-    spare_found = 1'b0;
-    spare_slot = '0;
     for (int slot = 0; slot < 64; slot++) begin
       if (slot_owned[slot] && slot_conn[slot] == head_conn_q) begin
         head_slot_hit = 1'b1;
@@ -202,12 +203,35 @@ module pdu_context
         head_held = head_held | slot_held[slot];
       end
     end
-    for (int slot = 63; slot >= 0; slot--) begin
-      if (!slot_owned[slot] && !slot_reserved[slot]) begin
-        spare_found = 1'b1;
-        spare_slot = 6'(slot);
-      end
+  end
+
+  // SPARE SLOT
+  // The lowest free slot is found in groups of eight, each group's lowest in parallel, so the
+  // search is a short tree rather than a chain through all 64 slots.
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    logic [2:0] index;
+    index = '0;
+    for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+      if (bits[bit_index])
+        index = 3'(bit_index);
     end
+    return index;
+  endfunction
+
+  logic [63:0]     slot_free;
+  logic [7:0]      group_free;
+  logic [7:0][2:0] group_lowest;
+  logic [2:0]      spare_group;
+
+  always_comb begin
+    slot_free = ~slot_owned & ~slot_reserved;
+    for (int group = 0; group < 8; group++) begin
+      group_free[group] = |slot_free[8*group +: 8];
+      group_lowest[group] = lowest_of_eight(slot_free[8*group +: 8]);
+    end
+    spare_group = lowest_of_eight(group_free);
+    spare_found = |group_free;
+    spare_slot = {spare_group, group_lowest[spare_group]};
   end
 
   // SWEEP AND COMMAND STATE
@@ -237,8 +261,10 @@ module pdu_context
   assign head_gate = !cmd_active && gate_swept && gate_open && flight_count != 4'(FLIGHT_DEPTH) && !fifo_reset;
 
   // A continuation needs no read, so it leaves in its first cycle at the head. Its read is
-  // still issued, which keeps the compare of the late FIFO outputs off the SRAM enable.
-  assign head_continue = lineage_ok && youngest_closed && youngest_conn == head_conn && youngest_end == head_seq;
+  // still issued, which keeps the compare of the late FIFO outputs off the SRAM enable. A
+  // first piece is always a beat's first half, so the compare takes the beat's sequence
+  // ahead of the FIFO's half select.
+  assign head_continue = lineage_ok && youngest_closed && youngest_conn == head_conn && youngest_end == head_beat_seq;
 
   // The FIFO's connection output arrives late, so the pool table is matched on its copy of
   // the cycle before: a connection with a held header reads the context again, with its
@@ -481,19 +507,40 @@ module pdu_context
     end
   end
 
+  // The early lookup's compares on the held count are taken here, beside the count's own
+  // register, so that lookup starts from flops.
+  function automatic logic [5:0] held_past(input logic [5:0] held);
+    logic [5:0] past;
+    for (int index = 0; index < 6; index++)
+      past[index] = held > 6'(EARLY_OFFSETS[index]);
+    return past;
+  endfunction
+
+  function automatic logic [1:0] tag_in(input logic [5:0] bytes, input logic [5:0] held);
+    return {7'(bytes) + 7'(held) > 7'd19, 7'(bytes) + 7'(held) > 7'd9};
+  endfunction
+
+  logic [5:0] head_r_held;
+  logic [5:0] match_r_held;
+
+  assign head_r_held = head_slot_hit ? head_held : 6'd0;
+  assign match_r_held = match_hit ? match_held : 6'd0;
+
   always_ff @(posedge clk) begin
     if (r_free) begin
       r_slot_hit <= head_slot_hit;
-      r_held <= head_slot_hit ? head_held : 6'd0;
+      r_held <= head_r_held;
+      r_held_past <= held_past(head_r_held);
+      r_tag_in <= tag_in(head_bytes, head_r_held);
       r_slot <= head_slot;
     end else if (do_read_r) begin
       r_slot_hit <= match_hit;
-      r_held <= match_hit ? match_held : 6'd0;
+      r_held <= match_r_held;
+      r_held_past <= held_past(match_r_held);
+      r_tag_in <= tag_in(r_bytes, match_r_held);
       r_slot <= match_slot;
     end
   end
-
-
 
   // FLIGHT TABLE UPDATE
   logic flight_push;

@@ -35,14 +35,24 @@ module pdu_crc_shift
 
   localparam step_table_t STEP_ROWS = step_rows();
 
-  logic [31:0]      state;
-  logic [15:0]      remaining;
-  logic [STEPS-1:0] step;  // one-hot
-  logic [1:0]       digit;
-  logic             last;
+  logic [31:0]           state;
+  logic [15:0]           remaining;
+  logic [STEPS-1:0]      step;   // one-hot
+  logic [3:0][STEPS-1:0][2:0] pick;   // matrix of this cycle, one copy for every eight rows
+  logic                  last;
 
-  assign digit = remaining[1:0];
   assign last  = ~|remaining[15:2];
+
+  // The matrix select is registered, so the digit decode stays off the product's path. It is
+  // one-hot over step and digit, and zero for a zero digit.
+  function automatic logic [STEPS-1:0][2:0] pick_of(input logic [STEPS-1:0] at, input logic [1:0] digit);
+    logic [STEPS-1:0][2:0] picked;
+    for (int index = 0; index < STEPS; index++) begin
+      for (int value = 1; value < 4; value++)
+        picked[index][value-1] = at[index] && digit == 2'(value);
+    end
+    return picked;
+  endfunction
 
   // MATRIX OF THIS STEP
   logic [31:0][31:0] step_row;
@@ -53,7 +63,7 @@ module pdu_crc_shift
       step_row[row] = '0;
       for (int index = 0; index < STEPS; index++) begin
         for (int value = 1; value < 4; value++) begin
-          if (step[index] && digit == 2'(value))
+          if (pick[row / 8][index][value-1])
             step_row[row] = step_row[row] | STEP_ROWS[index][value-1][row];
         end
       end
@@ -81,11 +91,13 @@ module pdu_crc_shift
       state     <= crc_in;
       remaining <= length;
       step      <= STEPS'(1);
+      pick      <= {4{pick_of(STEPS'(1), length[1:0])}};
     end else if (busy) begin
-      if (digit != 2'd0)
+      if (|pick[0])
         state <= product;
       remaining <= remaining >> 2;
       step      <= step << 1;
+      pick      <= {4{pick_of(step << 1, remaining[3:2])}};
     end
   end
 

@@ -112,6 +112,7 @@ module pdu_crc_update
   logic [31:0]            contribution_1;
   logic [INDEX_WIDTH-1:0] first_index_1;
   logic [INDEX_WIDTH-1:0] last_index_1;
+  logic [W-1:0]           last_lane_1;    // one-hot, selects the trail matrix without a decode
   logic                   empty_1;
 
   always_ff @(posedge clk) begin
@@ -129,6 +130,7 @@ module pdu_crc_update
       contribution_1 <= contribution;
       first_index_1  <= first_index;
       last_index_1   <= last_index;
+      last_lane_1    <= last_lane;
       empty_1        <= ~|mask;
     end
   end
@@ -146,7 +148,7 @@ module pdu_crc_update
     for (int entry = 0; entry <= W; entry++)
       fold_select[entry] = count == COUNT_WIDTH'(entry);
     for (int trail = 0; trail < W; trail++)
-      trail_select[trail] = last_index_1 == INDEX_WIDTH'(W - 1 - trail);
+      trail_select[trail] = last_lane_1[W - 1 - trail];
   end
 
   always_comb begin
@@ -161,7 +163,7 @@ module pdu_crc_update
   end
 
   logic                  valid_2;
-  logic                  chain_2;
+  logic [31:0]           chain_2;           // one copy a bit, since the select fans out into every row
   logic [31:0]           crc_2;
   logic [SIDE_WIDTH-1:0] side_2;
   logic [31:0]           aligned_2;
@@ -176,7 +178,7 @@ module pdu_crc_update
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      chain_2       <= chain_1;
+      chain_2       <= {32{chain_1}};
       crc_2         <= crc_1;
       side_2        <= side_1;
       aligned_2     <= aligned;
@@ -191,8 +193,12 @@ module pdu_crc_update
   logic [31:0][31:0] fold_row;
   logic [31:0]       folded;
   logic [31:0]       running;
+  logic [31:0]       running_check;     // copy for the residue compare, away from the fold's fan-out
 
-  assign start_state = chain_2 ? running : crc_2;
+  always_comb begin
+    for (int column = 0; column < 32; column++)
+      start_state[column] = chain_2[column] ? running[column] : crc_2[column];
+  end
 
   always_comb begin
     for (int row = 0; row < 32; row++) begin
@@ -215,11 +221,13 @@ module pdu_crc_update
   always_ff @(posedge clk) begin
     if (advance && valid_2)
       running <= folded;
+    if (advance && valid_2)
+      running_check <= folded;
     if (advance)
       out_side <= side_2;
   end
 
   assign crc_out     = running;
-  assign out_residue = crc_residue_ok(running);
+  assign out_residue = crc_residue_ok(running_check);
 
 endmodule

@@ -335,16 +335,20 @@ module pdu_framer
   logic [6:0]  new_hlen;
   logic [6:0]  base;
 
+  logic        fields_end_header;   // the header and its digest end with the length fields
+
   // A fields cut always ends at header offset 8, so its long differences take a constant; a
   // measuring cycle takes the held count.
   assign base = decode ? f_hpos : 7'd8;
+  assign fields_end_header = (f_protocol ? iscsi_h2 : 12'(len_h2)) == 12'(base);
   assign iscsi_h2 = 12'd48 + {2'b00, field_ahs, 2'b00} + {9'd0, f_hd, 2'd0};
 
   always_comb begin
     if (!f_protocol) begin
-      type_known = field_type == 8'h07 || field_type == 8'h03 || field_type == 8'h05 || field_type == 8'h09;
-      kind_pre = field_type == 8'h07 ? KIND_DATA : type_known ? KIND_CTRL : KIND_SKIP;
-      type_known = type_known && field_hlen == 8'd24;
+      // A handled type with a header length other than 24 is reserved.
+      type_known = (field_type == 8'h07 || field_type == 8'h03 || field_type == 8'h05 || field_type == 8'h09) &&
+                   field_hlen == 8'd24;
+      kind_pre = !type_known ? KIND_SKIP : field_type == 8'h07 ? KIND_DATA : KIND_CTRL;
       len_h2 = 9'(field_hlen) + {6'd0, f_hd, 2'd0};
       nvme_data = field_plen > 32'(len_h2);
       shape_bad = field_hlen > 8'd60 || field_hlen < 8'd8 || field_plen < 32'(len_h2) ||
@@ -392,6 +396,12 @@ module pdu_framer
   assign pending_to_d1 = 32'(f_to_h) + 32'(f_dsl) - 32'(avail);
   assign pending_to_e = 32'(f_to_h) + 32'(f_dsl) + 32'(f_tail) - 32'(avail);
   assign pending_length = 32'(f_h2) + 32'(f_dsl) + 32'(f_tail);
+
+  // Only data and control PDUs have size limits. A reserved PDU of any length is skipped and
+  // counted as reserved, without a NOT_PLACED event.
+  logic pending_too_big;
+
+  assign pending_too_big = f_kind == KIND_DATA ? pending_length >= SIZE_LIMIT : f_kind == KIND_CTRL && pending_length > 32'd256;
 
   // A decoded iSCSI header has no cut of its own to spread the sum over, so a second cycle
   // without bytes adds up its ends. This keeps the data segment length off the field path.
@@ -457,12 +467,19 @@ module pdu_framer
   assign run_new_length = 17'(f_run_length) + 17'(seg_total);
   assign run_new_end = (run_active ? f_run_end : 17'(f_run_diff)) + 17'(seg_total);
   // The room left to the run is counted down piece by piece from the measure, so the last
-  // piece compares it with its own byte count only.
+  // piece compares it with its own byte count only. A refused segment that starts short of
+  // the run counts down the bytes to the run's start in the same register instead.
   logic [32:0] f_room_end;       // data bytes between the run's end so far and the data end
   logic [16:0] f_room_length;    // bytes the run can still take below 64 KiB
+  logic        f_short_of_run;   // refused segment starts after the expected byte and before the run
+  logic        room_end_fits;
+  logic        room_length_fits;
+  logic        reaches_run;      // refused segment turns out to overlap the run, so it is old, not refused
 
-  assign run_fits = !f_room_end[32] && (f_room_end[31:6] != 26'd0 || f_room_end[5:0] >= a_bytes) &&
-                    !f_room_length[16] && (f_room_length[15:6] != 10'd0 || f_room_length[5:0] >= a_bytes);
+  assign room_end_fits = !f_room_end[32] && (f_room_end[31:6] != 26'd0 || f_room_end[5:0] >= a_bytes);
+  assign room_length_fits = !f_room_length[16] && (f_room_length[15:6] != 10'd0 || f_room_length[5:0] >= a_bytes);
+  assign run_fits = room_end_fits && room_length_fits;
+  assign reaches_run = f_short_of_run && mode == MODE_REFUSE && segment_ends && !room_end_fits;
 
   // NEXT STATE
   logic       ring_wait;
@@ -491,14 +508,37 @@ module pdu_framer
                           (fields_cut ? !(fields_done && shape_bad) : in_header && !header_ends && f_held) &&
                           next_hpos != 7'd0 && next_hpos <= 7'd64;
 
+  // Each room is positive wherever it is read, so it is summed in 32 bits and then widened.
+  // A 33-bit sum would carry a sequence that wraps past zero into the sign bit. Three
+  // operands keep the sequence difference off a chain of two subtractions.
+  logic [31:0] room_to_end;
+  logic [31:0] room_to_run;
+
+  assign room_to_end = f_to_d1 + f_expected - a_seq;
+  assign room_to_run = 32'(f_run_start) + f_expected - a_seq;
+
   always_ff @(posedge clk) begin
     if (advance && measure) begin
-      f_room_end <= run_active ? 33'(f_to_d1) - 33'(f_run_end) : 33'(f_to_d1 + f_expected - a_seq);
+      if (!run_active)
+        f_room_end <= 33'(room_to_end);
+      else if (run_extends)
+        f_room_end <= 33'(f_to_d1) - 33'(f_run_end);
+      else
+        f_room_end <= 33'(room_to_run);
       f_room_length <= 17'h0FFFF - 17'(f_run_length);
-    end else if (advance && running) begin
+    end else if (advance) begin
       f_room_end <= f_room_end - 33'(a_bytes);
       f_room_length <= f_room_length - 17'(a_bytes);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      f_short_of_run <= 1'b0;
+    else if (land_copy || (cut_valid && segment_ends))
+      f_short_of_run <= 1'b0;
+    else if (advance && measure)
+      f_short_of_run <= run_active && !f_stale && diff != 32'd0 && diff[31:16] == 16'd0 && diff[15:0] < f_run_start;
   end
 
   // UNPACKED LANDED ROW
@@ -750,7 +790,7 @@ module pdu_framer
       end else if (settle) begin
         f_to_d1 <= settle_to_d1;
         f_to_e <= settle_to_e;
-        f_too_big <= pending_length >= SIZE_LIMIT || (f_kind == KIND_CTRL && pending_length > 32'd256);
+        f_too_big <= pending_too_big;
       end else if (fields_done || decode) begin
         f_hpos <= decode ? f_hpos : 7'd8;
         f_rotate <= next_off - (decode ? f_hpos[5:0] : 6'd8);
@@ -762,7 +802,7 @@ module pdu_framer
         f_kind <= kind_pre;
         f_reserved <= !type_known && !shape_bad;
         f_held <= !shape_bad;
-        f_too_big <= f_protocol ? 1'b0 : field_plen >= SIZE_LIMIT || (kind_pre == KIND_CTRL && field_plen > 32'd256);
+        f_too_big <= !f_protocol && (kind_pre == KIND_DATA ? field_plen >= SIZE_LIMIT : kind_pre == KIND_CTRL && field_plen > 32'd256);
         f_dsl <= field_dsl;
         f_has_data <= f_protocol ? field_dsl != 24'd0 : nvme_data;
         f_h2 <= f_protocol ? iscsi_h2 : 12'(len_h2);
@@ -780,7 +820,7 @@ module pdu_framer
         f_to_d1 <= f_pending ? pending_to_d1 : f_to_d1 > 32'(avail) ? less_bytes(f_to_d1, avail) : 32'd0;
         f_to_e <= f_pending ? pending_to_e : less_bytes(f_to_e, avail);
         if (f_pending)
-          f_too_big <= pending_length >= SIZE_LIMIT || (f_kind == KIND_CTRL && pending_length > 32'd256);
+          f_too_big <= pending_too_big;
       end
     end
   end
@@ -901,7 +941,7 @@ module pdu_framer
   logic [31:0]    c_data_crc;
   logic [11:0]    c_to_d0;
   logic [21:0]    c_to_d1;
-  logic [21:0]    c_data_length;
+  logic [31:0]    c_data_length;
   logic [31:0]    c_seq;
   logic           c_load;
   logic [21:0]    c_load_offset;
@@ -983,7 +1023,7 @@ module pdu_framer
       c_data_crc <= running ? (run_active ? f_run_crc : 32'd0) : load ? f_row_crc : f_merge_crc;
       c_to_d0 <= f_to_d0;
       c_to_d1 <= f_to_d1[21:0];
-      c_data_length <= f_to_d1[21:0] - 22'(f_to_d0);
+      c_data_length <= f_to_d1 - 32'(f_to_d0);
       c_seq <= a_seq;
       c_load <= load;
       c_load_offset <= f_row_offset;
@@ -996,15 +1036,15 @@ module pdu_framer
       c_data_check <= pdu_ends && f_dd && f_kind != KIND_SKIP && f_has_data;
       c_ring_start <= header_ends && f_kind == KIND_CTRL && !f_too_big && f_held;
       // An 8-byte header ends with its fields cut, so it is counted there.
-      c_reserved <= (header_ends && f_reserved) || (processing && fields_done && (shape_bad || (!type_known && new_to_h == 12'd0)));
+      c_reserved <= (header_ends && f_reserved) || (processing && fields_done && (shape_bad || (!type_known && fields_end_header)));
       c_reason <= header_ends && f_too_big ? (f_kind == KIND_CTRL ? WHY_CTRL_BIG : WHY_PDU_SIZE) : 4'd0;
       c_kind <= f_too_big ? KIND_SKIP : f_kind;
-      c_mode <= run_refused ? MODE_REFUSE : overlap ? MODE_OLD : mode;
+      c_mode <= run_refused ? MODE_REFUSE : overlap || reaches_run ? MODE_OLD : mode;
       c_conn <= a_conn;
       c_seg_last <= segment_ends;
       c_seg_seq <= first_cut ? a_seq : f_seg_seq;
       c_seg_length <= seg_total;
-      c_seg_reason <= run_refused ? (run_new_length[16] ? WHY_RUN_SIZE : WHY_ORDER) : overlap ? WHY_OLD : seg_reason;
+      c_seg_reason <= run_refused ? (room_end_fits ? WHY_RUN_SIZE : WHY_ORDER) : overlap || reaches_run ? WHY_OLD : seg_reason;
       c_pdu_count <= f_pdu_count;
       c_write_back <= segment_ends && ((processing && !overlap) || (running && run_fits));
       c_pool_own <= ends_in_header;
@@ -1026,6 +1066,7 @@ module pdu_framer
   logic [21:0] g_base;        // buffer or ring offset of the PDU's first data byte
   logic [22:0] g_end;         // offset just past its data
   logic [21:0] g_run;         // placement offset of the next run byte
+  logic [31:0] g_length;      // data length of the PDU in progress
   logic [21:0] base_now;
   logic [22:0] end_wide;
   logic [21:0] run_now;
@@ -1038,11 +1079,11 @@ module pdu_framer
     end_wide = g_end;
     if (c_load) begin
       base_now = c_load_offset;
-      end_wide = 23'(c_load_offset) + 23'(c_data_length);
+      end_wide = 23'(c_load_offset) + 23'(c_data_length[21:0]);
     end
     if (c_header_ends) begin
       base_now = c_kind == KIND_CTRL ? 22'(f_hlen) : c_header_offset[21:0];
-      end_wide = 23'(base_now) + 23'(c_data_length);
+      end_wide = 23'(base_now) + 23'(c_data_length[21:0]);
     end
     run_now = c_load ? c_run_base : g_run;
     if (c_run)
@@ -1063,6 +1104,8 @@ module pdu_framer
     if (c_valid && !hold_record) begin
       g_base <= base_now;
       g_end <= end_wide;
+      if (c_load || c_header_ends)
+        g_length <= c_data_length;
       if (c_run)
         g_run <= run_now + 22'(c_end - c_start);
     end
@@ -1140,6 +1183,7 @@ module pdu_framer
     cut.offset = cut_offset;
     cut.tag = f_tag;
     cut.end_offset = end_wide;
+    cut.data_length = c_load || c_header_ends ? c_data_length : g_length;
     cut.header_length = f_hlen;
     cut.ring_length = 9'(end_wide);
     cut.ring_start = c_ring_start;

@@ -33,6 +33,7 @@ module pdu_ingress #(
   output logic [5:0]              head_bytes,
   output logic [7:0]              head_conn,
   output logic [31:0]             head_seq,
+  output logic [31:0]             head_beat_seq,  // sequence of the head beat's first byte, for a first piece's compare
   input  logic                    head_pop,
   output logic                    fifo_reset,
   input  logic                    refuse_valid,
@@ -266,6 +267,7 @@ module pdu_ingress #(
     assign head_last = entry_last[head_index];
     assign head_bytes = entry_bytes[head_index];
     assign head_seq = entry_seq[head_index];
+    assign head_beat_seq = entry_seq[head_index];
   end else begin : g_half_beats
     logic        upper;               // the beat's second 16 bytes are at the head
     logic        two_pieces;
@@ -289,6 +291,7 @@ module pdu_ingress #(
     assign head_first = entry_first[head_index] & ~upper;
     assign head_last = entry_last[head_index] & last_piece;
     assign head_seq = upper ? entry_upper_seq[head_index] : entry_seq[head_index];
+    assign head_beat_seq = entry_seq[head_index];
 
     always_comb begin
       if (upper) begin

@@ -34,8 +34,8 @@ module pdu_placer
   input  logic                 early_valid,
   input  logic [7:0]           early_conn,
   input  logic [191:0]         early_row,
-  input  logic [5:0]           early_held,
-  input  logic [5:0]           early_bytes,
+  input  logic [5:0]           early_held_past, // the held bytes cover each of the offsets below
+  input  logic [1:0]           early_tag_in,    // the bytes reach the NVMe and the iSCSI tag
   input  logic [5:0][7:0]      early_piece,   // header offsets 0, 2, 8, 9, 18, 19 from the piece
   input  logic [159:0]         early_pool,    // first 20 held bytes
 
@@ -107,11 +107,15 @@ module pdu_placer
 
   logic         record_done;
 
+  localparam int GROUPS = 8;   // lane groups of the write word
+
   // SKID RECORD
   // A record that the output stage cannot finish in its first cycle moves here, and the
   // pipeline holds while the skid is full. The hold is then a register, which keeps the
   // output stage's decisions off the enables of every earlier stage.
-  logic         skid_valid;
+  logic              skid_valid;
+  logic [GROUPS-1:0] skid_write;     // copies of skid_valid for the write word's selects
+  logic              skid_control;   // copy of skid_valid for the record's decision fields
   cut_t         skid_cut;
   logic [255:0] skid_place_data;
   logic [5:0]   skid_place_count;
@@ -122,35 +126,53 @@ module pdu_placer
   logic         cur_valid;
   logic         cur_place_valid;
   cut_t         cut;
-  logic [255:0] cur_place_data;
   logic [5:0]   cur_place_count;
   logic [31:0]  cur_header_crc;
   logic         cur_header_good;
   logic [31:0]  cur_data_crc;
   logic         cur_data_good;
 
-  // Differences the output stage needs are taken on the arriving record and kept with it in
-  // the skid, so they run beside the skid select.
+  // The row offset and the end of the placed bytes are taken on the arriving record and
+  // kept with it in the skid, so the sums run beside the skid select.
   logic [21:0] d_row_offset;
-  logic [21:0] d_data_length;
   logic [21:0] skid_row_offset;
-  logic [21:0] skid_data_length;
   logic [21:0] cur_row_offset;
-  logic [21:0] cur_data_length;
+  logic [22:0] d_place_end;
+  logic [22:0] skid_place_end;
+  logic [22:0] cur_place_end;
 
   assign d_row_offset = d_cut.end_offset[21:0] - d_data_after;
-  assign d_data_length = d_cut.end_offset[21:0] - d_cut.offset;
+  assign d_place_end = {1'b0, d_cut.offset} + 23'(d_place_count);
+  assign cur_place_end = skid_control ? skid_place_end : d_place_end;
   assign cur_row_offset = skid_valid ? skid_row_offset : d_row_offset;
-  assign cur_data_length = skid_valid ? skid_data_length : d_data_length;
-  assign cur_valid = skid_valid || d_valid;
-  assign cur_place_valid = skid_valid || d_place_valid;
-  assign cut = skid_valid ? skid_cut : d_cut;
-  assign cur_place_data = skid_valid ? skid_place_data : d_place_data;
-  assign cur_place_count = skid_valid ? skid_place_count : d_place_count;
+  assign cur_valid = skid_control || d_valid;
+  assign cur_place_valid = skid_control || d_place_valid;
+
+  // The record's decision fields take their own copy of the skid select, so the wide
+  // fields' select tree stays off the output stage's control paths.
+  always_comb begin
+    cut = skid_valid ? skid_cut : d_cut;
+    cut.header_check = skid_control ? skid_cut.header_check : d_cut.header_check;
+    cut.data_check = skid_control ? skid_cut.data_check : d_cut.data_check;
+    cut.header_end = skid_control ? skid_cut.header_end : d_cut.header_end;
+    cut.pdu_end = skid_control ? skid_cut.pdu_end : d_cut.pdu_end;
+    cut.kind = skid_control ? skid_cut.kind : d_cut.kind;
+    cut.tag = skid_control ? skid_cut.tag : d_cut.tag;
+    cut.ring_start = skid_control ? skid_cut.ring_start : d_cut.ring_start;
+    cut.ring_load = skid_control ? skid_cut.ring_load : d_cut.ring_load;
+    cut.reason = skid_control ? skid_cut.reason : d_cut.reason;
+    cut.mode = skid_control ? skid_cut.mode : d_cut.mode;
+    cut.conn = skid_control ? skid_cut.conn : d_cut.conn;
+    cut.seg_last = skid_control ? skid_cut.seg_last : d_cut.seg_last;
+    cut.merge = skid_control ? skid_cut.merge : d_cut.merge;
+    cut.end_offset = skid_control ? skid_cut.end_offset : d_cut.end_offset;
+  end
+
+  assign cur_place_count = skid_control ? skid_place_count : d_place_count;
   assign cur_header_crc = skid_valid ? skid_header_crc : d_header_crc;
-  assign cur_header_good = skid_valid ? skid_header_good : d_header_good;
+  assign cur_header_good = skid_control ? skid_header_good : d_header_good;
   assign cur_data_crc = skid_valid ? skid_data_crc : d_data_crc;
-  assign cur_data_good = skid_valid ? skid_data_good : d_data_good;
+  assign cur_data_good = skid_control ? skid_data_good : d_data_good;
 
   // The full flag is kept in several equal registers, so that each stall net drives only
   // part of the pipeline.
@@ -161,12 +183,16 @@ module pdu_placer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
+      skid_write <= '0;
+      skid_control <= 1'b0;
       hold <= 1'b0;
       hold_record <= 1'b0;
       hold_header <= 1'b0;
       hold_data <= 1'b0;
     end else begin
       skid_valid <= skid_next;
+      skid_write <= {GROUPS{skid_next}};
+      skid_control <= skid_next;
       hold <= skid_next;
       hold_record <= skid_next;
       hold_header <= skid_next;
@@ -178,7 +204,7 @@ module pdu_placer
     if (!skid_valid) begin
       skid_cut <= d_cut;
       skid_row_offset <= d_row_offset;
-      skid_data_length <= d_data_length;
+      skid_place_end <= d_place_end;
       skid_place_data <= d_place_data;
       skid_place_count <= d_place_count;
       skid_header_crc <= d_header_crc;
@@ -272,6 +298,7 @@ module pdu_placer
   logic [255:0] push_data;
   logic [31:0]  push_be;
   logic         step_done;
+  logic         header_written;   // the output stage has copied a control header out of the assembly
   logic [2:0]   next_step;
   logic         want_lookup;
   logic         ring_full;
@@ -302,12 +329,11 @@ module pdu_placer
   assign check_data = cut.kind == KIND_DATA && (cur_place_count != 6'd0 || (cut.header_end && cut.reason == 4'd0)) &&
                       (cut.mode == MODE_PROCESS || cut.mode == MODE_RUN) && !(skip_pdu && skip_conn == cut.conn);
   assign ring_slots = 13'd1 << ring_slots_log2;
-  assign ring_full = 13'(ring_prod - ring_cons) >= ring_slots;
   assign ring_index = 12'(ring_prod) & 12'(ring_slots - 13'd1);
   assign out_room = out_count != 2'd2;
   assign tag_bad = !lookup_hit;
   assign bounds_bad = cut.header_end ? 32'(cut.end_offset) > lookup_len || cut.end_offset > 23'h40_0000 :
-                                        32'(cut.offset) + 32'(cur_place_count) > lookup_len;
+                                        32'(cur_place_end) > lookup_len;
   assign want_lookup = active && check_data && !lookup_found && !lookup_other && now == STEP_BODY;
   // A record killed by a teardown may still match an answer to the lookup sent before its
   // header's digest failed, so the verdict is taken only on live records.
@@ -398,28 +424,63 @@ module pdu_placer
     ring_slot_high_next <= ring_slot_addr[63:8] + 56'd1;
   end
 
-  // The write data is chosen from the step register and the record's ring flag alone, so
-  // the digest verdict stays off the 256-bit select.
-  logic [255:0] write_data;
-  logic         header_low_data;
-  logic         header_high_data;
+  // WRITE WORD
+  // The write word is prepared as if the record were good. A header that fails its digest
+  // pushes nothing, so its verdict stays off the address, lane and data selects. The data
+  // selects come from registers of their own: the step a record in the skid will be at,
+  // and the ring flag of a record arriving from the digest stage. Each select register is
+  // kept once for every four lanes, because one copy would drive 512 flops.
+  logic [255:0]       write_data;
+  logic [GROUPS-1:0]  write_low;        // the header's first 32 bytes go out this cycle
+  logic [GROUPS-1:0]  write_high;       // its second 32 bytes go out this cycle
+  logic [GROUPS-1:0]  skid_write_low;   // a record held in the skid writes its header's first half
+  logic               skid_head_low;    // a record held in the skid is at its first header step
+  logic               head_low;
 
-  assign header_low_data = step == STEP_START ? cut.ring_start : step == STEP_HEADER_LOW;
-  assign header_high_data = step == STEP_HEADER_HIGH;
-  assign write_data = header_high_data ? header_bytes[511:256] : header_low_data ? header_bytes[255:0] : cur_place_data;
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      write_low[group] = skid_write[group] ? skid_write_low[group] : d_cut.ring_start;
+      if (write_high[group])
+        write_data[32*group +: 32] = header_bytes[256 + 32*group +: 32];
+      else if (write_low[group])
+        write_data[32*group +: 32] = header_bytes[32*group +: 32];
+      else if (skid_write[group])
+        write_data[32*group +: 32] = skid_place_data[32*group +: 32];
+      else
+        write_data[32*group +: 32] = d_place_data[32*group +: 32];
+    end
+  end
+
+  // The address and lanes follow the same registers, with the header step of an arriving
+  // record decoded from its own fields.
+  function automatic logic head_step(input cut_t record);
+    return record.ring_start || record.ring_load || (record.header_end && record.reason != 4'd0);
+  endfunction
+
+  assign head_low = skid_control ? skid_head_low : head_step(d_cut);
+
+  always_comb begin
+    push_addr = cut.kind == KIND_CTRL ? ring_data_addr : data_addr;
+    push_be = (32'd1 << cur_place_count) - 32'd1;
+    if (write_high[0]) begin
+      push_addr = {ring_header_addr[63:6], 6'd32};
+      push_be = (32'd1 << (cut.header_length - 7'd32)) - 32'd1;
+    end else if (head_low) begin
+      push_addr = ring_header_addr;
+      push_be = cut.header_length >= 7'd32 ? '1 : (32'd1 << cut.header_length) - 32'd1;
+    end
+  end
 
   always_comb begin
     push = 1'b0;
-    push_addr = '0;
     push_data = write_data;
-    push_be = '0;
     step_done = 1'b1;
     ev_push = 1'b0;
     ev_data = '0;
     ev_after_writes = 1'b0;
     bump = '0;
     next_step = STEP_START;
-    header_taken = 1'b0;
+    header_written = 1'b0;
     ev_data[14:7] = cut.conn;
     ev_data[20] = cut.protocol;
     case (now)
@@ -433,11 +494,9 @@ module pdu_placer
           next_step = STEP_TAIL;
         end else if (cut.ring_start) begin
           push = 1'b1;
-          push_addr = ring_header_addr;
-          push_be = cut.header_length >= 7'd32 ? '1 : (32'd1 << cut.header_length) - 32'd1;
           step_done = out_room && !ring_full;
           next_step = cut.header_length > 7'd32 ? STEP_HEADER_HIGH : STEP_BODY;
-          header_taken = step_done && cut.header_length <= 7'd32;
+          header_written = step_done && cut.header_length <= 7'd32;
         end else if (cut.ring_load) begin
           next_step = STEP_BODY;
         end else begin
@@ -445,7 +504,7 @@ module pdu_placer
           ev_data[3:0] = EV_NOT_PLACED;
           ev_data[19:16] = cut.reason;
           ev_data[31:21] = cut.tag;
-          ev_data[63:32] = 32'(cur_data_length);
+          ev_data[63:32] = cut.data_length;
           ev_data[95:64] = cut.seg_seq;
           bump[CNT_NOT_PLACED] = 1'b1;
           step_done = event_room;
@@ -454,23 +513,17 @@ module pdu_placer
       end
       STEP_HEADER_HIGH: begin
         push = 1'b1;
-        push_addr = {ring_header_addr[63:6], 6'd32};
-        push_be = (32'd1 << (cut.header_length - 7'd32)) - 32'd1;
         step_done = out_room;
-        header_taken = step_done;
+        header_written = step_done;
         next_step = STEP_BODY;
       end
       STEP_BODY: begin
         if (active && cut.reserved)
           bump[CNT_RESERVED] = 1'b1;
         if (active && place_ctrl) begin
-          push_addr = ring_data_addr;
-          push_be = (32'd1 << cur_place_count) - 32'd1;
           push = !slot_moved;
           step_done = out_room && !slot_moved;
         end else if (active && check_data) begin
-          push_addr = data_addr;
-          push_be = (32'd1 << cur_place_count) - 32'd1;
           push = place_data && lookup_found && !fence_rise && !(tag_bad || bounds_bad);
           step_done = lookup_found && !fence_rise && (out_room || !place_data || tag_bad || bounds_bad);
         end
@@ -479,7 +532,7 @@ module pdu_placer
           ev_data[3:0] = EV_NOT_PLACED;
           ev_data[19:16] = tag_bad ? WHY_TAG_MISS : WHY_BOUNDS;
           ev_data[31:21] = cut.tag;
-          ev_data[63:32] = 32'(cur_data_length);
+          ev_data[63:32] = cut.data_length;
           ev_data[95:64] = cut.seg_seq;
           bump[CNT_NOT_PLACED] = 1'b1;
         end else if (pdu_event && cut.kind == KIND_DATA) begin
@@ -534,6 +587,14 @@ module pdu_placer
 
   assign record_done = cur_valid && step_done && next_step == STEP_START;
 
+  // A control header that fails its digest, or whose record a teardown kills, is never
+  // written, but the framer still holds it for the ring. Its record releases the assembly
+  // when it retires, or the framer would wait for it forever.
+  logic header_dropped;
+
+  assign header_dropped = record_done && cut.ring_start && (!active || header_bad);
+  assign header_taken = header_written || header_dropped;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       merge_end <= 1'b0;
@@ -541,11 +602,22 @@ module pdu_placer
       merge_end <= record_done && cut.merge;
   end
 
+  logic [2:0] step_next;
+
+  assign step_next = cur_valid && step_done ? next_step : step;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       step <= STEP_START;
-    else if (cur_valid && step_done)
-      step <= next_step;
+      write_high <= '0;
+      skid_write_low <= '0;
+      skid_head_low <= 1'b0;
+    end else begin
+      step <= step_next;
+      write_high <= {GROUPS{step_next == STEP_HEADER_HIGH}};
+      skid_write_low <= {GROUPS{step_next == STEP_START ? cut.ring_start : step_next == STEP_HEADER_LOW}};
+      skid_head_low <= step_next == STEP_START ? head_step(cut) : step_next == STEP_HEADER_LOW;
+    end
   end
 
   // REFUSAL HANDSHAKE
@@ -643,6 +715,16 @@ module pdu_placer
     end
   end
 
+  // The full flag is a register, so it trails the producer count by a cycle. No header
+  // write can see the stale value, because a ring header takes at least two steps of its
+  // record before the next record's header.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ring_full <= 1'b0;
+    else
+      ring_full <= 13'(ring_prod - ring_cons) >= ring_slots;
+  end
+
   // PDU STATE UPDATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -678,7 +760,7 @@ module pdu_placer
 
   always_comb begin
     for (int index = 0; index < 6; index++) begin
-      if (early_held > 6'(EARLY_OFFSETS[index]))
+      if (early_held_past[index])
         early_byte[index] = early_pool[8*EARLY_OFFSETS[index] +: 8];
       else
         early_byte[index] = early_piece[index];
@@ -688,10 +770,10 @@ module pdu_placer
     if (early_row[CTX_OPEN]) begin
       if (early_row[CTX_SECTION +: 3] == SEC_HEADER) begin
         if (!early_row[CTX_PROTOCOL]) begin
-          early_want = early_byte[0] == 8'h07 && early_byte[1] == 8'd24 && 7'(early_bytes) + 7'(early_held) > 7'd9;
+          early_want = early_byte[0] == 8'h07 && early_byte[1] == 8'd24 && early_tag_in[0];
           early_tag = {early_byte[3][2:0], early_byte[2]};
         end else begin
-          early_want = early_byte[0][5:0] == 6'h25 && 7'(early_bytes) + 7'(early_held) > 7'd19;
+          early_want = early_byte[0][5:0] == 6'h25 && early_tag_in[1];
           early_tag = {early_byte[4][2:0], early_byte[5]};
         end
       end else if (early_row[CTX_SECTION +: 3] == SEC_DATA || early_row[CTX_SECTION +: 3] == SEC_GAP_DATA) begin
@@ -719,33 +801,37 @@ module pdu_placer
     demand_tag <= cut.tag;
   end
 
-  logic        request;
-  logic        early_request;
+  // The cache is searched only for the registered candidates. An early lookup goes out
+  // without a search, since it is on the SRAM's path, so its late tag meets only the final
+  // select and never a compare.
+  function automatic logic cached(input logic [7:0] conn, input logic [10:0] tag);
+    return (cache_valid[0] && cache_conn[0] == conn && cache_tag[0] == tag) ||
+           (cache_valid[1] && cache_conn[1] == conn && cache_tag[1] == tag);
+  endfunction
+
+  logic        port_free;
+  logic        send_demand;
+  logic        send_prefetch;
+  logic        send;
   logic [7:0]  request_conn;
   logic [10:0] request_tag;
-  logic        request_cached;
+
+  assign port_free = !outstanding && !tag_req;
+  assign send_demand = demand && !cached(demand_conn, demand_tag);
+  assign send_prefetch = prefetch_valid && !cached(prefetch_conn, prefetch_tag);
+  assign send = port_free && (demand ? send_demand : early_want || send_prefetch);
 
   always_comb begin
-    request = 1'b0;
-    early_request = 1'b0;
-    request_conn = demand_conn;
-    request_tag = demand_tag;
     if (demand) begin
-      request = 1'b1;
+      request_conn = demand_conn;
+      request_tag = demand_tag;
     end else if (early_want) begin
-      request = 1'b1;
-      early_request = 1'b1;
       request_conn = early_conn;
       request_tag = early_tag;
-    end else if (prefetch_valid) begin
-      request = 1'b1;
+    end else begin
       request_conn = prefetch_conn;
       request_tag = prefetch_tag;
     end
-    // An early lookup goes out without looking at the cache, since it is on the SRAM's path.
-    request_cached = !early_request &&
-                     ((cache_valid[0] && cache_conn[0] == request_conn && cache_tag[0] == request_tag) ||
-                      (cache_valid[1] && cache_conn[1] == request_conn && cache_tag[1] == request_tag));
   end
 
   always_ff @(posedge clk) begin
@@ -753,8 +839,8 @@ module pdu_placer
       tag_req <= 1'b0;
       outstanding <= 1'b0;
     end else begin
-      tag_req <= request && !request_cached && !outstanding && !tag_req;
-      if (request && !request_cached && !outstanding && !tag_req)
+      tag_req <= send;
+      if (send)
         outstanding <= 1'b1;
       else if (tag_resp)
         outstanding <= 1'b0;
@@ -905,8 +991,10 @@ module pdu_placer
     end
   end
 
+  // A full entry means a full buffer, which takes no push, so the entry loads only while it
+  // is empty and pl_ready stays off its enable.
   always_ff @(posedge clk) begin
-    if (!pl_valid || pop) begin
+    if (!pl_valid || pl_ready) begin
       if (entry_valid) begin
         pl_addr <= entry_addr;
         pl_data <= entry_data;
@@ -917,7 +1005,7 @@ module pdu_placer
         pl_be <= push_be;
       end
     end
-    if (!entry_valid || pop) begin
+    if (!entry_valid) begin
       entry_addr <= push_addr;
       entry_data <= push_data;
       entry_be <= push_be;

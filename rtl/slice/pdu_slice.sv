@@ -110,6 +110,7 @@ module pdu_slice
   logic [5:0]     head_bytes;
   logic [7:0]     head_conn;
   logic [31:0]    head_seq;
+  logic [31:0]    head_beat_seq;
   logic           head_pop;
   logic           fifo_reset;
   logic           refuse_valid;
@@ -149,6 +150,7 @@ module pdu_slice
     .head_bytes      (head_bytes),
     .head_conn       (head_conn),
     .head_seq        (head_seq),
+    .head_beat_seq   (head_beat_seq),
     .head_pop        (head_pop),
     .fifo_reset      (fifo_reset),
     .refuse_valid    (refuse_valid),
@@ -193,6 +195,8 @@ module pdu_slice
   logic                    r_spare_ok;
   logic [5:0]              r_spare;
   logic [5:0][7:0]         r_early;
+  logic [5:0]              r_held_past;
+  logic [1:0]              r_tag_in;
   logic                    r_take;
   logic                    commit_valid;
   logic                    commit_write;
@@ -230,6 +234,7 @@ module pdu_slice
     .head_bytes        (head_bytes),
     .head_conn         (head_conn),
     .head_seq          (head_seq),
+    .head_beat_seq     (head_beat_seq),
     .head_pop          (head_pop),
     .fifo_reset        (fifo_reset),
     .ctx_ce            (ctx_ce),
@@ -258,6 +263,8 @@ module pdu_slice
     .r_spare_ok        (r_spare_ok),
     .r_spare           (r_spare),
     .r_early           (r_early),
+    .r_held_past       (r_held_past),
+    .r_tag_in          (r_tag_in),
     .r_take            (r_take),
     .commit_valid      (commit_valid),
     .commit_write      (commit_write),
@@ -562,8 +569,8 @@ module pdu_slice
     .early_valid       (early_valid),
     .early_conn        (r_conn),
     .early_row         (early_row),
-    .early_held        (r_held),
-    .early_bytes       (r_bytes),
+    .early_held_past   (r_held_past),
+    .early_tag_in      (r_tag_in),
     .early_piece       (r_early),
     .early_pool        (pool_rdata[159:0]),
     .prefetch_valid    (prefetch_valid),
@@ -702,7 +709,7 @@ module pdu_slice
         case (host_addr)
           8'h00: window_conn <= host_wdata[7:0];
           8'h04: begin
-            if (!cmd_valid && host_wdata[1:0] != 2'd0) begin
+            if (!cmd_valid && host_wdata[31:2] == 30'd0 && host_wdata[1:0] != 2'd0) begin
               cmd_valid <= 1'b1;
               cmd_op <= host_wdata[1:0];
             end

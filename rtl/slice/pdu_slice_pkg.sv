@@ -80,6 +80,7 @@ package pdu_slice_pkg;
     logic [21:0]  offset;         // buffer or ring offset of the first placed byte
     logic [10:0]  tag;
     logic [22:0]  end_offset;     // offset just past the PDU's data
+    logic [31:0]  data_length;    // the PDU's data bytes, or those left when its segment loaded the row
     logic [6:0]   header_length;
     logic [8:0]   ring_length;    // ring bytes written once the cut is placed
     logic         ring_start;     // control header complete: take a slot, write the header
