@@ -232,6 +232,10 @@ CTRL             0                       slot index in [43:32], bytes   the PDU'
 CLOSED           0                       0                              0
 ================ ======================= ============================== ===================================
 
+A NOT_PLACED event with reason 7 that a later segment of the PDU raises (the tag found invalid
+at its new lookup) gives in its length field the data still to come at that segment's first
+byte, because the context does not keep the PDU's data length.
+
 Fields that a type does not use are zero. The protocol bit is set for every type but CLOSED. The
 DONE event's offset is DATAO or BufferOffset plus the data length, and with the PDU's data
 length known to the host from its command it gives the PDU's data range.

@@ -406,7 +406,12 @@ The segment's data is placed at once (it looks its tag up again), and its CRC is
 run CRC. The segment's length is known only at its last beat, so a segment that turns out to end
 beyond the data section is refused after some of its bytes were already written. Those writes
 carry the right data at the right addresses, and the bytes are written again, identically, when
-the TCP engine delivers the segment again. When in-order data reaches the run's start, the run CRC is merged into the running CRC
+the TCP engine delivers the segment again. The same holds for an in-order segment that reaches
+into the open run: its bytes ahead of the run's start are written as they pass, and at its last
+beat the segment is taken as not placed (reason 2) and its context is not written back. Such a
+segment breaks the TCP engine's rule that each byte is delivered once.
+
+When in-order data reaches the run's start, the run CRC is merged into the running CRC
 (running x x^(8L) mod P, exclusive-or the run CRC, where L is the run length) and the expected
 sequence jumps to the run's end. The merge stalls the slice's pipeline for at most 10 cycles
 (two length bits a cycle plus start and finish).
