@@ -132,10 +132,17 @@ set_false_path -to [get_ports {scan_out[*]}]
 
 # CROSSINGS
 # Each rx_clkN is asynchronous to core_clk. At the top, the paths between them run from a slice's wake
-# flag and Gray write pointer into the two-flop synchronizers on the ungated core branch. They are
-# bounded to one core period, which keeps the pointer bits within one sample, and have no hold check.
+# flag and Gray write pointer into the two-flop synchronizers on the ungated core branch. They have no
+# hold check. The pointer is bounded to one core period, which keeps its bits within one sample and
+# lets a beat show in gate_wptr_sync after c3, as the latency tables count.
+# The wake flag is a single bit with no partner to stay coherent with, so its bound sets only when the
+# slice's gate opens. Its synchronizer stands beside the gates, about 500 um from a north-row slice, so
+# it gets two core periods. A wake may then be first sampled at c2 instead of c1, and the context read
+# of a stopped slice is issued after c5 against 15 cycles.
 foreach lane $lanes {
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+  set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -through [get_pins u_slice$lane/gate_wake] \
+    -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
 }
 
@@ -144,6 +151,12 @@ foreach lane $lanes {
 set reset_pins [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
+
+# An rx reset pin reaches its core_clk synchronizer in the spine from the south edge, up to 500 um away.
+# The pin stays low for at least 4 rx_clk periods (14.4 core cycles), and the core copy only starts the
+# slice's reset handshake, which waits for it, so these paths get two core periods. The paths into the
+# slices' own rx_clk synchronizers keep one.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rx_rst_n*] -to [get_clocks core_clk]
 
 # The register file drives host_we, host_addr and host_wdata one cfg_clk cycle before it raises
 # host_req and changes them only after host_ack has fallen. A slice uses them only while it sees
@@ -159,7 +172,8 @@ set_multicycle_path -hold 1 -end -from [get_clocks cfg_clk] -to $host_bus_pins
 # host_ack high, and a slice holds host_rdata while host_ack is high, so the read data has one
 # more cfg_clk period than the acknowledge. An assertion in the register file checks that
 # host_rdata stays stable while host_ack is high.
+# The slice pins are outputs of a hardened block, not startpoints, so the paths are named through them.
 set host_read_pins [get_pins {u_slice*/host_rdata[*]}]
-set_multicycle_path -setup 2 -end -from $host_read_pins -to [get_clocks cfg_clk]
+set_multicycle_path -setup 2 -end -through $host_read_pins -to [get_clocks cfg_clk]
 # The hold check stays at the launch edge, as for a single-cycle path.
-set_multicycle_path -hold 1 -end -from $host_read_pins -to [get_clocks cfg_clk]
+set_multicycle_path -hold 1 -end -through $host_read_pins -to [get_clocks cfg_clk]

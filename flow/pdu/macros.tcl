@@ -143,7 +143,7 @@ set spine_high [expr {$spine_low + $spine_height}]
 set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
 hold_in_region east_port {^u_clocking[./]cfg_phase} \
   [list [expr {$die_right - $edge_margin - 10.0}] $spine_low [expr {$die_right - $edge_margin}] $spine_high]
-hold_in_region host_and_events {^u_(events|regs|resets)[./]|^u_clocking[./]u_wptr_sync} \
+hold_in_region host_and_events {^u_(events|regs|resets)[./]|^u_clocking[./](u_wptr_sync|spine_)} \
   [list $centre_left $spine_low $centre_right $spine_high]
 hold_in_region clock_root {^u_clocking[./]} \
   [list $centre_left [expr {$south_y + $macro_halo}] $centre_right [expr {$tag_y - $macro_halo}]]

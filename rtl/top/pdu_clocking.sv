@@ -105,12 +105,18 @@ module pdu_clocking (
 
   // CFG_CLK DIVIDER
   // cfg_clk is core_root gated on every other edge, so its edges keep the root's timing and shift mode needs no
-  // mux of its own (the gate's test enable passes scan_clk).
+  // mux of its own (the gate's test enable passes scan_clk). The run level comes from the reset order in the
+  // spine and lands on a flop here first, a cycle that the reset order counts.
   logic divider_phase;
+  logic run_seen;
+
+  always_ff @(posedge core_root) begin
+    run_seen <= divider_run;
+  end
 
   pdu_clock_divider u_divider (
     .clk         (core_root),
-    .run         (divider_run),
+    .run         (run_seen),
     .test_enable (test_enable),
     .phase       (divider_phase),
     .clk_out     (cfg_clk)
@@ -118,7 +124,7 @@ module pdu_clocking (
 
   // A copy of the divider's state for the east edge, high in the cycle that ends on a cfg_clk edge.
   always_ff @(posedge core_root) begin
-    cfg_phase <= divider_run & ~divider_phase;
+    cfg_phase <= run_seen & ~divider_phase;
   end
 
   // WAKE AND POINTER SYNCHRONIZERS
@@ -140,6 +146,41 @@ module pdu_clocking (
     .q   (gate_wptr_sync)
   );
 
+  // CONTROLLER INPUTS
+  // Every input from outside the clock root lands on a flop here before any logic, so the controller's gates
+  // see local flops only. The busy and swept flags of a north-row slice and the ev port's valid travel about
+  // 500 um, so they take a first flop in the spine (the spine_ names) and reach the controller a cycle later.
+  logic [7:0] spine_busy;
+  logic [7:0] spine_swept;
+  logic       spine_events;
+  logic [7:0] busy_seen;
+  logic [7:0] swept_seen;
+  logic [7:0] host_seen;
+  logic [7:0] rx_run_seen;               // rx reset released
+  logic       events_seen;
+  logic       tag_work_seen;
+  logic       fence_seen;
+  logic       tag_swept_seen;
+  logic       reset_seen_n;
+
+  always_ff @(posedge core_root) begin
+    spine_busy <= gate_busy;
+    spine_swept <= gate_swept;
+    spine_events <= events_pending;
+  end
+
+  always_ff @(posedge core_root) begin
+    busy_seen <= spine_busy;
+    swept_seen <= spine_swept;
+    events_seen <= spine_events;
+    host_seen <= host_pending;
+    rx_run_seen <= gate_rx_rst_n;
+    tag_work_seen <= tag_work_pending;
+    fence_seen <= tag_fence_pending;
+    tag_swept_seen <= tag_swept;
+    reset_seen_n <= core_reset_n;
+  end
+
   // SWEEPS AND RESET WINDOW
   logic [4:0] window_count;
   logic       reset_window;
@@ -148,7 +189,7 @@ module pdu_clocking (
 
   // Every gate stays open through core reset and the 16 cycles after it, and until every sweep is done.
   always_ff @(posedge core_root) begin
-    if (!core_reset_n) begin
+    if (!reset_seen_n) begin
       window_count <= 5'd0;
     end else if (!window_count[4]) begin
       window_count <= window_count + 5'd1;
@@ -158,16 +199,24 @@ module pdu_clocking (
   assign reset_window = ~window_count[4];
   assign all_open = reset_window | ~controller_open;
 
-  // gate_open drives a net across the die to every slice, so the controller takes its own copy
-  // of the same register and stays off that net.
+  // gate_open reaches every slice and the register file, so it comes from a copy in the spine, at most
+  // 300 um from any of them and a cycle behind the controller's own register. The gates stay open for 8
+  // cycles after the controller's register rises, so every slice still has a clock when it takes gate_open.
+  logic spine_open;
+
   always_ff @(posedge core_root) begin
-    gate_open <= ~reset_window & (&gate_swept) & tag_swept;
-    controller_open <= ~reset_window & (&gate_swept) & tag_swept;
+    controller_open <= ~reset_window & (&swept_seen) & tag_swept_seen;
+    spine_open <= controller_open;
   end
+
+  assign gate_open = spine_open;
 
   // GATE CONTROLLER
   // Each hold flop stays set for 8 idle cycles after its last active one. A slice gate also opens straight
-  // from its wake synchronizer through one OR gate, which saves a cycle on a stopped slice.
+  // from its wake synchronizer through one OR gate, which saves a cycle on a stopped slice. The inputs are a
+  // cycle or two old here, which only delays a gate's closing, because every request that can start work in
+  // a stopped region (wake, host access, tag command, fence, rx and core reset) is a level that stays up
+  // until the region has served it.
   logic [7:0] slice_active;
   logic [2:0] slice_idle [8];
   logic [7:0] slice_hold;
@@ -179,10 +228,10 @@ module pdu_clocking (
   logic [2:0] events_idle;
   logic       events_hold;
 
-  assign slice_active = {8{all_open | tag_fence_pending}} | gate_busy | ~gate_rx_rst_n | host_pending | wake_sync;
+  assign slice_active = {8{all_open | fence_seen}} | busy_seen | ~rx_run_seen | host_seen | wake_sync;
   assign slice_enable = wake_sync | slice_hold;
-  assign tag_active = all_open | (|slice_hold) | (|wake_sync) | tag_work_pending | tag_fence_pending | ~tag_swept;
-  assign events_active = all_open | (|slice_hold) | (|wake_sync) | events_pending | ~(&gate_rx_rst_n);
+  assign tag_active = all_open | (|slice_hold) | (|wake_sync) | tag_work_seen | fence_seen | ~tag_swept_seen;
+  assign events_active = all_open | (|slice_hold) | (|wake_sync) | events_seen | ~(&rx_run_seen);
 
   always_ff @(posedge core_root) begin
     for (int slice = 0; slice < 8; slice++) begin

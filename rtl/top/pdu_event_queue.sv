@@ -19,12 +19,32 @@ module pdu_event_queue (
   localparam int unsigned STORE_DEPTH = QUEUE_DEPTH - 2;
 
   // SLICE HANDSHAKE
+  // Each slice's event lands on a register of its own in the spine before the merge, because the west lanes'
+  // events arrive after some 230 um of wire and leave no time for the select behind them. An event is
+  // pushed the cycle after the slice handed it over.
   logic [7:0]   accepted;
+  logic [7:0]   landed;
+  logic [127:0] landed_data [8];
   logic         push;
   logic [127:0] push_data;
 
   assign accepted = slice_ev_valid & slice_ev_ready;
-  assign push = |accepted;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      landed <= '0;
+    end else begin
+      landed <= accepted;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int slice = 0; slice < 8; slice++) begin
+      landed_data[slice] <= slice_ev_data[128*slice +: 128];
+    end
+  end
+
+  assign push = |landed;
 
   logic [2:0]   push_slice;
 
@@ -34,8 +54,8 @@ module pdu_event_queue (
     push_data = '0;
     push_slice = '0;
     for (int slice = 0; slice < 8; slice++) begin
-      push_data = push_data | (slice_ev_data[128*slice +: 128] & {128{slice_ev_ready[slice]}});
-      push_slice = push_slice | (3'(slice) & {3{slice_ev_ready[slice]}});
+      push_data = push_data | (landed_data[slice] & {128{landed[slice]}});
+      push_slice = push_slice | (3'(slice) & {3{landed[slice]}});
     end
     push_data[6:4] = push_slice;
   end
@@ -117,19 +137,37 @@ module pdu_event_queue (
   logic [4:0] occupancy;
   logic       room;
   logic [7:0] priority_mask;
+  logic [7:0] ahead [8];
   logic [7:0] waiting;
-  logic [7:0] masked_waiting;
-  logic [7:0] candidates;
   logic [7:0] grant;
 
-  // Room is judged without this cycle's pop, so the ev_ready pin stays off the grant path.
-  assign occupancy = {1'b0, stored} + {4'd0, ev_valid} + {4'd0, spare_valid} + {4'd0, push};
+  // Room is judged without this cycle's pop, so the ev_ready pin stays off the grant path. An event handed
+  // over in this cycle is counted by its grant, which a slice always takes because it holds ev_valid until
+  // then, so the slices' pins stay off the grant path as well.
+  assign occupancy = {1'b0, stored} + {4'd0, ev_valid} + {4'd0, spare_valid} + {4'd0, push} + {4'd0, |slice_ev_ready};
   assign room = (occupancy < 5'(QUEUE_DEPTH));
 
   assign waiting = slice_ev_valid & ~accepted;
-  assign masked_waiting = waiting & priority_mask;
-  assign candidates = (|masked_waiting) ? masked_waiting : waiting;
-  assign grant = candidates & (~candidates + 8'd1) & {8{room}};
+
+  // The order of the slices is decoded from the registered mask, so that the slices' valid pins reach the
+  // grant through two gates. Slices above the last grant come first, in index order, then the rest.
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int other = 0; other < 8; other++) begin
+        if (priority_mask[slice] == priority_mask[other]) begin
+          ahead[slice][other] = other < slice;
+        end else begin
+          ahead[slice][other] = priority_mask[other];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      grant[slice] = waiting[slice] && !(|(waiting & ahead[slice])) && room;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -137,8 +175,11 @@ module pdu_event_queue (
       priority_mask <= '0;
     end else begin
       slice_ev_ready <= grant;
+      // The grant has one bit set, so the slices above it are an OR of the grant bits below each.
       if (|grant) begin
-        priority_mask <= ~(grant | (grant - 8'd1));
+        for (int slice = 0; slice < 8; slice++) begin
+          priority_mask[slice] <= |(grant & ((8'd1 << slice) - 8'd1));
+        end
       end
     end
   end

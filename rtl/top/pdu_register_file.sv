@@ -61,8 +61,8 @@ module pdu_register_file (
   localparam logic [10:0] WORD_TAG_OWNER = 11'h008;
   localparam logic [10:0] WORD_TAG_CMD = 11'h009;
 
-  localparam logic [7:0] COMMAND_WRITE = 8'd1;
-  localparam logic [7:0] COMMAND_READ = 8'd2;
+  localparam logic [31:0] COMMAND_WRITE = 32'd1;
+  localparam logic [31:0] COMMAND_READ = 32'd2;
 
   // WRITE CHANNELS
   logic        write_address_held;
@@ -132,6 +132,15 @@ module pdu_register_file (
   end
 
   // ACCESS SELECT
+  // gate_open comes from the clock root at the south edge and feeds most of the access decisions, so it is
+  // taken on a cfg_clk register first. The copy rises one cfg cycle late, after the slices have opened, and
+  // a core reset is still seen at once through core_rst_n.
+  logic open_copy;
+
+  always_ff @(posedge cfg_clk) begin
+    open_copy <= gate_open;
+  end
+
   logic host_idle;
   logic core_ready;
   logic start_read;
@@ -139,7 +148,7 @@ module pdu_register_file (
 
   // One access runs at a time, the read first, because both can need the shared slice bus.
   assign host_idle = !(|host_pending);
-  assign core_ready = core_rst_n && gate_open;
+  assign core_ready = core_rst_n && open_copy;
   assign start_read = host_idle && read_address_held && !s_axi_rvalid;
   assign start_write = host_idle && write_address_held && write_data_held && !s_axi_bvalid && !start_read;
 
@@ -167,7 +176,7 @@ module pdu_register_file (
   logic [31:0] tag_owner;
   logic        tag_busy;
   logic        local_write;
-  logic [7:0]  command;
+  logic [31:0] command;
   logic        command_write;
   logic        command_error;
   logic        command_start;
@@ -176,8 +185,14 @@ module pdu_register_file (
   assign tag_busy = tag_work_pending || tag_cmd_ack;
   assign local_write = start_write && write_low;
 
-  assign command = write_data[7:0];
-  assign command_write = local_write && (write_word == WORD_TAG_CMD) && write_strobe[0] && ((command == COMMAND_WRITE) || (command == COMMAND_READ));
+  // A command is the whole written word, unwritten lanes read as zero, so only 1 and 2 start one.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      command[8*lane +: 8] = write_data[8*lane +: 8] & {8{write_strobe[lane]}};
+    end
+  end
+
+  assign command_write = local_write && (write_word == WORD_TAG_CMD) && ((command == COMMAND_WRITE) || (command == COMMAND_READ));
   assign command_error = tag_busy || !core_ready;
   assign command_start = command_write && !command_error;
 
@@ -286,7 +301,9 @@ module pdu_register_file (
   assign window_error = !core_ready || (!start_read && !write_full_word);
 
   // Wait while the slice still holds the acknowledge of an access cut short by a reset. A copy
-  // one cfg edge old is enough, because without a request the acknowledge can only fall.
+  // one cfg edge old is enough, because without a request the acknowledge can only fall. The
+  // pending access is also released on the copy, which keeps the eight acknowledges, a core_clk
+  // path from across the die, off everything but this register and ack_seen.
   logic [7:0] ack_copy;
 
   always_ff @(posedge cfg_clk) begin
@@ -329,7 +346,7 @@ module pdu_register_file (
       window_staged <= 1'b1;
     end else if (window_staged) begin
       window_staged <= 1'b0;
-    end else if (!host_waiting && !(|(host_ack & host_pending))) begin
+    end else if (!host_waiting && !(|(ack_copy & host_pending))) begin
       host_pending <= '0;
     end
   end
@@ -375,7 +392,7 @@ module pdu_register_file (
     if (read_low) begin
       case (read_word)
         WORD_ID: local_read_data = ID_VALUE;
-        WORD_STATUS: local_read_data = {29'd0, tag_busy, gate_open, !core_rst_n};
+        WORD_STATUS: local_read_data = {29'd0, tag_busy, open_copy, !core_rst_n};
         WORD_TAG_INDEX: local_read_data = {21'd0, tag_index};
         WORD_TAG_ADDR_LO: local_read_data = tag_addr_lo;
         WORD_TAG_ADDR_HI: local_read_data = tag_addr_hi;

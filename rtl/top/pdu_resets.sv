@@ -38,9 +38,9 @@ module pdu_resets (
     .rst_n     (cfg_reset_core_n)
   );
 
-  // The divider runs on for 6 core cycles after the core copy asserts, which is two cfg_clk edges, so the cfg copy
-  // below has asserted on running edges before cfg_clk stops. A count that powers up full stops the divider at
-  // once instead, which is why the release below does not rest on the cfg copy alone.
+  // The divider runs on for 7 core cycles after the core copy asserts (6 here and one at the divider's input),
+  // so the cfg copy below has asserted on running edges before cfg_clk stops. A count that powers up full
+  // stops the divider at once instead, which is why the release below does not rest on the cfg copy alone.
   always_ff @(posedge core_root) begin
     if (cfg_reset_core_n) begin
       hold_delay <= 6'd0;
@@ -59,18 +59,19 @@ module pdu_resets (
 
   // RESTART
   // The cfg domain stays in reset for 4 core cycles after the divider restarts, so the register file takes its
-  // reset on two running cfg_clk edges whatever state the cfg copy powered up in. cfg_clk is core_clk divided,
-  // so this core register reaches the cfg domain over a timed path.
-  logic [3:0] restart_hold;
+  // reset on two running cfg_clk edges whatever state the cfg copy powered up in. The divider takes the run
+  // level one cycle after this register, so the hold counts 5. cfg_clk is core_clk divided, so this core
+  // register reaches the cfg domain over a timed path.
+  logic [4:0] restart_hold;
 
   always_ff @(posedge core_root) begin
     if (!divider_run) begin
-      restart_hold <= 4'b1111;
+      restart_hold <= 5'b11111;
     end else begin
-      restart_hold <= {restart_hold[2:0], 1'b0};
+      restart_hold <= {restart_hold[3:0], 1'b0};
     end
   end
 
-  assign cfg_reset_n = cfg_synchronized_n & ~restart_hold[3];
+  assign cfg_reset_n = cfg_synchronized_n & ~restart_hold[4];
 
 endmodule

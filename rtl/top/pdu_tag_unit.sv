@@ -53,12 +53,23 @@ module pdu_tag_unit (
   end
 
   // PENDING LOOKUPS
+  // A request lands on a register before it joins the arbitration, because the wire from a slice takes most
+  // of a cycle. The table is read one cycle after tag_req at the earliest.
+  logic [7:0]      landed;
   logic [7:0]      pending;
   logic [7:0]      request;
   logic [8*11-1:0] held_tag;
   logic [8*8-1:0]  held_conn;
 
-  assign request = tag_req | pending;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      landed <= '0;
+    end else begin
+      landed <= tag_req;
+    end
+  end
+
+  assign request = landed | pending;
 
   // Keep each slice's tag and connection, because the request fields are only valid with the pulse.
   always_ff @(posedge core_clk) begin
@@ -93,16 +104,29 @@ module pdu_tag_unit (
   end
 
   // ROUND-ROBIN LOOKUP GRANT
+  // The order of the slices is decoded from the registered mask, and a slice wins when no slice ahead of it
+  // requests. Slices above the last grant come first, in index order, then the rest.
   logic [7:0] priority_mask;
-  logic [7:0] masked_request;
-  logic [7:0] candidates;
-  logic [7:0] first_candidate;
+  logic [7:0] ahead [8];
   logic [7:0] lookup_grant;
 
-  assign masked_request = request & priority_mask;
-  assign candidates = (|masked_request) ? masked_request : request;
-  assign first_candidate = candidates & (~candidates + 8'd1);
-  assign lookup_grant = first_candidate & {8{tag_swept && !host_forced}};
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int other = 0; other < 8; other++) begin
+        if (priority_mask[slice] == priority_mask[other]) begin
+          ahead[slice][other] = other < slice;
+        end else begin
+          ahead[slice][other] = priority_mask[other];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      lookup_grant[slice] = request[slice] && !(|(request & ahead[slice])) && tag_swept && !host_forced;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -118,15 +142,12 @@ module pdu_tag_unit (
 
   // LOOKUP SELECT
   logic [10:0] lookup_tag;
-  logic [7:0]  lookup_conn;
 
   always_comb begin
     lookup_tag = '0;
-    lookup_conn = '0;
     for (int slice = 0; slice < 8; slice++) begin
       if (lookup_grant[slice]) begin
-        lookup_tag = lookup_tag | (tag_req[slice] ? tag_req_tag[11*slice +: 11] : held_tag[11*slice +: 11]);
-        lookup_conn = lookup_conn | (tag_req[slice] ? tag_req_conn[8*slice +: 8] : held_conn[8*slice +: 8]);
+        lookup_tag = lookup_tag | held_tag[11*slice +: 11];
       end
     end
   end
@@ -134,35 +155,81 @@ module pdu_tag_unit (
   // TABLE PORT
   assign table_ce = sweeping || host_grant || (|lookup_grant);
   assign table_we = sweeping || (host_grant && tag_cmd_write);
-  assign table_addr = sweeping ? sweep_index : (host_grant ? tag_cmd_index : lookup_tag);
+  // Sweep, host and lookup never share a cycle, so the address is an OR of the three.
+  assign table_addr = (sweep_index & {11{sweeping}}) | (tag_cmd_index & {11{host_grant}}) | lookup_tag;
   assign table_wdata = {9'd0, tag_cmd_entry & {108{tag_swept}}};
 
   // RESPONSES
-  logic [7:0] response_conn;
-  logic       conn_match;
+  // The answer is registered here, beside the table, and reaches the slices a cycle after the read. The SRAM's
+  // access time and up to 500 um of wire to a north-row slice do not fit one cycle together.
+  logic [7:0] answer;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      answer <= '0;
       tag_resp <= '0;
     end else begin
-      tag_resp <= lookup_grant;
+      answer <= lookup_grant;
+      tag_resp <= answer;
     end
   end
+
+  // Each slice keeps the connection of its granted lookup, and the one answered is selected by the registered
+  // answer while the table is read. No select sits behind the grant, and the table's output meets a single
+  // compare.
+  logic [8*8-1:0] granted_conn;
+  logic [7:0]     answer_conn;
+  logic           conn_match;
 
   always_ff @(posedge core_clk) begin
-    if (|lookup_grant) begin
-      response_conn <= lookup_conn;
+    for (int slice = 0; slice < 8; slice++) begin
+      if (lookup_grant[slice]) begin
+        granted_conn[8*slice +: 8] <= held_conn[8*slice +: 8];
+      end
     end
   end
 
-  // The slices register these straight from the table output, so nothing but the owner check sits here.
-  assign conn_match = table_rdata[107] && (table_rdata[106:99] == response_conn);
+  always_comb begin
+    answer_conn = '0;
+    for (int slice = 0; slice < 8; slice++) begin
+      answer_conn = answer_conn | (granted_conn[8*slice +: 8] & {8{answer[slice]}});
+    end
+  end
+
+  assign conn_match = table_rdata[107] && (table_rdata[106:99] == answer_conn);
+
+  always_ff @(posedge core_clk) begin
+    for (int slice = 0; slice < 8; slice++) begin
+      tag_resp_hit[slice] <= conn_match && (table_rdata[98:96] == 3'(slice));
+    end
+  end
+
+  // Every slice takes the same address and length. They are registered once for the west lanes (slices 0, 1,
+  // 4 and 5) and once for the east lanes, so each copy's nets branch only to the pair channels on its own side
+  // and the spine still carries one copy through each of its halves.
+  logic [63:0] west_addr;
+  logic [31:0] west_len;
+  logic [63:0] east_addr;
+  logic [31:0] east_len;
+
+  always_ff @(posedge core_clk) begin
+    if (|answer) begin
+      west_addr <= table_rdata[63:0];
+      west_len <= table_rdata[95:64];
+      east_addr <= table_rdata[63:0];
+      east_len <= table_rdata[95:64];
+    end
+  end
 
   always_comb begin
     for (int slice = 0; slice < 8; slice++) begin
-      tag_resp_hit[slice] = conn_match && (table_rdata[98:96] == 3'(slice));
-      tag_resp_addr[64*slice +: 64] = table_rdata[63:0];
-      tag_resp_len[32*slice +: 32] = table_rdata[95:64];
+      if (slice % 4 < 2) begin
+        tag_resp_addr[64*slice +: 64] = west_addr;
+        tag_resp_len[32*slice +: 32] = west_len;
+      end else begin
+        tag_resp_addr[64*slice +: 64] = east_addr;
+        tag_resp_len[32*slice +: 32] = east_len;
+      end
     end
   end
 
@@ -178,7 +245,9 @@ module pdu_tag_unit (
 
   assign fence_done = tag_fence_req && (&tag_fence_ack);
 
-  // A new fence is raised only once every acknowledge of the previous one has dropped.
+  // A new fence is raised only once every acknowledge of the previous one has dropped. The request rises the
+  // cycle after the table write, because an answer read before the write is still in the response register
+  // then, and a slice must see that answer before the fence that it belongs ahead of.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       tag_fence_pending <= 1'b0;
@@ -191,7 +260,7 @@ module pdu_tag_unit (
       end
       if (fence_done) begin
         tag_fence_req <= 1'b0;
-      end else if ((tag_fence_pending || (host_grant && tag_cmd_write)) && !(|tag_fence_ack)) begin
+      end else if (tag_fence_pending && !(|tag_fence_ack)) begin
         tag_fence_req <= 1'b1;
       end
     end
