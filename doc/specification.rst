@@ -517,16 +517,22 @@ c2, c3          two synchronizer stages, ``gate_wptr_sync`` shows the beat      
 c4              context request registered (SRAM address and enable)                    context
 c5              SRAM read, data valid after this edge                                   SRAM
 c6              aligner register, ``tag_req`` registered                                aligner, placer
-c7 + w          tag table read, w = 0 to 8 cycles of arbitration                        tag unit
-c8 + w          response registered at the slice edge                                   placer
+c7              request lands in the tag unit, beside the arbiter                       tag unit
+c8 + w          tag table read, w = 0 to 8 cycles of arbitration                        tag unit
+c9 + w          answer registered beside the table                                      tag unit
+c10 + w         response registered at the slice edge                                   placer
 c7 to c9        three header CRC stages, digest result by c9                            digest
-max(c9, c8+w)+1 host address formed, ``pl_valid`` registered                            placer
+max(c9,c10+w)+1 host address formed, ``pl_valid`` registered                            placer
 =============== ======================================================================= ================
 
-With the worst wait w = 8 the placement write is valid after c17. Because c1 comes at most one
-period after t0, the latency is at most 17 x 709 ps = 12.05 ns against 18 x 709 ps = 12.76 ns, a
-margin of one cycle (709 ps). Without contention (w = 0) the header digest sets the path, and
-``pl_valid`` follows c10, or c11 when the header's first 8 bytes take a cut of their own.
+With the worst wait w = 8 the placement write is valid after c19. Because c1 comes at most one
+period after t0, the latency is at most 19 x 709 ps = 13.47 ns against 18 x 709 ps = 12.76 ns, so
+the table misses the requirement by one cycle under full contention with a forced host access.
+With w = 7 (eight slices, no forced host access) it is placed after c18, with no margin. The two
+registers of the tag path (the request landing beside the arbiter and the answer beside the table)
+carry the requests and answers across about 300 um of die in their own cycles. This miss is
+open. Without contention (w = 0) the tag path sets the path at c11, or c12 when the header's first
+8 bytes take a cut of their own.
 
 The table assumes that the header's beat finds the slice's FIFO and pipeline free. A header
 that waits behind other work of the same slice (an earlier PDU's tag wait, a run merge or a
@@ -538,13 +544,13 @@ slice can exceed it.
 
 A header that begins after a PDU boundary inside its segment's first piece sends its lookup
 from the framer one or two cycles after c6, because the early lookup at c6 reads the tag field
-only at the segment's start. With the worst wait it is placed after c18 or c19, so under full
-tag contention such a header can miss the 18-cycle requirement by one cycle. Without contention
-it is placed by c12.
+only at the segment's start. With the worst wait it is placed after c20 or c21, so under full
+tag contention such a header can miss the 18-cycle requirement by up to three cycles. Without
+contention it is placed by c13.
 
 With ``DATA_BYTES`` = 16 the second piece of a beat enters the pipeline one cycle after the
-first. A header whose tag field or last byte is in that piece is placed after c18, which meets
-the requirement with no margin.
+first. A header whose tag field or last byte is in that piece is placed after c20 under full
+contention, two cycles over the requirement.
 
 Wake of a stopped slice
 -----------------------
@@ -559,14 +565,15 @@ Edge            Step                                                            
 t0              beat written, ``gate_wake`` and ``gate_wptr`` set on this edge           ingress
 c1              first core edge, may fall inside the synchronizer's window                top
 c2, c3          wake and write-pointer synchronizers on the ungated branch              clocking
-c3 to c4        synchronized wake opens the slice's regional gate through one OR gate   clocking
-c4              first gated edge, context request registered                            context
+c4              synchronized wake lands on the gate controller's input flop             clocking
+c4 to c5        the controller opens the slice's regional gate through one OR gate      clocking
+c5              first gated edge, context request registered                            context
 =============== ======================================================================= ================
 
-The read is issued after c4, against 15 cycles, a margin of 11 cycles. Because the write
-pointer was synchronized on the ungated branch while the slice was stopped, the rest of the
-header-to-placement table holds unchanged, and a header that wakes a slice is also placed
-after c17. By c4 at most one more beat can arrive (c4 is at most 2.84 ns after t0, 1.1 rx
+The read is issued after c5, against 15 cycles, a margin of 10 cycles. Because the write
+pointer was synchronized on the ungated branch while the slice was stopped, the
+header-to-placement table holds from c4 on, and a header that wakes a slice is placed after
+c20 under full contention. By c4 at most one more beat can arrive (c4 is at most 2.84 ns after t0, 1.1 rx
 periods), so the 8-entry FIFO cannot fill.
 
 Throughput
@@ -685,8 +692,9 @@ and hold, and we ask for more than that everywhere.
 * ``cfg_rst_n`` must reach the register file on running cfg_clk edges before the divider is
   held. The cfg-domain synchronizer asserts within three cfg edges of the pin, and the register
   file takes its reset at the next edge, at most 6 core cycles after the pin. The core-side
-  synchronizer asserts one to three core cycles after the pin and holds the divider 6 core
-  cycles later, so cfg_clk stops 7 to 9 core cycles after the pin, at least one core cycle after
+  synchronizer asserts one to three core cycles after the pin, lands on one more register and
+  holds the divider 6 core cycles later, so cfg_clk stops 8 to 10 core cycles after the pin, at
+  least one core cycle after
   the register file's reset edge. We ask for 16 cycles, which covers the whole sequence.
 * ``rx_rst_nN`` passes the rx-side synchronizer's two flops and then the ``rxN_ready``
   register, so ``rxN_ready`` falls within three rx_clk periods of the pin. The pin must stay low
@@ -726,12 +734,16 @@ values, and cfg_clk keeps running.
 
 ``cfg_rst_n`` returns the register file to its defaults. The divider keeps running until the
 cfg-domain synchronizer has asserted and then stops. On release the divider restarts first, and
-a core register keeps the register file in reset for 4 core cycles after every restart, which
-is two running cfg_clk edges whatever state the cfg-domain synchronizer powered up in. The
+a core register keeps the register file in reset for 5 core cycles after every restart, which
+leaves 4 after the divider's first edge, two running cfg_clk edges whatever state the cfg-domain synchronizer powered up in. The
 synchronizer itself releases two cfg_clk edges after the restart. At power-up all resets must
 be asserted together. The AXI port accepts nothing while the register file is in reset, and
 an AXI access in progress gets no response. A slice access or a tag command that the core domain
-has already taken completes there, and one not yet taken is dropped. A cfg reset never creates
+has taken at or before the cfg_clk edge on which the register file takes its reset completes
+whole there (a tag command writes the table and runs its fence, with no acknowledge to the
+host), and one not yet taken has no effect. A master must drop any transfer that it queued before
+the reset. An AXI write that arrives after the release is a new access and acts on the reset
+values of the registers. A cfg reset never creates
 a command in the core domain, because all cfg_clk registers take the reset on the same edge.
 The core domain and its traffic are not disturbed.
 
