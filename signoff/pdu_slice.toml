@@ -108,8 +108,8 @@ reason = "refusal fields held still on the core side until the synchronized togg
 
 [[crossing]]
 scheme = "other"
-from = ["u_ingress.entry_*"]
-reason = "FIFO words, read only after the Gray write pointer has passed the top's synchronizer and returned on gate_wptr_sync"
+from = ["u_ingress.entry_*", "u_ingress.g_half_beats.entry_*"]
+reason = "FIFO words (with DATA_BYTES 16 also each beat's upper-half sequence), read only after the Gray write pointer has passed the top's synchronizer and returned on gate_wptr_sync"
 
 # SCAN
 [[inserted]]
@@ -117,3 +117,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the test enable of inferred clock gates are added after placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice needs no test mode of its own: the top's root muxes bring scan_clk to its clock pins, and its clock gates pass the clock in shift through scan_en; the port keeps the slice's test pins the same as the top's"
