@@ -1,5 +1,6 @@
 # PLANNED TRUNK
 source $flow_dir/trunk/measure.tcl
+source $flow_dir/trunk/ways.tcl
 source $flow_dir/trunk/root.tcl
 source $flow_dir/trunk/branches.tcl
 source $flow_dir/trunk/srams.tcl

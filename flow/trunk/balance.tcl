@@ -17,7 +17,14 @@ proc add_delay {iterms location goal measure} {
     }
     settle
     set left [expr {$goal - [{*}$measure]}]
-    dict set step $cell [expr {max(5.0, ($missing - $left) / $count)}]
+
+    # A round can read less than its cells add, or even later than before, where settling
+    # moved other cells. Such a round keeps the old step, which a clamp to 5 ps had
+    # replaced: the next round then took three buffers for 28 ps and ended 34 ps late.
+    set gain [expr {($missing - $left) / $count}]
+    if {$gain > 0.5 * [dict get $step $cell]} {
+      dict set step $cell $gain
+    }
     set missing $left
   }
 }
@@ -51,19 +58,17 @@ if {[divider_arrival] > [lindex $divider_latency 1]} {
 }
 
 # REGIONS
-# Every region's registers go to one common mean: that of the latest region, or later where
-# a region's SRAM tree is too slow to lead its registers by the planned time. The delay
+# Every region's registers go to one common mean, that of the latest region. The delay
 # goes in front of the register tree alone, so that the gates and the SRAM taps keep their
-# early clock. Chains placed late crowd those placed before and slow them, so a second
-# pass lifts the common mean to the latest region and pads again.
+# early clock. An SRAM tree too slow to lead its registers is reported below, not made up
+# for by delaying every region. Chains placed late crowd those placed before and slow
+# them, so a second pass pads again. The common mean stays where it was set: raised to
+# whichever region read late after the first pass, it had cost every region some 40 ps.
 lassign $sram_lead lead_least lead_most
 set lead_goal [expr {($lead_least + $lead_most) / 2.0}]
 set common 0
 foreach region [dict keys [trunk_heads]] {
   set common [expr {max($common, [region_mean $region])}]
-  if {[dict exists $sram_pins $region]} {
-    set common [expr {max($common, [sram_mean $region] + $lead_goal)}]
-  }
 }
 foreach pass {1 2} {
   dict for {region head} [trunk_heads] {
@@ -79,9 +84,6 @@ foreach pass {1 2} {
     }
     set location [dbu_location {*}[inst_center [[lindex $register_side 0] getInst]]]
     add_delay $register_side $location $common [list region_mean $region]
-  }
-  foreach region [dict keys [trunk_heads]] {
-    set common [expr {max($common, [region_mean $region])}]
   }
 }
 

@@ -12,12 +12,63 @@ dict for {region head} [trunk_heads] {
   }
 }
 
+# SLICE BRANCHES
+# A slice's core_clk pin, alone on its branch once the SRAMs are off, is fed through a
+# chain of strong buffers on the planned way, ending in a buffer beside the pin in the
+# pair channel. The tree builder had run these branches through buffers put wherever its
+# tree topology fell, up to 566 um of wire at 35 ps a stage.
+set planned_chains {}
+dict for {region head} [trunk_heads] {
+  if {![regexp {^slice(\d+)$} $region -> lane]} {
+    continue
+  }
+  set gate [regional_gate $region]
+  set pin [[[ord::get_db_block] findInst u_slice$lane] findITerm core_clk]
+  lassign [iterm_center $pin] pin_x pin_y
+  set channel_x [pair_channel_x $lane]
+  set last [pin_buffers [list $pin] [dbu_location $channel_x $pin_y] $tap_buffer trunk_slice]
+
+  # A north-row branch climbs its pair channel past the slices' pins, where every other
+  # wire of the two slices runs too and global routes come out long. A buffer halfway
+  # up keeps the slew of that leg low.
+  set end_y $pin_y
+  if {$lane >= 4} {
+    set end_y [expr {($pin_y + [spine_middle_y]) / 2}]
+    set last [pin_buffers [list [$last findITerm A]] [dbu_location $channel_x $end_y] \
+      $trunk_buffer trunk_slice]
+  }
+  set first [chain_to [lane_way $gate $lane $end_y] $last $branch_step $trunk_buffer trunk_slice]
+  widen_nets [chain_nets $first]
+  dict set planned_chains $region $first
+}
+
+# EAST PORT BRANCH
+# The flops at the east port hang on a buffer among them, fed along the spine.
+set east_tap [[ord::get_db_block] findInst trunk_east]
+if {$east_tap ne "NULL"} {
+  set loads [input_iterms [output_net $east_tap]]
+  lassign [centroid $loads] east_x east_y
+  set last [insert_buffer -load_pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}] \
+    -buffer_cell $tap_buffer -location [dbu_location $east_x $east_y] -buffer_name trunk_east \
+    -net_name trunk_east]
+  lassign [inst_center $east_tap] tap_x tap_y
+  set lane_x [centre_lane_x 2]
+  set spine_y [spine_middle_y]
+  set way [list [list $tap_x $tap_y] [list $lane_x $tap_y] [list $lane_x $spine_y] \
+    [list $east_x $spine_y] [list $east_x $east_y]]
+  set first [chain_to $way [list $last] $branch_step $trunk_buffer trunk_east]
+  widen_nets [chain_nets $first]
+  dict set planned_chains east $first
+}
+
 # TREES
-# Every region gets a balanced tree below its head, and each rx lane one from its mux to
-# the slice. The trunk above the heads stays as placed.
+# Every other region gets a balanced tree below its head, and each rx lane one from its
+# mux to the slice. The trunk above the heads stays as placed.
 set tree_roots {}
-foreach net [dict values [trunk_heads]] {
-  lappend tree_roots [$net getName]
+dict for {region net} [trunk_heads] {
+  if {![dict exists $planned_chains $region]} {
+    lappend tree_roots [$net getName]
+  }
 }
 foreach region [gate_regions] {
   if {[regexp {^slice(\d+)$} $region -> lane]} {

@@ -330,9 +330,11 @@ proc trunk_heads {} {
   foreach region [gate_regions] {
     dict set heads $region [branch_head [regional_gate $region]]
   }
-  set root [[ord::get_db_block] findInst trunk_ungated]
-  if {$root ne "NULL"} {
-    dict set heads ungated [branch_head $root]
+  foreach {region name} {ungated trunk_ungated east trunk_east} {
+    set root [[ord::get_db_block] findInst $name]
+    if {$root ne "NULL"} {
+      dict set heads $region [branch_head $root]
+    }
   }
   dict set heads cfg [branch_head [cfg_root]]
   return $heads

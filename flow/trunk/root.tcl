@@ -19,6 +19,26 @@ set root_buffer [insert_buffer -net [output_net $root_mux] -buffer_cell $trunk_b
 $root_buffer rename trunk_root
 set root_net [output_net $root_buffer]
 
+# LOW VT
+# The root mux and the regional gates lie ahead of every branch, and their low-Vt
+# flavors are some 20 ps faster together at the slow corner.
+proc low_vt {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_L low]} {
+    error "trunk: no flavor in cell name $name"
+  }
+  set master [[ord::get_db] findMaster $low]
+  if {$master eq "NULL"} {
+    error "trunk: no cell $low for [$inst getName]"
+  }
+  $inst swapMaster $master
+}
+
+low_vt $root_mux
+foreach region [gate_regions] {
+  low_vt [regional_gate $region]
+}
+
 # GATES
 # The gates stand in a row above the root buffer, ordered by where their regions lie, so
 # that no two branches cross near the root.
@@ -58,16 +78,19 @@ foreach inst $divider_cells {
 }
 
 # TAPS
-# The root drives the gates and two taps. The ungated registers (gate controller,
+# The root drives the gates and three taps. The ungated registers (gate controller,
 # synchronizers, resets) hang on one tap, and the divider on the other, which is delayed
 # into its planned window.
 set divider_ids [lmap inst $divider_cells {$inst getId}]
 set divider_pins {}
 set ungated_pins {}
+set east_pins {}
 foreach iterm [input_iterms $root_net] {
   set inst [$iterm getInst]
   if {[$inst getId] in $divider_ids} {
     lappend divider_pins [sta::db_to_sta_pin $iterm]
+  } elseif {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "east_port"} {
+    lappend east_pins [sta::db_to_sta_pin $iterm]
   } elseif {![is_clock_gate $inst] || [is_leaf_gate $inst]} {
     lappend ungated_pins [sta::db_to_sta_pin $iterm]
   }
@@ -76,6 +99,17 @@ set ungated_tap [insert_buffer -load_pins $ungated_pins -buffer_cell $tap_buffer
   -location [dbu_location [expr {$pin_x - 4 * $pitch}] [expr {$pin_y + 10 * $pitch}]] \
   -buffer_name trunk_ungated -net_name trunk_ungated]
 $ungated_tap rename trunk_ungated
+
+# The cfg_phase flop stands at its port on the east edge, some 280 um from the root. On
+# the ungated tree it came 60 ps after every other register there, so it takes a tap and
+# a planned branch of its own.
+if {[llength $east_pins]} {
+  set east_tap [insert_buffer -load_pins $east_pins -buffer_cell $tap_buffer \
+    -location [dbu_location [expr {$pin_x + 6 * $pitch}] [expr {$pin_y + 10 * $pitch}]] \
+    -buffer_name trunk_east -net_name trunk_east]
+  $east_tap rename trunk_east
+}
+
 set divider_tap [insert_buffer -load_pins $divider_pins -buffer_cell $delay_buffer \
   -location [dbu_location [expr {$pin_x + 4 * $pitch}] [expr {$pin_y + 10 * $pitch}]] \
   -buffer_name trunk_divider -net_name trunk_divider]

@@ -40,55 +40,11 @@ proc column_ends {lane} {
   return [list $x $spine_y $x $strip_y]
 }
 
-# Points along a way, from its end back to its start, at most chain_step apart.
-proc way_points {way} {
-  global chain_step
-  set step [ord::microns_to_dbu $chain_step]
-  set points [list [lindex $way end]]
-  set carried 0
-  for {set index [expr {[llength $way] - 1}]} {$index > 0} {incr index -1} {
-    lassign [lindex $way $index] x1 y1
-    lassign [lindex $way [expr {$index - 1}]] x2 y2
-    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    set along [expr {$step - $carried}]
-    while {$along < $length} {
-      lappend points [list [expr {$x1 + ($x2 - $x1) * $along / $length}] [expr {$y1 + ($y2 - $y1) * $along / $length}]]
-      set along [expr {$along + $step}]
-    }
-    set carried [expr {$length - ($along - $step)}]
-  }
-  lappend points [lindex $way 0]
-  return [lmap point $points {dbu_location {*}$point}]
-}
-
-# Buffers in front of the given pins, one each, at one place.
-proc pin_buffers {iterms location} {
-  global tap_buffer
-  set buffers {}
-  foreach iterm $iterms {
-    lappend buffers [insert_buffer -load_pins [list [sta::db_to_sta_pin $iterm]] \
-      -buffer_cell $tap_buffer -location $location -buffer_name trunk_sram -net_name trunk_sram]
-  }
-  return $buffers
-}
-
-# Chain of strong buffers from the gate along a way to the given buffers; returns the
-# chain's first buffer, at the gate.
-proc chain_to {way buffers} {
-  global tap_buffer
-  set loads [lmap buffer $buffers {sta::db_to_sta_pin [$buffer findITerm A]}]
-  foreach point [way_points $way] {
-    set buffer [insert_buffer -load_pins $loads -buffer_cell $tap_buffer -location $point \
-      -buffer_name trunk_sram -net_name trunk_sram]
-    set loads [list [sta::db_to_sta_pin [$buffer findITerm A]]]
-  }
-  return $buffer
-}
-
 # Returns the two chains' first buffers and the buffer of each SRAM pin. The strip chain
-# runs along the south strip for the south row, and up the centre column and along the
-# north strip for the north row.
+# runs along the south strip for the south row, and beside the tag table and along the
+# north strip for the north row. The spine chain climbs beside the tag table too.
 proc sram_chains {gate iterms lane} {
+  global tap_buffer chain_step
   lassign [column_ends $lane] spine_x spine_y strip_x strip_y
   set ordered [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_center $iterm] 1]}]]
   if {$lane >= 4} {
@@ -97,12 +53,24 @@ proc sram_chains {gate iterms lane} {
   set far [lmap item [lrange $ordered 0 1] {lindex $item 0}]
   set near [lmap item [lrange $ordered 2 end] {lindex $item 0}]
   lassign [inst_center $gate] gate_x gate_y
+  set centre_x [centre_lane_x $lane]
 
-  set far_drivers [pin_buffers $far [dbu_location $strip_x $strip_y]]
-  set strip_way [list [list $gate_x $gate_y] [list $gate_x $strip_y] [list $strip_x $strip_y]]
-  set near_drivers [pin_buffers $near [dbu_location $spine_x $spine_y]]
-  set spine_way [list [list $gate_x $gate_y] [list $gate_x $spine_y] [list $spine_x $spine_y]]
-  set taps [list [chain_to $strip_way $far_drivers] [chain_to $spine_way $near_drivers]]
+  set far_drivers [pin_buffers $far [dbu_location $strip_x $strip_y] $tap_buffer trunk_sram]
+  if {$lane < 4} {
+    set strip_way [list [list $gate_x $gate_y] [list $gate_x $strip_y] [list $strip_x $strip_y]]
+  } else {
+    set strip_way [list [list $gate_x $gate_y] [list $centre_x $gate_y] [list $centre_x $strip_y] \
+      [list $strip_x $strip_y]]
+  }
+  set near_drivers [pin_buffers $near [dbu_location $spine_x $spine_y] $tap_buffer trunk_sram]
+  set spine_way [list [list $gate_x $gate_y] [list $centre_x $gate_y] [list $centre_x $spine_y] \
+    [list $spine_x $spine_y]]
+  set taps [list [chain_to $strip_way $far_drivers $chain_step $tap_buffer trunk_sram] \
+    [chain_to $spine_way $near_drivers $chain_step $tap_buffer trunk_sram]]
+  foreach tap $taps {
+    widen_nets [chain_nets $tap]
+  }
+  widen_nets [lmap driver [concat $far_drivers $near_drivers] {output_net $driver}]
   return [list $taps [concat $far_drivers $near_drivers]]
 }
 
