@@ -83,8 +83,8 @@ set_output_delay {*}$core_outside -max $tag_request_budget $tag_requests
 set_output_delay {*}$core_outside -min 0 $tag_requests
 set_input_delay {*}$core_outside -max $tag_response_budget $tag_responses
 set_input_delay {*}$core_outside -min 0 $tag_responses
-set_input_delay {*}$core_outside -max $share_budget [get_ports tag_fence_req]
-set_input_delay {*}$core_outside -min 0 [get_ports tag_fence_req]
+set_input_delay {*}$core_outside -max $share_budget [get_ports {tag_fence_req tag_fence_tag*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {tag_fence_req tag_fence_tag*}]
 set_output_delay {*}$core_outside -max $share_budget [get_ports tag_fence_ack]
 set_output_delay {*}$core_outside -min 0 [get_ports tag_fence_ack]
 

@@ -53,6 +53,7 @@ module pdu_placer
   input  logic [63:0]          tag_resp_addr,
   input  logic [31:0]          tag_resp_len,
   input  logic                 tag_fence_req,
+  input  logic [10:0]          tag_fence_tag,
   output logic                 tag_fence_ack,
 
   // CONTROL RING
@@ -215,13 +216,18 @@ module pdu_placer
   end
 
   // FENCE REQUEST AT THE SLICE EDGE
-  logic fence_q;
+  logic        fence_q;
+  logic [10:0] fence_tag;   // valid with fence_q
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       fence_q <= 1'b0;
     else
       fence_q <= tag_fence_req;
+  end
+
+  always_ff @(posedge clk) begin
+    fence_tag <= tag_fence_tag;
   end
 
   // LOOKUP CACHE
@@ -864,9 +870,30 @@ module pdu_placer
 
   // CACHE FILL
   // The answer is registered at the slice edge straight into the entry the output stage is
-  // not using, so a record waiting for it places in the next cycle.
+  // not using, or into the current one once a fence has dropped it, so a record waiting for
+  // it places in the next cycle.
+  logic [1:0] fence_drop;    // held answers of the written tag
+  logic [1:0] cache_kept;
+  logic       answer_drop;
+  logic       fill;
+  logic       fill_entry;
+
   assign cache_victim = !cache_current;
   assign fence_rise = fence_q && !fence_seen;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++)
+      fence_drop[entry] = fence_rise && cache_valid[entry] && cache_tag[entry] == fence_tag;
+  end
+
+  assign cache_kept = cache_valid & ~fence_drop;
+
+  // Every answer read before the table write reaches the slice two or more cycles ahead of
+  // fence_rise. An answer of the written tag that arrives with the rise is dropped as well,
+  // so the rule does not rest on that margin.
+  assign answer_drop = fence_rise && outstanding_tag == fence_tag;
+  assign fill = tag_resp && !answer_drop;
+  assign fill_entry = cache_kept[cache_current] ? cache_victim : cache_current;
 
   // Once the PDU of the current entry has ended, the selection moves to the newer answer
   // ahead of the next PDU's first record, which then places without a switch cycle.
@@ -876,11 +903,13 @@ module pdu_placer
   logic switch_answer;
   logic switch_retire;
   logic switch_demand;
+  logic switch_fence;
 
   assign retire_now = record_done && active && check_data && lookup_found && cut.pdu_end;
-  assign switch_answer = tag_resp && !fence_rise && (!cache_valid[cache_current] || cache_retired);
-  assign switch_retire = !tag_resp && !fence_rise && (retire_now || cache_retired) && cache_valid[cache_victim] && cache_fresh;
+  assign switch_answer = fill && cache_kept[cache_current] && cache_retired;
+  assign switch_retire = !tag_resp && (retire_now || cache_retired) && cache_kept[cache_victim] && cache_fresh;
   assign switch_demand = active && check_data && !lookup_found && lookup_other && now == STEP_BODY;
+  assign switch_fence = fence_drop[cache_current] && cache_kept[cache_victim] && !fill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -889,37 +918,36 @@ module pdu_placer
       cache_retired <= 1'b0;
       cache_fresh <= 1'b0;
     end else begin
-      if (fence_rise)
-        cache_valid <= '0;
-      else if (tag_resp)
-        cache_valid[cache_victim] <= 1'b1;
+      cache_valid <= cache_kept;
+      if (fill)
+        cache_valid[fill_entry] <= 1'b1;
 
-      if (switch_answer)
+      if (switch_answer || switch_retire || switch_demand || switch_fence)
         cache_current <= cache_victim;
-      else if (switch_retire || switch_demand)
-        cache_current <= !cache_current;
 
-      if (fence_rise || switch_answer || switch_retire || switch_demand)
+      if (!cache_kept[cache_current] || switch_answer || switch_retire || switch_demand)
         cache_retired <= 1'b0;
       else if (retire_now)
         cache_retired <= 1'b1;
 
-      if (fence_rise || switch_answer || switch_retire)
+      // An answer that refills a dropped current entry leaves the other entry the older one,
+      // unless a demand switch makes that other entry current in the same cycle.
+      if (switch_answer || switch_retire || switch_fence)
         cache_fresh <= 1'b0;
-      else if (tag_resp)
-        cache_fresh <= !switch_demand;
+      else if (fill)
+        cache_fresh <= cache_kept[cache_current] ^ switch_demand;
       else if (switch_demand)
         cache_fresh <= !cache_fresh;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag_resp && !fence_rise) begin
-      cache_conn[cache_victim] <= outstanding_conn;
-      cache_tag[cache_victim] <= outstanding_tag;
-      cache_hit[cache_victim] <= tag_resp_hit;
-      cache_addr[cache_victim] <= tag_resp_addr;
-      cache_len[cache_victim] <= tag_resp_len;
+    if (fill) begin
+      cache_conn[fill_entry] <= outstanding_conn;
+      cache_tag[fill_entry] <= outstanding_tag;
+      cache_hit[fill_entry] <= tag_resp_hit;
+      cache_addr[fill_entry] <= tag_resp_addr;
+      cache_len[fill_entry] <= tag_resp_len;
     end
   end
 

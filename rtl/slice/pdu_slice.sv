@@ -56,6 +56,7 @@ module pdu_slice
   input  logic [63:0]  tag_resp_addr,
   input  logic [31:0]  tag_resp_len,
   input  logic         tag_fence_req,
+  input  logic [10:0]  tag_fence_tag,
   output logic         tag_fence_ack,
 
   // EVENTS
@@ -584,6 +585,7 @@ module pdu_slice
     .tag_resp_addr     (tag_resp_addr),
     .tag_resp_len      (tag_resp_len),
     .tag_fence_req     (tag_fence_req),
+    .tag_fence_tag     (tag_fence_tag),
     .tag_fence_ack     (tag_fence_ack),
     .ring_base         (ring_base),
     .ring_slots_log2   (ring_slots_log2),

@@ -247,6 +247,7 @@ module pdu (
   logic [511:0]  tag_resp_addr;
   logic [255:0]  tag_resp_len;
   logic          tag_fence_req;
+  logic [10:0]   tag_fence_tag;
   logic [7:0]    tag_fence_ack;
   logic          tag_fence_pending;
   logic          tag_swept;
@@ -354,6 +355,7 @@ module pdu (
     .tag_resp_addr   (tag_resp_addr[63:0]),
     .tag_resp_len    (tag_resp_len[31:0]),
     .tag_fence_req   (tag_fence_req),
+    .tag_fence_tag   (tag_fence_tag),
     .tag_fence_ack   (tag_fence_ack[0]),
     .ev_valid        (slice_ev_valid[0]),
     .ev_ready        (slice_ev_ready[0]),
@@ -454,6 +456,7 @@ module pdu (
     .tag_resp_addr   (tag_resp_addr[127:64]),
     .tag_resp_len    (tag_resp_len[63:32]),
     .tag_fence_req   (tag_fence_req),
+    .tag_fence_tag   (tag_fence_tag),
     .tag_fence_ack   (tag_fence_ack[1]),
     .ev_valid        (slice_ev_valid[1]),
     .ev_ready        (slice_ev_ready[1]),
@@ -554,6 +557,7 @@ module pdu (
     .tag_resp_addr   (tag_resp_addr[191:128]),
     .tag_resp_len    (tag_resp_len[95:64]),
     .tag_fence_req   (tag_fence_req),
+    .tag_fence_tag   (tag_fence_tag),
     .tag_fence_ack   (tag_fence_ack[2]),
     .ev_valid        (slice_ev_valid[2]),
     .ev_ready        (slice_ev_ready[2]),
@@ -654,6 +658,7 @@ module pdu (
     .tag_resp_addr   (tag_resp_addr[255:192]),
     .tag_resp_len    (tag_resp_len[127:96]),
     .tag_fence_req   (tag_fence_req),
+    .tag_fence_tag   (tag_fence_tag),
     .tag_fence_ack   (tag_fence_ack[3]),
     .ev_valid        (slice_ev_valid[3]),
     .ev_ready        (slice_ev_ready[3]),
@@ -754,6 +759,7 @@ module pdu (
     .tag_resp_addr   (tag_resp_addr[319:256]),
     .tag_resp_len    (tag_resp_len[159:128]),
     .tag_fence_req   (tag_fence_req),
+    .tag_fence_tag   (tag_fence_tag),
     .tag_fence_ack   (tag_fence_ack[4]),
     .ev_valid        (slice_ev_valid[4]),
     .ev_ready        (slice_ev_ready[4]),
@@ -854,6 +860,7 @@ module pdu (
     .tag_resp_addr   (tag_resp_addr[383:320]),
     .tag_resp_len    (tag_resp_len[191:160]),
     .tag_fence_req   (tag_fence_req),
+    .tag_fence_tag   (tag_fence_tag),
     .tag_fence_ack   (tag_fence_ack[5]),
     .ev_valid        (slice_ev_valid[5]),
     .ev_ready        (slice_ev_ready[5]),
@@ -954,6 +961,7 @@ module pdu (
     .tag_resp_addr   (tag_resp_addr[447:384]),
     .tag_resp_len    (tag_resp_len[223:192]),
     .tag_fence_req   (tag_fence_req),
+    .tag_fence_tag   (tag_fence_tag),
     .tag_fence_ack   (tag_fence_ack[6]),
     .ev_valid        (slice_ev_valid[6]),
     .ev_ready        (slice_ev_ready[6]),
@@ -1054,6 +1062,7 @@ module pdu (
     .tag_resp_addr   (tag_resp_addr[511:448]),
     .tag_resp_len    (tag_resp_len[255:224]),
     .tag_fence_req   (tag_fence_req),
+    .tag_fence_tag   (tag_fence_tag),
     .tag_fence_ack   (tag_fence_ack[7]),
     .ev_valid        (slice_ev_valid[7]),
     .ev_ready        (slice_ev_ready[7]),
@@ -1120,6 +1129,7 @@ module pdu (
     .tag_resp_addr     (tag_resp_addr),
     .tag_resp_len      (tag_resp_len),
     .tag_fence_req     (tag_fence_req),
+    .tag_fence_tag     (tag_fence_tag),
     .tag_fence_ack     (tag_fence_ack),
     .tag_fence_pending (tag_fence_pending),
     .tag_swept         (tag_swept),

@@ -14,6 +14,7 @@ module pdu_tag_unit (
 
   // FENCE AND SWEEP
   output logic             tag_fence_req,
+  output logic [10:0]      tag_fence_tag,
   input  logic [7:0]       tag_fence_ack,
   output logic             tag_fence_pending,
   output logic             tag_swept,
@@ -263,6 +264,13 @@ module pdu_tag_unit (
       end else if (tag_fence_pending && !(|tag_fence_ack)) begin
         tag_fence_req <= 1'b1;
       end
+    end
+  end
+
+  // The written index is kept for the slices until the next write, which comes only after this fence.
+  always_ff @(posedge core_clk) begin
+    if (host_grant && tag_cmd_write) begin
+      tag_fence_tag <= tag_cmd_index;
     end
   end
 
