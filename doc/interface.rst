@@ -132,6 +132,7 @@ tag_resp_hit    in    1      core_clk   entry valid and owned by this slice and 
 tag_resp_addr   in    64     core_clk   buffer address
 tag_resp_len    in    32     core_clk   buffer length in bytes
 tag_fence_req   in    1      core_clk   fence request (level)
+tag_fence_tag   in    11     core_clk   index of the written tag, stable while the request is high
 tag_fence_ack   out   1      core_clk   fence acknowledge (level)
 ev_valid        out   1      core_clk   event valid
 ev_ready        in    1      core_clk   event queue accepts
@@ -371,7 +372,8 @@ Host tag write and a lookup of the same tag
 Fence against new lookups
   Lookups go on during a fence and are never held by it. Every lookup granted after the table
   write sees the new entry. The fence waits only for placement writes that used a lookup
-  answered before the fence request rose. A second tag command waits for the first one's fence
+  answered before the fence request rose, and a slice drops only the answers it holds for the
+  fenced tag. A second tag command waits for the first one's fence
   (written while busy it ends in SLVERR).
 
 Lookups of one tag from two slices

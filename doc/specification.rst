@@ -456,11 +456,17 @@ waits at most 8 cycles for its lookup (7 other slices and one forced host access
 
 A host tag write completes (STATUS[2] and TAG_CMD busy clear) only after every placement write
 authorised by a lookup answered before the write has completed its handshake. After the table
-write the tag unit raises a fence request to all slices. Each slice acknowledges once every
-placement write that used a lookup answered before the fence was raised has completed, and may
-acknowledge at once when none is in flight. A slice also drops every tag answer that it holds
-when the fence is raised, so a PDU still in progress looks its tag up again for its next write
-and gets the new entry (a tag miss, NOT_PLACED reason 7, once the entry is invalid). Busy clears
+write the tag unit raises a fence request to all slices, with the written tag's index on
+``tag_fence_tag``, held for the whole fence. Each slice acknowledges once every placement write
+that used a lookup answered before the fence was raised has completed, and may acknowledge at
+once when none is in flight. A slice also drops every tag answer that it holds for the fenced
+tag when the fence is raised, so a PDU of that tag still in progress looks it up again for its
+next write and gets the new entry (a tag miss, NOT_PLACED reason 7, once the entry is invalid).
+Answers of other tags stay, so a host write to a tag that no PDU in flight uses delays no PDU.
+Every answer to a lookup granted before the table write reaches its slice at least two cycles
+before the slice sees the fence rise; an answer of the fenced tag that arrives in the cycle of
+the rise is dropped as well. A PDU whose own tag is written while it is in flight can take
+longer than the header-to-placement bound, because the host has then revoked a buffer in use. Busy clears
 when all eight have acknowledged, and the request then drops. The host can therefore reuse a
 buffer as soon as the write that invalidates or replaces its tag has completed, and no later
 write of any slice uses the old entry.
@@ -837,12 +843,12 @@ Nets across the east cut of the spine                                Count
 fence acknowledge 3, events 130, host request, acknowledge and read
 data 34, gate 12, gated clock 1, rx clock to its root mux and back
 and rx reset 3)
-shared nets (tag response address and length 96, fence request 1,    142
-host write bus 41, ``gate_open``, core reset, scan enable and test
-mode 4)
+shared nets (tag response address and length 96, fence request and  153
+tag 12, host write bus 41, ``gate_open``, core reset, scan enable
+and test mode 4)
 ``ev_`` port path 130, ``s_axi_`` port path 146, ``cfg_phase`` and   278
 ``cfg_rst_n`` 2
-total                                                                1,232
+total                                                                1,243
 ==================================================================== =========
 
 At 25.5 nets per um the spine must be 1,232 / 25.5 = 48.3 um wide, so we take 49 um, above the
