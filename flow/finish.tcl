@@ -23,7 +23,13 @@ foreach corner {slow fast} {
 rename read_liberty {}
 rename read_liberty_of_corner read_liberty
 
-read_db $build_dir/4_route.odb
+# The routed database is the router's, or that of the ECO stage where one ran
+# (ROUTED_STAGE).
+set routed_stage 4_route
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed_stage $::env(ROUTED_STAGE)
+}
+read_db $build_dir/$routed_stage.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -49,7 +55,6 @@ close $stream
 
 # Extraction drops the router's patches, so the stage is saved first.
 write_stage 5_final
-write_verilog $build_dir/5_final.v
 
 # PARASITICS
 # One set of extraction rules serves both corners, and each corner reads it on its own.

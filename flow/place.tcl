@@ -37,7 +37,7 @@ foreach region [$block getRegions] {
 }
 
 # A level may keep weak buffers out of its repairs and repair setup at placement.
-foreach {name default} {weak_buffers {} repair_setup 0} {
+foreach {name default} {weak_buffers {} repair_setup 0 buffer_inputs 0} {
   if {![info exists $name]} {
     set $name $default
   }
@@ -73,6 +73,17 @@ stitch_scan_chains $scan_chains $scan_max_length $scan_band $synchronizer_heads 
 estimate_parasitics -placement
 if {$buffer_outputs} {
   buffer_ports -outputs
+}
+
+# A level may buffer its inputs as well. buffer_ports passes over inputs under case
+# analysis, so the level names those, and each gets a buffer of its own.
+if {$buffer_inputs} {
+  buffer_ports -inputs
+  foreach name $case_inputs {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    insert_buffer -buffer_cell $input_buffer -net [get_nets [$net getName]] \
+      -buffer_name input_$name -net_name input_$name
+  }
 }
 repair_design
 if {$repair_setup} {

@@ -5,11 +5,14 @@ source $flow_dir/$level/route_settings.tcl
 
 # DESIGN
 # The database carries its own LEF. The setup's Liberty reader loads one corner without
-# naming it, so each pass hands read_liberty the corner it fills.
+# naming it, so each pass hands read_liberty the corner it fills and notes the file for
+# the shift scenes.
 define_corners slow fast
+set corner_libraries {}
 rename read_liberty read_liberty_of_corner
 foreach corner {slow fast} {
-  proc read_liberty {file} "read_liberty_of_corner -corner $corner \$file"
+  proc read_liberty {file} "read_liberty_of_corner -corner $corner \$file
+    dict lappend ::corner_libraries $corner \$file"
   read_timing $corner
 }
 rename read_liberty {}
@@ -17,8 +20,11 @@ rename read_liberty_of_corner read_liberty
 
 read_db $build_dir/3_cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc -mode func $sdc_file
 set_propagated_clock [all_clocks]
+if {[info exists shift_scenes] && $shift_scenes} {
+  add_shift_scenes
+}
 set_parasitics
 if {[llength $signal_wire_layers]} {
   set_wire_rc -signal -layers $signal_wire_layers
@@ -37,6 +43,9 @@ estimate_parasitics -global_routing
 # Repairs run inside an incremental session, so that only the nets they touch are
 # routed again.
 global_route -start_incremental
+if {[info exists close_reachable]} {
+  source $::env(TOOL_HOOKS)/timing_repair.tcl
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -58,6 +67,12 @@ foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
     >> $timing_report
 }
+if {[info exists shift_scenes] && $shift_scenes} {
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes shift_$corner -group_path_count 5 \
+      -format full_clock_expanded >> $timing_report
+  }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $report_dir/4_1_global_limits.rpt
 if {$level eq "pdu"} {
@@ -74,6 +89,11 @@ if {$setup_slack < $detail_route_least_slack} {
 }
 
 # DETAILED ROUTE
+# The router's result changes with its thread count, so it runs on a fixed count of its
+# own (ROUTE_THREADS), apart from the other steps.
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set_thread_count $::env(ROUTE_THREADS)
+}
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $report_dir/4_route_drc.rpt -droute_end_iter $detail_route_iterations

@@ -47,7 +47,8 @@ proc is_tied {net} {
   return 0
 }
 
-# Removes tie cells and buffers whose output no longer reaches a pin or a port.
+# Removes tie cells and buffers whose output no longer reaches a pin or a port. Synthesis
+# drives the tied-off scan outputs of the RTL through delay buffers (HB), which count too.
 proc remove_orphans {} {
   set block [ord::get_db_block]
   set removed 0
@@ -55,7 +56,7 @@ proc remove_orphans {} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
         continue
       }
       set used 0

@@ -84,6 +84,21 @@ proc set_repair_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_SL}
 }
 
+# Shift mode as scenes of their own beside the functional ones, so that hold repair also
+# covers the paths that only the shift constraints time: the scan inputs into the chains,
+# and rx_clk registers into core_clk registers once both clock ports carry the scan clock.
+# It needs the clock tree, and leaves the functional mode the mode of commands.
+proc add_shift_scenes {} {
+  global project_dir level corner_libraries
+  set_mode shift
+  dict for {corner libraries} $corner_libraries {
+    define_scene shift_$corner -mode shift -liberty $libraries
+  }
+  read_sdc $project_dir/constraints/$level.shift.sdc
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
 proc write_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb

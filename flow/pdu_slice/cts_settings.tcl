@@ -16,8 +16,26 @@ set tree_root BUFx16f_ASAP7_75t_L
 set tree_max_skew 30
 set tree_max_slew 45
 
+# LEAF GATES
+# The placer's cache gates take tag_resp, 470 ps after the clock and behind its port
+# buffer, into their enable, and see the clock some 100 ps before their registers.
+set fast_gate_ports {tag_resp}
+
 # REPAIR MARGINS
 # Hold inside a block reads some 5 ps worse in flat timing than alone.
 set setup_margin 0
 set hold_margin 6
 set hold_buffer_percent 20
+
+# SETUP REPAIR
+# The worst paths of the slice are logic that only the RTL can shorten. Repair after the
+# tree goes on past them to every end within reach, at the price of area the core still
+# has (about 30% free after the tree).
+set close_reachable 1
+set area_per_period 10
+
+# SHIFT MODE
+# Hold repair also covers the shift constraints, in scenes of their own. They alone time
+# the scan inputs into the chains and the rx_clk registers into core_clk registers, whose
+# trees stand some 55 ps apart.
+set shift_scenes 1

@@ -48,3 +48,62 @@ initialize_floorplan -site $site \
 
 puts [format "slice: cell area %.1f um2 with scan and taps, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $core_width $core_height $core_width $die_height]
+
+# PLACEMENT OUTPUT REGISTERS
+# The pl_ registers and the clock gates that only they use are held in a band along the
+# north edge, beside their pins. Left to the placer, they stood near the pool SRAM in the
+# south, 200 um from their pins, so both the outputs and the gates' enables from pl_ready
+# crossed the whole slice within the port budget. Their data comes from registers with
+# several hundred ps in hand. The band has room for them at 60% of its area.
+set output_pattern {^u_placer\.pl_(?:data|addr|be|valid)\M}
+set output_density 0.6
+
+set block [ord::get_db_block]
+set output_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp $output_pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend output_cells $inst
+  }
+}
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads 0
+  set outputs 0
+  foreach load [[$gated getNet] getITerms] {
+    if {[$load getInst] ne $inst} {
+      incr loads
+      if {[regexp $output_pattern [[$load getInst] getName]]} {
+        incr outputs
+      }
+    }
+  }
+  if {$loads > 0 && $loads == $outputs} {
+    lappend output_cells $inst
+  }
+}
+
+set output_area 0.0
+foreach inst $output_cells {
+  set master [$inst getMaster]
+  set twin [scan_twin $master]
+  if {$twin ne ""} {
+    set master $twin
+  }
+  set output_area [expr {$output_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set band_rows [expr {int(ceil($output_area / $output_density / $core_width / $row_height))}]
+set band_low [expr {$die_height - $edge - $band_rows * $row_height}]
+
+set region [odb::dbRegion_create $block pl_outputs]
+set group [odb::dbGroup_create $region pl_outputs]
+odb::dbBox_create $region 0 [ord::microns_to_dbu $band_low] [ord::microns_to_dbu $core_width] \
+  [ord::microns_to_dbu [expr {$die_height - $edge}]]
+foreach inst $output_cells {
+  $group addInst $inst
+}
+odb::dbStringProperty_create $region pattern $output_pattern
+puts [format "slice: %d pl_ registers and gates, %.1f um2, held in the top %d rows" \
+  [llength $output_cells] $output_area $band_rows]

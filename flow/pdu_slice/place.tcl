@@ -13,8 +13,13 @@ set keep_placement_repairs 1
 # A little above the 62% utilization, so the placer spreads cells evenly over the core.
 set place_density 0.68
 
-# Outputs get a buffer at the pin, so the top's wire never loads a flop deep inside.
+# Every port gets a buffer at its pin, so the top's wire never loads a flop deep inside
+# and no input meets logic directly. scan_en is held by case analysis in the functional
+# constraints, so it is named for a buffer of its own. test_mode drives nothing here.
 set buffer_outputs 1
+set buffer_inputs 1
+set case_inputs {scan_en}
+set input_buffer BUFx4f_ASAP7_75t_R
 
 # The slice places its pins again once its logic has a place.
 set replace_pins 1

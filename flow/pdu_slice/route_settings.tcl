@@ -13,3 +13,8 @@ set routed_hold_margin 15
 # DETAILED ROUTE
 set detail_route_least_slack -15
 set detail_route_iterations 64
+
+# ECO
+# Sign-off's extraction read setup 3 ps worse than the flow's on the same routed slice,
+# so the ECO keeps 5 ps in hand.
+set eco_setup_margin 5

@@ -1,0 +1,166 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/$level/place.tcl
+source $flow_dir/$level/cts_settings.tcl
+source $flow_dir/$level/route_settings.tcl
+
+# A level may keep more setup in hand here, for what sign-off's extraction adds.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin $setup_margin
+}
+
+# DESIGN
+# The database carries its own LEF. The setup's Liberty reader loads one corner without
+# naming it, so each pass hands read_liberty the corner it fills and notes the file for
+# the shift scenes.
+define_corners slow fast
+set corner_libraries {}
+rename read_liberty read_liberty_of_corner
+foreach corner {slow fast} {
+  proc read_liberty {file} "read_liberty_of_corner -corner $corner \$file
+    dict lappend ::corner_libraries $corner \$file"
+  read_timing $corner
+}
+rename read_liberty {}
+rename read_liberty_of_corner read_liberty
+
+set eco_from 4_route
+if {[info exists ::env(ECO_FROM)]} {
+  set eco_from $::env(ECO_FROM)
+}
+read_db $build_dir/$eco_from.odb
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_file
+set_propagated_clock [all_clocks]
+if {[info exists shift_scenes] && $shift_scenes} {
+  add_shift_scenes
+}
+set_parasitics
+set_repair_cells
+set_routing_layers -signal $signal_layers -clock $tree_layers
+
+# PARASITICS
+# The repairs go by the extracted wires, which one set of rules gives for both corners.
+proc read_extraction {spef_file} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
+}
+
+read_extraction $build_dir/4_2_eco_before.spef
+set timing_report $report_dir/4_2_eco_timing.rpt
+set stream [open $timing_report w]
+foreach corner {slow fast} {
+  puts $stream [format "before: %-5s setup WNS %8.2f ps  hold WNS %8.2f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+close $stream
+
+# STATE BEFORE THE REPAIR
+# Each net's pins and each cell's place and master, so that only the wires the repair
+# touched are routed again.
+set block [ord::get_db_block]
+set net_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set net_pins [$net getName] [lsort $pins]
+}
+set cell_state {}
+foreach inst [$block getInsts] {
+  dict set cell_state [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+global_route -start_incremental
+if {[info exists close_reachable]} {
+  source $::env(TOOL_HOOKS)/timing_repair.tcl
+}
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+# Hold is repaired only where an end misses its margin. Otherwise the repair pads ends that
+# already meet it, and every padded net would be routed again.
+if {[sta::worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
+
+# Only new and resized cells move while the rows are legalized. The others are locked
+# around it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cell_state $name]
+      && [lindex [dict get $cell_state $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES
+# A net is routed again where its pins changed, or where a cell on it moved or took
+# another master.
+set touched 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    set state [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {![dict exists $cell_state [$inst getName]] || [dict get $cell_state [$inst getName]] ne $state} {
+      set moved 1
+    }
+  }
+  if {$moved || ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]} {
+    odb::dbWire_destroy $wire
+    incr touched
+  }
+}
+puts "eco: wires of $touched nets destroyed"
+global_route -end_incremental -congestion_report_file $report_dir/4_2_eco_congestion.rpt
+
+# DETAILED ROUTE
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set_thread_count $::env(ROUTE_THREADS)
+}
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $report_dir/4_2_eco_drc.rpt -droute_end_iter $detail_route_iterations
+write_stage 4_2_eco
+
+# REPORTS
+read_extraction $build_dir/4_2_eco_after.spef
+set stream [open $timing_report a]
+foreach corner {slow fast} {
+  puts $stream [format "after:  %-5s setup WNS %8.2f ps  hold WNS %8.2f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+puts $stream "nets routed again: $touched"
+close $stream
+report_tns >> $timing_report
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} \
+    -format full_clock_expanded >> $timing_report
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+    >> $timing_report
+}
+if {[info exists shift_scenes] && $shift_scenes} {
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes shift_$corner -group_path_count 5 \
+      -format full_clock_expanded >> $timing_report
+  }
+}

@@ -1,0 +1,11 @@
+# USEFUL SKEW
+# Each stage is a BUFx4f on a small leaf net, about 20 ps at the slow corner. A register is
+# named where paths into it miss after routing and the paths that leave it have at least
+# twice the delay in hand. A register on a port path gets one stage at most, because
+# sign-off holds those within 30 ps of the mean arrival.
+set skew_buffer BUFx4f_ASAP7_75t_L
+
+# Register, stages.
+set late_registers {
+  u_placer.cache_fresh 1
+}
