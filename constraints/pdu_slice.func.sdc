@@ -126,10 +126,9 @@ set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $share_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
-# The chains shift only in shift mode, whose constraints time these ports. In this mode scan_en is
-# held low, so scan_in reaches no functional register and scan_out carries no functional data.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# In this mode scan_en is held low, so scan_in reaches only the first flop's scan input and scan_out
+# carries no functional data. The ports keep their budgets all the same, so that no endpoint is left
+# unconstrained.
 
 # CROSSINGS
 # rx_clk and core_clk are asynchronous. Every path between them ends on a synchronizer, or on FIFO and
@@ -142,10 +141,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # The wake flag and the Gray write pointer leave on rx_clk for synchronizers on the top's ungated core
 # branch. Half a core period inside the slice leaves the other half of the top's bound for its wire.
-set_max_delay [expr {0.5 * $core_period}] -ignore_clock_latency -from [get_clocks rx_clk] -to [get_ports {gate_wake gate_wptr*}]
-set_false_path -hold -to [get_ports {gate_wake gate_wptr*}]
+set_max_delay [expr {0.5 * $core_period}] -ignore_clock_latency -from [get_clocks rx_clk] -to [get_ports {gate_wake gate_wptr[*]}]
+set_false_path -hold -to [get_ports {gate_wake gate_wptr[*]}]
 
 # The raw rx reset pin reaches only the slice's rx reset synchronizer. It is asynchronous, so it is
-# bounded like the pointer outputs and has no hold check.
+# bounded like the pointer outputs and has no hold check. The input delay gives the bound a start,
+# since the timer leaves a path from a port without one untimed.
+set_input_delay 0 -clock rx_clk [get_ports rx_rst_n]
 set_max_delay [expr {0.5 * $core_period}] -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]

@@ -36,6 +36,9 @@ set_output_delay {*}$scan_outside -max $scan_budget [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
 
 # RESET PIN
-# The raw rx reset pin is asynchronous in every mode, so it keeps the functional bound and has no hold check.
+# The raw rx reset pin is asynchronous in every mode, so it keeps the functional bound and has no
+# hold check. The input delay gives the bound a start, since the timer leaves a path from a port
+# without one untimed.
+set_input_delay 0 -clock scan_clk [get_ports rx_rst_n]
 set_max_delay 354.5 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
