@@ -599,16 +599,50 @@ package pdu_model_pkg;
       endcase
     endfunction
 
+    // The length fields are in the first 8 bytes. A header that they cannot frame is skipped as reserved,
+    // without a header digest check.
     local function void size_header();
-      if (!work.protocol && work.header.size() >= 3) begin
-        work.header_bytes = work.header[2];
-      end else if (work.protocol && work.header.size() >= 5) begin
-        work.header_bytes = 48 + 4 * work.header[4];
+      int              digest;
+      longint unsigned total;
+      if (work.header.size() < 8) return;
+      digest = work.header_digest ? 4 : 0;
+      if (!work.protocol) begin
+        int        header_len;
+        int        pdo;
+        bit [31:0] plen;
+        header_len = work.header[2];
+        pdo = work.header[3];
+        plen = header_le(4);
+        total = plen;
+        if (header_len < 8 || header_len > 60 || plen < header_len + digest ||
+            (plen > header_len + digest &&
+             (pdo < header_len + digest || pdo + (work.data_digest ? 4 : 0) >= plen))) begin
+          skip_unframed(total);
+          return;
+        end
+        work.header_bytes = header_len;
       end else begin
-        return;
+        longint unsigned data_len;
+        data_len = {work.header[5], work.header[6], work.header[7]};
+        if (work.header[4] > 2) begin
+          total = 48 + 4 * work.header[4] + digest + data_len + (4 - data_len % 4) % 4 +
+                  (work.data_digest && data_len > 0 ? 4 : 0);
+          skip_unframed(total);
+          return;
+        end
+        work.header_bytes = 48 + 4 * work.header[4];
       end
-      work.header_total = work.header_bytes + (work.header_digest ? 4 : 0);
+      work.header_total = work.header_bytes + digest;
       if (work.header.size() == work.header_total) decode_header();
+    endfunction
+
+    local function void skip_unframed(longint unsigned total);
+      work.kind = KIND_RESERVED;
+      result.counts[CNT_RESERVED]++;
+      work.header.delete();
+      work.left = total > 8 ? total - 8 : 0;
+      work.section = SEC_SKIP;
+      if (work.left == 0) work.start_pdu();
     endfunction
 
     local function bit [31:0] header_le(int at);
@@ -667,10 +701,6 @@ package pdu_model_pkg;
         segment_length = {work.header[5], work.header[6], work.header[7]};
         data_pdu = code == 8'h25;
         ctrl_pdu = code inside {8'h20, 8'h21, 8'h22, 8'h24, 8'h26, 8'h31, 8'h32, 8'h3F};
-        if (work.header[4] > 2) begin
-          data_pdu = 0;
-          ctrl_pdu = 0;
-        end
         work.pad_len = 0;
         work.data_len = segment_length;
         work.data_pad_len = (4 - segment_length % 4) % 4;

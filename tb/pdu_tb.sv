@@ -400,6 +400,7 @@ module pdu_tb;
   bit               rx_counting     [SLICES];
   int               rx_segments_in  [SLICES];
   realtime          rx_mark_time    [SLICES];
+  int               rx_full_cycles  [SLICES];   // rx cycles with a beat waiting and rx_ready low
   bit               rx_mark_pl_busy [SLICES];
   int               segment_ids;
 
@@ -427,6 +428,7 @@ module pdu_tb;
       if (rx_valid[s] === 1'b1 && rx_ready[s] === 1'b1 && rx_reset_low_cycles[s] > 3)
         bench_error($sformatf("rx%0d: beat taken three rx cycles into rx_rst_n%0d", s, s));
       if (rx_armed[s] && $isunknown(rx_ready[s])) unknown_output($sformatf("rx%0d: rx_ready", s));
+      if (rx_valid[s] === 1'b1 && rx_ready[s] === 1'b0) rx_full_cycles[s]++;
       if (taken && rx_current[s] == null) begin
         bench_error($sformatf("rx%0d: beat taken after the engine withdrew it", s));
       end else if (taken) begin
@@ -532,8 +534,20 @@ module pdu_tb;
   int refusals_seen;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_refusal_monitor
+    bit        refuse_held = 0;        // a pulse since the last reset, whose fields must hold
+    bit [55:0] refuse_fields;
+
     always @(posedge rx_clk[s]) begin
       if (rx_armed[s] && $isunknown(rx_refuse_valid[s])) unknown_output($sformatf("rx%0d: rx_refuse_valid", s));
+      if (rx_rst_n[s] !== 1'b1 || core_rst_n !== 1'b1) begin
+        refuse_held = 0;
+      end else if (rx_armed[s] && rx_refuse_valid[s] === 1'b1) begin
+        refuse_held = 1;
+        refuse_fields = {rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s]};
+      end else if (refuse_held && {rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s]} !== refuse_fields) begin
+        bench_error($sformatf("rx%0d: refusal fields changed between pulses", s));
+        refuse_held = 0;
+      end
       if (rx_armed[s] && rx_refuse_valid[s] === 1'b1) begin
         refusals_seen++;
         if (ignore_slice[s]) begin
@@ -746,6 +760,11 @@ module pdu_tb;
   int               axi_w_delay;
   int               axi_edges;
   int               axi_response_delay;
+  int               cfg_edges_after_reset;   // running cfg_clk edges since cfg_rst_n was last released
+  bit               axi_r_waiting;
+  bit [33:0]        axi_r_held;
+  bit               axi_b_waiting;
+  bit [1:0]         axi_b_held;
 
   function automatic void axi_finish(bit [31:0] data, bit [1:0] resp, bit lost);
     axi_result_data[axi_completed] = data;
@@ -756,13 +775,23 @@ module pdu_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    if (cfg_rst_n === 1'b1 && cfg_phase === 1'b1 && cfg_edges_after_reset < 1000) cfg_edges_after_reset++;
     if (cfg_rst_n !== 1'b1) begin
+      cfg_edges_after_reset = 0;
+      axi_r_waiting = 0;
+      axi_b_waiting = 0;
       s_axi_awvalid <= 0;
       s_axi_wvalid  <= 0;
       s_axi_bready  <= 0;
       s_axi_arvalid <= 0;
       s_axi_rready  <= 0;
+      // The master is reset with the port. The access in progress and every queued access end without a
+      // response, so nothing queued before the release is sent after it.
       if (axi_active) axi_finish(32'h0, 2'b11, 1);
+      while (axi_queue.size() > 0) begin
+        void'(axi_queue.pop_front());
+        axi_finish(32'h0, 2'b11, 1);
+      end
     end else if (core_armed && $isunknown(cfg_phase)) begin
       unknown_output("axi: cfg_phase");
     end else if (cfg_phase === 1'b1) begin
@@ -772,6 +801,34 @@ module pdu_tb;
         bench_error("axi: write response without a write in progress");
       if (s_axi_rvalid === 1'b1 && !(axi_active && !axi_current.write && !s_axi_arvalid))
         bench_error("axi: read data without a read in progress");
+      if (trace) begin
+        if (s_axi_awvalid && s_axi_awready === 1'b1) $display("TRACE %0.3f axi aw 0x%08h", $realtime, s_axi_awaddr);
+        if (s_axi_wvalid && s_axi_wready === 1'b1) $display("TRACE %0.3f axi w 0x%08h", $realtime, s_axi_wdata);
+        if (s_axi_bvalid === 1'b1 && s_axi_bready) $display("TRACE %0.3f axi b %0d", $realtime, s_axi_bresp);
+        if (s_axi_arvalid && s_axi_arready === 1'b1) $display("TRACE %0.3f axi ar 0x%08h", $realtime, s_axi_araddr);
+        if (s_axi_rvalid === 1'b1 && s_axi_rready)
+          $display("TRACE %0.3f axi r 0x%08h %0d", $realtime, s_axi_rdata, s_axi_rresp);
+      end
+
+      // a response stays on the port until it is taken, and the channel's ready stays low meanwhile
+      if (axi_r_waiting && (s_axi_rvalid !== 1'b1 || {s_axi_rdata, s_axi_rresp} !== axi_r_held))
+        bench_error("axi: read response changed or withdrawn before rready");
+      if (axi_b_waiting && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== axi_b_held))
+        bench_error("axi: write response changed or withdrawn before bready");
+      axi_r_waiting = s_axi_rvalid === 1'b1 && !s_axi_rready;
+      axi_r_held = {s_axi_rdata, s_axi_rresp};
+      axi_b_waiting = s_axi_bvalid === 1'b1 && !s_axi_bready;
+      axi_b_held = s_axi_bresp;
+      if (axi_active && axi_aw_done && (axi_current.write ? s_axi_awready : s_axi_arready) !== 1'b0)
+        bench_error($sformatf("axi: %s address ready before the response was taken",
+                              axi_current.write ? "write" : "read"));
+      if (axi_active && axi_current.write && axi_w_done && s_axi_wready !== 1'b0)
+        bench_error("axi: write data ready before the response was taken");
+      if (cfg_edges_after_reset <= 3 &&
+          (s_axi_awvalid && s_axi_awready === 1'b1 || s_axi_wvalid && s_axi_wready === 1'b1 ||
+           s_axi_arvalid && s_axi_arready === 1'b1))
+        bench_error($sformatf("axi: transfer taken at cfg_clk edge %0d after the divider restarted",
+                              cfg_edges_after_reset));
       if (axi_active) begin
         axi_edges++;
         if (axi_current.write) begin
@@ -864,11 +921,12 @@ module pdu_tb;
     axi_result_lost.delete(ticket);
   endtask
 
-  task automatic reg_write(bit [31:0] addr, bit [31:0] data, bit [1:0] expect_resp = RESP_OKAY);
+  task automatic reg_write(bit [31:0] addr, bit [31:0] data, bit [1:0] expect_resp = RESP_OKAY,
+                           bit [3:0] strb = 4'hF);
     bit [31:0] rdata;
     bit [1:0]  resp;
     bit        lost;
-    axi_access(1, addr, data, 4'hF, rdata, resp, lost);
+    axi_access(1, addr, data, strb, rdata, resp, lost);
     if (!lost && resp != expect_resp)
       bench_error($sformatf("axi: write of 0x%08h to 0x%04h gave response %0d, expected %0d", data, addr, resp,
                             expect_resp));
@@ -1076,11 +1134,23 @@ module pdu_tb;
 
   // RESETS
   int  core_reset_low_cycles;
+  int  cfg_reset_low_cycles;
+  logic cfg_phase_before;
   int  rx_reset_low_cycles [SLICES];
 
   always @(posedge core_clk) begin
     if (core_rst_n === 1'b0) core_reset_low_cycles++;
     else core_reset_low_cycles = 0;
+    if (cfg_rst_n === 1'b0) cfg_reset_low_cycles++;
+    else cfg_reset_low_cycles = 0;
+    // cfg_clk stops at most 9 core cycles after the pin falls, one more for the pin's own edge
+    if (core_armed && cfg_reset_low_cycles > 10 && cfg_phase !== 1'b0)
+      bench_error("axi: cfg_phase not low while a cfg reset holds the divider");
+
+    // a running cfg_clk rises on every other core edge
+    if (core_armed && cfg_rst_n === 1'b1 && cfg_edges_after_reset > 0 && cfg_phase === cfg_phase_before)
+      bench_error("axi: cfg_phase does not alternate while cfg_clk runs");
+    cfg_phase_before = cfg_phase;
     // outputs behind an active core reset
     if (core_reset_low_cycles > 4) begin
       if (ev_valid !== 1'b0) bench_error("ev: ev_valid not low during core reset");
@@ -1432,6 +1502,8 @@ module pdu_tb;
     ring_release_max = 40;
     next_buffer = 64'h0000_0100_0000_0000;
     core_reset_low_cycles = 0;
+    cfg_reset_low_cycles = 0;
+    cfg_edges_after_reset = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     trace = $test$plusargs("trace");
     random = new(name_seed(test_name));
@@ -1449,6 +1521,7 @@ module pdu_tb;
       rx_segments_in[s] = 0;
       rx_mark_time[s] = 0;
       rx_mark_pl_busy[s] = 0;
+      rx_full_cycles[s] = 0;
       pl_ready_percent[s] = 100;
       pl_ready_hold[s] = 0;
       pl_writes[s] = 0;
@@ -1558,10 +1631,86 @@ module pdu_tb;
     wait_quiet(4000, where);
   endtask
 
+  // REGISTER RULES
+  // Byte strobes, unmapped and read-only addresses, and the slice window's own rules, from reset values.
+  task automatic check_register_rules();
+    // strobes are honoured on global registers
+    reg_write(REG_TAG_ADDR_LO, 32'h1122_3344);
+    reg_write(REG_TAG_ADDR_LO, 32'hAABB_CCDD, RESP_OKAY, 4'h5);
+    reg_expect(REG_TAG_ADDR_LO, '1, 32'h11BB_33DD, "TAG_ADDR_LO after a write of lanes 0 and 2");
+    reg_write(REG_TAG_ADDR_HI, 32'h5566_7788);
+    reg_write(REG_TAG_ADDR_HI, 32'hAABB_CCDD, RESP_OKAY, 4'hA);
+    reg_expect(REG_TAG_ADDR_HI, '1, 32'hAA66_CC88, "TAG_ADDR_HI after a write of lanes 1 and 3");
+    reg_write(REG_TAG_LEN, 32'h0102_0304);
+    reg_write(REG_TAG_LEN, 32'hF0E0_D0C0, RESP_OKAY, 4'hC);
+    reg_expect(REG_TAG_LEN, '1, 32'hF0E0_0304, "TAG_LEN after a write of lanes 2 and 3");
+    reg_write(REG_TAG_INDEX, 32'h0000_0123);
+    reg_write(REG_TAG_INDEX, 32'h0000_06FF, RESP_OKAY, 4'h2);
+    reg_expect(REG_TAG_INDEX, '1, 32'h0000_0623, "TAG_INDEX after a write of lane 1");
+    reg_write(REG_TAG_INDEX, 32'hFFFF_F8AB, RESP_OKAY, 4'h1);
+    reg_expect(REG_TAG_INDEX, '1, 32'h0000_06AB, "TAG_INDEX after a write of lane 0");
+    reg_write(REG_TAG_OWNER, 32'h8000_2A05);
+    reg_write(REG_TAG_OWNER, 32'h0000_FF07, RESP_OKAY, 4'h2);
+    reg_expect(REG_TAG_OWNER, 32'h8000_FF07, 32'h8000_FF05, "TAG_OWNER after a write of lane 1");
+    reg_write(REG_TAG_OWNER, 32'h0000_0003, RESP_OKAY, 4'h9);
+    reg_expect(REG_TAG_OWNER, 32'h8000_FF07, 32'h0000_FF03, "TAG_OWNER after a write of lanes 0 and 3");
+
+    // read-only, unlisted and high addresses
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_expect(REG_ID, '1, 32'h5044_5531, "ID after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h7, 32'h2, "STATUS after a write");
+    reg_write(32'h0000_0008, 32'hFFFF_FFFF);
+    reg_expect(32'h0000_0008, '1, 0, "unlisted global address");
+    reg_expect(32'h0000_0FFC, '1, 0, "unlisted global address");
+    reg_write(32'h0000_2010, 32'h0000_0555);
+    reg_expect(REG_TAG_INDEX, '1, 32'h0000_06AB, "TAG_INDEX after a write with address bit 13 set");
+    reg_expect(32'h0000_2010, '1, 0, "address with bit 13 set");
+    reg_expect(32'h8000_1048, '1, 0, "address with bit 31 set");
+
+    // tag commands of other values are ignored, so entry TAG_INDEX keeps its swept value
+    reg_write(REG_TAG_CMD, 3);
+    reg_write(REG_TAG_CMD, 0);
+    reg_write(REG_TAG_CMD, 32'h101);
+    reg_expect(REG_STATUS, 32'h7, 32'h2, "STATUS after tag commands of unlisted values");
+    begin
+      int polls;
+      reg_write(REG_TAG_CMD, 2);
+      tag_wait_idle(polls);
+    end
+    reg_expect(REG_TAG_ADDR_LO, '1, 0, "TAG_ADDR_LO of an entry that no command wrote");
+    reg_expect(REG_TAG_OWNER, '1, 0, "TAG_OWNER of an entry that no command wrote");
+
+    // slice window rules
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(window(s, WIN_RING_LOG2), '1, 1, "RING_SLOTS_LOG2 reset value");
+      reg_write(window(s, WIN_RING_LOG2), 0);
+      reg_expect(window(s, WIN_RING_LOG2), 32'hF, 1, "RING_SLOTS_LOG2 after a write of 0");
+      reg_write(window(s, WIN_RING_LOG2), 13 + s % 3);
+      reg_expect(window(s, WIN_RING_LOG2), 32'hF, 12, "RING_SLOTS_LOG2 after a write above 12");
+      reg_write(window(s, WIN_RING_LO), 32'hFFFF_FFFF);
+      reg_expect(window(s, WIN_RING_LO), '1, 32'hFFFF_FF00, "RING_BASE_LO low byte");
+      reg_write(window(s, WIN_CTX_SEQ), 32'h0BAD_F00D);
+      reg_write(window(s, WIN_CTX_SEQ), 32'h1111_1111, RESP_SLVERR, 4'h7);
+      reg_expect(window(s, WIN_CTX_SEQ), '1, 32'h0BAD_F00D, "CTX_SEQ after a window write with partial strobes");
+      reg_write(window(s, WIN_RING_PROD), 32'h0000_0777);
+      reg_expect(window(s, WIN_RING_PROD), '1, 0, "RING_PROD after a write");
+      reg_write(window(s, WIN_COUNTERS + 4 * s), 32'hFFFF_FFFF);
+      reg_expect(window(s, WIN_COUNTERS + 4 * s), '1, 0, "counter after a write");
+      reg_expect(window(s, 8'h60), '1, 0, "unlisted window offset");
+
+      // a context command of another value is ignored, so connection 0 stays closed
+      reg_write(window(s, WIN_CTX_CMD), s % 2 == 0 ? 0 : 4 + s / 2);
+      reg_expect(window(s, WIN_CTX_CMD), 32'h1, 0, "CTX_CMD after a command of an unlisted value");
+      ctx_check(s, 0);
+    end
+  endtask
+
   // TEST: BASIC
   task automatic test_basic();
     stream_config mixed;
     stream_config short_pdus;
+    check_register_rules();
     setup_rings(4);
     mixed = plain_config();
     mixed.percent_control = 40;
@@ -1626,13 +1775,19 @@ module pdu_tb;
     pending_events[slice].push_back(entry);
   endfunction
 
-  // An aborted segment's event, whose length field counts the bytes taken before the abort
-  function automatic void expect_aborted(int slice, int conn, bit protocol, bit [31:0] seq, bit optional_event);
+  // An aborted segment's event, whose length field counts the bytes taken before the abort. The callers
+  // pause the port and wait long enough for the slice to take every accepted beat, or leave the count open.
+  function automatic void expect_aborted(int slice, int conn, bit protocol, bit [31:0] seq, bit optional_event,
+                                         segment_item item = null);
     expected_event entry;
     bit [127:0]    word;
-    word = event_word(EV_ABORTED, slice, conn, 0, 0, protocol, 0, 0, seq, 0);
+    int            taken;
+    taken = 0;
+    if (item != null) taken = item.beats_accepted * 32;
+    if (item != null && taken > item.bytes.size()) taken = item.bytes.size();
+    word = event_word(EV_ABORTED, slice, conn, 0, 0, protocol, 0, taken, seq, 0);
     entry = new(word, '1, slice, conn);
-    entry.mask[63:32] = '0;
+    if (item == null) entry.mask[63:32] = '0;
     entry.optional_event = optional_event;
     entry.note = "abort";
     pending_events[slice].push_back(entry);
@@ -1679,6 +1834,17 @@ module pdu_tb;
     void'(c.control_pdu(protocol ? 8'h21 : 8'h05, 0));
     send_rest(c, 97);
     wait_slice_quiet(slice, 3000, "reopened");
+
+    // a control PDU's header digest fails in the same way, and the slice goes on with other connections
+    void'(c.control_pdu(protocol ? 8'h21 : 8'h05, 16, 1));
+    void'(c.data_pdu(tag, 300, 30));
+    send(c.take(c.left()));
+    open_directed(slice, 11, protocol, 0, 0, c);
+    buffer_tag(slice, 11, 64'h1000, tag, base);
+    void'(c.data_pdu(tag, 0, 30));
+    void'(c.control_pdu(protocol ? 8'h21 : 8'h05, 0));
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, "control header digest");
   endtask
 
   task automatic errors_data_digest(int slice);
@@ -1737,6 +1903,75 @@ module pdu_tb;
     send_rest(iscsi, 77);
     send(wide.take(wide.left()));
     wait_slice_quiet(slice, 3000, "reserved opcodes");
+  endtask
+
+  // Headers that their length fields cannot frame are skipped whole without a digest check
+  function automatic byte_queue_t unframed_nvme(bit [7:0] kind, int header_len, int pdo, int plen);
+    byte_queue_t bytes;
+    bytes = pdu_builder::fill(random, plen);
+    bytes[0] = kind;
+    bytes[2] = header_len[7:0];
+    bytes[3] = pdo[7:0];
+    pdu_builder::put_le32(bytes, 4, plen);
+    return bytes;
+  endfunction
+
+  function automatic byte_queue_t unframed_iscsi(int ahs_words, int data_len, bit header_digest, bit data_digest);
+    byte_queue_t bytes;
+    int          total;
+    total = 48 + 4 * ahs_words + (header_digest ? 4 : 0) + data_len + (4 - data_len % 4) % 4 +
+            (data_digest && data_len > 0 ? 4 : 0);
+    bytes = pdu_builder::fill(random, total);
+    bytes[0] = 8'h25;
+    bytes[4] = ahs_words[7:0];
+    bytes[5] = data_len[23:16];
+    bytes[6] = data_len[15:8];
+    bytes[7] = data_len[7:0];
+    return bytes;
+  endfunction
+
+  task automatic errors_framing(int slice);
+    directed_conn nvme;
+    directed_conn iscsi;
+    int           tag;
+    int           tag2;
+    bit [63:0]    base;
+    open_directed(slice, 33, 0, 1, 1, nvme);
+    open_directed(slice, 34, 1, 1, 1, iscsi);
+    buffer_tag(slice, 33, 64'h1_0000, tag, base);
+    buffer_tag(slice, 34, 64'h1_0000, tag2, base);
+
+    // NVMe/TCP: header length out of range, PLEN short of the header, PDO inside the header or past the data
+    void'(nvme.data_pdu(tag, 0, 40));
+    void'(nvme.add(unframed_nvme(8'h07, 4, 40, 48)));
+    void'(nvme.data_pdu(tag, 40, 40));
+    void'(nvme.add(unframed_nvme(8'h05, 64, 0, 100)));
+    void'(nvme.data_pdu(tag, 80, 40));
+    void'(nvme.add(unframed_nvme(8'h05, 24, 0, 20)));
+    void'(nvme.data_pdu(tag, 120, 40));
+    void'(nvme.add(unframed_nvme(8'h07, 24, 20, 60)));
+    void'(nvme.data_pdu(tag, 160, 40));
+    void'(nvme.add(unframed_nvme(8'h07, 24, 56, 60)));
+    void'(nvme.control_pdu(8'h05, 0));
+
+    // handled types with HLEN other than 24 are reserved
+    void'(nvme.raw_pdu(8'h07, 28, 20));
+    void'(nvme.data_pdu(tag, 200, 40));
+    void'(nvme.raw_pdu(8'h05, 32, 0));
+    void'(nvme.data_pdu(tag, 240, 40));
+
+    // iSCSI: additional header above 2 words, and opcodes with the two upper bits set
+    void'(iscsi.data_pdu(tag2, 0, 40));
+    void'(iscsi.add(unframed_iscsi(3, 10, 1, 1)));
+    void'(iscsi.data_pdu(tag2, 40, 40));
+    void'(iscsi.add(unframed_iscsi(200, 0, 1, 1)));
+    void'(iscsi.add(pdu_builder::iscsi(random, 8'h65, 0, 1, 1, pdu_builder::fill(random, 30), tag2, 80, 0, 0)));
+    void'(iscsi.add(pdu_builder::iscsi(random, 8'hE1, 0, 1, 1, pdu_builder::fill(random, 12), 0, 0, 0, 0)));
+    void'(iscsi.data_pdu(tag2, 110, 40));
+    send_rest(iscsi, 45);
+    wait_slice_quiet(slice, 3000, "iSCSI framing");
+    send_rest(nvme, 37);
+    wait_slice_quiet(slice, 3000, "NVMe/TCP framing");
   endtask
 
   task automatic errors_tags(int slice);
@@ -1883,7 +2118,10 @@ module pdu_tb;
       errors_header_digest(0, 0);
       errors_header_digest(1, 1);
       errors_data_digest(2);
-      errors_reserved(3);
+      begin
+        errors_reserved(3);
+        errors_framing(3);
+      end
       errors_tags(4);
       errors_limits(5);
       errors_run_limit(6);
@@ -2122,7 +2360,7 @@ module pdu_tb;
             item.modeled = 0;
             send_paused(item, 1);
             core_wait(30);
-            expect_aborted(slice, conn, 1, item.seq, 0);
+            expect_aborted(slice, conn, 1, item.seq, 0, item);
             models[slice].counts[CNT_ABORTED]++;
             rx_reset_pulse(slice, RX_RESET_MIN);
             begin
@@ -2178,7 +2416,7 @@ module pdu_tb;
     memory.tolerate[slice] = 1;
     send_paused(item, 1);
     core_wait(40);
-    expect_aborted(slice, 1, 0, item.seq, 0);
+    expect_aborted(slice, 1, 0, item.seq, 0, item);
     models[slice].counts[CNT_ABORTED]++;
     rx_reset_pulse(slice, RX_RESET_MIN);
     begin
@@ -2221,6 +2459,9 @@ module pdu_tb;
   bit busy_on [SLICES];
   bit busy_running [SLICES];
 
+  // Consecutive PDUs of a busy slice use different tags, so that every one of them is looked up
+  localparam int BUSY_TAGS = 4;
+
   task automatic busy_slice(int slice, int conn, int tag);
     directed_conn c;
     bit [31:0]    offset;
@@ -2231,7 +2472,7 @@ module pdu_tb;
     fork
       forever begin
         if (busy_on[slice] && queued_beats(slice) < 3) begin
-          void'(c.data_pdu(tag, offset, 8));
+          void'(c.data_pdu((tag + offset / 8 % BUSY_TAGS) % 2048, offset, 8));
           send(c.take(32));
           offset += 8;
         end else begin
@@ -2475,6 +2716,7 @@ module pdu_tb;
     directed_conn conns [SLICES];
     int           tags [SLICES];
     int           busy_tags [SLICES];
+    int           spare_tag;
     bit [63:0]    base;
     setup_rings(4);
     next_tag = 1000;
@@ -2482,6 +2724,7 @@ module pdu_tb;
       open_directed(s, 3 + s, s % 2, 1, 0, conns[s]);
       buffer_tag(s, 3 + s, 64'h2_0000, tags[s], base);
       buffer_tag(s, 200, 64'h10_0000, busy_tags[s], base);
+      for (int k = 1; k < BUSY_TAGS; k++) buffer_tag(s, 200, 64'h10_0000, spare_tag, base);
       busy_on[s] = 0;
       busy_running[s] = 0;
     end
@@ -2532,11 +2775,17 @@ module pdu_tb;
     start = c.control_pdu(8'h05, 0);
     start = c.data_pdu(tag, 1040, 300);
     pl_ready_hold[slice] = 1;
+    rx_full_cycles[slice] = 0;
     send(c.take(40));
     while (c.left() > 0) send(c.take(random.range(1, 32)));
     core_wait(300);
+
+    // rx_ready is low with a beat waiting only while the FIFO is full
+    if (rx_full_cycles[slice] == 0)
+      bench_error($sformatf("rx%0d: the FIFO never filled behind the held placement port", slice));
     pl_ready_hold[slice] = 0;
     wait_slice_quiet(slice, 4000, "fifo full");
+    ctx_check(slice, 11);
   endtask
 
   task automatic test_order();
@@ -2566,7 +2815,7 @@ module pdu_tb;
 
   // TEST: TAGS
   // Second review case 4: invalidation completes only after the writes that used the old entry
-  task automatic tags_fence(int slice);
+  task automatic tags_fence(int slice, int other_tag);
     directed_conn c;
     int           tag;
     bit [63:0]    base;
@@ -2586,6 +2835,11 @@ module pdu_tb;
     core_wait(200);
     reg_read(REG_TAG_CMD, data);
     if (!data[0]) bench_error("tag invalidation reported done while writes of the old entry wait for pl_ready");
+    reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS tag command busy during a fence");
+
+    // a second command while the first is busy ends in SLVERR and leaves the other entry alone
+    reg_write(REG_TAG_INDEX, other_tag);
+    reg_write(REG_TAG_CMD, 1, RESP_SLVERR);
     pl_ready_hold[slice] = 0;
     do reg_read(REG_TAG_CMD, data);
     while (data[0]);
@@ -2593,6 +2847,7 @@ module pdu_tb;
     done_time = $realtime;
     tags.write(tag, 0, 0, 0, 0, 0);
     tag_lock = 0;
+    tag_read_check(other_tag);
     if (watch_last_time[slice] > done_time || watch_count[slice] == 0)
       bench_error($sformatf("tag invalidation done at %0.3f ns, last write to its buffer at %0.3f ns", done_time,
                             watch_last_time[slice]));
@@ -2614,15 +2869,20 @@ module pdu_tb;
     core_wait(150);
     reg_read(window(slice, WIN_CTX_CMD), data);
     if (!data[0]) bench_error("close reported done while the connection's writes wait for pl_ready");
+
+    // an open written while the close is busy is ignored, so the connection ends closed
+    reg_write(window(slice, WIN_CTX_CMD), 1);
     pl_ready_hold[slice] = 0;
     ctx_wait_idle(slice);
     wait_slice_quiet(slice, 3000, "close fence");
+    ctx_check(slice, 12);
   endtask
 
   task automatic test_tags();
     directed_conn conns [SLICES];
     int           tags_used [SLICES];
     int           busy_tags [SLICES];
+    int           spare_tag;
     bit [63:0]    base;
     setup_rings(4);
     next_tag = 1400;
@@ -2630,9 +2890,10 @@ module pdu_tb;
       open_directed(s, 3 + s, s % 2, 1, 0, conns[s]);
       buffer_tag(s, 3 + s, 64'h2_0000, tags_used[s], base);
       buffer_tag(s, 200, 64'h10_0000, busy_tags[s], base);
+      for (int k = 1; k < BUSY_TAGS; k++) buffer_tag(s, 200, 64'h10_0000, spare_tag, base);
       busy_running[s] = 0;
     end
-    tags_fence(3);
+    tags_fence(3, tags_used[5]);
     latency_contended(conns, tags_used, busy_tags, 1);
     $display("MEASURE host tag command at full AXI rate: %0d commands, mean %0d, worst %0d core cycles to idle",
              hammer_commands, hammer_commands > 0 ? hammer_total / hammer_commands : 0, hammer_worst);
@@ -2683,7 +2944,7 @@ module pdu_tb;
     memory.tolerate[slice] = 1;
     send_paused(item, 3);
     core_wait(20);
-    expect_aborted(slice, c.conn, c.protocol, item.seq, event_queue_full);
+    expect_aborted(slice, c.conn, c.protocol, item.seq, event_queue_full, item);
     if (event_queue_full) counter_skip[slice][CNT_ABORTED] = 1;
     else models[slice].counts[CNT_ABORTED]++;
     rx_reset_pulse(slice, RX_RESET_MIN);
@@ -2752,6 +3013,7 @@ module pdu_tb;
     rx_reset_pulse(slice, RX_RESET_MIN);
     rx_reset_recover(slice, cycles);
     wait_slice_quiet(slice, 3000, "failed header aborted");
+    ctx_check(slice, 5);
 
     // the connection is closed and its slot is free: 64 split headers of other connections fit
     begin
@@ -2775,6 +3037,18 @@ module pdu_tb;
     for (int i = 0; i < 63; i++) ctx_close(slice, 100 + i);
     ctx_close(slice, 99);
     wait_slice_quiet(slice, 3000, "failed header closed");
+
+    // reopened, the connection starts at a PDU boundary with no held bytes
+    begin
+      int        tag;
+      bit [63:0] base;
+      open_directed(slice, 5, 0, 1, 0, c);
+      buffer_tag(slice, 5, 64'h1000, tag, base);
+      start = c.data_pdu(tag, 0, 100);
+      send(c.take(10));
+      send(c.take(c.left()));
+      wait_slice_quiet(slice, 3000, "reopened after failed header");
+    end
   endtask
 
   task automatic test_rx_reset();
@@ -2830,10 +3104,24 @@ module pdu_tb;
     wait_quiet(2000, "last tag looked up");
   endtask
 
-  // Accesses while the core domain is in reset end in SLVERR
+  // Accesses while the core domain is in reset end in SLVERR, and so does a window read that the reset cuts
   task automatic core_reset_slverr();
     bit [31:0] data;
-    core_reset_begin();
+    bit [1:0]  resp;
+    bit        lost;
+    fork
+      axi_access(0, window(6, WIN_RING_LOG2), 0, 4'h0, data, resp, lost);
+      begin
+        do @(posedge core_clk);
+        while (!(s_axi_arvalid && s_axi_arready === 1'b1 && cfg_phase === 1'b1));
+
+        // the reset reaches the register file once the read is on the slice bus
+        core_wait(3);
+        core_rst_n <= 0;
+      end
+    join
+    if (resp != RESP_SLVERR)
+      bench_error($sformatf("axi: slice window read cut by core reset gave response %0d, expected SLVERR", resp));
     core_wait(CORE_RESET_MIN + 20);
     reg_expect(REG_STATUS, 32'h3, 32'h1, "STATUS during core reset");
     reg_expect(REG_ID, '1, 32'h50445531, "ID during core reset");
@@ -2914,8 +3202,10 @@ module pdu_tb;
     cfg_rst_n <= 0;
     core_wait(cycles);
     cfg_rst_n <= 1;
-    // the register file leaves reset two cfg_clk edges after the divider restarts
-    core_wait(12);
+
+    // an access waits on the port from the first cfg_clk edge after the release
+    @(negedge core_clk);
+    reg_expect(REG_ID, '1, 32'h50445531, "ID in the first access after a cfg reset");
   endtask
 
   task automatic check_cfg_defaults();
@@ -2963,6 +3253,20 @@ module pdu_tb;
       join
     end
     check_cfg_defaults();
+
+    // a command that the core domain took completes whole, one that it did not take is dropped
+    if (tag_command_case) begin
+      bit [31:0] owner;
+      int        polls;
+      reg_write(REG_TAG_INDEX, 5);
+      reg_write(REG_TAG_CMD, 2);
+      tag_wait_idle(polls);
+      reg_expect(REG_TAG_ADDR_HI, '1, 32'h0000_0066, "tag 5 address after a cut command");
+      reg_expect(REG_TAG_LEN, '1, 32'h1000, "tag 5 length after a cut command");
+      reg_read(REG_TAG_OWNER, owner);
+      if (owner != 0 && owner != {1'b1, 15'd0, 8'd37, 5'd0, 3'd4})
+        bench_error($sformatf("tag 5 owner 0x%08h after a cut command, neither the old entry nor the new one", owner));
+    end
 
     // connection 0 and tag 0 are untouched
     start = zero.data_pdu(0, 0, 64);

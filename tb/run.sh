@@ -6,7 +6,7 @@ period_ns=${2:-0.709}
 seed=${3:-1}
 : "${SIM:?SIM is not set; the make include in tools/ sets it}"
 
-build=build/tb/$test_name
+build=${TB_BUILD:-build/tb}/$test_name
 mkdir -p "$build"
 list=$build/files.f
 
