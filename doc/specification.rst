@@ -449,6 +449,12 @@ buffer address (64 bits), the buffer length (32 bits), the owning slice and conn
 valid bit. A lookup hits when the entry is valid and its owner is the requesting slice and
 connection. The host writes and reads entries through the TAG registers.
 
+Each slice keeps the last two answers it received, with their tag and connection. A lookup whose
+tag and connection match a held answer is served from it without a table access, so consecutive
+PDUs of one command and the segments that continue a PDU usually need no new lookup. A fence
+drops the held answers of its tag (below), so a held answer is never older than the table's
+entry.
+
 The tag unit serves one table access per core cycle. Lookups are granted round-robin over the
 slices, and each slice has at most one outstanding. A host command takes a cycle that no slice
 requests. After it has waited 64 cycles it takes the next cycle regardless. A slice therefore
@@ -877,9 +883,14 @@ the north row, on M7 over the slice (slices route to M6), with repeaters in the 
 rx nets cross a south tile and 354 placement nets a north tile. M7 over the 35 um slice gives
 547 tracks, 383 at 70% use, and the rest of the tile adds more.
 
-Each pair channel carries the control nets of its two slices in one row (about 2 x 200 plus the
-shared buses) north or south to the spine. At 70% use the 12 um channel holds about 540 nets on
-M3, M5 and M7, so some of these nets use M7 over the neighbouring SRAM columns. The router's
+Each pair channel carries the control nets of its two slices in one row north or south to the
+spine. At 70% use the 12 um channel holds about 540 nets on M3, M5 and M7. The placed top
+brings 628 to 635 nets through each channel's mouth next to the spine, 270 to 345 from each
+slice, and the event data alone are about 280 of them. No net can leave the channel on the
+way: the SRAM columns stand on the slices' far sides, and over a slice the top has only
+vertical M7, which a net reaches only from an M7 pin inside the slice. The channels therefore
+overflow at global route (run 10), and this is open. Narrower slice-to-top buses, chiefly the
+event data, or pins that reach the spine by M7 are the ways out that we see. The router's
 congestion map of the top is the check.
 
 Routing layers are M1 to M6 in the slice and M1 to M7 in the top. Power is on M8 and M9 in the
