@@ -423,14 +423,16 @@ noted.
 ==================================================== ================================================
 Measure                                              Bound
 ==================================================== ================================================
-header's last beat accepted at ``rxN`` to first      17 core cycles with the slice idle ahead of
-placement write valid at ``plN``                     the header, under any tag contention (18 with
-                                                     ``DATA_BYTES`` = 16)
-the same for a header that begins after a PDU        19 core cycles under full tag contention,
-boundary inside its segment's first piece            12 without contention
-stopped slice's first beat accepted to its           4 core cycles
+header's last beat accepted at ``rxN`` to first      19 core cycles with the slice idle ahead of
+placement write valid at ``plN``                     the header, under any tag contention (20 with
+                                                     ``DATA_BYTES`` = 16); 11 without contention.
+                                                     The requirement of 18 is not met at the
+                                                     longest arbiter wait (see the specification)
+the same for a header that begins after a PDU        21 core cycles under full tag contention,
+boundary inside its segment's first piece            13 without contention
+stopped slice's first beat accepted to its           5 core cycles
 context read
-first beat of a one-beat data PDU accepted at a      17 core cycles
+first beat of a one-beat data PDU accepted at a      20 core cycles
 stopped slice to its first placement write valid
 tag lookup wait at the tag unit                      8 core cycles
 host tag command wait for a table cycle              65 core cycles

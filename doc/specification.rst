@@ -407,8 +407,9 @@ run CRC. The segment's length is known only at its last beat, so a segment that 
 beyond the data section is refused after some of its bytes were already written. Those writes
 carry the right data at the right addresses, and the bytes are written again, identically, when
 the TCP engine delivers the segment again. The same holds for an in-order segment that reaches
-into the open run: its bytes ahead of the run's start are written as they pass, and at its last
-beat the segment is taken as not placed (reason 2) and its context is not written back. Such a
+into the open run: its bytes ahead of the run's start may be written as they pass (the piece
+that crosses the run's start is not), and at its last beat the segment is taken as not placed
+(reason 2) and its context is not written back. Such a
 segment breaks the TCP engine's rule that each byte is delivered once.
 
 When in-order data reaches the run's start, the run CRC is merged into the running CRC
@@ -452,8 +453,9 @@ connection. The host writes and reads entries through the TAG registers.
 Each slice keeps the last two answers it received, with their tag and connection. A lookup whose
 tag and connection match a held answer is served from it without a table access, so consecutive
 PDUs of one command and the segments that continue a PDU usually need no new lookup. A fence
-drops the held answers of its tag (below), so a held answer is never older than the table's
-entry.
+drops the held answers of its tag (below). A held answer can be older than the table's entry
+only between the table write and the cycle in which its slice sees the fence, about three
+cycles, and the fence waits for every write that such an answer authorised.
 
 The tag unit serves one table access per core cycle. Lookups are granted round-robin over the
 slices, and each slice has at most one outstanding. A host command takes a cycle that no slice
