@@ -13,7 +13,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 CI_JOBS ?= 6
 
-.PHONY: help synth floorplan place views early check-floorplan bench equiv ci model signoff
+.PHONY: help synth floorplan place cts route final views early check-floorplan bench equiv ci model signoff
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
@@ -26,8 +26,10 @@ rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 sram_libs := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_2048x39,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 macro_libs = $(if $(filter pdu,$(1)),$(sram_libs))
 blackboxes = $(if $(filter pdu,$(1)),pdu_slice)
-flow_scripts = $(wildcard flow/*.tcl flow/$(1)/*.tcl)
+flow_scripts = $(wildcard flow/*.tcl flow/$(1)/*.tcl tools/hooks/*.tcl)
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) TOOL_HOOKS=tools/hooks
+# Detailed routing repeats exactly only at a fixed thread count.
+ROUTE_THREADS := 8
 
 help:
 	@echo "make synth|floorplan|place LEVEL=pdu_slice|pdu, views, early, check-floorplan, ci, model, signoff"
@@ -58,20 +60,31 @@ $(BUILD)/%/3_cts.def: $(BUILD)/%/2_place.def
 	test -s $@
 
 $(BUILD)/%/4_route.def: $(BUILD)/%/3_cts.def
-	env $(call stage_env,$*) $(PNR) -exit flow/route.tcl > $(BUILD)/$*/logs/route.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/route.log; exit 1; }
+	env $(call stage_env,$*) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR) -exit flow/route.tcl > $(BUILD)/$*/logs/route.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/route.log; exit 1; }
 	test -s $@
 
-$(BUILD)/%/5_final.def: $(BUILD)/%/4_route.def
-	env $(call stage_env,$*) $(PNR) -exit flow/finish.tcl > $(BUILD)/$*/logs/finish.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/finish.log; exit 1; }
+# The ECO stage mends the last setup and hold misses on the routed database, and the finish
+# stage takes its database.
+$(BUILD)/%/4_2_eco.def: $(BUILD)/%/4_route.def
+	env $(call stage_env,$*) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR) -exit flow/eco.tcl > $(BUILD)/$*/logs/eco.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/eco.log; exit 1; }
 	test -s $@
 
-# The top places the slice by the views of the placed slice, one corner a session. Sign-off also
+$(BUILD)/%/5_final.def: $(BUILD)/%/4_2_eco.def
+	env $(call stage_env,$*) ROUTED_STAGE=4_2_eco $(PNR) -exit flow/finish.tcl > $(BUILD)/$*/logs/finish.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/finish.log; exit 1; }
+	test -s $@
+	test -s $(BUILD)/$*/5_final.gds
+
+cts: $(BUILD)/$(LEVEL)/3_cts.def
+route: $(BUILD)/$(LEVEL)/4_route.def
+final: $(BUILD)/$(LEVEL)/5_final.def
+
+# The top places the slice by the views of the routed slice, one corner a session. Sign-off also
 # times the top at the typical corner, so that view follows.
 SLICE_VIEWS := $(BUILD)/pdu_slice/views
-slice_view = env $(call stage_env,pdu_slice) CORNER=$(1) $(PNR) -exit flow/views.tcl > $(BUILD)/pdu_slice/logs/views_$(1).log 2>&1 \
+slice_view = env $(call stage_env,pdu_slice) CORNER=$(1) VIEWS_STAGE=5_final $(PNR) -exit flow/views.tcl > $(BUILD)/pdu_slice/logs/views_$(1).log 2>&1 \
   || { tail -n 30 $(BUILD)/pdu_slice/logs/views_$(1).log; exit 1; }
 
-$(SLICE_VIEWS)/pdu_slice.lef: $(BUILD)/pdu_slice/2_place.def
+$(SLICE_VIEWS)/pdu_slice.lef: $(BUILD)/pdu_slice/5_final.def
 	$(call slice_view,slow)
 	$(call slice_view,fast)
 	test -s $(SLICE_VIEWS)/pdu_slice_slow.lib
@@ -104,11 +117,11 @@ bench:
 	$(SIGNOFF) run signoff/pdu.toml --only lock,design,bench
 
 # EQUIVALENCE
-# The placed netlist of each level against its RTL, with scan_en and test_mode held low. The top's
+# The last netlist of each level's flow against its RTL, with scan_en and test_mode held low. The top's
 # slices are black boxes, proved at their own level, and its SRAMs are compared at their pins. The
 # top is proved in parts: each unit below alone against its RTL (module, instance, clock ports), the
 # rest of the top with these units as boxes, and the netlist in which synthesis keeps the units as
-# modules against the placed one.
+# modules against the laid-out one.
 lanes := 0 1 2 3 4 5 6 7
 equiv_clocks_pdu_slice := core_clk rx_clk
 equiv_clocks_pdu := core_clk $(lanes:%=rx_clk%) scan_clk
@@ -117,10 +130,15 @@ equiv_units_pdu := pdu_resets:u_resets:core_root,cfg_clk pdu_tag_unit:u_tag:core
 # Each job's budget, so that the top's six jobs end within CI's 15 minutes even if all run out.
 equiv_wall := 120
 
-$(BUILD)/equiv/%/report.json: $(BUILD)/%/2_place.def
+# The last netlist that each level's flow reaches: the slice's final one, and the top's placed one,
+# since the top's clock tree stage does not yet end.
+equiv_stage_pdu_slice := 5_final
+equiv_stage_pdu := 2_place
+
+$(BUILD)/equiv/%/report.json: $(BUILD)/%/$$(equiv_stage_$$*).def
 	env CLOCK_PORTS="$(equiv_clocks_$*)" BOXED_UNITS="$(equiv_units_$*)" UNIT_NETLIST=$(BUILD)/$*/synth/units.v \
 	  WALL_SECONDS=$(equiv_wall) MACRO_LIBS="$(call macro_libs,$*)" \
-	  THREADS=$(THREADS) $(EQUIV) $* $(BUILD)/$*/2_place.v $(BUILD)/equiv/$* $(BUILD)/$*/synth/files.f \
+	  THREADS=$(THREADS) $(EQUIV) $* $(BUILD)/$*/$(equiv_stage_$*).v $(BUILD)/equiv/$* $(BUILD)/$*/synth/files.f \
 	  $(BUILD)/$*/synth/hints $(call blackboxes,$*)
 
 equiv: $(LEVELS:%=$(BUILD)/equiv/%/report.json)
@@ -130,7 +148,7 @@ equiv: $(LEVELS:%=$(BUILD)/equiv/%/report.json)
 # has its settings; until then its early sign-off reads the synthesized netlist. Every step runs even
 # after another has failed. A failed step that signoff/pending lists stays open and lets the run pass.
 CI_STEPS := pdu.bench pdu_slice.synthesis pdu.synthesis pdu_slice.early pdu.early pdu_slice.floorplan-check pdu.floorplan-check \
-  pdu_slice.equiv pdu.equiv
+  pdu_slice.route pdu.route pdu_slice.slack pdu.slack pdu_slice.equiv pdu.equiv
 CI_DIR := $(BUILD)/ci
 placed_levels := $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/floorplan.tcl),$(level)))
 ci_layout = $(if $(filter $(1),$(placed_levels)),$(BUILD)/$(1)/2_place.def,$(BUILD)/$(1)/synth/synth.v)
@@ -165,6 +183,25 @@ $(CI_DIR)/%.early.pass: $$(call ci_layout,$$*) $$(if $$(filter pdu,$$*),$(SLICE_
 
 $(CI_DIR)/%.floorplan-check.pass: $$(call ci_layout,$$*) scripts/check_floorplan.tcl
 	$(call floorplan_check,$*,$(BUILD)/$*/2_place.def)
+	touch $@
+
+# The routed layout in both modes: unconstrained endpoints, names that match nothing (the timer's
+# warnings in the log), illegal macros, unconnected supplies, unrouted nets and router violations.
+unmatched_warnings := STA-036[0-9]|STA-047[0-9]
+route_check = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=5_final MODE=$(2) \
+  DRC_REPORT=$(BUILD)/$(1)/reports/5_final_drc.rpt $(PNR) -exit scripts/check_route.tcl \
+  > $(CI_DIR)/$(1).route.$(2).log 2>&1; status=$$?; grep -E "^(PASS|FAIL)|check_route" $(CI_DIR)/$(1).route.$(2).log; \
+  if grep -E "$(unmatched_warnings)" $(CI_DIR)/$(1).route.$(2).log; then echo "FAIL constraints: names that match nothing"; exit 1; fi; \
+  test $$status -eq 0
+
+$(CI_DIR)/%.route.pass: $(BUILD)/%/5_final.def scripts/check_route.tcl
+	$(call route_check,$*,func)
+	$(call route_check,$*,shift)
+	touch $@
+
+# Setup and hold of the final layout, as sign-off times them.
+$(CI_DIR)/%.slack.pass: $(BUILD)/%/5_final.def $$(if $$(filter pdu,$$*),$(SLICE_VIEWS)/pdu_slice_typical.lib)
+	$(SIGNOFF) run signoff/$*.toml --only slack --out $(CI_DIR)/slack_$*
 	touch $@
 
 # MODELS
