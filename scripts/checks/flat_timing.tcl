@@ -12,36 +12,9 @@ set top_spef [need_file [need_env CHECK_TOP_SPEF] "top SPEF"]
 set slice_spef [need_file [need_env CHECK_SLICE_SPEF] "slice SPEF"]
 set sdc_file [need_file [need_env CHECK_SDC] "constraints"]
 
-# SLICE COPIES
-set handle [open $top_netlist]
-set text [read $handle]
-close $handle
-set copies {}
-foreach {match name} [regexp -all -inline -line "^\\s*$slice_module\\s+(\\S+)\\s*\\(" $text] {
-  lappend copies [string trimleft $name "\\"]
-}
-if {[llength $copies] == 0} {
-  check_abort "no instance of $slice_module in $top_netlist"
-}
-
 # LOAD
 # Both netlists are linked into one design, so the slices' own paths are timed with the top's constraints.
-if {[catch {
-  read_physical flat
-  read_timing $corner flat
-  read_verilog $top_netlist
-  read_verilog $slice_netlist
-  link_design -hier $top_module
-  set ::clock_tree_built 1
-  read_sdc $sdc_file
-  set_propagated_clock [all_clocks]
-  read_spef $top_spef
-  foreach copy $copies {
-    read_spef -path $copy $slice_spef
-  }
-} error]} {
-  check_abort $error
-}
+set copies [load_flat $top_module $top_netlist $slice_module $slice_netlist $top_spef $slice_spef $sdc_file $corner]
 check_item "$mode $corner: [llength $copies] copies of $slice_module ([join $copies {, }]),\
   SPEF $top_spef and $slice_spef, [file tail $sdc_file]"
 

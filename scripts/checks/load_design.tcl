@@ -108,3 +108,37 @@ proc load_parasitics {spef_file} {
   estimate_parasitics -placement
   return "placement estimates"
 }
+
+# Both levels linked into one design, each copy of the slice with its own parasitics. Returns the
+# slice instances.
+proc load_flat {top_module top_netlist slice_module slice_netlist top_spef slice_spef sdc_file corner} {
+  # SLICE COPIES
+  set handle [open $top_netlist]
+  set text [read $handle]
+  close $handle
+  set copies {}
+  foreach {match name} [regexp -all -inline -line "^\\s*$slice_module\\s+(\\S+)\\s*\\(" $text] {
+    lappend copies [string trimleft $name "\\"]
+  }
+  if {[llength $copies] == 0} {
+    check_abort "no instance of $slice_module in $top_netlist"
+  }
+
+  if {[catch {
+    read_physical flat
+    read_timing $corner flat
+    read_verilog $top_netlist
+    read_verilog $slice_netlist
+    link_design -hier $top_module
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    read_spef $top_spef
+    foreach copy $copies {
+      read_spef -path $copy $slice_spef
+    }
+  } error]} {
+    check_abort $error
+  }
+  return $copies
+}
