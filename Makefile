@@ -224,8 +224,10 @@ $(MODEL_DIR)/%.log: model/murphi/%.m
 # The slice goes first, because the top reads its views and its report. The project's own checks
 # follow on the final layouts of both levels. Every step runs even after another has failed, and
 # the target fails if any did.
+# The clock slew check has nothing to judge while the constraints set no clock-path slew limit;
+# sign-off's clock check holds the slew at the clock pins.
 FINAL_STAGE := 5_final
-LEVEL_CHECKS := check-scan check-slvt check-trunk check-clock-slew
+LEVEL_CHECKS := check-scan check-slvt check-trunk
 FINAL_CHECK_STAGES := SCAN_STAGE=$(FINAL_STAGE) SLVT_STAGE=$(FINAL_STAGE) TRUNK_STAGE=$(FINAL_STAGE) \
   CLOCK_SLEW_STAGE=$(FINAL_STAGE) FLAT_STAGE=$(FINAL_STAGE) POWER_STAGE=$(FINAL_STAGE)
 
