@@ -274,6 +274,13 @@ module pdu_tag_unit (
     end
   end
 
+  // Premise of the multicycle exception on tag_fence_tag: the index changes only in a cycle with the
+  // request low, so a slice that first sees the request has a copy of the index two edges old.
+  fence_tag_stable: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    $changed(tag_fence_tag) |-> !tag_fence_req
+  ) else $error("tag_fence_tag changed while tag_fence_req was high");
+
   // COMMAND HANDSHAKE
   logic command_held;
 
