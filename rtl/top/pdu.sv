@@ -1196,6 +1196,7 @@ module pdu (
     .tag_cmd_entry    (tag_cmd_entry),
     .tag_cmd_ack      (tag_cmd_ack),
     .tag_cmd_rdata    (tag_cmd_rdata),
+    .tag_fence_pending (tag_fence_pending),
     .host_req         (host_req),
     .host_we          (host_we),
     .host_addr        (host_addr),

@@ -35,6 +35,7 @@ module pdu_register_file (
   output logic [107:0]     tag_cmd_entry,
   input  logic             tag_cmd_ack,
   input  logic [107:0]     tag_cmd_rdata,
+  input  logic             tag_fence_pending,  // core_clk, read without a synchronizer
 
   // SLICE REGISTER BUS
   output logic [7:0]       host_req,
@@ -182,7 +183,9 @@ module pdu_register_file (
   logic        command_start;
 
   assign tag_owner = {tag_owner_valid, 7'd0, 8'd0, tag_owner_conn, 5'd0, tag_owner_slice};
-  assign tag_busy = tag_work_pending || tag_cmd_ack;
+  // The fence of a command that the core domain has taken runs on through a cfg reset, so it holds
+  // busy on its own after the reset has cleared the handshake.
+  assign tag_busy = tag_work_pending || tag_cmd_ack || tag_fence_pending;
   assign local_write = start_write && write_low;
 
   // A command is the whole written word, unwritten lanes read as zero, so only 1 and 2 start one.
