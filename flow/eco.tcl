@@ -7,6 +7,9 @@ source $flow_dir/$level/route_settings.tcl
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin $setup_margin
 }
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
 
 # DESIGN
 # The database carries its own LEF. The setup's Liberty reader loads one corner without
@@ -84,8 +87,8 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 # Hold is repaired only where an end misses its margin. Otherwise the repair pads ends that
 # already meet it, and every padded net would be routed again.
-if {[sta::worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {[sta::worst_slack -min] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 }
 
 # Only new and resized cells move while the rows are legalized. The others are locked
