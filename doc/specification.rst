@@ -755,7 +755,9 @@ be asserted together. The AXI port accepts nothing while the register file is in
 an AXI access in progress gets no response. A slice access or a tag command that the core domain
 has taken at or before the cfg_clk edge on which the register file takes its reset completes
 whole there (a tag command writes the table and runs its fence, with no acknowledge to the
-host), and one not yet taken has no effect. A master must drop any transfer that it queued before
+host), and one not yet taken has no effect. TAG_CMD busy and STATUS[2] stay set after the reset
+until such a fence has ended, so no write authorised by the old entry is still to come once
+they read clear. A master must drop any transfer that it queued before
 the reset. An AXI write that arrives after the release is a new access and acts on the reset
 values of the registers. A cfg reset never creates
 a command in the core domain, because all cfg_clk registers take the reset on the same edge.
