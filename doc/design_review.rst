@@ -8,7 +8,8 @@ operation, limits and errors and mode changes, and the budgets), worked concrete
 the plan, recomputed its budgets and reported only faults shown by a failing case. Twelve
 distinct faults came back, three of them found twice, and they are R1 to R12 below. The
 corrected plan was reviewed a second time, and that review returned six cases, numbered S1 to
-S6 here. The severity of S1 to S6 is our own grading. The plan was fixed for every finding.
+S6 here. A third review, of the tag fence by index, the tag path's two registers and the reset
+and overlap rules, returned S7 to S10. The severity of S1 to S10 is our own grading. The plan was fixed for every finding.
 
 Each finding names the testbench run (``+test=NAME``) or the layout run that shows its fix, and
 the result of that run in the sign-off build of the bench at the commit named.
@@ -31,8 +32,8 @@ the result of that run in the sign-off build of the bench at the commit named.
        output is used without capture and the address add is in the output stage. Host tag
        accesses take free cycles and are forced only after 64, so a lookup waits at most 8. The
        worst case is 17 cycles.
-     - test=latency
-     - passes in the sign-off bench (commit 9851ea4); with another random stream the simulator shows 20 cycles where a host tag write's fence makes a PDU look its tag up again, listed as open
+     - test=latency, the specification's cycle table
+     - the run passes in the sign-off bench (commit 6931660), 16 cycles under contention; the fence now drops only the fenced tag's answers (S7 to S10). The cycle table misses the bound at the longest wait (c19), after the tag path took two registers to cross the die; open
    * - R2
      - The context fields needed 139 to 155 bits in the 128-bit row, and the run row had no room
        for a length.
@@ -65,7 +66,7 @@ the result of that run in the sign-off build of the bench at the commit named.
      - The specification states the registration limit (39.2 M commands a second) and the
        command size above which line rate holds (2,552 bytes).
      - test=tags
-     - the run fails on its fence item (see S4) and is listed; its registration figures are upper bounds
+     - passes (commit 6931660); its registration figures are upper bounds
    * - R6
      - After a core reset the gates closed during the tag sweep, the sweep stopped part-way, and
        the ports waited for it with nothing left to reopen a gate.
@@ -81,7 +82,7 @@ the result of that run in the sign-off build of the bench at the commit named.
      - Both FIFO sides are reset by handshake, each reset is synchronized into the other domain,
        and the abort event goes through a pending flag.
      - test=rx_reset, test=core_reset, test=resets_random
-     - rx_reset and core_reset pass; resets_random fails on an out-of-order refusal fault (see S1) and is listed
+     - all three pass (commit 6931660)
    * - R8
      - ``cfg_rst_n`` stopped cfg_clk, so the register file never left its synchronous reset or
        restarted from a runt pulse.
@@ -89,7 +90,7 @@ the result of that run in the sign-off build of the bench at the commit named.
      - A core_clk synchronizer holds and restarts the divider, the cfg_clk synchronizer releases
        two cfg_clk edges after the restart, and core reset no longer stops cfg_clk.
      - test=cfg_reset
-     - fails in the sign-off bench (a tag miss on tag 0 after a cfg reset during a tag command, cause not settled) and is listed; passes in the other simulator
+     - passes (commit 6931660); the earlier miss was the bench's AXI master sending a write queued before the reset
    * - R9
      - A connection closed with half a header, or a segment aborted after taking a slot, kept
        the slot, and after 64 leaks no header could be split.
@@ -105,7 +106,7 @@ the result of that run in the sign-off build of the bench at the commit named.
        into the slices behind a narrow bus, and the spine is sized from a track count at 70%
        use (49 um, at least 45 um).
      - the top's global route, without overflow
-     - not met: 109 tracks of overflow in the placed top (run 6), in the south port strip
+     - not met: the south port strip was cleared (131 to 2 tracks, run 9), but after the clock tree the two pair channels overflow (628 to 635 nets at each mouth against about 540, run 10); listed as open
    * - R11
      - The divider on the ungated branch put cfg_clk flops near 780 ps against the 640 ps
        insertion target.
@@ -113,7 +114,7 @@ the result of that run in the sign-off build of the bench at the commit named.
      - The divider takes an early tap of the root and the cfg_clk tree is balanced into the core
        window.
      - trunk report after clock tree synthesis, flat timing of core_clk and cfg_clk paths
-     - not run: no clock tree on the committed flow yet
+     - met on global-route estimates (run 10): cfg_clk registers 608 to 612 ps inside the core_clk window of 597 to 630 ps; the routed trunk is not yet checked
    * - R12
      - Hold buffers at about 6,000 SRAM inputs and buffers at the ports make the placed top about
        twice its synthesized size.
@@ -121,7 +122,7 @@ the result of that run in the sign-off build of the bench at the commit named.
      - SRAM clock pins run 60 to 80 ps ahead of the slice flops, and the top is budgeted as
        placed, with channel room for the hold cells.
      - placed and routed cell counts of the first full layout pass
-     - not run: the top is placed (20,901 repair buffers in run 4) but not yet hold-repaired
+     - the routed slice has 96,742 cells (74,976 synthesized, hold buffers included, run 11); the top's clock tree stage stops in hold repair at the buffer limit, so its hold-repaired count is open
    * - S1
      - A segment lost on the network made the next one fall outside the run rules. It was only
        reported, never delivered again, so the connection could not advance. A segment refused
@@ -130,7 +131,7 @@ the result of that run in the sign-off build of the bench at the commit named.
      - Refused segments are reported on ``rxN_refuse_`` and the TCP engine delivers them again,
        in order, once the gap is filled.
      - test=ooo, test=pool
-     - ooo fails (segments refused that the run rules accept) and is listed; pool passes
+     - pool passes; ooo passes in the simulator since the reference model allows the writes ahead of the run (commit of this change listed in runs/runs.rst), and is listed until it lands
    * - S2
      - The control ring had no consumer index, so a slice wrapped and overwrote responses that
        the host had not read, and a completion was lost.
@@ -148,7 +149,7 @@ the result of that run in the sign-off build of the bench at the commit named.
        it, an aborted segment leaves the pool as it was, and the closed mark is written even
        when its segment is aborted.
      - test=pool, test=rx_reset
-     - passes (commit 9851ea4); the model's own counterexample is not yet a directed test
+     - passes (commit 6931660); both model counterexamples are directed cases in test=rx_reset and test=order
    * - S4
      - Writes held in the output buffer after the host invalidated their tag went into a buffer
        that the host had already reused.
@@ -156,7 +157,7 @@ the result of that run in the sign-off build of the bench at the commit named.
      - A tag write or a close completes only after every placement write authorised by an
        earlier lookup has completed its handshake (fence).
      - test=tags
-     - fails on the length field of the reason-7 event after a fence and is listed
+     - passes (commit 6931660)
    * - S5
      - A reset asserted asynchronously reached synchronous-reset registers inside their setup
        window, so a half-reset close command could close a live connection.
@@ -164,7 +165,7 @@ the result of that run in the sign-off build of the bench at the commit named.
      - Every reset synchronizer asserts and releases synchronously, and cfg_clk runs until the
        register file has taken its reset.
      - test=cfg_reset, test=resets_random
-     - cfg_reset fails in the sign-off bench (see R8) and resets_random on S1's fault; both listed
+     - both pass (commit 6931660)
    * - S6
      - A one-beat C2HData header that woke a stopped slice was placed about 24 cycles after it
        arrived, against 18.
@@ -173,4 +174,35 @@ the result of that run in the sign-off build of the bench at the commit named.
        the ungated branch, so a stopped slice meets the same 17 cycles as a running one, with the
        forced host access counted in the tag wait.
      - test=latency
-     - passes (commit 9851ea4): 14 cycles from a stopped slice's first beat to its first placement write
+     - passes (commit 6931660); the wake table is now c5 and a waking header c20 at the longest wait (see R1)
+   * - S7
+     - Three PDUs through tags whose buffers lie on either side of a 4 MiB line: the first write
+       after a new answer that carried into address bit 22 took the previous answer's upper
+       bits, so it went to another buffer, the old one after a host tag write included.
+     - serious
+     - A register at the slice edge takes each answer's upper bits plus one, and the first cycle
+       after a fill reads it.
+     - the review's cases, not yet in the bench
+     - fixed (commit f5b4500), shown by the review's cases in the simulator; a bench case is open
+   * - S8
+     - A cfg reset during a tag write's fence cleared TAG_CMD busy and STATUS[2] while writes
+       authorised by the old entry were still held by ``pl_ready``.
+     - serious
+     - Busy and STATUS[2] also follow the tag unit's fence, through the reset.
+     - the review's case, not yet in the bench
+     - fixed (commit faf07c9), shown by the review's case in the simulator; a bench case is open
+   * - S9
+     - A header that arrived while the current held answer was not retired paid a switch cycle
+       the latency table did not count: 19 cycles under full contention.
+     - serious
+     - A new answer becomes current at its fill unless the output stage is placing through the
+       current one.
+     - test=latency, the review's cases
+     - fixed (commit f5b4500): 18 cycles where 19 were measured
+   * - S10
+     - The interface still gave 17 cycles from header to placement and 4 for the wake after the
+       tag path and the gate controller had gained registers.
+     - minor
+     - The interface's port timing follows the specification's tables.
+     - document
+     - fixed (commit 0f40dd0)
