@@ -21,7 +21,27 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
 6      9851ea4   pdu_slice  placement        -108.8     -8.8       -7.8      4 tracks     -     11,852 um2, 64%            this table
 6      9851ea4   pdu        placement        -688.5     -173.4     +4.6      109 tracks   -     207,388 um2, 70%           this table
 7      14b034c   pdu        placement        -720.6     -125.2     +4.6      131 tracks   -     207,302 um2, 70%           this table
+8      33a33df   pdu_slice  final (GDS)      -1.9 (so)  -0.011     +4.7 (so) 79 edges,    0     96,049 cells, 13,769 um2,  r05_slice_routed
+                                                                             free tracks        74%
+9      14b034c   pdu        global route     -731.7     -          -         2 tracks at  -     -                          r06_top_port_strip
+                            after tree                                       placement
+10     b68d582   pdu        clock tree       -418.6     -          -         stops        -     -                          r07_top_trunk
+                                                                             (channels)
+11     204ba4f   pdu_slice  final (GDS)      +5.7 (so)  0          -1.8 (so) 0 after      0     96,742 cells, 13,808 um2,  this table
+                                                                             repair             73%
+11     204ba4f   pdu        placement        -373.7     -10.98     -         8 tracks     -     -                          this table
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
+
+Rows marked (so) are sign-off's slack check on the final layout (slow corner for setup, every
+corner and mode for hold); the others are the flow's own figures.
+
+Run 11 is CI's clean build of both levels at commit 204ba4f. The slice went through clock tree,
+route, ECO and finish with no router violation, and sign-off's slack check read +5.7 ps of setup
+and -1.8 ps of hold in shift mode at the slow and typical corners (tag_resp into the tag cache
+register that the tree clocks a stage late); commit b8e5ce1 keeps 12 ps of hold in hand in the
+ECO for that. The top placed at -373.7 ps (the tag unit's held answer, slice input pins and the
+pl port crossings) with 8 tracks of overflow, and its clock tree stage stopped in hold repair at
+the buffer limit (RSZ-0060) on about 1,300 rx input ends. The whole build took 17 minutes.
 
 Run 7 is run 6's top again after the host-bus multicycle constraints were written with the slice
 pins as path ends (in run 6 they matched no path): cfg_clk's worst slack went from -198 ps to
@@ -36,4 +56,5 @@ synchronizer (-190 ps against its one-period bound). The slice's worst paths sta
 FIFO and the pool SRAM's read data. No run has reached detailed routing: the route stage starts
 it only within 15 ps of the period.
 
-Layout pictures: ``pdu_place.png`` (top, run 7) and ``pdu_slice_place.png`` (slice, run 6).
+Layout pictures: ``pdu_place.png`` (top, run 7), ``pdu_slice_place.png`` (slice, run 6),
+``pdu_slice_final.png`` (routed slice, run 8) and ``pdu_cts.png`` (top after the tree, run 10).
