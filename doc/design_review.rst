@@ -183,7 +183,8 @@ the result of that run in the sign-off build of the bench at the commit named.
      - A register at the slice edge takes each answer's upper bits plus one, and the first cycle
        after a fill reads it.
      - the review's cases, not yet in the bench
-     - fixed (commit f5b4500), shown by the review's cases in the simulator; a bench case is open
+     - open: the first fix (commit f5b4500) put a 42-bit increment behind ``tag_resp_addr`` and
+       the slice's global route missed by 39 ps, so it was taken back (commit fe65465)
    * - S8
      - A cfg reset during a tag write's fence cleared TAG_CMD busy and STATUS[2] while writes
        authorised by the old entry were still held by ``pl_ready``.
@@ -198,7 +199,8 @@ the result of that run in the sign-off build of the bench at the commit named.
      - A new answer becomes current at its fill unless the output stage is placing through the
        current one.
      - test=latency, the review's cases
-     - fixed (commit f5b4500): 18 cycles where 19 were measured
+     - open: fixed with S7 in commit f5b4500 (18 cycles where 19 were measured) and taken back
+       with it
    * - S10
      - The interface still gave 17 cycles from header to placement and 4 for the wake after the
        tag path and the gate controller had gained registers.
