@@ -125,6 +125,7 @@ def unit_cut(units_path, unit, instance, reference_path, out_dir, glue_path):
             if output in connections:
                 drivers[connections[output]] = (cell, connections)
 
+    # Buffers and pairs of inverters pass a net on unchanged.
     def source(net):
         while net in drivers:
             cell, connections = drivers[net]
@@ -132,6 +133,10 @@ def unit_cut(units_path, unit, instance, reference_path, out_dir, glue_path):
                 return "1'b0"
             if cell.startswith('TIEHI'):
                 return "1'b1"
+            if re.match(r'INV', cell) and connections.get('A') in drivers \
+                    and drivers[connections['A']][0].startswith('INV'):
+                net = drivers[connections['A']][1]['A']
+                continue
             if not re.match(r'(BUF|HB)', cell):
                 break
             net = connections['A']
