@@ -376,7 +376,7 @@ module pdu_placer
   logic [63:0] data_addr;
   logic [22:0] data_low;
   logic [41:0] lookup_high_next;
-  logic [1:0][41:0] cache_high_next;   // upper address bits plus one, kept for each entry
+  logic [1:0][41:0] cache_high_next;   // upper address bits plus one of each entry
   logic [63:0] ring_header_addr;   // slot at the producer index
   logic [63:0] ring_slot_addr;     // slot of the control PDU in progress
   logic [9:0]  ring_low;
@@ -412,13 +412,13 @@ module pdu_placer
   end
   assign ring_data_addr = {ring_low[9:8] != 2'd0 ? ring_slot_high_next : ring_slot_addr[63:8], ring_low[7:0]};
 
-  // The carry value is kept for both entries, so it is ready as soon as the selection moves.
+  // The carry value is formed from the held entries beside the low sum. A registered copy
+  // would trail a fill by a cycle and give the first write after it the previous answer's
+  // upper bits. Forming it ahead of the fill would put an adder behind tag_resp_addr, which
+  // arrives late in the cycle.
+  assign cache_high_next[0] = cache_addr[0][63:22] + 42'd1;
+  assign cache_high_next[1] = cache_addr[1][63:22] + 42'd1;
   assign lookup_high_next = cache_high_next[cache_current];
-
-  always_ff @(posedge clk) begin
-    cache_high_next[0] <= cache_addr[0][63:22] + 42'd1;
-    cache_high_next[1] <= cache_addr[1][63:22] + 42'd1;
-  end
 
   // The producer count has already moved on when the second header write goes out, so the
   // header address is held through that step. A stalled write would otherwise land in the
@@ -897,16 +897,22 @@ module pdu_placer
 
   // Once the PDU of the current entry has ended, the selection moves to the newer answer
   // ahead of the next PDU's first record, which then places without a switch cycle.
+  // A fresh answer is made current at its fill unless the record at the output stage
+  // places through the current entry and its PDU goes on. The header that asked for the
+  // answer can reach the output stage at the fill edge itself, so waiting for it to match
+  // would still cost a switch cycle.
   logic cache_retired;   // the PDU that used the current entry has ended
   logic cache_fresh;     // the other entry was filled after the current one
   logic retire_now;
+  logic entry_in_use;
   logic switch_answer;
   logic switch_retire;
   logic switch_demand;
   logic switch_fence;
 
   assign retire_now = record_done && active && check_data && lookup_found && cut.pdu_end;
-  assign switch_answer = fill && cache_kept[cache_current] && cache_retired;
+  assign entry_in_use = cur_valid && check_data && lookup_found && !cut.pdu_end;
+  assign switch_answer = fill && cache_kept[cache_current] && !entry_in_use;
   assign switch_retire = !tag_resp && (retire_now || cache_retired) && cache_kept[cache_victim] && cache_fresh;
   assign switch_demand = active && check_data && !lookup_found && lookup_other && now == STEP_BODY;
   assign switch_fence = fence_drop[cache_current] && cache_kept[cache_victim] && !fill;
