@@ -180,11 +180,12 @@ the result of that run in the sign-off build of the bench at the commit named.
        after a new answer that carried into address bit 22 took the previous answer's upper
        bits, so it went to another buffer, the old one after a host tag write included.
      - serious
-     - A register at the slice edge takes each answer's upper bits plus one, and the first cycle
-       after a fill reads it.
+     - Each entry's upper bits plus one are formed from its held address in the cycle they are
+       used, and the tag response inputs are only registered.
      - the review's cases, not yet in the bench
-     - open: the first fix (commit f5b4500) put a 42-bit increment behind ``tag_resp_addr`` and
-       the slice's global route missed by 39 ps, so it was taken back (commit fe65465)
+     - fixed (commit 4892097, after a first fix put a 42-bit increment behind
+       ``tag_resp_addr`` and missed global route by 39 ps); the review's cases pass in the
+       simulator, global route +0.9 ps
    * - S8
      - A cfg reset during a tag write's fence cleared TAG_CMD busy and STATUS[2] while writes
        authorised by the old entry were still held by ``pl_ready``.
@@ -199,8 +200,8 @@ the result of that run in the sign-off build of the bench at the commit named.
      - A new answer becomes current at its fill unless the output stage is placing through the
        current one.
      - test=latency, the review's cases
-     - open: fixed with S7 in commit f5b4500 (18 cycles where 19 were measured) and taken back
-       with it
+     - fixed with S7: 12 cycles where 13 were counted at no wait, 18 where 19 were under
+       contention
    * - S10
      - The interface still gave 17 cycles from header to placement and 4 for the wake after the
        tag path and the gate controller had gained registers.
