@@ -239,6 +239,7 @@ package pdu_model_pkg;
     bit              placing;
     bit [10:0]       tag;
     bit [63:0]       base;
+    longint unsigned base_from;        // data bytes passed before the current entry was looked up
     bit [31:0]       data_offset;
     longint unsigned data_len;
     longint unsigned passed;
@@ -283,6 +284,7 @@ package pdu_model_pkg;
       placing = 0;
       tag = 0;
       base = 0;
+      base_from = 0;
       data_offset = 0;
       data_len = 0;
       passed = 0;
@@ -313,6 +315,7 @@ package pdu_model_pkg;
       other.placing = placing;
       other.tag = tag;
       other.base = base;
+      other.base_from = base_from;
       other.data_offset = data_offset;
       other.data_len = data_len;
       other.passed = passed;
@@ -417,9 +420,17 @@ package pdu_model_pkg;
       offset = int'(seq - state.expected);
       run_offset = int'(state.run_start - state.expected);
 
+      // in order: a connection without a slot reserves a spare one at its first piece
+      if (offset == 0 && !state.pool_held && pool_used >= POOL_SLOTS) begin
+        refuse(conn, state.protocol, seq, len, WHY_NO_SLOT);
+        return 1;
+      end
+
       // old or overlapping bytes
       if (offset < 0 || (state.run_len > 0 && offset < run_offset + int'(state.run_len) && offset + int'(len) > run_offset)) begin
         not_placed_segment(conn, state.protocol, seq, len, WHY_OLD);
+        // an in-order segment learns only at its last beat that it reaches into the run
+        if (offset == 0 && placing_data(state)) permit_early(conn, seq, data, run_offset);
         return 0;
       end
 
@@ -432,7 +443,7 @@ package pdu_model_pkg;
         else eligible = eligible && offset < RUN_LIMIT;
         if (!eligible) begin
           refuse(conn, state.protocol, seq, len, WHY_OUT_OF_ORDER);
-          if (run_start_fits(state, offset, run_offset)) permit_early(conn, seq, data);
+          if (run_start_fits(state, offset, run_offset)) permit_early(conn, seq, data, state.left - longint'(offset));
           return 1;
         end
         if (state.run_len + len >= RUN_LIMIT) begin
@@ -443,11 +454,6 @@ package pdu_model_pkg;
         return 0;
       end
 
-      // in order: a connection without a slot reserves a spare one at its first piece
-      if (!state.pool_held && pool_used >= POOL_SLOTS) begin
-        refuse(conn, state.protocol, seq, len, WHY_NO_SLOT);
-        return 1;
-      end
       work = state.copy();
       work_conn = conn;
       segment_seq = seq;
@@ -484,13 +490,17 @@ package pdu_model_pkg;
       refusals.push_back(entry);
     endfunction
 
-
+    // A run segment looks its tag up again. A miss there is not modeled, and no test makes one.
     local function void run_segment(int conn, bit [31:0] seq, input byte_queue_t data);
       connection state;
       placement  chunk;
       longint unsigned index_in_data;
       state = conns[conn];
       if (state.run_len == 0) state.run_start = seq;
+      if (tags.hit(state.tag, index, conn) && tags.entries[state.tag].addr != state.base) begin
+        state.base_from = state.passed;
+        state.base = tags.entries[state.tag].addr;
+      end
       index_in_data = state.passed + longint'(int'(seq - state.expected));
       chunk = new(state.base + state.data_offset + index_in_data, index, conn, -1);
       foreach (data[i]) begin
@@ -501,24 +511,31 @@ package pdu_model_pkg;
       placements.push_back(chunk);
     endfunction
 
+    local function bit placing_data(connection state);
+      return state.section == SEC_DATA && state.kind == KIND_DATA && state.placing;
+    endfunction
+
     // The length is known only at the last beat, so a run segment that starts inside the data section
     // and ends past it can have its leading bytes written before it is refused.
     local function bit run_start_fits(connection state, int signed offset, int signed run_offset);
       bit fits;
-      fits = state.section == SEC_DATA && state.kind == KIND_DATA && state.placing && longint'(offset) < state.left;
+      fits = placing_data(state) && longint'(offset) < state.left;
       if (state.run_len > 0) return fits && offset == run_offset + int'(state.run_len);
       return fits && offset < RUN_LIMIT;
     endfunction
 
-    local function void permit_early(int conn, bit [31:0] seq, input byte_queue_t data);
+    // The first bytes of a segment that is not taken may be written, never required. They go where the
+    // segment's own lookup puts them, so nothing is permitted when that lookup misses.
+    local function void permit_early(int conn, bit [31:0] seq, input byte_queue_t data, longint unsigned count);
       connection state;
+      tag_entry  entry;
       placement  chunk;
-      longint unsigned data_left;
       state = conns[conn];
-      data_left = state.left - longint'(int'(seq - state.expected));
-      chunk = new(state.base + state.data_offset + state.passed + longint'(int'(seq - state.expected)), index, conn, -1);
+      entry = tags.entries[state.tag];
+      if (!tags.hit(state.tag, index, conn) || longint'(state.data_offset) + state.data_len > entry.len) return;
+      chunk = new(entry.addr + state.data_offset + state.passed + longint'(int'(seq - state.expected)), index, conn, -1);
       chunk.permitted = 1;
-      for (longint unsigned i = 0; i < data_left && i < data.size(); i++) chunk.bytes.push_back(data[i]);
+      for (longint unsigned i = 0; i < count && i < data.size(); i++) chunk.bytes.push_back(data[i]);
       placements.push_back(chunk);
     endfunction
 
@@ -533,6 +550,8 @@ package pdu_model_pkg;
       if (!tags.hit(work.tag, index, work_conn)) why = WHY_TAG_MISS;
       else if (longint'(work.data_offset) + work.data_len > entry.len) why = WHY_BOUNDS;
       if (why == 0) begin
+        // a host write can move the buffer of a PDU in progress, and the rest then goes to the new one
+        if (entry.addr != work.base) work.base_from = work.passed;
         work.base = entry.addr;
         return;
       end
@@ -848,8 +867,8 @@ package pdu_model_pkg;
         word = event_word(EV_DONE, index, work_conn, digest_failed, 0, work.protocol, work.tag, 0, work.expected,
                           work.data_offset + 32'(work.data_len));
         entry = new(word, mask, index, work_conn);
-        entry.range_addr = work.base + work.data_offset;
-        entry.range_len = work.data_len;
+        entry.range_addr = work.base + work.data_offset + work.base_from;
+        entry.range_len = work.data_len - work.base_from;
         // a fence that drops the tag answer turns the rest of the PDU into a tag miss
         entry.alternative = event_word(EV_NOT_PLACED, index, work_conn, 0, WHY_TAG_MISS, work.protocol, work.tag,
                                        32'(work.data_len), 0, 0);

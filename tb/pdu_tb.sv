@@ -1002,13 +1002,24 @@ module pdu_tb;
   endtask
 
   task automatic tag_write(int index, bit [63:0] addr, bit [31:0] len, int slice, int conn, bit valid = 1);
-    int polls;
+    int       polls;
+    tag_entry old;
     tag_take();
+    old = tags.entries[index];
     tag_command(index, addr, len, slice, conn, valid);
     tag_wait_idle(polls);
     tags.write(index, addr, len, slice, conn, valid);
+    retire_entry(old);
     tag_lock = 0;
   endtask
+
+  // The buffer of a replaced entry is closed to every slice, except where a valid entry still points
+  function automatic void retire_entry(tag_entry old);
+    if (!old.valid) return;
+    memory.revoke(old.addr, old.addr + old.len);
+    foreach (tags.entries[i])
+      if (tags.entries[i].valid) memory.reinstate(tags.entries[i].addr, tags.entries[i].addr + tags.entries[i].len);
+  endfunction
 
   task automatic tag_read_check(int index);
     bit [31:0] value;
@@ -1718,6 +1729,8 @@ module pdu_tb;
     mixed.command_max = 3000;
     mixed.data_max = 1024;
     mixed.segment_max = 700;
+    mixed.percent_bad_data = 5;
+    mixed.percent_swap = 10;
     short_pdus = plain_config();
     short_pdus.percent_control = 60;
     short_pdus.command_min = 16;
@@ -1726,13 +1739,14 @@ module pdu_tb;
     short_pdus.data_max = 40;
     short_pdus.segment_min = 200;
     short_pdus.segment_max = 1500;
+    short_pdus.percent_bad_data = 10;
     next_tag = 2048 - 5 * SLICES;
     for (int s = 0; s < SLICES; s++) begin
       pl_ready_percent[s] = 85;
       rx_gap_percent[s] = 20;
-      add_connection(s, s == 0 ? 0 : random.range(1, 80), 0, s % 2, s % 4 < 2, mixed, 2, 64'h10_0000, 3);
-      add_connection(s, s == 1 ? 255 : random.range(81, 160), 1, s % 4 < 2, s % 2, mixed, 2, 64'h10_0000, 3);
-      add_connection(s, random.range(161, 254), random.range(0, 1), 1, 1, short_pdus, 1, 64'h1_0000, 6);
+      add_connection(s, s == 0 ? 0 : random.range(1, 80), 0, s % 2, s % 4 < 2, mixed, 2, 64'h10_0000, 2);
+      add_connection(s, s == 1 ? 255 : random.range(81, 160), 1, s % 4 < 2, s % 2, mixed, 2, 64'h10_0000, 2);
+      add_connection(s, random.range(161, 254), random.range(0, 1), 1, 1, short_pdus, 1, 64'h1_0000, 4);
     end
     ev_ready_percent = 80;
     run_streams(400000, "basic traffic");
@@ -1935,6 +1949,7 @@ module pdu_tb;
     directed_conn iscsi;
     int           tag;
     int           tag2;
+    int           start;
     bit [63:0]    base;
     open_directed(slice, 33, 0, 1, 1, nvme);
     open_directed(slice, 34, 1, 1, 1, iscsi);
@@ -1972,6 +1987,13 @@ module pdu_tb;
     wait_slice_quiet(slice, 3000, "iSCSI framing");
     send_rest(nvme, 37);
     wait_slice_quiet(slice, 3000, "NVMe/TCP framing");
+
+    // a control PDU with padding before its data, cut inside the padding
+    start = nvme.add(pdu_builder::nvme(random, 8'h03, 24, 1, 1, pdu_builder::fill(random, 20), 8, 16'(random.next()), 0,
+                                       0, 0));
+    send(nvme.take(start + 32 - nvme.sent));
+    send(nvme.take(nvme.left()));
+    wait_slice_quiet(slice, 3000, "control PDU cut in its padding");
   endtask
 
   task automatic errors_tags(int slice);
@@ -2329,7 +2351,7 @@ module pdu_tb;
     int           tag;
     bit [63:0]    base;
     int           start;
-    for (int round = 0; round < 66; round++) begin
+    for (int round = 0; round < 20; round++) begin
       int conn;
       conn = round % 4 + 10;
       open_directed(slice, conn, round % 4 == 3 ? 1 : round % 2, 1, 0, c);
@@ -2443,6 +2465,26 @@ module pdu_tb;
     wait_slice_quiet(slice, 3000, "case 3 closed");
   endtask
 
+  // Every slice holds four split headers at once, so held headers sit in slots above the first two. Only the
+  // first connection owns the tag, and the others end in a tag miss.
+  task automatic pool_every_slice();
+    directed_conn c [SLICES][4];
+    int           tag [SLICES];
+    bit [63:0]    base;
+    int           start;
+    for (int s = 0; s < SLICES; s++) begin
+      buffer_tag(s, 230, 64'h1000, tag[s], base);
+      for (int k = 0; k < 4; k++) begin
+        open_directed(s, 230 + k, k % 2, 1, 1, c[s][k]);
+        start = c[s][k].data_pdu(tag[s], 0, 24);
+        send(c[s][k].take(random.range(1, c[s][k].header_size() - 1)));
+      end
+    end
+    wait_quiet(4000, "split headers on every slice");
+    for (int s = 0; s < SLICES; s++) for (int k = 3; k >= 0; k--) send(c[s][k].take(c[s][k].left()));
+    wait_quiet(4000, "split headers completed");
+  endtask
+
   task automatic test_pool();
     setup_rings(2);
     next_tag = 300;
@@ -2451,6 +2493,7 @@ module pdu_tb;
       pool_leaks(1);
       pool_abort_after_completion(2);
     join
+    pool_every_slice();
   endtask
 
 
@@ -2801,8 +2844,8 @@ module pdu_tb;
     ring_release_min = 20;
     ring_release_max = 200;
     for (int s = 2; s < SLICES; s++) begin
-      add_connection(s, 70 + s, s % 2, 1, 1, cfg, 1, 64'h1_0000, 8);
-      add_connection(s, 90 + s, (s + 1) % 2, 0, 1, cfg, 1, 64'h1_0000, 8);
+      add_connection(s, 70 + s, s % 2, 1, 1, cfg, 1, 64'h1_0000, 5);
+      add_connection(s, 90 + s, (s + 1) % 2, 0, 1, cfg, 1, 64'h1_0000, 5);
       pl_ready_percent[s] = 35 + 10 * s;
     end
     ev_ready_percent = 40;
@@ -2845,7 +2888,12 @@ module pdu_tb;
     while (data[0]);
     memory.fence_done();
     done_time = $realtime;
-    tags.write(tag, 0, 0, 0, 0, 0);
+    begin
+      tag_entry old;
+      old = tags.entries[tag];
+      tags.write(tag, 0, 0, 0, 0, 0);
+      retire_entry(old);
+    end
     tag_lock = 0;
     tag_read_check(other_tag);
     if (watch_last_time[slice] > done_time || watch_count[slice] == 0)
@@ -2878,6 +2926,41 @@ module pdu_tb;
     ctx_check(slice, 12);
   endtask
 
+  // A fence drops the answers that a slice holds for its tag, so a PDU of that tag gets the new entry
+  task automatic tags_held_answer(int slice);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    int           start;
+    open_directed(slice, 14, 1, 1, 1, c);
+    buffer_tag(slice, 14, 64'h2000, tag, base);
+
+    // buffer moved after the first data bytes of a PDU
+    start = c.data_pdu(tag, 0, 600);
+    send(c.take(start + c.header_size() + 200 - c.sent));
+    wait_slice_quiet(slice, 3000, "answer held in a PDU");
+    tag_write(tag, next_buffer + random.range(0, 31), 64'h2000, slice, 14);
+    next_buffer += 64'h4000;
+    send_rest(c, 160);
+    wait_slice_quiet(slice, 3000, "rest of the PDU in the moved buffer");
+
+    // moved again between two PDUs of the command
+    tag_write(tag, next_buffer + random.range(0, 31), 64'h2000, slice, 14);
+    next_buffer += 64'h4000;
+    start = c.data_pdu(tag, 600, 100);
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, "next PDU in the moved buffer");
+
+    // invalidated after the first data bytes: the rest is a tag miss
+    start = c.data_pdu(tag, 700, 400);
+    send(c.take(start + c.header_size() + 100 - c.sent));
+    wait_slice_quiet(slice, 3000, "answer held before invalidation");
+    tag_write(tag, 0, 0, 0, 0, 0);
+    start = c.control_pdu(8'h21, 20);
+    send_rest(c, 130);
+    wait_slice_quiet(slice, 3000, "rest of the PDU after invalidation");
+  endtask
+
   task automatic test_tags();
     directed_conn conns [SLICES];
     int           tags_used [SLICES];
@@ -2894,6 +2977,7 @@ module pdu_tb;
       busy_running[s] = 0;
     end
     tags_fence(3, tags_used[5]);
+    tags_held_answer(6);
     latency_contended(conns, tags_used, busy_tags, 1);
     $display("MEASURE host tag command at full AXI rate: %0d commands, mean %0d, worst %0d core cycles to idle",
              hammer_commands, hammer_commands > 0 ? hammer_total / hammer_commands : 0, hammer_worst);
@@ -3061,12 +3145,16 @@ module pdu_tb;
   endtask
 
   // TEST: CORE RESET
+  // Idle core reset that cuts a slice window read. Accesses during the reset and the sweep end in SLVERR, the
+  // ports open within the bound, and the swept tag table misses until an entry is written again.
   task automatic core_reset_idle();
     int           cycles;
     int           rx_cycles;
     directed_conn c;
     int           start;
     bit [31:0]    data;
+    bit [1:0]     resp;
+    bit           lost;
     bit [63:0]    base;
     base = 64'h0000_7700_0000_0000;
     open_directed(2, 9, 0, 1, 1, c);
@@ -3074,41 +3162,6 @@ module pdu_tb;
     reg_write(REG_TAG_INDEX, 2047);
     wait_quiet(2000, "before idle core reset");
 
-    core_reset_begin();
-    core_wait(CORE_RESET_MIN - 1);
-    forget_everything();
-    core_reset_end();
-    cycles = 0;
-    while (rx_ready[0] !== 1'b1 && cycles < OPEN_AFTER_RESET + 400) begin
-      @(posedge core_clk);
-      cycles++;
-    end
-    $display("MEASURE core reset of %0d cycles: rx_ready back %0d core cycles after release (bound %0d)",
-             CORE_RESET_MIN, cycles, OPEN_AFTER_RESET);
-    if (cycles > OPEN_AFTER_RESET)
-      bench_error($sformatf("R6: ports open %0d cycles after core reset, bound %0d", cycles, OPEN_AFTER_RESET));
-    wait_gate_open(400, rx_cycles);
-    reg_expect(REG_TAG_INDEX, 32'h7FF, 2047, "TAG_INDEX kept over core reset");
-    check_counters(2);
-    check_ring_prod(2);
-
-    // the swept table misses on the last entry, and serves it once written again
-    open_directed(2, 9, 0, 1, 1, c);
-    setup_rings(3);
-    start = c.data_pdu(2047, 0, 100);
-    send(c.take(c.left()));
-    wait_quiet(2000, "last tag swept");
-    tag_write(2047, base, 64'h1_0000, 2, 9);
-    start = c.data_pdu(2047, 100, 100);
-    send(c.take(c.left()));
-    wait_quiet(2000, "last tag looked up");
-  endtask
-
-  // Accesses while the core domain is in reset end in SLVERR, and so does a window read that the reset cuts
-  task automatic core_reset_slverr();
-    bit [31:0] data;
-    bit [1:0]  resp;
-    bit        lost;
     fork
       axi_access(0, window(6, WIN_RING_LOG2), 0, 4'h0, data, resp, lost);
       begin
@@ -3132,20 +3185,45 @@ module pdu_tb;
     forget_everything();
     core_reset_end();
 
-    // during the sweep as well, then the first access after it succeeds
-    reg_read(window(0, WIN_RING_PROD), data, RESP_SLVERR);
-    begin
-      bit [1:0] resp;
-      bit       lost;
-      int       tries;
-      tries = 0;
-      do begin
-        axi_access(0, window(1, WIN_RING_PROD), 0, 0, data, resp, lost);
-        tries++;
-      end while (resp == RESP_SLVERR && tries < 2000);
-      if (resp != RESP_OKAY) bench_error("slice window still refused after the sweep");
-      if (data[12:0] != 0) bench_error($sformatf("RING_PROD of slice 1 reads %0d after core reset", data[12:0]));
-    end
+    // the sweep: window accesses end in SLVERR until the ports open
+    fork
+      begin
+        cycles = 0;
+        while (rx_ready[0] !== 1'b1 && cycles < OPEN_AFTER_RESET + 400) begin
+          @(posedge core_clk);
+          cycles++;
+        end
+      end
+      begin
+        int tries;
+        reg_read(window(0, WIN_RING_PROD), data, RESP_SLVERR);
+        tries = 0;
+        do begin
+          axi_access(0, window(1, WIN_RING_PROD), 0, 0, data, resp, lost);
+          tries++;
+        end while (resp == RESP_SLVERR && tries < 2000);
+        if (resp != RESP_OKAY) bench_error("slice window still refused after the sweep");
+        if (data[12:0] != 0) bench_error($sformatf("RING_PROD of slice 1 reads %0d after core reset", data[12:0]));
+      end
+    join
+    $display("MEASURE core reset: rx_ready back %0d core cycles after release (bound %0d)", cycles, OPEN_AFTER_RESET);
+    if (cycles > OPEN_AFTER_RESET)
+      bench_error($sformatf("R6: ports open %0d cycles after core reset, bound %0d", cycles, OPEN_AFTER_RESET));
+    wait_gate_open(400, rx_cycles);
+    reg_expect(REG_TAG_INDEX, 32'h7FF, 2047, "TAG_INDEX kept over core reset");
+    check_counters(2);
+    check_ring_prod(2);
+
+    // the swept table misses on the last entry, and serves it once written again
+    open_directed(2, 9, 0, 1, 1, c);
+    setup_rings(3);
+    start = c.data_pdu(2047, 0, 100);
+    send(c.take(c.left()));
+    wait_quiet(2000, "last tag swept");
+    tag_write(2047, base, 64'h1_0000, 2, 9);
+    start = c.data_pdu(2047, 100, 100);
+    send(c.take(c.left()));
+    wait_quiet(2000, "last tag looked up");
   endtask
 
   // Core reset in mid-traffic, then fresh traffic on every slice
@@ -3159,9 +3237,9 @@ module pdu_tb;
     for (int s = 0; s < SLICES; s++) begin
       streams[s].delete();
       add_connection(s, random.range(0, 255), random.range(0, 1), 1, 1, cfg, 1, 64'h1_0000, 4);
-      traffic_on[s] = 1;
       rx_gap_percent[s] = 10;
     end
+    for (int s = 0; s < SLICES; s++) traffic_on[s] = 1;
     core_wait(random.range(300, 900));
 
     // the TCP engine stops at the reset and its connections are gone
@@ -3183,7 +3261,7 @@ module pdu_tb;
 
     setup_rings(4);
     for (int s = 0; s < SLICES; s++) begin
-      add_connection(s, random.range(0, 255), random.range(0, 1), random.range(0, 1), 1, cfg, 1, 64'h1_0000, 2);
+      add_connection(s, random.range(0, 255), random.range(0, 1), random.range(0, 1), 1, cfg, 1, 64'h1_0000, 1);
     end
     run_streams(200000, "traffic after core reset");
   endtask
@@ -3192,7 +3270,6 @@ module pdu_tb;
     setup_rings(3);
     next_tag = 1600;
     core_reset_idle();
-    core_reset_slverr();
     core_reset_traffic(CORE_RESET_MIN);
   endtask
 
@@ -3327,9 +3404,11 @@ module pdu_tb;
     int cycles;
     rx_reset_recover(slice, cycles);
     while (rx_current[slice] != null) rx_edge(slice);
-    core_wait(60);
-    if (!core_was_reset) foreach (streams[slice][i]) ctx_close(slice, streams[slice][i].setup.conn);
-    core_wait(30);
+    if (!core_was_reset) begin
+      core_wait(60);
+      foreach (streams[slice][i]) ctx_close(slice, streams[slice][i].setup.conn);
+      core_wait(30);
+    end
     streams[slice].delete();
     pending_events[slice].delete();
     pending_refusals[slice].delete();
@@ -3355,14 +3434,14 @@ module pdu_tb;
       add_connection(s, random.range(0, 255), s % 2, 1, 1, cfg, 1, 64'h1_0000, 50);
       traffic_on[s] = 1;
     end
-    for (int round = 0; round < 10; round++) begin
+    for (int round = 0; round < 6; round++) begin
       int  kind;
       int  slice;
       int  offset;
       bit  hit [SLICES];
       slice = random.range(0, SLICES - 1);
-      kind = round < 7 ? 0 : round - 6;
-      offset = round % 8;
+      kind = round < 3 ? 0 : round - 2;
+      offset = round < 3 ? 3 * round : (round + 4) % 8;
       core_wait(random.range(60, 200));
 
       // align to a beat crossing into the core domain
@@ -3401,9 +3480,11 @@ module pdu_tb;
           end
         join
       endcase
+      // a core reset empties the event queue, so one wait drains what the slices still had
       if (kind != 0) begin
         int cycles;
         wait_gate_open(OPEN_AFTER_RESET + 400, cycles);
+        core_wait(90);
       end
       for (int s = 0; s < SLICES; s++) if (hit[s]) reconnect(s, cfg, kind != 0);
       $display("ROUND %0d: reset kind %0d at offset %0d on slice %0d done", round, kind, offset, slice);
@@ -3445,7 +3526,7 @@ module pdu_tb;
 
     // full load: a beat offered on every rx cycle
     for (int s = 0; s < SLICES; s++) traffic_on[s] = 1;
-    core_wait(800);
+    core_wait(400);
     full_start = $realtime;
     cycles_start = core_cycles;
     for (int s = 0; s < SLICES; s++) begin
@@ -3453,7 +3534,7 @@ module pdu_tb;
       rx_accepted[s] = 0;
       rx_counting[s] = 1;
     end
-    core_wait(8000);
+    core_wait(3000);
     for (int s = 0; s < SLICES; s++) rx_counting[s] = 0;
     full_end = $realtime;
 

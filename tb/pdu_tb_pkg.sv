@@ -544,6 +544,8 @@ package pdu_tb_pkg;
     int               writes;
     string            messages[$];
 
+    longint unsigned  revoked_low[$];              // buffers of replaced tag entries, [low, high)
+    longint unsigned  revoked_high[$];
     bit               tolerate[8];                 // writes may come before they are due (aborted segments)
     byte unsigned     early[longint unsigned];
 
@@ -626,6 +628,42 @@ package pdu_tb_pkg;
       return addr >= ring_base[slice] && addr < ring_base[slice] + size;
     endfunction
 
+    // REPLACED TAG ENTRIES
+    // Once a tag write has completed, no slice writes into the buffer of the entry it replaced.
+    function void revoke(longint unsigned low, longint unsigned high);
+      if (high <= low) return;
+      revoked_low.push_back(low);
+      revoked_high.push_back(high);
+    endfunction
+
+    // A valid entry gives its buffer back
+    function void reinstate(longint unsigned low, longint unsigned high);
+      longint unsigned keep_low[$];
+      longint unsigned keep_high[$];
+      foreach (revoked_low[i]) begin
+        if (revoked_high[i] <= low || revoked_low[i] >= high) begin
+          keep_low.push_back(revoked_low[i]);
+          keep_high.push_back(revoked_high[i]);
+          continue;
+        end
+        if (revoked_low[i] < low) begin
+          keep_low.push_back(revoked_low[i]);
+          keep_high.push_back(low);
+        end
+        if (revoked_high[i] > high) begin
+          keep_low.push_back(high);
+          keep_high.push_back(revoked_high[i]);
+        end
+      end
+      revoked_low = keep_low;
+      revoked_high = keep_high;
+    endfunction
+
+    function bit is_revoked(longint unsigned addr);
+      foreach (revoked_low[i]) if (addr >= revoked_low[i] && addr < revoked_high[i]) return 1;
+      return 0;
+    endfunction
+
     // One byte lane of a placement write
     function void write_byte(int slice, longint unsigned addr, byte unsigned value);
       writes++;
@@ -633,9 +671,14 @@ package pdu_tb_pkg;
         write_ring(slice, addr, value);
         return;
       end
+      if (is_revoked(addr)) begin
+        error($sformatf("pl%0d: write of 0x%02h to 0x%016h, in the buffer of a tag entry that a completed tag write replaced",
+                        slice, value, addr));
+        return;
+      end
       if ((!cells.exists(addr) || !cells[addr][9]) && permitted.exists(addr)) begin
         if (permitted[addr][10:8] != slice || permitted[addr][7:0] != value)
-          error($sformatf("pl%0d: byte 0x%016h of a refused run segment written 0x%02h, expected 0x%02h from slice %0d",
+          error($sformatf("pl%0d: byte 0x%016h of a segment not taken written 0x%02h, expected 0x%02h from slice %0d",
                           slice, addr, value, permitted[addr][7:0], permitted[addr][10:8]));
         return;
       end
