@@ -27,10 +27,15 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
                             after tree                                       placement
 10     b68d582   pdu        clock tree       -418.6     -          -         stops        -     -                          r07_top_trunk
                                                                              (channels)
-11     204ba4f   pdu_slice  final (GDS)      +5.7 (so)  0          -1.8 (so) 0 after      0     96,742 cells, 13,808 um2,  this table
+11     204ba4f   pdu_slice  final (GDS)      +5.7 (so)  0          -1.8 (so) 0 after      0     96,742 cells, 13,808 um2,  r08_slice_signoff
                                                                              repair             73%
 11     204ba4f   pdu        placement        -373.7     -10.98     -         8 tracks     -     -                          this table
+12     19312be   pdu_slice  final (GDS)      -4.0 (so)  -0.022     (so) met  0 after      0     -                          this table
+                                                                             repair
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
+
+``signoff.csv`` holds the figures of the last whole sign-off run (run 11, slice), written by the
+sign-off command itself; ``r08_slice_signoff.rst`` gives its checks.
 
 Rows marked (so) are sign-off's slack check on the final layout (slow corner for setup, every
 corner and mode for hold); the others are the flow's own figures.
@@ -42,6 +47,10 @@ register that the tree clocks a stage late); commit b8e5ce1 keeps 12 ps of hold 
 ECO for that. The top placed at -373.7 ps (the tag unit's held answer, slice input pins and the
 pl port crossings) with 8 tracks of overflow, and its clock tree stage stopped in hold repair at
 the buffer limit (RSZ-0060) on about 1,300 rx input ends. The whole build took 17 minutes.
+
+Run 12 is CI's clean build of the landed commit, with the placer's carry fix and the ECO's 12 ps
+hold margin: sign-off's slack check reads setup -4.0 ps on ``tag_resp_len`` into the tag cache
+(13 ends) and no hold miss. The top is as in run 11.
 
 Run 7 is run 6's top again after the host-bus multicycle constraints were written with the slice
 pins as path ends (in run 6 they matched no path): cfg_clk's worst slack went from -198 ps to
