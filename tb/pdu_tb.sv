@@ -1695,6 +1695,12 @@ module pdu_tb;
     // slice window rules
     for (int s = 0; s < SLICES; s++) begin
       reg_expect(window(s, WIN_RING_LOG2), '1, 1, "RING_SLOTS_LOG2 reset value");
+      reg_expect(window(s, WIN_RING_LO), '1, 0, "RING_BASE_LO reset value");
+      reg_expect(window(s, WIN_RING_HI), '1, 0, "RING_BASE_HI reset value");
+      reg_expect(window(s, WIN_RING_CONS), '1, 0, "RING_CONS reset value");
+      reg_expect(window(s, WIN_CTX_CONN), '1, 0, "CTX_CONN reset value");
+      reg_expect(window(s, WIN_CTX_SEQ), '1, 0, "CTX_SEQ reset value");
+      reg_expect(window(s, WIN_CTX_FLAGS), '1, 0, "CTX_FLAGS reset value");
       reg_write(window(s, WIN_RING_LOG2), 0);
       reg_expect(window(s, WIN_RING_LOG2), 32'hF, 1, "RING_SLOTS_LOG2 after a write of 0");
       reg_write(window(s, WIN_RING_LOG2), 13 + s % 3);
@@ -2091,6 +2097,32 @@ module pdu_tb;
     wait_slice_quiet(slice, 3000, "limits close");
   endtask
 
+  // A run inside a data PDU with more than 1 MiB of data still to come, then the gap before it
+  task automatic errors_long_run(int slice);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    int           data_start;
+    open_directed(slice, 52, 0, 0, 0, c);
+    buffer_tag(slice, 52, 64'h11_0000, tag, base);
+    begin
+      byte_queue_t pdu;
+      byte_queue_t data;
+      pdu = pdu_builder::nvme_header(random, 8'h07, 8'd24, 32'd24 + 32'h10_0400, tag, 32'h0, 32'h10_0400, 0);
+      data = pdu_builder::fill(random, 1536);
+      foreach (data[i]) pdu.push_back(data[i]);
+      data_start = c.add(pdu) + 24;
+    end
+    send(c.take(data_start + 512));
+    send(c.piece(data_start + 1024, 64));
+    send(c.piece(data_start + 512, 512));
+    c.sent = data_start + 1088;
+    send(c.take(256));
+    wait_slice_quiet(slice, 3000, "run in a long PDU");
+    ctx_close(slice, 52);
+    wait_slice_quiet(slice, 3000, "long PDU close");
+  endtask
+
   // R2: run of 64 KiB less one byte is kept, one more byte is refused
   task automatic errors_run_limit(int slice);
     directed_conn c;
@@ -2137,7 +2169,10 @@ module pdu_tb;
     pl_ready_percent = '{SLICES{90}};
     ev_ready_percent = 90;
     fork
-      errors_header_digest(0, 0);
+      begin
+        errors_header_digest(0, 0);
+        errors_long_run(0);
+      end
       errors_header_digest(1, 1);
       errors_data_digest(2);
       begin
@@ -2465,23 +2500,23 @@ module pdu_tb;
     wait_slice_quiet(slice, 3000, "case 3 closed");
   endtask
 
-  // Every slice holds four split headers at once, so held headers sit in slots above the first two. Only the
-  // first connection owns the tag, and the others end in a tag miss.
+  // Every slice holds eight split headers at once, so held headers sit in slots 0 to 7 and their slot numbers
+  // use the three low bits. Only the first connection owns the tag, and the others end in a tag miss.
   task automatic pool_every_slice();
-    directed_conn c [SLICES][4];
+    directed_conn c [SLICES][8];
     int           tag [SLICES];
     bit [63:0]    base;
     int           start;
     for (int s = 0; s < SLICES; s++) begin
       buffer_tag(s, 230, 64'h1000, tag[s], base);
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 8; k++) begin
         open_directed(s, 230 + k, k % 2, 1, 1, c[s][k]);
         start = c[s][k].data_pdu(tag[s], 0, 24);
         send(c[s][k].take(random.range(1, c[s][k].header_size() - 1)));
       end
     end
     wait_quiet(4000, "split headers on every slice");
-    for (int s = 0; s < SLICES; s++) for (int k = 3; k >= 0; k--) send(c[s][k].take(c[s][k].left()));
+    for (int s = 0; s < SLICES; s++) for (int k = 7; k >= 0; k--) send(c[s][k].take(c[s][k].left()));
     wait_quiet(4000, "split headers completed");
   endtask
 
@@ -3045,6 +3080,38 @@ module pdu_tb;
     memory.tolerate[slice] = 0;
   endtask
 
+  // One-beat segments offered from the edge on which rx_rst_n falls: the beats taken before rx_ready falls are
+  // discarded with the FIFO, and the sender delivers them again after the reset.
+  task automatic rx_reset_window(int slice);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    int           start;
+    int           cycles;
+    open_directed(slice, 45, 0, 0, 0, c);
+    buffer_tag(slice, 45, 64'h1000, tag, base);
+    for (int k = 0; k < 4; k++) start = c.data_pdu(tag, 8 * k, 8);
+    wait_slice_quiet(slice, 3000, "before the reset window");
+
+    rx_edge(slice);
+    rx_rst_n[slice] <= 0;
+    for (int k = 0; k < 4; k++) begin
+      segment_item item;
+      item = c.piece(32 * k, 32);
+      item.modeled = 0;
+      send(item);
+    end
+    while (rx_ready[slice] !== 1'b0) rx_edge(slice);
+    rx_queue[slice].delete();
+    rx_drop_current(slice);
+    rx_wait(slice, 2);
+    rx_rst_n[slice] <= 1;
+    rx_reset_recover(slice, cycles);
+
+    send_rest(c, 32);
+    wait_slice_quiet(slice, 3000, "after the reset window");
+  endtask
+
   task automatic rx_reset_gated(int slice);
     directed_conn c;
     int           tag;
@@ -3142,6 +3209,16 @@ module pdu_tb;
     rx_reset_mid_segment(2, 1);
     rx_reset_gated(5);
     rx_reset_failed_header(6);
+    fork
+      rx_reset_window(0);
+      rx_reset_window(1);
+      rx_reset_window(2);
+      rx_reset_window(3);
+      rx_reset_window(4);
+      rx_reset_window(5);
+      rx_reset_window(6);
+      rx_reset_window(7);
+    join
   endtask
 
   // TEST: CORE RESET
