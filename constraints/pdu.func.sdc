@@ -49,8 +49,19 @@ set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
 # RX LANES
+# The TCP engine launches and takes the rx data on registers that the chip's tree balances with the
+# block's own rx registers, which all stand inside slice N. The mean arrival that the budgets count
+# from leaves out a hardened block's registers, and the top has no rx register of its own, so it falls
+# back to the rx_clk port's edge. That edge comes 74 to 265 ps (slow corner) ahead of the slice's
+# rx_clk pin, and with the least input delay of 0 about 2,400 rx ends missed hold by up to 170 ps,
+# more than hold repair could buffer. Behind the clock tree the budgets count from the slice's rx_clk
+# pin instead, the nearest point to those registers that the top can name. The slice's own insertion
+# stays counted against the top, which keeps its hold check on the safe side.
 foreach lane $lanes {
   set rx_outside [at_mean_arrival rx_clk$lane]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $rx_outside] == 2} {
+    lappend rx_outside -reference_pin [get_pins u_slice$lane/rx_clk]
+  }
   set rx_inputs [get_ports "rx${lane}_valid rx${lane}_data* rx${lane}_first rx${lane}_last rx${lane}_bytes* rx${lane}_conn* rx${lane}_seq*"]
   set rx_outputs [get_ports "rx${lane}_ready rx${lane}_refuse_*"]
   set_input_delay {*}$rx_outside -max 1150 $rx_inputs
