@@ -93,6 +93,10 @@ if {$repair_setup} {
 }
 
 # DETAILED PLACEMENT
+# A level may prepare its own cells for the legalizer.
+if {[file exists $flow_dir/$level/legalize.tcl]} {
+  source $flow_dir/$level/legalize.tcl
+}
 detailed_placement
 check_placement -verbose
 write_stage 2_place

@@ -79,9 +79,14 @@ proc set_parasitics {} {
   source $platform_dir/setRC.tcl
 }
 
-# Repairs keep to cells that route well and leave the scan flops and clock gates alone.
+# Repairs keep to cells that route well and leave the scan flops and clock gates alone. A level
+# may give hold repair its own delay cells (hold_cells in its clock tree settings).
 proc set_repair_cells {} {
+  global hold_cells
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_SL}
+  if {[info exists hold_cells]} {
+    unset_dont_use [get_lib_cells $hold_cells]
+  }
 }
 
 # Shift mode as scenes of their own beside the functional ones, so that hold repair also

@@ -49,7 +49,17 @@ set rx_skew_limit 60
 # typical corner, and the trunk report reads the slow corner against the same figure.
 set clock_slew_limit 60
 
+# SETUP REPAIR
+# The south row's pl_ready ends miss by far more than the rest, and repair then judged the
+# clock out of reach and left other ends that it could close.
+set close_reachable 1
+
 # REPAIR MARGINS
 set setup_margin 0
 set hold_margin 3
 set hold_buffer_percent 20
+
+# The south row's rx wires run a few um from port to pin, and each needs about 100 ps at the
+# slow corner for the slice's own rx insertion. Plain buffers give some 15 ps a stage, so hold
+# repair also takes the delay cells, of which three or four cover a wire.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

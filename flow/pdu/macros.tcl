@@ -77,14 +77,29 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # Each pair channel carries the tag, event, host and gate wires of two slices to the
 # spine, close to what its own tracks hold. A soft blockage keeps the placer's cells out
 # of it, so its tracks serve those wires. Its rows stay, for the taps and for the
-# buffers that repair puts there.
+# buffers that repair puts there. Where the netlist has pair stages, the band beside the
+# slices' reset and fence pins (40 to 100 um up the tile) stays open for them.
+set pair_stage_band {40.0 100.0}
+set pair_stages 0
+foreach inst [$block getInsts] {
+  if {[string match u_pair_stage* [$inst getName]]} {
+    incr pair_stages
+  }
+}
 for {set pair 0} {$pair < 2} {incr pair} {
   set left_slice [$block findInst u_slice[expr {2 * $pair}]]
   set right_slice [$block findInst u_slice[expr {2 * $pair + 1}]]
   set x1 [ord::dbu_to_microns [[$left_slice getBBox] xMax]]
   set x2 [ord::dbu_to_microns [[$right_slice getBBox] xMin]]
   foreach row_y [list $south_y $north_y] {
-    create_blockage -soft -region [list $x1 $row_y $x2 [expr {$row_y + $tile_height}]]
+    set top [expr {$row_y + $tile_height}]
+    if {$pair_stages} {
+      lassign $pair_stage_band low high
+      create_blockage -soft -region [list $x1 $row_y $x2 [expr {$row_y + $low}]]
+      create_blockage -soft -region [list $x1 [expr {$row_y + $high}] $x2 $top]
+    } else {
+      create_blockage -soft -region [list $x1 $row_y $x2 $top]
+    }
   }
 }
 
@@ -115,25 +130,32 @@ foreach bank {0 1 2} orientation {MY R0 R0} step [list 0 [expr {$tag_width + $ta
 # its flop stands at the port on the east edge.
 proc hold_in_region {name pattern box} {
   set block [ord::get_db_block]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
+      lappend members $inst
+    }
+  }
+  if {![llength $members]} {
+    puts "top: no cell for region $name"
+    return
+  }
+
   set region [odb::dbRegion_create $block $name]
   set group [odb::dbGroup_create $region $name]
   lassign $box x1 y1 x2 y2
   odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
     [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
-  set count 0
   set area 0.0
-  foreach inst [$block getInsts] {
+  foreach inst $members {
     set master [$inst getMaster]
-    if {[regexp $pattern [$inst getName]] && ![$master isBlock] && [$inst getGroup] eq "NULL"} {
-      $group addInst $inst
-      incr count
-      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
+    $group addInst $inst
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
   odb::dbStringProperty_create $region pattern $pattern
   set region_area [expr {($x2 - $x1) * ($y2 - $y1)}]
   puts [format "top: %d cells held in region %s, %.1f um2 of %.1f um2 (%.0f%%)" \
-    $count $name $area $region_area [expr {100 * $area / $region_area}]]
+    [llength $members] $name $area $region_area [expr {100 * $area / $region_area}]]
 }
 
 set centre_left [expr {$centre_x + $macro_halo}]
@@ -149,9 +171,60 @@ hold_in_region clock_root {^u_clocking[./]} \
   [list $centre_left [expr {$south_y + $macro_halo}] $centre_right [expr {$tag_y - $macro_halo}]]
 hold_in_region tag_unit {^u_tag(_table)?[./]} [list $centre_left $tag_y $centre_right $spine_low]
 
+# RELAYS AND PORT STAGES
+# Each south slice's placement relay stands in the spine right above its lane, over the
+# row of crossing drivers at the slice's edge, so that the slice's pl wires end on its
+# registers and its port side starts the crossing over the north SRAM column. The ev port
+# stage stands at the east edge beside the ev pins, between lane 3's relay and the north
+# column's rx landing and return drivers. Each pair stage stands in its pair channel,
+# where the reset and fence pins of both slices face each other.
+set relay_low [expr {$spine_low + $macro_halo + 6.0}]
+set relay_height 12.0
+for {set lane 0} {$lane < 4} {incr lane} {
+  set slice_box [[$block findInst u_slice$lane] getBBox]
+  set column_box [[find_macro "^u_pool_lo$lane\[./\]u_macro\$"] getBBox]
+  set x1 [ord::dbu_to_microns [expr {min([$slice_box xMin], [$column_box xMin])}]]
+  set x2 [ord::dbu_to_microns [expr {max([$slice_box xMax], [$column_box xMax])}]]
+  hold_in_region pl_relay$lane "^u_pl_relay$lane\[./\]" \
+    [list $x1 $relay_low $x2 [expr {$relay_low + $relay_height}]]
+}
+
+set ev_port_width 30.0
+set ev_port_right [expr {$die_right - $edge_margin - 10.0}]
+hold_in_region ev_port {^u_ev_port[./]} [list [expr {$ev_port_right - $ev_port_width}] \
+  [expr {$relay_low + $relay_height + $macro_halo}] $ev_port_right [expr {$spine_high - $macro_halo - 8.0}]]
+
+for {set pair 0} {$pair < 4} {incr pair} {
+  set lane [expr {2 * ($pair % 2) + 4 * ($pair / 2)}]
+  set x1 [ord::dbu_to_microns [[[$block findInst u_slice$lane] getBBox] xMax]]
+  set x2 [ord::dbu_to_microns [[[$block findInst u_slice[expr {$lane + 1}]] getBBox] xMin]]
+  set row_y [expr {$pair < 2 ? $south_y : $north_y}]
+  lassign $pair_stage_band low high
+  hold_in_region pair_stage$pair "^u_pair_stage$pair\[./\]" [list [expr {$x1 + $macro_halo}] \
+    [expr {$row_y + $low}] [expr {$x2 - $macro_halo}] [expr {$row_y + $high}]]
+}
+
 # The clocking unit stays flat in the netlist, so its gates carry no unit's name. Such a
 # gate joins the region of the cells it shares most nets with, over a few passes for gates
 # that reach a region only through other gates. Nets of more than 16 pins are not counted.
+# A gate on a net to a slice pin stays free: the inverter that drives every slice's
+# core_rst_n joined the clock root region through one register there, and the reset
+# then ran from the spine down to the south edge and back up to the north row.
+proc drives_slices {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq "pdu_slice"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc join_neighbours {passes} {
   set block [ord::get_db_block]
   set joined 0
@@ -159,7 +232,7 @@ proc join_neighbours {passes} {
     set moves {}
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master getType] ne "CORE" || [$inst getGroup] ne "NULL"} {
+      if {[$master getType] ne "CORE" || [$inst getGroup] ne "NULL" || [drives_slices $inst]} {
         continue
       }
       set votes [dict create]
