@@ -38,12 +38,7 @@ set_load 4 [all_outputs] ;# fF
 #               the 60 ps by which the top's tree clocks the slice's SRAMs ahead of its flops
 #  tag_         requests 60% of the period for the wire to the center column, the arbiter and
 #               the table address; responses 470 ps for the table read, the owner check and the
-#               wire back across half the die, into a register at the edge. The responses leave
-#               the top's answer register beside the table, about 300 um away, so their least
-#               delay is that register's clock-to-output at the fast corner (34 ps) and two
-#               repeaters of 13 ps on the wire, 60 ps, less the 5% early derate and rounded
-#               down to 50 ps. A least delay of 0, here and in shift mode, made the flow buffer
-#               these inputs for hold, which cost the tag cache's length registers their setup.
+#               wire back across half the die, into a register at the edge
 #  others       40% of the period for registers of the top and the wire between
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
@@ -57,7 +52,6 @@ set sram_read_budget [expr {1.10 * 218 + 40 - $sram_lead}]
 set sram_hold [expr {1.10 * 50}]
 set tag_request_budget [expr {0.60 * $core_period}]
 set tag_response_budget 470
-set tag_response_least 50
 
 # RX INTERFACE
 set rx_inputs [get_ports {rx_valid rx_data* rx_first rx_last rx_bytes* rx_conn* rx_seq*}]
@@ -88,7 +82,7 @@ set tag_responses [get_ports {tag_resp tag_resp_hit tag_resp_addr* tag_resp_len*
 set_output_delay {*}$core_outside -max $tag_request_budget $tag_requests
 set_output_delay {*}$core_outside -min 0 $tag_requests
 set_input_delay {*}$core_outside -max $tag_response_budget $tag_responses
-set_input_delay {*}$core_outside -min $tag_response_least $tag_responses
+set_input_delay {*}$core_outside -min 0 $tag_responses
 set_input_delay {*}$core_outside -max $share_budget [get_ports {tag_fence_req tag_fence_tag*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {tag_fence_req tag_fence_tag*}]
 set_output_delay {*}$core_outside -max $share_budget [get_ports tag_fence_ack]

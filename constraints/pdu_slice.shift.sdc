@@ -32,11 +32,6 @@ foreach port [get_ports {core_clk rx_clk rx_rst_n test_mode scan_en}] {
 }
 set_input_delay {*}$scan_outside -max $scan_budget $timed_inputs
 set_input_delay {*}$scan_outside -min 0 $timed_inputs
-
-# The tag responses come from the top's answer register, a scan flop on the same clock about
-# 300 um away, so their least delay is its clock-to-output and the repeaters of that wire, as
-# in the functional constraints. With 0 the flow buffered them for hold in this mode alone.
-set_input_delay {*}$scan_outside -min 50 [get_ports {tag_resp tag_resp_hit tag_resp_addr* tag_resp_len*}]
 set_output_delay {*}$scan_outside -max $scan_budget [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
 
