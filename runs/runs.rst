@@ -32,6 +32,13 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
 11     204ba4f   pdu        placement        -373.7     -10.98     -         8 tracks     -     -                          this table
 12     19312be   pdu_slice  final (GDS)      -4.0 (so)  -0.022     (so) met  0 after      0     -                          this table
                                                                              repair
+13     874eb67   pdu        placement        -171.7     -1.63      +29.5     13 tracks    -     -                          r09_top_tree
+13     874eb67   pdu        clock tree       -266.0     -56.7      +1.5      GRT-0116     -     5,520 hold buffers         r09_top_tree
+                                                                             after tree
+14     e3c1f33   pdu_slice  final (GDS)      -4.0 (so)  -0.022     +8.6 (so) 0 after      0     98,582 cells, 13,871 um2,  this table
+                                                                             repair             73%
+14     e3c1f33   pdu        clock tree       -319.8     -16.67     -         GRT-0116     -     5,598 hold buffers         this table
+                                                                             after tree
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 11, slice), written by the
@@ -65,5 +72,15 @@ synchronizer (-190 ps against its one-period bound). The slice's worst paths sta
 FIFO and the pool SRAM's read data. No run has reached detailed routing: the route stage starts
 it only within 15 ps of the period.
 
-Layout pictures: ``pdu_place.png`` (top, run 7), ``pdu_slice_place.png`` (slice, run 6),
+Run 14 is CI's clean build of commit e3c1f33 at four threads, the landed layout. The slice is as
+in run 12 (sign-off's slack check: setup -4.0 ps on ``tag_resp_len``, 13 ends, hold +8.6 ps). The
+top placed at -166.1 ps (TNS -2.01 ns), its tree stage ended with ``core_clk`` registers at 579.9
+to 614.0 ps and 34.1 ps of skew across the hierarchy, and the global route after it stopped with
+overflow in the pair channels (GRT-0116).
+
+Run 13 is the top's netlist of run 11 with the layout fixes of commit 874eb67 and its rx
+constraints, at six threads (``r09_top_tree.rst``): the clock tree stage ends with hold met for
+the first time, and the global route after it overflows in the pair channels.
+
+Layout pictures: ``pdu_cts_run13.png`` (top after the tree, run 13), ``pdu_place.png`` (top, run 7), ``pdu_slice_place.png`` (slice, run 6),
 ``pdu_slice_final.png`` (routed slice, run 8) and ``pdu_cts.png`` (top after the tree, run 10).
