@@ -49,7 +49,8 @@ set_clock_gating -cells $::env(CLOCK_GATE) -min_bits 4 -max_bits 16
 # (u_events._123_), so that its gates follow its flops into the region. The clocking unit stays
 # flat, because the constraints name a pin inside it by its flat name.
 if {$level eq "pdu"} {
-  set_keep_hierarchy {pdu_resets pdu_tag_unit pdu_tag_table pdu_event_queue pdu_register_file}
+  set_keep_hierarchy {pdu_resets pdu_tag_unit pdu_tag_table pdu_event_queue pdu_register_file \
+    pdu_pl_relay pdu_ev_port pdu_pair_stage pdu_tag_answer}
 }
 
 # DESIGN
