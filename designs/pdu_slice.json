@@ -62,6 +62,10 @@
       "rtl/top/pdu_tag_unit.sv",
       "rtl/top/pdu_event_queue.sv",
       "rtl/top/pdu_register_file.sv",
+      "rtl/top/pdu_pair_stage.sv",
+      "rtl/top/pdu_pl_relay.sv",
+      "rtl/top/pdu_tag_answer.sv",
+      "rtl/top/pdu_ev_port.sv",
       "rtl/top/pdu.sv",
       "model/pdu_model_pkg.sv",
       "tb/pdu_tb_pkg.sv",

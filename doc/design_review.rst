@@ -9,7 +9,9 @@ the plan, recomputed its budgets and reported only faults shown by a failing cas
 distinct faults came back, three of them found twice, and they are R1 to R12 below. The
 corrected plan was reviewed a second time, and that review returned six cases, numbered S1 to
 S6 here. A third review, of the tag fence by index, the tag path's two registers and the reset
-and overlap rules, returned S7 to S10. The severity of S1 to S10 is our own grading. The plan was fixed for every finding.
+and overlap rules, returned S7 to S10. A review of the change to a 32-bit slice event port, with
+its placement relays, speculative tag lookup and lane-pair stages, returned S11 to S14. The
+severity of S1 to S14 is our own grading. The plan was fixed for every finding.
 
 Each finding names the testbench run (``+test=NAME``) or the layout run that shows its fix, and
 the result of that run in the sign-off build of the bench at the commit named.
@@ -209,3 +211,43 @@ the result of that run in the sign-off build of the bench at the commit named.
      - The interface's port timing follows the specification's tables.
      - document
      - fixed (commit 0f40dd0)
+   * - S11
+     - A host tag write while a south-row slice's relay held writes authorised by the old entry:
+       the slice acknowledged the fence on its handshake with the relay, and TAG_CMD busy and
+       STATUS[2] cleared while those writes could still leave at ``pl0`` to ``pl3``.
+     - serious
+     - Once every acknowledge has landed, the tag unit counts the writes that each relay held two
+       cycles earlier and ends the fence only after that many have left the relay at ``plN``.
+     - test=tag_fence_relay
+     - passes inside the tags run of the sign-off bench: busy clears 15 cycles after ``plN_ready`` returns (40 allowed); the RTL before the fix failed it on all four ports
+   * - S12
+     - A run of small control PDUs on one slice: the top's landing took one event every six
+       cycles from a slice, so the slice fell to about half of line rate.
+     - serious
+     - Two assembly buffers per slice, so the landing takes one event every four cycles from each
+       slice. The event store goes from 13 to 5 entries to keep the top's flop count within its
+       scan chains. The specification gives the event rate and the 36-byte PDU size above which
+       a slice holds line rate. The framer's wait for each control header to be written to the
+       ring, which held a run of control PDUs to one every 9 to 10 cycles whatever the landing
+       did, is replaced by a queue of two finished control headers.
+     - test=event_rate_small_control
+     - passes inside the latency run of the sign-off bench: 24-byte control PDUs at 67% of line rate against the 60% that the event rate gives, 32-byte data PDUs at 90%
+   * - S13
+     - A core reset against a slice whose clock was stopped reached ``rxN_ready`` 6 core cycles and
+       three rx_clk periods (11.93 ns) after the pin, past the 16-cycle minimum length (11.34 ns),
+       once the lane-pair stage had added a register.
+     - minor
+     - Every reset path was counted again through the new stages. ``core_rst_n`` now needs 18
+       core cycles (12.76 ns). ``cfg_rst_n`` keeps 16 core cycles and ``rx_rst_nN`` 4 rx_clk
+       cycles, each with at least one core cycle of margin.
+     - test=reset_min_*
+     - reset_min_core, reset_min_cfg and reset_min_rx pass inside the core_reset, cfg_reset and rx_reset runs of the sign-off bench, each at its minimum length
+   * - S14
+     - A refused out-of-order segment whose first beat looked like a data PDU header confirmed its
+       speculative lookup at a header start, and the answer evicted a held one.
+     - minor
+     - The early confirmation also requires ``rx_seq`` equal to the connection's expected
+       sequence and a pool slot reserved for the segment, so a refused or run segment never
+       confirms.
+     - test=ooo_refused_speculative
+     - fails inside the ooo run: no refused segment confirms a lookup any more, but the continuing segment after a refused header is placed 2 cycles later than the same segment before it (a new context read and decode), against the bench's allowance of 1; open

@@ -42,7 +42,7 @@ while it is asserted and until the block is ready again.
 ============ ==================== ============================== ===========================================
 Reset        Minimum low time     Clocks needed                  Ready again
 ============ ==================== ============================== ===========================================
-core_rst_n   16 core_clk cycles   core_clk, every rx_clkN        within 2,100 core cycles of release
+core_rst_n   18 core_clk cycles   core_clk, every rx_clkN        within 2,100 core cycles of release
                                                                  (STATUS[1] reads 1)
 cfg_rst_n    16 core_clk cycles   core_clk                       two cfg_clk cycles after the divider
                                                                  restarts
@@ -84,10 +84,11 @@ input
 ``cfg_phase``                   core_clk   570 ps      139 ps                  709 ps
 =============================== ========== =========== ======================= =====================
 
-Because ``pl_ready`` and ``ev_ready`` arrive late, the block samples each into a register or a
-small amount of logic next to the pin. ``ev_valid``, ``ev_data`` and ``cfg_phase`` are registers
-at the east edge, and ``cfg_phase``'s 139 ps leave room for little more than the register's
-clock-to-Q and the pin buffer.
+Because ``pl_ready`` and ``ev_ready`` arrive late, the block takes each into the load enable of a
+two-entry register stage and nowhere else. For ``pl0_`` to ``pl3_`` that stage is the lane's relay,
+and for ``pl4_`` to ``pl7_`` it is the slice's own output buffer.
+``ev_valid``, ``ev_data`` and ``cfg_phase`` are registers at the east edge, and ``cfg_phase``'s
+139 ps leave room for little more than the register's clock-to-Q and the pin buffer.
 
 Pin sides
 =========
@@ -106,18 +107,20 @@ Ports                                                Side
 Lanes are numbered from west to east, and lane N holds slice N in the south row and slice N+4
 in the north row. Slices 0 to 3 take their segments from the south edge directly, and slices 4 to
 7 receive theirs across the south row. Placements of slices 4 to 7 leave at the north edge
-directly, and those of slices 0 to 3 cross the north row.
+directly, and those of slices 0 to 3 cross the north row through a register stage in the spine,
+which adds one core cycle to their header-to-placement latency.
 
 Duties of the DMA engine
 ========================
 
-The block sends a DONE or CTRL event only after the handshake of the last placement write that
-the event reports. The host reads the buffer or ring slot as soon as it sees the event, so the
-DMA engine must make every placement write accepted on ``plN`` visible in host memory before
-any event that leaves ``ev_`` after that write's handshake becomes visible to the host. Writes
-of one channel must reach memory in the order of their handshakes, because the event follows
-only the PDU's last write and relies on the earlier ones being visible by then. Writes of
-different channels need no order between them.
+The block sends a DONE or CTRL event only after the handshake at ``plN`` of the last placement
+write that the event reports, also where the write passed the register stage of lanes 0 to 3. The
+host reads the buffer or ring slot as soon as it sees the event, so the DMA engine must make
+every placement write accepted on ``plN`` visible in host memory before any event that leaves
+``ev_`` after that write's handshake becomes visible to the host. Writes of one channel must
+reach memory in the order of their handshakes, because the event follows only the PDU's last
+write and relies on the earlier ones being visible by then. Writes of different channels need no
+order between them.
 
 ``plN_ready`` may be held low for any time. A channel that stays not ready stalls its slice, and
 through the FIFO its rx port, but no other slice.
@@ -160,9 +163,9 @@ Scan
 ====
 
 The block is full scan with 118 chains, brought out on ``scan_in[117:0]`` and ``scan_out[117:0]`` at
-the south edge. Chains ``[10N+9:10N]`` belong to slice N, where the two lowest are on its rx_clk
-and the other eight on core_clk. Chains 80 to 83 and 85 are the top's core_clk flops and chain
-84 its cfg_clk flops. Every chain holds at most 1,500 flops and lies in one clock domain.
+the south edge. Chains ``[14N+13:14N]`` belong to slice N, where the two lowest are on its rx_clk
+and the other twelve on core_clk. Chains 112 to 115 and 117 are the top's core_clk flops and chain
+116 its cfg_clk flops. Every chain holds at most 1,500 flops and lies in one clock domain.
 
 Shift mode needs ``test_mode`` and ``scan_en`` high and scan_clk at 5 ns or slower. The scan muxes
 at the clock roots then give scan_clk to every register, and every clock gate passes it.

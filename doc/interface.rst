@@ -13,7 +13,12 @@ apart from the synchronizer delay at the rx ports described below.
 Ports of pdu
 ============
 
-N is 0 to 7, and each ``rxN_`` and ``plN_`` group connects straight to ``u_sliceN``.
+N is 0 to 7. Each ``rxN_`` group connects straight to ``u_sliceN``, and so do the ``plN_`` groups of
+slices 4 to 7. The ``plN_`` groups of slices 0 to 3 pass a two-entry register stage in the north
+port strip (``u_pl_relay0`` to ``u_pl_relay3``), because those slices sit in the south row and their
+ports are at the north edge. The relay shows the entry at its head through a multiplexer, so
+``plN_ready`` reaches only the relay's valid flags and pointers, and ``plN_addr``, ``plN_data`` and
+``plN_be`` of those slices come from a register through one multiplexer level.
 
 ================== ===== ====== ========== ======= ===============================================================
 Port               Dir   Width  Clock      Side    Meaning
@@ -84,15 +89,21 @@ Ports of pdu_slice
 
 Every slice output is a register output. Inputs from the tag unit and ``gate_open`` are registered
 at the slice's edge. The context and pool SRAM outputs are the only inputs used before a register.
+In the top, ``core_rst_n``, ``gate_rx_rst_n``, ``tag_fence_req`` and ``tag_fence_tag`` come from a
+register stage beside each lane pair (``u_pair_stage0`` to ``u_pair_stage3``), and
+``tag_resp_addr`` and ``tag_resp_len`` from a copy of the answer register for each side of the
+centre column in the spine (``u_answer_west``, ``u_answer_east``).
 
 =============== ===== ====== ========== ==================================================================
 Port            Dir   Width  Clock      Meaning
 =============== ===== ====== ========== ==================================================================
 core_clk        in    1                 the slice's gated core clock
 rx_clk          in    1                 the slice's rx clock
-core_rst_n      in    1      core_clk   core reset, synchronized by the top on the ungated branch
+core_rst_n      in    1      core_clk   core reset, synchronized by the top on the ungated branch and
+                                        registered once more beside the lane pair
 rx_rst_n        in    1      async      rx reset pin, synchronized inside the slice onto rx_clk
-gate_rx_rst_n   in    1      core_clk   rx_rst_n synchronized onto core_clk by the top
+gate_rx_rst_n   in    1      core_clk   rx_rst_n synchronized onto core_clk by the top and registered
+                                        beside the lane pair
 test_mode       in    1      static     high in shift mode
 scan_en         in    1      scan_clk   scan enable
 scan_in         in    14     scan_clk   [1:0] rx_clk chains, [13:2] core_clk chains
@@ -109,8 +120,8 @@ rx_refuse_valid out   1      rx_clk     as ``rxN_refuse_valid``
 rx_refuse_conn  out   8      rx_clk     as ``rxN_refuse_conn``
 rx_refuse_seq   out   32     rx_clk     as ``rxN_refuse_seq``
 rx_refuse_len   out   16     rx_clk     as ``rxN_refuse_len``
-pl_valid        out   1      core_clk   as ``plN_valid``
-pl_ready        in    1      core_clk   as ``plN_ready``
+pl_valid        out   1      core_clk   as ``plN_valid`` (slices 0 to 3: towards the relay)
+pl_ready        in    1      core_clk   as ``plN_ready`` (slices 0 to 3: a register of the relay)
 pl_addr         out   64     core_clk   as ``plN_addr``
 pl_data         out   256    core_clk   as ``plN_data``
 pl_be           out   32     core_clk   as ``plN_be``
@@ -129,14 +140,15 @@ tag_req_tag     out   11     core_clk   tag 0 to 2047
 tag_req_conn    out   8      core_clk   requesting connection
 tag_resp        in    1      core_clk   one-cycle pulse, answer to the outstanding lookup
 tag_resp_hit    in    1      core_clk   entry valid and owned by this slice and connection
-tag_resp_addr   in    64     core_clk   buffer address
-tag_resp_len    in    32     core_clk   buffer length in bytes
+tag_resp_addr   in    64     core_clk   buffer address, valid only with ``tag_resp``
+tag_resp_len    in    32     core_clk   buffer length in bytes, valid only with ``tag_resp``
 tag_fence_req   in    1      core_clk   fence request (level)
 tag_fence_tag   in    11     core_clk   index of the written tag, stable while the request is high
 tag_fence_ack   out   1      core_clk   fence acknowledge (level)
-ev_valid        out   1      core_clk   event valid
-ev_ready        in    1      core_clk   event queue accepts
-ev_data         out   128    core_clk   event
+ev_valid        out   1      core_clk   event word valid
+ev_ready        in    1      core_clk   event queue takes the word, a register in the top
+ev_data         out   32     core_clk   event word, bits [31:0] of the event first
+ev_last         out   1      core_clk   high with the fourth word of an event
 host_req        in    1      cfg_clk    four-phase request from the register file
 host_we         in    1      cfg_clk    write
 host_addr       in    8      cfg_clk    byte offset in the slice window, word aligned
@@ -170,7 +182,7 @@ most 65,535 bytes long.
 
 ``rx_ready`` is low while any reset behind the port is active, while the FIFO is full, and after
 a core reset until all sweeps have finished. The resets reach it through synchronizers, so it
-falls within three rx_clk periods of ``rx_rst_nN`` falling and within 10.5 ns of ``core_rst_n``
+falls within three rx_clk periods of ``rx_rst_nN`` falling and within 11.93 ns of ``core_rst_n``
 falling. Beats accepted in that window are discarded with the FIFO. A beat that is not a
 segment's first, and that does not continue a segment accepted since the last reset, is
 accepted and dropped. This lets the sender finish a segment cut by a reset.
@@ -201,6 +213,17 @@ Events
 
 An event is a 128-bit word on ``ev_data``. Every event comes from a slice, and the top's event
 queue writes the slice number into bits [6:4].
+
+At the slice's port an event travels as four 32-bit words, bits [31:0] first, then [63:32],
+[95:64] and [127:96]. Each word is one valid/ready transfer, and ``ev_last`` is high with the
+fourth word only. The words of one event go in order with no other event's words between them,
+and ``ev_valid``, ``ev_data`` and ``ev_last`` come straight from registers. A slice therefore
+sends at most one event every four cycles. The event queue puts the words together in two
+buffers of its own for each slice, so that one event can fill while the other waits for the
+merge, and drives each slice's ``ev_ready`` from a register. The ready stays high while the two
+buffers have room for every word that may still land, so the queue takes a slice's words back to
+back and keeps up with one event every four cycles from each slice. The ``ev_`` port carries one
+event a cycle for all eight slices.
 
 ========== ============= =========================================================================
 Bits       Field         Meaning
@@ -376,6 +399,12 @@ Fence against new lookups
   fenced tag. A second tag command waits for the first one's fence
   (written while busy it ends in SLVERR).
 
+  For slices 0 to 3 a slice's acknowledge counts the handshakes with its relay at the north edge.
+  The fence therefore also waits until every write that the relay held when the last
+  acknowledge was computed has completed its handshake at ``plN``, so TAG_CMD busy and
+  STATUS[2] clear only after the port handshake of every write authorised by the old entry.
+  The relay holds at most two writes, and writes that reach it later are not waited for.
+
 Lookups of one tag from two slices
   Each is served in its own cycle and sees the entry of that cycle. Only the owner hits.
 
@@ -394,6 +423,13 @@ Event against placement
   order against placement writes still in flight is free. Events of one slice reach ``ev_`` in
   the order the slice raised them. Events of different slices are merged round-robin and their
   order is free.
+
+  For slices 0 to 3 the slice's handshake is the one with its relay at the north edge, not the port's.
+  The event queue therefore holds such a slice's event, once its last word has landed, until
+  every write that the relay held two cycles earlier has completed its handshake at ``plN``. The
+  relay holds at most two writes, so the wait is bounded, and an event finds nothing to wait for
+  when the relay is empty. A DONE or CTRL event of any slice thus leaves ``ev_`` only after the
+  port handshake of its PDU's last write.
 
 RING_CONS write during a ring-full stall
   The write is accepted and answered while the slice is stalled. The stall ends after the write
@@ -423,20 +459,26 @@ noted.
 ==================================================== ================================================
 Measure                                              Bound
 ==================================================== ================================================
-header's last beat accepted at ``rxN`` to first      19 core cycles with the slice idle ahead of
-placement write valid at ``plN``                     the header, under any tag contention (20 with
-                                                     ``DATA_BYTES`` = 16); 11 without contention.
-                                                     The requirement of 18 is not met at the
-                                                     longest arbiter wait (see the specification)
-the same for a header that begins after a PDU        21 core cycles under full tag contention,
-boundary inside its segment's first piece            13 without contention
-stopped slice's first beat accepted to its           5 core cycles
+header's last beat accepted at ``rxN`` to first      17 core cycles for slices 4 to 7 and 18 for
+placement write valid at ``plN``                     slices 0 to 3, whose writes pass the relay,
+                                                     with the slice idle ahead of the header and
+                                                     under any tag contention, at either
+                                                     ``DATA_BYTES``; without contention 14 and 15
+                                                     for a C2HData header with its digest in a
+                                                     segment's first beat, one more each with
+                                                     ``DATA_BYTES`` = 16
+the same for a header that begins after a PDU        21 core cycles under full tag contention, 22
+boundary inside its segment's first piece            for slices 0 to 3
+stopped slice's first beat accepted to its           4 core cycles
 context read
-first beat of a one-beat data PDU accepted at a      20 core cycles
-stopped slice to its first placement write valid
+first beat of a one-beat data PDU accepted at a      as for a running slice: 17 core cycles for
+stopped slice to its first placement write valid     slices 4 to 7, 18 for slices 0 to 3
 tag lookup wait at the tag unit                      8 core cycles
 host tag command wait for a table cycle              65 core cycles
 ``core_rst_n`` release to ``gate_open`` and          2,100 core cycles
 ``rxN_ready``
+``core_rst_n`` falling to ``rxN_ready`` low           11.93 ns (6 core cycles and 3 rx_clk periods)
+``core_rst_n`` sampled low to ``plN_valid`` and       5 core cycles
+``ev_valid`` low
 ``rx_rst_nN`` release to ``rxN_ready``               8 rx_clk cycles
 ==================================================== ================================================

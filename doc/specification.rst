@@ -55,10 +55,11 @@ pdu_context        context read at the FIFO head, 8-entry write buffer with bypa
                    host context commands, the 256-entry sweep after core reset
 pdu_aligner        byte shifter that joins held partial-header bytes with new ones and cuts only at
                    PDU boundaries
-pdu_framer         section tracking, header field extraction, reserved-opcode drop, length limits
+pdu_framer         section tracking, header field extraction, reserved-opcode drop, length limits,
+                   a queue of two finished control headers for the ring
 pdu_digest         header and data CRC32C trees, residue checks, out-of-order run CRC and merge
 pdu_placer         tag lookup, host address, bounds check, control ring, two-entry output buffer
-pdu_slice_events   event build and ordering, per-slice counters, counter reads
+pdu_slice_events   event build and ordering, four-word event sender, per-slice counters, counter reads
 ================== ===================================================================================
 
 The context of a segment's connection is read as soon as the segment's first piece is at the
@@ -75,10 +76,12 @@ cycle. The digest unit runs two masked CRC32C trees, one for header bytes and on
 bytes, three stages each. A digest is checked by its residue, so a digest that is split across
 segments needs no held bytes.
 
-The placer sends the tag lookup as soon as the tag field's position is known, in parallel with
-the header digest. The answer is used only after the header digest has passed. The host
-address is formed in the output stage, checked against the buffer length, and sent through a
-two-entry output buffer at the slice's north edge.
+The placer sends the tag lookup as early as it can, in parallel with the header digest. A
+segment whose first beat begins with a C2HData or Data-In opcode asks for its tag in the cycle
+of its context read, before the protocol is known (see Tags and fences). The answer is used
+only after the header digest has passed. The host address is formed in the output stage,
+checked against the buffer length, and sent through a two-entry output buffer at the slice's
+north edge.
 
 Units of the top
 ----------------
@@ -91,8 +94,14 @@ pdu_clocking           root scan muxes, regional clock gates, gate controller, c
 pdu_resets             reset synchronizers of all domains and the cfg reset order
 pdu_tag_unit           round-robin lookup arbiter, host tag commands, owner check, sweep, fences
 pdu_tag_table          the 2,048 x 117 tag table, built from three 2048x39 SRAMs
-pdu_event_queue        round-robin merge of the eight slices' events into a 16-entry queue
+pdu_event_queue        two assembly buffers for each slice's event words, round-robin merge into an
+                       8-entry queue
 pdu_register_file      AXI4-Lite slave on cfg_clk, global registers, tag commands, slice register bus
+pdu_pl_relay           two-entry register stage at the north edge on the placement channel of each south-row
+                       slice (``u_pl_relay0`` to ``u_pl_relay3``)
+pdu_pair_stage         register stage beside each lane pair for core reset, gated rx reset and the fence
+pdu_tag_answer         copy of the tag answer's address and length for the west and for the east lanes
+pdu_ev_port            two-entry register stage of the ``ev_`` port at the east edge
 ====================== ==================================================================================
 
 Memories
@@ -457,6 +466,25 @@ drops the held answers of its tag (below). A held answer can be older than the t
 only between the table write and the cycle in which its slice sees the fence, about three
 cycles, and the fence waits for every write that such an answer authorised.
 
+A slice sends a lookup from one of four places, in this order of priority: the output stage for
+a record that finds no answer, the early lookup when a segment's first piece leaves the context
+stage with its row, the framer when a header's tag bytes are framed, and the speculative lookup
+at the FIFO head. The speculative lookup is sent in the cycle of the context read of a
+segment's first beat, when byte 0 of the beat is 0x07 with 24 in byte 2 (NVMe/TCP C2HData, tag
+from bytes 8 and 9) or has 0x25 in its low six bits (iSCSI Data-In, tag from bytes 18 and 19),
+and the beat reaches the tag bytes. The opcode and tag are decoded as the beat is written into
+the FIFO. Like the early lookup it does not search the held answers. Because the connection's
+protocol and section are not known at that point, its answer counts only when the lookup is
+confirmed while it is in flight. It is confirmed by its own segment's early lookup, when the
+row shows an open connection of the guessed protocol at a header start with no held header
+bytes, the segment's ``rx_seq`` equals the row's expected sequence and a pool slot is reserved
+for the segment, or by a lookup of the framer or the output stage for the same connection and
+tag. A segment out of order, or one refused for want of a pool slot, therefore never confirms
+its speculative answer, and that answer cannot evict a held one. An
+answer that arrives unconfirmed is dropped without touching the held answers, and an rx reset
+of the slice refutes a lookup in flight. A confirmed answer is held like any other and obeys
+the fence rules below.
+
 The tag unit serves one table access per core cycle. Lookups are granted round-robin over the
 slices, and each slice has at most one outstanding. A host command takes a cycle that no slice
 requests. After it has waited 64 cycles it takes the next cycle regardless. A slice therefore
@@ -474,10 +502,19 @@ Answers of other tags stay, so a host write to a tag that no PDU in flight uses 
 Every answer to a lookup granted before the table write reaches its slice at least two cycles
 before the slice sees the fence rise; an answer of the fenced tag that arrives in the cycle of
 the rise is dropped as well. A PDU whose own tag is written while it is in flight can take
-longer than the header-to-placement bound, because the host has then revoked a buffer in use. Busy clears
-when all eight have acknowledged, and the request then drops. The host can therefore reuse a
-buffer as soon as the write that invalidates or replaces its tag has completed, and no later
-write of any slice uses the old entry.
+longer than the header-to-placement bound, because the host has then revoked a buffer in use.
+
+A slice's acknowledge counts the handshakes at its own ``pl_`` port. For slices 0 to 3 these are
+the handshakes with the two-entry relay at the north edge, so up to two writes authorised by the old
+entry can still wait there. The tag unit therefore counts each relay's writes at the fence. Once
+all eight acknowledges have landed, it takes the writes that each relay held two cycles earlier, the
+cycle whose handshakes the last acknowledge counted, and waits until that many have left the
+relay at ``plN``. A relay passes its writes in order, so the counted writes are the first to
+leave, and writes that arrive later are not waited for. Busy clears when all eight have
+acknowledged and the counted relay writes have completed their handshake at the port, and the
+request then drops. With empty relays this adds no cycle. The host can therefore reuse a buffer
+as soon as the write that invalidates or replaces its tag has completed, and no later write of
+any slice, at any ``plN`` port, uses the old entry.
 
 Host context commands
 ---------------------
@@ -500,6 +537,13 @@ entry holds the count of writes it waits for. The other events wait for no write
 passes an earlier one of its slice. ABORTED and CLOSED wait in flags until the queue has room,
 so a full queue never holds an rx reset or a command. The top's event queue keeps each slice's
 order. A full queue holds the slices back, and no event is dropped.
+
+The slice sends each 128-bit event as four 32-bit words on ``ev_data``, bits [31:0] first, with
+``ev_last`` on the fourth. Each word is one valid/ready transfer, and the words of one event
+follow each other with no other event's words between them. The head event leaves the queue
+with its first word, and its other three words wait in a register beside the port, so the port
+register and that register hold one event besides the queue. Only the first word waits for the
+event's write count.
 
 The slice is one hardened block without a parameter override, so it cannot know its own index.
 It writes 0 in the event's slice field, and the top's event queue puts the slice number there.
@@ -528,25 +572,40 @@ Edge            Step                                                            
 t0              beat written, ``gate_wptr`` updated                                      ingress
 c1              first core edge, may fall inside the synchronizer's window                top
 c2, c3          two synchronizer stages, ``gate_wptr_sync`` shows the beat                top
-c4              context request registered (SRAM address and enable)                    context
-c5              SRAM read, data valid after this edge                                   SRAM
-c6              aligner register, ``tag_req`` registered                                aligner, placer
-c7              request lands in the tag unit, beside the arbiter                       tag unit
-c8 + w          tag table read, w = 0 to 8 cycles of arbitration                        tag unit
-c9 + w          answer registered beside the table                                      tag unit
-c10 + w         response registered at the slice edge                                   placer
+c4              context request registered (SRAM address and enable), speculative       context, placer
+                ``tag_req`` registered from the FIFO head
+c5              SRAM read, data valid after this edge, request lands in the tag unit    SRAM, tag unit
+c6              aligner register, the early lookup confirms the speculative one         aligner, placer
+c6 + w          tag table read, w = 0 to 8 cycles of arbitration                        tag unit
+c7 + w          answer registered beside the table                                      tag unit
+c8 + w          response registered at the slice edge                                   placer
 c7 to c9        three header CRC stages, digest result by c9                            digest
-max(c9,c10+w)+1 host address formed, ``pl_valid`` registered                            placer
+max(c9,c8+w)+1  host address formed, ``pl_valid`` registered                            placer
++1              south row only, the write passes the top's placement relay              top
 =============== ======================================================================= ================
 
-With the worst wait w = 8 the placement write is valid after c19. Because c1 comes at most one
-period after t0, the latency is at most 19 x 709 ps = 13.47 ns against 18 x 709 ps = 12.76 ns, so
-the table misses the requirement by one cycle under full contention with a forced host access.
-With w = 7 (eight slices, no forced host access) it is placed after c18, with no margin. The two
-registers of the tag path (the request landing beside the arbiter and the answer beside the table)
-carry the requests and answers across about 300 um of die in their own cycles. This miss is
-open. Without contention (w = 0) the tag path sets the path at c11, or c12 when the header's first
-8 bytes take a cut of their own.
+With the worst wait w = 8 the placement write is valid after c17 at a north-row port and after
+c18 at a south-row port, where the top's two-entry relay at the north edge adds a register stage.
+Because c1 comes at most one period after t0, the latency is at most 17 x 709 ps = 12.05 ns in
+the north row and 18 x 709 ps = 12.76 ns in the south row, against 18 x 709 ps = 12.76 ns. The
+south row therefore meets the requirement with no margin. The two registers of the tag path
+(the request landing beside the arbiter and the answer beside the table) carry the requests and
+answers across about 300 um of die in their own cycles.
+
+Without contention the answer comes early, and the framer and the header CRC stages set the
+path. The rows c6 to c9 above leave the framer out. A header in a segment's first piece costs
+one decode cycle after the aligner and is cut three times (its first 8 bytes, the rest of the
+header with its digest, then the first data bytes), and each cut is a record that passes the
+CRC stages and the output stage one cycle behind the one before. A C2HData header with its
+digest in a segment's first beat is therefore placed after c14 with ``DATA_BYTES`` = 32 and
+after c15 with 16 at a north-row port, one more in the south row. In simulation, where the
+synchronizer always captures at c1, the same header is placed one cycle earlier. Under contention the answer at c8 + w sets the path for the longer waits, so
+the figures at the worst wait stand.
+
+The speculative lookup needs the port to the tag unit free at c4. When an earlier lookup of the
+slice is still in flight then, the early lookup at c6 takes its place if the port has come free
+by c6, and the header is placed after c19 (north) or c20 (south) at the worst wait. A later
+free port delays the lookup by as much.
 
 The table assumes that the header's beat finds the slice's FIFO and pipeline free. A header
 that waits behind other work of the same slice (an earlier PDU's tag wait, a run merge or a
@@ -557,14 +616,16 @@ bound for a header that enters an idle slice, and a sustained load of small data
 slice can exceed it.
 
 A header that begins after a PDU boundary inside its segment's first piece sends its lookup
-from the framer one or two cycles after c6, because the early lookup at c6 reads the tag field
-only at the segment's start. With the worst wait it is placed after c20 or c21, so under full
-tag contention such a header can miss the 18-cycle requirement by up to three cycles. Without
-contention it is placed by c13.
+from the framer one or two cycles after c6, because the speculative and early lookups read the
+tag field only at the segment's start. With the worst wait it is placed after c20 or c21 (one
+more in the south row), so under full tag contention such a header can miss the 18-cycle
+requirement by up to four cycles. Its placement without contention has not been counted again
+with the framer's cuts, so we give no figure for it.
 
 With ``DATA_BYTES`` = 16 the second piece of a beat enters the pipeline one cycle after the
-first. A header whose tag field or last byte is in that piece is placed after c20 under full
-contention, two cycles over the requirement.
+first. The speculative lookup reads the tag from the whole beat, so an iSCSI tag in the second
+piece costs nothing under contention. A header whose last byte is in that piece has its digest
+one cycle later, which sets the path only without contention (c15 instead of c14).
 
 Wake of a stopped slice
 -----------------------
@@ -579,16 +640,17 @@ Edge            Step                                                            
 t0              beat written, ``gate_wake`` and ``gate_wptr`` set on this edge           ingress
 c1              first core edge, may fall inside the synchronizer's window                top
 c2, c3          wake and write-pointer synchronizers on the ungated branch              clocking
-c4              synchronized wake lands on the gate controller's input flop             clocking
-c4 to c5        the controller opens the slice's regional gate through one OR gate      clocking
-c5              first gated edge, context request registered                            context
+c3 to c4        the synchronized wake opens the slice's regional gate through one OR    clocking
+                gate, without a controller flop
+c4              first gated edge, context request registered                            context
 =============== ======================================================================= ================
 
-The read is issued after c5, against 15 cycles, a margin of 10 cycles. Because the write
-pointer was synchronized on the ungated branch while the slice was stopped, the
-header-to-placement table holds from c4 on, and a header that wakes a slice is placed after
-c20 under full contention. By c4 at most one more beat can arrive (c4 is at most 2.84 ns after t0, 1.1 rx
-periods), so the 8-entry FIFO cannot fill.
+The read is issued after c4, against 15 cycles, a margin of 11 cycles. The write pointer was
+synchronized on the ungated branch while the slice was stopped, and the gate opens in the
+cycle in which ``gate_wptr_sync`` shows the beat, so the first gated edge is the edge at which a
+running slice registers its context request. The wake therefore costs no cycle, and the
+header-to-placement table holds unchanged for a slice that wakes. By c4 at most one more beat
+can arrive (c4 is at most 2.84 ns after t0, 1.1 rx periods), so the 8-entry FIFO cannot fill.
 
 Throughput
 ==========
@@ -609,6 +671,8 @@ spends on a segment:
 * up to 10 cycles for each run merge,
 * the wait of a first piece whose connection has an older segment in flight, other than the
   one just ahead, until that segment has written back,
+* one cycle for each control PDU's header write to the ring, and a wait of the framer while two
+  finished control headers are still to be written (see Event rate),
 * the time that a full ring, a full event queue, a refusal still crossing or ``pl_ready`` low
   holds it.
 
@@ -620,6 +684,31 @@ available. A segment that holds one data PDU costs the same, with the context re
 the boundary. Line rate therefore holds under full eight-way contention for data PDUs and
 segments of 123 bytes or more. With ``DATA_BYTES`` = 16 the same bound is 199 bytes. The FIFO's
 eight entries absorb shorter bursts.
+
+Event rate
+----------
+
+A slice sends at most one event every four core cycles (2.836 ns), because each event takes
+four transfers on its 32-bit ``ev_data``. The top's event queue keeps up with that rate. It lands
+each slice's words in two assembly buffers, so one event fills while the other waits for the
+merge. A beat of 32 bytes takes 2.56 ns, so a slice that raises one event for each PDU (DONE or
+CTRL) holds line rate, as far as events go, for PDUs of 32 x 2.836 / 2.56 = 35.4 bytes or more,
+36 bytes in whole bytes. When all eight slices raise events at that pace together, each gets an
+eighth of the ``ev_`` port's one event a cycle, and the bound becomes 71 bytes.
+
+A run of smaller PDUs that the pipeline takes in fewer than four cycles each fills the slice's
+four-entry event queue and then holds the pipeline to one PDU every four cycles. The FIFO then
+fills and ``rxN_ready`` holds the sender back. No event and no beat is dropped.
+
+Control PDUs pass one more step. Once a control PDU's header has been cut, the framer copies it
+out of the header assembly into a queue of two finished headers, from which the output stage
+writes it to the ring slot. The framer waits only while both entries are taken, and the output
+stage spends one cycle on each control header write. A control PDU of ``B`` bytes in a long
+segment therefore costs ``B/DATA_BYTES`` cycles plus one for its boundary, one for its offset-8
+cut and one for the header write, or the event port's four cycles if that is more. A run of
+control PDUs holds line rate for PDUs of 37 bytes or more with ``DATA_BYTES`` = 32 and of 60
+bytes or more with 16. A run of NVMe/TCP CapsuleResp PDUs of 24 bytes is held to the event
+port's one PDU every four cycles, 68% of line rate, at either ``DATA_BYTES``.
 
 Tag rate
 --------
@@ -687,35 +776,43 @@ Minimum lengths
 ============ ============================== =====================================================
 Reset        Minimum low time               Set by
 ============ ============================== =====================================================
-core_rst_n   16 core_clk cycles (11.35 ns)  ``rxN_ready`` low on every slice before the release
-cfg_rst_n    16 core_clk cycles (11.35 ns)  capture in the cfg domain before the divider is held
+core_rst_n   18 core_clk cycles (12.76 ns)  ``rxN_ready`` low on every slice before the release
+cfg_rst_n    16 core_clk cycles (11.34 ns)  capture in the cfg domain before the divider is held
 rx_rst_nN    4 rx_clkN cycles (10.24 ns)    ``rxN_ready`` low before the release
 ============ ============================== =====================================================
 
 A pin level is captured for certain when it lasts one period of the sampling clock plus setup
-and hold, and we ask for more than that everywhere.
+and hold. Below, the first edge that captures a pin is counted as one whole period after it, and
+each register after that as one period more. Every minimum leaves at least one core cycle over
+what the pipeline and the handshakes need, at the slowest rx clock (2.56 ns).
 
-* ``core_rst_n`` is captured on the ungated core branch within 2 cycles. The gate controller's
-  flop then opens every regional gate one cycle later, and each gated register needs one edge
-  with reset, so about 3 cycles would do for the core domain. The core side of each FIFO holds itself
+* ``core_rst_n`` is captured at the first core edge (c1) and leaves the top's synchronizer at
+  c2. At c3 it lands in the gate controller and on the register stage beside each lane pair. The
+  controller restarts its reset window at c4 and opens every regional gate through the hold
+  flops at c5, so a slice whose clock was stopped has its first edge at c6 (a running slice sees
+  the reset at c4). At that edge the core side of the slice's FIFO drops its request line to
+  the rx side. The rx side takes it through a two-flop synchronizer on rx_clk, and ``rxN_ready``
+  is the register behind it, so ``rxN_ready`` falls at most 6 core cycles and three rx_clk
+  periods after the pin, 6 x 0.709 + 3 x 2.56 = 11.93 ns. With one core cycle of margin that is
+  12.64 ns, so we ask for 18 cycles (12.76 ns). The core registers need less. The tag unit and
+  the event queue see the reset from c2 and the slices from c3, and every region is clocked from
+  c6 on, so about 5 cycles would do for the core domain. The core side of each FIFO holds itself
   in reset until it has seen the rx side hold, so the handshake does not set the length either.
-  The rx side learns of the reset through one core register and a synchronizer on rx_clk, so
-  ``rxN_ready`` falls at most 4 core cycles and three rx_clk periods (10.5 ns) after the pin.
-  We ask for 16 cycles (11.35 ns), so that every rx port is not ready before the release even at
-  the slowest rx clock.
 * ``cfg_rst_n`` must reach the register file on running cfg_clk edges before the divider is
   held. The cfg-domain synchronizer asserts within three cfg edges of the pin, and the register
   file takes its reset at the next edge, at most 6 core cycles after the pin. The core-side
   synchronizer asserts one to three core cycles after the pin, lands on one more register and
   holds the divider 6 core cycles later, so cfg_clk stops 8 to 10 core cycles after the pin, at
-  least one core cycle after
-  the register file's reset edge. We ask for 16 cycles, which covers the whole sequence.
+  least one core cycle after the register file's reset edge. None of the top's lane-pair, relay
+  or port stages lies on this path. We ask for 16 cycles, six more than the whole sequence needs.
 * ``rx_rst_nN`` passes the rx-side synchronizer's two flops and then the ``rxN_ready``
-  register, so ``rxN_ready`` falls within three rx_clk periods of the pin. The pin must stay low
-  until then, or the sender could see the reset released with ``rxN_ready`` still high and offer
-  a beat that the hold then discards. Four rx_clk periods (10.24 ns, 14.4 core cycles) cover this
-  at the slowest rx clock and give the top's core_clk copy ample time. The handshake again holds
-  itself.
+  register, so ``rxN_ready`` falls within three rx_clk periods (7.68 ns) of the pin. The pin must
+  stay low until then, or the sender could see the reset released with ``rxN_ready`` still high
+  and offer a beat that the hold then discards. Four rx_clk periods (10.24 ns, 14.4 core cycles)
+  leave one rx period, 3.6 core cycles, of margin. The top's core_clk copy passes its
+  synchronizer and the lane pair's register stage and opens a stopped slice's gate, so the
+  slice's core side sees it at most 5 core cycles (3.55 ns) after the pin. The handshake again
+  holds itself.
 
 One domain alone
 ----------------
@@ -853,7 +950,7 @@ Nets across the east cut of the spine                                Count
 fence acknowledge 3, events 130, host request, acknowledge and read
 data 34, gate 12, gated clock 1, rx clock to its root mux and back
 and rx reset 3)
-shared nets (tag response address and length 96, fence request and  153
+shared nets (tag response address and length 96, fence request and   153
 tag 12, host write bus 41, ``gate_open``, core reset, scan enable
 and test mode 4)
 ``ev_`` port path 130, ``s_axi_`` port path 146, ``cfg_phase`` and   278
@@ -932,6 +1029,11 @@ top           scan_in[116]                      cfg_clk
 Slice N's chains come out on its ports and go straight to the top's
 ``scan_in[14N+13:14N]`` and ``scan_out[14N+13:14N]``. A chain of 1,500 flops loads in 7.5 us at
 scan_clk's 5 ns.
+
+The top synthesizes to 7,326 core_clk flops and 413 cfg_clk flops, so each of its five core_clk
+chains holds at most 1,466 flops. That leaves room for 174 more core_clk flops in the top before
+it needs a sixth chain, which is why the event queue keeps a store of only five entries beside
+its two assembly buffers per slice.
 
 Protocol models
 ===============

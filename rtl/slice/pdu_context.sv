@@ -19,6 +19,8 @@ module pdu_context
   input  logic [31:0]             head_seq,
   input  logic [31:0]             head_beat_seq,
   output logic                    head_pop,
+  output logic                    head_read,     // the head's first piece has its context read this cycle
+  output logic                    head_token,    // flips with each first piece that leaves the head
   input  logic                    fifo_reset,
 
   // CONTEXT AND POOL SRAMS
@@ -54,6 +56,7 @@ module pdu_context
   output logic [5:0]              r_held_past,  // the held bytes cover each of those offsets
   output logic [1:0]              r_tag_in,     // held and piece bytes reach header offset 9 (NVMe tag) and 19 (iSCSI tag)
   output logic                    r_take,       // piece moves into the aligner at this edge
+  output logic                    r_token,      // head_token of R's piece while it was at the head
 
   // COMMIT FROM THE OUTPUT STAGE
   input  logic                    commit_valid,  // segment retires
@@ -348,6 +351,7 @@ module pdu_context
   assign do_drain = !sweeping && !do_cmd && wb_drain_found && (wb_urgent || !(want_r_read || head_wants_read));
   assign do_read_r = !sweeping && !do_cmd && !do_drain && want_r_read;
   assign do_read = !sweeping && !do_cmd && !do_drain && (want_r_read || head_wants_read);
+  assign head_read = do_read && !do_read_r && !head_read_done;
 
   // CONTEXT PORT
   logic [191:0] fresh_row;
@@ -546,6 +550,20 @@ module pdu_context
   logic flight_push;
 
   assign flight_push = head_move && head_first;
+
+  // The token tells a piece at R from the first piece behind it, which is the only other one
+  // that can have had its read.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      head_token <= 1'b0;
+    else if (flight_push)
+      head_token <= !head_token;
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_free)
+      r_token <= head_token;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -119,7 +119,9 @@ module pdu_framer
   logic [511:0] f_ha;
   logic         f_slot_valid;
   logic [5:0]   f_slot;
-  logic         f_ring_busy;
+  logic         f_ring_busy;     // a finished control header waits in the assembly for a ring entry
+  logic         ring_copy;
+  logic         ring_hold;
   logic [31:0]  f_row_crc;       // loaded row fields that the first cut still needs
   logic [21:0]  f_row_offset;
   logic [2:0]   f_row_section;
@@ -421,7 +423,7 @@ module pdu_framer
 
   assign rotate = f_rotate;
   assign header_fill = 8'(f_hpos) + 8'(avail);
-  assign ha_write = a_valid && !f_ring_busy && !f_hpos[6];
+  assign ha_write = a_valid && !ring_hold && !f_hpos[6];
 
   always_comb begin
     for (int index = 0; index < 64; index++) begin
@@ -491,8 +493,8 @@ module pdu_framer
   logic [6:0] next_hpos;
   logic       ends_in_header;
 
-  // A header cut waits while the output stage still has to copy a control header out of the assembly.
-  assign ring_wait = f_ring_busy && processing && in_header;
+  // A header cut waits while a finished control header still has no ring entry to move to.
+  assign ring_wait = ring_hold && processing && in_header;
   assign abort_active = abort_request && f_in_segment;
   // A continuation right after a merge waits for the merged CRC, because the data tree's
   // running register still holds the CRC from before the run.
@@ -603,7 +605,7 @@ module pdu_framer
     end
   end
 
-  assign land_ok = !hold && !f_ring_busy;
+  assign land_ok = !hold && !ring_hold;
   assign land_copy = land && !hold;
 
   // STATE UPDATE
@@ -624,7 +626,7 @@ module pdu_framer
       f_merges <= '0;
       f_merge_seed <= 1'b0;
     end else begin
-      if (header_taken)
+      if (ring_copy)
         f_ring_busy <= 1'b0;
       if (cut_valid && header_ends && f_kind == KIND_CTRL && !f_too_big && f_held)
         f_ring_busy <= 1'b1;
@@ -874,7 +876,41 @@ module pdu_framer
 
   assign pool_write = pool_pending;
   assign pool_write_data = f_ha;
-  assign header_bytes = f_ha;
+
+  // RING HEADERS
+  // A finished control header is copied out of the assembly into one of two entries, so that
+  // the next headers can be cut while the output stage still has to write it to its slot. The
+  // assembly waits only while both entries are taken. header_taken comes late from the output
+  // stage, so it reaches the count and the read side's register only, and an entry freed by it
+  // takes a copy one cycle later.
+  logic [1:0][511:0] ring_header;
+  logic [1:0]        ring_count;
+  logic              ring_read;
+  logic              ring_write;
+
+  assign ring_copy = f_ring_busy && ring_count != 2'd2;
+  assign ring_hold = f_ring_busy && !ring_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_count <= '0;
+      ring_read <= 1'b0;
+      ring_write <= 1'b0;
+    end else begin
+      ring_count <= ring_count + 2'(ring_copy) - 2'(header_taken);
+      if (header_taken)
+        ring_read <= !ring_read;
+      if (ring_copy)
+        ring_write <= !ring_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_copy)
+      ring_header[ring_write] <= f_ha;
+  end
+
+  assign header_bytes = ring_header[ring_read];
 
   // TAG PREFETCH
   // The lookup goes out in the cut where the tag bytes arrive, before the header is checked.
@@ -1246,6 +1282,7 @@ module pdu_framer
     end
   end
 
-  assign busy = a_valid || c_valid || m_valid || f_in_segment || pool_pending || f_ring_busy || f_merge_apply;
+  assign busy = a_valid || c_valid || m_valid || f_in_segment || pool_pending || f_ring_busy || ring_count != 2'd0 ||
+                f_merge_apply;
 
 endmodule

@@ -34,6 +34,9 @@ module pdu_ingress #(
   output logic [7:0]              head_conn,
   output logic [31:0]             head_seq,
   output logic [31:0]             head_beat_seq,  // sequence of the head beat's first byte, for a first piece's compare
+  output logic                    head_nvme,      // the head beat starts like a C2HData header
+  output logic                    head_iscsi,     // the head beat starts like a Data-In header
+  output logic [10:0]             head_tag,       // its tag at that opcode's offsets
   input  logic                    head_pop,
   output logic                    fifo_reset,
   input  logic                    refuse_valid,
@@ -58,6 +61,9 @@ module pdu_ingress #(
   logic [5:0]   entry_bytes [8];
   logic [7:0]   entry_conn  [8];
   logic [31:0]  entry_seq   [8];
+  logic         entry_nvme  [8];
+  logic         entry_iscsi [8];
+  logic [10:0]  entry_tag   [8];
 
   // CROSSINGS
   logic       rx_reset_n;
@@ -183,6 +189,26 @@ module pdu_ingress #(
     end
   end
 
+  // SPECULATIVE LOOKUP FIELDS
+  // The opcode and tag of a beat that may start a data PDU header are decoded here, where the
+  // rx period leaves time, so the core side only selects them at the head. Only a segment's
+  // first beat uses them.
+  logic        beat_nvme;
+  logic        beat_iscsi;
+  logic [10:0] beat_tag;
+
+  assign beat_nvme = rx_data[7:0] == 8'h07 && rx_data[23:16] == 8'd24 && rx_bytes > 6'd9;
+  assign beat_iscsi = rx_data[5:0] == 6'h25 && rx_bytes > 6'd19;
+  assign beat_tag = beat_iscsi ? {rx_data[146:144], rx_data[159:152]} : {rx_data[74:72], rx_data[71:64]};
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_take) begin
+      entry_nvme[wptr[2:0]] <= beat_nvme;
+      entry_iscsi[wptr[2:0]] <= beat_iscsi;
+      entry_tag[wptr[2:0]] <= beat_tag;
+    end
+  end
+
   always_ff @(posedge rx_clk) begin
     if (rx_take) begin
       entry_data[wptr[2:0]] <= rx_data;
@@ -259,6 +285,10 @@ module pdu_ingress #(
       rptr_gray <= to_gray(rptr_step);
     end
   end
+
+  assign head_nvme = entry_nvme[head_index];
+  assign head_iscsi = entry_iscsi[head_index];
+  assign head_tag = entry_tag[head_index];
 
   if (DATA_BYTES == 32) begin : g_whole_beats
     assign last_piece = 1'b1;

@@ -38,6 +38,20 @@ module pdu_placer
   input  logic [1:0]           early_tag_in,    // the bytes reach the NVMe and the iSCSI tag
   input  logic [5:0][7:0]      early_piece,   // header offsets 0, 2, 8, 9, 18, 19 from the piece
   input  logic [159:0]         early_pool,    // first 20 held bytes
+  input  logic                 early_take,    // a piece leaves R
+  input  logic                 early_first,   // it is a segment's first piece
+  input  logic                 early_token,   // its token from the head
+  input  logic [31:0]          early_seq,     // its segment's first byte
+  input  logic                 early_spare_ok,  // a pool slot is reserved for its segment
+
+  // SPECULATIVE LOOKUP AT THE HEAD'S CONTEXT READ
+  input  logic                 spec_valid,
+  input  logic [7:0]           spec_conn,
+  input  logic                 spec_token,
+  input  logic                 spec_flush,    // the FIFO is emptied by a reset
+  input  logic                 spec_nvme,     // the beat starts like a C2HData header
+  input  logic                 spec_iscsi,    // the beat starts like a Data-In header
+  input  logic [10:0]          spec_tag,      // at that opcode's tag offsets
 
   // LOOKUP FROM THE FRAMER
   input  logic                 prefetch_valid,
@@ -815,9 +829,21 @@ module pdu_placer
            (cache_valid[1] && cache_conn[1] == conn && cache_tag[1] == tag);
   endfunction
 
+  // SPECULATIVE LOOKUP
+  // A segment's first beat whose byte 0 is a C2HData or Data-In opcode asks for its tag in
+  // the cycle of its context read, two cycles ahead of the early lookup, with the tag taken
+  // at that opcode's offsets. The protocol is not known yet, so the answer is filled only
+  // once the lookup is confirmed while in flight, and an answer that arrives unconfirmed is
+  // dropped and leaves the cache as it was. Like the early lookup it goes out without a
+  // search of the cache, because the FIFO's outputs arrive late.
+  logic spec_want;
+
+  assign spec_want = spec_valid && (spec_nvme || spec_iscsi);
+
   logic        port_free;
   logic        send_demand;
   logic        send_prefetch;
+  logic        send_spec;
   logic        send;
   logic [7:0]  request_conn;
   logic [10:0] request_tag;
@@ -825,7 +851,8 @@ module pdu_placer
   assign port_free = !outstanding && !tag_req;
   assign send_demand = demand && !cached(demand_conn, demand_tag);
   assign send_prefetch = prefetch_valid && !cached(prefetch_conn, prefetch_tag);
-  assign send = port_free && (demand ? send_demand : early_want || send_prefetch);
+  assign send_spec = !demand && !early_want && !send_prefetch && spec_want;
+  assign send = port_free && (demand ? send_demand : early_want || send_prefetch || spec_want);
 
   always_comb begin
     if (demand) begin
@@ -834,39 +861,101 @@ module pdu_placer
     end else if (early_want) begin
       request_conn = early_conn;
       request_tag = early_tag;
-    end else begin
+    end else if (send_prefetch) begin
       request_conn = prefetch_conn;
       request_tag = prefetch_tag;
+    end else begin
+      request_conn = spec_conn;
+      request_tag = spec_tag;
     end
   end
 
+  logic outstanding_spec;   // the lookup in flight is speculative
+  logic spec_confirmed;
+  logic spec_decided;       // the asking piece has passed R, or the FIFO was emptied
+  logic spec_live;
+  logic spec_turn;
+  logic spec_confirm;
+
+  // The lookup state follows tag_req, and the speculative flags load whenever the port is
+  // free, so the late send decision drives tag_req and the request fields alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_req <= 1'b0;
       outstanding <= 1'b0;
+      outstanding_spec <= 1'b0;
+      spec_confirmed <= 1'b0;
+      spec_decided <= 1'b0;
     end else begin
       tag_req <= send;
-      if (send)
+      if (tag_req)
         outstanding <= 1'b1;
       else if (tag_resp)
         outstanding <= 1'b0;
+      if (port_free)
+        outstanding_spec <= send_spec;
+      if (port_free)
+        spec_confirmed <= 1'b0;
+      else if (spec_confirm)
+        spec_confirmed <= 1'b1;
+      if (port_free)
+        spec_decided <= 1'b0;
+      else if (spec_live && (spec_turn || spec_flush))
+        spec_decided <= 1'b1;
     end
   end
 
   // The request's fields are written in every cycle, since the tag unit reads them only
   // with tag_req; this keeps the early lookup's SRAM path off an enable. The fields are
   // kept for the answer once they have gone out.
+  logic request_iscsi;
+  logic request_token;
+  logic outstanding_iscsi;
+  logic outstanding_token;
+
   always_ff @(posedge clk) begin
     tag_req_tag <= request_tag;
     tag_req_conn <= request_conn;
+    request_iscsi <= spec_iscsi;
+    request_token <= spec_token;
   end
 
   always_ff @(posedge clk) begin
     if (tag_req) begin
       outstanding_conn <= tag_req_conn;
       outstanding_tag <= tag_req_tag;
+      outstanding_iscsi <= request_iscsi;
+      outstanding_token <= request_token;
     end
   end
+
+  // CONFIRMATION
+  // The asking piece is the first piece of a segment to leave R with the lookup's token, and
+  // it confirms there if its early lookup sees an open connection of the guessed protocol at
+  // a header start with no held bytes, and its segment is the in-order one with a pool slot
+  // reserved. A segment out of order or refused for want of a slot then never confirms, so
+  // its answer cannot evict a held one. Its bytes were checked at the head. The piece just
+  // ahead of it has the other token, and one two ahead has left R before the request. A
+  // lookup of the framer or the output stage for the same connection and tag confirms at any
+  // time, which covers a segment that continues the one ahead and so has no early lookup.
+  logic spec_token_live;
+  logic spec_iscsi_live;
+  logic confirm_early;
+  logic confirm_prefetch;
+  logic confirm_demand;
+  logic confirm_key;
+
+  assign spec_live = (tag_req || outstanding) && outstanding_spec;
+  assign spec_token_live = tag_req ? request_token : outstanding_token;
+  assign spec_iscsi_live = tag_req ? request_iscsi : outstanding_iscsi;
+  assign spec_turn = early_take && early_first && !spec_decided && early_token == spec_token_live;
+  assign confirm_early = spec_turn && early_valid && !early_held_past[0] && early_row[CTX_OPEN] &&
+                         early_row[CTX_SECTION +: 3] == SEC_HEADER && early_row[CTX_PROTOCOL] == spec_iscsi_live &&
+                         early_seq == early_row[CTX_EXPECTED +: 32] && early_spare_ok;
+  assign confirm_prefetch = prefetch_valid && prefetch_conn == outstanding_conn && prefetch_tag == outstanding_tag;
+  assign confirm_demand = demand && demand_conn == outstanding_conn && demand_tag == outstanding_tag;
+  assign confirm_key = !tag_req && (confirm_prefetch || confirm_demand);
+  assign spec_confirm = spec_live && !spec_flush && (confirm_early || confirm_key);
 
   // CACHE FILL
   // The answer is registered at the slice edge straight into the entry the output stage is
@@ -875,6 +964,7 @@ module pdu_placer
   logic [1:0] fence_drop;    // held answers of the written tag
   logic [1:0] cache_kept;
   logic       answer_drop;
+  logic       answer_ok;
   logic       fill;
   logic       fill_entry;
 
@@ -892,7 +982,9 @@ module pdu_placer
   // fence_rise. An answer of the written tag that arrives with the rise is dropped as well,
   // so the rule does not rest on that margin.
   assign answer_drop = fence_rise && outstanding_tag == fence_tag;
-  assign fill = tag_resp && !answer_drop;
+  // A lookup of the same connection and tag in the answer's own cycle confirms it in time.
+  assign answer_ok = !answer_drop && (!outstanding_spec || spec_confirmed || (confirm_key && !spec_flush));
+  assign fill = tag_resp && answer_ok;
   assign fill_entry = cache_kept[cache_current] ? cache_victim : cache_current;
 
   // Once the PDU of the current entry has ended, the selection moves to the newer answer
@@ -917,6 +1009,16 @@ module pdu_placer
   assign switch_demand = active && check_data && !lookup_found && lookup_other && now == STEP_BODY;
   assign switch_fence = fence_drop[cache_current] && cache_kept[cache_victim] && !fill;
 
+  // The selection is prepared for both outcomes of an answer's arrival, so the late tag_resp
+  // picks one of them at the end.
+  logic switch_with_answer;
+  logic switch_without_answer;
+
+  assign switch_with_answer = (answer_ok && cache_kept[cache_current] && !entry_in_use) || switch_demand ||
+                              (fence_drop[cache_current] && cache_kept[cache_victim] && !answer_ok);
+  assign switch_without_answer = ((retire_now || cache_retired) && cache_kept[cache_victim] && cache_fresh) || switch_demand ||
+                                 (fence_drop[cache_current] && cache_kept[cache_victim]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cache_valid <= '0;
@@ -928,7 +1030,7 @@ module pdu_placer
       if (fill)
         cache_valid[fill_entry] <= 1'b1;
 
-      if (switch_answer || switch_retire || switch_demand || switch_fence)
+      if (tag_resp ? switch_with_answer : switch_without_answer)
         cache_current <= cache_victim;
 
       if (!cache_kept[cache_current] || switch_answer || switch_retire || switch_demand)

@@ -62,7 +62,8 @@ module pdu_slice
   // EVENTS
   output logic         ev_valid,
   input  logic         ev_ready,
-  output logic [127:0] ev_data,
+  output logic [31:0]  ev_data,
+  output logic         ev_last,
 
   // HOST WINDOW
   input  logic         host_req,
@@ -112,7 +113,11 @@ module pdu_slice
   logic [7:0]     head_conn;
   logic [31:0]    head_seq;
   logic [31:0]    head_beat_seq;
+  logic           head_nvme;
+  logic           head_iscsi;
+  logic [10:0]    head_tag;
   logic           head_pop;
+  logic           head_read;
   logic           fifo_reset;
   logic           refuse_valid;
   logic           refuse_ready;
@@ -152,6 +157,9 @@ module pdu_slice
     .head_conn       (head_conn),
     .head_seq        (head_seq),
     .head_beat_seq   (head_beat_seq),
+    .head_nvme       (head_nvme),
+    .head_iscsi      (head_iscsi),
+    .head_tag        (head_tag),
     .head_pop        (head_pop),
     .fifo_reset      (fifo_reset),
     .refuse_valid    (refuse_valid),
@@ -198,6 +206,8 @@ module pdu_slice
   logic [5:0][7:0]         r_early;
   logic [5:0]              r_held_past;
   logic [1:0]              r_tag_in;
+  logic                    r_token;
+  logic                    head_token;
   logic                    r_take;
   logic                    commit_valid;
   logic                    commit_write;
@@ -237,6 +247,8 @@ module pdu_slice
     .head_seq          (head_seq),
     .head_beat_seq     (head_beat_seq),
     .head_pop          (head_pop),
+    .head_read         (head_read),
+    .head_token        (head_token),
     .fifo_reset        (fifo_reset),
     .ctx_ce            (ctx_ce),
     .ctx_we            (ctx_we),
@@ -267,6 +279,7 @@ module pdu_slice
     .r_held_past       (r_held_past),
     .r_tag_in          (r_tag_in),
     .r_take            (r_take),
+    .r_token           (r_token),
     .commit_valid      (commit_valid),
     .commit_write      (commit_write),
     .commit_conn       (commit_conn),
@@ -574,6 +587,18 @@ module pdu_slice
     .early_tag_in      (r_tag_in),
     .early_piece       (r_early),
     .early_pool        (pool_rdata[159:0]),
+    .early_take        (r_take),
+    .early_first       (r_first),
+    .early_token       (r_token),
+    .early_seq         (r_seq),
+    .early_spare_ok    (r_spare_ok),
+    .spec_valid        (head_read),
+    .spec_conn         (head_conn),
+    .spec_token        (head_token),
+    .spec_flush        (fifo_reset),
+    .spec_nvme         (head_nvme),
+    .spec_iscsi        (head_iscsi),
+    .spec_tag          (head_tag),
     .prefetch_valid    (prefetch_valid),
     .prefetch_conn     (prefetch_conn),
     .prefetch_tag      (prefetch_tag),
@@ -653,6 +678,7 @@ module pdu_slice
     .ev_valid       (ev_valid),
     .ev_ready       (ev_ready),
     .ev_data        (ev_data),
+    .ev_last        (ev_last),
     .count_index    (count_index),
     .count_value    (count_value),
     .busy           (events_busy)

@@ -28,7 +28,8 @@ module pdu_slice_events
   // EVENT PORT
   output logic         ev_valid,
   input  logic         ev_ready,
-  output logic [127:0] ev_data,
+  output logic [31:0]  ev_data,
+  output logic         ev_last,
 
   // COUNTER READS
   input  logic [2:0]   count_index,
@@ -145,18 +146,39 @@ module pdu_slice_events
 
   assign ticket_gap = done_count - queue_ticket[queue_head];
   assign head_ready = queue_count != 3'd0 && (!queue_wait[queue_head] || ticket_gap < 16'h8000);
-  assign pop = head_ready && (!ev_valid || ev_ready);
+
+  // WORD SENDER
+  // The head event leaves its entry with its first word, and the other three wait in the
+  // upper words, lowest first. Only the first word waits for the ticket.
+  logic [1:0]  word;        // words of the current event still to load
+  logic [95:0] upper;
+  logic        word_load;
+
+  assign word_load = (!ev_valid || ev_ready) && (word != 2'd0 || head_ready);
+  assign pop = word_load && word == 2'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       ev_valid <= 1'b0;
-    else if (!ev_valid || ev_ready)
-      ev_valid <= head_ready;
+      word <= '0;
+    end else begin
+      if (!ev_valid || ev_ready)
+        ev_valid <= word != 2'd0 || head_ready;
+      if (word_load)
+        word <= word == 2'd0 ? 2'd3 : word - 2'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (pop)
-      ev_data <= queue_data[queue_head];
+    if (pop) begin
+      ev_data <= queue_data[queue_head][31:0];
+      upper <= queue_data[queue_head][127:32];
+    end else if (word_load) begin
+      ev_data <= upper[31:0];
+      upper <= upper >> 32;
+    end
+    if (word_load)
+      ev_last <= word == 2'd1;
   end
 
   // COUNTERS

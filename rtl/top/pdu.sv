@@ -253,7 +253,27 @@ module pdu (
   logic          tag_swept;
   logic [7:0]    slice_ev_valid;
   logic [7:0]    slice_ev_ready;
-  logic [1023:0] slice_ev_data;
+  logic [255:0]  slice_ev_data;
+  logic [7:0]    slice_ev_last;
+  logic          events_busy;
+  logic          queue_valid;
+  logic          queue_ready;
+  logic [127:0]  queue_data;
+  logic [3:0]    slice_pl_valid;
+  logic [3:0]    slice_pl_ready;
+  logic [63:0]   slice_pl_addr [4];
+  logic [255:0]  slice_pl_data [4];
+  logic [31:0]   slice_pl_be [4];
+  logic [7:0]    relay_held;
+  logic [3:0]    relay_left;
+  logic [3:0]    pair_reset_n;
+  logic [7:0]    slice_rx_reset_n;
+  logic [3:0]    pair_fence_req;
+  logic [10:0]   pair_fence_tag [4];
+  logic [63:0]   west_addr;
+  logic [31:0]   west_len;
+  logic [63:0]   east_addr;
+  logic [31:0]   east_len;
   logic [7:0]    host_req;
   logic          host_we;
   logic [7:0]    host_addr;
@@ -305,17 +325,70 @@ module pdu (
     .host_pending      (host_pending),
     .tag_work_pending  (tag_work_pending),
     .tag_fence_pending (tag_fence_pending),
-    .events_pending    (ev_valid),
+    .events_pending    ({ev_valid, events_busy}),
+    .relay_held        (relay_held),
+    .relay_left        (relay_left),
     .gate_open         (gate_open)
+  );
+
+  // LANE PAIR STAGES
+  // The resets and the fence reach each lane pair through a register stage beside its channel, because the
+  // synchronizers in the spine and the tag unit are up to 500 um from a slice's pins.
+  pdu_pair_stage u_pair_stage0 (
+    .core_clk         (core_root),
+    .core_reset_n     (core_reset_n),
+    .gate_rx_rst_n    (gate_rx_rst_n[1:0]),
+    .tag_fence_req    (tag_fence_req),
+    .tag_fence_tag    (tag_fence_tag),
+    .slice_reset_n    (pair_reset_n[0]),
+    .slice_rx_reset_n (slice_rx_reset_n[1:0]),
+    .fence_req        (pair_fence_req[0]),
+    .fence_tag        (pair_fence_tag[0])
+  );
+
+  pdu_pair_stage u_pair_stage1 (
+    .core_clk         (core_root),
+    .core_reset_n     (core_reset_n),
+    .gate_rx_rst_n    (gate_rx_rst_n[3:2]),
+    .tag_fence_req    (tag_fence_req),
+    .tag_fence_tag    (tag_fence_tag),
+    .slice_reset_n    (pair_reset_n[1]),
+    .slice_rx_reset_n (slice_rx_reset_n[3:2]),
+    .fence_req        (pair_fence_req[1]),
+    .fence_tag        (pair_fence_tag[1])
+  );
+
+  pdu_pair_stage u_pair_stage2 (
+    .core_clk         (core_root),
+    .core_reset_n     (core_reset_n),
+    .gate_rx_rst_n    (gate_rx_rst_n[5:4]),
+    .tag_fence_req    (tag_fence_req),
+    .tag_fence_tag    (tag_fence_tag),
+    .slice_reset_n    (pair_reset_n[2]),
+    .slice_rx_reset_n (slice_rx_reset_n[5:4]),
+    .fence_req        (pair_fence_req[2]),
+    .fence_tag        (pair_fence_tag[2])
+  );
+
+  pdu_pair_stage u_pair_stage3 (
+    .core_clk         (core_root),
+    .core_reset_n     (core_reset_n),
+    .gate_rx_rst_n    (gate_rx_rst_n[7:6]),
+    .tag_fence_req    (tag_fence_req),
+    .tag_fence_tag    (tag_fence_tag),
+    .slice_reset_n    (pair_reset_n[3]),
+    .slice_rx_reset_n (slice_rx_reset_n[7:6]),
+    .fence_req        (pair_fence_req[3]),
+    .fence_tag        (pair_fence_tag[3])
   );
 
   // SLICE 0
   pdu_slice u_slice0 (
     .core_clk        (slice_clk[0]),
     .rx_clk          (rx_root[0]),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (pair_reset_n[0]),
     .rx_rst_n        (rx_rst_n0),
-    .gate_rx_rst_n   (gate_rx_rst_n[0]),
+    .gate_rx_rst_n   (slice_rx_reset_n[0]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[13:0]),
@@ -332,11 +405,11 @@ module pdu (
     .rx_refuse_conn  (rx0_refuse_conn),
     .rx_refuse_seq   (rx0_refuse_seq),
     .rx_refuse_len   (rx0_refuse_len),
-    .pl_valid        (pl0_valid),
-    .pl_ready        (pl0_ready),
-    .pl_addr         (pl0_addr),
-    .pl_data         (pl0_data),
-    .pl_be           (pl0_be),
+    .pl_valid        (slice_pl_valid[0]),
+    .pl_ready        (slice_pl_ready[0]),
+    .pl_addr         (slice_pl_addr[0]),
+    .pl_data         (slice_pl_data[0]),
+    .pl_be           (slice_pl_be[0]),
     .ctx_ce          (ctx_ce[0]),
     .ctx_we          (ctx_we[0]),
     .ctx_addr        (ctx_addr[0]),
@@ -354,12 +427,13 @@ module pdu (
     .tag_resp_hit    (tag_resp_hit[0]),
     .tag_resp_addr   (tag_resp_addr[63:0]),
     .tag_resp_len    (tag_resp_len[31:0]),
-    .tag_fence_req   (tag_fence_req),
-    .tag_fence_tag   (tag_fence_tag),
+    .tag_fence_req   (pair_fence_req[0]),
+    .tag_fence_tag   (pair_fence_tag[0]),
     .tag_fence_ack   (tag_fence_ack[0]),
     .ev_valid        (slice_ev_valid[0]),
     .ev_ready        (slice_ev_ready[0]),
-    .ev_data         (slice_ev_data[127:0]),
+    .ev_data         (slice_ev_data[31:0]),
+    .ev_last         (slice_ev_last[0]),
     .host_req        (host_req[0]),
     .host_we         (host_we),
     .host_addr       (host_addr),
@@ -414,9 +488,9 @@ module pdu (
   pdu_slice u_slice1 (
     .core_clk        (slice_clk[1]),
     .rx_clk          (rx_root[1]),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (pair_reset_n[0]),
     .rx_rst_n        (rx_rst_n1),
-    .gate_rx_rst_n   (gate_rx_rst_n[1]),
+    .gate_rx_rst_n   (slice_rx_reset_n[1]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[27:14]),
@@ -433,11 +507,11 @@ module pdu (
     .rx_refuse_conn  (rx1_refuse_conn),
     .rx_refuse_seq   (rx1_refuse_seq),
     .rx_refuse_len   (rx1_refuse_len),
-    .pl_valid        (pl1_valid),
-    .pl_ready        (pl1_ready),
-    .pl_addr         (pl1_addr),
-    .pl_data         (pl1_data),
-    .pl_be           (pl1_be),
+    .pl_valid        (slice_pl_valid[1]),
+    .pl_ready        (slice_pl_ready[1]),
+    .pl_addr         (slice_pl_addr[1]),
+    .pl_data         (slice_pl_data[1]),
+    .pl_be           (slice_pl_be[1]),
     .ctx_ce          (ctx_ce[1]),
     .ctx_we          (ctx_we[1]),
     .ctx_addr        (ctx_addr[1]),
@@ -455,12 +529,13 @@ module pdu (
     .tag_resp_hit    (tag_resp_hit[1]),
     .tag_resp_addr   (tag_resp_addr[127:64]),
     .tag_resp_len    (tag_resp_len[63:32]),
-    .tag_fence_req   (tag_fence_req),
-    .tag_fence_tag   (tag_fence_tag),
+    .tag_fence_req   (pair_fence_req[0]),
+    .tag_fence_tag   (pair_fence_tag[0]),
     .tag_fence_ack   (tag_fence_ack[1]),
     .ev_valid        (slice_ev_valid[1]),
     .ev_ready        (slice_ev_ready[1]),
-    .ev_data         (slice_ev_data[255:128]),
+    .ev_data         (slice_ev_data[63:32]),
+    .ev_last         (slice_ev_last[1]),
     .host_req        (host_req[1]),
     .host_we         (host_we),
     .host_addr       (host_addr),
@@ -515,9 +590,9 @@ module pdu (
   pdu_slice u_slice2 (
     .core_clk        (slice_clk[2]),
     .rx_clk          (rx_root[2]),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (pair_reset_n[1]),
     .rx_rst_n        (rx_rst_n2),
-    .gate_rx_rst_n   (gate_rx_rst_n[2]),
+    .gate_rx_rst_n   (slice_rx_reset_n[2]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[41:28]),
@@ -534,11 +609,11 @@ module pdu (
     .rx_refuse_conn  (rx2_refuse_conn),
     .rx_refuse_seq   (rx2_refuse_seq),
     .rx_refuse_len   (rx2_refuse_len),
-    .pl_valid        (pl2_valid),
-    .pl_ready        (pl2_ready),
-    .pl_addr         (pl2_addr),
-    .pl_data         (pl2_data),
-    .pl_be           (pl2_be),
+    .pl_valid        (slice_pl_valid[2]),
+    .pl_ready        (slice_pl_ready[2]),
+    .pl_addr         (slice_pl_addr[2]),
+    .pl_data         (slice_pl_data[2]),
+    .pl_be           (slice_pl_be[2]),
     .ctx_ce          (ctx_ce[2]),
     .ctx_we          (ctx_we[2]),
     .ctx_addr        (ctx_addr[2]),
@@ -556,12 +631,13 @@ module pdu (
     .tag_resp_hit    (tag_resp_hit[2]),
     .tag_resp_addr   (tag_resp_addr[191:128]),
     .tag_resp_len    (tag_resp_len[95:64]),
-    .tag_fence_req   (tag_fence_req),
-    .tag_fence_tag   (tag_fence_tag),
+    .tag_fence_req   (pair_fence_req[1]),
+    .tag_fence_tag   (pair_fence_tag[1]),
     .tag_fence_ack   (tag_fence_ack[2]),
     .ev_valid        (slice_ev_valid[2]),
     .ev_ready        (slice_ev_ready[2]),
-    .ev_data         (slice_ev_data[383:256]),
+    .ev_data         (slice_ev_data[95:64]),
+    .ev_last         (slice_ev_last[2]),
     .host_req        (host_req[2]),
     .host_we         (host_we),
     .host_addr       (host_addr),
@@ -616,9 +692,9 @@ module pdu (
   pdu_slice u_slice3 (
     .core_clk        (slice_clk[3]),
     .rx_clk          (rx_root[3]),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (pair_reset_n[1]),
     .rx_rst_n        (rx_rst_n3),
-    .gate_rx_rst_n   (gate_rx_rst_n[3]),
+    .gate_rx_rst_n   (slice_rx_reset_n[3]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[55:42]),
@@ -635,11 +711,11 @@ module pdu (
     .rx_refuse_conn  (rx3_refuse_conn),
     .rx_refuse_seq   (rx3_refuse_seq),
     .rx_refuse_len   (rx3_refuse_len),
-    .pl_valid        (pl3_valid),
-    .pl_ready        (pl3_ready),
-    .pl_addr         (pl3_addr),
-    .pl_data         (pl3_data),
-    .pl_be           (pl3_be),
+    .pl_valid        (slice_pl_valid[3]),
+    .pl_ready        (slice_pl_ready[3]),
+    .pl_addr         (slice_pl_addr[3]),
+    .pl_data         (slice_pl_data[3]),
+    .pl_be           (slice_pl_be[3]),
     .ctx_ce          (ctx_ce[3]),
     .ctx_we          (ctx_we[3]),
     .ctx_addr        (ctx_addr[3]),
@@ -657,12 +733,13 @@ module pdu (
     .tag_resp_hit    (tag_resp_hit[3]),
     .tag_resp_addr   (tag_resp_addr[255:192]),
     .tag_resp_len    (tag_resp_len[127:96]),
-    .tag_fence_req   (tag_fence_req),
-    .tag_fence_tag   (tag_fence_tag),
+    .tag_fence_req   (pair_fence_req[1]),
+    .tag_fence_tag   (pair_fence_tag[1]),
     .tag_fence_ack   (tag_fence_ack[3]),
     .ev_valid        (slice_ev_valid[3]),
     .ev_ready        (slice_ev_ready[3]),
-    .ev_data         (slice_ev_data[511:384]),
+    .ev_data         (slice_ev_data[127:96]),
+    .ev_last         (slice_ev_last[3]),
     .host_req        (host_req[3]),
     .host_we         (host_we),
     .host_addr       (host_addr),
@@ -713,13 +790,84 @@ module pdu (
     .rdata (pool_rdata[3][511:256])
   );
 
+  // PLACEMENT RELAYS OF THE SOUTH ROW
+  // Slices 0 to 3 reach their pl ports across the north row, so each channel passes a register stage in the
+  // spine on the slice's own clock.
+  pdu_pl_relay u_pl_relay0 (
+    .core_clk    (slice_clk[0]),
+    .core_rst_n  (pair_reset_n[0]),
+    .slice_valid (slice_pl_valid[0]),
+    .slice_ready (slice_pl_ready[0]),
+    .slice_addr  (slice_pl_addr[0]),
+    .slice_data  (slice_pl_data[0]),
+    .slice_be    (slice_pl_be[0]),
+    .pl_valid    (pl0_valid),
+    .pl_ready    (pl0_ready),
+    .pl_addr     (pl0_addr),
+    .pl_data     (pl0_data),
+    .pl_be       (pl0_be),
+    .held        (relay_held[1:0]),
+    .left        (relay_left[0])
+  );
+
+  pdu_pl_relay u_pl_relay1 (
+    .core_clk    (slice_clk[1]),
+    .core_rst_n  (pair_reset_n[0]),
+    .slice_valid (slice_pl_valid[1]),
+    .slice_ready (slice_pl_ready[1]),
+    .slice_addr  (slice_pl_addr[1]),
+    .slice_data  (slice_pl_data[1]),
+    .slice_be    (slice_pl_be[1]),
+    .pl_valid    (pl1_valid),
+    .pl_ready    (pl1_ready),
+    .pl_addr     (pl1_addr),
+    .pl_data     (pl1_data),
+    .pl_be       (pl1_be),
+    .held        (relay_held[3:2]),
+    .left        (relay_left[1])
+  );
+
+  pdu_pl_relay u_pl_relay2 (
+    .core_clk    (slice_clk[2]),
+    .core_rst_n  (pair_reset_n[1]),
+    .slice_valid (slice_pl_valid[2]),
+    .slice_ready (slice_pl_ready[2]),
+    .slice_addr  (slice_pl_addr[2]),
+    .slice_data  (slice_pl_data[2]),
+    .slice_be    (slice_pl_be[2]),
+    .pl_valid    (pl2_valid),
+    .pl_ready    (pl2_ready),
+    .pl_addr     (pl2_addr),
+    .pl_data     (pl2_data),
+    .pl_be       (pl2_be),
+    .held        (relay_held[5:4]),
+    .left        (relay_left[2])
+  );
+
+  pdu_pl_relay u_pl_relay3 (
+    .core_clk    (slice_clk[3]),
+    .core_rst_n  (pair_reset_n[1]),
+    .slice_valid (slice_pl_valid[3]),
+    .slice_ready (slice_pl_ready[3]),
+    .slice_addr  (slice_pl_addr[3]),
+    .slice_data  (slice_pl_data[3]),
+    .slice_be    (slice_pl_be[3]),
+    .pl_valid    (pl3_valid),
+    .pl_ready    (pl3_ready),
+    .pl_addr     (pl3_addr),
+    .pl_data     (pl3_data),
+    .pl_be       (pl3_be),
+    .held        (relay_held[7:6]),
+    .left        (relay_left[3])
+  );
+
   // SLICE 4
   pdu_slice u_slice4 (
     .core_clk        (slice_clk[4]),
     .rx_clk          (rx_root[4]),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (pair_reset_n[2]),
     .rx_rst_n        (rx_rst_n4),
-    .gate_rx_rst_n   (gate_rx_rst_n[4]),
+    .gate_rx_rst_n   (slice_rx_reset_n[4]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[69:56]),
@@ -758,12 +906,13 @@ module pdu (
     .tag_resp_hit    (tag_resp_hit[4]),
     .tag_resp_addr   (tag_resp_addr[319:256]),
     .tag_resp_len    (tag_resp_len[159:128]),
-    .tag_fence_req   (tag_fence_req),
-    .tag_fence_tag   (tag_fence_tag),
+    .tag_fence_req   (pair_fence_req[2]),
+    .tag_fence_tag   (pair_fence_tag[2]),
     .tag_fence_ack   (tag_fence_ack[4]),
     .ev_valid        (slice_ev_valid[4]),
     .ev_ready        (slice_ev_ready[4]),
-    .ev_data         (slice_ev_data[639:512]),
+    .ev_data         (slice_ev_data[159:128]),
+    .ev_last         (slice_ev_last[4]),
     .host_req        (host_req[4]),
     .host_we         (host_we),
     .host_addr       (host_addr),
@@ -818,9 +967,9 @@ module pdu (
   pdu_slice u_slice5 (
     .core_clk        (slice_clk[5]),
     .rx_clk          (rx_root[5]),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (pair_reset_n[2]),
     .rx_rst_n        (rx_rst_n5),
-    .gate_rx_rst_n   (gate_rx_rst_n[5]),
+    .gate_rx_rst_n   (slice_rx_reset_n[5]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[83:70]),
@@ -859,12 +1008,13 @@ module pdu (
     .tag_resp_hit    (tag_resp_hit[5]),
     .tag_resp_addr   (tag_resp_addr[383:320]),
     .tag_resp_len    (tag_resp_len[191:160]),
-    .tag_fence_req   (tag_fence_req),
-    .tag_fence_tag   (tag_fence_tag),
+    .tag_fence_req   (pair_fence_req[2]),
+    .tag_fence_tag   (pair_fence_tag[2]),
     .tag_fence_ack   (tag_fence_ack[5]),
     .ev_valid        (slice_ev_valid[5]),
     .ev_ready        (slice_ev_ready[5]),
-    .ev_data         (slice_ev_data[767:640]),
+    .ev_data         (slice_ev_data[191:160]),
+    .ev_last         (slice_ev_last[5]),
     .host_req        (host_req[5]),
     .host_we         (host_we),
     .host_addr       (host_addr),
@@ -919,9 +1069,9 @@ module pdu (
   pdu_slice u_slice6 (
     .core_clk        (slice_clk[6]),
     .rx_clk          (rx_root[6]),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (pair_reset_n[3]),
     .rx_rst_n        (rx_rst_n6),
-    .gate_rx_rst_n   (gate_rx_rst_n[6]),
+    .gate_rx_rst_n   (slice_rx_reset_n[6]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[97:84]),
@@ -960,12 +1110,13 @@ module pdu (
     .tag_resp_hit    (tag_resp_hit[6]),
     .tag_resp_addr   (tag_resp_addr[447:384]),
     .tag_resp_len    (tag_resp_len[223:192]),
-    .tag_fence_req   (tag_fence_req),
-    .tag_fence_tag   (tag_fence_tag),
+    .tag_fence_req   (pair_fence_req[3]),
+    .tag_fence_tag   (pair_fence_tag[3]),
     .tag_fence_ack   (tag_fence_ack[6]),
     .ev_valid        (slice_ev_valid[6]),
     .ev_ready        (slice_ev_ready[6]),
-    .ev_data         (slice_ev_data[895:768]),
+    .ev_data         (slice_ev_data[223:192]),
+    .ev_last         (slice_ev_last[6]),
     .host_req        (host_req[6]),
     .host_we         (host_we),
     .host_addr       (host_addr),
@@ -1020,9 +1171,9 @@ module pdu (
   pdu_slice u_slice7 (
     .core_clk        (slice_clk[7]),
     .rx_clk          (rx_root[7]),
-    .core_rst_n      (core_reset_n),
+    .core_rst_n      (pair_reset_n[3]),
     .rx_rst_n        (rx_rst_n7),
-    .gate_rx_rst_n   (gate_rx_rst_n[7]),
+    .gate_rx_rst_n   (slice_rx_reset_n[7]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[111:98]),
@@ -1061,12 +1212,13 @@ module pdu (
     .tag_resp_hit    (tag_resp_hit[7]),
     .tag_resp_addr   (tag_resp_addr[511:448]),
     .tag_resp_len    (tag_resp_len[255:224]),
-    .tag_fence_req   (tag_fence_req),
-    .tag_fence_tag   (tag_fence_tag),
+    .tag_fence_req   (pair_fence_req[3]),
+    .tag_fence_tag   (pair_fence_tag[3]),
     .tag_fence_ack   (tag_fence_ack[7]),
     .ev_valid        (slice_ev_valid[7]),
     .ev_ready        (slice_ev_ready[7]),
-    .ev_data         (slice_ev_data[1023:896]),
+    .ev_data         (slice_ev_data[255:224]),
+    .ev_last         (slice_ev_last[7]),
     .host_req        (host_req[7]),
     .host_we         (host_we),
     .host_addr       (host_addr),
@@ -1126,12 +1278,12 @@ module pdu (
     .tag_req_conn      (tag_req_conn),
     .tag_resp          (tag_resp),
     .tag_resp_hit      (tag_resp_hit),
-    .tag_resp_addr     (tag_resp_addr),
-    .tag_resp_len      (tag_resp_len),
     .tag_fence_req     (tag_fence_req),
     .tag_fence_tag     (tag_fence_tag),
     .tag_fence_ack     (tag_fence_ack),
     .tag_fence_pending (tag_fence_pending),
+    .relay_held        (relay_held),
+    .relay_left        (relay_left),
     .tag_swept         (tag_swept),
     .tag_cmd_req       (tag_cmd_req),
     .tag_cmd_write     (tag_cmd_write),
@@ -1155,6 +1307,26 @@ module pdu (
     .rdata (table_rdata)
   );
 
+  // TAG ANSWER COPIES
+  // Every slice takes the same address and length. They are registered once for the west lanes (slices 0, 1,
+  // 4 and 5) and once for the east lanes, so each copy can stand in the spine towards its pair channel.
+  pdu_tag_answer u_answer_west (
+    .core_clk      (tag_clk),
+    .table_rdata   (table_rdata[95:0]),
+    .tag_resp_addr (west_addr),
+    .tag_resp_len  (west_len)
+  );
+
+  pdu_tag_answer u_answer_east (
+    .core_clk      (tag_clk),
+    .table_rdata   (table_rdata[95:0]),
+    .tag_resp_addr (east_addr),
+    .tag_resp_len  (east_len)
+  );
+
+  assign tag_resp_addr = {east_addr, east_addr, west_addr, west_addr, east_addr, east_addr, west_addr, west_addr};
+  assign tag_resp_len = {east_len, east_len, west_len, west_len, east_len, east_len, west_len, west_len};
+
   // EVENT QUEUE
   pdu_event_queue u_events (
     .core_clk       (events_clk),
@@ -1162,9 +1334,25 @@ module pdu (
     .slice_ev_valid (slice_ev_valid),
     .slice_ev_ready (slice_ev_ready),
     .slice_ev_data  (slice_ev_data),
-    .ev_valid       (ev_valid),
-    .ev_ready       (ev_ready),
-    .ev_data        (ev_data)
+    .slice_ev_last  (slice_ev_last),
+    .relay_held     (relay_held),
+    .relay_left     (relay_left),
+    .port_valid     (queue_valid),
+    .port_ready     (queue_ready),
+    .port_data      (queue_data),
+    .busy           (events_busy)
+  );
+
+  // The ev port's registers stand at the east edge, apart from the queue in the spine.
+  pdu_ev_port u_ev_port (
+    .core_clk    (events_clk),
+    .core_rst_n  (core_reset_n),
+    .queue_valid (queue_valid),
+    .queue_ready (queue_ready),
+    .queue_data  (queue_data),
+    .ev_valid    (ev_valid),
+    .ev_ready    (ev_ready),
+    .ev_data     (ev_data)
   );
 
   // REGISTER FILE

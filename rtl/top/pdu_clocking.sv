@@ -31,7 +31,9 @@ module pdu_clocking (
   input  logic [7:0]  host_pending,
   input  logic        tag_work_pending,
   input  logic        tag_fence_pending,
-  input  logic        events_pending,
+  input  logic [1:0]  events_pending,          // queue, port stage
+  input  logic [7:0]  relay_held,              // port register and spare of each south relay
+  input  logic [3:0]  relay_left,
   output logic        gate_open
 );
 
@@ -148,11 +150,16 @@ module pdu_clocking (
 
   // CONTROLLER INPUTS
   // Every input from outside the clock root lands on a flop here before any logic, so the controller's gates
-  // see local flops only. The busy and swept flags of a north-row slice and the ev port's valid travel about
-  // 500 um, so they take a first flop in the spine (the spine_ names) and reach the controller a cycle later.
+  // see local flops only. The busy and swept flags of a north-row slice, the south relays' flags and the ev
+  // port's valid travel about 500 um, so they take a first flop in the spine (the spine_ names) and reach the
+  // controller a cycle later. A south slice's gate stays open while its relay holds a write or has just
+  // passed one on, because the relay runs on the slice's clock.
   logic [7:0] spine_busy;
   logic [7:0] spine_swept;
-  logic       spine_events;
+  logic [1:0] spine_events;
+  logic [7:0] spine_relay_held;
+  logic [3:0] spine_relay_left;
+  logic [3:0] relay_busy;
   logic [7:0] busy_seen;
   logic [7:0] swept_seen;
   logic [7:0] host_seen;
@@ -167,12 +174,20 @@ module pdu_clocking (
     spine_busy <= gate_busy;
     spine_swept <= gate_swept;
     spine_events <= events_pending;
+    spine_relay_held <= relay_held;
+    spine_relay_left <= relay_left;
+  end
+
+  always_comb begin
+    for (int relay = 0; relay < 4; relay++) begin
+      relay_busy[relay] = (|spine_relay_held[2*relay +: 2]) | spine_relay_left[relay];
+    end
   end
 
   always_ff @(posedge core_root) begin
-    busy_seen <= spine_busy;
+    busy_seen <= spine_busy | {4'd0, relay_busy};
     swept_seen <= spine_swept;
-    events_seen <= spine_events;
+    events_seen <= |spine_events;
     host_seen <= host_pending;
     rx_run_seen <= gate_rx_rst_n;
     tag_work_seen <= tag_work_pending;

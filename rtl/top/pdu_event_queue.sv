@@ -6,151 +6,183 @@ module pdu_event_queue (
   // SLICE EVENTS
   input  logic [7:0]        slice_ev_valid,
   output logic [7:0]        slice_ev_ready,
-  input  logic [8*128-1:0]  slice_ev_data,
+  input  logic [8*32-1:0]   slice_ev_data,
+  input  logic [7:0]        slice_ev_last,
 
-  // EV PORT
-  output logic              ev_valid,
-  input  logic              ev_ready,
-  output logic [127:0]      ev_data
+  // PLACEMENT RELAYS OF SLICES 0 TO 3
+  input  logic [7:0]        relay_held,         // port register and spare of each relay
+  input  logic [3:0]        relay_left,
+
+  // EV PORT STAGE
+  output logic              port_valid,
+  input  logic              port_ready,
+  output logic [127:0]      port_data,
+
+  output logic              busy
 );
 
-  // The port register and its spare at the east edge hold two events, so the store has two fewer than the queue.
-  localparam int unsigned QUEUE_DEPTH = 16;
-  localparam int unsigned STORE_DEPTH = QUEUE_DEPTH - 2;
+  // The queue holds eight events besides the slices' buffers: the store, the head register here and the two
+  // entries of the port stage.
+  localparam int unsigned QUEUE_DEPTH = 8;
+  localparam int unsigned STORE_DEPTH = QUEUE_DEPTH - 3;
 
-  // SLICE HANDSHAKE
-  // Each slice's event lands on a register of its own in the spine before the merge, because the west lanes'
-  // events arrive after some 230 um of wire and leave no time for the select behind them. An event is
-  // pushed the cycle after the slice handed it over.
-  logic [7:0]   accepted;
-  logic [7:0]   landed;
-  logic [127:0] landed_data [8];
+  // LANDING
+  // Every slice signal lands on a plain register in the spine before any logic, because the west
+  // lanes' words arrive after some 230 um of wire. A copy of the ready register lands beside them, so
+  // a word is known to be taken a cycle after its handshake.
+  logic [7:0]  valid_seen;
+  logic [7:0]  ready_seen;
+  logic [7:0]  last_seen;
+  logic [31:0] word_seen [8];
+  logic [7:0]  accepted;
+  logic [7:0]  completed;
+
+  always_ff @(posedge core_clk) begin
+    valid_seen <= slice_ev_valid;
+    ready_seen <= slice_ev_ready;
+    last_seen <= slice_ev_last;
+    for (int slice = 0; slice < 8; slice++) begin
+      word_seen[slice] <= slice_ev_data[32*slice +: 32];
+    end
+  end
+
+  assign accepted = valid_seen & ready_seen;
+  assign completed = accepted & last_seen;
+
+  // SLICE BUFFERS
+  // Each slice has two buffers. Words fill one of them, lowest word first, while the merge takes the
+  // older full one, so a slice that sends an event every four cycles is never held back here.
+  logic [1:0]   filled [8];              // words in the buffer being filled
+  logic [1:0]   full [8];
+  logic [7:0]   fill_side;
+  logic [7:0]   take_side;               // the older event of the slice
+  logic [127:0] buffer [8][2];
+  logic [7:0]   take;
+  logic [7:0]   started;
+  logic [1:0]   filled_next [8];
+  logic [1:0]   full_next [8];           // full buffers after this cycle
+  logic [3:0]   words_next [8];
+
+  always_comb begin
+    for (int slice = 0; slice < 8; slice++) begin
+      started[slice] = filled[slice] != 2'd0 || full[slice] != 2'd0;
+      filled_next[slice] = completed[slice] ? 2'd0 : filled[slice] + 2'(accepted[slice]);
+      full_next[slice] = 2'(full[slice][0]) + 2'(full[slice][1]) + 2'(completed[slice]) - 2'(take[slice]);
+      words_next[slice] = {full_next[slice], filled_next[slice]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int slice = 0; slice < 8; slice++) begin
+      if (!core_rst_n) begin
+        filled[slice] <= '0;
+        full[slice] <= '0;
+        fill_side[slice] <= 1'b0;
+        take_side[slice] <= 1'b0;
+      end else begin
+        filled[slice] <= filled_next[slice];
+        if (completed[slice]) begin
+          full[slice][fill_side[slice]] <= 1'b1;
+          fill_side[slice] <= !fill_side[slice];
+        end
+        if (take[slice]) begin
+          full[slice][take_side[slice]] <= 1'b0;
+          take_side[slice] <= !take_side[slice];
+        end
+      end
+    end
+  end
+
+  // Each word position is written through a constant part-select, because a variable one reached
+  // the written netlist as a shift by a negative amount, which the two-state simulator read as zero.
+  always_ff @(posedge core_clk) begin
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int position = 0; position < 4; position++) begin
+        if (accepted[slice] && filled[slice] == 2'(position)) begin
+          buffer[slice][fill_side[slice]][32*position +: 32] <= word_seen[slice];
+        end
+      end
+    end
+  end
+
+  // A word is seen only when it lands, so ready counts a word for the cycle in which it is high and
+  // stays high only while the two buffers have room for every word that may still land.
+  always_ff @(posedge core_clk) begin
+    for (int slice = 0; slice < 8; slice++) begin
+      if (!core_rst_n) begin
+        slice_ev_ready[slice] <= 1'b0;
+      end else begin
+        slice_ev_ready[slice] <= (words_next[slice] + 4'(slice_ev_ready[slice])) < 4'd8;
+      end
+    end
+  end
+
+  // PLACEMENT HOLD
+  // A south slice's writes reach its port through a relay in the spine, so the slice's handshake is
+  // not yet the port's. An event of such a slice waits in its buffer until every write that the relay
+  // held two cycles before the event's last word landed has left at the port. The relay's flags and
+  // its leave pulse land here on plain registers, and the flags take one more so that both are two
+  // cycles old. A write that the event reports was handed to the relay at least four cycles before
+  // the last word landed, because the slice sends the first word only after that handshake.
+  logic [1:0] held_seen [4];
+  logic [1:0] held_before [4];
+  logic [3:0] left_seen;
+  logic [1:0] relay_wait [4];
+  logic [7:0] waiting;
+
+  always_ff @(posedge core_clk) begin
+    for (int relay = 0; relay < 4; relay++) begin
+      held_seen[relay] <= relay_held[2*relay +: 2];
+      held_before[relay] <= held_seen[relay];
+    end
+    left_seen <= relay_left;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int relay = 0; relay < 4; relay++) begin
+        relay_wait[relay] <= '0;
+      end
+    end else begin
+      for (int relay = 0; relay < 4; relay++) begin
+        if (completed[relay]) begin
+          relay_wait[relay] <= 2'(held_before[relay][0]) + 2'(held_before[relay][1]) - 2'(left_seen[relay]);
+        end else if (relay_wait[relay] != 2'd0) begin
+          relay_wait[relay] <= relay_wait[relay] - 2'(left_seen[relay]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    waiting = '0;
+    for (int relay = 0; relay < 4; relay++) begin
+      waiting[relay] = relay_wait[relay] != 2'd0;
+    end
+  end
+
+  // MERGE
+  // One slice a cycle is chosen, round-robin over the slices whose older event may leave, and the choice is
+  // registered. The event is pushed from its buffer in the next cycle. That buffer is the one behind the
+  // slice's take side by then, and a word can be written into it two edges after the choice at the earliest.
+  logic [7:0]   eligible;
+  logic [7:0]   priority_mask;
+  logic [7:0]   ahead [8];
+  logic [7:0]   chosen;
+  logic         room;
   logic         push;
   logic [127:0] push_data;
-
-  assign accepted = slice_ev_valid & slice_ev_ready;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      landed <= '0;
-    end else begin
-      landed <= accepted;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    for (int slice = 0; slice < 8; slice++) begin
-      landed_data[slice] <= slice_ev_data[128*slice +: 128];
-    end
-  end
-
-  assign push = |landed;
-
   logic [2:0]   push_slice;
+  logic [2:0]   stored;
 
-  // The slice is hardened once and cannot know its own number, so its events
-  // leave the slice field at zero and the queue writes it here.
   always_comb begin
-    push_data = '0;
-    push_slice = '0;
     for (int slice = 0; slice < 8; slice++) begin
-      push_data = push_data | (landed_data[slice] & {128{landed[slice]}});
-      push_slice = push_slice | (3'(slice) & {3{landed[slice]}});
-    end
-    push_data[6:4] = push_slice;
-  end
-
-  // EAST EDGE
-  // Only the port register and its spare see ev_ready. The store in the spine hands an event over
-  // whenever the spare is empty, which it knows from the spare's register alone, so the ready pin
-  // reaches no logic beyond the east edge. The spare is always empty when an event is handed over.
-  logic         spare_valid;
-  logic [127:0] spare_data;
-  logic         pop;
-  logic         load_output;
-  logic         hand_over;
-  logic [127:0] hand_over_data;
-
-  assign pop = ev_valid && ev_ready;
-  assign load_output = !ev_valid || pop;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      ev_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else begin
-      ev_valid <= !load_output || spare_valid || hand_over;
-      spare_valid <= !load_output && (spare_valid || hand_over);
+      eligible[slice] = full[slice][take_side[slice]] && !waiting[slice];
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (load_output && (spare_valid || hand_over)) begin
-      ev_data <= spare_valid ? spare_data : hand_over_data;
-    end
-  end
+  assign room = ({1'b0, stored} + {3'd0, push}) < 4'(STORE_DEPTH);
 
-  always_ff @(posedge core_clk) begin
-    if (hand_over) begin
-      spare_data <= hand_over_data;
-    end
-  end
-
-  // STORE
-  logic [127:0] store [STORE_DEPTH];
-  logic [3:0]   write_index;
-  logic [3:0]   read_index;
-  logic [3:0]   stored;
-  logic         store_empty;
-  logic         from_store;
-  logic         to_store;
-
-  assign store_empty = (stored == 4'd0);
-  assign hand_over = !spare_valid && (!store_empty || push);
-  assign hand_over_data = store_empty ? push_data : store[read_index];
-  assign from_store = hand_over && !store_empty;
-  assign to_store = push && !(hand_over && store_empty);
-
-  always_ff @(posedge core_clk) begin
-    if (to_store) begin
-      store[write_index] <= push_data;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      write_index <= '0;
-      read_index <= '0;
-      stored <= '0;
-    end else begin
-      if (to_store) begin
-        write_index <= (write_index == 4'(STORE_DEPTH - 1)) ? 4'd0 : write_index + 4'd1;
-      end
-      if (from_store) begin
-        read_index <= (read_index == 4'(STORE_DEPTH - 1)) ? 4'd0 : read_index + 4'd1;
-      end
-      stored <= stored + {3'd0, to_store} - {3'd0, from_store};
-    end
-  end
-
-  // SLICE GRANT
-  logic [4:0] occupancy;
-  logic       room;
-  logic [7:0] priority_mask;
-  logic [7:0] ahead [8];
-  logic [7:0] waiting;
-  logic [7:0] grant;
-
-  // Room is judged without this cycle's pop, so the ev_ready pin stays off the grant path. An event handed
-  // over in this cycle is counted by its grant, which a slice always takes because it holds ev_valid until
-  // then, so the slices' pins stay off the grant path as well.
-  assign occupancy = {1'b0, stored} + {4'd0, ev_valid} + {4'd0, spare_valid} + {4'd0, push} + {4'd0, |slice_ev_ready};
-  assign room = (occupancy < 5'(QUEUE_DEPTH));
-
-  assign waiting = slice_ev_valid & ~accepted;
-
-  // The order of the slices is decoded from the registered mask, so that the slices' valid pins reach the
-  // grant through two gates. Slices above the last grant come first, in index order, then the rest.
   always_comb begin
     for (int slice = 0; slice < 8; slice++) begin
       for (int other = 0; other < 8; other++) begin
@@ -165,39 +197,129 @@ module pdu_event_queue (
 
   always_comb begin
     for (int slice = 0; slice < 8; slice++) begin
-      grant[slice] = waiting[slice] && !(|(waiting & ahead[slice])) && room;
+      take[slice] = eligible[slice] && !(|(eligible & ahead[slice])) && room;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      slice_ev_ready <= '0;
       priority_mask <= '0;
+      chosen <= '0;
     end else begin
-      slice_ev_ready <= grant;
-      // The grant has one bit set, so the slices above it are an OR of the grant bits below each.
-      if (|grant) begin
+      chosen <= take;
+      if (|take) begin
         for (int slice = 0; slice < 8; slice++) begin
-          priority_mask[slice] <= |(grant & ((8'd1 << slice) - 8'd1));
+          priority_mask[slice] <= |(take & ((8'd1 << slice) - 8'd1));
         end
       end
     end
   end
 
-  // QUEUE ASSERTIONS
-  port_event_held: assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
-    (ev_valid && !ev_ready) |=> (ev_valid && $stable(ev_data))
-  ) else $error("ev_valid or ev_data changed before the event was taken");
+  // The slice is hardened once and cannot know its own number, so its events leave the slice field
+  // at zero and the queue writes it here.
+  always_comb begin
+    push_data = '0;
+    push_slice = '0;
+    for (int slice = 0; slice < 8; slice++) begin
+      push_data = push_data | (buffer[slice][!take_side[slice]] & {128{chosen[slice]}});
+      push_slice = push_slice | (3'(slice) & {3{chosen[slice]}});
+    end
+    push_data[6:4] = push_slice;
+  end
 
-  spare_behind_port: assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
-    spare_valid |-> ev_valid
-  ) else $error("spare entry held with the port register empty");
+  assign push = |chosen;
+
+  // STORE AND HEAD
+  // The head register starts the long way to the port stage at the east edge. Its ready is a
+  // register there, so the store sees the port's pin only through that stage.
+  logic [127:0] store [STORE_DEPTH];
+  logic [2:0]   write_index;
+  logic [2:0]   read_index;
+  logic         store_empty;
+  logic         head_load;
+  logic         from_store;
+  logic         to_store;
+
+  assign store_empty = (stored == 3'd0);
+  assign head_load = !port_valid || port_ready;
+  assign from_store = head_load && !store_empty;
+  assign to_store = push && !(head_load && store_empty);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= !head_load || !store_empty || push;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (head_load) begin
+      port_data <= store_empty ? push_data : store[read_index];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (to_store) begin
+      store[write_index] <= push_data;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      stored <= '0;
+    end else begin
+      if (to_store) begin
+        write_index <= (write_index == 3'(STORE_DEPTH - 1)) ? 3'd0 : write_index + 3'd1;
+      end
+      if (from_store) begin
+        read_index <= (read_index == 3'(STORE_DEPTH - 1)) ? 3'd0 : read_index + 3'd1;
+      end
+      stored <= stored + {2'd0, to_store} - {2'd0, from_store};
+    end
+  end
+
+  // GATE
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= (|accepted) || (|started) || push || port_valid || !store_empty;
+    end
+  end
+
+  // QUEUE ASSERTIONS
+  // The queue's state means nothing until a reset has reached it, which from power-up is some cycles
+  // after the first edge. The assertions wait for a mark that only the reset writes, so a start from
+  // all ones never matches it and a random start matches it once in 65,536. The mark feeds the
+  // assertions alone and leaves no cell in the netlist.
+  localparam logic [15:0] RESET_MARK = 16'h5A3C;
+
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
 
   store_never_overflows: assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
-    to_store |-> (from_store || stored < 4'(STORE_DEPTH))
+    @(posedge core_clk) disable iff (!core_rst_n || reset_mark != RESET_MARK)
+    to_store |-> (from_store || stored < 3'(STORE_DEPTH))
   ) else $error("event store written while full");
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_words
+    word_lands_in_room: assert property (
+      @(posedge core_clk) disable iff (!core_rst_n || reset_mark != RESET_MARK)
+      accepted[slice] |-> !full[slice][fill_side[slice]]
+    ) else $error("word of slice %0d landed on a full buffer", slice);
+
+    last_is_fourth: assert property (
+      @(posedge core_clk) disable iff (!core_rst_n || reset_mark != RESET_MARK)
+      accepted[slice] |-> (last_seen[slice] == (filled[slice] == 2'd3))
+    ) else $error("ev_last of slice %0d not on the fourth word", slice);
+  end
 
 endmodule

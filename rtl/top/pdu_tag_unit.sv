@@ -9,14 +9,14 @@ module pdu_tag_unit (
   input  logic [8*8-1:0]   tag_req_conn,
   output logic [7:0]       tag_resp,
   output logic [7:0]       tag_resp_hit,
-  output logic [8*64-1:0]  tag_resp_addr,
-  output logic [8*32-1:0]  tag_resp_len,
 
   // FENCE AND SWEEP
   output logic             tag_fence_req,
   output logic [10:0]      tag_fence_tag,
   input  logic [7:0]       tag_fence_ack,
   output logic             tag_fence_pending,
+  input  logic [7:0]       relay_held,         // port register and spare of each south relay
+  input  logic [3:0]       relay_left,
   output logic             tag_swept,
 
   // HOST COMMANDS
@@ -54,31 +54,42 @@ module pdu_tag_unit (
   end
 
   // PENDING LOOKUPS
-  // A request lands on a register before it joins the arbitration, because the wire from a slice takes most
-  // of a cycle. The table is read one cycle after tag_req at the earliest.
+  // A request lands on plain registers before anything else sees it, because the wire from a slice
+  // takes most of a cycle. Its tag and connection are kept from there while it waits, and the table
+  // is read one cycle after the landing at the earliest.
   logic [7:0]      landed;
+  logic [8*11-1:0] landed_tag;
+  logic [8*8-1:0]  landed_conn;
   logic [7:0]      pending;
   logic [7:0]      request;
   logic [8*11-1:0] held_tag;
   logic [8*8-1:0]  held_conn;
+  logic [8*11-1:0] request_tag;
+  logic [8*8-1:0]  request_conn;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      landed <= '0;
-    end else begin
-      landed <= tag_req;
+    landed <= tag_req;
+    landed_tag <= tag_req_tag;
+    landed_conn <= tag_req_conn;
+  end
+
+  // The landing registers take no reset. A slice's tag_req is reset a cycle after this unit, and no
+  // lookup is granted before the sweep has ended.
+  assign request = landed | pending;
+
+  always_ff @(posedge core_clk) begin
+    for (int slice = 0; slice < 8; slice++) begin
+      if (landed[slice]) begin
+        held_tag[11*slice +: 11] <= landed_tag[11*slice +: 11];
+        held_conn[8*slice +: 8] <= landed_conn[8*slice +: 8];
+      end
     end
   end
 
-  assign request = landed | pending;
-
-  // Keep each slice's tag and connection, because the request fields are only valid with the pulse.
-  always_ff @(posedge core_clk) begin
+  always_comb begin
     for (int slice = 0; slice < 8; slice++) begin
-      if (tag_req[slice]) begin
-        held_tag[11*slice +: 11] <= tag_req_tag[11*slice +: 11];
-        held_conn[8*slice +: 8] <= tag_req_conn[8*slice +: 8];
-      end
+      request_tag[11*slice +: 11] = landed[slice] ? landed_tag[11*slice +: 11] : held_tag[11*slice +: 11];
+      request_conn[8*slice +: 8] = landed[slice] ? landed_conn[8*slice +: 8] : held_conn[8*slice +: 8];
     end
   end
 
@@ -148,7 +159,7 @@ module pdu_tag_unit (
     lookup_tag = '0;
     for (int slice = 0; slice < 8; slice++) begin
       if (lookup_grant[slice]) begin
-        lookup_tag = lookup_tag | held_tag[11*slice +: 11];
+        lookup_tag = lookup_tag | request_tag[11*slice +: 11];
       end
     end
   end
@@ -161,8 +172,10 @@ module pdu_tag_unit (
   assign table_wdata = {9'd0, tag_cmd_entry & {108{tag_swept}}};
 
   // RESPONSES
-  // The answer is registered here, beside the table, and reaches the slices a cycle after the read. The SRAM's
-  // access time and up to 500 um of wire to a north-row slice do not fit one cycle together.
+  // The pulse and the hit are registered here, beside the table, and reach the slices a cycle after the read.
+  // The address and length take the same edge in a copy for each side in the spine (pdu_tag_answer), outside
+  // this unit's region, because the SRAM's access time and up to 500 um of wire to a north-row slice do not fit
+  // one cycle together.
   logic [7:0] answer;
 
   always_ff @(posedge core_clk) begin
@@ -185,7 +198,7 @@ module pdu_tag_unit (
   always_ff @(posedge core_clk) begin
     for (int slice = 0; slice < 8; slice++) begin
       if (lookup_grant[slice]) begin
-        granted_conn[8*slice +: 8] <= held_conn[8*slice +: 8];
+        granted_conn[8*slice +: 8] <= request_conn[8*slice +: 8];
       end
     end
   end
@@ -205,35 +218,6 @@ module pdu_tag_unit (
     end
   end
 
-  // Every slice takes the same address and length. They are registered once for the west lanes (slices 0, 1,
-  // 4 and 5) and once for the east lanes, so each copy's nets branch only to the pair channels on its own side
-  // and the spine still carries one copy through each of its halves.
-  logic [63:0] west_addr;
-  logic [31:0] west_len;
-  logic [63:0] east_addr;
-  logic [31:0] east_len;
-
-  always_ff @(posedge core_clk) begin
-    if (|answer) begin
-      west_addr <= table_rdata[63:0];
-      west_len <= table_rdata[95:64];
-      east_addr <= table_rdata[63:0];
-      east_len <= table_rdata[95:64];
-    end
-  end
-
-  always_comb begin
-    for (int slice = 0; slice < 8; slice++) begin
-      if (slice % 4 < 2) begin
-        tag_resp_addr[64*slice +: 64] = west_addr;
-        tag_resp_len[32*slice +: 32] = west_len;
-      end else begin
-        tag_resp_addr[64*slice +: 64] = east_addr;
-        tag_resp_len[32*slice +: 32] = east_len;
-      end
-    end
-  end
-
   // HOST READ
   always_ff @(posedge core_clk) begin
     if (host_reading) begin
@@ -242,9 +226,62 @@ module pdu_tag_unit (
   end
 
   // FENCE
-  logic fence_done;
+  // The acknowledges land on plain registers. A south slice acknowledges once its writes have reached
+  // its relay in the spine, so the fence then also waits for every write that the relay held two
+  // cycles before all acknowledges had landed, the cycle whose handshakes the last one counted. The
+  // relay's flags land here on two registers and its leave pulse on one, so both describe that
+  // cycle. The relay passes its writes in order, so each leave pulse after it takes a counted write.
+  logic [7:0] ack_seen;
+  logic [1:0] held_seen [4];
+  logic [1:0] held_before [4];
+  logic [3:0] left_seen;
+  logic       acked;                    // every acknowledge of the fence has landed
+  logic       counted;                  // the relays' writes were counted in an earlier cycle
+  logic [1:0] relay_wait [4];
+  logic [1:0] relay_count [4];
+  logic [1:0] relay_left_over [4];      // counted writes still in each relay after this cycle
+  logic       relays_clear;
+  logic       fence_done;
 
-  assign fence_done = tag_fence_req && (&tag_fence_ack);
+  always_ff @(posedge core_clk) begin
+    ack_seen <= tag_fence_ack;
+    for (int relay = 0; relay < 4; relay++) begin
+      held_seen[relay] <= relay_held[2*relay +: 2];
+      held_before[relay] <= held_seen[relay];
+    end
+    left_seen <= relay_left;
+  end
+
+  assign acked = tag_fence_req && (&ack_seen);
+
+  always_comb begin
+    relays_clear = 1'b1;
+    for (int relay = 0; relay < 4; relay++) begin
+      if (counted) begin
+        relay_count[relay] = relay_wait[relay];
+      end else begin
+        relay_count[relay] = 2'(held_before[relay][0]) + 2'(held_before[relay][1]);
+      end
+      relay_left_over[relay] = relay_count[relay] - 2'(left_seen[relay] && relay_count[relay] != 2'd0);
+      relays_clear = relays_clear && relay_left_over[relay] == 2'd0;
+    end
+  end
+
+  assign fence_done = acked && relays_clear;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      counted <= 1'b0;
+    end else begin
+      counted <= acked && !fence_done;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int relay = 0; relay < 4; relay++) begin
+      relay_wait[relay] <= relay_left_over[relay];
+    end
+  end
 
   // A new fence is raised only once every acknowledge of the previous one has dropped. The request rises the
   // cycle after the table write, because an answer read before the write is still in the response register
@@ -261,7 +298,7 @@ module pdu_tag_unit (
       end
       if (fence_done) begin
         tag_fence_req <= 1'b0;
-      end else if (tag_fence_pending && !(|tag_fence_ack)) begin
+      end else if (tag_fence_pending && !(|ack_seen)) begin
         tag_fence_req <= 1'b1;
       end
     end

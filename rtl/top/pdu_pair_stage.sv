@@ -1,0 +1,23 @@
+// Register stage beside a lane pair for the resets and the fence that reach its two slices.
+module pdu_pair_stage (
+  input  logic        core_clk,                  // ungated branch
+  input  logic        core_reset_n,
+  input  logic [1:0]  gate_rx_rst_n,
+  input  logic        tag_fence_req,
+  input  logic [10:0] tag_fence_tag,
+  output logic        slice_reset_n,
+  output logic [1:0]  slice_rx_reset_n,
+  output logic        fence_req,
+  output logic [10:0] fence_tag
+);
+
+  // Plain copies without a reset term. Each level is a cycle older at the slices than at the
+  // units in the centre column, which the reset rules and the fence count.
+  always_ff @(posedge core_clk) begin
+    slice_reset_n <= core_reset_n;
+    slice_rx_reset_n <= gate_rx_rst_n;
+    fence_req <= tag_fence_req;
+    fence_tag <= tag_fence_tag;
+  end
+
+endmodule

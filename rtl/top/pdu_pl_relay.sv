@@ -1,0 +1,95 @@
+// Two-entry register stage at the north edge on the placement channel of a south-row slice.
+module pdu_pl_relay (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+
+  // SLICE SIDE
+  input  logic         slice_valid,
+  output logic         slice_ready,
+  input  logic [63:0]  slice_addr,
+  input  logic [255:0] slice_data,
+  input  logic [31:0]  slice_be,
+
+  // PORT SIDE
+  output logic         pl_valid,
+  input  logic         pl_ready,
+  output logic [63:0]  pl_addr,
+  output logic [255:0] pl_data,
+  output logic [31:0]  pl_be,
+
+  // WRITES HELD
+  output logic [1:0]   held,                     // one flag per entry
+  output logic         left                      // a write left at the port in the cycle before
+);
+
+  localparam int WIDTH = 64 + 256 + 32;
+
+  logic [WIDTH-1:0] incoming;
+  logic [WIDTH-1:0] entry [2];
+  logic [1:0]       entry_valid;
+  logic [1:0]       entry_valid_next;
+  logic             write_slot;
+  logic             read_slot;
+  logic             push;
+  logic             take;
+
+  assign incoming = {slice_be, slice_data, slice_addr};
+
+  // PORT SIDE
+  // The port shows the entry under the read pointer through a mux. pl_ready then reaches only
+  // the two valid flags and the pointers, never the 352 entry registers or their clock gates,
+  // because an input with 355 ps outside cannot also fan out to a whole entry in the same cycle.
+  assign {pl_be, pl_data, pl_addr} = entry[read_slot];
+  assign pl_valid = entry_valid[read_slot];
+
+  // HANDSHAKES
+  assign push = slice_valid && slice_ready;
+  assign take = pl_valid && pl_ready;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      entry_valid_next[slot] = (entry_valid[slot] && !(take && read_slot == slot)) || (push && write_slot == slot);
+    end
+  end
+
+  // The ready towards the slice is a register of its own, high while an entry is free.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      entry_valid <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      slice_ready <= 1'b0;
+      left <= 1'b0;
+    end else begin
+      entry_valid <= entry_valid_next;
+      write_slot <= write_slot ^ push;
+      read_slot <= read_slot ^ take;
+      slice_ready <= !(&entry_valid_next);
+      left <= take;
+    end
+  end
+
+  // ENTRIES
+  // An entry loads from the slice whenever it is empty, so its enable is a local flag alone.
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (!entry_valid[slot]) begin
+        entry[slot] <= incoming;
+      end
+    end
+  end
+
+  assign held = entry_valid;
+
+  // STAGE ASSERTIONS
+  port_write_held: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    (pl_valid && !pl_ready) |=> (pl_valid && $stable({pl_be, pl_data, pl_addr}))
+  ) else $error("pl_valid or the write changed before the port took it");
+
+  push_into_free_entry: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    push |-> !entry_valid[write_slot]
+  ) else $error("a write from the slice landed on an entry still held");
+
+endmodule
