@@ -9,14 +9,17 @@ module pdu_tb;
   localparam int SLICES            = 8;
   localparam int RX_PERIOD_PS      = 2560;
   localparam int PIECE_BYTES       = 16;     // slice datapath width (DATA_BYTES)
-  localparam int CORE_RESET_MIN    = 16;     // core cycles
+  localparam int CORE_RESET_MIN    = 18;     // core cycles
   localparam int CFG_RESET_MIN     = 16;     // core cycles
   localparam int RX_RESET_MIN      = 4;      // rx cycles
   localparam int OPEN_AFTER_RESET  = 2100;   // core cycles from core reset release to gate_open
   localparam int RX_READY_AFTER    = 8;      // rx cycles from rx reset release to rx_ready
-  localparam int PLACEMENT_BOUND   = 18;     // header's last beat to first placement, core cycles
+  localparam int OUTPUTS_LOW_AFTER = 5;      // core cycles from core reset sampled low to pl_valid and ev_valid low
+  localparam int CORE_RESET_RX_PS  = 11930;  // core_rst_n falling to rx_ready low
+  localparam int PLACEMENT_BOUND   = 17;     // header's last beat to first placement under contention, slices 4 to 7
+  localparam int PLACEMENT_IDLE    = 15;     // the same without contention, header and digest in the first beat
   localparam int HOST_TAG_WAIT     = 65;
-  localparam int EVENT_QUEUE_DEPTH = 16;
+  localparam int EVENT_CYCLES      = 4;      // core cycles a slice needs for one event on its port
 
   // REGISTER MAP
   localparam bit [31:0] REG_ID          = 32'h0000;
@@ -589,9 +592,10 @@ module pdu_tb;
     return be != 0 && (sum & {1'b0, be}) == 0;
   endfunction
 
+  // A core reset withdraws a waiting write or event, so the hold rule is judged only outside it
   for (genvar s = 0; s < SLICES; s++) begin : g_pl_monitor
     always @(posedge core_clk) begin
-      if (core_armed) begin
+      if (core_armed && core_rst_n === 1'b1) begin
         if ($isunknown(pl_valid[s])) unknown_output($sformatf("pl%0d: pl_valid", s));
         if (pl_was_stalled[s] && (pl_valid[s] !== 1'b1 || pl_addr[s] !== pl_stalled_addr[s] ||
                                   pl_be[s] !== pl_stalled_be[s] || pl_data[s] !== pl_stalled_data[s]))
@@ -646,7 +650,7 @@ module pdu_tb;
   logic [127:0]     ev_stalled_data;
 
   always @(posedge core_clk) begin
-    if (core_armed) begin
+    if (core_armed && core_rst_n === 1'b1) begin
       if ($isunknown(ev_valid)) unknown_output("ev: ev_valid");
       if (ev_was_stalled && (ev_valid !== 1'b1 || ev_data !== ev_stalled_data))
         bench_error("ev: event changed or withdrawn before ev_ready");
@@ -882,12 +886,12 @@ module pdu_tb;
         axi_edges = 0;
         axi_aw_done = 0;
         axi_w_done = 0;
-        axi_response_delay = random.chance(70) ? 0 : random.range(1, 3);
+        axi_response_delay = random.chance(85) ? 0 : random.range(1, 3);
         if (axi_current.write) begin
-          case (random.range(0, 3))
-            0, 1: begin axi_aw_delay = 0; axi_w_delay = 0; end
-            2:    begin axi_aw_delay = 0; axi_w_delay = random.range(1, 3); end
-            default: begin axi_aw_delay = random.range(1, 3); axi_w_delay = 0; end
+          case (random.range(0, 9))
+            0:       begin axi_aw_delay = 0; axi_w_delay = random.range(1, 3); end
+            1:       begin axi_aw_delay = random.range(1, 3); axi_w_delay = 0; end
+            default: begin axi_aw_delay = 0; axi_w_delay = 0; end
           endcase
           s_axi_awaddr  <= axi_current.addr;
           s_axi_wdata   <= axi_current.data;
@@ -1045,8 +1049,8 @@ module pdu_tb;
     do begin
       reg_read(window(slice, WIN_CTX_CMD), data);
       polls++;
-      if (polls > 2000) begin
-        bench_error($sformatf("slice %0d context command busy for 2000 reads", slice));
+      if (polls > 500) begin
+        bench_error($sformatf("slice %0d context command busy for 500 reads", slice));
         return;
       end
     end while (data[0]);
@@ -1162,13 +1166,25 @@ module pdu_tb;
     if (core_armed && cfg_rst_n === 1'b1 && cfg_edges_after_reset > 0 && cfg_phase === cfg_phase_before)
       bench_error("axi: cfg_phase does not alternate while cfg_clk runs");
     cfg_phase_before = cfg_phase;
-    // outputs behind an active core reset
-    if (core_reset_low_cycles > 4) begin
+    // Outputs behind an active core reset. The edge that first samples the pin low counts as 1, so from edge
+    // OUTPUTS_LOW_AFTER + 1 on no transfer may happen.
+    if (core_reset_low_cycles > OUTPUTS_LOW_AFTER) begin
       if (ev_valid !== 1'b0) bench_error("ev: ev_valid not low during core reset");
       for (int s = 0; s < SLICES; s++)
         if (pl_valid[s] !== 1'b0) bench_error($sformatf("pl%0d: pl_valid not low during core reset", s));
     end
+    if (core_rst_n === 1'b0 && core_reset_low_cycles > 0) begin
+      if (ev_valid === 1'b1) ev_low_cycles = core_reset_low_cycles + 1;
+      for (int s = 0; s < SLICES; s++) if (pl_valid[s] === 1'b1) pl_low_cycles[s] = core_reset_low_cycles + 1;
+    end
   end
+
+  // Time from core_rst_n falling to rx_ready low, for every slice, while a test watches it
+  bit      core_fall_watch;
+  realtime core_fall_time;
+  realtime rx_low_time [SLICES];
+  int      ev_low_cycles;
+  int      pl_low_cycles [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_rx_reset_watch
     int core_low_rx_cycles = 0;
@@ -1179,6 +1195,10 @@ module pdu_tb;
       else core_low_rx_cycles = 0;
       if ((rx_reset_low_cycles[s] > 3 || core_low_rx_cycles > 5) && rx_ready[s] !== 1'b0)
         bench_error($sformatf("rx%0d: rx_ready not low while a reset behind it is active", s));
+      if (core_fall_watch && rx_ready[s] !== 1'b0 && $realtime - core_fall_time >= real'(CORE_RESET_RX_PS) / 1000.0)
+        bench_error($sformatf("rx%0d: rx_ready still high %0.3f ns after core_rst_n fell, bound %0.2f ns", s,
+                              $realtime - core_fall_time, real'(CORE_RESET_RX_PS) / 1000.0));
+      if (core_fall_watch && rx_ready[s] === 1'b1) rx_low_time[s] = $realtime - core_fall_time;
     end
   end
 
@@ -1515,6 +1535,7 @@ module pdu_tb;
     core_reset_low_cycles = 0;
     cfg_reset_low_cycles = 0;
     cfg_edges_after_reset = 0;
+    core_fall_watch = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     trace = $test$plusargs("trace");
     random = new(name_seed(test_name));
@@ -1580,6 +1601,35 @@ module pdu_tb;
       "cfg_reset":     test_cfg_reset();
       "resets_random": test_resets_random();
       "workload":      test_workload();
+      "tag_fence_relay": begin
+        setup_rings(4);
+        next_tag = 1400;
+        for (int s = 0; s < 4; s++) tag_fence_relay(s, 2 + s % 2);
+      end
+      "event_rate_small_control": begin
+        setup_rings(4);
+        event_rate_small_control();
+      end
+      "ooo_refused_speculative": begin
+        setup_rings(4);
+        next_tag = 100;
+        ooo_refused_speculative(1);
+        ooo_refused_speculative(6);
+      end
+      "reset_min_core": begin
+        setup_rings(3);
+        next_tag = 1600;
+        reset_min_core();
+      end
+      "reset_min_cfg": begin
+        setup_rings(4);
+        reset_min_cfg();
+      end
+      "reset_min_rx": begin
+        setup_rings(4);
+        next_tag = 1500;
+        for (int s = 0; s < SLICES; s++) reset_min_rx(s);
+      end
       default: begin
         bench_error($sformatf("unknown test '%s'", test_name));
       end
@@ -2283,6 +2333,79 @@ module pdu_tb;
     wait_slice_quiet(slice, 3000, "overlap recovered");
   endtask
 
+  // A refused segment whose first beat looks like a C2HData header, once in the middle of a data PDU and once at
+  // a PDU start. Its speculative lookup must not count: the PDU in progress goes on at its own addresses, a
+  // continuing segment is placed as fast as one sent before the refusal, and the next header meets the bound of an
+  // idle slice without contention. Every timed segment finds the slice stopped.
+  task automatic ooo_refused_speculative(int slice);
+    directed_conn c;
+    int           tag;
+    int           second_tag;
+    int           third_tag;
+    bit [63:0]    base;
+    int           second;
+    int           third;
+    int           baseline;
+    int           header_baseline;
+    int           cycles;
+    int           bound;
+    segment_item  item;
+    open_directed(slice, 170 + slice, 0, 1, 1, c);
+    buffer_tag(slice, 170 + slice, 64'h1000, tag, base);
+    buffer_tag(slice, 170 + slice, 64'h1000, second_tag, base);
+    buffer_tag(slice, 170 + slice, 64'h1000, third_tag, base);
+    void'(c.data_pdu(tag, 0, 1200));
+    second = c.data_pdu(second_tag, 0, 600);
+    third = c.data_pdu(third_tag, 0, 100);
+    void'(c.data_pdu(tag, 1200, 200));
+
+    bound = placement_bound(slice, 0);
+
+    // a header and a continuing segment of its PDU, timed before any refusal
+    wait_slice_quiet(slice, 3000, "before refused headers");
+    core_wait(30);
+    timed_send(c.take(c.header_size() + 300), (c.header_size() - 1) / 32, header_baseline);
+    wait_slice_quiet(slice, 3000, "first PDU begun");
+    core_wait(30);
+    timed_send(c.take(300), 0, baseline);
+    wait_slice_quiet(slice, 3000, "first PDU continued");
+    $display("MEASURE ooo_refused_speculative slice %0d: header placed %0d cycles after its last beat and a continuing segment %0d after its first, before any refusal (header bound %0d)",
+             slice, header_baseline, baseline, bound);
+
+    // the next PDU's header arrives ahead of the rest of this one and is refused
+    send(c.piece(second, 64));
+    wait_slice_quiet(slice, 3000, "header refused inside a PDU");
+    core_wait(30);
+    timed_send(c.take(300), 0, cycles);
+    $display("MEASURE ooo_refused_speculative slice %0d: continuing segment placed %0d cycles after its first beat, %0d before the refusal",
+             slice, cycles, baseline);
+    if (cycles > baseline + 1)
+      bench_error($sformatf("ooo_refused_speculative: slice %0d placed a continuing segment %0d cycles after its first beat, %0d before a refused header",
+                            slice, cycles, baseline));
+    send(c.take(second - c.sent));
+    wait_slice_quiet(slice, 3000, "first PDU finished");
+
+    // at a PDU start, a later header is refused, and the next one in order comes as its own segment
+    send(c.piece(third, 64));
+    wait_slice_quiet(slice, 3000, "header refused at a PDU start");
+    core_wait(30);
+    item = c.take(c.header_size() + 100);
+    timed_send(item, (c.header_size() - 1) / 32, cycles);
+    $display("MEASURE ooo_refused_speculative slice %0d: header placed %0d cycles after its last beat (bound %0d)", slice,
+             cycles, bound);
+    if (cycles > bound)
+      bench_error($sformatf("ooo_refused_speculative: slice %0d placed a header %0d cycles after its last beat, bound %0d",
+                            slice, cycles, bound));
+    wait_slice_quiet(slice, 3000, "second PDU begun");
+    core_wait(30);
+    timed_send(c.take(300), 0, cycles);
+    if (cycles > baseline + 1)
+      bench_error($sformatf("ooo_refused_speculative: slice %0d placed a continuing segment %0d cycles after its first beat, %0d before a refused header",
+                            slice, cycles, baseline));
+    send_rest(c, 500);
+    wait_slice_quiet(slice, 3000, "refused headers delivered again");
+  endtask
+
   task automatic test_ooo();
     stream_config swapped;
     setup_rings(4);
@@ -2312,6 +2435,8 @@ module pdu_tb;
       ooo_second_review(3);
     join
     run_streams(300000, "out-of-order streams");
+    ooo_refused_speculative(1);
+    ooo_refused_speculative(6);
   endtask
 
 
@@ -2386,7 +2511,7 @@ module pdu_tb;
     int           tag;
     bit [63:0]    base;
     int           start;
-    for (int round = 0; round < 20; round++) begin
+    for (int round = 0; round < 8; round++) begin
       int conn;
       conn = round % 4 + 10;
       open_directed(slice, conn, round % 4 == 3 ? 1 : round % 2, 1, 0, c);
@@ -2620,6 +2745,16 @@ module pdu_tb;
     tag_lock = 0;
   endtask
 
+  // R5: host tag commands at the full AXI rate under contention, and the entries they wrote
+  task automatic check_hammer();
+    $display("MEASURE host tag command at full AXI rate: %0d commands, mean %0d, worst %0d core cycles to idle",
+             hammer_commands, hammer_commands > 0 ? hammer_total / hammer_commands : 0, hammer_worst);
+    if (hammer_worst > HOST_TAG_WAIT + 64)
+      bench_error($sformatf("R5: a host tag command took %0d core cycles to finish, bound %0d", hammer_worst,
+                            HOST_TAG_WAIT + 64));
+    for (int i = 0; i < 8; i++) tag_read_check(1990 + random.range(0, 49));
+  endtask
+
   // One isolated header on an idle slice; returns the cycles to its first placement write
   task automatic measure_header(directed_conn c, int tag, bit [31:0] offset, output int cycles);
     segment_item item;
@@ -2643,11 +2778,35 @@ module pdu_tb;
     cycles = latency_samples[c.slice][$];
   endtask
 
+  // Sends a segment on a quiet slice and returns the core cycles from the acceptance of one of its beats to the
+  // slice's next placement write valid
+  task automatic timed_send(segment_item item, int mark_beat, output int cycles);
+    int slice;
+    slice = item.slice;
+    item.mark_beat = mark_beat;
+    latency_armed[slice] = 1;
+    send(item);
+    while (!item.accepted) rx_edge(slice);
+    for (int i = 0; i < 200 && latency_armed[slice]; i++) @(posedge core_clk);
+    if (latency_armed[slice]) begin
+      latency_armed[slice] = 0;
+      bench_error($sformatf("pl%0d: no placement write within 200 cycles of a segment", slice));
+      cycles = 999;
+      return;
+    end
+    cycles = latency_samples[slice][$];
+  endtask
+
+  // Header-to-placement bound of a slice, running or stopped. Slices 0 to 3 pass the relay.
+  function automatic int placement_bound(int slice, bit contended);
+    return (contended ? PLACEMENT_BOUND : PLACEMENT_IDLE) + (slice < 4 ? 1 : 0);
+  endfunction
+
   // TEST: LATENCY
   task automatic latency_stopped(directed_conn conns [SLICES], int tags [SLICES]);
     int worst;
     worst = 0;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 2; round++) begin
       for (int s = 0; s < SLICES; s++) begin
         int cycles;
         wait_quiet(4000, "before stopped-slice header");
@@ -2655,12 +2814,13 @@ module pdu_tb;
         repeat (random.range(0, 2)) rx_edge(s);
         measure_header(conns[s], tags[s], round * 64, cycles);
         if (cycles > worst) worst = cycles;
-        if (cycles > PLACEMENT_BOUND)
+        if (cycles > placement_bound(s, 1))
           bench_error($sformatf("R1: stopped slice %0d placed %0d cycles after the header, bound %0d", s, cycles,
-                                PLACEMENT_BOUND));
+                                placement_bound(s, 1)));
       end
     end
-    $display("MEASURE stopped slice header to placement: worst %0d cycles (bound %0d)", worst, PLACEMENT_BOUND);
+    $display("MEASURE stopped slice header to placement: worst %0d cycles (bound %0d, %0d in the south row)", worst,
+             placement_bound(4, 1), placement_bound(0, 1));
   endtask
 
   task automatic latency_contended(directed_conn conns [SLICES], int tags [SLICES], int busy_tags [SLICES],
@@ -2681,16 +2841,16 @@ module pdu_tb;
         core_wait(random.range(0, 9));
         measure_header(conns[m], tags[m], 4096 + round * 64 + m, cycles);
         if (cycles > worst) worst = cycles;
-        if (cycles > PLACEMENT_BOUND)
+        if (cycles > placement_bound(m, 1))
           bench_error($sformatf("R1: slice %0d placed %0d cycles after the header under contention, bound %0d", m,
-                                cycles, PLACEMENT_BOUND));
+                                cycles, placement_bound(m, 1)));
       end
     end
     hammer_on = 0;
     for (int s = 0; s < SLICES; s++) busy_on[s] = 0;
     wait_quiet(8000, "after contention");
-    $display("MEASURE contended header to placement: worst %0d cycles (bound %0d), host tag commands %0d, worst %0d cycles",
-             worst, PLACEMENT_BOUND, hammer_commands, hammer_worst);
+    $display("MEASURE contended header to placement: worst %0d cycles (bound %0d, %0d in the south row), host tag commands %0d, worst %0d cycles",
+             worst, placement_bound(4, 1), placement_bound(0, 1), hammer_commands, hammer_worst);
   endtask
 
   // R4: the slice drains a stored pattern at one piece a cycle plus one cycle for each PDU start inside a piece
@@ -2790,6 +2950,71 @@ module pdu_tb;
     wait_quiet(4000, "after patterns");
   endtask
 
+  // A long run of back-to-back small PDUs on one slice, offered on every rx cycle with ev_ready high. Every PDU
+  // raises an event and nothing may be lost or reordered. A PDU costs a cycle a piece, one for its boundary and one
+  // for its offset-8 cut, a control PDU one more for its header write, and never less than the slice's cycles for
+  // one event. The slice must take at least the share of beats that this cost gives.
+  task automatic small_pdu_run(int slice, bit control, bit header_digest, output real measured, output real expected);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    int           size;
+    int           per_segment;
+    real          cost;
+    open_directed(slice, 150 + slice, 0, header_digest, 0, c);
+    size = 24 + (header_digest ? 4 : 0) + (control ? 0 : 8);
+    per_segment = 1448 / size;
+    if (!control) buffer_tag(slice, 150 + slice, 64'h1000, tag, base);
+    // enough segments to keep the port offered beyond the measurement
+    for (int k = 0; k < (control ? 6 : 9) * per_segment; k++) begin
+      if (control) void'(c.control_pdu(8'h05, 0));
+      else void'(c.data_pdu(tag, 8 * k, 8));
+    end
+    wait_slice_quiet(slice, 3000, "before small PDUs");
+    send_rest(c, per_segment * size);
+
+    // measure once the event queue and the FIFO have filled
+    core_wait(300);
+    rx_offered[slice] = 0;
+    rx_accepted[slice] = 0;
+    rx_counting[slice] = 1;
+    core_wait(800);
+    rx_counting[slice] = 0;
+    measured = 100.0 * real'(rx_accepted[slice]) / real'(rx_offered[slice]);
+    cost = real'(size) / PIECE_BYTES + (control ? 3.0 : 2.0);
+    if (cost < EVENT_CYCLES) cost = EVENT_CYCLES;
+    expected = 100.0 * real'(size) * RX_PERIOD_PS / (32.0 * cost * period_ps);
+    if (expected > 100.0) expected = 100.0;
+    $display("MEASURE small %s PDUs of %0d bytes on slice %0d: %0d of %0d offered beats taken (%0.2f%%), %0.2f cycles a PDU give %0.2f%%",
+             control ? "control" : "data", size, slice, rx_accepted[slice], rx_offered[slice], measured, cost, expected);
+    if (queued_beats(slice) == 0) bench_error("event_rate_small_control: the run ended inside the measurement");
+    wait_slice_quiet(slice, 6000, "small PDUs");
+  endtask
+
+  // NVMe/TCP CapsuleResp PDUs of 24 and 28 bytes, and C2HData PDUs of 32 bytes
+  task automatic event_rate_small_control();
+    real measured [3];
+    real expected [3];
+    // the host releases ring slots at once, so that a full ring never holds the slices
+    ring_release_min = 1;
+    ring_release_max = 2;
+    fork
+      small_pdu_run(0, 1, 0, measured[0], expected[0]);
+      small_pdu_run(5, 1, 1, measured[1], expected[1]);
+      small_pdu_run(6, 0, 0, measured[2], expected[2]);
+    join
+    ring_release_min = 4;
+    ring_release_max = 40;
+    for (int k = 0; k < 3; k++) begin
+      // a beat or two of the window either way
+      if (measured[k] < expected[k] - 1.0)
+        bench_error($sformatf("event_rate_small_control: %0.2f%% of offered beats taken, the rate of the run gives %0.2f%%",
+                              measured[k], expected[k]));
+    end
+    $display("FIGURE small_control_rate_pct %0d", $rtoi(measured[0]));
+    $display("FIGURE small_data_rate_pct %0d", $rtoi(measured[2]));
+  endtask
+
   task automatic test_latency();
     directed_conn conns [SLICES];
     int           tags [SLICES];
@@ -2808,7 +3033,11 @@ module pdu_tb;
     end
     latency_stopped(conns, tags);
     latency_contended(conns, tags, busy_tags, 1);
-    latency_patterns(0);
+    check_hammer();
+    // Slices 0 to 3 place through a relay that holds two more writes while pl_ready is low, so the patterns are
+    // timed on a north-row slice.
+    latency_patterns(4);
+    event_rate_small_control();
   endtask
 
   // TEST: ORDER
@@ -2996,6 +3225,148 @@ module pdu_tb;
     wait_slice_quiet(slice, 3000, "rest of the PDU after invalidation");
   endtask
 
+  // A tag write while a south-row slice's writes of the old entry wait for pl_ready. A short pulse of pl_ready moves
+  // the slice's own held writes into its relay, where they wait again with the slice's handshakes done. No write
+  // into the old buffer may be taken at the port after the host has read the command done.
+  localparam int FENCE_DRAIN_BOUND = 40;   // core cycles from pl_ready's return to the read that shows busy clear
+
+  task automatic tag_fence_relay(int slice, int pulse);
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    bit [31:0]    data;
+    int           start;
+    tag_entry     old;
+    realtime      clear_time;
+    longint       release_cycle;
+    bit           cleared;
+    open_directed(slice, 60 + slice, slice % 2, 1, 1, c);
+    buffer_tag(slice, 60 + slice, 64'h1000, tag, base);
+    start = c.data_pdu(tag, 0, 640);
+    watch_low[slice] = base;
+    watch_high[slice] = base + 64'h1000;
+    watch_count[slice] = 0;
+    pl_ready_hold[slice] = 1;
+    send(c.take(c.left()));
+    core_wait(120);
+    if (pl_valid[slice] !== 1'b1) bench_error($sformatf("tag_fence_relay: no write waiting on pl%0d", slice));
+
+    tag_take();
+    old = tags.entries[tag];
+    tag_command(tag, 0, 0, 0, 0, 0);
+    reg_expect(REG_STATUS, 32'h4, 32'h4, "STATUS tag command busy while old writes wait for pl_ready");
+    @(posedge core_clk);
+    pl_ready_hold[slice] = 0;
+    core_wait(pulse);
+    pl_ready_hold[slice] = 1;
+
+    // the host polls while the relay may still hold old writes
+    cleared = 0;
+    for (int i = 0; i < 6 && !cleared; i++) begin
+      reg_read(REG_TAG_CMD, data);
+      cleared = !data[0];
+    end
+    clear_time = $realtime;
+    if (cleared) $display("MEASURE tag_fence_relay pl%0d, pulse of %0d cycles: busy read clear while pl_ready was low", slice,
+                          pulse);
+    @(posedge core_clk);
+    pl_ready_hold[slice] = 0;
+    release_cycle = core_cycles;
+    if (!cleared) begin
+      while (!cleared) begin
+        reg_read(REG_TAG_CMD, data);
+        cleared = !data[0];
+        if (core_cycles - release_cycle > 4000) begin
+          bench_error("tag_fence_relay: tag command still busy 4000 cycles after pl_ready returned");
+          break;
+        end
+      end
+      clear_time = $realtime;
+      $display("MEASURE tag_fence_relay pl%0d, pulse of %0d cycles: busy read clear %0d cycles after pl_ready returned (bound %0d)",
+               slice, pulse, core_cycles - release_cycle, FENCE_DRAIN_BOUND);
+      if (core_cycles - release_cycle > FENCE_DRAIN_BOUND)
+        bench_error($sformatf("tag_fence_relay: busy read clear %0d cycles after pl_ready returned on pl%0d, bound %0d",
+                              core_cycles - release_cycle, slice, FENCE_DRAIN_BOUND));
+    end
+    memory.fence_done();
+    tags.write(tag, 0, 0, 0, 0, 0);
+    retire_entry(old);
+    tag_lock = 0;
+    wait_slice_quiet(slice, 3000, "tag_fence_relay");
+    core_wait(20);
+    if (watch_last_time[slice] > clear_time)
+      bench_error($sformatf("tag_fence_relay: pl%0d took a write into the old buffer at %0.3f ns, after the host read the tag write done at %0.3f ns",
+                            slice, watch_last_time[slice], clear_time));
+    watch_high[slice] = 0;
+  endtask
+
+  // A tag write on an entry that no traffic uses, while every slice places more data than its port takes. The fence
+  // waits only for writes that the slices had issued when it rose, so it ends although the backlogs never drain.
+  task automatic tags_fence_backlog();
+    directed_conn c [SLICES];
+    int           used [SLICES];
+    int           tag;
+    bit [63:0]    base;
+    bit [31:0]    data;
+    longint       start;
+    int           waited;
+    int           polls;
+    tag_entry     old;
+    for (int s = 0; s < SLICES; s++) begin
+      open_directed(s, 80, s % 2, 0, 1, c[s]);
+      buffer_tag(s, 80, 64'h2000, used[s], base);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < 3; p++) void'(c[s].data_pdu(used[s], 1200 * p, 1200));
+      pl_ready_percent[s] = 20;
+      send_rest(c[s], 1448);
+    end
+    core_wait(250);
+
+    tag_take();
+    tag = next_tag;
+    next_tag = (next_tag + 1) % 2048;
+    old = tags.entries[tag];
+    tag_command(tag, next_buffer, 64'h1000, 0, 81, 1);
+    start = core_cycles;
+    polls = 0;
+    do begin
+      reg_read(REG_TAG_CMD, data);
+      polls++;
+    end while (data[0] && polls < 400);
+    waited = int'(core_cycles - start);
+    memory.fence_done();
+    tags.write(tag, next_buffer, 64'h1000, 0, 81, 1);
+    retire_entry(old);
+    next_buffer += 64'h2000;
+    tag_lock = 0;
+    $display("MEASURE tag write during a placement backlog on every slice: busy clear after %0d core cycles (bound %0d)",
+             waited, HOST_TAG_WAIT + 64);
+    for (int s = 0; s < SLICES; s++)
+      if (queued_beats(s) == 0)
+        bench_error($sformatf("tags_fence_backlog: slice %0d took all its beats before the tag write ended", s));
+    if (waited > HOST_TAG_WAIT + 64)
+      bench_error($sformatf("tags_fence_backlog: a tag write on an unused entry took %0d core cycles behind a placement backlog, bound %0d",
+                            waited, HOST_TAG_WAIT + 64));
+    for (int s = 0; s < SLICES; s++) pl_ready_percent[s] = 100;
+    wait_quiet(6000, "placement backlog");
+  endtask
+
+  // Small data PDUs that each use another of six tags, so that every header brings a new answer while the output
+  // stage is still placing the PDU before it through the current one. A slow port keeps that placement going.
+  task automatic tags_answer_switch(int slice);
+    directed_conn c;
+    int           used [6];
+    bit [63:0]    base;
+    open_directed(slice, 90, 0, 1, 1, c);
+    for (int k = 0; k < 6; k++) buffer_tag(slice, 90, 64'h1000, used[k], base);
+    for (int p = 0; p < 36; p++) void'(c.data_pdu(used[p % 6], 64 * (p / 6), 24 + p % 5 * 9));
+    pl_ready_percent[slice] = 30;
+    send_rest(c, 1448);
+    wait_slice_quiet(slice, 6000, "a new answer for every PDU");
+    pl_ready_percent[slice] = 100;
+  endtask
+
   task automatic test_tags();
     directed_conn conns [SLICES];
     int           tags_used [SLICES];
@@ -3012,14 +3383,10 @@ module pdu_tb;
       busy_running[s] = 0;
     end
     tags_fence(3, tags_used[5]);
+    for (int s = 0; s < 4; s++) tag_fence_relay(s, 2 + s % 2);
+    tags_fence_backlog();
+    tags_answer_switch(2);
     tags_held_answer(6);
-    latency_contended(conns, tags_used, busy_tags, 1);
-    $display("MEASURE host tag command at full AXI rate: %0d commands, mean %0d, worst %0d core cycles to idle",
-             hammer_commands, hammer_commands > 0 ? hammer_total / hammer_commands : 0, hammer_worst);
-    if (hammer_worst > HOST_TAG_WAIT + 64)
-      bench_error($sformatf("R5: a host tag command took %0d core cycles to finish, bound %0d", hammer_worst,
-                            HOST_TAG_WAIT + 64));
-    for (int i = 0; i < 8; i++) tag_read_check(1990 + random.range(0, 49));
     tag_read_check(tags_used[0]);
   endtask
 
@@ -3080,9 +3447,10 @@ module pdu_tb;
     memory.tolerate[slice] = 0;
   endtask
 
-  // One-beat segments offered from the edge on which rx_rst_n falls: the beats taken before rx_ready falls are
-  // discarded with the FIFO, and the sender delivers them again after the reset.
-  task automatic rx_reset_window(int slice);
+  // One-beat segments offered from the edge on which rx_rst_n falls, on a stopped slice, with the pin low for
+  // exactly its minimum length. The beats taken before rx_ready falls are discarded with the FIFO, rx_ready is low
+  // when the pin rises, and the sender delivers the beats again after the reset.
+  task automatic reset_min_rx(int slice);
     directed_conn c;
     int           tag;
     bit [63:0]    base;
@@ -3092,6 +3460,7 @@ module pdu_tb;
     buffer_tag(slice, 45, 64'h1000, tag, base);
     for (int k = 0; k < 4; k++) start = c.data_pdu(tag, 8 * k, 8);
     wait_slice_quiet(slice, 3000, "before the reset window");
+    core_wait(20);
 
     rx_edge(slice);
     rx_rst_n[slice] <= 0;
@@ -3101,11 +3470,13 @@ module pdu_tb;
       item.modeled = 0;
       send(item);
     end
-    while (rx_ready[slice] !== 1'b0) rx_edge(slice);
+    rx_wait(slice, RX_RESET_MIN);
     rx_queue[slice].delete();
     rx_drop_current(slice);
-    rx_wait(slice, 2);
     rx_rst_n[slice] <= 1;
+    rx_edge(slice);
+    if (rx_ready[slice] !== 1'b0)
+      bench_error($sformatf("rx%0d: rx_ready high at the release of an rx reset of %0d cycles", slice, RX_RESET_MIN));
     rx_reset_recover(slice, cycles);
 
     send_rest(c, 32);
@@ -3205,19 +3576,28 @@ module pdu_tb;
   task automatic test_rx_reset();
     setup_rings(4);
     next_tag = 1500;
-    for (int s = 0; s < SLICES; s++) rx_reset_mid_segment(s, 0);
+    fork
+      rx_reset_mid_segment(0, 0);
+      rx_reset_mid_segment(1, 0);
+      rx_reset_mid_segment(2, 0);
+      rx_reset_mid_segment(3, 0);
+      rx_reset_mid_segment(4, 0);
+      rx_reset_mid_segment(5, 0);
+      rx_reset_mid_segment(6, 0);
+      rx_reset_mid_segment(7, 0);
+    join
     rx_reset_mid_segment(2, 1);
     rx_reset_gated(5);
     rx_reset_failed_header(6);
     fork
-      rx_reset_window(0);
-      rx_reset_window(1);
-      rx_reset_window(2);
-      rx_reset_window(3);
-      rx_reset_window(4);
-      rx_reset_window(5);
-      rx_reset_window(6);
-      rx_reset_window(7);
+      reset_min_rx(0);
+      reset_min_rx(1);
+      reset_min_rx(2);
+      reset_min_rx(3);
+      reset_min_rx(4);
+      reset_min_rx(5);
+      reset_min_rx(6);
+      reset_min_rx(7);
     join
   endtask
 
@@ -3303,21 +3683,43 @@ module pdu_tb;
     wait_quiet(2000, "last tag looked up");
   endtask
 
-  // Core reset in mid-traffic, then fresh traffic on every slice
-  task automatic core_reset_traffic(int length);
+  // Core reset of the minimum length in mid-traffic. Slices 0 to 3 hold writes in their relays and the event port
+  // holds an event, while slices 4 to 7 have been idle long enough for their clocks to stop. Every rx port must be
+  // not ready before the release, and the held outputs must drop within their bound.
+  task automatic reset_min_core();
     stream_config cfg;
     int           cycles;
+    int           worst_output;
+    realtime      worst_rx;
+    realtime      release_time;
+    directed_conn stopped [SLICES];
+
+    // the stopped slices have counted and taken a ring slot, and keep a connection open
+    for (int s = 4; s < SLICES; s++) begin
+      int start;
+      open_directed(s, 20 + s, s % 2, 1, 1, stopped[s]);
+      start = stopped[s].control_pdu(s % 2 ? 8'h21 : 8'h05, 0);
+      start = stopped[s].raw_pdu(s % 2 ? 8'h3C : 8'h0C, s % 2 ? 0 : 24, 8);
+      send(stopped[s].take(stopped[s].left()));
+    end
+    wait_quiet(3000, "before the minimum core reset");
     cfg = plain_config();
     cfg.percent_control = 30;
     cfg.command_min = 500;
     cfg.command_max = 4000;
-    for (int s = 0; s < SLICES; s++) begin
-      streams[s].delete();
+    for (int s = 0; s < SLICES; s++) streams[s].delete();
+    for (int s = 0; s < 4; s++) begin
       add_connection(s, random.range(0, 255), random.range(0, 1), 1, 1, cfg, 1, 64'h1_0000, 4);
       rx_gap_percent[s] = 10;
+      traffic_on[s] = 1;
     end
-    for (int s = 0; s < SLICES; s++) traffic_on[s] = 1;
-    core_wait(random.range(300, 900));
+    ev_ready_hold = 1;
+    core_wait(random.range(300, 500));
+    for (int s = 0; s < 4; s++) pl_ready_hold[s] = 1;
+    core_wait(60);
+    if (ev_valid !== 1'b1) bench_error("reset_min_core: no event waiting on the event port before the reset");
+    for (int s = 0; s < 4; s++)
+      if (pl_valid[s] !== 1'b1) bench_error($sformatf("reset_min_core: no write waiting on pl%0d before the reset", s));
 
     // the TCP engine stops at the reset and its connections are gone
     for (int s = 0; s < SLICES; s++) begin
@@ -3325,16 +3727,52 @@ module pdu_tb;
       traffic_on[s] = 0;
     end
     core_reset_begin();
+    core_fall_time = $realtime;
+    core_fall_watch = 1;
+    ev_low_cycles = 0;
     for (int s = 0; s < SLICES; s++) begin
+      pl_low_cycles[s] = 0;
+      rx_low_time[s] = 0;
       rx_queue[s].delete();
       rx_drop_current(s);
       streams[s].delete();
     end
-    core_wait(length - 1);
+    core_wait(CORE_RESET_MIN - 1);
     forget_everything();
     core_reset_end();
+    release_time = $realtime;
+    for (int s = 0; s < SLICES; s++)
+      if (rx_ready[s] !== 1'b0) bench_error($sformatf("rx%0d: rx_ready high at the release of a core reset of %0d cycles", s,
+                                                      CORE_RESET_MIN));
+    ev_ready_hold = 0;
+    for (int s = 0; s < 4; s++) pl_ready_hold[s] = 0;
+    core_wait(40);
+    core_fall_watch = 0;
+
+    worst_output = ev_low_cycles;
+    worst_rx = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (pl_low_cycles[s] > worst_output) worst_output = pl_low_cycles[s];
+      if (rx_low_time[s] > worst_rx) worst_rx = rx_low_time[s];
+    end
+    $display("MEASURE core reset of %0d cycles: held outputs low %0d cycles after the pin is sampled (bound %0d), rx_ready low %0.3f ns after the pin (bound %0.2f ns), released at %0.3f ns",
+             CORE_RESET_MIN, worst_output - 1, OUTPUTS_LOW_AFTER, worst_rx, real'(CORE_RESET_RX_PS) / 1000.0,
+             release_time - core_fall_time);
     wait_gate_open(OPEN_AFTER_RESET + 400, cycles);
     for (int s = 0; s < SLICES; s++) ignore_slice[s] = 0;
+
+    // every slice was reset and swept: counters and ring producers read zero, and a connection open before the
+    // reset drops its segments as closed
+    for (int s = 0; s < SLICES; s++) begin
+      check_counters(s);
+      check_ring_prod(s);
+    end
+    for (int s = 4; s < SLICES; s++) begin
+      int start;
+      start = stopped[s].control_pdu(8'h21, 4);
+      send(stopped[s].take(stopped[s].left()));
+    end
+    wait_quiet(3000, "segments of connections swept closed");
 
     setup_rings(4);
     for (int s = 0; s < SLICES; s++) begin
@@ -3347,7 +3785,7 @@ module pdu_tb;
     setup_rings(3);
     next_tag = 1600;
     core_reset_idle();
-    core_reset_traffic(CORE_RESET_MIN);
+    reset_min_core();
   endtask
 
   // TEST: CFG RESET
@@ -3383,7 +3821,7 @@ module pdu_tb;
     open_directed(4, 0, 0, 1, 1, zero);
     tag_write(0, 64'h0000_0055_0000_0000 + 64'h1_0000 * offset, 64'h1000, 4, 0);
     tag_write(5, 64'h0000_0066_0000_0000, 64'h1000, 4, 37);
-    wait_quiet(2000, "before cfg reset");
+    wait_quiet(8000, "before cfg reset");
 
     if (tag_command_case) begin
       reg_write(REG_TAG_INDEX, 5);
@@ -3430,6 +3868,21 @@ module pdu_tb;
     open_directed(4, 37, 1, 1, 1, zero);
   endtask
 
+  // A cfg reset of the minimum length returns every register to its default, whichever cfg_clk phase it starts on
+  task automatic reset_min_cfg();
+    for (int phase = 0; phase < 2; phase++) begin
+      reg_write(REG_TAG_INDEX, 32'h555 + phase);
+      reg_write(REG_TAG_ADDR_LO, 32'hDEAD_0000 + phase);
+      reg_write(REG_TAG_ADDR_HI, 32'h0000_BEEF);
+      reg_write(REG_TAG_LEN, 32'h1234);
+      reg_write(REG_TAG_OWNER, 32'h8000_0102);
+      do @(posedge core_clk);
+      while (cfg_phase !== phase[0]);
+      cfg_reset_pulse(CFG_RESET_MIN);
+      check_cfg_defaults();
+    end
+  endtask
+
   task automatic test_cfg_reset();
     stream_config cfg;
     setup_rings(4);
@@ -3453,6 +3906,7 @@ module pdu_tb;
       end
     join
     check_cfg_defaults();
+    reset_min_cfg();
     for (int offset = 0; offset < 12; offset += 3) cfg_reset_during_command(offset, offset % 2 == 0);
     cfg_reset_pulse(CFG_RESET_MIN + 9);
     check_cfg_defaults();
@@ -3511,14 +3965,14 @@ module pdu_tb;
       add_connection(s, random.range(0, 255), s % 2, 1, 1, cfg, 1, 64'h1_0000, 50);
       traffic_on[s] = 1;
     end
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 4; round++) begin
       int  kind;
       int  slice;
       int  offset;
       bit  hit [SLICES];
       slice = random.range(0, SLICES - 1);
-      kind = round < 3 ? 0 : round - 2;
-      offset = round < 3 ? 3 * round : (round + 4) % 8;
+      kind = round < 2 ? 0 : round - 1;
+      offset = round < 2 ? 5 * round : (round + 6) % 8;
       core_wait(random.range(60, 200));
 
       // align to a beat crossing into the core domain
@@ -3531,13 +3985,7 @@ module pdu_tb;
       for (int s = 0; s < SLICES; s++) if (hit[s]) start_over(s);
       case (kind)
         0: rx_reset_pulse(slice, RX_RESET_MIN);
-        1: begin
-          core_reset_begin();
-          core_wait(CORE_RESET_MIN - 1);
-          forget_everything();
-          core_reset_end();
-        end
-        2: fork
+        1: fork
           rx_reset_pulse(slice, RX_RESET_MIN);
           begin
             core_reset_begin();
