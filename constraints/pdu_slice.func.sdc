@@ -89,8 +89,8 @@ set_output_delay {*}$core_outside -max $share_budget [get_ports tag_fence_ack]
 set_output_delay {*}$core_outside -min 0 [get_ports tag_fence_ack]
 
 # EVENTS
-set_output_delay {*}$core_outside -max $share_budget [get_ports {ev_valid ev_data*}]
-set_output_delay {*}$core_outside -min 0 [get_ports {ev_valid ev_data*}]
+set_output_delay {*}$core_outside -max $share_budget [get_ports {ev_valid ev_data* ev_last}]
+set_output_delay {*}$core_outside -min 0 [get_ports {ev_valid ev_data* ev_last}]
 set_input_delay {*}$core_outside -max $share_budget [get_ports ev_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports ev_ready]
 

@@ -5,7 +5,11 @@
 # sign-off holds those within 30 ps of the mean arrival.
 set skew_buffer BUFx4f_ASAP7_75t_L
 
+# The framer's f_to_d1 takes 18 levels of logic from f_rotate_fields, whose gated branch
+# the tree clocks later than its own. Its paths out had 34 ps in hand after the ECO, short
+# of twice a stage, and stay within reach of setup repair after one.
 # Register, stages.
 set late_registers {
   u_placer.cache_fresh 1
+  u_framer.f_to_d1 1
 }

@@ -56,6 +56,14 @@ set_io_pin_constraint -region top:* -pin_names [port_names {pl_*}]
 set_io_pin_constraint -region right:$channel_low-$channel_high -pin_names \
   [port_names {tag_* ev_* host_* gate_* core_clk core_rst_n test_mode scan_*}]
 
+# The tag response's valid enables the cache's clock gates and the landing registers, beside
+# its address and length bits. Placed alone, it stood 50 um south of them, and its wire took
+# two repair inverters ahead of the gates' enables. The response pins are kept as one group,
+# set once because the database keeps it for the second pin placement.
+if {![llength [$block getBTermGroups]]} {
+  set_io_pin_constraint -group -pin_names [port_names {tag_resp tag_resp_hit tag_resp_addr* tag_resp_len*}]
+}
+
 # One layer in each direction, because a mirrored copy in the top can only be shifted
 # onto the tracks of one layer per direction.
 place_pins -hor_layers M4 -ver_layers M5

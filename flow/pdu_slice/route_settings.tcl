@@ -6,12 +6,16 @@ set capacity_cuts {
 }
 
 # HOLD
-# Extracted wires read hold up to 15 ps worse than global routes at the fast corner, so
-# the repair at global route keeps that much in hand.
-set routed_hold_margin 15
+# Global routes keep 10 ps of hold in hand. With 10 or 15 ps there, extraction read the
+# worst end at 6 to 8 ps either way, and the ECO pads every end under its own margin on
+# extracted wires. At 15 ps the tag cache's landing registers took a hold buffer that they
+# did not need after extraction, which cost them about 30 ps of setup at the slow corner.
+set routed_hold_margin 10
 
 # DETAILED ROUTE
-set detail_route_least_slack -15
+# Routing goes ahead within 5% of the period. The ECO stage works on the routed wires, and
+# whatever it leaves stands in the open items with its figure.
+set detail_route_least_slack -35
 set detail_route_iterations 64
 
 # ECO
