@@ -26,8 +26,8 @@ rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 sram_libs := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_2048x39,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 macro_libs = $(if $(filter pdu,$(1)),$(sram_libs))
 blackboxes = $(if $(filter pdu,$(1)),pdu_slice)
-flow_scripts = $(wildcard flow/*.tcl flow/$(1)/*.tcl tools/hooks/*.tcl)
-stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) TOOL_HOOKS=tools/hooks
+flow_scripts = $(wildcard flow/*.tcl flow/$(1)/*.tcl flow/trunk/*.tcl tools/hooks/*.tcl)
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) TOOL_HOOKS=tools/hooks SLICE_VIEWS=$(SLICE_VIEWS)
 # Detailed routing repeats exactly only at a fixed thread count.
 ROUTE_THREADS := 8
 
