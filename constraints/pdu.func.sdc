@@ -190,14 +190,15 @@ set_multicycle_path -setup 2 -end -through $host_read_pins -to [get_clocks cfg_c
 set_multicycle_path -hold 1 -end -through $host_read_pins -to [get_clocks cfg_clk]
 
 # TAG FENCE
-# The register is named by its clock pins, which synthesis finds inside the kept tag unit and the
-# layout in the flat netlist.
-set fence_tag_clocks [get_pins -hierarchical {*tag_fence_tag*/CLK}]
+# A pair stage registers tag_fence_req and tag_fence_tag on the same edge for its two slices,
+# and the paths start at its tag register.
+set fence_tag_clocks [get_pins -hierarchical {*pair_stage*fence_tag*/CLK}]
 set fence_tag_pins [get_pins {u_slice*/tag_fence_tag[*]}]
 # The tag unit loads tag_fence_tag one edge before it can raise tag_fence_req and keeps it until the
-# fence has ended. A slice registers both on the same edge and reads its copy of the tag only in the
-# cycle in which its copy of the request first shows high, so the tag is at least two core periods
-# old there. An assertion in the tag unit checks that the tag never changes while the request is high.
+# fence has ended, and the pair stage copies both every cycle, so its copies keep that order. A slice
+# registers both on the same edge and reads its copy of the tag only in the cycle in which its copy
+# of the request first shows high, so the tag is at least two core periods old there. An assertion
+# in the tag unit checks that the tag never changes while the request is high.
 set_multicycle_path -setup 2 -end -from $fence_tag_clocks -to $fence_tag_pins
 # The hold check stays at the launch edge, as for a single-cycle path.
 set_multicycle_path -hold 1 -end -from $fence_tag_clocks -to $fence_tag_pins

@@ -20,4 +20,12 @@ module pdu_pair_stage (
     fence_tag <= tag_fence_tag;
   end
 
+  // STAGE ASSERTIONS
+  // The constraints give the copied tag two cycles to reach the slices, which holds only while
+  // the tag stands still under the request.
+  fence_tag_held: assert property (
+    @(posedge core_clk) disable iff (!slice_reset_n)
+    fence_req |-> $stable(fence_tag)
+  ) else $error("fence_tag changed while fence_req was high");
+
 endmodule
