@@ -990,9 +990,17 @@ brings 628 to 635 nets through each channel's mouth next to the spine, 270 to 34
 slice, and the event data alone are about 280 of them. No net can leave the channel on the
 way: the SRAM columns stand on the slices' far sides, and over a slice the top has only
 vertical M7, which a net reaches only from an M7 pin inside the slice. The channels therefore
-overflow at global route (run 10), and this is open. Narrower slice-to-top buses, chiefly the
-event data, or pins that reach the spine by M7 are the ways out that we see. The router's
-congestion map of the top is the check.
+overflowed at global route (run 10). The slice's event port now sends four 32-bit words, which
+takes about 190 nets out of each mouth, and the top's global route after the tree has had no
+overflow in the channels since (run 15).
+
+A south lane's pl ports lie on the north edge over the whole tile, on tracks clear of the north
+lane's pins, each above its relay's port buffer. The north port strip holds the four relays and
+the port buffers, and its height is derived in the floorplan script from the largest relay's
+area (about 8 um). Stacked SRAMs stand two M4 tracks (96 nm) apart, because the wide M4
+obstruction of each macro needs 72 nm to the next one. The center column is widened until the
+last M5 supply strap pair ends at least 1 um inside the east edge, clear of the ``ev_`` and
+``s_axi_`` pins.
 
 Routing layers are M1 to M6 in the slice and M1 to M7 in the top. Power is on M8 and M9 in the
 top, fed down to the slices' M6 straps and to M5 straps over the SRAMs, whose supply pins are on

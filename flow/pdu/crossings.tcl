@@ -1,19 +1,23 @@
 # ROW CROSSINGS
-# The pl ports of the south row and the rx ports of the north row reach their slices over
-# the other row, about 221 um of SRAM column and slice where no cell can stand. Repair
-# spaces its buffers about 50 um apart and then finds room for them only at the two ends,
-# so these wires doubled back on themselves and filled the south port strip. Each of them
-# gets one strong driver at the start of the crossing instead, held beside its slice pin
-# or port, and no step buffers the wire behind it. The pl drivers stand in
-# the spine north of their slice and may be resized, and so do the drivers of the north
-# row's rx outputs (ready and refusals), above their SRAM column. The rx drivers fill the
-# south port strip under their SRAM column, which the floorplan sized for them, so they
-# keep their size. The slice's rx pins take 10 fF each, and the 275 um crossing behind a
-# BUFx8 came to 600 ps of slew with them, so each rx wire lands on a second BUFx8 in the
-# spine above its column. The rx paths still meet their clock through both buffers.
+# The pl wires of the south row and the rx wires of the north row cross the other row,
+# about 221 um of SRAM column and slice where no cell can stand. Repair spaces its buffers
+# about 50 um apart and then finds room for them only at the two ends, so these wires
+# doubled back on themselves and filled the south port strip. Each of them gets one
+# strong driver at the start of the crossing instead, held beside its slice pin or port,
+# and no step buffers the wire behind it. A south slice's pl outputs are driven from the
+# spine north of the slice up to its relay in the north port strip, and the relay's ready
+# back down to the slice from the strip. These drivers may be resized, and so may the
+# drivers of the north row's rx outputs (ready and refusals), above their SRAM column.
+# The rx drivers fill the south port strip under their SRAM column, which the floorplan
+# sized for them, so they keep their size. The slice's rx pins take 10 fF each, and the
+# 275 um crossing behind a BUFx8 came to 600 ps of slew with them, so each rx wire lands
+# on a second BUFx8 in the spine above its column. The rx paths still meet their clock
+# through both buffers.
 set pl_driver BUFx12f_ASAP7_75t_R
+set pl_port_buffer BUFx4f_ASAP7_75t_R
 set rx_driver BUFx8_ASAP7_75t_R
 set halo 2.0 ;# macro halo of the floorplan
+set row_height 0.27
 
 proc x_range {names} {
   set block [ord::get_db_block]
@@ -186,6 +190,7 @@ proc receive_crossings {name nets receiver box} {
 
 set block [ord::get_db_block]
 set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 set long_nets {}
 for {set lane 0} {$lane < 4} {incr lane} {
   set north [expr {$lane + 4}]
@@ -194,14 +199,40 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
   lassign [x_range [list u_slice$lane]] x1 x2
   set y1 [expr {[ord::dbu_to_microns [$south_box yMax]] + $halo}]
-  set pl_nets {}
-  foreach port [get_ports "pl${lane}_valid pl${lane}_addr* pl${lane}_data* pl${lane}_be*"] {
-    lappend pl_nets [get_nets -of_objects $port]
-  }
+  set pl_nets [get_nets -of_objects [get_pins "u_slice$lane/pl_valid u_slice$lane/pl_addr*
+                                               u_slice$lane/pl_data* u_slice$lane/pl_be*"]]
   foreach buffer [drive_crossings pl_crossing$lane $pl_nets $pl_driver \
       [list $x1 $y1 $x2 [expr {$y1 + 4.0}]] 0] {
     lappend long_nets [buffer_output_net $buffer]
   }
+
+  # RELAY PORTS
+  # Every port of the relay has a buffer of its own right at its pin, in the relay's
+  # region. The ready back to the slice starts the crossing from there.
+  set relay_group [$block findGroup pl_relay$lane]
+  set strip_y [expr {([ord::dbu_to_microns [$north_box yMax]] + $core_top) / 2}]
+  set port_buffers {}
+  foreach port [get_ports "pl${lane}_valid pl${lane}_addr* pl${lane}_data* pl${lane}_be* pl${lane}_ready"] {
+    set port_box [[$block findBTerm [get_name $port]] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $pl_port_buffer \
+      -location [list [ord::dbu_to_microns $port_x] $strip_y] -buffer_name port -net_name port]
+    set inst [$block findInst [get_full_name $buffer]]
+    $relay_group addInst $inst
+    lappend port_buffers [list $inst $port_x]
+  }
+
+  # The port buffers stand right under their ports in the strip's top rows, filled to 60%,
+  # so that no pl wire runs along the die's edge.
+  lassign [x_range [list u_slice$lane u_pool_lo$lane.u_macro]] tile_x1 tile_x2
+  set buffer_width [ord::dbu_to_microns [[[lindex $port_buffers 0 0] getMaster] getWidth]]
+  set buffer_rows [expr {int(ceil([llength $port_buffers] * $buffer_width / (0.6 * ($tile_x2 - $tile_x1))))}]
+  place_over_ports $port_buffers \
+    [list $tile_x1 [expr {$core_top - $buffer_rows * $row_height - 0.001}] $tile_x2 $core_top]
+  set buffer [insert_buffer -load_pins [get_pins u_slice$lane/pl_ready] -buffer_cell $pl_driver \
+    -location [list [expr {($x1 + $x2) / 2}] $strip_y] -buffer_name crossing -net_name crossing]
+  $relay_group addInst [$block findInst [get_full_name $buffer]]
+  lappend long_nets [buffer_output_net $buffer]
 
   lassign [x_range [list u_pool_lo$lane.u_macro u_ctx_main$lane.u_macro]] x1 x2
   set y2 [expr {[ord::dbu_to_microns [$south_box yMin]] - $halo}]
@@ -238,3 +269,17 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 set_dont_touch $long_nets
 puts "top: [llength $long_nets] row crossings each given one driver"
+
+# NORTH ROW PL OUTPUTS
+# A north slice's pl pins face their ports across the north strip, and each wire runs
+# straight up a few um. These outputs met hold by 34 ps at the fast corner before repair,
+# which still put one or two hold cells on each: some 1,800 cells in the strip, whose
+# wires ran along the die's edge, overflowed there and cost the outputs their setup. No
+# step buffers them.
+set north_outputs {}
+for {set lane 4} {$lane < 8} {incr lane} {
+  foreach port [get_ports "pl${lane}_valid pl${lane}_addr* pl${lane}_data* pl${lane}_be*"] {
+    lappend north_outputs [get_nets -of_objects $port]
+  }
+}
+set_dont_touch $north_outputs

@@ -63,3 +63,8 @@ set hold_buffer_percent 20
 # slow corner for the slice's own rx insertion. Plain buffers give some 15 ps a stage, so hold
 # repair also takes the delay cells, of which three or four cover a wire.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# SHIFT MODE
+# Sign-off times hold in every mode. The shift constraints alone time the rx outputs and the
+# pointer synchronizers' first stages against scan_clk, where they missed by up to 155 ps.
+set shift_scenes 1

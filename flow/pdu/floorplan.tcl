@@ -17,6 +17,12 @@ set tag_logic_channel 10.0          ;# between the first two tag SRAMs, whose pi
 set tag_gap 4.0                     ;# behind the second, for the third one's pins
 set clock_zone 20.0                 ;# under the tag SRAMs, for the root and the gates
 
+# Each SRAM's lowest pin lies 48 nm above its edge, and a wire into it came to 48 nm from the
+# M4 obstruction of the SRAM below, where that wide shape needs 72 nm. Stacked SRAMs stand
+# two M4 tracks apart, which keeps the pins on the tracks and the two obstructions 72 nm or
+# more from each other (one track apart they broke that rule between themselves).
+set sram_stack_gap 0.096
+
 proc snap {value} {
   global grid_step
   return [expr {$grid_step * ceil($value / $grid_step - 1e-9)}]
@@ -32,7 +38,7 @@ set column_width 0
 foreach {wrapper master prefix first width} $sram_column {
   set column_width [expr {max($column_width, [lindex [master_size $master] 0])}]
 }
-set column_height [ord::dbu_to_microns [sram_column_height]]
+set column_height [expr {[ord::dbu_to_microns [sram_column_height]] + ([llength $sram_column] / 5 - 1) * $sram_stack_gap}]
 set tile_height [snap [expr {max($slice_height, $column_height)}]]
 set tile_width [expr {$column_width + $sram_gap + $slice_width}]
 set pair_width [expr {2 * $tile_width + $pair_channel}]
@@ -99,10 +105,39 @@ set rx_crossings [llength [get_ports {rx4_valid rx4_data* rx4_first rx4_last rx4
 set driver_rows [expr {ceil($rx_crossings * $rx_driver_width / (0.6 * $column_width))}]
 set south_strip [snap [expr {max($port_strip, (2 + $driver_rows) * $row_height + $macro_halo)}]]
 
+# NORTH PORT STRIP
+# Each south lane's placement relay stands in the north strip above its lane, beside its
+# pl ports, with a buffer at every pl output port. The strip holds the two free edge rows,
+# as many rows as the largest relay and those buffers fill over the tile's width at 60%
+# use, and the macro halo. Flops count as their scan twins.
+set pl_port_buffer BUFx4f_ASAP7_75t_R
+set relay_area {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^u_pl_relay$lane\[./\]" [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set twin [scan_twin $master]
+    if {$twin ne ""} {
+      set master $twin
+    }
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  lappend relay_area $area
+}
+set relay_area [tcl::mathfunc::max {*}$relay_area]
+lassign [master_size $pl_port_buffer] buffer_width buffer_height
+set pl_outputs [llength [get_ports -quiet {pl0_valid pl0_addr* pl0_data* pl0_be*}]]
+set strip_area [expr {$relay_area + $pl_outputs * $buffer_width * $buffer_height}]
+set relay_rows [expr {ceil($strip_area / (0.6 * $tile_width) / $row_height)}]
+set north_strip [snap [expr {max($port_strip, (2 + $relay_rows) * $row_height + $macro_halo)}]]
+
 # CENTRE COLUMN
 # Wide enough for the three tag SRAMs in a row, and wider where the die would otherwise
 # be more than 1.2 times as tall as it is wide.
-set die_height [snap [expr {$south_strip + $port_strip + 2 * $tile_height + $spine_height}]]
+set die_height [snap [expr {$south_strip + $north_strip + 2 * $tile_height + $spine_height}]]
 set tag_row [expr {3 * $tag_width + $tag_logic_channel + $tag_gap + 2 * $macro_halo}]
 set centre_width [snap $tag_row]
 set die_width [expr {2 * $edge_margin + 2 * $pair_width + $centre_width}]
@@ -110,6 +145,18 @@ if {$die_height > $max_aspect * $die_width} {
   set centre_width [snap [expr {$centre_width + $die_height / $max_aspect - $die_width}]]
 }
 set die_width [snap [expr {2 * $edge_margin + 2 * $pair_width + $centre_width}]]
+
+# The M5 supply straps (a pair 0.336 um wide every 5.4 um from 1.08 um, in the grid) run
+# to the east edge of the core, which is the die's. At a die 605.952 um wide the last pair
+# stood on the east ports' M4 pins, and the router left some 360 violations among them.
+# The centre column grows until the last pair stands at least 1 um inside the edge.
+set m5_strap_offset 1.08
+set m5_strap_pitch 5.4
+set m5_pair_width 0.336
+while {fmod($die_width - $m5_strap_offset, $m5_strap_pitch) < $m5_pair_width + 1.0} {
+  set centre_width [expr {$centre_width + $grid_step}]
+  set die_width [snap [expr {2 * $edge_margin + 2 * $pair_width + $centre_width}]]
+}
 
 # Two free rows along the south and north edges keep the M5 straps off the pins there.
 set edge [expr {2 * $row_height}]
@@ -123,5 +170,7 @@ puts [format "top: spine nets west %d east %d, %.2f tracks/um, spine %.3f um" \
   [dict get $crossing west] [dict get $crossing east] $tracks_per_um $spine_height]
 puts [format "top: south strip %.3f um for %d rx drivers a lane in %d rows" \
   $south_strip $rx_crossings [expr {int($driver_rows)}]]
+puts [format "top: north strip %.3f um for relays of %.1f um2 and %d port buffers a lane in %d rows" \
+  $north_strip $relay_area $pl_outputs [expr {int($relay_rows)}]]
 puts [format "top: centre %.3f um, die %.3f x %.3f um, aspect %.3f" \
   $centre_width $die_width $die_height [expr {max($die_width, $die_height) / min($die_width, $die_height)}]]

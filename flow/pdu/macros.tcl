@@ -56,7 +56,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
   foreach slice [list $lane [expr {$lane + 4}]] row_y [list $south_y $north_y] {
     place_fixed [find_macro "^u_slice$slice\$"] $x $row_y $orientation
 
-    # The column stacks from the row's south edge, each macro's pin edge against the gap.
+    # The column stacks from the row's south edge, each macro's pin edge against the gap and
+    # two tracks above the macro below.
     set y $row_y
     foreach {wrapper master_name prefix first width} $sram_column {
       set inst [find_macro "^$wrapper$slice\[./\]u_macro\$"]
@@ -68,7 +69,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
         set macro_x [expr {$x + $slice_width + $sram_gap}]
       }
       place_fixed $inst $macro_x $y $column_orientation
-      set y [expr {$y + [ord::dbu_to_microns [$master getHeight]]}]
+      set y [expr {$y + [ord::dbu_to_microns [$master getHeight]] + $sram_stack_gap}]
     }
   }
 }
@@ -123,11 +124,11 @@ foreach bank {0 1 2} orientation {MY R0 R0} step [list 0 [expr {$tag_width + $ta
 # where the wires of all eight slices and of the east ports meet. Every cell of a unit
 # carries the unit's path in its name, so a region holds its gates as well as its flops.
 #
-# The reset synchronizers and the write pointer synchronizers drive pins in all eight
-# slices, whose own paths behind those pins take 340 to 460 ps. Under the tag table they
-# were 500 um from the north row, so they stand in the spine with the event queue, at
-# most 300 um from any slice. The cfg_phase port has 570 ps of its 709 ps outside, so
-# its flop stands at the port on the east edge.
+# The reset synchronizers drive pins in all eight slices, whose own paths behind those
+# pins take 340 to 460 ps. Under the tag table they were 500 um from the north row, so
+# they stand in the spine with the event queue, at most 300 um from any slice. The
+# cfg_phase port has 570 ps of its 709 ps outside, so its flop stands at the port on the
+# east edge.
 proc hold_in_region {name pattern box} {
   set block [ord::get_db_block]
   set members {}
@@ -165,43 +166,48 @@ set spine_high [expr {$spine_low + $spine_height}]
 set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
 hold_in_region east_port {^u_clocking[./]cfg_phase} \
   [list [expr {$die_right - $edge_margin - 10.0}] $spine_low [expr {$die_right - $edge_margin}] $spine_high]
-hold_in_region host_and_events {^u_(events|regs|resets)[./]|^u_clocking[./](u_wptr_sync|spine_)} \
+hold_in_region host_and_events {^u_(events|regs|resets)[./]|^u_clocking[./]spine_} \
   [list $centre_left $spine_low $centre_right $spine_high]
-hold_in_region clock_root {^u_clocking[./]} \
+hold_in_region clock_root {^u_clocking[./](?!u_wptr_sync)} \
   [list $centre_left [expr {$south_y + $macro_halo}] $centre_right [expr {$tag_y - $macro_halo}]]
 hold_in_region tag_unit {^u_tag(_table)?[./]} [list $centre_left $tag_y $centre_right $spine_low]
 
 # RELAYS AND PORT STAGES
-# Each south slice's placement relay stands in the spine right above its lane, over the
-# row of crossing drivers at the slice's edge, so that the slice's pl wires end on its
-# registers and its port side starts the crossing over the north SRAM column. The ev port
-# stage stands at the east edge beside the ev pins, between lane 3's relay and the north
-# column's rx landing and return drivers. Each pair stage stands in its pair channel,
-# where the reset and fence pins of both slices face each other.
-set relay_low [expr {$spine_low + $macro_halo + 6.0}]
-set relay_height 12.0
+# Each south slice's placement relay stands in the north port strip above its lane, beside
+# its pl ports, so that pl_ready reaches the relay's load enable in a short wire. The
+# slice's pl outputs cross the north row to the relay in a cycle of their own. The ev port
+# stage stands at the east edge beside the ev pins, clear of lane 3's pl crossing drivers
+# at the foot of the spine and of the north column's rx landing and return drivers. Each
+# pair stage stands in its pair channel, where the reset and fence pins of both slices face
+# each other.
+set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 for {set lane 0} {$lane < 4} {incr lane} {
   set slice_box [[$block findInst u_slice$lane] getBBox]
   set column_box [[find_macro "^u_pool_lo$lane\[./\]u_macro\$"] getBBox]
   set x1 [ord::dbu_to_microns [expr {min([$slice_box xMin], [$column_box xMin])}]]
   set x2 [ord::dbu_to_microns [expr {max([$slice_box xMax], [$column_box xMax])}]]
   hold_in_region pl_relay$lane "^u_pl_relay$lane\[./\]" \
-    [list $x1 $relay_low $x2 [expr {$relay_low + $relay_height}]]
+    [list $x1 [expr {$north_y + $tile_height + $macro_halo}] $x2 $core_top]
 }
 
 set ev_port_width 30.0
 set ev_port_right [expr {$die_right - $edge_margin - 10.0}]
 hold_in_region ev_port {^u_ev_port[./]} [list [expr {$ev_port_right - $ev_port_width}] \
-  [expr {$relay_low + $relay_height + $macro_halo}] $ev_port_right [expr {$spine_high - $macro_halo - 8.0}]]
+  [expr {$spine_low + 22.0}] $ev_port_right [expr {$spine_high - $macro_halo - 8.0}]]
 
+# The write pointer synchronizers of a lane pair serve its two slices alone, four bits
+# each, and stand with the pair stage. From the spine, the wires to the south row's
+# slices missed by up to 161 ps after the tree.
 for {set pair 0} {$pair < 4} {incr pair} {
   set lane [expr {2 * ($pair % 2) + 4 * ($pair / 2)}]
   set x1 [ord::dbu_to_microns [[[$block findInst u_slice$lane] getBBox] xMax]]
   set x2 [ord::dbu_to_microns [[[$block findInst u_slice[expr {$lane + 1}]] getBBox] xMin]]
   set row_y [expr {$pair < 2 ? $south_y : $north_y}]
+  set bits [join [lmap bit {0 1 2 3 4 5 6 7} {expr {4 * $lane + $bit}}] |]
   lassign $pair_stage_band low high
-  hold_in_region pair_stage$pair "^u_pair_stage$pair\[./\]" [list [expr {$x1 + $macro_halo}] \
-    [expr {$row_y + $low}] [expr {$x2 - $macro_halo}] [expr {$row_y + $high}]]
+  set pattern [format {^u_pair_stage%d[./]|^u_clocking[./]u_wptr_sync[./]stage[12]\\?\[(%s)\\?\]} $pair $bits]
+  hold_in_region pair_stage$pair $pattern [list [expr {$x1 + $macro_halo}] [expr {$row_y + $low}] \
+    [expr {$x2 - $macro_halo}] [expr {$row_y + $high}]]
 }
 
 # The clocking unit stays flat in the netlist, so its gates carry no unit's name. Such a

@@ -2,8 +2,9 @@
 # rxN_ ports lie on the south edge under lane N and plN_ ports on the north edge above
 # it, where lane N of the north row is lane N - 4 of the south row. A slice's ports on the
 # edge next to its own row sit under the slice, where the pin placer lines them up with
-# its pins. The ports of the slice in the far row sit under the SRAM column instead, so
-# their wires run straight over the column (free above M4) and turn in the spine.
+# its pins. The rx ports of the slice in the far row sit under the SRAM column instead, so
+# their wires run straight over the column (free above M4) and turn in the spine. Its pl
+# ports come from its relay in the north strip and are spread over the tile below.
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports -quiet $patterns] {
@@ -57,13 +58,19 @@ set_io_pin_constraint -region bottom:[expr {$centre_x + $macro_halo}]-[expr {$ce
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 
-# FAR-ROW RX PORTS
+# FAR-ROW PORTS
 # The pin placer packs a north lane's rx ports one track apart at the slice's end of the
 # SRAM column, and their drivers, which fill ten rows of the strip, then stood up to 15 um
 # to the side and their inputs ran along the strip. The ports are spread evenly over the
 # whole column instead, in the placer's order, so that each driver stands right above its
 # port.
-proc spread_ports {names span} {
+#
+# A south lane's pl ports are driven by its relay, which fills the north strip over the
+# whole tile. Packed over the column, some 350 of their wires ran west along the strip
+# and the die's edge, more than its tracks hold, and the router left shorts among the
+# north lane's pins there. They are spread over the whole tile instead, on the tracks that
+# the north lane's pins leave free with one track to either side.
+proc spread_ports {names span y {taken {}}} {
   set pitch 0.048
   set offset 0.012
   set block [ord::get_db_block]
@@ -73,13 +80,31 @@ proc spread_ports {names span} {
     set box [[$block findBTerm $name] getBBox]
     lappend ports [list $name [expr {[$box xMin] + [$box xMax]}]]
   }
+  set blocked {}
+  foreach name $taken {
+    set box [[$block findBTerm $name] getBBox]
+    set centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set track [expr {round(($centre - $offset) / $pitch)}]
+    foreach near [list [expr {$track - 1}] $track [expr {$track + 1}]] {
+      dict set blocked $near 1
+    }
+  }
   set first [expr {int(ceil(($x1 - $offset) / $pitch))}]
-  set tracks [expr {int(floor(($x2 - $offset) / $pitch)) - $first}]
+  set last [expr {int(floor(($x2 - $offset) / $pitch))}]
+  set free {}
+  for {set track $first} {$track < $last} {incr track} {
+    if {![dict exists $blocked $track]} {
+      lappend free $track
+    }
+  }
   set count [llength $ports]
+  if {$count > [llength $free]} {
+    error "pins: $count ports and [llength $free] free tracks in $span"
+  }
   set index 0
   foreach port [lsort -integer -index 1 $ports] {
-    set track [expr {$first + int(($index + 0.5) * $tracks / $count)}]
-    place_pin -pin_name [lindex $port 0] -layer M5 -location [list [expr {$offset + $pitch * $track}] 0] \
+    set track [lindex $free [expr {int(($index + 0.5) * [llength $free] / $count)}]]
+    place_pin -pin_name [lindex $port 0] -layer M5 -location [list [expr {$offset + $pitch * $track}] $y] \
       -pin_size {0.024 0.084} -force_to_die_boundary
     incr index
   }
@@ -89,5 +114,8 @@ for {set column 0} {$column < 4} {incr column} {
   set north [expr {$column + 4}]
   set column_span [x_span [list [find_macro "^u_pool_lo$column\[./\]u_macro\$"] \
     [find_macro "^u_ctx_main$column\[./\]u_macro\$"]]]
-  spread_ports [port_names "rx${north}_* rx_clk$north rx_rst_n$north"] $column_span
+  spread_ports [port_names "rx${north}_* rx_clk$north rx_rst_n$north"] $column_span 0
+  set tile_span [x_span [list [$block findInst u_slice$column] [find_macro "^u_pool_lo$column\[./\]u_macro\$"]]]
+  spread_ports [port_names "pl${column}_*"] $tile_span [ord::dbu_to_microns [$die yMax]] \
+    [port_names "pl${north}_*"]
 }

@@ -57,6 +57,44 @@ if {[divider_arrival] > [lindex $divider_latency 1]} {
   error "trunk: the divider's clock arrives at [format %.1f [divider_arrival]] ps, after its window"
 }
 
+# SIDE BRANCHES
+# A slice region's side tap and its slice pin are brought to one early arrival at the fast
+# corner first, the earlier of the two padded, so that the region's mean stands for both.
+# The side branch is mostly wire, which speeds up less than cells at the fast corner, and
+# the slice's pl outputs into the relay are timed for hold there. At the slow corner the
+# side branch then comes up to 20 ps before the slice.
+proc side_early {tap} {
+  set times {}
+  foreach iterm [register_sinks [output_net $tap]] {
+    lappend times [early_arrival $iterm]
+  }
+  return [mean $times]
+}
+
+proc slice_early {lane} {
+  set pin [[[ord::get_db_block] findInst u_slice$lane] findITerm core_clk]
+  return [expr {[early_arrival $pin] + [block_insertion $pin min_clock_tree_path fast]}]
+}
+
+dict for {region tap} $side_taps {
+  regexp {^slice(\d+)$} $region -> lane
+  set pin_arrival [slice_early $lane]
+  set side_arrival [side_early $tap]
+  if {$side_arrival < $pin_arrival} {
+    add_delay [list [$tap findITerm A]] [dbu_location {*}[inst_center $tap]] $pin_arrival \
+      [list side_early $tap]
+  } else {
+    set pin [[[ord::get_db_block] findInst u_slice$lane] findITerm core_clk]
+    set pin_buffer [driver_inst [$pin getNet]]
+    add_delay [list [$pin_buffer findITerm A]] [dbu_location {*}[inst_center $pin_buffer]] \
+      $side_arrival [list slice_early $lane]
+  }
+  set pin [[[ord::get_db_block] findInst u_slice$lane] findITerm core_clk]
+  lassign [register_arrivals [output_net $tap]] least side_late most
+  puts [format "trunk: region %s, fast corner slice %.1f ps, side %.1f ps; slow corner slice %.1f ps, side %.1f ps" \
+    $region [slice_early $lane] [side_early $tap] [sink_arrival $pin] $side_late]
+}
+
 # REGIONS
 # Every region's registers go to one common mean, that of the latest region. The delay
 # goes in front of the register tree alone, so that the gates and the SRAM taps keep their

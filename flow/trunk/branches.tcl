@@ -42,6 +42,42 @@ dict for {region head} [trunk_heads] {
   dict set planned_chains $region $first
 }
 
+# OTHER SINKS OF A SLICE'S GATE
+# The placement relays of the south row run on their slice's gated clock but stand in the
+# north port strip, 550 to 750 um of wire from the gate. Their registers and leaf gates
+# hang on a tap among them, fed by a chain that climbs beside the tag table and runs along
+# the strip. The tap gets a tree of its own, and its branch is balanced against the
+# slice's pin before the regions are. Left on the gate's net without a tree, they came to
+# 5 ns of slew, and the regions' balance then clocked every register of the top some 5 ns
+# late.
+set side_taps {}
+dict for {region first} $planned_chains {
+  if {![regexp {^slice(\d+)$} $region -> lane]} {
+    continue
+  }
+  set gate [regional_gate $region]
+  set others {}
+  foreach iterm [input_iterms [output_net $gate]] {
+    if {[[$iterm getInst] getId] != [$first getId]} {
+      lappend others $iterm
+    }
+  }
+  if {![llength $others]} {
+    continue
+  }
+  lassign [centroid $others] tap_x tap_y
+  set tap [insert_buffer -load_pins [lmap iterm $others {sta::db_to_sta_pin $iterm}] \
+    -buffer_cell $tap_buffer -location [dbu_location $tap_x $tap_y] -buffer_name trunk_side \
+    -net_name trunk_side]
+  lassign [inst_center $gate] gate_x gate_y
+  set centre_x [centre_lane_x $lane]
+  set way [list [list $gate_x $gate_y] [list $centre_x $gate_y] [list $centre_x $tap_y] \
+    [list $tap_x $tap_y]]
+  set chain [chain_nets [chain_to $way [list $tap] $branch_step $trunk_buffer trunk_side]]
+  widen_nets [lrange $chain 0 end-1]
+  dict set side_taps $region $tap
+}
+
 # EAST PORT BRANCH
 # The flops at the east port hang on a buffer among them, fed along the spine.
 set east_tap [[ord::get_db_block] findInst trunk_east]
@@ -92,3 +128,13 @@ if {[llength $leaf_roots]} {
 }
 clock_tree_synthesis -clk_nets $tree_roots -buf_list $tree_buffers -root_buf $tree_root \
   -max_slew $tree_max_slew -distance_between_buffers $tree_buffer_distance {*}$tree_options
+
+# A relay's registers fill a strip some 120 um long and 6 um tall. Built with the regions,
+# their tree went five to seven levels deep (170 to 223 ps), and set every region's
+# latency. With clusters of up to 64 sinks over 40 um it takes four or five levels (128 to
+# 171 ps).
+if {[dict size $side_taps]} {
+  clock_tree_synthesis -clk_nets [lmap tap [dict values $side_taps] {[output_net $tap] getName}] \
+    -buf_list $tree_buffers -root_buf $tree_root -max_slew $tree_max_slew \
+    -sink_clustering_size 64 -sink_clustering_max_diameter 40 {*}$tree_options
+}

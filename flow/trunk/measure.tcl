@@ -239,13 +239,13 @@ proc pin_slew {iterm} {
 # A block's own insertion delay behind a clock pin, from the max_clock_tree_path table of
 # its slow view (or the given one) at the slew that reaches the pin. A view written before
 # the block's tree has a single value there.
-proc block_insertion {iterm {table max_clock_tree_path}} {
+proc block_insertion {iterm {table max_clock_tree_path} {corner slow}} {
   global slice_views
   set master [[[$iterm getInst] getMaster] getName]
   set pin [[$iterm getMTerm] getName]
-  set key $master/$pin/$table
+  set key $master/$pin/$table/$corner
   if {![info exists ::block_insertion_table($key)]} {
-    set stream [open $slice_views/${master}_slow.lib]
+    set stream [open $slice_views/${master}_$corner.lib]
     set text [read $stream]
     close $stream
     set start [string first "pin(\"$pin\")" $text]
@@ -267,7 +267,7 @@ proc block_insertion {iterm {table max_clock_tree_path}} {
     set ::block_insertion_table($key) [list $slews $values]
   }
   lassign $::block_insertion_table($key) slews values
-  set slew [pin_slew $iterm]
+  set slew [expr {$corner eq "slow" ? [pin_slew $iterm] : [get_property [sta::db_to_sta_pin $iterm] slew_min]}]
   set index 0
   while {$index < [llength $slews] - 2 && $slew > [lindex $slews [expr {$index + 1}]]} {
     incr index
