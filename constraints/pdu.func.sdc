@@ -191,14 +191,16 @@ set_multicycle_path -hold 1 -end -through $host_read_pins -to [get_clocks cfg_cl
 
 # TAG FENCE
 # A pair stage registers tag_fence_req and tag_fence_tag on the same edge for its two slices,
-# and the paths start at its tag register.
-set fence_tag_clocks [get_pins -hierarchical {*pair_stage*fence_tag*/CLK}]
+# and the paths start at its tag register. The pattern matches a register's own name in the
+# synthesized netlist, where the stage is kept as a unit, and the flat name in the layout. It
+# also names the tag unit's tag register, from which every path ends at a pair stage.
+set fence_tag_clocks [get_pins -hierarchical {*fence_tag*/CLK}]
 set fence_tag_pins [get_pins {u_slice*/tag_fence_tag[*]}]
 # The tag unit loads tag_fence_tag one edge before it can raise tag_fence_req and keeps it until the
 # fence has ended, and the pair stage copies both every cycle, so its copies keep that order. A slice
 # registers both on the same edge and reads its copy of the tag only in the cycle in which its copy
-# of the request first shows high, so the tag is at least two core periods old there. An assertion
-# in the tag unit checks that the tag never changes while the request is high.
+# of the request first shows high, so the tag is at least two core periods old there. Assertions
+# in the tag unit and in the pair stage check that the tag never changes while the request is high.
 set_multicycle_path -setup 2 -end -from $fence_tag_clocks -to $fence_tag_pins
 # The hold check stays at the launch edge, as for a single-cycle path.
 set_multicycle_path -hold 1 -end -from $fence_tag_clocks -to $fence_tag_pins
