@@ -38,6 +38,12 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
 14     e3c1f33   pdu_slice  final (GDS)      -4.0 (so)  -0.022     +8.6 (so) 0 after      0     98,582 cells, 13,871 um2,  this table
                                                                              repair             73%
 14     e3c1f33   pdu        clock tree       -319.8     -16.67     -         GRT-0116     -     5,598 hold buffers         this table
+15     fc9f2f2   pdu        detailed route   -173.8     -63.2      -96.2     4 edges,     368   218,712 um2                r10_top_routed
+                            (ECO stops)      (GR)       (GR)       (GR)      free tracks
+16     ecc9786   pdu_slice  final (GDS),     -6.8 (so)  -0.010     +2.4 (so) 0 after      0     14,144 um2                 r11_slice_signoff
+                            whole sign-off                                   repair
+16     9526a17   pdu_slice  final (GDS)      +2.5 (so)  0          +5.2 (so) 0 after      0     97,302 cells, 14,238 um2,  this table
+                                                                             repair             72%
                                                                              after tree
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
@@ -82,5 +88,12 @@ Run 13 is the top's netlist of run 11 with the layout fixes of commit 874eb67 an
 constraints, at six threads (``r09_top_tree.rst``): the clock tree stage ends with hold met for
 the first time, and the global route after it overflows in the pair channels.
 
-Layout pictures: ``pdu_cts_run13.png`` (top after the tree, run 13), ``pdu_place.png`` (top, run 7), ``pdu_slice_place.png`` (slice, run 6),
+Run 15 is the top on the narrowed event port at six threads (``r10_top_routed.rst``): the pair
+channels no longer overflow, detailed routing ends with 368 violations, and the ECO stage stops
+on shorts, so there is no final layout of the top. Run 16 is the slice on the same RTL: its
+whole sign-off run (``r11_slice_signoff.rst``), and the layout with the tag response pins
+grouped and the framer's late clock stage, whose sign-off slack check reads setup +2.5 ps and
+hold +5.2 ps. Run 17 is CI's clean build of the landed change (see the README).
+
+Layout pictures: ``pdu_route_run15.png`` (routed top, run 15), ``pdu_cts_run13.png`` (top after the tree, run 13), ``pdu_place.png`` (top, run 7), ``pdu_slice_place.png`` (slice, run 6),
 ``pdu_slice_final.png`` (routed slice, run 8) and ``pdu_cts.png`` (top after the tree, run 10).
