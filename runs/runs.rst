@@ -44,6 +44,10 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
                             whole sign-off                                   repair
 16     9526a17   pdu_slice  final (GDS)      +2.5 (so)  0          +5.2 (so) 0 after      0     97,302 cells, 14,238 um2,  this table
                                                                              repair             72%
+17     c96b194   pdu_slice  final (GDS)      met (so)   0          met (so)  0 after      0     -                          this table
+                                                                             repair
+17     c96b194   pdu        global route     -649.0     -188.0     -7.1      139 edges,   -     58,437 instances placed    this table
+                            after tree                                       free tracks
                                                                              after tree
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
@@ -93,7 +97,7 @@ channels no longer overflow, detailed routing ends with 368 violations, and the 
 on shorts, so there is no final layout of the top. Run 16 is the slice on the same RTL: its
 whole sign-off run (``r11_slice_signoff.rst``), and the layout with the tag response pins
 grouped and the framer's late clock stage, whose sign-off slack check reads setup +2.5 ps and
-hold +5.2 ps. Run 17 is CI's clean build of the landed change (see the README).
+hold +5.2 ps. Run 17 is CI's clean build of commit c96b194 at four threads, 32 minutes: 10 steps pass, 3 are open. The slice's sign-off slack check passes all 30 items. The top places and passes early sign-off and the floorplan check, its tree stage ends at -75.0 ps (hold -14.1 ps), and repair at global route leaves -649 ps (the host bus acknowledge into the register file, -436 ps, and the pointer synchronizers), so the route stage stops before detailed routing.
 
 Layout pictures: ``pdu_route_run15.png`` (routed top, run 15), ``pdu_cts_run13.png`` (top after the tree, run 13), ``pdu_place.png`` (top, run 7), ``pdu_slice_place.png`` (slice, run 6),
 ``pdu_slice_final.png`` (routed slice, run 8) and ``pdu_cts.png`` (top after the tree, run 10).
