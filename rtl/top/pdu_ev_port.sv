@@ -52,15 +52,28 @@ module pdu_ev_port (
     end
   end
 
+  // The state means nothing from power-up until a reset has reached it, so the assertions wait for a
+  // mark that only the reset writes. The mark is sampled with the property, because the disable
+  // condition reads current values. It feeds the assertions alone and leaves no cell.
+  localparam logic [15:0] RESET_MARK = 16'h5A3C;
+
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
+
   // PORT ASSERTIONS
   port_event_held: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    (ev_valid && !ev_ready) |=> (ev_valid && $stable(ev_data))
+    (reset_mark == RESET_MARK && ev_valid && !ev_ready) |=> (ev_valid && $stable(ev_data))
   ) else $error("ev_valid or ev_data changed before the event was taken");
 
   spare_behind_port: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    spare_valid |-> ev_valid
+    (reset_mark == RESET_MARK && spare_valid) |-> ev_valid
   ) else $error("spare entry held with the port register empty");
 
 endmodule

@@ -291,10 +291,10 @@ module pdu_event_queue (
   end
 
   // QUEUE ASSERTIONS
-  // The queue's state means nothing until a reset has reached it, which from power-up is some cycles
-  // after the first edge. The assertions wait for a mark that only the reset writes, so a start from
-  // all ones never matches it and a random start matches it once in 65,536. The mark feeds the
-  // assertions alone and leaves no cell in the netlist.
+  // The queue's state means nothing from power-up until a reset has reached it, so the assertions
+  // wait for a mark that only the reset writes. A start from all ones never matches it and a random
+  // start matches it once in 65,536. The mark is sampled with the property, because the disable
+  // condition reads current values. It feeds the assertions alone and leaves no cell.
   localparam logic [15:0] RESET_MARK = 16'h5A3C;
 
   logic [15:0] reset_mark;
@@ -306,19 +306,19 @@ module pdu_event_queue (
   end
 
   store_never_overflows: assert property (
-    @(posedge core_clk) disable iff (!core_rst_n || reset_mark != RESET_MARK)
-    to_store |-> (from_store || stored < 3'(STORE_DEPTH))
+    @(posedge core_clk) disable iff (!core_rst_n)
+    (reset_mark == RESET_MARK && to_store) |-> (from_store || stored < 3'(STORE_DEPTH))
   ) else $error("event store written while full");
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_words
     word_lands_in_room: assert property (
-      @(posedge core_clk) disable iff (!core_rst_n || reset_mark != RESET_MARK)
-      accepted[slice] |-> !full[slice][fill_side[slice]]
+      @(posedge core_clk) disable iff (!core_rst_n)
+      (reset_mark == RESET_MARK && accepted[slice]) |-> !full[slice][fill_side[slice]]
     ) else $error("word of slice %0d landed on a full buffer", slice);
 
     last_is_fourth: assert property (
-      @(posedge core_clk) disable iff (!core_rst_n || reset_mark != RESET_MARK)
-      accepted[slice] |-> (last_seen[slice] == (filled[slice] == 2'd3))
+      @(posedge core_clk) disable iff (!core_rst_n)
+      (reset_mark == RESET_MARK && accepted[slice]) |-> (last_seen[slice] == (filled[slice] == 2'd3))
     ) else $error("ev_last of slice %0d not on the fourth word", slice);
   end
 

@@ -20,12 +20,25 @@ module pdu_pair_stage (
     fence_tag <= tag_fence_tag;
   end
 
+  // The state means nothing from power-up until a reset has reached it, so the assertions wait for a
+  // mark that only the reset writes. The mark is sampled with the property, because the disable
+  // condition reads current values. It feeds the assertions alone and leaves no cell.
+  localparam logic [15:0] RESET_MARK = 16'h5A3C;
+
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge core_clk) begin
+    if (!slice_reset_n) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
+
   // STAGE ASSERTIONS
   // The constraints give the copied tag two cycles to reach the slices, which holds only while
   // the tag stands still under the request.
   fence_tag_held: assert property (
     @(posedge core_clk) disable iff (!slice_reset_n)
-    fence_req |-> $stable(fence_tag)
+    (reset_mark == RESET_MARK && fence_req) |-> $stable(fence_tag)
   ) else $error("fence_tag changed while fence_req was high");
 
 endmodule

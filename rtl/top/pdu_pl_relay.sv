@@ -81,15 +81,28 @@ module pdu_pl_relay (
 
   assign held = entry_valid;
 
+  // The state means nothing from power-up until a reset has reached it, so the assertions wait for a
+  // mark that only the reset writes. The mark is sampled with the property, because the disable
+  // condition reads current values. It feeds the assertions alone and leaves no cell.
+  localparam logic [15:0] RESET_MARK = 16'h5A3C;
+
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
+
   // STAGE ASSERTIONS
   port_write_held: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    (pl_valid && !pl_ready) |=> (pl_valid && $stable({pl_be, pl_data, pl_addr}))
+    (reset_mark == RESET_MARK && pl_valid && !pl_ready) |=> (pl_valid && $stable({pl_be, pl_data, pl_addr}))
   ) else $error("pl_valid or the write changed before the port took it");
 
   push_into_free_entry: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    push |-> !entry_valid[write_slot]
+    (reset_mark == RESET_MARK && push) |-> !entry_valid[write_slot]
   ) else $error("a write from the slice landed on an entry still held");
 
 endmodule

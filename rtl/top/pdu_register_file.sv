@@ -373,17 +373,30 @@ module pdu_register_file (
     end
   end
 
+  // The state means nothing from power-up until a reset has reached it, so the assertions wait for a
+  // mark that only the reset writes. The mark is sampled with the property, because the disable
+  // condition reads current values. It feeds the assertions alone and leaves no cell.
+  localparam logic [15:0] RESET_MARK = 16'h5A3C;
+
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
+
   // BUS ASSERTIONS
   // Premises of the two multicycle exceptions on the slice bus.
   bus_stable_while_requested: assert property (
     @(posedge cfg_clk) disable iff (!cfg_rst_n)
-    (|host_req) |-> $stable({host_we, host_addr, host_wdata})
+    (reset_mark == RESET_MARK && |host_req) |-> $stable({host_we, host_addr, host_wdata})
   ) else $error("host bus changed while host_req was high");
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_read_stable
     read_data_stable_while_acked: assert property (
       @(posedge cfg_clk) disable iff (!cfg_rst_n)
-      (host_ack[slice] && $past(host_ack[slice])) |-> $stable(host_rdata[32*slice +: 32])
+      (reset_mark == RESET_MARK && host_ack[slice] && $past(host_ack[slice])) |-> $stable(host_rdata[32*slice +: 32])
     ) else $error("host_rdata of slice %0d changed while host_ack was high", slice);
   end
 

@@ -311,11 +311,24 @@ module pdu_tag_unit (
     end
   end
 
+  // The state means nothing from power-up until a reset has reached it, so the assertions wait for a
+  // mark that only the reset writes. The mark is sampled with the property, because the disable
+  // condition reads current values. It feeds the assertions alone and leaves no cell.
+  localparam logic [15:0] RESET_MARK = 16'h5A3C;
+
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_mark <= RESET_MARK;
+    end
+  end
+
   // Premise of the multicycle exception on tag_fence_tag: the index changes only in a cycle with the
   // request low, so a slice that first sees the request has a copy of the index two edges old.
   fence_tag_stable: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    $changed(tag_fence_tag) |-> !tag_fence_req
+    (reset_mark == RESET_MARK && $changed(tag_fence_tag)) |-> !tag_fence_req
   ) else $error("tag_fence_tag changed while tag_fence_req was high");
 
   // COMMAND HANDSHAKE
