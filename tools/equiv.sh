@@ -109,8 +109,8 @@ hints: ['$hints']"
 fi
 
 # UNITS
-# The top runs in three kinds of job: each boxed unit alone against its RTL, the rest of the top
-# with those units as boxes of the netlist's ports, and the netlist of the units against the
+# The top runs in jobs of three kinds: groups of its boxed units against their RTL, the rest of the
+# top with those units as boxes of the netlist's ports, and the netlist of the units against the
 # placed netlist. Together they cover every register and output of the placed top.
 # In the first two kinds the registers are free, and the search pairs them by name. Where the RTL
 # holds an x (the event queue reads past its last entry), that x may take any value.
@@ -124,31 +124,48 @@ unit_keys() {
 
 units=$(realpath "${UNIT_NETLIST:?UNIT_NETLIST names the netlist that keeps the units as modules}")
 test -s "$units" || { echo "equiv: no unit netlist $units; synthesis writes it beside synth.v"; exit 1; }
+for entry in $BOXED_UNITS; do
+  case $entry in
+    ?*/?*:?*:?*) ;;
+    *) echo "equiv: $entry is not JOB/MODULE:INSTANCES:CLOCKS"; exit 1 ;;
+  esac
+done
+all_units=$(printf '%s\n' $BOXED_UNITS | sed 's|^[^/]*/||')
 failed=""
 glue_files=$rtl_files
 glue_boxes=$blackboxes
 glue_candidate=$units
 summary=""
-for entry in $BOXED_UNITS; do
-  unit=${entry%%:*}
-  rest=${entry#*:}
-  instance=${rest%%:*}
-  unit_clocks=$(echo "${rest#*:}" | tr ',' ' ')
-  work=$out_dir/$unit
+
+# Each unit is cut from the netlist at every instance that the list names. Its job proves each
+# module that synthesis wrote for the unit once, inside one wrapper for all units of the job.
+for name in $(printf '%s\n' $BOXED_UNITS | sed 's|/.*||' | awk '!seen[$0]++'); do
+  job=$out_dir/$name
+  rm -rf "$job"
+  entries=$(printf '%s\n' $BOXED_UNITS | sed -n "s|^$name/||p")
+  for entry in $entries; do
+    unit=${entry%%:*}
+    rest=${entry#*:}
+    instances=${rest%%:*}
+    BOXES=""
+    reference "$job/$unit" "$unit" $rtl_files
+    $helper unit "$units" "$level" "$unit" "$instances" "$job/$unit/inputs/reference.v" "$job/$unit" "$glue_candidate" \
+      > "$job/$unit/cut.log"
+
+    unit_file=$(grep -l "^module $unit\b" $rtl_files | head -n 1)
+    glue_files=$(printf '%s\n' $glue_files | grep -vx "$unit_file"; printf '%s\n' "$job/$unit/${unit}_adapter.v" "$job/$unit/${unit}_box.v")
+    glue_boxes="$glue_boxes ${unit}_cells"
+    glue_candidate=$job/$unit/glue.v
+  done
+
+  $helper bundle "$level" "$job" $entries > "$job/bundle.log"
   BOXES=""
-  reference "$work" "$unit" $rtl_files
-  $helper unit "$units" "$unit" "$instance" "$work/inputs/reference.v" "$work" "$glue_candidate" > "$work/cut.log"
-  cat "$work/${unit}_cells.v" "$work/${unit}_adapter.v" > "$work/candidate.v"
-  $helper names "$work/inputs/reference.v" "$work/inputs/golden.v" \
-    "$work/candidate.v" "$work/inputs/netlist.v" "${unit}_cells" > "$work/names.log"
-
-  prove "$work" "$unit" "'inputs/golden.v'" "'inputs/netlist.v'" "$unit_clocks" "$(unit_keys "$work")" || failed="$failed $unit"
-  summary="$summary $work"
-
-  unit_file=$(grep -l "^module $unit\b" $rtl_files | head -n 1)
-  glue_files=$(printf '%s\n' $glue_files | grep -vx "$unit_file"; printf '%s\n' "$work/${unit}_adapter.v" "$work/${unit}_box.v")
-  glue_boxes="$glue_boxes ${unit}_cells"
-  glue_candidate=$work/glue.v
+  reference "$job" "${level}_units" $rtl_files "$job/${level}_units.v"
+  $helper names "$job/inputs/reference.v" "$job/inputs/golden.v" \
+    "$job/candidate.v" "$job/inputs/netlist.v" "${level}_units" > "$job/names.log"
+  prove "$job" "${level}_units" "'inputs/golden.v'" "'inputs/netlist.v'" "$(cat "$job/clocks.txt")" \
+    "$(unit_keys "$job")" || failed="$failed $name"
+  summary="$summary $job"
 done
 
 # GLUE
@@ -156,6 +173,7 @@ work=$out_dir/glue
 BOXES=$glue_boxes
 reference "$work" "$level" $glue_files
 $helper scan-out "$glue_candidate" "$work/candidate.v" "$level"
+$helper boxes "$work/inputs/reference.v" "$work/candidate.v" $all_units > "$work/boxes.log"
 $helper names "$work/inputs/reference.v" "$work/inputs/golden.v" \
   "$work/candidate.v" "$work/inputs/netlist.v" "$level" > "$work/names.log"
 prove "$work" "$level" "'inputs/golden.v', 'inputs/reference.v.boxes'" "'inputs/netlist.v', 'inputs/reference.v.boxes'" \

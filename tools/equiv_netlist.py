@@ -73,11 +73,16 @@ def register_names(golden_source, golden_target, candidates):
 
     for source, target, top in candidates:
         text = open(source).read()
+        bodies = dict(re.findall(r'^module (\w+)\s*\((.*?)^endmodule', text, re.S | re.M))
         paths = {top: ''}
-        defined = set(re.findall(r'^module (\w+)', text, re.M))
-        for module, instance in re.findall(r'^\s*(\w+)\s+(\w+)\s*\(', text, re.M):
-            if module in defined:
-                paths.setdefault(module, instance + '.')
+        pending = [top]
+        while pending:
+            parent = pending.pop()
+            for module, instance in re.findall(r'^\s*(\w+)\s+(\w+)\s*\(', bodies.get(parent, ''), re.M):
+                # The adapter's level (u_cells) has no match in the RTL.
+                if module in bodies and module not in paths:
+                    paths[module] = paths[parent] + ('' if instance == 'u_cells' else instance + '.')
+                    pending.append(module)
         pieces = re.split(r'(^module \w+)', text, flags=re.M)
         total = 0
         for index in range(1, len(pieces), 2):
@@ -101,10 +106,34 @@ def register_names(golden_source, golden_target, candidates):
 # constant or unread go, and a shared net can come in twice (_port0_). The adapter gives the
 # netlist module the ports of the RTL, so that the unit is proved alone against its RTL and the
 # top is proved with the unit as a box of the netlist's ports.
-def unit_cut(units_path, unit, instance, reference_path, out_dir, glue_path):
+# Synthesis also writes a module of its own (unit$1, unit$2) for each further instance, sized for
+# its place. Every such copy is proved, and all instances share one box and one adapter, so their
+# ports and their wiring to the top must agree.
+def unit_cut(units_path, top_name, unit, instance_list, reference_path, out_dir, glue_path):
     units = open(units_path).read()
-    cells = module_match(units, unit).group(0)
-    cell_ports = port_declarations(cells)
+    top = module_match(units, top_name).group(0)
+    listed = instance_list.split(',')
+    placed = {}
+    for module, instance, body in re.findall(r'^\s*(%s(?:\$\d+)?)\s+(\\\S+ |\w+)\s*\((.*?)\);' % re.escape(unit), top, re.S | re.M):
+        placed[instance.strip()] = (module, body)
+    if sorted(placed) != sorted(listed) or len(set(listed)) != len(listed):
+        fail('%s: the netlist places it as %s, the list names %s' % (unit, ' '.join(sorted(placed)) or 'nothing', ' '.join(listed)))
+
+    variants = []
+    for instance in listed:
+        if placed[instance][0] not in variants:
+            variants.append(placed[instance][0])
+    cells = {variant: module_match(units, variant).group(0) for variant in variants}
+
+    def interface(text):
+        header = re.search(r'^module \S+\s*\((.*?)\);', text, re.S | re.M).group(1)
+        return ' '.join(header.split()), port_declarations(text)
+
+    cell_ports = port_declarations(cells[variants[0]])
+    for variant in variants:
+        if interface(cells[variant]) != interface(cells[variants[0]]):
+            fail('%s and %s have unlike ports, so they cannot share a box' % (variants[0], variant))
+
     rtl = module_match(open(reference_path).read(), unit).group(0)
     rtl_ports = port_declarations(rtl)
     rtl_kind = {name: kind for kind, name, width in rtl_ports}
@@ -113,11 +142,6 @@ def unit_cut(units_path, unit, instance, reference_path, out_dir, glue_path):
     for high, name in re.findall(r'^\s*wire\s+(?:\[(\d+):0\]\s+)?(\\\S+ |\w+)\s*;', rtl, re.M):
         wire_width[name.strip()] = int(high) + 1 if high else 0
 
-    top = module_match(units, 'pdu').group(0)
-    placed = re.search(r'^\s*%s\s+%s\s*\((.*?)\);' % (unit, re.escape(instance)), top, re.S | re.M)
-    if not placed:
-        fail('the top has no %s %s' % (unit, instance))
-    pins = {name.strip(): net.strip() for name, net in re.findall(r'\.(\\\S+ |\w+)\s*\((.*?)\)\s*(?:,|$)', placed.group(1), re.S)}
     drivers = {}
     for cell, body in re.findall(r'^\s*([A-Za-z]\w*)\s+(?:\\\S+ |\w+)\s*\((.*?)\);', top, re.S | re.M):
         connections = dict((pin, net.strip()) for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', body))
@@ -149,30 +173,38 @@ def unit_cut(units_path, unit, instance, reference_path, out_dir, glue_path):
         return None
 
     # PORTS OF THE NETLIST
-    connections = []
-    covered = set()
-    for kind, name, width in cell_ports:
-        if name in rtl_kind and rtl_width[name] == width and rtl_kind[name] == kind:
-            connections.append((name, name))
-            covered.update(['%s[%d]' % (name, bit) for bit in range(width)] if width else [name])
-            continue
-        bit = rtl_bit(name)
-        if bit and rtl_kind[bit.split('[')[0]] == kind:
-            connections.append((name, bit))
-            covered.add(bit)
-            continue
-        if kind != 'input' or name not in pins:
-            fail('%s: port %s of the netlist has no port of the RTL' % (unit, name))
-        driver = source(pins[name])
-        if driver.startswith("1'b"):
-            connections.append((name, driver))
-            continue
-        twins = [other for other, net in pins.items() if other != name and source(net) == driver]
-        mapped = [other for other in twins if rtl_kind.get(other) == 'input' and rtl_width[other] == 0]
-        mapped += [rtl_bit(other) for other in twins if rtl_bit(other)]
-        if not mapped:
-            fail('%s: input %s has no source among the ports of the RTL' % (unit, name))
-        connections.append((name, mapped[0]))
+    def wiring(instance):
+        pins = {name.strip(): net.strip() for name, net in re.findall(r'\.(\\\S+ |\w+)\s*\((.*?)\)\s*(?:,|$)', placed[instance][1], re.S)}
+        connections = []
+        covered = set()
+        for kind, name, width in cell_ports:
+            if name in rtl_kind and rtl_width[name] == width and rtl_kind[name] == kind:
+                connections.append((name, name))
+                covered.update(['%s[%d]' % (name, bit) for bit in range(width)] if width else [name])
+                continue
+            bit = rtl_bit(name)
+            if bit and rtl_kind[bit.split('[')[0]] == kind:
+                connections.append((name, bit))
+                covered.add(bit)
+                continue
+            if kind != 'input' or name not in pins:
+                fail('%s: port %s of the netlist has no port of the RTL' % (unit, name))
+            driver = source(pins[name])
+            if driver.startswith("1'b"):
+                connections.append((name, driver))
+                continue
+            twins = [other for other, net in pins.items() if other != name and source(net) == driver]
+            mapped = [other for other in twins if rtl_kind.get(other) == 'input' and rtl_width[other] == 0]
+            mapped += [rtl_bit(other) for other in twins if rtl_bit(other)]
+            if not mapped:
+                fail('%s: input %s of %s has no source among the ports of the RTL' % (unit, name, instance))
+            connections.append((name, mapped[0]))
+        return connections, covered
+
+    connections, covered = wiring(listed[0])
+    for instance in listed[1:]:
+        if wiring(instance)[0] != connections:
+            fail('%s: %s and %s are wired unlike to the top, so they cannot share an adapter' % (unit, listed[0], instance))
 
     # OUTPUTS THAT THE NETLIST LACKS
     def concatenation(expression):
@@ -229,41 +261,125 @@ def unit_cut(units_path, unit, instance, reference_path, out_dir, glue_path):
             else:
                 fail('%s: output %s is %s, neither an input, a constant nor another output' % (unit, bit, value))
 
-    header = re.search(r'^module %s\s*\((.*?)\);' % unit, rtl, re.S | re.M).group(1)
-    lines = ['module %s(%s);' % (unit, ' '.join(header.split()))]
-    lines += [line for line in rtl.split('\n') if re.match(r'\s*(input|output)\b', line)]
-    lines += assigns
-    lines.append('  %s_cells u_cells (' % unit)
-    lines.append(',\n'.join('    .%s (%s)' % (pin + ' ' if pin.startswith('\\') else pin, net) for pin, net in connections))
-    lines += ['  );', 'endmodule', '']
-    open('%s/%s_adapter.v' % (out_dir, unit), 'w').write('\n'.join(lines))
+    # ADAPTER, BOX AND COPIES
+    # The top's proof reads the adapter around the box. The unit's proof reads the same adapter,
+    # renamed, around each copy of the cells.
+    def adapter(name, inner):
+        header = re.search(r'^module %s\s*\((.*?)\);' % unit, rtl, re.S | re.M).group(1)
+        lines = ['module %s(%s);' % (name, ' '.join(header.split()))]
+        lines += [line for line in rtl.split('\n') if re.match(r'\s*(input|output)\b', line)]
+        lines += assigns
+        lines.append('  %s u_cells (' % inner)
+        lines.append(',\n'.join('    .%s (%s)' % (pin + ' ' if pin.startswith('\\') else pin, net) for pin, net in connections))
+        lines += ['  );', 'endmodule', '']
+        return '\n'.join(lines)
 
-    renamed = cells.replace('module %s(' % unit, 'module %s_cells(' % unit, 1)
-    open('%s/%s_cells.v' % (out_dir, unit), 'w').write(renamed)
-    box = [renamed[:renamed.index(';') + 1]]
-    box += [line for line in renamed.split('\n') if re.match(r'\s*(input|output)\b', line)]
+    open('%s/%s_adapter.v' % (out_dir, unit), 'w').write(adapter(unit, '%s_cells' % unit))
+    first = re.sub(r'^module \S+\(', 'module %s_cells(' % unit, cells[variants[0]], count=1, flags=re.M)
+    box = [first[:first.index(';') + 1]]
+    box += [line for line in first.split('\n') if re.match(r'\s*(input|output)\b', line)]
     open('%s/%s_box.v' % (out_dir, unit), 'w').write('(* blackbox *)\n' + '\n'.join(box) + '\nendmodule\n')
+
+    proof = []
+    copy_list = []
+    for index, variant in enumerate(variants):
+        proof.append(re.sub(r'^module \S+\(', 'module %s_cells%d(' % (unit, index), cells[variant], count=1, flags=re.M))
+        proof.append(adapter('%s_copy%d' % (unit, index), '%s_cells%d' % (unit, index)))
+        instance = next(name for name in listed if placed[name][0] == variant)
+        copy_list.append('%s_copy%d %s %s' % (unit, index, instance, variant))
+    open('%s/%s_copies.v' % (out_dir, unit), 'w').write(''.join(proof))
+    open('%s/copies.txt' % out_dir, 'w').write('\n'.join(copy_list) + '\n')
 
     # The box takes the adapter's instance name, so that it pairs with the box inside the adapter.
     glue = open(glue_path).read()
-    if cells not in glue:
-        fail('%s holds no module %s' % (glue_path, unit))
-    glue, count = re.subn(r'^(\s*)%s\s+%s\s*\(' % (unit, re.escape(instance)), r'\1%s_cells \\%s.u_cells  (' % (unit, instance), glue.replace(cells, ''), flags=re.M)
-    if count != 1:
-        fail('the top has not exactly one %s %s' % (unit, instance))
+    for variant in variants:
+        if cells[variant] not in glue:
+            fail('%s holds no module %s' % (glue_path, variant))
+        glue = glue.replace(cells[variant], '')
+    for instance in listed:
+        pattern = r'^(\s*)%s\s+%s\s*\(' % (re.escape(placed[instance][0]), re.escape(instance))
+        glue, count = re.subn(pattern, r'\1%s_cells \\%s.u_cells  (' % (unit, instance), glue, flags=re.M)
+        if count != 1:
+            fail('the top has not exactly one %s %s' % (unit, instance))
     open('%s/glue.v' % out_dir, 'w').write(glue)
-    print('%s: %d ports, %d outputs wired as in the RTL' % (unit, len(connections), len(assigns)))
+    print('%s: %d instances, %d netlist modules, %d ports, %d outputs wired as in the RTL'
+          % (unit, len(listed), len(variants), len(connections), len(assigns)))
+
+
+# UNITS TOGETHER
+# A job proves every copy of each of its units at once. A wrapper holds one instance of the RTL
+# module for each copy in the golden, and of the copy's adapter in the candidate, with the ports
+# of each instance brought out under its name (u_tag_core_clk).
+def bundle(top_name, job, entries):
+    name = '%s_units' % top_name
+    ports = []
+    golden = []
+    candidate = []
+    clocks = []
+    copies = ''
+    for entry in entries:
+        unit, _, unit_clocks = entry.split(':')
+        copies += open('%s/%s/%s_copies.v' % (job, unit, unit)).read()
+        rtl = module_match(open('%s/%s/inputs/reference.v' % (job, unit)).read(), unit).group(0)
+        unit_ports = port_declarations(rtl)
+        for line in open('%s/%s/copies.txt' % (job, unit)).read().split('\n'):
+            if not line:
+                continue
+            copy, instance = line.split()[:2]
+            pins = []
+            for kind, port, width in unit_ports:
+                outer = '%s_%s' % (instance, port)
+                ports.append((kind, outer, width))
+                pins.append('    .%s (%s)' % (port, outer))
+            pins = ',\n'.join(pins)
+            golden.append('  %s %s (\n%s\n  );' % (unit, instance, pins))
+            candidate.append('  %s %s (\n%s\n  );' % (copy, instance, pins))
+            clocks += ['%s_%s' % (instance, clock) for clock in unit_clocks.split(',')]
+    if not set(clocks) <= {port for kind, port, width in ports if kind == 'input'}:
+        fail('a clock of the list is no input of %s' % name)
+    outer_names = [port for kind, port, width in ports]
+    if len(set(outer_names)) != len(outer_names):
+        fail('two ports of %s take the same name' % name)
+
+    def wrapper(body):
+        lines = ['module %s(%s);' % (name, ', '.join(outer_names))]
+        lines += ['  %s %s%s;' % (kind, '[%d:0] ' % (width - 1) if width else '', port) for kind, port, width in ports]
+        return '\n'.join(lines + body + ['endmodule', ''])
+
+    open('%s/%s.v' % (job, name), 'w').write(wrapper(golden))
+    open('%s/candidate.v' % job, 'w').write(copies + wrapper(candidate))
+    open('%s/clocks.txt' % job, 'w').write(' '.join(clocks) + '\n')
+    print('%s: %d copies, %d ports' % (name, len(golden), len(ports)))
+
+
+# BOXES OF THE TOP
+# Each instance of a unit is a box in both designs, named after the same instance, and no other
+# box of the unit is left.
+def match_boxes(golden_path, candidate_path, entries):
+    for path in (golden_path, candidate_path):
+        text = open(path).read()
+        for entry in entries:
+            unit, instances = entry.split(':')[:2]
+            found = sorted(name.strip() for name in re.findall(r'^\s*%s_cells\s+(\\\S+ |\w+)\s*\(' % re.escape(unit), text, re.M))
+            wanted = sorted('\\%s.u_cells' % instance for instance in instances.split(','))
+            if found != wanted:
+                fail('%s boxes %s as %s, not as %s' % (path, unit, ' '.join(found) or 'nothing', ' '.join(wanted)))
+    print('%d units boxed alike in both designs' % len(entries))
 
 
 if __name__ == '__main__':
     if len(sys.argv) < 2:
-        fail('usage: equiv_netlist.py scan-out|names|unit ...')
+        fail('usage: equiv_netlist.py scan-out|names|unit|bundle|boxes ...')
     command, arguments = sys.argv[1], sys.argv[2:]
     if command == 'scan-out' and len(arguments) == 3:
         drop_scan_out(*arguments)
     elif command == 'names' and len(arguments) >= 2 and len(arguments) % 3 == 2:
         register_names(arguments[0], arguments[1], [arguments[i:i + 3] for i in range(2, len(arguments), 3)])
-    elif command == 'unit' and len(arguments) == 6:
+    elif command == 'unit' and len(arguments) == 7:
         unit_cut(*arguments)
+    elif command == 'bundle' and len(arguments) >= 3:
+        bundle(arguments[0], arguments[1], arguments[2:])
+    elif command == 'boxes' and len(arguments) >= 3:
+        match_boxes(arguments[0], arguments[1], arguments[2:])
     else:
         fail('bad arguments for %s' % command)
