@@ -121,15 +121,20 @@ bench:
 # EQUIVALENCE
 # The last netlist of each level's flow against its RTL, with scan_en and test_mode held low. The top's
 # slices are black boxes, proved at their own level, and its SRAMs are compared at their pins. The
-# top is proved in parts: each unit below alone against its RTL (module, instance, clock ports), the
-# rest of the top with these units as boxes, and the netlist in which synthesis keeps the units as
-# modules against the laid-out one.
+# top is proved in parts: the units below against their RTL, the rest of the top with these units as
+# boxes, and the netlist in which synthesis keeps the units as modules against the laid-out one.
+# Each unit is given as job/module:instances:clocks, with every instance of the module in the top.
+# The units of a job are proved together. They stay in three jobs, because one job for all of them
+# ended inconclusive in two of three runs (no relation found between the tag unit's registers).
 lanes := 0 1 2 3 4 5 6 7
 equiv_clocks_pdu_slice := core_clk rx_clk
 equiv_clocks_pdu := core_clk $(lanes:%=rx_clk%) scan_clk
-equiv_units_pdu := pdu_resets:u_resets:core_root,cfg_clk pdu_tag_unit:u_tag:core_clk pdu_event_queue:u_events:core_clk \
-  pdu_register_file:u_regs:cfg_clk
-# Each job's budget, so that the top's six jobs end within CI's 15 minutes even if all run out.
+equiv_units_pdu := queue/pdu_event_queue:u_events:core_clk \
+  control/pdu_resets:u_resets:core_root,cfg_clk control/pdu_tag_unit:u_tag:core_clk control/pdu_register_file:u_regs:cfg_clk \
+  stages/pdu_pl_relay:u_pl_relay0,u_pl_relay1,u_pl_relay2,u_pl_relay3:core_clk \
+  stages/pdu_pair_stage:u_pair_stage0,u_pair_stage1,u_pair_stage2,u_pair_stage3:core_clk \
+  stages/pdu_tag_answer:u_answer_west,u_answer_east:core_clk stages/pdu_ev_port:u_ev_port:core_clk
+# Each job's budget, so that the top's five jobs end within CI's 15 minutes even if all run out.
 equiv_wall := 120
 
 # The last netlist that each level's flow reaches: the slice's final one, and the top's placed one,
