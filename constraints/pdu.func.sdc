@@ -137,9 +137,12 @@ set_output_delay {*}$cfg_outside -max $scan_budget [get_ports {scan_out[116]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[116]}]
 
 # The chains shift only in shift mode, whose constraints time these ports. In this mode scan_en is
-# held low, so scan_in reaches no functional register and scan_out carries no functional data.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# held low, so scan_in reaches only the first flop's scan input and scan_out carries no functional
+# data. Their setup is not timed here: under the functional budget the wires between the scan pins
+# beside core_clk and the north slices missed by up to 296 ps. Hold stays timed, so that no endpoint
+# is left unconstrained.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # CROSSINGS
 # Each rx_clkN is asynchronous to core_clk. At the top, the paths between them run from a slice's wake
@@ -159,7 +162,10 @@ foreach lane $lanes {
 
 # The reset pins are asynchronous and reach only reset synchronizers (core_rst_n and cfg_rst_n in the
 # top, rx_rst_nN in slice N and in the top). Each is bounded to one core period and has no hold check.
+# The input delay gives the bound a start, since the timer leaves a path from a port without one
+# untimed.
 set reset_pins [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
+set_input_delay 0 -clock core_clk $reset_pins
 set_max_delay $core_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 

@@ -45,5 +45,17 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 
 # RESET PINS
 # The reset pins are asynchronous in every mode, so they keep the functional bound and have no hold check.
+# The input delay gives the bound a start, since the timer leaves a path from a port without one untimed.
+set_input_delay 0 -clock scan_clk $reset_pins
 set_max_delay 709 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
+
+# POINTER SYNCHRONIZERS
+# While the chains shift, scan_en is held high and every scan flop takes its scan input, so the
+# first stages of the write pointer synchronizers never sample their D pins in this mode. Those
+# pins carry the slices' Gray pointers, which the functional mode bounds to one core period.
+# Hold cells for a check here had cost that bound about 65 ps, so the D pins have no hold check
+# in this mode. The scan enable of each of these flops is driven from scan_en through buffers
+# alone, which make check-scan-enable traces on the final netlist, and their scan inputs keep
+# their checks.
+set_false_path -hold -to [get_pins -hierarchical {*u_wptr_sync*stage1*/D}]

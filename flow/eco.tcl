@@ -39,6 +39,7 @@ if {[info exists shift_scenes] && $shift_scenes} {
 }
 set_parasitics
 set_repair_cells
+set_crosstalk_repair
 set_routing_layers -signal $signal_layers -clock $tree_layers
 
 # PARASITICS

@@ -30,6 +30,7 @@ if {[llength $signal_wire_layers]} {
   set_wire_rc -signal -layers $signal_wire_layers
 }
 set_repair_cells
+set_crosstalk_repair
 set_routing_layers -signal $signal_layers -clock $tree_layers
 
 # GLOBAL ROUTE

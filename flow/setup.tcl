@@ -89,6 +89,15 @@ proc set_repair_cells {} {
   }
 }
 
+# A level may keep repair on routes from buffering against crosstalk, which none of its limits
+# asks for (crosstalk_repair in its route settings). The database keeps the setting.
+proc set_crosstalk_repair {} {
+  global crosstalk_repair
+  if {[info exists crosstalk_repair] && !$crosstalk_repair} {
+    source $::env(TOOL_HOOKS)/crosstalk_repair.tcl
+  }
+}
+
 # Shift mode as scenes of their own beside the functional ones, so that hold repair also
 # covers the paths that only the shift constraints time: the scan inputs into the chains,
 # and rx_clk registers into core_clk registers once both clock ports carry the scan clock.

@@ -65,6 +65,6 @@ set hold_buffer_percent 20
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # SHIFT MODE
-# Sign-off times hold in every mode. The shift constraints alone time the rx outputs and the
-# pointer synchronizers' first stages against scan_clk, where they missed by up to 155 ps.
+# Sign-off times hold in every mode. The shift constraints alone time the rx outputs against
+# scan_clk, where they missed by up to 155 ps.
 set shift_scenes 1

@@ -5,12 +5,22 @@ set capacity_cuts {
   M2-M7 0.25
 }
 
+# CROSSTALK
+# Repair at global route also buffered every net that runs over a slice or an SRAM against
+# crosstalk, which no limit of the constraints asks for and sign-off does not time. That
+# put some 14,000 small buffers about 20 um apart on the long top nets, and took setup from
+# -65 ps to -345 ps (-649 ps in CI's clean build). Without it, repair adds 17 buffers for
+# slew and leaves setup as it was. Placement and the tree stage keep it, because at
+# placement it also cuts the longest nets: without it, slew repair left 552 drivers over
+# their limit and placement setup at -822 ps.
+set crosstalk_repair 0
+
 # HOLD
 # As in the slice, where extracted wires read hold up to 15 ps worse than global routes
 # at the fast corner.
 set routed_hold_margin 15
 
 # DETAILED ROUTE
-# Lowered from -15 ps to reach a routed layout while the relays' pl_ready and pl outputs, the tag answers into the north slices and ev_ready miss by up to 175 ps at global route.
-set detail_route_least_slack -250
+# Lowered from -15 ps because pl_ready into the relays and the north slices, the relays' pl outputs and cfg_phase miss by up to 64 ps at global route, where clock arrivals and port budgets, not wires, set the window.
+set detail_route_least_slack -100
 set detail_route_iterations 64

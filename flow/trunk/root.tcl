@@ -21,23 +21,79 @@ set root_net [output_net $root_buffer]
 
 # LOW VT
 # The root mux and the regional gates lie ahead of every branch, and their low-Vt
-# flavors are some 20 ps faster together at the slow corner.
-proc low_vt {inst} {
+# flavors are some 20 ps faster together at the slow corner. The gates take the SLVT
+# flavor, below.
+proc swap_vt {inst flavor} {
   set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_L low]} {
+  if {![regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_$flavor swapped]} {
     error "trunk: no flavor in cell name $name"
   }
-  set master [[ord::get_db] findMaster $low]
+  set master [[ord::get_db] findMaster $swapped]
   if {$master eq "NULL"} {
-    error "trunk: no cell $low for [$inst getName]"
+    error "trunk: no cell $swapped for [$inst getName]"
   }
   $inst swapMaster $master
 }
 
-low_vt $root_mux
-foreach region [gate_regions] {
-  low_vt [regional_gate $region]
+swap_vt $root_mux L
+
+# GATE ENABLES
+# The regional gates stand at the root, some 540 ps ahead of the gate controller's
+# registers that drive their enables, so an enable has about 160 ps. An RVT scan flop
+# took 107 ps of it for its clock to output, and the enables missed by up to 62 ps. The
+# registers within two cells of a gate's enable take their SLVT flavor, as does the gate
+# for its enable setup. The divider's registers run on the early divider tap, and those
+# that feed them from the ungated branch are made SLVT for the same reason (run_seen into
+# the divider's pass register missed by 47 ps).
+proc registers_behind {iterm} {
+  set registers {}
+  set nets [list [$iterm getNet]]
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach net $nets {
+      set driver [driver_inst $net]
+      if {$driver eq ""} {
+        continue
+      }
+      if {[$driver findITerm CLK] ne "NULL" && ![is_clock_gate $driver]} {
+        dict set registers [$driver getName] $driver
+      } elseif {$level < 2} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $registers]
 }
+
+set early_ends {}
+foreach region [gate_regions] {
+  set gate [regional_gate $region]
+  lappend early_ends [$gate findITerm ENA]
+  swap_vt $gate SL
+}
+foreach register [concat [find_insts *divider* DFF*] [find_insts *divider* SDF*]] {
+  lappend early_ends [$register findITerm D]
+}
+set fast_registers {}
+foreach iterm $early_ends {
+  foreach register [registers_behind $iterm] {
+    if {![string match *divider* [$register getName]]} {
+      dict set fast_registers [$register getName] $register
+    }
+  }
+}
+if {![dict size $fast_registers]} {
+  error "trunk: no register found behind the regional gates' enables"
+}
+foreach register [dict values $fast_registers] {
+  swap_vt $register SL
+}
+puts "trunk: [dict size $fast_registers] registers behind the gates' enables and the divider made SLVT"
 
 # GATES
 # The gates stand in a row above the root buffer, ordered by where their regions lie, so
