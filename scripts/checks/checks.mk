@@ -13,6 +13,7 @@ TRUNK_STAGE ?= 3_cts
 CLOCK_SLEW_STAGE ?= 3_cts
 FLAT_STAGE ?= 5_final
 POWER_STAGE ?= 5_final
+SCAN_ENABLE_STAGE ?= 5_final
 STAGE_SPEF ?=
 FLAT_TOP_SPEF ?= build/pdu/$(FLAT_STAGE).spef
 FLAT_SLICE_SPEF ?= build/pdu_slice/$(FLAT_STAGE).spef
@@ -23,7 +24,7 @@ SLICE_TRUNK_REPORT := build/checks/trunk/pdu_slice/func/slow/sinks.tsv
 .PHONY: checks checks-bad check-xprop check-xprop-rtl check-xprop-gates check-scan check-scan-good \
   check-slvt check-trunk check-clock-slew check-flat-timing check-power-ratio check-ir-split \
   check-xprop-bad check-scan-bad check-slvt-bad check-trunk-bad check-clock-slew-bad \
-  check-flat-timing-bad check-power-ratio-bad check-ir-split-bad
+  check-flat-timing-bad check-power-ratio-bad check-ir-split-bad check-scan-enable check-scan-enable-bad
 
 # CHECKS
 check-xprop:
@@ -64,8 +65,12 @@ check-power-ratio:
 check-ir-split:
 	$(CHECKS_RUN)/ir_split.py
 
+# Premise of the shift-mode exception on the pointer synchronizers' first stages.
+check-scan-enable:
+	$(CHECKS_RUN)/scan_enable.py build/pdu/$(SCAN_ENABLE_STAGE).v --top pdu
+
 checks: check-xprop check-scan check-slvt check-trunk check-clock-slew check-flat-timing check-power-ratio \
-  check-ir-split
+  check-ir-split check-scan-enable
 
 # BAD INPUTS
 # Each target passes only when its check gives a FAIL verdict on the planted fault.
@@ -104,8 +109,11 @@ check-power-ratio-bad:
 	  --top-netlist $(CHECKS_CASES)/flat_negative/top.v --slice-netlist $(CHECKS_CASES)/flat_negative/slice.v \
 	  --top-spef $(CHECKS_CASES)/flat_negative/top.spef --slice-spef $(CHECKS_CASES)/flat_negative/slice.spef
 
+check-scan-enable-bad:
+	$(CHECKS_BAD)/scan_enable.py $(CHECKS_CASES)/scan_enable_inverted/netlist.v --top pdu
+
 check-ir-split-bad:
 	$(CHECKS_BAD)/ir_split.py --reports $(CHECKS_CASES)/ir_over/reports --limits $(CHECKS_CASES)/ir_over/limits
 
 checks-bad: check-xprop-bad check-scan-bad check-slvt-bad check-trunk-bad check-clock-slew-bad \
-  check-flat-timing-bad check-power-ratio-bad check-ir-split-bad
+  check-flat-timing-bad check-power-ratio-bad check-ir-split-bad check-scan-enable-bad
