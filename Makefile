@@ -137,10 +137,9 @@ equiv_units_pdu := queue/pdu_event_queue:u_events:core_clk \
 # Each job's budget, so that the top's five jobs end within CI's 15 minutes even if all run out.
 equiv_wall := 120
 
-# The last netlist that each level's flow reaches: the slice's final one, and the top's placed one,
-# since the top's clock tree stage does not yet end.
+# The last netlist of each level's flow.
 equiv_stage_pdu_slice := 5_final
-equiv_stage_pdu := 2_place
+equiv_stage_pdu := 5_final
 
 $(BUILD)/equiv/%/report.json: $(BUILD)/%/$$(equiv_stage_$$*).def
 	env CLOCK_PORTS="$(equiv_clocks_$*)" BOXED_UNITS="$(equiv_units_$*)" UNIT_NETLIST=$(BUILD)/$*/synth/units.v \
