@@ -77,6 +77,24 @@ scheme = "synchroniser"
 from = ["u_slice*.gate_wake", "u_slice*.gate_wptr"]
 reason = "each slice's wake flag and Gray write pointer on its rx_clk, into two flops on the ungated core branch"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan data into the first flop of each slice chain; scan_en is low in the functional mode, so the flop's scan mux takes its data input and scan_in is never captured, which the slice's timing view cannot show"
+
+# AXI WORD ACCESS
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word and accesses are word-aligned, so the two low address bits are ignored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
