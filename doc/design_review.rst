@@ -248,6 +248,8 @@ the result of that run in the sign-off build of the bench at the commit named.
      - minor
      - The early confirmation also requires ``rx_seq`` equal to the connection's expected
        sequence and a pool slot reserved for the segment, so a refused or run segment never
-       confirms.
+       confirms. A refused segment that read its context and retires with no other segment in
+       flight hands the expected sequence back to the FIFO head, so the in-order segment after
+       it continues without a new context read.
      - test=ooo_refused_speculative
-     - fails inside the ooo run: no refused segment confirms a lookup any more, but the continuing segment after a refused header is placed 2 cycles later than the same segment before it (a new context read and decode), against the bench's allowance of 1; open
+     - passes inside the ooo run of the sign-off bench: no refused segment confirms a lookup, and the continuing segment after a refused header is placed 12 cycles after its first beat against 11 before the refusal (slice 6: 11 against 10), within the bench's allowance of 1; the remaining cycle is the framer's sequence compare after a segment that was not processed

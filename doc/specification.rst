@@ -335,6 +335,14 @@ toggle handshake, one refusal at a time, and the pipeline waits at the next refu
 previous one has crossed (about four rx_clk cycles). On the rx side a refusal is a one-cycle
 pulse of ``rx_refuse_valid``. An rx reset drops a refusal that has not yet crossed.
 
+A refused segment that read its context leaves the framer holding that context unchanged. When
+it retires with no other segment of the slice in flight, the FIFO head takes the connection's
+expected sequence back from its record, so the next in-order segment continues the framer's state
+without a context read. That segment then takes one cycle more than it would have without the
+refusal, for the framer's sequence compare after a segment that was not processed, instead of
+the two cycles of a context read and its landing. Any other segment after a refusal reads its
+context as usual.
+
 PDUs
 ----
 
@@ -664,7 +672,8 @@ spends on a segment:
   header bytes are cut on their own so that the section lengths are registered before the rest
   of the header is framed,
 * one cycle at the FIFO head if the segment's context is read, which a segment that directly
-  continues the youngest segment of its connection in the pipeline does not need,
+  continues the youngest segment of its connection in the pipeline does not need, nor an
+  in-order segment after a refused one that has retired (see Refusals),
 * one cycle for a header resumed from the pool with 8 or more bytes held,
 * the tag contention stall, up to 8 cycles for each lookup (each data PDU header, and each
   segment that continues a data PDU or adds to a run), when eight slices request at once,

@@ -61,6 +61,7 @@ module pdu_context
   // COMMIT FROM THE OUTPUT STAGE
   input  logic                    commit_valid,  // segment retires
   input  logic                    commit_write,  // with a context write-back
+  input  logic                    commit_refused, // segment was refused
   input  logic [7:0]              commit_conn,
   input  logic [191:0]            commit_row,
   input  logic                    commit_own,    // spare slot now holds the partial header
@@ -117,6 +118,8 @@ module pdu_context
   logic [7:0]                   youngest_conn;
   logic                         youngest_closed;
   logic [31:0]                  youngest_end;
+  logic                         youngest_read;   // youngest segment read its context
+  logic                         lineage_back;
   logic                         r_prev_ok;       // youngest segment as it stood when R's piece left the head
   logic [7:0]                   r_prev_conn;
   logic [31:0]                  r_prev_end;
@@ -446,7 +449,7 @@ module pdu_context
       quiet_q1 <= !table_event;
       quiet_q2 <= quiet_q1 && !table_event;
       quiet_q3 <= quiet_q2 && !table_event;
-      if (head_move)
+      if (head_move || fifo_reset)
         head_read_done <= 1'b0;
       else if (do_read && !do_read_r)
         head_read_done <= 1'b1;
@@ -455,8 +458,15 @@ module pdu_context
 
   always_ff @(posedge clk) begin
     read_conn_q1 <= do_read_r ? r_conn : head_read_done ? head_conn_q : head_conn;
-    head_conn_q <= head_conn;
     read_conn_q2 <= read_conn_q1;
+  end
+
+  // The copy takes valid head pieces only. After the slice clock has stopped, the stale entry of
+  // an empty FIFO would still be in it when a continuation arrives and leaves at once, and that
+  // continuation would get another connection's pool slot.
+  always_ff @(posedge clk) begin
+    if (head_valid)
+      head_conn_q <= head_conn;
   end
 
   // ALIGNER STAGE INPUT
@@ -594,6 +604,7 @@ module pdu_context
     if (!rst_n) begin
       lineage_ok <= 1'b0;
       youngest_closed <= 1'b0;
+      youngest_read <= 1'b0;
     end else begin
       if (fifo_reset || cmd_active || kill_valid)
         lineage_ok <= 1'b0;
@@ -603,14 +614,23 @@ module pdu_context
         youngest_closed <= 1'b0;
       else if (head_move)
         youngest_closed <= head_last;
+      if (head_move && head_first)
+        youngest_read <= !head_continue;
     end
   end
+
+  // A refused segment leaves its context as it read it, and so does the framer's live state.
+  // When it retires as the only segment in flight, the lineage goes back to the expected
+  // sequence, so the in-order segment that follows needs no new read.
+  assign lineage_back = commit_valid && commit_refused && youngest_read && flight_count == 4'd1;
 
   always_ff @(posedge clk) begin
     if (head_move) begin
       if (head_first)
         youngest_conn <= head_conn;
       youngest_end <= head_seq + 32'(head_bytes);
+    end else if (lineage_back) begin
+      youngest_end <= commit_row[CTX_EXPECTED +: 32];
     end
   end
 

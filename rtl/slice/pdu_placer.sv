@@ -90,6 +90,7 @@ module pdu_placer
   // COMMITS AND TEARDOWN
   output logic                 commit_valid,
   output logic                 commit_write,
+  output logic                 commit_refused,
   output logic [7:0]           commit_conn,
   output logic [191:0]         commit_row,
   output logic                 commit_own,
@@ -704,6 +705,7 @@ module pdu_placer
 
   always_ff @(posedge clk) begin
     commit_write <= cut.write_back && !killed && !header_bad;
+    commit_refused <= cut.mode == MODE_REFUSE;
     commit_conn <= cut.conn;
     commit_row <= row_out;
     commit_own <= cut.write_back && !killed && !header_bad && cut.pool_own;

@@ -211,6 +211,7 @@ module pdu_slice
   logic                    r_take;
   logic                    commit_valid;
   logic                    commit_write;
+  logic                    commit_refused;
   logic [7:0]              commit_conn;
   logic [191:0]            commit_row;
   logic                    commit_own;
@@ -282,6 +283,7 @@ module pdu_slice
     .r_token           (r_token),
     .commit_valid      (commit_valid),
     .commit_write      (commit_write),
+    .commit_refused    (commit_refused),
     .commit_conn       (commit_conn),
     .commit_row        (commit_row),
     .commit_own        (commit_own),
@@ -627,6 +629,7 @@ module pdu_slice
     .pl_handshake      (pl_handshake),
     .commit_valid      (commit_valid),
     .commit_write      (commit_write),
+    .commit_refused    (commit_refused),
     .commit_conn       (commit_conn),
     .commit_row        (commit_row),
     .commit_own        (commit_own),
