@@ -829,16 +829,19 @@ One domain alone
 ``rx_rst_nN`` resets slice N's FIFO from both sides. The rx side holds its write pointer at zero
 and drives ``rxN_ready`` low within three rx_clk periods of the pin falling. The core side sees
 the hold through a synchronizer, holds its read pointer and aborts the segment in its pipeline.
-Both sides stay held until the core side has reported back. All beats in the FIFO are
-discarded, including any accepted in the edges before ``rxN_ready`` fell. The segment in the
-pipeline is dropped without writing its context back, except for the closed context after a
-header digest failure, which also frees the connection's pool slot. Placement writes that it
-already sent stay in host memory. An ABORTED event is raised through a pending flag, so a full
-event queue never holds the reset. A refusal that has not yet reached the rx port is dropped.
-Segments wholly in the FIFO behind the aborted one are discarded without an event. After the
-release, beats are accepted again, and any beat that is not a segment's first and does not
-continue an accepted segment is accepted and dropped. ``rxN_ready`` rises within 8 rx_clk cycles
-of the pin's release.
+Both sides stay held until the core side has reported back. The abort waits until every piece
+popped before the hold is framed, which can take longer than the handshake (a first piece may
+wait behind an earlier segment of its connection until that one retires). The abort is then
+deferred, and no new segment leaves the FIFO head until the aborted segment is no longer in
+flight. All beats in the FIFO are discarded, including any accepted in the edges before
+``rxN_ready`` fell. The segment in the pipeline is dropped without writing its context back,
+except for the closed context after a header digest failure, which also frees the connection's
+pool slot. Placement writes that it already sent stay in host memory. An ABORTED event is raised
+through a pending flag, so a full event queue never holds the reset. A refusal that has not yet
+reached the rx port is dropped. Segments wholly in the FIFO behind the aborted one are discarded
+without an event. After the release, beats are accepted again, and any beat that is not a
+segment's first and does not continue an accepted segment is accepted and dropped. ``rxN_ready``
+rises within 8 rx_clk cycles of the pin's release.
 
 ``core_rst_n`` resets all core_clk registers. Each slice's FIFO is reset from both sides in the
 same way, and the rx ports stay not ready. Beats accepted before ``rxN_ready`` fell are

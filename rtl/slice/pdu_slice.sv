@@ -226,6 +226,8 @@ module pdu_slice
   logic                    abort_retire;
   logic                    abort_spare;
   logic [5:0]              abort_spare_slot;
+  logic                    abort_deferred;
+  logic                    head_closed;    // FIFO reset or its abort still to retire
   logic                    pool_write;
   logic [5:0]              pool_write_slot;
   logic [511:0]            pool_write_data;
@@ -250,7 +252,7 @@ module pdu_slice
     .head_pop          (head_pop),
     .head_read         (head_read),
     .head_token        (head_token),
-    .fifo_reset        (fifo_reset),
+    .fifo_reset        (head_closed),
     .ctx_ce            (ctx_ce),
     .ctx_we            (ctx_we),
     .ctx_addr          (ctx_addr),
@@ -415,7 +417,20 @@ module pdu_slice
   cut_t                    m_cut;
   logic                    framer_busy;
 
-  assign abort_request = fifo_reset && !r_valid && !a_valid;
+  // RX RESET ABORT
+  // The hold can end while R or the aligner still has pieces popped before it, such as a first
+  // piece waiting behind an earlier segment of its connection. The abort is then deferred
+  // until they are framed, and the head stays closed until the abort has retired, so no new
+  // segment enters the flight table in the same cycle.
+  assign abort_request = (fifo_reset || abort_deferred) && !r_valid && !a_valid;
+  assign head_closed = fifo_reset || abort_deferred || abort_retire;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      abort_deferred <= 1'b0;
+    else
+      abort_deferred <= (fifo_reset || abort_deferred) && (r_valid || a_valid);
+  end
 
   logic         merge_done;
   logic         merge_end;
