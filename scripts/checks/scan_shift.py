@@ -177,7 +177,10 @@ class Design:
                 roots.add(f"undriven {net}")
                 continue
             master, name, pin, pins = drivers[net]
-            divided = divided or "divider" in name
+            # Only the divider's module or its clock gate divides: the trunk's buffer that taps
+            # the root for the divider carries core_clk to the divider's own register.
+            if master in self.modules or CLOCK_GATE.match(master):
+                divided = divided or "divider" in name
             if master in self.modules:
                 stack.append((master, pin, context + ((module_name, master, name),), divided))
             elif CLOCK_GATE.match(master):
