@@ -248,7 +248,7 @@ signoff: $(BUILD)/pdu_slice/$(FINAL_STAGE).def $(SLICE_VIEWS)/pdu_slice_typical.
 	      STAGE_SPEF=$(BUILD)/$$level/$(FINAL_STAGE).spef || failed="$$failed $$level.$$check"; \
 	  done; \
 	done; \
-	for check in check-xprop check-flat-timing check-power-ratio check-ir-split; do \
+	for check in check-xprop check-flat-timing check-power-ratio check-ir-split check-scan-enable; do \
 	  $(MAKE) --no-print-directory $$check $(FINAL_CHECK_STAGES) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
