@@ -98,6 +98,9 @@ Own checks on run 18
   the slices'). The check had first failed a core chain, because it took the divider's own
   register for a cfg_clk flop; it now divides only at the divider's module or clock gate.
 * SLVT: 1.9% of the top's 49,508 cells.
+* Idle-to-full standard-cell power, typical corner, on the bench workload's two windows with
+  the final netlists of both levels: 7.34 mW idle against 348.6 mW at full load, 2.1% (limit
+  15%).
 * Trunk, slow corner: ten regional gates at 72.5 to 74.1 ps (the check expects the plan's
   eleven; the specification gives ten, since the host bus's core side lives in the slices).
   cfg_clk registers 581.7 to 601.3 ps, event and tag regions 577.8 to 623.1 ps. The slices'
@@ -114,4 +117,4 @@ Open
 * The sign-off items above: region legality of the crossing buffers, slew, port buffers and
   the port registers' clock skew.
 * Slice insertion over 640 ps at the top, and the ungated branch's spread.
-* Not run on this layout: power, IR drop, DRC, LVS, the bench on its netlist.
+* Not run on this layout: sign-off's power and IR drop, DRC, LVS, the bench on its netlist.
