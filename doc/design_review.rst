@@ -10,8 +10,10 @@ distinct faults came back, three of them found twice, and they are R1 to R12 bel
 corrected plan was reviewed a second time, and that review returned six cases, numbered S1 to
 S6 here. A third review, of the tag fence by index, the tag path's two registers and the reset
 and overlap rules, returned S7 to S10. A review of the change to a 32-bit slice event port, with
-its placement relays, speculative tag lookup and lane-pair stages, returned S11 to S14. The
-severity of S1 to S14 is our own grading. The plan was fixed for every finding.
+its placement relays, speculative tag lookup and lane-pair stages, returned S11 to S14. A
+random stress run of refused, old and in-order segments on all eight slices, kept outside the
+project's bench, showed S15. The severity of S1 to S15 is our own grading. The plan was fixed
+for every finding.
 
 Each finding names the testbench run (``+test=NAME``) or the layout run that shows its fix, and
 the result of that run in the sign-off build of the bench at the commit named.
@@ -253,3 +255,17 @@ the result of that run in the sign-off build of the bench at the commit named.
        it continues without a new context read.
      - test=ooo_refused_speculative
      - passes inside the ooo run of the sign-off bench: no refused segment confirms a lookup, and the continuing segment after a refused header is placed 12 cycles after its first beat against 11 before the refusal (slice 6: 11 against 10), within the bench's allowance of 1; the remaining cycle is the framer's sequence compare after a segment that was not processed
+   * - S15
+     - A segment that directly continued the youngest segment of its connection left the FIFO
+       head while that segment was in flight and took the connection's pool slot as its own. The
+       segment ahead completed its header and freed the slot at its write-back, a segment of
+       another connection reserved the slot as its spare, and both wrote their partial headers
+       into it. The first connection lost its held header bytes, so its next header failed its
+       digest or its data PDU was never placed.
+     - serious
+     - A continuing segment that leaves the FIFO head while any segment is in flight treats its
+       connection as holding no slot and reserves a spare. Its write-back makes the spare owned
+       or releases it, and frees the connection's old slot. Segments that read their context
+       already waited for the older segments of their connection.
+     - bench test to come; the stress run, seeds 1 to 200
+     - the stress run failed seeds 16, 41 and 75 of 1 to 80 before the fix and passes seeds 1 to 200 with it; every run of the sign-off bench passes with the fix, at 100% of line rate; open until the bench test is in

@@ -450,6 +450,16 @@ the connection held before is freed by the same write-back. A completed header t
 its slot only with the write-back of the segment that completed it. A close, an open and a
 teardown also free the connection's slot.
 
+A slot has one owner at a time, either the connection that holds it or the segment in flight
+that reserved it. A segment whose context is read waits until no older segment of its
+connection is in flight, so the slot it finds cannot be freed under it. A segment that directly
+continues the youngest segment of its connection needs no read and does not wait, and the
+write-back of the segment ahead can free the connection's slot before the continuing segment
+writes its held bytes there. When such a segment leaves the FIFO head while any segment is
+still in flight, it treats its connection as holding no slot and reserves a spare. Its own
+write-back then makes the spare owned or releases it, and frees the slot that the connection
+held before. This costs no cycle, but the segment is refused (reason 3) when no slot is free.
+
 The held bytes are written into the slot when the segment's last piece is framed, before the
 write-back. An aborted segment leaves the slot table as it was, so the slot it wrote stays free
 or keeps the same leading bytes. A segment aborted after a header digest failure still writes

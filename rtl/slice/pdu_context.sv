@@ -280,6 +280,13 @@ module pdu_context
   assign head_move = head_valid && r_free && (!head_first || (head_gate && (head_read_done || head_continue)));
   assign head_pop = head_move;
 
+  // A continuation that leaves while the segment ahead is still in flight reserves a spare even
+  // when its connection holds a slot, because that write-back can free the slot before the
+  // continuation writes its held bytes. Its own write-back then moves the header to the spare.
+  logic head_owns;  // the piece may use the connection's slot
+
+  assign head_owns = head_slot_hit && !(head_continue && flight_count != 4'd0);
+
   // R
   // A loading piece moves on once the read of two cycles ago was for it, no segment of its
   // connection is in flight ahead of it, and the aligner is empty.
@@ -509,7 +516,7 @@ module pdu_context
       r_conn <= head_conn;
       r_seq <= head_seq;
       r_first_piece <= head_first;
-      r_spare_ok <= !head_slot_hit && spare_found;
+      r_spare_ok <= !head_owns && spare_found;
       r_spare <= spare_slot;
       r_entry <= flight_tail;
       r_prev_ok <= lineage_ok && youngest_closed;
@@ -542,7 +549,7 @@ module pdu_context
 
   always_ff @(posedge clk) begin
     if (r_free) begin
-      r_slot_hit <= head_slot_hit;
+      r_slot_hit <= head_owns;
       r_held <= head_r_held;
       r_held_past <= held_past(head_r_held);
       r_tag_in <= tag_in(head_bytes, head_r_held);
@@ -696,7 +703,7 @@ module pdu_context
         slot_reserved[commit_spare_slot] <= 1'b0;
       if (abort_retire && abort_spare)
         slot_reserved[abort_spare_slot] <= 1'b0;
-      if ((head_move && head_first && !head_slot_hit && spare_found) || r_late_spare)
+      if ((head_move && head_first && !head_owns && spare_found) || r_late_spare)
         slot_reserved[spare_slot] <= 1'b1;
     end
   end
