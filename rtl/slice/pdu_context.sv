@@ -388,11 +388,12 @@ module pdu_context
   end
 
   // The write data is prepared every cycle from the sweep, command or drain candidate, so the
-  // late read decision only steers the address.
+  // late read decision only steers the address. A command waits until the write buffer is
+  // empty, and the buffer keeps draining while it waits, so its row is taken only then.
   always_ff @(posedge clk) begin
     if (sweeping)
       ctx_wdata <= '0;
-    else if (cmd_active)
+    else if (cmd_active && !wb_any)
       ctx_wdata <= cmd_op == 2'd1 ? fresh_row : '0;
     else
       ctx_wdata <= wb_row[wb_drain_index];
