@@ -2480,6 +2480,7 @@ module pdu_tb;
 
   task automatic pool_exhaustion(int slice);
     directed_conn conns [65];
+    directed_conn blocked;
     segment_item  item;
     segment_item  refused_item;
     int           tag;
@@ -2499,9 +2500,48 @@ module pdu_tb;
     wait_slice_quiet(slice, 3000, "slot freed");
     send(conns[64].piece(0, 10));
     wait_slice_quiet(slice, 3000, "slot taken again");
+    pool_full_race(slice, conns[1], blocked);
 
+    // every other held header resumes from its own slot, the higher ones included
+    for (int i = 2; i <= 64; i++) send(conns[i].take(conns[i].left()));
+    wait_slice_quiet(slice, 4000, "held headers completed");
     for (int i = 1; i <= 64; i++) ctx_close(slice, 100 + i);
+    send(blocked.piece(0, 10));
+    send(blocked.take(blocked.left()));
+    wait_slice_quiet(slice, 3000, "refused split header again");
+    pool_verdict(slice, "Partial headers and the pool, full pool, B delivered again", blocked.conn);
+    ctx_close(slice, blocked.conn);
     wait_slice_quiet(slice, 3000, "pool closed");
+  endtask
+
+  // The race of pool_commit_race on a full pool. A's split header is the only one that the write-back of
+  // X frees, and Y holds A's next header, so Z of B finds no free slot and is refused (reason 3). The
+  // caller delivers Z again once the pool has been emptied.
+  task automatic pool_full_race(int slice, directed_conn a, output directed_conn b);
+    string        rule;
+    segment_item  z;
+    int           tag_a;
+    int           tag_b;
+    bit [63:0]    base;
+    int           next_header;
+    int           start;
+    rule = "Partial headers and the pool, full pool, commit under a continuation";
+    open_directed(slice, 165, 1, 1, 1, b);
+    buffer_tag(slice, a.conn, 64'h1_0000, tag_a, base);
+    buffer_tag(slice, 165, 64'h1_0000, tag_b, base);
+    start = a.data_pdu(tag_a, 0, 160);
+    next_header = a.data_pdu(tag_a, 160, 40);
+    start = b.data_pdu(tag_b, 0, 48);
+
+    send(a.take(a.header_size() - a.sent + 16));
+    send(a.take(next_header + 12 - a.sent));
+    z = b.take(10);
+    send(z);
+    wait_slice_quiet(slice, 3000, rule);
+    if (!z.refused) bench_error($sformatf("%s: B's split header was not refused", rule));
+    send(a.take(a.left()));
+    wait_slice_quiet(slice, 3000, rule);
+    pool_verdict(slice, rule, a.conn);
   endtask
 
   // R9: slots freed by close, open, teardown and abort, then a full pool of split headers is taken
@@ -2645,13 +2685,264 @@ module pdu_tb;
     wait_quiet(4000, "split headers completed");
   endtask
 
+  // POOL OWNERSHIP WITH SEGMENTS IN FLIGHT
+  // Each case holds a header of connection A in the lowest slot of an empty pool and frees that slot while
+  // other segments are in flight. Every header of the case must then decode from its own bytes. A split
+  // header raises no event, so a case waits 40 cycles past the quiet port for the segment's write-back.
+
+  // Judges a case after its slice is quiet. A held header that lost its bytes to another owner shows as a
+  // header digest failure, a context off the model's sequence or an event that never came.
+  task automatic pool_verdict(int slice, string rule, int conn_a, int conn_b = -1);
+    bit [31:0] value;
+    int        missing;
+    int        conns [2];
+    reg_read(window(slice, WIN_COUNTERS + 4 * CNT_HDR_DIGEST), value);
+    if (value != models[slice].counts[CNT_HDR_DIGEST])
+      bench_error($sformatf("%s: slice %0d counted %0d header digest failures, expected %0d", rule, slice, value,
+                            models[slice].counts[CNT_HDR_DIGEST]));
+    reg_read(window(slice, WIN_COUNTERS + 4 * CNT_NOT_PLACED), value);
+    if (value != models[slice].counts[CNT_NOT_PLACED])
+      bench_error($sformatf("%s: slice %0d counted %0d segments or PDUs not placed, expected %0d", rule, slice, value,
+                            models[slice].counts[CNT_NOT_PLACED]));
+    missing = pending_count(slice);
+    if (missing > 0) bench_error($sformatf("%s: slice %0d still waits for %0d events or refusals", rule, slice, missing));
+    conns[0] = conn_a;
+    conns[1] = conn_b;
+    foreach (conns[i]) begin
+      bit [191:0] row;
+      connection  state;
+      if (conns[i] < 0) continue;
+      ctx_read(slice, conns[i], row);
+      state = models[slice].conns[conns[i]];
+      if (state.open && row[31:0] != state.expected)
+        bench_error($sformatf("%s: slice %0d conn %0d expects sequence 0x%08h, model 0x%08h", rule, slice, conns[i],
+                              row[31:0], state.expected));
+      if (state.open != row[122])
+        bench_error($sformatf("%s: slice %0d conn %0d open bit %b, model %b", rule, slice, conns[i], row[122],
+                              state.open));
+    end
+  endtask
+
+  // A segment X completes A's held header, so its write-back frees A's slot. Y continues X directly and
+  // leaves the FIFO head before that write-back, then ends inside A's next header. Z of connection B
+  // reserves a spare behind Y. A and B must never share a slot.
+  task automatic pool_commit_race(int slice);
+    string        rule;
+    directed_conn a;
+    directed_conn b;
+    int           tag_a;
+    int           tag_b;
+    bit [63:0]    base;
+    int           next_header;
+    int           start;
+    rule = "Partial headers and the pool, commit under a continuation";
+    open_directed(slice, 40, 0, 1, 1, a);
+    open_directed(slice, 41, 1, 1, 1, b);
+    buffer_tag(slice, 40, 64'h1_0000, tag_a, base);
+    buffer_tag(slice, 41, 64'h1_0000, tag_b, base);
+    start = a.data_pdu(tag_a, 0, 160);
+    next_header = a.data_pdu(tag_a, 160, 64);
+    start = a.data_pdu(tag_a, 224, 40);
+    start = b.data_pdu(tag_b, 0, 48);
+    send(a.take(10));
+    wait_slice_quiet(slice, 2000, "A's header held");
+    core_wait(40);
+
+    // X, Y and Z back to back
+    send(a.take(a.header_size() - 10 + 16));
+    send(a.take(next_header + 12 - a.sent));
+    send(b.take(10));
+    send(a.take(a.left()));
+    send(b.take(b.left()));
+    wait_slice_quiet(slice, 3000, rule);
+    pool_verdict(slice, rule, 40, 41);
+  endtask
+
+  // The same race with a teardown: X completes A's header with a bad digest, which closes A and frees its
+  // slot while Y, dropped as closed, is still in flight. Z of B takes the slot. A is then opened again and
+  // holds a new split header beside B's.
+  task automatic pool_teardown_race(int slice);
+    string        rule;
+    directed_conn a;
+    directed_conn b;
+    int           tag_a;
+    int           tag_b;
+    bit [63:0]    base;
+    int           next_header;
+    int           start;
+    rule = "Partial headers and the pool, teardown under a continuation";
+    open_directed(slice, 50, 1, 1, 0, a);
+    open_directed(slice, 51, 0, 1, 1, b);
+    buffer_tag(slice, 51, 64'h1_0000, tag_b, base);
+    start = a.data_pdu(0, 0, 120, 1);
+    next_header = a.data_pdu(0, 120, 64);
+    start = b.data_pdu(tag_b, 0, 48);
+    send(a.take(20));
+    wait_slice_quiet(slice, 2000, "A's bad header held");
+    core_wait(40);
+
+    send(a.take(a.header_size() - 20 + 16));
+    send(a.take(next_header + 12 - a.sent));
+    send(b.take(10));
+    wait_slice_quiet(slice, 3000, rule);
+
+    open_directed(slice, 50, 1, 1, 0, a);
+    buffer_tag(slice, 50, 64'h1_0000, tag_a, base);
+    start = a.data_pdu(tag_a, 0, 80);
+    send(a.take(30));
+    send(b.take(b.left()));
+    send(a.take(a.left()));
+    wait_slice_quiet(slice, 3000, rule);
+    pool_verdict(slice, rule, 50, 51);
+  endtask
+
+  // Y of A follows X of A with Z of B between them, so Y is no continuation. It waits at its read until
+  // X's write-back has freed A's slot and then reserves a spare of its own, while Z holds another.
+  task automatic pool_late_spare(int slice);
+    string        rule;
+    directed_conn a;
+    directed_conn b;
+    int           tag_a;
+    int           tag_b;
+    bit [63:0]    base;
+    int           next_header;
+    int           start;
+    rule = "Partial headers and the pool, spare after the write-back ahead";
+    open_directed(slice, 60, 0, 1, 1, a);
+    open_directed(slice, 61, 0, 1, 0, b);
+    buffer_tag(slice, 60, 64'h1_0000, tag_a, base);
+    buffer_tag(slice, 61, 64'h1_0000, tag_b, base);
+    start = a.data_pdu(tag_a, 0, 40);
+    next_header = a.data_pdu(tag_a, 40, 64);
+    start = b.data_pdu(tag_b, 0, 48);
+    send(a.take(10));
+    wait_slice_quiet(slice, 2000, "A's header held");
+    core_wait(40);
+
+    send(a.take(a.header_size() - 10 + 8));
+    send(b.take(12));
+    send(a.take(next_header + 16 - a.sent));
+    send(b.take(b.left()));
+    send(a.take(a.left()));
+    wait_slice_quiet(slice, 3000, rule);
+    pool_verdict(slice, rule, 60, 61);
+  endtask
+
+  // X completes A's header and frees its slot. Y, the continuation that would hold A's next header, is cut
+  // by an rx reset, which leaves the slot free. B then takes it, and Y delivered again takes a spare.
+  task automatic pool_abort_race(int slice);
+    string        rule;
+    directed_conn a;
+    directed_conn b;
+    segment_item  y;
+    segment_item  cut;
+    int           tag_a;
+    int           tag_b;
+    bit [63:0]    base;
+    int           next_header;
+    int           start;
+    int           cycles;
+    rule = "Partial headers and the pool, abort after a commit";
+    open_directed(slice, 70, 1, 1, 1, a);
+    open_directed(slice, 71, 0, 1, 1, b);
+    buffer_tag(slice, 70, 64'h1_0000, tag_a, base);
+    buffer_tag(slice, 71, 64'h1_0000, tag_b, base);
+    start = a.data_pdu(tag_a, 0, 160);
+    next_header = a.data_pdu(tag_a, 160, 64);
+    start = b.data_pdu(tag_b, 0, 48);
+    send(a.take(10));
+    wait_slice_quiet(slice, 2000, "A's header held");
+    core_wait(40);
+
+    send(a.take(a.header_size() - 10 + 16));
+    y = a.take(next_header + 20 - a.sent);
+    cut = new(y.slice, y.conn, y.seq);
+    cut.bytes = y.bytes;
+    cut.modeled = 0;
+    memory.tolerate[slice] = 1;
+    send_paused(cut, 2);
+    core_wait(40);
+    expect_aborted(slice, 70, 1, cut.seq, 0, cut);
+    models[slice].counts[CNT_ABORTED]++;
+    rx_reset_pulse(slice, RX_RESET_MIN);
+    rx_reset_recover(slice, cycles);
+
+    send(b.take(10));
+    send(y);
+    send(b.take(b.left()));
+    send(a.take(a.left()));
+    wait_slice_quiet(slice, 3000, rule);
+    memory.tolerate[slice] = 0;
+    pool_verdict(slice, rule, 70, 71);
+  endtask
+
+  // A close or an open frees A's slot while B's PDU arrives in segments of one byte, one a beat. The
+  // command waits for B's segments in flight and their write-backs, which must keep B's context, and then
+  // acts between two of them. A's first segment after the open takes a slot of its own, and a segment of
+  // A sent after the close is dropped as closed.
+  bit command_taken [SLICES];
+
+  task automatic pool_command_frees(int slice, bit reopen);
+    string        rule;
+    bit [31:0]    seq;
+    directed_conn a;
+    directed_conn b;
+    int           tag_a;
+    int           tag_b;
+    bit [63:0]    base;
+    int           start;
+    rule = reopen ? "Host context commands, open beside write-backs" : "Host context commands, close beside write-backs";
+    open_directed(slice, 80, 0, 1, 1, a);
+    open_directed(slice, 81, 1, 1, 1, b);
+    buffer_tag(slice, 81, 64'h1_0000, tag_b, base);
+    start = a.data_pdu(0, 0, 40);
+    start = b.data_pdu(tag_b, 0, 48);
+    send(a.take(18));
+    wait_slice_quiet(slice, 2000, "A's header held");
+    core_wait(40);
+
+    // B's stream keeps a segment in flight until the command has been taken
+    seq = random.next();
+    command_taken[slice] = 0;
+    fork
+      begin
+        if (reopen) ctx_open(slice, 80, seq, 0, 1, 1);
+        else ctx_close(slice, 80);
+        command_taken[slice] = 1;
+      end
+      while (!command_taken[slice] && b.left() > 0) send_wait(b.take(1));
+    join
+    // the old segment must have left the FIFO before the open, or it would meet the new sequence
+    if (!reopen) begin
+      send_wait(a.take(a.left()));
+      core_wait(40);
+      ctx_open(slice, 80, seq, 0, 1, 1);
+    end
+    a = new(slice, 80, 0, 1, 1, seq, random);
+    buffer_tag(slice, 80, 64'h1_0000, tag_a, base);
+    start = a.data_pdu(tag_a, 0, 40);
+    send(a.take(14));
+    send(b.take(b.left()));
+    send(a.take(a.left()));
+    wait_slice_quiet(slice, 3000, rule);
+    pool_verdict(slice, rule, 80, 81);
+  endtask
+
   task automatic test_pool();
     setup_rings(2);
     next_tag = 300;
     fork
-      pool_exhaustion(0);
+      pool_exhaustion(7);
       pool_leaks(1);
       pool_abort_after_completion(2);
+      begin
+        pool_commit_race(3);
+        pool_command_frees(3, 0);
+      end
+      pool_command_frees(4, 1);
+      pool_teardown_race(5);
+      pool_late_spare(6);
+      pool_abort_race(0);
     join
     pool_every_slice();
   endtask
@@ -3367,6 +3658,27 @@ module pdu_tb;
     pl_ready_percent[slice] = 100;
   endtask
 
+  // One tag for each length bit above the 4 MiB data limit, with upper address bits set as well. A west
+  // slice (0, 1, 4, 5) and an east slice take their answers through different copies in the spine, and a
+  // length bit lost on the way shows as a data range past the buffer (reason 5).
+  task automatic tags_wide_entries(int slice);
+    directed_conn c;
+    int           start;
+    open_directed(slice, 40, slice % 2, 1, 1, c);
+    for (int b = 22; b < 32; b++) begin
+      int        tag;
+      bit [63:0] base;
+      tag = next_tag;
+      next_tag = (next_tag + 1) % 2048;
+      base = (64'h1 << (b + 32)) | (64'h1 << (b + 19)) | (next_buffer + random.range(0, 31));
+      next_buffer += 64'h1000;
+      tag_write(tag, base, 32'h1 << b, slice, 40);
+      start = c.data_pdu(tag, 0, 64);
+      send(c.take(c.left()));
+    end
+    wait_slice_quiet(slice, 3000, "wide tag entries");
+  endtask
+
   task automatic test_tags();
     directed_conn conns [SLICES];
     int           tags_used [SLICES];
@@ -3387,6 +3699,10 @@ module pdu_tb;
     tags_fence_backlog();
     tags_answer_switch(2);
     tags_held_answer(6);
+    fork
+      tags_wide_entries(0);
+      tags_wide_entries(2);
+    join
     tag_read_check(tags_used[0]);
   endtask
 
