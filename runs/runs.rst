@@ -49,6 +49,10 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
 17     c96b194   pdu        global route     -649.0     -188.0     -7.1      139 edges,   -     58,437 instances placed    this table
                             after tree                                       free tracks
                                                                              after tree
+18     f41f64d   pdu        final (GDS)      -50.4      -5.85      -26.1     11 edges,    0     49,508 cells               r12_top_final
+                                                                             free tracks
+19     f41f64d   pdu        final (GDS)      -63.4      -20.2      -21.2     11 edges,    0     50,365 cells               r12_top_final
+                                                                             free tracks
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 11, slice), written by the
