@@ -269,7 +269,9 @@ Reason  Meaning
 ======= ====================================================================
 1       out of order outside the run rules (refused)
 2       overlaps bytes already taken, or older than the expected sequence
-3       in order, no pool slot for the connection and none free (refused)
+3       in order, no pool slot for the connection and none free (refused);
+        a segment that continues one still in flight counts as holding no
+        slot
 4       data PDU of 4 MiB or more
 5       data offset of 4 MiB or more, or data range past 4 MiB or past the
         buffer length
