@@ -55,6 +55,7 @@ if {[info exists fast_gate_ports] && [llength $fast_gate_ports]} {
     error "cts: no clock gate behind [join $fast_gate_ports {, }]"
   }
   puts "$level: [dict size $swapped] clock gates behind [join $fast_gate_ports {, }] made SLVT"
+  set fast_gates [dict keys $swapped]
 }
 
 # CLOCK TREE
@@ -108,6 +109,15 @@ if {[file exists $flow_dir/$level/cts_skew.tcl]} {
     delay_clock_pins $pins $stages skew_[incr count] $skew_buffer
   }
   puts "$level: [dict size $late_pins] leaf nets clocked late for useful skew"
+
+  # Clock gates whose enables come from a late port may be clocked late as well, together with
+  # the registers behind them.
+  if {[info exists late_fast_gates] && $late_fast_gates > 0} {
+    foreach gate $fast_gates {
+      delay_clock_pins [get_pins [string map {\\ {}} $gate]/CLK] $late_fast_gates skew_[incr count] $skew_buffer
+    }
+    puts "$level: [llength $fast_gates] clock gates behind late ports clocked $late_fast_gates stage late"
+  }
 }
 
 # PORT BUDGETS

@@ -17,3 +17,7 @@ set late_registers {
   u_placer.cache_current 1
   u_framer.f_to_d1 1
 }
+
+# The tag cache's clock gates take tag_resp into their enable and see the clock about 120 ps
+# before the registers behind them. One stage on each gate gives the enable that much more.
+set late_fast_gates 1
