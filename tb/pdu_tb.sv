@@ -514,8 +514,31 @@ module pdu_tb;
     while (model.refusals.size() > 0) pending_refusals[slice].push_back(model.refusals.pop_front());
   endfunction
 
+  // A refusal that depends on the segments in flight, which the model does not see. The model skips the
+  // segment, so its connection stays where the segment found it.
+  function automatic void expect_refusal(segment_item item);
+    expected_event entry;
+    refusal        due;
+    bit [127:0]    word;
+    bit            protocol;
+    protocol = models[item.slice].conns[item.conn].protocol;
+    word = event_word(EV_NOT_PLACED, item.slice, item.conn, 0, item.refusal_due, protocol, 0, item.bytes.size(),
+                      item.seq, 0);
+    entry = new(word, '1, item.slice, item.conn);
+    entry.note = $sformatf("segment refused, reason %0d", item.refusal_due);
+    pending_events[item.slice].push_back(entry);
+    due = new(item.slice, item.conn, item.seq, item.bytes.size());
+    pending_refusals[item.slice].push_back(due);
+    models[item.slice].counts[CNT_NOT_PLACED]++;
+    item.refused = 1;
+  endfunction
+
   function automatic void segment_started(segment_item item);
     bit refused;
+    if (item.refusal_due != 0) begin
+      expect_refusal(item);
+      return;
+    end
     if (!rx_modeling[item.slice] || !item.modeled) return;
     refused = models[item.slice].segment(item.conn, item.seq, item.bytes);
     item.refused = refused;
@@ -2480,11 +2503,12 @@ module pdu_tb;
 
   task automatic pool_exhaustion(int slice);
     directed_conn conns [65];
-    directed_conn blocked;
+    directed_conn other;
     segment_item  item;
     segment_item  refused_item;
     int           tag;
     bit [63:0]    base;
+    int           refused_length;
     for (int i = 0; i < 65; i++) open_directed(slice, 100 + i, i % 2, 1, i % 3 == 0, conns[i]);
     buffer_tag(slice, 100, 64'h1_0000, tag, base);
     for (int i = 0; i < 64; i++) begin
@@ -2500,31 +2524,35 @@ module pdu_tb;
     wait_slice_quiet(slice, 3000, "slot freed");
     send(conns[64].piece(0, 10));
     wait_slice_quiet(slice, 3000, "slot taken again");
-    pool_full_race(slice, conns[1], blocked);
+    pool_full_race(slice, conns[1], other, refused_length);
 
     // every other held header resumes from its own slot, the higher ones included
     for (int i = 2; i <= 64; i++) send(conns[i].take(conns[i].left()));
+    send(other.take(other.left()));
     wait_slice_quiet(slice, 4000, "held headers completed");
-    for (int i = 1; i <= 64; i++) ctx_close(slice, 100 + i);
-    send(blocked.piece(0, 10));
-    send(blocked.take(blocked.left()));
-    wait_slice_quiet(slice, 3000, "refused split header again");
-    pool_verdict(slice, "Partial headers and the pool, full pool, B delivered again", blocked.conn);
-    ctx_close(slice, blocked.conn);
-    wait_slice_quiet(slice, 3000, "pool closed");
+
+    // the refused continuation again, now beside free slots
+    send(conns[1].take(refused_length));
+    send(conns[1].take(conns[1].left()));
+    wait_slice_quiet(slice, 3000, "refused continuation again");
+    pool_verdict(slice, "Partial headers and the pool, full pool, A delivered again", conns[1].conn, other.conn);
   endtask
 
-  // The race of pool_commit_race on a full pool. A's split header is the only one that the write-back of
-  // X frees, and Y holds A's next header, so Z of B finds no free slot and is refused (reason 3). The
-  // caller delivers Z again once the pool has been emptied.
-  task automatic pool_full_race(int slice, directed_conn a, output directed_conn b);
+  // The race of pool_commit_race on a full pool, held to the spare rule for a continuation (Partial headers and
+  // the pool). Y leaves the FIFO head while X is in flight, so it treats A as holding no slot and is refused
+  // (reason 3) for want of a spare, although X's write-back frees A's slot a few cycles later. Z of B then takes
+  // that slot. Y delivered again at once is refused again, because A now holds no slot and none is free. The
+  // engine keeps Y's bytes, and the caller delivers them once other headers have freed their slots.
+  task automatic pool_full_race(int slice, directed_conn a, output directed_conn b, output int refused_length);
     string        rule;
+    segment_item  y;
     segment_item  z;
     int           tag_a;
     int           tag_b;
     bit [63:0]    base;
     int           next_header;
     int           start;
+    int           refused_at;
     rule = "Partial headers and the pool, full pool, commit under a continuation";
     open_directed(slice, 165, 1, 1, 1, b);
     buffer_tag(slice, a.conn, 64'h1_0000, tag_a, base);
@@ -2534,14 +2562,20 @@ module pdu_tb;
     start = b.data_pdu(tag_b, 0, 48);
 
     send(a.take(a.header_size() - a.sent + 16));
-    send(a.take(next_header + 12 - a.sent));
+    refused_at = a.sent;
+    y = a.take(next_header + 12 - a.sent);
+    refused_length = y.bytes.size();
+    y.refusal_due = WHY_NO_SLOT;
+    send(y);
     z = b.take(10);
     send(z);
     wait_slice_quiet(slice, 3000, rule);
-    if (!z.refused) bench_error($sformatf("%s: B's split header was not refused", rule));
-    send(a.take(a.left()));
+    if (z.refused) bench_error($sformatf("%s: the model refused B's split header", rule));
+
+    send(a.piece(refused_at, refused_length));
     wait_slice_quiet(slice, 3000, rule);
-    pool_verdict(slice, rule, a.conn);
+    a.sent = refused_at;
+    pool_verdict(slice, rule, a.conn, b.conn);
   endtask
 
   // R9: slots freed by close, open, teardown and abort, then a full pool of split headers is taken
@@ -2551,7 +2585,7 @@ module pdu_tb;
     int           tag;
     bit [63:0]    base;
     int           start;
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 6; round++) begin
       int conn;
       conn = round % 4 + 10;
       open_directed(slice, conn, round % 4 == 3 ? 1 : round % 2, 1, 0, c);

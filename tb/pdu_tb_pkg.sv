@@ -174,6 +174,7 @@ package pdu_tb_pkg;
     int          mark_beat;       // beat whose acceptance starts a latency measurement
     int          stop_beat;       // the port pauses before this beat while it is set
     bit          modeled;
+    bit [3:0]    refusal_due;     // reason of a refusal that the model cannot foresee, 0 for none
 
     function new(int slice, int conn, bit [31:0] seq);
       this.slice = slice;
@@ -188,6 +189,7 @@ package pdu_tb_pkg;
       mark_beat = -1;
       stop_beat = -1;
       modeled = 1;
+      refusal_due = 0;
     endfunction
 
     function int beats();
