@@ -12,7 +12,8 @@ S6 here. A third review, of the tag fence by index, the tag path's two registers
 and overlap rules, returned S7 to S10. A review of the change to a 32-bit slice event port, with
 its placement relays, speculative tag lookup and lane-pair stages, returned S11 to S14. A
 random stress run of refused, old and in-order segments on all eight slices, kept outside the
-project's bench, showed S15. The severity of S1 to S15 is our own grading. The plan was fixed
+project's bench, showed S15, and the bench's pool cases written for it showed S16. The severity
+of S1 to S16 is our own grading. The plan was fixed
 for every finding.
 
 Each finding names the testbench run (``+test=NAME``) or the layout run that shows its fix, and
@@ -254,7 +255,7 @@ the result of that run in the sign-off build of the bench at the commit named.
        flight hands the expected sequence back to the FIFO head, so the in-order segment after
        it continues without a new context read.
      - test=ooo_refused_speculative
-     - passes inside the ooo run of the sign-off bench: no refused segment confirms a lookup, and the continuing segment after a refused header is placed 12 cycles after its first beat against 11 before the refusal (slice 6: 11 against 10), within the bench's allowance of 1; the remaining cycle is the framer's sequence compare after a segment that was not processed
+     - passes inside the ooo run of the sign-off bench at commit 0cdd51b: no refused segment confirms a lookup, and the continuing segment after a refused header is placed 12 cycles after its first beat against 11 before the refusal (slice 6: 11 against 10), within the bench's allowance of 1; the remaining cycle is the framer's sequence compare after a segment that was not processed
    * - S15
      - A segment that directly continued the youngest segment of its connection left the FIFO
        head while that segment was in flight and took the connection's pool slot as its own. The
@@ -267,5 +268,15 @@ the result of that run in the sign-off build of the bench at the commit named.
        connection as holding no slot and reserves a spare. Its write-back makes the spare owned
        or releases it, and frees the connection's old slot. Segments that read their context
        already waited for the older segments of their connection.
-     - bench test to come; the stress run, seeds 1 to 200
-     - the stress run failed seeds 16, 41 and 75 of 1 to 80 before the fix and passes seeds 1 to 200 with it; every run of the sign-off bench passes with the fix, at 100% of line rate; open until the bench test is in
+     - test=pool (pool_commit_race, pool_full_race); the stress run, seeds 1 to 200
+     - both cases fail on the RTL before the fix and pass at commit b08e653; the stress run failed seeds 16, 41 and 75 of 1 to 80 before the fix (commit 85749ba) and passes seeds 1 to 200 with it; every run of the sign-off bench passes with the fix, at 100% of line rate
+   * - S16
+     - A host close or open waits until its slice is idle, and the write buffer keeps draining
+       while it waits. The context write data took the command's row whenever a command was
+       active, so a drain in that window wrote a zero row (close) or a fresh row (open) into
+       the drained connection, which was silently closed or reset.
+     - serious
+     - The command's row is selected only when no write-buffer entry is valid, which is also the
+       command's own condition to proceed.
+     - test=pool (pool_command_frees)
+     - the close and the open case fail on the RTL before the fix and pass at commit d05324f
