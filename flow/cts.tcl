@@ -138,7 +138,7 @@ if {[info exists close_reachable]} {
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 write_stage 3_cts

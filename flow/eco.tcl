@@ -89,7 +89,13 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # Hold is repaired only where an end misses its margin. Otherwise the repair pads ends that
 # already meet it, and every padded net would be routed again.
 if {[sta::worst_slack -min] < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+}
+
+# A level may repair slew once more after hold repair, whose delay cells are weak and can
+# stand at the far end of a long wire (slew_after_hold in its route settings).
+if {[info exists slew_after_hold] && $slew_after_hold} {
+  repair_design
 }
 
 # Only new and resized cells move while the rows are legalized. The others are locked

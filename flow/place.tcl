@@ -36,14 +36,11 @@ foreach region [$block getRegions] {
   puts "$level: $count flops back in region [$region getName]"
 }
 
-# A level may keep weak buffers out of its repairs and repair setup at placement.
-foreach {name default} {weak_buffers {} repair_setup 0 buffer_inputs 0} {
+# A level may repair setup at placement.
+foreach {name default} {repair_setup 0 buffer_inputs 0} {
   if {![info exists $name]} {
     set $name $default
   }
-}
-if {[llength $weak_buffers]} {
-  set_dont_use $weak_buffers
 }
 
 # LONG WIRES
@@ -68,6 +65,13 @@ global_placement -timing_driven -routability_driven -density $place_density \
 # SCAN STITCH
 stitch_scan_chains $scan_chains $scan_max_length $scan_band $synchronizer_heads \
   $report_dir/2_scan_chains.rpt
+
+# PORT BUFFERS
+# A level may buffer its ports here, once stitching has connected the scan ports, and the
+# nets of ports that its constraints hold constant, which repair leaves alone.
+if {[file exists $flow_dir/$level/port_buffers.tcl]} {
+  source $flow_dir/$level/port_buffers.tcl
+}
 
 # REPAIR
 estimate_parasitics -placement

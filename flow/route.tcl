@@ -49,7 +49,7 @@ if {[info exists close_reachable]} {
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/4_route_congestion_repaired.rpt

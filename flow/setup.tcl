@@ -80,12 +80,25 @@ proc set_parasitics {} {
 }
 
 # Repairs keep to cells that route well and leave the scan flops and clock gates alone. A level
-# may give hold repair its own delay cells (hold_cells in its clock tree settings).
+# may keep weak buffers out of its repairs (weak_buffers in its placement settings) and give
+# hold repair delay cells of its own (hold_cells in its clock tree settings), which no other
+# repair takes: slew repair once strung them along a long top wire at 200 ps of slew each.
 proc set_repair_cells {} {
-  global hold_cells
+  global weak_buffers
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_SL}
+  if {[info exists weak_buffers] && [llength $weak_buffers]} {
+    set_dont_use $weak_buffers
+  }
+}
+
+proc repair_hold {args} {
+  global hold_cells
   if {[info exists hold_cells]} {
     unset_dont_use [get_lib_cells $hold_cells]
+  }
+  repair_timing -hold {*}$args
+  if {[info exists hold_cells]} {
+    set_dont_use [get_lib_cells $hold_cells]
   }
 }
 

@@ -9,12 +9,20 @@
 # back down to the slice from the strip. These drivers may be resized, and so may the
 # drivers of the north row's rx outputs (ready and refusals), above their SRAM column.
 # The rx drivers fill the south port strip under their SRAM column, which the floorplan
-# sized for them, so they keep their size. The slice's rx pins take 10 fF each, and the
-# 275 um crossing behind a BUFx8 came to 600 ps of slew with them, so each rx wire lands
-# on a second BUFx8 in the spine above its column. The rx paths still meet their clock
-# through both buffers.
+# sized for them, so they keep their size. The slice's rx pins take 10 fF each, so each
+# rx wire lands on a second BUFx8 in the spine above its column.
+#
+# Extracted as sign-off extracts them, crossings of some 290 um came to 560 to 660 ps of
+# slew at their far end whatever their driver, because the wire's own RC sets it. The rx
+# wires and their returns therefore pass a repeater halfway, in the rows beside the context
+# SRAMs of the column they run over. The pl wires have no rows under them over the north
+# slice, so each ends on a buffer of its own at the edge of the north strip, right above
+# its slice pin.
 set pl_driver BUFx12f_ASAP7_75t_R
 set pl_port_buffer BUFx4f_ASAP7_75t_R
+# A north slice's pl outputs have some 280 ps of setup in hand, but missed hold by up to
+# 15 ps in shift mode against the relays' later clock, so their port buffers are delay cells.
+set north_port_buffer HB2xp67_ASAP7_75t_R
 set rx_driver BUFx8_ASAP7_75t_R
 set halo 2.0 ;# macro halo of the floorplan
 set row_height 0.27
@@ -29,6 +37,30 @@ proc x_range {names} {
     lappend high [ord::dbu_to_microns [$box xMax]]
   }
   return [list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]]
+}
+
+# A crossing's box stops where another region begins. The legalizer gives a site to one
+# region only, and the east port region covers the east end of the spine.
+proc clear_of_regions {box} {
+  lassign $box x1 y1 x2 y2
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach other [$region getBoundaries] {
+      lassign [lmap value [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]] {ord::dbu_to_microns $value}] \
+        left bottom right top
+      if {$left >= $x2 || $right <= $x1 || $bottom >= $y2 || $top <= $y1} {
+        continue
+      }
+      if {$left > $x1} {
+        set x2 $left
+      } else {
+        set x1 $right
+      }
+    }
+  }
+  if {$x2 <= $x1} {
+    error "crossings: no room left in [join $box { }] beside the other regions"
+  }
+  return [list $x1 $y1 $x2 $y2]
 }
 
 proc crossing_group {name box} {
@@ -48,6 +80,7 @@ proc middle {box} {
 # One buffer after the driver of each net, in a region of its own; returns the buffers.
 proc drive_crossings {name nets driver box keep} {
   set block [ord::get_db_block]
+  set box [clear_of_regions $box]
   set group [crossing_group $name $box]
   set buffers {}
   foreach net $nets {
@@ -178,6 +211,7 @@ proc buffer_output_net {buffer} {
 # One buffer before the slice pin of each net, in a region of its own.
 proc receive_crossings {name nets receiver box} {
   set block [ord::get_db_block]
+  set box [clear_of_regions $box]
   set group [crossing_group $name $box]
   foreach net $nets {
     set pin [get_pins -of_objects $net -filter "direction == input"]
@@ -188,10 +222,44 @@ proc receive_crossings {name nets receiver box} {
   }
 }
 
+# One repeater after the driver of each net, in the given region; returns the nets that
+# the repeaters drive.
+proc repeat_crossings {group nets repeater box} {
+  set block [ord::get_db_block]
+  set driven {}
+  foreach net $nets {
+    set buffer [insert_buffer -net $net -buffer_cell $repeater -location [middle $box] \
+      -buffer_name repeater -net_name repeater]
+    $group addInst [$block findInst [get_full_name $buffer]]
+    lappend driven [buffer_output_net $buffer]
+  }
+  return $driven
+}
+
+# The rows beside the context SRAMs of a lane's column, which is narrower there than at
+# the pool SRAMs.
+proc column_band {lane} {
+  global halo
+  set block [ord::get_db_block]
+  set pool [[$block findInst u_pool_lo$lane.u_macro] getBBox]
+  set context [[$block findInst u_ctx_main$lane.u_macro] getBBox]
+  set run [[$block findInst u_ctx_run$lane.u_macro] getBBox]
+  lassign [lmap value [list [$pool xMin] [$pool xMax] [$context xMin] [$context xMax]] {ord::dbu_to_microns $value}] \
+    pool_x1 pool_x2 context_x1 context_x2
+  if {$context_x1 - $pool_x1 > $pool_x2 - $context_x2} {
+    set band [list $pool_x1 [expr {$context_x1 - $halo}]]
+  } else {
+    set band [list [expr {$context_x2 + $halo}] $pool_x2]
+  }
+  return [list {*}$band [expr {[ord::dbu_to_microns [$context yMin]] + $halo}] \
+    [expr {[ord::dbu_to_microns [$run yMax]] - $halo}]]
+}
+
 set block [ord::get_db_block]
 set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 set long_nets {}
+set north_outputs {}
 for {set lane 0} {$lane < 4} {incr lane} {
   set north [expr {$lane + 4}]
   set south_box [[$block findInst u_slice$lane] getBBox]
@@ -201,10 +269,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set y1 [expr {[ord::dbu_to_microns [$south_box yMax]] + $halo}]
   set pl_nets [get_nets -of_objects [get_pins "u_slice$lane/pl_valid u_slice$lane/pl_addr*
                                                u_slice$lane/pl_data* u_slice$lane/pl_be*"]]
+  set pl_long {}
   foreach buffer [drive_crossings pl_crossing$lane $pl_nets $pl_driver \
       [list $x1 $y1 $x2 [expr {$y1 + 4.0}]] 0] {
-    lappend long_nets [buffer_output_net $buffer]
+    lappend pl_long [buffer_output_net $buffer]
   }
+  lappend long_nets {*}$pl_long
 
   # RELAY PORTS
   # Every port of the relay has a buffer of its own right at its pin, in the relay's
@@ -229,14 +299,68 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set buffer_rows [expr {int(ceil([llength $port_buffers] * $buffer_width / (0.6 * ($tile_x2 - $tile_x1))))}]
   place_over_ports $port_buffers \
     [list $tile_x1 [expr {$core_top - $buffer_rows * $row_height - 0.001}] $tile_x2 $core_top]
+
+  # NORTH SLICE PORTS
+  # A north slice's pl outputs face their ports across the strip. Each gets a buffer of
+  # its own in the rows under the relay's port buffers, right under its port, in the
+  # relay's region. Hold repair once put one or two cells on each of these wires, some
+  # 1,800 cells whose wires ran along the die's edge, so no step buffers them.
+  set north_buffers {}
+  foreach port [get_ports "pl${north}_valid pl${north}_addr* pl${north}_data* pl${north}_be*"] {
+    set port_box [[$block findBTerm [get_name $port]] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $north_port_buffer \
+      -location [list [ord::dbu_to_microns $port_x] $strip_y] -buffer_name port -net_name port]
+    set inst [$block findInst [get_full_name $buffer]]
+    $relay_group addInst $inst
+    lappend north_buffers [list $inst $port_x]
+    lappend north_outputs [get_nets -of_objects $port] \
+      [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+  }
+  set north_width [ord::dbu_to_microns [[[lindex $north_buffers 0 0] getMaster] getWidth]]
+  set north_rows [expr {int(ceil([llength $north_buffers] * $north_width / (0.6 * ($x2 - $x1))))}]
+  set rows_top [expr {$core_top - $buffer_rows * $row_height + 0.001}]
+  place_over_ports $north_buffers \
+    [list $x1 [expr {$rows_top - $north_rows * $row_height - 0.002}] $x2 $rows_top]
+
+  # PL LANDING
+  # Each pl crossing ends on a buffer of its own in the strip's bottom rows, right above the
+  # slice pin it comes from, so that the wire over the north slice runs straight and ends on
+  # one pin. Left to reach the two entry registers of its bit wherever they stood in the
+  # relay, it came to up to 480 ps of slew.
+  set landing {}
+  foreach net $pl_long {
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set slice_pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]] \
+      -filter "direction == output"]
+    lassign [[lindex [sta::sta_to_db_pin $slice_pin] 0] getAvgXY] found pin_x
+    set buffer [insert_buffer -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+      -buffer_cell $pl_port_buffer -location [list [ord::dbu_to_microns $pin_x] $strip_y] \
+      -buffer_name landing -net_name landing]
+    set inst [$block findInst [get_full_name $buffer]]
+    $relay_group addInst $inst
+    lappend landing [list $inst $pin_x]
+  }
+  set landing_rows [expr {int(ceil([llength $landing] * $buffer_width / (0.6 * ($x2 - $x1))))}]
+  set strip_bottom [ord::dbu_to_microns [[lindex [[$relay_group getRegion] getBoundaries] 0] yMin]]
+  place_over_ports $landing [list $x1 $strip_bottom $x2 [expr {$strip_bottom + ($landing_rows + 1) * $row_height}]]
   set buffer [insert_buffer -load_pins [get_pins u_slice$lane/pl_ready] -buffer_cell $pl_driver \
     -location [list [expr {($x1 + $x2) / 2}] $strip_y] -buffer_name crossing -net_name crossing]
   $relay_group addInst [$block findInst [get_full_name $buffer]]
   lappend long_nets [buffer_output_net $buffer]
 
   lassign [x_range [list u_pool_lo$lane.u_macro u_ctx_main$lane.u_macro]] x1 x2
-  set y2 [expr {[ord::dbu_to_microns [$south_box yMin]] - $halo}]
+  set strip_top [expr {[ord::dbu_to_microns [$south_box yMin]] - $halo}]
+  set spine_top [expr {[ord::dbu_to_microns [$north_box yMin]] - $halo}]
+
+  # The repeaters stand halfway up the crossing, in the rows beside the context SRAMs.
+  lassign [column_band $lane] band_x1 band_x2 band_y1 band_y2
+  set repeat_y [expr {min(max(($core_bottom + $spine_top) / 2, $band_y1 + 20.0), $band_y2 - 20.0)}]
+  set repeat_box [clear_of_regions [list $band_x1 [expr {$repeat_y - 20.0}] $band_x2 [expr {$repeat_y + 20.0}]]]
+  set repeat_group [crossing_group rx_repeat$north $repeat_box]
+
   set rx_long {}
+  set rx_drivers {}
   set placed {}
   foreach port [get_ports "rx${north}_valid rx${north}_data* rx${north}_first rx${north}_last
                            rx${north}_bytes* rx${north}_conn* rx${north}_seq*"] {
@@ -244,42 +368,43 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
     set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $rx_driver \
       -location [list [ord::dbu_to_microns $port_x] $core_bottom] -buffer_name crossing -net_name crossing]
-    set_dont_touch $buffer
+    lappend rx_drivers $buffer
     lappend placed [list [$block findInst [get_full_name $buffer]] $port_x]
     lappend rx_long [buffer_output_net $buffer]
   }
-  place_over_ports $placed [list $x1 $core_bottom $x2 $y2]
-  set y2 [expr {[ord::dbu_to_microns [$north_box yMin]] - $halo}]
-  receive_crossings rx_landing$north $rx_long $rx_driver [list $x1 [expr {$y2 - 4.0}] $x2 $y2]
+  receive_crossings rx_landing$north $rx_long $rx_driver [list $x1 [expr {$spine_top - 4.0}] $x2 $spine_top]
   lappend long_nets {*}$rx_long
+  lappend long_nets {*}[repeat_crossings $repeat_group $rx_long $rx_driver $repeat_box]
+  set_dont_touch $rx_drivers
 
   # The ready and refusal wires of the north slice run back over the south row to their
   # ports under the column. Repair had put their buffers in the south port strip, beside
   # the column, and the wires ran along the strip to them. Their drivers stand in the spine
   # right above the column, below the landing buffers, so that the wires run straight down
-  # over the column.
+  # over the column, through their repeaters, to a buffer at each port, which stands in the
+  # strip beside the rx drivers and keeps its size as they do.
   set return_nets {}
   foreach port [get_ports "rx${north}_ready rx${north}_refuse_*"] {
     lappend return_nets [get_nets -of_objects $port]
   }
+  set return_long {}
   foreach buffer [drive_crossings rx_return$north $return_nets $pl_driver \
-      [list $x1 [expr {$y2 - 8.0}] $x2 [expr {$y2 - 4.0}]] 0] {
-    lappend long_nets [buffer_output_net $buffer]
+      [list $x1 [expr {$spine_top - 8.0}] $x2 [expr {$spine_top - 4.0}]] 0] {
+    lappend return_long [buffer_output_net $buffer]
   }
+  lappend long_nets {*}$return_long
+  foreach net [repeat_crossings $repeat_group $return_long $pl_driver $repeat_box] {
+    set port [get_ports -of_objects $net]
+    set port_box [[$block findBTerm [get_name $port]] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set buffer [insert_buffer -net $net -buffer_cell $pl_port_buffer \
+      -location [list [ord::dbu_to_microns $port_x] $core_bottom] -buffer_name port -net_name port]
+    set_dont_touch $buffer
+    lappend placed [list [$block findInst [get_full_name $buffer]] $port_x]
+    lappend long_nets $net [buffer_output_net $buffer]
+  }
+  place_over_ports $placed [list $x1 $core_bottom $x2 $strip_top]
 }
 set_dont_touch $long_nets
-puts "top: [llength $long_nets] row crossings each given one driver"
-
-# NORTH ROW PL OUTPUTS
-# A north slice's pl pins face their ports across the north strip, and each wire runs
-# straight up a few um. These outputs met hold by 34 ps at the fast corner before repair,
-# which still put one or two hold cells on each: some 1,800 cells in the strip, whose
-# wires ran along the die's edge, overflowed there and cost the outputs their setup. No
-# step buffers them.
-set north_outputs {}
-for {set lane 4} {$lane < 8} {incr lane} {
-  foreach port [get_ports "pl${lane}_valid pl${lane}_addr* pl${lane}_data* pl${lane}_be*"] {
-    lappend north_outputs [get_nets -of_objects $port]
-  }
-}
 set_dont_touch $north_outputs
+puts "top: [llength $long_nets] crossing wires and [llength $north_outputs] north pl wires held as they are"

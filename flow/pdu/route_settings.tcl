@@ -20,7 +20,10 @@ set crosstalk_repair 0
 # at the fast corner.
 set routed_hold_margin 15
 
+# The ECO's hold cells on the wires into the pool SRAMs drove them at up to 390 ps of slew.
+set slew_after_hold 1
+
 # DETAILED ROUTE
-# Lowered from -15 ps because pl_ready into the relays and the north slices, the relays' pl outputs and cfg_phase miss by up to 64 ps at global route, where clock arrivals and port budgets, not wires, set the window.
-set detail_route_least_slack -100
+# Lowered from -15 ps because pl_ready into the relays and the north slices, the relays' pl outputs, ev_ready and cfg_phase miss by up to 94 ps at global route (run 20), where clock arrivals and port budgets, not wires, set the window, and the flow's timer adds scan-input hops that sign-off does not fail.
+set detail_route_least_slack -150
 set detail_route_iterations 64

@@ -23,6 +23,8 @@ module pdu_pl_relay (
 );
 
   localparam int WIDTH = 64 + 256 + 32;
+  localparam int COPIES = 8;
+  localparam int GROUP = WIDTH / COPIES;
 
   logic [WIDTH-1:0] incoming;
   logic [WIDTH-1:0] entry [2];
@@ -30,6 +32,8 @@ module pdu_pl_relay (
   logic [1:0]       entry_valid_next;
   logic             write_slot;
   logic             read_slot;
+  logic [COPIES-1:0] read_copy;                 // one per group of output bits
+  logic [WIDTH-1:0] outgoing;
   logic             push;
   logic             take;
 
@@ -39,7 +43,15 @@ module pdu_pl_relay (
   // The port shows the entry under the read pointer through a mux. pl_ready then reaches only
   // the two valid flags and the pointers, never the 352 entry registers or their clock gates,
   // because an input with 355 ps outside cannot also fan out to a whole entry in the same cycle.
-  assign {pl_be, pl_data, pl_addr} = entry[read_slot];
+  // Each group of output bits takes its own copy of the read pointer, so that no pointer drives
+  // all 352 muxes through a buffer tree.
+  always_comb begin
+    for (int group = 0; group < COPIES; group++) begin
+      outgoing[group * GROUP +: GROUP] = entry[read_copy[group]][group * GROUP +: GROUP];
+    end
+  end
+
+  assign {pl_be, pl_data, pl_addr} = outgoing;
   assign pl_valid = entry_valid[read_slot];
 
   // HANDSHAKES
@@ -58,12 +70,14 @@ module pdu_pl_relay (
       entry_valid <= '0;
       write_slot <= 1'b0;
       read_slot <= 1'b0;
+      read_copy <= '0;
       slice_ready <= 1'b0;
       left <= 1'b0;
     end else begin
       entry_valid <= entry_valid_next;
       write_slot <= write_slot ^ push;
       read_slot <= read_slot ^ take;
+      read_copy <= read_copy ^ {COPIES{take}};
       slice_ready <= !(&entry_valid_next);
       left <= take;
     end
@@ -99,6 +113,11 @@ module pdu_pl_relay (
     @(posedge core_clk) disable iff (!core_rst_n)
     (reset_mark == RESET_MARK && pl_valid && !pl_ready) |=> (pl_valid && $stable({pl_be, pl_data, pl_addr}))
   ) else $error("pl_valid or the write changed before the port took it");
+
+  read_copies_agree: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    reset_mark == RESET_MARK |-> read_copy == {COPIES{read_slot}}
+  ) else $error("a copy of the read pointer differs from the pointer");
 
   push_into_free_entry: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
