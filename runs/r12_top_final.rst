@@ -1,5 +1,5 @@
-Runs 18 and 19: the top reaches a final layout and GDS
-=====================================================
+Runs 18 to 20: the top reaches a final layout and GDS
+====================================================
 
 Runs 18 and 19 take the top from the tree stage to a finished layout with the floorplan of commit
 fc9f2f2 (east strap clearance, 96 nm between stacked SRAMs), at four threads as CI runs it, on the
@@ -118,3 +118,46 @@ Open
   the port registers' clock skew.
 * Slice insertion over 640 ps at the top, and the ungated branch's spread.
 * Not run on this layout: sign-off's power and IR drop, DRC, LVS, the bench on its netlist.
+
+Run 20: port buffers, crossings in their regions, repair cells
+--------------------------------------------------------------
+
+Run 20 is the flow of commit 966ff9b (then with a -100 ps route gate) on the same slice views,
+at four threads. Every switching port takes a buffer at its pin, scan_en and test_mode get
+buffer trees, the crossing regions are clipped against the port regions, the rx crossings take
+a repeater halfway and the pl crossings a landing buffer, weak buffers stay out of every repair
+and hold cells serve hold repair alone, and each relay keeps eight copies of its read slot.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 97 pins over; worst landing12531/A 0.534 ns (at most 0.32)
+   PASS  size, structure, equiv, rtl
+
+Sign-off's timing sessions of the electrical check read setup -132.6 ps (258 ends, TNS
+-11.5 ns: relay 0's pointer copies from pl0_ready, the north slices' pl_ready, ev_ready into the
+event port) and hold -18.1 ps (func, fast) and -21.7 ps (shift, fast), all on pl0_ready into
+relay 0's pointer copies. The slice view's minimum period misses by 9.8 ps as before.
+
+========================= ================ ================
+Sign-off item             Run D            Run 20
+========================= ================ ================
+Setup, func SS            -48.2 ps         -132.6 ps
+Hold, func FF             -37.2 ps         -18.1 ps
+Hold, shift FF            -41.9 ps         -21.7 ps
+Slew over, SS             855 pins         97 pins
+Ports without a buffer    1,413            0
+Cells outside region      97               0
+========================= ================ ================
+
+The flow's own figures: tree -99.2 ps, global route -93.8 ps (TNS -23.2 ns, 1,003 gcell edges
+over capacity, mostly in the north strip over relay 2), detailed routing from 16,506
+violations to none in six rounds, final setup -120.9 ps, TNS -45.1 ns, hold -23.9 ps, 55,206
+cells at 70%. The relays' read-slot copies shorten the output side, but take now fans out to
+nine flops, and hold repair still puts some 167 ps of delay cells on pl_ready's path, so the
+pl_ready window stays infeasible. The remaining slew is at the landing buffers, whose 290 um
+crossings reach 520 to 660 ps at sign-off whatever the driver, and at test_mode and scan_clk
+on two rx clock muxes. The sign-off run of the logic, timing and layout groups on run 20 was
+ended by the machine's out-of-memory killer after size, structure, equiv and rtl had passed,
+so its clocks, grid, routing, power and IR lines are missing.

@@ -53,10 +53,20 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
                                                                              free tracks
 19     f41f64d   pdu        final (GDS)      -63.4      -20.2      -21.2     11 edges,    0     50,365 cells               r12_top_final
                                                                              free tracks
+20     966ff9b   pdu        final (GDS)      -132.6     -11.5      -18.1     1,003 edges  0     55,206 cells, 70%          r12_top_final
+                                             (so)       (so)       (so)
+21     ac80035   pdu_slice  final (GDS)      +1.8 (so)  0          +6.4 (so) 0 after      0     96,939 cells, 14,193 um2,  this table
+                                                                             repair             72%
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 11, slice), written by the
 sign-off command itself; ``r08_slice_signoff.rst`` gives its checks.
+
+Run 21 is the slice of this session's RTL fixes (the deferred rx reset abort, the refused
+segment's lineage, the pool's spare rule for a continuation, the command row) with the tag cache
+gates clocked one stage late: sign-off's slack check passes all 30 items. Its whole sign-off run
+passed placement, size, structure, design, grid, crossings and equiv before the machine's
+out-of-memory killer ended it, so no record was written.
 
 Rows marked (so) are sign-off's slack check on the final layout (slow corner for setup, every
 corner and mode for hold); the others are the flow's own figures.
