@@ -158,6 +158,6 @@ cells at 70%. The relays' read-slot copies shorten the output side, but take now
 nine flops, and hold repair still puts some 167 ps of delay cells on pl_ready's path, so the
 pl_ready window stays infeasible. The remaining slew is at the landing buffers, whose 290 um
 crossings reach 520 to 660 ps at sign-off whatever the driver, and at test_mode and scan_clk
-on two rx clock muxes. The sign-off run of the logic, timing and layout groups on run 20 was
+on two rx clock muxes. Its picture is ``pdu_final_run20.png``. The sign-off run of the logic, timing and layout groups on run 20 was
 ended by the machine's out-of-memory killer after size, structure, equiv and rtl had passed,
 so its clocks, grid, routing, power and IR lines are missing.
