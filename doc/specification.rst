@@ -1111,3 +1111,16 @@ The models settled these points of the design.
 Each counterexample is also a testbench case. The aborted split header with a failed digest is
 in the ``rx_reset`` run, and back-to-back one-beat segments of one connection behind a full
 FIFO are in the ``order`` run.
+
+The message model keeps one segment of a connection in flight, and the pipeline model has no
+pool, so neither could reach the race of two connections on one pool slot (design review
+S15). The bench's pool run covers it.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit 966ff9b, after the fixes of design review findings
+S11 to S16 and the placement relays' read-slot copies. A later change of the RTL needs a reason
+from a report, a review or a failing test, and is named with that reason in the design review
+table or a run record. At freeze the bench covered 99.8% of the RTL's lines and 99.5% of its
+branches.

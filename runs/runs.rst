@@ -68,6 +68,12 @@ gates clocked one stage late: sign-off's slack check passes all 30 items. Its wh
 passed placement, size, structure, design, grid, crossings and equiv before the machine's
 out-of-memory killer ended it, so no record was written.
 
+Run 22 is sign-off's function groups (design, bench, mutants, coverage) on commit e0f8856, with
+the rx reset and refused-segment fixes in: every bench run passed, coverage read 99.8% of lines
+and 99.5% of branches, and the mutants 25 of 30 (83.3%, against 85%) and 15 of 20 in control
+logic. Run 23 is the sign-off bench on the bench of commit b08e653 (the pool cases in): 23 of
+23 items, the twelve runs in 33.1 s together.
+
 Rows marked (so) are sign-off's slack check on the final layout (slow corner for setup, every
 corner and mode for hold); the others are the flow's own figures.
 
