@@ -1122,5 +1122,4 @@ RTL freeze
 The RTL of both levels is frozen at commit 966ff9b, after the fixes of design review findings
 S11 to S16 and the placement relays' read-slot copies. A later change of the RTL needs a reason
 from a report, a review or a failing test, and is named with that reason in the design review
-table or a run record. At freeze the bench covered 99.8% of the RTL's lines and 99.5% of its
-branches.
+table or a run record.
