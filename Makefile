@@ -114,9 +114,9 @@ check-floorplan: $(LEVELS:%=$(BUILD)/%/2_place.def)
 	$(foreach level,$(LEVELS),$(call floorplan_check,$(level),$(BUILD)/$(level)/2_place.def) &&) true
 
 # The mutants repeat every bench run for each mutant drawn, so they follow the bench in the same
-# sign-off run.
+# sign-off run. Coverage runs from RTL freeze on.
 bench:
-	$(SIGNOFF) run signoff/pdu.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/pdu.toml --only lock,design,bench,mutants,coverage
 
 # EQUIVALENCE
 # The last netlist of each level's flow against its RTL, with scan_en and test_mode held low. The top's

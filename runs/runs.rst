@@ -72,7 +72,11 @@ Run 22 is sign-off's function groups (design, bench, mutants, coverage) on commi
 the rx reset and refused-segment fixes in: every bench run passed, coverage read 99.8% of lines
 and 99.5% of branches, and the mutants 25 of 30 (83.3%, against 85%) and 15 of 20 in control
 logic. Run 23 is the sign-off bench on the bench of commit b08e653 (the pool cases in): 23 of
-23 items, the twelve runs in 33.1 s together.
+23 items, the twelve runs in 33.1 s together. Run 24 is sign-off's function groups on commit
+0eb1105 (the bench of run 23, the RTL before the relays' read-slot copies): design, bench and
+coverage pass, and the mutants 27 of 30 and 15 of 20 in control logic, so both bars pass; the
+survivors are 2 and 16 (clock activity only), 23 (a context SRAM enable stuck on, whose extra
+reads are never used), and 96, 97, 104, 106 and 107 in control logic.
 
 Rows marked (so) are sign-off's slack check on the final layout (slow corner for setup, every
 corner and mode for hold); the others are the flow's own figures.
