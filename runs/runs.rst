@@ -57,6 +57,10 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
                                              (so)       (so)       (so)
 21     ac80035   pdu_slice  final (GDS)      +1.8 (so)  0          +6.4 (so) 0 after      0     96,939 cells, 14,193 um2,  this table
                                                                              repair             72%
+25     65c7cac   pdu_slice  final (GDS)      met (so)   0          met (so)  0 after      0     -                          this table
+                                                                             repair
+25     65c7cac   pdu        final (GDS)      -157.4     -12.85     -87.5     -            0     57,663 cells, 70%          this table
+                                             (so)       (so)       (so)
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 11, slice), written by the
@@ -77,6 +81,15 @@ logic. Run 23 is the sign-off bench on the bench of commit b08e653 (the pool cas
 coverage pass, and the mutants 27 of 30 and 15 of 20 in control logic, so both bars pass; the
 survivors are 2 and 16 (clock activity only), 23 (a context SRAM enable stuck on, whose extra
 reads are never used), and 96, 97, 104, 106 and 107 in control logic.
+
+Run 25 is CI's clean build of commit 65c7cac, four threads, 48 min 55 s: 13 steps pass, none
+fail or stand open. The slice reproduces run 21 and passes sign-off's slack check. The top, on
+the views of that slice, routes with no violation and passes the route check in both modes,
+early sign-off, the floorplan check and equivalence in five jobs; sign-off's slack check reads
+setup -157.4 ps (ev_ready into the ev port stage, 184 ends) and hold -87.5 ps (pl3_ready into
+relay 3, shift mode, fast corner), both listed. The bench passes 23 of 23 items with the runs
+at 40.1 s together, coverage 100% of lines and 99.7% of branches, mutants 27 of 30 and 15 of
+20 in control logic.
 
 Rows marked (so) are sign-off's slack check on the final layout (slow corner for setup, every
 corner and mode for hold); the others are the flow's own figures.
