@@ -95,11 +95,16 @@ $(SLICE_VIEWS)/pdu_slice_typical.lib: $(SLICE_VIEWS)/pdu_slice.lef
 	$(call slice_view,typical)
 	test -s $@
 
+# The top's sign-off merges the slice's layout from the views folder.
+$(SLICE_VIEWS)/pdu_slice.gds: $(BUILD)/pdu_slice/5_final.def
+	mkdir -p $(SLICE_VIEWS)
+	cp $(BUILD)/pdu_slice/5_final.gds $@
+
 $(BUILD)/pdu/1_floorplan.def: $(SLICE_VIEWS)/pdu_slice.lef
 
 floorplan: $(BUILD)/$(LEVEL)/1_floorplan.def
 place: $(BUILD)/$(LEVEL)/2_place.def
-views: $(SLICE_VIEWS)/pdu_slice.lef $(SLICE_VIEWS)/pdu_slice_typical.lib
+views: $(SLICE_VIEWS)/pdu_slice.lef $(SLICE_VIEWS)/pdu_slice_typical.lib $(SLICE_VIEWS)/pdu_slice.gds
 
 # CHECKS
 # The early sign-off reads the placed DEF where there is one, else the synthesized netlist.
@@ -237,7 +242,8 @@ LEVEL_CHECKS := check-scan check-slvt check-trunk
 FINAL_CHECK_STAGES := SCAN_STAGE=$(FINAL_STAGE) SLVT_STAGE=$(FINAL_STAGE) TRUNK_STAGE=$(FINAL_STAGE) \
   CLOCK_SLEW_STAGE=$(FINAL_STAGE) FLAT_STAGE=$(FINAL_STAGE) POWER_STAGE=$(FINAL_STAGE)
 
-signoff: $(BUILD)/pdu_slice/$(FINAL_STAGE).def $(SLICE_VIEWS)/pdu_slice_typical.lib $(BUILD)/pdu/$(FINAL_STAGE).def
+signoff: $(BUILD)/pdu_slice/$(FINAL_STAGE).def $(SLICE_VIEWS)/pdu_slice_typical.lib $(SLICE_VIEWS)/pdu_slice.gds \
+  $(BUILD)/pdu/$(FINAL_STAGE).def
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml || failed="$$failed $$level.signoff"; \
