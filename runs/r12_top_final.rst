@@ -1,5 +1,5 @@
 Runs 18 to 20: the top reaches a final layout and GDS
-====================================================
+=====================================================
 
 Runs 18 and 19 take the top from the tree stage to a finished layout with the floorplan of commit
 fc9f2f2 (east strap clearance, 96 nm between stacked SRAMs), at four threads as CI runs it, on the
