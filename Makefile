@@ -158,16 +158,19 @@ equiv: $(LEVELS:%=$(BUILD)/equiv/%/report.json)
 # The two levels run side by side as far as the slice views allow. A level is placed once the layout
 # has its settings; until then its early sign-off reads the synthesized netlist. Every step runs even
 # after another has failed. A failed step that signoff/pending lists stays open and lets the run pass.
-CI_STEPS := pdu.bench pdu_slice.synthesis pdu.synthesis pdu_slice.early pdu.early pdu_slice.floorplan-check pdu.floorplan-check \
+CI_STEPS := pdu.bench pdu.mutants pdu_slice.synthesis pdu.synthesis pdu_slice.early pdu.early pdu_slice.floorplan-check pdu.floorplan-check \
   pdu_slice.route pdu.route pdu_slice.slack pdu.slack pdu_slice.equiv pdu.equiv
 CI_DIR := $(BUILD)/ci
 placed_levels := $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/floorplan.tcl),$(level)))
 ci_layout = $(if $(filter $(1),$(placed_levels)),$(BUILD)/$(1)/2_place.def,$(BUILD)/$(1)/synth/synth.v)
 
+# The bench runs first and alone, since its runs are timed; its mutants and coverage then go
+# side by side with the flows.
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	-$(MAKE) -k -j$(CI_JOBS) $(CI_STEPS:%=$(CI_DIR)/%.pass)
+	-$(MAKE) $(CI_DIR)/pdu.bench.pass
+	-$(MAKE) -k -j$(CI_JOBS) $(filter-out $(CI_DIR)/pdu.bench.pass,$(CI_STEPS:%=$(CI_DIR)/%.pass))
 	@passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
 	  if [ -f $(CI_DIR)/$$step.pass ]; then echo "PASS $$step"; passed=$$((passed + 1)); \
@@ -179,7 +182,11 @@ ci:
 	test $$failed -eq 0
 
 $(CI_DIR)/pdu.bench.pass:
-	$(MAKE) bench
+	$(SIGNOFF) run signoff/pdu.toml --only lock,design,bench
+	touch $@
+
+$(CI_DIR)/pdu.mutants.pass:
+	$(SIGNOFF) run signoff/pdu.toml --only mutants,coverage --out $(BUILD)/signoff/pdu_mutants
 	touch $@
 
 $(CI_DIR)/%.synthesis.pass: $(BUILD)/%/synth/synth.v
