@@ -51,6 +51,7 @@ proc read_extraction {spef_file} {
 }
 
 read_extraction $build_dir/4_2_eco_before.spef
+read_port_budgets
 set timing_report $report_dir/4_2_eco_timing.rpt
 set stream [open $timing_report w]
 foreach corner {slow fast} {
@@ -154,6 +155,7 @@ write_stage 4_2_eco
 
 # REPORTS
 read_extraction $build_dir/4_2_eco_after.spef
+read_port_budgets
 set stream [open $timing_report a]
 foreach corner {slow fast} {
   puts $stream [format "after:  %-5s setup WNS %8.2f ps  hold WNS %8.2f ps" $corner \

@@ -39,6 +39,7 @@ foreach {layers share} $capacity_cuts {
 }
 global_route -congestion_report_file $report_dir/4_route_congestion.rpt
 estimate_parasitics -global_routing
+read_port_budgets
 
 # REPAIR
 # Repairs run inside an incremental session, so that only the nets they touch are

@@ -116,7 +116,7 @@ proc set_crosstalk_repair {} {
 # and rx_clk registers into core_clk registers once both clock ports carry the scan clock.
 # It needs the clock tree, and leaves the functional mode the mode of commands.
 proc add_shift_scenes {} {
-  global project_dir level corner_libraries
+  global project_dir level corner_libraries shift_scenes_added
   set_mode shift
   dict for {corner libraries} $corner_libraries {
     define_scene shift_$corner -mode shift -liberty $libraries
@@ -124,6 +124,23 @@ proc add_shift_scenes {} {
   read_sdc $project_dir/constraints/$level.shift.sdc
   set_propagated_clock [all_clocks]
   set_mode func
+  set shift_scenes_added 1
+}
+
+# PORT REFERENCE
+# Port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. A stage reads them again once its wires are known, so that its
+# repairs time the ports from the register that sign-off picks on the final wires.
+proc read_port_budgets {} {
+  global sdc_file project_dir level shift_scenes_added
+  read_sdc -mode func $sdc_file
+  set_propagated_clock [all_clocks]
+  if {[info exists shift_scenes_added]} {
+    set_mode shift
+    read_sdc $project_dir/constraints/$level.shift.sdc
+    set_propagated_clock [all_clocks]
+    set_mode func
+  }
 }
 
 proc write_stage {name} {
