@@ -10,12 +10,11 @@ set tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4
 set tree_root BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
-set delay_buffer BUFx4f_ASAP7_75t_L
 
-# The hold buffer gives some 55 ps a stage against 13 for the plain buffer, but falls 18 ps
-# slower than it rises, so each stage lengthens the clock's high phase by that much. Long
-# delays take it, and a region never needs more than a handful.
-set slow_delay_buffer HB4xp67_ASAP7_75t_L
+# Every delay in the trunk is a chain of the plain buffer. The hold buffer gave some 55 ps a
+# stage, but behind a relay's strip it read 112 ps at 125 ps of slew at global route, and it
+# falls 18 ps slower than it rises.
+set delay_buffer BUFx4f_ASAP7_75t_L
 
 # SKEW AND SLEW
 # As in the slice. The trunk balances the regions against each other.
@@ -68,3 +67,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # Sign-off times hold in every mode. The shift constraints alone time the rx outputs against
 # scan_clk, where they missed by up to 155 ps.
 set shift_scenes 1
+
+# RELAY STRIPS
+# Eight leaves over a relay's 45 or so leaf gates, five or six gates a leaf.
+set strip_leaves 8
+set strip_leaf_buffer BUFx8_ASAP7_75t_L
+set strip_buffer BUFx12f_ASAP7_75t_L

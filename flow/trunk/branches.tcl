@@ -129,12 +129,107 @@ if {[llength $leaf_roots]} {
 clock_tree_synthesis -clk_nets $tree_roots -buf_list $tree_buffers -root_buf $tree_root \
   -max_slew $tree_max_slew -distance_between_buffers $tree_buffer_distance {*}$tree_options
 
-# A relay's registers fill a strip some 120 um long and 6 um tall. Built with the regions,
-# their tree went five to seven levels deep (170 to 223 ps), and set every region's
-# latency. With clusters of up to 64 sinks over 40 um it takes four or five levels (128 to
-# 171 ps).
-if {[dict size $side_taps]} {
-  clock_tree_synthesis -clk_nets [lmap tap [dict values $side_taps] {[output_net $tap] getName}] \
-    -buf_list $tree_buffers -root_buf $tree_root -max_slew $tree_max_slew \
-    -sink_clustering_size 64 -sink_clustering_max_diameter 40 {*}$tree_options
+# RELAY STRIPS
+# A relay's registers fill a strip some 120 um long and 6 um tall, most of them behind
+# some 45 leaf gates. The tree builder ran the strip's levels back and forth along it (one
+# leaf net 95 um long, 70 ps at the fast corner), and after routing a relay's registers
+# came up to 80 ps apart. Each strip gets a binary tree along its length instead: leaf
+# buffers over the gates in order of x, each pair joined midway up to the tap. The few
+# registers without a gate hang on buffers of their own beside the leaf gates, delayed
+# to the gated registers' mean.
+proc strip_level {iterms cell} {
+  lassign [centroid $iterms] x y
+  return [insert_buffer -load_pins [lmap iterm $iterms {sta::db_to_sta_pin $iterm}] \
+    -buffer_cell $cell -location [dbu_location $x $y] -buffer_name trunk_strip \
+    -net_name trunk_strip]
+}
+
+proc late_mean {iterms} {
+  return [mean [lmap iterm $iterms {late_arrival $iterm}]]
+}
+
+proc strip_tree {tap} {
+  global strip_leaves strip_buffer strip_leaf_buffer
+  set gated {}
+  set direct {}
+  foreach iterm [input_iterms [output_net $tap]] {
+    if {[is_leaf_gate [$iterm getInst]]} {
+      lappend gated [list [lindex [iterm_center $iterm] 0] $iterm]
+    } else {
+      lappend direct [list [lindex [iterm_center $iterm] 0] $iterm]
+    }
+  }
+  set gated [lmap pair [lsort -integer -index 0 $gated] {lindex $pair 1}]
+  set count [llength $gated]
+
+  # LEAVES AND LEVELS
+  set leaves {}
+  for {set leaf 0} {$leaf < $strip_leaves} {incr leaf} {
+    set group [lrange $gated [expr {$leaf * $count / $strip_leaves}] \
+      [expr {($leaf + 1) * $count / $strip_leaves - 1}]]
+    if {[llength $group]} {
+      lappend leaves [strip_level $group $strip_leaf_buffer]
+    }
+  }
+  set level $leaves
+  while {[llength $level] > 2} {
+    set next {}
+    foreach {first second} $level {
+      set pins [list [$first findITerm A]]
+      if {$second ne ""} {
+        lappend pins [$second findITerm A]
+      }
+      lappend next [strip_level $pins $strip_buffer]
+    }
+    set level $next
+  }
+
+  # UNGATED REGISTERS
+  # Each goes with the leaf nearest it, and each such group waits on a buffer of its own
+  # on that leaf's net.
+  set groups {}
+  foreach pair $direct {
+    lassign $pair x iterm
+    set nearest 0
+    set best ""
+    foreach leaf $leaves {
+      set gap [expr {abs([lindex [inst_center $leaf] 0] - $x)}]
+      if {$best eq "" || $gap < $best} {
+        set best $gap
+        set nearest $leaf
+      }
+    }
+    dict lappend groups $nearest $iterm
+  }
+  set waits {}
+  dict for {leaf iterms} $groups {
+    set buffer [strip_level $iterms $strip_leaf_buffer]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [output_net $leaf]
+    lappend waits $buffer $iterms
+  }
+  puts [format "trunk: strip of %s, %d gates on %d leaves, %d registers without a gate in %d groups" \
+    [$tap getName] $count [llength $leaves] [llength $direct] [dict size $groups]]
+  return [list $leaves $waits]
+}
+
+set strips {}
+dict for {region tap} $side_taps {
+  lappend strips [strip_tree $tap]
+}
+settle
+foreach strip $strips {
+  lassign $strip leaves waits
+  set gated_registers {}
+  foreach leaf $leaves {
+    lappend gated_registers {*}[register_sinks [output_net $leaf]]
+  }
+  set goal [late_mean $gated_registers]
+  foreach {buffer iterms} $waits {
+    add_delay [list [$buffer findITerm A]] [dbu_location {*}[inst_center $buffer]] $goal \
+      [list late_mean $iterms]
+  }
+  puts [format "trunk: strip gated mean %.1f ps, ungated %s ps" $goal \
+    [join [lmap {buffer iterms} $waits {format %.1f [late_mean $iterms]}] ", "]]
 }

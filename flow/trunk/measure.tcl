@@ -340,6 +340,36 @@ proc trunk_heads {} {
   return $heads
 }
 
+# DELAY
+# Delay buffers go in one after the other in front of the given pins, each at its place,
+# and every round is timed again. Chains spread out as they are legalized, so each round
+# adds only part of what is missing, sized by the rounds before.
+proc add_delay {iterms location goal measure} {
+  global delay_buffer balance_tolerance
+  set pins [lmap iterm $iterms {sta::db_to_sta_pin $iterm}]
+  set step 13.0
+  set missing [expr {$goal - [{*}$measure]}]
+  while {$missing > $balance_tolerance} {
+    set count [expr {max(1, int(0.6 * $missing / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [insert_buffer -load_pins $pins -buffer_cell $delay_buffer -location $location \
+        -buffer_name trunk_delay -net_name trunk_delay]
+      set pins [list [sta::db_to_sta_pin [$buffer findITerm A]]]
+    }
+    settle
+    set left [expr {$goal - [{*}$measure]}]
+
+    # A round can read less than its cells add, or even later than before, where settling
+    # moved other cells. Such a round keeps the old step, which a clamp to 5 ps had
+    # replaced: the next round then took three buffers for 28 ps and ended 34 ps late.
+    set gain [expr {($missing - $left) / $count}]
+    if {$gain > 0.5 * $step} {
+      set step $gain
+    }
+    set missing $left
+  }
+}
+
 # REPORT
 # Largest slew at the clock pins below a net, registers and macros alike.
 proc clock_slew {net} {
