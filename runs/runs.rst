@@ -61,10 +61,20 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
                                                                              repair
 25     65c7cac   pdu        final (GDS)      -157.4     -12.85     -87.5     -            0     57,663 cells, 70%          this table
                                              (so)       (so)       (so)
+26     65c7cac   pdu_slice  final (GDS),     +1.8 (so)  0          +6.4 (so) 0 after      0     96,939 cells, 14,110 um2   this table
+                            whole sign-off                                   repair
+27     30cd9bf   pdu        final (GDS),     -112.2     -          -65.1     -            0     -                          r13_top_windows
+                            ECO of run 25                          (FF)
+28     aa76914   pdu        global route     -163.2     -          -         -            -     -                          r13_top_windows
+                            (stops)
+29     30cd9bf   pdu        detailed route   -89.4      -10.3      -96.3     -            7     -                          r13_top_windows
+                            (ECO stops)      (GR)       (GR)       (GR)
+30     aa76914   pdu        final (GDS)      -152.8     -6.93      -37.6     -            0     58,632 cells               r13_top_windows
+                                             (so)       (so)       (so)
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
-``signoff.csv`` holds the figures of the last whole sign-off run (run 11, slice), written by the
-sign-off command itself; ``r08_slice_signoff.rst`` gives its checks.
+``signoff.csv`` holds the figures of the last whole sign-off run (run 26, slice), written by the
+sign-off command itself.
 
 Run 21 is the slice of this session's RTL fixes (the deferred rx reset abort, the refused
 segment's lineage, the pool's spare rule for a continuation, the command row) with the tag cache
@@ -90,6 +100,13 @@ setup -157.4 ps (ev_ready into the ev port stage, 184 ends) and hold -87.5 ps (p
 relay 3, shift mode, fast corner), both listed. The bench passes 23 of 23 items with the runs
 at 40.1 s together, coverage 100% of lines and 99.7% of branches, mutants 27 of 30 and 15 of
 20 in control logic.
+
+Run 26 is the slice's whole sign-off run on the databases of run 25 (one run at six cores, 1 h
+40 min, at most 9.4 GB): 22 checks pass, among them slack, DRC, LVS, IR, power, crossings,
+equivalence and coverage, and it wrote ``signoff.csv``. Its own mutant draw catches 24 of 30 over
+all modules (the bar is 26) and passes in control logic, and every gate-level run from a random
+or all-ones start stops at 1 ns on the pair stage's ``fence_tag_held`` assertion; both stand
+open. Runs 27 to 30 restart the top from run 25's databases (``r13_top_windows.rst``).
 
 Rows marked (so) are sign-off's slack check on the final layout (slow corner for setup, every
 corner and mode for hold); the others are the flow's own figures.
