@@ -97,10 +97,13 @@ What is left
   corner. The relay's clock leg is mostly wire and the reference register's mostly cells, so
   the two scale apart between the corners.
 * ``cfg_phase``: the port is held to the 570 ps outside of the AXI4-Lite budget on the 709 ps
-  core_clk. With about 600 ps of insertion and the 5% derates, the early and late arrivals of
-  one register differ by some 90 ps at the slow corner, so the port leaves less than the
-  register's clock-to-output for its path, and no clock offset opens a window for both setup
-  and hold.
+  core_clk, which leaves 118 ps for the register's clock offset from the reference, its
+  clock-to-output (56 ps) and the port's inverter. Sign-off counts an output from the
+  reference register's late arrival, as it launches from the register's late arrival, so the
+  derates cost nothing there. In CI's build of the same scripts (run 32) the register sees
+  the clock 42 ps after the reference and misses by 6.4 ps; at the mean it would meet. The
+  earlier reading that no clock offset opens a window (run 18's record) had counted the
+  reference's early arrival.
 * The pool address of slice 3: a repair buffer legalized far from its load.
 
-Nothing in these runs was run on the whole sign-off; run 31 is that.
+None of these runs had the whole sign-off; run 31 is that, on run 30's layout.
