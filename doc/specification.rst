@@ -1123,3 +1123,9 @@ The RTL of both levels is frozen at commit 966ff9b, after the fixes of design re
 S11 to S16 and the placement relays' read-slot copies. A later change of the RTL needs a reason
 from a report, a review or a failing test, and is named with that reason in the design review
 table or a run record.
+
+Since the freeze, only the assertions' reset guards in the top's units have changed. Gate-level
+runs from a random or all-ones start fired ``fence_tag_held`` at the second clock edge, because
+the registers that carry a reset to a unit power up at any level and had armed the guard
+without a reset. Each guard now waits for four edges with the reset low (two on cfg_clk), and
+synthesis gives the same netlist as before.

@@ -52,28 +52,34 @@ module pdu_ev_port (
     end
   end
 
-  // The state means nothing from power-up until a reset has reached it, so the assertions wait for a
-  // mark that only the reset writes. The mark is sampled with the property, because the disable
-  // condition reads current values. It feeds the assertions alone and leaves no cell.
+  // The state means nothing from power-up until a reset has reached it, so the assertions wait until
+  // the reset has been low on four edges. Only the first two edges can show a low that no pin drove,
+  // because the synchronizer's flops power up at any level, and a core reset lasts at least 18
+  // cycles. Each low edge shifts a 16-bit mark into a chain and only a full chain counts, so a start
+  // from all ones never arms the assertions early and a random one would need at least two places
+  // holding the mark. The chain is sampled with the property, because the disable condition reads
+  // current values. It feeds the assertions alone and leaves no cell.
+  localparam int          MARK_EDGES = 4;
   localparam logic [15:0] RESET_MARK = 16'h5A3C;
+  localparam logic [MARK_EDGES-1:0][15:0] MARK_CHAIN = {MARK_EDGES{RESET_MARK}};
 
-  logic [15:0] reset_mark;
+  logic [MARK_EDGES-1:0][15:0] reset_mark;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      reset_mark <= RESET_MARK;
+      reset_mark <= {reset_mark[MARK_EDGES-2:0], RESET_MARK};
     end
   end
 
   // PORT ASSERTIONS
   port_event_held: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    (reset_mark == RESET_MARK && ev_valid && !ev_ready) |=> (ev_valid && $stable(ev_data))
+    (reset_mark == MARK_CHAIN && ev_valid && !ev_ready) |=> (ev_valid && $stable(ev_data))
   ) else $error("ev_valid or ev_data changed before the event was taken");
 
   spare_behind_port: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    (reset_mark == RESET_MARK && spare_valid) |-> ev_valid
+    (reset_mark == MARK_CHAIN && spare_valid) |-> ev_valid
   ) else $error("spare entry held with the port register empty");
 
 endmodule

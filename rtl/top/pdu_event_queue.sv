@@ -291,34 +291,39 @@ module pdu_event_queue (
   end
 
   // QUEUE ASSERTIONS
-  // The queue's state means nothing from power-up until a reset has reached it, so the assertions
-  // wait for a mark that only the reset writes. A start from all ones never matches it and a random
-  // start matches it once in 65,536. The mark is sampled with the property, because the disable
-  // condition reads current values. It feeds the assertions alone and leaves no cell.
+  // The state means nothing from power-up until a reset has reached it, so the assertions wait until
+  // the reset has been low on four edges. Only the first two edges can show a low that no pin drove,
+  // because the synchronizer's flops power up at any level, and a core reset lasts at least 18
+  // cycles. Each low edge shifts a 16-bit mark into a chain and only a full chain counts, so a start
+  // from all ones never arms the assertions early and a random one would need at least two places
+  // holding the mark. The chain is sampled with the property, because the disable condition reads
+  // current values. It feeds the assertions alone and leaves no cell.
+  localparam int          MARK_EDGES = 4;
   localparam logic [15:0] RESET_MARK = 16'h5A3C;
+  localparam logic [MARK_EDGES-1:0][15:0] MARK_CHAIN = {MARK_EDGES{RESET_MARK}};
 
-  logic [15:0] reset_mark;
+  logic [MARK_EDGES-1:0][15:0] reset_mark;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      reset_mark <= RESET_MARK;
+      reset_mark <= {reset_mark[MARK_EDGES-2:0], RESET_MARK};
     end
   end
 
   store_never_overflows: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    (reset_mark == RESET_MARK && to_store) |-> (from_store || stored < 3'(STORE_DEPTH))
+    (reset_mark == MARK_CHAIN && to_store) |-> (from_store || stored < 3'(STORE_DEPTH))
   ) else $error("event store written while full");
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_words
     word_lands_in_room: assert property (
       @(posedge core_clk) disable iff (!core_rst_n)
-      (reset_mark == RESET_MARK && accepted[slice]) |-> !full[slice][fill_side[slice]]
+      (reset_mark == MARK_CHAIN && accepted[slice]) |-> !full[slice][fill_side[slice]]
     ) else $error("word of slice %0d landed on a full buffer", slice);
 
     last_is_fourth: assert property (
       @(posedge core_clk) disable iff (!core_rst_n)
-      (reset_mark == RESET_MARK && accepted[slice]) |-> (last_seen[slice] == (filled[slice] == 2'd3))
+      (reset_mark == MARK_CHAIN && accepted[slice]) |-> (last_seen[slice] == (filled[slice] == 2'd3))
     ) else $error("ev_last of slice %0d not on the fourth word", slice);
   end
 

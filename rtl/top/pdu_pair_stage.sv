@@ -20,16 +20,23 @@ module pdu_pair_stage (
     fence_tag <= tag_fence_tag;
   end
 
-  // The state means nothing from power-up until a reset has reached it, so the assertions wait for a
-  // mark that only the reset writes. The mark is sampled with the property, because the disable
+  // The state means nothing from power-up until a reset has reached it, so the assertions wait until
+  // the reset has been low on four edges. Only the first three edges can show a low that no pin
+  // drove, because the synchronizer's two flops and the lane pair's copy power up at any level, and a
+  // core reset lasts at least 18 cycles. The sign-off simulator even starts this copy at zero,
+  // whatever start it is given. Each low edge shifts a 16-bit mark into a chain and only a full chain
+  // counts, so a start from all ones never arms the assertions early and a random one would need at
+  // least two places holding the mark. The chain is sampled with the property, because the disable
   // condition reads current values. It feeds the assertions alone and leaves no cell.
+  localparam int          MARK_EDGES = 4;
   localparam logic [15:0] RESET_MARK = 16'h5A3C;
+  localparam logic [MARK_EDGES-1:0][15:0] MARK_CHAIN = {MARK_EDGES{RESET_MARK}};
 
-  logic [15:0] reset_mark;
+  logic [MARK_EDGES-1:0][15:0] reset_mark;
 
   always_ff @(posedge core_clk) begin
     if (!slice_reset_n) begin
-      reset_mark <= RESET_MARK;
+      reset_mark <= {reset_mark[MARK_EDGES-2:0], RESET_MARK};
     end
   end
 
@@ -38,7 +45,7 @@ module pdu_pair_stage (
   // the tag stands still under the request.
   fence_tag_held: assert property (
     @(posedge core_clk) disable iff (!slice_reset_n)
-    (reset_mark == RESET_MARK && fence_req) |-> $stable(fence_tag)
+    (reset_mark == MARK_CHAIN && fence_req) |-> $stable(fence_tag)
   ) else $error("fence_tag changed while fence_req was high");
 
 endmodule

@@ -95,33 +95,40 @@ module pdu_pl_relay (
 
   assign held = entry_valid;
 
-  // The state means nothing from power-up until a reset has reached it, so the assertions wait for a
-  // mark that only the reset writes. The mark is sampled with the property, because the disable
+  // The state means nothing from power-up until a reset has reached it, so the assertions wait until
+  // the reset has been low on four edges. Only the first three edges can show a low that no pin
+  // drove, because the synchronizer's two flops and the lane pair's copy power up at any level, and a
+  // core reset lasts at least 18 cycles. The sign-off simulator even starts this copy at zero,
+  // whatever start it is given. Each low edge shifts a 16-bit mark into a chain and only a full chain
+  // counts, so a start from all ones never arms the assertions early and a random one would need at
+  // least two places holding the mark. The chain is sampled with the property, because the disable
   // condition reads current values. It feeds the assertions alone and leaves no cell.
+  localparam int          MARK_EDGES = 4;
   localparam logic [15:0] RESET_MARK = 16'h5A3C;
+  localparam logic [MARK_EDGES-1:0][15:0] MARK_CHAIN = {MARK_EDGES{RESET_MARK}};
 
-  logic [15:0] reset_mark;
+  logic [MARK_EDGES-1:0][15:0] reset_mark;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      reset_mark <= RESET_MARK;
+      reset_mark <= {reset_mark[MARK_EDGES-2:0], RESET_MARK};
     end
   end
 
   // STAGE ASSERTIONS
   port_write_held: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    (reset_mark == RESET_MARK && pl_valid && !pl_ready) |=> (pl_valid && $stable({pl_be, pl_data, pl_addr}))
+    (reset_mark == MARK_CHAIN && pl_valid && !pl_ready) |=> (pl_valid && $stable({pl_be, pl_data, pl_addr}))
   ) else $error("pl_valid or the write changed before the port took it");
 
   read_copies_agree: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    reset_mark == RESET_MARK |-> read_copy == {COPIES{read_slot}}
+    reset_mark == MARK_CHAIN |-> read_copy == {COPIES{read_slot}}
   ) else $error("a copy of the read pointer differs from the pointer");
 
   push_into_free_entry: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    (reset_mark == RESET_MARK && push) |-> !entry_valid[write_slot]
+    (reset_mark == MARK_CHAIN && push) |-> !entry_valid[write_slot]
   ) else $error("a write from the slice landed on an entry still held");
 
 endmodule

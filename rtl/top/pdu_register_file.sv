@@ -373,16 +373,22 @@ module pdu_register_file (
     end
   end
 
-  // The state means nothing from power-up until a reset has reached it, so the assertions wait for a
-  // mark that only the reset writes. The mark is sampled with the property, because the disable
-  // condition reads current values. It feeds the assertions alone and leaves no cell.
+  // The state means nothing from power-up until a reset has reached it, so the assertions wait until
+  // cfg_rst_n has been low on two cfg_clk edges. Only the first two edges can show a low that no pin
+  // drove, because the synchronizer's flops and the restart hold power up at any level, and a real
+  // reset always gives two low edges after the divider restarts. Each low edge shifts a 16-bit mark
+  // into a chain and only a full chain counts, so a start from all ones never arms the assertions
+  // early. The chain is sampled with the property, because the disable condition reads current
+  // values. It feeds the assertions alone and leaves no cell.
+  localparam int          MARK_EDGES = 2;
   localparam logic [15:0] RESET_MARK = 16'h5A3C;
+  localparam logic [MARK_EDGES-1:0][15:0] MARK_CHAIN = {MARK_EDGES{RESET_MARK}};
 
-  logic [15:0] reset_mark;
+  logic [MARK_EDGES-1:0][15:0] reset_mark;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      reset_mark <= RESET_MARK;
+      reset_mark <= {reset_mark[MARK_EDGES-2:0], RESET_MARK};
     end
   end
 
@@ -390,13 +396,13 @@ module pdu_register_file (
   // Premises of the two multicycle exceptions on the slice bus.
   bus_stable_while_requested: assert property (
     @(posedge cfg_clk) disable iff (!cfg_rst_n)
-    (reset_mark == RESET_MARK && |host_req) |-> $stable({host_we, host_addr, host_wdata})
+    (reset_mark == MARK_CHAIN && |host_req) |-> $stable({host_we, host_addr, host_wdata})
   ) else $error("host bus changed while host_req was high");
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_read_stable
     read_data_stable_while_acked: assert property (
       @(posedge cfg_clk) disable iff (!cfg_rst_n)
-      (reset_mark == RESET_MARK && host_ack[slice] && $past(host_ack[slice])) |-> $stable(host_rdata[32*slice +: 32])
+      (reset_mark == MARK_CHAIN && host_ack[slice] && $past(host_ack[slice])) |-> $stable(host_rdata[32*slice +: 32])
     ) else $error("host_rdata of slice %0d changed while host_ack was high", slice);
   end
 
