@@ -1,6 +1,10 @@
 include = "signoff/pdu.limits.toml"
 design = "design.json"
 
+# The top's gate-level bench is large, and its build ran past the standard time-out while other
+# runs shared the machine.
+patience = 2
+
 [vars]
 slice_views = "build/pdu_slice/views"
 
