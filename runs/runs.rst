@@ -112,14 +112,15 @@ all modules (the bar is 26) and passes in control logic, and every gate-level ru
 or all-ones start stops at 1 ns on the pair stage's ``fence_tag_held`` assertion; both stand
 open. Runs 27 to 30 restart the top from run 25's databases (``r13_top_windows.rst``).
 
-Run 32 is a clean clone of commit 733a5cd run through ``.ci/run`` with an empty HOME, beside
-run 31 on the same machine: 14 steps pass and none stands open, in 82 min 53 s. The bench now
-runs alone first, and its twelve runs took 30.7 s together; mutants (27 of 30, 15 of 20 in
-control logic) and coverage (100% of lines, 99.7% of branches) run beside the flows. With the
-route and ECO stages reading the port budgets on their wires, both levels changed: the slice
-passes sign-off's slack check (+1.9 ps, hold +0.9 ps), and the top reads setup -80.1 ps
-(``pl2_ready`` into relay 2's read-slot copies) and hold -42.9 ps (``pl3_ready`` into relay 3
-in shift mode, and slice 7's pool write data into its SRAM, both at the fast corner), the top's best sign-off figures so far.
+Run 32 is a clean clone of commit 733a5cd run through ``.ci/run`` with an empty HOME, beside run
+31 on the same machine: 14 steps pass and none stands open, in 82 min 53 s. The bench now runs
+alone first, and its twelve runs took 30.7 s together; mutants (27 of 30, 15 of 20 in control
+logic) and coverage (100% of lines, 99.7% of branches) run beside the flows. With the route and
+ECO stages reading the port budgets on their wires, both levels changed: the slice passes
+sign-off's slack check (+1.9 ps, hold +0.9 ps), and the top reads setup -80.1 ps (``pl2_ready``
+into relay 2's read-slot copies) and hold -42.9 ps (``pl3_ready`` into relay 3 in shift mode,
+and slice 7's pool write data into its SRAM, both at the fast corner), the top's best sign-off
+figures so far.
 
 Rows marked (so) are sign-off's slack check on the final layout (slow corner for setup, every
 corner and mode for hold); the others are the flow's own figures.
