@@ -560,19 +560,44 @@ module pdu_tb;
   int refusals_seen;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_refusal_monitor
-    bit        refuse_held = 0;        // a pulse since the last reset, whose fields must hold
+    bit        refuse_held = 0;        // a pulse seen, whose fields must hold until the next one
     bit [55:0] refuse_fields;
+    bit        in_reset = 0;
+    bit [55:0] dropped_fields [$];     // refusals due when a reset began
 
     always @(posedge rx_clk[s]) begin
+      bit [55:0] fields;
+      bit        dropped;
+      fields = {rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s]};
       if (rx_armed[s] && $isunknown(rx_refuse_valid[s])) unknown_output($sformatf("rx%0d: rx_refuse_valid", s));
+
+      // The fields keep their value through a reset. Only a refusal that the reset drops before it has crossed
+      // may reach them without a pulse, so the refusals still due are noted when the reset begins.
       if (rx_rst_n[s] !== 1'b1 || core_rst_n !== 1'b1) begin
-        refuse_held = 0;
-      end else if (rx_armed[s] && rx_refuse_valid[s] === 1'b1) begin
+        if (!in_reset)
+          foreach (pending_refusals[s][i])
+            dropped_fields.push_back({pending_refusals[s][i].conn[7:0], pending_refusals[s][i].seq,
+                                      pending_refusals[s][i].len[15:0]});
+        in_reset = 1;
+      end else begin
+        in_reset = 0;
+      end
+
+      if (rx_armed[s] && rx_refuse_valid[s] === 1'b1) begin
         refuse_held = 1;
-        refuse_fields = {rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s]};
-      end else if (refuse_held && {rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s]} !== refuse_fields) begin
-        bench_error($sformatf("rx%0d: refusal fields changed between pulses", s));
-        refuse_held = 0;
+        refuse_fields = fields;
+        dropped_fields.delete();
+      end else if (refuse_held && fields !== refuse_fields) begin
+        dropped = 0;
+        foreach (dropped_fields[i]) if (fields === dropped_fields[i]) dropped = 1;
+        if (dropped) begin
+          refuse_fields = fields;
+        end else begin
+          bench_error($sformatf("rx%0d: refusal fields changed between pulses, from conn %0d seq 0x%08h len %0d to conn %0d seq 0x%08h len %0d",
+                                s, refuse_fields[55:48], refuse_fields[47:16], refuse_fields[15:0], fields[55:48],
+                                fields[47:16], fields[15:0]));
+          refuse_held = 0;
+        end
       end
       if (rx_armed[s] && rx_refuse_valid[s] === 1'b1) begin
         refusals_seen++;
@@ -2404,6 +2429,20 @@ module pdu_tb;
              slice, cycles, baseline);
     if (cycles > baseline + 1)
       bench_error($sformatf("ooo_refused_speculative: slice %0d placed a continuing segment %0d cycles after its first beat, %0d before a refused header",
+                            slice, cycles, baseline));
+
+    // two refused segments, the second directly after the first, so that it retires without a context read of its own
+    wait_slice_quiet(slice, 3000, "before a refused pair");
+    core_wait(30);
+    send(c.piece(second, 96));
+    send(c.piece(second + 96, 32));
+    wait_slice_quiet(slice, 3000, "refused pair");
+    core_wait(30);
+    timed_send(c.take(300), 0, cycles);
+    $display("MEASURE ooo_refused_speculative slice %0d: continuing segment placed %0d cycles after its first beat behind a refused pair, %0d before any refusal",
+             slice, cycles, baseline);
+    if (cycles < baseline + 2)
+      bench_error($sformatf("ooo_refused_speculative: slice %0d placed a segment %0d cycles after its first beat behind a refused pair, so it skipped its context read (%0d without a refusal, two more with a read)",
                             slice, cycles, baseline));
     send(c.take(second - c.sent));
     wait_slice_quiet(slice, 3000, "first PDU finished");
