@@ -71,6 +71,8 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
                             (ECO stops)      (GR)       (GR)       (GR)
 30     aa76914   pdu        final (GDS)      -152.8     -6.93      -37.6     -            0     58,632 cells               r13_top_windows
                                              (so)       (so)       (so)
+31     aa76914   pdu        final (GDS),     -152.8     -6.93      -37.6     -            -     58,632 cells               this table
+                            whole sign-off   (so)       (so)       (so)
 32     733a5cd   pdu_slice  final (GDS)      +1.9 (so)  0          +0.9 (so) 0 after      0     96,143 cells, 72%          this table
                                                                              repair
 32     733a5cd   pdu        final (GDS)      -80.1      -7.91      -42.9     -            0     57,689 cells, 70%          this table
@@ -121,6 +123,27 @@ sign-off's slack check (+1.9 ps, hold +0.9 ps), and the top reads setup -80.1 ps
 into relay 2's read-slot copies) and hold -42.9 ps (``pl3_ready`` into relay 3 in shift mode,
 and slice 7's pool write data into its SRAM, both at the fast corner), the top's best sign-off
 figures so far.
+
+Run 31 is the top's whole sign-off run on run 30's layout, with the slice views of run 25 and
+the configuration of commit aa76914 (four cores, beside other runs). Size, structure, design,
+equivalence, rtl, coverage, bench, mutants, grid, crossings, power, placement, parasitics,
+corners, LVS, sdc, constrained and exceptions pass. Slack misses as in run 30; electrical reads
+slew over the limit at 100 pins (worst 0.808 ns at relay 2's entry D pins, the south row's pl
+wires across the north row); clocks reads port registers up to 74.8 ps from their mean arrival
+(1,388 of 3,000 over 35.5 ps, the relays); gatesim passes the 48 runs on the final netlist from
+random and all-ones starts, and the build of the synthesized netlist's bench was stopped at its
+time-out. IR drop reads 2.12% on VDD and 2.19% on VSS against the top's 1.5%, at the north port
+strip over the relays. DRC, routing and macros pass. Levels fails because the slice's GDS was
+judged by run 26 in another build folder, and record because the run was made without
+``--record``. It took 3 h 49 min and at most 28.6 GB.
+
+Run 33 is sign-off's gate-level check of the slice on run 25's netlists with the changed reset
+guards of commit 5095d5e: all 24 items pass, from random and all-ones starts on both netlists.
+Run 34 is sign-off's bench and mutants of the slice with the bench of commit 08293dd: the bench
+passes and the slice's own draw catches 26 of 30 over all modules and 18 of 20 in control logic
+(survivors 4, 18, 20 and 30; 4 keeps the slice's gate open, 20 changes the placement address
+only while pl_valid is low, 30 the write buffer's order at four entries, which the bench never
+reaches, and 18 only a reset race that the bench does not drive).
 
 Rows marked (so) are sign-off's slack check on the final layout (slow corner for setup, every
 corner and mode for hold); the others are the flow's own figures.
