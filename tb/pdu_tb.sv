@@ -15,7 +15,7 @@ module pdu_tb;
   localparam int OPEN_AFTER_RESET  = 2100;   // core cycles from core reset release to gate_open
   localparam int RX_READY_AFTER    = 8;      // rx cycles from rx reset release to rx_ready
   localparam int OUTPUTS_LOW_AFTER = 5;      // core cycles from core reset sampled low to pl_valid and ev_valid low
-  localparam int CORE_RESET_RX_PS  = 11930;  // core_rst_n falling to rx_ready low
+  localparam int CORE_RESET_RX_PS  = 11934;  // core_rst_n falling to rx_ready low, 6 core and 3 rx periods
   localparam int PLACEMENT_BOUND   = 17;     // header's last beat to first placement under contention, slices 4 to 7
   localparam int PLACEMENT_IDLE    = 15;     // the same without contention, header and digest in the first beat
   localparam int HOST_TAG_WAIT     = 65;
@@ -1243,7 +1243,7 @@ module pdu_tb;
       else core_low_rx_cycles = 0;
       if ((rx_reset_low_cycles[s] > 3 || core_low_rx_cycles > 5) && rx_ready[s] !== 1'b0)
         bench_error($sformatf("rx%0d: rx_ready not low while a reset behind it is active", s));
-      if (core_fall_watch && rx_ready[s] !== 1'b0 && $realtime - core_fall_time >= real'(CORE_RESET_RX_PS) / 1000.0)
+      if (core_fall_watch && rx_ready[s] !== 1'b0 && $realtime - core_fall_time > real'(CORE_RESET_RX_PS) / 1000.0)
         bench_error($sformatf("rx%0d: rx_ready still high %0.3f ns after core_rst_n fell, bound %0.2f ns", s,
                               $realtime - core_fall_time, real'(CORE_RESET_RX_PS) / 1000.0));
       if (core_fall_watch && rx_ready[s] === 1'b1) rx_low_time[s] = $realtime - core_fall_time;
@@ -4170,7 +4170,199 @@ module pdu_tb;
     run_streams(200000, "traffic after core reset");
   endtask
 
+  // Core reset that falls near the end of an rx reset's handshake, one core cycle a step, from a few cycles before
+  // rx_rst_nN rises to well after rx_ready is back. Slices 1 and 5 run about half an rx period apart in phase. From
+  // 11.93 ns after the fall until gate_open, rx_ready must stay low and no beat offered on the port may be taken.
+  localparam int RACE_FIRST  = -4;     // core cycles from the rx release to core_rst_n falling
+  localparam int RACE_LAST   = 25;
+  localparam int RACE_HOLD   = 60;     // core cycles of core reset
+  localparam int RACE_SWEEP  = 1800;   // core cycles after the core release with the tag sweep still running
+
+  int    race_slices [2] = '{1, 5};
+  string race_failing [2];
+  int    race_fail_count [2];
+  real   race_first_step [2];
+  real   race_last_step [2];
+  real   race_rise_min [2];
+  real   race_rise_max [2];
+
+  // One-beat segment of a closed connection, which the slice drops and counts without an event
+  function automatic segment_item race_beat(int slice);
+    segment_item item;
+    item = new(slice, 200, 32'h1000);
+    for (int i = 0; i < 32; i++) item.bytes.push_back(8'(i));
+    return item;
+  endfunction
+
+  task automatic race_offset(int offset);
+    realtime   release_time [2];
+    realtime   rise_time [2];        // first rx edge after the rx release with rx_ready high, before the fall
+    realtime   high_time [2];        // first rx edge past the bound with rx_ready high
+    realtime   taken_time [2][$];
+    int        offered [2];
+    realtime   fall_time;
+    realtime   running_read;         // start of the last STATUS read that showed the sweep running
+    bit        fallen;
+    bit        open_seen;
+    bit        open_missing;
+    int        drain_beats;          // beats taken past the bound, which the pipeline still has to drop
+    int        ports_done;
+    realtime   bound;
+    bound = real'(CORE_RESET_RX_PS) / 1000.0;
+    fallen = 0;
+    open_seen = 0;
+    ports_done = 0;
+    open_missing = 0;
+    drain_beats = 0;
+    running_read = 0;
+    for (int i = 0; i < 2; i++) begin
+      rise_time[i] = 0;
+      high_time[i] = 0;
+      offered[i] = 0;
+    end
+    wait_quiet(3000, "before a core reset near an rx release");
+
+    // the first slice's release sets the time base
+    rx_edge(race_slices[0]);
+    rx_rst_n[race_slices[0]] <= 0;
+    release_time[0] = $realtime + real'(RX_RESET_MIN * RX_PERIOD_PS) / 1000.0;
+    fork
+      for (int i = 0; i < 2; i++) begin
+        fork
+          automatic int index = i;
+          automatic int slice = race_slices[i];
+          begin
+            if (index == 1) begin
+              rx_edge(slice);
+              rx_rst_n[slice] <= 0;
+            end
+            rx_wait(slice, RX_RESET_MIN);
+            rx_rst_n[slice] <= 1;
+            release_time[index] = $realtime;
+
+            // the sender offers segments from the release until gate_open is seen
+            while (!open_seen) begin
+              while (rx_queue[slice].size() < 2) send(race_beat(slice));
+              rx_edge(slice);
+              if (!fallen) begin
+                if (rx_ready[slice] === 1'b1 && rise_time[index] == 0) rise_time[index] = $realtime;
+              end else if ($realtime - fall_time > bound) begin
+                if (rx_valid[slice] === 1'b1) offered[index]++;
+                if (rx_ready[slice] === 1'b1 && high_time[index] == 0) high_time[index] = $realtime;
+                if (rx_ready[slice] === 1'b1 && rx_valid[slice] === 1'b1) taken_time[index].push_back($realtime);
+              end
+            end
+            rx_queue[slice].delete();
+            rx_drop_current(slice);
+            ports_done++;
+          end
+        join_none
+      end
+
+      begin
+        realtime target;
+        target = release_time[0] + offset * real'(period_ps) / 1000.0;
+        do @(posedge core_clk);
+        while ($realtime < target);
+        core_rst_n <= 0;
+        fall_time = $realtime;
+        fallen = 1;
+        core_fall_time = fall_time;
+        core_fall_watch = 1;
+        core_wait(RACE_HOLD - 1);
+        forget_everything();
+        core_reset_end();
+        core_fall_watch = 0;
+
+        // gate_open only rises after the tag sweep, so a STATUS read started before it shows the sweep running
+        core_wait(RACE_SWEEP);
+        forever begin
+          bit [31:0] status;
+          realtime   started;
+          started = $realtime;
+          reg_read(REG_STATUS, status);
+          if (status[1] && !status[0]) break;
+          running_read = started;
+          if ($realtime - fall_time > real'((RACE_HOLD + OPEN_AFTER_RESET + 400) * period_ps) / 1000.0) begin
+            bench_error($sformatf("core reset near an rx release: gate_open not set within %0d core cycles",
+                                  OPEN_AFTER_RESET + 400));
+            open_missing = 1;
+            break;
+          end
+        end
+        open_seen = 1;
+      end
+    join
+
+    // wait fork would also wait for the ring host
+    wait (ports_done == 2);
+
+    // verdict for each slice
+    if (running_read == 0)
+      bench_error($sformatf("core reset near an rx release: gate_open already set %0d cycles after the release", RACE_SWEEP));
+    for (int i = 0; i < 2; i++) begin
+      int  slice;
+      int  taken;
+      real step;
+      bit  early;
+      slice = race_slices[i];
+      step = (fall_time - release_time[i]) * 1000.0 / real'(period_ps);
+      taken = 0;
+      foreach (taken_time[i][k]) if (taken_time[i][k] < running_read) taken++;
+      early = high_time[i] != 0 && high_time[i] < running_read;
+      if (offered[i] == 0)
+        bench_error($sformatf("rx%0d: no beat offered during the core reset %0.2f cycles after the rx release", slice, step));
+      if (early)
+        bench_error($sformatf("rx%0d: core reset %0.2f cycles after the rx release: rx_ready high %0.3f ns after core_rst_n fell, before gate_open",
+                              slice, step, high_time[i] - fall_time));
+      if (taken > 0)
+        bench_error($sformatf("rx%0d: core reset %0.2f cycles after the rx release: %0d beats taken during the core reset and sweep",
+                              slice, step, taken));
+      if (taken_time[i].size() > drain_beats) drain_beats = taken_time[i].size();
+      if (early || taken > 0 || offered[i] == 0 || open_missing || running_read == 0) begin
+        race_failing[i] = {race_failing[i], $sformatf(" %0.2f", step)};
+        race_fail_count[i]++;
+      end
+      if (offset == RACE_FIRST) race_first_step[i] = step;
+      race_last_step[i] = step;
+
+      // rx_ready rose at the rx edge before the one that first samples it high
+      if (rise_time[i] != 0) begin
+        real rise;
+        rise = (rise_time[i] - release_time[i] - real'(RX_PERIOD_PS) / 1000.0) * 1000.0 / real'(period_ps);
+        if (rise < race_rise_min[i]) race_rise_min[i] = rise;
+        if (rise > race_rise_max[i]) race_rise_max[i] = rise;
+      end
+    end
+
+    // every port opens again, and the beats taken leave the pipeline before the next rx reset can abort them
+    for (int s = 0; s < SLICES; s++) begin
+      int cycles;
+      wait_rx_ready(s, 400, cycles);
+    end
+    core_wait(40 + 20 * drain_beats);
+  endtask
+
+  task automatic core_reset_rx_race();
+    for (int i = 0; i < 2; i++) begin
+      race_failing[i] = "";
+      race_fail_count[i] = 0;
+      race_rise_min[i] = 1000.0;
+      race_rise_max[i] = -1.0;
+    end
+    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) race_offset(offset);
+    for (int i = 0; i < 2; i++) begin
+      string rise;
+      if (race_rise_max[i] < 0) rise = "rx_ready never rose before the fall";
+      else rise = $sformatf("rx_ready rose %0.2f to %0.2f cycles after the release", race_rise_min[i], race_rise_max[i]);
+      $display("MEASURE rx%0d core reset %0.2f to %0.2f core cycles after an rx release: %0d of %0d steps fail%s%s (%s)",
+               race_slices[i], race_first_step[i], race_last_step[i], race_fail_count[i], RACE_LAST - RACE_FIRST + 1,
+               race_fail_count[i] == 0 ? "" : ", at", race_failing[i], rise);
+    end
+  endtask
+
   task automatic test_core_reset();
+    core_reset_rx_race();
     setup_rings(3);
     next_tag = 1600;
     core_reset_idle();
