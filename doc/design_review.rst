@@ -12,8 +12,9 @@ S6 here. A third review, of the tag fence by index, the tag path's two registers
 and overlap rules, returned S7 to S10. A review of the change to a 32-bit slice event port, with
 its placement relays, speculative tag lookup and lane-pair stages, returned S11 to S14. A
 random stress run of refused, old and in-order segments on all eight slices, kept outside the
-project's bench, showed S15, and the bench's pool cases written for it showed S16. The severity
-of S1 to S16 is our own grading. The plan was fixed
+project's bench, showed S15, and the bench's pool cases written for it showed S16. Reading the
+ingress FIFO's reset handshake while a surviving mutant was studied showed S17. The severity
+of S1 to S17 is our own grading. The plan was fixed
 for every finding.
 
 Each finding names the testbench run (``+test=NAME``) or the layout run that shows its fix, and
@@ -280,3 +281,17 @@ the result of that run in the sign-off build of the bench at the commit named.
        command's own condition to proceed.
      - test=pool (pool_command_frees)
      - the close and the open case fail on the RTL before the fix and pass at commit d05324f
+   * - S17
+     - A core reset that reached a slice after its FIFO's core side had answered an rx reset's
+       request, and before that request fell, found the rx side already seen. The core side
+       raised no request of its own, the rx side left its hold, and ``rxN_ready`` rose during
+       the core reset and stayed high through the sweeps, so up to eight beats were taken and
+       then framed after the sweep.
+     - serious
+     - The core side keeps its request line low for as long as ``core_rst_n`` is low, and its
+       done flag falls with the reset, so the rx side is held again whatever stage the rx
+       handshake had reached.
+     - test=core_reset (core_reset_rx_race)
+     - on the RTL before the fix, 15 of 30 offsets fail on each of slices 1 and 5 (core reset
+       from 0 to 13 core cycles after the rx release); with the fix all 60 pass, in the
+       simulator's runs of the bench

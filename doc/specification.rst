@@ -854,7 +854,9 @@ segment's first and does not continue an accepted segment is accepted and droppe
 rises within 8 rx_clk cycles of the pin's release.
 
 ``core_rst_n`` resets all core_clk registers. Each slice's FIFO is reset from both sides in the
-same way, and the rx ports stay not ready. Beats accepted before ``rxN_ready`` fell are
+same way, and the rx ports stay not ready. The core side keeps its request line to the rx side
+low for as long as ``core_rst_n`` is low, so a core reset that arrives while an rx reset's
+handshake is ending holds the rx side again. Beats accepted before ``rxN_ready`` fell are
 discarded with the FIFO. The event queue is emptied, the counters and the slice window
 registers (ring registers included) return to their reset values, and pending host accesses to
 the core domain end with SLVERR. After the release each slice sweeps its 256 contexts to closed (256
@@ -1124,7 +1126,10 @@ S11 to S16 and the placement relays' read-slot copies. A later change of the RTL
 from a report, a review or a failing test, and is named with that reason in the design review
 table or a run record.
 
-Since the freeze, only the assertions' reset guards in the top's units have changed. Gate-level
+Since the freeze, the slice's ingress has changed once (finding S17): a core reset keeps the
+FIFO's request line to the rx side low until it is released.
+
+Before that, only the assertions' reset guards in the top's units had changed. Gate-level
 runs from a random or all-ones start fired ``fence_tag_held`` at the second clock edge, because
 the registers that carry a reset to a unit power up at any level and had armed the guard
 without a reset. Each guard now waits for four edges with the reset low (two on cfg_clk), and

@@ -253,11 +253,14 @@ module pdu_ingress #(
   assign core_held_next = ~core_rst_n | ~gate_rx_rst_n | rx_request_core | (core_held & ~rx_seen);
   assign rx_seen_next = core_held_next & (rx_seen | rx_request_core);
 
+  // A core reset keeps the request line low for as long as it lasts. Dropped once the rx side was
+  // seen, a core reset that came as an rx reset's handshake ended found the rx request already
+  // answered, and the rx side left its hold with rx_ready high through the reset and the sweeps.
   always_ff @(posedge core_clk) begin
     core_held <= core_held_next;
     rx_seen <= rx_seen_next;
-    core_request_n <= ~core_held_next | rx_seen_next;
-    core_done <= core_held & rx_seen & gate_open;
+    core_request_n <= ~core_held_next | (rx_seen_next & core_rst_n);
+    core_done <= core_held & rx_seen & gate_open & core_rst_n;
   end
 
   assign fifo_reset = core_held;
