@@ -118,6 +118,38 @@ if {[file exists $flow_dir/$level/cts_skew.tcl]} {
     }
     puts "$level: [llength $fast_gates] clock gates behind late ports clocked $late_fast_gates stage late"
   }
+
+  # A register behind an input port is clocked at the clock's mean arrival, from which the port's
+  # budget counts, wherever the tree put its leaf. One stage at a time goes in front of each of
+  # its leaf nets until the register reads within half a stage of that mean.
+  if {[info exists mean_registers] && [llength $mean_registers]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set clock_pins [all_registers -clock core_clk -clock_pins]
+    set goal [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]] \
+      / [llength $clock_pins]}]
+    foreach register $mean_registers {
+      if {![dict exists $register_bits $register]} {
+        error "cts: register $register for the mean arrival not found"
+      }
+      set leaf_pins {}
+      foreach inst [dict get $register_bits $register] {
+        dict lappend leaf_pins [[[$inst findITerm CLK] getNet] getName] \
+          [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+      }
+      dict for {net pins} $leaf_pins {
+        set stages 0
+        while {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] < \
+          $goal - 0.5 * $skew_stage && $stages < $skew_stages_most} {
+          delay_clock_pins $pins 1 skew_[incr count] $skew_buffer
+          estimate_parasitics -placement
+          incr stages
+        }
+        puts [format "%s: %s on %s, %d stages, %.1f ps against a mean of %.1f ps" $level $register \
+          $net $stages [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] $goal]
+      }
+    }
+  }
 }
 
 # PORT BUDGETS

@@ -34,3 +34,11 @@ set scan_chains {
 set scan_max_length 1500
 set scan_band 2.7
 set synchronizer_heads {*stage1*}
+
+# REPAIR
+# Setup is repaired once the cells have a place, with the clocks still ideal, so that the
+# clock tree starts from paths that already meet. Most ends that missed at placement were
+# the framer's field decode and the placer's output stage, whose first gates were the
+# smallest of their kind.
+set repair_setup 1
+set area_per_period 10
