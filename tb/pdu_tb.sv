@@ -4294,8 +4294,9 @@ module pdu_tb;
       end
     join
 
-    // wait fork would also wait for the ring host
-    wait (ports_done == 2);
+    // wait fork would also wait for the ring host, and Verilator cannot wait on a task's own
+    // variable, so the count is polled
+    while (ports_done != 2) @(posedge core_clk);
 
     // verdict for each slice
     if (running_read == 0)
