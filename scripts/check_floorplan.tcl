@@ -389,7 +389,7 @@ proc is_plain_flop {inst} {
 }
 
 proc passes_signal {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 # The scan inputs and scan outputs that a net reaches, through buffers and inverters.
