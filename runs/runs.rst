@@ -77,6 +77,34 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
                                                                              repair
 32     733a5cd   pdu        final (GDS)      -80.1      -7.91      -42.9     -            0     57,689 cells, 70%          this table
                                              (so)       (so)       (so)
+35     wip       pdu_slice  placement        -10.2      -0.037     -         -            -     12,660 um2, 64%            r14_slice_placement_relay_gates
+36     wip       pdu_slice  final (GDS)      -8.5 (so)  -          +3.7 (so) 0 after      0     96,779 cells, 72%          r14_slice_placement_relay_gates
+                                                                             repair
+37     cdfdc5d   pdu_slice  final (GDS)      +1.3 (so)  0          +2.1 (so) 0 after      0     97,479 cells, 73%          r14_slice_placement_relay_gates
+                                                                             repair
+38     571c369   pdu        clock tree       -53.3      -4.70      -88.2     -            -     -                          r14_slice_placement_relay_gates
+39     wip       pdu        final (GDS)      -58.4      -3.20      -67.1     -            0     56,552 cells               r14_slice_placement_relay_gates
+                                             (so)       (so)       (so)
+40     wip       pdu        clock tree       -          -          -         -            -     -                          r14_slice_placement_relay_gates
+                            (stopped)
+41     wip       pdu        final (GDS)      -97.7      -5.98      -61.3     -            0     58,747 cells               r14_slice_placement_relay_gates
+                                             (so)       (so)       (so)
+42, 43 wip       pdu        clock tree       -          -          -         -            -     -                          r14_slice_placement_relay_gates
+                            (stopped)
+44     wip       pdu        detailed route   -          -          -         -            222   -                          r14_slice_placement_relay_gates
+                            (ECO stops)
+45     wip       pdu        detailed route   -          -          -         -            21    -                          r14_slice_placement_relay_gates
+                            (ECO stops)
+46     wip       pdu        global route     -167.8     -59.5      -         -            -     -                          r14_slice_placement_relay_gates
+                            (stops)          (GR)       (GR)
+47     cdfdc5d   pdu        final (GDS)      -82.8      -          -22.4     -            0     57,609 cells               r14_slice_placement_relay_gates
+                                                                   (FF)
+48     32b1556   both       final (GDS)      -          -          -         -            0     -                          this table
+                            (CI, stopped)
+49     330e740   pdu_slice  final (GDS)      +1.3 (so)  0          +2.1 (so) 0 after      0     97,479 cells, 73%          this table
+                                                                             repair
+49     330e740   pdu        final (GDS)      -81.6      -9.83      -34.3     -            0     57,609 cells               this table
+                                             (so)       (so)       (so)
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 26, slice), written by the
@@ -113,6 +141,24 @@ equivalence and coverage, and it wrote ``signoff.csv``. Its own mutant draw catc
 all modules (the bar is 26) and passes in control logic, and every gate-level run from a random
 or all-ones start stops at 1 ns on the pair stage's ``fence_tag_held`` assertion; both stand
 open. Runs 27 to 30 restart the top from run 25's databases (``r13_top_windows.rst``).
+
+Run 48 is a clean clone of commit 32b1556 through ``.ci/run``: every run of the bench stopped at
+start-up under Verilator, on a ``wait`` for a task's own variable in the race case of finding
+S17 (the simulator had run it), and the slice's floorplan check failed on a clock inverter cell
+(CKINV) that setup repair at placement put into a scan chain. Its slice steps otherwise passed
+(route, slack, equivalence, early sign-off), and it was stopped once the top had placed. Commit
+330e740 polls the count instead; commit 09dd080 lets the check pass through CKINV cells, and
+the check then passes on that build's placement.
+
+Run 49 is a clean clone of commit 330e740 through ``.ci/run``, with an empty HOME: 13 of its 14 steps pass in 84 minutes, with the top's slack step open as listed (setup -81.6 ps on ``ev_ready`` into the event port, output setup -38.5 ps on relay 3's outputs, hold -34.3 ps on ``pl6_ready`` into slice 6 in shift mode at the fast corner), and the slice's floorplan check fails as in run 48.
+The bench passes its 23 items, but its twelve runs took 61 s alone (30.4 s in core_reset); mutants
+catch 27 of 30 and 15 of 20 in control logic; coverage is 100% of lines and 99.7% of branches.
+Both levels rebuild exactly as runs 37 and 47.
+
+Runs 35 to 47 are described in ``r14_slice_placement_relay_gates.rst``. A commit of ``wip``
+marks a configuration that was run from a working tree and never committed as such; the record
+gives its changes. Run 37 is the slice that this commit builds, and run 47 the top that it
+builds on that slice.
 
 Run 32 is a clean clone of commit 733a5cd run through ``.ci/run`` with an empty HOME, beside run
 31 on the same machine: 14 steps pass and none stands open, in 82 min 53 s. The bench now runs
