@@ -293,5 +293,6 @@ the result of that run in the sign-off build of the bench at the commit named.
        handshake had reached.
      - test=core_reset (core_reset_rx_race)
      - on the RTL before the fix, 15 of 30 offsets fail on each of slices 1 and 5 (core reset
-       from 0 to 13 core cycles after the rx release); with the fix all 60 pass, in the
-       simulator's runs of the bench
+       from 0 to 13 core cycles after the rx release), in the simulator's runs of the bench;
+       with the fix all 60 pass there, and every run of the sign-off bench passes at commit
+       330e740
