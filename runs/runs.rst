@@ -110,7 +110,7 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 26, slice), written by the
 sign-off command itself.
 
-Run 21 is the slice of this session's RTL fixes (the deferred rx reset abort, the refused
+Run 21 is the slice with the RTL fixes of commit ac80035 (the deferred rx reset abort, the refused
 segment's lineage, the pool's spare rule for a continuation, the command row) with the tag cache
 gates clocked one stage late: sign-off's slack check passes all 30 items. Its whole sign-off run
 passed placement, size, structure, design, grid, crossings and equiv before the machine's
