@@ -37,7 +37,7 @@ foreach region [$block getRegions] {
 }
 
 # A level may repair setup at placement.
-foreach {name default} {repair_setup 0 buffer_inputs 0} {
+foreach {name default} {repair_setup 0 repair_legal 0 buffer_inputs 0 scan_order serpentine} {
   if {![info exists $name]} {
     set $name $default
   }
@@ -64,7 +64,7 @@ global_placement -timing_driven -routability_driven -density $place_density \
 
 # SCAN STITCH
 stitch_scan_chains $scan_chains $scan_max_length $scan_band $synchronizer_heads \
-  $report_dir/2_scan_chains.rpt
+  $report_dir/2_scan_chains.rpt $scan_order
 
 # PORT BUFFERS
 # A level may buffer its ports here, once stitching has connected the scan ports, and the
@@ -102,6 +102,19 @@ if {[file exists $flow_dir/$level/legalize.tcl]} {
   source $flow_dir/$level/legalize.tcl
 }
 detailed_placement
+
+# SECOND REPAIR
+# A level may repair setup once more from the legal places. The legalizer moves buffers
+# that the first pass put over a hard block up to some 200 um, to the nearest free rows,
+# and only a pass after it sees the detours that this leaves.
+if {$repair_legal} {
+  estimate_parasitics -placement
+  repair_timing -setup
+  if {[file exists $flow_dir/$level/legalize.tcl]} {
+    source $flow_dir/$level/legalize.tcl
+  }
+  detailed_placement
+}
 check_placement -verbose
 write_stage 2_place
 

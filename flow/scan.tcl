@@ -205,6 +205,61 @@ proc location_order {flops band} {
   return $ordered
 }
 
+# Nearest flop first, from a starting point. A chain then stays inside the channel or
+# column that it is in until that has no flop left, and a hop crosses a hard block only
+# where one area ends. The flops are kept in square bins, and the search widens one ring
+# of bins at a time until no nearer flop can be found.
+proc nearest_order {flops start_x start_y bin} {
+  set bins [dict create]
+  foreach inst [lsort -command {apply {{a b} {expr {[$a getId] - [$b getId]}}}} $flops] {
+    lassign [$inst getLocation] x y
+    dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $inst $x $y]
+  }
+  set ordered {}
+  set x $start_x
+  set y $start_y
+  set left [llength $flops]
+  while {$left > 0} {
+    set column [expr {$x / $bin}]
+    set row [expr {$y / $bin}]
+    set best ""
+    set best_distance 0
+    for {set ring 0} {$best eq "" || ($ring - 1) * $bin <= $best_distance} {incr ring} {
+      for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+        for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
+          if {abs($i - $column) != $ring && abs($j - $row) != $ring} {
+            continue
+          }
+          if {![dict exists $bins [list $i $j]]} {
+            continue
+          }
+          set index 0
+          foreach item [dict get $bins [list $i $j]] {
+            set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+              set best [list $i $j $index]
+              set best_distance $distance
+            }
+            incr index
+          }
+        }
+      }
+    }
+    lassign $best i j index
+    set members [dict get $bins [list $i $j]]
+    lassign [lindex $members $index] inst x y
+    lappend ordered $inst
+    set members [lreplace $members $index $index]
+    if {[llength $members]} {
+      dict set bins [list $i $j] $members
+    } else {
+      dict unset bins [list $i $j]
+    }
+    incr left -1
+  }
+  return $ordered
+}
+
 proc output_net {inst name} {
   set iterm [$inst findITerm QN]
   set net [signal_net $iterm]
@@ -222,11 +277,11 @@ proc connect_input {iterm net} {
   $iterm connect $net
 }
 
-proc stitch_scan_chains {chains max_length band_um head_patterns report} {
+proc stitch_scan_chains {chains max_length band_um head_patterns report {order serpentine}} {
   set block [ord::get_db_block]
   set band [ord::microns_to_dbu $band_um]
   set stream [open $report w]
-  puts $stream [format "%-14s %-10s %7s %9s  %s" chain clock flops hops_um "first / last flop"]
+  puts $stream [format "%-14s %-10s %7s %9s %9s  %s" chain clock flops hops_um longest_um "first / last flop"]
 
   # A generated clock also carries its master to the flops behind it, so such a flop
   # belongs to the generated clock.
@@ -269,7 +324,17 @@ proc stitch_scan_chains {chains max_length band_um head_patterns report} {
   }
 
   foreach {clock inputs outputs} $chains {
-    set flops [location_order [dict keys [dict filter $clock_of value $clock]] $band]
+    set flops [dict keys [dict filter $clock_of value $clock]]
+    if {$order eq "nearest"} {
+      set first_input [$block findBTerm [lindex $inputs 0]]
+      if {$first_input eq "NULL"} {
+        error "scan: no port [lindex $inputs 0]"
+      }
+      set box [[lindex [$first_input getBPins] 0] getBBox]
+      set flops [nearest_order $flops [$box xMin] [$box yMin] [ord::microns_to_dbu 20]]
+    } else {
+      set flops [location_order $flops $band]
+    }
     set count [llength $inputs]
     set total [llength $flops]
     set start 0
@@ -297,13 +362,16 @@ proc stitch_scan_chains {chains max_length band_um head_patterns report} {
 
       set previous [port_net [lindex $inputs $chain]]
       set hops 0
+      set longest 0
       set origin ""
       foreach inst $members {
         connect_input [$inst findITerm SI] $previous
         set previous [output_net $inst "scan_link_[$inst getId]"]
         lassign [$inst getLocation] x y
         if {$origin ne ""} {
-          set hops [expr {$hops + abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]
+          set hop [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]
+          set hops [expr {$hops + $hop}]
+          set longest [expr {max($longest, $hop)}]
         }
         set origin [list $x $y]
       }
@@ -317,8 +385,8 @@ proc stitch_scan_chains {chains max_length band_um head_patterns report} {
       }
       $scan_out connect $previous
 
-      puts $stream [format "%-14s %-10s %7d %9.1f  %s / %s" [lindex $inputs $chain] $clock \
-        [llength $members] [ord::dbu_to_microns $hops] \
+      puts $stream [format "%-14s %-10s %7d %9.1f %9.1f  %s / %s" [lindex $inputs $chain] $clock \
+        [llength $members] [ord::dbu_to_microns $hops] [ord::dbu_to_microns $longest] \
         [[lindex $members 0] getName] [[lindex $members end] getName]]
     }
   }

@@ -31,6 +31,11 @@ set scan_chains {
 }
 set scan_max_length 1500
 set scan_band 2.7
+
+# The top's flops stand in the centre column, the channels, the spine and the port strips,
+# with slices and SRAM columns between them. Chains in horizontal bands crossed the die in
+# every band, over two slices at a time, so the top takes each next flop by distance.
+set scan_order nearest
 set synchronizer_heads {*stage1*}
 
 # REPAIR
@@ -40,6 +45,12 @@ set synchronizer_heads {*stage1*}
 # the lane, tag and event wires decide where the top's cells should stand.
 set weak_buffers {BUFx2_* BUFx3_* BUFx4_* BUFx5_*}
 set repair_setup 1
+
+# Buffers that the repair puts over a slice or an SRAM column are legalized into the port
+# strips or the spine, so the wires that cross the blocks are repaired once more from
+# there. In run 50 that took the placed top from -41.5 ps (a tag request of slice 3 sent
+# down to the south strip and up to the spine) to 0.00, by resizing alone.
+set repair_legal 1
 
 # The top's cells take under 2% of its core, so time is bought with area at a high price.
 set area_per_period 20
