@@ -48,8 +48,8 @@ set repair_setup 1
 
 # Buffers that the repair puts over a slice or an SRAM column are legalized into the port
 # strips or the spine, so the wires that cross the blocks are repaired once more from
-# there. In run 50 that took the placed top from -41.5 ps (a tag request of slice 3 sent
-# down to the south strip and up to the spine) to 0.00, by resizing alone.
+# there. That took the placed top from -41.5 ps (run 50, a tag request of slice 3 sent down
+# to the south strip and up to the spine) to 0.00 (run 51), by resizing alone.
 set repair_legal 1
 
 # The top's cells take under 2% of its core, so time is bought with area at a high price.
