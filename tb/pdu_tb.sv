@@ -4170,21 +4170,28 @@ module pdu_tb;
     run_streams(200000, "traffic after core reset");
   endtask
 
-  // Core reset that falls near the end of an rx reset's handshake, one core cycle a step, from a few cycles before
-  // rx_rst_nN rises to well after rx_ready is back. Slices 1 and 5 run about half an rx period apart in phase. From
-  // 11.93 ns after the fall until gate_open, rx_ready must stay low and no beat offered on the port may be taken.
+  // Core reset that falls near the end of an rx reset's handshake. Each of four core resets meets all eight slices,
+  // whose rx releases are aimed at different offsets before the fall, so every offset from -4 to 27 core cycles is
+  // taken once and each slice sees offsets from across the range at its own rx phase. A release can only land on an
+  // rx edge, so the fall takes the core edge that brings the releases nearest their aims. From 11.93 ns after the
+  // fall until gate_open, rx_ready must stay low and no beat offered on the port may be taken.
   localparam int RACE_FIRST  = -4;     // core cycles from the rx release to core_rst_n falling
-  localparam int RACE_LAST   = 25;
+  localparam int RACE_RESETS = 4;
+  localparam int RACE_LEAD   = 60;     // core cycles from planning the releases to the earliest fall
+  localparam int RACE_CHOICE = 32;     // core edges the fall may take
   localparam int RACE_HOLD   = 60;     // core cycles of core reset
   localparam int RACE_SWEEP  = 1800;   // core cycles after the core release with the tag sweep still running
 
-  int    race_slices [2] = '{1, 5};
-  string race_failing [2];
-  int    race_fail_count [2];
-  real   race_first_step [2];
-  real   race_last_step [2];
-  real   race_rise_min [2];
-  real   race_rise_max [2];
+  real race_steps [SLICES][$];
+  real race_failing [SLICES][$];
+  real race_rise_min [SLICES];
+  real race_rise_max [SLICES];
+
+  realtime rx_edge_time [SLICES];      // last rising edge of each rx clock
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_rx_edge_time
+    always @(posedge rx_clk[s]) rx_edge_time[s] = $realtime;
+  end
 
   // One-beat segment of a closed connection, which the slice drops and counts without an event
   function automatic segment_item race_beat(int slice);
@@ -4194,12 +4201,36 @@ module pdu_tb;
     return item;
   endfunction
 
-  task automatic race_offset(int offset);
-    realtime   release_time [2];
-    realtime   rise_time [2];        // first rx edge after the rx release with rx_ready high, before the fall
-    realtime   high_time [2];        // first rx edge past the bound with rx_ready high
-    realtime   taken_time [2][$];
-    int        offered [2];
+  // A core reset's offsets lie 4 cycles apart over the range, and a slice's four lie 9 apart. They fall as the slice
+  // number rises, because 4 core periods are an rx period and 276 ps, close to the 331 ps between neighbouring rx
+  // clocks, so one fall edge can suit every slice.
+  function automatic int race_offset(int reset, int slice);
+    return RACE_FIRST + reset + RACE_RESETS * ((2 * reset - slice + SLICES) % SLICES);
+  endfunction
+
+  // Largest distance in ps from a release's aim to the rx edge nearest it, for a fall at the given time
+  function automatic real race_miss(int reset, realtime fall_time);
+    real worst;
+    worst = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      real ahead;
+      real miss;
+      ahead = (fall_time - rx_edge_time[s]) * 1000.0 - real'(race_offset(reset, s) * period_ps);
+      miss = ahead - real'($rtoi(ahead / real'(RX_PERIOD_PS) + 0.5) * RX_PERIOD_PS);
+      if (miss < 0) miss = -miss;
+      if (miss > worst) worst = miss;
+    end
+    return worst;
+  endfunction
+
+  task automatic race_core_reset(int reset);
+    realtime   release_time [SLICES];
+    realtime   rise_time [SLICES];   // first rx edge after the rx release with rx_ready high, before the fall
+    realtime   high_time [SLICES];   // first rx edge past the bound with rx_ready high
+    realtime   taken_time [SLICES][$];
+    int        offered [SLICES];
+    int        lead;                 // core cycles from planning to the fall
+    realtime   planned_fall;
     realtime   fall_time;
     realtime   running_read;         // start of the last STATUS read that showed the sweep running
     bit        fallen;
@@ -4215,41 +4246,48 @@ module pdu_tb;
     open_missing = 0;
     drain_beats = 0;
     running_read = 0;
-    for (int i = 0; i < 2; i++) begin
-      rise_time[i] = 0;
-      high_time[i] = 0;
-      offered[i] = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      rise_time[s] = 0;
+      high_time[s] = 0;
+      offered[s] = 0;
     end
     wait_quiet(3000, "before a core reset near an rx release");
 
-    // the first slice's release sets the time base
-    rx_edge(race_slices[0]);
-    rx_rst_n[race_slices[0]] <= 0;
-    release_time[0] = $realtime + real'(RX_RESET_MIN * RX_PERIOD_PS) / 1000.0;
+    @(posedge core_clk);
+    lead = RACE_LEAD;
+    for (int k = RACE_LEAD + 1; k < RACE_LEAD + RACE_CHOICE; k++)
+      if (race_miss(reset, $realtime + real'(k * period_ps) / 1000.0) <
+          race_miss(reset, $realtime + real'(lead * period_ps) / 1000.0))
+        lead = k;
+    planned_fall = $realtime + real'(lead * period_ps) / 1000.0;
     fork
-      for (int i = 0; i < 2; i++) begin
+      for (int s = 0; s < SLICES; s++) begin
         fork
-          automatic int index = i;
-          automatic int slice = race_slices[i];
+          automatic int slice = s;
           begin
-            if (index == 1) begin
-              rx_edge(slice);
-              rx_rst_n[slice] <= 0;
-            end
+            realtime target;
+            int      edges;
+
+            // the rx reset ends on the slice's rx edge nearest its target
+            target = planned_fall - real'(race_offset(reset, slice) * period_ps) / 1000.0;
+            rx_edge(slice);
+            edges = $rtoi((target - $realtime) * 1000.0 / real'(RX_PERIOD_PS) + 0.5);
+            rx_wait(slice, edges - RX_RESET_MIN);
+            rx_rst_n[slice] <= 0;
             rx_wait(slice, RX_RESET_MIN);
             rx_rst_n[slice] <= 1;
-            release_time[index] = $realtime;
+            release_time[slice] = $realtime;
 
             // the sender offers segments from the release until gate_open is seen
             while (!open_seen) begin
               while (rx_queue[slice].size() < 2) send(race_beat(slice));
               rx_edge(slice);
               if (!fallen) begin
-                if (rx_ready[slice] === 1'b1 && rise_time[index] == 0) rise_time[index] = $realtime;
+                if (rx_ready[slice] === 1'b1 && rise_time[slice] == 0) rise_time[slice] = $realtime;
               end else if ($realtime - fall_time > bound) begin
-                if (rx_valid[slice] === 1'b1) offered[index]++;
-                if (rx_ready[slice] === 1'b1 && high_time[index] == 0) high_time[index] = $realtime;
-                if (rx_ready[slice] === 1'b1 && rx_valid[slice] === 1'b1) taken_time[index].push_back($realtime);
+                if (rx_valid[slice] === 1'b1) offered[slice]++;
+                if (rx_ready[slice] === 1'b1 && high_time[slice] == 0) high_time[slice] = $realtime;
+                if (rx_ready[slice] === 1'b1 && rx_valid[slice] === 1'b1) taken_time[slice].push_back($realtime);
               end
             end
             rx_queue[slice].delete();
@@ -4260,10 +4298,7 @@ module pdu_tb;
       end
 
       begin
-        realtime target;
-        target = release_time[0] + offset * real'(period_ps) / 1000.0;
-        do @(posedge core_clk);
-        while ($realtime < target);
+        core_wait(lead);
         core_rst_n <= 0;
         fall_time = $realtime;
         fallen = 1;
@@ -4296,43 +4331,37 @@ module pdu_tb;
 
     // wait fork would also wait for the ring host, and Verilator cannot wait on a task's own
     // variable, so the count is polled
-    while (ports_done != 2) @(posedge core_clk);
+    while (ports_done != SLICES) @(posedge core_clk);
 
     // verdict for each slice
     if (running_read == 0)
       bench_error($sformatf("core reset near an rx release: gate_open already set %0d cycles after the release", RACE_SWEEP));
-    for (int i = 0; i < 2; i++) begin
-      int  slice;
+    for (int s = 0; s < SLICES; s++) begin
       int  taken;
       real step;
       bit  early;
-      slice = race_slices[i];
-      step = (fall_time - release_time[i]) * 1000.0 / real'(period_ps);
+      step = (fall_time - release_time[s]) * 1000.0 / real'(period_ps);
       taken = 0;
-      foreach (taken_time[i][k]) if (taken_time[i][k] < running_read) taken++;
-      early = high_time[i] != 0 && high_time[i] < running_read;
-      if (offered[i] == 0)
-        bench_error($sformatf("rx%0d: no beat offered during the core reset %0.2f cycles after the rx release", slice, step));
+      foreach (taken_time[s][k]) if (taken_time[s][k] < running_read) taken++;
+      early = high_time[s] != 0 && high_time[s] < running_read;
+      if (offered[s] == 0)
+        bench_error($sformatf("rx%0d: no beat offered during the core reset %0.2f cycles after the rx release", s, step));
       if (early)
         bench_error($sformatf("rx%0d: core reset %0.2f cycles after the rx release: rx_ready high %0.3f ns after core_rst_n fell, before gate_open",
-                              slice, step, high_time[i] - fall_time));
+                              s, step, high_time[s] - fall_time));
       if (taken > 0)
         bench_error($sformatf("rx%0d: core reset %0.2f cycles after the rx release: %0d beats taken during the core reset and sweep",
-                              slice, step, taken));
-      if (taken_time[i].size() > drain_beats) drain_beats = taken_time[i].size();
-      if (early || taken > 0 || offered[i] == 0 || open_missing || running_read == 0) begin
-        race_failing[i] = {race_failing[i], $sformatf(" %0.2f", step)};
-        race_fail_count[i]++;
-      end
-      if (offset == RACE_FIRST) race_first_step[i] = step;
-      race_last_step[i] = step;
+                              s, step, taken));
+      if (taken_time[s].size() > drain_beats) drain_beats = taken_time[s].size();
+      race_steps[s].push_back(step);
+      if (early || taken > 0 || offered[s] == 0 || open_missing || running_read == 0) race_failing[s].push_back(step);
 
       // rx_ready rose at the rx edge before the one that first samples it high
-      if (rise_time[i] != 0) begin
+      if (rise_time[s] != 0) begin
         real rise;
-        rise = (rise_time[i] - release_time[i] - real'(RX_PERIOD_PS) / 1000.0) * 1000.0 / real'(period_ps);
-        if (rise < race_rise_min[i]) race_rise_min[i] = rise;
-        if (rise > race_rise_max[i]) race_rise_max[i] = rise;
+        rise = (rise_time[s] - release_time[s] - real'(RX_PERIOD_PS) / 1000.0) * 1000.0 / real'(period_ps);
+        if (rise < race_rise_min[s]) race_rise_min[s] = rise;
+        if (rise > race_rise_max[s]) race_rise_max[s] = rise;
       end
     end
 
@@ -4345,21 +4374,41 @@ module pdu_tb;
   endtask
 
   task automatic core_reset_rx_race();
-    for (int i = 0; i < 2; i++) begin
-      race_failing[i] = "";
-      race_fail_count[i] = 0;
-      race_rise_min[i] = 1000.0;
-      race_rise_max[i] = -1.0;
+    int  failing;
+    real first_step;
+    real last_step;
+    failing = 0;
+    first_step = 1000.0;
+    last_step = -1000.0;
+    for (int s = 0; s < SLICES; s++) begin
+      race_steps[s].delete();
+      race_failing[s].delete();
+      race_rise_min[s] = 1000.0;
+      race_rise_max[s] = -1.0;
     end
-    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) race_offset(offset);
-    for (int i = 0; i < 2; i++) begin
+    for (int reset = 0; reset < RACE_RESETS; reset++) race_core_reset(reset);
+
+    // steps in order, for each slice and in total
+    for (int s = 0; s < SLICES; s++) begin
+      string steps;
+      string failing_steps;
       string rise;
-      if (race_rise_max[i] < 0) rise = "rx_ready never rose before the fall";
-      else rise = $sformatf("rx_ready rose %0.2f to %0.2f cycles after the release", race_rise_min[i], race_rise_max[i]);
-      $display("MEASURE rx%0d core reset %0.2f to %0.2f core cycles after an rx release: %0d of %0d steps fail%s%s (%s)",
-               race_slices[i], race_first_step[i], race_last_step[i], race_fail_count[i], RACE_LAST - RACE_FIRST + 1,
-               race_fail_count[i] == 0 ? "" : ", at", race_failing[i], rise);
+      race_steps[s].sort();
+      race_failing[s].sort();
+      steps = "";
+      foreach (race_steps[s][i]) steps = {steps, $sformatf(" %0.2f", race_steps[s][i])};
+      failing_steps = race_failing[s].size() == 0 ? "" : ", at";
+      foreach (race_failing[s][i]) failing_steps = {failing_steps, $sformatf(" %0.2f", race_failing[s][i])};
+      if (race_rise_max[s] < 0) rise = "rx_ready never rose before the fall";
+      else rise = $sformatf("rx_ready rose %0.2f to %0.2f cycles after the release", race_rise_min[s], race_rise_max[s]);
+      $display("MEASURE rx%0d core reset at%s core cycles after an rx release: %0d of %0d steps fail%s (%s)", s, steps,
+               race_failing[s].size(), race_steps[s].size(), failing_steps, rise);
+      failing += race_failing[s].size();
+      if (race_steps[s][0] < first_step) first_step = race_steps[s][0];
+      if (race_steps[s][race_steps[s].size() - 1] > last_step) last_step = race_steps[s][race_steps[s].size() - 1];
     end
+    $display("MEASURE core reset %0.2f to %0.2f core cycles after an rx release: %0d of %0d slice steps fail", first_step,
+             last_step, failing, RACE_RESETS * SLICES);
   endtask
 
   task automatic test_core_reset();
