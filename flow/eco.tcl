@@ -82,6 +82,61 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
+
+# SURPLUS HOLD CELLS
+# A level may take out hold cells that the extracted wires no longer need (trim_hold_cells
+# and trim_hold_margin in its route settings). Hold repair at global route reads the
+# clocks from the tree stage's estimates, and at the top the relays' clocks come out later
+# on the routed wires than estimated there. A hold cell goes only where its path misses
+# setup, and only while every hold check behind it keeps the margin after losing the
+# cell's own fast delay. Each removal is timed again before the next cell is judged.
+if {[info exists trim_hold_cells] && $trim_hold_cells} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+      if {$slack < 0} {
+        lappend candidates [list $slack [$inst getName]]
+      }
+    }
+  }
+  set trimmed 0
+  foreach item [lsort -real -index 0 $candidates] {
+    set name [lindex $item 1]
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    set output [get_pins $name/Y]
+    if {[get_property $output slack_max] >= 0} {
+      continue
+    }
+    set cell_delay [expr {[get_property $output arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
+    if {[get_property $output slack_min] - $cell_delay < $trim_hold_margin} {
+      continue
+    }
+    remove_buffers $name
+    incr trimmed
+  }
+
+  # A cell before a branch point pads every branch behind it. Where it still stands on a
+  # path that misses setup by more than trim_shared_floor, it goes as well, and the hold
+  # repair below pads only the branches that then miss hold, after the branch point.
+  set shared 0
+  if {[info exists trim_shared_floor]} {
+    foreach item [lsort -real -index 0 $candidates] {
+      set name [lindex $item 1]
+      if {[$block findInst $name] eq "NULL"} {
+        continue
+      }
+      if {[get_property [get_pins $name/Y] slack_max] >= $trim_shared_floor} {
+        continue
+      }
+      remove_buffers $name
+      incr shared
+    }
+  }
+  puts "eco: $trimmed of [llength $candidates] hold cells on paths that miss setup taken out, and $shared before branch points"
+}
 if {[info exists close_reachable]} {
   source $::env(TOOL_HOOKS)/timing_repair.tcl
 }

@@ -23,6 +23,15 @@ set routed_hold_margin 15
 # The ECO's hold cells on the wires into the pool SRAMs drove them at up to 390 ps of slew.
 set slew_after_hold 1
 
+# The relays' clocks are later on the routed wires than the tree stage estimated, so hold
+# repair at global route padded the relays' outputs and ev_ready for hold that they do not
+# need (sign-off read +60 ps of hold at the fast corner on pl0_data behind two hold cells,
+# and +67 ps on ev_data behind five). The ECO takes out such cells where setup misses, and
+# keeps 10 ps of hold in hand for what sign-off's extraction reads differently.
+set trim_hold_cells 1
+set trim_hold_margin 10
+set trim_shared_floor -20
+
 # DETAILED ROUTE
 # Lowered from -15 ps because pl_ready into the relays and the north slices, the relays' pl outputs, ev_ready and cfg_phase miss by up to 94 ps at global route (run 20), where clock arrivals and port budgets, not wires, set the window, and the flow's timer adds scan-input hops that sign-off does not fail.
 set detail_route_least_slack -150
