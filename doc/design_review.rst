@@ -292,7 +292,10 @@ the result of that run in the sign-off build of the bench at the commit named.
        done flag falls with the reset, so the rx side is held again whatever stage the rx
        handshake had reached.
      - test=core_reset (core_reset_rx_race)
-     - on the RTL before the fix, 15 of 30 offsets fail on each of slices 1 and 5 (core reset
+     - on the RTL before the fix, 15 of 30 offsets failed on each of slices 1 and 5 (core reset
        from 0 to 13 core cycles after the rx release), in the simulator's runs of the bench;
-       with the fix all 60 pass there, and every run of the sign-off bench passes at commit
-       330e740
+       with the fix all 60 passed there, and every run of the sign-off bench passed at commit
+       330e740. The case now meets all eight slices in each of four core resets, one offset
+       from -4 to 27 cycles each: 14 of the 32 (offsets 0 to 13) fail on the RTL before the
+       fix in the simulator, and all pass with it, in the simulator and in the sign-off bench
+       at commit 204051f
