@@ -126,4 +126,4 @@ What is left
 
 The relays need a clock that scales between the corners as the reference's does, or a
 reference that they can follow. Neither padding nor trimming cells on the data side opens the
-``pl_ready`` window. Run 56 is CI's clean build of this commit.
+``pl_ready`` window. Run 56, CI's clean build of commit 584ca1d, repeats run 55 exactly.

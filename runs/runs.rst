@@ -105,10 +105,39 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
                                                                              repair
 49     330e740   pdu        final (GDS)      -81.6      -9.83      -34.3     -            0     57,609 cells               this table
                                              (so)       (so)       (so)
+50     wip       pdu        placement        -41.5      -0.041     +21.9     0            -     219,298 um2, 69%           r15_top_scan_order_hold_trim
+51     639154b   pdu        final (GDS)      -90.7      -11.0      -29.7     0 at         0     56,532 cells               r15_top_scan_order_hold_trim
+                                             (so)       (so)       (so)      placement
+52     wip       pdu        detailed route   -135.0 at  -          -         -            21    -                          r15_top_scan_order_hold_trim
+                            (stopped)        GR
+53     wip       pdu        clock tree       -          -          -         -            -     -                          r15_top_scan_order_hold_trim
+                            (stopped)
+54     wip       pdu        final (GDS)      -109.6     -6.53      -21.1     -            0     56,214 cells               r15_top_scan_order_hold_trim
+                                             (so)       (so)       (so)
+55     11e9049   pdu        final (GDS)      -94.1      -4.61      -21.8     -            0     56,212 cells               r15_top_scan_order_hold_trim
+                                             (so)       (so)       (so)
+56     584ca1d   pdu_slice  final (GDS)      +1.3 (so)  0          +2.1 (so) -            0     97,479 cells, 73%          this table
+56     584ca1d   pdu        final (GDS)      -94.1      -4.61      -21.8     0 at         0     56,212 cells               this table
+                                             (so)       (so)       (so)      placement
+57     584ca1d   pdu_slice  final (GDS),     +1.3 (so)  0          +2.1 (so) -            0     97,479 cells, 73%          this table
+                            SIGNOFF PASS
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
-``signoff.csv`` holds the figures of the last whole sign-off run (run 26, slice), written by the
+``signoff.csv`` holds the figures of the last whole sign-off run (run 57, slice), written by the
 sign-off command itself.
+
+Runs 50 to 55 are described in ``r15_top_scan_order_hold_trim.rst``. Run 56 is a clean clone of
+commit 584ca1d through ``.ci/run``, with an empty HOME: all 14 steps pass and none stands open,
+in 76 min 57 s. The bench passes its 23 items with the twelve runs at 34.6 s together, mutants
+catch 27 of 30 and 15 of 20 in control logic, and coverage is 100% of lines and 99.7% of
+branches. The slice rebuilds exactly as run 49, and the top as run 55, whose sign-off slack
+(setup -94.1 ps, hold -21.8 ps) stands open as listed. Run 57 is the slice's whole sign-off run
+on the same databases, rebuilt on this machine (six cores, beside other runs, 1 h 49 min):
+``SIGNOFF PASS``, with all 26 checks that apply passing, among them its own mutant draw (26 of
+30, 19 of 20 in control logic), gate-level runs (24 items), IR drop (0.21%), DRC and LVS. It
+wrote ``signoff.csv``. Run 58 is sign-off's bench on the bench of commit 204051f, with the race
+case of finding S17 spread over all eight slices: 23 of 23 items, the twelve runs in 37.3 s
+together, 7.1 s of them in core_reset.
 
 Run 21 is the slice with the RTL fixes of commit ac80035 (the deferred rx reset abort, the refused
 segment's lineage, the pool's spare rule for a continuation, the command row) with the tag cache
@@ -157,7 +186,7 @@ Both levels rebuild exactly as runs 37 and 47.
 
 Runs 35 to 47 are described in ``r14_slice_placement_relay_gates.rst``. A commit of ``wip``
 marks a configuration that was run from a working tree and never committed as such; the record
-gives its changes. Run 37 is the slice that this commit builds, and run 47 the top that it
+gives its changes. Run 37 is the slice that this commit builds, and run 55 the top that it
 builds on that slice.
 
 Run 32 is a clean clone of commit 733a5cd run through ``.ci/run`` with an empty HOME, beside run
@@ -236,5 +265,6 @@ whole sign-off run (``r11_slice_signoff.rst``), and the layout with the tag resp
 grouped and the framer's late clock stage, whose sign-off slack check reads setup +2.5 ps and
 hold +5.2 ps. Run 17 is CI's clean build of commit c96b194 at four threads, 32 minutes: 10 steps pass, 3 are open. The slice's sign-off slack check passes all 30 items. The top places and passes early sign-off and the floorplan check, its tree stage ends at -75.0 ps (hold -14.1 ps), and repair at global route leaves -649 ps (the host bus acknowledge into the register file, -436 ps, and the pointer synchronizers), so the route stage stops before detailed routing.
 
-Layout pictures: ``pdu_route_run15.png`` (routed top, run 15), ``pdu_cts_run13.png`` (top after the tree, run 13), ``pdu_place.png`` (top, run 7), ``pdu_slice_place.png`` (slice, run 6),
+Layout pictures: ``pdu_final_run55.png`` (routed top, run 55), ``pdu_slice_final_run49.png``
+(routed slice, runs 49 and 57), ``pdu_route_run15.png`` (routed top, run 15), ``pdu_cts_run13.png`` (top after the tree, run 13), ``pdu_place.png`` (top, run 7), ``pdu_slice_place.png`` (slice, run 6),
 ``pdu_slice_final.png`` (routed slice, run 8) and ``pdu_cts.png`` (top after the tree, run 10).
