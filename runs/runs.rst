@@ -137,7 +137,10 @@ on the same databases, rebuilt on this machine (six cores, beside other runs, 1 
 30, 19 of 20 in control logic), gate-level runs (24 items), IR drop (0.21%), DRC and LVS. It
 wrote ``signoff.csv``. Run 58 is sign-off's bench on the bench of commit 204051f, with the race
 case of finding S17 spread over all eight slices: 23 of 23 items, the twelve runs in 37.3 s
-together, 7.1 s of them in core_reset.
+together, 7.1 s of them in core_reset. Run 59 is sign-off's electrical check alone on run 55's
+layout: slew over the limit at 123 pins at the slow corner (88 typical, 85 fast), worst 0.527 ns
+at the landing buffers' inputs, where the south row's pl wires end after some 290 um over the
+north slices; capacitance passes at every corner and mode, and every port has its buffer.
 
 Run 21 is the slice with the RTL fixes of commit ac80035 (the deferred rx reset abort, the refused
 segment's lineage, the pool's spare rule for a continuation, the command row) with the tag cache
