@@ -140,7 +140,11 @@ case of finding S17 spread over all eight slices: 23 of 23 items, the twelve run
 together, 7.1 s of them in core_reset. Run 59 is sign-off's electrical check alone on run 55's
 layout: slew over the limit at 123 pins at the slow corner (88 typical, 85 fast), worst 0.527 ns
 at the landing buffers' inputs, where the south row's pl wires end after some 290 um over the
-north slices; capacitance passes at every corner and mode, and every port has its buffer.
+north slices; capacitance passes at every corner and mode, and every port has its buffer. Run 60
+is sign-off's clocks check alone on the same layout (59 min): port registers up to 82.8 ps from
+their mean clock arrival at the slow corner (relay 2 at 675.6 ps, mean 592.8 ps, 1,172 of 3,000
+over 35.5 ps), 72.3 ps at the typical and 69.0 ps at the fast corner; its other ten items, clock
+slew among them, pass.
 
 Run 21 is the slice with the RTL fixes of commit ac80035 (the deferred rx reset abort, the refused
 segment's lineage, the pool's spare rule for a continuation, the command row) with the tag cache
