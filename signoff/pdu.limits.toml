@@ -71,3 +71,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 319000
