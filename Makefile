@@ -26,7 +26,7 @@ rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 sram_libs := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_2048x39,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 macro_libs = $(if $(filter pdu,$(1)),$(sram_libs))
 blackboxes = $(if $(filter pdu,$(1)),pdu_slice)
-flow_scripts = $(wildcard flow/*.tcl flow/$(1)/*.tcl flow/trunk/*.tcl tools/hooks/*.tcl)
+flow_scripts = $(filter-out flow/handoff.tcl,$(wildcard flow/*.tcl flow/$(1)/*.tcl flow/trunk/*.tcl tools/hooks/*.tcl))
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) TOOL_HOOKS=tools/hooks SLICE_VIEWS=$(SLICE_VIEWS)
 # Detailed routing repeats exactly only at a fixed thread count.
 ROUTE_THREADS := 8
@@ -266,3 +266,74 @@ signoff: $(BUILD)/pdu_slice/$(FINAL_STAGE).def $(SLICE_VIEWS)/pdu_slice_typical.
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and own check passed"
+
+# HAND-OFF
+# Chip integration takes every view of both levels from the final databases. The slice's LEF and
+# Liberty are copies of the views that the top's layout and sign-off read. The top's own views come
+# from the same script, one corner a session, and read the slice's view of that corner. Each Liberty
+# view is read back and its pins compared with the netlist's ports before it is copied.
+HANDOFF := $(BUILD)/handoff
+TOP_VIEWS := $(BUILD)/pdu/views
+views_dir = $(if $(filter pdu_slice,$(1)),$(SLICE_VIEWS),$(TOP_VIEWS))
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _slow.lib _typical.lib _fast.lib .v .spef .func.sdc .shift.sdc .odb .def)
+handoff_run = env $(call stage_env,$(1)) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_STAGE=$(FINAL_STAGE) $(3) $(PNR) -exit flow/handoff.tcl \
+  > $(BUILD)/$(1)/logs/handoff_$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/handoff_$(2).log; exit 1; }
+liberty_check = $(call handoff_run,$(*D),check_$(1),VIEW=check LIBERTY=$(call views_dir,$(*D))/$(*F)_$(1).lib NETLIST=$(HANDOFF)/$*.v)
+sdc_mode = $(subst .,,$(suffix $(*F)))
+top_view = env $(call stage_env,pdu) CORNER=$(1) VIEWS_STAGE=$(FINAL_STAGE) $(PNR) -exit flow/views.tcl > $(BUILD)/pdu/logs/views_$(1).log 2>&1 \
+  || { tail -n 30 $(BUILD)/pdu/logs/views_$(1).log; exit 1; }
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+
+$(TOP_VIEWS)/pdu.lef: $(BUILD)/pdu/$(FINAL_STAGE).def $(SLICE_VIEWS)/pdu_slice.lef flow/views.tcl
+	$(call top_view,slow)
+	$(call top_view,fast)
+	test -s $(TOP_VIEWS)/pdu_slow.lib
+	test -s $(TOP_VIEWS)/pdu_fast.lib
+	test -s $@
+
+$(TOP_VIEWS)/pdu_typical.lib: $(TOP_VIEWS)/pdu.lef $(SLICE_VIEWS)/pdu_slice_typical.lib
+	$(call top_view,typical)
+	test -s $@
+
+# The stem of each rule below is <level>/<level>.
+$(HANDOFF)/%.lef: $$(call views_dir,$$(*D))/$$(*F).lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%_slow.lib $(HANDOFF)/%_fast.lib: $$(call views_dir,$$(*D))/$$(*F).lef $(HANDOFF)/%.v flow/handoff.tcl
+	$(call liberty_check,slow)
+	$(call liberty_check,fast)
+	cp $(call views_dir,$(*D))/$(*F)_slow.lib $(call views_dir,$(*D))/$(*F)_fast.lib $(@D)
+
+$(HANDOFF)/%_typical.lib: $$(call views_dir,$$(*D))/$$(*F)_typical.lib $(HANDOFF)/%.v flow/handoff.tcl
+	$(call liberty_check,typical)
+	cp $< $@
+
+# Fillers and taps are left out of the netlist.
+$(HANDOFF)/%.v: $(BUILD)/$$(*D)/$(FINAL_STAGE).def flow/handoff.tcl
+	$(call handoff_run,$(*D),netlist,VIEW=netlist)
+	test -s $@
+
+# The constraints as the timer applied them to the final database, without the sign-off helper.
+$(HANDOFF)/%.sdc: $(BUILD)/$$(*D)/$(FINAL_STAGE).def constraints/$$(*F).sdc flow/handoff.tcl \
+  $$(if $$(filter pdu,$$(*D)),$(SLICE_VIEWS)/pdu_slice.lef)
+	$(call handoff_run,$(*D),sdc_$(sdc_mode),VIEW=sdc MODE=$(sdc_mode))
+	test -s $@
+
+$(HANDOFF)/%.gds: $(BUILD)/$$(*D)/$(FINAL_STAGE).def
+	mkdir -p $(@D)
+	cp $(BUILD)/$(*D)/$(FINAL_STAGE).gds $@
+
+$(HANDOFF)/%.spef: $(BUILD)/$$(*D)/$(FINAL_STAGE).def
+	mkdir -p $(@D)
+	cp $(BUILD)/$(*D)/$(FINAL_STAGE).spef $@
+
+$(HANDOFF)/%.odb: $(BUILD)/$$(*D)/$(FINAL_STAGE).def
+	mkdir -p $(@D)
+	cp $(BUILD)/$(*D)/$(FINAL_STAGE).odb $@
+
+$(HANDOFF)/%.def: $(BUILD)/$$(*D)/$(FINAL_STAGE).def
+	mkdir -p $(@D)
+	cp $< $@

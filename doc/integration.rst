@@ -181,19 +181,86 @@ figures rest on the kit's typical-only models and are estimates.
 Hand-off views
 ==============
 
-Both levels, the slice and the top, are handed over with these views.
+``make handoff`` builds the views of both levels, the slice (``pdu_slice``) and the top (``pdu``),
+from their final databases into ``build/handoff/<level>/``. Every file is named after its level.
+Make rebuilds a view only when the database, script or constraint file that it comes from has
+changed, and none of the views is committed.
 
-================= ==================================================================
-View              Contents
-================= ==================================================================
-GDS               the layout, with the slice and SRAM macros merged into the top
-LEF               abstract of the level for placement and routing above it
-Liberty           timing of the level at the slow and fast corners
-netlist           the routed Verilog netlist
-SPEF              extracted parasitics of the routed level
-SDC               constraints of the level for the func and shift modes
-database          the routed layout database
-================= ==================================================================
+The slice's LEF and Liberty views are the files that the top was placed and signed off with. The
+top's views are written in the same way, one corner a session, and read the slice's view of that
+corner. Before a Liberty view is copied, the timer reads it back and its pins are compared bit by
+bit with the ports of the level's netlist. A missing or extra pin, or a pin of the other
+direction, stops the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written by
+     - Use
+     - Limits
+   * - GDS
+     - ``<level>.gds``
+     - finish stage (GDS merge), copied
+     - the drawn layout for the chip's merge and its rule checks; the top's contains the eight
+       slices
+     - the kit has no drawn layout for the SRAMs, which keep only their LEF outline and pins
+   * - LEF
+     - ``<level>.lef``
+     - views stage, slow session (``views.tcl``)
+     - placement and routing above the level: the outline (slice 89.424 x 220.86 um, top
+       607.296 x 523.2 um), the signal pins on M4 and M5, and the supply pins on M6 (slice) or
+       M9 (top)
+     - every layer that the level uses is blocked over the whole outline (M1 to M6 in the slice,
+       M1 to M9 in the top, with the threshold implants), so nothing is routed across the block;
+       the pins carry no antenna data
+   * - Liberty
+     - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - views stage, one corner a session (``views.tcl``)
+     - timing at the ports of the routed level in the functional mode: setup and hold of the
+       inputs, clock to output with the level's own clock tree (the insertion delay that the
+       chip's tree balances against), pin capacitances and limits; the top's model times the
+       slices through their own models
+     - written from the functional constraints without the driving cells, so the shift mode is
+       not modelled; exceptions given with -through or -to are left out, so the model is tighter
+       than the constraints there (at the top, the two core periods from the rx reset pins into
+       core_clk become one); cfg_clk is made inside the top, so the ``s_axi_`` ports are timed
+       against core_clk; paths through an SRAM rest on the kit's typical-only SRAM model with the
+       10% derate at every corner, so their figures are estimates; no power data
+   * - Netlist
+     - ``<level>.v``
+     - hand-off stage, from the final database (``handoff.tcl``)
+     - flat routed netlist for timing, gate-level simulation and equivalence; the top keeps each
+       slice as a ``pdu_slice`` instance and each SRAM as a macro
+     - fillers and taps are left out, because they have no timing view; the netlist has no supply
+       connections, so it does not serve LVS
+   * - SPEF
+     - ``<level>.spef``
+     - finish stage, copied
+     - parasitics of the level's own nets, from one extraction with the kit's rules, which the
+       flow reads at every corner
+     - one file for all corners; the top's file ends at the slice pins, so flat timing also reads
+       the slice's file once for each of the eight slices
+   * - SDC
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - hand-off stage, from the final database and the committed constraints (``handoff.tcl``)
+     - the constraints as the timer applied them, in plain SDC: every port budget names its
+       reference register, so the file needs no helper script and no clock tree variable
+     - the reference registers were picked with the slow and fast corners loaded, as in the
+       finish stage, while sign-off picks them again at each corner, so port paths can differ
+       from sign-off's figures by a few ps; driving cells name no library, so that each corner
+       takes its own ``BUFx4_ASAP7_75t_R``
+   * - Database
+     - ``<level>.odb``
+     - finish stage, copied
+     - the router's own database of the final layout, for ECOs
+     - only the router reads it; other layout tools take the DEF
+   * - DEF
+     - ``<level>.def``
+     - finish stage, copied
+     - the final layout for other layout tools
+     - the top's DEF needs the slice's LEF and the SRAMs' LEF beside the kit's
 
 With them go a trunk report of regional gate latency and per-region skew for core_clk and
 cfg_clk, and the ratio of idle to full-load standard-cell power from the testbench's workload.
