@@ -73,3 +73,4 @@ set shift_scenes 1
 set strip_leaves 8
 set strip_leaf_buffer BUFx8_ASAP7_75t_L
 set strip_buffer BUFx12f_ASAP7_75t_L
+set strip_gate ICGx4_ASAP7_75t_L ;# drives a gate's 16 registers on its own

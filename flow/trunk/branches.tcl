@@ -116,9 +116,20 @@ foreach region [gate_regions] {
 # gates drove their registers at 132 ps of slew, and built together with the regions,
 # their registers came up to 78 ps after the rest of the region. The leaf gates get their
 # trees first, so that the regions' trees are balanced against them.
+# A relay strip's gates drive their registers directly and are balanced below. The root
+# buffer that the builder gives each gate's tree stood up to 56 um from its gate where the
+# strip was full, and a relay's register groups came 66 ps apart at the slow corner.
+set strip_gates {}
+dict for {region tap} $side_taps {
+  foreach iterm [input_iterms [output_net $tap]] {
+    if {[is_leaf_gate [$iterm getInst]]} {
+      lappend strip_gates [[$iterm getInst] getId]
+    }
+  }
+}
 set leaf_roots {}
 foreach inst [find_insts * ICG*] {
-  if {[is_leaf_gate $inst]} {
+  if {[is_leaf_gate $inst] && [$inst getId] ni $strip_gates} {
     lappend leaf_roots [[output_net $inst] getName]
   }
 }
@@ -148,6 +159,10 @@ proc late_mean {iterms} {
   return [mean [lmap iterm $iterms {late_arrival $iterm}]]
 }
 
+proc gate_mean {gate} {
+  return [late_mean [register_sinks [output_net $gate]]]
+}
+
 proc strip_tree {tap} {
   global strip_leaves strip_buffer strip_leaf_buffer
   set gated {}
@@ -161,6 +176,18 @@ proc strip_tree {tap} {
   }
   set gated [lmap pair [lsort -integer -index 0 $gated] {lindex $pair 1}]
   set count [llength $gated]
+
+  # STRIP GATES
+  # Each gate stands amid its registers, sized to drive them without a buffer.
+  global strip_gate
+  set gate_master [[ord::get_db] findMaster $strip_gate]
+  foreach iterm $gated {
+    set gate [$iterm getInst]
+    $gate swapMaster $gate_master
+    lassign [centroid [input_iterms [output_net $gate]]] x y
+    set box [$gate getBBox]
+    $gate setLocation [expr {int($x) - [$box getDX] / 2}] [expr {int($y) - [$box getDY] / 2}]
+  }
 
   # LEAVES AND LEVELS
   set leaves {}
@@ -219,6 +246,28 @@ dict for {region tap} $side_taps {
   lappend strips [strip_tree $tap]
 }
 settle
+
+# Groups behind one gate come to the latest group first, by delay in front of the gate.
+foreach strip $strips {
+  lassign $strip leaves waits
+  set gates {}
+  foreach leaf $leaves {
+    foreach iterm [input_iterms [output_net $leaf]] {
+      if {[is_leaf_gate [$iterm getInst]]} {
+        lappend gates [$iterm getInst]
+      }
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap gate $gates {gate_mean $gate}]]
+  foreach gate $gates {
+    add_delay [list [$gate findITerm CLK]] [dbu_location {*}[inst_center $gate]] $latest \
+      [list gate_mean $gate]
+  }
+  set means [lmap gate $gates {gate_mean $gate}]
+  puts [format "trunk: strip gates %d, register groups %.1f to %.1f ps" [llength $gates] \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
 foreach strip $strips {
   lassign $strip leaves waits
   set gated_registers {}
