@@ -113,7 +113,7 @@ proc widen_nets {nets} {
   global trunk_rule trunk_layers
   if {[[ord::get_db_block] findNonDefaultRule $trunk_rule] eq "NULL"} {
     set layers [string map {- :} $trunk_layers]
-    create_ndr -name $trunk_rule -width [list $layers *2] -spacing [list $layers *2]
+    create_ndr -name $trunk_rule -spacing [list $layers *2]
   }
   set names [lmap net $nets {$net getName}]
   foreach name $names {
