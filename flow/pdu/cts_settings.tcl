@@ -35,9 +35,9 @@ set balance_tolerance 10
 set chain_step 150 ;# um between the buffers of an SRAM chain
 set branch_step 120 ;# um between the buffers of a slice branch
 
-# The planned chains' wires, at twice the width and spacing.
+# The planned chains' wires, at twice the least spacing.
 set trunk_layers M6-M7
-set trunk_rule trunk_double
+set trunk_rule trunk_spaced
 set register_latency_limit 640
 set region_skew_limit 60
 set hierarchy_skew_limit 120

@@ -38,7 +38,7 @@ dict for {region head} [trunk_heads] {
       $trunk_buffer trunk_slice]
   }
   set first [chain_to [lane_way $gate $lane $end_y] $last $branch_step $trunk_buffer trunk_slice]
-  widen_nets [chain_nets $first]
+  space_nets [chain_nets $first]
   dict set planned_chains $region $first
 }
 
@@ -74,7 +74,7 @@ dict for {region first} $planned_chains {
   set way [list [list $gate_x $gate_y] [list $centre_x $gate_y] [list $centre_x $tap_y] \
     [list $tap_x $tap_y]]
   set chain [chain_nets [chain_to $way [list $tap] $branch_step $trunk_buffer trunk_side]]
-  widen_nets [lrange $chain 0 end-1]
+  space_nets [lrange $chain 0 end-1]
   dict set side_taps $region $tap
 }
 
@@ -93,7 +93,7 @@ if {$east_tap ne "NULL"} {
   set way [list [list $tap_x $tap_y] [list $lane_x $tap_y] [list $lane_x $spine_y] \
     [list $east_x $spine_y] [list $east_x $east_y]]
   set first [chain_to $way [list $last] $branch_step $trunk_buffer trunk_east]
-  widen_nets [chain_nets $first]
+  space_nets [chain_nets $first]
   dict set planned_chains east $first
 }
 

@@ -68,9 +68,9 @@ proc sram_chains {gate iterms lane} {
   set taps [list [chain_to $strip_way $far_drivers $chain_step $tap_buffer trunk_sram] \
     [chain_to $spine_way $near_drivers $chain_step $tap_buffer trunk_sram]]
   foreach tap $taps {
-    widen_nets [chain_nets $tap]
+    space_nets [chain_nets $tap]
   }
-  widen_nets [lmap driver [concat $far_drivers $near_drivers] {output_net $driver}]
+  space_nets [lmap driver [concat $far_drivers $near_drivers] {output_net $driver}]
   return [list $taps [concat $far_drivers $near_drivers]]
 }
 

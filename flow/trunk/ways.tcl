@@ -106,10 +106,11 @@ proc chain_to {way buffers step cell name} {
   return $buffer
 }
 
-# WIDE WIRES
-# The chains' nets run on M6 and M7 at twice the width and spacing, which halves their
+# SPACED WIRES
+# The chains' nets run on M6 and M7 at the least width and twice the spacing. The router drew
+# a rule of twice the width at the least width, while the tree stage priced it at half the
 # resistance.
-proc widen_nets {nets} {
+proc space_nets {nets} {
   global trunk_rule trunk_layers
   if {[[ord::get_db_block] findNonDefaultRule $trunk_rule] eq "NULL"} {
     set layers [string map {- :} $trunk_layers]
