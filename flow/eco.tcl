@@ -83,6 +83,156 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 
+# PORT REGISTER CLOCKS
+# Port budgets count from the mean clock arrival of all the level's registers, and sign-off
+# holds every register on a port path within 5% of the period of that mean at every corner.
+# A level may name groups of port registers whose branch leaves a head shared with other
+# sinks (port_clock_groups). On the extracted wires a late group loses delay cells above
+# its branch point, which go in front of the other branches instead, and an early group
+# gains them on its own branch. Wire delay is the same at both corners and cell delay is
+# not, so a group is centred between its offsets at the two corners, and the mean that it
+# moves is measured again each round. At the top the relays' branches came 17 to 44 ps
+# after the mean at the slow corner and 23 to 49 ps at the fast corner, on chains that the
+# tree stage had priced at the rule's width, which the router does not draw.
+proc bypass_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [output_net $inst]
+  set input_kept [$input_net isDoNotTouch]
+  $input_net setDoNotTouch 0
+  $output_net setDoNotTouch 0
+  foreach iterm [input_iterms $output_net] {
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input_net
+    $load setDoNotTouch $kept
+  }
+  $inst setDoNotTouch 0
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  $input_net setDoNotTouch $input_kept
+}
+
+proc delay_chain {iterm count location} {
+  global delay_buffer
+  set net [$iterm getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set pins [list [sta::db_to_sta_pin $iterm]]
+  set cells {}
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [insert_buffer -load_pins $pins -buffer_cell $delay_buffer -location $location \
+      -buffer_name trunk_delay -net_name trunk_delay]
+    lappend cells $buffer
+    [output_net $buffer] setDoNotTouch 1
+    set pins [list [sta::db_to_sta_pin [$buffer findITerm A]]]
+  }
+  $net setDoNotTouch $kept
+  return $cells
+}
+
+if {[info exists port_clock_groups]} {
+  source $flow_dir/trunk/measure.tcl
+  lassign $port_clock_stage stage_slow stage_fast
+  for {set round 1} {$round <= 3} {incr round} {
+    set bycorner [::clock_arrival::sinks core_clk]
+    set moves 0
+    foreach pattern $port_clock_groups {
+      set offsets {}
+      set member {}
+      dict for {corner pins} $bycorner {
+        set times {}
+        dict for {pin time} $pins {
+          if {[string match $pattern [get_full_name [$pin instance]]]} {
+            lappend times $time
+            dict set member [[sta::sta_to_db_pin $pin] getId] $pin
+          }
+        }
+        if {![llength $times]} {
+          error "eco: no register of $pattern reaches core_clk"
+        }
+        lappend offsets [expr {[mean $times] - [::clock_arrival::mean $pins]}]
+      }
+      set stages [expr {round([tcl::mathop::+ {*}$offsets] / ($stage_slow + $stage_fast))}]
+      puts [format "eco: round %d, port registers %s at %s ps from the mean, %+d delay cells" $round \
+        $pattern [join [lmap offset $offsets {format %+.1f $offset}] " and "] [expr {-$stages}]]
+      if {$stages == 0} {
+        continue
+      }
+
+      # The branch point is the first net above the group that reaches other sinks too.
+      set entry [sta::sta_to_db_pin [lindex [dict values $member] 0]]
+      while {1} {
+        set driver [driver_inst [$entry getNet]]
+        set others 0
+        foreach sink [register_sinks [$entry getNet]] {
+          if {![dict exists $member [$sink getId]]} {
+            set others 1
+            break
+          }
+        }
+        if {$others || $driver eq ""} {
+          break
+        }
+        if {[is_repeater $driver]} {
+          set entry [$driver findITerm A]
+        } elseif {[is_leaf_gate $driver]} {
+          set entry [$driver findITerm CLK]
+        } else {
+          break
+        }
+      }
+      set branch_net [$entry getNet]
+      set added {}
+      if {$stages > 0} {
+        # Delay cells straight above the branch point, the others with a single load.
+        set removable {}
+        set driver [driver_inst $branch_net]
+        while {[llength $removable] < $stages && $driver ne "" && [string match trunk_delay* [$driver getName]]} {
+          lappend removable $driver
+          set driver [driver_inst [[$driver findITerm A] getNet]]
+          if {$driver ne "" && [llength [input_iterms [output_net $driver]]] != 1} {
+            break
+          }
+        }
+        if {![llength $removable]} {
+          puts "eco: no delay cell above the branch of $pattern"
+          continue
+        }
+        set siblings {}
+        foreach load [input_iterms $branch_net] {
+          if {[$load getInst] ne [$entry getInst]} {
+            lappend siblings $load
+          }
+        }
+        set location [dbu_location {*}[inst_center [lindex $removable 0]]]
+        foreach cell $removable {
+          bypass_buffer $cell
+        }
+        foreach sibling $siblings {
+          unset_dont_touch [get_cells [[$sibling getInst] getName]]
+          lappend added [$sibling getInst] {*}[delay_chain $sibling [llength $removable] $location]
+        }
+        incr moves [llength $removable]
+      } else {
+        unset_dont_touch [get_cells [[$entry getInst] getName]]
+        lappend added [$entry getInst] {*}[delay_chain $entry [expr {-$stages}] \
+          [dbu_location {*}[inst_center [$entry getInst]]]]
+        incr moves [expr {-$stages}]
+      }
+      foreach cell $added {
+        set_dont_touch [get_cells [$cell getName]]
+      }
+    }
+    if {!$moves} {
+      break
+    }
+  }
+  read_port_budgets
+}
+
 # SURPLUS HOLD CELLS
 # A level may take out hold cells that the extracted wires no longer need (trim_hold_cells
 # and trim_hold_margin in its route settings). Hold repair at global route reads the
@@ -140,6 +290,43 @@ if {[info exists trim_hold_cells] && $trim_hold_cells} {
 if {[info exists close_reachable]} {
   source $::env(TOOL_HOOKS)/timing_repair.tcl
 }
+
+# FAST PORT CONES
+# A level may name input ports whose paths into registers take the SLVT cell of each size
+# (fast_cone_ports). Such a port's budget leaves less than the cone's logic needs at the
+# slow corner, and hold repair then pads only the short branches of the cone.
+if {[info exists fast_cone_ports]} {
+  set swapped {}
+  foreach port $fast_cone_ports {
+    foreach path [sta::find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 10000 \
+        -endpoint_path_count 1] {
+      foreach pin [[$path path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $swapped [$inst getName]]} {
+          continue
+        }
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
+          continue
+        }
+        if {![regsub {_(R|L)$} [$master getName] {_SL} fast_name]} {
+          continue
+        }
+        set fast_master [[ord::get_db] findMaster $fast_name]
+        if {$fast_master ne "NULL"} {
+          $inst swapMaster $fast_master
+          dict set swapped [$inst getName] 1
+        }
+      }
+    }
+  }
+  puts "eco: [dict size $swapped] cells behind [join $fast_cone_ports {, }] made SLVT"
+}
+
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 # Hold is repaired only where an end misses its margin. Otherwise the repair pads ends that

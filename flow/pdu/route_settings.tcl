@@ -36,3 +36,14 @@ set trim_shared_floor -20
 # Lowered from -15 ps because pl_ready into the relays and the north slices, the relays' pl outputs, ev_ready and cfg_phase miss by up to 94 ps at global route (run 20), where clock arrivals and port budgets, not wires, set the window, and the flow's timer adds scan-input hops that sign-off does not fail.
 set detail_route_least_slack -150
 set detail_route_iterations 64
+
+# PORT REGISTER CLOCKS
+# The relays' registers are the top's port registers. A delay cell is some 15 ps at the
+# slow corner and 9 ps at the fast corner.
+set port_clock_groups {u_pl_relay0.* u_pl_relay1.* u_pl_relay2.* u_pl_relay3.*}
+set port_clock_stage {15.0 9.0}
+
+# FAST PORT CONES
+# pl_ready reaches each relay's pointers and valid flags through eight levels of logic, some
+# 300 ps at the slow corner against the 258 ps that its 355 ps budget leaves (run 66).
+set fast_cone_ports {pl0_ready pl1_ready pl2_ready pl3_ready}
