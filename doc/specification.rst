@@ -928,6 +928,35 @@ Leaf clock gates are inferred by synthesis inside each region, so idle registers
 slice do not toggle. The FIFO entries are written with a plain enable, which synthesis turns
 into leaf gates on the rx trees.
 
+Relay clocks
+------------
+
+The top's registers on port paths are the four relays' (718 each) and the event port's (259).
+Sign-off holds each within 5% of the period (35.45 ps) of the mean clock arrival of all the
+top's core_clk registers (7,401), at every corner, and the port budgets count from the register
+nearest that mean. A relay runs on its slice's gated clock in the north port strip, so its
+branch leaves the slice gate's head and runs some 550 to 750 um to the strip on a chain of
+BUFx16f cells 120 um apart, then through a binary tree along the strip to 44 leaf gates of 16
+registers each.
+
+- Inside a relay, the leaf gates (ICGx4) drive their registers directly and the groups behind
+  them are balanced to the latest, which leaves about 25 ps between a relay's earliest and
+  latest register on the routed wires.
+- Wire delay is the same at every corner in this kit and cell delay is not. A relay's branch
+  carries about 250 ps of wire, against a few tens of ps in the tree builder's regions, so a
+  relay stands about 20 ps later against the mean at the fast corner than at the slow corner.
+  The relays are therefore placed midway, about 10 ps before the mean at the slow corner and
+  10 ps after it at the fast corner, which keeps every relay register within about 25 ps.
+- The tree stage balances the regions on estimated wires, and the route moves the relays by
+  up to 20 ps. The ECO therefore measures the relays on the extracted wires and moves delay
+  cells between a relay's branch and the slice pin's branch, which share the head, so that the
+  slice's own registers keep their arrival.
+
+The ``pl_ready`` ports reach each relay's valid flags, pointers and read copies through about
+eight levels of logic. With the relays at the mean, the 355 ps budget leaves about 258 ps for
+that logic at the slow corner, while the short branches into ``read_slot`` need hold at the
+fast corner, so this window stays tight and is listed as open while it misses.
+
 Floorplan
 =========
 
