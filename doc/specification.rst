@@ -921,12 +921,41 @@ Each hold stays set for 8 idle cycles after its last active cycle, so a gate clo
 idle cycles.
 
 The divider's gate sits on an early tap of the root (about 150 to 250 ps), outside the
-controller's region, and the cfg_clk tree is balanced into the same window as the core flops.
+controller's region. The divider's own register stands on the same tap, because it chooses
+which core_clk edges the gate passes. The constraints create cfg_clk at the gate's output, so
+the gate and its register form the cfg_clk source and are timed from the tap. The gate is not a
+regional gate, and the register is not part of the ungated branch, whose window it would widen
+by over 400 ps. The cfg_clk flops count with the core flops. Their tree is balanced into the
+same window, they form a region of their own under the same targets as a gated region, and
+they take part in the skew across the hierarchy.
 In shift mode the divider's gate passes scan_clk through its test enable, so cfg_clk needs no
 scan mux of its own.
 Leaf clock gates are inferred by synthesis inside each region, so idle registers of a running
 slice do not toggle. The FIFO entries are written with a plain enable, which synthesis turns
 into leaf gates on the rx trees.
+
+Trunk report
+------------
+
+The trunk report holds each level's final layout to the targets above. It times the func mode
+at the slow, typical and fast corners with propagated clocks, the layout's SPEF and the
+constraints' derates, and reads late arrivals at rising edges from each clock's port. The top
+counts a slice's flops at the slice's clock pin plus their arrival in the slice's own report at
+the same corner. Each of these rows is marked PASS or FAIL against its target:
+
+- the latency at the clock pin of each regional gate
+- the earliest and latest flop and the skew of each gated region, of the ungated branch and of
+  the cfg_clk flops
+- the skew over every core_clk and cfg_clk flop of both levels
+- the earliest and latest flop and the skew of each rx tree
+- the clock pins of each region's SRAMs, which must lead the mean arrival at the region's flops
+  by 60 to 80 ps and stay within the flops' insertion target
+
+The targets are judged at each corner except the SRAM lead, which is judged at the slow corner
+only. The lead shrinks with the other delays at the faster corners (by a third or more at the
+fast corner), so no single window can hold at all three. The report lists the divider's gate
+and register without a target. A layout without a clock tree fails, and so does a top whose
+regional gates differ from the ten named above.
 
 Relay clocks
 ------------

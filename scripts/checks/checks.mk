@@ -19,7 +19,7 @@ FLAT_TOP_SPEF ?= build/pdu/$(FLAT_STAGE).spef
 FLAT_SLICE_SPEF ?= build/pdu_slice/$(FLAT_STAGE).spef
 CHECK_MODES ?= func shift
 CHECK_CORNERS ?= slow fast typical
-SLICE_TRUNK_REPORT := build/checks/trunk/pdu_slice/func/slow/sinks.tsv
+SLICE_TRUNK_REPORT := build/checks/trunk/pdu_slice/MODE/CORNER/sinks.tsv
 
 .PHONY: checks checks-bad check-xprop check-xprop-rtl check-xprop-gates check-scan check-scan-good \
   check-slvt check-trunk check-clock-slew check-flat-timing check-power-ratio check-ir-split \
@@ -42,10 +42,10 @@ check-scan:
 check-slvt:
 	$(CHECKS_RUN)/slvt_share.py build/$(CHECK_LEVEL)/$(SLVT_STAGE).def
 
-# The top's run reads the slice's own report, so the slice runs first.
+# The top's run reads the slice's own report at the same corner, so the slice runs first.
 check-trunk:
 	$(CHECKS_RUN)/tcl_check.py trunk.tcl --level $(CHECK_LEVEL) --stage $(TRUNK_STAGE) --spef '$(STAGE_SPEF)' \
-	  $(if $(filter pdu,$(CHECK_LEVEL)),--set SLICE_REPORT=$(abspath $(SLICE_TRUNK_REPORT)))
+	  --corners '$(CHECK_CORNERS)' $(if $(filter pdu,$(CHECK_LEVEL)),--set SLICE_REPORT=$(abspath $(SLICE_TRUNK_REPORT)))
 
 check-clock-slew:
 	$(CHECKS_RUN)/tcl_check.py clock_slew.tcl --level $(CHECK_LEVEL) --stage $(CLOCK_SLEW_STAGE) \

@@ -4,11 +4,24 @@ set gate_limit 180
 set insertion_limit 640
 set region_skew_limit 60
 set hierarchy_skew_limit 120
-set gate_count [dict get {pdu 11 pdu_slice 0} [need_env CHECK_LEVEL]]
+set sram_lead {60 80}
 set fanout_without_tree 100
 
-# LOAD
+# LEVELS
 set level [need_env CHECK_LEVEL]
+set level_gates {
+  pdu {slice0 slice1 slice2 slice3 slice4 slice5 slice6 slice7 tag events}
+  pdu_slice {}
+}
+if {![dict exists $level_gates $level]} {
+  check_abort "no regional gates are known for level $level"
+}
+set expected_gates [dict get $level_gates $level]
+set divider_expected [expr {$level eq "pdu"}]
+
+# LOAD
+set mode [need_env CHECK_MODE]
+set corner [need_env CHECK_CORNER]
 set out_dir [need_env CHECK_OUT]
 file mkdir $out_dir
 set spef_file ""
@@ -16,7 +29,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
   set spef_file $::env(CHECK_SPEF)
 }
 if {[catch {
-  load_layout $level [need_env CHECK_DEF] slow
+  load_layout $level [need_env CHECK_DEF] $corner
   set ::clock_tree_built 1
   read_sdc [need_file [need_env CHECK_SDC] "constraints"]
   set_propagated_clock [all_clocks]
@@ -24,10 +37,10 @@ if {[catch {
 } error]} {
   check_abort $error
 }
-check_item "slow corner, propagated clocks, $parasitics, late arrivals at rising clock edges with the SDC's derates"
 
 # CLOCK NETWORK
-# Each clock pin is traced back through buffers, inverters and leaf clock gates to a regional gate or a root.
+# Each clock pin is traced back through buffers, inverters and leaf clock gates to a regional
+# gate, the divider's gate or a root.
 set region_of_net [dict create]
 set tree_cells [dict create]
 set largest_fanout 0
@@ -66,8 +79,12 @@ proc clock_region {pin} {
       dict set tree_cells $cell_name 1
       set pin [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
     } elseif {$lib_cell ne "" && [get_property $lib_cell is_clock_gate]} {
-      if {[regexp {^(.*u_clocking[./]u_gate_[^./]+)[./]} $cell_name -> gate]} {
+      if {[regexp {u_clocking[./]u_gate_([^./]+)[./]} $cell_name -> gate]} {
         set region $gate
+        break
+      }
+      if {[regexp {u_clocking[./]u_divider[./]} $cell_name]} {
+        set region "cfg"
         break
       }
       set pin [get_pins -of_objects $cell -filter "name==CLK"]
@@ -90,10 +107,11 @@ proc clock_names {pin} {
 }
 
 # SINKS
-# sinks: clock, region, kind (flop, sram, slice), pin, arrival in ps
+# sinks: clock, region, kind (flop, sram), pin, arrival in ps
+# The divider's register shares the early tap with the divider's gate and forms the cfg_clk
+# source with it, so it gets a region of its own outside every flop window.
 set sinks {}
-set gates {}
-set slices {}
+set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
@@ -101,53 +119,52 @@ foreach pin [all_registers -clock_pins] {
   if {$lib_cell ne "" && [get_property $lib_cell is_clock_gate]} {
     continue
   }
-  set kind flop
-  if {[string match fakeram* $master]} {
-    set kind sram
-  } elseif {$master eq "pdu_slice"} {
+  if {$master eq "pdu_slice"} {
     continue
   }
+  set kind [expr {[string match fakeram* $master] ? "sram" : "flop"}]
   set clocks [clock_names $pin]
   if {[llength $clocks] == 0} {
-    check_item "[get_full_name $pin] has no clock" 0
+    lappend unclocked [get_full_name $pin]
     continue
   }
   set clock [expr {[lsearch $clocks cfg_clk] >= 0 ? "cfg_clk" : [lindex $clocks 0]}]
-  lappend sinks [list $clock [clock_region $pin] $kind [get_full_name $pin] [get_property $pin arrival_max_rise]]
-}
-foreach cell [get_cells *] {
-  set name [get_full_name $cell]
-  set lib_cell [get_lib_cells -quiet -of_objects $cell]
-  if {[regexp {u_clocking[./]u_gate_[^./]+[./]} $name] && $lib_cell ne "" && [get_property $lib_cell is_clock_gate]} {
-    lappend gates $cell
+  set region [clock_region $pin]
+  if {[regexp {u_clocking[./]u_divider[./]} [get_full_name $cell]]} {
+    set region "divider"
   }
-  if {[get_property $cell ref_name] eq "pdu_slice"} {
-    lappend slices $cell
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    check_abort "[get_full_name $pin] has clock $clock but no arrival ('$arrival')"
   }
+  lappend sinks [list $clock $region $kind [get_full_name $pin] $arrival]
 }
 if {[llength $sinks] == 0} {
   check_abort "no clock pins of registers or SRAMs found"
 }
 
-# TREE PRESENCE
-set buffer_count [dict size $tree_cells]
-check_item "clock tree: $buffer_count buffers and inverters between roots and [llength $sinks] sinks,\
-  largest clock fanout $largest_fanout ($largest_net)" \
-  [expr {$buffer_count > 0 && $largest_fanout <= $fanout_without_tree}]
-if {$buffer_count == 0} {
-  check_item "no clock tree is built in this database: latencies below are those of bare nets" 0
+set gates [dict create]
+set divider_gate ""
+set slices {}
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set lib_cell [get_lib_cells -quiet -of_objects $cell]
+  set is_gate [expr {$lib_cell ne "" && [get_property $lib_cell is_clock_gate]}]
+  if {$is_gate && [regexp {u_clocking[./]u_gate_([^./]+)[./]} $name -> gate]} {
+    dict lappend gates $gate $cell
+  }
+  if {$is_gate && [regexp {u_clocking[./]u_divider[./]} $name]} {
+    lappend divider_gate $cell
+  }
+  if {[get_property $cell ref_name] eq "pdu_slice"} {
+    lappend slices $cell
+  }
 }
 
-# REGIONAL GATES
-check_item "[llength $gates] regional gates found, $gate_count expected" [expr {[llength $gates] == $gate_count}]
-foreach gate $gates {
-  set clock_pin [get_pins -of_objects $gate -filter "name==CLK"]
-  set latency [get_property $clock_pin arrival_max_rise]
-  check_item [format "gate %s: latency %.1f ps at CLK from the core_clk port, limit %d" \
-    [get_full_name $gate] $latency $gate_limit] [expr {$latency <= $gate_limit}]
-}
-
-# SLICE FLOPS THROUGH THE SLICE REPORT
+# SLICE FLOPS
+# Each slice's own report, made at the same mode and corner, is added to the arrival at the
+# slice's clock pins.
+set slice_report ""
 if {$level eq "pdu"} {
   set slice_report [need_file [need_env CHECK_SLICE_REPORT] "slice trunk report"]
   set slice_sinks {}
@@ -163,8 +180,9 @@ if {$level eq "pdu"} {
     lappend slice_sinks $fields
   }
   close $handle
-  check_item "slice flops: insertion inside the slice from $slice_report ([llength $slice_sinks] sinks),\
-    added to the arrival at each slice's clock pin"
+  if {[llength $slices] == 0 || [llength $slice_sinks] == 0} {
+    check_abort "[llength $slices] slices in the layout, [llength $slice_sinks] sinks in $slice_report"
+  }
   foreach slice $slices {
     set slice_name [get_full_name $slice]
     foreach port {core_clk rx_clk} {
@@ -172,20 +190,18 @@ if {$level eq "pdu"} {
       set port_clocks($port) [clock_names $port_pin]
       set port_arrival($port) [get_property $port_pin arrival_max_rise]
       set port_region($port) [clock_region $port_pin]
+      if {[llength $port_clocks($port)] != 1 || ![string is double -strict $port_arrival($port)]} {
+        check_abort "$slice_name/$port has clocks {$port_clocks($port)} and arrival '$port_arrival($port)'"
+      }
     }
-    set count 0
     foreach sink $slice_sinks {
       lassign $sink port region kind pin arrival
       if {![info exists port_arrival($port)]} {
         check_abort "slice report names clock $port, which is not a slice clock pin"
       }
-      set clock [lindex $port_clocks($port) 0]
-      lappend sinks [list $clock $port_region($port) $kind "$slice_name/$pin" [expr {$port_arrival($port) + $arrival}]]
-      incr count
+      lappend sinks [list $port_clocks($port) $port_region($port) $kind "$slice_name/$pin" \
+        [expr {$port_arrival($port) + $arrival}]]
     }
-    check_item [format "slice %s: core_clk pin at %.1f ps (%s), rx_clk pin at %.1f ps (%s), %d sinks added" \
-      $slice_name $port_arrival(core_clk) $port_region(core_clk) $port_arrival(rx_clk) \
-      [join $port_clocks(rx_clk) +] $count]
   }
 }
 
@@ -196,67 +212,219 @@ foreach sink $sinks {
   puts $handle [join $sink "\t"]
 }
 close $handle
-check_item "every sink's arrival is in $out_dir/sinks.tsv"
 
-# INSERTION AND SKEW
-proc summarize {label sinks kinds skew_limit} {
-  global insertion_limit
-  set arrivals {}
-  set worst ""
-  set worst_arrival -1e9
-  set over 0
-  foreach sink $sinks {
-    lassign $sink clock region kind pin arrival
-    if {[lsearch $kinds $kind] < 0} {
-      continue
-    }
-    lappend arrivals $arrival
-    if {$arrival > $worst_arrival} {
-      set worst_arrival $arrival
-      set worst $pin
-    }
-    if {$arrival > $insertion_limit} {
-      incr over
-    }
+# GROUPS
+# Regions are keyed by clock and region, and named for the report.
+proc group_name {clock region} {
+  global expected_gates level
+  if {$region in $expected_gates} {
+    return [expr {$clock eq "core_clk" ? "$region region" : "$clock $region region"}]
   }
-  if {[llength $arrivals] == 0} {
-    return
+  if {$region eq "cfg" && $clock eq "cfg_clk"} {
+    return "cfg_clk flops"
   }
-  set arrivals [lsort -real $arrivals]
-  set low [lindex $arrivals 0]
-  set high [lindex $arrivals end]
-  set skew [expr {$high - $low}]
-  set text [format "%s: %d %s, insertion %.1f to %.1f ps (limit %d, %d over, latest %s), skew %.1f ps" \
-    $label [llength $arrivals] [join $kinds "/"] $low $high $insertion_limit $over $worst $skew]
-  if {$skew_limit ne ""} {
-    append text " (limit $skew_limit)"
-    check_item $text [expr {$over == 0 && $skew <= $skew_limit}]
-  } else {
-    check_item $text [expr {$over == 0}]
+  if {$region eq "ungated"} {
+    return [expr {$clock eq "core_clk" && $level eq "pdu" ? "ungated branch" : "$clock tree"}]
   }
+  return "$clock $region"
 }
 
-set groups [dict create]
-foreach sink $sinks {
-  lassign $sink clock region
-  dict lappend groups "$clock $region" $sink
-}
-foreach key [lsort [dict keys $groups]] {
-  summarize "region $key" [dict get $groups $key] flop $region_skew_limit
-}
+set flops [dict create]
+set srams [dict create]
+set divider_sinks {}
+set hierarchy {}
 foreach sink $sinks {
   lassign $sink clock region kind pin arrival
-  if {$kind eq "sram"} {
-    check_item [format "SRAM %s: insertion %.1f ps (%s %s), limit %d" $pin $arrival $clock $region \
-      $insertion_limit] [expr {$arrival <= $insertion_limit}]
+  if {$region eq "divider"} {
+    lappend divider_sinks $sink
+  } elseif {$kind eq "sram"} {
+    dict lappend srams "$clock $region" $sink
+  } else {
+    dict lappend flops "$clock $region" $sink
+    if {$clock in {core_clk cfg_clk}} {
+      lappend hierarchy $arrival
+    }
   }
 }
-set core_sinks {}
-foreach sink $sinks {
-  if {[lindex $sink 0] eq "core_clk"} {
-    lappend core_sinks $sink
+
+# Gated regions, the ungated branch and the cfg_clk flops come first, the rx trees after the
+# hierarchy.
+set core_keys {}
+foreach gate $expected_gates {
+  lappend core_keys "core_clk $gate"
+}
+lappend core_keys "core_clk ungated"
+if {$divider_expected} {
+  lappend core_keys "cfg_clk cfg"
+}
+set other_keys {}
+foreach key [lsort -dictionary [dict keys $flops]] {
+  if {$key ni $core_keys} {
+    lappend other_keys $key
   }
 }
-summarize "core_clk across the hierarchy" $core_sinks flop $hierarchy_skew_limit
+
+proc arrivals {group} {
+  return [lsort -real [lmap sink $group {lindex $sink 4}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc path_tail {path count} {
+  return [file join {*}[lrange [file split $path] end-[expr {$count - 1}] end]]
+}
+
+# REPORT
+# Every line goes to the report file and to the check's output, where a missed target fails.
+set report_lines {}
+
+proc report_line {text {verdict ""}} {
+  set text [string trimright "$text $verdict"]
+  lappend ::report_lines $text
+  check_item $text [expr {$verdict ne "FAIL"}]
+}
+
+proc verdict {ok} {
+  return [expr {$ok ? "PASS" : "FAIL"}]
+}
+
+proc window_line {name times limit skew_limit} {
+  if {[llength $times] == 0} {
+    report_line [format "%-22s %8d %8s %8s %8s  %-24s" $name 0 - - - "flops expected"] FAIL
+    return
+  }
+  set low [lindex $times 0]
+  set high [lindex $times end]
+  set skew [expr {$high - $low}]
+  if {$limit eq ""} {
+    set target "skew $skew_limit"
+    set ok [expr {$skew <= $skew_limit}]
+  } else {
+    set target "max $limit, skew $skew_limit"
+    set ok [expr {$high <= $limit && $skew <= $skew_limit}]
+  }
+  report_line [format "%-22s %8d %8.1f %8.1f %8.1f  %-24s" $name [llength $times] $low $high $skew $target] \
+    [verdict $ok]
+}
+
+report_line "Clock trunk of $level, $mode mode, $corner corner"
+report_line "Late arrivals at rising clock edges, in ps from each clock's port, with propagated clocks and"
+if {$spef_file ne ""} {
+  report_line "the SDC's derates. Parasitics from [path_tail $spef_file 2]."
+} else {
+  report_line "the SDC's derates. Parasitics estimated from placement."
+}
+if {$slice_report ne ""} {
+  report_line "A slice's flops count at its clock pin plus its own report ([path_tail $slice_report 4])."
+}
+
+# STRUCTURE
+set found_gates [lsort -dictionary [dict keys $gates]]
+set gates_ok [expr {[lsort -dictionary $expected_gates] eq $found_gates}]
+foreach gate $found_gates {
+  if {[llength [dict get $gates $gate]] != 1} {
+    set gates_ok 0
+  }
+}
+set buffer_count [dict size $tree_cells]
+report_line ""
+report_line [format "%-22s %8s  %-24s" structure found target]
+report_line [format "%-22s %8d  %-24s" "clock tree buffers" $buffer_count "more than 0"] \
+  [verdict [expr {$buffer_count > 0}]]
+report_line [format "%-22s %8d  %-24s" "largest clock fanout" $largest_fanout "at most $fanout_without_tree"] \
+  [verdict [expr {$largest_fanout <= $fanout_without_tree}]]
+report_line [format "%-22s %8d  %-24s" "regional gates" [llength $found_gates] [llength $expected_gates]] \
+  [verdict $gates_ok]
+report_line [format "%-22s %8d  %-24s" "divider gates" [llength $divider_gate] $divider_expected] \
+  [verdict [expr {[llength $divider_gate] == $divider_expected}]]
+report_line [format "%-22s %8d  %-24s" "flops without a clock" [llength $unclocked] 0] \
+  [verdict [expr {[llength $unclocked] == 0}]]
+foreach pin [lrange $unclocked 0 9] {
+  report_line "  no clock at $pin"
+}
+if {$largest_fanout > $fanout_without_tree || $buffer_count == 0} {
+  report_line "No clock tree is built in this layout: the figures below are those of bare nets."
+}
+
+# GATES
+set listed $expected_gates
+foreach gate $found_gates {
+  if {$gate ni $listed} {
+    lappend listed $gate
+  }
+}
+if {[llength $listed] || [llength $divider_gate] || [llength $divider_sinks]} {
+  report_line ""
+  report_line [format "%-22s %8s  %-24s" gate "clock pin" target]
+}
+foreach gate $listed {
+  if {![dict exists $gates $gate]} {
+    report_line [format "%-22s %8s  %-24s" $gate missing "max $gate_limit"] FAIL
+    continue
+  }
+  set clock_pin [get_pins -of_objects [lindex [dict get $gates $gate] 0] -filter "name==CLK"]
+  set latency [get_property $clock_pin arrival_max_rise]
+  if {$gate in $expected_gates} {
+    report_line [format "%-22s %8.1f  %-24s" $gate $latency "max $gate_limit"] [verdict [expr {$latency <= $gate_limit}]]
+  } else {
+    report_line [format "%-22s %8.1f  %-24s" $gate $latency "not a regional gate"] FAIL
+  }
+}
+foreach cell $divider_gate {
+  set latency [get_property [get_pins -of_objects $cell -filter "name==CLK"] arrival_max_rise]
+  report_line [format "%-22s %8.1f  %-24s" "divider gate" $latency "none, cfg_clk source"] "-"
+}
+foreach sink $divider_sinks {
+  report_line [format "%-22s %8.1f  %-24s" "divider register" [lindex $sink 4] "none, cfg_clk source"] "-"
+}
+
+# FLOPS
+report_line ""
+report_line [format "%-22s %8s %8s %8s %8s  %-24s" flops count min max skew target]
+foreach key $core_keys {
+  set times [expr {[dict exists $flops $key] ? [arrivals [dict get $flops $key]] : {}}]
+  window_line [group_name {*}$key] $times $insertion_limit $region_skew_limit
+}
+window_line "across the hierarchy" [lsort -real $hierarchy] "" $hierarchy_skew_limit
+foreach key $other_keys {
+  window_line [group_name {*}$key] [arrivals [dict get $flops $key]] $insertion_limit $region_skew_limit
+}
+
+# SRAMS
+# Each SRAM clock pin leads the mean arrival at its region's flops. The lead shrinks with every
+# other delay at the faster corners, so it is judged at the slow corner alone.
+if {[dict size $srams]} {
+  lassign $sram_lead lead_least lead_most
+  set lead_judged [expr {$corner eq "slow"}]
+  set target [expr {$lead_judged ? "lead $lead_least to $lead_most, max $insertion_limit" : "max $insertion_limit"}]
+  report_line ""
+  report_line [format "%-22s %8s %8s %8s %9s %9s  %-24s" "SRAM clock pins" count min max "lead min" "lead max" target]
+  foreach key [lsort -dictionary [dict keys $srams]] {
+    set times [arrivals [dict get $srams $key]]
+    set low [lindex $times 0]
+    set high [lindex $times end]
+    if {![dict exists $flops $key]} {
+      report_line [format "%-22s %8d %8.1f %8.1f %9s %9s  %-24s" [group_name {*}$key] [llength $times] $low $high \
+        - - "no flops to lead"] FAIL
+      continue
+    }
+    set reference [mean [arrivals [dict get $flops $key]]]
+    set lead_low [expr {$reference - $high}]
+    set lead_high [expr {$reference - $low}]
+    set ok [expr {$high <= $insertion_limit}]
+    if {$lead_judged} {
+      set ok [expr {$ok && $lead_low >= $lead_least && $lead_high <= $lead_most}]
+    }
+    report_line [format "%-22s %8d %8.1f %8.1f %9.1f %9.1f  %-24s" [group_name {*}$key] [llength $times] $low $high \
+      $lead_low $lead_high $target] [verdict $ok]
+  }
+}
+
+set handle [open $out_dir/report.txt w]
+puts $handle [join $report_lines "\n"]
+close $handle
+check_item "report in $out_dir/report.txt, every sink's arrival in $out_dir/sinks.tsv"
 
 check_finish
