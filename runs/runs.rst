@@ -121,6 +121,22 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
                                              (so)       (so)       (so)      placement
 57     584ca1d   pdu_slice  final (GDS),     +1.3 (so)  0          +2.1 (so) -            0     97,479 cells, 73%          this table
                             SIGNOFF PASS
+61     77ce8df   pdu        gate-level runs  -          -          -         -            -     -                          r16_relay_clocks_crossings
+                            (run 55)
+62     wip       pdu        global route     -195.7 at  -          -         7,828        -     -                          r16_relay_clocks_crossings
+                            (stopped)        tree                            markers
+63     6485424   pdu        final (GDS)      -68.3      -10.7      -5.9      0 at         0     -                          r16_relay_clocks_crossings
+                                                                             placement
+64     wip       pdu        final (GDS)      -78.3      -4.0       -21.1     -            0     -                          r16_relay_clocks_crossings
+65     wip       pdu        final (GDS)      -81.8      -2.63      -22.1     -            0     -                          r16_relay_clocks_crossings
+66     wip       pdu        final (GDS)      -84.6      -1.97      -32.0     0 at         0     -                          r16_relay_clocks_crossings
+                                             (so)       (so)       (so)      placement
+67     wip       pdu        global route     -          -          -         5,600        -     -                          r16_relay_clocks_crossings
+                            (stopped)                                        markers
+68     ca509ed   pdu        final (GDS)      -52.3      -1.20      -43.9     0 at         0     -                          r16_relay_clocks_crossings
+                                             (so)       (so)       (so)      placement
+69     wip       pdu        global route     -193.0     -13.2      -         -            -     -                          r16_relay_clocks_crossings
+                            (stopped)
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 57, slice), written by the
@@ -145,6 +161,18 @@ is sign-off's clocks check alone on the same layout (59 min): port registers up 
 their mean clock arrival at the slow corner (relay 2 at 675.6 ps, mean 592.8 ps, 1,172 of 3,000
 over 35.5 ps), 72.3 ps at the typical and 69.0 ps at the fast corner; its other ten items, clock
 slew among them, pass.
+
+Runs 61 to 69 are described in ``r16_relay_clocks_crossings.rst``. Run 61 is sign-off's
+gate-level item alone on run 55's layout: all 96 runs on both netlists pass. Runs 63 to 68
+start from run 51's placement, the placement that the commits build; runs 62, 67 and 69 change
+placement and stop at global route. Run 66 is sign-off's clocks check alone on its layout (60
+min): every port register is within its limit at every corner, so the check's only failure is
+the open item that it no longer needs. Run 68 is the top that commit ca509ed builds: sign-off's
+slack check reads setup -52.3 ps on 64 ends (1.20 ns) and hold -43.9 ps, all on the relays.
+The own checks of ``make signoff`` ran on run 55's layouts at commit d20fb59 (trunk, flat
+timing, power ratio, SLVT, scan, four-state, scan enable, and sign-off's ir item at each
+level), and the trunk report and SLVT share again on run 68; their figures stand in the open
+items and the README.
 
 Run 21 is the slice with the RTL fixes of commit ac80035 (the deferred rx reset abort, the refused
 segment's lineage, the pool's spare rule for a continuation, the command row) with the tag cache
