@@ -264,3 +264,28 @@ direction, stops the build.
 
 With them go a trunk report of regional gate latency and per-region skew for core_clk and
 cfg_clk, and the ratio of idle to full-load standard-cell power from the testbench's workload.
+The trunk check writes the report for each level and corner (``make check-trunk``, in
+``build/checks/trunk/<level>/func/<corner>/report.txt``), and the power ratio check gives the
+ratio at the typical corner (2.3% on the layout of run 68).
+
+Open items
+==========
+
+The top is not signed off, and integration should plan for these figures of the last routed
+top (run 68) until it is:
+
+* ``pl_ready`` of the south row's lanes (``pl0_ready`` to ``pl3_ready``) misses its 355 ps
+  budget by up to 52 ps at the slow corner, and its hold at the fast corner by up to 44 ps,
+  against the mean clock arrival at the block's ports. The DMA engine should hold these inputs
+  stable for 44 ps after the edge and present them 52 ps earlier than the budget, or take the
+  lanes at a lower rate until the block closes.
+* core_clk flops stand up to 742.6 ps after the core_clk pin at the slow corner, against the
+  640 ps promised above, and the skew across the block is 155.9 ps. Paths from the chip into
+  the block's registers are covered by the port budgets, which count from the mean arrival.
+* Static IR drop inside the top is 2.25% at the north port strip against its 1.5% share.
+* Slew exceeds the kit's limit at 99 pins of the block, most of them where the south row's
+  placements cross the north slices. Four ``scan_in`` ports are among them, whose wires run
+  some 500 um round the core_clk root, so scan data should be driven with a strong buffer.
+* A header's last beat reaches its placement request within 18 core cycles, with no cycle to
+  spare in the south row, and a header that starts after a PDU boundary in its segment's first
+  piece can take longer under full tag contention.
