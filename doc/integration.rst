@@ -274,11 +274,10 @@ Open items
 The top is not signed off, and integration should plan for these figures of the last routed
 top (run 68) until it is:
 
-* ``pl_ready`` of the south row's lanes (``pl0_ready`` to ``pl3_ready``) misses its 355 ps
-  budget by up to 52 ps at the slow corner, and its hold at the fast corner by up to 44 ps,
-  against the mean clock arrival at the block's ports. The DMA engine should hold these inputs
-  stable for 44 ps after the edge and present them 52 ps earlier than the budget, or take the
-  lanes at a lower rate until the block closes.
+* ``pl_ready`` misses its 355 ps budget by up to 49 ps at the slow corner (``pl4_ready`` and
+  ``pl2_ready``), and its hold at the fast corner by up to 44 ps (``pl1_ready``), against the
+  mean clock arrival at the block's ports. The DMA engine should present these inputs 49 ps
+  earlier than the budget and hold them 44 ps after the edge until the block closes.
 * core_clk flops stand up to 742.6 ps after the core_clk pin at the slow corner, against the
   640 ps promised above, and the skew across the block is 155.9 ps. Paths from the chip into
   the block's registers are covered by the port budgets, which count from the mean arrival.

@@ -87,7 +87,8 @@ functional hold at FF        -17.1 ps, 40   -27.0 ps, 14   -38.3 ps, 16
 ============================ ============== ============== ==============
 
 Runs 66 and 68 have no setup miss on ``ev_ready`` or the relays' outputs, and no hold miss
-outside the ``pl_ready`` ports.
+outside the ``pl_ready`` ports. Run 68's setup ends also hold ``pl4_ready`` into slice 4
+(-49.0 ps) and a tag request of slice 3 into the tag unit's landing register (-44.7 ps).
 
 Crossings
 ---------

@@ -168,7 +168,7 @@ start from run 51's placement, the placement that the commits build; runs 62, 67
 placement and stop at global route. Run 66 is sign-off's clocks check alone on its layout (60
 min): every port register is within its limit at every corner, so the check's only failure is
 the open item that it no longer needs. Run 68 is the top that commit ca509ed builds: sign-off's
-slack check reads setup -52.3 ps on 64 ends (1.20 ns) and hold -43.9 ps, all on the relays.
+slack check reads setup -52.3 ps on 64 ends (1.20 ns) and hold -43.9 ps, mostly at the relays.
 The own checks of ``make signoff`` ran on run 55's layouts at commit d20fb59 (trunk, flat
 timing, power ratio, SLVT, scan, four-state, scan enable, and sign-off's ir item at each
 level), and the trunk report and SLVT share again on run 68; their figures stand in the open
