@@ -281,7 +281,8 @@ top (run 68) until it is:
 * core_clk flops stand up to 742.6 ps after the core_clk pin at the slow corner, against the
   640 ps promised above, and the skew across the block is 155.9 ps. Paths from the chip into
   the block's registers are covered by the port budgets, which count from the mean arrival.
-* Static IR drop inside the top is 2.25% at the north port strip against its 1.5% share.
+* Static IR drop inside the top is 1.85% on VDD and 1.89% on VSS at the north port strip
+  against its 1.5% share.
 * Slew exceeds the kit's limit at 99 pins of the block, most of them where the south row's
   placements cross the north slices. Four ``scan_in`` ports are among them, whose wires run
   some 500 um round the core_clk root, so scan data should be driven with a strong buffer.

@@ -179,6 +179,10 @@ Not checked
 -----------
 
 Sign-off's slack and clocks runs on run 63 were ended by the machine's memory limit and have no
-figures. The clocks check of run 66 and the electrical check of run 68 are in the runs table.
-No run repeats the IR, trunk or flat-timing figures of these layouts, except as the open items
-say.
+figures. Sign-off's clocks check passes on runs 66 and 68 (its only failure is the open item
+that it no longer needs), and its ir item on run 68 reads 1.846% on VDD and 1.892% on VSS at the
+SRAM clock chains' buffers in the north strip, against 2.251% and 2.267% on run 55 at the relays'
+root buffers, which are gone.
+On run 68 the trunk report, the SLVT share (1.7%), the power ratio (2.3%) and flat timing ran
+again; flat timing now also misses hold on the register file at the fast corner (-38.5 ps, 20
+ends, against -1.8 ps on run 55), which sign-off's slack check of the top alone does not show.

@@ -137,6 +137,9 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
                                              (so)       (so)       (so)      placement
 69     wip       pdu        global route     -193.0     -13.2      -         -            -     -                          r16_relay_clocks_crossings
                             (stopped)
+70     267c038   pdu_slice  final (GDS)      +1.3 (so)  0          +2.1 (so) -            0     97,479 cells, 73%          this table
+70     267c038   pdu        final (GDS)      -52.3      -1.20      -43.9     0 at         0     56,898 cells               this table
+                                             (so)       (so)       (so)      placement
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 57, slice), written by the
@@ -168,11 +171,18 @@ start from run 51's placement, the placement that the commits build; runs 62, 67
 placement and stop at global route. Run 66 is sign-off's clocks check alone on its layout (60
 min): every port register is within its limit at every corner, so the check's only failure is
 the open item that it no longer needs. Run 68 is the top that commit ca509ed builds: sign-off's
-slack check reads setup -52.3 ps on 64 ends (1.20 ns) and hold -43.9 ps, mostly at the relays.
-The own checks of ``make signoff`` ran on run 55's layouts at commit d20fb59 (trunk, flat
-timing, power ratio, SLVT, scan, four-state, scan enable, and sign-off's ir item at each
-level), and the trunk report and SLVT share again on run 68; their figures stand in the open
-items and the README.
+slack check reads setup -52.3 ps on 64 ends (1.20 ns) and hold -43.9 ps, mostly at the relays;
+its clocks check passes as run 66's does, its electrical check reads slew over the limit at 99
+pins and its ir item 1.846% on VDD and 1.892% on VSS. The own checks of ``make signoff`` ran on
+run 55's layouts at commit d20fb59 (trunk, flat timing, power ratio, SLVT, scan, four-state,
+scan enable, and sign-off's ir item at each level), and the trunk report, flat timing, power
+ratio and SLVT share again on run 68; their figures stand in the open items and the README.
+Run 70 is a clean clone of commit 267c038 through ``.ci/run``, with an empty HOME: all 14
+steps pass and none stands open, in 75 min 56 s. The bench passes its 23 items with the twelve
+runs at 35.3 s together, mutants catch 27 of 30 and 15 of 20 in control logic as in run 56, and
+coverage passes. The slice rebuilds as run 56, and the top's final layout is run 68's, identical
+up to the name of the trunk's wire rule, so its sign-off slack (setup -52.3 ps, hold -43.9 ps)
+stands open as listed.
 
 Run 21 is the slice with the RTL fixes of commit ac80035 (the deferred rx reset abort, the refused
 segment's lineage, the pool's spare rule for a continuation, the command row) with the tag cache
