@@ -26,13 +26,9 @@ switch $view {
     # Both corners are loaded, as in the finish stage, so that the reference register of each
     # port budget is the one that the final reports time from.
     define_corners slow fast
-    rename read_liberty read_liberty_of_corner
     foreach corner {slow fast} {
-      proc read_liberty {file} "read_liberty_of_corner -corner $corner \$file"
-      read_timing $corner
+      read_timing $corner $corner
     }
-    rename read_liberty {}
-    rename read_liberty_of_corner read_liberty
 
     # DESIGN
     read_db $build_dir/$stage.odb

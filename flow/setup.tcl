@@ -52,8 +52,10 @@ proc read_physical {} {
 }
 
 # Corner names follow the Liberty file names: SS for slow, FF for fast.
-proc read_timing {corner} {
+# With a scene name, the files go to that scene of a session that defines several.
+proc read_timing {corner {scene ""}} {
   global platform_dir vt_flavors sram_masters level slice_views
+  set into [expr {$scene eq "" ? {} : [list -corner $scene]}]
   set tag [dict get {slow SS fast FF typical TT} $corner]
   set lib_dir $platform_dir/lib/NLDM
   foreach flavor $vt_flavors {
@@ -61,16 +63,16 @@ proc read_timing {corner} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                    OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
                    SEQ_%s_%s_nldm_220123.lib} {
-      read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $tag]
+      read_liberty {*}$into $lib_dir/asap7sc7p5t_[format $group $vt $tag]
     }
   }
 
   # The SRAMs come with a typical view only, derated in the constraints.
   foreach master $sram_masters {
-    read_liberty $lib_dir/$master.lib
+    read_liberty {*}$into $lib_dir/$master.lib
   }
   if {$level eq "pdu"} {
-    read_liberty $slice_views/pdu_slice_$corner.lib
+    read_liberty {*}$into $slice_views/pdu_slice_$corner.lib
   }
 }
 
