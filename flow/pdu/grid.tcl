@@ -16,6 +16,11 @@ add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -spacing $m6_strap_spa
   -pitch $m6_strap_pitch -offset 2.16
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+
+# The relays and the SRAM clock chains in the north port strip drew their current on M7 from
+# the last M8 pair, some 15 um south of them, and sign-off read the top's worst static drop
+# there. One more pair runs along the strip.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 514.4 -number_of_straps 1
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
