@@ -272,7 +272,7 @@ Open items
 ==========
 
 The top is not signed off, and integration should plan for these figures of the last routed
-top (run 68) until it is:
+top (runs 68 and 71) until it is:
 
 * ``pl_ready`` misses its 355 ps budget by up to 49 ps at the slow corner (``pl4_ready`` and
   ``pl2_ready``), and its hold at the fast corner by up to 44 ps (``pl1_ready``), against the
@@ -281,8 +281,8 @@ top (run 68) until it is:
 * core_clk flops stand up to 742.6 ps after the core_clk pin at the slow corner, against the
   640 ps promised above, and the skew across the block is 155.9 ps. Paths from the chip into
   the block's registers are covered by the port budgets, which count from the mean arrival.
-* Static IR drop inside the top is 1.85% on VDD and 1.89% on VSS at the north port strip
-  against its 1.5% share.
+* Static IR drop inside the top is 1.61% on VDD and 1.58% on VSS against its 1.5% share, and
+  with the slice's 0.21% the block stays within 2% on each rail.
 * Slew exceeds the kit's limit at 99 pins of the block, most of them where the south row's
   placements cross the north slices. Four ``scan_in`` ports are among them, whose wires run
   some 500 um round the core_clk root, so scan data should be driven with a strong buffer.

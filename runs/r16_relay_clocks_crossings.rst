@@ -1,5 +1,5 @@
-Runs 61 to 70: the relays' clocks, the pl crossings and the top's gate-level runs
-=================================================================================
+Runs 61 to 72: the relays' clocks, the pl crossings and the north strip's grid
+==============================================================================
 
 Sign-off's clocks check held every relay register within 35.5 ps of the mean clock arrival of
 the top's registers, and run 55 read relay 2 at 82.8 ps. Its slack check read the worst setup
@@ -120,6 +120,24 @@ root, where the trunk's chains now keep twice the spacing:
 
    rebuffer38125  net scan_in[12]  load at 208.9, 2.4 um   (route of run 66, which run 68 keeps)
      M2 33.9  M3 46.6  M4 19.9  M5 132.4  M6 4.1  M7 273.0 um      slew 1.867 ns
+
+North strip grid
+----------------
+
+Sign-off's ir item on run 55 read its worst drop in the north port strip (2.251% on VDD at a
+root buffer of relay 0's leaf gates, where the displaced root buffers stood in a pile), and on
+run 68, without those buffers, 1.846% at the SRAM clock chains' buffers in the same strip. The
+drop by 10 um band on run 55 was under 10.5 mV (1.5%) everywhere but the strip:
+
+.. code-block:: text
+
+   y 500 to 510 um    3.3 mV        y 510 to 520 um   15.8 mV        437 of 439 pins over 1.5%
+
+The supply enters over the full-height M9 straps, and the last M8 pair stood at 502.7 and 505.3
+um, so the strip drew its current on M7 over some 15 um. Run 71 adds one M8 pair at 514.9 and
+517.5 um, along the strip. Placement is the same, the route moves a little, and sign-off reads
+1.610% on VDD (now at lane 0's run context SRAM) and 1.583% on VSS (the SRAM clock chains),
+setup -55.5 ps on 63 ends and hold -43.2 ps, against run 68's -52.3 ps and -43.9 ps.
 
 Own checks at the start
 -----------------------

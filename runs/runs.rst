@@ -140,6 +140,11 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
 70     267c038   pdu_slice  final (GDS)      +1.3 (so)  0          +2.1 (so) -            0     97,479 cells, 73%          this table
 70     267c038   pdu        final (GDS)      -52.3      -1.20      -43.9     0 at         0     56,898 cells               this table
                                              (so)       (so)       (so)      placement
+71     aa78ec1   pdu        final (GDS)      -55.5      -1.17      -43.2     0 at         0     56,895 cells               r16_relay_clocks_crossings
+                                             (so)       (so)       (so)      placement
+72     aa78ec1   pdu_slice  final (GDS)      +1.3 (so)  0          +2.1 (so) -            0     97,479 cells, 73%          this table
+72     aa78ec1   pdu        final (GDS)      -55.5      -1.17      -43.2     0 at         0     56,895 cells               this table
+                                             (so)       (so)       (so)      placement
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 57, slice), written by the
@@ -165,7 +170,7 @@ their mean clock arrival at the slow corner (relay 2 at 675.6 ps, mean 592.8 ps,
 over 35.5 ps), 72.3 ps at the typical and 69.0 ps at the fast corner; its other ten items, clock
 slew among them, pass.
 
-Runs 61 to 69 are described in ``r16_relay_clocks_crossings.rst``. Run 61 is sign-off's
+Runs 61 to 69 and 71 are described in ``r16_relay_clocks_crossings.rst``. Run 61 is sign-off's
 gate-level item alone on run 55's layout: all 96 runs on both netlists pass. Runs 63 to 68
 start from run 51's placement, the placement that the commits build; runs 62, 67 and 69 change
 placement and stop at global route. Run 66 is sign-off's clocks check alone on its layout (60
@@ -182,7 +187,10 @@ steps pass and none stands open, in 75 min 56 s. The bench passes its 23 items w
 runs at 35.3 s together, mutants catch 27 of 30 and 15 of 20 in control logic as in run 56, and
 coverage passes. The slice rebuilds as run 56, and the top's final layout is run 68's, identical
 up to the name of the trunk's wire rule, so its sign-off slack (setup -52.3 ps, hold -43.9 ps)
-stands open as listed.
+stands open as listed. Run 72 is a clean clone of commit aa78ec1 through ``.ci/run``: all 14
+steps pass in 76 min 23 s, and the top's final layout is run 71's, with sign-off's slack check
+reading setup -55.5 ps and hold -43.2 ps as listed. Run 71 is run 68 with one more pair of M8
+straps along the north port strip: sign-off's ir item reads 1.610% on VDD and 1.583% on VSS.
 
 Run 21 is the slice with the RTL fixes of commit ac80035 (the deferred rx reset abort, the refused
 segment's lineage, the pool's spare rule for a continuation, the command row) with the tag cache
@@ -310,6 +318,7 @@ whole sign-off run (``r11_slice_signoff.rst``), and the layout with the tag resp
 grouped and the framer's late clock stage, whose sign-off slack check reads setup +2.5 ps and
 hold +5.2 ps. Run 17 is CI's clean build of commit c96b194 at four threads, 32 minutes: 10 steps pass, 3 are open. The slice's sign-off slack check passes all 30 items. The top places and passes early sign-off and the floorplan check, its tree stage ends at -75.0 ps (hold -14.1 ps), and repair at global route leaves -649 ps (the host bus acknowledge into the register file, -436 ps, and the pointer synchronizers), so the route stage stops before detailed routing.
 
-Layout pictures: ``pdu_final_run55.png`` (routed top, run 55), ``pdu_slice_final_run49.png``
+Layout pictures: ``pdu_final_run71.png`` (routed top, run 71), ``pdu_final_run68.png`` (routed
+top, run 68), ``pdu_final_run55.png`` (routed top, run 55), ``pdu_slice_final_run49.png``
 (routed slice, runs 49 and 57), ``pdu_route_run15.png`` (routed top, run 15), ``pdu_cts_run13.png`` (top after the tree, run 13), ``pdu_place.png`` (top, run 7), ``pdu_slice_place.png`` (slice, run 6),
 ``pdu_slice_final.png`` (routed slice, run 8) and ``pdu_cts.png`` (top after the tree, run 10).
