@@ -246,7 +246,7 @@ direction, stops the build.
      - ``<level>.func.sdc``, ``<level>.shift.sdc``
      - hand-off stage, from the final database and the committed constraints (``handoff.tcl``)
      - the constraints as the timer applied them, in plain SDC: every port budget names its
-       reference register, so the file needs no helper script and no clock tree variable
+       reference register, so the file needs neither the sign-off command's SDC script nor a clock tree variable
      - the reference registers were picked with the slow and fast corners loaded, as in the
        finish stage, while sign-off picks them again at each corner, so port paths can differ
        from sign-off's figures by a few ps; driving cells name no library, so that each corner

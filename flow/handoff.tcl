@@ -39,8 +39,8 @@ switch $view {
     }
 
     # CONSTRAINTS
-    # The committed files pick each reference register through the sign-off helper, once the
-    # wires are read. The written file names that register and needs no helper.
+    # The committed files pick each reference register through the sign-off command's SDC script, once the
+    # wires are read. The written file names that register and needs no such script.
     set mode $::env(MODE)
     read_sdc $project_dir/constraints/$level.$mode.sdc
     set_propagated_clock [all_clocks]
