@@ -272,7 +272,8 @@ Reason  Meaning
 3       in order, no pool slot for the connection and none free (refused);
         a segment that continues one still in flight counts as holding no
         slot
-4       data PDU of 4 MiB or more
+4       data PDU whose whole length, digests and padding included, is 4 MiB
+        or more
 5       data offset of 4 MiB or more, or data range past 4 MiB or past the
         buffer length
 6       the run would reach 64 KiB (refused)

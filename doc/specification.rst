@@ -287,7 +287,9 @@ An open writes the expected sequence from CTX_SEQ, the CRC as all ones, section 
 bit and the three flags from CTX_FLAGS, and zeros elsewhere.
 
 The field widths set the limits of the block. The PDU limits are checked when the header ends,
-after its digest, and the buffer length with the PDU's first data write. A data PDU of 4 MiB or more gives NOT_PLACED reason 4. A data offset of 4 MiB or more,
+after its digest, and the buffer length with the PDU's first data write. A data PDU whose whole
+length, digests and padding included, is 4 MiB or more gives NOT_PLACED reason 4. A data offset
+of 4 MiB or more,
 or a data range that ends past 4 MiB (DATAO or BufferOffset plus the data length above
 4,194,304) or past the buffer length, gives reason 5. A control PDU whose whole length, digests
 and padding included, is over 256 bytes gives reason 9. A run that would reach 64 KiB gives
