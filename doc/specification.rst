@@ -287,13 +287,17 @@ An open writes the expected sequence from CTX_SEQ, the CRC as all ones, section 
 bit and the three flags from CTX_FLAGS, and zeros elsewhere.
 
 The field widths set the limits of the block. The PDU limits are checked when the header ends,
-after its digest, and the buffer length with the PDU's first data write. A data PDU whose whole
-length, digests and padding included, is 4 MiB or more gives NOT_PLACED reason 4. A data offset
-of 4 MiB or more,
+after its digest. A data PDU whose whole length, digests and padding included, is 4 MiB or more
+gives NOT_PLACED reason 4. A data offset of 4 MiB or more,
 or a data range that ends past 4 MiB (DATAO or BufferOffset plus the data length above
 4,194,304) or past the buffer length, gives reason 5. A control PDU whose whole length, digests
 and padding included, is over 256 bytes gives reason 9. A run that would reach 64 KiB gives
 reason 6. A PDU stopped by a limit is skipped to its end and its connection goes on.
+
+A data offset of 4 MiB or more is found with the PDU limits, while the tag, a data range past
+4 MiB and the buffer length are checked with the lookup when the header ends, the tag first. A
+PDU with both a tag miss and a range past 4 MiB therefore gives reason 7, and a PDU stopped by
+any of these checks is stopped in the segment in which its header ended.
 
 Processing rules
 ================
@@ -361,9 +365,9 @@ segments. The following rules hold for all PDUs.
   and CNT_DATA_DIGEST counts it.
 * A reserved type or opcode drops the PDU (its length is known once its header digest has
   passed), counts it in CNT_RESERVED and leaves the connection open.
-* A data PDU looks up its tag. A miss (entry invalid, or owned by another slice or connection)
-  gives NOT_PLACED reason 7, and a data range past the buffer length gives reason 5, both
-  found with the lookup at the PDU's first data write. The other limits of the context section
+* A data PDU's tag is checked when its header ends. A miss (entry invalid, or owned by another
+  slice or connection) gives NOT_PLACED reason 7, and a data range past the buffer length gives
+  reason 5, both checked in the order given under Connection context. The other limits given there
   apply as well. In each case the PDU's data is not placed, one NOT_PLACED event is raised for
   the PDU, and the connection goes on. A later segment of a PDU looks the tag up again, and if
   that lookup misses or the buffer has become too short (the host changed the entry), the rest
