@@ -434,6 +434,10 @@ Event against placement
   when the relay is empty. A DONE or CTRL event of any slice thus leaves ``ev_`` only after the
   port handshake of its PDU's last write.
 
+  An rx reset raises ABORTED once the pieces popped before its hold are framed. The events of the
+  PDUs that the aborted segment framed before the hold (DONE, CTRL and NOT_PLACED) can therefore
+  come before or after ABORTED, and that order is free.
+
 RING_CONS write during a ring-full stall
   The write is accepted and answered while the slice is stalled. The stall ends after the write
   once the ring has a free slot, and the held PDU is then written into the next slot.
