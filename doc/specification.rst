@@ -239,9 +239,9 @@ all write zeros.
    Bits       Field          Meaning
    ========== ============== ===========================================================================
    [31:0]     expected       TCP sequence number of the next in-order byte
-   [63:32]    crc            HEADER: CRC register over the held header bytes. GAP_DATA and GAP_CTRL:
-                             bytes left in the gap before the data, in bits [8:0]. DATA and CTRL: CRC
-                             register over the data passed. SKIP: 0
+   [63:32]    crc            HEADER: CRC register over the held header bytes, any value when none are
+                             held. GAP_DATA and GAP_CTRL: bytes left in the gap before the data, in
+                             bits [8:0]. DATA and CTRL: CRC register over the data passed. SKIP: 0
    [66:64]    section        section of the PDU in progress (codes below)
    [88:67]    left           bytes left to the end of the PDU, 0 in HEADER
    [110:89]   offset         DATA and GAP_DATA: buffer offset of the next data byte. CTRL and GAP_CTRL:
