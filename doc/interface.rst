@@ -144,7 +144,9 @@ tag_resp_addr   in    64     core_clk   buffer address, valid only with ``tag_re
 tag_resp_len    in    32     core_clk   buffer length in bytes, valid only with ``tag_resp``
 tag_fence_req   in    1      core_clk   fence request (level)
 tag_fence_tag   in    11     core_clk   index of the written tag, stable while the request is high
-tag_fence_ack   out   1      core_clk   fence acknowledge (level)
+tag_fence_ack   out   1      core_clk   fence acknowledge (level), falls after ``tag_fence_req`` falls. The
+                                        slice's clock must run until it has fallen, and a new request waits
+                                        for it
 ev_valid        out   1      core_clk   event word valid
 ev_ready        in    1      core_clk   event queue takes the word, a register in the top
 ev_data         out   32     core_clk   event word, bits [31:0] of the event first
@@ -160,7 +162,7 @@ gate_wake       out   1      rx_clk     the FIFO holds a beat as the write side 
 gate_wptr       out   4      rx_clk     the FIFO's Gray-coded write pointer
 gate_wptr_sync  in    4      core_clk   ``gate_wptr`` after the top's synchronizer on the ungated branch
 gate_busy       out   1      core_clk   work in flight (pipeline, buffers, events, host command, merge,
-                                        fence)
+                                        an outstanding tag lookup, a fence not yet acknowledged)
 gate_swept      out   1      core_clk   the slice's context sweep after core reset has finished
 gate_open       in    1      core_clk   all sweeps done, the slice's rx port and lookups may open
 =============== ===== ====== ========== ==================================================================
