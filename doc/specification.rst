@@ -175,6 +175,9 @@ HLEN is below 8 or above 60 (a header above 60 bytes cannot fit a pool slot), wh
 HLEN plus the header digest, or, for a PDU with data, when PDO is below HLEN plus the header
 digest or PDO plus the data digest reaches PLEN.
 
+A PLEN below the bytes already framed leaves the connection skipping to the PDU's start plus
+PLEN modulo 2^32, so its later bytes are lost and the host must close the connection.
+
 iSCSI
 -----
 
