@@ -262,6 +262,9 @@ A NOT_PLACED event with reason 7 that a later segment of the PDU raises (the tag
 at its new lookup) gives in its length field the data still to come at that segment's first
 byte, because the context does not keep the PDU's data length.
 
+For reason 9 the tag is bits [10:0] of the header's CCCID or Initiator Task Tag, read as for a
+data PDU, and the length is the PDU's data length.
+
 Fields that a type does not use are zero. The protocol bit is set for every type but CLOSED. The
 DONE event's offset is DATAO or BufferOffset plus the data length, and with the PDU's data
 length known to the host from its command it gives the PDU's data range.
