@@ -248,7 +248,7 @@ Type             Tag [31:21]             Length [63:32]                 Sequence
 DONE             tag                     0                              just past the PDU
 HDR_DIGEST       0                       0                              the PDU's first byte
 NOT_PLACED       0                       segment length                 the segment's first byte
-(reasons 1 to 3)
+(1, 2, 3, 6)
 NOT_PLACED       tag                     the PDU's data length          first byte of the segment in which
 (4, 5, 7, 9)                                                            the PDU was stopped
 ABORTED          0                       bytes of the segment taken     the segment's first byte
