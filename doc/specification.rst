@@ -375,6 +375,9 @@ segments. The following rules hold for all PDUs.
   the PDU, and the connection goes on. A later segment of a PDU looks the tag up again, and if
   that lookup misses or the buffer has become too short (the host changed the entry), the rest
   of the PDU is not placed, one NOT_PLACED event is raised and no DONE event follows.
+* A data PDU without data looks its tag up when its header ends. It raises DONE on a hit,
+  NOT_PLACED reason 7 on a miss and reason 5 when its data offset is past the buffer length,
+  each with length 0.
 * A control PDU is written to the control ring (below).
 
 Placement
