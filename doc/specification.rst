@@ -848,8 +848,9 @@ what the pipeline and the handshakes need, at the slowest rx clock (2.56 ns).
 One domain alone
 ----------------
 
-``rx_rst_nN`` resets slice N's FIFO from both sides. The rx side holds its write pointer at zero
-and drives ``rxN_ready`` low within three rx_clk periods of the pin falling. The core side sees
+``rx_rst_nN`` resets slice N's FIFO from both sides. The rx side drives ``rxN_ready`` low within
+three rx_clk periods of the pin falling. It clears its write pointer once the core side has
+answered the hold, so ``gate_wptr`` can hold any value until then. The core side sees
 the hold through a synchronizer, holds its read pointer and aborts the segment in its pipeline.
 Both sides stay held until the core side has reported back. The abort waits until every piece
 popped before the hold is framed, which can take longer than the handshake (a first piece may
