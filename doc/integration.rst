@@ -42,13 +42,16 @@ while it is asserted and until the block is ready again.
 ============ ==================== ============================== ===========================================
 Reset        Minimum low time     Clocks needed                  Ready again
 ============ ==================== ============================== ===========================================
-core_rst_n   18 core_clk cycles   core_clk, every rx_clkN        within 2,100 core cycles of release
-                                                                 (STATUS[1] reads 1)
+core_rst_n   20 core_clk cycles   core_clk, every rx_clkN        within 2,100 core cycles of release
+             (14.18 ns)                                          (STATUS[1] reads 1)
 cfg_rst_n    16 core_clk cycles   core_clk                       two cfg_clk cycles after the divider
                                                                  restarts
 rx_rst_nN    4 rx_clkN cycles     rx_clkN, core_clk              ``rxN_ready`` within 8 rx_clk cycles of
                                                                  release
 ============ ==================== ============================== ===========================================
+
+A core reset takes every ``rxN_ready`` low within 13.35 ns of the pin falling, and its minimum low
+time covers that with one core cycle of margin.
 
 At power-up we expect every clock running, every reset asserted for at least its minimum
 length, and then the releases in any order. The host then waits for STATUS[1] (all sweeps done)

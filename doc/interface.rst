@@ -184,7 +184,7 @@ most 65,535 bytes long.
 
 ``rx_ready`` is low while any reset behind the port is active, while the FIFO is full, and after
 a core reset until all sweeps have finished. The resets reach it through synchronizers, so it
-falls within three rx_clk periods of ``rx_rst_nN`` falling and within 11.93 ns of ``core_rst_n``
+falls within three rx_clk periods of ``rx_rst_nN`` falling and within 13.35 ns of ``core_rst_n``
 falling. Beats accepted in that window are discarded with the FIFO. A beat that is not a
 segment's first, and that does not continue a segment accepted since the last reset, is
 accepted and dropped. This lets the sender finish a segment cut by a reset.
@@ -489,7 +489,8 @@ tag lookup wait at the tag unit                      8 core cycles
 host tag command wait for a table cycle              65 core cycles
 ``core_rst_n`` release to ``gate_open`` and          2,100 core cycles
 ``rxN_ready``
-``core_rst_n`` falling to ``rxN_ready`` low           11.93 ns (6 core cycles and 3 rx_clk periods)
+``core_rst_n`` falling to ``rxN_ready`` low           13.35 ns (8 core periods and 3 rx_clk periods)
+``core_rst_n`` minimum low time                      20 core cycles (14.18 ns)
 ``core_rst_n`` sampled low to ``plN_valid`` and       5 core cycles
 ``ev_valid`` low
 ``rx_rst_nN`` release to ``rxN_ready``               8 rx_clk cycles

@@ -807,7 +807,7 @@ Minimum lengths
 ============ ============================== =====================================================
 Reset        Minimum low time               Set by
 ============ ============================== =====================================================
-core_rst_n   18 core_clk cycles (12.76 ns)  ``rxN_ready`` low on every slice before the release
+core_rst_n   20 core_clk cycles (14.18 ns)  ``rxN_ready`` low on every slice before the release
 cfg_rst_n    16 core_clk cycles (11.34 ns)  capture in the cfg domain before the divider is held
 rx_rst_nN    4 rx_clkN cycles (10.24 ns)    ``rxN_ready`` low before the release
 ============ ============================== =====================================================
@@ -818,14 +818,17 @@ each register after that as one period more. Every minimum leaves at least one c
 what the pipeline and the handshakes need, at the slowest rx clock (2.56 ns).
 
 * ``core_rst_n`` is captured at the first core edge (c1) and leaves the top's synchronizer at
-  c2. At c3 it lands in the gate controller and on the register stage beside each lane pair. The
-  controller restarts its reset window at c4 and opens every regional gate through the hold
-  flops at c5, so a slice whose clock was stopped has its first edge at c6 (a running slice sees
-  the reset at c4). At that edge the core side of the slice's FIFO drops its request line to
-  the rx side. The rx side takes it through a two-flop synchronizer on rx_clk, and ``rxN_ready``
-  is the register behind it, so ``rxN_ready`` falls at most 6 core cycles and three rx_clk
-  periods after the pin, 6 x 0.709 + 3 x 2.56 = 11.93 ns. With one core cycle of margin that is
-  12.64 ns, so we ask for 18 cycles (12.76 ns). The core registers need less. The tag unit and
+  c2. The constraints let the pin's level take up to one core period to reach the synchronizer,
+  so c1 comes at most two periods after the pin. At c3 the reset lands in the gate controller
+  and on the register stage beside each lane pair. The controller restarts its reset window at
+  c4 and opens every regional gate through the hold flops at c5, so a slice whose clock was
+  stopped has its first edge at c6 (a running slice sees the reset at c4). At that edge the core
+  side of the slice's FIFO drops its request line to the rx side, and the constraints give that
+  line up to one more core period to reach the rx-side synchronizer. The request is therefore
+  there at most 7 x 0.709 + 0.709 = 5.67 ns after the pin. The rx side takes it through a
+  two-flop synchronizer on rx_clk, and ``rxN_ready`` is the register behind it, so ``rxN_ready``
+  falls at most 5.67 + 3 x 2.56 = 13.35 ns after the pin. With one core cycle of margin that is
+  14.06 ns, so we ask for 20 cycles (14.18 ns). The core registers need less. The tag unit and
   the event queue see the reset from c2 and the slices from c3, and every region is clocked from
   c6 on, so about 5 cycles would do for the core domain. The core side of each FIFO holds itself
   in reset until it has seen the rx side hold, so the handshake does not set the length either.
