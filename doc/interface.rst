@@ -144,7 +144,9 @@ tag_resp_addr   in    64     core_clk   buffer address, valid only with ``tag_re
 tag_resp_len    in    32     core_clk   buffer length in bytes, valid only with ``tag_resp``
 tag_fence_req   in    1      core_clk   fence request (level)
 tag_fence_tag   in    11     core_clk   index of the written tag, stable while the request is high
-tag_fence_ack   out   1      core_clk   fence acknowledge (level)
+tag_fence_ack   out   1      core_clk   fence acknowledge (level), falls after ``tag_fence_req`` falls. The
+                                        slice's clock must run until it has fallen, and a new request waits
+                                        for it
 ev_valid        out   1      core_clk   event word valid
 ev_ready        in    1      core_clk   event queue takes the word, a register in the top
 ev_data         out   32     core_clk   event word, bits [31:0] of the event first
@@ -160,7 +162,7 @@ gate_wake       out   1      rx_clk     the FIFO holds a beat as the write side 
 gate_wptr       out   4      rx_clk     the FIFO's Gray-coded write pointer
 gate_wptr_sync  in    4      core_clk   ``gate_wptr`` after the top's synchronizer on the ungated branch
 gate_busy       out   1      core_clk   work in flight (pipeline, buffers, events, host command, merge,
-                                        fence)
+                                        an outstanding tag lookup, a fence not yet acknowledged)
 gate_swept      out   1      core_clk   the slice's context sweep after core reset has finished
 gate_open       in    1      core_clk   all sweeps done, the slice's rx port and lookups may open
 =============== ===== ====== ========== ==================================================================
@@ -182,7 +184,7 @@ most 65,535 bytes long.
 
 ``rx_ready`` is low while any reset behind the port is active, while the FIFO is full, and after
 a core reset until all sweeps have finished. The resets reach it through synchronizers, so it
-falls within three rx_clk periods of ``rx_rst_nN`` falling and within 11.93 ns of ``core_rst_n``
+falls within three rx_clk periods of ``rx_rst_nN`` falling and within 13.35 ns of ``core_rst_n``
 falling. Beats accepted in that window are discarded with the FIFO. A beat that is not a
 segment's first, and that does not continue a segment accepted since the last reset, is
 accepted and dropped. This lets the sender finish a segment cut by a reset.
@@ -246,7 +248,7 @@ Type             Tag [31:21]             Length [63:32]                 Sequence
 DONE             tag                     0                              just past the PDU
 HDR_DIGEST       0                       0                              the PDU's first byte
 NOT_PLACED       0                       segment length                 the segment's first byte
-(reasons 1 to 3)
+(1, 2, 3, 6)
 NOT_PLACED       tag                     the PDU's data length          first byte of the segment in which
 (4, 5, 7, 9)                                                            the PDU was stopped
 ABORTED          0                       bytes of the segment taken     the segment's first byte
@@ -260,6 +262,9 @@ A NOT_PLACED event with reason 7 that a later segment of the PDU raises (the tag
 at its new lookup) gives in its length field the data still to come at that segment's first
 byte, because the context does not keep the PDU's data length.
 
+For reason 9 the tag is bits [10:0] of the header's CCCID or Initiator Task Tag, read as for a
+data PDU, and the length is the PDU's data length.
+
 Fields that a type does not use are zero. The protocol bit is set for every type but CLOSED. The
 DONE event's offset is DATAO or BufferOffset plus the data length, and with the PDU's data
 length known to the host from its command it gives the PDU's data range.
@@ -272,7 +277,8 @@ Reason  Meaning
 3       in order, no pool slot for the connection and none free (refused);
         a segment that continues one still in flight counts as holding no
         slot
-4       data PDU of 4 MiB or more
+4       data PDU whose whole length, digests and padding included, is 4 MiB
+        or more
 5       data offset of 4 MiB or more, or data range past 4 MiB or past the
         buffer length
 6       the run would reach 64 KiB (refused)
@@ -433,6 +439,10 @@ Event against placement
   when the relay is empty. A DONE or CTRL event of any slice thus leaves ``ev_`` only after the
   port handshake of its PDU's last write.
 
+  An rx reset raises ABORTED once the pieces popped before its hold are framed. The events of the
+  PDUs that the aborted segment framed before the hold (DONE, CTRL and NOT_PLACED) can therefore
+  come before or after ABORTED, and that order is free.
+
 RING_CONS write during a ring-full stall
   The write is accepted and answered while the slice is stalled. The stall ends after the write
   once the ring has a free slot, and the held PDU is then written into the next slot.
@@ -479,7 +489,8 @@ tag lookup wait at the tag unit                      8 core cycles
 host tag command wait for a table cycle              65 core cycles
 ``core_rst_n`` release to ``gate_open`` and          2,100 core cycles
 ``rxN_ready``
-``core_rst_n`` falling to ``rxN_ready`` low           11.93 ns (6 core cycles and 3 rx_clk periods)
+``core_rst_n`` falling to ``rxN_ready`` low           13.35 ns (8 core periods and 3 rx_clk periods)
+``core_rst_n`` minimum low time                      20 core cycles (14.18 ns)
 ``core_rst_n`` sampled low to ``plN_valid`` and       5 core cycles
 ``ev_valid`` low
 ``rx_rst_nN`` release to ``rxN_ready``               8 rx_clk cycles

@@ -175,6 +175,9 @@ HLEN is below 8 or above 60 (a header above 60 bytes cannot fit a pool slot), wh
 HLEN plus the header digest, or, for a PDU with data, when PDO is below HLEN plus the header
 digest or PDO plus the data digest reaches PLEN.
 
+A PLEN below the bytes already framed leaves the connection skipping to the PDU's start plus
+PLEN modulo 2^32, so its later bytes are lost and the host must close the connection.
+
 iSCSI
 -----
 
@@ -239,9 +242,9 @@ all write zeros.
    Bits       Field          Meaning
    ========== ============== ===========================================================================
    [31:0]     expected       TCP sequence number of the next in-order byte
-   [63:32]    crc            HEADER: CRC register over the held header bytes. GAP_DATA and GAP_CTRL:
-                             bytes left in the gap before the data, in bits [8:0]. DATA and CTRL: CRC
-                             register over the data passed. SKIP: 0
+   [63:32]    crc            HEADER: CRC register over the held header bytes, any value when none are
+                             held. GAP_DATA and GAP_CTRL: bytes left in the gap before the data, in
+                             bits [8:0]. DATA and CTRL: CRC register over the data passed. SKIP: 0
    [66:64]    section        section of the PDU in progress (codes below)
    [88:67]    left           bytes left to the end of the PDU, 0 in HEADER
    [110:89]   offset         DATA and GAP_DATA: buffer offset of the next data byte. CTRL and GAP_CTRL:
@@ -287,11 +290,17 @@ An open writes the expected sequence from CTX_SEQ, the CRC as all ones, section 
 bit and the three flags from CTX_FLAGS, and zeros elsewhere.
 
 The field widths set the limits of the block. The PDU limits are checked when the header ends,
-after its digest, and the buffer length with the PDU's first data write. A data PDU of 4 MiB or more gives NOT_PLACED reason 4. A data offset of 4 MiB or more,
+after its digest. A data PDU whose whole length, digests and padding included, is 4 MiB or more
+gives NOT_PLACED reason 4. A data offset of 4 MiB or more,
 or a data range that ends past 4 MiB (DATAO or BufferOffset plus the data length above
 4,194,304) or past the buffer length, gives reason 5. A control PDU whose whole length, digests
 and padding included, is over 256 bytes gives reason 9. A run that would reach 64 KiB gives
 reason 6. A PDU stopped by a limit is skipped to its end and its connection goes on.
+
+A data offset of 4 MiB or more is found with the PDU limits, while the tag, a data range past
+4 MiB and the buffer length are checked with the lookup when the header ends, the tag first. A
+PDU with both a tag miss and a range past 4 MiB therefore gives reason 7, and a PDU stopped by
+any of these checks is stopped in the segment in which its header ended.
 
 Processing rules
 ================
@@ -359,13 +368,16 @@ segments. The following rules hold for all PDUs.
   and CNT_DATA_DIGEST counts it.
 * A reserved type or opcode drops the PDU (its length is known once its header digest has
   passed), counts it in CNT_RESERVED and leaves the connection open.
-* A data PDU looks up its tag. A miss (entry invalid, or owned by another slice or connection)
-  gives NOT_PLACED reason 7, and a data range past the buffer length gives reason 5, both
-  found with the lookup at the PDU's first data write. The other limits of the context section
+* A data PDU's tag is checked when its header ends. A miss (entry invalid, or owned by another
+  slice or connection) gives NOT_PLACED reason 7, and a data range past the buffer length gives
+  reason 5, both checked in the order given under Connection context. The other limits given there
   apply as well. In each case the PDU's data is not placed, one NOT_PLACED event is raised for
   the PDU, and the connection goes on. A later segment of a PDU looks the tag up again, and if
   that lookup misses or the buffer has become too short (the host changed the entry), the rest
   of the PDU is not placed, one NOT_PLACED event is raised and no DONE event follows.
+* A data PDU without data looks its tag up when its header ends. It raises DONE on a hit,
+  NOT_PLACED reason 7 on a miss and reason 5 when its data offset is past the buffer length,
+  each with length 0.
 * A control PDU is written to the control ring (below).
 
 Placement
@@ -795,7 +807,7 @@ Minimum lengths
 ============ ============================== =====================================================
 Reset        Minimum low time               Set by
 ============ ============================== =====================================================
-core_rst_n   18 core_clk cycles (12.76 ns)  ``rxN_ready`` low on every slice before the release
+core_rst_n   20 core_clk cycles (14.18 ns)  ``rxN_ready`` low on every slice before the release
 cfg_rst_n    16 core_clk cycles (11.34 ns)  capture in the cfg domain before the divider is held
 rx_rst_nN    4 rx_clkN cycles (10.24 ns)    ``rxN_ready`` low before the release
 ============ ============================== =====================================================
@@ -806,14 +818,17 @@ each register after that as one period more. Every minimum leaves at least one c
 what the pipeline and the handshakes need, at the slowest rx clock (2.56 ns).
 
 * ``core_rst_n`` is captured at the first core edge (c1) and leaves the top's synchronizer at
-  c2. At c3 it lands in the gate controller and on the register stage beside each lane pair. The
-  controller restarts its reset window at c4 and opens every regional gate through the hold
-  flops at c5, so a slice whose clock was stopped has its first edge at c6 (a running slice sees
-  the reset at c4). At that edge the core side of the slice's FIFO drops its request line to
-  the rx side. The rx side takes it through a two-flop synchronizer on rx_clk, and ``rxN_ready``
-  is the register behind it, so ``rxN_ready`` falls at most 6 core cycles and three rx_clk
-  periods after the pin, 6 x 0.709 + 3 x 2.56 = 11.93 ns. With one core cycle of margin that is
-  12.64 ns, so we ask for 18 cycles (12.76 ns). The core registers need less. The tag unit and
+  c2. The constraints let the pin's level take up to one core period to reach the synchronizer,
+  so c1 comes at most two periods after the pin. At c3 the reset lands in the gate controller
+  and on the register stage beside each lane pair. The controller restarts its reset window at
+  c4 and opens every regional gate through the hold flops at c5, so a slice whose clock was
+  stopped has its first edge at c6 (a running slice sees the reset at c4). At that edge the core
+  side of the slice's FIFO drops its request line to the rx side, and the constraints give that
+  line up to one more core period to reach the rx-side synchronizer. The request is therefore
+  there at most 7 x 0.709 + 0.709 = 5.67 ns after the pin. The rx side takes it through a
+  two-flop synchronizer on rx_clk, and ``rxN_ready`` is the register behind it, so ``rxN_ready``
+  falls at most 5.67 + 3 x 2.56 = 13.35 ns after the pin. With one core cycle of margin that is
+  14.06 ns, so we ask for 20 cycles (14.18 ns). The core registers need less. The tag unit and
   the event queue see the reset from c2 and the slices from c3, and every region is clocked from
   c6 on, so about 5 cycles would do for the core domain. The core side of each FIFO holds itself
   in reset until it has seen the rx side hold, so the handshake does not set the length either.
@@ -836,8 +851,9 @@ what the pipeline and the handshakes need, at the slowest rx clock (2.56 ns).
 One domain alone
 ----------------
 
-``rx_rst_nN`` resets slice N's FIFO from both sides. The rx side holds its write pointer at zero
-and drives ``rxN_ready`` low within three rx_clk periods of the pin falling. The core side sees
+``rx_rst_nN`` resets slice N's FIFO from both sides. The rx side drives ``rxN_ready`` low within
+three rx_clk periods of the pin falling. It clears its write pointer once the core side has
+answered the hold, so ``gate_wptr`` can hold any value until then. The core side sees
 the hold through a synchronizer, holds its read pointer and aborts the segment in its pipeline.
 Both sides stay held until the core side has reported back. The abort waits until every piece
 popped before the hold is framed, which can take longer than the handshake (a first piece may
