@@ -1235,6 +1235,7 @@ module pdu_framer
     cut.protocol = c_protocol;
     cut.conn = c_conn;
     cut.seg_last = c_seg_last;
+    cut.load = c_load;
     cut.seg_seq = c_seg_seq;
     cut.seg_length = c_seg_length;
     cut.seg_reason = c_seg_reason;

@@ -180,6 +180,7 @@ module pdu_placer
     cut.mode = skid_control ? skid_cut.mode : d_cut.mode;
     cut.conn = skid_control ? skid_cut.conn : d_cut.conn;
     cut.seg_last = skid_control ? skid_cut.seg_last : d_cut.seg_last;
+    cut.load = skid_control ? skid_cut.load : d_cut.load;
     cut.merge = skid_control ? skid_cut.merge : d_cut.merge;
     cut.end_offset = skid_control ? skid_cut.end_offset : d_cut.end_offset;
   end
@@ -288,13 +289,24 @@ module pdu_placer
   assign lookup_len = cache_len[cache_current];
 
   // PDU STATE OF THE OUTPUT STAGE
-  logic        skip_pdu;        // data of the PDU in progress is not placed
-  logic [7:0]  skip_conn;
+  // The framer's working state carries one connection from segment to segment until a
+  // segment reads its context again. A data PDU stopped here is written back as SKIP by its
+  // own segment, so only that working state still frames it as data, and the stop is kept
+  // for it alone.
+  logic        record_began;    // the record has spent a cycle here
+  logic        lineage_new;     // the record starts a new working state in the framer
+  logic        stop_live;       // the working state holds a data PDU that is not placed
+  logic [7:0]  stop_conn;
+  logic        stop_match;
+  logic        header_stop;
   logic [11:0] ctrl_slot;
   logic [2:0]  kill_window;     // records framed before the teardown still to come
   logic [7:0]  kill_conn_q;
 
   assign killed = kill_window != 3'd0 && cut.conn == kill_conn_q;
+  assign lineage_new = cut.load && !record_began;
+  assign stop_match = stop_live && stop_conn == cut.conn && !lineage_new;
+  assign header_stop = cut.header_end && cut.reason != 4'd0;
 
   logic refuse_done;
   logic refuse_sent;
@@ -344,11 +356,11 @@ module pdu_placer
   assign now = step == STEP_START ? (need_head ? STEP_HEADER_LOW : STEP_BODY) : step;
   assign kill_now = active && header_bad && now == STEP_HEADER_LOW;
   assign place_data = cut.kind == KIND_DATA && cur_place_count != 6'd0 && (cut.mode == MODE_PROCESS || cut.mode == MODE_RUN) &&
-                      !(skip_pdu && skip_conn == cut.conn);
+                      !stop_match;
   assign place_ctrl = cut.kind == KIND_CTRL && cur_place_count != 6'd0 && cut.mode == MODE_PROCESS;
   // The header's end checks the tag and bounds for the whole PDU even when it places nothing.
   assign check_data = cut.kind == KIND_DATA && (cur_place_count != 6'd0 || (cut.header_end && cut.reason == 4'd0)) &&
-                      (cut.mode == MODE_PROCESS || cut.mode == MODE_RUN) && !(skip_pdu && skip_conn == cut.conn);
+                      (cut.mode == MODE_PROCESS || cut.mode == MODE_RUN) && !stop_match;
   assign ring_slots = 13'd1 << ring_slots_log2;
   assign ring_index = 12'(ring_prod) & 12'(ring_slots - 13'd1);
   assign out_room = out_count != 2'd2;
@@ -360,7 +372,7 @@ module pdu_placer
   // header's digest failed, so the verdict is taken only on live records.
   assign placed_bad = active && check_data && lookup_found && (tag_bad || bounds_bad);
   assign pdu_event = active && (placed_bad ||
-                     (cut.pdu_end && cut.kind == KIND_DATA && cut.mode == MODE_PROCESS && !(skip_pdu && skip_conn == cut.conn)) ||
+                     (cut.pdu_end && cut.kind == KIND_DATA && cut.mode == MODE_PROCESS && !stop_match) ||
                      (cut.pdu_end && cut.kind == KIND_CTRL && cut.mode == MODE_PROCESS));
   assign seg_event = cur_valid && cut.seg_last && !killed && (cut.mode == MODE_OLD || cut.mode == MODE_REFUSE);
   assign seg_here = (now == STEP_BODY && !pdu_event) || now == STEP_TAIL;
@@ -690,9 +702,14 @@ module pdu_placer
     // The framer has already moved the row past a merged run; only its CRC comes from here.
     if (cut.merge && !cut.pdu_end)
       row_out[CTX_CRC +: 32] = merge_crc;
-    if (skip_pdu && skip_conn == cut.conn && !cut.pdu_end && cut.row[CTX_SECTION +: 3] != SEC_HEADER) begin
+    // A data PDU stopped here or earlier is left as SKIP with its bytes left. It is under
+    // 4 MiB, so the offset field, which holds the upper bits of that count, is zero.
+    if (cut.kind == KIND_DATA && (stop_match || placed_bad) && !cut.pdu_end && cut.row[CTX_SECTION +: 3] != SEC_HEADER) begin
+      row_out[CTX_CRC +: 32] = '0;
       row_out[CTX_SECTION +: 3] = SEC_SKIP;
       row_out[CTX_OFFSET +: 22] = '0;
+      row_out[CTX_TAG +: 11] = '0;
+      row_out[CTX_PAD +: 2] = '0;
     end
   end
 
@@ -748,21 +765,25 @@ module pdu_placer
   end
 
   // PDU STATE UPDATE
+  logic stop_now;
+
+  // A stop found at the header end holds through the record's own body step.
+  assign stop_now = active && cut.kind == KIND_DATA && step_done &&
+                    ((now == STEP_HEADER_LOW && header_stop && !header_bad) || (now == STEP_BODY && placed_bad && !cut.pdu_end));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skip_pdu <= 1'b0;
+      record_began <= 1'b0;
+      stop_live <= 1'b0;
       ring_prod <= '0;
     end else begin
-      if (now == STEP_HEADER_LOW && step_done && active && !header_bad && !cut.ring_start && cut.header_end && cut.reason != 4'd0) begin
-        skip_pdu <= 1'b1;
-        skip_conn <= cut.conn;
-      end
-      if (now == STEP_BODY && step_done && active && placed_bad) begin
-        skip_pdu <= 1'b1;
-        skip_conn <= cut.conn;
-      end
-      if (record_done && cut.pdu_end && skip_conn == cut.conn)
-        skip_pdu <= 1'b0;
+      record_began <= cur_valid && !record_done;
+      if (cur_valid && lineage_new)
+        stop_live <= 1'b0;
+      if (record_done && stop_match && cut.pdu_end)
+        stop_live <= 1'b0;
+      if (stop_now)
+        stop_live <= 1'b1;
       if (now == STEP_HEADER_LOW && step_done && cut.ring_start && active && !header_bad) begin
         ctrl_slot <= ring_index;
         ring_prod <= ring_prod + 13'd1;
@@ -771,6 +792,11 @@ module pdu_placer
         ctrl_slot <= cut.ring_slot;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stop_now)
+      stop_conn <= cut.conn;
   end
 
   // LOOKUP REQUESTS

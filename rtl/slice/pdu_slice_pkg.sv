@@ -94,6 +94,7 @@ package pdu_slice_pkg;
     logic         protocol;
     logic [7:0]   conn;
     logic         seg_last;
+    logic         load;           // first cut of a segment whose context was read
     logic [31:0]  seg_seq;
     logic [15:0]  seg_length;
     logic [3:0]   seg_reason;
