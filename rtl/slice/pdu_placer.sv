@@ -300,11 +300,14 @@ module pdu_placer
   logic        stop_match;
   logic        header_stop;
   logic [11:0] ctrl_slot;
-  logic [2:0]  kill_window;     // records framed before the teardown still to come
+  logic        kill_live;       // the working state holds a connection torn down here
+  logic        kill_own;        // the failing header's own segment has not ended
   logic [7:0]  kill_conn_q;
 
-  assign killed = kill_window != 3'd0 && cut.conn == kill_conn_q;
+  // Records of the torn-down connection that were framed before the framer saw the teardown
+  // carry on in its working state, so they are dropped until a segment reads its context.
   assign lineage_new = cut.load && !record_began;
+  assign killed = kill_live && cut.conn == kill_conn_q && !lineage_new;
   assign stop_match = stop_live && stop_conn == cut.conn && !lineage_new;
   assign header_stop = cut.header_end && cut.reason != 4'd0;
 
@@ -612,7 +615,7 @@ module pdu_placer
       bump[CNT_NOT_PLACED] = 1'b1;
       step_done = step_done && event_room && (cut.mode != MODE_REFUSE || refuse_done);
     end
-    if (seg_here && cur_valid && cut.seg_last && cut.mode == MODE_CLOSED)
+    if (seg_here && cur_valid && cut.seg_last && (cut.mode == MODE_CLOSED || (killed && !kill_own)))
       bump[CNT_CLOSED_DROP] = 1'b1;
     if (cur_valid && cut.seg_last && next_step == STEP_START)
       step_done = step_done && commit_ready;
@@ -737,13 +740,18 @@ module pdu_placer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kill_valid <= 1'b0;
-      kill_window <= '0;
+      kill_live <= 1'b0;
+      kill_own <= 1'b0;
     end else begin
       kill_valid <= kill_now && event_room;
-      if (kill_now && event_room)
-        kill_window <= 3'd6;
-      else if (record_done && kill_window != 3'd0)
-        kill_window <= kill_window - 3'd1;
+      if (cur_valid && lineage_new)
+        kill_live <= 1'b0;
+      if (record_done && cut.seg_last)
+        kill_own <= 1'b0;
+      if (kill_now && event_room) begin
+        kill_live <= 1'b1;
+        kill_own <= 1'b1;
+      end
     end
   end
 
@@ -1198,7 +1206,7 @@ module pdu_placer
     event_ticket <= pl_issued;
   end
 
-  assign busy = cur_valid || !pl_empty || outstanding || tag_req || refuse_valid || kill_window != 3'd0 ||
+  assign busy = cur_valid || !pl_empty || outstanding || tag_req || refuse_valid ||
                 (fence_q && !tag_fence_ack);
 
 endmodule
