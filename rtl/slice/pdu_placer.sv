@@ -427,12 +427,14 @@ module pdu_placer
   assign ring_low_arriving = {2'b0, ring_slot_addr[7:0]} + {1'b0, d_cut.offset[8:0]};
   assign ring_low = skid_valid ? ring_low_skid : ring_low_arriving;
 
-  // The slot address follows ctrl_slot a cycle later, so a control write waits out the
-  // cycle after the slot changes.
+  // A new slot's address is the header address, taken as the header goes out, so the data
+  // after the header writes in the next cycle. A resumed PDU's slot comes from its row, and
+  // its first control write waits out the cycle in which the address follows ctrl_slot.
+  logic slot_from_header;
   logic slot_changed;
   logic slot_moved;
 
-  assign slot_changed = now == STEP_HEADER_LOW && active && ((step_done && cut.ring_start && !header_bad) || cut.ring_load);
+  assign slot_changed = now == STEP_HEADER_LOW && active && cut.ring_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -456,7 +458,7 @@ module pdu_placer
   always_ff @(posedge clk) begin
     if (step != STEP_HEADER_HIGH)
       ring_header_addr <= ring_base + {44'd0, ring_index, 8'd0};
-    ring_slot_addr <= ring_base + {44'd0, ctrl_slot, 8'd0};
+    ring_slot_addr <= slot_from_header ? ring_header_addr : ring_base + {44'd0, ctrl_slot, 8'd0};
     ring_slot_high_next <= ring_slot_addr[63:8] + 56'd1;
   end
 
@@ -471,6 +473,7 @@ module pdu_placer
   logic [GROUPS-1:0]  write_high;       // its second 32 bytes go out this cycle
   logic [GROUPS-1:0]  skid_write_low;   // a record held in the skid writes its header's first half
   logic               skid_head_low;    // a record held in the skid is at its first header step
+  logic               skid_slot_low;    // copy of skid_write_low for the slot address
   logic               head_low;
 
   always_comb begin
@@ -494,6 +497,7 @@ module pdu_placer
   endfunction
 
   assign head_low = skid_control ? skid_head_low : head_step(d_cut);
+  assign slot_from_header = skid_control ? skid_slot_low : d_valid && d_cut.ring_start;
 
   always_comb begin
     push_addr = cut.kind == KIND_CTRL ? ring_data_addr : data_addr;
@@ -648,11 +652,13 @@ module pdu_placer
       write_high <= '0;
       skid_write_low <= '0;
       skid_head_low <= 1'b0;
+      skid_slot_low <= 1'b0;
     end else begin
       step <= step_next;
       write_high <= {GROUPS{step_next == STEP_HEADER_HIGH}};
       skid_write_low <= {GROUPS{step_next == STEP_START ? cut.ring_start : step_next == STEP_HEADER_LOW}};
       skid_head_low <= step_next == STEP_START ? head_step(cut) : step_next == STEP_HEADER_LOW;
+      skid_slot_low <= step_next == STEP_START ? cut.ring_start : step_next == STEP_HEADER_LOW;
     end
   end
 
