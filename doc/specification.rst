@@ -276,7 +276,7 @@ Code    Section     Meaning
 2       DATA        data PDU, inside its data
 3       GAP_CTRL    control PDU, skipping up to its data
 4       CTRL        control PDU, inside its data
-5       SKIP        PDU not placed (reserved or over a limit), skipping to its end
+5       SKIP        PDU not placed (reserved, a limit or its lookup), skipping to its end
 ======= =========== ==========================================================================
 
 The data section of a PDU ends ``pad + 4 x data digest`` bytes before the PDU's end, and a PDU in
