@@ -1171,7 +1171,7 @@ module pdu_framer
       row_crc = 2'd0;
     end else if (f_kind == KIND_SKIP || f_too_big) begin
       row[CTX_SECTION +: 3] = SEC_SKIP;
-      row[CTX_LEFT +: 22] = f_to_e[21:0];
+      row[CTX_LEFT +: 22] = c_merge ? f_to_e[21:0] - 22'(c_merge_length) : f_to_e[21:0];
       row[CTX_OFFSET +: 22] = {12'd0, f_to_e[31:22]};
       row_crc = 2'd2;
     end else if (f_to_d0 != 12'd0) begin

@@ -709,7 +709,7 @@ module pdu_placer
     if (cut.kind == KIND_CTRL && cut.row[CTX_SECTION +: 3] != SEC_HEADER)
       row_out[CTX_OFFSET + 9 +: 12] = ctrl_slot;
     // The framer has already moved the row past a merged run; only its CRC comes from here.
-    if (cut.merge && !cut.pdu_end)
+    if (cut.merge && !cut.pdu_end && cut.row[CTX_SECTION +: 3] != SEC_SKIP)
       row_out[CTX_CRC +: 32] = merge_crc;
     // A data PDU stopped here or earlier is left as SKIP with its bytes left. It is under
     // 4 MiB, so the offset field, which holds the upper bits of that count, is zero.
