@@ -125,12 +125,11 @@ module pdu_framer
   logic [31:0]  f_row_crc;       // loaded row fields that the first cut still needs
   logic [21:0]  f_row_offset;
   logic [2:0]   f_row_section;
-  logic [15:0]  f_run_start;
+  logic [15:0]  f_run_start;     // run start counted from the next cut
   logic [15:0]  f_run_length;
   logic [31:0]  f_run_crc;
   logic [15:0]  f_run_diff;      // sequence of the segment that opens a run less the expected one
   logic [16:0]  f_run_end;       // run start plus length
-  logic [15:0]  f_to_run;        // bytes from the next cut to the run start
   logic         f_stale;         // in-order data ran into the run, so the live state was not written back
   logic         f_merge_apply;   // the live state still has to jump over a merged run
   logic [2:0]   f_merges;        // merges sent on and not yet done by the output stage
@@ -456,8 +455,8 @@ module pdu_framer
   logic        run_fits;
 
   assign run_active = f_run_length != 16'd0;
-  assign run_reached = run_active && 16'(avail) >= f_to_run;
-  assign merge_now = processing && run_reached && 16'(avail) == f_to_run && a_last && !pdu_ends && !fields_cut;
+  assign run_reached = run_active && 16'(avail) >= f_run_start;
+  assign merge_now = processing && run_reached && 16'(avail) == f_run_start && a_last && !pdu_ends && !fields_cut;
   assign run_to_end = f_to_e == 32'(f_run_length);
   assign merge_closes = f_merge_apply && !hold && run_to_end;
   assign overlap = processing && run_reached && !merge_now;
@@ -725,7 +724,6 @@ module pdu_framer
       f_run_length <= land_row[RUN_LENGTH +: 16];
       f_run_crc <= land_row[RUN_CRC +: 32];
       f_run_end <= 17'(land_row[RUN_START +: 16]) + 17'(land_row[RUN_LENGTH +: 16]);
-      f_to_run <= land_row[RUN_START +: 16];
       f_tag <= land_row[CTX_TAG +: 11];
       f_pad <= land_row[CTX_PAD +: 2];
       f_tail <= {land_row[CTX_DATA_DIG], land_row[CTX_PAD +: 2]};
@@ -763,20 +761,21 @@ module pdu_framer
       f_run_start <= 16'd0;
       f_run_length <= 16'd0;
       f_run_end <= 17'd0;
-      f_to_run <= 16'd0;
     end else if (advance && measure) begin
       f_run_diff <= diff[15:0];
     end else if (advance && running && segment_ends && run_fits) begin
       f_run_start <= run_new_start;
       f_run_length <= run_new_length[15:0];
       f_run_end <= run_new_end;
-      f_to_run <= run_new_start;
     end else if (advance && processing) begin
       if (piece_done)
         f_expected <= a_seq + 32'(a_bytes);
       if (header_ends)
         f_tag <= header_tag;
-      f_to_run <= f_to_run > 16'(consumed) ? f_to_run - 16'(consumed) : 16'd0;
+      // The run keeps its place in the sequence while the expected byte moves towards it.
+      f_run_start <= f_run_start > 16'(consumed) ? f_run_start - 16'(consumed) : 16'd0;
+      if (run_active)
+        f_run_end <= f_run_end - 17'(consumed);
       if (pdu_ends) begin
         f_hpos <= 7'd0;
         f_rotate <= next_off;
