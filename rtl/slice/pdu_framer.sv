@@ -690,9 +690,6 @@ module pdu_framer
           f_lv <= 1'b0;
         else if (fields_done || decode)
           f_lv <= 1'b1;
-      end else if (advance) begin
-        f_pending <= 1'b0;
-        f_settle <= 1'b0;
       end else if (merge_closes) begin
         f_lv <= 1'b0;
       end
@@ -1150,6 +1147,11 @@ module pdu_framer
   logic [191:0] row;
   logic [1:0]   row_crc;
   logic         row_header;
+  logic [31:0]  row_to_e;
+
+  // A segment that ends with an iSCSI header's length fields writes its row before the
+  // working state has added up the PDU's end, so the row takes the sum itself.
+  assign row_to_e = f_pending ? settle_to_e : f_to_e;
 
   // A header that is not held (a reserved shape) is skipped by its length instead.
   assign row_header = !f_lv || (f_to_h != 12'd0 && f_held) || (c_merge && run_to_end);
@@ -1170,8 +1172,8 @@ module pdu_framer
       row_crc = 2'd0;
     end else if (f_kind == KIND_SKIP || f_too_big) begin
       row[CTX_SECTION +: 3] = SEC_SKIP;
-      row[CTX_LEFT +: 22] = f_to_e[21:0];
-      row[CTX_OFFSET +: 22] = {12'd0, f_to_e[31:22]};
+      row[CTX_LEFT +: 22] = row_to_e[21:0];
+      row[CTX_OFFSET +: 22] = {12'd0, row_to_e[31:22]};
       row_crc = 2'd2;
     end else if (f_to_d0 != 12'd0) begin
       row[CTX_SECTION +: 3] = f_kind == KIND_DATA ? SEC_GAP_DATA : SEC_GAP_CTRL;
