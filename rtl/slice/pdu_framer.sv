@@ -106,8 +106,8 @@ module pdu_framer
   logic [2:0]   f_tail;
   logic [1:0]   f_pad;
   logic [1:0]   f_kind;
-  logic         f_reserved;      // unknown type, dropped once its header is checked
-  logic         f_held;          // header fits a pool slot and carries a checked digest
+  logic         f_reserved;      // unknown type or shape, dropped once its header is checked
+  logic         f_held;          // header is held in the pool between segments and its digest checked
   logic         f_too_big;       // PDU of 4 MiB or more, or a control PDU over 256 bytes
   logic [6:0]   f_hlen;
   logic [10:0]  f_tag;
@@ -324,7 +324,9 @@ module pdu_framer
   logic [8:0]  len_h2;
   logic [11:0] iscsi_h2;       // iSCSI header with any AHS length, so that a reserved one is skipped by its length
   logic        nvme_data;
-  logic        shape_bad;
+  logic        shape_bad;      // length fields that no handled PDU has
+  logic        unchecked;      // skipped at once, because no digest can be checked
+  logic        digest_past;    // PLEN ends before the located header digest does
   logic [1:0]  kind_pre;
   logic        type_known;
   logic [11:0] new_to_h;
@@ -354,6 +356,8 @@ module pdu_framer
       nvme_data = field_plen > 32'(len_h2);
       shape_bad = field_hlen > 8'd60 || field_hlen < 8'd8 || field_plen < 32'(len_h2) ||
                   (nvme_data && (9'(field_pdo) < len_h2 || 32'(field_pdo) + {29'd0, f_dd, 2'd0} >= field_plen));
+      unchecked = shape_bad && (!f_hd || field_hlen < 8'd8);
+      digest_past = f_hd && field_hlen >= 8'd8 && field_plen < 32'(len_h2);
       new_pad = 2'd0;
       new_tail = {f_dd && nvme_data, 2'd0};
       new_hlen = 7'(field_hlen);
@@ -366,6 +370,9 @@ module pdu_framer
         new_to_e = field_plen - 32'd8;
         new_to_d1 = nvme_data ? field_plen - (f_dd ? 32'd12 : 32'd8) : 32'(new_to_h);
       end
+      // A checked header is passed whole even where PLEN would end the PDU inside it.
+      if (digest_past)
+        new_to_e = 32'(new_to_h);
     end else begin
       type_known = field_type == 8'h25 || field_type == 8'h20 || field_type == 8'h21 || field_type == 8'h22 ||
                    field_type == 8'h24 || field_type == 8'h26 || field_type == 8'h31 || field_type == 8'h32 ||
@@ -374,6 +381,8 @@ module pdu_framer
       len_h2 = 9'd48 + {field_ahs[6:0], 2'b00} + {6'd0, f_hd, 2'd0};
       nvme_data = 1'b0;
       shape_bad = field_ahs > 8'd2;
+      unchecked = shape_bad && !f_hd;
+      digest_past = 1'b0;
       new_pad = 2'(-field_dsl[1:0]);
       new_tail = {f_dd && field_dsl != 24'd0, new_pad};
       new_hlen = 7'd48 + {field_ahs[4:0], 2'b00};
@@ -382,8 +391,8 @@ module pdu_framer
       new_to_d1 = '1;
       new_to_e = '1;
     end
-    // A header of a bad shape is skipped by its PDU length; it is neither held, checked nor
-    // placed, so its other distances are left as they come.
+    // A header of a bad shape is never placed, so its other distances are left as they come.
+    // Without a digest to check it is skipped at once by its PDU length.
     if (shape_bad)
       kind_pre = KIND_SKIP;
   end
@@ -491,6 +500,7 @@ module pdu_framer
   logic [5:0] consumed;
   logic [6:0] next_hpos;
   logic       ends_in_header;
+  logic       header_long;
 
   // A header cut waits while a finished control header still has no ring entry to move to.
   assign ring_wait = ring_hold && processing && in_header;
@@ -506,8 +516,12 @@ module pdu_framer
                     fields_cut && fields_done ? 6'(room8) : avail;
   assign next_hpos = f_hpos + 7'(consumed) > 7'd64 ? 7'd64 : f_hpos + 7'(consumed);
   assign ends_in_header = processing && segment_ends && !pdu_ends &&
-                          (fields_cut ? !(fields_done && shape_bad) : in_header && !header_ends && f_held) &&
-                          next_hpos != 7'd0 && next_hpos <= 7'd64;
+                          (fields_cut ? !(fields_done && unchecked) : in_header && !header_ends && f_held) &&
+                          next_hpos != 7'd0 && !next_hpos[6];
+  // A slot counts at most 63 held bytes. A reserved header longer than that, left by its
+  // segment past byte 63, gives up its digest check and is skipped from there.
+  assign header_long = processing && segment_ends && !pdu_ends && !fields_cut && in_header && !header_ends && f_held &&
+                       next_hpos[6];
 
   // Each room is positive wherever it is read, so it is summed in 32 bits and then widened.
   // A 33-bit sum would carry a sequence that wraps past zero into the sign bit. Three
@@ -798,8 +812,8 @@ module pdu_framer
         f_to_d1 <= new_to_d1;
         f_to_e <= new_to_e;
         f_kind <= kind_pre;
-        f_reserved <= !type_known && !shape_bad;
-        f_held <= !shape_bad;
+        f_reserved <= (!type_known || shape_bad) && !unchecked;
+        f_held <= !unchecked;
         f_too_big <= !f_protocol && (kind_pre == KIND_DATA ? field_plen >= SIZE_LIMIT : kind_pre == KIND_CTRL && field_plen > 32'd256);
         f_dsl <= field_dsl;
         f_has_data <= f_protocol ? field_dsl != 24'd0 : nvme_data;
@@ -819,6 +833,10 @@ module pdu_framer
         f_to_e <= f_pending ? pending_to_e : less_bytes(f_to_e, avail);
         if (f_pending)
           f_too_big <= pending_too_big;
+        if (header_long) begin
+          f_held <= 1'b0;
+          f_reserved <= 1'b0;
+        end
       end
     end
   end
@@ -1043,7 +1061,7 @@ module pdu_framer
       c_lane_h <= lane_h;
       c_lane_d0 <= lane_d0;
       c_lane_d1 <= lane_d1;
-      c_header_on <= processing && in_header && (fields_cut ? !(fields_done && shape_bad) : f_held);
+      c_header_on <= processing && in_header && (fields_cut ? !(fields_done && unchecked) : f_held);
       c_data_on <= processing && !fields_cut && f_kind != KIND_SKIP;
       c_place_on <= processing && !fields_cut && f_kind != KIND_SKIP && !f_too_big;
       c_run <= running;
@@ -1068,7 +1086,8 @@ module pdu_framer
       c_data_check <= pdu_ends && f_dd && f_kind != KIND_SKIP && f_has_data;
       c_ring_start <= header_ends && f_kind == KIND_CTRL && !f_too_big && f_held;
       // An 8-byte header ends with its fields cut, so it is counted there.
-      c_reserved <= (header_ends && f_reserved) || (processing && fields_done && (shape_bad || (!type_known && fields_end_header)));
+      c_reserved <= ((header_ends || header_long) && f_reserved) ||
+                    (processing && fields_done && (unchecked || (!type_known && fields_end_header)));
       c_reason <= header_ends && f_too_big ? (f_kind == KIND_CTRL ? WHY_CTRL_BIG : WHY_PDU_SIZE) : 4'd0;
       c_kind <= f_too_big ? KIND_SKIP : f_kind;
       c_mode <= run_refused ? MODE_REFUSE : overlap || reaches_run ? MODE_OLD : mode;
