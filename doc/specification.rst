@@ -170,10 +170,12 @@ other      any            reserved here, dropped and counted
 
 A header of a handled type whose HLEN is not 24 is treated as a reserved type, after its
 header digest has been checked. A header whose length fields cannot be framed is dropped as
-reserved at once, without a header digest check, by skipping PLEN bytes. That is the case when
-HLEN is below 8 or above 60 (a header above 60 bytes cannot fit a pool slot), when PLEN is below
-HLEN plus the header digest, or, for a PDU with data, when PDO is below HLEN plus the header
-digest or PDO plus the data digest reaches PLEN.
+reserved as well. That is the case when HLEN is below 8 or above 60, when PLEN is below HLEN
+plus the header digest, or, for a PDU with data, when PDO is below HLEN plus the header digest
+or PDO plus the data digest reaches PLEN. With the header digest on and HLEN of 8 or more, the
+digest follows HLEN header bytes and is checked first. The PDU is then skipped to PLEN, or to
+the end of the header digest when PLEN ends before it. Otherwise such a header is skipped at
+once by PLEN, without a header digest check.
 
 iSCSI
 -----
@@ -192,8 +194,9 @@ Bytes      Field                 Use
 40..43     BufferOffset          data offset in the command's buffer (Data-In), big-endian
 ========== ===================== ======================================================
 
-The header is the 48-byte BHS followed by 4 x TotalAHSLength bytes. A TotalAHSLength above 2
-makes the PDU reserved, and it is skipped whole without a header digest check. The header digest (4 bytes) follows when it is on. The data segment of
+The header is the 48-byte BHS followed by 4 x TotalAHSLength bytes. The header digest (4 bytes)
+follows when it is on. A TotalAHSLength above 2 makes the PDU reserved. Its header digest, when
+on, is checked first, and the PDU is then skipped whole. The data segment of
 DataSegmentLength bytes is padded to a multiple of 4, and the data digest (4 bytes) follows when
 it is on and the length is above zero. The data digest covers the data and its padding.
 
@@ -350,8 +353,12 @@ A segment in order is cut into PDUs. Many PDUs can sit in one segment, and one P
 segments. The following rules hold for all PDUs.
 
 * A header is decoded only once all its bytes and its digest are in and the digest matches. A
-  tag lookup sent before that has no effect. The one exception is a header whose length fields
-  cannot be framed (see PDU formats), which is skipped as reserved without the check.
+  tag lookup sent before that has no effect. A header that is reserved by its length fields
+  (see PDU formats) is checked in the same way before it is dropped. Two kinds of header are
+  dropped as reserved without the check. An NVMe/TCP header with HLEN below 8 has no place for
+  its digest after the length fields. A header longer than 60 bytes cannot be held whole in a
+  pool slot, so when a segment ends after its 63rd byte it is counted as reserved there and
+  skipped to its end.
 * A header digest failure places nothing from that PDU. The connection's context is written
   closed (all zeros), its pool slot is freed and one HDR_DIGEST event is raised. Later segments of the connection are dropped as
   closed until the host opens it again.
