@@ -91,7 +91,7 @@ module pdu_framer
   logic         f_started;       // the piece in the aligner has had its first cycle
   logic         f_lv;            // distances known
   logic         f_pending;       // data and PDU ends of an iSCSI header follow one cycle late
-  logic         f_settle;        // the next cycle adds up a decoded iSCSI header's ends
+  logic         f_settle;        // the next cycle adds up a decoded iSCSI header's ends or sets a C2HTermReq's
   logic [6:0]   f_hpos;          // header bytes before the next cut
   logic [5:0]   f_rotate;
   logic [5:0]   f_rotate_fields; // copy of f_rotate for the field selector, apart from the rotator's fan-out
@@ -101,6 +101,7 @@ module pdu_framer
   logic [31:0]  f_to_e;
   logic [23:0]  f_dsl;
   logic         f_has_data;      // PDU carries data, so a data digest follows when enabled
+  logic         f_term;          // C2HTermReq in progress, framed without digests
   logic [10:0]  f_pdu_count;     // bytes of the PDU before the cut, up to 2047 (exact for headers and control PDUs)
   logic [11:0]  f_h2;
   logic [2:0]   f_tail;
@@ -327,6 +328,7 @@ module pdu_framer
   logic        shape_bad;      // length fields that no handled PDU has
   logic        unchecked;      // skipped at once, because no digest can be checked
   logic        digest_past;    // PLEN ends before the located header digest does
+  logic        term;           // C2HTermReq
   logic [1:0]  kind_pre;
   logic        type_known;
   logic [11:0] new_to_h;
@@ -352,12 +354,16 @@ module pdu_framer
       type_known = (field_type == 8'h07 || field_type == 8'h03 || field_type == 8'h05 || field_type == 8'h09) &&
                    field_hlen == 8'd24;
       kind_pre = !type_known ? KIND_SKIP : field_type == 8'h07 ? KIND_DATA : KIND_CTRL;
+      // A C2HTermReq carries no digest and its data follows the header, so PDO is not read.
+      // Its distances are taken as for other types here and set in a settle cycle.
+      term = field_type == 8'h03;
       len_h2 = 9'(field_hlen) + {6'd0, f_hd, 2'd0};
       nvme_data = field_plen > 32'(len_h2);
-      shape_bad = field_hlen > 8'd60 || field_hlen < 8'd8 || field_plen < 32'(len_h2) ||
-                  (nvme_data && (9'(field_pdo) < len_h2 || 32'(field_pdo) + {29'd0, f_dd, 2'd0} >= field_plen));
-      unchecked = shape_bad && (!f_hd || field_hlen < 8'd8);
-      digest_past = f_hd && field_hlen >= 8'd8 && field_plen < 32'(len_h2);
+      shape_bad = field_hlen > 8'd60 || field_hlen < 8'd8 ||
+                  (term ? field_plen < 32'(field_hlen) : field_plen < 32'(len_h2)) ||
+                  (nvme_data && !term && (9'(field_pdo) < len_h2 || 32'(field_pdo) + {29'd0, f_dd, 2'd0} >= field_plen));
+      unchecked = shape_bad && (!f_hd || field_hlen < 8'd8 || term);
+      digest_past = f_hd && !term && field_hlen >= 8'd8 && field_plen < 32'(len_h2);
       new_pad = 2'd0;
       new_tail = {f_dd && nvme_data, 2'd0};
       new_hlen = 7'(field_hlen);
@@ -380,6 +386,7 @@ module pdu_framer
       kind_pre = field_type == 8'h25 ? KIND_DATA : type_known ? KIND_CTRL : KIND_SKIP;
       len_h2 = 9'd48 + {field_ahs[6:0], 2'b00} + {6'd0, f_hd, 2'd0};
       nvme_data = 1'b0;
+      term = 1'b0;
       shape_bad = field_ahs > 8'd2;
       unchecked = shape_bad && !f_hd;
       digest_past = 1'b0;
@@ -571,11 +578,13 @@ module pdu_framer
   logic [1:0]  land_kind;
   logic [2:0]  land_mode;
   logic [3:0]  land_reason;
+  logic        land_term;      // C2HTermReq row, which keeps the data digest flag in its tag field
 
   assign land_section = land_row[CTX_SECTION +: 3];
   assign land_left = land_row[CTX_LEFT +: 22];
   assign land_tail = {land_row[CTX_DATA_DIG], land_row[CTX_PAD +: 2]};
   assign land_diff = a_seq - land_row[CTX_EXPECTED +: 32];
+  assign land_term = (land_section == SEC_CTRL || land_section == SEC_GAP_CTRL) && land_row[CTX_TAG + 10];
 
   always_comb begin
     land_lv = 1'b1;
@@ -698,8 +707,8 @@ module pdu_framer
         f_pending <= 1'b0;
         f_settle <= 1'b0;
       end else if (advance && processing) begin
-        f_pending <= (fields_done || header_decode) && f_protocol;
-        f_settle <= header_decode && f_protocol;
+        f_pending <= (fields_done || header_decode) && (f_protocol || (term && !unchecked));
+        f_settle <= (header_decode && f_protocol) || ((fields_done || header_decode) && term && !unchecked);
         if (pdu_ends)
           f_lv <= 1'b0;
         else if (fields_done || decode)
@@ -720,7 +729,7 @@ module pdu_framer
   // A control row keeps the count in its tag field, since control PDUs have no tag.
   always_ff @(posedge clk) begin
     if (land_copy)
-      f_pdu_count <= land_section == SEC_CTRL || land_section == SEC_GAP_CTRL ? land_row[CTX_TAG +: 11] : 11'(land_held);
+      f_pdu_count <= land_section == SEC_CTRL || land_section == SEC_GAP_CTRL ? {1'b0, land_row[CTX_TAG +: 10]} : 11'(land_held);
     else if (advance && processing)
       f_pdu_count <= pdu_ends ? 11'd0 : f_pdu_count + 11'(consumed) < f_pdu_count ? 11'h7FF : f_pdu_count + 11'(consumed);
   end
@@ -729,7 +738,7 @@ module pdu_framer
     if (land_copy) begin
       f_protocol <= land_row[CTX_PROTOCOL];
       f_hd <= land_row[CTX_HDR_DIG];
-      f_dd <= land_row[CTX_DATA_DIG];
+      f_dd <= land_row[CTX_DATA_DIG] || land_term;
       f_expected <= land_row[CTX_EXPECTED +: 32];
       f_run_start <= land_row[RUN_START +: 16];
       f_run_length <= land_row[RUN_LENGTH +: 16];
@@ -740,7 +749,8 @@ module pdu_framer
       f_tail <= {land_row[CTX_DATA_DIG], land_row[CTX_PAD +: 2]};
       f_hlen <= 7'(land_row[CTX_OFFSET +: 9]);
       f_kind <= land_kind;
-      f_has_data <= 1'b1;
+      f_has_data <= !land_term;
+      f_term <= land_term;
       f_reserved <= 1'b0;
       f_held <= 1'b1;
       f_too_big <= 1'b0;
@@ -799,10 +809,16 @@ module pdu_framer
         f_reserved <= 1'b0;
         f_too_big <= 1'b0;
         f_held <= 1'b1;
-      end else if (settle) begin
+        f_term <= 1'b0;
+      end else if (settle && f_protocol) begin
         f_to_d1 <= settle_to_d1;
         f_to_e <= settle_to_e;
         f_too_big <= pending_too_big;
+      end else if (settle) begin
+        f_to_h <= f_to_h - {9'd0, f_hd, 2'd0};
+        f_to_d0 <= f_to_h - {9'd0, f_hd, 2'd0};
+        f_to_d1 <= f_to_e;
+        f_has_data <= 1'b0;
       end else if (fields_done || decode) begin
         f_hpos <= decode ? f_hpos : 7'd8;
         f_rotate <= next_off - (decode ? f_hpos[5:0] : 6'd8);
@@ -817,6 +833,7 @@ module pdu_framer
         f_too_big <= !f_protocol && (kind_pre == KIND_DATA ? field_plen >= SIZE_LIMIT : kind_pre == KIND_CTRL && field_plen > 32'd256);
         f_dsl <= field_dsl;
         f_has_data <= f_protocol ? field_dsl != 24'd0 : nvme_data;
+        f_term <= term;
         f_h2 <= f_protocol ? iscsi_h2 : 12'(len_h2);
         f_tail <= new_tail;
         f_pad <= new_pad;
@@ -1082,7 +1099,7 @@ module pdu_framer
       c_header_offset <= header_offset;
       c_header_ends <= header_ends;
       c_pdu_ends <= pdu_ends;
-      c_header_check <= header_ends && f_hd && f_held;
+      c_header_check <= header_ends && f_hd && f_held && !f_term;
       c_data_check <= pdu_ends && f_dd && f_kind != KIND_SKIP && f_has_data;
       c_ring_start <= header_ends && f_kind == KIND_CTRL && !f_too_big && f_held;
       // An 8-byte header ends with its fields cut, so it is counted there.
@@ -1170,7 +1187,7 @@ module pdu_framer
 
   // A segment that ends with an iSCSI header's length fields writes its row before the
   // working state has added up the PDU's end, so the row takes the sum itself.
-  assign row_to_e = f_pending ? settle_to_e : f_to_e;
+  assign row_to_e = f_pending && f_protocol ? settle_to_e : f_to_e;
 
   // A header that is not held (a reserved shape) is skipped by its length instead.
   assign row_header = !f_lv || (f_to_h != 12'd0 && f_held) || (c_merge && run_to_end);
@@ -1206,6 +1223,12 @@ module pdu_framer
       row[CTX_LEFT +: 22] = c_merge ? f_to_e[21:0] - 22'(c_merge_length) : f_to_e[21:0];
       row[CTX_TAG +: 11] = f_kind == KIND_CTRL ? f_pdu_count : f_tag;
       row[CTX_PAD +: 2] = f_pad;
+    end
+    // A C2HTermReq's row shows no data digest, so that a reload frames none. Its count stays
+    // below 512, so bit 10 of the tag field keeps the connection's flag meanwhile.
+    if (f_term && !row_header && f_kind == KIND_CTRL && !f_too_big) begin
+      row[CTX_DATA_DIG] = 1'b0;
+      row[CTX_TAG + 10] = f_dd;
     end
     // A merged run is written back as part of the main row.
     if (c_merge) begin
