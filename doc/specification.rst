@@ -158,6 +158,11 @@ PLEN - PDO, less 4 with the data digest. The block decides digest presence from 
 connection's context, set when the host opens the connection, and does not read the per-PDU
 digest flags.
 
+C2HTermReq is the exception. The transport sends it without a header or data digest, whatever
+the connection negotiated, and with its data directly after the header. The block therefore
+frames it with no digest, takes its data from HLEN to PLEN and does not read its PDO. Its header
+takes one cycle more to frame than other headers.
+
 ========== ============== =================================================================
 Type       PDU            Handling
 ========== ============== =================================================================
@@ -254,7 +259,8 @@ all write zeros.
    [122]      open           connection open
    [123]      protocol       0 NVMe/TCP, 1 iSCSI
    [124]      header digest  header digest on
-   [125]      data digest    data digest on
+   [125]      data digest    data digest on. A CTRL or GAP_CTRL row of a C2HTermReq shows 0 here and
+                             holds the flag in bit 121 instead
    [127:126]  pad            iSCSI pad bytes after the data of the PDU in progress, 0 to 3
    ========== ============== ===========================================================================
 
