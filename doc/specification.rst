@@ -178,9 +178,9 @@ header digest has been checked. A header whose length fields cannot be framed is
 reserved as well. That is the case when HLEN is below 8 or above 60, when PLEN is below HLEN
 plus the header digest, or, for a PDU with data, when PDO is below HLEN plus the header digest
 or PDO plus the data digest reaches PLEN. With the header digest on and HLEN of 8 or more, the
-digest follows HLEN header bytes and is checked first. The PDU is then skipped to PLEN, or to
-the end of the header digest when PLEN ends before it. Otherwise such a header is skipped at
-once by PLEN, without a header digest check.
+digest follows HLEN header bytes and is checked first, except in a C2HTermReq, which has none.
+The PDU is then skipped to PLEN, or to the end of the header digest when PLEN ends before it.
+Otherwise such a header is skipped at once by PLEN, without a header digest check.
 
 iSCSI
 -----
