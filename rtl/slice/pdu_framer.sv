@@ -91,7 +91,7 @@ module pdu_framer
   logic         f_started;       // the piece in the aligner has had its first cycle
   logic         f_lv;            // distances known
   logic         f_pending;       // data and PDU ends of an iSCSI header follow one cycle late
-  logic         f_settle;        // the next cycle adds up a decoded iSCSI header's ends
+  logic         f_settle;        // the next cycle adds up a decoded iSCSI header's ends or sets a C2HTermReq's
   logic [6:0]   f_hpos;          // header bytes before the next cut
   logic [5:0]   f_rotate;
   logic [5:0]   f_rotate_fields; // copy of f_rotate for the field selector, apart from the rotator's fan-out
@@ -101,13 +101,14 @@ module pdu_framer
   logic [31:0]  f_to_e;
   logic [23:0]  f_dsl;
   logic         f_has_data;      // PDU carries data, so a data digest follows when enabled
+  logic         f_term;          // C2HTermReq in progress, framed without digests
   logic [10:0]  f_pdu_count;     // bytes of the PDU before the cut, up to 2047 (exact for headers and control PDUs)
   logic [11:0]  f_h2;
   logic [2:0]   f_tail;
   logic [1:0]   f_pad;
   logic [1:0]   f_kind;
-  logic         f_reserved;      // unknown type, dropped once its header is checked
-  logic         f_held;          // header fits a pool slot and carries a checked digest
+  logic         f_reserved;      // unknown type or shape, dropped once its header is checked
+  logic         f_held;          // header is held in the pool between segments and its digest checked
   logic         f_too_big;       // PDU of 4 MiB or more, or a control PDU over 256 bytes
   logic [6:0]   f_hlen;
   logic [10:0]  f_tag;
@@ -125,12 +126,11 @@ module pdu_framer
   logic [31:0]  f_row_crc;       // loaded row fields that the first cut still needs
   logic [21:0]  f_row_offset;
   logic [2:0]   f_row_section;
-  logic [15:0]  f_run_start;
+  logic [15:0]  f_run_start;     // run start counted from the next cut
   logic [15:0]  f_run_length;
   logic [31:0]  f_run_crc;
   logic [15:0]  f_run_diff;      // sequence of the segment that opens a run less the expected one
   logic [16:0]  f_run_end;       // run start plus length
-  logic [15:0]  f_to_run;        // bytes from the next cut to the run start
   logic         f_stale;         // in-order data ran into the run, so the live state was not written back
   logic         f_merge_apply;   // the live state still has to jump over a merged run
   logic [2:0]   f_merges;        // merges sent on and not yet done by the output stage
@@ -325,7 +325,10 @@ module pdu_framer
   logic [8:0]  len_h2;
   logic [11:0] iscsi_h2;       // iSCSI header with any AHS length, so that a reserved one is skipped by its length
   logic        nvme_data;
-  logic        shape_bad;
+  logic        shape_bad;      // length fields that no handled PDU has
+  logic        unchecked;      // skipped at once, because no digest can be checked
+  logic        digest_past;    // PLEN ends before the located header digest does
+  logic        term;           // C2HTermReq
   logic [1:0]  kind_pre;
   logic        type_known;
   logic [11:0] new_to_h;
@@ -351,10 +354,16 @@ module pdu_framer
       type_known = (field_type == 8'h07 || field_type == 8'h03 || field_type == 8'h05 || field_type == 8'h09) &&
                    field_hlen == 8'd24;
       kind_pre = !type_known ? KIND_SKIP : field_type == 8'h07 ? KIND_DATA : KIND_CTRL;
+      // A C2HTermReq carries no digest and its data follows the header, so PDO is not read.
+      // Its distances are taken as for other types here and set in a settle cycle.
+      term = field_type == 8'h03;
       len_h2 = 9'(field_hlen) + {6'd0, f_hd, 2'd0};
       nvme_data = field_plen > 32'(len_h2);
-      shape_bad = field_hlen > 8'd60 || field_hlen < 8'd8 || field_plen < 32'(len_h2) ||
-                  (nvme_data && (9'(field_pdo) < len_h2 || 32'(field_pdo) + {29'd0, f_dd, 2'd0} >= field_plen));
+      shape_bad = field_hlen > 8'd60 || field_hlen < 8'd8 ||
+                  (term ? field_plen < 32'(field_hlen) : field_plen < 32'(len_h2)) ||
+                  (nvme_data && !term && (9'(field_pdo) < len_h2 || 32'(field_pdo) + {29'd0, f_dd, 2'd0} >= field_plen));
+      unchecked = shape_bad && (!f_hd || field_hlen < 8'd8 || term);
+      digest_past = f_hd && !term && field_hlen >= 8'd8 && field_plen < 32'(len_h2);
       new_pad = 2'd0;
       new_tail = {f_dd && nvme_data, 2'd0};
       new_hlen = 7'(field_hlen);
@@ -367,6 +376,9 @@ module pdu_framer
         new_to_e = field_plen - 32'd8;
         new_to_d1 = nvme_data ? field_plen - (f_dd ? 32'd12 : 32'd8) : 32'(new_to_h);
       end
+      // A checked header is passed whole even where PLEN would end the PDU inside it.
+      if (digest_past)
+        new_to_e = 32'(new_to_h);
     end else begin
       type_known = field_type == 8'h25 || field_type == 8'h20 || field_type == 8'h21 || field_type == 8'h22 ||
                    field_type == 8'h24 || field_type == 8'h26 || field_type == 8'h31 || field_type == 8'h32 ||
@@ -374,7 +386,10 @@ module pdu_framer
       kind_pre = field_type == 8'h25 ? KIND_DATA : type_known ? KIND_CTRL : KIND_SKIP;
       len_h2 = 9'd48 + {field_ahs[6:0], 2'b00} + {6'd0, f_hd, 2'd0};
       nvme_data = 1'b0;
+      term = 1'b0;
       shape_bad = field_ahs > 8'd2;
+      unchecked = shape_bad && !f_hd;
+      digest_past = 1'b0;
       new_pad = 2'(-field_dsl[1:0]);
       new_tail = {f_dd && field_dsl != 24'd0, new_pad};
       new_hlen = 7'd48 + {field_ahs[4:0], 2'b00};
@@ -383,8 +398,8 @@ module pdu_framer
       new_to_d1 = '1;
       new_to_e = '1;
     end
-    // A header of a bad shape is skipped by its PDU length; it is neither held, checked nor
-    // placed, so its other distances are left as they come.
+    // A header of a bad shape is never placed, so its other distances are left as they come.
+    // Without a digest to check it is skipped at once by its PDU length.
     if (shape_bad)
       kind_pre = KIND_SKIP;
   end
@@ -456,8 +471,8 @@ module pdu_framer
   logic        run_fits;
 
   assign run_active = f_run_length != 16'd0;
-  assign run_reached = run_active && 16'(avail) >= f_to_run;
-  assign merge_now = processing && run_reached && 16'(avail) == f_to_run && a_last && !pdu_ends && !fields_cut;
+  assign run_reached = run_active && 16'(avail) >= f_run_start;
+  assign merge_now = processing && run_reached && 16'(avail) == f_run_start && a_last && !pdu_ends && !fields_cut;
   assign run_to_end = f_to_e == 32'(f_run_length);
   assign merge_closes = f_merge_apply && !hold && run_to_end;
   assign overlap = processing && run_reached && !merge_now;
@@ -492,6 +507,7 @@ module pdu_framer
   logic [5:0] consumed;
   logic [6:0] next_hpos;
   logic       ends_in_header;
+  logic       header_long;
 
   // A header cut waits while a finished control header still has no ring entry to move to.
   assign ring_wait = ring_hold && processing && in_header;
@@ -507,8 +523,12 @@ module pdu_framer
                     fields_cut && fields_done ? 6'(room8) : avail;
   assign next_hpos = f_hpos + 7'(consumed) > 7'd64 ? 7'd64 : f_hpos + 7'(consumed);
   assign ends_in_header = processing && segment_ends && !pdu_ends &&
-                          (fields_cut ? !(fields_done && shape_bad) : in_header && !header_ends && f_held) &&
-                          next_hpos != 7'd0 && next_hpos <= 7'd64;
+                          (fields_cut ? !(fields_done && unchecked) : in_header && !header_ends && f_held) &&
+                          next_hpos != 7'd0 && !next_hpos[6];
+  // A slot counts at most 63 held bytes. A reserved header longer than that, left by its
+  // segment past byte 63, gives up its digest check and is skipped from there.
+  assign header_long = processing && segment_ends && !pdu_ends && !fields_cut && in_header && !header_ends && f_held &&
+                       next_hpos[6];
 
   // Each room is positive wherever it is read, so it is summed in 32 bits and then widened.
   // A 33-bit sum would carry a sequence that wraps past zero into the sign bit. Three
@@ -558,11 +578,13 @@ module pdu_framer
   logic [1:0]  land_kind;
   logic [2:0]  land_mode;
   logic [3:0]  land_reason;
+  logic        land_term;      // C2HTermReq row, which keeps the data digest flag in its tag field
 
   assign land_section = land_row[CTX_SECTION +: 3];
   assign land_left = land_row[CTX_LEFT +: 22];
   assign land_tail = {land_row[CTX_DATA_DIG], land_row[CTX_PAD +: 2]};
   assign land_diff = a_seq - land_row[CTX_EXPECTED +: 32];
+  assign land_term = (land_section == SEC_CTRL || land_section == SEC_GAP_CTRL) && land_row[CTX_TAG + 10];
 
   always_comb begin
     land_lv = 1'b1;
@@ -685,15 +707,12 @@ module pdu_framer
         f_pending <= 1'b0;
         f_settle <= 1'b0;
       end else if (advance && processing) begin
-        f_pending <= (fields_done || header_decode) && f_protocol;
-        f_settle <= header_decode && f_protocol;
+        f_pending <= (fields_done || header_decode) && (f_protocol || (term && !unchecked));
+        f_settle <= (header_decode && f_protocol) || ((fields_done || header_decode) && term && !unchecked);
         if (pdu_ends)
           f_lv <= 1'b0;
         else if (fields_done || decode)
           f_lv <= 1'b1;
-      end else if (advance) begin
-        f_pending <= 1'b0;
-        f_settle <= 1'b0;
       end else if (merge_closes) begin
         f_lv <= 1'b0;
       end
@@ -710,7 +729,7 @@ module pdu_framer
   // A control row keeps the count in its tag field, since control PDUs have no tag.
   always_ff @(posedge clk) begin
     if (land_copy)
-      f_pdu_count <= land_section == SEC_CTRL || land_section == SEC_GAP_CTRL ? land_row[CTX_TAG +: 11] : 11'(land_held);
+      f_pdu_count <= land_section == SEC_CTRL || land_section == SEC_GAP_CTRL ? {1'b0, land_row[CTX_TAG +: 10]} : 11'(land_held);
     else if (advance && processing)
       f_pdu_count <= pdu_ends ? 11'd0 : f_pdu_count + 11'(consumed) < f_pdu_count ? 11'h7FF : f_pdu_count + 11'(consumed);
   end
@@ -719,19 +738,19 @@ module pdu_framer
     if (land_copy) begin
       f_protocol <= land_row[CTX_PROTOCOL];
       f_hd <= land_row[CTX_HDR_DIG];
-      f_dd <= land_row[CTX_DATA_DIG];
+      f_dd <= land_row[CTX_DATA_DIG] || land_term;
       f_expected <= land_row[CTX_EXPECTED +: 32];
       f_run_start <= land_row[RUN_START +: 16];
       f_run_length <= land_row[RUN_LENGTH +: 16];
       f_run_crc <= land_row[RUN_CRC +: 32];
       f_run_end <= 17'(land_row[RUN_START +: 16]) + 17'(land_row[RUN_LENGTH +: 16]);
-      f_to_run <= land_row[RUN_START +: 16];
       f_tag <= land_row[CTX_TAG +: 11];
       f_pad <= land_row[CTX_PAD +: 2];
       f_tail <= {land_row[CTX_DATA_DIG], land_row[CTX_PAD +: 2]};
       f_hlen <= 7'(land_row[CTX_OFFSET +: 9]);
       f_kind <= land_kind;
-      f_has_data <= 1'b1;
+      f_has_data <= !land_term;
+      f_term <= land_term;
       f_reserved <= 1'b0;
       f_held <= 1'b1;
       f_too_big <= 1'b0;
@@ -763,20 +782,21 @@ module pdu_framer
       f_run_start <= 16'd0;
       f_run_length <= 16'd0;
       f_run_end <= 17'd0;
-      f_to_run <= 16'd0;
     end else if (advance && measure) begin
       f_run_diff <= diff[15:0];
     end else if (advance && running && segment_ends && run_fits) begin
       f_run_start <= run_new_start;
       f_run_length <= run_new_length[15:0];
       f_run_end <= run_new_end;
-      f_to_run <= run_new_start;
     end else if (advance && processing) begin
       if (piece_done)
         f_expected <= a_seq + 32'(a_bytes);
       if (header_ends)
         f_tag <= header_tag;
-      f_to_run <= f_to_run > 16'(consumed) ? f_to_run - 16'(consumed) : 16'd0;
+      // The run keeps its place in the sequence while the expected byte moves towards it.
+      f_run_start <= f_run_start > 16'(consumed) ? f_run_start - 16'(consumed) : 16'd0;
+      if (run_active)
+        f_run_end <= f_run_end - 17'(consumed);
       if (pdu_ends) begin
         f_hpos <= 7'd0;
         f_rotate <= next_off;
@@ -789,10 +809,16 @@ module pdu_framer
         f_reserved <= 1'b0;
         f_too_big <= 1'b0;
         f_held <= 1'b1;
-      end else if (settle) begin
+        f_term <= 1'b0;
+      end else if (settle && f_protocol) begin
         f_to_d1 <= settle_to_d1;
         f_to_e <= settle_to_e;
         f_too_big <= pending_too_big;
+      end else if (settle) begin
+        f_to_h <= f_to_h - {9'd0, f_hd, 2'd0};
+        f_to_d0 <= f_to_h - {9'd0, f_hd, 2'd0};
+        f_to_d1 <= f_to_e;
+        f_has_data <= 1'b0;
       end else if (fields_done || decode) begin
         f_hpos <= decode ? f_hpos : 7'd8;
         f_rotate <= next_off - (decode ? f_hpos[5:0] : 6'd8);
@@ -802,11 +828,12 @@ module pdu_framer
         f_to_d1 <= new_to_d1;
         f_to_e <= new_to_e;
         f_kind <= kind_pre;
-        f_reserved <= !type_known && !shape_bad;
-        f_held <= !shape_bad;
+        f_reserved <= (!type_known || shape_bad) && !unchecked;
+        f_held <= !unchecked;
         f_too_big <= !f_protocol && (kind_pre == KIND_DATA ? field_plen >= SIZE_LIMIT : kind_pre == KIND_CTRL && field_plen > 32'd256);
         f_dsl <= field_dsl;
         f_has_data <= f_protocol ? field_dsl != 24'd0 : nvme_data;
+        f_term <= term;
         f_h2 <= f_protocol ? iscsi_h2 : 12'(len_h2);
         f_tail <= new_tail;
         f_pad <= new_pad;
@@ -823,6 +850,10 @@ module pdu_framer
         f_to_e <= f_pending ? pending_to_e : less_bytes(f_to_e, avail);
         if (f_pending)
           f_too_big <= pending_too_big;
+        if (header_long) begin
+          f_held <= 1'b0;
+          f_reserved <= 1'b0;
+        end
       end
     end
   end
@@ -1047,7 +1078,7 @@ module pdu_framer
       c_lane_h <= lane_h;
       c_lane_d0 <= lane_d0;
       c_lane_d1 <= lane_d1;
-      c_header_on <= processing && in_header && (fields_cut ? !(fields_done && shape_bad) : f_held);
+      c_header_on <= processing && in_header && (fields_cut ? !(fields_done && unchecked) : f_held);
       c_data_on <= processing && !fields_cut && f_kind != KIND_SKIP;
       c_place_on <= processing && !fields_cut && f_kind != KIND_SKIP && !f_too_big;
       c_run <= running;
@@ -1068,11 +1099,12 @@ module pdu_framer
       c_header_offset <= header_offset;
       c_header_ends <= header_ends;
       c_pdu_ends <= pdu_ends;
-      c_header_check <= header_ends && f_hd && f_held;
+      c_header_check <= header_ends && f_hd && f_held && !f_term;
       c_data_check <= pdu_ends && f_dd && f_kind != KIND_SKIP && f_has_data;
       c_ring_start <= header_ends && f_kind == KIND_CTRL && !f_too_big && f_held;
       // An 8-byte header ends with its fields cut, so it is counted there.
-      c_reserved <= (header_ends && f_reserved) || (processing && fields_done && (shape_bad || (!type_known && fields_end_header)));
+      c_reserved <= ((header_ends || header_long) && f_reserved) ||
+                    (processing && fields_done && (unchecked || (!type_known && fields_end_header)));
       c_reason <= header_ends && f_too_big ? (f_kind == KIND_CTRL ? WHY_CTRL_BIG : WHY_PDU_SIZE) : 4'd0;
       c_kind <= f_too_big ? KIND_SKIP : f_kind;
       c_mode <= run_refused ? MODE_REFUSE : overlap || reaches_run ? MODE_OLD : mode;
@@ -1151,6 +1183,13 @@ module pdu_framer
   logic [191:0] row;
   logic [1:0]   row_crc;
   logic         row_header;
+  logic [31:0]  row_to_e;
+  logic [31:0]  row_skip_to_e;                 // SKIP distance less a run merged in this cycle
+
+  // A segment that ends with an iSCSI header's length fields writes its row before the
+  // working state has added up the PDU's end, so the row takes the sum itself.
+  assign row_to_e = f_pending && f_protocol ? settle_to_e : f_to_e;
+  assign row_skip_to_e = c_merge ? row_to_e - 32'(c_merge_length) : row_to_e;
 
   // A header that is not held (a reserved shape) is skipped by its length instead.
   assign row_header = !f_lv || (f_to_h != 12'd0 && f_held) || (c_merge && run_to_end);
@@ -1171,8 +1210,8 @@ module pdu_framer
       row_crc = 2'd0;
     end else if (f_kind == KIND_SKIP || f_too_big) begin
       row[CTX_SECTION +: 3] = SEC_SKIP;
-      row[CTX_LEFT +: 22] = c_merge ? f_to_e[21:0] - 22'(c_merge_length) : f_to_e[21:0];
-      row[CTX_OFFSET +: 22] = {12'd0, f_to_e[31:22]};
+      row[CTX_LEFT +: 22] = row_skip_to_e[21:0];
+      row[CTX_OFFSET +: 22] = {12'd0, row_skip_to_e[31:22]};
       row_crc = 2'd2;
     end else if (f_to_d0 != 12'd0) begin
       row[CTX_SECTION +: 3] = f_kind == KIND_DATA ? SEC_GAP_DATA : SEC_GAP_CTRL;
@@ -1186,6 +1225,12 @@ module pdu_framer
       row[CTX_LEFT +: 22] = c_merge ? f_to_e[21:0] - 22'(c_merge_length) : f_to_e[21:0];
       row[CTX_TAG +: 11] = f_kind == KIND_CTRL ? f_pdu_count : f_tag;
       row[CTX_PAD +: 2] = f_pad;
+    end
+    // A C2HTermReq's row shows no data digest, so that a reload frames none. Its count stays
+    // below 512, so bit 10 of the tag field keeps the connection's flag meanwhile.
+    if (f_term && !row_header && f_kind == KIND_CTRL && !f_too_big) begin
+      row[CTX_DATA_DIG] = 1'b0;
+      row[CTX_TAG + 10] = f_dd;
     end
     // A merged run is written back as part of the main row.
     if (c_merge) begin
