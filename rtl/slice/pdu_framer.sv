@@ -54,6 +54,11 @@ module pdu_framer
   input  logic [31:0]             merge_crc,
   input  logic                    header_taken,   // output stage has written the ring header out of the assembly
   output logic [511:0]            header_bytes,
+  input  logic [12:0]             ring_cons,
+  input  logic [3:0]              ring_slots_log2,
+  input  logic                    ring_dropped,   // a control header left the output stage without a slot
+  input  logic                    cmd_rewrite,    // a host open or close has written a context
+  input  logic [7:0]              cmd_conn,
 
   // POOL WRITE
   output logic                    pool_write,
@@ -148,6 +153,14 @@ module pdu_framer
   logic [5:0]   f_spare;
   logic [2:0]   f_first_mode;    // mode prepared for the next first cut
   logic [3:0]   f_first_reason;
+  logic         f_first_pdu;     // no PDU has ended yet in the segment
+  logic         f_ring_partial;  // the segment's tail is refused for a full ring, and its head is written back
+  logic [31:0]  f_refuse_seq;
+  logic [15:0]  f_refuse_length;
+  logic [12:0]  f_ring_next;     // the producer count once every control header framed so far has its slot
+  logic         f_ring_room;     // the ring has a slot for a header ending now
+  logic         f_ring_waiting;  // some control PDU with a slot waits for a later segment
+  logic         f_waiting_start; // the segment began inside a control PDU with a slot
 
   // CUT POSITION
   logic       first_cut;
@@ -530,6 +543,30 @@ module pdu_framer
   assign header_long = processing && segment_ends && !pdu_ends && !fields_cut && in_header && !header_ends && f_held &&
                        next_hpos[6];
 
+  // RING REFUSAL
+  // A control header that ends when the ring has no slot left for it waits in the output
+  // stage only while no control PDU with a slot waits for a later segment, since that
+  // segment could sit behind the stalled pipeline. Otherwise the header is refused, and so
+  // is the rest of its segment from the PDU's first byte. The working state goes back to the
+  // refused byte, so a segment that continues this one is out of order.
+  logic        ring_claim;      // a control header that takes a slot ends in this cut
+  logic        ring_refuse;
+  logic        refuse_whole;    // the PDU is the segment's first, so nothing of the segment is kept
+  logic        ring_partial;
+  logic [31:0] pdu_start;
+  logic [31:0] refuse_from;
+  logic [15:0] refuse_length;   // from the PDU's first byte to the end of the piece
+  logic [15:0] refuse_total;
+
+  assign ring_claim = header_ends && f_kind == KIND_CTRL && !f_too_big && f_held;
+  assign ring_refuse = processing && !decode && ring_claim && !f_ring_room && f_ring_waiting;
+  assign refuse_whole = first_cut || f_first_pdu;
+  assign ring_partial = ring_refuse && !refuse_whole;
+  assign pdu_start = a_seq + 32'(start) - 32'(f_pdu_count);
+  assign refuse_from = !refuse_whole ? pdu_start : first_cut ? a_seq : f_seg_seq;
+  assign refuse_length = 16'(a_bytes) - 16'(start) + 16'(f_pdu_count);
+  assign refuse_total = f_off == 6'd0 ? f_refuse_length + 16'(a_bytes) : f_refuse_length;
+
   // Each room is positive wherever it is read, so it is summed in 32 bits and then widened.
   // A 33-bit sum would carry a sequence that wraps past zero into the sign bit. Three
   // operands keep the sequence difference off a chain of two subtractions.
@@ -637,6 +674,7 @@ module pdu_framer
       f_started <= 1'b0;
       f_in_segment <= 1'b0;
       f_ring_busy <= 1'b0;
+      f_ring_partial <= 1'b0;
       f_open <= 1'b0;
       f_lv <= 1'b0;
       f_pending <= 1'b0;
@@ -650,8 +688,12 @@ module pdu_framer
     end else begin
       if (ring_copy)
         f_ring_busy <= 1'b0;
-      if (cut_valid && header_ends && f_kind == KIND_CTRL && !f_too_big && f_held)
+      if (cut_valid && ring_claim && !ring_refuse)
         f_ring_busy <= 1'b1;
+      if (abort_active || (cut_valid && segment_ends))
+        f_ring_partial <= 1'b0;
+      else if (cut_valid && ring_partial)
+        f_ring_partial <= 1'b1;
       // A measuring cycle takes no bytes, so the cut after it is still the segment's first.
       if (advance && !decode) begin
         f_off <= next_off;
@@ -674,7 +716,7 @@ module pdu_framer
         f_first_reason <= f_stale ? WHY_ORDER : diff == 32'd0 ? 4'd0 : diff[31] || run_overlaps ? WHY_OLD :
                           run_extends ? 4'd0 : WHY_ORDER;
       end else if (cut_valid && segment_ends) begin
-        f_first_mode <= !f_open ? MODE_CLOSED : processing && !overlap && !merge_now ? MODE_PROCESS : MODE_MEASURE;
+        f_first_mode <= !f_open ? MODE_CLOSED : processing && !overlap && !merge_now && !ring_refuse ? MODE_PROCESS : MODE_MEASURE;
         f_first_reason <= 4'd0;
       end
       if (kill_valid && kill_conn == f_seg_conn) begin
@@ -709,7 +751,7 @@ module pdu_framer
       end else if (advance && processing) begin
         f_pending <= (fields_done || header_decode) && (f_protocol || (term && !unchecked));
         f_settle <= (header_decode && f_protocol) || ((fields_done || header_decode) && term && !unchecked);
-        if (pdu_ends)
+        if (pdu_ends || ring_refuse)
           f_lv <= 1'b0;
         else if (fields_done || decode)
           f_lv <= 1'b1;
@@ -731,7 +773,7 @@ module pdu_framer
     if (land_copy)
       f_pdu_count <= land_section == SEC_CTRL || land_section == SEC_GAP_CTRL ? {1'b0, land_row[CTX_TAG +: 10]} : 11'(land_held);
     else if (advance && processing)
-      f_pdu_count <= pdu_ends ? 11'd0 : f_pdu_count + 11'(consumed) < f_pdu_count ? 11'h7FF : f_pdu_count + 11'(consumed);
+      f_pdu_count <= pdu_ends || ring_refuse ? 11'd0 : f_pdu_count + 11'(consumed) < f_pdu_count ? 11'h7FF : f_pdu_count + 11'(consumed);
   end
 
   always_ff @(posedge clk) begin
@@ -791,13 +833,15 @@ module pdu_framer
     end else if (advance && processing) begin
       if (piece_done)
         f_expected <= a_seq + 32'(a_bytes);
+      if (ring_refuse)
+        f_expected <= refuse_from;
       if (header_ends)
         f_tag <= header_tag;
       // The run keeps its place in the sequence while the expected byte moves towards it.
       f_run_start <= f_run_start > 16'(consumed) ? f_run_start - 16'(consumed) : 16'd0;
       if (run_active)
         f_run_end <= f_run_end - 17'(consumed);
-      if (pdu_ends) begin
+      if (pdu_ends || ring_refuse) begin
         f_hpos <= 7'd0;
         f_rotate <= next_off;
         f_rotate_fields <= next_off;
@@ -883,6 +927,20 @@ module pdu_framer
         f_mode <= MODE_OLD;
         f_seg_reason <= WHY_OLD;
       end
+      if (ring_refuse) begin
+        f_mode <= MODE_REFUSE;
+        f_seg_reason <= WHY_RING;
+      end
+      if (pdu_ends)
+        f_first_pdu <= 1'b0;
+      else if (first_cut)
+        f_first_pdu <= 1'b1;
+      if (ring_partial) begin
+        f_refuse_seq <= pdu_start;
+        f_refuse_length <= refuse_length;
+      end else begin
+        f_refuse_length <= refuse_total;
+      end
     end
   end
 
@@ -942,6 +1000,72 @@ module pdu_framer
   end
 
   assign header_bytes = ring_header[ring_read];
+
+  // RING ROOM
+  // The producer count is counted ahead here for every control header that will take a slot,
+  // and taken back for one that leaves the output stage without it. The flag takes a header
+  // into account two cycles after its end, which is soon enough, because the next control
+  // header's end comes at least two cuts later.
+  logic [12:0] ring_used;
+
+  assign ring_used = f_ring_next - ring_cons;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      f_ring_next <= '0;
+    else
+      f_ring_next <= f_ring_next + 13'(cut_valid && ring_claim && !ring_refuse) - 13'(ring_dropped);
+  end
+
+  always_ff @(posedge clk) begin
+    f_ring_room <= ring_used < 13'd1 << ring_slots_log2;
+  end
+
+  // WAITING CONTROL PDUS
+  // A connection is marked while its last framed segment ended inside a control PDU that
+  // has a slot. The mark follows the context, so an aborted segment puts its connection's
+  // mark back, and a teardown or a host command that rewrites the context clears it. The
+  // two never meet in one cycle, because a command acts only with no segment in flight.
+  // The flag trails the marks by a cycle. A header end sees every mark of the cuts before
+  // it, because it comes at least two cuts after the end of the PDU before it, and a segment
+  // of another connection lands its context before its first cut.
+  logic [255:0] ring_marks;
+  logic         ring_open_now;     // the working state is inside a control PDU with a slot
+  logic         ring_open_after;   // and still is after this cut
+  logic         mark_write;
+  logic [7:0]   mark_conn;
+  logic         mark_value;
+  logic         mark_clear;
+  logic [7:0]   clear_conn;
+
+  assign ring_open_now = f_lv && f_kind == KIND_CTRL && !f_too_big && f_held && f_to_h == 12'd0;
+  assign ring_open_after = f_lv && f_kind == KIND_CTRL && !f_too_big && f_held && (f_to_h == 12'd0 || header_ends) &&
+                           !pdu_ends && !ring_refuse;
+  assign mark_write = abort_active || (cut_valid && processing && (segment_ends || pdu_ends));
+  assign mark_conn = abort_active ? f_seg_conn : a_conn;
+  assign mark_value = abort_active ? f_waiting_start : segment_ends && ring_open_after;
+  assign mark_clear = kill_valid || cmd_rewrite;
+  assign clear_conn = kill_valid ? kill_conn : cmd_conn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_marks <= '0;
+      f_ring_waiting <= 1'b0;
+    end else begin
+      for (int index = 0; index < 256; index++) begin
+        if (mark_clear && clear_conn == 8'(index))
+          ring_marks[index] <= 1'b0;
+        else if (mark_write && mark_conn == 8'(index))
+          ring_marks[index] <= mark_value;
+      end
+      f_ring_waiting <= |ring_marks;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && first_cut)
+      f_waiting_start <= ring_open_now;
+  end
 
   // TAG PREFETCH
   // The lookup goes out in the cut where the tag bytes arrive, before the header is checked.
@@ -1080,7 +1204,7 @@ module pdu_framer
       c_lane_d1 <= lane_d1;
       c_header_on <= processing && in_header && (fields_cut ? !(fields_done && unchecked) : f_held);
       c_data_on <= processing && !fields_cut && f_kind != KIND_SKIP;
-      c_place_on <= processing && !fields_cut && f_kind != KIND_SKIP && !f_too_big;
+      c_place_on <= processing && !fields_cut && f_kind != KIND_SKIP && !f_too_big && !ring_refuse;
       c_run <= running;
       // A run segment that passes the data end places only the bytes up to it.
       c_run_end <= f_room_end[32] ? 6'd0 : f_room_end[31:6] != 26'd0 || f_room_end[5:0] >= a_bytes ? a_bytes : f_room_end[5:0];
@@ -1099,22 +1223,24 @@ module pdu_framer
       c_header_offset <= header_offset;
       c_header_ends <= header_ends;
       c_pdu_ends <= pdu_ends;
-      c_header_check <= header_ends && f_hd && f_held && !f_term;
-      c_data_check <= pdu_ends && f_dd && f_kind != KIND_SKIP && f_has_data;
-      c_ring_start <= header_ends && f_kind == KIND_CTRL && !f_too_big && f_held;
+      c_header_check <= header_ends && f_hd && f_held && !f_term && !ring_refuse;
+      c_data_check <= pdu_ends && f_dd && f_kind != KIND_SKIP && f_has_data && !ring_refuse;
+      c_ring_start <= ring_claim && !ring_refuse;
       // An 8-byte header ends with its fields cut, so it is counted there.
       c_reserved <= ((header_ends || header_long) && f_reserved) ||
                     (processing && fields_done && (unchecked || (!type_known && fields_end_header)));
       c_reason <= header_ends && f_too_big ? (f_kind == KIND_CTRL ? WHY_CTRL_BIG : WHY_PDU_SIZE) : 4'd0;
-      c_kind <= f_too_big ? KIND_SKIP : f_kind;
-      c_mode <= run_refused ? MODE_REFUSE : overlap || reaches_run ? MODE_OLD : mode;
+      c_kind <= f_too_big || ring_refuse ? KIND_SKIP : f_kind;
+      c_mode <= run_refused || ring_refuse ? MODE_REFUSE : overlap || reaches_run ? MODE_OLD : mode;
       c_conn <= a_conn;
       c_seg_last <= segment_ends;
-      c_seg_seq <= first_cut ? a_seq : f_seg_seq;
-      c_seg_length <= seg_total;
-      c_seg_reason <= run_refused ? (room_end_fits ? WHY_RUN_SIZE : WHY_ORDER) : overlap || reaches_run ? WHY_OLD : seg_reason;
+      c_seg_seq <= ring_partial ? pdu_start : f_ring_partial ? f_refuse_seq : first_cut ? a_seq : f_seg_seq;
+      c_seg_length <= ring_partial ? refuse_length : f_ring_partial ? refuse_total : seg_total;
+      c_seg_reason <= ring_refuse ? WHY_RING : run_refused ? (room_end_fits ? WHY_RUN_SIZE : WHY_ORDER) :
+                      overlap || reaches_run ? WHY_OLD : seg_reason;
       c_pdu_count <= f_pdu_count;
-      c_write_back <= segment_ends && ((processing && !overlap) || (running && run_fits));
+      c_write_back <= segment_ends && ((processing && !overlap && !(ring_refuse && refuse_whole)) || (running && run_fits) ||
+                                       f_ring_partial);
       c_pool_own <= ends_in_header;
       c_pool_slot <= pool_slot_next;
       c_spare_ok <= first_cut ? a_spare_ok : f_spare_ok;

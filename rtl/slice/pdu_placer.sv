@@ -75,6 +75,7 @@ module pdu_placer
   input  logic [3:0]           ring_slots_log2,
   input  logic [12:0]          ring_cons,
   output logic [12:0]          ring_prod,
+  output logic                 ring_dropped,  // a control header left without taking a slot
   input  logic [511:0]         header_bytes,
   output logic                 header_taken,
 
@@ -637,6 +638,13 @@ module pdu_placer
 
   always_ff @(posedge clk) begin
     if (!rst_n)
+      ring_dropped <= 1'b0;
+    else
+      ring_dropped <= header_dropped;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       merge_end <= 1'b0;
     else
       merge_end <= record_done && cut.merge;
@@ -731,7 +739,9 @@ module pdu_placer
 
   always_ff @(posedge clk) begin
     commit_write <= cut.write_back && !killed && !header_bad;
-    commit_refused <= cut.mode == MODE_REFUSE;
+    // A segment refused for a full ring has fed its first bytes to the CRC trees, so the next
+    // segment of its connection reads its context instead of continuing the framer's state.
+    commit_refused <= cut.mode == MODE_REFUSE && cut.seg_reason != WHY_RING;
     commit_conn <= cut.conn;
     commit_row <= row_out;
     commit_own <= cut.write_back && !killed && !header_bad && cut.pool_own;

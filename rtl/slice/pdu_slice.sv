@@ -177,6 +177,7 @@ module pdu_slice
   logic [3:0]  ring_slots_log2;
   logic [12:0] ring_cons;
   logic [12:0] ring_prod;
+  logic        ring_dropped;
   logic        cmd_valid;
   logic [1:0]  cmd_op;
   logic        cmd_done;
@@ -435,6 +436,9 @@ module pdu_slice
   logic         merge_done;
   logic         merge_end;
   logic [31:0]  merge_crc;
+  logic         cmd_rewrite;   // an open or close has written a context
+
+  assign cmd_rewrite = cmd_done && cmd_op != 2'd3;
 
   pdu_framer #(
     .DATA_BYTES (W)
@@ -481,6 +485,11 @@ module pdu_slice
     .merge_crc        (merge_crc),
     .header_taken     (header_taken),
     .header_bytes     (header_bytes),
+    .ring_cons        (ring_cons),
+    .ring_slots_log2  (ring_slots_log2),
+    .ring_dropped     (ring_dropped),
+    .cmd_rewrite      (cmd_rewrite),
+    .cmd_conn         (window_conn),
     .pool_write       (pool_write),
     .pool_write_slot  (pool_write_slot),
     .pool_write_data  (pool_write_data),
@@ -633,6 +642,7 @@ module pdu_slice
     .ring_slots_log2   (ring_slots_log2),
     .ring_cons         (ring_cons),
     .ring_prod         (ring_prod),
+    .ring_dropped      (ring_dropped),
     .header_bytes      (header_bytes),
     .header_taken      (header_taken),
     .pl_valid          (pl_valid),

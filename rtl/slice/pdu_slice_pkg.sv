@@ -57,6 +57,7 @@ package pdu_slice_pkg;
   localparam logic [3:0] WHY_BOUNDS   = 4'd5;
   localparam logic [3:0] WHY_RUN_SIZE = 4'd6;
   localparam logic [3:0] WHY_TAG_MISS = 4'd7;
+  localparam logic [3:0] WHY_RING     = 4'd8;
   localparam logic [3:0] WHY_CTRL_BIG = 4'd9;
 
   // COUNTER INDICES
