@@ -135,10 +135,11 @@ The engine delivers the payload of each connection's TCP stream in segments of a
 bytes, each segment as consecutive beats on the slice's ``rxN_`` port. It delivers bytes in
 order where it can, and it may deliver a later segment before an earlier one.
 
-* A refusal on ``rxN_refuse_`` reports a segment that the block did not take and that left the
-  connection unchanged. The engine keeps the refused bytes and delivers them again, in order,
-  once every byte before them has been accepted. The bytes may come back cut into different
-  segments.
+* A refusal on ``rxN_refuse_`` reports bytes that the block did not take and that left the
+  connection as it stood before them. They are a whole segment or, for reason 8, the tail of a
+  segment from a control PDU's first byte, and the segment's earlier bytes were then taken. The
+  engine keeps the refused bytes and delivers them again, in order, once every byte before them
+  has been accepted. The bytes may come back cut into different segments.
 * Bytes that the block has accepted must not be delivered again. A segment that overlaps
   accepted bytes is dropped with a NOT_PLACED event (reason 2), and any new bytes in it are lost.
 * The engine sends segments only for connections that the host has opened. Segments for a
@@ -157,7 +158,8 @@ Duties of the host
 * Read a ring slot only after its CTRL event, and release slots by advancing RING_CONS once
   their PDUs have been read. A slot taken by a control PDU that an rx reset cut short gets no
   CTRL event and is released with the others. A full ring stalls the slice, and through the FIFO
-  its rx port.
+  its rx port, while every PDU that holds a slot can complete. A control PDU that would wait on
+  a PDU that needs a later segment is refused instead, and the TCP engine delivers it again.
 * Set a slice's ring registers before opening its first connection, and leave them unchanged
   while any connection of the slice is open.
 * Keep taking events. A full event queue stalls every slice that has an event to send.

@@ -37,10 +37,10 @@ rxN_bytes          in    6      rx_clkN    south   valid bytes in the beat, 1 to
 rxN_conn           in    8      rx_clkN    south   connection within the slice, sampled on the first beat
 rxN_seq            in    32     rx_clkN    south   TCP sequence number of the segment's first byte, sampled on
                                                    the first beat
-rxN_refuse_valid   out   1      rx_clkN    south   one-cycle pulse, a segment was refused
+rxN_refuse_valid   out   1      rx_clkN    south   one-cycle pulse, bytes of a segment were refused
 rxN_refuse_conn    out   8      rx_clkN    south   connection of the refused segment
-rxN_refuse_seq     out   32     rx_clkN    south   sequence number of the refused segment's first byte
-rxN_refuse_len     out   16     rx_clkN    south   length of the refused segment in bytes
+rxN_refuse_seq     out   32     rx_clkN    south   sequence number of the first refused byte
+rxN_refuse_len     out   16     rx_clkN    south   number of refused bytes
 plN_valid          out   1      core_clk   north   placement write valid
 plN_ready          in    1      core_clk   north   DMA accepts the write
 plN_addr           out   64     core_clk   north   host byte address of lane 0
@@ -190,7 +190,9 @@ segment's first, and that does not continue a segment accepted since the last re
 accepted and dropped. This lets the sender finish a segment cut by a reset.
 
 A refusal is a one-cycle pulse of ``rx_refuse_valid`` with the connection, sequence number and
-length of the refused segment. The fields hold their value until the next pulse. Refusals of a
+length of the refused bytes. These are the whole segment, except after a control PDU refused for
+a full ring (reason 8), where they run from that PDU's first byte to the segment's end and the
+bytes before it have been taken. The fields hold their value until the next pulse. Refusals of a
 slice are reported in the order the slice made them. A refusal crosses from the core clock
 with a handshake, so the slice's pipeline waits if it refuses again before the previous one has
 crossed (about four rx cycles).
@@ -249,6 +251,7 @@ DONE             tag                     0                              just pas
 HDR_DIGEST       0                       0                              the PDU's first byte
 NOT_PLACED       0                       segment length                 the segment's first byte
 (1, 2, 3, 6)
+NOT_PLACED (8)   0                       bytes refused                  the first byte refused
 NOT_PLACED       tag                     the PDU's data length          first byte of the segment in which
 (4, 5, 7, 9)                                                            the PDU was stopped
 ABORTED          0                       bytes of the segment taken     the segment's first byte
@@ -283,6 +286,8 @@ Reason  Meaning
         buffer length
 6       the run would reach 64 KiB (refused)
 7       tag miss (entry invalid, or owned by another slice or connection)
+8       control PDU that found the ring full while another control PDU with
+        a slot waits for a later segment (refused from its first byte)
 9       control PDU over 256 bytes, digests and padding included
 ======= ====================================================================
 
@@ -442,6 +447,12 @@ Event against placement
   An rx reset raises ABORTED once the pieces popped before its hold are framed. The events of the
   PDUs that the aborted segment framed before the hold (DONE, CTRL and NOT_PLACED) can therefore
   come before or after ABORTED, and that order is free.
+
+Control header and a full ring
+  A control PDU whose header ends with no free slot, counting the control headers ahead of it,
+  waits for one if no other control PDU with a slot waits for a later segment of its connection.
+  Otherwise it is refused from its first byte with reason 8, so the slice never waits on a
+  segment that is queued behind the wait.
 
 RING_CONS write during a ring-full stall
   The write is accepted and answered while the slice is stalled. The stall ends after the write

@@ -353,13 +353,19 @@ toggle handshake, one refusal at a time, and the pipeline waits at the next refu
 previous one has crossed (about four rx_clk cycles). On the rx side a refusal is a one-cycle
 pulse of ``rx_refuse_valid``. An rx reset drops a refusal that has not yet crossed.
 
+A control PDU refused for a full ring (reason 8, see Control ring) is refused when its header
+ends, together with the rest of its segment. The PDUs of the segment before it are processed as
+usual, the context is written back at the refused PDU's first byte, and the refusal reports the
+bytes from that byte to the segment's end. When the PDU is the first of its segment, as it is when
+its header was held in the pool, the whole segment is refused and its context is left unchanged.
+
 A refused segment that read its context leaves the framer holding that context unchanged. When
 it retires with no other segment of the slice in flight, the FIFO head takes the connection's
 expected sequence back from its record, so the next in-order segment continues the framer's state
 without a context read. That segment then takes one cycle more than it would have without the
 refusal, for the framer's sequence compare after a segment that was not processed, instead of
 the two cycles of a context read and its landing. Any other segment after a refusal reads its
-context as usual.
+context as usual, and so does every segment after a refusal for a full ring.
 
 PDUs
 ----
@@ -419,13 +425,21 @@ Each slice has one control ring in host memory, set by RING_BASE and RING_SLOTS_
 so a full ring (RING_PROD - RING_CONS = slots, modulo 2^13) is told apart from an empty one.
 
 A control PDU is written whole into the slot at ``RING_BASE + (RING_PROD mod slots) x 256``. The
-slot holds the header without its digest, then the data without padding or digest. Before the
-first write of a control PDU the slice waits while the ring is full, and its pipeline stalls
-meanwhile. Host writes to RING_CONS are accepted during the stall, and the stall ends once the
-new value leaves a free slot. RING_PROD advances by one with the PDU's first write, so it counts
-the slots taken. When the last write of the PDU has completed its handshake, a CTRL event gives
-the slot index and the bytes written. A control PDU whose whole length is over 256 bytes is not
-placed and gives NOT_PLACED reason 9, and RING_PROD does not move.
+slot holds the header without its digest, then the data without padding or digest. RING_PROD
+advances by one with the PDU's first write, so it counts the slots taken. When the last write of
+the PDU has completed its handshake, a CTRL event gives the slot index and the bytes written. A
+control PDU whose whole length is over 256 bytes is not placed and gives NOT_PLACED reason 9, and
+RING_PROD does not move.
+
+When a control PDU's header ends, the slice counts the free slots less one for each control
+header ahead of it in the slice. If none is left and no other control PDU that holds a slot is
+waiting for a later segment of its connection, the PDU waits for a slot and the pipeline stalls
+meanwhile. Host writes to RING_CONS are accepted during the stall, and the stall ends once the new
+value leaves a free slot. Otherwise the PDU is refused from its first byte (NOT_PLACED reason 8,
+see Refusals), because the segment that the other PDU waits for could sit behind the stall. A
+control PDU counts as waiting from the end of a segment that ends inside it, after its header,
+until a segment completes it or a teardown, a close or an open writes its context. A segment cut
+short by an rx reset leaves every PDU waiting or not as it was before that segment.
 
 The host reads a slot once its CTRL event has arrived and releases slots by advancing RING_CONS
 towards RING_PROD. A control PDU cut short by an rx reset keeps its slot without a CTRL event,
