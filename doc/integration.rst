@@ -74,18 +74,39 @@ Port budgets
 Budgets count from the mean clock arrival at the block's ports. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output is loaded with 4 fF.
 
-=============================== ========== =========== ======================= =====================
-Ports                           Clock      External    Left inside the block   Period
-=============================== ========== =========== ======================= =====================
-``rxN_`` inputs and ready       rx_clkN    1.15 ns     1.41 ns                 2.56 ns
-output
-``plN_`` outputs and ready      core_clk   355 ps      354 ps                  709 ps
-input
-``ev_`` outputs and ready       core_clk   320 ps      389 ps                  709 ps
-input
-``s_axi_`` inputs and outputs   cfg_clk    570 ps      848 ps                  1.418 ns
-``cfg_phase``                   core_clk   570 ps      139 ps                  709 ps
-=============================== ========== =========== ======================= =====================
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External
+     - Left inside the block
+     - Period
+   * - ``rxN_`` inputs and ready output
+     - rx_clkN
+     - 1.15 ns
+     - 1.41 ns
+     - 2.56 ns
+   * - ``plN_`` outputs and ready input
+     - core_clk
+     - 355 ps
+     - 354 ps
+     - 709 ps
+   * - ``ev_`` outputs and ready input
+     - core_clk
+     - 320 ps
+     - 389 ps
+     - 709 ps
+   * - ``s_axi_`` inputs and outputs
+     - cfg_clk
+     - 570 ps
+     - 848 ps
+     - 1.418 ns
+   * - ``cfg_phase``
+     - core_clk
+     - 570 ps
+     - 139 ps
+     - 709 ps
 
 Because ``pl_ready`` and ``ev_ready`` arrive late, the block takes each into the load enable of a
 two-entry register stage and nowhere else. For ``pl0_`` to ``pl3_`` that stage is the lane's relay,
@@ -96,16 +117,21 @@ and for ``pl4_`` to ``pl7_`` it is the slice's own output buffer.
 Pin sides
 =========
 
-==================================================== ========================================================
-Ports                                                Side
-==================================================== ========================================================
-``rxN_``, ``rx_clkN``, ``rx_rst_nN``                  south, under lane N
-``core_clk``, ``core_rst_n``                          south, at the middle
-``scan_clk``, ``scan_en``, ``test_mode``,             south, on either side of ``core_clk``
-``scan_in``, ``scan_out``
-``plN_``                                              north, above lane N
-``ev_``, ``s_axi_``, ``cfg_phase``, ``cfg_rst_n``     east
-==================================================== ========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+   * - ``rxN_``, ``rx_clkN``, ``rx_rst_nN``
+     - south, under lane N
+   * - ``core_clk``, ``core_rst_n``
+     - south, at the middle
+   * - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south, on either side of ``core_clk``
+   * - ``plN_``
+     - north, above lane N
+   * - ``ev_``, ``s_axi_``, ``cfg_phase``, ``cfg_rst_n``
+     - east
 
 Lanes are numbered from west to east, and lane N holds slice N in the south row and slice N+4
 in the north row. Slices 0 to 3 take their segments from the south edge directly, and slices 4 to

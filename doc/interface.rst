@@ -242,21 +242,41 @@ Bits       Field         Meaning
 [127:96]   offset        DONE: buffer offset just past the PDU's data. Zero for other types
 ========== ============= =========================================================================
 
-================ ======================= ============================== ===================================
-Type             Tag [31:21]             Length [63:32]                 Sequence [95:64]
-================ ======================= ============================== ===================================
-DONE             tag                     0                              just past the PDU
-HDR_DIGEST       0                       0                              the PDU's first byte
-NOT_PLACED       0                       segment length                 the segment's first byte
-(1, 2, 3, 6)
-NOT_PLACED       tag                     the PDU's data length          first byte of the segment in which
-(4, 5, 7, 9)                                                            the PDU was stopped
-ABORTED          0                       bytes of the segment taken     the segment's first byte
-                                         before the abort
-CTRL             0                       slot index in [43:32], bytes   the PDU's first byte
-                                         written in [59:48]
-CLOSED           0                       0                              0
-================ ======================= ============================== ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Tag [31:21]
+     - Length [63:32]
+     - Sequence [95:64]
+   * - DONE
+     - tag
+     - 0
+     - just past the PDU
+   * - HDR_DIGEST
+     - 0
+     - 0
+     - the PDU's first byte
+   * - NOT_PLACED (1, 2, 3, 6)
+     - 0
+     - segment length
+     - the segment's first byte
+   * - NOT_PLACED (4, 5, 7, 9)
+     - tag
+     - the PDU's data length
+     - first byte of the segment in which the PDU was stopped
+   * - ABORTED
+     - 0
+     - bytes of the segment taken before the abort
+     - the segment's first byte
+   * - CTRL
+     - 0
+     - slot index in [43:32], bytes written in [59:48]
+     - the PDU's first byte
+   * - CLOSED
+     - 0
+     - 0
+     - 0
 
 A NOT_PLACED event with reason 7 that a later segment of the PDU raises (the tag found invalid
 at its new lookup) gives in its length field the data still to come at that segment's first
@@ -468,30 +488,34 @@ Timing seen at the ports
 The bounds below are derived in the specification and hold for ``DATA_BYTES`` = 32 unless
 noted.
 
-==================================================== ================================================
-Measure                                              Bound
-==================================================== ================================================
-header's last beat accepted at ``rxN`` to first      17 core cycles for slices 4 to 7 and 18 for
-placement write valid at ``plN``                     slices 0 to 3, whose writes pass the relay,
-                                                     with the slice idle ahead of the header and
-                                                     under any tag contention, at either
-                                                     ``DATA_BYTES``; without contention 14 and 15
-                                                     for a C2HData header with its digest in a
-                                                     segment's first beat, one more each with
-                                                     ``DATA_BYTES`` = 16
-the same for a header that begins after a PDU        21 core cycles under full tag contention, 22
-boundary inside its segment's first piece            for slices 0 to 3
-stopped slice's first beat accepted to its           4 core cycles
-context read
-first beat of a one-beat data PDU accepted at a      as for a running slice: 17 core cycles for
-stopped slice to its first placement write valid     slices 4 to 7, 18 for slices 0 to 3
-tag lookup wait at the tag unit                      8 core cycles
-host tag command wait for a table cycle              65 core cycles
-``core_rst_n`` release to ``gate_open`` and          2,100 core cycles
-``rxN_ready``
-``core_rst_n`` falling to ``rxN_ready`` low           13.35 ns (8 core periods and 3 rx_clk periods)
-``core_rst_n`` minimum low time                      20 core cycles (14.18 ns)
-``core_rst_n`` sampled low to ``plN_valid`` and       5 core cycles
-``ev_valid`` low
-``rx_rst_nN`` release to ``rxN_ready``               8 rx_clk cycles
-==================================================== ================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Bound
+   * - header's last beat accepted at ``rxN`` to first placement write valid at ``plN``
+     - 17 core cycles for slices 4 to 7 and 18 for slices 0 to 3, whose writes pass the relay, with
+       the slice idle ahead of the header and under any tag contention, at either ``DATA_BYTES``;
+       without contention 14 and 15 for a C2HData header with its digest in a segment's first beat,
+       one more each with ``DATA_BYTES`` = 16
+   * - the same for a header that begins after a PDU boundary inside its segment's first piece
+     - 21 core cycles under full tag contention, 22 for slices 0 to 3
+   * - stopped slice's first beat accepted to its context read
+     - 4 core cycles
+   * - first beat of a one-beat data PDU accepted at a stopped slice to its first placement write
+       valid
+     - as for a running slice: 17 core cycles for slices 4 to 7, 18 for slices 0 to 3
+   * - tag lookup wait at the tag unit
+     - 8 core cycles
+   * - host tag command wait for a table cycle
+     - 65 core cycles
+   * - ``core_rst_n`` release to ``gate_open`` and ``rxN_ready``
+     - 2,100 core cycles
+   * - ``core_rst_n`` falling to ``rxN_ready`` low
+     - 13.35 ns (8 core periods and 3 rx_clk periods)
+   * - ``core_rst_n`` minimum low time
+     - 20 core cycles (14.18 ns)
+   * - ``core_rst_n`` sampled low to ``plN_valid`` and ``ev_valid`` low
+     - 5 core cycles
+   * - ``rx_rst_nN`` release to ``rxN_ready``
+     - 8 rx_clk cycles

@@ -312,23 +312,24 @@ A segment belongs to one connection of the slice (``rx_conn``) and starts at the
 sequence number ``rx_seq``. Sequence numbers are compared modulo 2^32. A segment is handled by
 the first rule that matches.
 
-=============================================== ==============================================================
-Segment                                         Handling
-=============================================== ==============================================================
-connection closed                               dropped, CNT_CLOSED_DROP counted, no event, not refused
-``rx_seq`` equal to the expected sequence,      refused, NOT_PLACED reason 3
-the connection holds no pool slot and none is
-free
-starts before the expected sequence, or         not placed, NOT_PLACED reason 2, not refused (its bytes were
-overlaps bytes already taken (an in-order       delivered before)
-segment that reaches into the open run
-included)
-``rx_seq`` equal to the expected sequence       processed in order
-starts after the expected sequence and fits     placed at once and added to the run (see below)
-the run rules
-any other out-of-order segment                  refused, NOT_PLACED reason 1 (reason 6 when only the run's
-                                                length limit stops it)
-=============================================== ==============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Handling
+   * - connection closed
+     - dropped, CNT_CLOSED_DROP counted, no event, not refused
+   * - ``rx_seq`` equal to the expected sequence, the connection holds no pool slot and none is free
+     - refused, NOT_PLACED reason 3
+   * - starts before the expected sequence, or overlaps bytes already taken (an in-order segment
+       that reaches into the open run included)
+     - not placed, NOT_PLACED reason 2, not refused (its bytes were delivered before)
+   * - ``rx_seq`` equal to the expected sequence
+     - processed in order
+   * - starts after the expected sequence and fits the run rules
+     - placed at once and added to the run (see below)
+   * - any other out-of-order segment
+     - refused, NOT_PLACED reason 1 (reason 6 when only the run's length limit stops it)
 
 Refusals
 --------
@@ -1041,20 +1042,22 @@ The spine is sized from the nets that cross its busiest cut, between the east pa
 the center column. The horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 =
 36.5 tracks per um, 25.5 at 70% use. M2 is left to the repeaters.
 
-==================================================================== =========
-Nets across the east cut of the spine                                Count
-==================================================================== =========
-4 slices x 203 own nets (lookup request 20, tag response, hit and    812
-fence acknowledge 3, events 130, host request, acknowledge and read
-data 34, gate 12, gated clock 1, rx clock to its root mux and back
-and rx reset 3)
-shared nets (tag response address and length 96, fence request and   153
-tag 12, host write bus 41, ``gate_open``, core reset, scan enable
-and test mode 4)
-``ev_`` port path 130, ``s_axi_`` port path 146, ``cfg_phase`` and   278
-``cfg_rst_n`` 2
-total                                                                1,243
-==================================================================== =========
+.. list-table::
+   :header-rows: 1
+
+   * - Nets across the east cut of the spine
+     - Count
+   * - 4 slices x 203 own nets (lookup request 20, tag response, hit and fence acknowledge 3, events
+       130, host request, acknowledge and read data 34, gate 12, gated clock 1, rx clock to its root
+       mux and back and rx reset 3)
+     - 812
+   * - shared nets (tag response address and length 96, fence request and tag 12, host write bus 41,
+       ``gate_open``, core reset, scan enable and test mode 4)
+     - 153
+   * - ``ev_`` port path 130, ``s_axi_`` port path 146, ``cfg_phase`` and ``cfg_rst_n`` 2
+     - 278
+   * - total
+     - 1,243
 
 At 25.5 nets per um the spine must be 1,232 / 25.5 = 48.3 um wide, so we take 49 um, above the
 45 um floor. The tag
