@@ -244,22 +244,6 @@ Bits       Field         Meaning
 [127:96]   offset        DONE: buffer offset just past the PDU's data. Zero for other types
 ========== ============= =========================================================================
 
-Type             Tag [31:21]             Length [63:32]                 Sequence [95:64]
-================ ======================= ============================== ===================================
-DONE             tag                     0                              just past the PDU
-HDR_DIGEST       0                       0                              the PDU's first byte
-NOT_PLACED       0                       segment length                 the segment's first byte
-(1, 2, 3, 6)
-NOT_PLACED (8)   0                       bytes refused                  the first byte refused
-NOT_PLACED       tag                     the PDU's data length          first byte of the segment in which
-(4, 5, 7, 9)                                                            the PDU was stopped
-ABORTED          0                       bytes of the segment taken     the segment's first byte
-                                         before the abort
-CTRL             0                       slot index in [43:32], bytes   the PDU's first byte
-                                         written in [59:48]
-CLOSED           0                       0                              0
-================ ======================= ============================== ===================================
-=======
 .. list-table::
    :header-rows: 1
 
