@@ -2282,6 +2282,7 @@ module pdu_tb;
       errors_run_limit(6);
       errors_ring_size(7);
     join
+    context_rows_errors();
   endtask
 
   // TEST: OUT OF ORDER
@@ -3988,6 +3989,7 @@ module pdu_tb;
       reset_min_rx(6);
       reset_min_rx(7);
     join
+    stop_rx_reset(3);
   endtask
 
   // TEST: CORE RESET
@@ -4647,6 +4649,252 @@ module pdu_tb;
     end
     for (int s = 0; s < SLICES; s++) foreach (streams[s][i]) streams[s][i].commands_left = 0;
     run_streams(200000, "traffic after random resets");
+  endtask
+
+  // TEST: CONTEXT ROW CASES
+  // Row of a stopped PDU
+  task automatic expect_skip_row(int slice, int conn, longint unsigned left, string rule);
+    bit [191:0] row;
+    bit [31:0]  expected;
+    ctx_read(slice, conn, row);
+    expected = models[slice].conns[conn].expected;
+    if (row[66:64] != 3'd5 || row[88:67] != left[21:0] || row[110:89] != 22'(left[31:22]) || row[63:32] != 0 ||
+        row[31:0] != expected)
+      bench_error($sformatf("%s: slice %0d conn %0d row reads exp=0x%08h sec=%0d left=%0d off=%0d crc=0x%08h, expected exp=0x%08h sec=5 left=%0d off=%0d crc=0",
+                            rule, slice, conn, row[31:0], row[66:64], row[88:67], row[110:89], row[63:32], expected,
+                            left[21:0], left[31:22]));
+  endtask
+
+  // Invalid entry for an unused tag
+  task automatic empty_tag(int slice, int conn, output int tag);
+    tag = next_tag;
+    next_tag = (next_tag + 1) % 2048;
+    tag_write(tag, 64'h0000_0BAD_0000_0000 + 64'h1_0000 * tag, 64'h1000, slice, conn, 0);
+  endtask
+
+  // Stop found by a segment's last record
+  task automatic stop_row_short(int slice);
+    string        rule;
+    directed_conn c;
+    int           tag;
+    int           miss;
+    int           start;
+    bit [63:0]    base;
+    rule = "stopped PDU, row of the segment that finds the stop";
+    open_directed(slice, 200, 0, 1, 0, c);
+    buffer_tag(slice, 200, 64'h1000, tag, base);
+    empty_tag(slice, 200, miss);
+    start = c.data_pdu(miss, 0, 300);
+    send(c.take(start + c.header_size() + 3));
+    wait_slice_quiet(slice, 3000, rule);
+    expect_skip_row(slice, 200, c.stream.size() - c.sent, $sformatf("%s, tag miss", rule));
+    void'(c.data_pdu(tag, 0, 80));
+    send_rest(c, 200);
+    wait_slice_quiet(slice, 3000, rule);
+
+    // buffer shorter than the data
+    open_directed(slice, 201, 1, 1, 0, c);
+    buffer_tag(slice, 201, 150, tag, base);
+    start = c.data_pdu(tag, 0, 300);
+    send(c.take(start + c.header_size() + 9));
+    wait_slice_quiet(slice, 3000, rule);
+    expect_skip_row(slice, 201, c.stream.size() - c.sent, $sformatf("%s, short buffer", rule));
+    void'(c.data_pdu(tag, 0, 100));
+    send_rest(c, 160);
+    wait_slice_quiet(slice, 3000, rule);
+  endtask
+
+  // Stop found early in a long segment
+  task automatic stop_row_crc(int slice);
+    string        rule;
+    directed_conn c;
+    int           tag;
+    int           miss;
+    int           start;
+    bit [63:0]    base;
+    rule = "stopped PDU, row after a long segment";
+    open_directed(slice, 202, 0, 1, 1, c);
+    buffer_tag(slice, 202, 64'h1000, tag, base);
+    empty_tag(slice, 202, miss);
+    start = c.data_pdu(miss, 0, 600);
+    send(c.take(start + c.header_size() + 200));
+    wait_slice_quiet(slice, 3000, rule);
+    expect_skip_row(slice, 202, c.stream.size() - c.sent, rule);
+    void'(c.data_pdu(tag, 0, 90));
+    send_rest(c, 250);
+    wait_slice_quiet(slice, 3000, rule);
+  endtask
+
+  // Stop of another connection, then the tag made valid
+  task automatic stop_other_conn(int slice);
+    string        rule;
+    directed_conn a;
+    directed_conn b;
+    int           tag_a;
+    int           miss_b;
+    int           start;
+    bit [63:0]    base;
+    rule = "stopped PDU beside a stop of another connection";
+    open_directed(slice, 203, 0, 1, 0, a);
+    open_directed(slice, 204, 0, 0, 1, b);
+    empty_tag(slice, 203, tag_a);
+    empty_tag(slice, 204, miss_b);
+    start = a.data_pdu(tag_a, 0, 300);
+    send(a.take(start + a.header_size() + 3));
+    wait_slice_quiet(slice, 3000, rule);
+    void'(b.data_pdu(miss_b, 0, 120));
+    send(b.take(b.left()));
+    wait_slice_quiet(slice, 3000, rule);
+
+    base = next_buffer + random.range(0, 31);
+    next_buffer += 64'h3000;
+    tag_write(tag_a, base, 64'h1000, slice, 203);
+    send_rest(a, 128);
+    wait_slice_quiet(slice, 3000, rule);
+    void'(a.data_pdu(tag_a, 0, 70));
+    send(a.take(a.left()));
+    wait_slice_quiet(slice, 3000, rule);
+  endtask
+
+  // Miss found by the record that ends the PDU
+  task automatic stop_at_pdu_end(int slice);
+    string        rule;
+    directed_conn c;
+    int           tag;
+    int           miss;
+    bit [63:0]    base;
+    rule = "stopped PDU ending in the record that stops it";
+    open_directed(slice, 205, 1, 1, 0, c);
+    buffer_tag(slice, 205, 64'h1000, tag, base);
+    empty_tag(slice, 205, miss);
+    void'(c.data_pdu(miss, 0, 3));
+    void'(c.data_pdu(tag, 0, 107));
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, rule);
+
+    // NVMe/TCP
+    open_directed(slice, 206, 0, 1, 0, c);
+    buffer_tag(slice, 206, 64'h1000, tag, base);
+    empty_tag(slice, 206, miss);
+    void'(c.data_pdu(miss, 0, 4));
+    void'(c.data_pdu(tag, 0, 200));
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, rule);
+  endtask
+
+  // Close and open inside a stopped PDU
+  task automatic stop_reopen(int slice);
+    string        rule;
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    byte_queue_t  pdu;
+    byte_queue_t  data;
+    rule = "stopped PDU, then close and open";
+    open_directed(slice, 207, 0, 1, 0, c);
+    buffer_tag(slice, 207, 64'h1000, tag, base);
+    pdu = pdu_builder::nvme_header(random, 8'h07, 8'd28, 32'd28 + 32'h40_0064, tag, 32'h0, 32'h40_0064, 1);
+    data = pdu_builder::fill(random, 6);
+    foreach (data[i]) pdu.push_back(data[i]);
+    void'(c.add(pdu));
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, rule);
+    ctx_close(slice, 207);
+    open_directed(slice, 207, 0, 1, 0, c);
+    void'(c.data_pdu(tag, 0, 60));
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, rule);
+    ctx_check(slice, 207);
+  endtask
+
+  // Stopped PDU with more than 4 MiB left
+  task automatic stop_long_skip(int slice);
+    string        rule;
+    directed_conn c;
+    int           tag;
+    bit [63:0]    base;
+    byte_queue_t  pdu;
+    byte_queue_t  data;
+    rule = "stopped PDU with more than 4 MiB left";
+    open_directed(slice, 208, 0, 1, 0, c);
+    buffer_tag(slice, 208, 64'h1000, tag, base);
+    pdu = pdu_builder::nvme_header(random, 8'h07, 8'd28, 32'd28 + 32'h40_0258, tag, 32'h0, 32'h40_0258, 1);
+    data = pdu_builder::fill(random, 10);
+    foreach (data[i]) pdu.push_back(data[i]);
+    void'(c.add(pdu));
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, rule);
+    expect_skip_row(slice, 208, 64'h40_024E, rule);
+    ctx_close(slice, 208);
+  endtask
+
+  // Stop cut by an rx reset
+  task automatic stop_rx_reset(int slice);
+    string         rule;
+    directed_conn  c;
+    segment_item   again;
+    segment_item   item;
+    expected_event early [$];
+    int            tag;
+    int            cycles;
+    bit [63:0]     base;
+    bit [3:0]      kinds [3];
+    rule = "stopped PDU cut by an rx reset";
+    open_directed(slice, 209, 1, 0, 0, c);
+    buffer_tag(slice, 209, 64'h1000, tag, base);
+    void'(c.data_pdu(tag, 0, 13));
+    void'(c.data_pdu(tag, 13, 20));
+    void'(c.control_pdu(8'h21, 300));
+    again = c.take(c.left());
+    item = new(again.slice, again.conn, again.seq);
+    item.bytes = again.bytes;
+    item.modeled = 0;
+
+    // The cut pass may report the PDUs it finished before the reset, so their events are optional and are
+    // counted only when seen.
+    kinds = '{EV_DONE, EV_DONE, EV_NOT_PLACED};
+    foreach (kinds[i]) begin
+      expect_event_of(slice, 209, kinds[i], 1, "cut pass");
+      early.push_back(pending_events[slice][$]);
+    end
+    memory.tolerate[slice] = 1;
+    send_paused(item, 6);
+    core_wait(40);
+    expect_aborted(slice, 209, 1, item.seq, 0, item);
+    models[slice].counts[CNT_ABORTED]++;
+    rx_reset_pulse(slice, RX_RESET_MIN);
+    rx_reset_recover(slice, cycles);
+    wait_slice_quiet(slice, 3000, rule);
+    core_wait(40);
+    foreach (early[i]) begin
+      bit waiting;
+      waiting = 0;
+      foreach (pending_events[slice][j]) if (pending_events[slice][j] == early[i]) waiting = 1;
+      if (waiting) continue;
+      models[slice].counts[early[i].value[3:0] == EV_DONE ? CNT_DONE : CNT_NOT_PLACED]++;
+    end
+    for (int j = pending_events[slice].size() - 1; j >= 0; j--) begin
+      bit mine;
+      mine = 0;
+      foreach (early[i]) if (pending_events[slice][j] == early[i]) mine = 1;
+      if (mine) pending_events[slice].delete(j);
+    end
+
+    send(again);
+    wait_slice_quiet(slice, 3000, rule);
+    memory.tolerate[slice] = 0;
+    ctx_check(slice, 209);
+  endtask
+
+  task automatic context_rows_errors();
+    fork
+      stop_row_short(0);
+      stop_row_crc(1);
+      stop_other_conn(2);
+      stop_at_pdu_end(3);
+      stop_reopen(4);
+      stop_long_skip(5);
+    join
   endtask
 
   // TEST: WORKLOAD
