@@ -2500,6 +2500,7 @@ module pdu_tb;
     run_streams(300000, "out-of-order streams");
     ooo_refused_speculative(1);
     ooo_refused_speculative(6);
+    context_rows_ooo();
   endtask
 
 
@@ -4886,6 +4887,48 @@ module pdu_tb;
     ctx_check(slice, 209);
   endtask
 
+  // Run start after in-order data
+  task automatic run_start_moves(int slice, bit other_first);
+    string        rule;
+    directed_conn c;
+    directed_conn other;
+    int           tag;
+    int           other_tag;
+    int           data_start;
+    bit [63:0]    base;
+    bit [191:0]   row;
+    rule = other_first ? "run start after in-order data, another connection between" :
+                         "run start after in-order data, run extended first";
+    open_directed(slice, 210, 0, 0, other_first, c);
+    open_directed(slice, 211, 1, 1, 1, other);
+    buffer_tag(slice, 210, 64'h2000, tag, base);
+    buffer_tag(slice, 211, 64'h1000, other_tag, base);
+    data_start = c.data_pdu(tag, 100, 3000) + c.header_size();
+    void'(c.data_pdu(tag, 3100, 40));
+    send(c.take(data_start + 100));
+    send(c.piece(data_start + 1000, 100));
+    send(c.piece(data_start + 100, 200));
+    wait_slice_quiet(slice, 3000, rule);
+    ctx_read(slice, 210, row);
+    if (row[143:128] != 16'd700 || row[159:144] != 16'd100)
+      bench_error($sformatf("%s: slice %0d row reads run start %0d length %0d, expected 700 and 100", rule, slice,
+                            row[143:128], row[159:144]));
+
+    if (other_first) begin
+      void'(other.data_pdu(other_tag, 0, 150));
+      send(other.take(other.left()));
+      send(c.piece(data_start + 300, 700));
+      send(c.piece(data_start + 1100, c.stream.size() - data_start - 1100));
+    end else begin
+      send(c.piece(data_start + 1100, 500));
+      send(c.piece(data_start + 300, 700));
+      send(c.piece(data_start + 1600, c.stream.size() - data_start - 1600));
+    end
+    c.sent = c.stream.size();
+    wait_slice_quiet(slice, 3000, rule);
+    ctx_check(slice, 210);
+  endtask
+
   task automatic context_rows_errors();
     fork
       stop_row_short(0);
@@ -4894,6 +4937,13 @@ module pdu_tb;
       stop_at_pdu_end(3);
       stop_reopen(4);
       stop_long_skip(5);
+    join
+  endtask
+
+  task automatic context_rows_ooo();
+    fork
+      run_start_moves(2, 1);
+      run_start_moves(3, 0);
     join
   endtask
 
