@@ -4929,6 +4929,53 @@ module pdu_tb;
     ctx_check(slice, 210);
   endtask
 
+  // Teardown on an idle slice
+  task automatic teardown_idle(int slice);
+    string        rule;
+    directed_conn c;
+    int           tag;
+    int           start;
+    bit [63:0]    base;
+    rule = "teardown, then open on an idle slice";
+    open_directed(slice, 212, 0, 1, 1, c);
+    buffer_tag(slice, 212, 64'h1000, tag, base);
+    void'(c.data_pdu(tag, 0, 40));
+    start = c.data_pdu(tag, 40, 100, 1);
+    send(c.take(start + c.header_size() + 2));
+    wait_slice_quiet(slice, 3000, rule);
+    core_wait(64);
+    // gate_busy is no port of the block, so it is read at the slice's pin inside the top
+    if (dut.gate_busy[slice] !== 1'b0)
+      bench_error($sformatf("%s: slice %0d gate_busy is %b with nothing in flight", rule, slice, dut.gate_busy[slice]));
+
+    open_directed(slice, 212, 0, 1, 1, c);
+    void'(c.data_pdu(tag, 140, 50));
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, rule);
+    ctx_check(slice, 212);
+  endtask
+
+  // Teardown with the next segment in flight
+  task automatic teardown_closed_drop(int slice);
+    string        rule;
+    directed_conn c;
+    int           tag;
+    int           start;
+    bit [31:0]    value;
+    bit [63:0]    base;
+    rule = "teardown with the next segment in flight";
+    open_directed(slice, 213, 1, 1, 0, c);
+    buffer_tag(slice, 213, 64'h1000, tag, base);
+    start = c.data_pdu(tag, 0, 100, 1);
+    send(c.take(c.header_size()));
+    send(c.take(40));
+    wait_slice_quiet(slice, 3000, rule);
+    reg_read(window(slice, WIN_COUNTERS + 4 * CNT_CLOSED_DROP), value);
+    if (value != models[slice].counts[CNT_CLOSED_DROP])
+      bench_error($sformatf("%s: slice %0d CNT_CLOSED_DROP reads %0d, expected %0d", rule, slice, value,
+                            models[slice].counts[CNT_CLOSED_DROP]));
+  endtask
+
   task automatic context_rows_errors();
     fork
       stop_row_short(0);
@@ -4937,6 +4984,8 @@ module pdu_tb;
       stop_at_pdu_end(3);
       stop_reopen(4);
       stop_long_skip(5);
+      teardown_idle(6);
+      teardown_closed_drop(7);
     join
   endtask
 
