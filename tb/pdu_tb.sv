@@ -3484,6 +3484,7 @@ module pdu_tb;
       order_fifo_full(1);
       run_streams(300000, "order streams");
     join
+    context_rows_order();
   endtask
 
   // TEST: TAGS
@@ -4993,6 +4994,65 @@ module pdu_tb;
     fork
       run_start_moves(2, 1);
       run_start_moves(3, 0);
+    join
+  endtask
+
+  // Context read beside the write buffer's drain
+  task automatic read_beside_drain(int slice, int trial, int first_length, int hold_after, output bit failed);
+    string        rule;
+    directed_conn a;
+    directed_conn b;
+    segment_item  first;
+    int           tag_a;
+    int           tag_b;
+    bit [63:0]    base;
+    rule = $sformatf("context read beside the drain, slice %0d trial %0d", slice, trial);
+    open_directed(slice, 214 + 2 * trial, 0, 1, 1, a);
+    open_directed(slice, 215 + 2 * trial, 1, 0, 0, b);
+    buffer_tag(slice, a.conn, 64'h1000, tag_a, base);
+    buffer_tag(slice, b.conn, 64'h1000, tag_b, base);
+    void'(a.data_pdu(tag_a, 0, 1500));
+    void'(b.data_pdu(tag_b, 0, 600));
+    send(b.take(b.header_size() + 100));
+    send(a.take(a.header_size() + 200));
+    wait_slice_quiet(slice, 3000, rule);
+    core_wait(20);
+
+    // segments queue behind a held placement port
+    first = a.take(first_length);
+    send(first);
+    for (int i = 0; i < 6; i++) send(b.take(4));
+    for (int i = 0; i < 3; i++) send(a.take(100));
+    while (first.beats_accepted == 0) @(posedge core_clk);
+    core_wait(hold_after);
+    pl_ready_hold[slice] = 1;
+    core_wait(73);
+    pl_ready_hold[slice] = 0;
+    send(a.take(a.left()));
+    send(b.take(b.left()));
+    wait_slice_quiet(slice, 3000, rule);
+    failed = !slice_quiet(slice);
+  endtask
+
+  // The race needs an exact cycle, so each slice tries a few hold times and stops at its first failure.
+  task automatic drain_race_trials(int slice, int first_length);
+    int holds [5];
+    bit failed;
+    holds = '{10, 12, 14, 18, 20};
+    foreach (holds[i]) begin
+      read_beside_drain(slice, i, first_length, holds[i], failed);
+      if (failed) break;
+    end
+  endtask
+
+  task automatic context_rows_order();
+    ev_ready_percent = 100;
+    for (int s = 4; s < SLICES; s++) pl_ready_percent[s] = 100;
+    fork
+      drain_race_trials(4, 164);
+      drain_race_trials(5, 164);
+      drain_race_trials(6, 164);
+      drain_race_trials(7, 82);
     join
   endtask
 
