@@ -4998,21 +4998,15 @@ module pdu_tb;
   endtask
 
   // Context read beside the write buffer's drain
-  task automatic read_beside_drain(int slice, int trial, int first_length, int hold_after, output bit failed);
-    string        rule;
-    directed_conn a;
-    directed_conn b;
-    segment_item  first;
-    int           tag_a;
-    int           tag_b;
-    bit [63:0]    base;
+  task automatic read_beside_drain(directed_conn a, directed_conn b, int tag_a, int tag_b, int trial,
+                                   int first_length, int hold_after, output bit failed);
+    string       rule;
+    segment_item first;
+    int          slice;
+    slice = a.slice;
     rule = $sformatf("context read beside the drain, slice %0d trial %0d", slice, trial);
-    open_directed(slice, 214 + 2 * trial, 0, 1, 1, a);
-    open_directed(slice, 215 + 2 * trial, 1, 0, 0, b);
-    buffer_tag(slice, a.conn, 64'h1000, tag_a, base);
-    buffer_tag(slice, b.conn, 64'h1000, tag_b, base);
-    void'(a.data_pdu(tag_a, 0, 1500));
-    void'(b.data_pdu(tag_b, 0, 600));
+    void'(a.data_pdu(tag_a, 800 * trial, 800));
+    void'(b.data_pdu(tag_b, 200 * trial, 200));
     send(b.take(b.header_size() + 100));
     send(a.take(a.header_size() + 200));
     wait_slice_quiet(slice, 3000, rule);
@@ -5036,11 +5030,20 @@ module pdu_tb;
 
   // The race needs an exact cycle, so each slice tries a few hold times and stops at its first failure.
   task automatic drain_race_trials(int slice, int first_length);
-    int holds [5];
-    bit failed;
+    directed_conn a;
+    directed_conn b;
+    int           tag_a;
+    int           tag_b;
+    int           holds [5];
+    bit           failed;
+    bit [63:0]    base;
+    open_directed(slice, 214, 0, 1, 1, a);
+    open_directed(slice, 215, 1, 0, 0, b);
+    buffer_tag(slice, 214, 64'h1_0000, tag_a, base);
+    buffer_tag(slice, 215, 64'h1_0000, tag_b, base);
     holds = '{10, 12, 14, 18, 20};
     foreach (holds[i]) begin
-      read_beside_drain(slice, i, first_length, holds[i], failed);
+      read_beside_drain(a, b, tag_a, tag_b, i, first_length, holds[i], failed);
       if (failed) break;
     end
   endtask
