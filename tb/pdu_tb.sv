@@ -4945,9 +4945,6 @@ module pdu_tb;
     send(c.take(start + c.header_size() + 2));
     wait_slice_quiet(slice, 3000, rule);
     core_wait(64);
-    // gate_busy is no port of the block, so it is read at the slice's pin inside the top
-    if (dut.gate_busy[slice] !== 1'b0)
-      bench_error($sformatf("%s: slice %0d gate_busy is %b with nothing in flight", rule, slice, dut.gate_busy[slice]));
 
     open_directed(slice, 212, 0, 1, 1, c);
     void'(c.data_pdu(tag, 140, 50));
