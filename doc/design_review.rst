@@ -245,7 +245,7 @@ the result of that run in the sign-off build of the bench at the commit named.
        longer minimum given in the specification under Minimum lengths. ``cfg_rst_n`` keeps 16
        core cycles and ``rx_rst_nN`` 4 rx_clk cycles, each with at least one core cycle of margin.
      - test=reset_min_*
-     - reset_min_core, reset_min_cfg and reset_min_rx pass inside the core_reset, cfg_reset and rx_reset runs of the sign-off bench, the cfg and rx resets at their minimum length and the core reset at 18 core cycles, two fewer than its minimum
+     - reset_min_core, reset_min_cfg and reset_min_rx pass inside the core_reset, cfg_reset and rx_reset runs of the sign-off bench, each at its minimum length
    * - S14
      - A refused out-of-order segment whose first beat looked like a data PDU header confirmed its
        speculative lookup at a header start, and the answer evicted a held one.

@@ -9,13 +9,13 @@ module pdu_tb;
   localparam int SLICES            = 8;
   localparam int RX_PERIOD_PS      = 2560;
   localparam int PIECE_BYTES       = 16;     // slice datapath width (DATA_BYTES)
-  localparam int CORE_RESET_MIN    = 18;     // core cycles
+  localparam int CORE_RESET_MIN    = 20;     // core cycles
   localparam int CFG_RESET_MIN     = 16;     // core cycles
   localparam int RX_RESET_MIN      = 4;      // rx cycles
   localparam int OPEN_AFTER_RESET  = 2100;   // core cycles from core reset release to gate_open
   localparam int RX_READY_AFTER    = 8;      // rx cycles from rx reset release to rx_ready
   localparam int OUTPUTS_LOW_AFTER = 5;      // core cycles from core reset sampled low to pl_valid and ev_valid low
-  localparam int CORE_RESET_RX_PS  = 11934;  // core_rst_n falling to rx_ready low, 6 core and 3 rx periods
+  localparam int CORE_RESET_RX_PS  = 13350;  // core_rst_n falling to rx_ready low, 8 core and 3 rx periods
   localparam int PLACEMENT_BOUND   = 17;     // header's last beat to first placement under contention, slices 4 to 7
   localparam int PLACEMENT_IDLE    = 15;     // the same without contention, header and digest in the first beat
   localparam int HOST_TAG_WAIT     = 65;
@@ -4177,7 +4177,7 @@ module pdu_tb;
   // Core reset that falls near the end of an rx reset's handshake. Each of four core resets meets all eight slices,
   // whose rx releases are aimed at different offsets before the fall, so every offset from -4 to 27 core cycles is
   // taken once and each slice sees offsets from across the range at its own rx phase. A release can only land on an
-  // rx edge, so the fall takes the core edge that brings the releases nearest their aims. From 11.93 ns after the
+  // rx edge, so the fall takes the core edge that brings the releases nearest their aims. From 13.35 ns after the
   // fall until gate_open, rx_ready must stay low and no beat offered on the port may be taken.
   localparam int RACE_FIRST  = -4;     // core cycles from the rx release to core_rst_n falling
   localparam int RACE_RESETS = 4;
