@@ -231,6 +231,8 @@ package pdu_model_pkg;
     section_t        section;
     byte_queue_t     header;
     int              header_total;     // header and its digest, -1 while unknown
+    bit              unframed;         // length fields cannot frame the PDU, skipped once the digest passes
+    longint unsigned unframed_total;
     int              header_bytes;     // header without digest
     longint unsigned left;             // bytes left in the section
     bit [31:0]       pdu_seq;
@@ -276,6 +278,8 @@ package pdu_model_pkg;
       section = SEC_HEADER;
       header.delete();
       header_total = -1;
+      unframed = 0;
+      unframed_total = 0;
       header_bytes = 0;
       left = 0;
       pdu_seq = expected;
@@ -307,6 +311,8 @@ package pdu_model_pkg;
       other.section = section;
       other.header = header;
       other.header_total = header_total;
+      other.unframed = unframed;
+      other.unframed_total = unframed_total;
       other.header_bytes = header_bytes;
       other.left = left;
       other.pdu_seq = pdu_seq;
@@ -618,8 +624,9 @@ package pdu_model_pkg;
       endcase
     endfunction
 
-    // The length fields are in the first 8 bytes. A header that they cannot frame is skipped as reserved,
-    // without a header digest check.
+    // The length fields are in the first 8 bytes. A header that they cannot frame is skipped as reserved, at once
+    // when its digest cannot be located and otherwise after the digest has passed. HLEN from 8 to 60 or a
+    // TotalAHSLength up to 4 locates it. C2HTermReq has no digests, and its data follows the header.
     local function void size_header();
       int              digest;
       longint unsigned total;
@@ -629,15 +636,24 @@ package pdu_model_pkg;
         int        header_len;
         int        pdo;
         bit [31:0] plen;
+        bit        term;
+        bit        located;
         header_len = work.header[2];
         pdo = work.header[3];
         plen = header_le(4);
+        term = work.header[0] == 8'h03;
+        if (term) digest = 0;
         total = plen;
-        if (header_len < 8 || header_len > 60 || plen < header_len + digest ||
-            (plen > header_len + digest &&
+        located = header_len >= 8 && header_len <= 60;
+        if (!located || plen < header_len + digest ||
+            (!term && plen > header_len + digest &&
              (pdo < header_len + digest || pdo + (work.data_digest ? 4 : 0) >= plen))) begin
-          skip_unframed(total);
-          return;
+          if (!located || digest == 0) begin
+            skip_unframed(total);
+            return;
+          end
+          work.unframed = 1;
+          work.unframed_total = total;
         end
         work.header_bytes = header_len;
       end else begin
@@ -646,8 +662,12 @@ package pdu_model_pkg;
         if (work.header[4] > 2) begin
           total = 48 + 4 * work.header[4] + digest + data_len + (4 - data_len % 4) % 4 +
                   (work.data_digest && data_len > 0 ? 4 : 0);
-          skip_unframed(total);
-          return;
+          if (work.header[4] > 4 || digest == 0) begin
+            skip_unframed(total);
+            return;
+          end
+          work.unframed = 1;
+          work.unframed_total = total;
         end
         work.header_bytes = 48 + 4 * work.header[4];
       end
@@ -681,7 +701,7 @@ package pdu_model_pkg;
       bit [31:0]       computed;
 
       // header digest
-      if (work.header_digest) begin
+      if (work.header_total > work.header_bytes) begin
         stored = header_le(work.header_bytes);
         computed = crc32c::digest(work.header, 0, work.header_bytes);
         if (stored != computed) begin
@@ -697,6 +717,15 @@ package pdu_model_pkg;
           return;
         end
       end
+      if (work.unframed) begin
+        work.kind = KIND_RESERVED;
+        result.counts[CNT_RESERVED]++;
+        work.header.delete();
+        work.left = work.unframed_total > work.header_total ? work.unframed_total - work.header_total : 0;
+        work.section = SEC_SKIP;
+        if (work.left == 0) work.start_pdu();
+        return;
+      end
 
       // fields
       code = work.header[0];
@@ -706,7 +735,11 @@ package pdu_model_pkg;
         data_pdu = code == 8'h07 && work.header_bytes == 24;
         ctrl_pdu = (code == 8'h03 || code == 8'h05 || code == 8'h09) && work.header_bytes == 24;
         total = plen;
-        if (plen > work.header_total) begin
+        if (code == 8'h03) begin
+          work.pad_len = 0;
+          work.has_digest = 0;
+          work.data_len = plen > work.header_total ? longint'(plen) - work.header_total : 0;
+        end else if (plen > work.header_total) begin
           work.pad_len = longint'(work.header[3]) - work.header_total;
           work.has_digest = work.data_digest;
           work.data_len = longint'(plen) - work.header[3] - (work.data_digest ? 4 : 0);
