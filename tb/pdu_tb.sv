@@ -2272,15 +2272,24 @@ module pdu_tb;
         errors_long_run(0);
       end
       errors_header_digest(1, 1);
-      errors_data_digest(2);
+      begin
+        errors_data_digest(2);
+        framing_corrupt_headers(2);
+      end
       begin
         errors_reserved(3);
         errors_framing(3);
       end
-      errors_tags(4);
+      begin
+        errors_tags(4);
+        framing_term_req(4);
+      end
       errors_limits(5);
       errors_run_limit(6);
-      errors_ring_size(7);
+      begin
+        errors_ring_size(7);
+        framing_ahs_cut(7);
+      end
     join
   endtask
 
@@ -3165,6 +3174,140 @@ module pdu_tb;
   function automatic int placement_bound(int slice, bit contended);
     return (contended ? PLACEMENT_BOUND : PLACEMENT_IDLE) + (slice < 4 ? 1 : 0);
   endfunction
+
+  // TEST: FRAMING AND RING CASES
+  // The cases draw on a source of their own, so the stimulus of the runs that they join stays as it was.
+  random_source case_random;
+
+  task automatic open_case(int slice, int conn, bit protocol, bit header_digest, bit data_digest,
+                           output directed_conn handle);
+    bit [31:0] seq;
+    if (case_random == null) case_random = new(name_seed("framing and ring cases"));
+    seq = case_random.chance(25) ? 32'hFFFFFFFF - case_random.range(0, 400) : case_random.next();
+    ctx_open(slice, conn, seq, protocol, header_digest, data_digest);
+    handle = new(slice, conn, protocol, header_digest, data_digest, seq, case_random);
+  endtask
+
+  task automatic case_tag(int slice, int conn, longint unsigned len, output int tag);
+    bit [63:0] base;
+    tag = next_tag;
+    next_tag = (next_tag + 1) % 2048;
+    base = next_buffer + case_random.range(0, 31);
+    next_buffer += (len + 64'h2000) & ~64'hFFF;
+    tag_write(tag, base, len, slice, conn);
+  endtask
+
+  // iSCSI header with TotalAHSLength above 2 whose 8th byte ends a segment
+  task automatic framing_ahs_cut(int slice);
+    directed_conn c;
+    directed_conn others [64];
+    int           tag;
+    int           ahs;
+    int           first;
+    bit [31:0]    left;
+    bit [191:0]   row;
+    byte_queue_t  pdu;
+    ahs = case_random.range(3, 20);
+    open_case(slice, 99, 1, 0, 0, c);
+    case_tag(slice, 99, 64'h1000, tag);
+    pdu = pdu_builder::iscsi(case_random, 8'h25, ahs, 0, 0, pdu_builder::fill(case_random, 50),
+                             {21'(case_random.next()), 11'(tag)}, 0, 0, 0);
+    left = pdu.size() - 8;
+    void'(c.add(pdu));
+    void'(c.data_pdu(tag, 0, 40));
+    first = case_random.range(1, 7);
+    send(c.take(first));
+    send(c.take(8 - first));
+    wait_slice_quiet(slice, 3000, "AHS header cut at byte 8");
+
+    // SKIP row holding the bytes left
+    ctx_read(slice, 99, row);
+    if (row[66:64] != 3'd5 || row[88:67] != left[21:0] || row[98:89] != left[31:22])
+      bench_error($sformatf("slice %0d conn 99: AHS %0d header cut at byte 8 leaves section %0d, %0d bytes left (offset field 0x%0h), expected SKIP with %0d",
+                            slice, ahs, row[66:64], row[88:67], row[110:89], left));
+
+    // other connections' partial headers take every pool slot, and one of them completes
+    for (int k = 0; k < 64; k++) begin
+      open_case(slice, 100 + k, 0, 0, 0, others[k]);
+      void'(others[k].control_pdu(8'h05, 0));
+    end
+    for (int k = 0; k < 64; k++) send(others[k].take(case_random.range(1, 20)));
+    wait_slice_quiet(slice, 4000, "partial headers of 64 connections");
+    send(others[0].take(others[0].left()));
+    wait_slice_quiet(slice, 3000, "one partial header completed");
+
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, "Data-In after the AHS header");
+  endtask
+
+  // Corrupt length fields under a failing header digest
+  task automatic framing_corrupt_headers(int slice);
+    directed_conn conns [4];
+    int           tags [4];
+    byte_queue_t  pdu;
+    int           start;
+    for (int k = 0; k < 4; k++) begin
+      open_case(slice, 110 + k, k >= 2, 1, case_random.range(0, 1), conns[k]);
+      case_tag(slice, 110 + k, 64'h1000, tags[k]);
+    end
+
+    // C2HData with PDO 28 turned into 12
+    pdu = pdu_builder::nvme(case_random, 8'h07, 24, 1, conns[0].data_digest, pdu_builder::fill(case_random, 40), 0,
+                            {5'(case_random.next()), 11'(tags[0])}, 0, 0, 0);
+    pdu[3] ^= 8'h10;
+    void'(conns[0].add(pdu));
+    void'(conns[0].data_pdu(tags[0], 40, 30));
+    send(conns[0].take(conns[0].left()));
+
+    // CapsuleResp with PLEN 28 turned into 24
+    pdu = pdu_builder::nvme(case_random, 8'h05, 24, 1, conns[1].data_digest, pdu_builder::fill(case_random, 0), 0,
+                            16'(case_random.next()), 0, 0, 0);
+    pdu[4] ^= 8'h04;
+    void'(conns[1].add(pdu));
+    void'(conns[1].data_pdu(tags[1], 0, 30));
+    send(conns[1].take(conns[1].left()));
+
+    // iSCSI Data-In with 3 AHS words, SCSI Response with 4 cut inside its header
+    void'(conns[2].add(pdu_builder::iscsi(case_random, 8'h25, 3, 1, conns[2].data_digest,
+                                          pdu_builder::fill(case_random, 20), {21'(case_random.next()), 11'(tags[2])},
+                                          0, 1, 0)));
+    void'(conns[2].data_pdu(tags[2], 20, 30));
+    send(conns[2].take(conns[2].left()));
+    start = conns[3].add(pdu_builder::iscsi(case_random, 8'h21, 4, 1, conns[3].data_digest,
+                                            pdu_builder::fill(case_random, 12), case_random.next(), 0, 1, 0));
+    void'(conns[3].data_pdu(tags[3], 0, 30));
+    send(conns[3].take(start + case_random.range(9, 60)));
+    send(conns[3].take(conns[3].left()));
+    wait_slice_quiet(slice, 3000, "corrupt headers");
+
+    // closed contexts, and later segments dropped
+    for (int k = 0; k < 4; k++) ctx_check(slice, 110 + k);
+    void'(conns[0].data_pdu(tags[0], 70, 20));
+    send(conns[0].take(conns[0].left()));
+    void'(conns[3].data_pdu(tags[3], 30, 20));
+    send(conns[3].take(conns[3].left()));
+    wait_slice_quiet(slice, 3000, "after corrupt headers");
+  endtask
+
+  // C2HTermReq without digests, then a C2HData
+  task automatic framing_term_req(int slice);
+    directed_conn plain;
+    directed_conn digests;
+    int           tags [2];
+    int           start;
+    open_case(slice, 120, 0, 0, 0, plain);
+    open_case(slice, 121, 0, 1, 1, digests);
+    case_tag(slice, 120, 64'h1000, tags[0]);
+    case_tag(slice, 121, 64'h1000, tags[1]);
+    void'(plain.add(pdu_builder::nvme_term_req(case_random, pdu_builder::fill(case_random, case_random.range(8, 128)))));
+    void'(plain.data_pdu(tags[0], 0, 64));
+    send(plain.take(plain.left()));
+    start = digests.add(pdu_builder::nvme_term_req(case_random, pdu_builder::fill(case_random, 128)));
+    void'(digests.data_pdu(tags[1], 0, 64));
+    send(digests.take(start + 24 + case_random.range(1, 100)));
+    send(digests.take(digests.left()));
+    wait_slice_quiet(slice, 3000, "C2HTermReq");
+  endtask
 
   // TEST: LATENCY
   task automatic latency_stopped(directed_conn conns [SLICES], int tags [SLICES]);

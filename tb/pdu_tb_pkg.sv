@@ -147,6 +147,20 @@ package pdu_tb_pkg;
       if (data_digest && data.size() > 0) append_digest(bytes, data_start, data.size() + pad, bad_data_digest);
       return bytes;
     endfunction
+
+    // C2HTermReq as the NVMe/TCP transport sends it: PDO 0, the error data right after the header and no
+    // digest, whatever digests the connection negotiated
+    static function byte_queue_t nvme_term_req(random_source random, input byte_queue_t data);
+      byte_queue_t bytes;
+      bytes = fill(random, 24);
+      bytes[0] = 8'h03;
+      bytes[1] = 8'h00;
+      bytes[2] = 8'd24;
+      bytes[3] = 8'd0;
+      put_le32(bytes, 4, 24 + data.size());
+      foreach (data[i]) bytes.push_back(data[i]);
+      return bytes;
+    endfunction
   endclass
 
   // Connection settings and the host buffers that its commands use
