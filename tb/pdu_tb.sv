@@ -603,6 +603,7 @@ module pdu_tb;
         refusals_seen++;
         if (ignore_slice[s]) begin
           ignored_events++;
+        end else if (ring_refusal_seen(s, rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s])) begin
         end else if (pending_refusals[s].size() == 0) begin
           bench_error($sformatf("rx%0d: refusal conn %0d seq 0x%08h len %0d where none is due", s,
                                 rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s]));
@@ -756,6 +757,7 @@ module pdu_tb;
       pending_events[slice].delete(i);
       return;
     end
+    if (ring_refusal_event(slice, value)) return;
     bench_error($sformatf("ev: unexpected event %s", event_text(value)));
   endfunction
 
@@ -3309,6 +3311,113 @@ module pdu_tb;
     wait_slice_quiet(slice, 3000, "C2HTermReq");
   endtask
 
+  // A segment that the slice may refuse for a full ring, with the refusals and NOT_PLACED events it raised
+  segment_item ring_retry      [SLICES];
+  int          ring_refusals   [SLICES];
+  int          ring_not_placed [SLICES];
+
+  function automatic bit ring_refusal_seen(int slice, bit [7:0] conn, bit [31:0] seq, bit [15:0] len);
+    segment_item item;
+    item = ring_retry[slice];
+    if (item == null || conn != item.conn[7:0] || seq != item.seq || len != item.bytes.size()) return 0;
+    ring_refusals[slice]++;
+    return 1;
+  endfunction
+
+  function automatic bit ring_refusal_event(int slice, bit [127:0] value);
+    segment_item item;
+    item = ring_retry[slice];
+    if (item == null || value[3:0] != EV_NOT_PLACED || value[14:7] != item.conn[7:0] || value[95:64] != item.seq ||
+        value[63:32] != item.bytes.size())
+      return 0;
+    ring_not_placed[slice]++;
+    models[slice].counts[CNT_NOT_PLACED]++;
+    return 1;
+  endfunction
+
+  function automatic bit still_pending(int slice, expected_event entry);
+    foreach (pending_events[slice][i]) if (pending_events[slice][i] == entry) return 1;
+    return 0;
+  endfunction
+
+  // Control PDU waiting for its next segment while other connections fill the ring
+  task automatic ring_waiting_control(int slice);
+    directed_conn  a;
+    directed_conn  b;
+    segment_item   a_head;
+    segment_item   b_first;
+    segment_item   b_second;
+    segment_item   a_rest;
+    expected_event b_second_ctrl;
+    int            deliveries;
+    int            waited;
+    open_case(slice, 12, 1, 0, 0, a);
+    open_case(slice, 13, 0, 0, 0, b);
+    for (int i = 0; i < 4000 && ring_released[slice] != models[slice].ring_prod; i++) @(posedge core_clk);
+
+    // A: SCSI Response of 124 bytes cut 16 bytes after its header. B: two CapsuleResp.
+    void'(a.control_pdu(8'h21, 76));
+    void'(b.control_pdu(8'h05, 0));
+    void'(b.control_pdu(8'h05, 0));
+    a_head = a.take(64);
+    b_first = b.take(24);
+    b_second = b.take(24);
+    a_rest = a.take(a.left());
+    ring_retry[slice] = b_second;
+    ring_refusals[slice] = 0;
+    ring_not_placed[slice] = 0;
+    send(a_head);
+    send(b_first);
+    send(b_second);
+    send(a_rest);
+
+    // B's second CTRL may come after A's, once the host has released the slots in order
+    while (b_second.beats_accepted == 0 && !b_second.aborted) rx_edge(slice);
+    b_second_ctrl = null;
+    foreach (pending_events[slice][i])
+      if (pending_events[slice][i].conn == 13 && pending_events[slice][i].value[3:0] == EV_CTRL)
+        b_second_ctrl = pending_events[slice][i];
+    if (b_second_ctrl != null) b_second_ctrl.optional_event = 1;
+
+    // the engine delivers a refused segment again
+    deliveries = 1;
+    waited = 0;
+    while (b_second_ctrl != null && still_pending(slice, b_second_ctrl) && deliveries <= 40 && waited < 3000) begin
+      core_wait(8);
+      waited += 8;
+      if (ring_refusals[slice] == deliveries && ring_retry[slice].accepted) begin
+        segment_item again;
+        again = b.piece(24, 24);
+        again.modeled = 0;
+        ring_retry[slice] = again;
+        send(again);
+        deliveries++;
+        waited = 0;
+      end
+    end
+    if (b_second_ctrl == null || still_pending(slice, b_second_ctrl)) begin
+      bench_error($sformatf("ring of slice %0d: control PDUs not complete %0d cycles after %0d deliveries of the segment that found the ring full (%0d beats waiting, %0d refusals, RING_PROD %0d, released %0d)",
+                            slice, waited, deliveries, queued_beats(slice), ring_refusals[slice],
+                            models[slice].ring_prod, ring_released[slice]));
+      wait_slice_quiet(slice, 1000, "control PDU waiting with a full ring");
+      return;
+    end
+    wait_slice_quiet(slice, 3000, "control PDU waiting with a full ring");
+    if (ring_not_placed[slice] != ring_refusals[slice])
+      bench_error($sformatf("ring of slice %0d: %0d refusals of the segment that found the ring full, %0d NOT_PLACED events",
+                            slice, ring_refusals[slice], ring_not_placed[slice]));
+    ring_retry[slice] = null;
+
+    // the rx port takes segments again
+    void'(a.control_pdu(8'h21, 8));
+    void'(b.control_pdu(8'h05, 0));
+    send(a.take(a.left()));
+    send(b.take(b.left()));
+    wait_slice_quiet(slice, 3000, "after the full ring");
+    $display("MEASURE ring of slice %0d: %0d deliveries of the segment that found the ring full, %0d refused",
+             slice, deliveries, ring_refusals[slice]);
+  endtask
+
   // TEST: LATENCY
   task automatic latency_stopped(directed_conn conns [SLICES], int tags [SLICES]);
     int worst;
@@ -3621,7 +3730,10 @@ module pdu_tb;
     end
     ev_ready_percent = 40;
     fork
-      order_ring_full(0);
+      begin
+        order_ring_full(0);
+        ring_waiting_control(0);
+      end
       order_fifo_full(1);
       run_streams(300000, "order streams");
     join
