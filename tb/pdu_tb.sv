@@ -3418,6 +3418,75 @@ module pdu_tb;
              slice, deliveries, ring_refusals[slice]);
   endtask
 
+  // Runs of back-to-back control PDUs in long segments, offered on every rx cycle with the output ports ready.
+  // A slice sends one event every four cycles, and when all slices run each gets an eighth of the port's one
+  // event a cycle. A first PDU longer by the given shift moves the later PDU boundaries against the pieces.
+  task automatic control_run(int slice, int conn, bit [7:0] code, int data_len, int shift, int sharing, int window,
+                             output real measured, output real expected);
+    directed_conn c;
+    int           size;
+    int           needed;
+    open_case(slice, conn, 0, 0, 0, c);
+    size = 24 + data_len;
+    needed = ((300 + window) * period_ps / RX_PERIOD_PS + 64) * 32;
+    void'(c.control_pdu(code, data_len + shift));
+    for (int k = 0; k < needed / size + 1; k++) void'(c.control_pdu(code, data_len));
+    while (c.left() > 0) send(c.take(8 * case_random.range(1024, 2048)));
+
+    // window after the pipeline has filled
+    core_wait(300);
+    rx_offered[slice] = 0;
+    rx_accepted[slice] = 0;
+    rx_counting[slice] = 1;
+    core_wait(window);
+    rx_counting[slice] = 0;
+    if (queued_beats(slice) == 0) bench_error($sformatf("control run on slice %0d: the run ended inside the window", slice));
+    measured = 100.0 * real'(rx_accepted[slice]) / real'(rx_offered[slice]);
+    expected = 100.0 * real'(size) * RX_PERIOD_PS / (32.0 * real'(sharing > EVENT_CYCLES ? sharing : EVENT_CYCLES) *
+                                                     period_ps);
+    if (expected > 100.0) expected = 100.0;
+    $display("MEASURE control run of %0d-byte PDUs on slice %0d: %0d of %0d offered beats taken (%0.2f%%), the Event rate gives %0.2f%%",
+             size, slice, rx_accepted[slice], rx_offered[slice], measured, expected);
+
+    // two beats of the window either way
+    if (real'(rx_accepted[slice]) < expected / 100.0 * real'(rx_offered[slice]) - 2.0)
+      bench_error($sformatf("control run of %0d-byte PDUs on slice %0d: %0.2f%% of offered beats taken, the specification gives %0.2f%%",
+                            size, slice, measured, expected));
+    wait_slice_quiet(slice, 12000, "control run");
+  endtask
+
+  task automatic control_rates();
+    real measured [SLICES];
+    real expected [SLICES];
+    real lowest;
+    int  finished;
+    ring_release_min = 1;
+    ring_release_max = 2;
+    for (int s = 0; s < SLICES; s++) ring_setup(s, 64'h0000_B000_0000_0000 + 64'h100_0000 * s, 12);
+    fork
+      control_run(4, 30, 8'h09, 36, 0, 1, 1500, measured[4], expected[4]);
+      control_run(5, 30, 8'h05, 0, 0, 1, 1500, measured[5], expected[5]);
+    join
+
+    // 72-byte PDUs on every slice, each boundary and offset-8 cut inside a piece
+    finished = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      fork
+        automatic int slice = s;
+        begin
+          control_run(slice, 31, 8'h09, 48, 4, SLICES, 1500, measured[slice], expected[slice]);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < SLICES) core_wait(16);
+    lowest = 100.0;
+    foreach (measured[s]) if (measured[s] < lowest) lowest = measured[s];
+    $display("MEASURE control runs of 72-byte PDUs on all slices: worst %0.2f%% of offered beats taken", lowest);
+    ring_release_min = 4;
+    ring_release_max = 40;
+  endtask
+
   // TEST: LATENCY
   task automatic latency_stopped(directed_conn conns [SLICES], int tags [SLICES]);
     int worst;
@@ -4971,6 +5040,7 @@ module pdu_tb;
     for (int s = 0; s < SLICES; s++) traffic_on[s] = 0;
     wait_quiet(8000, "workload drain");
     close_all("workload close");
+    control_rates();
   endtask
 
 endmodule
