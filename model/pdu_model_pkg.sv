@@ -721,7 +721,7 @@ package pdu_model_pkg;
         work.kind = KIND_RESERVED;
         result.counts[CNT_RESERVED]++;
         work.header.delete();
-        work.left = work.unframed_total > work.header_total ? work.unframed_total - work.header_total : 0;
+        work.left = work.unframed_total > longint'(work.header_total) ? work.unframed_total - longint'(work.header_total) : 0;
         work.section = SEC_SKIP;
         if (work.left == 0) work.start_pdu();
         return;
@@ -738,7 +738,7 @@ package pdu_model_pkg;
         if (code == 8'h03) begin
           work.pad_len = 0;
           work.has_digest = 0;
-          work.data_len = plen > work.header_total ? longint'(plen) - work.header_total : 0;
+          work.data_len = plen > work.header_total ? longint'(plen) - longint'(work.header_total) : 0;
         end else if (plen > work.header_total) begin
           work.pad_len = longint'(work.header[3]) - work.header_total;
           work.has_digest = work.data_digest;

@@ -3194,7 +3194,7 @@ module pdu_tb;
     bit [63:0] base;
     tag = next_tag;
     next_tag = (next_tag + 1) % 2048;
-    base = next_buffer + case_random.range(0, 31);
+    base = next_buffer + 64'(case_random.range(0, 31));
     next_buffer += (len + 64'h2000) & ~64'hFFF;
     tag_write(tag, base, len, slice, conn);
   endtask
@@ -3249,7 +3249,7 @@ module pdu_tb;
     byte_queue_t  pdu;
     int           start;
     for (int k = 0; k < 4; k++) begin
-      open_case(slice, 110 + k, k >= 2, 1, case_random.range(0, 1), conns[k]);
+      open_case(slice, 110 + k, k >= 2, 1, case_random.chance(50), conns[k]);
       case_tag(slice, 110 + k, 64'h1000, tags[k]);
     end
 
@@ -3319,7 +3319,7 @@ module pdu_tb;
   function automatic bit ring_refusal_seen(int slice, bit [7:0] conn, bit [31:0] seq, bit [15:0] len);
     segment_item item;
     item = ring_retry[slice];
-    if (item == null || conn != item.conn[7:0] || seq != item.seq || len != item.bytes.size()) return 0;
+    if (item == null || conn != item.conn[7:0] || seq != item.seq || len != 16'(item.bytes.size())) return 0;
     ring_refusals[slice]++;
     return 1;
   endfunction
