@@ -466,6 +466,7 @@ package pdu_model_pkg;
       result = new();
       lookup_again();
       for (int i = 0; i < data.size() && work.open; i++) take_byte(data[i], 0);
+      if (work.open && work.section == SEC_HEADER && work.unframed && work.header.size() > 63) skip_held();
       if (work.open && work.run_len > 0 && work.expected == work.run_start) merge_run();
 
       needs_slot = work.open && work.section == SEC_HEADER && work.header.size() > 0;
@@ -625,8 +626,8 @@ package pdu_model_pkg;
     endfunction
 
     // The length fields are in the first 8 bytes. A header that they cannot frame is skipped as reserved, at once
-    // when its digest cannot be located and otherwise after the digest has passed. HLEN from 8 to 60 or a
-    // TotalAHSLength up to 4 locates it. C2HTermReq has no digests, and its data follows the header.
+    // when the header digest is off or HLEN is below 8, and otherwise after its digest has passed. C2HTermReq has
+    // no digests, and its data follows the header.
     local function void size_header();
       int              digest;
       longint unsigned total;
@@ -637,18 +638,16 @@ package pdu_model_pkg;
         int        pdo;
         bit [31:0] plen;
         bit        term;
-        bit        located;
         header_len = work.header[2];
         pdo = work.header[3];
         plen = header_le(4);
         term = work.header[0] == 8'h03;
         if (term) digest = 0;
         total = plen;
-        located = header_len >= 8 && header_len <= 60;
-        if (!located || plen < header_len + digest ||
+        if (header_len < 8 || header_len > 60 || plen < header_len + digest ||
             (!term && plen > header_len + digest &&
              (pdo < header_len + digest || pdo + (work.data_digest ? 4 : 0) >= plen))) begin
-          if (!located || digest == 0) begin
+          if (header_len < 8 || digest == 0) begin
             skip_unframed(total);
             return;
           end
@@ -662,7 +661,7 @@ package pdu_model_pkg;
         if (work.header[4] > 2) begin
           total = 48 + 4 * work.header[4] + digest + data_len + (4 - data_len % 4) % 4 +
                   (work.data_digest && data_len > 0 ? 4 : 0);
-          if (work.header[4] > 4 || digest == 0) begin
+          if (digest == 0) begin
             skip_unframed(total);
             return;
           end
@@ -680,6 +679,19 @@ package pdu_model_pkg;
       result.counts[CNT_RESERVED]++;
       work.header.delete();
       work.left = total > 8 ? total - 8 : 0;
+      work.section = SEC_SKIP;
+      if (work.left == 0) work.start_pdu();
+    endfunction
+
+    // A pool slot counts at most 63 held bytes, so a longer header that a segment leaves unfinished is skipped
+    // from there without its digest check
+    local function void skip_held();
+      longint unsigned total;
+      total = work.unframed_total > longint'(work.header_total) ? work.unframed_total : longint'(work.header_total);
+      work.kind = KIND_RESERVED;
+      result.counts[CNT_RESERVED]++;
+      work.left = total - work.header.size();
+      work.header.delete();
       work.section = SEC_SKIP;
       if (work.left == 0) work.start_pdu();
     endfunction
