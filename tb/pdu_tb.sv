@@ -3178,29 +3178,28 @@ module pdu_tb;
   endfunction
 
   // TEST: FRAMING AND RING CASES
-  // The cases draw on a source of their own, so the stimulus of the runs that they join stays as it was.
-  random_source case_random;
-
-  task automatic open_case(int slice, int conn, bit protocol, bit header_digest, bit data_digest,
-                           output directed_conn handle);
+  // Each case draws on a source of its own, so that neither its stimulus nor that of the run it joins depends
+  // on the other's timing.
+  task automatic open_case(random_source source, int slice, int conn, bit protocol, bit header_digest,
+                           bit data_digest, output directed_conn handle);
     bit [31:0] seq;
-    if (case_random == null) case_random = new(name_seed("framing and ring cases"));
-    seq = case_random.chance(25) ? 32'hFFFFFFFF - case_random.range(0, 400) : case_random.next();
+    seq = source.chance(25) ? 32'hFFFFFFFF - source.range(0, 400) : source.next();
     ctx_open(slice, conn, seq, protocol, header_digest, data_digest);
-    handle = new(slice, conn, protocol, header_digest, data_digest, seq, case_random);
+    handle = new(slice, conn, protocol, header_digest, data_digest, seq, source);
   endtask
 
-  task automatic case_tag(int slice, int conn, longint unsigned len, output int tag);
+  task automatic case_tag(random_source source, int slice, int conn, longint unsigned len, output int tag);
     bit [63:0] base;
     tag = next_tag;
     next_tag = (next_tag + 1) % 2048;
-    base = next_buffer + 64'(case_random.range(0, 31));
+    base = next_buffer + 64'(source.range(0, 31));
     next_buffer += (len + 64'h2000) & ~64'hFFF;
     tag_write(tag, base, len, slice, conn);
   endtask
 
   // iSCSI header with TotalAHSLength above 2 whose 8th byte ends a segment
   task automatic framing_ahs_cut(int slice);
+    random_source source;
     directed_conn c;
     directed_conn others [64];
     int           tag;
@@ -3209,15 +3208,16 @@ module pdu_tb;
     bit [31:0]    left;
     bit [191:0]   row;
     byte_queue_t  pdu;
-    ahs = case_random.range(3, 20);
-    open_case(slice, 99, 1, 0, 0, c);
-    case_tag(slice, 99, 64'h1000, tag);
-    pdu = pdu_builder::iscsi(case_random, 8'h25, ahs, 0, 0, pdu_builder::fill(case_random, 50),
-                             {21'(case_random.next()), 11'(tag)}, 0, 0, 0);
+    source = new(name_seed("framing ahs cut"));
+    ahs = source.range(3, 20);
+    open_case(source, slice, 99, 1, 0, 0, c);
+    case_tag(source, slice, 99, 64'h1000, tag);
+    pdu = pdu_builder::iscsi(source, 8'h25, ahs, 0, 0, pdu_builder::fill(source, 50),
+                             {21'(source.next()), 11'(tag)}, 0, 0, 0);
     left = pdu.size() - 8;
     void'(c.add(pdu));
     void'(c.data_pdu(tag, 0, 40));
-    first = case_random.range(1, 7);
+    first = source.range(1, 7);
     send(c.take(first));
     send(c.take(8 - first));
     wait_slice_quiet(slice, 3000, "AHS header cut at byte 8");
@@ -3230,10 +3230,10 @@ module pdu_tb;
 
     // other connections' partial headers take every pool slot, and one of them completes
     for (int k = 0; k < 64; k++) begin
-      open_case(slice, 100 + k, 0, 0, 0, others[k]);
+      open_case(source, slice, 100 + k, 0, 0, 0, others[k]);
       void'(others[k].control_pdu(8'h05, 0));
     end
-    for (int k = 0; k < 64; k++) send(others[k].take(case_random.range(1, 20)));
+    for (int k = 0; k < 64; k++) send(others[k].take(source.range(1, 20)));
     wait_slice_quiet(slice, 4000, "partial headers of 64 connections");
     send(others[0].take(others[0].left()));
     wait_slice_quiet(slice, 3000, "one partial header completed");
@@ -3244,41 +3244,43 @@ module pdu_tb;
 
   // Corrupt length fields under a failing header digest
   task automatic framing_corrupt_headers(int slice);
+    random_source source;
     directed_conn conns [4];
     int           tags [4];
     byte_queue_t  pdu;
     int           start;
+    source = new(name_seed("framing corrupt headers"));
     for (int k = 0; k < 4; k++) begin
-      open_case(slice, 110 + k, k >= 2, 1, case_random.chance(50), conns[k]);
-      case_tag(slice, 110 + k, 64'h1000, tags[k]);
+      open_case(source, slice, 110 + k, k >= 2, 1, source.chance(50), conns[k]);
+      case_tag(source, slice, 110 + k, 64'h1000, tags[k]);
     end
 
     // C2HData with PDO 28 turned into 12
-    pdu = pdu_builder::nvme(case_random, 8'h07, 24, 1, conns[0].data_digest, pdu_builder::fill(case_random, 40), 0,
-                            {5'(case_random.next()), 11'(tags[0])}, 0, 0, 0);
+    pdu = pdu_builder::nvme(source, 8'h07, 24, 1, conns[0].data_digest, pdu_builder::fill(source, 40), 0,
+                            {5'(source.next()), 11'(tags[0])}, 0, 0, 0);
     pdu[3] ^= 8'h10;
     void'(conns[0].add(pdu));
     void'(conns[0].data_pdu(tags[0], 40, 30));
     send(conns[0].take(conns[0].left()));
 
     // CapsuleResp with PLEN 28 turned into 24
-    pdu = pdu_builder::nvme(case_random, 8'h05, 24, 1, conns[1].data_digest, pdu_builder::fill(case_random, 0), 0,
-                            16'(case_random.next()), 0, 0, 0);
+    pdu = pdu_builder::nvme(source, 8'h05, 24, 1, conns[1].data_digest, pdu_builder::fill(source, 0), 0,
+                            16'(source.next()), 0, 0, 0);
     pdu[4] ^= 8'h04;
     void'(conns[1].add(pdu));
     void'(conns[1].data_pdu(tags[1], 0, 30));
     send(conns[1].take(conns[1].left()));
 
     // iSCSI Data-In with 3 AHS words, SCSI Response with 4 cut inside its header
-    void'(conns[2].add(pdu_builder::iscsi(case_random, 8'h25, 3, 1, conns[2].data_digest,
-                                          pdu_builder::fill(case_random, 20), {21'(case_random.next()), 11'(tags[2])},
+    void'(conns[2].add(pdu_builder::iscsi(source, 8'h25, 3, 1, conns[2].data_digest,
+                                          pdu_builder::fill(source, 20), {21'(source.next()), 11'(tags[2])},
                                           0, 1, 0)));
     void'(conns[2].data_pdu(tags[2], 20, 30));
     send(conns[2].take(conns[2].left()));
-    start = conns[3].add(pdu_builder::iscsi(case_random, 8'h21, 4, 1, conns[3].data_digest,
-                                            pdu_builder::fill(case_random, 12), case_random.next(), 0, 1, 0));
+    start = conns[3].add(pdu_builder::iscsi(source, 8'h21, 4, 1, conns[3].data_digest,
+                                            pdu_builder::fill(source, 12), source.next(), 0, 1, 0));
     void'(conns[3].data_pdu(tags[3], 0, 30));
-    send(conns[3].take(start + case_random.range(9, 60)));
+    send(conns[3].take(start + source.range(9, 60)));
     send(conns[3].take(conns[3].left()));
     wait_slice_quiet(slice, 3000, "corrupt headers");
 
@@ -3293,20 +3295,22 @@ module pdu_tb;
 
   // C2HTermReq without digests, then a C2HData
   task automatic framing_term_req(int slice);
+    random_source source;
     directed_conn plain;
     directed_conn digests;
     int           tags [2];
     int           start;
-    open_case(slice, 120, 0, 0, 0, plain);
-    open_case(slice, 121, 0, 1, 1, digests);
-    case_tag(slice, 120, 64'h1000, tags[0]);
-    case_tag(slice, 121, 64'h1000, tags[1]);
-    void'(plain.add(pdu_builder::nvme_term_req(case_random, pdu_builder::fill(case_random, case_random.range(8, 128)))));
+    source = new(name_seed("framing term req"));
+    open_case(source, slice, 120, 0, 0, 0, plain);
+    open_case(source, slice, 121, 0, 1, 1, digests);
+    case_tag(source, slice, 120, 64'h1000, tags[0]);
+    case_tag(source, slice, 121, 64'h1000, tags[1]);
+    void'(plain.add(pdu_builder::nvme_term_req(source, pdu_builder::fill(source, source.range(8, 128)))));
     void'(plain.data_pdu(tags[0], 0, 64));
     send(plain.take(plain.left()));
-    start = digests.add(pdu_builder::nvme_term_req(case_random, pdu_builder::fill(case_random, 128)));
+    start = digests.add(pdu_builder::nvme_term_req(source, pdu_builder::fill(source, 128)));
     void'(digests.data_pdu(tags[1], 0, 64));
-    send(digests.take(start + 24 + case_random.range(1, 100)));
+    send(digests.take(start + 24 + source.range(1, 100)));
     send(digests.take(digests.left()));
     wait_slice_quiet(slice, 3000, "C2HTermReq");
   endtask
@@ -3342,6 +3346,7 @@ module pdu_tb;
 
   // Control PDU waiting for its next segment while other connections fill the ring
   task automatic ring_waiting_control(int slice);
+    random_source  source;
     directed_conn  a;
     directed_conn  b;
     segment_item   a_head;
@@ -3351,8 +3356,9 @@ module pdu_tb;
     expected_event b_second_ctrl;
     int            deliveries;
     int            waited;
-    open_case(slice, 12, 1, 0, 0, a);
-    open_case(slice, 13, 0, 0, 0, b);
+    source = new(name_seed("ring waiting control"));
+    open_case(source, slice, 12, 1, 0, 0, a);
+    open_case(source, slice, 13, 0, 0, 0, b);
     for (int i = 0; i < 4000 && ring_released[slice] != models[slice].ring_prod; i++) @(posedge core_clk);
 
     // A: SCSI Response of 124 bytes cut 16 bytes after its header. B: two CapsuleResp.
@@ -3426,12 +3432,14 @@ module pdu_tb;
     directed_conn c;
     int           size;
     int           needed;
-    open_case(slice, conn, 0, 0, 0, c);
+    random_source source;
+    source = new(name_seed($sformatf("control run %0d %0d", slice, conn)));
+    open_case(source, slice, conn, 0, 0, 0, c);
     size = 24 + data_len;
     needed = ((300 + window) * period_ps / RX_PERIOD_PS + 64) * 32;
     void'(c.control_pdu(code, data_len + shift));
     for (int k = 0; k < needed / size + 1; k++) void'(c.control_pdu(code, data_len));
-    while (c.left() > 0) send(c.take(8 * case_random.range(1024, 2048)));
+    while (c.left() > 0) send(c.take(8 * source.range(1024, 2048)));
 
     // window after the pipeline has filled
     core_wait(300);
