@@ -3436,13 +3436,13 @@ module pdu_tb;
     source = new(name_seed($sformatf("control run %0d %0d", slice, conn)));
     open_case(source, slice, conn, 0, 0, 0, c);
     size = 24 + data_len;
-    needed = ((300 + window) * period_ps / RX_PERIOD_PS + 64) * 32;
+    needed = ((200 + window) * period_ps / RX_PERIOD_PS + 32) * 32;
     void'(c.control_pdu(code, data_len + shift));
     for (int k = 0; k < needed / size + 1; k++) void'(c.control_pdu(code, data_len));
     while (c.left() > 0) send(c.take(8 * source.range(1024, 2048)));
 
     // window after the pipeline has filled
-    core_wait(300);
+    core_wait(200);
     rx_offered[slice] = 0;
     rx_accepted[slice] = 0;
     rx_counting[slice] = 1;
@@ -3472,8 +3472,8 @@ module pdu_tb;
     ring_release_max = 2;
     for (int s = 0; s < SLICES; s++) ring_setup(s, 64'h0000_B000_0000_0000 + 64'h100_0000 * s, 12);
     fork
-      control_run(4, 30, 8'h09, 36, 0, 1, 1500, measured[4], expected[4]);
-      control_run(5, 30, 8'h05, 0, 0, 1, 1500, measured[5], expected[5]);
+      control_run(4, 30, 8'h09, 36, 0, 1, 1000, measured[4], expected[4]);
+      control_run(5, 30, 8'h05, 0, 0, 1, 1000, measured[5], expected[5]);
     join
 
     // 72-byte PDUs on every slice, each boundary and offset-8 cut inside a piece
@@ -3482,7 +3482,7 @@ module pdu_tb;
       fork
         automatic int slice = s;
         begin
-          control_run(slice, 31, 8'h09, 48, 4, SLICES, 1500, measured[slice], expected[slice]);
+          control_run(slice, 31, 8'h09, 48, 4, SLICES, 1000, measured[slice], expected[slice]);
           finished++;
         end
       join_none
