@@ -3315,25 +3315,33 @@ module pdu_tb;
     wait_slice_quiet(slice, 3000, "C2HTermReq");
   endtask
 
-  // A segment that the slice may refuse for a full ring, with the refusals and NOT_PLACED events it raised
-  segment_item ring_retry      [SLICES];
-  int          ring_refusals   [SLICES];
-  int          ring_not_placed [SLICES];
+  // A segment that the slice may refuse, whole or from one of its PDUs on, for a full ring, with the last range
+  // refused and the refusals and NOT_PLACED events raised
+  segment_item ring_retry        [SLICES];
+  bit [31:0]   ring_refused_seq  [SLICES];
+  int          ring_refused_len  [SLICES];
+  int          ring_refusals     [SLICES];
+  int          ring_not_placed   [SLICES];
+
+  function automatic bit ring_range(int slice, bit [7:0] conn, bit [31:0] seq, bit [31:0] len);
+    segment_item item;
+    bit [31:0]   offset;
+    item = ring_retry[slice];
+    if (item == null || conn != item.conn[7:0]) return 0;
+    offset = seq - item.seq;
+    return offset < item.bytes.size() && len > 0 && offset + len <= item.bytes.size();
+  endfunction
 
   function automatic bit ring_refusal_seen(int slice, bit [7:0] conn, bit [31:0] seq, bit [15:0] len);
-    segment_item item;
-    item = ring_retry[slice];
-    if (item == null || conn != item.conn[7:0] || seq != item.seq || len != 16'(item.bytes.size())) return 0;
+    if (!ring_range(slice, conn, seq, 32'(len))) return 0;
+    ring_refused_seq[slice] = seq;
+    ring_refused_len[slice] = len;
     ring_refusals[slice]++;
     return 1;
   endfunction
 
   function automatic bit ring_refusal_event(int slice, bit [127:0] value);
-    segment_item item;
-    item = ring_retry[slice];
-    if (item == null || value[3:0] != EV_NOT_PLACED || value[14:7] != item.conn[7:0] || value[95:64] != item.seq ||
-        value[63:32] != item.bytes.size())
-      return 0;
+    if (value[3:0] != EV_NOT_PLACED || !ring_range(slice, value[14:7], value[95:64], value[63:32])) return 0;
     ring_not_placed[slice]++;
     models[slice].counts[CNT_NOT_PLACED]++;
     return 1;
@@ -3344,19 +3352,20 @@ module pdu_tb;
     return 0;
   endfunction
 
-  // Control PDU waiting for its next segment while other connections fill the ring
-  task automatic ring_waiting_control(int slice);
+  // Control PDU waiting for its next segment while another connection fills the ring, with that connection's
+  // two PDUs in one segment or in two
+  task automatic ring_waiting_control(int slice, bit together);
     random_source  source;
     directed_conn  a;
     directed_conn  b;
     segment_item   a_head;
     segment_item   b_first;
-    segment_item   b_second;
+    segment_item   b_last;
     segment_item   a_rest;
-    expected_event b_second_ctrl;
+    expected_event b_last_ctrl;
     int            deliveries;
     int            waited;
-    source = new(name_seed("ring waiting control"));
+    source = new(name_seed($sformatf("ring waiting control %0d", together)));
     open_case(source, slice, 12, 1, 0, 0, a);
     open_case(source, slice, 13, 0, 0, 0, b);
     for (int i = 0; i < 4000 && ring_released[slice] != models[slice].ring_prod; i++) @(posedge core_clk);
@@ -3366,34 +3375,34 @@ module pdu_tb;
     void'(b.control_pdu(8'h05, 0));
     void'(b.control_pdu(8'h05, 0));
     a_head = a.take(64);
-    b_first = b.take(24);
-    b_second = b.take(24);
+    b_first = together ? null : b.take(24);
+    b_last = b.take(together ? 48 : 24);
     a_rest = a.take(a.left());
-    ring_retry[slice] = b_second;
+    ring_retry[slice] = b_last;
     ring_refusals[slice] = 0;
     ring_not_placed[slice] = 0;
     send(a_head);
-    send(b_first);
-    send(b_second);
+    if (!together) send(b_first);
+    send(b_last);
     send(a_rest);
 
-    // B's second CTRL may come after A's, once the host has released the slots in order
-    while (b_second.beats_accepted == 0 && !b_second.aborted) rx_edge(slice);
-    b_second_ctrl = null;
+    // B's last CTRL may come after A's, once the host has released the slots in order
+    while (b_last.beats_accepted == 0 && !b_last.aborted) rx_edge(slice);
+    b_last_ctrl = null;
     foreach (pending_events[slice][i])
       if (pending_events[slice][i].conn == 13 && pending_events[slice][i].value[3:0] == EV_CTRL)
-        b_second_ctrl = pending_events[slice][i];
-    if (b_second_ctrl != null) b_second_ctrl.optional_event = 1;
+        b_last_ctrl = pending_events[slice][i];
+    if (b_last_ctrl != null) b_last_ctrl.optional_event = 1;
 
-    // the engine delivers a refused segment again
+    // the engine delivers refused bytes again
     deliveries = 1;
     waited = 0;
-    while (b_second_ctrl != null && still_pending(slice, b_second_ctrl) && deliveries <= 40 && waited < 3000) begin
+    while (b_last_ctrl != null && still_pending(slice, b_last_ctrl) && deliveries <= 40 && waited < 3000) begin
       core_wait(8);
       waited += 8;
       if (ring_refusals[slice] == deliveries && ring_retry[slice].accepted) begin
         segment_item again;
-        again = b.piece(24, 24);
+        again = b.piece(int'(ring_refused_seq[slice] - b.base_seq), ring_refused_len[slice]);
         again.modeled = 0;
         ring_retry[slice] = again;
         send(again);
@@ -3401,7 +3410,7 @@ module pdu_tb;
         waited = 0;
       end
     end
-    if (b_second_ctrl == null || still_pending(slice, b_second_ctrl)) begin
+    if (b_last_ctrl == null || still_pending(slice, b_last_ctrl)) begin
       bench_error($sformatf("ring of slice %0d: control PDUs not complete %0d cycles after %0d deliveries of the segment that found the ring full (%0d beats waiting, %0d refusals, RING_PROD %0d, released %0d)",
                             slice, waited, deliveries, queued_beats(slice), ring_refusals[slice],
                             models[slice].ring_prod, ring_released[slice]));
@@ -3809,9 +3818,12 @@ module pdu_tb;
     fork
       begin
         order_ring_full(0);
-        ring_waiting_control(0);
+        ring_waiting_control(0, 0);
       end
-      order_fifo_full(1);
+      begin
+        order_fifo_full(1);
+        ring_waiting_control(1, 1);
+      end
       run_streams(300000, "order streams");
     join
   endtask
