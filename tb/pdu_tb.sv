@@ -604,6 +604,7 @@ module pdu_tb;
         if (ignore_slice[s]) begin
           ignored_events++;
         end else if (ring_refusal_seen(s, rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s])) begin
+          // allowed by the ring case
         end else if (pending_refusals[s].size() == 0) begin
           bench_error($sformatf("rx%0d: refusal conn %0d seq 0x%08h len %0d where none is due", s,
                                 rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s]));
