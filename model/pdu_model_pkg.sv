@@ -690,7 +690,7 @@ package pdu_model_pkg;
       total = work.unframed_total > longint'(work.header_total) ? work.unframed_total : longint'(work.header_total);
       work.kind = KIND_RESERVED;
       result.counts[CNT_RESERVED]++;
-      work.left = total - work.header.size();
+      work.left = total - longint'(work.header.size());
       work.header.delete();
       work.section = SEC_SKIP;
       if (work.left == 0) work.start_pdu();

@@ -3195,7 +3195,7 @@ module pdu_tb;
     next_tag = (next_tag + 1) % 2048;
     base = next_buffer + 64'(source.range(0, 31));
     next_buffer += (len + 64'h2000) & ~64'hFFF;
-    tag_write(tag, base, len, slice, conn);
+    tag_write(tag, base, 32'(len), slice, conn);
   endtask
 
   // iSCSI header with TotalAHSLength above 2 whose 8th byte ends a segment
