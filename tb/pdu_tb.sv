@@ -3316,27 +3316,29 @@ module pdu_tb;
     wait_slice_quiet(slice, 3000, "C2HTermReq");
   endtask
 
-  // A segment that the slice may refuse, whole or from one of its PDUs on, for a full ring, with the last range
-  // refused and the refusals and NOT_PLACED events raised
-  segment_item ring_retry        [SLICES];
-  bit [31:0]   ring_refused_seq  [SLICES];
-  int          ring_refused_len  [SLICES];
-  int          ring_refusals     [SLICES];
-  int          ring_not_placed   [SLICES];
+  // Bytes of one connection that the slice may refuse for a full ring, the ranges refused and not yet sent
+  // again, and the refusals and NOT_PLACED events raised
+  int          ring_retry_conn  [SLICES];
+  bit [31:0]   ring_retry_low   [SLICES];
+  bit [31:0]   ring_retry_high  [SLICES];
+  bit [31:0]   ring_refused_seq [SLICES][$];
+  int          ring_refused_len [SLICES][$];
+  int          ring_refusals    [SLICES];
+  int          ring_not_placed  [SLICES];
 
   function automatic bit ring_range(int slice, bit [7:0] conn, bit [31:0] seq, bit [31:0] len);
-    segment_item item;
-    bit [31:0]   offset;
-    item = ring_retry[slice];
-    if (item == null || conn != item.conn[7:0]) return 0;
-    offset = seq - item.seq;
-    return offset < item.bytes.size() && len > 0 && offset + len <= item.bytes.size();
+    bit [31:0] offset;
+    bit [31:0] span;
+    if (ring_retry_conn[slice] < 0 || conn != ring_retry_conn[slice][7:0]) return 0;
+    offset = seq - ring_retry_low[slice];
+    span = ring_retry_high[slice] - ring_retry_low[slice];
+    return len > 0 && offset < span && len <= span - offset;
   endfunction
 
   function automatic bit ring_refusal_seen(int slice, bit [7:0] conn, bit [31:0] seq, bit [15:0] len);
     if (!ring_range(slice, conn, seq, 32'(len))) return 0;
-    ring_refused_seq[slice] = seq;
-    ring_refused_len[slice] = len;
+    ring_refused_seq[slice].push_back(seq);
+    ring_refused_len[slice].push_back(len);
     ring_refusals[slice]++;
     return 1;
   endfunction
@@ -3354,7 +3356,8 @@ module pdu_tb;
   endfunction
 
   // Control PDU waiting for its next segment while another connection fills the ring, with that connection's
-  // two PDUs in one segment or in two
+  // two PDUs in one segment or in two. A fix may refuse any of the filling connection's segments, whole or
+  // from one of its PDUs on.
   task automatic ring_waiting_control(int slice, bit together);
     random_source  source;
     directed_conn  a;
@@ -3363,9 +3366,10 @@ module pdu_tb;
     segment_item   b_first;
     segment_item   b_last;
     segment_item   a_rest;
-    expected_event b_last_ctrl;
+    expected_event b_ctrl [$];
     int            deliveries;
     int            waited;
+    bit            complete;
     source = new(name_seed($sformatf("ring waiting control %0d", together)));
     open_case(source, slice, 12, 1, 0, 0, a);
     open_case(source, slice, 13, 0, 0, 0, b);
@@ -3379,7 +3383,11 @@ module pdu_tb;
     b_first = together ? null : b.take(24);
     b_last = b.take(together ? 48 : 24);
     a_rest = a.take(a.left());
-    ring_retry[slice] = b_last;
+    ring_retry_conn[slice] = 13;
+    ring_retry_low[slice] = b.base_seq;
+    ring_retry_high[slice] = b.base_seq + 48;
+    ring_refused_seq[slice].delete();
+    ring_refused_len[slice].delete();
     ring_refusals[slice] = 0;
     ring_not_placed[slice] = 0;
     send(a_head);
@@ -3387,32 +3395,35 @@ module pdu_tb;
     send(b_last);
     send(a_rest);
 
-    // B's last CTRL may come after A's, once the host has released the slots in order
+    // B's CTRL events may come after A's, once the host has released the slots in order
     while (b_last.beats_accepted == 0 && !b_last.aborted) rx_edge(slice);
-    b_last_ctrl = null;
-    foreach (pending_events[slice][i])
-      if (pending_events[slice][i].conn == 13 && pending_events[slice][i].value[3:0] == EV_CTRL)
-        b_last_ctrl = pending_events[slice][i];
-    if (b_last_ctrl != null) b_last_ctrl.optional_event = 1;
+    foreach (pending_events[slice][i]) begin
+      if (pending_events[slice][i].conn == 13 && pending_events[slice][i].value[3:0] == EV_CTRL) begin
+        pending_events[slice][i].optional_event = 1;
+        b_ctrl.push_back(pending_events[slice][i]);
+      end
+    end
 
-    // the engine delivers refused bytes again
-    deliveries = 1;
+    // the engine delivers refused bytes again, in order
+    deliveries = 0;
     waited = 0;
-    while (b_last_ctrl != null && still_pending(slice, b_last_ctrl) && deliveries <= 40 && waited < 3000) begin
+    complete = 0;
+    while (!complete && deliveries <= 40 && waited < 3000) begin
       core_wait(8);
       waited += 8;
-      if (ring_refusals[slice] == deliveries && ring_retry[slice].accepted) begin
+      while (ring_refused_seq[slice].size() > 0) begin
         segment_item again;
-        again = b.piece(int'(ring_refused_seq[slice] - b.base_seq), ring_refused_len[slice]);
+        again = b.piece(int'(ring_refused_seq[slice].pop_front() - b.base_seq), ring_refused_len[slice].pop_front());
         again.modeled = 0;
-        ring_retry[slice] = again;
         send(again);
         deliveries++;
         waited = 0;
       end
+      complete = 1;
+      foreach (b_ctrl[k]) if (still_pending(slice, b_ctrl[k])) complete = 0;
     end
-    if (b_last_ctrl == null || still_pending(slice, b_last_ctrl)) begin
-      bench_error($sformatf("ring of slice %0d: control PDUs not complete %0d cycles after %0d deliveries of the segment that found the ring full (%0d beats waiting, %0d refusals, RING_PROD %0d, released %0d)",
+    if (!complete) begin
+      bench_error($sformatf("ring of slice %0d: control PDUs not complete %0d cycles after %0d deliveries of refused bytes (%0d beats waiting, %0d refusals, RING_PROD %0d, released %0d)",
                             slice, waited, deliveries, queued_beats(slice), ring_refusals[slice],
                             models[slice].ring_prod, ring_released[slice]));
       wait_slice_quiet(slice, 1000, "control PDU waiting with a full ring");
@@ -3420,9 +3431,9 @@ module pdu_tb;
     end
     wait_slice_quiet(slice, 3000, "control PDU waiting with a full ring");
     if (ring_not_placed[slice] != ring_refusals[slice])
-      bench_error($sformatf("ring of slice %0d: %0d refusals of the segment that found the ring full, %0d NOT_PLACED events",
-                            slice, ring_refusals[slice], ring_not_placed[slice]));
-    ring_retry[slice] = null;
+      bench_error($sformatf("ring of slice %0d: %0d refusals while the ring was full, %0d NOT_PLACED events", slice,
+                            ring_refusals[slice], ring_not_placed[slice]));
+    ring_retry_conn[slice] = -1;
 
     // the rx port takes segments again
     void'(a.control_pdu(8'h21, 8));
@@ -3430,8 +3441,8 @@ module pdu_tb;
     send(a.take(a.left()));
     send(b.take(b.left()));
     wait_slice_quiet(slice, 3000, "after the full ring");
-    $display("MEASURE ring of slice %0d: %0d deliveries of the segment that found the ring full, %0d refused",
-             slice, deliveries, ring_refusals[slice]);
+    $display("MEASURE ring of slice %0d: %0d refusals while the ring was full, %0d deliveries again", slice,
+             ring_refusals[slice], deliveries);
   endtask
 
   // Runs of back-to-back control PDUs in long segments, offered on every rx cycle with the output ports ready.
