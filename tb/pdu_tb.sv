@@ -3338,7 +3338,7 @@ module pdu_tb;
   function automatic bit ring_refusal_seen(int slice, bit [7:0] conn, bit [31:0] seq, bit [15:0] len);
     if (!ring_range(slice, conn, seq, 32'(len))) return 0;
     ring_refused_seq[slice].push_back(seq);
-    ring_refused_len[slice].push_back(len);
+    ring_refused_len[slice].push_back(int'(len));
     ring_refusals[slice]++;
     return 1;
   endfunction
