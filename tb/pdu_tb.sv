@@ -603,6 +603,8 @@ module pdu_tb;
         refusals_seen++;
         if (ignore_slice[s]) begin
           ignored_events++;
+        end else if (ring_refusal_seen(s, rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s])) begin
+          // allowed by the ring case
         end else if (pending_refusals[s].size() == 0) begin
           bench_error($sformatf("rx%0d: refusal conn %0d seq 0x%08h len %0d where none is due", s,
                                 rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s]));
@@ -756,6 +758,7 @@ module pdu_tb;
       pending_events[slice].delete(i);
       return;
     end
+    if (ring_refusal_event(slice, value)) return;
     bench_error($sformatf("ev: unexpected event %s", event_text(value)));
   endfunction
 
@@ -2272,15 +2275,24 @@ module pdu_tb;
         errors_long_run(0);
       end
       errors_header_digest(1, 1);
-      errors_data_digest(2);
+      begin
+        errors_data_digest(2);
+        framing_corrupt_headers(2);
+      end
       begin
         errors_reserved(3);
         errors_framing(3);
       end
-      errors_tags(4);
+      begin
+        errors_tags(4);
+        framing_term_req(4);
+      end
       errors_limits(5);
       errors_run_limit(6);
-      errors_ring_size(7);
+      begin
+        errors_ring_size(7);
+        framing_ahs_cut(7);
+      end
     join
     context_rows_errors();
   endtask
@@ -3168,6 +3180,344 @@ module pdu_tb;
     return (contended ? PLACEMENT_BOUND : PLACEMENT_IDLE) + (slice < 4 ? 1 : 0);
   endfunction
 
+  // TEST: FRAMING AND RING CASES
+  // Each case draws on a source of its own, so that neither its stimulus nor that of the run it joins depends
+  // on the other's timing.
+  task automatic open_case(random_source source, int slice, int conn, bit protocol, bit header_digest,
+                           bit data_digest, output directed_conn handle);
+    bit [31:0] seq;
+    seq = source.chance(25) ? 32'hFFFFFFFF - source.range(0, 400) : source.next();
+    ctx_open(slice, conn, seq, protocol, header_digest, data_digest);
+    handle = new(slice, conn, protocol, header_digest, data_digest, seq, source);
+  endtask
+
+  task automatic case_tag(random_source source, int slice, int conn, longint unsigned len, output int tag);
+    bit [63:0] base;
+    tag = next_tag;
+    next_tag = (next_tag + 1) % 2048;
+    base = next_buffer + 64'(source.range(0, 31));
+    next_buffer += (len + 64'h2000) & ~64'hFFF;
+    tag_write(tag, base, 32'(len), slice, conn);
+  endtask
+
+  // iSCSI header with TotalAHSLength above 2 whose 8th byte ends a segment
+  task automatic framing_ahs_cut(int slice);
+    random_source source;
+    directed_conn c;
+    directed_conn others [64];
+    int           tag;
+    int           ahs;
+    int           first;
+    bit [31:0]    left;
+    bit [191:0]   row;
+    byte_queue_t  pdu;
+    source = new(name_seed("framing ahs cut"));
+    ahs = source.range(3, 20);
+    open_case(source, slice, 99, 1, 0, 0, c);
+    case_tag(source, slice, 99, 64'h1000, tag);
+    pdu = pdu_builder::iscsi(source, 8'h25, ahs, 0, 0, pdu_builder::fill(source, 50),
+                             {21'(source.next()), 11'(tag)}, 0, 0, 0);
+    left = pdu.size() - 8;
+    void'(c.add(pdu));
+    void'(c.data_pdu(tag, 0, 40));
+    first = source.range(1, 7);
+    send(c.take(first));
+    send(c.take(8 - first));
+    wait_slice_quiet(slice, 3000, "AHS header cut at byte 8");
+
+    // SKIP row holding the bytes left
+    ctx_read(slice, 99, row);
+    if (row[66:64] != 3'd5 || row[88:67] != left[21:0] || row[98:89] != left[31:22])
+      bench_error($sformatf("slice %0d conn 99: AHS %0d header cut at byte 8 leaves section %0d, %0d bytes left (offset field 0x%0h), expected SKIP with %0d",
+                            slice, ahs, row[66:64], row[88:67], row[110:89], left));
+
+    // other connections' partial headers take every pool slot, and one of them completes
+    for (int k = 0; k < 64; k++) begin
+      open_case(source, slice, 100 + k, 0, 0, 0, others[k]);
+      void'(others[k].control_pdu(8'h05, 0));
+    end
+    for (int k = 0; k < 64; k++) send(others[k].take(source.range(1, 20)));
+    wait_slice_quiet(slice, 4000, "partial headers of 64 connections");
+    send(others[0].take(others[0].left()));
+    wait_slice_quiet(slice, 3000, "one partial header completed");
+
+    send(c.take(c.left()));
+    wait_slice_quiet(slice, 3000, "Data-In after the AHS header");
+  endtask
+
+  // Corrupt length fields under a failing header digest
+  task automatic framing_corrupt_headers(int slice);
+    random_source source;
+    directed_conn conns [4];
+    int           tags [4];
+    byte_queue_t  pdu;
+    int           start;
+    source = new(name_seed("framing corrupt headers"));
+    for (int k = 0; k < 4; k++) begin
+      open_case(source, slice, 110 + k, k >= 2, 1, source.chance(50), conns[k]);
+      case_tag(source, slice, 110 + k, 64'h1000, tags[k]);
+    end
+
+    // C2HData with PDO 28 turned into 12
+    pdu = pdu_builder::nvme(source, 8'h07, 24, 1, conns[0].data_digest, pdu_builder::fill(source, 40), 0,
+                            {5'(source.next()), 11'(tags[0])}, 0, 0, 0);
+    pdu[3] ^= 8'h10;
+    void'(conns[0].add(pdu));
+    void'(conns[0].data_pdu(tags[0], 40, 30));
+    send(conns[0].take(conns[0].left()));
+
+    // CapsuleResp with PLEN 28 turned into 24
+    pdu = pdu_builder::nvme(source, 8'h05, 24, 1, conns[1].data_digest, pdu_builder::fill(source, 0), 0,
+                            16'(source.next()), 0, 0, 0);
+    pdu[4] ^= 8'h04;
+    void'(conns[1].add(pdu));
+    void'(conns[1].data_pdu(tags[1], 0, 30));
+    send(conns[1].take(conns[1].left()));
+
+    // iSCSI Data-In with 3 AHS words, SCSI Response with 4 cut inside its header
+    void'(conns[2].add(pdu_builder::iscsi(source, 8'h25, 3, 1, conns[2].data_digest,
+                                          pdu_builder::fill(source, 20), {21'(source.next()), 11'(tags[2])},
+                                          0, 1, 0)));
+    void'(conns[2].data_pdu(tags[2], 20, 30));
+    send(conns[2].take(conns[2].left()));
+    start = conns[3].add(pdu_builder::iscsi(source, 8'h21, 4, 1, conns[3].data_digest,
+                                            pdu_builder::fill(source, 12), source.next(), 0, 1, 0));
+    void'(conns[3].data_pdu(tags[3], 0, 30));
+    send(conns[3].take(start + source.range(9, 60)));
+    send(conns[3].take(conns[3].left()));
+    wait_slice_quiet(slice, 3000, "corrupt headers");
+
+    // closed contexts, and later segments dropped
+    for (int k = 0; k < 4; k++) ctx_check(slice, 110 + k);
+    void'(conns[0].data_pdu(tags[0], 70, 20));
+    send(conns[0].take(conns[0].left()));
+    void'(conns[3].data_pdu(tags[3], 30, 20));
+    send(conns[3].take(conns[3].left()));
+    wait_slice_quiet(slice, 3000, "after corrupt headers");
+  endtask
+
+  // C2HTermReq without digests, then a C2HData
+  task automatic framing_term_req(int slice);
+    random_source source;
+    directed_conn plain;
+    directed_conn digests;
+    int           tags [2];
+    int           start;
+    source = new(name_seed("framing term req"));
+    open_case(source, slice, 120, 0, 0, 0, plain);
+    open_case(source, slice, 121, 0, 1, 1, digests);
+    case_tag(source, slice, 120, 64'h1000, tags[0]);
+    case_tag(source, slice, 121, 64'h1000, tags[1]);
+    void'(plain.add(pdu_builder::nvme_term_req(source, pdu_builder::fill(source, source.range(8, 128)))));
+    void'(plain.data_pdu(tags[0], 0, 64));
+    send(plain.take(plain.left()));
+    start = digests.add(pdu_builder::nvme_term_req(source, pdu_builder::fill(source, 128)));
+    void'(digests.data_pdu(tags[1], 0, 64));
+    send(digests.take(start + 24 + source.range(1, 100)));
+    send(digests.take(digests.left()));
+    wait_slice_quiet(slice, 3000, "C2HTermReq");
+  endtask
+
+  // Bytes of one connection that the slice may refuse for a full ring, the ranges refused and not yet sent
+  // again, and the refusals and NOT_PLACED events raised
+  int          ring_retry_conn  [SLICES];
+  bit [31:0]   ring_retry_low   [SLICES];
+  bit [31:0]   ring_retry_high  [SLICES];
+  bit [31:0]   ring_refused_seq [SLICES][$];
+  int          ring_refused_len [SLICES][$];
+  int          ring_refusals    [SLICES];
+  int          ring_not_placed  [SLICES];
+
+  function automatic bit ring_range(int slice, bit [7:0] conn, bit [31:0] seq, bit [31:0] len);
+    bit [31:0] offset;
+    bit [31:0] span;
+    if (ring_retry_conn[slice] < 0 || conn != ring_retry_conn[slice][7:0]) return 0;
+    offset = seq - ring_retry_low[slice];
+    span = ring_retry_high[slice] - ring_retry_low[slice];
+    return len > 0 && offset < span && len <= span - offset;
+  endfunction
+
+  function automatic bit ring_refusal_seen(int slice, bit [7:0] conn, bit [31:0] seq, bit [15:0] len);
+    if (!ring_range(slice, conn, seq, 32'(len))) return 0;
+    ring_refused_seq[slice].push_back(seq);
+    ring_refused_len[slice].push_back(int'(len));
+    ring_refusals[slice]++;
+    return 1;
+  endfunction
+
+  function automatic bit ring_refusal_event(int slice, bit [127:0] value);
+    if (value[3:0] != EV_NOT_PLACED || !ring_range(slice, value[14:7], value[95:64], value[63:32])) return 0;
+    ring_not_placed[slice]++;
+    models[slice].counts[CNT_NOT_PLACED]++;
+    return 1;
+  endfunction
+
+  function automatic bit still_pending(int slice, expected_event entry);
+    foreach (pending_events[slice][i]) if (pending_events[slice][i] == entry) return 1;
+    return 0;
+  endfunction
+
+  // Control PDU waiting for its next segment while another connection fills the ring, with that connection's
+  // two PDUs in one segment or in two. A fix may refuse any of the filling connection's segments, whole or
+  // from one of its PDUs on.
+  task automatic ring_waiting_control(int slice, bit together);
+    random_source  source;
+    directed_conn  a;
+    directed_conn  b;
+    segment_item   a_head;
+    segment_item   b_first;
+    segment_item   b_last;
+    segment_item   a_rest;
+    expected_event b_ctrl [$];
+    int            deliveries;
+    int            waited;
+    bit            complete;
+    source = new(name_seed($sformatf("ring waiting control %0d", together)));
+    open_case(source, slice, 12, 1, 0, 0, a);
+    open_case(source, slice, 13, 0, 0, 0, b);
+    for (int i = 0; i < 4000 && ring_released[slice] != models[slice].ring_prod; i++) @(posedge core_clk);
+
+    // A: SCSI Response of 124 bytes cut 16 bytes after its header. B: two CapsuleResp.
+    void'(a.control_pdu(8'h21, 76));
+    void'(b.control_pdu(8'h05, 0));
+    void'(b.control_pdu(8'h05, 0));
+    a_head = a.take(64);
+    b_first = together ? null : b.take(24);
+    b_last = b.take(together ? 48 : 24);
+    a_rest = a.take(a.left());
+    ring_retry_conn[slice] = 13;
+    ring_retry_low[slice] = b.base_seq;
+    ring_retry_high[slice] = b.base_seq + 48;
+    ring_refused_seq[slice].delete();
+    ring_refused_len[slice].delete();
+    ring_refusals[slice] = 0;
+    ring_not_placed[slice] = 0;
+    send(a_head);
+    if (!together) send(b_first);
+    send(b_last);
+    send(a_rest);
+
+    // B's CTRL events may come after A's, once the host has released the slots in order
+    while (b_last.beats_accepted == 0 && !b_last.aborted) rx_edge(slice);
+    foreach (pending_events[slice][i]) begin
+      if (pending_events[slice][i].conn == 13 && pending_events[slice][i].value[3:0] == EV_CTRL) begin
+        pending_events[slice][i].optional_event = 1;
+        b_ctrl.push_back(pending_events[slice][i]);
+      end
+    end
+
+    // the engine delivers refused bytes again, in order
+    deliveries = 0;
+    waited = 0;
+    complete = 0;
+    while (!complete && deliveries <= 40 && waited < 3000) begin
+      core_wait(8);
+      waited += 8;
+      while (ring_refused_seq[slice].size() > 0) begin
+        segment_item again;
+        again = b.piece(int'(ring_refused_seq[slice].pop_front() - b.base_seq), ring_refused_len[slice].pop_front());
+        again.modeled = 0;
+        send(again);
+        deliveries++;
+        waited = 0;
+      end
+      complete = 1;
+      foreach (b_ctrl[k]) if (still_pending(slice, b_ctrl[k])) complete = 0;
+    end
+    if (!complete) begin
+      bench_error($sformatf("ring of slice %0d: control PDUs not complete %0d cycles after %0d deliveries of refused bytes (%0d beats waiting, %0d refusals, RING_PROD %0d, released %0d)",
+                            slice, waited, deliveries, queued_beats(slice), ring_refusals[slice],
+                            models[slice].ring_prod, ring_released[slice]));
+      wait_slice_quiet(slice, 1000, "control PDU waiting with a full ring");
+      return;
+    end
+    wait_slice_quiet(slice, 3000, "control PDU waiting with a full ring");
+    if (ring_not_placed[slice] != ring_refusals[slice])
+      bench_error($sformatf("ring of slice %0d: %0d refusals while the ring was full, %0d NOT_PLACED events", slice,
+                            ring_refusals[slice], ring_not_placed[slice]));
+    ring_retry_conn[slice] = -1;
+
+    // the rx port takes segments again
+    void'(a.control_pdu(8'h21, 8));
+    void'(b.control_pdu(8'h05, 0));
+    send(a.take(a.left()));
+    send(b.take(b.left()));
+    wait_slice_quiet(slice, 3000, "after the full ring");
+    $display("MEASURE ring of slice %0d: %0d refusals while the ring was full, %0d deliveries again", slice,
+             ring_refusals[slice], deliveries);
+  endtask
+
+  // Runs of back-to-back control PDUs in long segments, offered on every rx cycle with the output ports ready.
+  // A slice sends one event every four cycles, and when all slices run each gets an eighth of the port's one
+  // event a cycle. A first PDU longer by the given shift moves the later PDU boundaries against the pieces.
+  task automatic control_run(int slice, int conn, bit [7:0] code, int data_len, int shift, int sharing, int window,
+                             output real measured, output real expected);
+    directed_conn c;
+    int           size;
+    int           needed;
+    random_source source;
+    source = new(name_seed($sformatf("control run %0d %0d", slice, conn)));
+    open_case(source, slice, conn, 0, 0, 0, c);
+    size = 24 + data_len;
+    needed = ((200 + window) * period_ps / RX_PERIOD_PS + 32) * 32;
+    void'(c.control_pdu(code, data_len + shift));
+    for (int k = 0; k < needed / size + 1; k++) void'(c.control_pdu(code, data_len));
+    while (c.left() > 0) send(c.take(8 * source.range(1024, 2048)));
+
+    // window after the pipeline has filled
+    core_wait(200);
+    rx_offered[slice] = 0;
+    rx_accepted[slice] = 0;
+    rx_counting[slice] = 1;
+    core_wait(window);
+    rx_counting[slice] = 0;
+    if (queued_beats(slice) == 0) bench_error($sformatf("control run on slice %0d: the run ended inside the window", slice));
+    measured = 100.0 * real'(rx_accepted[slice]) / real'(rx_offered[slice]);
+    expected = 100.0 * real'(size) * RX_PERIOD_PS / (32.0 * real'(sharing > EVENT_CYCLES ? sharing : EVENT_CYCLES) *
+                                                     period_ps);
+    if (expected > 100.0) expected = 100.0;
+    $display("MEASURE control run of %0d-byte PDUs on slice %0d: %0d of %0d offered beats taken (%0.2f%%), the Event rate gives %0.2f%%",
+             size, slice, rx_accepted[slice], rx_offered[slice], measured, expected);
+
+    // two beats of the window either way
+    if (real'(rx_accepted[slice]) < expected / 100.0 * real'(rx_offered[slice]) - 2.0)
+      bench_error($sformatf("control run of %0d-byte PDUs on slice %0d: %0.2f%% of offered beats taken, the specification gives %0.2f%%",
+                            size, slice, measured, expected));
+    wait_slice_quiet(slice, 12000, "control run");
+  endtask
+
+  task automatic control_rates();
+    real measured [SLICES];
+    real expected [SLICES];
+    real lowest;
+    int  finished;
+    ring_release_min = 1;
+    ring_release_max = 2;
+    for (int s = 0; s < SLICES; s++) ring_setup(s, 64'h0000_B000_0000_0000 + 64'h100_0000 * s, 12);
+    fork
+      control_run(4, 30, 8'h09, 36, 0, 1, 1000, measured[4], expected[4]);
+      control_run(5, 30, 8'h05, 0, 0, 1, 1000, measured[5], expected[5]);
+    join
+
+    // 72-byte PDUs on every slice, each boundary and offset-8 cut inside a piece
+    finished = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      fork
+        automatic int slice = s;
+        begin
+          control_run(slice, 31, 8'h09, 48, 4, SLICES, 1000, measured[slice], expected[slice]);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < SLICES) core_wait(16);
+    lowest = 100.0;
+    foreach (measured[s]) if (measured[s] < lowest) lowest = measured[s];
+    $display("MEASURE control runs of 72-byte PDUs on all slices: worst %0.2f%% of offered beats taken", lowest);
+    ring_release_min = 4;
+    ring_release_max = 40;
+  endtask
+
   // TEST: LATENCY
   task automatic latency_stopped(directed_conn conns [SLICES], int tags [SLICES]);
     int worst;
@@ -3480,8 +3830,14 @@ module pdu_tb;
     end
     ev_ready_percent = 40;
     fork
-      order_ring_full(0);
-      order_fifo_full(1);
+      begin
+        order_ring_full(0);
+        ring_waiting_control(0, 0);
+      end
+      begin
+        order_fifo_full(1);
+        ring_waiting_control(1, 1);
+      end
       run_streams(300000, "order streams");
     join
     context_rows_order();
@@ -5123,6 +5479,7 @@ module pdu_tb;
     for (int s = 0; s < SLICES; s++) traffic_on[s] = 0;
     wait_quiet(8000, "workload drain");
     close_all("workload close");
+    control_rates();
   endtask
 
 endmodule
