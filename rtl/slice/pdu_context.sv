@@ -148,9 +148,14 @@ module pdu_context
   logic [3:0]                 wb_count;
   logic [191:0]               wb_r_row;
   logic                       wb_r_found;
+  logic [WB_DEPTH-1:0]        wb_kept;         // entry stays for a read that has still to land
+  logic                       read_q1;         // a context read was decided last cycle
+  logic [7:0]                 read_conn_q1;
 
-  // The entry of R's connection is never drained while R waits, so the row it lands with
-  // is the write buffer's whenever the SRAM read could have missed a write-back.
+  // A drain in the cycle after a read reaches the SRAM after that read, so the entry of the
+  // connection read last cycle stays for one cycle, as the entry of R's connection stays
+  // while R waits. A piece therefore lands with the write buffer's row whenever its SRAM
+  // read could have missed a write-back.
   always_comb begin
     wb_r_row = '0;
     wb_r_found = 1'b0;
@@ -162,6 +167,7 @@ module pdu_context
       wb_commit_hit[entry] = wb_valid[entry] && wb_conn[entry] == commit_conn;
       wb_kill_hit[entry] = wb_valid[entry] && wb_conn[entry] == kill_conn;
       wb_count = wb_count + 4'(wb_valid[entry]);
+      wb_kept[entry] = (r_valid && r_load && wb_conn[entry] == r_conn) || (read_q1 && wb_conn[entry] == read_conn_q1);
       if (wb_valid[entry] && wb_conn[entry] == r_conn) begin
         wb_r_row = wb_r_row | wb_row[entry];
         wb_r_found = 1'b1;
@@ -170,7 +176,7 @@ module pdu_context
     for (int entry = WB_DEPTH - 1; entry >= 0; entry--) begin
       if (!wb_valid[entry])
         wb_free_index = 3'(entry);
-      if (wb_valid[entry] && !(r_valid && r_load && wb_conn[entry] == r_conn)) begin
+      if (wb_valid[entry] && !wb_kept[entry]) begin
         wb_drain_index = 3'(entry);
         wb_drain_found = 1'b1;
       end
@@ -295,11 +301,9 @@ module pdu_context
   logic       r_first_piece;
   logic       r_needs_data;
   logic       r_data_ok;
-  logic       read_q1;
   logic       read_q2;
   logic       pool_q1;
   logic       pool_q2;
-  logic [7:0] read_conn_q1;
   logic [7:0] read_conn_q2;
   logic       quiet_q1;
   logic       quiet_q2;
