@@ -122,10 +122,11 @@ module pdu_ingress #(
 
   // The request and core_done form a four-phase handshake, so a new request waits until the last done has fallen.
   // The write pointer is cleared only under the core side's done and the hold ends a cycle later, so the core side
-  // never runs while the pointer it synchronizes jumps back.
+  // never runs while the pointer it synchronizes jumps back. The hold also waits for the refusal toggle, which the
+  // core side clears during the hold, to read zero, so that the clear never arrives as a refusal.
   assign rx_source = ~rx_reset_n | ~core_request_rx_n;
   assign rx_clear = rx_request & core_done_rx;
-  assign rx_held_next = rx_source | (rx_held & ~(rx_cleared & rx_clear & rptr_rx == 4'd0));
+  assign rx_held_next = rx_source | (rx_held & ~(rx_cleared & rx_clear & rptr_rx == 4'd0 & ~refuse_toggle_rx));
 
   // A beat that is neither first nor inside a segment is the tail of a segment cut by a reset, so it is taken and dropped.
   // Its entry is still written, which is harmless because the pointer does not move, and keeps rx_first off the
@@ -342,12 +343,14 @@ module pdu_ingress #(
   end
 
   // CORE SIDE REFUSAL
+  // The toggle clears only once the rx request shows the rx side held, because a change made earlier could reach the
+  // rx side ahead of the hold and raise a pulse there. It keeps its value at the edge that starts a hold.
   assign refuse_ready = ~core_held & (refuse_toggle == refuse_ack_core);
 
   always_ff @(posedge core_clk) begin
-    if (core_held_next) begin
+    if (rx_request_core | rx_seen) begin
       refuse_toggle <= 1'b0;
-    end else if (refuse_valid & refuse_ready) begin
+    end else if (refuse_valid & refuse_ready & ~core_held_next) begin
       refuse_toggle <= ~refuse_toggle;
     end
   end
