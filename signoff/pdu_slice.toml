@@ -89,27 +89,32 @@ model = ["rtl/models/fakeram7_2048x39.sv"]
 scheme = "reset"
 from = ["rx_rst_n"]
 modes = ["func"]
-reason = "raw rx reset pin, synchronized by two plain flops on rx_clk"
+reason = "The raw rx reset pin is synchronized by two plain flops on rx_clk."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.rx_request*", "u_ingress.refuse_ack*"]
-reason = "rx side hold request and refusal acknowledge into core_clk, one bit each"
+reason = "The rx side's hold request and the refusal acknowledge cross into core_clk through two flops each."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.core_done*", "u_ingress.refuse_toggle*", "u_ingress.rptr_gray*", "u_ingress.core_request_n*"]
-reason = "core side handshake bits, refusal toggle and Gray read pointer into rx_clk"
+from = ["u_ingress.core_done*", "u_ingress.rptr_gray*", "u_ingress.core_request_n*"]
+reason = "The core side's done and hold request and the Gray read pointer cross into rx_clk through two flops each."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.refuse_toggle*"]
+reason = "The refusal toggle crosses into rx_clk through two flops and is cleared only while the rx side is held, which then waits for the cleared toggle, so its order against the hold request does not matter."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingress.refuse_hold_*"]
-reason = "refusal fields held still on the core side until the synchronized toggle has been acknowledged"
+reason = "The refusal fields are held still on the core side until the synchronized toggle has been acknowledged."
 
 [[crossing]]
 scheme = "other"
 from = ["u_ingress.entry_*", "u_ingress.g_half_beats.entry_*"]
-reason = "FIFO words (with DATA_BYTES 16 also each beat's upper-half sequence), read only after the Gray write pointer has passed the top's synchronizer and returned on gate_wptr_sync"
+reason = "The FIFO words, with DATA_BYTES 16 also each beat's upper-half sequence, are read only after the Gray write pointer has passed the top's synchronizer and returned on gate_wptr_sync."
 
 # SCAN
 [[inserted]]
