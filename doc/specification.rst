@@ -333,7 +333,8 @@ The slice decides at the segment's first piece, lets the rest of the segment pas
 and reports the refusal when its last piece has passed. The report crosses to rx_clk through a
 toggle handshake, one refusal at a time, and the pipeline waits at the next refusal until the
 previous one has crossed (about four rx_clk cycles). On the rx side a refusal is a one-cycle
-pulse of ``rx_refuse_valid``. An rx reset drops a refusal that has not yet crossed.
+pulse of ``rx_refuse_valid``. A reset of either domain drops a refusal that has not yet reached
+the rx port (see One domain alone).
 
 A refused segment that read its context leaves the framer holding that context unchanged. When
 it retires with no other segment of the slice in flight, the FIFO head takes the connection's
@@ -848,9 +849,11 @@ flight. All beats in the FIFO are discarded, including any accepted in the edges
 except for the closed context after a header digest failure, which also frees the connection's
 pool slot. Placement writes that it already sent stay in host memory. An ABORTED event is raised
 through a pending flag, so a full event queue never holds the reset. A refusal that has not yet
-reached the rx port is dropped. Segments wholly in the FIFO behind the aborted one are discarded
-without an event. After the release, beats are accepted again, and any beat that is not a
-segment's first and does not continue an accepted segment is accepted and dropped. ``rxN_ready``
+reached the rx port is dropped. The core side clears its refusal toggle only once it has seen the
+rx side's request, and the rx side leaves its hold only when it reads the cleared toggle, so a
+reset never raises a refusal pulse. Segments wholly in the FIFO behind the aborted one are
+discarded without an event. After the release, beats are accepted again, and any beat that is not
+a segment's first and does not continue an accepted segment is accepted and dropped. ``rxN_ready``
 rises within 8 rx_clk cycles of the pin's release.
 
 ``core_rst_n`` resets all core_clk registers. Each slice's FIFO is reset from both sides in the
