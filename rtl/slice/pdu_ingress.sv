@@ -257,11 +257,14 @@ module pdu_ingress #(
   // A core reset keeps the request line low for as long as it lasts. Dropped once the rx side was
   // seen, a core reset that came as an rx reset's handshake ended found the rx request already
   // answered, and the rx side left its hold with rx_ready high through the reset and the sweeps.
+  // The done rises only while the core side stays held. In the cycle that it releases on a request
+  // seen earlier, the rx side may already be asking again, and a done then would answer a request
+  // that the core side has not seen, so the rx side could leave a hold before the toggle is cleared.
   always_ff @(posedge core_clk) begin
     core_held <= core_held_next;
     rx_seen <= rx_seen_next;
     core_request_n <= ~core_held_next | (rx_seen_next & core_rst_n);
-    core_done <= core_held & rx_seen & gate_open & core_rst_n;
+    core_done <= core_held & rx_seen & gate_open & core_rst_n & core_held_next;
   end
 
   assign fifo_reset = core_held;
