@@ -27,3 +27,10 @@ set eco_setup_margin 5
 # and read hold 1.8 ps short in shift mode on tag_resp into a register clocked a stage late,
 # where the flow read 6 ps in hand. The ECO keeps 12 ps of hold in hand.
 set eco_hold_margin 12
+
+# Hold repair at global route padded the tag answer's input ports with up to four buffers,
+# after which the last of them missed setup by 0.1 ps at sign-off (tag_resp_len[31] into
+# the tag cache, run 75). The ECO takes out a hold cell on a path that misses setup where
+# every hold check behind it keeps the ECO's own margin without it.
+set trim_hold_cells 1
+set trim_hold_margin $eco_hold_margin
