@@ -1,7 +1,8 @@
 # SIZE
-# The slice is as tall as its SRAM column, and its width gives 62% utilization to the
-# cells as they will be placed, with every flop already counted as its scan twin.
-set target_utilization 0.62
+# The slice is as tall as its SRAM column. Its width was set at the first synthesis to give
+# 62% utilization to the cells as they will be placed, with every flop counted as its scan
+# twin, and it stays at that outline, which the top's floorplan and the die-area goal are
+# built on. Cells added by later RTL changes raise the starting utilization instead.
 set row_height 0.27
 set site_width 0.054
 
@@ -21,20 +22,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 set column_height [ord::dbu_to_microns [sram_column_height]]
 set rows [expr {int(ceil($column_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set width [expr {$cell_area / $target_utilization / $core_height}]
+
+# The width is a multiple of 0.432 um (eight sites), where the M3, M5 and site grids meet,
+# so the pins of a mirrored copy stay on the top's tracks. The first synthesis gave 207 such
+# steps (89.424 um).
+set site_step 8
+set outline_steps 207
+set sites [expr {$site_step * $outline_steps}]
+set core_width [expr {$sites * $site_width}]
 
 # Taps count too: an end cap at each end of every row, and one more in every other row
 # for each 25 um of width.
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * [ord::dbu_to_microns [$tap getHeight]]}]
-set taps [expr {$rows * (2 + $width / 50.0)}]
+set taps [expr {$rows * (2 + $core_width / 50.0)}]
 set cell_area [expr {$cell_area + $taps * $tap_area}]
-
-# The width is a multiple of 0.432 um (eight sites), where the M3, M5 and site grids meet,
-# so the pins of a mirrored copy stay on the top's tracks.
-set site_step 8
-set sites [expr {$site_step * int(ceil($cell_area / $target_utilization / $core_height / $site_width / $site_step))}]
-set core_width [expr {$sites * $site_width}]
 
 # Two rows are left free at the south and north edges, so the M5 straps end short of the
 # pins there.
@@ -46,8 +48,8 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 $core_width $die_height] \
   -core_area [list 0 $edge $core_width [expr {$die_height - $edge}]]
 
-puts [format "slice: cell area %.1f um2 with scan and taps, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $core_width $die_height]
+puts [format "slice: cell area %.1f um2 with scan and taps, core %.3f x %.3f um (%.1f%%), die %.3f x %.3f um" \
+  $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] $core_width $die_height]
 
 # PLACEMENT OUTPUT REGISTERS
 # The pl_ registers and the clock gates that only they use are held in a band along the

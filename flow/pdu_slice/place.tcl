@@ -10,7 +10,7 @@ set signal_wire_layers {}
 set keep_placement_repairs 1
 
 # DENSITY
-# A little above the 62% utilization, so the placer spreads cells evenly over the core.
+# A little above the starting utilization, so the placer spreads cells evenly over the core.
 set place_density 0.68
 
 # Every port gets a buffer at its pin, so the top's wire never loads a flop deep inside
