@@ -223,7 +223,10 @@ proc receive_crossings {name nets receiver box} {
 }
 
 # One repeater after the driver of each net, in the given region; returns the nets that
-# the repeaters drive.
+# the repeaters drive. The repeater takes the wire's name on its output side and a new net
+# from the driver, so that new net is held here. Left free, repair buffered the driver's
+# half of every rx crossing anew, and the legalizer moved those buffers along the south port
+# strip, which then overflowed at global route (run 77).
 proc repeat_crossings {group nets repeater box} {
   set block [ord::get_db_block]
   set driven {}
@@ -231,6 +234,8 @@ proc repeat_crossings {group nets repeater box} {
     set buffer [insert_buffer -net $net -buffer_cell $repeater -location [middle $box] \
       -buffer_name repeater -net_name repeater]
     $group addInst [$block findInst [get_full_name $buffer]]
+    set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
     lappend driven [buffer_output_net $buffer]
   }
   return $driven
