@@ -238,6 +238,15 @@ $(MODEL_DIR)/%.log: model/murphi/%.m
 	mv $(MODEL_DIR)/$*.out $@
 	grep -E "states|No error" $@
 
+# FORMAL
+# The slice's refusal return under resets of either side, with both clocks free. It runs outside
+# CI, because its proofs take about half an hour on two cores.
+REFUSAL_TASKS ?= core_reset any_reset reach
+
+.PHONY: check-refusal-crossing
+check-refusal-crossing:
+	tests/unit/refusal_crossing/run.sh $(BUILD)/formal/refusal_crossing $(REFUSAL_TASKS)
+
 # SIGN-OFF
 # The slice goes first, because the top reads its views and its report. The project's own checks
 # follow on the final layouts of both levels. Every step runs even after another has failed, and
