@@ -100,10 +100,23 @@ module refusal_crossing (
     end
 `ifdef CORE_RESET_ONLY
     else begin
-      assume (gate_rx_rst_n && rx_rst_n);
+      assume (rx_rst_n);
     end
 `endif
   end
+
+`ifndef BACK_TO_BACK
+  // The core side's copy of the rx reset passes the top's synchronizer on core_clk.
+  logic [1:0] rx_rst_core = 2'b00;
+
+  always_ff @(posedge core_clk) begin
+    rx_rst_core <= {rx_rst_core[0], rx_rst_n};
+  end
+
+  always_comb begin
+    assume (gate_rx_rst_n == rx_rst_core[1]);
+  end
+`endif
 
   // CLOCK RATE
   // Each clock runs free with its own phase, but an rx period (2.56 ns) spans between three and
@@ -138,6 +151,7 @@ module refusal_crossing (
     .pin_n     (core_rst_n)
   );
 
+`ifdef BACK_TO_BACK
   reset_length #(
     .CORE_EDGES (14),
     .RX_EDGES   (4)
@@ -146,6 +160,7 @@ module refusal_crossing (
     .rx_edge   (rx_edge),
     .pin_n     (gate_rx_rst_n)
   );
+`endif
 
   reset_length #(
     .CORE_EDGES (14),
@@ -209,24 +224,14 @@ module refusal_crossing (
 
 `ifndef BACK_TO_BACK
   // SPACED RESETS
-  // A reset pin falls only while another is still low or once the window of the last reset has
-  // closed, so a reset never meets the end of an earlier handshake.
-  logic pins_low_last = 1'b1;
-  logic pin_falls;
-
-  assign pin_falls = (core_rst_n_last && !core_rst_n) || (gate_rx_rst_n_last && !gate_rx_rst_n) ||
-    (rx_rst_n_last && !rx_rst_n);
-
-  always @($global_clock) begin
-    pins_low_last <= pins_low;
-  end
-
+  // A reset pin falls only once the window of the last reset has closed, so a reset never meets
+  // the end of an earlier handshake.
   always_comb begin
-    if (powered && pin_falls)
-      assume (pins_low_last || !reset_window);
+    if (powered && ((core_rst_n_last && !core_rst_n) || (rx_rst_n_last && !rx_rst_n)))
+      assume (!reset_window);
   end
-
 `endif
+
   // REFUSAL SCOREBOARD
   // At most one refusal crosses at a time. A refusal that met a reset window is excused and may
   // be delivered once or never. The core side writes the fields whenever it takes a refusal, so
@@ -281,7 +286,6 @@ module refusal_crossing (
       held_rx_pulse: assert (!(rx_low_edges_now == 2'd3 && rx_refuse_valid));
     end
   end
-
 `endif
 
 `ifdef REACH
@@ -301,8 +305,8 @@ module refusal_crossing (
     if (powered && pulse && expected && !excused_now)
       refusal_after_core_reset: assert (!core_reset_after_delivery);
   end
-
 `endif
+
 endmodule
 
 module reset_length #(

@@ -36,7 +36,8 @@ module pdu_sync #(
     source_parity <= parity;
   end
 
-  assign fresh = source_parity == parity;
+  // A pin has no launching clock, and is already free in the check to change at any step.
+  assign fresh = SOURCE != "pin" && source_parity == parity;
   assign in_flight = {WIDTH{fresh}} & (d ^ launched) & ~(stage1 ^ launched);
 
   always_ff @(posedge clk) begin
