@@ -239,8 +239,9 @@ $(MODEL_DIR)/%.log: model/murphi/%.m
 	grep -E "states|No error" $@
 
 # FORMAL
-# The slice's refusal return under resets of either side, with both clocks free. It runs outside
-# CI, because its proofs take about half an hour on two cores.
+# The slice's refusal return under resets of either side, with asynchronous clocks. It runs
+# outside CI, because its proofs take about 40 minutes on two cores once they pass. The
+# back_to_back task, a reset that meets the end of an earlier handshake, runs only when named.
 REFUSAL_TASKS ?= core_reset any_reset reach
 
 .PHONY: check-refusal-crossing
