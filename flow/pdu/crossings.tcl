@@ -234,7 +234,6 @@ proc repeat_crossings {group nets repeater box} {
     set buffer [insert_buffer -net $net -buffer_cell $repeater -location [middle $box] \
       -buffer_name repeater -net_name repeater]
     $group addInst [$block findInst [get_full_name $buffer]]
-    set_dont_touch $buffer
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
     lappend driven [buffer_output_net $buffer]
   }
