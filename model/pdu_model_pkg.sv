@@ -17,6 +17,7 @@ package pdu_model_pkg;
   localparam bit [3:0] WHY_BOUNDS       = 4'd5;
   localparam bit [3:0] WHY_RUN_SIZE     = 4'd6;
   localparam bit [3:0] WHY_TAG_MISS     = 4'd7;
+  localparam bit [3:0] WHY_RING_FULL    = 4'd8;
   localparam bit [3:0] WHY_CTRL_SIZE    = 4'd9;
 
   // COUNTER INDEX (slice window 0x80 + 4 * index)
@@ -110,6 +111,7 @@ package pdu_model_pkg;
     bit         has_alternative;
     bit [127:0] alternative;   // the other event that may stand for this one
     bit [127:0] alternative_mask;
+    int         segment;       // segment that raised it, for its place among the slice's events
     string      note;
 
     function new(bit [127:0] value, bit [127:0] mask, int slice, int conn);
@@ -123,6 +125,7 @@ package pdu_model_pkg;
       range_len = 0;
       ring_index = -1;
       has_alternative = 0;
+      segment = -1;
       note = "";
     endfunction
 
@@ -158,12 +161,14 @@ package pdu_model_pkg;
     int          conn;
     bit [31:0]   seq;
     int unsigned len;
+    int          segment;
 
     function new(int slice, int conn, bit [31:0] seq, int unsigned len);
       this.slice = slice;
       this.conn = conn;
       this.seq = seq;
       this.len = len;
+      segment = -1;
     endfunction
   endclass
 
@@ -339,12 +344,25 @@ package pdu_model_pkg;
     endfunction
   endclass
 
+  // Control header that took a ring slot, where the slice may refuse it for a full ring instead. The results of
+  // the segment before the PDU are counted, so that the rest can be withdrawn.
+  class ring_mark;
+    bit [31:0]   pdu_seq;
+    int          ring_index;
+    bit          first_in_segment;   // no byte of another PDU before it in the segment
+    bit          others_waiting;     // another connection's control PDU holds a slot and waits for a segment
+    int          events_before;
+    int          placements_before;
+    int unsigned counts_before[8];
+  endclass
+
   // Results of one segment, kept apart until the segment is known not to be refused
   class segment_result;
     expected_event events[$];
     placement      placements[$];
     int unsigned   counts[8];
     int            ring_entries;
+    ring_mark      marks[$];
   endclass
 
   // SLICE MODEL
@@ -361,6 +379,10 @@ package pdu_model_pkg;
     expected_event   events[$];
     placement        placements[$];
     refusal          refusals[$];
+
+    // last segment processed in order, and its connection before it (never changed afterwards)
+    segment_result   last_result;
+    connection       last_before;
 
     // working state of the segment in progress
     local connection     work;
@@ -418,6 +440,8 @@ package pdu_model_pkg;
 
       state = conns[conn];
       len = data.size();
+      last_result = null;
+      last_before = null;
       if (!state.open) begin
         counts[CNT_CLOSED_DROP]++;
         return 0;
@@ -476,7 +500,41 @@ package pdu_model_pkg;
       work.pool_held = needs_slot;
       conns[conn] = work;
       commit();
+      last_result = result;
+      last_before = state;
       return 0;
+    endfunction
+
+    // FULL-RING REFUSALS
+    function bit control_waiting(connection state);
+      return state.open && state.kind == KIND_CTRL && state.placing && state.section != SEC_HEADER &&
+             state.section != SEC_SKIP;
+    endfunction
+
+    // The connection goes back to a state kept from before a refusal
+    function void restore(int conn, connection state);
+      if (conns[conn].pool_held && !state.pool_held) pool_used--;
+      if (!conns[conn].pool_held && state.pool_held) pool_used++;
+      conns[conn] = state.copy();
+    endfunction
+
+    // Connection at the start of the PDU at seq, with the settings of the given state
+    function connection pdu_start(connection state, bit [31:0] seq);
+      connection other;
+      other = state.copy();
+      other.expected = seq;
+      other.start_pdu();
+      other.pool_held = 0;
+      other.run_start = 0;
+      other.run_len = 0;
+      other.run_bytes.delete();
+      return other;
+    endfunction
+
+    // A ring entry that was never taken: every later entry moves down one slot
+    function void ring_cancel(int ring_index);
+      ring_prod--;
+      foreach (conns[i]) if (conns[i].ring_index > ring_index) conns[i].ring_index--;
     endfunction
 
     // SEGMENT OUTCOMES
@@ -799,6 +857,17 @@ package pdu_model_pkg;
           pdu_not_placed(WHY_CTRL_SIZE, 0);
         end else begin
           // the ring slot is taken with the PDU's first write, which is its header
+          ring_mark mark;
+          mark = new();
+          mark.pdu_seq = work.pdu_seq;
+          mark.ring_index = ring_prod + result.ring_entries;
+          mark.first_in_segment = int'(work.pdu_seq - segment_seq) <= 0;
+          mark.others_waiting = 0;
+          foreach (conns[c]) if (c != work_conn && control_waiting(conns[c])) mark.others_waiting = 1;
+          mark.events_before = result.events.size();
+          mark.placements_before = result.placements.size();
+          mark.counts_before = result.counts;
+          result.marks.push_back(mark);
           work.placing = 1;
           work.ring_index = ring_prod + result.ring_entries;
           result.ring_entries++;

@@ -500,6 +500,10 @@ module pdu_tb;
   int unsigned      ring_read      [SLICES];   // CTRL events the host has seen
   bit               ring_done      [SLICES][int unsigned];
   int unsigned      ring_released  [SLICES];
+  int unsigned      ring_cons_taken [SLICES];   // RING_CONS whose write has completed
+  int               retries_due    [SLICES][256];
+  int               ring_full_refusals [SLICES];
+  int               ring_follow_refusals [SLICES];   // later segments of the connection refused with it
 
   function automatic conn_stream find_stream(int slice, int conn);
     foreach (streams[slice][i]) if (streams[slice][i].setup.conn == conn) return streams[slice][i];
@@ -509,9 +513,73 @@ module pdu_tb;
   function automatic void collect_model(int slice);
     slice_model model;
     model = models[slice];
-    while (model.events.size() > 0) pending_events[slice].push_back(model.events.pop_front());
+    while (model.events.size() > 0) begin
+      expected_event entry;
+      entry = model.events.pop_front();
+      entry.segment = segment_ids;
+      pending_events[slice].push_back(entry);
+    end
     while (model.placements.size() > 0) memory.expect_bytes(model.placements.pop_front());
     while (model.refusals.size() > 0) pending_refusals[slice].push_back(model.refusals.pop_front());
+  endfunction
+
+  // Runs the model on a segment and keeps what it made of it
+  segment_record modeled [SLICES][$];
+
+  function automatic segment_record model_segment(segment_item item, output bit refused);
+    segment_record record;
+    slice_model    model;
+    int unsigned   counts [8];
+    model = models[item.slice];
+    record = new();
+    record.item = item;
+    record.ring_cons = ring_cons_taken[item.slice];
+    counts = model.counts;
+    refused = model.segment(item.conn, item.seq, item.bytes);
+    foreach (counts[i]) record.counts[i] = model.counts[i] - counts[i];
+    record.start_state = model.last_before;
+    if (model.last_result != null) record.marks = model.last_result.marks;
+    while (model.events.size() > 0) begin
+      record.events.push_back(model.events.pop_front());
+      record.events[$].segment = item.id;
+    end
+    while (model.placements.size() > 0) record.placements.push_back(model.placements.pop_front());
+    while (model.refusals.size() > 0) begin
+      record.refusals.push_back(model.refusals.pop_front());
+      record.refusals[$].segment = item.id;
+    end
+    return record;
+  endfunction
+
+  // A segment's results go after those of every earlier segment, which normally means at the end
+  function automatic void expect_record(segment_record record);
+    int slice;
+    int place;
+    slice = record.item.slice;
+    foreach (record.events[k]) begin
+      place = pending_events[slice].size();
+      foreach (pending_events[slice][i]) begin
+        if (pending_events[slice][i].segment > record.item.id) begin
+          place = i;
+          break;
+        end
+      end
+      pending_events[slice].insert(place, record.events[k]);
+    end
+    foreach (record.placements[k]) memory.expect_bytes(record.placements[k]);
+    foreach (record.refusals[k]) expect_refusal_in_order(record.refusals[k]);
+  endfunction
+
+  function automatic void expect_refusal_in_order(refusal due);
+    int place;
+    place = pending_refusals[due.slice].size();
+    foreach (pending_refusals[due.slice][i]) begin
+      if (pending_refusals[due.slice][i].segment > due.segment) begin
+        place = i;
+        break;
+      end
+    end
+    pending_refusals[due.slice].insert(place, due);
   endfunction
 
   // A refusal that depends on the segments in flight, which the model does not see. The model skips the
@@ -526,34 +594,224 @@ module pdu_tb;
                       item.seq, 0);
     entry = new(word, '1, item.slice, item.conn);
     entry.note = $sformatf("segment refused, reason %0d", item.refusal_due);
+    entry.segment = item.id;
     pending_events[item.slice].push_back(entry);
     due = new(item.slice, item.conn, item.seq, item.bytes.size());
+    due.segment = item.id;
     pending_refusals[item.slice].push_back(due);
     models[item.slice].counts[CNT_NOT_PLACED]++;
     item.refused = 1;
   endfunction
 
   function automatic void segment_started(segment_item item);
-    bit refused;
+    bit            refused;
+    segment_record record;
     if (item.refusal_due != 0) begin
       expect_refusal(item);
       return;
     end
+    if (item.retry) retries_due[item.slice][item.conn]--;
     if (!rx_modeling[item.slice] || !item.modeled) return;
-    refused = models[item.slice].segment(item.conn, item.seq, item.bytes);
+    collect_model(item.slice);
+    record = model_segment(item, refused);
     item.refused = refused;
     if (trace) begin
       $display("TRACE %0.3f rx%0d conn %0d seq 0x%08h len %0d%s", $realtime, item.slice, item.conn, item.seq,
                item.bytes.size(), refused ? " refused" : "");
-      foreach (models[item.slice].events[i])
-        $display("TRACE   expect %s", event_text(models[item.slice].events[i].value));
+      foreach (record.events[i]) $display("TRACE   expect %s", event_text(record.events[i].value));
     end
-    collect_model(item.slice);
-    if (refused && item.stream_offset >= 0) begin
+    expect_record(record);
+    modeled[item.slice].push_back(record);
+    if (modeled[item.slice].size() > 512) void'(modeled[item.slice].pop_front());
+    if (refused && (item.stream_offset >= 0 || retries_due[item.slice][item.conn] > 0)) deliver_again(item);
+  endfunction
+
+  // The engine keeps refused bytes and delivers them again in order. A stream puts them back among its own
+  // segments. A directed segment goes back on the port, and while such retries are due every later segment of
+  // its connection that is refused goes after them.
+  function automatic void deliver_again(segment_item item);
+    segment_item again;
+    if (item.stream_offset >= 0) begin
       conn_stream stream;
       stream = find_stream(item.slice, item.conn);
       if (stream != null) stream.refused(item);
+      return;
     end
+    again = new(item.slice, item.conn, item.seq);
+    again.bytes = item.bytes;
+    again.retry = 1;
+    retries_due[item.slice][item.conn]++;
+    send(again);
+  endfunction
+
+  // FULL-RING REFUSALS
+  // The slice refuses a control PDU whose header finds the ring full while another connection's control PDU
+  // holds a slot and waits for a later segment (Control ring). Whether that happens depends on when the host
+  // releases slots, so the bench takes it when it is seen, on the refusal port or as its NOT_PLACED event,
+  // and then withdraws what the model made of the refused bytes and of the connection's later segments.
+  function automatic bit ring_full_refusal(int slice, int conn, bit [31:0] seq, int unsigned len, output string why);
+    segment_record record;
+    ring_mark      mark;
+    segment_record later [$];
+    int            first;
+    int            slots;
+    int            cancel [$];
+    bit [127:0]    word;
+    expected_event entry;
+    refusal        due;
+    segment_item   again;
+    bit            protocol;
+
+    // the segment and the control header that the refusal names
+    why = "";
+    record = null;
+    first = -1;
+    foreach (modeled[slice][i]) begin
+      segment_record candidate;
+      candidate = modeled[slice][i];
+      if (candidate.withdrawn || candidate.item.conn != conn || candidate.start_state == null) continue;
+      if (candidate.item.seq + candidate.item.bytes.size() != seq + len) continue;
+      foreach (candidate.marks[k]) begin
+        if (candidate.marks[k].first_in_segment ? seq == candidate.item.seq : seq == candidate.marks[k].pdu_seq) begin
+          record = candidate;
+          mark = candidate.marks[k];
+          first = k;
+          break;
+        end
+      end
+      if (record != null) begin
+        for (int j = i + 1; j < modeled[slice].size(); j++)
+          if (modeled[slice][j].item.conn == conn && !modeled[slice][j].withdrawn) later.push_back(modeled[slice][j]);
+        break;
+      end
+    end
+    if (record == null) begin
+      why = "no control header of the connection that took a ring slot ends in a segment with those bytes";
+      return 0;
+    end
+
+    // the rule: ring full, counting the control headers ahead, and another connection's PDU waiting
+    slots = 1 << models[slice].ring_log2;
+    if (!mark.others_waiting) begin
+      why = "no other connection's control PDU held a slot waiting for a later segment";
+      return 0;
+    end
+    if (mark.ring_index - int'(record.ring_cons) < slots) begin
+      why = $sformatf("the ring was not full (entry %0d, consumer %0d when the segment was taken, %0d slots)",
+                      mark.ring_index, record.ring_cons, slots);
+      return 0;
+    end
+    if (trace)
+      $display("TRACE %0.3f rx%0d conn %0d seq 0x%08h len %0d refused for a full ring, entry %0d, %0d later segments",
+               $realtime, slice, conn, seq, len, mark.ring_index, later.size());
+    collect_model(slice);
+
+    // withdraw the refused PDU and what follows it in the segment, then the later segments
+    withdraw_results(slice, record, mark.events_before, mark.placements_before, mark.counts_before);
+    for (int k = first; k < record.marks.size(); k++) cancel.push_back(record.marks[k].ring_index);
+    record.withdrawn = 1;
+    foreach (later[j]) begin
+      int unsigned none [8];
+      foreach (none[i]) none[i] = 0;
+      withdraw_results(slice, later[j], 0, 0, none);
+      foreach (later[j].marks[k]) cancel.push_back(later[j].marks[k].ring_index);
+      foreach (later[j].refusals[k]) begin
+        foreach (pending_refusals[slice][i]) begin
+          if (pending_refusals[slice][i] == later[j].refusals[k]) begin
+            pending_refusals[slice].delete(i);
+            break;
+          end
+        end
+      end
+      later[j].withdrawn = 1;
+    end
+    cancel.rsort();
+    foreach (cancel[k]) ring_entry_cancel(slice, cancel[k]);
+
+    // the connection stands at the refused PDU's first byte, or before the segment when the PDU is its first
+    if (mark.first_in_segment) models[slice].restore(conn, record.start_state);
+    else models[slice].restore(conn, models[slice].pdu_start(record.start_state, seq));
+    protocol = models[slice].conns[conn].protocol;
+    word = event_word(EV_NOT_PLACED, slice, conn, 0, WHY_RING_FULL, protocol, 0, len, seq, 0);
+    entry = new(word, '1, slice, conn);
+    entry.note = "control PDU refused for a full ring";
+    entry.segment = record.item.id;
+    due = new(slice, conn, seq, len);
+    due.segment = record.item.id;
+    record.events.delete();
+    record.placements.delete();
+    record.marks.delete();
+    record.events.push_back(entry);
+    record.refusals.push_back(due);
+    models[slice].counts[CNT_NOT_PLACED]++;
+    expect_record(record);
+    ring_full_refusals[slice]++;
+
+    // the engine sends the refused bytes again, ahead of the later segments
+    again = new(slice, conn, seq);
+    for (int i = int'(seq - record.item.seq); i < record.item.bytes.size(); i++) again.bytes.push_back(record.item.bytes[i]);
+    again.stream_offset = record.item.stream_offset >= 0 ? record.item.stream_offset + int'(seq - record.item.seq) : -1;
+    deliver_again(again);
+
+    // the later segments meet the connection as it now stands
+    foreach (later[j]) begin
+      segment_record redone;
+      bit            refused;
+      bit            was_refused;
+      was_refused = later[j].item.refused;
+      redone = model_segment(later[j].item, refused);
+      later[j].item.refused = refused;
+      expect_record(redone);
+      foreach (modeled[slice][i]) begin
+        if (modeled[slice][i] == later[j]) begin
+          modeled[slice][i] = redone;
+          break;
+        end
+      end
+      if (refused) ring_follow_refusals[slice]++;
+      if (refused && !was_refused) deliver_again(later[j].item);
+    end
+    return 1;
+  endfunction
+
+  function automatic void withdraw_results(int slice, segment_record record, int events_from, int placements_from,
+                                           int unsigned counts_before [8]);
+    for (int k = events_from; k < record.events.size(); k++) begin
+      bit found;
+      found = 0;
+      foreach (pending_events[slice][i]) begin
+        if (pending_events[slice][i] == record.events[k]) begin
+          pending_events[slice].delete(i);
+          found = 1;
+          break;
+        end
+      end
+      if (!found && !record.events[k].optional_event)
+        bench_error($sformatf("ev: %s came for a PDU that the slice then refused for a full ring",
+                              event_text(record.events[k].value)));
+    end
+    for (int k = placements_from; k < record.placements.size(); k++)
+      if (record.placements[k].ring_index < 0 && !record.placements[k].permitted) memory.withdraw(record.placements[k]);
+    foreach (record.counts[i]) models[slice].counts[i] -= record.counts[i] - counts_before[i];
+  endfunction
+
+  // Every later entry of the ring moves down one slot, in the model, the scoreboard and the expected events
+  function automatic void ring_entry_cancel(int slice, int index);
+    int slots;
+    slots = 1 << models[slice].ring_log2;
+    models[slice].ring_cancel(index);
+    memory.ring_cancel(slice, index);
+    foreach (pending_events[slice][i]) begin
+      expected_event entry;
+      entry = pending_events[slice][i];
+      if (entry.ring_index > index) begin
+        entry.ring_index--;
+        entry.value[43:32] = 12'(entry.ring_index % slots);
+      end
+    end
+    foreach (modeled[slice][i])
+      foreach (modeled[slice][i].marks[k])
+        if (modeled[slice][i].marks[k].ring_index > index) modeled[slice][i].marks[k].ring_index--;
   endfunction
 
   // REFUSAL MONITORS
@@ -603,11 +861,8 @@ module pdu_tb;
         refusals_seen++;
         if (ignore_slice[s]) begin
           ignored_events++;
-        end else if (ring_refusal_seen(s, rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s])) begin
-          // allowed by the ring case
-        end else if (pending_refusals[s].size() == 0) begin
-          bench_error($sformatf("rx%0d: refusal conn %0d seq 0x%08h len %0d where none is due", s,
-                                rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s]));
+        end else if (!refusal_fits(s) && !refusal_for_full_ring(s)) begin
+          // reported
         end else begin
           refusal due;
           due = pending_refusals[s].pop_front();
@@ -619,6 +874,23 @@ module pdu_tb;
       end
     end
   end
+
+  function automatic bit refusal_fits(int slice);
+    refusal due;
+    if (pending_refusals[slice].size() == 0) return 0;
+    due = pending_refusals[slice][0];
+    return rx_refuse_conn[slice] == due.conn[7:0] && rx_refuse_seq[slice] == due.seq && rx_refuse_len[slice] == due.len[15:0];
+  endfunction
+
+  // A refusal that the model did not foresee is taken only as a legal refusal for a full ring
+  function automatic bit refusal_for_full_ring(int slice);
+    string why;
+    if (ring_full_refusal(slice, rx_refuse_conn[slice], rx_refuse_seq[slice], rx_refuse_len[slice], why)) return 1;
+    if (pending_refusals[slice].size() > 0) return 1;
+    bench_error($sformatf("rx%0d: refusal conn %0d seq 0x%08h len %0d where none is due (not for a full ring: %s)", slice,
+                          rx_refuse_conn[slice], rx_refuse_seq[slice], rx_refuse_len[slice], why));
+    return 0;
+  endfunction
 
   // PLACEMENT MONITORS
   int               pl_ready_percent [SLICES];
@@ -741,7 +1013,18 @@ module pdu_tb;
       ignored_events++;
       return;
     end
-    // events of one slice leave in the order the slice raised them
+    if (event_fits(slice, value)) return;
+    if (value[3:0] == EV_NOT_PLACED && value[19:16] == WHY_RING_FULL) begin
+      string why;
+      if (ring_full_refusal(slice, conn, value[95:64], value[63:32], why) && event_fits(slice, value)) return;
+      bench_error($sformatf("ev: unexpected event %s (not for a full ring: %s)", event_text(value), why));
+      return;
+    end
+    bench_error($sformatf("ev: unexpected event %s", event_text(value)));
+  endfunction
+
+  // Events of one slice leave in the order the slice raised them
+  function automatic bit event_fits(int slice, bit [127:0] value);
     foreach (pending_events[slice][i]) begin
       expected_event due;
       due = pending_events[slice][i];
@@ -756,10 +1039,9 @@ module pdu_tb;
       end
       event_matched(due, value);
       pending_events[slice].delete(i);
-      return;
+      return 1;
     end
-    if (ring_refusal_event(slice, value)) return;
-    bench_error($sformatf("ev: unexpected event %s", event_text(value)));
+    return 0;
   endfunction
 
   // Ordering checks made when an event leaves (R3 and the close rule)
@@ -774,12 +1056,8 @@ module pdu_tb;
     if (due.range_len > 0 && !memory.range_written(due.range_addr, due.range_len))
       bench_error($sformatf("ev: %s left before all %0d bytes of its data were written", event_text(value),
                             due.range_len));
-    if (due.ring_index >= 0) begin
-      ring_record entry;
-      entry = memory.find_ring(due.slice, due.ring_index);
-      if (entry == null || entry.remaining != 0)
-        bench_error($sformatf("ev: %s left before its ring entry %0d was written", event_text(value), due.ring_index));
-    end
+    if (due.ring_index >= 0 && memory.judge_ring(due.slice, due.ring_index) != 0)
+      bench_error($sformatf("ev: %s left before its ring entry %0d was written", event_text(value), due.ring_index));
     if (value[3:0] == EV_CLOSED && memory.outstanding[due.slice * 256 + due.conn] != 0)
       bench_error($sformatf("ev: close of slice %0d conn %0d reported with %0d of its bytes not yet written",
                             due.slice, due.conn, memory.outstanding[due.slice * 256 + due.conn]));
@@ -1164,11 +1442,12 @@ module pdu_tb;
     memory.ring_base[slice] = base;
     memory.ring_log2[slice] = log2;
     memory.ring_cons[slice] = prod[12:0];
-    memory.rings[slice].delete();
+    memory.ring_clear(slice);
     ring_read[slice] = prod[12:0];
     ring_done[slice].delete();
     ring_released[slice] = prod[12:0];
     reg_write(window(slice, WIN_RING_CONS), prod[12:0]);
+    ring_cons_taken[slice] = prod[12:0];
   endtask
 
   // Host side of the control ring: entries are released some time after their events
@@ -1191,6 +1470,7 @@ module pdu_tb;
           // a write cut by a cfg reset is sent again
           do axi_access(1, window(s, WIN_RING_CONS), ring_released[s] % 8192, 4'hF, rdata, resp, lost);
           while (lost);
+          ring_cons_taken[s] = ring_released[s];
           work = 1;
         end
       end
@@ -1459,8 +1739,19 @@ module pdu_tb;
       check_ring_prod(s);
     end
     foreach (memory.messages[i]) if (i < 30) $display("BENCH ERROR memory: %s", memory.messages[i]);
-    $display("SUMMARY test %s: %0d events, %0d refusals, %0d host bytes written, %0d rewritten, %0d notes, %0.1f us",
-             test_name, events_seen, refusals_seen, memory.writes, memory.rewrites, notes, $realtime / 1000.0);
+    begin
+      int full_ring;
+      int follow;
+      full_ring = 0;
+      follow = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        full_ring += ring_full_refusals[s];
+        follow += ring_follow_refusals[s];
+      end
+      $display("SUMMARY test %s: %0d events, %0d refusals (%0d for a full ring, %0d behind them), %0d host bytes written, %0d rewritten, %0d notes, %0.1f us",
+               test_name, events_seen, refusals_seen, full_ring, follow, memory.writes, memory.rewrites, notes,
+               $realtime / 1000.0);
+    end
     if (errors == 0 && memory.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1893,6 +2184,7 @@ module pdu_tb;
     entry = new(word, kind == EV_CLOSED ? '1 : 128'h7FFF, slice, conn);
     entry.optional_event = optional_event;
     entry.note = note;
+    entry.segment = segment_ids;
     pending_events[slice].push_back(entry);
   endfunction
 
@@ -1911,6 +2203,7 @@ module pdu_tb;
     if (item == null) entry.mask[63:32] = '0;
     entry.optional_event = optional_event;
     entry.note = "abort";
+    entry.segment = segment_ids;
     pending_events[slice].push_back(entry);
   endfunction
 
@@ -3318,48 +3611,9 @@ module pdu_tb;
     wait_slice_quiet(slice, 3000, "C2HTermReq");
   endtask
 
-  // Bytes of one connection that the slice may refuse for a full ring, the ranges refused and not yet sent
-  // again, and the refusals and NOT_PLACED events raised
-  int          ring_retry_conn  [SLICES];
-  bit [31:0]   ring_retry_low   [SLICES];
-  bit [31:0]   ring_retry_high  [SLICES];
-  bit [31:0]   ring_refused_seq [SLICES][$];
-  int          ring_refused_len [SLICES][$];
-  int          ring_refusals    [SLICES];
-  int          ring_not_placed  [SLICES];
-
-  function automatic bit ring_range(int slice, bit [7:0] conn, bit [31:0] seq, bit [31:0] len);
-    bit [31:0] offset;
-    bit [31:0] span;
-    if (ring_retry_conn[slice] < 0 || conn != ring_retry_conn[slice][7:0]) return 0;
-    offset = seq - ring_retry_low[slice];
-    span = ring_retry_high[slice] - ring_retry_low[slice];
-    return len > 0 && offset < span && len <= span - offset;
-  endfunction
-
-  function automatic bit ring_refusal_seen(int slice, bit [7:0] conn, bit [31:0] seq, bit [15:0] len);
-    if (!ring_range(slice, conn, seq, 32'(len))) return 0;
-    ring_refused_seq[slice].push_back(seq);
-    ring_refused_len[slice].push_back(int'(len));
-    ring_refusals[slice]++;
-    return 1;
-  endfunction
-
-  function automatic bit ring_refusal_event(int slice, bit [127:0] value);
-    if (value[3:0] != EV_NOT_PLACED || !ring_range(slice, value[14:7], value[95:64], value[63:32])) return 0;
-    ring_not_placed[slice]++;
-    models[slice].counts[CNT_NOT_PLACED]++;
-    return 1;
-  endfunction
-
-  function automatic bit still_pending(int slice, expected_event entry);
-    foreach (pending_events[slice][i]) if (pending_events[slice][i] == entry) return 1;
-    return 0;
-  endfunction
-
   // Control PDU waiting for its next segment while another connection fills the ring, with that connection's
-  // two PDUs in one segment or in two. A fix may refuse any of the filling connection's segments, whole or
-  // from one of its PDUs on.
+  // two PDUs in one segment or in two. A holds the older slot, which the host releases first, so B's second PDU
+  // always finds the ring full and is refused from its first byte. The bench delivers the refused bytes again.
   task automatic ring_waiting_control(int slice, bit together);
     random_source  source;
     directed_conn  a;
@@ -3368,10 +3622,8 @@ module pdu_tb;
     segment_item   b_first;
     segment_item   b_last;
     segment_item   a_rest;
-    expected_event b_ctrl [$];
-    int            deliveries;
-    int            waited;
-    bit            complete;
+    int            refusals_before;
+    int            follow_before;
     source = new(name_seed($sformatf("ring waiting control %0d", together)));
     open_case(source, slice, 12, 1, 0, 0, a);
     open_case(source, slice, 13, 0, 0, 0, b);
@@ -3385,57 +3637,15 @@ module pdu_tb;
     b_first = together ? null : b.take(24);
     b_last = b.take(together ? 48 : 24);
     a_rest = a.take(a.left());
-    ring_retry_conn[slice] = 13;
-    ring_retry_low[slice] = b.base_seq;
-    ring_retry_high[slice] = b.base_seq + 48;
-    ring_refused_seq[slice].delete();
-    ring_refused_len[slice].delete();
-    ring_refusals[slice] = 0;
-    ring_not_placed[slice] = 0;
+    refusals_before = ring_full_refusals[slice];
+    follow_before = ring_follow_refusals[slice];
     send(a_head);
     if (!together) send(b_first);
     send(b_last);
     send(a_rest);
-
-    // B's CTRL events may come after A's, once the host has released the slots in order
-    while (b_last.beats_accepted == 0 && !b_last.aborted) rx_edge(slice);
-    foreach (pending_events[slice][i]) begin
-      if (pending_events[slice][i].conn == 13 && pending_events[slice][i].value[3:0] == EV_CTRL) begin
-        pending_events[slice][i].optional_event = 1;
-        b_ctrl.push_back(pending_events[slice][i]);
-      end
-    end
-
-    // the engine delivers refused bytes again, in order
-    deliveries = 0;
-    waited = 0;
-    complete = 0;
-    while (!complete && deliveries <= 40 && waited < 3000) begin
-      core_wait(8);
-      waited += 8;
-      while (ring_refused_seq[slice].size() > 0) begin
-        segment_item again;
-        again = b.piece(int'(ring_refused_seq[slice].pop_front() - b.base_seq), ring_refused_len[slice].pop_front());
-        again.modeled = 0;
-        send(again);
-        deliveries++;
-        waited = 0;
-      end
-      complete = 1;
-      foreach (b_ctrl[k]) if (still_pending(slice, b_ctrl[k])) complete = 0;
-    end
-    if (!complete) begin
-      bench_error($sformatf("ring of slice %0d: control PDUs not complete %0d cycles after %0d deliveries of refused bytes (%0d beats waiting, %0d refusals, RING_PROD %0d, released %0d)",
-                            slice, waited, deliveries, queued_beats(slice), ring_refusals[slice],
-                            models[slice].ring_prod, ring_released[slice]));
-      wait_slice_quiet(slice, 1000, "control PDU waiting with a full ring");
-      return;
-    end
-    wait_slice_quiet(slice, 3000, "control PDU waiting with a full ring");
-    if (ring_not_placed[slice] != ring_refusals[slice])
-      bench_error($sformatf("ring of slice %0d: %0d refusals while the ring was full, %0d NOT_PLACED events", slice,
-                            ring_refusals[slice], ring_not_placed[slice]));
-    ring_retry_conn[slice] = -1;
+    wait_slice_quiet(slice, 6000, "control PDU waiting with a full ring");
+    if (ring_full_refusals[slice] == refusals_before)
+      bench_error($sformatf("ring of slice %0d: no control PDU refused for a full ring", slice));
 
     // the rx port takes segments again
     void'(a.control_pdu(8'h21, 8));
@@ -3443,8 +3653,8 @@ module pdu_tb;
     send(a.take(a.left()));
     send(b.take(b.left()));
     wait_slice_quiet(slice, 3000, "after the full ring");
-    $display("MEASURE ring of slice %0d: %0d refusals while the ring was full, %0d deliveries again", slice,
-             ring_refusals[slice], deliveries);
+    $display("MEASURE ring of slice %0d: %0d refusals for a full ring, %0d behind them", slice,
+             ring_full_refusals[slice] - refusals_before, ring_follow_refusals[slice] - follow_before);
   endtask
 
   // Runs of back-to-back control PDUs in long segments, offered on every rx cycle with the output ports ready.
@@ -4273,6 +4483,7 @@ module pdu_tb;
       word = event_word(EV_HDR_DIGEST, slice, 5, 0, 0, 0, 0, 0, c.base_seq, 0);
       entry = new(word, '1, slice, 5);
       entry.note = "header digest before abort";
+      entry.segment = segment_ids;
       pending_events[slice].push_back(entry);
     end
     models[slice].counts[CNT_HDR_DIGEST]++;

@@ -189,6 +189,7 @@ package pdu_tb_pkg;
     int          stop_beat;       // the port pauses before this beat while it is set
     bit          modeled;
     bit [3:0]    refusal_due;     // reason of a refusal that the model cannot foresee, 0 for none
+    bit          retry;           // refused bytes that the bench delivers again on its own
 
     function new(int slice, int conn, bit [31:0] seq);
       this.slice = slice;
@@ -204,11 +205,25 @@ package pdu_tb_pkg;
       stop_beat = -1;
       modeled = 1;
       refusal_due = 0;
+      retry = 0;
     endfunction
 
     function int beats();
       return (bytes.size() + 31) / 32;
     endfunction
+  endclass
+
+  // What the model made of a segment, kept while a full-ring refusal can still withdraw it
+  class segment_record;
+    segment_item   item;
+    connection     start_state;     // the connection before a segment processed in order, else null
+    ring_mark      marks[$];
+    expected_event events[$];
+    placement      placements[$];
+    refusal        refusals[$];
+    int unsigned   counts[8];
+    int unsigned   ring_cons;       // RING_CONS that the slice had when the segment was taken
+    bit            withdrawn;
   endclass
 
   // PDU mix and segmentation of one connection's byte stream
@@ -547,6 +562,7 @@ package pdu_tb_pkg;
     byte_queue_t bytes;
     bit          written[];
     int          remaining;
+    bit          judged;          // its CTRL event has been seen
   endclass
 
   class host_memory;
@@ -569,6 +585,7 @@ package pdu_tb_pkg;
     int               ring_log2[8];
     int unsigned      ring_cons[8];
     ring_record       rings[8][$];
+    bit [7:0]         slot_bytes[8][int unsigned];   // ring writes since each slot was released, by slot * 256 + offset
 
     function new();
       errors = 0;
@@ -719,45 +736,108 @@ package pdu_tb_pkg;
       outstanding[cells[addr][20:10]]--;
     endfunction
 
+    // A ring write is judged against its entry when the entry's CTRL event arrives, because a refusal for a
+    // full ring that is seen later moves every later entry down one slot.
     function void write_ring(int slice, longint unsigned addr, byte unsigned value);
       int          slot;
       int          offset;
       int          slots;
-      int          cons;
+      int unsigned key;
+      ring_record  owner;
       slots = 1 << ring_log2[slice];
-      cons = ring_cons[slice];
       slot = int'((addr - ring_base[slice]) / RING_SLOT_BYTES);
       offset = int'((addr - ring_base[slice]) % RING_SLOT_BYTES);
-      // the oldest entry of the slot that the host has not released owns every write to it
+      owner = null;
       foreach (rings[slice][i]) begin
-        ring_record record;
-        record = rings[slice][i];
-        if (record.index % slots != slot || record.index < cons) continue;
-        if (record.remaining == 0) begin
-          error($sformatf("pl%0d: ring slot %0d offset %0d written while the host still holds its entry %0d (consumer %0d)",
-                          slice, slot, offset, record.index, cons));
-          return;
+        if (rings[slice][i].index % slots == slot && rings[slice][i].index >= ring_cons[slice]) begin
+          owner = rings[slice][i];
+          break;
         end
-        if (offset >= record.bytes.size()) begin
-          error($sformatf("pl%0d: ring entry %0d written at offset %0d beyond its %0d bytes", slice, record.index,
-                          offset, record.bytes.size()));
-          return;
-        end
-        if (record.bytes[offset] != value) begin
-          error($sformatf("pl%0d: ring entry %0d byte %0d written 0x%02h, expected 0x%02h", slice, record.index,
-                          offset, value, record.bytes[offset]));
-          return;
-        end
-        if (record.written[offset]) begin
-          rewrites++;
-          return;
-        end
-        record.written[offset] = 1;
-        record.remaining--;
+      end
+      if (owner == null) begin
+        error($sformatf("pl%0d: ring slot %0d offset %0d written with no entry due (%0d entries held from %0d, consumer %0d)",
+                        slice, slot, offset, rings[slice].size(), rings[slice].size() > 0 ? rings[slice][0].index : -1,
+                        ring_cons[slice]));
         return;
       end
-      error($sformatf("pl%0d: ring slot %0d offset %0d written with no entry due (%0d entries held from %0d, consumer %0d)",
-                      slice, slot, offset, rings[slice].size(), rings[slice].size() > 0 ? rings[slice][0].index : -1, cons));
+      if (owner.judged) begin
+        error($sformatf("pl%0d: ring slot %0d offset %0d written while the host still holds its entry %0d (consumer %0d)",
+                        slice, slot, offset, owner.index, ring_cons[slice]));
+        return;
+      end
+      key = slot * RING_SLOT_BYTES + offset;
+      if (slot_bytes[slice].exists(key)) begin
+        if (slot_bytes[slice][key] != value)
+          error($sformatf("pl%0d: ring slot %0d byte %0d written 0x%02h after 0x%02h", slice, slot, offset, value,
+                          slot_bytes[slice][key]));
+        else
+          rewrites++;
+        return;
+      end
+      slot_bytes[slice][key] = value;
+    endfunction
+
+    // Compares an entry with its slot and returns the bytes still missing
+    function int judge_ring(int slice, int index);
+      ring_record record;
+      int         slot;
+      record = find_ring(slice, index);
+      if (record == null) return -1;
+      if (record.judged) return record.remaining;
+      slot = record.index % (1 << ring_log2[slice]);
+      record.remaining = 0;
+      foreach (record.bytes[offset]) begin
+        int unsigned key;
+        key = slot * RING_SLOT_BYTES + offset;
+        record.written[offset] = slot_bytes[slice].exists(key);
+        if (!record.written[offset]) record.remaining++;
+        else if (slot_bytes[slice][key] != record.bytes[offset])
+          error($sformatf("pl%0d: ring entry %0d byte %0d written 0x%02h, expected 0x%02h", slice, record.index,
+                          offset, slot_bytes[slice][key], record.bytes[offset]));
+      end
+      for (int offset = record.bytes.size(); offset < RING_SLOT_BYTES; offset++)
+        if (slot_bytes[slice].exists(slot * RING_SLOT_BYTES + offset))
+          error($sformatf("pl%0d: ring entry %0d written at offset %0d beyond its %0d bytes", slice, record.index,
+                          offset, record.bytes.size()));
+      record.judged = 1;
+      return record.remaining;
+    endfunction
+
+    // An entry that the slice refused for a full ring
+    function void ring_cancel(int slice, int index);
+      int slots;
+      slots = 1 << ring_log2[slice];
+      foreach (rings[slice][i]) begin
+        if (rings[slice][i].index == index) begin
+          rings[slice].delete(i);
+          break;
+        end
+      end
+      foreach (rings[slice][i]) begin
+        if (rings[slice][i].index > index) begin
+          rings[slice][i].index--;
+          rings[slice][i].addr = ring_base[slice] + (rings[slice][i].index % slots) * RING_SLOT_BYTES;
+        end
+      end
+    endfunction
+
+    function void ring_clear(int slice);
+      rings[slice].delete();
+      slot_bytes[slice].delete();
+    endfunction
+
+    // Data of a refused PDU is no longer due, and none of it may have been written
+    function void withdraw(placement chunk);
+      foreach (chunk.bytes[i]) begin
+        longint unsigned addr;
+        addr = chunk.addr + i;
+        if (!cells.exists(addr) || !cells[addr][9]) continue;
+        if (cells[addr][8])
+          error($sformatf("pl%0d: byte 0x%016h of a refused PDU was written", chunk.slice, addr));
+        else
+          outstanding[cells[addr][20:10]]--;
+        cells.delete(addr);
+      end
     endfunction
 
     // FENCES
@@ -804,11 +884,16 @@ package pdu_tb_pkg;
 
     // The host has read every entry below the new consumer index
     function void release_ring(int slice, int unsigned cons);
+      int slots;
+      slots = 1 << ring_log2[slice];
       ring_cons[slice] = cons;
       while (rings[slice].size() > 0 && rings[slice][0].index < cons) begin
-        if (rings[slice][0].remaining != 0)
+        int slot;
+        if (judge_ring(slice, rings[slice][0].index) != 0)
           error($sformatf("ring of slice %0d: entry %0d released with %0d bytes never written", slice,
                           rings[slice][0].index, rings[slice][0].remaining));
+        slot = rings[slice][0].index % slots;
+        for (int offset = 0; offset < RING_SLOT_BYTES; offset++) slot_bytes[slice].delete(slot * RING_SLOT_BYTES + offset);
         void'(rings[slice].pop_front());
       end
     endfunction
@@ -819,7 +904,7 @@ package pdu_tb_pkg;
       foreach (cells[addr]) if (cells[addr][20:18] == slice && !cells[addr][8]) gone.push_back(addr);
       foreach (gone[i]) cells.delete(gone[i]);
       for (int c = 0; c < 256; c++) outstanding[slice * 256 + c] = 0;
-      rings[slice].delete();
+      ring_clear(slice);
     endfunction
 
     function int missing_slice(int slice);
