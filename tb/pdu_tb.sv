@@ -669,7 +669,8 @@ module pdu_tb;
     foreach (modeled[slice][i]) begin
       segment_record candidate;
       candidate = modeled[slice][i];
-      if (candidate.withdrawn || candidate.item.conn != conn || candidate.start_state == null) continue;
+      if (candidate.withdrawn || candidate.item.aborted || candidate.item.conn != conn || candidate.start_state == null)
+        continue;
       if (candidate.item.seq + candidate.item.bytes.size() != seq + len) continue;
       foreach (candidate.marks[k]) begin
         if (candidate.marks[k].first_in_segment ? seq == candidate.item.seq : seq == candidate.marks[k].pdu_seq) begin
@@ -681,7 +682,8 @@ module pdu_tb;
       end
       if (record != null) begin
         for (int j = i + 1; j < modeled[slice].size(); j++)
-          if (modeled[slice][j].item.conn == conn && !modeled[slice][j].withdrawn) later.push_back(modeled[slice][j]);
+          if (modeled[slice][j].item.conn == conn && !modeled[slice][j].withdrawn && !modeled[slice][j].item.aborted)
+            later.push_back(modeled[slice][j]);
         break;
       end
     end
@@ -1577,6 +1579,8 @@ module pdu_tb;
       models[s].core_reset();
       pending_events[s].delete();
       pending_refusals[s].delete();
+      modeled[s].delete();
+      foreach (retries_due[s][c]) retries_due[s][c] = 0;
       ring_read[s] = 0;
       ring_done[s].delete();
       ring_released[s] = 0;
@@ -3990,6 +3994,7 @@ module pdu_tb;
       ring_released[slice]++;
       memory.release_ring(slice, ring_released[slice]);
       reg_write(window(slice, WIN_RING_CONS), ring_released[slice] % 8192);
+      ring_cons_taken[slice] = ring_released[slice];
     end
     ring_slice_hold[slice] = 0;
     wait_slice_quiet(slice, 4000, "ring full");
@@ -5145,6 +5150,8 @@ module pdu_tb;
     streams[slice].delete();
     pending_events[slice].delete();
     pending_refusals[slice].delete();
+    modeled[slice].delete();
+    foreach (retries_due[slice][c]) retries_due[slice][c] = 0;
     memory.forget_slice(slice);
     counter_skip[slice] = 8'hFF;
     ignore_slice[slice] = 0;
