@@ -692,7 +692,7 @@ module pdu_tb;
       return 0;
     end
 
-    // the rule: ring full, counting the control headers ahead, and another connection's PDU waiting
+    // ring full, counting the control headers ahead, with another connection's PDU waiting
     slots = 1 << models[slice].ring_log2;
     if (!mark.others_waiting) begin
       why = "no other connection's control PDU held a slot waiting for a later segment";
@@ -1741,6 +1741,7 @@ module pdu_tb;
       if (ignore_slice[s]) continue;
       check_counters(s);
       check_ring_prod(s);
+      memory.judge_unreported(s);
     end
     foreach (memory.messages[i]) if (i < 30) $display("BENCH ERROR memory: %s", memory.messages[i]);
     begin

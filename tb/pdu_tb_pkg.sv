@@ -803,6 +803,28 @@ package pdu_tb_pkg;
       return record.remaining;
     endfunction
 
+    // Entries whose CTRL event never came (a cut control PDU) are judged at the end on the bytes written
+    function void judge_unreported(int slice);
+      int slots;
+      bit seen [int];
+      slots = 1 << ring_log2[slice];
+      foreach (rings[slice][i]) begin
+        ring_record record;
+        int         slot;
+        record = rings[slice][i];
+        slot = record.index % slots;
+        if (record.judged || seen.exists(slot)) continue;
+        seen[slot] = 1;
+        foreach (record.bytes[offset]) begin
+          int unsigned key;
+          key = slot * RING_SLOT_BYTES + offset;
+          if (slot_bytes[slice].exists(key) && slot_bytes[slice][key] != record.bytes[offset])
+            error($sformatf("pl%0d: ring entry %0d byte %0d written 0x%02h, expected 0x%02h", slice, record.index,
+                            offset, slot_bytes[slice][key], record.bytes[offset]));
+        end
+      end
+    endfunction
+
     // An entry that the slice refused for a full ring
     function void ring_cancel(int slice, int index);
       int slots;
