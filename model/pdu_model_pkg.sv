@@ -856,7 +856,6 @@ package pdu_model_pkg;
         if (total > RING_SLOT_BYTES) begin
           pdu_not_placed(WHY_CTRL_SIZE, 0);
         end else begin
-          // the ring slot is taken with the PDU's first write, which is its header
           ring_mark mark;
           mark = new();
           mark.pdu_seq = work.pdu_seq;
@@ -868,6 +867,8 @@ package pdu_model_pkg;
           mark.placements_before = result.placements.size();
           mark.counts_before = result.counts;
           result.marks.push_back(mark);
+
+          // the ring slot is taken with the PDU's first write, which is its header
           work.placing = 1;
           work.ring_index = ring_prod + result.ring_entries;
           result.ring_entries++;
