@@ -350,7 +350,7 @@ package pdu_model_pkg;
     bit [31:0]   pdu_seq;
     int          ring_index;
     bit          first_in_segment;   // no byte of another PDU before it in the segment
-    bit          others_waiting;     // another connection's control PDU holds a slot and waits for a segment
+    bit [255:0]  waiting;            // other connections whose control PDU holds a slot and waits for a segment
     int          events_before;
     int          placements_before;
     int unsigned counts_before[8];
@@ -861,8 +861,8 @@ package pdu_model_pkg;
           mark.pdu_seq = work.pdu_seq;
           mark.ring_index = ring_prod + result.ring_entries;
           mark.first_in_segment = int'(work.pdu_seq - segment_seq) <= 0;
-          mark.others_waiting = 0;
-          foreach (conns[c]) if (c != work_conn && control_waiting(conns[c])) mark.others_waiting = 1;
+          mark.waiting = '0;
+          foreach (conns[c]) if (c != work_conn && control_waiting(conns[c])) mark.waiting[c] = 1;
           mark.events_before = result.events.size();
           mark.placements_before = result.placements.size();
           mark.counts_before = result.counts;

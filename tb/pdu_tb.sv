@@ -694,7 +694,7 @@ module pdu_tb;
 
     // ring full, counting the control headers ahead, with another connection's PDU waiting
     slots = 1 << models[slice].ring_log2;
-    if (!mark.others_waiting) begin
+    if (mark.waiting == 0) begin
       why = "no other connection's control PDU held a slot waiting for a later segment";
       return 0;
     end
@@ -728,6 +728,15 @@ module pdu_tb;
       later[j].withdrawn = 1;
     end
     cancel.rsort();
+
+    // the refused PDU never held a slot, so no later header saw it waiting
+    for (int i = 0; i < modeled[slice].size(); i++) begin
+      if (modeled[slice][i] == record) begin
+        for (int j = i + 1; j < modeled[slice].size(); j++)
+          foreach (modeled[slice][j].marks[k]) modeled[slice][j].marks[k].waiting[conn] = 0;
+        break;
+      end
+    end
     foreach (cancel[k]) ring_entry_cancel(slice, cancel[k]);
 
     // the connection stands at the refused PDU's first byte, or before the segment when the PDU is its first
