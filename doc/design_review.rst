@@ -13,9 +13,10 @@ and overlap rules, returned S7 to S10. A review of the change to a 32-bit slice 
 its placement relays, speculative tag lookup and lane-pair stages, returned S11 to S14. A
 random stress run of refused, old and in-order segments on all eight slices, kept outside the
 project's bench, showed S15, and the bench's pool cases written for it showed S16. Reading the
-ingress FIFO's reset handshake while a surviving mutant was studied showed S17. The severity
-of S1 to S17 is our own grading. The plan was fixed
-for every finding.
+ingress FIFO's reset handshake while a surviving mutant was studied showed S17. A review of the
+full-ring refusal (reason 8) and of the refusal crossing's clear under resets, by cases worked on
+paper against the specification and the RTL, returned S18 to S23. The severity of S1 to S23 is
+our own grading. The plan was fixed for S1 to S17, and S18 to S23 are open.
 
 Each finding names the testbench run (``+test=NAME``) or the layout run that shows its fix, and
 the result of that run in the sign-off build of the bench at the commit named.
@@ -143,7 +144,9 @@ the result of that run in the sign-off build of the bench at the commit named.
        the host had not read, and a completion was lost.
      - serious
      - RING_CONS per slice. The slice waits while the ring is full before a PDU's first write,
-       and RING_CONS writes are accepted during the wait.
+       and RING_CONS writes are accepted during the wait. A PDU that would wait while another
+       connection's control PDU holds a slot and waits for a later segment is refused with
+       reason 8 instead.
      - test=order
      - passes (commit 9851ea4)
    * - S3
@@ -299,3 +302,65 @@ the result of that run in the sign-off build of the bench at the commit named.
        from -4 to 27 cycles each: 14 of the 32 (offsets 0 to 13) fail on the RTL before the
        fix in the simulator, and all pass with it, in the simulator and in the sign-off bench
        at commit 204051f
+   * - S18
+     - A two-slot ring is full with two connections' control PDUs that each wait for a later
+       segment, and 64 other connections each stop inside a control header, so every pool slot
+       is owned. Each of those headers, once completed, is refused for the full ring and keeps
+       its slot, so the waiting connections' continuations find no free slot and are refused
+       with reason 3. No ring slot and no pool slot is ever freed.
+     - serious
+     - None yet. The full-ring refusal removed the stall of the earlier rule, and this case
+       remains: a pool slot would have to be kept back for the segments of connections whose
+       control PDU holds a ring slot while it waits.
+     - none
+     - open
+   * - S19
+     - A connection whose control PDU holds a ring slot and waits for its next segment is
+       closed (or opened again). Its slot never gets a CTRL event, so the host cannot release it
+       nor any slot after it, and the ring fills and stalls the slice for good. The rule
+       predates the full-ring refusal.
+     - serious
+     - None yet. A close or open that ends a waiting control PDU would have to raise a CTRL
+       event for its slot, marked as cut, which the host then releases.
+     - none
+     - open
+   * - S20
+     - A segment's tail is refused for a full ring (reason 8) after its earlier PDUs were
+       placed, and an rx reset drops the refusal before it reaches the rx port. The engine
+       sends the whole segment again, which now starts before the expected sequence and is
+       refused with reason 2, so the refused bytes are never delivered and the connection stops.
+       Before the full-ring refusal every refusal covered a whole segment.
+     - serious
+     - None yet. Either a refusal dropped by an rx reset is reported after the release, or the
+       engine resumes from the expected sequence that a context read gives.
+     - none
+     - open
+   * - S21
+     - A segment completes a waiting control PDU (its CTRL event leaves) and is then aborted by
+       an rx reset. Its context is not written back, so the engine's second delivery writes the
+       slot again and raises a second CTRL event, after the host may have released the slot.
+       RING_CONS can then pass RING_PROD and the ring reads full for good. The rule predates
+       the full-ring refusal.
+     - serious
+     - None yet. An abort would have to write the context back at the last PDU end that the
+       segment completed and report the rest as refused.
+     - none
+     - open
+   * - S22
+     - A refusal still in the output stage when an rx reset starts is reported on the rx port
+       after the release, while the specification says that a reset drops a refusal that has
+       not reached the rx port.
+     - minor
+     - None yet. The specification's sentence or the output stage has to change.
+     - none
+     - open
+   * - S23
+     - A segment completes a waiting control PDU, the next header fails its digest and the
+       teardown clears the connection's ring mark, and an rx reset then aborts the segment. The
+       abort restores the mark of the closed connection, so until it is opened again a control
+       header that finds the ring full is refused with reason 8 where the rule says that it
+       waits.
+     - minor
+     - None yet. An abort would restore the mark only for a segment that was not torn down.
+     - none
+     - open

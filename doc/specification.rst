@@ -1233,10 +1233,27 @@ S11 to S16 and the placement relays' read-slot copies. A later change of the RTL
 from a report, a review or a failing test, and is named with that reason in the design review
 table or a run record.
 
-Since the freeze, the slice's ingress has changed once (finding S17): a core reset keeps the
-FIFO's request line to the rx side low until it is released.
+Since the freeze, the slice's ingress has changed for finding S17: a core reset keeps the
+FIFO's request line to the rx side low until it is released. The slice then changed for ten
+defects that directed cases at the ports showed, each with a bench case or a formal check that
+fails on the earlier RTL (``runs/r17_slice_defects.rst``):
 
-Before that, only the assertions' reset guards in the top's units had changed. Gate-level
+* the output stage writes a stopped data PDU back as SKIP by the record that stops it, with no
+  slice-wide stop register;
+* the framer moves the run start towards the expected sequence as in-order data passes;
+* the context unit keeps a write-buffer entry from draining in the cycle after a read of its
+  connection;
+* a teardown drops the connection's records until a segment reads its context, and counts the
+  segment already in flight in CNT_CLOSED_DROP;
+* a segment that ends at an iSCSI header's length fields writes the PDU's real end;
+* a control PDU that would wait for a ring slot held by a PDU waiting for its next segment is
+  refused with reason 8;
+* the header digest is checked before length fields that cannot be framed are acted on;
+* C2HTermReq is framed without digests, its data right after the header;
+* the ingress clears the refusal toggle only once the rx side is held;
+* the data after a control header is written in the cycle after the header.
+
+Before finding S17, only the assertions' reset guards in the top's units had changed. Gate-level
 runs from a random or all-ones start fired ``fence_tag_held`` at the second clock edge, because
 the registers that carry a reset to a unit power up at any level and had armed the guard
 without a reset. Each guard now waits for four edges with the reset low (two on cfg_clk), and
