@@ -335,6 +335,58 @@ if {[sta::worst_slack -min] < $eco_hold_margin} {
   repair_hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 }
 
+# HOLD AT BLOCK INPUTS
+# A level may pad the input pins of its hardened blocks that hold repair leaves under the
+# margin (block_input_hold_cell, block_input_hold_limit and block_input_setup_room in its
+# route settings). The block's view asks for hold at its pin against its own clock pin, and
+# where the port buffer stands next to that pin, repair found no row for its cells and left
+# the end. Cells go in front of the pin one at a time, each timed again, and only on paths
+# with setup room to spare, since the legalizer may move a cell far in a full strip.
+if {[info exists block_input_hold_cell]} {
+  unset_dont_use [get_lib_cells $block_input_hold_cell]
+  set padded_pins 0
+  set padded_cells 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net_type [[$iterm getNet] getSigType]
+      if {$net_type in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins $name]
+      if {[get_property $pin slack_min] >= $eco_hold_margin} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+      set count 0
+      while {$count < $block_input_hold_limit && [get_property $pin slack_min] < $eco_hold_margin
+             && [get_property $pin slack_max] >= $block_input_setup_room} {
+        set net [$iterm getNet]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        insert_buffer -load_pins $pin -buffer_cell $block_input_hold_cell -location $location \
+          -buffer_name block_hold -net_name block_hold
+        $net setDoNotTouch $kept
+        incr count
+      }
+      if {$count} {
+        puts [format "eco: %s padded by %d cells, hold %.1f ps" $name $count [get_property $pin slack_min]]
+        incr padded_pins
+        incr padded_cells $count
+      }
+    }
+  }
+  set_dont_use [get_lib_cells $block_input_hold_cell]
+  puts "eco: $padded_cells cells in front of $padded_pins block input pins"
+}
+
 # A level may repair slew once more after hold repair, whose delay cells are weak and can
 # stand at the far end of a long wire (slew_after_hold in its route settings).
 if {[info exists slew_after_hold] && $slew_after_hold} {

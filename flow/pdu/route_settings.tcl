@@ -47,3 +47,13 @@ set port_clock_stage {15.0 9.0}
 # pl_ready reaches each relay's pointers and valid flags through eight levels of logic, some
 # 300 ps at the slow corner against the 258 ps that its 355 ps budget leaves (run 66).
 set fast_cone_ports {pl0_ready pl1_ready pl2_ready pl3_ready}
+
+# HOLD AT SLICE INPUTS
+# The south row's rx inputs run from the port buffer straight into the slice, whose view
+# asks up to 86 ps of hold at rx_bytes[0] at the slow corner, and hold repair left four of
+# them at -72 ps, with no row free in the port strip (run 80). The rx inputs keep over 1 ns
+# of setup slack. A pad on pl5_ready, with its 355 ps budget, cost 150 ps of setup once the
+# legalizer had moved the cell, so only paths with 300 ps of setup room are padded.
+set block_input_hold_cell HB4xp67_ASAP7_75t_R
+set block_input_hold_limit 8
+set block_input_setup_room 300
