@@ -145,6 +145,23 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
 72     aa78ec1   pdu_slice  final (GDS)      +1.3 (so)  0          +2.1 (so) -            0     97,479 cells, 73%          this table
 72     aa78ec1   pdu        final (GDS)      -55.5      -1.17      -43.2     0 at         0     56,895 cells               this table
                                              (so)       (so)       (so)      placement
+73     db8397c   pdu        final (GDS)      -55.5      -1.17      -43.2     0 at         0     56,895 cells               this table
+                                             (so)       (so)       (so)      placement
+74     wip       pdu_slice  final (GDS)      -7.11      -          -         -            0     -                          r17_slice_defects
+75     wip       pdu_slice  final (GDS)      -0.09 (so) -          (so) met  -            0     92.016 um wide, 20,323 um2 r17_slice_defects
+75     wip       pdu        global route     -          -          -         overflow     -     -                          r17_slice_defects
+76     wip       pdu_slice  final (GDS)      -2.53      -          -         -            0     92.016 um wide             r17_slice_defects
+77     wip       pdu_slice  final (GDS)      +0.8 (so)  0          +6.7 (so) -            0     99,232 cells, 89.424 um    r17_slice_defects
+                                                                                                wide, 63.0% at floorplan
+77     wip       pdu        global route     -          -          -         1,131 spots  -     -                          r17_slice_defects
+78     wip       pdu        final (GDS)      -108.4     -1.613     -74.3     0            0     51,894 cells               r17_slice_defects
+                                             (so)       (so)       (so)
+79     c16331c   pdu_slice  final (GDS)      +0.8 (so)  0          +6.7 (so) -            0     99,232 cells, 73%          r17_slice_defects
+80     2bc2dd0   pdu        final (GDS)      -83.7      -          -71.9     0            0     51,894 cells               r17_slice_defects
+82     c16331c   pdu        final (GDS)      -85.7      -          -25.3     0            0     51,898 cells               r17_slice_defects
+83     c16331c   pdu        final (GDS)      -108.4     -1.752     -49.9     0            0     51,898 cells               r17_slice_defects
+                                             (so)       (so)       (so)
+84     wip       pdu        ECO (stopped)    -          -          -         -            -     -                          r17_slice_defects
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 57, slice), written by the
