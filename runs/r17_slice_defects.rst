@@ -136,8 +136,26 @@ top, flow timer setup/hold  -                 -                 -85.7 / -39.6 ps
 Not checked
 -----------
 
-The top's electrical, clocks and ir items, the trunk report, flat timing and the power ratio were
-not run on runs 78 or 80. The 24-byte CapsuleResp run reads 67.87% on the RTL before and after the fixes, so no shortfall
+On run 82, sign-off's electrical item alone (run 85) reads slew over the limit at 133 pins at
+the slow corner, 119 of them the pl crossings' landing buffers (worst 0.598 ns against 0.32 ns),
+against 99 on run 68, and its clocks item passes all 13 items. The own checks read the trunk
+(south row's slice registers up to 702.8 ps, 145.0 ps across the hierarchy), flat timing (setup
+-716.3 ps on the reset pins, hold -40.6 ps), the power ratio (2.1%), the SLVT share (2.1% and
+9.4%) and scan shift on both levels (pass). The ir item was stopped during its gate-level
+activity run and has no figure for run 82.
+
+The slice's whole sign-off run (run 81) passed lock, placement, design, size, structure, LVS,
+equivalence, crossings, electrical, parasitics, slack, corners and grid, and was then ended by
+the machine's memory limit while other runs shared the machine, so DRC, routing, IR, power,
+clocks, the bench, gate-level runs, coverage and the slice's mutant draw were not reached and
+the slice is not signed off on this RTL.
+
+The top's mutant draw (run 86) leaves two survivors in the new logic: the write buffer's drain
+guard stuck at 1 in slice 7 (the drain race case depends on timing) and the ring marks' write
+stuck at 0 in slice 2 (the full-ring case runs on slices 0 and 1 only). Neither has a better
+test yet.
+
+The 24-byte CapsuleResp run reads 67.87% on the RTL before and after the fixes, so no shortfall
 below the specification's 67.70% was seen on runs of long segments. The specification's cost of
 a control PDU (``B/DATA_BYTES`` cycles plus three, or four if that is more) gives 4.5 cycles for
 24 bytes with ``DATA_BYTES`` = 16, 60.18% of line rate, while its Event rate section gives one

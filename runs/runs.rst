@@ -162,6 +162,13 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
 83     c16331c   pdu        final (GDS)      -108.4     -1.752     -49.9     0            0     51,898 cells               r17_slice_defects
                                              (so)       (so)       (so)
 84     wip       pdu        ECO (stopped)    -          -          -         -            -     -                          r17_slice_defects
+81     c16331c   pdu_slice  sign-off         +0.8 (so)  0          +6.7 (so) -            -     13 checks passed, ended    r17_slice_defects
+                            (stopped)                                                           by the memory limit
+85     c16331c   pdu        sign-off items   -          -          -         -            -     slew over at 133 pins;     r17_slice_defects
+                            alone                                                               clocks passes
+86     499c41f   pdu_slice  final (GDS)      +0.8 (so)  0          +6.7 (so) -            0     99,232 cells, 73%          this table
+86     499c41f   pdu        final (GDS)      -108.4     -1.752     -49.9     0            0     51,898 cells               this table
+                                             (so)       (so)       (so)
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 57, slice), written by the
@@ -335,7 +342,12 @@ whole sign-off run (``r11_slice_signoff.rst``), and the layout with the tag resp
 grouped and the framer's late clock stage, whose sign-off slack check reads setup +2.5 ps and
 hold +5.2 ps. Run 17 is CI's clean build of commit c96b194 at four threads, 32 minutes: 10 steps pass, 3 are open. The slice's sign-off slack check passes all 30 items. The top places and passes early sign-off and the floorplan check, its tree stage ends at -75.0 ps (hold -14.1 ps), and repair at global route leaves -649 ps (the host bus acknowledge into the register file, -436 ps, and the pointer synchronizers), so the route stage stops before detailed routing.
 
-Layout pictures: ``pdu_final_run71.png`` (routed top, run 71), ``pdu_final_run68.png`` (routed
+Run 86 is CI's clean build of commit 499c41f at four threads (the router at eight), 125 minutes:
+all 14 steps pass, with the top's sign-off slack open as listed. Its layouts repeat runs 79 and
+82 and its top's slack check repeats run 83. The bench's build took 64 minutes of it.
+
+Layout pictures: ``pdu_final_run82.png`` (routed top, run 82), ``pdu_slice_final_run79.png``
+(routed slice, run 79), ``pdu_final_run71.png`` (routed top, run 71), ``pdu_final_run68.png`` (routed
 top, run 68), ``pdu_final_run55.png`` (routed top, run 55), ``pdu_slice_final_run49.png``
 (routed slice, runs 49 and 57), ``pdu_route_run15.png`` (routed top, run 15), ``pdu_cts_run13.png`` (top after the tree, run 13), ``pdu_place.png`` (top, run 7), ``pdu_slice_place.png`` (slice, run 6),
 ``pdu_slice_final.png`` (routed slice, run 8) and ``pdu_cts.png`` (top after the tree, run 10).
