@@ -148,9 +148,11 @@ The slice's whole sign-off run (run 81) passed lock, placement, design, size, st
 equivalence, crossings, electrical, parasitics, slack, corners and grid, and was then ended by
 the machine's memory limit while other runs shared the machine, so DRC, routing, IR, power,
 clocks, the bench, gate-level runs, coverage and the slice's mutant draw were not reached and
-the slice is not signed off on this RTL. Sign-off's routing, RTL and DRC items then passed alone
-on run 79 (run 87). Its IR, power, gate-level runs and own mutant draw were not run again, and
-the bench, coverage and the top's mutant draw passed in CI's build of the block (run 86).
+the slice is not signed off on this RTL. Sign-off's routing, RTL, DRC, clocks, SDC, constrained and
+exceptions items then passed alone on run 79 (run 87). Its goals item could not judge there,
+since that partial run measured no die area (the die is 89.42 by 220.86 um, 19,750 um2, against
+the goal of 19,850 um2). Its IR, power, gate-level runs and own mutant draw were not run again,
+and the bench, coverage and the top's mutant draw passed in CI's build of the block (run 86).
 
 The top's mutant draw (run 86) leaves two survivors in the new logic: the write buffer's drain
 guard stuck at 1 in slice 7 (the drain race case depends on timing) and the ring marks' write

@@ -166,8 +166,8 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
                             (stopped)                                                           by the memory limit
 85     c16331c   pdu        sign-off items   -          -          -         -            -     slew over at 133 pins;     r17_slice_defects
                             alone                                                               clocks passes
-87     0a79525   pdu_slice  sign-off items   -          -          -         -            0     routing, RTL and DRC pass  r17_slice_defects
-                            alone
+87     0a79525   pdu_slice  sign-off items   -          -          -         -            0     DRC, routing, clocks, SDC  r17_slice_defects
+                            alone                                                               and RTL pass
 86     499c41f   pdu_slice  final (GDS)      +0.8 (so)  0          +6.7 (so) -            0     99,232 cells, 73%          this table
 86     499c41f   pdu        final (GDS)      -108.4     -1.752     -49.9     0            0     51,898 cells               this table
                                              (so)       (so)       (so)
