@@ -1,4 +1,4 @@
-Runs 73 to 84: ten slice defects, the slice's outline and the rx crossings
+Runs 73 to 87: ten slice defects, the slice's outline and the rx crossings
 ==========================================================================
 
 Ten defects of the slice were shown by directed cases at the slice's and the block's ports, each
