@@ -356,9 +356,10 @@ module pdu_framer
   logic        fields_end_header;   // the header and its digest end with the length fields
 
   // A fields cut always ends at header offset 8, so its long differences take a constant; a
-  // measuring cycle takes the held count.
+  // measuring cycle takes the held count. Type 0x03 is framed without a header digest, so its
+  // header ends at HLEN.
   assign base = decode ? f_hpos : 7'd8;
-  assign fields_end_header = (f_protocol ? iscsi_h2 : 12'(len_h2)) == 12'(base);
+  assign fields_end_header = (f_protocol ? iscsi_h2 : term ? 12'(field_hlen) : 12'(len_h2)) == 12'(base);
   assign iscsi_h2 = 12'd48 + {2'b00, field_ahs, 2'b00} + {9'd0, f_hd, 2'd0};
 
   always_comb begin
