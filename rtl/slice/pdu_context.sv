@@ -96,7 +96,8 @@ module pdu_context
   output logic                    cmd_done,
   output logic [191:0]            cmd_row,
 
-  output logic                    busy
+  output logic                    busy,
+  output logic                    segments_busy   // a segment is read or in flight
 );
 
   localparam int WB_DEPTH = 8;
@@ -770,5 +771,6 @@ module pdu_context
   end
 
   assign busy = r_valid || flight_count != 4'd0 || wb_any || cmd_active || cmd_done || sweeping || fifo_reset;
+  assign segments_busy = r_valid || flight_count != 4'd0;
 
 endmodule

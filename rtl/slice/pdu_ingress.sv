@@ -25,6 +25,7 @@ module pdu_ingress #(
   input  logic                    core_rst_n,
   input  logic                    gate_rx_rst_n,
   input  logic                    gate_open,
+  input  logic                    pipeline_busy,  // a segment taken before a hold may still end in a refusal
   input  logic [3:0]              gate_wptr_sync,
   output logic                    head_valid,
   output logic [8*DATA_BYTES-1:0] head_data,
@@ -79,6 +80,8 @@ module pdu_ingress #(
   logic       refuse_toggle_rx;
   logic       refuse_ack;
   logic       refuse_ack_core;
+  logic       refuse_drop;            // a core reset in this hold drops the refusal in the crossing
+  logic       refuse_drop_rx;
 
   pdu_sync_reset u_rx_reset_sync (
     .clk       (rx_clk),
@@ -93,11 +96,11 @@ module pdu_ingress #(
   );
 
   pdu_sync #(
-    .WIDTH (6)
+    .WIDTH (7)
   ) u_core_to_rx (
     .clk (rx_clk),
-    .d   ({core_done, refuse_toggle, rptr_gray}),
-    .q   ({core_done_rx, refuse_toggle_rx, rptr_rx})
+    .d   ({core_done, refuse_drop, refuse_toggle, rptr_gray}),
+    .q   ({core_done_rx, refuse_drop_rx, refuse_toggle_rx, rptr_rx})
   );
 
   pdu_sync #(
@@ -122,11 +125,11 @@ module pdu_ingress #(
 
   // The request and core_done form a four-phase handshake, so a new request waits until the last done has fallen.
   // The write pointer is cleared only under the core side's done and the hold ends a cycle later, so the core side
-  // never runs while the pointer it synchronizes jumps back. The hold also waits for the refusal toggle, which the
-  // core side clears during the hold, to read zero, so that the clear never arrives as a refusal.
+  // never runs while the pointer it synchronizes jumps back. The hold also waits until the refusal toggle matches
+  // the acknowledge, so that neither a refusal nor the clear after a core reset is still crossing when rx_ready rises.
   assign rx_source = ~rx_reset_n | ~core_request_rx_n;
   assign rx_clear = rx_request & core_done_rx;
-  assign rx_held_next = rx_source | (rx_held & ~(rx_cleared & rx_clear & rptr_rx == 4'd0 & ~refuse_toggle_rx));
+  assign rx_held_next = rx_source | (rx_held & ~(rx_cleared & rx_clear & rptr_rx == 4'd0 & refuse_toggle_rx == refuse_ack));
 
   // A beat that is neither first nor inside a segment is the tail of a segment cut by a reset, so it is taken and dropped.
   // Its entry is still written, which is harmless because the pointer does not move, and keeps rx_first off the
@@ -222,13 +225,20 @@ module pdu_ingress #(
   end
 
   // RX SIDE REFUSAL
+  // A refusal is sent in an rx-only hold as soon as the rx reset pin is high again, because the core side
+  // finishes the segments taken before the reset while rx_ready is still low.
   logic refuse_arrived;
+  logic refuse_send;
 
   assign refuse_arrived = refuse_toggle_rx != refuse_ack;
+  assign refuse_send = ~rx_source & ~refuse_drop_rx & refuse_arrived;
 
   always_ff @(posedge rx_clk) begin
-    refuse_ack <= ~rx_held_next & refuse_toggle_rx;
-    rx_refuse_valid <= ~rx_held_next & refuse_arrived;
+    if (refuse_drop_rx)
+      refuse_ack <= 1'b0;
+    else if (refuse_send)
+      refuse_ack <= refuse_toggle_rx;
+    rx_refuse_valid <= refuse_send;
   end
 
   logic [7:0]  refuse_hold_conn;
@@ -254,6 +264,16 @@ module pdu_ingress #(
   assign core_held_next = ~core_rst_n | ~gate_rx_rst_n | rx_request_core | (core_held & ~rx_seen);
   assign rx_seen_next = core_held_next & (rx_seen | rx_request_core);
 
+  // In a hold without a core reset the done also waits until every segment taken before the hold has
+  // finished and its refusal has been acknowledged, so the rx port learns each refusal before rx_ready rises.
+  logic refuse_drop_next;
+  logic refuse_idle;
+  logic pipeline_drained;
+
+  assign refuse_drop_next = core_held_next & (refuse_drop | ~core_rst_n);
+  assign refuse_idle = refuse_toggle == refuse_ack_core;
+  assign pipeline_drained = ~pipeline_busy & ~refuse_valid & refuse_idle;
+
   // A core reset keeps the request line low for as long as it lasts. Dropped once the rx side was
   // seen, a core reset that came as an rx reset's handshake ended found the rx request already
   // answered, and the rx side left its hold with rx_ready high through the reset and the sweeps.
@@ -264,7 +284,8 @@ module pdu_ingress #(
     core_held <= core_held_next;
     rx_seen <= rx_seen_next;
     core_request_n <= ~core_held_next | (rx_seen_next & core_rst_n);
-    core_done <= core_held & rx_seen & gate_open & core_rst_n & core_held_next;
+    core_done <= core_held & rx_seen & gate_open & core_rst_n & core_held_next & (refuse_drop | pipeline_drained);
+    refuse_drop <= refuse_drop_next;
   end
 
   assign fifo_reset = core_held;
@@ -346,14 +367,15 @@ module pdu_ingress #(
   end
 
   // CORE SIDE REFUSAL
-  // The toggle clears only once the rx request shows the rx side held, because a change made earlier could reach the
-  // rx side ahead of the hold and raise a pulse there. It keeps its value at the edge that starts a hold.
-  assign refuse_ready = ~core_held & (refuse_toggle == refuse_ack_core);
+  // A core reset drops the refusal in the crossing. The toggle then clears only once the rx request shows the rx
+  // side held, because a change made earlier could reach the rx side ahead of the hold and raise a pulse there.
+  // An rx reset alone leaves the crossing as it is.
+  assign refuse_ready = ~refuse_drop_next & refuse_idle;
 
   always_ff @(posedge core_clk) begin
-    if (rx_request_core | rx_seen) begin
+    if (refuse_drop_next & (rx_request_core | rx_seen)) begin
       refuse_toggle <= 1'b0;
-    end else if (refuse_valid & refuse_ready & ~core_held_next) begin
+    end else if (refuse_valid & refuse_ready) begin
       refuse_toggle <= ~refuse_toggle;
     end
   end

@@ -119,6 +119,7 @@ module pdu_slice
   logic           head_pop;
   logic           head_read;
   logic           fifo_reset;
+  logic           pipeline_busy;
   logic           refuse_valid;
   logic           refuse_ready;
   logic [7:0]     refuse_conn;
@@ -148,6 +149,7 @@ module pdu_slice
     .core_rst_n      (core_rst_n),
     .gate_rx_rst_n   (gate_rx_rst_n),
     .gate_open       (ports_open),
+    .pipeline_busy   (pipeline_busy),
     .gate_wptr_sync  (gate_wptr_sync),
     .head_valid      (head_valid),
     .head_data       (head_data),
@@ -234,6 +236,7 @@ module pdu_slice
   logic [511:0]            pool_write_data;
   logic                    pl_empty;
   logic                    context_busy;
+  logic                    segments_busy;
 
   pdu_context #(
     .DATA_BYTES (W)
@@ -313,7 +316,8 @@ module pdu_slice
     .cmd_done          (cmd_done),
     .cmd_row           (cmd_row),
     .ctx_rdata         (ctx_rdata),
-    .busy              (context_busy)
+    .busy              (context_busy),
+    .segments_busy     (segments_busy)
   );
 
   // ALIGNER
@@ -788,6 +792,10 @@ module pdu_slice
   end
 
   // GATE CONTROL
+  always_ff @(posedge core_clk) begin
+    pipeline_busy <= segments_busy || framer_busy || digest_busy || placer_busy;
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n)
       gate_busy <= 1'b1;

@@ -6,6 +6,7 @@ module refusal_crossing (
   input logic        gate_rx_rst_n,
   input logic        rx_rst_n,
   input logic        gate_open,
+  input logic        pipeline_busy,
   input logic        refuse_valid,
   input logic [1:0]  refuse_pick
 );
@@ -35,6 +36,7 @@ module refusal_crossing (
     .gate_rx_rst_n   (gate_rx_rst_n),
     .rx_rst_n        (rx_rst_n),
     .gate_open       (gate_open),
+    .pipeline_busy   (pipeline_busy),
     .gate_wptr_sync  (4'd0),
     .rx_valid        (1'b0),
     .rx_first        (1'b0),
@@ -117,6 +119,21 @@ module refusal_crossing (
     assume (gate_rx_rst_n == rx_rst_core[1]);
   end
 `endif
+
+  // PIPELINE
+  // A held core side takes no new segment, so a pipeline that was idle at one core edge stays idle
+  // and raises no refusal until the hold ends.
+  logic pipeline_busy_last = 1'b1;
+
+  always @($global_clock) begin
+    if (core_edge)
+      pipeline_busy_last <= pipeline_busy || refuse_valid;
+  end
+
+  always_comb begin
+    if (powered && fifo_reset && !pipeline_busy_last)
+      assume (!pipeline_busy && !refuse_valid);
+  end
 
   // CLOCK RATE
   // Each clock runs free with its own phase, but an rx period (2.56 ns) spans between three and
@@ -213,6 +230,17 @@ module refusal_crossing (
       !(rx_high_edges_now == 2'd3 && core_pins_high_now && ready_edges_now == 3'd4 && open_edges_now == 3'd4));
   end
 
+  // A core reset drops the refusal in the crossing. Its window closes like the window of any reset.
+  logic core_window = 1'b1;
+  logic core_window_now;
+
+  assign core_window_now = !core_rst_n || (core_window &&
+    !(rx_high_edges_now == 2'd3 && core_pins_high_now && ready_edges_now == 3'd4 && open_edges_now == 3'd4));
+
+  always @($global_clock) begin
+    core_window <= core_window_now;
+  end
+
   always @($global_clock) begin
     rx_high_edges <= rx_high_edges_now;
     rx_low_edges <= rx_low_edges_now;
@@ -233,11 +261,18 @@ module refusal_crossing (
 `endif
 
   // REFUSAL SCOREBOARD
-  // At most one refusal crosses at a time. A refusal that met a reset window is excused and may
-  // be delivered once or never. The core side writes the fields whenever it takes a refusal, so
+  // At most one refusal crosses at a time. A refusal that met a core reset's window is excused and
+  // may be delivered once or never. An rx reset excuses none. The core side writes the fields whenever it takes a refusal, so
   // a write within the last core period before an rx edge leaves the fields still settling there.
   logic        refuse_taken;
   logic        pulse;
+  logic        rx_ready_last = 1'b0;
+
+  always @($global_clock) begin
+    if (rx_edge)
+      rx_ready_last <= rx_ready;
+  end
+
   logic        expected = 1'b0;
   logic        excused = 1'b0;
   logic [55:0] expected_fields;
@@ -252,13 +287,13 @@ module refusal_crossing (
 
   always_comb begin
     expected_now = expected;
-    excused_now = excused || reset_window_now;
+    excused_now = excused || core_window_now;
     expected_fields_now = expected_fields;
     if (pulse)
       expected_now = 1'b0;
     if (refuse_taken) begin
       expected_now = 1'b1;
-      excused_now = reset_window_now || !core_rst_n_last || !gate_rx_rst_n_last;
+      excused_now = core_window_now || !core_rst_n_last;
       expected_fields_now = refuse_fields_last;
     end
     fields_settling_now = !rx_edge && (refuse_taken || (fields_settling && !core_edge));
@@ -281,9 +316,11 @@ module refusal_crossing (
         settled_fields: assert (!fields_settling);
       end
       if (refuse_taken)
-        lost_before_next: assert (!expected || excused || reset_window_now || pulse);
+        lost_before_next: assert (!expected || excused || core_window_now || pulse);
       lost_acknowledge: assert (!(refuse_ready && expected_now && !excused_now));
       held_rx_pulse: assert (!(rx_low_edges_now == 2'd3 && rx_refuse_valid));
+      if (rx_edge && rx_ready && !rx_ready_last)
+        sent_before_ready: assert (!(expected_now && !excused_now));
     end
   end
 `endif
