@@ -204,7 +204,7 @@ module pdu_framer
     if (first_cut) begin
       mode = f_first_mode;
       seg_reason = f_first_reason;
-      if (f_first_mode == MODE_PROCESS && !(a_owned || a_spare_ok)) begin
+      if (f_first_mode == MODE_PROCESS && !(a_owned || a_spare_ok) && in_header && f_held && f_hpos != 7'd0) begin
         mode = MODE_REFUSE;
         seg_reason = WHY_POOL;
       end
@@ -563,6 +563,22 @@ module pdu_framer
   assign ring_refuse = processing && !decode && ring_claim && !f_ring_room && f_ring_waiting;
   assign refuse_whole = first_cut || f_first_pdu;
   assign ring_partial = ring_refuse && !refuse_whole;
+
+  // POOL REFUSAL
+  // A segment without a pool slot is refused at its first cut only when it continues a header
+  // that the segment ahead left unfinished. Any other such segment is refused from the first
+  // byte of a header that it leaves unfinished, which began in the segment, and its earlier
+  // PDUs are kept, so the segment that completes a control PDU with a slot is never refused for
+  // want of one.
+  logic        slot_now;        // the segment owns or reserved a pool slot
+  logic        pool_refuse;
+  logic        tail_refuse;     // refused after the segment's first byte was taken
+  logic        tail_partial;
+
+  assign slot_now = first_cut ? a_owned || a_spare_ok : f_slot_valid || f_spare_ok;
+  assign pool_refuse = ends_in_header && !slot_now && !decode;
+  assign tail_refuse = ring_refuse || pool_refuse;
+  assign tail_partial = tail_refuse && !refuse_whole;
   assign pdu_start = a_seq + 32'(start) - 32'(f_pdu_count);
   assign refuse_from = !refuse_whole ? pdu_start : first_cut ? a_seq : f_seg_seq;
   assign refuse_length = 16'(a_bytes) - 16'(start) + 16'(f_pdu_count);
@@ -717,7 +733,7 @@ module pdu_framer
         f_first_reason <= f_stale ? WHY_ORDER : diff == 32'd0 ? 4'd0 : diff[31] || run_overlaps ? WHY_OLD :
                           run_extends ? 4'd0 : WHY_ORDER;
       end else if (cut_valid && segment_ends) begin
-        f_first_mode <= !f_open ? MODE_CLOSED : processing && !overlap && !merge_now && !ring_refuse ? MODE_PROCESS : MODE_MEASURE;
+        f_first_mode <= !f_open ? MODE_CLOSED : processing && !overlap && !merge_now && !tail_refuse ? MODE_PROCESS : MODE_MEASURE;
         f_first_reason <= 4'd0;
       end
       if (kill_valid && kill_conn == f_seg_conn) begin
@@ -752,7 +768,7 @@ module pdu_framer
       end else if (advance && processing) begin
         f_pending <= (fields_done || header_decode) && (f_protocol || (term && !unchecked));
         f_settle <= (header_decode && f_protocol) || ((fields_done || header_decode) && term && !unchecked);
-        if (pdu_ends || ring_refuse)
+        if (pdu_ends || tail_refuse)
           f_lv <= 1'b0;
         else if (fields_done || decode)
           f_lv <= 1'b1;
@@ -774,7 +790,7 @@ module pdu_framer
     if (land_copy)
       f_pdu_count <= land_section == SEC_CTRL || land_section == SEC_GAP_CTRL ? {1'b0, land_row[CTX_TAG +: 10]} : 11'(land_held);
     else if (advance && processing)
-      f_pdu_count <= pdu_ends || ring_refuse ? 11'd0 : f_pdu_count + 11'(consumed) < f_pdu_count ? 11'h7FF : f_pdu_count + 11'(consumed);
+      f_pdu_count <= pdu_ends || tail_refuse ? 11'd0 : f_pdu_count + 11'(consumed) < f_pdu_count ? 11'h7FF : f_pdu_count + 11'(consumed);
   end
 
   always_ff @(posedge clk) begin
@@ -834,7 +850,7 @@ module pdu_framer
     end else if (advance && processing) begin
       if (piece_done)
         f_expected <= a_seq + 32'(a_bytes);
-      if (ring_refuse)
+      if (tail_refuse)
         f_expected <= refuse_from;
       if (header_ends)
         f_tag <= header_tag;
@@ -842,7 +858,7 @@ module pdu_framer
       f_run_start <= f_run_start > 16'(consumed) ? f_run_start - 16'(consumed) : 16'd0;
       if (run_active)
         f_run_end <= f_run_end - 17'(consumed);
-      if (pdu_ends || ring_refuse) begin
+      if (pdu_ends || tail_refuse) begin
         f_hpos <= 7'd0;
         f_rotate <= next_off;
         f_rotate_fields <= next_off;
@@ -932,6 +948,10 @@ module pdu_framer
         f_mode <= MODE_REFUSE;
         f_seg_reason <= WHY_RING;
       end
+      if (pool_refuse) begin
+        f_mode <= MODE_REFUSE;
+        f_seg_reason <= WHY_POOL;
+      end
       if (pdu_ends)
         f_first_pdu <= 1'b0;
       else if (first_cut)
@@ -955,7 +975,7 @@ module pdu_framer
     if (!rst_n)
       pool_pending <= 1'b0;
     else
-      pool_pending <= cut_valid && ends_in_header;
+      pool_pending <= cut_valid && ends_in_header && slot_now;
   end
 
   // The slot is taken in every cycle and read only with the write, which keeps the cut's
@@ -1041,7 +1061,7 @@ module pdu_framer
 
   assign ring_open_now = f_lv && f_kind == KIND_CTRL && !f_too_big && f_held && f_to_h == 12'd0;
   assign ring_open_after = f_lv && f_kind == KIND_CTRL && !f_too_big && f_held && (f_to_h == 12'd0 || header_ends) &&
-                           !pdu_ends && !ring_refuse;
+                           !pdu_ends && !tail_refuse;
   assign mark_write = abort_active || (cut_valid && processing && (segment_ends || pdu_ends));
   assign mark_conn = abort_active ? f_seg_conn : a_conn;
   assign mark_value = abort_active ? f_waiting_start : segment_ends && ring_open_after;
@@ -1151,6 +1171,7 @@ module pdu_framer
   logic [2:0]     c_mode;
   logic [7:0]     c_conn;
   logic           c_seg_last;
+  logic           c_late_refuse;   // refused at its last cut for want of a pool slot
   logic [31:0]    c_seg_seq;
   logic [15:0]    c_seg_length;
   logic [3:0]     c_seg_reason;
@@ -1205,7 +1226,7 @@ module pdu_framer
       c_lane_d1 <= lane_d1;
       c_header_on <= processing && in_header && (fields_cut ? !(fields_done && unchecked) : f_held);
       c_data_on <= processing && !fields_cut && f_kind != KIND_SKIP;
-      c_place_on <= processing && !fields_cut && f_kind != KIND_SKIP && !f_too_big && !ring_refuse;
+      c_place_on <= processing && !fields_cut && f_kind != KIND_SKIP && !f_too_big && !tail_refuse;
       c_run <= running;
       // A run segment that passes the data end places only the bytes up to it.
       c_run_end <= f_room_end[32] ? 6'd0 : f_room_end[31:6] != 26'd0 || f_room_end[5:0] >= a_bytes ? a_bytes : f_room_end[5:0];
@@ -1231,18 +1252,19 @@ module pdu_framer
       c_reserved <= ((header_ends || header_long) && f_reserved) ||
                     (processing && fields_done && (unchecked || (!type_known && fields_end_header)));
       c_reason <= header_ends && f_too_big ? (f_kind == KIND_CTRL ? WHY_CTRL_BIG : WHY_PDU_SIZE) : 4'd0;
-      c_kind <= f_too_big || ring_refuse ? KIND_SKIP : f_kind;
-      c_mode <= run_refused || ring_refuse ? MODE_REFUSE : overlap || reaches_run ? MODE_OLD : mode;
+      c_kind <= f_too_big || tail_refuse ? KIND_SKIP : f_kind;
+      c_mode <= run_refused || tail_refuse ? MODE_REFUSE : overlap || reaches_run ? MODE_OLD : mode;
+      c_late_refuse <= pool_refuse;
       c_conn <= a_conn;
       c_seg_last <= segment_ends;
-      c_seg_seq <= ring_partial ? pdu_start : f_ring_partial ? f_refuse_seq : first_cut ? a_seq : f_seg_seq;
-      c_seg_length <= ring_partial ? refuse_length : f_ring_partial ? refuse_total : seg_total;
-      c_seg_reason <= ring_refuse ? WHY_RING : run_refused ? (room_end_fits ? WHY_RUN_SIZE : WHY_ORDER) :
+      c_seg_seq <= tail_partial ? pdu_start : f_ring_partial ? f_refuse_seq : first_cut ? a_seq : f_seg_seq;
+      c_seg_length <= tail_partial ? refuse_length : f_ring_partial ? refuse_total : seg_total;
+      c_seg_reason <= ring_refuse ? WHY_RING : pool_refuse ? WHY_POOL : run_refused ? (room_end_fits ? WHY_RUN_SIZE : WHY_ORDER) :
                       overlap || reaches_run ? WHY_OLD : seg_reason;
       c_pdu_count <= f_pdu_count;
-      c_write_back <= segment_ends && ((processing && !overlap && !(ring_refuse && refuse_whole)) || (running && run_fits) ||
+      c_write_back <= segment_ends && ((processing && !overlap && !(tail_refuse && refuse_whole)) || (running && run_fits) ||
                                        f_ring_partial);
-      c_pool_own <= ends_in_header;
+      c_pool_own <= ends_in_header && slot_now;
       c_pool_slot <= pool_slot_next;
       c_spare_ok <= first_cut ? a_spare_ok : f_spare_ok;
       c_spare <= first_cut ? a_spare : f_spare;
@@ -1411,6 +1433,7 @@ module pdu_framer
     cut.seg_seq = c_seg_seq;
     cut.seg_length = c_seg_length;
     cut.seg_reason = c_seg_reason;
+    cut.late_refuse = c_late_refuse;
     cut.write_back = c_write_back;
     cut.row = row;
     cut.row_crc = row_crc;

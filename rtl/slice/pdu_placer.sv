@@ -739,9 +739,9 @@ module pdu_placer
 
   always_ff @(posedge clk) begin
     commit_write <= cut.write_back && !killed && !header_bad;
-    // A segment refused for a full ring has fed its first bytes to the CRC trees, so the next
-    // segment of its connection reads its context instead of continuing the framer's state.
-    commit_refused <= cut.mode == MODE_REFUSE && cut.seg_reason != WHY_RING;
+    // A segment refused after its first cut has fed bytes to the CRC trees, so the next segment
+    // of its connection reads its context instead of continuing the framer's state.
+    commit_refused <= cut.mode == MODE_REFUSE && cut.seg_reason != WHY_RING && !cut.late_refuse;
     commit_conn <= cut.conn;
     commit_row <= row_out;
     commit_own <= cut.write_back && !killed && !header_bad && cut.pool_own;
@@ -985,7 +985,7 @@ module pdu_placer
   // The asking piece is the first piece of a segment to leave R with the lookup's token, and
   // it confirms there if its early lookup sees an open connection of the guessed protocol at
   // a header start with no held bytes, and its segment is the in-order one with a pool slot
-  // reserved. A segment out of order or refused for want of a slot then never confirms, so
+  // reserved. A segment out of order or without a reserved slot then never confirms, so
   // its answer cannot evict a held one. Its bytes were checked at the head. The piece just
   // ahead of it has the other token, and one two ahead has left R before the request. A
   // lookup of the framer or the output stage for the same connection and tag confirms at any

@@ -99,6 +99,7 @@ package pdu_slice_pkg;
     logic [31:0]  seg_seq;
     logic [15:0]  seg_length;
     logic [3:0]   seg_reason;
+    logic         late_refuse;    // refused for want of a pool slot at its last cut
     logic         write_back;
     logic [191:0] row;
     logic [1:0]   row_crc;        // 0 header CRC, 1 data CRC, 2 row as is
