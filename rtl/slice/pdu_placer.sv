@@ -352,6 +352,8 @@ module pdu_placer
   logic         seg_event;
   logic         placed_bad;
   logic         seg_here;
+  logic         header_alone;     // the header goes out in one write and the record writes no data
+  logic         body_now;
 
   assign active = cur_valid && !killed;
   assign header_bad = cut.header_check && !cur_header_good;
@@ -379,7 +381,12 @@ module pdu_placer
                      (cut.pdu_end && cut.kind == KIND_DATA && cut.mode == MODE_PROCESS && !stop_match) ||
                      (cut.pdu_end && cut.kind == KIND_CTRL && cut.mode == MODE_PROCESS));
   assign seg_event = cur_valid && cut.seg_last && !killed && (cut.mode == MODE_OLD || cut.mode == MODE_REFUSE);
-  assign seg_here = (now == STEP_BODY && !pdu_event) || now == STEP_TAIL;
+  // A control header that needs one write, in a record that places no data, takes its record's
+  // body step in the same cycle, so a run of short control PDUs costs no extra cycle for it.
+  assign header_alone = now == STEP_HEADER_LOW && active && cut.ring_start && !header_bad && cut.header_length <= 7'd32 &&
+                        !place_ctrl;
+  assign body_now = now == STEP_BODY || header_alone;
+  assign seg_here = (body_now && !pdu_event) || now == STEP_TAIL;
 
   // A segment whose in-order data reached the run waits here while the run's CRC is merged,
   // then writes back the merged state.
@@ -537,7 +544,6 @@ module pdu_placer
           push = 1'b1;
           step_done = out_room && !ring_full;
           next_step = cut.header_length > 7'd32 ? STEP_HEADER_HIGH : STEP_BODY;
-          header_written = step_done && cut.header_length <= 7'd32;
         end else if (cut.ring_load) begin
           next_step = STEP_BODY;
         end else begin
@@ -555,50 +561,9 @@ module pdu_placer
       STEP_HEADER_HIGH: begin
         push = 1'b1;
         step_done = out_room;
-        header_written = step_done;
         next_step = STEP_BODY;
       end
       STEP_BODY: begin
-        if (active && cut.reserved)
-          bump[CNT_RESERVED] = 1'b1;
-        if (active && place_ctrl) begin
-          push = !slot_moved;
-          step_done = out_room && !slot_moved;
-        end else if (active && check_data) begin
-          push = place_data && lookup_found && !fence_rise && !(tag_bad || bounds_bad);
-          step_done = lookup_found && !fence_rise && (out_room || !place_data || tag_bad || bounds_bad);
-        end
-        if (placed_bad) begin
-          ev_push = 1'b1;
-          ev_data[3:0] = EV_NOT_PLACED;
-          ev_data[19:16] = tag_bad ? WHY_TAG_MISS : WHY_BOUNDS;
-          ev_data[31:21] = cut.tag;
-          ev_data[63:32] = cut.data_length;
-          ev_data[95:64] = cut.seg_seq;
-          bump[CNT_NOT_PLACED] = 1'b1;
-        end else if (pdu_event && cut.kind == KIND_DATA) begin
-          ev_push = 1'b1;
-          ev_data[3:0] = EV_DONE;
-          ev_data[15] = cut.data_check && !cur_data_good;
-          ev_data[31:21] = cut.tag;
-          ev_data[95:64] = cut.end_seq;
-          ev_data[127:96] = 32'(cut.end_offset);
-          ev_after_writes = 1'b1;
-          bump[CNT_DONE] = 1'b1;
-          bump[CNT_DATA_DIGEST] = cut.data_check && !cur_data_good;
-        end else if (pdu_event) begin
-          ev_push = 1'b1;
-          ev_data[3:0] = EV_CTRL;
-          ev_data[15] = cut.data_check && !cur_data_good;
-          ev_data[43:32] = ctrl_slot;
-          ev_data[59:48] = 12'(cut.ring_length);
-          ev_data[95:64] = cut.pdu_seq;
-          ev_after_writes = 1'b1;
-          bump[CNT_CTRL] = 1'b1;
-          bump[CNT_DATA_DIGEST] = cut.data_check && !cur_data_good;
-        end
-        step_done = step_done && (!pdu_event || event_room);
-        next_step = pdu_event && seg_event ? STEP_TAIL : merging ? STEP_MERGE : STEP_START;
       end
       STEP_MERGE: begin
         step_done = merge_done;
@@ -608,6 +573,48 @@ module pdu_placer
         next_step = STEP_START;
       end
     endcase
+    if (body_now) begin
+      if (active && cut.reserved)
+        bump[CNT_RESERVED] = 1'b1;
+      if (active && place_ctrl) begin
+        push = !slot_moved;
+        step_done = out_room && !slot_moved;
+      end else if (active && check_data) begin
+        push = place_data && lookup_found && !fence_rise && !(tag_bad || bounds_bad);
+        step_done = lookup_found && !fence_rise && (out_room || !place_data || tag_bad || bounds_bad);
+      end
+      if (placed_bad) begin
+        ev_push = 1'b1;
+        ev_data[3:0] = EV_NOT_PLACED;
+        ev_data[19:16] = tag_bad ? WHY_TAG_MISS : WHY_BOUNDS;
+        ev_data[31:21] = cut.tag;
+        ev_data[63:32] = cut.data_length;
+        ev_data[95:64] = cut.seg_seq;
+        bump[CNT_NOT_PLACED] = 1'b1;
+      end else if (pdu_event && cut.kind == KIND_DATA) begin
+        ev_push = 1'b1;
+        ev_data[3:0] = EV_DONE;
+        ev_data[15] = cut.data_check && !cur_data_good;
+        ev_data[31:21] = cut.tag;
+        ev_data[95:64] = cut.end_seq;
+        ev_data[127:96] = 32'(cut.end_offset);
+        ev_after_writes = 1'b1;
+        bump[CNT_DONE] = 1'b1;
+        bump[CNT_DATA_DIGEST] = cut.data_check && !cur_data_good;
+      end else if (pdu_event) begin
+        ev_push = 1'b1;
+        ev_data[3:0] = EV_CTRL;
+        ev_data[15] = cut.data_check && !cur_data_good;
+        ev_data[43:32] = header_alone ? ring_index : ctrl_slot;
+        ev_data[59:48] = 12'(cut.ring_length);
+        ev_data[95:64] = cut.pdu_seq;
+        ev_after_writes = 1'b1;
+        bump[CNT_CTRL] = 1'b1;
+        bump[CNT_DATA_DIGEST] = cut.data_check && !cur_data_good;
+      end
+      step_done = step_done && (!pdu_event || event_room);
+      next_step = pdu_event && seg_event ? STEP_TAIL : merging ? STEP_MERGE : STEP_START;
+    end
     if (seg_here && seg_event) begin
       ev_push = 1'b1;
       ev_data[3:0] = EV_NOT_PLACED;
@@ -624,6 +631,8 @@ module pdu_placer
       bump[CNT_CLOSED_DROP] = 1'b1;
     if (cur_valid && cut.seg_last && next_step == STEP_START)
       step_done = step_done && commit_ready;
+    header_written = step_done && ((now == STEP_HEADER_LOW && active && cut.ring_start && !header_bad && cut.header_length <= 7'd32) ||
+                                   now == STEP_HEADER_HIGH);
   end
 
   assign record_done = cur_valid && step_done && next_step == STEP_START;
