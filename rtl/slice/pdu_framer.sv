@@ -569,16 +569,17 @@ module pdu_framer
   // that the segment ahead left unfinished. Any other such segment is refused from the first
   // byte of a header that it leaves unfinished, which began in the segment, and its earlier
   // PDUs are kept, so the segment that completes a control PDU with a slot is never refused for
-  // want of one.
+  // want of one. The test is the last cut starting inside a header that does not end in it. It
+  // leaves out the rare headers that would not be held (a shape skipped at once, one past 63
+  // bytes), which are refused as well, to keep the decode off the cut's timing.
   logic        slot_now;        // the segment owns or reserved a pool slot
   logic        pool_refuse;
   logic        tail_refuse;     // refused after the segment's first byte was taken
-  logic        tail_partial;
 
   assign slot_now = first_cut ? a_owned || a_spare_ok : f_slot_valid || f_spare_ok;
-  assign pool_refuse = ends_in_header && !slot_now && !decode;
+  assign pool_refuse = processing && !decode && a_last && !slot_now && in_header && f_held && !header_ends && !pdu_ends &&
+                       (!fields_cut || !fields_done || 6'(room8) == avail);
   assign tail_refuse = ring_refuse || pool_refuse;
-  assign tail_partial = tail_refuse && !refuse_whole;
   assign pdu_start = a_seq + 32'(start) - 32'(f_pdu_count);
   assign refuse_from = !refuse_whole ? pdu_start : first_cut ? a_seq : f_seg_seq;
   assign refuse_length = 16'(a_bytes) - 16'(start) + 16'(f_pdu_count);
@@ -1061,7 +1062,7 @@ module pdu_framer
 
   assign ring_open_now = f_lv && f_kind == KIND_CTRL && !f_too_big && f_held && f_to_h == 12'd0;
   assign ring_open_after = f_lv && f_kind == KIND_CTRL && !f_too_big && f_held && (f_to_h == 12'd0 || header_ends) &&
-                           !pdu_ends && !tail_refuse;
+                           !pdu_ends && !ring_refuse;
   assign mark_write = abort_active || (cut_valid && processing && (segment_ends || pdu_ends));
   assign mark_conn = abort_active ? f_seg_conn : a_conn;
   assign mark_value = abort_active ? f_waiting_start : segment_ends && ring_open_after;
@@ -1172,6 +1173,7 @@ module pdu_framer
   logic [7:0]     c_conn;
   logic           c_seg_last;
   logic           c_late_refuse;   // refused at its last cut for want of a pool slot
+  logic           c_late_whole;    // and from its first byte
   logic [31:0]    c_seg_seq;
   logic [15:0]    c_seg_length;
   logic [3:0]     c_seg_reason;
@@ -1226,7 +1228,7 @@ module pdu_framer
       c_lane_d1 <= lane_d1;
       c_header_on <= processing && in_header && (fields_cut ? !(fields_done && unchecked) : f_held);
       c_data_on <= processing && !fields_cut && f_kind != KIND_SKIP;
-      c_place_on <= processing && !fields_cut && f_kind != KIND_SKIP && !f_too_big && !tail_refuse;
+      c_place_on <= processing && !fields_cut && f_kind != KIND_SKIP && !f_too_big && !ring_refuse;
       c_run <= running;
       // A run segment that passes the data end places only the bytes up to it.
       c_run_end <= f_room_end[32] ? 6'd0 : f_room_end[31:6] != 26'd0 || f_room_end[5:0] >= a_bytes ? a_bytes : f_room_end[5:0];
@@ -1252,17 +1254,18 @@ module pdu_framer
       c_reserved <= ((header_ends || header_long) && f_reserved) ||
                     (processing && fields_done && (unchecked || (!type_known && fields_end_header)));
       c_reason <= header_ends && f_too_big ? (f_kind == KIND_CTRL ? WHY_CTRL_BIG : WHY_PDU_SIZE) : 4'd0;
-      c_kind <= f_too_big || tail_refuse ? KIND_SKIP : f_kind;
-      c_mode <= run_refused || tail_refuse ? MODE_REFUSE : overlap || reaches_run ? MODE_OLD : mode;
+      c_kind <= f_too_big || ring_refuse ? KIND_SKIP : f_kind;
+      c_mode <= run_refused || ring_refuse ? MODE_REFUSE : overlap || reaches_run ? MODE_OLD : mode;
       c_late_refuse <= pool_refuse;
+      c_late_whole <= pool_refuse && refuse_whole;
       c_conn <= a_conn;
       c_seg_last <= segment_ends;
-      c_seg_seq <= tail_partial ? pdu_start : f_ring_partial ? f_refuse_seq : first_cut ? a_seq : f_seg_seq;
-      c_seg_length <= tail_partial ? refuse_length : f_ring_partial ? refuse_total : seg_total;
-      c_seg_reason <= ring_refuse ? WHY_RING : pool_refuse ? WHY_POOL : run_refused ? (room_end_fits ? WHY_RUN_SIZE : WHY_ORDER) :
+      c_seg_seq <= ring_partial ? pdu_start : f_ring_partial ? f_refuse_seq : first_cut ? a_seq : f_seg_seq;
+      c_seg_length <= ring_partial ? refuse_length : f_ring_partial ? refuse_total : seg_total;
+      c_seg_reason <= ring_refuse ? WHY_RING : run_refused ? (room_end_fits ? WHY_RUN_SIZE : WHY_ORDER) :
                       overlap || reaches_run ? WHY_OLD : seg_reason;
       c_pdu_count <= f_pdu_count;
-      c_write_back <= segment_ends && ((processing && !overlap && !(tail_refuse && refuse_whole)) || (running && run_fits) ||
+      c_write_back <= segment_ends && ((processing && !overlap && !(ring_refuse && refuse_whole)) || (running && run_fits) ||
                                        f_ring_partial);
       c_pool_own <= ends_in_header && slot_now;
       c_pool_slot <= pool_slot_next;
@@ -1409,7 +1412,7 @@ module pdu_framer
     cut.data_check = c_data_check;
     cut.header_end = c_header_ends;
     cut.pdu_end = c_pdu_ends || (c_merge && run_to_end);
-    cut.kind = c_kind;
+    cut.kind = c_late_refuse ? KIND_SKIP : c_kind;
     cut.offset = cut_offset;
     cut.tag = f_tag;
     cut.end_offset = end_wide;
@@ -1424,17 +1427,18 @@ module pdu_framer
     cut.reason = c_reason;
     if (c_header_ends && c_kind == KIND_DATA && c_header_offset[31:22] != 10'd0)
       cut.reason = WHY_BOUNDS;
-    cut.reserved = c_reserved;
-    cut.mode = c_mode;
+    cut.reserved = c_reserved && !c_late_refuse;
+    cut.mode = c_late_refuse ? MODE_REFUSE : c_mode;
     cut.protocol = c_protocol;
     cut.conn = c_conn;
     cut.seg_last = c_seg_last;
     cut.load = c_load;
-    cut.seg_seq = c_seg_seq;
-    cut.seg_length = c_seg_length;
-    cut.seg_reason = c_seg_reason;
+    // A pool refusal's record is finished here, off the cut's timing.
+    cut.seg_seq = c_late_refuse && !c_late_whole ? pdu_seq : c_seg_seq;
+    cut.seg_length = c_late_refuse && !c_late_whole ? 16'(c_end) - 16'(c_start) + 16'(c_pdu_count) : c_seg_length;
+    cut.seg_reason = c_late_refuse ? WHY_POOL : c_seg_reason;
     cut.late_refuse = c_late_refuse;
-    cut.write_back = c_write_back;
+    cut.write_back = c_write_back && !c_late_whole;
     cut.row = row;
     cut.row_crc = row_crc;
     cut.run_crc = c_run;
