@@ -53,6 +53,8 @@ proc read_extraction {spef_file} {
 read_extraction $build_dir/4_2_eco_before.spef
 read_port_budgets
 set timing_report $report_dir/4_2_eco_timing.rpt
+set setup_before [sta::worst_slack -max -corner slow]
+set hold_before [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
 set stream [open $timing_report w]
 foreach corner {slow fast} {
   puts $stream [format "before: %-5s setup WNS %8.2f ps  hold WNS %8.2f ps" $corner \
@@ -456,6 +458,19 @@ foreach corner {slow fast} {
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
 puts $stream "nets routed again: $touched"
+
+# KEPT DATABASE
+# A resize moves its neighbours, and the nets routed again can leave a port path worse than
+# the router did. Where the ECO ends with setup missed and worse than it found it, and hold met
+# before, the routed database stands as the stage's result.
+set setup_after [sta::worst_slack -max -corner slow]
+if {$setup_after < 0 && $setup_after < $setup_before && $hold_before >= 0} {
+  foreach extension {odb def v} {
+    file copy -force $build_dir/$eco_from.$extension $build_dir/4_2_eco.$extension
+  }
+  puts $stream [format "kept: %s, since the ECO left setup at %.2f ps against %.2f ps before" $eco_from \
+    $setup_after $setup_before]
+}
 close $stream
 report_tns >> $timing_report
 foreach corner {slow fast} {
