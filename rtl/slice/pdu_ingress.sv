@@ -247,7 +247,7 @@ module pdu_ingress #(
 
   // The fields were captured on the core side at least two rx edges earlier and stay still until the acknowledge returns.
   always_ff @(posedge rx_clk) begin
-    if (refuse_arrived) begin
+    if (refuse_send) begin
       rx_refuse_conn <= refuse_hold_conn;
       rx_refuse_seq <= refuse_hold_seq;
       rx_refuse_len <= refuse_hold_len;
