@@ -430,13 +430,17 @@ package pdu_model_pkg;
     endfunction
 
     // SEGMENT
-    // Returns 1 when the segment is refused and must be delivered again.
-    function bit segment(int conn, bit [31:0] seq, input byte_queue_t data);
+    // Returns 1 when the segment or its tail is refused and must be delivered again. A segment that leaves the
+    // FIFO head while the segment ahead of it on its connection is still in flight finds no spare slot whatever
+    // the pool holds, which only the caller knows (no_spare).
+    function bit segment(int conn, bit [31:0] seq, input byte_queue_t data, input bit no_spare = 0);
       connection   state;
       int signed   offset;
       int signed   run_offset;
       int unsigned len;
       bit          needs_slot;
+      bit          short_of_slot;
+      bit [31:0]   tail_seq;
 
       state = conns[conn];
       len = data.size();
@@ -450,8 +454,9 @@ package pdu_model_pkg;
       offset = int'(seq - state.expected);
       run_offset = int'(state.run_start - state.expected);
 
-      // in order: a connection without a slot reserves a spare one at its first piece
-      if (offset == 0 && !state.pool_held && pool_used >= POOL_SLOTS) begin
+      // in order without a slot and without a spare: a header held from a segment still in flight is refused whole
+      short_of_slot = offset == 0 && (no_spare || !state.pool_held && pool_used >= POOL_SLOTS);
+      if (short_of_slot && state.section == SEC_HEADER && state.header.size() > 0) begin
         refuse(conn, state.protocol, seq, len, WHY_NO_SLOT);
         return 1;
       end
@@ -495,6 +500,20 @@ package pdu_model_pkg;
 
       needs_slot = work.open && work.section == SEC_HEADER && work.header.size() > 0;
 
+      // A header left unfinished without a slot is refused from its first byte, and the context is written back
+      // there. When the header began at the segment's first byte, nothing of the segment is taken.
+      tail_seq = seq + len;
+      if (short_of_slot && needs_slot) begin
+        if (work.pdu_seq == seq) begin
+          refuse(conn, state.protocol, seq, len, WHY_NO_SLOT);
+          return 1;
+        end
+        tail_seq = work.pdu_seq;
+        work.expected = work.pdu_seq;
+        work.start_pdu();
+        needs_slot = 0;
+      end
+
       if (state.pool_held && !needs_slot) pool_used--;
       if (!state.pool_held && needs_slot) pool_used++;
       work.pool_held = needs_slot;
@@ -502,6 +521,10 @@ package pdu_model_pkg;
       commit();
       last_result = result;
       last_before = state;
+      if (tail_seq != seq + len) begin
+        refuse(conn, state.protocol, tail_seq, seq + len - tail_seq, WHY_NO_SLOT);
+        return 1;
+      end
       return 0;
     endfunction
 

@@ -535,7 +535,7 @@ module pdu_tb;
     record.item = item;
     record.ring_cons = ring_cons_taken[item.slice];
     counts = model.counts;
-    refused = model.segment(item.conn, item.seq, item.bytes);
+    refused = model.segment(item.conn, item.seq, item.bytes, item.no_spare);
     foreach (counts[i]) record.counts[i] = model.counts[i] - counts[i];
     record.start_state = model.last_before;
     if (model.last_result != null) record.marks = model.last_result.marks;
@@ -582,34 +582,9 @@ module pdu_tb;
     pending_refusals[due.slice].insert(place, due);
   endfunction
 
-  // A refusal that depends on the segments in flight, which the model does not see. The model skips the
-  // segment, so its connection stays where the segment found it.
-  function automatic void expect_refusal(segment_item item);
-    expected_event entry;
-    refusal        due;
-    bit [127:0]    word;
-    bit            protocol;
-    protocol = models[item.slice].conns[item.conn].protocol;
-    word = event_word(EV_NOT_PLACED, item.slice, item.conn, 0, item.refusal_due, protocol, 0, item.bytes.size(),
-                      item.seq, 0);
-    entry = new(word, '1, item.slice, item.conn);
-    entry.note = $sformatf("segment refused, reason %0d", item.refusal_due);
-    entry.segment = item.id;
-    pending_events[item.slice].push_back(entry);
-    due = new(item.slice, item.conn, item.seq, item.bytes.size());
-    due.segment = item.id;
-    pending_refusals[item.slice].push_back(due);
-    models[item.slice].counts[CNT_NOT_PLACED]++;
-    item.refused = 1;
-  endfunction
-
   function automatic void segment_started(segment_item item);
     bit            refused;
     segment_record record;
-    if (item.refusal_due != 0) begin
-      expect_refusal(item);
-      return;
-    end
     if (item.retry) retries_due[item.slice][item.conn]--;
     if (!rx_modeling[item.slice] || !item.modeled) return;
     collect_model(item.slice);
@@ -623,7 +598,18 @@ module pdu_tb;
     expect_record(record);
     modeled[item.slice].push_back(record);
     if (modeled[item.slice].size() > 512) void'(modeled[item.slice].pop_front());
-    if (refused && (item.stream_offset >= 0 || retries_due[item.slice][item.conn] > 0)) deliver_again(item);
+    if (refused && (item.stream_offset >= 0 || retries_due[item.slice][item.conn] > 0))
+      deliver_again(refused_bytes(item, record.refusals[0].seq));
+  endfunction
+
+  // The bytes of a segment from a refused one on, with their place in the stream
+  function automatic segment_item refused_bytes(segment_item item, bit [31:0] seq);
+    segment_item tail;
+    if (seq == item.seq) return item;
+    tail = new(item.slice, item.conn, seq);
+    for (int i = int'(seq - item.seq); i < item.bytes.size(); i++) tail.bytes.push_back(item.bytes[i]);
+    tail.stream_offset = item.stream_offset >= 0 ? item.stream_offset + int'(seq - item.seq) : -1;
+    return tail;
   endfunction
 
   // The engine keeps refused bytes and delivers them again in order. A stream puts them back among its own
@@ -659,7 +645,6 @@ module pdu_tb;
     bit [127:0]    word;
     expected_event entry;
     refusal        due;
-    segment_item   again;
     bit            protocol;
 
     // the segment and the control header that the refusal names
@@ -711,20 +696,15 @@ module pdu_tb;
     // withdraw the refused PDU and what follows it in the segment, then the later segments
     withdraw_results(slice, record, mark.events_before, mark.placements_before, mark.counts_before);
     for (int k = first; k < record.marks.size(); k++) cancel.push_back(record.marks[k].ring_index);
+    foreach (record.refusals[k]) drop_refusal(slice, record.refusals[k]);
+    record.refusals.delete();
     record.withdrawn = 1;
     foreach (later[j]) begin
       int unsigned none [8];
       foreach (none[i]) none[i] = 0;
       withdraw_results(slice, later[j], 0, 0, none);
       foreach (later[j].marks[k]) cancel.push_back(later[j].marks[k].ring_index);
-      foreach (later[j].refusals[k]) begin
-        foreach (pending_refusals[slice][i]) begin
-          if (pending_refusals[slice][i] == later[j].refusals[k]) begin
-            pending_refusals[slice].delete(i);
-            break;
-          end
-        end
-      end
+      foreach (later[j].refusals[k]) drop_refusal(slice, later[j].refusals[k]);
       later[j].withdrawn = 1;
     end
     cancel.rsort();
@@ -759,10 +739,7 @@ module pdu_tb;
     ring_full_refusals[slice]++;
 
     // the engine sends the refused bytes again, ahead of the later segments
-    again = new(slice, conn, seq);
-    for (int i = int'(seq - record.item.seq); i < record.item.bytes.size(); i++) again.bytes.push_back(record.item.bytes[i]);
-    again.stream_offset = record.item.stream_offset >= 0 ? record.item.stream_offset + int'(seq - record.item.seq) : -1;
-    deliver_again(again);
+    deliver_again(refused_bytes(record.item, seq));
 
     // the later segments meet the connection as it now stands
     foreach (later[j]) begin
@@ -780,9 +757,18 @@ module pdu_tb;
         end
       end
       if (refused) ring_follow_refusals[slice]++;
-      if (refused && !was_refused) deliver_again(later[j].item);
+      if (refused && !was_refused) deliver_again(refused_bytes(later[j].item, redone.refusals[0].seq));
     end
     return 1;
+  endfunction
+
+  function automatic void drop_refusal(int slice, refusal due);
+    foreach (pending_refusals[slice][i]) begin
+      if (pending_refusals[slice][i] == due) begin
+        pending_refusals[slice].delete(i);
+        return;
+      end
+    end
   endfunction
 
   function automatic void withdraw_results(int slice, segment_record record, int events_from, int placements_from,
@@ -2899,10 +2885,11 @@ module pdu_tb;
   endtask
 
   // The race of pool_commit_race on a full pool, held to the spare rule for a continuation (Partial headers and
-  // the pool). Y leaves the FIFO head while X is in flight, so it treats A as holding no slot and is refused
-  // (reason 3) for want of a spare, although X's write-back frees A's slot a few cycles later. Z of B then takes
-  // that slot. Y delivered again at once is refused again, because A now holds no slot and none is free. The
-  // engine keeps Y's bytes, and the caller delivers them once other headers have freed their slots.
+  // the pool). Y leaves the FIFO head while X is in flight, so it treats A as holding no slot and finds no spare,
+  // although X's write-back frees A's slot a few cycles later. Y is taken up to A's next header, and the 12 bytes
+  // of that header that it carries are refused (reason 3). Z of B then takes the freed slot. The 12 bytes
+  // delivered again at once are refused whole, because A now holds no slot and none is free. The engine keeps
+  // them, and the caller delivers them once other headers have freed their slots.
   task automatic pool_full_race(int slice, directed_conn a, output directed_conn b, output int refused_length);
     string        rule;
     segment_item  y;
@@ -2912,7 +2899,6 @@ module pdu_tb;
     bit [63:0]    base;
     int           next_header;
     int           start;
-    int           refused_at;
     rule = "Partial headers and the pool, full pool, commit under a continuation";
     open_directed(slice, 165, 1, 1, 1, b);
     buffer_tag(slice, a.conn, 64'h1_0000, tag_a, base);
@@ -2922,19 +2908,18 @@ module pdu_tb;
     start = b.data_pdu(tag_b, 0, 48);
 
     send(a.take(a.header_size() - a.sent + 16));
-    refused_at = a.sent;
     y = a.take(next_header + 12 - a.sent);
-    refused_length = y.bytes.size();
-    y.refusal_due = WHY_NO_SLOT;
+    y.no_spare = 1;
     send(y);
     z = b.take(10);
     send(z);
     wait_slice_quiet(slice, 3000, rule);
     if (z.refused) bench_error($sformatf("%s: the model refused B's split header", rule));
 
-    send(a.piece(refused_at, refused_length));
+    refused_length = 12;
+    send(a.piece(next_header, refused_length));
     wait_slice_quiet(slice, 3000, rule);
-    a.sent = refused_at;
+    a.sent = next_header;
     pool_verdict(slice, rule, a.conn, b.conn);
   endtask
 

@@ -188,8 +188,8 @@ package pdu_tb_pkg;
     int          mark_beat;       // beat whose acceptance starts a latency measurement
     int          stop_beat;       // the port pauses before this beat while it is set
     bit          modeled;
-    bit [3:0]    refusal_due;     // reason of a refusal that the model cannot foresee, 0 for none
     bit          retry;           // refused bytes that the bench delivers again on its own
+    bit          no_spare;        // leaves the FIFO head behind its connection's segment in flight
 
     function new(int slice, int conn, bit [31:0] seq);
       this.slice = slice;
@@ -204,8 +204,8 @@ package pdu_tb_pkg;
       mark_beat = -1;
       stop_beat = -1;
       modeled = 1;
-      refusal_due = 0;
       retry = 0;
+      no_spare = 0;
     endfunction
 
     function int beats();
