@@ -405,6 +405,7 @@ module pdu_tb;
   realtime          rx_mark_time    [SLICES];
   int               rx_full_cycles  [SLICES];   // rx cycles with a beat waiting and rx_ready low
   bit               rx_mark_pl_busy [SLICES];
+  int               rx_last_id      [SLICES];   // last segment whose every beat was taken
   int               segment_ids;
 
   function automatic void put_beat(int slice, segment_item item, int beat);
@@ -445,6 +446,7 @@ module pdu_tb;
         rx_beat[s]++;
         if (rx_beat[s] == rx_current[s].beats()) begin
           rx_current[s].accepted = 1;
+          rx_last_id[s] = rx_current[s].id;
           rx_segments_in[s]++;
           rx_current[s] = null;
         end
@@ -812,13 +814,19 @@ module pdu_tb;
   endfunction
 
   // REFUSAL MONITORS
-  int refusals_seen;
+  int        refusals_seen;
+  int        refusal_count [SLICES];   // pulses on each port
+  bit [55:0] refusal_last  [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_refusal_monitor
     bit        refuse_held = 0;        // a pulse seen, whose fields must hold until the next one
     bit [55:0] refuse_fields;
     bit        in_reset = 0;
-    bit [55:0] dropped_fields [$];     // refusals due when a reset began
+    bit [55:0] dropped_fields [$];     // refusals due when a core reset began
+    int        pin_low = 0;            // rx cycles of rx_rst_n low, up to the previous edge
+    bit        rx_reset_open = 0;      // an rx reset whose refusals are judged when rx_ready rises
+    int        rx_reset_last;          // last segment taken whole before it
+    bit        rx_reset_core;
 
     always @(posedge rx_clk[s]) begin
       bit [55:0] fields;
@@ -826,9 +834,22 @@ module pdu_tb;
       fields = {rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s]};
       if (rx_armed[s] && $isunknown(rx_refuse_valid[s])) unknown_output($sformatf("rx%0d: rx_refuse_valid", s));
 
-      // The fields keep their value through a reset. Only a refusal that the reset drops before it has crossed
-      // may reach them without a pulse, so the refusals still due are noted when the reset begins.
-      if (rx_rst_n[s] !== 1'b1 || core_rst_n !== 1'b1) begin
+      // An rx reset drops no refusal and raises none while the pin is low. The rx side sees the pin through a
+      // two-flop synchronizer, so a pulse launched in the first two edges of the reset is not held against it.
+      if (rx_rst_n[s] !== 1'b1 && !rx_reset_open) begin
+        rx_reset_open = 1;
+        rx_reset_last = rx_last_id[s];
+        rx_reset_core = 0;
+      end
+      if (core_rst_n !== 1'b1) rx_reset_core = 1;
+      if (rx_armed[s] && rx_refuse_valid[s] === 1'b1 && pin_low >= 3)
+        bench_error($sformatf("rx%0d: refusal pulse while rx_rst_n%0d is low (conn %0d seq 0x%08h len %0d)", s, s,
+                              fields[55:48], fields[47:16], fields[15:0]));
+      pin_low = rx_rst_n[s] === 1'b0 ? pin_low + 1 : 0;
+
+      // The fields keep their value through a reset. Only a refusal that a core reset drops before it has crossed
+      // may reach them without a pulse, so the refusals still due are noted when the core reset begins.
+      if (core_rst_n !== 1'b1) begin
         if (!in_reset)
           foreach (pending_refusals[s][i])
             dropped_fields.push_back({pending_refusals[s][i].conn[7:0], pending_refusals[s][i].seq,
@@ -856,6 +877,8 @@ module pdu_tb;
       end
       if (rx_armed[s] && rx_refuse_valid[s] === 1'b1) begin
         refusals_seen++;
+        refusal_count[s]++;
+        refusal_last[s] = fields;
         if (ignore_slice[s]) begin
           ignored_events++;
         end else if (!refusal_fits(s) && !refusal_for_full_ring(s)) begin
@@ -868,6 +891,16 @@ module pdu_tb;
                                   s, rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s], due.conn, due.seq,
                                   due.len));
         end
+      end
+
+      // every refusal of a segment taken before the rx reset has come by the time rx_ready rises again
+      if (rx_reset_open && rx_rst_n[s] === 1'b1 && rx_ready[s] === 1'b1) begin
+        rx_reset_open = 0;
+        if (!rx_reset_core && !ignore_slice[s])
+          foreach (pending_refusals[s][i])
+            if (pending_refusals[s][i].segment <= rx_reset_last)
+              bench_error($sformatf("rx%0d: refusal conn %0d seq 0x%08h len %0d of a segment taken before the rx reset not reported when rx_ready rose",
+                                    s, pending_refusals[s][i].conn, pending_refusals[s][i].seq, pending_refusals[s][i].len));
       end
     end
   end
@@ -1916,6 +1949,8 @@ module pdu_tb;
       traffic_on[s] = 0;
       traffic_depth[s] = 4;
       rx_reset_low_cycles[s] = 0;
+      rx_last_id[s] = -1;
+      refusal_count[s] = 0;
     end
 
     power_on();
@@ -2820,12 +2855,14 @@ module pdu_tb;
     rx_rst_n[slice] <= 1;
   endtask
 
-  // Waits until the slice takes beats again after an rx reset, and returns the core cycles it took
-  task automatic rx_reset_recover(int slice, output int cycles);
+  // Waits until the slice takes beats again after an rx reset, and returns the core cycles it took. rx_ready
+  // stays low until the slice has finished every segment that left its FIFO before the reset, so the bound of
+  // the release holds only for a reset that found no segment in the pipeline.
+  task automatic rx_reset_recover(int slice, bit idle, output int cycles);
     int bound;
     bound = (RX_READY_AFTER * RX_PERIOD_PS + period_ps - 1) / period_ps;
     wait_rx_ready(slice, 600, cycles);
-    if (cycles > bound)
+    if (idle && cycles > bound)
       bench_error($sformatf("rx%0d: rx_ready back %0d core cycles after rx reset release, bound %0d", slice, cycles,
                             bound));
   endtask
@@ -2966,7 +3003,7 @@ module pdu_tb;
             rx_reset_pulse(slice, RX_RESET_MIN);
             begin
               int cycles;
-              rx_reset_recover(slice, cycles);
+              rx_reset_recover(slice, 0, cycles);
             end
             core_wait(20);
           end else begin
@@ -3022,7 +3059,7 @@ module pdu_tb;
     rx_reset_pulse(slice, RX_RESET_MIN);
     begin
       int cycles;
-      rx_reset_recover(slice, cycles);
+      rx_reset_recover(slice, 0, cycles);
     end
 
     // the held header still owns its slot: 63 more split headers fit, the 64th is refused
@@ -3244,7 +3281,7 @@ module pdu_tb;
     expect_aborted(slice, 70, 1, cut.seq, 0, cut);
     models[slice].counts[CNT_ABORTED]++;
     rx_reset_pulse(slice, RX_RESET_MIN);
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, 0, cycles);
 
     send(b.take(10));
     send(y);
@@ -4395,7 +4432,7 @@ module pdu_tb;
 
     // a segment waits on the port through the reset and is taken in its first cycle
     send(again);
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, 0, cycles);
     $display("MEASURE rx%0d reset: rx_ready back %0d core cycles after release", slice, cycles);
     if (event_queue_full) begin
       core_wait(100);
@@ -4414,6 +4451,7 @@ module pdu_tb;
     bit [63:0]    base;
     int           start;
     int           cycles;
+    int           taken;
     open_directed(slice, 45, 0, 0, 0, c);
     buffer_tag(slice, 45, 64'h1000, tag, base);
     for (int k = 0; k < 4; k++) start = c.data_pdu(tag, 8 * k, 8);
@@ -4422,6 +4460,7 @@ module pdu_tb;
 
     rx_edge(slice);
     rx_rst_n[slice] <= 0;
+    taken = rx_segments_in[slice];
     for (int k = 0; k < 4; k++) begin
       segment_item item;
       item = c.piece(32 * k, 32);
@@ -4435,7 +4474,7 @@ module pdu_tb;
     rx_edge(slice);
     if (rx_ready[slice] !== 1'b0)
       bench_error($sformatf("rx%0d: rx_ready high at the release of an rx reset of %0d cycles", slice, RX_RESET_MIN));
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, rx_segments_in[slice] == taken, cycles);
 
     send_rest(c, 32);
     wait_slice_quiet(slice, 3000, "after the reset window");
@@ -4450,7 +4489,7 @@ module pdu_tb;
     wait_quiet(4000, "before gated rx reset");
     core_wait(100);
     rx_reset_pulse(slice, RX_RESET_MIN);
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, 1, cycles);
     open_directed(slice, 77, 1, 1, 1, c);
     buffer_tag(slice, 77, 64'h1_0000, tag, base);
     start = c.data_pdu(tag, 0, 500);
@@ -4492,7 +4531,7 @@ module pdu_tb;
     send_paused(item, 2);
     core_wait(40);
     rx_reset_pulse(slice, RX_RESET_MIN);
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, 0, cycles);
     wait_slice_quiet(slice, 3000, "failed header aborted");
     ctx_check(slice, 5);
 
@@ -5135,7 +5174,7 @@ module pdu_tb;
 
   task automatic reconnect(int slice, stream_config cfg, bit core_was_reset);
     int cycles;
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, 0, cycles);
     while (rx_current[slice] != null) rx_edge(slice);
     if (!core_was_reset) begin
       core_wait(60);
@@ -5434,7 +5473,7 @@ module pdu_tb;
     expect_aborted(slice, 209, 1, item.seq, 0, item);
     models[slice].counts[CNT_ABORTED]++;
     rx_reset_pulse(slice, RX_RESET_MIN);
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, 0, cycles);
     wait_slice_quiet(slice, 3000, rule);
     core_wait(40);
     foreach (early[i]) begin
