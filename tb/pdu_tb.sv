@@ -615,8 +615,14 @@ module pdu_tb;
   endfunction
 
   // The engine keeps refused bytes and delivers them again in order. A stream puts them back among its own
-  // segments. A directed segment goes back on the port, and while such retries are due every later segment of
-  // its connection that is refused goes after them.
+  // segments. A directed segment goes back on the port, at once or after the slice's retry delay, and while such
+  // retries are due every later segment of its connection that is refused goes after them. A case that follows
+  // the engine's duties itself keeps them instead (delay -1).
+  int               retry_delay    [SLICES];
+  segment_item      retry_waiting  [SLICES][$];
+  longint           retry_time     [SLICES][$];
+  segment_item      retry_kept     [SLICES][$];
+
   function automatic void deliver_again(segment_item item);
     segment_item again;
     if (item.stream_offset >= 0) begin
@@ -629,7 +635,14 @@ module pdu_tb;
     again.bytes = item.bytes;
     again.retry = 1;
     retries_due[item.slice][item.conn]++;
-    send(again);
+    if (retry_delay[item.slice] < 0) begin
+      retry_kept[item.slice].push_back(again);
+    end else if (retry_delay[item.slice] == 0) begin
+      send(again);
+    end else begin
+      retry_waiting[item.slice].push_back(again);
+      retry_time[item.slice].push_back(core_cycles + retry_delay[item.slice]);
+    end
   endfunction
 
   // FULL-RING REFUSALS
@@ -1609,6 +1622,9 @@ module pdu_tb;
       pending_refusals[s].delete();
       modeled[s].delete();
       foreach (retries_due[s][c]) retries_due[s][c] = 0;
+      retry_waiting[s].delete();
+      retry_time[s].delete();
+      retry_kept[s].delete();
       ring_read[s] = 0;
       ring_done[s].delete();
       ring_released[s] = 0;
@@ -1701,6 +1717,44 @@ module pdu_tb;
         return;
       end
     end
+  endtask
+
+  // Events and refusals only, for a slice whose ring holds a control PDU that waits for its next segment
+  task automatic wait_slice_events(int slice, int max_cycles, string where);
+    int waited;
+    waited = 0;
+    while (rx_queue[slice].size() > 0 || rx_current[slice] != null || pending_count(slice) > 0) begin
+      core_wait(8);
+      waited += 8;
+      if (waited > max_cycles) begin
+        bench_error($sformatf("%s: slice %0d still waits for %0d events or refusals", where, slice,
+                              pending_count(slice)));
+        return;
+      end
+    end
+  endtask
+
+  // After a case has failed, its slice starts over: every open connection is closed, the ring is released, and
+  // what was due and the counters are no longer judged, so that later cases on the slice are judged afresh.
+  task automatic slice_over(int slice, string where);
+    report_missing(where, slice);
+    ignore_slice[slice] = 1;
+    retry_delay[slice] = 0;
+    retry_waiting[slice].delete();
+    retry_time[slice].delete();
+    retry_kept[slice].delete();
+    rx_queue[slice].delete();
+    for (int i = 0; i < 2000 && rx_current[slice] != null; i++) rx_edge(slice);
+    for (int c = 0; c < 256; c++) if (models[slice].conns[c].open) ctx_close(slice, c);
+    core_wait(200);
+    pending_events[slice].delete();
+    pending_refusals[slice].delete();
+    modeled[slice].delete();
+    foreach (retries_due[slice][c]) retries_due[slice][c] = 0;
+    memory.forget_slice(slice);
+    counter_skip[slice] = 8'hFF;
+    ignore_slice[slice] = 0;
+    ring_setup(slice, memory.ring_base[slice], memory.ring_log2[slice]);
   endtask
 
   function automatic void report_missing(string where, int only = -1);
@@ -1815,6 +1869,10 @@ module pdu_tb;
     turn = 0;
     forever begin
       rx_edge(slice);
+      while (retry_waiting[slice].size() > 0 && core_cycles >= retry_time[slice][0]) begin
+        send(retry_waiting[slice].pop_front());
+        void'(retry_time[slice].pop_front());
+      end
       if (!traffic_on[slice]) continue;
       if (queued_beats(slice) >= traffic_depth[slice]) continue;
       for (int k = 0; k < streams[slice].size(); k++) begin
@@ -1949,6 +2007,7 @@ module pdu_tb;
       traffic_on[s] = 0;
       traffic_depth[s] = 4;
       rx_reset_low_cycles[s] = 0;
+      retry_delay[s] = 0;
       rx_last_id[s] = -1;
       refusal_count[s] = 0;
     end
@@ -1963,6 +2022,7 @@ module pdu_tb;
     case (test_name)
       "core_reset", "resets_random", "cfg_reset": watchdog_ps = 64'd120_000_000;
       "workload", "tags", "order":                watchdog_ps = 64'd80_000_000;
+      "pool":                                     watchdog_ps = 64'd100_000_000;
       default:                                    watchdog_ps = 64'd60_000_000;
     endcase
     case (test_name)
@@ -3344,6 +3404,86 @@ module pdu_tb;
     pool_verdict(slice, rule, 80, 81);
   endtask
 
+  // FULL RING AGAINST A FULL POOL
+  // W's R2T holds the oldest ring slot and waits for its next segment, X's CapsuleResps complete in the other
+  // slots, and 64 connections hold every pool slot with the first 10 bytes of a CapsuleResp. Their last 14 bytes
+  // are refused for the full ring (reason 8) and come back 100 cycles after each refusal. W's next segment needs
+  // no slot, so it must be taken, which completes W and lets the host release the ring. V holds no slot either and
+  // ends inside a header after a whole PDU: only that header's bytes are refused (reason 3), and they are taken
+  // once the slots are free again.
+  localparam int FULL_RING_BOUND = 20000;   // core cycles for the control PDUs to complete
+
+  task automatic pool_full_ring(int slice, int log2);
+    string        rule;
+    random_source source;
+    directed_conn w;
+    directed_conn x;
+    directed_conn v;
+    directed_conn held [64];
+    int           tag;
+    int           tail;
+    int           waited;
+    int           open_pdus;
+    bit [31:0]    seq;
+    rule = $sformatf("full ring of %0d slots against a full pool", 1 << log2);
+    source = new(name_seed(rule));
+    for (int c = 0; c < 256; c++) if (models[slice].conns[c].open) ctx_close(slice, c);
+    ring_setup(slice, memory.ring_base[slice], log2);
+    retry_delay[slice] = 100;
+    open_case(source, slice, 1, 0, 0, 0, w);
+    open_case(source, slice, 2, 0, 0, 0, x);
+    open_case(source, slice, 3, 0, 0, 0, v);
+    case_tag(source, slice, 3, 64'h1000, tag);
+    void'(w.control_pdu(8'h09, 100));
+    send(w.take(40));
+    for (int k = 1; k < 1 << log2; k++) void'(x.control_pdu(8'h05, 0));
+    send(x.take(x.left()));
+
+    // the 64 share a sequence and the flags, so each open writes only the connection and the command
+    seq = source.next();
+    reg_write(window(slice, WIN_CTX_SEQ), seq);
+    for (int k = 0; k < 64; k++) begin
+      reg_write(window(slice, WIN_CTX_CONN), 100 + k);
+      models[slice].open(100 + k, seq, 0, 0, 0);
+      reg_write(window(slice, WIN_CTX_CMD), 1);
+      ctx_wait_idle(slice);
+      held[k] = new(slice, 100 + k, 0, 0, 0, seq, source);
+      void'(held[k].control_pdu(8'h05, 0));
+      send(held[k].take(10));
+    end
+    wait_slice_events(slice, 4000, rule);
+
+    // V's header left unfinished without a slot
+    void'(v.data_pdu(tag, 0, 40));
+    void'(v.data_pdu(tag, 40, 40));
+    tail = source.range(1, 23);
+    send(v.take(64 + tail));
+    wait_slice_events(slice, 3000, rule);
+
+    for (int k = 0; k < 64; k++) send(held[k].take(held[k].left()));
+    send(w.take(w.left()));
+    waited = 0;
+    while ((!slice_quiet(slice) || retry_waiting[slice].size() > 0) && waited < FULL_RING_BOUND) begin
+      core_wait(16);
+      waited += 16;
+    end
+    open_pdus = 0;
+    foreach (pending_events[slice][i]) if (pending_events[slice][i].value[3:0] == EV_CTRL) open_pdus++;
+    if (waited >= FULL_RING_BOUND || open_pdus > 0) begin
+      bench_error($sformatf("%s: %0d of the 65 control PDUs behind the full ring not complete after %0d cycles (%0d refusals for the full ring)",
+                            rule, open_pdus, waited, ring_full_refusals[slice]));
+      slice_over(slice, rule);
+      return;
+    end
+    $display("MEASURE %s: every control PDU complete %0d cycles after the last segments were sent, %0d refusals for the full ring",
+             rule, waited, ring_full_refusals[slice]);
+
+    send(v.piece(64, tail));
+    send(v.take(v.left()));
+    wait_slice_quiet(slice, 3000, rule);
+    retry_delay[slice] = 0;
+  endtask
+
   task automatic test_pool();
     setup_rings(2);
     next_tag = 300;
@@ -3359,6 +3499,11 @@ module pdu_tb;
       pool_teardown_race(5);
       pool_late_spare(6);
       pool_abort_race(0);
+    join
+    fork
+      pool_full_ring(4, 1);
+      pool_full_ring(5, 2);
+      pool_full_ring(6, 3);
     join
     pool_every_slice();
   endtask
@@ -5186,6 +5331,9 @@ module pdu_tb;
     pending_refusals[slice].delete();
     modeled[slice].delete();
     foreach (retries_due[slice][c]) retries_due[slice][c] = 0;
+    retry_waiting[slice].delete();
+    retry_time[slice].delete();
+    retry_kept[slice].delete();
     memory.forget_slice(slice);
     counter_skip[slice] = 8'hFF;
     ignore_slice[slice] = 0;
