@@ -2674,6 +2674,7 @@ module pdu_tb;
       begin
         errors_tags(4);
         framing_term_req(4);
+        framing_term_req_reserved(4);
       end
       errors_limits(5);
       errors_run_limit(6);
@@ -3790,6 +3791,63 @@ module pdu_tb;
     send(digests.take(start + 24 + source.range(1, 100)));
     send(digests.take(digests.left()));
     wait_slice_quiet(slice, 3000, "C2HTermReq");
+  endtask
+
+  // C2HTermReq of HLEN 8 on a connection with the header digest on, whole or cut after 1, 2, 9, 10 or 11 bytes,
+  // each followed by a C2HData. A handled type whose HLEN is not 24 is reserved on every path, so CNT_RESERVED
+  // counts each one. HLEN 12 to 60 with the header digest on, and HLEN 8 with it off, are the controls.
+  task automatic framing_term_req_reserved(int slice);
+    random_source source;
+    directed_conn c [2];
+    int           tags [2];
+    int           cuts [8];
+    bit [31:0]    offset [2];
+    source = new(name_seed("framing term req reserved"));
+    open_case(source, slice, 122, 0, 1, source.chance(50), c[0]);
+    open_case(source, slice, 123, 0, 0, 0, c[1]);
+    case_tag(source, slice, 122, 64'h1000, tags[0]);
+    case_tag(source, slice, 123, 64'h1000, tags[1]);
+    offset = '{0, 0};
+    cuts = '{0, 1, 2, 9, 10, 11, 0, 0};
+    foreach (cuts[form]) begin
+      string       name;
+      int          d;
+      bit [31:0]   counted;
+      bit [31:0]   now_counted;
+      int unsigned modeled_count;
+      d = form == 7;
+      name = form == 6 ? "C2HTermReq of HLEN 12 to 60 with the header digest on" :
+             form == 7 ? "C2HTermReq of HLEN 8 with the header digest off" :
+             form == 0 ? "C2HTermReq of HLEN 8 with the header digest on, whole" :
+             $sformatf("C2HTermReq of HLEN 8 with the header digest on, cut after %0d byte%s", cuts[form],
+                       cuts[form] == 1 ? "" : "s");
+      reg_read(window(slice, WIN_COUNTERS + 4 * CNT_RESERVED), counted);
+      modeled_count = models[slice].counts[CNT_RESERVED];
+
+      // PLEN 8 to 67 over the first four forms
+      for (int k = 0; k < 15; k++) begin
+        byte_queue_t pdu;
+        int          header_len;
+        int          plen;
+        header_len = form != 6 ? 8 : k < 14 ? 12 + 3 * k : 60;
+        plen = form != 6 ? 8 + (4 * k + form) % 60 : header_len + source.range(0, 20);
+        pdu = pdu_builder::fill(source, plen);
+        pdu[0] = 8'h03;
+        pdu[2] = 8'(header_len);
+        pdu[3] = 8'd0;
+        pdu_builder::put_le32(pdu, 4, plen);
+        void'(c[d].add(pdu));
+        void'(c[d].data_pdu(tags[d], offset[d], 8));
+        offset[d] += 8;
+        if (cuts[form] > 0) send(c[d].take(cuts[form]));
+        send(c[d].take(c[d].left()));
+      end
+      wait_slice_quiet(slice, 3000, name);
+      reg_read(window(slice, WIN_COUNTERS + 4 * CNT_RESERVED), now_counted);
+      if (now_counted - counted != models[slice].counts[CNT_RESERVED] - modeled_count)
+        bench_error($sformatf("%s: CNT_RESERVED of slice %0d rose by %0d for 15 PDUs, expected %0d", name, slice,
+                              now_counted - counted, models[slice].counts[CNT_RESERVED] - modeled_count));
+    end
   endtask
 
   // Control PDU waiting for its next segment while another connection fills the ring, with that connection's
