@@ -1964,6 +1964,7 @@ module pdu_tb;
     ev_was_stalled = 0;
     ring_release_min = 4;
     ring_release_max = 40;
+    aligned_control_rate = 0;
     next_buffer = 64'h0000_0100_0000_0000;
     core_reset_low_cycles = 0;
     cfg_reset_low_cycles = 0;
@@ -4157,6 +4158,8 @@ module pdu_tb;
   endtask
 
   // NVMe/TCP CapsuleResp PDUs of 24 and 28 bytes, and C2HData PDUs of 32 bytes
+  real aligned_control_rate;   // share of beats taken for 24-byte CapsuleResps aligned to the pieces
+
   task automatic event_rate_small_control();
     real measured [3];
     real expected [3];
@@ -4178,6 +4181,49 @@ module pdu_tb;
     end
     $display("FIGURE small_control_rate_pct %0d", $rtoi(measured[0]));
     $display("FIGURE small_data_rate_pct %0d", $rtoi(measured[2]));
+    aligned_control_rate = measured[0] / 100.0;
+  endtask
+
+  // 3,500 CapsuleResps of 24 bytes on one connection, offered on every rx cycle with the output ports ready and a
+  // ring of 4,096 slots. The event port holds them to one every four core cycles wherever their boundaries fall
+  // in the pieces: behind a 28-byte R2T in segments of 7,200 bytes, without the R2T, and behind it in segments of
+  // 8 KB to 64 KB cut anywhere. Each form runs on a slice of its own.
+  localparam int CAPSULE_RUN    = 3500;
+  localparam int CAPSULE_WINDOW = 12000;   // core cycles measured, from 400 after the first segment
+
+  task automatic capsule_rate(int slice, int form);
+    string        name;
+    random_source source;
+    directed_conn c;
+    real          measured;
+    real          bound;
+    name = form == 0 ? "behind a 28-byte R2T in segments of 7,200 bytes" :
+           form == 1 ? "in segments of 7,200 bytes" : "behind a 28-byte R2T in segments of 8 KB to 64 KB";
+    source = new(name_seed({"capsule rate ", name}));
+    for (int conn = 0; conn < 256; conn++) if (models[slice].conns[conn].open) ctx_close(slice, conn);
+    ring_setup(slice, 64'h0000_C000_0000_0000 + 64'h100_0000 * slice, 12);
+    open_case(source, slice, 40, 0, 0, 0, c);
+    if (form != 1) void'(c.control_pdu(8'h09, 4));
+    for (int k = 0; k < CAPSULE_RUN; k++) void'(c.control_pdu(8'h05, 0));
+    while (c.left() > 0) send(c.take(form == 2 ? source.range(8192, 65535) : 7200));
+
+    core_wait(400);
+    rx_offered[slice] = 0;
+    rx_accepted[slice] = 0;
+    rx_counting[slice] = 1;
+    core_wait(CAPSULE_WINDOW);
+    rx_counting[slice] = 0;
+    if (queued_beats(slice) == 0) bench_error($sformatf("CapsuleResp run %s: the run ended inside the window", name));
+    measured = real'(rx_accepted[slice]) / real'(rx_offered[slice]);
+    bound = 24.0 * RX_PERIOD_PS / (32.0 * EVENT_CYCLES * period_ps);
+    $display("MEASURE CapsuleResp run %s on slice %0d: %0d of %0d offered beats taken, %0.4f of line rate (bound %0.3f, aligned run %0.4f)",
+             name, slice, rx_accepted[slice], rx_offered[slice], measured, bound, aligned_control_rate);
+
+    // two beats of the window either way
+    if (real'(rx_accepted[slice]) < bound * real'(rx_offered[slice]) - 2.0)
+      bench_error($sformatf("CapsuleResp run %s on slice %0d: %0.4f of line rate, the event port allows %0.3f", name,
+                            slice, measured, bound));
+    wait_slice_quiet(slice, 20000, {"CapsuleResp run ", name});
   endtask
 
   task automatic test_latency();
@@ -4203,6 +4249,15 @@ module pdu_tb;
     // timed on a north-row slice.
     latency_patterns(4);
     event_rate_small_control();
+    ring_release_min = 1;
+    ring_release_max = 2;
+    fork
+      capsule_rate(1, 0);
+      capsule_rate(3, 1);
+      capsule_rate(7, 2);
+    join
+    ring_release_min = 4;
+    ring_release_max = 40;
   endtask
 
   // TEST: ORDER
