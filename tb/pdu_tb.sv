@@ -406,6 +406,7 @@ module pdu_tb;
   int               rx_full_cycles  [SLICES];   // rx cycles with a beat waiting and rx_ready low
   bit               rx_mark_pl_busy [SLICES];
   int               rx_last_id      [SLICES];   // last segment whose every beat was taken
+  realtime          rx_done_time    [SLICES];   // and when its last beat was taken
   int               segment_ids;
 
   function automatic void put_beat(int slice, segment_item item, int beat);
@@ -447,6 +448,7 @@ module pdu_tb;
         if (rx_beat[s] == rx_current[s].beats()) begin
           rx_current[s].accepted = 1;
           rx_last_id[s] = rx_current[s].id;
+          rx_done_time[s] = $realtime;
           rx_segments_in[s]++;
           rx_current[s] = null;
         end
@@ -829,7 +831,7 @@ module pdu_tb;
   // REFUSAL MONITORS
   int        refusals_seen;
   int        refusal_count [SLICES];   // pulses on each port
-  bit [55:0] refusal_last  [SLICES];
+  realtime   refusal_time  [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_refusal_monitor
     bit        refuse_held = 0;        // a pulse seen, whose fields must hold until the next one
@@ -891,7 +893,7 @@ module pdu_tb;
       if (rx_armed[s] && rx_refuse_valid[s] === 1'b1) begin
         refusals_seen++;
         refusal_count[s]++;
-        refusal_last[s] = fields;
+        refusal_time[s] = $realtime;
         if (ignore_slice[s]) begin
           ignored_events++;
         end else if (!refusal_fits(s) && !refusal_for_full_ring(s)) begin
@@ -2010,6 +2012,8 @@ module pdu_tb;
       rx_reset_low_cycles[s] = 0;
       retry_delay[s] = 0;
       rx_last_id[s] = -1;
+      rx_done_time[s] = 0;
+      refusal_time[s] = 0;
       refusal_count[s] = 0;
     end
 
@@ -4829,9 +4833,183 @@ module pdu_tb;
     end
   endtask
 
+  // A TAIL REFUSED FOR A FULL RING, THEN AN RX RESET
+  // W's R2T holds one slot of a ring of two and waits for its next segment, and X's CapsuleResp takes the other.
+  // C's segment places a C2HData and then meets the full ring with a CapsuleResp, which is refused from its first
+  // byte (reason 8). rx_rst_n falls some core cycles after the segment's last beat is taken and stays low for six
+  // rx cycles. By the first rise of rx_ready the engine has seen every refusal of the segments it delivered
+  // before the reset, so it delivers the refused bytes again, or the whole segment when none came. Once W's next
+  // segment has let the host release the ring, C's CapsuleResp must reach it.
+  localparam int TAIL_POINTS = 80;   // core cycles from the last beat to the fall, 0 to 79
+
+  task automatic rx_reset_ring_tail(int slice, int first, int step);
+    random_source source;
+    directed_conn w;
+    directed_conn x;
+    directed_conn c;
+    int           tag;
+    string        outcome [4];       // points by C's refusal: before the fall, after it, none, segment aborted
+    source = new(name_seed($sformatf("rx reset ring tail %0d", slice)));
+    open_case(source, slice, 20, 0, 0, 0, w);
+    open_case(source, slice, 21, 0, 0, 0, x);
+    open_case(source, slice, 22, 0, 0, 0, c);
+    case_tag(source, slice, 22, 64'h1_0000, tag);
+    retry_delay[slice] = -1;
+    memory.tolerate[slice] = 1;
+    for (int point = first; point < TAIL_POINTS; point += step) begin
+      string         rule;
+      segment_item   item;
+      segment_item   again;
+      expected_event aborted;
+      placement      data;
+      realtime       fall;
+      int            refusals;
+      int            cycles;
+      int            kind;
+      bit            refused;
+      bit            cut;
+      rule = $sformatf("rx reset %0d cycles after a tail refused for a full ring on slice %0d", point, slice);
+      wait_ring_released(slice, rule);
+      void'(w.control_pdu(8'h09, 100));
+      send(w.take(40));
+      void'(x.control_pdu(8'h05, 0));
+      send(x.take(x.left()));
+      wait_slice_events(slice, 3000, rule);
+
+      void'(c.data_pdu(tag, 100 * point, 100));
+      void'(c.control_pdu(8'h05, 0));
+      item = c.take(c.left());
+      expect_aborted(slice, c.conn, 0, item.seq, 1);
+      aborted = pending_events[slice][$];
+      refusals = refusal_count[slice];
+      send(item);
+
+      // The bench looks 1 ps after each rx edge, once the driver has marked the beat taken, and the pin falls
+      // 1 ps after the aimed core edge, so that it never meets an edge of either clock in the same time step.
+      while (!item.accepted) begin
+        rx_edge(slice);
+        #0.001;
+      end
+      fall = rx_done_time[slice] + real'(point * period_ps + 1) / 1000.0;
+      if (fall > $realtime) #(fall - $realtime);
+      rx_rst_n[slice] = 0;
+      rx_wait(slice, 6);
+      rx_rst_n[slice] <= 1;
+
+      // what the engine has seen when rx_ready rises, judged once an abort would have been reported
+      wait_rx_ready(slice, 600, cycles);
+      rx_edge(slice);
+      #0.001;
+      refused = refusal_count[slice] != refusals;
+      core_wait(100);
+      cut = 1;
+      foreach (pending_events[slice][i]) if (pending_events[slice][i] == aborted) begin
+        pending_events[slice].delete(i);
+        cut = 0;
+        break;
+      end
+      kind = cut ? 3 : !refused ? 2 : refusal_time[slice] < fall ? 0 : 1;
+      outcome[kind] = {outcome[kind], $sformatf(" %0d", point)};
+      if (cut && refused)
+        bench_error($sformatf("%s: C's segment was aborted and its tail refused as well, so the bytes before the tail are lost",
+                              rule));
+      if (!cut && !refused)
+        bench_error($sformatf("%s: C's refusal for the full ring not reported by the first rise of rx_ready", rule));
+      if (cut) begin
+        data = new(tags.entries[tag].addr + 100 * point, slice, c.conn, -1);
+        repeat (100) data.bytes.push_back(0);
+        memory.withdraw(data, 1);
+        segment_aborted(slice, item);
+      end
+      if (refused && retry_kept[slice].size() > 0) begin
+        again = retry_kept[slice].pop_front();
+      end else begin
+        retries_due[slice][c.conn] -= retry_kept[slice].size();
+        retry_kept[slice].delete();
+        foreach (pending_refusals[slice][i]) if (pending_refusals[slice][i].segment == item.id) begin
+          pending_refusals[slice].delete(i);
+          break;
+        end
+        again = new(slice, c.conn, item.seq);
+        again.bytes = item.bytes;
+      end
+
+      // W's next segment lets the host release the ring, and the engine delivers C's bytes again
+      send(w.take(w.left()));
+      wait_ring_released(slice, rule);
+      send(again);
+      wait_slice_quiet(slice, 3000, rule);
+      if (models[slice].conns[c.conn].expected != c.base_seq + c.stream.size()) begin
+        int lost;
+        lost = int'(models[slice].conns[c.conn].expected - c.base_seq);
+        bench_error($sformatf("%s: C's CapsuleResp never reached the ring, the connection stopped %0d bytes short",
+                              rule, c.stream.size() - lost));
+        send(c.piece(lost, c.stream.size() - lost));
+        wait_slice_quiet(slice, 3000, rule);
+      end
+    end
+    foreach (outcome[k]) if (outcome[k] == "") outcome[k] = " -";
+    $display("MEASURE rx%0d reset after a tail refused for a full ring: refusal before the fall at%s, after it at%s, no refusal at%s, segment aborted at%s",
+             slice, outcome[0], outcome[1], outcome[2], outcome[3]);
+    retry_delay[slice] = 0;
+    memory.tolerate[slice] = 0;
+    for (int conn = 20; conn < 23; conn++) ctx_close(slice, conn);
+  endtask
+
+  // Every host release of the slice's ring has been written
+  task automatic wait_ring_released(int slice, string where);
+    for (int i = 0; i < 4000 && ring_cons_taken[slice] != models[slice].ring_prod; i++) @(posedge core_clk);
+    if (ring_cons_taken[slice] != models[slice].ring_prod)
+      bench_error($sformatf("%s: ring of slice %0d not released (%0d taken, %0d released)", where, slice,
+                            models[slice].ring_prod, ring_cons_taken[slice]));
+    core_wait(4);
+  endtask
+
+  // What the model made of a segment that an rx reset aborted is withdrawn, apart from the events already seen,
+  // and the connection stands where the segment found it
+  function automatic void segment_aborted(int slice, segment_item item);
+    foreach (modeled[slice][i]) begin
+      segment_record record;
+      record = modeled[slice][i];
+      if (record.item != item) continue;
+      for (int k = pending_events[slice].size() - 1; k >= 0; k--) begin
+        expected_event due;
+        due = pending_events[slice][k];
+        if (due.segment != item.id || due.optional_event) continue;
+        case (due.value[3:0])
+          EV_DONE: models[slice].counts[CNT_DONE]--;
+          EV_CTRL: models[slice].counts[CNT_CTRL]--;
+          default: models[slice].counts[CNT_NOT_PLACED]--;
+        endcase
+        pending_events[slice].delete(k);
+      end
+      foreach (record.refusals[k]) drop_refusal(slice, record.refusals[k]);
+      if (!record.withdrawn) for (int k = record.marks.size() - 1; k >= 0; k--) ring_entry_cancel(slice, record.marks[k].ring_index);
+      models[slice].restore(item.conn, record.start_state);
+      models[slice].counts[CNT_ABORTED]++;
+      record.withdrawn = 1;
+      return;
+    end
+  endfunction
+
   task automatic test_rx_reset();
+    int finished;
     setup_rings(4);
     next_tag = 1500;
+    finished = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      ring_setup(s, memory.ring_base[s], 1);
+      fork
+        automatic int slice = s;
+        begin
+          rx_reset_ring_tail(slice, slice, SLICES);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < SLICES) core_wait(16);
+    wait_quiet(4000, "tails refused before an rx reset");
+    for (int s = 0; s < SLICES; s++) ring_setup(s, memory.ring_base[s], 4);
     fork
       rx_reset_mid_segment(0, 0);
       rx_reset_mid_segment(1, 0);

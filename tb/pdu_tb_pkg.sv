@@ -848,16 +848,15 @@ package pdu_tb_pkg;
       slot_bytes[slice].delete();
     endfunction
 
-    // Data of a refused PDU is no longer due, and none of it may have been written
-    function void withdraw(placement chunk);
+    // Data of a refused PDU is no longer due, and none of it may have been written. Data of a segment that an rx
+    // reset aborted is due again when the segment comes back, whether it was written or not.
+    function void withdraw(placement chunk, bit aborted = 0);
       foreach (chunk.bytes[i]) begin
         longint unsigned addr;
         addr = chunk.addr + i;
         if (!cells.exists(addr) || !cells[addr][9]) continue;
-        if (cells[addr][8])
-          error($sformatf("pl%0d: byte 0x%016h of a refused PDU was written", chunk.slice, addr));
-        else
-          outstanding[cells[addr][20:10]]--;
+        if (!cells[addr][8]) outstanding[cells[addr][20:10]]--;
+        else if (!aborted) error($sformatf("pl%0d: byte 0x%016h of a refused PDU was written", chunk.slice, addr));
         cells.delete(addr);
       end
     endfunction
