@@ -455,7 +455,7 @@ package pdu_model_pkg;
       run_offset = int'(state.run_start - state.expected);
 
       // in order without a slot and without a spare: a header held from a segment still in flight is refused whole
-      short_of_slot = offset == 0 && (no_spare || !state.pool_held && pool_used >= POOL_SLOTS);
+      short_of_slot = offset == 0 && (no_spare || (!state.pool_held && pool_used >= POOL_SLOTS));
       if (short_of_slot && state.section == SEC_HEADER && state.header.size() > 0) begin
         refuse(conn, state.protocol, seq, len, WHY_NO_SLOT);
         return 1;
