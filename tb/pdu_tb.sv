@@ -3475,14 +3475,14 @@ module pdu_tb;
     end
     open_pdus = 0;
     foreach (pending_events[slice][i]) if (pending_events[slice][i].value[3:0] == EV_CTRL) open_pdus++;
+    $display("MEASURE %s: %0d of the 65 control PDUs behind the full ring not complete %0d cycles after the last segments were sent, %0d refusals for the full ring",
+             rule, open_pdus, waited, ring_full_refusals[slice]);
     if (waited >= FULL_RING_BOUND || open_pdus > 0) begin
-      bench_error($sformatf("%s: %0d of the 65 control PDUs behind the full ring not complete after %0d cycles (%0d refusals for the full ring)",
-                            rule, open_pdus, waited, ring_full_refusals[slice]));
+      bench_error($sformatf("%s: %0d of the 65 control PDUs behind the full ring not complete after %0d cycles", rule,
+                            open_pdus, waited));
       slice_over(slice, rule);
       return;
     end
-    $display("MEASURE %s: every control PDU complete %0d cycles after the last segments were sent, %0d refusals for the full ring",
-             rule, waited, ring_full_refusals[slice]);
 
     send(v.piece(64, tail));
     send(v.take(v.left()));
@@ -3493,6 +3493,11 @@ module pdu_tb;
   task automatic test_pool();
     setup_rings(2);
     next_tag = 300;
+    fork
+      pool_full_ring(4, 1);
+      pool_full_ring(5, 2);
+      pool_full_ring(6, 3);
+    join
     fork
       pool_exhaustion(7);
       pool_leaks(1);
@@ -3505,11 +3510,6 @@ module pdu_tb;
       pool_teardown_race(5);
       pool_late_spare(6);
       pool_abort_race(0);
-    join
-    fork
-      pool_full_ring(4, 1);
-      pool_full_ring(5, 2);
-      pool_full_ring(6, 3);
     join
     pool_every_slice();
   endtask
