@@ -643,7 +643,7 @@ module pdu_tb;
       send(again);
     end else begin
       retry_waiting[item.slice].push_back(again);
-      retry_time[item.slice].push_back(core_cycles + retry_delay[item.slice]);
+      retry_time[item.slice].push_back(core_cycles + longint'(retry_delay[item.slice]));
     end
   endfunction
 
@@ -3820,13 +3820,13 @@ module pdu_tb;
       bit [31:0]   counted;
       bit [31:0]   now_counted;
       int unsigned modeled_count;
-      d = form == 7;
+      d = form == 7 ? 1 : 0;
       name = form == 6 ? "C2HTermReq of HLEN 12 to 60 with the header digest on" :
              form == 7 ? "C2HTermReq of HLEN 8 with the header digest off" :
              form == 0 ? "C2HTermReq of HLEN 8 with the header digest on, whole" :
              $sformatf("C2HTermReq of HLEN 8 with the header digest on, cut after %0d byte%s", cuts[form],
                        cuts[form] == 1 ? "" : "s");
-      reg_read(window(slice, WIN_COUNTERS + 4 * CNT_RESERVED), counted);
+      reg_read(window(slice, WIN_COUNTERS + 8'(4 * CNT_RESERVED)), counted);
       modeled_count = models[slice].counts[CNT_RESERVED];
 
       // PLEN 8 to 67 over the first four forms
@@ -3848,7 +3848,7 @@ module pdu_tb;
         send(c[d].take(c[d].left()));
       end
       wait_slice_quiet(slice, 3000, name);
-      reg_read(window(slice, WIN_COUNTERS + 4 * CNT_RESERVED), now_counted);
+      reg_read(window(slice, WIN_COUNTERS + 8'(4 * CNT_RESERVED)), now_counted);
       if (now_counted - counted != models[slice].counts[CNT_RESERVED] - modeled_count)
         bench_error($sformatf("%s: CNT_RESERVED of slice %0d rose by %0d for 15 PDUs, expected %0d", name, slice,
                               now_counted - counted, models[slice].counts[CNT_RESERVED] - modeled_count));
