@@ -405,6 +405,8 @@ module pdu_tb;
   realtime          rx_mark_time    [SLICES];
   int               rx_full_cycles  [SLICES];   // rx cycles with a beat waiting and rx_ready low
   bit               rx_mark_pl_busy [SLICES];
+  int               rx_last_id      [SLICES];   // last segment whose every beat was taken
+  realtime          rx_done_time    [SLICES];   // and when its last beat was taken
   int               segment_ids;
 
   function automatic void put_beat(int slice, segment_item item, int beat);
@@ -445,6 +447,8 @@ module pdu_tb;
         rx_beat[s]++;
         if (rx_beat[s] == rx_current[s].beats()) begin
           rx_current[s].accepted = 1;
+          rx_last_id[s] = rx_current[s].id;
+          rx_done_time[s] = $realtime;
           rx_segments_in[s]++;
           rx_current[s] = null;
         end
@@ -535,7 +539,7 @@ module pdu_tb;
     record.item = item;
     record.ring_cons = ring_cons_taken[item.slice];
     counts = model.counts;
-    refused = model.segment(item.conn, item.seq, item.bytes);
+    refused = model.segment(item.conn, item.seq, item.bytes, item.no_spare);
     foreach (counts[i]) record.counts[i] = model.counts[i] - counts[i];
     record.start_state = model.last_before;
     if (model.last_result != null) record.marks = model.last_result.marks;
@@ -582,34 +586,9 @@ module pdu_tb;
     pending_refusals[due.slice].insert(place, due);
   endfunction
 
-  // A refusal that depends on the segments in flight, which the model does not see. The model skips the
-  // segment, so its connection stays where the segment found it.
-  function automatic void expect_refusal(segment_item item);
-    expected_event entry;
-    refusal        due;
-    bit [127:0]    word;
-    bit            protocol;
-    protocol = models[item.slice].conns[item.conn].protocol;
-    word = event_word(EV_NOT_PLACED, item.slice, item.conn, 0, item.refusal_due, protocol, 0, item.bytes.size(),
-                      item.seq, 0);
-    entry = new(word, '1, item.slice, item.conn);
-    entry.note = $sformatf("segment refused, reason %0d", item.refusal_due);
-    entry.segment = item.id;
-    pending_events[item.slice].push_back(entry);
-    due = new(item.slice, item.conn, item.seq, item.bytes.size());
-    due.segment = item.id;
-    pending_refusals[item.slice].push_back(due);
-    models[item.slice].counts[CNT_NOT_PLACED]++;
-    item.refused = 1;
-  endfunction
-
   function automatic void segment_started(segment_item item);
     bit            refused;
     segment_record record;
-    if (item.refusal_due != 0) begin
-      expect_refusal(item);
-      return;
-    end
     if (item.retry) retries_due[item.slice][item.conn]--;
     if (!rx_modeling[item.slice] || !item.modeled) return;
     collect_model(item.slice);
@@ -623,12 +602,29 @@ module pdu_tb;
     expect_record(record);
     modeled[item.slice].push_back(record);
     if (modeled[item.slice].size() > 512) void'(modeled[item.slice].pop_front());
-    if (refused && (item.stream_offset >= 0 || retries_due[item.slice][item.conn] > 0)) deliver_again(item);
+    if (refused && (item.stream_offset >= 0 || retries_due[item.slice][item.conn] > 0))
+      deliver_again(refused_bytes(item, record.refusals[0].seq));
+  endfunction
+
+  // The bytes of a segment from a refused one on, with their place in the stream
+  function automatic segment_item refused_bytes(segment_item item, bit [31:0] seq);
+    segment_item tail;
+    if (seq == item.seq) return item;
+    tail = new(item.slice, item.conn, seq);
+    for (int i = int'(seq - item.seq); i < item.bytes.size(); i++) tail.bytes.push_back(item.bytes[i]);
+    tail.stream_offset = item.stream_offset >= 0 ? item.stream_offset + int'(seq - item.seq) : -1;
+    return tail;
   endfunction
 
   // The engine keeps refused bytes and delivers them again in order. A stream puts them back among its own
-  // segments. A directed segment goes back on the port, and while such retries are due every later segment of
-  // its connection that is refused goes after them.
+  // segments. A directed segment goes back on the port, at once or after the slice's retry delay, and while such
+  // retries are due every later segment of its connection that is refused goes after them. A case that follows
+  // the engine's duties itself keeps them instead (delay -1).
+  int               retry_delay    [SLICES];
+  segment_item      retry_waiting  [SLICES][$];
+  longint           retry_time     [SLICES][$];
+  segment_item      retry_kept     [SLICES][$];
+
   function automatic void deliver_again(segment_item item);
     segment_item again;
     if (item.stream_offset >= 0) begin
@@ -641,7 +637,14 @@ module pdu_tb;
     again.bytes = item.bytes;
     again.retry = 1;
     retries_due[item.slice][item.conn]++;
-    send(again);
+    if (retry_delay[item.slice] < 0) begin
+      retry_kept[item.slice].push_back(again);
+    end else if (retry_delay[item.slice] == 0) begin
+      send(again);
+    end else begin
+      retry_waiting[item.slice].push_back(again);
+      retry_time[item.slice].push_back(core_cycles + longint'(retry_delay[item.slice]));
+    end
   endfunction
 
   // FULL-RING REFUSALS
@@ -659,7 +662,6 @@ module pdu_tb;
     bit [127:0]    word;
     expected_event entry;
     refusal        due;
-    segment_item   again;
     bit            protocol;
 
     // the segment and the control header that the refusal names
@@ -711,20 +713,15 @@ module pdu_tb;
     // withdraw the refused PDU and what follows it in the segment, then the later segments
     withdraw_results(slice, record, mark.events_before, mark.placements_before, mark.counts_before);
     for (int k = first; k < record.marks.size(); k++) cancel.push_back(record.marks[k].ring_index);
+    foreach (record.refusals[k]) drop_refusal(slice, record.refusals[k]);
+    record.refusals.delete();
     record.withdrawn = 1;
     foreach (later[j]) begin
       int unsigned none [8];
       foreach (none[i]) none[i] = 0;
       withdraw_results(slice, later[j], 0, 0, none);
       foreach (later[j].marks[k]) cancel.push_back(later[j].marks[k].ring_index);
-      foreach (later[j].refusals[k]) begin
-        foreach (pending_refusals[slice][i]) begin
-          if (pending_refusals[slice][i] == later[j].refusals[k]) begin
-            pending_refusals[slice].delete(i);
-            break;
-          end
-        end
-      end
+      foreach (later[j].refusals[k]) drop_refusal(slice, later[j].refusals[k]);
       later[j].withdrawn = 1;
     end
     cancel.rsort();
@@ -759,10 +756,7 @@ module pdu_tb;
     ring_full_refusals[slice]++;
 
     // the engine sends the refused bytes again, ahead of the later segments
-    again = new(slice, conn, seq);
-    for (int i = int'(seq - record.item.seq); i < record.item.bytes.size(); i++) again.bytes.push_back(record.item.bytes[i]);
-    again.stream_offset = record.item.stream_offset >= 0 ? record.item.stream_offset + int'(seq - record.item.seq) : -1;
-    deliver_again(again);
+    deliver_again(refused_bytes(record.item, seq));
 
     // the later segments meet the connection as it now stands
     foreach (later[j]) begin
@@ -780,9 +774,18 @@ module pdu_tb;
         end
       end
       if (refused) ring_follow_refusals[slice]++;
-      if (refused && !was_refused) deliver_again(later[j].item);
+      if (refused && !was_refused) deliver_again(refused_bytes(later[j].item, redone.refusals[0].seq));
     end
     return 1;
+  endfunction
+
+  function automatic void drop_refusal(int slice, refusal due);
+    foreach (pending_refusals[slice][i]) begin
+      if (pending_refusals[slice][i] == due) begin
+        pending_refusals[slice].delete(i);
+        return;
+      end
+    end
   endfunction
 
   function automatic void withdraw_results(int slice, segment_record record, int events_from, int placements_from,
@@ -826,13 +829,19 @@ module pdu_tb;
   endfunction
 
   // REFUSAL MONITORS
-  int refusals_seen;
+  int        refusals_seen;
+  int        refusal_count [SLICES];   // pulses on each port
+  realtime   refusal_time  [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_refusal_monitor
     bit        refuse_held = 0;        // a pulse seen, whose fields must hold until the next one
     bit [55:0] refuse_fields;
     bit        in_reset = 0;
-    bit [55:0] dropped_fields [$];     // refusals due when a reset began
+    bit [55:0] dropped_fields [$];     // refusals due when a core reset began
+    int        pin_low = 0;            // rx cycles of rx_rst_n low, up to the previous edge
+    bit        rx_reset_open = 0;      // an rx reset whose refusals are judged when rx_ready rises
+    int        rx_reset_last;          // last segment taken whole before it
+    bit        rx_reset_core;
 
     always @(posedge rx_clk[s]) begin
       bit [55:0] fields;
@@ -840,9 +849,22 @@ module pdu_tb;
       fields = {rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s]};
       if (rx_armed[s] && $isunknown(rx_refuse_valid[s])) unknown_output($sformatf("rx%0d: rx_refuse_valid", s));
 
-      // The fields keep their value through a reset. Only a refusal that the reset drops before it has crossed
-      // may reach them without a pulse, so the refusals still due are noted when the reset begins.
-      if (rx_rst_n[s] !== 1'b1 || core_rst_n !== 1'b1) begin
+      // An rx reset drops no refusal and raises none while the pin is low. The rx side sees the pin through a
+      // two-flop synchronizer, so a pulse launched in the first two edges of the reset is not held against it.
+      if (rx_rst_n[s] !== 1'b1 && !rx_reset_open) begin
+        rx_reset_open = 1;
+        rx_reset_last = rx_last_id[s];
+        rx_reset_core = 0;
+      end
+      if (core_rst_n !== 1'b1) rx_reset_core = 1;
+      if (rx_armed[s] && rx_refuse_valid[s] === 1'b1 && pin_low >= 3)
+        bench_error($sformatf("rx%0d: refusal pulse while rx_rst_n%0d is low (conn %0d seq 0x%08h len %0d)", s, s,
+                              fields[55:48], fields[47:16], fields[15:0]));
+      pin_low = rx_rst_n[s] === 1'b0 ? pin_low + 1 : 0;
+
+      // The fields keep their value through a reset. Only a refusal that a core reset drops before it has crossed
+      // may reach them without a pulse, so the refusals still due are noted when the core reset begins.
+      if (core_rst_n !== 1'b1) begin
         if (!in_reset)
           foreach (pending_refusals[s][i])
             dropped_fields.push_back({pending_refusals[s][i].conn[7:0], pending_refusals[s][i].seq,
@@ -870,6 +892,8 @@ module pdu_tb;
       end
       if (rx_armed[s] && rx_refuse_valid[s] === 1'b1) begin
         refusals_seen++;
+        refusal_count[s]++;
+        refusal_time[s] = $realtime;
         if (ignore_slice[s]) begin
           ignored_events++;
         end else if (!refusal_fits(s) && !refusal_for_full_ring(s)) begin
@@ -882,6 +906,16 @@ module pdu_tb;
                                   s, rx_refuse_conn[s], rx_refuse_seq[s], rx_refuse_len[s], due.conn, due.seq,
                                   due.len));
         end
+      end
+
+      // every refusal of a segment taken before the rx reset has come by the time rx_ready rises again
+      if (rx_reset_open && rx_rst_n[s] === 1'b1 && rx_ready[s] === 1'b1) begin
+        rx_reset_open = 0;
+        if (!rx_reset_core && !ignore_slice[s])
+          foreach (pending_refusals[s][i])
+            if (pending_refusals[s][i].segment <= rx_reset_last)
+              bench_error($sformatf("rx%0d: refusal conn %0d seq 0x%08h len %0d of a segment taken before the rx reset not reported when rx_ready rose",
+                                    s, pending_refusals[s][i].conn, pending_refusals[s][i].seq, pending_refusals[s][i].len));
       end
     end
   end
@@ -1590,6 +1624,9 @@ module pdu_tb;
       pending_refusals[s].delete();
       modeled[s].delete();
       foreach (retries_due[s][c]) retries_due[s][c] = 0;
+      retry_waiting[s].delete();
+      retry_time[s].delete();
+      retry_kept[s].delete();
       ring_read[s] = 0;
       ring_done[s].delete();
       ring_released[s] = 0;
@@ -1682,6 +1719,44 @@ module pdu_tb;
         return;
       end
     end
+  endtask
+
+  // Events and refusals only, for a slice whose ring holds a control PDU that waits for its next segment
+  task automatic wait_slice_events(int slice, int max_cycles, string where);
+    int waited;
+    waited = 0;
+    while (rx_queue[slice].size() > 0 || rx_current[slice] != null || pending_count(slice) > 0) begin
+      core_wait(8);
+      waited += 8;
+      if (waited > max_cycles) begin
+        bench_error($sformatf("%s: slice %0d still waits for %0d events or refusals", where, slice,
+                              pending_count(slice)));
+        return;
+      end
+    end
+  endtask
+
+  // After a case has failed, its slice starts over: every open connection is closed, the ring is released, and
+  // what was due and the counters are no longer judged, so that later cases on the slice are judged afresh.
+  task automatic slice_over(int slice, string where);
+    report_missing(where, slice);
+    ignore_slice[slice] = 1;
+    retry_delay[slice] = 0;
+    retry_waiting[slice].delete();
+    retry_time[slice].delete();
+    retry_kept[slice].delete();
+    rx_queue[slice].delete();
+    for (int i = 0; i < 2000 && rx_current[slice] != null; i++) rx_edge(slice);
+    for (int c = 0; c < 256; c++) if (models[slice].conns[c].open) ctx_close(slice, c);
+    core_wait(200);
+    pending_events[slice].delete();
+    pending_refusals[slice].delete();
+    modeled[slice].delete();
+    foreach (retries_due[slice][c]) retries_due[slice][c] = 0;
+    memory.forget_slice(slice);
+    counter_skip[slice] = 8'hFF;
+    ignore_slice[slice] = 0;
+    ring_setup(slice, memory.ring_base[slice], memory.ring_log2[slice]);
   endtask
 
   function automatic void report_missing(string where, int only = -1);
@@ -1796,6 +1871,10 @@ module pdu_tb;
     turn = 0;
     forever begin
       rx_edge(slice);
+      while (retry_waiting[slice].size() > 0 && core_cycles >= retry_time[slice][0]) begin
+        send(retry_waiting[slice].pop_front());
+        void'(retry_time[slice].pop_front());
+      end
       if (!traffic_on[slice]) continue;
       if (queued_beats(slice) >= traffic_depth[slice]) continue;
       for (int k = 0; k < streams[slice].size(); k++) begin
@@ -1887,6 +1966,7 @@ module pdu_tb;
     ev_was_stalled = 0;
     ring_release_min = 4;
     ring_release_max = 40;
+    aligned_control_rate = 0;
     next_buffer = 64'h0000_0100_0000_0000;
     core_reset_low_cycles = 0;
     cfg_reset_low_cycles = 0;
@@ -1930,6 +2010,11 @@ module pdu_tb;
       traffic_on[s] = 0;
       traffic_depth[s] = 4;
       rx_reset_low_cycles[s] = 0;
+      retry_delay[s] = 0;
+      rx_last_id[s] = -1;
+      rx_done_time[s] = 0;
+      refusal_time[s] = 0;
+      refusal_count[s] = 0;
     end
 
     power_on();
@@ -1942,6 +2027,7 @@ module pdu_tb;
     case (test_name)
       "core_reset", "resets_random", "cfg_reset": watchdog_ps = 64'd120_000_000;
       "workload", "tags", "order":                watchdog_ps = 64'd80_000_000;
+      "pool":                                     watchdog_ps = 64'd100_000_000;
       default:                                    watchdog_ps = 64'd60_000_000;
     endcase
     case (test_name)
@@ -2593,6 +2679,7 @@ module pdu_tb;
       begin
         errors_tags(4);
         framing_term_req(4);
+        framing_term_req_reserved(4);
       end
       errors_limits(5);
       errors_run_limit(6);
@@ -2834,12 +2921,14 @@ module pdu_tb;
     rx_rst_n[slice] <= 1;
   endtask
 
-  // Waits until the slice takes beats again after an rx reset, and returns the core cycles it took
-  task automatic rx_reset_recover(int slice, output int cycles);
+  // Waits until the slice takes beats again after an rx reset, and returns the core cycles it took. rx_ready
+  // stays low until the slice has finished every segment that left its FIFO before the reset, so the bound of
+  // the release holds only for a reset that found no segment in the pipeline.
+  task automatic rx_reset_recover(int slice, bit idle, output int cycles);
     int bound;
     bound = (RX_READY_AFTER * RX_PERIOD_PS + period_ps - 1) / period_ps;
     wait_rx_ready(slice, 600, cycles);
-    if (cycles > bound)
+    if (idle && cycles > bound)
       bench_error($sformatf("rx%0d: rx_ready back %0d core cycles after rx reset release, bound %0d", slice, cycles,
                             bound));
   endtask
@@ -2899,10 +2988,11 @@ module pdu_tb;
   endtask
 
   // The race of pool_commit_race on a full pool, held to the spare rule for a continuation (Partial headers and
-  // the pool). Y leaves the FIFO head while X is in flight, so it treats A as holding no slot and is refused
-  // (reason 3) for want of a spare, although X's write-back frees A's slot a few cycles later. Z of B then takes
-  // that slot. Y delivered again at once is refused again, because A now holds no slot and none is free. The
-  // engine keeps Y's bytes, and the caller delivers them once other headers have freed their slots.
+  // the pool). Y leaves the FIFO head while X is in flight, so it treats A as holding no slot and finds no spare,
+  // although X's write-back frees A's slot a few cycles later. Y is taken up to A's next header, and the 12 bytes
+  // of that header that it carries are refused (reason 3). Z of B then takes the freed slot. The 12 bytes
+  // delivered again at once are refused whole, because A now holds no slot and none is free. The engine keeps
+  // them, and the caller delivers them once other headers have freed their slots.
   task automatic pool_full_race(int slice, directed_conn a, output directed_conn b, output int refused_length);
     string        rule;
     segment_item  y;
@@ -2912,7 +3002,6 @@ module pdu_tb;
     bit [63:0]    base;
     int           next_header;
     int           start;
-    int           refused_at;
     rule = "Partial headers and the pool, full pool, commit under a continuation";
     open_directed(slice, 165, 1, 1, 1, b);
     buffer_tag(slice, a.conn, 64'h1_0000, tag_a, base);
@@ -2922,19 +3011,18 @@ module pdu_tb;
     start = b.data_pdu(tag_b, 0, 48);
 
     send(a.take(a.header_size() - a.sent + 16));
-    refused_at = a.sent;
     y = a.take(next_header + 12 - a.sent);
-    refused_length = y.bytes.size();
-    y.refusal_due = WHY_NO_SLOT;
+    y.no_spare = 1;
     send(y);
     z = b.take(10);
     send(z);
     wait_slice_quiet(slice, 3000, rule);
     if (z.refused) bench_error($sformatf("%s: the model refused B's split header", rule));
 
-    send(a.piece(refused_at, refused_length));
+    refused_length = 12;
+    send(a.piece(next_header, refused_length));
     wait_slice_quiet(slice, 3000, rule);
-    a.sent = refused_at;
+    a.sent = next_header;
     pool_verdict(slice, rule, a.conn, b.conn);
   endtask
 
@@ -2981,7 +3069,7 @@ module pdu_tb;
             rx_reset_pulse(slice, RX_RESET_MIN);
             begin
               int cycles;
-              rx_reset_recover(slice, cycles);
+              rx_reset_recover(slice, 0, cycles);
             end
             core_wait(20);
           end else begin
@@ -3037,7 +3125,7 @@ module pdu_tb;
     rx_reset_pulse(slice, RX_RESET_MIN);
     begin
       int cycles;
-      rx_reset_recover(slice, cycles);
+      rx_reset_recover(slice, 0, cycles);
     end
 
     // the held header still owns its slot: 63 more split headers fit, the 64th is refused
@@ -3259,7 +3347,7 @@ module pdu_tb;
     expect_aborted(slice, 70, 1, cut.seq, 0, cut);
     models[slice].counts[CNT_ABORTED]++;
     rx_reset_pulse(slice, RX_RESET_MIN);
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, 0, cycles);
 
     send(b.take(10));
     send(y);
@@ -3322,9 +3410,94 @@ module pdu_tb;
     pool_verdict(slice, rule, 80, 81);
   endtask
 
+  // FULL RING AGAINST A FULL POOL
+  // W's R2T holds the oldest ring slot and waits for its next segment, X's CapsuleResps complete in the other
+  // slots, and 64 connections hold every pool slot with the first 10 bytes of a CapsuleResp. Their last 14 bytes
+  // are refused for the full ring (reason 8) and come back 100 cycles after each refusal. W's next segment needs
+  // no slot, so it must be taken, which completes W and lets the host release the ring. V holds no slot either and
+  // ends inside a header after a whole PDU: only that header's bytes are refused (reason 3), and they are taken
+  // once the slots are free again.
+  localparam int FULL_RING_BOUND = 20000;   // core cycles for the control PDUs to complete
+
+  task automatic pool_full_ring(int slice, int log2);
+    string        rule;
+    random_source source;
+    directed_conn w;
+    directed_conn x;
+    directed_conn v;
+    directed_conn held [64];
+    int           tag;
+    int           tail;
+    int           waited;
+    int           open_pdus;
+    bit [31:0]    seq;
+    rule = $sformatf("full ring of %0d slots against a full pool", 1 << log2);
+    source = new(name_seed(rule));
+    for (int c = 0; c < 256; c++) if (models[slice].conns[c].open) ctx_close(slice, c);
+    ring_setup(slice, memory.ring_base[slice], log2);
+    retry_delay[slice] = 100;
+    open_case(source, slice, 1, 0, 0, 0, w);
+    open_case(source, slice, 2, 0, 0, 0, x);
+    open_case(source, slice, 3, 0, 0, 0, v);
+    case_tag(source, slice, 3, 64'h1000, tag);
+    void'(w.control_pdu(8'h09, 100));
+    send(w.take(40));
+    for (int k = 1; k < 1 << log2; k++) void'(x.control_pdu(8'h05, 0));
+    send(x.take(x.left()));
+
+    // the 64 share a sequence and the flags, so each open writes only the connection and the command
+    seq = source.next();
+    reg_write(window(slice, WIN_CTX_SEQ), seq);
+    for (int k = 0; k < 64; k++) begin
+      reg_write(window(slice, WIN_CTX_CONN), 100 + k);
+      models[slice].open(100 + k, seq, 0, 0, 0);
+      reg_write(window(slice, WIN_CTX_CMD), 1);
+      ctx_wait_idle(slice);
+      held[k] = new(slice, 100 + k, 0, 0, 0, seq, source);
+      void'(held[k].control_pdu(8'h05, 0));
+      send(held[k].take(10));
+    end
+    wait_slice_events(slice, 4000, rule);
+
+    // V's header left unfinished without a slot
+    void'(v.data_pdu(tag, 0, 40));
+    void'(v.data_pdu(tag, 40, 40));
+    tail = source.range(1, 23);
+    send(v.take(64 + tail));
+    wait_slice_events(slice, 3000, rule);
+
+    for (int k = 0; k < 64; k++) send(held[k].take(held[k].left()));
+    send(w.take(w.left()));
+    waited = 0;
+    while ((!slice_quiet(slice) || retry_waiting[slice].size() > 0) && waited < FULL_RING_BOUND) begin
+      core_wait(16);
+      waited += 16;
+    end
+    open_pdus = 0;
+    foreach (pending_events[slice][i]) if (pending_events[slice][i].value[3:0] == EV_CTRL) open_pdus++;
+    $display("MEASURE %s: %0d of the 65 control PDUs behind the full ring not complete %0d cycles after the last segments were sent, %0d refusals for the full ring",
+             rule, open_pdus, waited, ring_full_refusals[slice]);
+    if (waited >= FULL_RING_BOUND || open_pdus > 0) begin
+      bench_error($sformatf("%s: %0d of the 65 control PDUs behind the full ring not complete after %0d cycles", rule,
+                            open_pdus, waited));
+      slice_over(slice, rule);
+      return;
+    end
+
+    send(v.piece(64, tail));
+    send(v.take(v.left()));
+    wait_slice_quiet(slice, 3000, rule);
+    retry_delay[slice] = 0;
+  endtask
+
   task automatic test_pool();
     setup_rings(2);
     next_tag = 300;
+    fork
+      pool_full_ring(4, 1);
+      pool_full_ring(5, 2);
+      pool_full_ring(6, 3);
+    join
     fork
       pool_exhaustion(7);
       pool_leaks(1);
@@ -3623,6 +3796,63 @@ module pdu_tb;
     send(digests.take(start + 24 + source.range(1, 100)));
     send(digests.take(digests.left()));
     wait_slice_quiet(slice, 3000, "C2HTermReq");
+  endtask
+
+  // C2HTermReq of HLEN 8 on a connection with the header digest on, whole or cut after 1, 2, 9, 10 or 11 bytes,
+  // each followed by a C2HData. A handled type whose HLEN is not 24 is reserved on every path, so CNT_RESERVED
+  // counts each one. HLEN 12 to 60 with the header digest on, and HLEN 8 with it off, are the controls.
+  task automatic framing_term_req_reserved(int slice);
+    random_source source;
+    directed_conn c [2];
+    int           tags [2];
+    int           cuts [8];
+    bit [31:0]    offset [2];
+    source = new(name_seed("framing term req reserved"));
+    open_case(source, slice, 122, 0, 1, source.chance(50), c[0]);
+    open_case(source, slice, 123, 0, 0, 0, c[1]);
+    case_tag(source, slice, 122, 64'h1000, tags[0]);
+    case_tag(source, slice, 123, 64'h1000, tags[1]);
+    offset = '{0, 0};
+    cuts = '{0, 1, 2, 9, 10, 11, 0, 0};
+    foreach (cuts[form]) begin
+      string       name;
+      int          d;
+      bit [31:0]   counted;
+      bit [31:0]   now_counted;
+      int unsigned modeled_count;
+      d = form == 7 ? 1 : 0;
+      name = form == 6 ? "C2HTermReq of HLEN 12 to 60 with the header digest on" :
+             form == 7 ? "C2HTermReq of HLEN 8 with the header digest off" :
+             form == 0 ? "C2HTermReq of HLEN 8 with the header digest on, whole" :
+             $sformatf("C2HTermReq of HLEN 8 with the header digest on, cut after %0d byte%s", cuts[form],
+                       cuts[form] == 1 ? "" : "s");
+      reg_read(window(slice, WIN_COUNTERS + 8'(4 * CNT_RESERVED)), counted);
+      modeled_count = models[slice].counts[CNT_RESERVED];
+
+      // PLEN 8 to 67 over the first four forms
+      for (int k = 0; k < 15; k++) begin
+        byte_queue_t pdu;
+        int          header_len;
+        int          plen;
+        header_len = form != 6 ? 8 : k < 14 ? 12 + 3 * k : 60;
+        plen = form != 6 ? 8 + (4 * k + form) % 60 : header_len + source.range(0, 20);
+        pdu = pdu_builder::fill(source, plen);
+        pdu[0] = 8'h03;
+        pdu[2] = 8'(header_len);
+        pdu[3] = 8'd0;
+        pdu_builder::put_le32(pdu, 4, plen);
+        void'(c[d].add(pdu));
+        void'(c[d].data_pdu(tags[d], offset[d], 8));
+        offset[d] += 8;
+        if (cuts[form] > 0) send(c[d].take(cuts[form]));
+        send(c[d].take(c[d].left()));
+      end
+      wait_slice_quiet(slice, 3000, name);
+      reg_read(window(slice, WIN_COUNTERS + 8'(4 * CNT_RESERVED)), now_counted);
+      if (now_counted - counted != models[slice].counts[CNT_RESERVED] - modeled_count)
+        bench_error($sformatf("%s: CNT_RESERVED of slice %0d rose by %0d for 15 PDUs, expected %0d", name, slice,
+                              now_counted - counted, models[slice].counts[CNT_RESERVED] - modeled_count));
+    end
   endtask
 
   // Control PDU waiting for its next segment while another connection fills the ring, with that connection's
@@ -3932,6 +4162,8 @@ module pdu_tb;
   endtask
 
   // NVMe/TCP CapsuleResp PDUs of 24 and 28 bytes, and C2HData PDUs of 32 bytes
+  real aligned_control_rate;   // share of beats taken for 24-byte CapsuleResps aligned to the pieces
+
   task automatic event_rate_small_control();
     real measured [3];
     real expected [3];
@@ -3953,6 +4185,49 @@ module pdu_tb;
     end
     $display("FIGURE small_control_rate_pct %0d", $rtoi(measured[0]));
     $display("FIGURE small_data_rate_pct %0d", $rtoi(measured[2]));
+    aligned_control_rate = measured[0] / 100.0;
+  endtask
+
+  // 3,500 CapsuleResps of 24 bytes on one connection, offered on every rx cycle with the output ports ready and a
+  // ring of 4,096 slots. The event port holds them to one every four core cycles wherever their boundaries fall
+  // in the pieces: behind a 28-byte R2T in segments of 7,200 bytes, without the R2T, and behind it in segments of
+  // 8 KB to 64 KB cut anywhere. Each form runs on a slice of its own.
+  localparam int CAPSULE_RUN    = 3500;
+  localparam int CAPSULE_WINDOW = 12000;   // core cycles measured, from 400 after the first segment
+
+  task automatic capsule_rate(int slice, int form);
+    string        name;
+    random_source source;
+    directed_conn c;
+    real          measured;
+    real          bound;
+    name = form == 0 ? "behind a 28-byte R2T in segments of 7,200 bytes" :
+           form == 1 ? "in segments of 7,200 bytes" : "behind a 28-byte R2T in segments of 8 KB to 64 KB";
+    source = new(name_seed({"capsule rate ", name}));
+    for (int conn = 0; conn < 256; conn++) if (models[slice].conns[conn].open) ctx_close(slice, conn);
+    ring_setup(slice, 64'h0000_C000_0000_0000 + 64'h100_0000 * slice, 12);
+    open_case(source, slice, 40, 0, 0, 0, c);
+    if (form != 1) void'(c.control_pdu(8'h09, 4));
+    for (int k = 0; k < CAPSULE_RUN; k++) void'(c.control_pdu(8'h05, 0));
+    while (c.left() > 0) send(c.take(form == 2 ? source.range(8192, 65535) : 7200));
+
+    core_wait(400);
+    rx_offered[slice] = 0;
+    rx_accepted[slice] = 0;
+    rx_counting[slice] = 1;
+    core_wait(CAPSULE_WINDOW);
+    rx_counting[slice] = 0;
+    if (queued_beats(slice) == 0) bench_error($sformatf("CapsuleResp run %s: the run ended inside the window", name));
+    measured = real'(rx_accepted[slice]) / real'(rx_offered[slice]);
+    bound = 24.0 * RX_PERIOD_PS / (32.0 * EVENT_CYCLES * period_ps);
+    $display("MEASURE CapsuleResp run %s on slice %0d: %0d of %0d offered beats taken, %0.4f of line rate (bound %0.3f, aligned run %0.4f)",
+             name, slice, rx_accepted[slice], rx_offered[slice], measured, bound, aligned_control_rate);
+
+    // two beats of the window either way
+    if (real'(rx_accepted[slice]) < bound * real'(rx_offered[slice]) - 2.0)
+      bench_error($sformatf("CapsuleResp run %s on slice %0d: %0.4f of line rate, the event port allows %0.3f", name,
+                            slice, measured, bound));
+    wait_slice_quiet(slice, 20000, {"CapsuleResp run ", name});
   endtask
 
   task automatic test_latency();
@@ -3978,6 +4253,15 @@ module pdu_tb;
     // timed on a north-row slice.
     latency_patterns(4);
     event_rate_small_control();
+    ring_release_min = 1;
+    ring_release_max = 2;
+    fork
+      capsule_rate(1, 0);
+      capsule_rate(3, 1);
+      capsule_rate(7, 2);
+    join
+    ring_release_min = 4;
+    ring_release_max = 40;
   endtask
 
   // TEST: ORDER
@@ -4410,7 +4694,7 @@ module pdu_tb;
 
     // a segment waits on the port through the reset and is taken in its first cycle
     send(again);
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, 0, cycles);
     $display("MEASURE rx%0d reset: rx_ready back %0d core cycles after release", slice, cycles);
     if (event_queue_full) begin
       core_wait(100);
@@ -4429,6 +4713,7 @@ module pdu_tb;
     bit [63:0]    base;
     int           start;
     int           cycles;
+    int           taken;
     open_directed(slice, 45, 0, 0, 0, c);
     buffer_tag(slice, 45, 64'h1000, tag, base);
     for (int k = 0; k < 4; k++) start = c.data_pdu(tag, 8 * k, 8);
@@ -4437,6 +4722,7 @@ module pdu_tb;
 
     rx_edge(slice);
     rx_rst_n[slice] <= 0;
+    taken = rx_segments_in[slice];
     for (int k = 0; k < 4; k++) begin
       segment_item item;
       item = c.piece(32 * k, 32);
@@ -4450,7 +4736,7 @@ module pdu_tb;
     rx_edge(slice);
     if (rx_ready[slice] !== 1'b0)
       bench_error($sformatf("rx%0d: rx_ready high at the release of an rx reset of %0d cycles", slice, RX_RESET_MIN));
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, rx_segments_in[slice] == taken, cycles);
 
     send_rest(c, 32);
     wait_slice_quiet(slice, 3000, "after the reset window");
@@ -4465,7 +4751,7 @@ module pdu_tb;
     wait_quiet(4000, "before gated rx reset");
     core_wait(100);
     rx_reset_pulse(slice, RX_RESET_MIN);
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, 1, cycles);
     open_directed(slice, 77, 1, 1, 1, c);
     buffer_tag(slice, 77, 64'h1_0000, tag, base);
     start = c.data_pdu(tag, 0, 500);
@@ -4507,7 +4793,7 @@ module pdu_tb;
     send_paused(item, 2);
     core_wait(40);
     rx_reset_pulse(slice, RX_RESET_MIN);
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, 0, cycles);
     wait_slice_quiet(slice, 3000, "failed header aborted");
     ctx_check(slice, 5);
 
@@ -4547,9 +4833,183 @@ module pdu_tb;
     end
   endtask
 
+  // A TAIL REFUSED FOR A FULL RING, THEN AN RX RESET
+  // W's R2T holds one slot of a ring of two and waits for its next segment, and X's CapsuleResp takes the other.
+  // C's segment places a C2HData and then meets the full ring with a CapsuleResp, which is refused from its first
+  // byte (reason 8). rx_rst_n falls some core cycles after the segment's last beat is taken and stays low for six
+  // rx cycles. By the first rise of rx_ready the engine has seen every refusal of the segments it delivered
+  // before the reset, so it delivers the refused bytes again, or the whole segment when none came. Once W's next
+  // segment has let the host release the ring, C's CapsuleResp must reach it.
+  localparam int TAIL_POINTS = 80;   // core cycles from the last beat to the fall, 0 to 79
+
+  task automatic rx_reset_ring_tail(int slice, int first, int step);
+    random_source source;
+    directed_conn w;
+    directed_conn x;
+    directed_conn c;
+    int           tag;
+    string        outcome [4];       // points by C's refusal: before the fall, after it, none, segment aborted
+    source = new(name_seed($sformatf("rx reset ring tail %0d", slice)));
+    open_case(source, slice, 20, 0, 0, 0, w);
+    open_case(source, slice, 21, 0, 0, 0, x);
+    open_case(source, slice, 22, 0, 0, 0, c);
+    case_tag(source, slice, 22, 64'h1_0000, tag);
+    retry_delay[slice] = -1;
+    memory.tolerate[slice] = 1;
+    for (int point = first; point < TAIL_POINTS; point += step) begin
+      string         rule;
+      segment_item   item;
+      segment_item   again;
+      expected_event aborted;
+      placement      data;
+      realtime       fall;
+      int            refusals;
+      int            cycles;
+      int            kind;
+      bit            refused;
+      bit            cut;
+      rule = $sformatf("rx reset %0d cycles after a tail refused for a full ring on slice %0d", point, slice);
+      wait_ring_released(slice, rule);
+      void'(w.control_pdu(8'h09, 100));
+      send(w.take(40));
+      void'(x.control_pdu(8'h05, 0));
+      send(x.take(x.left()));
+      wait_slice_events(slice, 3000, rule);
+
+      void'(c.data_pdu(tag, 100 * point, 100));
+      void'(c.control_pdu(8'h05, 0));
+      item = c.take(c.left());
+      expect_aborted(slice, c.conn, 0, item.seq, 1);
+      aborted = pending_events[slice][$];
+      refusals = refusal_count[slice];
+      send(item);
+
+      // The bench looks 1 ps after each rx edge, once the driver has marked the beat taken, and the pin falls
+      // 1 ps after the aimed core edge, so that it never meets an edge of either clock in the same time step.
+      while (!item.accepted) begin
+        rx_edge(slice);
+        #0.001;
+      end
+      fall = rx_done_time[slice] + real'(point * period_ps + 1) / 1000.0;
+      if (fall > $realtime) #(fall - $realtime);
+      rx_rst_n[slice] = 0;
+      rx_wait(slice, 6);
+      rx_rst_n[slice] <= 1;
+
+      // what the engine has seen when rx_ready rises, judged once an abort would have been reported
+      wait_rx_ready(slice, 600, cycles);
+      rx_edge(slice);
+      #0.001;
+      refused = refusal_count[slice] != refusals;
+      core_wait(100);
+      cut = 1;
+      foreach (pending_events[slice][i]) if (pending_events[slice][i] == aborted) begin
+        pending_events[slice].delete(i);
+        cut = 0;
+        break;
+      end
+      kind = cut ? 3 : !refused ? 2 : refusal_time[slice] < fall ? 0 : 1;
+      outcome[kind] = {outcome[kind], $sformatf(" %0d", point)};
+      if (cut && refused)
+        bench_error($sformatf("%s: C's segment was aborted and its tail refused as well, so the bytes before the tail are lost",
+                              rule));
+      if (!cut && !refused)
+        bench_error($sformatf("%s: C's refusal for the full ring not reported by the first rise of rx_ready", rule));
+      if (cut) begin
+        data = new(tags.entries[tag].addr + 100 * point, slice, c.conn, -1);
+        repeat (100) data.bytes.push_back(0);
+        memory.withdraw(data, 1);
+        segment_aborted(slice, item);
+      end
+      if (refused && retry_kept[slice].size() > 0) begin
+        again = retry_kept[slice].pop_front();
+      end else begin
+        retries_due[slice][c.conn] -= retry_kept[slice].size();
+        retry_kept[slice].delete();
+        foreach (pending_refusals[slice][i]) if (pending_refusals[slice][i].segment == item.id) begin
+          pending_refusals[slice].delete(i);
+          break;
+        end
+        again = new(slice, c.conn, item.seq);
+        again.bytes = item.bytes;
+      end
+
+      // W's next segment lets the host release the ring, and the engine delivers C's bytes again
+      send(w.take(w.left()));
+      wait_ring_released(slice, rule);
+      send(again);
+      wait_slice_quiet(slice, 3000, rule);
+      if (models[slice].conns[c.conn].expected != c.base_seq + c.stream.size()) begin
+        int lost;
+        lost = int'(models[slice].conns[c.conn].expected - c.base_seq);
+        bench_error($sformatf("%s: C's CapsuleResp never reached the ring, the connection stopped %0d bytes short",
+                              rule, c.stream.size() - lost));
+        send(c.piece(lost, c.stream.size() - lost));
+        wait_slice_quiet(slice, 3000, rule);
+      end
+    end
+    foreach (outcome[k]) if (outcome[k] == "") outcome[k] = " -";
+    $display("MEASURE rx%0d reset after a tail refused for a full ring: refusal before the fall at%s, after it at%s, no refusal at%s, segment aborted at%s",
+             slice, outcome[0], outcome[1], outcome[2], outcome[3]);
+    retry_delay[slice] = 0;
+    memory.tolerate[slice] = 0;
+    for (int conn = 20; conn < 23; conn++) ctx_close(slice, conn);
+  endtask
+
+  // Every host release of the slice's ring has been written
+  task automatic wait_ring_released(int slice, string where);
+    for (int i = 0; i < 4000 && ring_cons_taken[slice] != models[slice].ring_prod; i++) @(posedge core_clk);
+    if (ring_cons_taken[slice] != models[slice].ring_prod)
+      bench_error($sformatf("%s: ring of slice %0d not released (%0d taken, %0d released)", where, slice,
+                            models[slice].ring_prod, ring_cons_taken[slice]));
+    core_wait(4);
+  endtask
+
+  // What the model made of a segment that an rx reset aborted is withdrawn, apart from the events already seen,
+  // and the connection stands where the segment found it
+  function automatic void segment_aborted(int slice, segment_item item);
+    foreach (modeled[slice][i]) begin
+      segment_record record;
+      record = modeled[slice][i];
+      if (record.item != item) continue;
+      for (int k = pending_events[slice].size() - 1; k >= 0; k--) begin
+        expected_event due;
+        due = pending_events[slice][k];
+        if (due.segment != item.id || due.optional_event) continue;
+        case (due.value[3:0])
+          EV_DONE: models[slice].counts[CNT_DONE]--;
+          EV_CTRL: models[slice].counts[CNT_CTRL]--;
+          default: models[slice].counts[CNT_NOT_PLACED]--;
+        endcase
+        pending_events[slice].delete(k);
+      end
+      foreach (record.refusals[k]) drop_refusal(slice, record.refusals[k]);
+      if (!record.withdrawn) for (int k = record.marks.size() - 1; k >= 0; k--) ring_entry_cancel(slice, record.marks[k].ring_index);
+      models[slice].restore(item.conn, record.start_state);
+      models[slice].counts[CNT_ABORTED]++;
+      record.withdrawn = 1;
+      return;
+    end
+  endfunction
+
   task automatic test_rx_reset();
+    int finished;
     setup_rings(4);
     next_tag = 1500;
+    finished = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      ring_setup(s, memory.ring_base[s], 1);
+      fork
+        automatic int slice = s;
+        begin
+          rx_reset_ring_tail(slice, slice, SLICES);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < SLICES) core_wait(16);
+    wait_quiet(4000, "tails refused before an rx reset");
+    for (int s = 0; s < SLICES; s++) ring_setup(s, memory.ring_base[s], 4);
     fork
       rx_reset_mid_segment(0, 0);
       rx_reset_mid_segment(1, 0);
@@ -5150,7 +5610,7 @@ module pdu_tb;
 
   task automatic reconnect(int slice, stream_config cfg, bit core_was_reset);
     int cycles;
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, 0, cycles);
     while (rx_current[slice] != null) rx_edge(slice);
     if (!core_was_reset) begin
       core_wait(60);
@@ -5162,6 +5622,9 @@ module pdu_tb;
     pending_refusals[slice].delete();
     modeled[slice].delete();
     foreach (retries_due[slice][c]) retries_due[slice][c] = 0;
+    retry_waiting[slice].delete();
+    retry_time[slice].delete();
+    retry_kept[slice].delete();
     memory.forget_slice(slice);
     counter_skip[slice] = 8'hFF;
     ignore_slice[slice] = 0;
@@ -5449,7 +5912,7 @@ module pdu_tb;
     expect_aborted(slice, 209, 1, item.seq, 0, item);
     models[slice].counts[CNT_ABORTED]++;
     rx_reset_pulse(slice, RX_RESET_MIN);
-    rx_reset_recover(slice, cycles);
+    rx_reset_recover(slice, 0, cycles);
     wait_slice_quiet(slice, 3000, rule);
     core_wait(40);
     foreach (early[i]) begin

@@ -188,8 +188,8 @@ package pdu_tb_pkg;
     int          mark_beat;       // beat whose acceptance starts a latency measurement
     int          stop_beat;       // the port pauses before this beat while it is set
     bit          modeled;
-    bit [3:0]    refusal_due;     // reason of a refusal that the model cannot foresee, 0 for none
     bit          retry;           // refused bytes that the bench delivers again on its own
+    bit          no_spare;        // leaves the FIFO head behind its connection's segment in flight
 
     function new(int slice, int conn, bit [31:0] seq);
       this.slice = slice;
@@ -204,8 +204,8 @@ package pdu_tb_pkg;
       mark_beat = -1;
       stop_beat = -1;
       modeled = 1;
-      refusal_due = 0;
       retry = 0;
+      no_spare = 0;
     endfunction
 
     function int beats();
@@ -848,16 +848,15 @@ package pdu_tb_pkg;
       slot_bytes[slice].delete();
     endfunction
 
-    // Data of a refused PDU is no longer due, and none of it may have been written
-    function void withdraw(placement chunk);
+    // Data of a refused PDU is no longer due, and none of it may have been written. Data of a segment that an rx
+    // reset aborted is due again when the segment comes back, whether it was written or not.
+    function void withdraw(placement chunk, bit aborted = 0);
       foreach (chunk.bytes[i]) begin
         longint unsigned addr;
         addr = chunk.addr + i;
         if (!cells.exists(addr) || !cells[addr][9]) continue;
-        if (cells[addr][8])
-          error($sformatf("pl%0d: byte 0x%016h of a refused PDU was written", chunk.slice, addr));
-        else
-          outstanding[cells[addr][20:10]]--;
+        if (!cells[addr][8]) outstanding[cells[addr][20:10]]--;
+        else if (!aborted) error($sformatf("pl%0d: byte 0x%016h of a refused PDU was written", chunk.slice, addr));
         cells.delete(addr);
       end
     endfunction
