@@ -121,17 +121,22 @@ module refusal_crossing (
 `endif
 
   // PIPELINE
-  // A held core side takes no new segment, so a pipeline that was idle at one core edge stays idle
-  // and raises no refusal until the hold ends.
-  logic pipeline_busy_last = 1'b1;
+  // A held core side takes no new segment, so once a core edge has sampled the pipeline idle
+  // during a hold, it stays idle and raises no refusal until the hold ends. An edge samples the
+  // values of the step before it.
+  logic pipeline_step = 1'b1;
+  logic held_step = 1'b0;
+  logic idle_held = 1'b0;
 
   always @($global_clock) begin
+    pipeline_step <= pipeline_busy || refuse_valid;
+    held_step <= fifo_reset;
     if (core_edge)
-      pipeline_busy_last <= pipeline_busy || refuse_valid;
+      idle_held <= held_step && (idle_held || !pipeline_step);
   end
 
   always_comb begin
-    if (powered && fifo_reset && !pipeline_busy_last)
+    if (powered && idle_held && fifo_reset)
       assume (!pipeline_busy && !refuse_valid);
   end
 
