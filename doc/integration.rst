@@ -162,8 +162,8 @@ bytes, each segment as consecutive beats on the slice's ``rxN_`` port. It delive
 order where it can, and it may deliver a later segment before an earlier one.
 
 * A refusal on ``rxN_refuse_`` reports bytes that the block did not take and that left the
-  connection as it stood before them. They are a whole segment or, for reason 8, the tail of a
-  segment from a control PDU's first byte, and the segment's earlier bytes were then taken. The
+  connection as it stood before them. They are a whole segment or, for reasons 3 and 8, the tail
+  of a segment from a PDU's first byte, and the segment's earlier bytes were then taken. The
   engine keeps the refused bytes and delivers them again, in order, once every byte before them
   has been accepted. The bytes may come back cut into different segments.
 * Bytes that the block has accepted must not be delivered again. A segment that overlaps
@@ -172,8 +172,11 @@ order where it can, and it may deliver a later segment before an earlier one.
   closed connection are dropped and counted.
 * After an rx reset of slice N, the block has dropped the segment in progress (an ABORTED event
   reports it) and every beat in its FIFO, without reporting the segments that were wholly in the
-  FIFO. The engine must deliver again every segment of that slice that it cannot show was
-  processed. The expected sequence of a connection can be read back with a context read command.
+  FIFO. The segments that had left the FIFO are finished, and every refusal among them is
+  reported before ``rxN_ready`` rises again. The engine must then deliver again every segment of
+  that slice that it cannot show was processed, and the refused bytes as for any refusal. A
+  refusal shows its segment processed up to the refused bytes. The expected sequence of a
+  connection can be read back with a context read command.
 
 Duties of the host
 ==================

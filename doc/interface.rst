@@ -182,8 +182,9 @@ The connection and sequence number are taken from the first beat. Beats of one s
 consecutive transfers on the port, although valid may drop between them. A segment can be at
 most 65,535 bytes long.
 
-``rx_ready`` is low while any reset behind the port is active, while the FIFO is full, and after
-a core reset until all sweeps have finished. The resets reach it through synchronizers, so it
+``rx_ready`` is low while any reset behind the port is active, while the FIFO is full, after a
+core reset until all sweeps have finished, and after an rx reset until the slice has finished
+every segment that it took before the reset. The resets reach it through synchronizers, so it
 falls within three rx_clk periods of ``rx_rst_nN`` falling and within 13.35 ns of ``core_rst_n``
 falling. Beats accepted in that window are discarded with the FIFO. A beat that is not a
 segment's first, and that does not continue a segment accepted since the last reset, is
@@ -191,11 +192,17 @@ accepted and dropped. This lets the sender finish a segment cut by a reset.
 
 A refusal is a one-cycle pulse of ``rx_refuse_valid`` with the connection, sequence number and
 length of the refused bytes. These are the whole segment, except after a control PDU refused for
-a full ring (reason 8), where they run from that PDU's first byte to the segment's end and the
-bytes before it have been taken. The fields hold their value until the next pulse. Refusals of a
+a full ring (reason 8) or a header refused for want of a pool slot (reason 3) after earlier PDUs
+of the segment, where they run from that PDU's first byte to the segment's end and the bytes
+before it have been taken. The fields hold their value until the next pulse. Refusals of a
 slice are reported in the order the slice made them. A refusal crosses from the core clock
 with a handshake, so the slice's pipeline waits if it refuses again before the previous one has
 crossed (about four rx cycles).
+
+An rx reset drops no refusal. A refusal of a segment taken before ``rx_rst_nN`` fell is reported
+after the pin has risen, at the latest in the cycle in which ``rx_ready`` rises again, and no
+refusal is reported from the third rx_clk edge after the pin falls until it rises. A core reset
+drops every refusal that has not yet been reported.
 
 Placement output
 ================
@@ -300,9 +307,10 @@ Reason  Meaning
 ======= ====================================================================
 1       out of order outside the run rules (refused)
 2       overlaps bytes already taken, or older than the expected sequence
-3       in order, no pool slot for the connection and none free (refused);
-        a segment that continues one still in flight counts as holding no
-        slot
+3       in order, no pool slot for the connection and none free (refused):
+        the segment from the first byte of a header that it leaves
+        unfinished, or the whole segment when it continues a header begun
+        in a segment still in flight
 4       data PDU whose whole length, digests and padding included, is 4 MiB
         or more
 5       data offset of 4 MiB or more, or data range past 4 MiB or past the
@@ -531,5 +539,5 @@ noted.
      - 20 core cycles (14.18 ns)
    * - ``core_rst_n`` sampled low to ``plN_valid`` and ``ev_valid`` low
      - 5 core cycles
-   * - ``rx_rst_nN`` release to ``rxN_ready``
+   * - ``rx_rst_nN`` release to ``rxN_ready``, with no segment left in the slice's pipeline
      - 8 rx_clk cycles

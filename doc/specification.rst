@@ -328,7 +328,9 @@ the first rule that matches.
      - Handling
    * - connection closed
      - dropped, CNT_CLOSED_DROP counted, no event, not refused
-   * - ``rx_seq`` equal to the expected sequence, the connection holds no pool slot and none is free
+   * - ``rx_seq`` equal to the expected sequence inside a header whose first bytes came in the
+       segment ahead, which is still in flight, and no pool slot is free (see Partial headers and
+       the pool)
      - refused, NOT_PLACED reason 3
    * - starts before the expected sequence, or overlaps bytes already taken (an in-order segment
        that reaches into the open run included)
@@ -352,14 +354,19 @@ The slice decides at the segment's first piece, lets the rest of the segment pas
 and reports the refusal when its last piece has passed. The report crosses to rx_clk through a
 toggle handshake, one refusal at a time, and the pipeline waits at the next refusal until the
 previous one has crossed (about four rx_clk cycles). On the rx side a refusal is a one-cycle
-pulse of ``rx_refuse_valid``. A reset of either domain drops a refusal that has not yet reached
-the rx port (see One domain alone).
+pulse of ``rx_refuse_valid``. An rx reset drops no refusal. Every refusal of a segment that left
+the FIFO before the reset is reported once ``rx_rst_nN`` is high again, no later than the cycle
+in which ``rxN_ready`` rises (see One domain alone). A core reset drops a refusal that has not yet
+reached the rx port.
 
-A control PDU refused for a full ring (reason 8, see Control ring) is refused when its header
-ends, together with the rest of its segment. The PDUs of the segment before it are processed as
-usual, the context is written back at the refused PDU's first byte, and the refusal reports the
-bytes from that byte to the segment's end. When the PDU is the first of its segment, as it is when
-its header was held in the pool, the whole segment is refused and its context is left unchanged.
+Two refusals can cover the tail of a segment. A control PDU refused for a full ring (reason 8,
+see Control ring) is refused when its header ends, together with the rest of its segment. A
+segment without a pool slot that ends inside a header is refused from that header's first byte
+(reason 3, see Partial headers and the pool). In both cases the PDUs of the segment before the
+refused one are processed as usual, the context is written back at the refused PDU's first byte,
+and the refusal reports the bytes from that byte to the segment's end. When the PDU is the first
+of its segment, as it is when its header was held in the pool, the whole segment is refused and
+its context is left unchanged.
 
 A refused segment that read its context leaves the framer holding that context unchanged. When
 it retires with no other segment of the slice in flight, the FIFO head takes the connection's
@@ -367,7 +374,7 @@ expected sequence back from its record, so the next in-order segment continues t
 without a context read. That segment then takes one cycle more than it would have without the
 refusal, for the framer's sequence compare after a segment that was not processed, instead of
 the two cycles of a context read and its landing. Any other segment after a refusal reads its
-context as usual, and so does every segment after a refusal for a full ring.
+context as usual, and so does every segment after a refusal of a segment's tail.
 
 PDUs
 ----
@@ -483,9 +490,7 @@ The slice has 64 pool slots of 64 bytes for its 256 connections. Each slot is de
 byte i of a held header is byte i of its slot.
 
 When the first piece of an in-order segment leaves the FIFO head and its connection holds no
-slot, the segment reserves a free slot as a spare. A segment's length is not known at its first
-piece, so an in-order segment of a connection without a slot is refused (reason 3) when no slot
-is free, even if it would not have ended inside a header. At the segment's write-back the spare
+slot, the segment reserves a free slot as a spare. At the segment's write-back the spare
 becomes owned if the segment ended inside a header and is released otherwise, and the slot that
 the connection held before is freed by the same write-back. A completed header therefore frees
 its slot only with the write-back of the segment that completed it. A close, an open and a
@@ -499,7 +504,18 @@ write-back of the segment ahead can free the connection's slot before the contin
 writes its held bytes there. When such a segment leaves the FIFO head while any segment is
 still in flight, it treats its connection as holding no slot and reserves a spare. Its own
 write-back then makes the spare owned or releases it, and frees the slot that the connection
-held before. This costs no cycle, but the segment is refused (reason 3) when no slot is free.
+held before. This costs no cycle.
+
+A segment that finds no free slot is still processed. A header that it leaves unfinished began
+in the segment, because a connection inside a header holds a slot, so the segment is refused
+from that header's first byte (reason 3, see Refusals) and its earlier PDUs are kept. This
+includes the few headers that would not have been held (a shape skipped at once without a
+digest check, a header past 63 bytes, an 8-byte header that ends with the segment), which are
+taken when they come again. A segment that leaves no header unfinished is not refused at all. The one exception is a continuation that
+starts inside a header whose first bytes came in the segment ahead: it has nowhere to keep them
+and is refused whole at its first piece. A segment that completes a control PDU holding a ring
+slot starts inside that PDU's data, so it is never refused for want of a pool slot, and a full
+ring never waits on a segment that the pool can refuse.
 
 The held bytes are written into the slot when the segment's last piece is framed, before the
 write-back. An aborted segment leaves the slot table as it was, so the slot it wrote stays free
@@ -731,8 +747,9 @@ spends on a segment:
 * up to 10 cycles for each run merge,
 * the wait of a first piece whose connection has an older segment in flight, other than the
   one just ahead, until that segment has written back,
-* one cycle for each control PDU's header write to the ring, and a wait of the framer while two
-  finished control headers are still to be written (see Event rate),
+* one cycle for each control PDU's header write to the ring, unless the header takes one write
+  and the cut that ends it places no data, and a wait of the framer while two finished control
+  headers are still to be written (see Event rate),
 * the time that a full ring, a full event queue, a refusal still crossing or ``pl_ready`` low
   holds it.
 
@@ -762,13 +779,19 @@ fills and ``rxN_ready`` holds the sender back. No event and no beat is dropped.
 
 Control PDUs pass one more step. Once a control PDU's header has been cut, the framer copies it
 out of the header assembly into a queue of two finished headers, from which the output stage
-writes it to the ring slot. The framer waits only while both entries are taken, and the output
-stage spends one cycle on each control header write. A control PDU of ``B`` bytes in a long
-segment therefore costs ``B/DATA_BYTES`` cycles plus one for its boundary, one for its offset-8
-cut and one for the header write, or the event port's four cycles if that is more. A run of
-control PDUs holds line rate for PDUs of 37 bytes or more with ``DATA_BYTES`` = 32 and of 60
-bytes or more with 16. A run of NVMe/TCP CapsuleResp PDUs of 24 bytes is held to the event
-port's one PDU every four cycles, 68% of line rate, at either ``DATA_BYTES``.
+writes it to the ring slot. The framer waits only while both entries are taken. The output stage
+writes a header of up to 32 bytes in the same cycle as the rest of the cut that ends it when
+that cut places no data, as for a PDU without data. A longer header, or one whose cut also places
+data, takes one cycle more. A control PDU of ``B`` bytes in a long segment therefore costs
+``B/DATA_BYTES`` cycles plus one for its boundary, one for its offset-8 cut and, where the header
+write needs its own cycle, one for that, or the event port's four cycles if that is more.
+
+A run of control PDUs without data holds line rate for PDUs of 36 bytes or more with
+``DATA_BYTES`` = 32, where the event port is the limit, and of 40 bytes or more with 16. With
+data, the header write costs its cycle, and the bounds are 37 and 60 bytes. A run of NVMe/TCP
+CapsuleResp PDUs of 24 bytes costs at most 2.75 cycles a PDU with ``DATA_BYTES`` = 32 and 3.5 with
+16, wherever the boundaries fall in the pieces, so it is held to the event port's one PDU every
+four cycles, 68% of line rate, at either width.
 
 Tag rate
 --------
@@ -892,16 +915,25 @@ flight. All beats in the FIFO are discarded, including any accepted in the edges
 ``rxN_ready`` fell. The segment in the pipeline is dropped without writing its context back,
 except for the closed context after a header digest failure, which also frees the connection's
 pool slot. Placement writes that it already sent stay in host memory. An ABORTED event is raised
-through a pending flag, so a full event queue never holds the reset. A refusal that has not yet
-reached the rx port is dropped. The core side clears its refusal toggle only once it has seen the
-rx side's request, and the rx side leaves its hold only when it reads the cleared toggle, so a
-reset never raises a refusal pulse. Segments wholly in the FIFO behind the aborted one are
-discarded without an event. After the release, beats are accepted again, and any beat that is not
-a segment's first and does not continue an accepted segment is accepted and dropped. ``rxN_ready``
-rises within 8 rx_clk cycles of the pin's release.
+through a pending flag, so a full event queue never holds the reset. Segments wholly in the FIFO
+behind the aborted one are discarded without an event.
+
+The segments that left the FIFO before the aborted one are finished as usual, and their
+refusals are kept. The refusal crossing is left as it is, the rx side sends a refusal only while
+its synchronized ``rx_rst_nN`` is high, and the core side answers the hold only once its pipeline
+is empty and its last refusal has been acknowledged. Every refusal of a segment taken before the
+reset has therefore been reported when ``rxN_ready`` rises, and ``rxN_refuse_valid`` stays low
+from the third rx_clk edge after the pin falls until the pin rises. After the release, beats are
+accepted again, and any beat that is not a segment's first and does not continue an accepted
+segment is accepted and dropped. ``rxN_ready`` rises within 8 rx_clk cycles of the pin's release
+when the pipeline is empty, and otherwise once it has emptied, which ``plN_ready`` held low or a
+full event queue can delay without bound.
 
 ``core_rst_n`` resets all core_clk registers. Each slice's FIFO is reset from both sides in the
-same way, and the rx ports stay not ready. The core side keeps its request line to the rx side
+same way, and the rx ports stay not ready. A refusal that has not reached the rx port is dropped:
+the core side clears its refusal toggle once it has seen the rx side's request, the rx side
+clears its acknowledge, and the rx side leaves its hold only when the two agree, so the reset
+never raises a refusal pulse. The core side keeps its request line to the rx side
 low for as long as ``core_rst_n`` is low, so a core reset that arrives while an rx reset's
 handshake is ending holds the rx side again. Beats accepted before ``rxN_ready`` fell are
 discarded with the FIFO. The event queue is emptied, the counters and the slice window
@@ -1252,6 +1284,19 @@ fails on the earlier RTL (``runs/r17_slice_defects.rst``):
 * C2HTermReq is framed without digests, its data right after the header;
 * the ingress clears the refusal toggle only once the rx side is held;
 * the data after a control header is written in the cycle after the header.
+
+Four more defects then changed the slice, again each with a bench case that fails on the earlier
+RTL (run record r18, ring and pool refusals):
+
+* a segment without a pool slot is refused from the first byte of the header that it leaves
+  unfinished (reason 3), not at its first piece, so a full ring never waits on a segment that the
+  pool refuses;
+* an rx reset no longer drops a refusal, and ``rxN_ready`` rises only once every segment taken
+  before the reset has finished and its refusal has been reported;
+* a type-0x03 header of HLEN 8 with the header digest on is counted in CNT_RESERVED;
+* a control header of up to 32 bytes whose cut places no data is written in its record's own
+  cycle, which holds a run of 24-byte CapsuleResp PDUs to the event port's rate wherever its
+  boundaries fall.
 
 Before finding S17, only the assertions' reset guards in the top's units had changed. Gate-level
 runs from a random or all-ones start fired ``fence_tag_held`` at the second clock edge, because
