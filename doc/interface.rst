@@ -266,11 +266,11 @@ Bits       Field         Meaning
      - 0
      - 0
      - the PDU's first byte
-   * - NOT_PLACED (1, 2, 3, 6)
+   * - NOT_PLACED (1, 2, 6)
      - 0
      - segment length
      - the segment's first byte
-   * - NOT_PLACED (8)
+   * - NOT_PLACED (3, 8)
      - 0
      - bytes refused
      - the first byte refused
