@@ -9,15 +9,9 @@ set skew_stages_most 3
 # The framer's f_to_d1 takes 18 levels of logic from f_rotate_fields, whose gated branch
 # the tree clocks later than its own. Its paths out had 34 ps in hand after the ECO, short
 # of twice a stage, and stay within reach of setup repair after one.
-#
-# The tag request's tag takes pool_rdata from its port through the early lookup's byte
-# compares, and missed by 2.9 ps on four bits after routing (run 91). Its paths out, to the
-# tag request port and the outstanding lookup, had 38.5 to 72.9 ps in hand, which keeps one
-# stage even where that is a little short of twice a stage.
 # Register, stages.
 set late_registers {
   u_framer.f_to_d1 1
-  u_placer.tag_req_tag 1
 }
 
 # The tag cache's cache_current and cache_fresh take tag_resp from the port, whose budget
