@@ -16,7 +16,7 @@ project's bench, showed S15, and the bench's pool cases written for it showed S1
 ingress FIFO's reset handshake while a surviving mutant was studied showed S17. A review of the
 full-ring refusal (reason 8) and of the refusal crossing's clear under resets, by cases worked on
 paper against the specification and the RTL, returned S18 to S23. The severity of S1 to S23 is
-our own grading. The plan was fixed for S1 to S17, and S18 to S23 are open.
+our own grading. The plan was fixed for S1 to S18, S20 and S22, and S19, S21 and S23 are open.
 
 Each finding names the testbench run (``+test=NAME``) or the layout run that shows its fix, and
 the result of that run in the sign-off build of the bench at the commit named.
@@ -309,11 +309,18 @@ the result of that run in the sign-off build of the bench at the commit named.
        its slot, so the waiting connections' continuations find no free slot and are refused
        with reason 3. No ring slot and no pool slot is ever freed.
      - serious
-     - None yet. The full-ring refusal removed the stall of the earlier rule, and this case
-       remains: a pool slot would have to be kept back for the segments of connections whose
-       control PDU holds a ring slot while it waits.
-     - none
-     - open
+     - A segment without a pool slot is processed and refused from the first byte of the
+       header that it leaves unfinished (reason 3). Only a continuation inside a header begun
+       by the segment ahead is still refused whole. A segment that completes a control PDU
+       holding a ring slot starts in that PDU's data, so the pool never refuses it, the ring
+       drains, and the headers refused for the full ring are taken when they come again. The
+       pool can still be held by headers that were refused for the full ring, which no fix
+       removes.
+     - test=pool (full ring against a full pool, rings of 2, 4 and 8 slots)
+     - on the RTL before the fix, all 65 control PDUs behind each of the three full rings were
+       still open after 20,000 cycles, with the waiting PDU's 84 bytes refused for want of a pool
+       slot; with the fix all complete within 1,648 to 3,136 cycles, in the simulator's runs
+       of the bench at commit 2a0d243
    * - S19
      - A connection whose control PDU holds a ring slot and waits for its next segment is
        closed (or opened again). Its slot never gets a CTRL event, so the host cannot release it
@@ -331,10 +338,16 @@ the result of that run in the sign-off build of the bench at the commit named.
        refused with reason 2, so the refused bytes are never delivered and the connection stops.
        Before the full-ring refusal every refusal covered a whole segment.
      - serious
-     - None yet. Either a refusal dropped by an rx reset is reported after the release, or the
-       engine resumes from the expected sequence that a context read gives.
-     - none
-     - open
+     - An rx reset drops no refusal. The rx side sends a refusal once its reset is released,
+       and the core side answers the hold only when its pipeline is empty and its last refusal
+       acknowledged, so every refusal of a segment taken before the reset is reported before
+       ``rxN_ready`` rises. A core reset still drops them.
+     - test=rx_reset (tail refused for a full ring, rx reset 0 to 79 cycles after the segment);
+       ``make check-refusal-crossing``
+     - on the RTL before the fix, the refusal was lost at 15 of the 80 reset points (0 to 14
+       cycles) and C's CapsuleResp never reached the ring; with the fix every point passes, in
+       the simulator's runs of the bench at commit 2a0d243, and the formal check's core_reset
+       and any_reset tasks pass
    * - S21
      - A segment completes a waiting control PDU (its CTRL event leaves) and is then aborted by
        an rx reset. Its context is not written back, so the engine's second delivery writes the
@@ -351,9 +364,12 @@ the result of that run in the sign-off build of the bench at the commit named.
        after the release, while the specification says that a reset drops a refusal that has
        not reached the rx port.
      - minor
-     - None yet. The specification's sentence or the output stage has to change.
-     - none
-     - open
+     - One rule for every timing: a refusal of a segment taken before an rx reset is reported
+       after the pin rises and before ``rxN_ready`` rises, and none while the reset holds the rx
+       side.
+     - test=rx_reset, as for S20
+     - on the RTL before the fix, the refusal came after the reset at points 15 to 25; with the
+       fix every refusal is reported by the rise of ``rxN_ready`` at all 80 points
    * - S23
      - A segment completes a waiting control PDU, the next header fails its digest and the
        teardown clears the connection's ring mark, and an rx reset then aborts the segment. The
