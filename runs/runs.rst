@@ -171,6 +171,20 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
 86     499c41f   pdu_slice  final (GDS)      +0.8 (so)  0          +6.7 (so) -            0     99,232 cells, 73%          this table
 86     499c41f   pdu        final (GDS)      -108.4     -1.752     -49.9     0            0     51,898 cells               this table
                                              (so)       (so)       (so)
+88     555156d   pdu_slice  global route     -75.9      -          -         -            -     -                          r18_ring_pool_refusals
+89     9b2486c   pdu_slice  final (GDS)      +0.5 (so)  0          +1.2 (so) -            0     97,639 cells               r18_ring_pool_refusals
+90     9b2486c   pdu        final (GDS)      -55.1      -1.408     -31.0     0            0     53,257 cells               r18_ring_pool_refusals
+                                             (so)       (so)       (so)
+91     2a0d243   pdu_slice  final (GDS)      -2.85      -0.009     +11.0     -            0     99,088 cells               r18_ring_pool_refusals
+92     aaa1105   pdu_slice  final (GDS)      +3.0 (so)  0          +4.4 (so) -            0     98,570 cells               r18_ring_pool_refusals
+93     aaa1105   pdu        global route     -215.5     -20.0      -         0            -     -                          r18_ring_pool_refusals
+94     2a0d243   pdu        final (GDS)      -59.1      -1.169     -16.4     0            0     53,561 cells               r18_ring_pool_refusals
+95     2a0d243   pdu_slice  sign-off slack   +0.2 (so)  0          +6.3 (so) -            -     30 of 30 items             r18_ring_pool_refusals
+96     2a0d243   pdu_slice  final (GDS)      +0.2 (so)  0          +6.3 (so) -            0     99,088 cells               r18_ring_pool_refusals
+96     2a0d243   pdu        final (GDS)      -49.1      -0.790     -28.4     0            0     53,561 cells               r18_ring_pool_refusals
+                                             (so)       (so)       (so)
+97     2a0d243   pdu        mutants,         -          -          -         -            -     27/30, 15/20; 100% lines,  r18_ring_pool_refusals
+                            coverage                                                            99.4% branches
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 57, slice), written by the
@@ -344,11 +358,18 @@ whole sign-off run (``r11_slice_signoff.rst``), and the layout with the tag resp
 grouped and the framer's late clock stage, whose sign-off slack check reads setup +2.5 ps and
 hold +5.2 ps. Run 17 is CI's clean build of commit c96b194 at four threads, 32 minutes: 10 steps pass, 3 are open. The slice's sign-off slack check passes all 30 items. The top places and passes early sign-off and the floorplan check, its tree stage ends at -75.0 ps (hold -14.1 ps), and repair at global route leaves -649 ps (the host bus acknowledge into the register file, -436 ps, and the pointer synchronizers), so the route stage stops before detailed routing.
 
+Runs 88 to 95 lay out the slice and the top after the ring, pool, refusal and rate fixes, at
+eight threads (``r18_ring_pool_refusals.rst``). Run 88 stopped at global route; run 93 is the top
+on run 92's trial slice, stopped at global route. Run 96 is CI's clean build of commit 2a0d243.
+Its 13 other steps pass in 142 minutes; its mutant step failed on a folder that a stopped earlier
+try had left (``r18_ring_pool_refusals.rst``), and run 97 is that step alone on the same clone.
+
 Run 86 is CI's clean build of commit 499c41f at four threads (the router at eight), 125 minutes:
 all 14 steps pass, with the top's sign-off slack open as listed. Its layouts repeat runs 79 and
 82 and its top's slack check repeats run 83. The bench's build took 64 minutes of it.
 
-Layout pictures: ``pdu_final_run82.png`` (routed top, run 82), ``pdu_slice_final_run79.png``
+Layout pictures: ``pdu_final_run94.png`` (routed top, run 94), ``pdu_slice_final_run91.png``
+(routed slice, run 91), ``pdu_final_run82.png`` (routed top, run 82), ``pdu_slice_final_run79.png``
 (routed slice, run 79), ``pdu_final_run71.png`` (routed top, run 71), ``pdu_final_run68.png`` (routed
 top, run 68), ``pdu_final_run55.png`` (routed top, run 55), ``pdu_slice_final_run49.png``
 (routed slice, runs 49 and 57), ``pdu_route_run15.png`` (routed top, run 15), ``pdu_cts_run13.png`` (top after the tree, run 13), ``pdu_place.png`` (top, run 7), ``pdu_slice_place.png`` (slice, run 6),
