@@ -386,6 +386,12 @@ module pdu_placer
   assign header_alone = now == STEP_HEADER_LOW && active && cut.ring_start && !header_bad && cut.header_length <= 7'd32 &&
                         !place_ctrl;
   assign body_now = now == STEP_BODY || header_alone;
+
+  // The slot index moves to ctrl_slot at the end of the header's step, so a record that ends
+  // in that step takes it from the producer count.
+  logic [11:0] record_slot;
+
+  assign record_slot = cut.ring_start && (step == STEP_START || step == STEP_HEADER_LOW) ? ring_index : ctrl_slot;
   assign seg_here = (body_now && !pdu_event) || now == STEP_TAIL;
 
   // A segment whose in-order data reached the run waits here while the run's CRC is merged,
@@ -605,7 +611,7 @@ module pdu_placer
         ev_push = 1'b1;
         ev_data[3:0] = EV_CTRL;
         ev_data[15] = cut.data_check && !cur_data_good;
-        ev_data[43:32] = header_alone ? ring_index : ctrl_slot;
+        ev_data[43:32] = record_slot;
         ev_data[59:48] = 12'(cut.ring_length);
         ev_data[95:64] = cut.pdu_seq;
         ev_after_writes = 1'b1;
@@ -724,7 +730,7 @@ module pdu_placer
     if (cut.row[CTX_SECTION +: 3] == SEC_DATA || cut.row[CTX_SECTION +: 3] == SEC_CTRL)
       row_out[CTX_OFFSET +: 22] = cur_row_offset;
     if (cut.kind == KIND_CTRL && cut.row[CTX_SECTION +: 3] != SEC_HEADER)
-      row_out[CTX_OFFSET + 9 +: 12] = ctrl_slot;
+      row_out[CTX_OFFSET + 9 +: 12] = record_slot;
     // The framer has already moved the row past a merged run; only its CRC comes from here.
     if (cut.merge && !cut.pdu_end && cut.row[CTX_SECTION +: 3] != SEC_SKIP)
       row_out[CTX_CRC +: 32] = merge_crc;
