@@ -537,7 +537,7 @@ module pdu_framer
                     fields_cut && fields_done ? 6'(room8) : avail;
   assign next_hpos = f_hpos + 7'(consumed) > 7'd64 ? 7'd64 : f_hpos + 7'(consumed);
   assign ends_in_header = processing && segment_ends && !pdu_ends &&
-                          (fields_cut ? !(fields_done && unchecked) : in_header && !header_ends && f_held) &&
+                          (fields_cut ? !(fields_done && (unchecked || fields_end_header)) : in_header && !header_ends && f_held) &&
                           next_hpos != 7'd0 && !next_hpos[6];
   // A slot counts at most 63 held bytes. A reserved header longer than that, left by its
   // segment past byte 63, gives up its digest check and is skipped from there.
@@ -890,8 +890,10 @@ module pdu_framer
         f_to_d1 <= new_to_d1;
         f_to_e <= new_to_e;
         f_kind <= kind_pre;
-        f_reserved <= (!type_known || shape_bad) && !unchecked;
-        f_held <= !unchecked;
+        // An 8-byte header that ends with its fields cut has no digest left to check, so it is
+        // skipped by its length like an unchecked one and holds no pool slot.
+        f_reserved <= (!type_known || shape_bad) && !unchecked && !(fields_done && fields_end_header);
+        f_held <= !unchecked && !(fields_done && fields_end_header);
         f_too_big <= !f_protocol && (kind_pre == KIND_DATA ? field_plen >= SIZE_LIMIT : kind_pre == KIND_CTRL && field_plen > 32'd256);
         f_dsl <= field_dsl;
         f_has_data <= f_protocol ? field_dsl != 24'd0 : nvme_data;
@@ -1343,8 +1345,9 @@ module pdu_framer
   assign row_to_e = f_pending && f_protocol ? settle_to_e : f_to_e;
   assign row_skip_to_e = c_merge ? row_to_e - 32'(c_merge_length) : row_to_e;
 
-  // A header that is not held (a reserved shape) is skipped by its length instead.
-  assign row_header = !f_lv || (f_to_h != 12'd0 && f_held) || (c_merge && run_to_end);
+  // A header that is not held (a reserved shape) is skipped by its length instead. A PDU that
+  // ended with its fields cut has no bytes left, so the row stands at the next PDU's start.
+  assign row_header = !f_lv || (f_to_h != 12'd0 && f_held) || (c_merge && run_to_end) || (!f_pending && f_to_e == 32'd0);
 
   always_comb begin
     row = '0;
