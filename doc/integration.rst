@@ -47,7 +47,8 @@ core_rst_n   20 core_clk cycles   core_clk, every rx_clkN        within 2,100 co
 cfg_rst_n    16 core_clk cycles   core_clk                       two cfg_clk cycles after the divider
                                                                  restarts
 rx_rst_nN    4 rx_clkN cycles     rx_clkN, core_clk              ``rxN_ready`` within 8 rx_clk cycles of
-                                                                 release
+                                                                 release once the slice's pipeline is
+                                                                 empty
 ============ ==================== ============================== ===========================================
 
 A core reset takes every ``rxN_ready`` low within 13.35 ns of the pin falling, and its minimum low

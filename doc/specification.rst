@@ -781,17 +781,23 @@ Control PDUs pass one more step. Once a control PDU's header has been cut, the f
 out of the header assembly into a queue of two finished headers, from which the output stage
 writes it to the ring slot. The framer waits only while both entries are taken. The output stage
 writes a header of up to 32 bytes in the same cycle as the rest of the cut that ends it when
-that cut places no data, as for a PDU without data. A longer header, or one whose cut also places
-data, takes one cycle more. A control PDU of ``B`` bytes in a long segment therefore costs
-``B/DATA_BYTES`` cycles plus one for its boundary, one for its offset-8 cut and, where the header
-write needs its own cycle, one for that, or the event port's four cycles if that is more.
+that cut places no data, as for a PDU without data. Such a header whose cut also places data
+takes one cycle more. A longer header, which every iSCSI header is, goes out in two writes ahead
+of the rest of its cut and takes two cycles more. A control PDU of ``B`` bytes in a long segment
+therefore costs ``B/DATA_BYTES`` cycles plus one for its boundary, one for its offset-8 cut and
+none, one or two for its header writes, or the event port's four cycles if that is more. The
+boundary and the offset-8 cut cost nothing where they fall on the edge of a piece.
 
-A run of control PDUs without data holds line rate for PDUs of 36 bytes or more with
-``DATA_BYTES`` = 32, where the event port is the limit, and of 40 bytes or more with 16. With
-data, the header write costs its cycle, and the bounds are 37 and 60 bytes. A run of NVMe/TCP
-CapsuleResp PDUs of 24 bytes costs at most 2.75 cycles a PDU with ``DATA_BYTES`` = 32 and 3.5 with
-16, wherever the boundaries fall in the pieces, so it is held to the event port's one PDU every
-four cycles, 68% of line rate, at either width.
+A 32-byte rx beat lasts 2.56 / 0.709 = 3.61 core cycles, so a PDU of ``B`` bytes has
+0.1128 ``B`` cycles at line rate. NVMe/TCP control PDUs have 24-byte headers. A run of them
+holds line rate for PDUs of 37 bytes or more with ``DATA_BYTES`` = 32 and 60 bytes or more with
+16. Those without data are 24 or 28 bytes long, so they never reach it. A run of 24-byte
+CapsuleResp PDUs costs at most 2.75 cycles a PDU with ``DATA_BYTES`` = 32 and 3.5 with 16,
+wherever the boundaries fall in the pieces, so it is held to the event port's one PDU every four
+cycles, 68% of line rate, at either width. A run of iSCSI control PDUs, with or without data,
+holds line rate for PDUs of 50 bytes or more with ``DATA_BYTES`` = 32 and 80 bytes or more with
+16. A 48-byte iSCSI control PDU without data costs 5 to 5.5 cycles with ``DATA_BYTES`` = 32 (0.98
+to 1.0 of line rate) and 6 to 7 cycles with 16 (0.77 to 0.90), by where its boundaries fall.
 
 Tag rate
 --------
@@ -915,7 +921,7 @@ flight. All beats in the FIFO are discarded, including any accepted in the edges
 ``rxN_ready`` fell. The segment in the pipeline is dropped without writing its context back,
 except for the closed context after a header digest failure, which also frees the connection's
 pool slot. Placement writes that it already sent stay in host memory. An ABORTED event is raised
-through a pending flag, so a full event queue never holds the reset. Segments wholly in the FIFO
+through a pending flag, so it does not wait for room in the event queue. Segments wholly in the FIFO
 behind the aborted one are discarded without an event.
 
 The segments that left the FIFO before the aborted one are finished as usual, and their
