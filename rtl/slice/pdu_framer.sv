@@ -1342,8 +1342,10 @@ module pdu_framer
 
   // A segment that ends with an iSCSI header's length fields writes its row before the
   // working state has added up the PDU's end, so the row takes the sum itself.
+  // A merging cut is never a fields cut, so its row takes the plain distance and the two sums
+  // stay apart.
   assign row_to_e = f_pending && f_protocol ? settle_to_e : f_to_e;
-  assign row_skip_to_e = c_merge ? row_to_e - 32'(c_merge_length) : row_to_e;
+  assign row_skip_to_e = c_merge ? f_to_e - 32'(c_merge_length) : row_to_e;
 
   // A header that is not held (a reserved shape) is skipped by its length instead. A PDU that
   // ended with its fields cut has no bytes left, so the row stands at the next PDU's start.
