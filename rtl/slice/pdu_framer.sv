@@ -1349,7 +1349,8 @@ module pdu_framer
 
   // A header that is not held (a reserved shape) is skipped by its length instead. A PDU that
   // ended with its fields cut has no bytes left, so the row stands at the next PDU's start.
-  assign row_header = !f_lv || (f_to_h != 12'd0 && f_held) || (c_merge && run_to_end) || (!f_pending && f_to_e == 32'd0);
+  assign row_header = !f_lv || (f_to_h != 12'd0 && f_held) || (c_merge && run_to_end) ||
+                      (!(f_pending && f_protocol) && f_to_e == 32'd0);
 
   always_comb begin
     row = '0;
