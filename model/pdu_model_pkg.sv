@@ -342,6 +342,28 @@ package pdu_model_pkg;
       other.run_bytes = run_bytes;
       return other;
     endfunction
+
+    // MAIN ROW FIELDS
+    // A PDU that is not placed skips to its end whatever section the framer still tracks for its digest.
+    function bit [2:0] row_section();
+      if (section == SEC_HEADER) return 3'd0;
+      if (section == SEC_SKIP || !placing) return 3'd5;
+      if (section == SEC_PAD) return kind == KIND_CTRL ? 3'd3 : 3'd1;
+      return kind == KIND_CTRL ? 3'd4 : 3'd2;
+    endfunction
+
+    // bytes left to the end of the PDU
+    function longint unsigned row_left();
+      longint unsigned digest;
+      digest = has_digest ? 4 : 0;
+      case (section)
+        SEC_HEADER:   return 0;
+        SEC_PAD:      return left + data_len + data_pad_len + digest;
+        SEC_DATA:     return left + data_pad_len + digest;
+        SEC_DATA_PAD: return left + digest;
+        default:      return left;
+      endcase
+    endfunction
   endclass
 
   // Control header that took a ring slot, where the slice may refuse it for a full ring instead. The results of
