@@ -1447,12 +1447,13 @@ module pdu_tb;
     ctx_wait_idle(slice);
   endtask
 
-  task automatic ctx_read(int slice, int conn, output bit [191:0] row);
+  task automatic ctx_read(int slice, int conn, output bit [191:0] row, input int words = 6);
     bit [31:0] data;
+    row = '0;
     reg_write(window(slice, WIN_CTX_CONN), conn);
     reg_write(window(slice, WIN_CTX_CMD), 3);
     ctx_wait_idle(slice);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < words; i++) begin
       reg_read(window(slice, WIN_CTX_READ0 + 4 * i), data);
       row[32*i +: 32] = data;
     end
@@ -1474,6 +1475,32 @@ module pdu_tb;
                             {state.data_digest, state.header_digest, state.protocol, 1'b1}));
     if (state.section == SEC_HEADER && state.header.size() == 0 && row[66:64] != 0)
       bench_error($sformatf("slice %0d conn %0d: context section %0d at a PDU start", slice, conn, row[66:64]));
+  endtask
+
+  // Main row against the model between two segments: expected sequence, section and bytes left, and the ring
+  // slot and byte position of a control PDU. A row at the first data byte may still show the gap's code.
+  task automatic expect_row(int slice, int conn, string rule);
+    bit [191:0]      row;
+    connection       state;
+    bit [2:0]        section;
+    longint unsigned left;
+    bit [20:0]       place;
+    bit              wrong;
+    ctx_read(slice, conn, row, 4);
+    state = models[slice].conns[conn];
+    section = state.row_section();
+    left = state.row_left();
+    place = {12'(state.ring_index % (1 << models[slice].ring_log2)), 9'(state.ring_count)};
+    wrong = row[31:0] != state.expected || row[88:67] != left[21:0];
+    if (row[66:64] != section && !(state.section == SEC_DATA && state.passed == 0 && row[66:64] == section - 3'd1))
+      wrong = 1;
+    if (section == 3'd5 && row[110:89] != 22'(left[31:22])) wrong = 1;
+    if ((section == 3'd3 || section == 3'd4) && row[109:89] != place) wrong = 1;
+    if (wrong)
+      bench_error($sformatf("%s: slice %0d conn %0d row reads exp=0x%08h sec=%0d left=%0d slot=%0d pos=%0d, expected exp=0x%08h sec=%0d left=%0d%s",
+                            rule, slice, conn, row[31:0], row[66:64], row[88:67], row[109:98], row[97:89],
+                            state.expected, section, left,
+                            section == 3'd3 || section == 3'd4 ? $sformatf(" slot=%0d pos=%0d", place[20:9], place[8:0]) : ""));
   endtask
 
   task automatic ring_setup(int slice, bit [63:0] base, int log2);
