@@ -2702,13 +2702,17 @@ module pdu_tb;
       begin
         errors_reserved(3);
         errors_framing(3);
+        ring_slot_after_cut(3, 0);
       end
       begin
         errors_tags(4);
         framing_term_req(4);
         framing_term_req_reserved(4);
       end
-      errors_limits(5);
+      begin
+        errors_limits(5);
+        ring_slot_after_cut(5, 2);
+      end
       errors_run_limit(6);
       begin
         errors_ring_size(7);
@@ -3879,6 +3883,67 @@ module pdu_tb;
       if (now_counted - counted != models[slice].counts[CNT_RESERVED] - modeled_count)
         bench_error($sformatf("%s: CNT_RESERVED of slice %0d rose by %0d for 15 PDUs, expected %0d", name, slice,
                               now_counted - counted, models[slice].counts[CNT_RESERVED] - modeled_count));
+    end
+  endtask
+
+  // B's control PDU takes the slot after A's CapsuleResp although its first segment ends with its header or inside
+  // the gap before its data, and A's next CapsuleResp comes between B's two segments. Each slice takes two of B's
+  // four digest settings, each with three of the four forms (the C2HTermReq with the data digest on). The host keeps
+  // every slot until B's CTRL event, so a write of B's data into A's slot is caught as such. A failed variant starts
+  // the slice over, and the next one opens its connections again.
+  task automatic ring_slot_after_cut(int slice, int first_digests);
+    random_source source;
+    directed_conn a;
+    directed_conn b [4];
+    int           lengths [3];
+    string        forms [4];
+    source = new(name_seed($sformatf("ring slot after cut %0d", first_digests)));
+    lengths = '{1, source.range(2, 149), 150};
+    forms = '{"CapsuleResp cut after its header", "CapsuleResp cut after its header before a gap",
+              "CapsuleResp cut inside the gap", "C2HTermReq cut after its header"};
+    for (int variant = 0; variant < 6; variant++) begin
+      string       rule;
+      byte_queue_t data;
+      int          digests;
+      int          form;
+      int          pad;
+      int          cut;
+      int          failures;
+      digests = first_digests + variant / 3;
+      form = variant % 3;
+      if (digests % 2 == 1 && form > 0) form++;
+      if (a == null) begin
+        open_case(source, slice, 130, 0, 0, 0, a);
+        for (int k = first_digests; k < first_digests + 2; k++)
+          open_case(source, slice, 131 + k, 0, 1'(k / 2), 1'(k % 2), b[k]);
+      end
+      data = pdu_builder::fill(source, lengths[(digests + variant) % 3]);
+      pad = form == 1 || form == 2 ? source.range(2, 8) : 0;
+      cut = form == 3 ? 24 : b[digests].header_size() + (form == 2 ? source.range(1, pad - 1) : 0);
+      rule = $sformatf("ring slot, %s, header digest %0d, data digest %0d, %0d data bytes", forms[form], digests / 2,
+                       digests % 2, data.size());
+      failures = errors + memory.errors;
+      for (int i = 0; i < 4000 && ring_released[slice] != models[slice].ring_prod; i++) @(posedge core_clk);
+      ring_slice_hold[slice] = 1;
+
+      void'(a.control_pdu(8'h05, 0));
+      send(a.take(a.left()));
+      if (form == 3) void'(b[digests].add(pdu_builder::nvme_term_req(source, data)));
+      else void'(b[digests].add(pdu_builder::nvme(source, 8'h05, 24, 1'(digests / 2), 1'(digests % 2), data, pad,
+                                                  16'(source.next()), source.next(), 0, 0)));
+      send(b[digests].take(cut));
+      void'(a.control_pdu(8'h05, 0));
+      send(a.take(a.left()));
+      wait_slice_events(slice, 2000, rule);
+      expect_row(slice, b[digests].conn, rule);
+
+      send(b[digests].take(b[digests].left()));
+      for (int i = 0; i < 1500 && !slice_quiet(slice); i += 8) core_wait(8);
+      ring_slice_hold[slice] = 0;
+      if (errors + memory.errors != failures || !slice_quiet(slice)) begin
+        slice_over(slice, rule);
+        a = null;
+      end
     end
   endtask
 
