@@ -3521,6 +3521,99 @@ module pdu_tb;
     retry_delay[slice] = 0;
   endtask
 
+  // A segment of exactly one 8-byte header holds no header at its end, so its spare slot is released at the
+  // write-back. Other connections hold all slots but one (new connections' split headers top them up where the slice
+  // holds fewer), and Y's first 3 header bytes after X's segment must find the last one free. Variant 0, a
+  // CapsuleResp of PLEN 40 with PDO 0, is skipped at once by its shape. The others are reserved for their HLEN of 8
+  // (type 0x03 with the header digest on, type 0x03 and 0x05 of PLEN 8, type 0x03 without the digest). A C2HData
+  // follows in X's next segment. A failed variant starts the slice over.
+  task automatic pool_short_header(int slice);
+    random_source source;
+    directed_conn held [POOL_SLOTS];
+    directed_conn x [2];
+    directed_conn y;
+    int           holders;
+    int           tags [2];
+    bit [31:0]    offsets [2];
+    bit [31:0]    counted;
+    int unsigned  modeled_count;
+    bit [7:0]     kinds [5];
+    int           plens [5];
+    source = new(name_seed("pool short header"));
+    kinds = '{8'h05, 8'h03, 8'h03, 8'h05, 8'h03};
+    plens = '{40, 8 + source.range(1, 60), 8, 8, 8 + source.range(1, 60)};
+    for (int variant = 0; variant < 5; variant++) begin
+      string     rule;
+      int        refused;
+      int        failures;
+      int        on;
+      if (y == null) begin
+        bit [31:0] seq;
+        seq = source.next();
+        reg_write(window(slice, WIN_CTX_SEQ), seq);
+        reg_write(window(slice, WIN_CTX_FLAGS), 0);
+        holders = POOL_SLOTS - 1 - models[slice].pool_used;
+        for (int k = 0; k < holders; k++) begin
+          reg_write(window(slice, WIN_CTX_CONN), 180 + k);
+          models[slice].open(180 + k, seq, 0, 0, 0);
+          reg_write(window(slice, WIN_CTX_CMD), 1);
+          ctx_wait_idle(slice);
+          held[k] = new(slice, 180 + k, 0, 0, 0, seq, source);
+          void'(held[k].control_pdu(8'h05, 0));
+          send(held[k].take(source.range(1, 20)));
+        end
+        for (int k = 0; k < 2; k++) begin
+          open_case(source, slice, 170 + k, 0, 1'(k), 0, x[k]);
+          case_tag(source, slice, 170 + k, 64'h1000, tags[k]);
+          offsets[k] = 0;
+        end
+        open_case(source, slice, 172, 0, 0, 0, y);
+        reg_read(window(slice, WIN_COUNTERS + 8'(4 * CNT_RESERVED)), counted);
+        modeled_count = models[slice].counts[CNT_RESERVED];
+      end
+      on = variant == 1 ? 1 : 0;
+      rule = $sformatf("pool after an 8-byte header ending its segment, type 0x%02h PLEN %0d, header digest %0d",
+                       kinds[variant], plens[variant], on);
+      failures = errors + memory.errors;
+      refused = refusal_count[slice];
+
+      void'(x[on].add(unframed_nvme(kinds[variant], 8, 0, plens[variant])));
+      void'(x[on].data_pdu(tags[on], offsets[on], 16));
+      offsets[on] += 16;
+      send(x[on].take(8));
+      wait_slice_quiet(slice, 2000, rule);
+      core_wait(40);
+      expect_row(slice, x[on].conn, rule);
+      void'(y.control_pdu(8'h05, 0));
+      send(y.take(3));
+      wait_slice_quiet(slice, 2000, rule);
+      core_wait(40);
+      if (refusal_count[slice] != refused)
+        bench_error($sformatf("%s: the first 3 header bytes of conn %0d were refused, so conn %0d kept a pool slot",
+                              rule, y.conn, x[on].conn));
+
+      if (errors + memory.errors == failures) begin
+        send(y.take(y.left()));
+        send(x[on].take(x[on].left()));
+        wait_slice_quiet(slice, 2000, rule);
+      end
+      if (errors + memory.errors != failures) begin
+        slice_over(slice, rule);
+        y = null;
+      end
+    end
+    if (y == null) return;
+    begin
+      bit [31:0] now_counted;
+      reg_read(window(slice, WIN_COUNTERS + 8'(4 * CNT_RESERVED)), now_counted);
+      if (now_counted - counted != models[slice].counts[CNT_RESERVED] - modeled_count)
+        bench_error($sformatf("pool after 8-byte headers: CNT_RESERVED of slice %0d rose by %0d, expected %0d", slice,
+                              now_counted - counted, models[slice].counts[CNT_RESERVED] - modeled_count));
+    end
+    for (int k = 0; k < holders; k++) send(held[k].take(held[k].left()));
+    wait_slice_quiet(slice, 4000, "held headers completed");
+  endtask
+
   task automatic test_pool();
     setup_rings(2);
     next_tag = 300;
@@ -6122,7 +6215,10 @@ module pdu_tb;
       stop_reopen(4);
       stop_long_skip(5);
       teardown_idle(6);
-      teardown_closed_drop(7);
+      begin
+        teardown_closed_drop(7);
+        pool_short_header(7);
+      end
     join
   endtask
 
