@@ -308,7 +308,7 @@ module pdu_tb;
   // BENCH MESSAGES
   function automatic void bench_error(string text);
     errors++;
-    if (errors <= 60) $display("BENCH ERROR %0.3f ns: %s", $realtime, text);
+    if (errors <= 100) $display("BENCH ERROR %0.3f ns: %s", $realtime, text);
     if (errors == 3000) begin
       $display("BENCH FAIL stopped after %0d errors in test %s", errors, test_name);
       $finish;
