@@ -48,12 +48,8 @@ global_route -start_incremental
 if {[info exists close_reachable]} {
   source $::env(TOOL_HOOKS)/timing_repair.tcl
 }
-set setup_repair_options {}
-if {[info exists keep_tree_in_repair] && $keep_tree_in_repair} {
-  source $::env(TOOL_HOOKS)/tree_kept.tcl
-}
 repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_timing -setup -setup_margin $setup_margin
 repair_hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

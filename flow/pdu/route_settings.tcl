@@ -15,14 +15,6 @@ set capacity_cuts {
 # their limit and placement setup at -822 ps.
 set crosstalk_repair 0
 
-# SETUP REPAIR
-# The trunk is planned by hand. Setup repair at global route on run 99's slice shifted clock
-# buffers to close near misses and then padded 630 ends for hold with 2,863 cells, before hold
-# repair added 3,675 more. With some 2,300 plain buffers among them at the rx ports and SRAM
-# inputs, the south port strip overfilled and detailed routing stopped at 664 violations there
-# (run 100).
-set keep_tree_in_repair 1
-
 # HOLD
 # As in the slice, where extracted wires read hold up to 15 ps worse than global routes
 # at the fast corner.
