@@ -31,7 +31,9 @@ set_load 4 [all_outputs] ;# fF
 # Delays count from the mean clock arrival at the registers. The budgets are the share of the period
 # left outside the slice:
 #  rx_, pl_     the top's port budget (1150 ps on rx, 355 ps on pl) plus 40 ps for the top's port
-#               buffer and the short wire to the slice edge
+#               buffer and the short wire to the slice edge; rx inputs may also come 80 ps before
+#               the slice's mean rx_clk arrival, since the top's rx data reach the pins about
+#               with the clock, and the hold cells then stand in the slice, not in the port strip
 #  ctx_, pool_  outputs 40% of the period (SRAM setup of 55 ps at 10% derate and the wire to the
 #               column fit well inside), with the SRAM hold of 55 ps kept at the slice edge;
 #               rdata is the SRAM read of 240 ps (218 ps at 10% derate) plus 40 ps of wire, less
@@ -45,6 +47,7 @@ set core_outside [at_mean_arrival core_clk]
 set rx_outside [at_mean_arrival rx_clk]
 
 set rx_budget [expr {1150 + 40}]
+set rx_early 80
 set pl_budget [expr {355 + 40}]
 set share_budget [expr {0.40 * $core_period}]
 set sram_lead 60
@@ -57,7 +60,7 @@ set tag_response_budget 470
 set rx_inputs [get_ports {rx_valid rx_data* rx_first rx_last rx_bytes* rx_conn* rx_seq*}]
 set rx_outputs [get_ports {rx_ready rx_refuse_*}]
 set_input_delay {*}$rx_outside -max $rx_budget $rx_inputs
-set_input_delay {*}$rx_outside -min 0 $rx_inputs
+set_input_delay {*}$rx_outside -min [expr {-$rx_early}] $rx_inputs
 set_output_delay {*}$rx_outside -max $rx_budget $rx_outputs
 set_output_delay {*}$rx_outside -min 0 $rx_outputs
 

@@ -18,13 +18,17 @@ gds = "build/pdu_slice/5_final.gds"
 
 # PORT BUDGETS
 # The slice's own budgets, derived in its functional constraints: the top's port budget plus 40 ps
-# on rx_ and pl_, 40% of the period for registers of the top, the SRAM read less the SRAM clock's
-# lead and the SRAM hold on ctx_ and pool_, and the tag table's path on tag_. In shift, 40% of the
-# scan period on every port.
+# on rx_ and pl_, with rx inputs 80 ps ahead of the mean clock for hold, 40% of the period for
+# registers of the top, the SRAM read less the SRAM clock's lead and the SRAM hold on ctx_ and pool_,
+# and the tag table's path on tag_. In shift, 40% of the scan period on every port.
 [[timing.port]]
-name = ["rx_valid", "rx_data", "rx_first", "rx_last", "rx_bytes", "rx_conn", "rx_seq", "rx_ready", "rx_refuse_*"]
+name = ["rx_valid", "rx_data", "rx_first", "rx_last", "rx_bytes", "rx_conn", "rx_seq"]
 modes = ["func"]
-input_ns = [0.0, 1.19]
+input_ns = [-0.08, 1.19]
+
+[[timing.port]]
+name = ["rx_ready", "rx_refuse_*"]
+modes = ["func"]
 output_ns = [0.0, 1.19]
 
 [[timing.port]]
