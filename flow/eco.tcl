@@ -337,6 +337,41 @@ if {[sta::worst_slack -min] < $eco_hold_margin} {
   repair_hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 }
 
+# HOLD CELLS ON LATE PATHS
+# A level may give the hold cells on paths that still miss the setup margin a lower threshold
+# voltage (hold_vt_swap and hold_vt_margin in its route settings), while every hold check behind
+# the cell keeps that margin. A faster cell of the same size gains more at the slow corner than
+# it loses at the fast one, and needs no new wires.
+if {[info exists hold_vt_swap] && $hold_vt_swap} {
+  set swapped 0
+  foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_setup_margin -sort_by_slack] {
+    foreach pin [[$path path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![string match hold* [$inst getName]] || ![regsub {_R$} [$master getName] {_L} fast_name]} {
+        continue
+      }
+      set fast_master [[ord::get_db] findMaster $fast_name]
+      if {$fast_master eq "NULL"} {
+        continue
+      }
+      set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+      $inst swapMaster $fast_master
+      if {[get_property $output slack_min] < $hold_vt_margin} {
+        $inst swapMaster $master
+      } else {
+        incr swapped
+      }
+    }
+  }
+  puts "eco: $swapped hold cells on paths under the setup margin made LVT"
+}
+
 # HOLD AT BLOCK INPUTS
 # A level may pad the input pins of its hardened blocks that hold repair leaves under the
 # margin (block_input_hold_cell, block_input_hold_limit and block_input_setup_room in its

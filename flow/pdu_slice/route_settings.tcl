@@ -34,3 +34,10 @@ set eco_hold_margin 12
 # every hold check behind it keeps the ECO's own margin without it.
 set trim_hold_cells 1
 set trim_hold_margin $eco_hold_margin
+
+# The tag answer's inputs have a window of about 6 ps at sign-off, between setup at the slow
+# corner and hold in shift mode at the fast one. The ECO's hold cells on them left setup 1.2 ps
+# short at sign-off (run 107). Hold cells on paths under the setup margin become LVT where the
+# hold checks behind them keep 8 ps in the flow's timing, some 2 ps at sign-off.
+set hold_vt_swap 1
+set hold_vt_margin 8
