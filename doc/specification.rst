@@ -1166,7 +1166,9 @@ overflow in the channels since (run 15).
 A south lane's pl ports lie on the north edge over the whole tile, on tracks clear of the north
 lane's pins, each above its relay's port buffer. The north port strip holds the four relays and
 the port buffers, and its height is derived in the floorplan script from the largest relay's
-area (about 8 um). Stacked SRAMs stand two M4 tracks (96 nm) apart, because the wide M4
+area (about 8 um). The south port strip holds only the rx port buffers. The top's rx data reach
+a slice's pins about with its clock, so each slice takes its rx inputs up to 80 ps before its own
+mean rx_clk arrival and keeps the hold cells that they need behind its pins. Stacked SRAMs stand two M4 tracks (96 nm) apart, because the wide M4
 obstruction of each macro needs 72 nm to the next one. The center column is widened until the
 last M5 supply strap pair ends at least 1 um inside the east edge, clear of the ``ev_`` and
 ``s_axi_`` pins.
