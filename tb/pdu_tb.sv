@@ -3480,12 +3480,7 @@ module pdu_tb;
     seq = source.next();
     reg_write(window(slice, WIN_CTX_SEQ), seq);
     for (int k = 0; k < 64; k++) begin
-      reg_write(window(slice, WIN_CTX_CONN), 100 + k);
-      models[slice].open(100 + k, seq, 0, 0, 0);
-      reg_write(window(slice, WIN_CTX_CMD), 1);
-      ctx_wait_idle(slice);
-      held[k] = new(slice, 100 + k, 0, 0, 0, seq, source);
-      void'(held[k].control_pdu(8'h05, 0));
+      open_holder(slice, 100 + k, seq, source, held[k]);
       send(held[k].take(10));
     end
     wait_slice_events(slice, 4000, rule);
@@ -3521,6 +3516,17 @@ module pdu_tb;
     retry_delay[slice] = 0;
   endtask
 
+  // A connection without digests whose sequence and flags the caller has already written, with a
+  // CapsuleResp queued to hold a pool slot with its first bytes.
+  task automatic open_holder(int slice, int conn, bit [31:0] seq, random_source source, output directed_conn held);
+    reg_write(window(slice, WIN_CTX_CONN), conn);
+    models[slice].open(conn, seq, 0, 0, 0);
+    reg_write(window(slice, WIN_CTX_CMD), 1);
+    ctx_wait_idle(slice);
+    held = new(slice, conn, 0, 0, 0, seq, source);
+    void'(held.control_pdu(8'h05, 0));
+  endtask
+
   // A segment of exactly one 8-byte header holds no header at its end, so its spare slot is released at the
   // write-back. Other connections hold all slots but one (new connections' split headers top them up where the slice
   // holds fewer), and Y's first 3 header bytes after X's segment must find the last one free. Variant 0, a
@@ -3554,12 +3560,7 @@ module pdu_tb;
         reg_write(window(slice, WIN_CTX_FLAGS), 0);
         holders = POOL_SLOTS - 1 - models[slice].pool_used;
         for (int k = 0; k < holders; k++) begin
-          reg_write(window(slice, WIN_CTX_CONN), 180 + k);
-          models[slice].open(180 + k, seq, 0, 0, 0);
-          reg_write(window(slice, WIN_CTX_CMD), 1);
-          ctx_wait_idle(slice);
-          held[k] = new(slice, 180 + k, 0, 0, 0, seq, source);
-          void'(held[k].control_pdu(8'h05, 0));
+          open_holder(slice, 180 + k, seq, source, held[k]);
           send(held[k].take(source.range(1, 20)));
         end
         for (int k = 0; k < 2; k++) begin
