@@ -3547,7 +3547,10 @@ module pdu_tb;
     int           plens [5];
     source = new(name_seed("pool short header"));
     kinds = '{8'h05, 8'h03, 8'h03, 8'h05, 8'h03};
-    plens = '{40, 8 + source.range(1, 60), 8, 8, 8 + source.range(1, 60)};
+    // element by element: Verilator takes a method call inside an assignment pattern as 0
+    plens = '{40, 0, 8, 8, 0};
+    plens[1] = 8 + source.range(1, 60);
+    plens[4] = 8 + source.range(1, 60);
     for (int variant = 0; variant < 5; variant++) begin
       string     rule;
       int        refused;
@@ -3992,7 +3995,8 @@ module pdu_tb;
     int           lengths [3];
     string        forms [4];
     source = new(name_seed($sformatf("ring slot after cut %0d", first_digests)));
-    lengths = '{1, source.range(2, 149), 150};
+    lengths = '{1, 0, 150};
+    lengths[1] = source.range(2, 149);
     forms = '{"CapsuleResp cut after its header", "CapsuleResp cut after its header before a gap",
               "CapsuleResp cut inside the gap", "C2HTermReq cut after its header"};
     for (int variant = 0; variant < 6; variant++) begin
