@@ -185,6 +185,33 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
                                              (so)       (so)       (so)
 97     2a0d243   pdu        mutants,         -          -          -         -            -     27/30, 15/20; 100% lines,  r18_ring_pool_refusals
                             coverage                                                            99.4% branches
+98     e6c9dad   pdu_slice  clock tree       -53.9      -4.709     -         -            -     78,410 synthesized         r19_ring_slot_short_headers
+                            (stopped)
+99     f4100a7   pdu_slice  final (GDS)      -3.05      -0.004     +8.1      -            0     100,417 cells              r19_ring_slot_short_headers
+100    f4100a7   pdu        detailed route   -          -          -         0            664   -                          r19_ring_slot_short_headers
+                            (stopped)
+101    f4100a7   pdu_slice  sign-off slack   -3.2 (so)  -0.003     +3.1 (so) -            -     29 of 30 items             r19_ring_slot_short_headers
+102    31f55ab   pdu        detailed route   -          -          -         0            392   -                          r19_ring_slot_short_headers
+                            (stopped)
+103    f4100a7   pdu_slice  sign-off clocks  -          -          -         -            -     -                          r19_ring_slot_short_headers
+                            (stopped)
+104    e7dfa14   pdu_slice  clock tree       -          -          -         -            -     -                          r19_ring_slot_short_headers
+                            (stopped)
+105    9ed4962   pdu_slice  final (GDS)      -1.36      -0.003     +10.0     -            0     102,232 cells              r19_ring_slot_short_headers
+106    9ed4962   pdu        final (GDS)      -47.9      -0.690     -28.3     0            0     49,680 cells               r19_ring_slot_short_headers
+107    9ed4962   pdu_slice  sign-off slack,  -1.2 (so)  -0.002     +5.3 (so) -            -     29 of 30; clocks 13 of 13  r19_ring_slot_short_headers
+                            clocks           (so)
+108    7dd813d   pdu_slice  final (GDS)      +2.23      0          +10.4     -            0     102,232 cells, 10.4% SLVT  r19_ring_slot_short_headers
+109    7dd813d   pdu_slice  sign-off slack   +3.1 (so)  0          +5.4 (so) -            -     30 of 30 items             r19_ring_slot_short_headers
+110    7dd813d   pdu        final (GDS)      -52.4      -0.918     -21.2     0            0     48,477 cells, 2.1% SLVT    r19_ring_slot_short_headers
+111    54e22f3   both       CI (stopped)     -          -          -         -            -     bench 22 of 23 items       r19_ring_slot_short_headers
+112    7dd813d   pdu        sign-off slack   -58.7      -0.465     -32.2     -            -     29 of 36 items             r19_ring_slot_short_headers
+                                             (so)       (so)       (so)
+113    7dd813d   pdu_slice  sign-off items   -          -          -         -            -     5 checks pass              r19_ring_slot_short_headers
+114    7dd813d   pdu        sign-off         -          -          -         -            -     slew over at 118 pins      r19_ring_slot_short_headers
+                            electrical
+115    b46395c   both       CI               -          -          -         -            -     14 of 14 steps, 86 min     r19_ring_slot_short_headers
+116    7dd813d   pdu        sign-off clocks  -          -          -         -            -     12 of 13 items             r19_ring_slot_short_headers
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 57, slice), written by the
@@ -364,11 +391,19 @@ on run 92's trial slice, stopped at global route. Run 96 is CI's clean build of 
 Its 13 other steps pass in 142 minutes; its mutant step failed on a folder that a stopped earlier
 try had left (``r18_ring_pool_refusals.rst``), and run 97 is that step alone on the same clone.
 
+Runs 98 to 116 lay out the slice and the top after the ring slot and 8-byte header fixes, at eight
+threads (``r19_ring_slot_short_headers.rst``). Runs 98, 100, 102 and 104 were stopped, and run 103
+(sign-off's clocks item on run 99) was stopped once run 99 was replaced. Run 108 is the ECO stage
+again on run 105's routed database. Run 111, CI's clean build of commit 54e22f3, was stopped
+after sign-off's bench item failed in Verilator, which took a method call inside an
+assignment pattern of the ring slot case as 0; run 115 is CI's clean build of commit b46395c.
+
 Run 86 is CI's clean build of commit 499c41f at four threads (the router at eight), 125 minutes:
 all 14 steps pass, with the top's sign-off slack open as listed. Its layouts repeat runs 79 and
 82 and its top's slack check repeats run 83. The bench's build took 64 minutes of it.
 
-Layout pictures: ``pdu_final_run94.png`` (routed top, run 94), ``pdu_slice_final_run91.png``
+Layout pictures: ``pdu_final_run110.png`` (routed top, run 110), ``pdu_slice_final_run108.png``
+(routed slice, run 108), ``pdu_final_run94.png`` (routed top, run 94), ``pdu_slice_final_run91.png``
 (routed slice, run 91), ``pdu_final_run82.png`` (routed top, run 82), ``pdu_slice_final_run79.png``
 (routed slice, run 79), ``pdu_final_run71.png`` (routed top, run 71), ``pdu_final_run68.png`` (routed
 top, run 68), ``pdu_final_run55.png`` (routed top, run 55), ``pdu_slice_final_run49.png``
