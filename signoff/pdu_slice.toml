@@ -111,6 +111,11 @@ from = ["u_ingress.refuse_toggle*"]
 reason = "The refusal toggle crosses into rx_clk through two flops and is cleared only while the rx side is held, which then waits for the cleared toggle, so its order against the hold request does not matter."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.refuse_drop*"]
+reason = "The core reset's drop flag crosses into rx_clk through two flops. It rises in the cycle that the core side's hold request falls, which holds the rx side at once through its asynchronous reset, and that hold lasts until the flag has arrived. While the flag is high the rx side only keeps its acknowledge cleared and sends nothing, so its order against the toggle can delay a refusal but never loses or repeats one."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ingress.refuse_hold_*"]
 reason = "The refusal fields are held still on the core side until the synchronized toggle has been acknowledged."
