@@ -1,6 +1,10 @@
 include = "signoff/pdu_slice.limits.toml"
 design = "designs/pdu_slice.json"
 
+# Compiling the gate-level bench for the power and IR activity had not ended after the standard
+# 60 minutes while the bench, mutant and coverage builds shared the machine.
+patience = 3
+
 # MODES
 [[mode]]
 name = "func"
