@@ -117,7 +117,7 @@ reason = "The refusal toggle crosses into rx_clk through two flops and is cleare
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.refuse_drop*"]
-reason = "The core reset's drop flag crosses into rx_clk through two flops. It rises in the cycle that the core side's hold request falls, which holds the rx side at once through its asynchronous reset, and that hold lasts until the flag has arrived. While the flag is high the rx side only keeps its acknowledge cleared and sends nothing, so its order against the toggle can delay a refusal but never loses or repeats one."
+reason = "The core reset's drop flag crosses into rx_clk through two flops. It rises in the cycle that the core side asserts its hold request (core_request_n low), which holds the rx side at once through its asynchronous reset. The request stays asserted for the whole core reset (at least 20 core cycles, over five rx_clk cycles) and its release crosses back through two more flops, so the flag has arrived before the hold can end. While the flag is high the rx side only keeps its acknowledge cleared and sends nothing, so its order against the toggle can delay a refusal but never loses or repeats one."
 
 [[crossing]]
 scheme = "qualified"
