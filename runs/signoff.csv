@@ -7,16 +7,16 @@ pdu_slice,bench_idle_start_ns,3592
 pdu_slice,bench_line_rate_pct,100
 pdu_slice,bench_small_control_rate_pct,67
 pdu_slice,bench_small_data_rate_pct,90
-pdu_slice,cell_area_um2,14173.4
+pdu_slice,cell_area_um2,14755.3
 pdu_slice,core_area_um2,19653.6
 pdu_slice,die_area_um2,19750.2
-pdu_slice,excepted_endpoints,1020
+pdu_slice,excepted_endpoints,1022
 pdu_slice,exceptions,14
-pdu_slice,hold_slack_ns,0.002089
+pdu_slice,hold_slack_ns,0.005377
 pdu_slice,max_delays_ns,1.0635
 pdu_slice,period_ns,0.709
-pdu_slice,power_mw,19.3915
-pdu_slice,setup_slack_ns,0.001255
-pdu_slice,synth_cells,78085
-pdu_slice,timed_endpoints,81000
-pdu_slice,wire_length_um,638651
+pdu_slice,power_mw,17.9943
+pdu_slice,setup_slack_ns,0.003073
+pdu_slice,synth_cells,80908
+pdu_slice,timed_endpoints,82316
+pdu_slice,wire_length_um,659535
