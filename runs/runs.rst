@@ -212,10 +212,19 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
                             electrical
 115    b46395c   both       CI               -          -          -         -            -     14 of 14 steps, 86 min     r19_ring_slot_short_headers
 116    7dd813d   pdu        sign-off clocks  -          -          -         -            -     12 of 13 items             r19_ring_slot_short_headers
+117    59d1740   pdu_slice  final (GDS)      +2.23      0          +10.4     -            0     102,232 cells, 10.4% SLVT  r20_slice_whole_signoff
+118    2782af0   pdu_slice  sign-off         -          -          -         -            -     9 of 9 items               r20_slice_whole_signoff
+                            crossings
+119    2782af0   pdu_slice  sign-off, whole  +3.1 (so)  0          +5.4 (so) -            -     24 checks pass; gatesim,   r20_slice_whole_signoff
+                                                                                                power, ir fail
+120    59d1740   pdu        final (GDS)      -52.4      -0.918     -21.2     0            0     48,477 cells, 2.1% SLVT    r20_slice_whole_signoff
+121    fdba799   pdu_slice  sign-off power,  -          -          -         -            -     17.99 mW; drop 0.16%       r20_slice_whole_signoff
+                            ir
+122    fdba799   pdu_slice  sign-off gatesim -          -          -         -            -     not finished at landing    r20_slice_whole_signoff
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
-``signoff.csv`` holds the figures of the last whole sign-off run (run 57, slice), written by the
-sign-off command itself.
+``signoff.csv`` holds the slice's figures of its last whole sign-off run (run 119), with the
+power figure from run 121, written by the sign-off command itself.
 
 Runs 50 to 55 are described in ``r15_top_scan_order_hold_trim.rst``. Run 56 is a clean clone of
 commit 584ca1d through ``.ci/run``, with an empty HOME: all 14 steps pass and none stands open,
@@ -397,6 +406,11 @@ threads (``r19_ring_slot_short_headers.rst``). Runs 98, 100, 102 and 104 were st
 again on run 105's routed database. Run 111, CI's clean build of commit 54e22f3, was stopped
 after sign-off's bench item failed in Verilator, which took a method call inside an
 assignment pattern of the ring slot case as 0; run 115 is CI's clean build of commit b46395c.
+
+Runs 117 to 123 are the slice's whole sign-off run and its record (``r20_slice_whole_signoff.rst``).
+Runs 117 and 120 are both levels built again on a new machine at eight threads, and repeat runs
+108 and 110 exactly. Run 119 failed the gate-level, power and IR checks on time-outs; runs 121
+and 122 are those checks alone with the time-outs tripled.
 
 Run 86 is CI's clean build of commit 499c41f at four threads (the router at eight), 125 minutes:
 all 14 steps pass, with the top's sign-off slack open as listed. Its layouts repeat runs 79 and
