@@ -82,12 +82,20 @@ activity bench compiled in about 100 minutes and both items pass:
    N/A   record       1 figures were written to runs/signoff.csv, not compared
 
 The record now holds power_mw 17.9943, the figure that the failing ``make signoff`` had read.
-Run 122 is the gate-level item alone with patience 3. Its two netlists were still compiling when
-these records were committed, so the final netlist's twelve tests are not shown passing here.
+Run 122 is the gate-level item alone with patience 3. Its netlists compiled in about 80 minutes.
+It had not finished when these records were committed, and the session's end stopped it. By
+then all 48 runs of the twelve tests had passed on the synthesized netlist, and on the final
+netlist ``basic``, ``errors`` and ``ooo`` had passed on all four seeds (12 runs of 14 to 16
+minutes each, so the 20 minutes of run 119 were too short only while the machine was shared).
+``pool`` and ``latency`` were running, and the other seven tests had not started. The final
+netlist's tests are therefore not all shown passing here.
 
-Run 123 is CI's clean build of commit fdba799.
-
-RESULTS_123
+Run 123 is CI's clean build of commit fdba799, with an empty HOME, while runs 121 and 122
+shared the machine. All 14 steps pass in 142 minutes (86 in run 115 on the earlier machine). It
+repeats runs 117 and 120, the slice's slack check (30 of 30) and the top's (setup -58.7 ps, hold
+-32.2 ps, as run 112). Sign-off's bench item passes 23 of 23 with the runs at 90 s (45 s in run
+115), the top's mutant draw catches 27 of 30 and 15 of 20 with the same eight survivors, and
+coverage reads 100% of lines and 99.7% of branches.
 
 Not run here: the top's whole sign-off run, ``make signoff`` in one piece, and ``make
 handoff``.

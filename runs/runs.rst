@@ -220,7 +220,9 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
 120    59d1740   pdu        final (GDS)      -52.4      -0.918     -21.2     0            0     48,477 cells, 2.1% SLVT    r20_slice_whole_signoff
 121    fdba799   pdu_slice  sign-off power,  -          -          -         -            -     17.99 mW; drop 0.16%       r20_slice_whole_signoff
                             ir
-122    fdba799   pdu_slice  sign-off gatesim -          -          -         -            -     not finished at landing    r20_slice_whole_signoff
+122    fdba799   pdu_slice  sign-off gatesim -          -          -         -            -     synth 12 of 12 tests;      r20_slice_whole_signoff
+                            (stopped)                                                           final 3 of 12 by then
+123    fdba799   both       CI               -          -          -         -            -     14 of 14 steps, 142 min    r20_slice_whole_signoff
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the slice's figures of its last whole sign-off run (run 119), with the
