@@ -1,4 +1,4 @@
-Runs 117 to 123: the slice's whole sign-off run, its refusal drop crossing and its record
+Runs 117 to 126: the slice's whole sign-off run, its refusal drop crossing and its record
 =========================================================================================
 
 ``make signoff`` from a clean checkout of commit 59d1740 failed the slice on two items that
@@ -87,8 +87,7 @@ It had not finished when these records were committed, and the session's end sto
 then all 48 runs of the twelve tests had passed on the synthesized netlist, and on the final
 netlist ``basic``, ``errors`` and ``ooo`` had passed on all four seeds (12 runs of 14 to 16
 minutes each, so the 20 minutes of run 119 were too short only while the machine was shared).
-``pool`` and ``latency`` were running, and the other seven tests had not started. The final
-netlist's tests are therefore not all shown passing here.
+``pool`` and ``latency`` were running, and the other seven tests had not started.
 
 Run 123 is CI's clean build of commit fdba799, with an empty HOME, while runs 121 and 122
 shared the machine. All 14 steps pass in 142 minutes (86 in run 115 on the earlier machine). It
@@ -96,6 +95,40 @@ repeats runs 117 and 120, the slice's slack check (30 of 30) and the top's (setu
 -32.2 ps, as run 112). Sign-off's bench item passes 23 of 23 with the runs at 90 s (45 s in run
 115), the top's mutant draw catches 27 of 30 and 15 of 20 with the same eight survivors, and
 coverage reads 100% of lines and 99.7% of branches.
+
+Whole run with the record
+-------------------------
+
+The machine was replaced again before these commits landed. Run 124 builds the slice again at
+eight threads from commit 6b92bd7 into a new build folder, and repeats run 108 exactly (+2.23 /
++10.44 ps in the flow, 102,232 cells). Run 125 is the slice's whole sign-off run on it, without
+``--record``, so that the record item compares every figure with ``runs/signoff.csv``. It ran at
+eight cores for 186 minutes, the first 148 beside CI's clean build (run 126), and gives the
+slice's first ``SIGNOFF PASS``:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed, 518 s
+   PASS  slack        30 of 30 items passed, 785 s
+   PASS  clocks       13 of 13 items passed, 5848 s
+   PASS  power        4 of 4 items passed, 9244 s
+   PASS  ir           2 of 2 items passed, 10489 s
+   PASS  gatesim      24 of 24 items passed, 10878 s
+   PASS  mutants      2 of 2 items passed, 11165 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pdu_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Every gate-level test passes from all four start states on both netlists (24 of 24 items). The
+record item reads each of its 23 figures as recorded, among them cell area 14,755 um2, excepted
+endpoints 1,022 and power 17.994 mW. The other figures repeat runs 119 and 121: setup +3.07 ps and
+hold +5.38 ps, port registers within 24.8 ps of the mean core_clk arrival (35.45 ps allowed),
+static drop 0.158% on VDD and 0.161% on VSS, coverage 100% of lines and 99.6% of branches, and
+the mutant draw 26 of 30 and 18 of 20 with the same six survivors (19, 21, 26 and 29 in all, 98
+and 101 in control).
+
+Run 126 is CI's clean build of commit 6b92bd7 with an empty HOME, beside run 125. All 14 steps
+pass in 148 minutes, with the same layouts and slack checks as run 123 (top setup -58.7 ps, hold
+-32.2 ps) and sign-off's bench item at 23 of 23 with its runs at 71 s.
 
 Not run here: the top's whole sign-off run, ``make signoff`` in one piece, and ``make
 handoff``.

@@ -223,10 +223,13 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
 122    fdba799   pdu_slice  sign-off gatesim -          -          -         -            -     synth 12 of 12 tests;      r20_slice_whole_signoff
                             (stopped)                                                           final 3 of 12 by then
 123    fdba799   both       CI               -          -          -         -            -     14 of 14 steps, 142 min    r20_slice_whole_signoff
+124    6b92bd7   pdu_slice  final (GDS)      +2.23      0          +10.4     -            0     102,232 cells, 10.4% SLVT  r20_slice_whole_signoff
+125    6b92bd7   pdu_slice  sign-off, whole  +3.1 (so)  0          +5.4 (so) -            -     SIGNOFF PASS, 28 checks    r20_slice_whole_signoff
+126    6b92bd7   both       CI               -          -          -         -            -     14 of 14 steps, 148 min    r20_slice_whole_signoff
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
-``signoff.csv`` holds the slice's figures of its last whole sign-off run (run 119), with the
-power figure from run 121, written by the sign-off command itself.
+``signoff.csv`` holds the slice's figures, written by the sign-off command itself from its whole
+run 119 and, for power, from run 121. Run 125's record item reads every one of them as measured.
 
 Runs 50 to 55 are described in ``r15_top_scan_order_hold_trim.rst``. Run 56 is a clean clone of
 commit 584ca1d through ``.ci/run``, with an empty HOME: all 14 steps pass and none stands open,
@@ -409,10 +412,12 @@ again on run 105's routed database. Run 111, CI's clean build of commit 54e22f3,
 after sign-off's bench item failed in Verilator, which took a method call inside an
 assignment pattern of the ring slot case as 0; run 115 is CI's clean build of commit b46395c.
 
-Runs 117 to 123 are the slice's whole sign-off run and its record (``r20_slice_whole_signoff.rst``).
+Runs 117 to 126 are the slice's whole sign-off run and its record (``r20_slice_whole_signoff.rst``).
 Runs 117 and 120 are both levels built again on a new machine at eight threads, and repeat runs
 108 and 110 exactly. Run 119 failed the gate-level, power and IR checks on time-outs; runs 121
-and 122 are those checks alone with the time-outs tripled.
+and 122 are those checks alone with the time-outs tripled. Run 124 builds the slice again on
+another new machine, run 125 is its whole sign-off run, which passes, and run 126 is CI's clean
+build of commit 6b92bd7.
 
 Run 86 is CI's clean build of commit 499c41f at four threads (the router at eight), 125 minutes:
 all 14 steps pass, with the top's sign-off slack open as listed. Its layouts repeat runs 79 and
