@@ -95,6 +95,9 @@ module pdu_context
   input  logic                    cmd_drained,   // output buffer holds no write
   output logic                    cmd_done,
   output logic [191:0]            cmd_row,
+  output logic                    cmd_cut,       // with cmd_done: the rewrite cut a waiting control PDU
+  output logic [11:0]             cmd_cut_slot,
+  output logic                    cmd_cut_protocol,
 
   output logic                    busy,
   output logic                    segments_busy   // a segment is read or in flight
@@ -255,6 +258,7 @@ module pdu_context
   logic       cmd_idle;
   logic       cmd_read_q1;
   logic       cmd_read_q2;
+  logic       cmd_write;     // an open or close writes the row that it has read
 
   assign cmd_idle = flight_count == 4'd0 && !wb_any && !r_valid && cmd_drained;
 
@@ -387,8 +391,8 @@ module pdu_context
       ctx_ce <= 1'b0;
       ctx_we <= 1'b0;
     end else begin
-      ctx_ce <= do_sweep || do_cmd || do_drain || do_read;
-      ctx_we <= do_sweep || do_drain || (do_cmd && cmd_op != 2'd3);
+      ctx_ce <= do_sweep || do_cmd || cmd_write || do_drain || do_read;
+      ctx_we <= do_sweep || do_drain || cmd_write;
     end
   end
 
@@ -407,7 +411,7 @@ module pdu_context
   always_ff @(posedge clk) begin
     if (do_sweep)
       ctx_addr <= sweep_addr;
-    else if (do_cmd)
+    else if (do_cmd || cmd_write)
       ctx_addr <= cmd_conn;
     else if (do_drain)
       ctx_addr <= wb_conn[wb_drain_index];
@@ -700,7 +704,7 @@ module pdu_context
           slot_owned[slot] <= 1'b0;
         if (kill_valid && slot_conn[slot] == kill_conn)
           slot_owned[slot] <= 1'b0;
-        if (do_cmd && cmd_op != 2'd3 && slot_conn[slot] == cmd_conn)
+        if (cmd_write && slot_conn[slot] == cmd_conn)
           slot_owned[slot] <= 1'b0;
       end
       if (commit_valid && commit_own)
@@ -722,6 +726,9 @@ module pdu_context
   end
 
   // HOST COMMANDS
+  // Every command reads the row first. An open or close then writes it in the cycle after the
+  // row has arrived, and reports a control PDU that held a slot in it as cut. Nothing else
+  // takes the port meanwhile, because the head stays closed and the write buffer empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_active <= 1'b0;
@@ -729,27 +736,42 @@ module pdu_context
       cmd_done <= 1'b0;
       cmd_read_q1 <= 1'b0;
       cmd_read_q2 <= 1'b0;
+      cmd_write <= 1'b0;
+      cmd_cut <= 1'b0;
     end else begin
       cmd_done <= 1'b0;
-      cmd_read_q1 <= do_cmd && cmd_op == 2'd3;
+      cmd_write <= 1'b0;
+      cmd_cut <= 1'b0;
+      cmd_read_q1 <= do_cmd;
       cmd_read_q2 <= cmd_read_q1;
       if (cmd_valid && !cmd_active && !cmd_done)
         cmd_active <= 1'b1;
-      if (do_cmd && cmd_op == 2'd3)
+      if (do_cmd)
         cmd_read_wait <= 1'b1;
-      if (do_cmd && cmd_op != 2'd3) begin
-        cmd_active <= 1'b0;
-        cmd_done <= 1'b1;
-      end
-      if (cmd_read_wait && cmd_read_q2) begin
+      if (cmd_read_wait && cmd_read_q2 && cmd_op == 2'd3) begin
         cmd_read_wait <= 1'b0;
         cmd_active <= 1'b0;
         cmd_done <= 1'b1;
       end
+      if (cmd_read_q2 && cmd_op != 2'd3)
+        cmd_write <= 1'b1;
+      if (cmd_write) begin
+        cmd_read_wait <= 1'b0;
+        cmd_active <= 1'b0;
+        cmd_done <= 1'b1;
+        cmd_cut <= cmd_row[CTX_OPEN] && (cmd_row[CTX_SECTION +: 3] == SEC_GAP_CTRL || cmd_row[CTX_SECTION +: 3] == SEC_CTRL);
+      end
     end
   end
 
-  // The row of a host read arrives two cycles after the command takes the port.
+  always_ff @(posedge clk) begin
+    if (cmd_write) begin
+      cmd_cut_slot <= cmd_row[CTX_OFFSET + 9 +: 12];
+      cmd_cut_protocol <= cmd_row[CTX_PROTOCOL];
+    end
+  end
+
+  // The row arrives two cycles after the command takes the port.
   always_ff @(posedge clk) begin
     if (cmd_read_q2)
       cmd_row <= ctx_rdata;

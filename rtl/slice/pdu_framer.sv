@@ -161,6 +161,8 @@ module pdu_framer
   logic         f_ring_room;     // the ring has a slot for a header ending now
   logic         f_ring_waiting;  // some control PDU with a slot waits for a later segment
   logic         f_waiting_start; // the segment began inside a control PDU with a slot
+  logic [8:0]   f_start_left;    // and that PDU's bytes from the segment's first byte
+  logic         f_claimed;       // the control PDU in progress took its slot in this segment
 
   // CUT POSITION
   logic       first_cut;
@@ -1048,8 +1050,9 @@ module pdu_framer
   // WAITING CONTROL PDUS
   // A connection is marked while its last framed segment ended inside a control PDU that
   // has a slot. The mark follows the context, so an aborted segment puts its connection's
-  // mark back, and a teardown or a host command that rewrites the context clears it. The
-  // two never meet in one cycle, because a command acts only with no segment in flight.
+  // mark back only while the PDU that waited at its start is still in progress, and a
+  // teardown or a host command that rewrites the context clears it. The two never meet in
+  // one cycle, because a command acts only with no segment in flight.
   // The flag trails the marks by a cycle. A header end sees every mark of the cuts before
   // it, because it comes at least two cuts after the end of the PDU before it, and a segment
   // of another connection lands its context before its first cut.
@@ -1067,7 +1070,7 @@ module pdu_framer
                            !pdu_ends && !ring_refuse;
   assign mark_write = abort_active || (cut_valid && processing && (segment_ends || pdu_ends));
   assign mark_conn = abort_active ? f_seg_conn : a_conn;
-  assign mark_value = abort_active ? f_waiting_start : segment_ends && ring_open_after;
+  assign mark_value = abort_active ? f_waiting_start && f_first_pdu : segment_ends && ring_open_after;
   assign mark_clear = kill_valid || cmd_rewrite;
   assign clear_conn = kill_valid ? kill_conn : cmd_conn;
 
@@ -1087,8 +1090,17 @@ module pdu_framer
   end
 
   always_ff @(posedge clk) begin
-    if (advance && first_cut)
+    if (advance && first_cut) begin
       f_waiting_start <= ring_open_now;
+      f_start_left <= f_to_e[8:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      f_claimed <= 1'b0;
+    else if (cut_valid)
+      f_claimed <= ((f_claimed && !first_cut) || (ring_claim && !ring_refuse)) && !pdu_ends && !tail_refuse;
   end
 
   // TAG PREFETCH
@@ -1111,13 +1123,40 @@ module pdu_framer
   end
 
   // ABORT
+  // An abort that cut a control PDU with a slot of its own, or that completed the PDU that
+  // waited at the segment's start, sends one more record down the pipeline behind the
+  // segment's cuts. The output stage raises the cut slot's event from it after the PDU's
+  // writes, and the record with a completed PDU writes back the row that the segment found
+  // with that PDU skipped, so the second delivery writes nothing to its slot. That record
+  // retires the segment in place of the abort.
+  logic abort_restore;
+  logic abort_cut;
+  logic f_marker;          // abort record still to enter the record stages
+  logic f_marker_restore;
+  logic f_marker_cut;
+
+  assign abort_restore = f_waiting_start && !f_first_pdu;
+  assign abort_cut = f_claimed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       abort_retire <= 1'b0;
       abort_event <= 1'b0;
+      f_marker <= 1'b0;
     end else begin
-      abort_retire <= abort_active;
+      abort_retire <= abort_active && !abort_restore;
       abort_event <= abort_active;
+      if (abort_active)
+        f_marker <= abort_restore || abort_cut;
+      else if (!hold_record)
+        f_marker <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort_active) begin
+      f_marker_restore <= abort_restore;
+      f_marker_cut <= abort_cut;
     end
   end
 
@@ -1189,6 +1228,9 @@ module pdu_framer
   logic           c_merge;
   logic [15:0]    c_merge_length;
   logic [31:0]    c_merge_crc;
+  logic           c_marker;        // abort record
+  logic           c_restore;       // with the row that its segment found
+  logic           c_ring_cut;      // with the cut slot's event
 
   logic [1:0] header_select;
   logic [1:0] data_select;
@@ -1217,7 +1259,7 @@ module pdu_framer
     if (!rst_n)
       c_valid <= 1'b0;
     else if (!hold_record)
-      c_valid <= cut_valid;
+      c_valid <= cut_valid || f_marker;
   end
 
   always_ff @(posedge clk) begin
@@ -1277,6 +1319,9 @@ module pdu_framer
       c_merge <= merge_now;
       c_merge_length <= f_run_length;
       c_merge_crc <= f_run_crc;
+      c_marker <= f_marker;
+      c_restore <= f_marker_restore;
+      c_ring_cut <= f_marker_cut;
     end
   end
 
@@ -1403,6 +1448,21 @@ module pdu_framer
     end
   end
 
+  // The row that an aborted segment found, with the control PDU that waited at its start
+  // skipped. That PDU is at most 256 bytes and no run is open inside a control PDU.
+  logic [191:0] restore_row;
+
+  always_comb begin
+    restore_row = '0;
+    restore_row[CTX_EXPECTED +: 32] = f_seg_seq;
+    restore_row[CTX_SECTION +: 3] = SEC_SKIP;
+    restore_row[CTX_LEFT +: 22] = 22'(f_start_left);
+    restore_row[CTX_OPEN] = f_open;
+    restore_row[CTX_PROTOCOL] = f_protocol;
+    restore_row[CTX_HDR_DIG] = f_hd;
+    restore_row[CTX_DATA_DIG] = f_dd;
+  end
+
   // MASKS
   function automatic logic [W-1:0] span(input logic [5:0] from, input logic [5:0] upto);
     logic [W-1:0] lanes;
@@ -1457,6 +1517,32 @@ module pdu_framer
     cut.merge = c_merge;
     cut.merge_length = c_merge_length;
     cut.merge_crc = c_merge_crc;
+    cut.ring_cut = 1'b0;
+    // The abort record's other stage fields come from a cycle without a piece, so it sets
+    // every field that acts.
+    if (c_marker) begin
+      cut.header_check = 1'b0;
+      cut.data_check = 1'b0;
+      cut.header_end = 1'b0;
+      cut.pdu_end = 1'b0;
+      cut.kind = KIND_SKIP;
+      cut.ring_start = 1'b0;
+      cut.ring_load = 1'b0;
+      cut.reserved = 1'b0;
+      cut.mode = MODE_DISCARD;
+      cut.conn = abort_conn;
+      cut.seg_last = c_restore;
+      cut.load = 1'b0;
+      cut.late_refuse = 1'b0;
+      cut.write_back = c_restore;
+      cut.row = restore_row;
+      cut.row_crc = 2'd2;
+      cut.run_crc = 1'b0;
+      cut.pool_own = 1'b0;
+      cut.pool_free = 1'b0;
+      cut.merge = 1'b0;
+      cut.ring_cut = c_ring_cut;
+    end
   end
 
   logic [5:0] place_first;
@@ -1475,12 +1561,12 @@ module pdu_framer
   always_ff @(posedge clk) begin
     if (!hold_record) begin
       m_data <= c_data;
-      m_header_mask <= c_header_on ? span(c_start, c_lane_h) : '0;
-      m_data_mask <= c_data_on || c_run ? span(c_run ? c_start : c_lane_d0, c_end) : '0;
+      m_header_mask <= c_header_on && !c_marker ? span(c_start, c_lane_h) : '0;
+      m_data_mask <= (c_data_on || c_run) && !c_marker ? span(c_run ? c_start : c_lane_d0, c_end) : '0;
       m_place_first <= place_first;
-      m_place_count <= (c_place_on || c_run) && place_end > place_first ? place_end - place_first : 6'd0;
-      m_header_select <= c_header_select;
-      m_data_select <= c_data_select;
+      m_place_count <= (c_place_on || c_run) && !c_marker && place_end > place_first ? place_end - place_first : 6'd0;
+      m_header_select <= c_marker ? 2'd0 : c_header_select;
+      m_data_select <= c_marker ? 2'd0 : c_data_select;
       m_header_crc <= c_header_crc;
       m_data_crc <= c_data_crc;
       m_cut <= cut;
@@ -1489,6 +1575,6 @@ module pdu_framer
   end
 
   assign busy = a_valid || c_valid || m_valid || f_in_segment || pool_pending || f_ring_busy || ring_count != 2'd0 ||
-                f_merge_apply;
+                f_merge_apply || f_marker;
 
 endmodule

@@ -184,6 +184,7 @@ module pdu_placer
     cut.load = skid_control ? skid_cut.load : d_cut.load;
     cut.merge = skid_control ? skid_cut.merge : d_cut.merge;
     cut.end_offset = skid_control ? skid_cut.end_offset : d_cut.end_offset;
+    cut.ring_cut = skid_control ? skid_cut.ring_cut : d_cut.ring_cut;
   end
 
   assign cur_place_count = skid_control ? skid_place_count : d_place_count;
@@ -354,6 +355,7 @@ module pdu_placer
   logic         seg_here;
   logic         header_alone;     // the header goes out in one write and the record writes no data
   logic         body_now;
+  logic         cut_event;        // an aborted segment's control PDU will not complete its slot
 
   assign active = cur_valid && !killed;
   assign header_bad = cut.header_check && !cur_header_good;
@@ -381,6 +383,9 @@ module pdu_placer
                      (cut.pdu_end && cut.kind == KIND_DATA && cut.mode == MODE_PROCESS && !stop_match) ||
                      (cut.pdu_end && cut.kind == KIND_CTRL && cut.mode == MODE_PROCESS));
   assign seg_event = cur_valid && cut.seg_last && !killed && (cut.mode == MODE_OLD || cut.mode == MODE_REFUSE);
+  // The slot is the last one that a header took, since the abort record follows its segment's
+  // cuts. A header that failed its digest took none, and its teardown kills the abort record.
+  assign cut_event = active && cut.ring_cut;
   // A control header that needs one write, in a record that places no data, takes its record's
   // body step in the same cycle, so a run of short control PDUs costs no extra cycle for it.
   assign header_alone = now == STEP_HEADER_LOW && active && cut.ring_start && !header_bad && cut.header_length <= 7'd32 &&
@@ -617,8 +622,14 @@ module pdu_placer
         ev_after_writes = 1'b1;
         bump[CNT_CTRL] = 1'b1;
         bump[CNT_DATA_DIGEST] = cut.data_check && !cur_data_good;
+      end else if (cut_event) begin
+        ev_push = 1'b1;
+        ev_data[3:0] = EV_CTRL;
+        ev_data[43:32] = ctrl_slot;
+        ev_data[EV_CUT] = 1'b1;
+        ev_after_writes = 1'b1;
       end
-      step_done = step_done && (!pdu_event || event_room);
+      step_done = step_done && (!(pdu_event || cut_event) || event_room);
       next_step = pdu_event && seg_event ? STEP_TAIL : merging ? STEP_MERGE : STEP_START;
     end
     if (seg_here && seg_event) begin

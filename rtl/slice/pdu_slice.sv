@@ -184,6 +184,10 @@ module pdu_slice
   logic [1:0]  cmd_op;
   logic        cmd_done;
   logic [191:0] cmd_row;
+  logic        cmd_cut;
+  logic [11:0] cmd_cut_slot;
+  logic        cmd_cut_protocol;
+  logic        cut_pending;
   logic [191:0] read_row;
   logic [2:0]  count_index;
   logic [31:0] count_value;
@@ -312,9 +316,12 @@ module pdu_slice
     .cmd_conn          (window_conn),
     .cmd_seq           (window_seq),
     .cmd_flags         (window_flags),
-    .cmd_drained       (pl_empty),
+    .cmd_drained       (pl_empty && !cut_pending),
     .cmd_done          (cmd_done),
     .cmd_row           (cmd_row),
+    .cmd_cut           (cmd_cut),
+    .cmd_cut_slot      (cmd_cut_slot),
+    .cmd_cut_protocol  (cmd_cut_protocol),
     .ctx_rdata         (ctx_rdata),
     .busy              (context_busy),
     .segments_busy     (segments_busy)
@@ -707,6 +714,11 @@ module pdu_slice
     .abort_protocol (abort_protocol),
     .closed_event   (closed_event),
     .closed_conn    (window_conn),
+    .cut_event      (cmd_cut),
+    .cut_conn       (window_conn),
+    .cut_slot       (cmd_cut_slot),
+    .cut_protocol   (cmd_cut_protocol),
+    .cut_pending    (cut_pending),
     .ev_valid       (ev_valid),
     .ev_ready       (ev_ready),
     .ev_data        (ev_data),

@@ -1,4 +1,4 @@
-// Slice events in order behind the placement writes they report, the abort and close flags, and the counters.
+// Slice events in order behind the placement writes they report, the abort, cut and close flags, and the counters.
 module pdu_slice_events
   import pdu_slice_pkg::*;
 (
@@ -24,6 +24,13 @@ module pdu_slice_events
   // CLOSE COMMAND DONE
   input  logic         closed_event,
   input  logic [7:0]   closed_conn,
+
+  // OPEN OR CLOSE THAT CUT A WAITING CONTROL PDU
+  input  logic         cut_event,
+  input  logic [7:0]   cut_conn,
+  input  logic [11:0]  cut_slot,
+  input  logic         cut_protocol,
+  output logic         cut_pending,    // holds the next command
 
   // EVENT PORT
   output logic         ev_valid,
@@ -54,26 +61,32 @@ module pdu_slice_events
   assign event_room = queue_count + 3'(event_valid) < 3'(DEPTH - 1);
 
   // PENDING FLAGS
-  // The abort and close events wait in flags, so a full queue never holds an rx reset or a command.
+  // The abort, cut and close events wait in flags, so a full queue never holds an rx reset or a
+  // command. A close's cut event goes out before its CLOSED event.
   logic         abort_pending;
   logic [127:0] abort_data;
   logic         closed_pending;
   logic [7:0]   closed_pending_conn;
+  logic [127:0] cut_data;
   logic         push_output;
   logic         push_abort;
+  logic         push_cut;
   logic         push_closed;
   logic [1:0]   push_count;
   logic [127:0] flag_data;
 
   assign push_output = event_valid;
   assign push_abort = abort_pending && queue_count < 3'(DEPTH) - 3'(push_output);
-  assign push_closed = closed_pending && !push_abort && queue_count < 3'(DEPTH) - 3'(push_output);
-  assign push_count = 2'(push_output) + 2'(push_abort || push_closed);
+  assign push_cut = cut_pending && !push_abort && queue_count < 3'(DEPTH) - 3'(push_output);
+  assign push_closed = closed_pending && !cut_pending && !push_abort && queue_count < 3'(DEPTH) - 3'(push_output);
+  assign push_count = 2'(push_output) + 2'(push_abort || push_cut || push_closed);
 
   always_comb begin
     flag_data = '0;
     if (push_abort) begin
       flag_data = abort_data;
+    end else if (push_cut) begin
+      flag_data = cut_data;
     end else begin
       flag_data[3:0] = EV_CLOSED;
       flag_data[14:7] = closed_pending_conn;
@@ -84,6 +97,7 @@ module pdu_slice_events
     if (!rst_n) begin
       abort_pending <= 1'b0;
       closed_pending <= 1'b0;
+      cut_pending <= 1'b0;
     end else begin
       if (abort_event)
         abort_pending <= 1'b1;
@@ -93,6 +107,10 @@ module pdu_slice_events
         closed_pending <= 1'b1;
       else if (push_closed)
         closed_pending <= 1'b0;
+      if (cut_event)
+        cut_pending <= 1'b1;
+      else if (push_cut)
+        cut_pending <= 1'b0;
     end
   end
 
@@ -107,6 +125,14 @@ module pdu_slice_events
     end
     if (closed_event)
       closed_pending_conn <= closed_conn;
+    if (cut_event) begin
+      cut_data <= '0;
+      cut_data[3:0] <= EV_CTRL;
+      cut_data[14:7] <= cut_conn;
+      cut_data[20] <= cut_protocol;
+      cut_data[43:32] <= cut_slot;
+      cut_data[EV_CUT] <= 1'b1;
+    end
   end
 
   // QUEUE UPDATE
@@ -135,7 +161,7 @@ module pdu_slice_events
       queue_ticket[queue_tail] <= event_ticket;
       queue_wait[queue_tail] <= event_wait;
     end
-    if (push_abort || push_closed) begin
+    if (push_abort || push_cut || push_closed) begin
       queue_data[queue_tail + 2'(push_output)] <= flag_data;
       queue_wait[queue_tail + 2'(push_output)] <= 1'b0;
     end
@@ -202,6 +228,6 @@ module pdu_slice_events
   end
 
   assign count_value = counts[count_index];
-  assign busy = queue_count != 3'd0 || ev_valid || abort_pending || closed_pending;
+  assign busy = queue_count != 3'd0 || ev_valid || abort_pending || closed_pending || cut_pending;
 
 endmodule

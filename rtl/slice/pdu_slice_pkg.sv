@@ -48,6 +48,7 @@ package pdu_slice_pkg;
   localparam logic [3:0] EV_ABORTED    = 4'd4;
   localparam logic [3:0] EV_CTRL       = 4'd5;
   localparam logic [3:0] EV_CLOSED     = 4'd6;
+  localparam int         EV_CUT        = 44;     // CTRL event of a slot whose PDU will not complete
 
   // NOT_PLACED REASONS
   localparam logic [3:0] WHY_ORDER    = 4'd1;
@@ -113,6 +114,7 @@ package pdu_slice_pkg;
     logic         merge;          // in-order data reached the run: merge before the write-back
     logic [15:0]  merge_length;
     logic [31:0]  merge_crc;
+    logic         ring_cut;       // abort record: the control PDU that took a slot in its segment is cut
   } cut_t;
 
   // Limit on PDU length, data offset and data length (4 MiB).
