@@ -10,6 +10,8 @@ package pdu_model_pkg;
   localparam bit [3:0] EV_CTRL       = 4'd5;
   localparam bit [3:0] EV_CLOSED     = 4'd6;
 
+  localparam int       CTRL_CUT_BIT  = 44;     // CTRL event of a control PDU that will never complete
+
   localparam bit [3:0] WHY_OUT_OF_ORDER = 4'd1;
   localparam bit [3:0] WHY_OLD          = 4'd2;
   localparam bit [3:0] WHY_NO_SLOT      = 4'd3;
@@ -434,7 +436,9 @@ package pdu_model_pkg;
     endfunction
 
     // HOST COMMANDS
+    // A close or an open of a connection whose control PDU waits for its next segment cuts that PDU.
     function void open(int conn, bit [31:0] seq, bit protocol, bit header_digest, bit data_digest);
+      if (control_waiting(conns[conn])) cut_control(conn, conns[conn].ring_index, conns[conn].protocol);
       if (conns[conn].pool_held) pool_used--;
       conns[conn].reset(seq, protocol, header_digest, data_digest);
     endfunction
@@ -442,6 +446,7 @@ package pdu_model_pkg;
     function void close(int conn);
       expected_event entry;
       bit [127:0]    word;
+      if (control_waiting(conns[conn])) cut_control(conn, conns[conn].ring_index, conns[conn].protocol);
       if (conns[conn].pool_held) pool_used--;
       conns[conn].pool_held = 0;
       conns[conn].open = 0;
@@ -449,6 +454,32 @@ package pdu_model_pkg;
       entry = new(word, '1, index, conn);
       entry.note = "close";
       events.push_back(entry);
+    endfunction
+
+    // CUT CONTROL PDUS
+    // A control PDU that holds a ring slot and will never complete gives the slot back with a CTRL event that
+    // carries the cut flag, the slot, the connection and the protocol, and nothing else. CNT_CTRL does not count it.
+    function void cut_control(int conn, int ring_index, bit protocol);
+      expected_event entry;
+      bit [31:0]     place;
+      place = '0;
+      place[11:0] = 12'(ring_index % (1 << ring_log2));
+      place[CTRL_CUT_BIT - 32] = 1'b1;
+      entry = new(event_word(EV_CTRL, index, conn, 0, 0, protocol, 0, place, 0, 0), '1, index, conn);
+      entry.ring_index = ring_index;
+      entry.note = "cut control PDU";
+      events.push_back(entry);
+    endfunction
+
+    // An rx reset that aborts the segment which completed the connection's waiting control PDU writes the
+    // context from before that segment back, except that the rest of the PDU is skipped
+    function void skip_completed(int conn, connection start);
+      connection state;
+      state = start.copy();
+      state.left = start.row_left();
+      state.section = SEC_SKIP;
+      state.placing = 0;
+      restore(conn, state);
     endfunction
 
     // SEGMENT

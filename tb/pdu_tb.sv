@@ -1033,6 +1033,13 @@ module pdu_tb;
   // Events are judged half a cycle after their handshake, once the placement writes of the same edge are in
   bit [127:0] event_arrivals [$];
 
+  // Events of each slice, and those of cut control PDUs, counted as they leave. A case that needs their order
+  // keeps a log of its slice's events meanwhile.
+  int         slice_events [SLICES];
+  int         cut_events   [SLICES];
+  bit         ev_logging   [SLICES];
+  bit [127:0] ev_log       [SLICES][$];
+
   always @(negedge core_clk) while (event_arrivals.size() > 0) event_seen(event_arrivals.pop_front());
 
   function automatic void event_seen(bit [127:0] value);
@@ -1042,6 +1049,9 @@ module pdu_tb;
     if (trace) $display("TRACE %0.3f event %s", $realtime, event_text(value));
     slice = value[6:4];
     conn = value[14:7];
+    slice_events[slice]++;
+    if (value[3:0] == EV_CTRL && value[CTRL_CUT_BIT]) cut_events[slice]++;
+    if (ev_logging[slice]) ev_log[slice].push_back(value);
     // the host releases the slots whose CTRL events it has seen, in ring order
     if (value[3:0] == EV_CTRL && !ignore_slice[slice]) begin
       int unsigned slots;
@@ -1113,6 +1123,44 @@ module pdu_tb;
     count = 0;
     foreach (pending_events[slice][i]) if (!pending_events[slice][i].optional_event) count++;
     return count + pending_refusals[slice].size();
+  endfunction
+
+  // An expected event that no event has matched yet
+  function automatic bit event_due(int slice, expected_event entry);
+    foreach (pending_events[slice][i]) if (pending_events[slice][i] == entry) return 1;
+    return 0;
+  endfunction
+
+  function automatic void drop_expected(int slice, expected_event entry);
+    foreach (pending_events[slice][i]) begin
+      if (pending_events[slice][i] == entry) begin
+        pending_events[slice].delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // Events of one type and connection in a slice's log, counting CTRL events with or without the cut flag
+  function automatic int logged(int slice, int conn, bit [3:0] kind, bit cut = 0);
+    int count;
+    count = 0;
+    foreach (ev_log[slice][i]) begin
+      bit [127:0] value;
+      value = ev_log[slice][i];
+      if (value[14:7] != conn || value[3:0] != kind) continue;
+      if (kind == EV_CTRL && value[CTRL_CUT_BIT] != cut) continue;
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int logged_at(int slice, int conn, bit [3:0] kind, bit cut = 0);
+    foreach (ev_log[slice][i]) begin
+      bit [127:0] value;
+      value = ev_log[slice][i];
+      if (value[14:7] == conn && value[3:0] == kind && (kind != EV_CTRL || value[CTRL_CUT_BIT] == cut)) return i;
+    end
+    return -1;
   endfunction
 
   // AXI4-LITE MASTER
@@ -1435,6 +1483,7 @@ module pdu_tb;
     reg_write(window(slice, WIN_CTX_SEQ), seq);
     reg_write(window(slice, WIN_CTX_FLAGS), {29'd0, data_digest, header_digest, protocol});
     models[slice].open(conn, seq, protocol, header_digest, data_digest);
+    collect_model(slice);
     reg_write(window(slice, WIN_CTX_CMD), 1);
     ctx_wait_idle(slice);
   endtask
@@ -1858,14 +1907,17 @@ module pdu_tb;
     begin
       int full_ring;
       int follow;
+      int cut;
       full_ring = 0;
       follow = 0;
+      cut = 0;
       for (int s = 0; s < SLICES; s++) begin
         full_ring += ring_full_refusals[s];
         follow += ring_follow_refusals[s];
+        cut += cut_events[s];
       end
-      $display("SUMMARY test %s: %0d events, %0d refusals (%0d for a full ring, %0d behind them), %0d host bytes written, %0d rewritten, %0d notes, %0.1f us",
-               test_name, events_seen, refusals_seen, full_ring, follow, memory.writes, memory.rewrites, notes,
+      $display("SUMMARY test %s: %0d events (%0d of cut control PDUs), %0d refusals (%0d for a full ring, %0d behind them), %0d host bytes written, %0d rewritten, %0d notes, %0.1f us",
+               test_name, events_seen, cut, refusals_seen, full_ring, follow, memory.writes, memory.rewrites, notes,
                $realtime / 1000.0);
     end
     if (errors == 0 && memory.errors == 0) begin
@@ -2042,6 +2094,9 @@ module pdu_tb;
       rx_done_time[s] = 0;
       refusal_time[s] = 0;
       refusal_count[s] = 0;
+      slice_events[s] = 0;
+      cut_events[s] = 0;
+      ev_logging[s] = 0;
     end
 
     power_on();
@@ -3521,6 +3576,7 @@ module pdu_tb;
   task automatic open_holder(int slice, int conn, bit [31:0] seq, random_source source, output directed_conn held);
     reg_write(window(slice, WIN_CTX_CONN), conn);
     models[slice].open(conn, seq, 0, 0, 0);
+    collect_model(slice);
     reg_write(window(slice, WIN_CTX_CMD), 1);
     ctx_wait_idle(slice);
     held = new(slice, conn, 0, 0, 0, seq, source);
@@ -3618,6 +3674,87 @@ module pdu_tb;
     wait_slice_quiet(slice, 4000, "held headers completed");
   endtask
 
+  // A CONTROL PDU CUT BY A HOST COMMAND
+  // W's R2T takes slot 0 with its first 40 bytes and waits for its next segment. On the idle slice the host then
+  // closes W, or opens it again at another sequence, which cuts the R2T. X sends twice as many CapsuleResps as the
+  // ring has slots, one a segment, and the host releases each slot once its CTRL event has come. The cut R2T's slot
+  // must get a CTRL event with the cut flag, ahead of CLOSED, or the ring stays full and the slice stalls for good.
+  // A failed variant releases the ring by force and starts the slice over.
+  localparam int CUT_RING_BOUND = 3000;   // core cycles for X's CapsuleResps
+
+  task automatic ring_cut_by_command(int slice, int log2, bit reopen);
+    string        rule;
+    random_source source;
+    directed_conn w;
+    directed_conn x;
+    bit [31:0]    prod;
+    int           count;
+    int           waited;
+    int           failures;
+    int           events_before;
+    int           cut_at;
+    int           closed_at;
+    int           completed;
+    rule = $sformatf("%s of a connection whose control PDU waits, ring of %0d slots", reopen ? "open" : "close",
+                     1 << log2);
+    source = new(name_seed(rule));
+    failures = errors + memory.errors;
+    ring_setup(slice, memory.ring_base[slice], log2);
+    if (models[slice].ring_prod != 0)
+      bench_error($sformatf("%s: slice %0d starts at RING_PROD %0d, the case needs a fresh ring", rule, slice,
+                            models[slice].ring_prod));
+    open_case(source, slice, 250, 0, 0, 0, w);
+    void'(w.control_pdu(8'h09, 100));
+    send(w.take(40));
+    wait_slice_events(slice, 2000, rule);
+    core_wait(40);
+    reg_read(window(slice, WIN_RING_PROD), prod);
+    check_ring_prod(slice);
+    expect_row(slice, w.conn, rule);
+
+    // the command cuts W's R2T, then X fills the ring twice over
+    events_before = slice_events[slice];
+    ev_log[slice].delete();
+    ev_logging[slice] = 1;
+    if (reopen) open_case(source, slice, 250, 0, 0, 0, w);
+    else ctx_close(slice, w.conn);
+    open_case(source, slice, 251, 0, 0, 0, x);
+    count = 2 << log2;
+    for (int k = 0; k < count; k++) begin
+      void'(x.control_pdu(8'h05, 0));
+      send(x.take(24));
+    end
+    waited = 0;
+    while (!slice_quiet(slice) && waited < CUT_RING_BOUND) begin
+      core_wait(8);
+      waited += 8;
+    end
+    ev_logging[slice] = 0;
+    cut_at = logged_at(slice, w.conn, EV_CTRL, 1);
+    closed_at = logged_at(slice, w.conn, EV_CLOSED);
+    completed = logged(slice, x.conn, EV_CTRL);
+    $display("MEASURE %s on slice %0d: RING_PROD %0d after W's first segment, %0d cut CTRL events for W%s%s, %0d of X's %0d CapsuleResps complete, %0d events, %0d cycles, %0d beats still on the port",
+             rule, slice, prod[12:0], logged(slice, w.conn, EV_CTRL, 1),
+             cut_at < 0 ? "" : $sformatf(" (slot %0d)", ev_log[slice][cut_at][43:32]),
+             reopen ? "" : closed_at < 0 ? ", no CLOSED" : cut_at < 0 ? ", CLOSED alone" :
+                           cut_at < closed_at ? ", cut event before CLOSED" : ", CLOSED before the cut event",
+             completed, count, slice_events[slice] - events_before, waited, queued_beats(slice));
+    if (!slice_quiet(slice)) begin
+      bench_error($sformatf("%s: %0d of X's %0d CapsuleResps complete after %0d cycles", rule, completed, count,
+                            waited));
+      ring_force_release(slice, rule);
+      return;
+    end
+    if (errors + memory.errors != failures) begin
+      ring_force_release(slice, rule);
+      return;
+    end
+    if (reopen) ctx_close(slice, w.conn);
+    ctx_close(slice, x.conn);
+    wait_slice_quiet(slice, 2000, rule);
+    wait_ring_released(slice, rule);
+  endtask
+
   task automatic test_pool();
     setup_rings(2);
     next_tag = 300;
@@ -3625,6 +3762,10 @@ module pdu_tb;
       pool_full_ring(4, 1);
       pool_full_ring(5, 2);
       pool_full_ring(6, 3);
+      ring_cut_by_command(0, 1, 0);
+      ring_cut_by_command(1, 2, 0);
+      ring_cut_by_command(2, 1, 1);
+      ring_cut_by_command(3, 2, 1);
     join
     fork
       pool_exhaustion(7);
@@ -5155,6 +5296,26 @@ module pdu_tb;
     core_wait(4);
   endtask
 
+  // A slice held by a full ring whose slots never got their events drains once RING_CONS is written up to
+  // RING_PROD. A failed case does this before it starts the slice over, and keeps the host's own releases off
+  // until the slice has started over.
+  task automatic ring_force_release(int slice, string where);
+    bit [31:0] prod;
+    bit [31:0] released;
+    ring_slice_hold[slice] = 1;
+    ignore_slice[slice] = 1;
+    released = 32'hFFFF_FFFF;
+    for (int i = 0; i < 40; i++) begin
+      reg_read(window(slice, WIN_RING_PROD), prod);
+      if (prod[12:0] == released[12:0] && rx_queue[slice].size() == 0 && rx_current[slice] == null) break;
+      reg_write(window(slice, WIN_RING_CONS), prod[12:0]);
+      released = prod;
+      core_wait(100);
+    end
+    slice_over(slice, where);
+    ring_slice_hold[slice] = 0;
+  endtask
+
   // What the model made of a segment that an rx reset aborted is withdrawn, apart from the events already seen,
   // and the connection stands where the segment found it
   function automatic void segment_aborted(int slice, segment_item item);
@@ -5182,10 +5343,310 @@ module pdu_tb;
     end
   endfunction
 
+  // RX RESETS AROUND CONTROL PDUS
+  // Each case takes a fresh ring of two slots on a slice of its own and holds rx_rst_n low for six rx cycles,
+  // longer than its minimum. A failed case starts its slice over.
+  localparam int CUT_RESET_CYCLES = 6;      // rx cycles
+  localparam int AFTER_CONTROL_LAST = 60;   // core cycles from the CTRL event to the fall, swept in steps of 10
+  localparam int HELD_RELEASE = 3000;       // core cycles that the host keeps X's slots
+
+  task automatic fresh_ring(int slice, string rule);
+    ring_setup(slice, memory.ring_base[slice], 1);
+    if (models[slice].ring_prod != 0)
+      bench_error($sformatf("%s: slice %0d starts at RING_PROD %0d, the case needs a fresh ring", rule, slice,
+                            models[slice].ring_prod));
+  endtask
+
+  // W's R2T waits in slot 0 with its first 40 bytes. W's next segment brings the R2T's last 84 bytes and then a
+  // C2HData of a registered tag. Some core cycles after the R2T's CTRL event has left, while the segment's later
+  // beats still arrive, rx_rst_n falls. The context is written back to skip the R2T's last 84 bytes, so the
+  // engine's second delivery of the segment passes them with no ring write and no second CTRL event and then
+  // places the C2HData. X's next CapsuleResp takes slot 1. The sweep ends at its first failed point.
+  task automatic rx_reset_after_control(int slice, int data_len);
+    random_source source;
+    directed_conn w;
+    directed_conn x;
+    int           tag;
+    bit [31:0]    data_at;
+    source = new(name_seed($sformatf("rx reset after a completed control PDU %0d", data_len)));
+    fresh_ring(slice, "rx reset after a completed control PDU");
+    open_case(source, slice, 240, 0, 0, 0, w);
+    open_case(source, slice, 241, 0, 0, 0, x);
+    case_tag(source, slice, 240, 64'h40_0000, tag);
+    memory.tolerate[slice] = 1;
+    data_at = 0;
+    for (int offset = 0; offset <= AFTER_CONTROL_LAST; offset += 10) begin
+      string         rule;
+      segment_item   item;
+      segment_item   rest;
+      segment_item   again;
+      segment_record record;
+      expected_event completed;
+      bit [31:0]     prod;
+      bit [63:0]     slot_addr;
+      bit            refused;
+      int            start;
+      int            index;
+      int            waited;
+      int            failures;
+      int            cycles;
+      int            beats;
+      rule = $sformatf("rx reset %0d cycles after a completed control PDU, %0d data bytes behind it, slice %0d",
+                       offset, data_len, slice);
+      failures = errors + memory.errors;
+      start = w.control_pdu(8'h09, 100);
+      send(w.take(40));
+      wait_slice_events(slice, 2000, rule);
+      index = models[slice].conns[w.conn].ring_index;
+      slot_addr = memory.ring_base[slice] + 64'((index % 2) * RING_SLOT_BYTES);
+
+      // the model takes the R2T's last 84 bytes as a segment of their own, and the C2HData's writes before the
+      // abort are checked against its second delivery
+      void'(w.data_pdu(tag, data_at, data_len));
+      data_at += data_len;
+      item = w.take(w.left());
+      item.modeled = 0;
+      ev_log[slice].delete();
+      ev_logging[slice] = 1;
+      send(item);
+      rest = w.piece(start + 40, 84);
+      rest.id = item.id;
+      record = model_segment(rest, refused);
+      expect_record(record);
+      completed = record.events[0];
+      waited = 0;
+      while (event_due(slice, completed) && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (event_due(slice, completed)) begin
+        bench_error($sformatf("%s: no CTRL event for W's R2T", rule));
+        ev_logging[slice] = 0;
+        slice_over(slice, rule);
+        break;
+      end
+      core_wait(offset);
+      beats = item.beats_accepted;
+      if (item.accepted) bench_error($sformatf("%s: W's segment was taken whole before the reset", rule));
+      watch_low[slice] = slot_addr;
+      watch_high[slice] = slot_addr + RING_SLOT_BYTES;
+      watch_count[slice] = 0;
+      expect_aborted(slice, w.conn, 0, item.seq, 0);
+      rx_reset_pulse(slice, CUT_RESET_CYCLES);
+      models[slice].skip_completed(w.conn, record.start_state);
+      models[slice].counts[CNT_ABORTED]++;
+      rx_reset_recover(slice, 0, cycles);
+
+      // the host has read the slot and released it, and the engine delivers the whole segment again
+      wait_ring_released(slice, rule);
+      expect_row(slice, w.conn, rule);
+      again = new(slice, w.conn, item.seq);
+      again.bytes = item.bytes;
+      send(again);
+      wait_slice_quiet(slice, 4000, rule);
+      void'(x.control_pdu(8'h05, 0));
+      send(x.take(24));
+      wait_slice_quiet(slice, 2000, rule);
+      ev_logging[slice] = 0;
+      watch_high[slice] = 0;
+      reg_read(window(slice, WIN_RING_PROD), prod);
+      $display("MEASURE %s: reset after %0d of %0d beats, %0d CTRL events for W (slot %0d), %0d ring writes into that slot after its event, %0d DONE, X's CTRL in slot %0d, RING_PROD %0d, %0d events",
+               rule, beats, item.beats(), logged(slice, w.conn, EV_CTRL), index % 2, watch_count[slice],
+               logged(slice, w.conn, EV_DONE), models[slice].ring_prod > 0 ? (models[slice].ring_prod - 1) % 2 : -1,
+               prod[12:0], ev_log[slice].size());
+      if (watch_count[slice] != 0)
+        bench_error($sformatf("%s: %0d ring writes into W's slot after its CTRL event", rule, watch_count[slice]));
+      if (errors + memory.errors != failures) begin
+        slice_over(slice, rule);
+        break;
+      end
+    end
+    memory.tolerate[slice] = 0;
+    if (models[slice].conns[240].open) ctx_close(slice, 240);
+    if (models[slice].conns[241].open) ctx_close(slice, 241);
+    wait_slice_quiet(slice, 2000, "rx reset after a completed control PDU");
+    wait_ring_released(slice, "rx reset after a completed control PDU");
+  endtask
+
+  // W, with header digests on, has its R2T of 128 bytes waiting in slot 0, and X's CapsuleResp holds slot 1. W's
+  // next segment completes the R2T and brings a C2HData whose header digest fails, which closes W. rx_rst_n falls
+  // while the C2HData's beats still arrive, so the closed context is written and W no longer waits. Once the host
+  // has released both slots, X sends three CapsuleResps whose slots the host keeps for 3,000 cycles. The third
+  // finds the ring full with no control PDU waiting, so it waits for a slot instead of being refused (reason 8).
+  task automatic rx_reset_after_teardown(int slice);
+    string         rule;
+    random_source  source;
+    directed_conn  w;
+    directed_conn  x;
+    segment_item   item;
+    segment_item   again;
+    bit [31:0]     prod;
+    int            waited;
+    int            failures;
+    int            cycles;
+    int            beats;
+    int            held;
+    int            refused;
+    int            released;
+    rule = $sformatf("rx reset after a teardown behind a completed control PDU, slice %0d", slice);
+    source = new(name_seed("rx reset after a teardown"));
+    failures = errors + memory.errors;
+    fresh_ring(slice, rule);
+    open_case(source, slice, 242, 0, 1, 0, w);
+    open_case(source, slice, 243, 0, 0, 0, x);
+    void'(w.control_pdu(8'h09, 100));
+    send(w.take(40));
+    wait_slice_events(slice, 2000, rule);
+    void'(x.control_pdu(8'h05, 0));
+    send(x.take(24));
+    wait_slice_events(slice, 2000, rule);
+
+    // the R2T's CTRL event and the HDR_DIGEST event come before the fall
+    void'(w.data_pdu(0, 0, 2000, 1));
+    item = w.take(w.left());
+    ev_log[slice].delete();
+    ev_logging[slice] = 1;
+    send(item);
+    waited = 0;
+    while ((logged(slice, w.conn, EV_CTRL) == 0 || logged(slice, w.conn, EV_HDR_DIGEST) == 0) && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    beats = item.beats_accepted;
+    if (item.accepted) bench_error($sformatf("%s: W's segment was taken whole before the reset", rule));
+    expect_aborted(slice, w.conn, 0, item.seq, 0);
+    rx_reset_pulse(slice, CUT_RESET_CYCLES);
+    models[slice].counts[CNT_ABORTED]++;
+    rx_reset_recover(slice, 0, cycles);
+    ctx_check(slice, w.conn);
+    wait_ring_released(slice, rule);
+    reg_read(window(slice, WIN_RING_CONS), prod);
+
+    // the engine delivers W's segment again, and it is dropped as closed
+    again = new(slice, w.conn, item.seq);
+    again.bytes = item.bytes;
+    send(again);
+    wait_slice_quiet(slice, 3000, rule);
+
+    // X's three CapsuleResps meet a ring that the host holds full
+    ring_slice_hold[slice] = 1;
+    for (int k = 0; k < 3; k++) begin
+      void'(x.control_pdu(8'h05, 0));
+      send(x.take(24));
+    end
+    core_wait(HELD_RELEASE);
+    held = logged(slice, x.conn, EV_CTRL);
+    refused = 0;
+    foreach (ev_log[slice][i])
+      if (ev_log[slice][i][3:0] == EV_NOT_PLACED && ev_log[slice][i][19:16] == WHY_RING_FULL) refused++;
+    ring_slice_hold[slice] = 0;
+    waited = 0;
+    while (!slice_quiet(slice) && waited < 2000) begin
+      core_wait(8);
+      waited += 8;
+    end
+    released = logged(slice, x.conn, EV_CTRL);
+    ev_logging[slice] = 0;
+    $display("MEASURE %s: reset after %0d of %0d beats with W's CTRL and HDR_DIGEST events seen, RING_CONS %0d after the host's release, %0d of X's 3 CapsuleResps complete while the host holds the ring and %0d refused for a full ring, %0d complete %0d cycles after the release, %0d events",
+             rule, beats, item.beats(), prod[12:0], held, refused, released, waited, ev_log[slice].size());
+    if (!slice_quiet(slice))
+      bench_error($sformatf("%s: %0d of X's 3 CapsuleResps complete %0d cycles after the host released the ring",
+                            rule, released, waited));
+    if (errors + memory.errors != failures) begin
+      slice_over(slice, rule);
+      return;
+    end
+    ctx_close(slice, x.conn);
+    wait_slice_quiet(slice, 2000, rule);
+    wait_ring_released(slice, rule);
+  endtask
+
+  // W's segment holds a whole R2T of 256 bytes, the most that a slot takes, and the port pauses after three beats.
+  // The R2T has taken slot 0 with its header when rx_rst_n falls, so the slot gets a CTRL event with the cut flag,
+  // in either order with ABORTED, and the engine's second delivery writes the R2T whole into slot 1. The header
+  // must be written before the cut event, and any other byte that reached the slot must be the R2T's own.
+  task automatic rx_reset_cut_control(int slice);
+    string         rule;
+    random_source  source;
+    directed_conn  w;
+    segment_item   item;
+    segment_item   again;
+    expected_event cut;
+    ring_record    entry;
+    int            index;
+    int            failures;
+    int            cycles;
+    int            written;
+    bit [31:0]     prod;
+    rule = $sformatf("rx reset inside a control PDU that took its slot in the aborted segment, slice %0d", slice);
+    source = new(name_seed("rx reset inside a new control PDU"));
+    failures = errors + memory.errors;
+    fresh_ring(slice, rule);
+    open_case(source, slice, 244, 0, 0, 0, w);
+    void'(w.control_pdu(8'h09, 232));
+    item = w.take(256);
+    item.modeled = 0;
+
+    index = models[slice].ring_prod;
+    memory.expect_cut_entry(slice, index, item.bytes, 24);
+    entry = memory.find_ring(slice, index);
+    models[slice].ring_prod++;
+    models[slice].cut_control(w.conn, index, 0);
+    collect_model(slice);
+    cut = pending_events[slice][$];
+    cut.optional_event = 1;
+    ev_log[slice].delete();
+    ev_logging[slice] = 1;
+    send_paused(item, 3);
+    core_wait(40);
+    reg_read(window(slice, WIN_RING_PROD), prod);
+    check_ring_prod(slice);
+    expect_aborted(slice, w.conn, 0, item.seq, 0, item);
+    models[slice].counts[CNT_ABORTED]++;
+    rx_reset_pulse(slice, CUT_RESET_CYCLES);
+    rx_reset_recover(slice, 0, cycles);
+
+    again = new(slice, w.conn, item.seq);
+    again.bytes = item.bytes;
+    send(again);
+    wait_slice_quiet(slice, 3000, rule);
+    core_wait(40);
+    ev_logging[slice] = 0;
+    written = 0;
+    foreach (entry.written[i]) if (entry.written[i]) written++;
+    $display("MEASURE %s: RING_PROD %0d before the reset, %0d cut CTRL events for W%s, %0d of the slot's bytes written at the cut event, %0d CTRL events of the second delivery, RING_PROD %0d, %0d events",
+             rule, prod[12:0], logged(slice, w.conn, EV_CTRL, 1),
+             logged_at(slice, w.conn, EV_CTRL, 1) < 0 ? "" :
+               $sformatf(" (slot %0d, %s ABORTED)", ev_log[slice][logged_at(slice, w.conn, EV_CTRL, 1)][43:32],
+                         logged_at(slice, w.conn, EV_CTRL, 1) < logged_at(slice, w.conn, EV_ABORTED) ? "before" : "after"),
+             entry.judged ? written : 0, logged(slice, w.conn, EV_CTRL), models[slice].ring_prod,
+             ev_log[slice].size());
+    if (event_due(slice, cut)) begin
+      bench_error($sformatf("%s: no cut CTRL event for slot %0d", rule, index % 2));
+      drop_expected(slice, cut);
+    end
+    wait_ring_released(slice, rule);
+    check_ring_prod(slice);
+    if (errors + memory.errors != failures) begin
+      ring_force_release(slice, rule);
+      return;
+    end
+    ctx_check(slice, w.conn);
+    ctx_close(slice, w.conn);
+    wait_slice_quiet(slice, 2000, rule);
+  endtask
+
   task automatic test_rx_reset();
     int finished;
     setup_rings(4);
     next_tag = 1500;
+    fork
+      rx_reset_after_control(0, 1500);
+      rx_reset_after_control(4, 2250);
+      rx_reset_after_control(7, 3000);
+      rx_reset_after_teardown(5);
+      rx_reset_cut_control(6);
+    join
     finished = 0;
     for (int s = 0; s < SLICES; s++) begin
       ring_setup(s, memory.ring_base[s], 1);

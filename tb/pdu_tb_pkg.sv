@@ -563,6 +563,7 @@ package pdu_tb_pkg;
     bit          written[];
     int          remaining;
     bit          judged;          // its CTRL event has been seen
+    int          due;             // bytes that must be written before its event, -1 for all
   endclass
 
   class host_memory;
@@ -628,6 +629,7 @@ package pdu_tb_pkg;
         record.written = new[chunk.bytes.size()];
         foreach (record.written[i]) record.written[i] = 0;
         record.remaining = chunk.bytes.size();
+        record.due = -1;
         rings[chunk.slice].push_back(record);
         return;
       end
@@ -790,8 +792,9 @@ package pdu_tb_pkg;
         int unsigned key;
         key = slot * RING_SLOT_BYTES + offset;
         record.written[offset] = slot_bytes[slice].exists(key);
-        if (!record.written[offset]) record.remaining++;
-        else if (slot_bytes[slice][key] != record.bytes[offset])
+        if (!record.written[offset]) begin
+          if (record.due < 0 || offset < record.due) record.remaining++;
+        end else if (slot_bytes[slice][key] != record.bytes[offset])
           error($sformatf("pl%0d: ring entry %0d byte %0d written 0x%02h, expected 0x%02h", slice, record.index,
                           offset, slot_bytes[slice][key], record.bytes[offset]));
       end
@@ -803,7 +806,7 @@ package pdu_tb_pkg;
       return record.remaining;
     endfunction
 
-    // Entries whose CTRL event never came (a cut control PDU) are judged at the end on the bytes written
+    // Entries whose CTRL event never came (a slice that started over) are judged at the end on the bytes written
     function void judge_unreported(int slice);
       int slots;
       bit seen [int];
@@ -823,6 +826,21 @@ package pdu_tb_pkg;
                             offset, slot_bytes[slice][key], record.bytes[offset]));
         end
       end
+    endfunction
+
+    // Entry of a control PDU whose slot was taken in a segment that an rx reset then aborted. Its first bytes
+    // are due before its cut event, and every later byte that the slice wrote must be the PDU's own.
+    function void expect_cut_entry(int slice, int index, input byte_queue_t bytes, input int due);
+      ring_record record;
+      record = new();
+      record.index = index;
+      record.addr = ring_base[slice] + (index % (1 << ring_log2[slice])) * RING_SLOT_BYTES;
+      record.bytes = bytes;
+      record.written = new[bytes.size()];
+      foreach (record.written[i]) record.written[i] = 0;
+      record.remaining = due;
+      record.due = due;
+      rings[slice].push_back(record);
     endfunction
 
     // An entry that the slice refused for a full ring
