@@ -16,7 +16,7 @@ project's bench, showed S15, and the bench's pool cases written for it showed S1
 ingress FIFO's reset handshake while a surviving mutant was studied showed S17. A review of the
 full-ring refusal (reason 8) and of the refusal crossing's clear under resets, by cases worked on
 paper against the specification and the RTL, returned S18 to S23. The severity of S1 to S23 is
-our own grading. The plan was fixed for S1 to S18, S20 and S22, and S19, S21 and S23 are open.
+our own grading. The plan was fixed for every one of them.
 
 Each finding names the testbench run (``+test=NAME``) or the layout run that shows its fix, and
 the result of that run in the sign-off build of the bench at the commit named.
@@ -327,10 +327,19 @@ the result of that run in the sign-off build of the bench at the commit named.
        nor any slot after it, and the ring fills and stalls the slice for good. The rule
        predates the full-ring refusal.
      - serious
-     - None yet. A close or open that ends a waiting control PDU would have to raise a CTRL
-       event for its slot, marked as cut, which the host then releases.
-     - none
-     - open
+     - Every slot taken gets exactly one CTRL event. A close or open reads the row first and,
+       when the connection's control PDU waits, raises a CTRL event with the cut flag for its
+       slot, ahead of a close's CLOSED event. An rx reset that aborts a segment inside a control
+       PDU whose header ended in that segment raises the same cut event, after the PDU's ring
+       writes. The host releases a slot with a cut event without reading it.
+     - test=pool (a close and an open of the waiting connection, rings of 2 and 4 slots);
+       test=rx_reset (a 256-byte R2T whose segment is aborted after its header)
+     - on the RTL before the fix (commit 6ead631) slot 0 got no event and 1 of 4 and 3 of 8 of
+       the other connection's CapsuleResp completed in 3,000 cycles, and the aborted R2T's slot
+       was never released; with the fix slot 0 gets one cut event (before CLOSED for a close),
+       all complete within 120 to 232 cycles, and the aborted R2T's slot gets a cut event while
+       its second delivery completes in slot 1, in the simulator's runs of the bench at commit
+       7256700
    * - S20
      - A segment's tail is refused for a full ring (reason 8) after its earlier PDUs were
        placed, and an rx reset drops the refusal before it reaches the rx port. The engine
@@ -355,10 +364,16 @@ the result of that run in the sign-off build of the bench at the commit named.
        RING_CONS can then pass RING_PROD and the ring reads full for good. The rule predates
        the full-ring refusal.
      - serious
-     - None yet. An abort would have to write the context back at the last PDU end that the
-       segment completed and report the rest as refused.
-     - none
-     - open
+     - An abort of a segment that completed the control PDU waiting at its start writes back
+       the row that the segment found, with that PDU's remaining bytes in section SKIP. A record
+       that follows the segment's cuts through the pipeline carries the write-back and retires
+       the segment. The second delivery passes the bytes with no ring write and no event.
+     - test=rx_reset (reset 0 to 60 cycles after the CTRL event in steps of 10, 1,500, 2,250 and
+       3,000 data bytes after the R2T)
+     - on the RTL before the fix the row still read CTRL after the abort, and the second delivery
+       wrote the R2T's 84 bytes into slot 0 again and raised a second CTRL event for it; with the
+       fix all 21 points give one CTRL event, no later ring write, and the C2HData placed with
+       its DONE, in the simulator's runs at commit 7256700
    * - S22
      - A refusal still in the output stage when an rx reset starts is reported on the rx port
        after the release, while the specification says that a reset drops a refusal that has
@@ -377,6 +392,11 @@ the result of that run in the sign-off build of the bench at the commit named.
        header that finds the ring full is refused with reason 8 where the rule says that it
        waits.
      - minor
-     - None yet. An abort would restore the mark only for a segment that was not torn down.
-     - none
-     - open
+     - An abort puts the connection's ring mark back only while the PDU that waited at the
+       segment's start is unfinished, so a connection torn down in the segment, and one whose
+       waiting PDU the segment completed, no longer counts as waiting.
+     - test=rx_reset (teardown and abort in the second segment, then three CapsuleResp against
+       a held ring)
+     - on the RTL before the fix the third CapsuleResp was refused with reason 8; with the fix it
+       waits and completes 80 cycles after the host releases the ring, in the simulator's runs at
+       commit 7256700

@@ -177,7 +177,11 @@ order where it can, and it may deliver a later segment before an earlier one.
   reported before ``rxN_ready`` rises again. The engine must then deliver again every segment of
   that slice that it cannot show was processed, and the refused bytes as for any refusal. A
   refusal shows its segment processed up to the refused bytes. The expected sequence of a
-  connection can be read back with a context read command.
+  connection can be read back with a context read command. When the aborted segment had completed a
+  control PDU that waited at its start, the second delivery skips that PDU's bytes, with no
+  second ring write or CTRL event. Other PDUs that the segment completed before the abort are
+  completed again, so their DONE events repeat and a control PDU that began and ended in the
+  segment is written to a new slot with a CTRL event of its own.
 
 Duties of the host
 ==================
@@ -185,10 +189,12 @@ Duties of the host
 * Register a command's tag entry before any data PDU of that command can arrive.
 * Reuse a buffer only after the tag write that invalidates or replaces its entry has completed
   (TAG_CMD busy clear). No placement write authorised by the old entry comes after that.
-* Read a ring slot only after its CTRL event, and release slots by advancing RING_CONS once
-  their PDUs have been read. A slot taken by a control PDU that an rx reset cut short gets no
-  CTRL event and is released with the others. A full ring stalls the slice, and through the FIFO
-  its rx port, while every PDU that holds a slot can complete. A control PDU that would wait on
+* Read a ring slot only after its CTRL event, and release slots in order by advancing RING_CONS
+  once their PDUs have been read. Every slot taken gets exactly one CTRL event. A slot whose
+  event has the cut flag holds no PDU and is released without being read, and a close or open of
+  a connection, or an rx reset, can give such an event for a slot ahead of slots that have
+  already completed. A full ring stalls the slice, and through the FIFO its rx port, while every
+  PDU that holds a slot can complete. A control PDU that would wait on
   a PDU that needs a later segment is refused instead, and the TCP engine delivers it again.
 * Set a slice's ring registers before opening its first connection, and leave them unchanged
   while any connection of the slice is open.

@@ -284,8 +284,8 @@ Bits       Field         Meaning
      - the segment's first byte
    * - CTRL
      - 0
-     - slot index in [43:32], bytes written in [59:48]
-     - the PDU's first byte
+     - slot index in [43:32], cut flag in [44], bytes written in [59:48]
+     - the PDU's first byte, 0 with the cut flag
    * - CLOSED
      - 0
      - 0
@@ -298,7 +298,9 @@ byte, because the context does not keep the PDU's data length.
 For reason 9 the tag is bits [10:0] of the header's CCCID or Initiator Task Tag, read as for a
 data PDU, and the length is the PDU's data length.
 
-Fields that a type does not use are zero. The protocol bit is set for every type but CLOSED. The
+Fields that a type does not use are zero. The protocol bit is set for every type but CLOSED.
+A CTRL event with the cut flag gives a slot whose control PDU will not complete (see the
+specification's Control ring). Its bytes written and its data digest bit are zero. The
 DONE event's offset is DATAO or BufferOffset plus the data length, and with the PDU's data
 length known to the host from its command it gives the PDU's data range.
 
@@ -329,7 +331,7 @@ DONE        a data PDU's last byte has passed and its last placement write has c
 HDR_DIGEST  a header digest failed, the connection is now closed
 NOT_PLACED  a segment or PDU was not placed, with its reason
 ABORTED     an rx reset aborted the segment in the pipeline
-CTRL        a control PDU's last ring write has completed
+CTRL        a control PDU's last ring write has completed, or the PDU was cut (cut flag)
 CLOSED      a close command has written the closed context
 =========== ==================================================================================
 
@@ -407,7 +409,7 @@ Offset  Name             Access Reset  Fields
 0x90    CNT_CLOSED_DROP  RO     0      segments dropped on closed connections
 0x94    CNT_NOT_PLACED   RO     0      NOT_PLACED events
 0x98    CNT_ABORTED      RO     0      ABORTED events
-0x9C    CNT_CTRL         RO     0      CTRL events
+0x9C    CNT_CTRL         RO     0      CTRL events without the cut flag
 ======= ================ ====== ====== ============================================================
 
 The context bits are those of the specification's context table, main row in [127:0] and run
@@ -415,7 +417,9 @@ row in [191:128]. Counters are 32 bits and wrap.
 
 Open writes a fresh context for CTX_CONN (expected sequence CTX_SEQ, section HEADER, CRC all
 ones, no run, the flags, open) and frees the connection's pool slot. Close writes a closed
-context, frees the slot and raises a CLOSED event. Read copies the context into CTX_READ0 to
+context, frees the slot and raises a CLOSED event. Open and close read the context first, and
+when the connection's control PDU waits for a later segment, they raise a CTRL event with the cut
+flag for its slot, ahead of a close's CLOSED event. Read copies the context into CTX_READ0 to
 CTX_READ5. A command waits until the slice has no segment in flight and its write buffer has
 drained, and a close also until the placement output buffer is empty. CTX_CMD busy clears
 when the command has been written. Segments that arrive meanwhile wait in the FIFO.
@@ -477,7 +481,9 @@ Event against placement
 
   An rx reset raises ABORTED once the pieces popped before its hold are framed. The events of the
   PDUs that the aborted segment framed before the hold (DONE, CTRL and NOT_PLACED) can therefore
-  come before or after ABORTED, and that order is free.
+  come before or after ABORTED, and that order is free. So is the order of ABORTED and the CTRL
+  event with the cut flag that the abort raises for a control PDU whose header ended in the
+  segment. That event follows every placement write that the slice issued before it.
 
 Control header and a full ring
   A control PDU whose header ends with no free slot, counting the control headers ahead of it,

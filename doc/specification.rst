@@ -447,13 +447,32 @@ meanwhile. Host writes to RING_CONS are accepted during the stall, and the stall
 value leaves a free slot. Otherwise the PDU is refused from its first byte (NOT_PLACED reason 8,
 see Refusals), because the segment that the other PDU waits for could sit behind the stall. A
 control PDU counts as waiting from the end of a segment that ends inside it, after its header,
-until a segment completes it or a teardown, a close or an open writes its context. A segment cut
-short by an rx reset leaves every PDU waiting or not as it was before that segment.
+until a segment completes it or a close or an open cuts it. A teardown never finds a control PDU
+waiting, because the failing header comes after the end of the PDU before it.
 
-The host reads a slot once its CTRL event has arrived and releases slots by advancing RING_CONS
-towards RING_PROD. A control PDU cut short by an rx reset keeps its slot without a CTRL event,
-and the host releases that slot with the others. A RING_CONS value that releases slots not yet
-taken is a host error.
+Every slot taken gets exactly one CTRL event. A control PDU that will not complete gives a CTRL
+event with the cut flag set, which names the slot and the connection and nothing else. The slot's
+bytes are then of no use. A PDU is cut in two cases:
+
+* A close or an open writes the context of a connection whose control PDU waits. The command
+  reads the row first and raises the cut event with its slot index, before the CLOSED event of a
+  close.
+* An rx reset aborts a segment inside a control PDU whose header ended in that segment. The cut
+  event leaves after the handshakes of the ring writes that the PDU made, and its order against
+  ABORTED is free. The second delivery of the segment takes a new slot for the PDU.
+
+An aborted segment writes no context back (see One domain alone), so a control PDU that waited
+at its start and is still unfinished at the abort waits again, in the same slot, and the second
+delivery continues it there. A segment that completed the PDU waiting at its start is the
+exception. That PDU's CTRL event has left or will leave, so the abort writes back the row as the
+segment found it, but with the PDU's remaining bytes in section SKIP (expected sequence at the
+segment's first byte, bytes left up to the PDU's end). The second delivery then passes those
+bytes with no ring write and no event and goes on with the PDUs after them. A segment that tore
+its connection down writes the closed row instead, and its connection does not wait.
+
+The host reads a slot once its CTRL event has arrived, unless the event has the cut flag, and
+releases slots in order by advancing RING_CONS towards RING_PROD, each once its event has
+arrived. A RING_CONS value that releases slots not yet taken is a host error.
 
 Out-of-order runs
 -----------------
@@ -599,7 +618,8 @@ command waits until no segment is in flight in the slice and the write buffer ha
 a close also waits until the placement output buffer is empty. The command then takes the
 context port, so it acts between two segments and never inside one. A close writes a closed
 context, frees the connection's pool slot and raises a CLOSED event once the close has been
-written. Because the output buffer was empty first, no placement write of the connection
+written. An open or a close reads the row first, and cuts a control PDU that waits in it (see
+Control ring). Because the output buffer was empty first, no placement write of the connection
 follows the CLOSED event. A read copies both rows into CTX_READ0 to CTX_READ5.
 
 Events and counters
@@ -609,8 +629,9 @@ An event that reports placed data or a ring entry (DONE, CTRL) leaves the slice 
 handshake of every placement write that the slice issued before it, its PDU's last write among
 them. The slice keeps its events in one in-order queue of four entries, and each DONE or CTRL
 entry holds the count of writes it waits for. The other events wait for no write, but no event
-passes an earlier one of its slice. ABORTED and CLOSED wait in flags until the queue has room,
-so a full queue never holds an rx reset or a command. The top's event queue keeps each slice's
+passes an earlier one of its slice. ABORTED, CLOSED and the cut CTRL event of a command wait in
+flags until the queue has room, so a full queue never holds an rx reset or a command. A command
+waits while its slice still holds such a cut event. The top's event queue keeps each slice's
 order. A full queue holds the slices back, and no event is dropped.
 
 The slice sends each 128-bit event as four 32-bit words on ``ev_data``, bits [31:0] first, with
@@ -920,9 +941,14 @@ deferred, and no new segment leaves the FIFO head until the aborted segment is n
 flight. All beats in the FIFO are discarded, including any accepted in the edges before
 ``rxN_ready`` fell. The segment in the pipeline is dropped without writing its context back,
 except for the closed context after a header digest failure, which also frees the connection's
-pool slot. Placement writes that it already sent stay in host memory. An ABORTED event is raised
-through a pending flag, so it does not wait for room in the event queue. Segments wholly in the FIFO
-behind the aborted one are discarded without an event.
+pool slot, and the row of a connection whose waiting control PDU the segment completed, which is
+written back with that PDU skipped (see Control ring). Placement writes that it already sent stay
+in host memory. An unfinished control PDU whose header ended in the segment gets a CTRL event
+with the cut flag for its slot. When the engine delivers the segment again, the PDUs that the
+segment completed before the abort are completed again (DONE repeats, and a control PDU that
+began and ended in the segment takes a new slot), except the control PDU that waited at its
+start. An ABORTED event is raised through a pending flag, so it does not wait for room in the
+event queue. Segments wholly in the FIFO behind the aborted one are discarded without an event.
 
 The segments that left the FIFO before the aborted one are finished as usual, and their
 refusals are kept. The refusal crossing is left as it is, the rx side sends a refusal only while
