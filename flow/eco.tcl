@@ -329,6 +329,41 @@ if {[info exists fast_cone_ports]} {
   puts "eco: [dict size $swapped] cells behind [join $fast_cone_ports {, }] made SLVT"
 }
 
+# INPUT PORT BUFFERS
+# Setup repair at placement can rebuffer an input port's net and leave the port driving logic
+# directly, which sign-off's electrical check refuses. A level that buffers its inputs gets a
+# buffer back on every such port.
+if {[info exists buffer_inputs] && $buffer_inputs} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set rebuffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [$bterm getName] in $clock_ports || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] || [$master isSequential]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set name [$bterm getName]
+      insert_buffer -buffer_cell $input_buffer -net [get_nets [$net getName]] \
+        -buffer_name input_eco -net_name input_eco
+      lappend rebuffered $name
+    }
+  }
+  puts "eco: [llength $rebuffered] input ports buffered again: [join $rebuffered {, }]"
+}
+
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 # Hold is repaired only where an end misses its margin. Otherwise the repair pads ends that

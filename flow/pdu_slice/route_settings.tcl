@@ -41,3 +41,8 @@ set trim_hold_margin $eco_hold_margin
 # hold checks behind them keep 8 ps in the flow's timing, some 2 ps at sign-off.
 set hold_vt_swap 1
 set hold_vt_margin 8
+
+# The tag answer's valid bit reaches the lookup cache's registers 45 ps ahead of the mean clock
+# arrival that its 470 ps budget counts from, and setup repair finds no buffering or sizing
+# that closes it. Its cone into registers takes SLVT cells.
+set fast_cone_ports {tag_resp}
