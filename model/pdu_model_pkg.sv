@@ -459,13 +459,16 @@ package pdu_model_pkg;
     // CUT CONTROL PDUS
     // A control PDU that holds a ring slot and will never complete gives the slot back with a CTRL event that
     // carries the cut flag, the slot, the connection and the protocol, and nothing else. CNT_CTRL does not count it.
+    // The word is built before the constructor, because Verilator passes a function call there as 0.
     function void cut_control(int conn, int ring_index, bit protocol);
       expected_event entry;
       bit [31:0]     place;
+      bit [127:0]    word;
       place = '0;
       place[11:0] = 12'(ring_index % (1 << ring_log2));
       place[CTRL_CUT_BIT - 32] = 1'b1;
-      entry = new(event_word(EV_CTRL, index, conn, 0, 0, protocol, 0, place, 0, 0), '1, index, conn);
+      word = event_word(EV_CTRL, index, conn, 0, 0, protocol, 0, place, 0, 0);
+      entry = new(word, '1, index, conn);
       entry.ring_index = ring_index;
       entry.note = "cut control PDU";
       events.push_back(entry);
