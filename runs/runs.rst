@@ -226,6 +226,15 @@ Run    Commit    Level      Stage reached    WNS (ps)   TNS (ns)   Hold (ps) Ove
 124    6b92bd7   pdu_slice  final (GDS)      +2.23      0          +10.4     -            0     102,232 cells, 10.4% SLVT  r20_slice_whole_signoff
 125    6b92bd7   pdu_slice  sign-off, whole  +3.1 (so)  0          +5.4 (so) -            -     SIGNOFF PASS, 28 checks    r20_slice_whole_signoff
 126    6b92bd7   both       CI               -          -          -         -            -     14 of 14 steps, 148 min    r20_slice_whole_signoff
+128    (trial)   pdu_slice  global route     -59.5      -3.99      +0.8      -            -     79,064 cells synthesized   r21_ring_slot_cuts
+129    (trial)   pdu_slice  final (GDS)      +4.35      0          +7.85     -            0     105,493 cells, 10.9% SLVT  r21_ring_slot_cuts
+130    f60c2e3   pdu_slice  final (GDS)      -2.90      -0.005     +7.1      -            0     100,102 cells, 9.8% SLVT   r21_ring_slot_cuts
+131    a17a37d   both       CI (stopped)     -          -          -         -            -     bench item not ended       r21_ring_slot_cuts
+132    f60c2e3   pdu_slice  sign-off, whole  -3.9 (so)  -0.006     -         -            -     stopped; slack, electrical r21_ring_slot_cuts
+133    2e73143   pdu_slice  ECO, final (GDS) +4.32      0          +11.5     -            0     102,152 cells, 9.6% SLVT   r21_ring_slot_cuts
+134    2e73143   pdu_slice  sign-off items   +4.4 (so)  0          +6.0 (so) -            -     6 items pass               r21_ring_slot_cuts
+135    2e73143   both       CI               -          -          -         -            -     bench item fails           r21_ring_slot_cuts
+136    2d6e377   pdu        bench item       -          -          -         -            -     not ended at landing       r21_ring_slot_cuts
 ====== ========= ========== ================ ========== ========== ========= ============ ===== ========================== =====================
 
 ``signoff.csv`` holds the slice's figures, written by the sign-off command itself from its whole
@@ -418,6 +427,13 @@ Runs 117 and 120 are both levels built again on a new machine at eight threads, 
 and 122 are those checks alone with the time-outs tripled. Run 124 builds the slice again on
 another new machine, run 125 is its whole sign-off run, which passes, and run 126 is CI's clean
 build of commit 6b92bd7.
+
+Runs 128 to 136 lay out the slice after the ring slot fixes (``r21_ring_slot_cuts.rst``). Run 128
+was stopped at global route and run 129 set aside. Run 131, CI's clean build of commit a17a37d,
+was stopped in its bench item once run 132 showed the slice's layout failing sign-off. Run 132,
+the slice's whole sign-off run on run 130, was stopped at landing. Run 133 is run 130 with the new
+ECO stage, which CI's clean build of commit 2e73143 (run 135) reproduces. Run 136 is sign-off's
+bench item alone on a clean clone of commit 2d6e377.
 
 Run 86 is CI's clean build of commit 499c41f at four threads (the router at eight), 125 minutes:
 all 14 steps pass, with the top's sign-off slack open as listed. Its layouts repeat runs 79 and
